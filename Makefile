@@ -1,0 +1,45 @@
+# Joaquinite-RFU build and checks
+
+SHELL := /bin/bash
+PYTHON ?= python3
+VERILATOR ?= verilator
+THREADS ?= 4
+
+RTL := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+.PHONY: all test ci model-test unit-test bench early signoff views clean
+
+all: views
+
+# Quick checks
+test: model-test unit-test bench
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+unit-test: build/unit/area.ok build/unit/ring.ok
+
+build/unit/area.ok: tests/unit/area_tb.sv rtl/rfu_area.sv rtl/rfu_pkg.sv tests/cases/area_vectors.hex
+	mkdir -p build/unit/area
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(THREADS) --Mdir build/unit/area --top-module area_tb \
+	  rtl/rfu_pkg.sv rtl/rfu_area.sv tests/unit/area_tb.sv -o area_tb >build/unit/area/build.log
+	build/unit/area/area_tb | tee build/unit/area/run.log
+	grep -q '^AREA PASS' build/unit/area/run.log
+	touch $@
+
+build/unit/ring.ok: tests/unit/ring_tb.sv rtl/rfu_ring_station.sv rtl/rfu_sync.sv rtl/rfu_reset_sync.sv
+	mkdir -p build/unit/ring
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(THREADS) --Mdir build/unit/ring --top-module ring_tb \
+	  rtl/rfu_pkg.sv rtl/rfu_sync.sv rtl/rfu_reset_sync.sv $(wildcard rtl/rfu_ring_*.sv) tests/unit/ring_tb.sv -o ring_tb >build/unit/ring/build.log
+	build/unit/ring/ring_tb | tee build/unit/ring/run.log
+	grep -q '^RING PASS' build/unit/ring/run.log
+	touch $@
+
+# Top-level bench through the sign-off command
+bench:
+	signoff run signoff/rfu_top.toml --only lock,design,bench
+

@@ -1,0 +1,37 @@
+{
+  "top": "rfu_top",
+  "files": [
+    "rtl/rfu_pkg.sv",
+    "rtl/rfu_area.sv",
+    "rtl/rfu_sram_256x128.sv",
+    "rtl/rfu_sram_256x64.sv",
+    "rtl/rfu_sync.sv",
+    "rtl/rfu_reset_sync.sv",
+    "rtl/rfu_slice.sv",
+    "rtl/rfu_eval.sv",
+    "rtl/rfu_ring_station.sv",
+    "rtl/rfu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rfu_tb",
+    "files": ["tb/rfu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rfu_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rfu_top/config.mk", "sdc": ["flow/constraints/rfu_top.func.sdc"]},
+  "goal": {"figure": "bench_treelet_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

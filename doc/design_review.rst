@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and who worked concrete cases through it. A second reading of the plan added
+cases 12 to 16. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Runs are the testbench's
+``+test=`` entries in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Rotation 0 at the root moves L = 1 and RL = 5. A set-parent update is a
+       link read-modify-write, so a record formed at the write has no box, and
+       it is the last record for index 1.
+     - high
+     - Records are not formed at the write. A dirty bit per node and an
+       emitter per slice read the current box and link words.
+     - ``rotations``: every index's last record equals the reference's.
+   * - 2
+     - Leaves land at one per cycle while upper nodes finish every 2 cycles,
+       so records arrive faster than the port drains them, and ``out_ready``
+       low makes it worse. Fixed-delay writes cannot wait.
+     - high
+     - Dirty bits and emitters decouple writes from the output port.
+       ``out_ready`` stalls only the emitters. A node written twice before it
+       is read goes out once.
+     - ``backpressure``: long and random ``out_ready`` low; final tree equals
+       the reference's.
+   * - 3
+     - With only node 1 ready, a registered offer still shows node 1 two
+       cycles after the top took it, so node 1 issues twice and its parent's
+       count passes 2.
+     - high
+     - Offer and take handshake. The slice sets issued on the take, and the
+       top ignores that slice for the next cycle.
+     - ``chain``: one ready node at a time; the OVER flag must stay clear.
+   * - 4
+     - The latency table left out the read-crossbar register and put the
+       set-parent updates before N's link write, which gave 22 to 24 cycles.
+     - high
+     - One table row per register stage (*Partitions and their ports*,
+       section Latency without bank conflicts). Set-parent updates are off
+       the landing path, and N's area is held in its slice.
+     - ``latency``: the port-level bounds of *Interface specification*,
+       section Timing.
+   * - 5
+     - A rotating node needs 3 to 4 results on one write lane and more link
+       cycles than an issue pair has. With all internal records first, the
+       first node is ready near cycle 770.
+     - high
+     - Each slice has its own write lane. union(L, R) goes out early. L's new
+       parent is a plain write. The budget is counted in port cycles, and the
+       workload includes the worst order.
+     - ``workload``: three input orders, ``FIGURE treelet_cycles`` at most
+       2,500; ``conflicts``.
+   * - 6
+     - Rotation 0 at N = 0 writes L = 1 and RL = 5 in slice 1 in the same
+       cycle, so one write is lost, and N's slice cannot see the commits in
+       slice 1.
+     - high
+     - One in-order link queue per slice. Commit tokens go to the top, which
+       sends N's increment only after N's link word and Y' have committed.
+     - ``conflicts``: Y', X and G in one slice.
+   * - 7
+     - A missing record never finishes, and ``tl_start`` is refused while
+       busy. A stray leaf's increment after the clear starts the next
+       treelet's node at count 1.
+     - medium
+     - ``in_ready`` is low outside a treelet. Idle means every queue, network
+       and dirty bit is empty. DUP and OVER are dropped and flagged. ABORT
+       drains and clears the unit.
+     - ``errors``: missing record and abort, stray leaf, duplicate,
+       ``tl_start`` while busy, a record before ``tl_start``.
+   * - 8
+     - Back-to-back single-leaf treelets end every 12 to 15 cycles, faster
+       than the status handshake, so a captured word tears.
+     - medium
+     - A hold register loaded at each end with a sequence number, stable
+       until the ring side takes it.
+     - ``ring``: back-to-back short treelets with STATUS reads.
+   * - 9
+     - With a zero area, subtracting 4 from the exponent borrows into the
+       sign, so a zero saving qualifies under hysteresis; small exponents
+       wrap.
+     - low
+     - The hysteresis threshold is old area / 16 exactly, zero and
+       subnormals included, and a NaN area never qualifies.
+     - Hysteresis vectors from the model against the change's RTL (late
+       change 1).
+   * - 10
+     - A 27 um wide evaluator at 52% cannot hold its 4,200 flops.
+     - medium
+     - The evaluator is sized from its first synthesis.
+     - First synthesis counts in the runs table; the floorplan check on the
+       placed evaluator.
+   * - 11
+     - The 256x128 SRAM is taller than a 63 um slice, and three SRAMs turned
+       R90 need more than the 135 um edge.
+     - medium
+     - The box pair sits in one R90 row along the outer long edge, and the
+       link SRAM in the outer corner, pins facing the logic.
+     - The floorplan check (macro orientation and pin side); global route
+       with no overflow at the SRAM pins.
+   * - 12
+     - A rotated node's increment waited for a token that crossed the top
+       twice, which took the parent's count to cycle 23.
+     - high
+     - The top collects both tokens and sends N's increment to the parent's
+       slice itself, with the parent index from the offer.
+     - ``latency``: a rotated node with N and Y in different slices.
+   * - 13
+     - Issue reserved only read ports, so a later node's operands could
+       overwrite an earlier node's operand slots, and results could overrun a
+       write lane.
+     - high
+     - Four operand sets named in the read tag, issue only with a free set,
+       and a result queue in the top whose room gates the evaluator's launch.
+     - ``conflicts`` and ``workload``.
+   * - 14
+     - Records of the next treelet offered before its ``tl_start`` were taken
+       into the current one.
+     - medium
+     - The interface states that a treelet's records may be offered only
+       after its ``tl_start`` is accepted.
+     - ``boundary``.
+   * - 15
+     - A single-leaf treelet ending during a status crossing left the ring
+       showing the earlier treelet for good.
+     - medium
+     - A newest-status register is written at every end, and the hold
+       register is reloaded and crossed again when a crossing ends and newer
+       status waits.
+     - ``ring``: the last of several short treelets is read; ring station
+       unit test.
+   * - 16
+     - Loading an internal node and the NBOX write marked the node dirty, so
+       records with an earlier treelet's box went out.
+     - medium
+     - Only link writes of leaves and of evaluations mark a node dirty.
+     - Every run: each record must be a state the node had in this treelet.

@@ -1,0 +1,265 @@
+Partitions and their ports
+==========================
+
+The unit has three levels. ``rfu_slice`` holds a quarter of the nodes and is
+placed four times, ``rfu_eval`` scores rotations and is placed once, and
+``rfu_top`` holds everything between them. Slice s holds the nodes whose
+index bits [1:0] equal s, at SRAM address index[9:2].
+
+Every partition port is driven by a flop or an SRAM output and captured by a
+flop or an SRAM input, with at most one gate level on either side, so every
+crossing of a channel has nearly a full cycle. A handshake across a partition
+edge therefore never has a combinational ready. We use two patterns:
+
+* **Offer and take.** The sender holds ``valid`` with its payload. The receiver
+  takes it by pulsing ``take`` (from a flop) for one cycle. The sender sees the
+  pulse, drops ``valid`` in the next cycle or shows a new item, and the
+  receiver ignores that sender for the cycle after a take, so no item is taken
+  twice.
+* **Room.** The receiver drives a registered ``room`` bit that guarantees space
+  for one item presented in the next cycle and one more in the cycle after.
+  The sender may present an item in any cycle in which it saw ``room`` high
+  in the previous cycle.
+
+Common words
+------------
+
+==============  =====  ==========================================================
+word            bits   layout
+==============  =====  ==========================================================
+box             192    min x [31:0], min y [63:32], min z [95:64], max x
+                       [127:96], max y [159:128], max z [191:160]
+link            46     parent [9:0], child0 [19:10], child1 [29:20], area [45:30]
+link SRAM word  64     link in [45:0], bits [63:46] written 0
+box high word   128    box [127:0]
+box low word    64     box [191:128]
+read tag        5      operand set [4:3], operand slot [2:0]
+==============  =====  ==========================================================
+
+Operand slots are 0 for L, 1 for R, 2 for LL, 3 for LR, 4 for RL and 5 for RR.
+A context number (3 bits) names one of the top's eight evaluations in flight,
+and an operand set (2 bits) names one of the evaluator's four operand stores.
+
+rfu_slice
+---------
+
+The slice owns its three SRAMs, the node state flops (loaded, internal,
+written, a 2-bit count of landed children, issued, dirty) for 256 nodes, the
+area hold table, the ready picker, the write pipeline with its link queue, the
+read port and the record emitter.
+
+===============================  =====  ===  ================================================
+port                             bits   dir  meaning
+===============================  =====  ===  ================================================
+``clk``                          1      in   main clock
+``rst``                          1      in   synchronous reset, active high, from a top flop
+``scan_en``, ``test_mode``       1      in   scan controls
+``scan_in``, ``scan_out``        2      i/o  scan chains, outputs 0 until stitching
+``clear``                        1      in   one-cycle pulse: clears all node state
+``emit_enable``                  1      in   0 stops the emitter and drops its record
+``wr_valid``                     1      in   write-lane op present
+``wr_kind``                      3      in   op kind, table below
+``wr_addr``                      8      in   node address in this slice
+``wr_ctx``                       3      in   context of an evaluation op
+``wr_box``                       192    in   box for LEAF, NBOX and FULL
+``wr_link``                      46     in   link for LEAF, INNER, NLINK, FULL, LINK; parent
+                                             only for SETPARENT
+``wr_room``                      1      out  room for a link-bearing op (room pattern)
+``commit_valid``                 1      out  a link word was written this cycle minus one
+``commit_leaf``                  1      out  it was a LEAF record, so its parent gains a child
+``commit_token``                 1      out  it was an NLINK or FULL op, which returns a token
+``commit_addr``                  8      out  the node's address
+``commit_ctx``                   3      out  context of a token
+``commit_parent``                10     out  the node's parent, for a leaf's increment
+``inc_valid``                    5      in   landing increments, one per source
+``inc_addr``                     5x8    in   their node addresses
+``offer_valid``                  1      out  a ready node is offered (offer and take)
+``offer_addr``                   8      out  its address
+``offer_link``                   46     out  its link word, read from the SRAM
+``offer_take``                   1      in   the top issued it
+``rd_valid_in``                  1      in   fetch request present (room pattern)
+``rd_addr``                      8      in   node address
+``rd_box``                       1      in   read the two box SRAMs
+``rd_link``                      1      in   read the link SRAM
+``rd_tag_in``                    5      in   tag returned with the data
+``rd_room``                      1      out  room for fetch requests
+``rd_valid``                     1      out  fetch data present
+``rd_tag``                       5      out  its tag
+``rd_data_box``                  192    out  box, straight from the SRAM outputs
+``rd_data_link``                 46     out  link, straight from the SRAM output
+``rec_valid``                    1      out  a record for the output stage (offer and take)
+``rec_index``                    10     out  full node index, with the slice number in [1:0]
+``rec_box``                      192    out
+``rec_link``                     46     out
+``rec_take``                     1      in
+``idle``                         1      out  no dirty node, no op, read or record in flight
+``err_dup_valid``                1      out  an input record for a loaded node was dropped
+``err_over_valid``               1      out  an increment past a count of 2 was dropped
+``err_addr``                     8      out  the node of either flag
+===============================  =====  ===  ================================================
+
+The slice number is a parameter-free strap: ``slice_id`` (2 bits, input),
+tied at each instance in the top and used only to form ``rec_index``.
+
+Write-lane op kinds:
+
+======  =========  ========================================================================
+code    kind       effect
+======  =========  ========================================================================
+0       LEAF       input leaf record: compute area, write box and link, set loaded, dirty;
+                   commit with ``commit_leaf``
+1       INNER      input internal record: write link with area 0, set loaded and internal;
+                   not dirty
+2       NBOX       evaluator's early union for N: write box, compute area into the hold
+                   table entry of ``wr_ctx``; not dirty, no commit
+3       NLINK      N's final link word, area from the hold table of ``wr_ctx``; dirty,
+                   commit with ``commit_token``
+4       FULL       rebuilt child Y': box and link as given; dirty, commit with
+                   ``commit_token``
+5       LINK       moved child X: link as given; dirty
+6       SETPARENT  raised grandchild G: read-modify-write of the parent field; dirty
+======  =========  ========================================================================
+
+An input record for a node whose loaded bit is set is dropped and flagged
+(``err_dup_valid``). Loaded is set when the op is accepted, so two records
+for one node in quick succession are caught too.
+
+Ops that compute an area (LEAF and NBOX) pass through ``rfu_area`` and reach
+the SRAMs four cycles later than the others. This never reorders two writes to
+one node, because the first write of any node in a treelet is its input
+record, and no evaluation touches a node before it has landed. NLINK waits at
+the head of the link queue until its hold table entry has been filled.
+
+All link writes, SETPARENT included, go through one in-order link queue. A
+SETPARENT takes two link cycles: the read, and in the next cycle the write of
+the word with the new parent. Writes have priority over reads at every SRAM.
+A link op presented on the lane in cycle c is written in cycle c + 1 when the
+queue is empty, and ``commit_valid`` shows it in cycle c + 2.
+
+A node is ready when loaded, internal, written, its count is 2 and it has not
+been issued. The picker offers the lowest ready address, reading its link word
+first, and sets issued when ``offer_take`` arrives.
+
+Landing increments: up to five per cycle (four leaf sources and the
+evaluation increments), captured in input flops. Increments to one node in one
+cycle add up. A count that would pass 2 keeps its value, and the slice raises
+``err_over_valid``. An increment presented in cycle c is in the count in cycle
+c + 2.
+
+Fetch reads: a request presented in cycle c is in the slice's request flop in
+c + 1, reads the SRAMs at the end of c + 1 and appears on ``rd_valid`` and
+``rd_data_*`` in c + 2. A read waits while a write holds the SRAM it needs.
+
+The emitter reads all three SRAMs of one dirty node in a cycle when they are
+free, clears that dirty bit, and presents the record two cycles later. It
+serves the node whose link was written last, if still dirty, before the
+lowest dirty address.
+
+rfu_eval
+--------
+
+The evaluator gathers operands into four operand sets, forms union(L, R) for
+N's slice as soon as L and R are in, scores the rotations with
+``AREA_UNITS`` area units (default 2), and forms the write ops of the
+result.
+
+===============================  =====  ===  ================================================
+port                             bits   dir  meaning
+===============================  =====  ===  ================================================
+``clk``, ``rst``                 1      in   as for the slice
+``scan_en``, ``test_mode``       1      in
+``scan_in``, ``scan_out``        4      i/o
+``rotate_enable``                1      in   configuration, static during a treelet
+``issue_valid``                  1      in   a node is issued
+``issue_set``                    2      in   operand set it owns
+``issue_ctx``                    3      in   its context
+``issue_index``                  10     in   N
+``issue_link``                   46     in   N's link word from the offer
+``lane_valid``                   4      in   read data from slice s on lane s
+``lane_tag``                     4x5    in
+``lane_box``                     4x192  in
+``lane_link``                    4x46   in
+``set_free``                     1      out  an operand set was released (pulse)
+``set_free_id``                  2      out
+``launch_allow``                 1      in   the top's result queue has room for one more
+``launch``                       1      out  a set entered the scoring pipeline (pulse)
+``nbox_valid``                   1      out  union(L, R) for N (at most one a cycle)
+``nbox_ctx``                     3      out
+``nbox_index``                   10     out
+``nbox_box``                     192    out
+``res_valid``                    1      out  one evaluation's write ops
+``res_ctx``                      3      out
+``res_rotated``                  1      out  a rotation was applied
+``res_rotation``                 2      out  its number
+``res_n_index``                  10     out  N
+``res_n_link``                   46     out  N's final link word, area field 0
+``res_y_index``                  10     out  Y (rebuilt child)
+``res_y_box``                    192    out  Y' box
+``res_y_link``                   46     out  Y' link word with its new area
+``res_x_index``                  10     out  X (moved child)
+``res_x_link``                   46     out  X's link word with parent Y
+``res_g_index``                  10     out  G (raised grandchild); its new parent is N
+===============================  =====  ===  ================================================
+
+A set is complete when L and R are in and, with rotations enabled, the
+grandchildren of every internal child are in. ``launch`` moves it into the
+scoring pipeline when ``launch_allow`` is high and the area units are free
+(every second cycle with two units, every fourth with one). A launch in cycle
+k gives ``res_valid`` in k + 7 with two area units. ``nbox_valid`` follows one
+cycle after L and R are both in their operand flops.
+
+rfu_top
+-------
+
+The top holds the input stage, the issue arbiter and eight evaluation
+contexts, the fetch sequencer, the read-lane flops, the write crossbar with
+its result queue, the increment network, the output stage, the ring station,
+the reset synchronizers and the treelet control. Its ports are those of the
+unit, in the interface specification.
+
+The issue arbiter takes one offer at most every second cycle, round robin
+over the slices, when a context and an operand set are free and the
+fetch ports of L's and R's slices have room.
+
+Each write lane takes, in order of priority, the evaluator's NBOX op, the ops
+of the oldest result, and input records. A result's ops go out in the order
+NLINK, FULL, LINK, SETPARENT, and an evaluation's NLINK waits until its NBOX
+has gone. The result queue holds four results, and ``launch_allow`` counts
+the launches whose results are still to arrive.
+
+A context completes when its NLINK token and, after a rotation, its FULL
+token are back. The top then sends N's landing increment to N's parent's
+slice, or marks the root landed when N is node 0.
+
+Latency without bank conflicts
+------------------------------
+
+Each row is the cycle in which a register holds the value.
+
+=====  ===========================================================
+cycle  register
+=====  ===========================================================
+0      the arbiter takes an offer
+1      top fetch request flops for L and R
+2      slice request flops; SRAM reads at the end of the cycle
+3      SRAM outputs; top read-lane flops load at the end
+4      evaluator lanes; top sees L's and R's children
+5      grandchild request flops; L and R in the operand flops
+6      slice request flops; union(L, R) in the NBOX flop
+7      grandchild SRAM outputs; NBOX in the top's lane flop
+8      grandchild read-lane flops; NBOX in N's slice
+9      operand set complete, launch
+10     candidate unions
+11-14  area units, first pair (four stages, area in the last)
+12-15  area units, second pair
+16     select and result flops (``res_valid``)
+17     top lane flops
+18     slice writes N's link word and Y' at the end of the cycle
+19     commit token flop; N is dirty and the emitter reads it
+20     top increment flop; N's SRAM outputs
+21     parent's increment input flop; N's record in the slice record flop
+22     parent's count updated; N's record in the top's output flop
+=====  ===========================================================
+
+The east-edge record and the parent's count are both at cycle 22, which is
+the statement of work's limit, so no stage on this path may be added.

@@ -1,0 +1,198 @@
+// Node state flops, landing increments and input errors
+//
+// Each of the 256 nodes has loaded, internal, written, issued and dirty bits and
+// a 2-bit count of landed children. Up to five increments per cycle are captured
+// in input flops and applied together in the next cycle, so a count shows an
+// increment two cycles after it was presented. An input record for a loaded node
+// and an increment past a count of 2 are both dropped and flagged.
+module rfu_slice_state
+  import rfu_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        clear,
+
+  // Input record in the lane flop
+  input  logic                        record_valid,
+  input  logic                        record_internal,
+  input  logic [ADDR_BITS-1:0]        record_addr,
+  output logic                        record_accept,
+
+  // Link word writes
+  input  logic                        write_valid,
+  input  logic                        write_written,
+  input  logic                        write_dirty,
+  input  logic [ADDR_BITS-1:0]        write_addr,
+
+  // Emitter read
+  input  logic                        emit_read,
+  input  logic [ADDR_BITS-1:0]        emit_addr,
+
+  // Picker commits to a node
+  input  logic                        issue_set,
+  input  logic [ADDR_BITS-1:0]        issue_addr,
+
+  // Landing increments
+  input  logic [INC_SOURCES-1:0]           inc_valid,
+  input  logic [INC_SOURCES*ADDR_BITS-1:0] inc_addr,
+
+  output logic [255:0]                ready,
+  output logic [255:0]                dirty,
+  output logic                        inc_busy,
+
+  output logic                        err_dup_valid,
+  output logic                        err_over_valid,
+  output logic [ADDR_BITS-1:0]        err_addr
+);
+
+  logic [255:0]       loaded;
+  logic [255:0]       internal;
+  logic [255:0]       written;
+  logic [255:0]       issued;
+  logic [255:0][1:0]  count;
+
+  logic               node_clear;
+
+  assign node_clear = rst | clear;
+
+  // Duplicate check
+  logic duplicate;
+
+  assign duplicate = record_valid & loaded[record_addr];
+  assign record_accept = ~loaded[record_addr];
+
+  always_ff @(posedge clk) begin
+    if (node_clear) begin
+      loaded <= '0;
+      internal <= '0;
+    end else if (record_valid & ~duplicate) begin
+      loaded[record_addr] <= 1'b1;
+      internal[record_addr] <= record_internal;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_clear) begin
+      written <= '0;
+    end else if (write_valid & write_written) begin
+      written[write_addr] <= 1'b1;
+    end
+  end
+
+  // A write and an emitter read never meet in one cycle, since writes block the emitter
+  always_ff @(posedge clk) begin
+    if (node_clear) begin
+      dirty <= '0;
+    end else begin
+      if (emit_read) begin
+        dirty[emit_addr] <= 1'b0;
+      end
+      if (write_valid & write_dirty) begin
+        dirty[write_addr] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_clear) begin
+      issued <= '0;
+    end else if (issue_set) begin
+      issued[issue_addr] <= 1'b1;
+    end
+  end
+
+  // Increment input flops
+  logic [INC_SOURCES-1:0] inc_pending;
+  logic [ADDR_BITS-1:0]   inc_node [INC_SOURCES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inc_pending <= '0;
+    end else begin
+      inc_pending <= inc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INC_SOURCES; i++) begin
+      if (inc_valid[i]) begin
+        inc_node[i] <= inc_addr[ADDR_BITS*i +: ADDR_BITS];
+      end
+    end
+  end
+
+  assign inc_busy = |inc_pending;
+
+  // Predecoded increment targets
+  logic [15:0] inc_low  [INC_SOURCES];
+  logic [15:0] inc_high [INC_SOURCES];
+
+  always_comb begin
+    for (int i = 0; i < INC_SOURCES; i++) begin
+      inc_low[i] = 16'd1 << inc_node[i][3:0];
+      inc_high[i] = 16'(inc_pending[i]) << inc_node[i][7:4];
+    end
+  end
+
+  // Per-node sum and saturation
+  logic [255:0]      over;
+  logic [255:0][1:0] count_next;
+
+  always_comb begin
+    for (int a = 0; a < 256; a++) begin
+      logic [2:0] landed;
+      logic [2:0] total;
+      landed = 3'd0;
+      for (int i = 0; i < INC_SOURCES; i++) begin
+        landed = landed + 3'(inc_low[i][a % 16] & inc_high[i][a / 16]);
+      end
+      total = 3'(count[a]) + landed;
+      over[a] = total > 3'd2;
+      count_next[a] = over[a] ? count[a] : total[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_clear) begin
+      count <= '0;
+    end else if (inc_busy) begin
+      count <= count_next;
+    end
+  end
+
+  // Ready nodes
+  always_comb begin
+    for (int a = 0; a < 256; a++) begin
+      ready[a] = loaded[a] & internal[a] & written[a] & (count[a] == 2'd2) & ~issued[a];
+    end
+  end
+
+  // Error flags; a duplicate wins the shared address when both occur in one cycle
+  logic                 over_found;
+  logic [ADDR_BITS-1:0] over_addr;
+
+  rfu_slice_pick u_over_pick (
+    .bits  (over),
+    .found (over_found),
+    .index (over_addr)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_dup_valid <= 1'b0;
+      err_over_valid <= 1'b0;
+    end else begin
+      err_dup_valid <= duplicate;
+      err_over_valid <= over_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (duplicate) begin
+      err_addr <= record_addr;
+    end else if (over_found) begin
+      err_addr <= over_addr;
+    end
+  end
+
+endmodule

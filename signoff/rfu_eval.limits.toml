@@ -1,0 +1,24 @@
+# rfu_eval: the specification's limits for this partition
+kind = "block"
+kit = "asap7"
+cells = 38000                          # twice the partition's estimate of 19000
+
+[limits]
+ir_drop_pct = 0.6                      # of the 2% per rail; the top keeps 1.4%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]

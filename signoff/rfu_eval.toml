@@ -1,0 +1,21 @@
+include = "signoff/rfu_eval.limits.toml"
+design = "designs/rfu_eval.json"
+
+[files]
+synth = "build/rfu_eval/synth.v"
+odb = "build/rfu_eval/final.odb"
+gds = "build/rfu_eval/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rfu_eval.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rfu_eval.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan outputs low"
