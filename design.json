@@ -7,31 +7,84 @@
     "rtl/rfu_sram_256x64.sv",
     "rtl/rfu_sync.sv",
     "rtl/rfu_reset_sync.sv",
-    "rtl/rfu_slice.sv",
     "rtl/rfu_eval.sv",
     "rtl/rfu_ring_station.sv",
-    "rtl/rfu_top.sv"
+    "rtl/rfu_slice.sv",
+    "rtl/rfu_slice_emit.sv",
+    "rtl/rfu_slice_fetch.sv",
+    "rtl/rfu_slice_lane.sv",
+    "rtl/rfu_slice_link.sv",
+    "rtl/rfu_slice_offer.sv",
+    "rtl/rfu_slice_pick.sv",
+    "rtl/rfu_slice_ports.sv",
+    "rtl/rfu_slice_state.sv",
+    "rtl/rfu_top.sv",
+    "rtl/rfu_top_control.sv",
+    "rtl/rfu_top_increments.sv",
+    "rtl/rfu_top_input.sv",
+    "rtl/rfu_top_issue.sv",
+    "rtl/rfu_top_output.sv",
+    "rtl/rfu_top_sequencer.sv",
+    "rtl/rfu_top_write_lanes.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rfu_tb",
-    "files": ["tb/rfu_tb.sv"],
+    "files": [
+      "tb/rfu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rfu_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rfu_top/config.mk", "sdc": ["flow/constraints/rfu_top.func.sdc"]},
-  "goal": {"figure": "bench_treelet_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rfu_top/config.mk",
+    "sdc": [
+      "flow/constraints/rfu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_treelet_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -203,7 +203,9 @@ still answers.
 
 CONFIG and CONTROL writes cross to the main domain through a request and
 acknowledge handshake. A write that arrives while the previous one is still
-crossing answers with an error and has no effect. The ring side keeps its own
+crossing answers with an error and has no effect. A write is accepted again 6
+``ring_clk`` cycles after the previous accepted one, so a refused write can
+simply be repeated. An error response carries the request's data unchanged. The ring side keeps its own
 copy of CONFIG, which reads back at once. When the main domain leaves reset,
 the ring side sends CONFIG again.
 
@@ -215,7 +217,9 @@ has taken it. When a crossing ends and the newest-status register holds a
 later treelet, the hold register is loaded again and crosses again. So
 back-to-back treelets never wait, a read never sees a mix of two treelets, and
 the ring settles on the last treelet that ended. Treelets that end while a
-crossing is under way are skipped, which the sequence number shows.
+crossing is under way are skipped, which the sequence number shows. STATUS
+and CYCLES show a treelet within 12 ``ring_clk`` cycles of its end, unless a
+later treelet ends first.
 
 Clocks and resets
 -----------------
@@ -237,9 +241,12 @@ event                         effect
                               CYCLES. After release, the ring side sends CONFIG again.
 ``ring_rst_n`` low            The ring side is cleared: ``ring_out_valid`` is 0, incoming
                               packets are dropped, CONFIG returns to 1, STATUS and CYCLES to
-                              0. The main domain keeps running; a CONFIG or CONTROL write
-                              under way is dropped, and the status crossing starts again
-                              after release. After release, CONFIG is sent again.
+                              0. The main domain keeps running. After release, CONFIG is
+                              sent again, and the main domain sends its newest status again,
+                              so STATUS and CYCLES read 0 only until that crossing ends. A
+                              CONFIG or CONTROL write answered before the ring reset may
+                              still take effect; CONFIG is then overwritten by the copy sent
+                              again.
 both low                      Both of the above.
 ============================  ============================================================
 

@@ -115,9 +115,9 @@ module rfu_ring_station (
 
   assign ring_rst = ~ring_rst_n_sync;
 
-  // The two reset copies run through the other domain's reset, so they are
-  // already correct in the first cycle after that reset ends.
-  rfu_sync main_reset_sync (
+  // These two copies have no reset of their own, so they keep tracking the
+  // other domain through our reset and are right in our first cycle after it.
+  rfu_sync main_reset_copy (
     .clk(ring_clk),
     .rst(1'b0),
     .d(main_rst),
@@ -131,16 +131,15 @@ module rfu_ring_station (
     .q(ring_in_reset)
   );
 
-  // Each side clears its half of both handshakes while either domain is in
-  // reset, and each responder simply follows the request level, so neither
-  // side can be left waiting on a flop the other side has cleared.
-  // Ring reset alone: command_req and status_ack drop at once, and the main
-  // side drops command_ack and status_req through ring_in_reset, re-arms the
-  // newest status and sends it again after release. We send CONFIG again.
-  // Main reset alone: command_ack and status_req drop at once, and we drop
-  // command_req and status_ack through main_in_reset, so a CONTROL write under
-  // way is never applied after the main domain comes back. We send CONFIG
-  // again once main_in_reset falls.
+  // A reset of one domain alone must not leave the other side waiting, so
+  // each side clears its half of both handshakes while either domain is in
+  // reset, and each responder simply follows the request level.
+  // Ring reset: we drop command_req and status_ack. The main side drops
+  // command_ack and status_req, marks the newest status pending again and
+  // sends it after release. We send CONFIG again.
+  // Main reset: the main side drops command_ack and status_req. We drop
+  // command_req, so a CONTROL write under way is not applied once the main
+  // domain is back, and send CONFIG again when main_in_reset falls.
   // Both rely on the 40 ns minimum reset, which lets every cleared level pass
   // both synchronizers before the reset ends.
   assign ring_half_reset = ring_rst | main_in_reset;
@@ -225,7 +224,8 @@ module rfu_ring_station (
 
   // Command send
   // The payload changes only while command_req and command_ack_ring are both
-  // low, so it is settled whenever the main side samples it.
+  // low, and the main side samples it two clk cycles after command_req reaches
+  // the first synchronizer flop, so its paths into clk need a 2 ns max delay.
   assign command_write = request & ring_in_write & ~refused;
   assign command_resend = config_resend & ~command_busy & ~main_in_reset & ~ring_rst & ~command_write;
   assign command_start = command_write | command_resend;
@@ -346,6 +346,8 @@ module rfu_ring_station (
   end
 
   // Status receive
+  // The hold register has been stable for at least two ring_clk cycles when we
+  // copy it, so its paths into ring_clk need only a 10 ns max delay.
   assign status_take = status_req_ring & ~status_ack & ~ring_half_reset;
 
   always_ff @(posedge ring_clk) begin

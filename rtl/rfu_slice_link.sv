@@ -38,7 +38,7 @@ module rfu_slice_link
   output logic                        link_write,
   output logic [ADDR_BITS-1:0]        link_addr,
   output logic [63:0]                 link_data,
-  input  logic [LINK_BITS-1:0]        link_read_data,
+  input  logic [LINK_BITS-1:LINK_CHILD0_LSB] link_read_data,
 
   // Node state updates
   output logic                        write_valid,
@@ -179,7 +179,7 @@ module rfu_slice_link
   always_comb begin
     link_data = '0;
     if (parent_pending) begin
-      link_data[LINK_BITS-1:0] = {link_read_data[LINK_BITS-1:LINK_CHILD0_LSB], parent_value};
+      link_data[LINK_BITS-1:0] = {link_read_data, parent_value};
     end else if (head_kind == OP_NLINK) begin
       link_data[LINK_BITS-1:0] = {held_area[head_ctx], head_link[LINK_AREA_LSB-1:0]};
     end else begin

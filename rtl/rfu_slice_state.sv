@@ -123,33 +123,73 @@ module rfu_slice_state
 
   assign inc_busy = |inc_pending;
 
-  // Predecoded increment targets
-  logic [15:0] inc_low  [INC_SOURCES];
-  logic [15:0] inc_high [INC_SOURCES];
+  // Sources aimed at one node are merged before decoding. The lowest source of
+  // a pair carries an increment of 2 and the other is dropped. Three or more
+  // increments for one node always pass a count of 2, so they are all dropped
+  // and flagged here.
+  logic [INC_SOURCES-1:0] inc_lead;
+  logic [INC_SOURCES-1:0] inc_double;
+  logic [INC_SOURCES-1:0] inc_triple;
 
   always_comb begin
     for (int i = 0; i < INC_SOURCES; i++) begin
-      inc_low[i] = 16'd1 << inc_node[i][3:0];
-      inc_high[i] = 16'(inc_pending[i]) << inc_node[i][7:4];
+      logic       earlier;
+      logic [2:0] partners;
+      earlier = 1'b0;
+      partners = 3'd0;
+      for (int j = 0; j < INC_SOURCES; j++) begin
+        if (j != i) begin
+          if (inc_pending[j] & (inc_node[j] == inc_node[i])) begin
+            partners = partners + 3'd1;
+            if (j < i) begin
+              earlier = 1'b1;
+            end
+          end
+        end
+      end
+      inc_lead[i] = inc_pending[i] & ~earlier & (partners < 3'd2);
+      inc_double[i] = partners == 3'd1;
+      inc_triple[i] = inc_pending[i] & (partners >= 3'd2);
     end
   end
 
-  // Per-node sum and saturation
+  // Predecoded targets
+  logic [15:0] inc_low         [INC_SOURCES];
+  logic [15:0] inc_high        [INC_SOURCES];
+  logic [15:0] inc_high_double [INC_SOURCES];
+
+  always_comb begin
+    for (int i = 0; i < INC_SOURCES; i++) begin
+      for (int g = 0; g < 16; g++) begin
+        inc_low[i][g] = inc_node[i][3:0] == 4'(g);
+        inc_high[i][g] = inc_lead[i] & (inc_node[i][7:4] == 4'(g));
+        inc_high_double[i][g] = inc_lead[i] & inc_double[i] & (inc_node[i][7:4] == 4'(g));
+      end
+    end
+  end
+
+  // Per-node update with at most one merged increment of 1 or 2
   logic [255:0]      over;
   logic [255:0][1:0] count_next;
 
-  always_comb begin
-    for (int a = 0; a < 256; a++) begin
-      logic [2:0] landed;
-      logic [2:0] total;
-      landed = 3'd0;
-      for (int i = 0; i < INC_SOURCES; i++) begin
-        landed = landed + 3'(inc_low[i][a % 16] & inc_high[i][a / 16]);
-      end
-      total = 3'(count[a]) + landed;
-      over[a] = total > 3'd2;
-      count_next[a] = over[a] ? count[a] : total[1:0];
+  for (genvar a = 0; a < 256; a++) begin : g_node
+    logic [INC_SOURCES-1:0] hit;
+    logic [INC_SOURCES-1:0] hit_double;
+    logic                   one;
+    logic                   two;
+    logic [1:0]             value;
+
+    for (genvar i = 0; i < INC_SOURCES; i++) begin : g_source
+      assign hit[i] = inc_low[i][a % 16] & inc_high[i][a / 16];
+      assign hit_double[i] = inc_low[i][a % 16] & inc_high_double[i][a / 16];
     end
+
+    assign one = |hit;
+    assign two = |hit_double;
+    assign value = count[a];
+    assign over[a] = one & (value[1] | (two & value[0]));
+    assign count_next[a][1] = over[a] ? value[1] : (value[1] | two | (one & value[0]));
+    assign count_next[a][0] = over[a] ? value[0] : ((value[0] ^ one) & ~two);
   end
 
   always_ff @(posedge clk) begin
@@ -161,15 +201,15 @@ module rfu_slice_state
   end
 
   // Ready nodes
-  always_comb begin
-    for (int a = 0; a < 256; a++) begin
-      ready[a] = loaded[a] & internal[a] & written[a] & (count[a] == 2'd2) & ~issued[a];
-    end
+  for (genvar a = 0; a < 256; a++) begin : g_ready
+    assign ready[a] = loaded[a] & internal[a] & written[a] & count[a][1] & ~count[a][0] & ~issued[a];
   end
 
   // Error flags; a duplicate wins the shared address when both occur in one cycle
   logic                 over_found;
   logic [ADDR_BITS-1:0] over_addr;
+  logic                 triple_found;
+  logic [ADDR_BITS-1:0] triple_addr;
 
   rfu_slice_pick u_over_pick (
     .bits  (over),
@@ -177,13 +217,23 @@ module rfu_slice_state
     .index (over_addr)
   );
 
+  always_comb begin
+    triple_found = |inc_triple;
+    triple_addr = inc_node[0];
+    for (int i = INC_SOURCES - 1; i >= 0; i--) begin
+      if (inc_triple[i]) begin
+        triple_addr = inc_node[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       err_dup_valid <= 1'b0;
       err_over_valid <= 1'b0;
     end else begin
       err_dup_valid <= duplicate;
-      err_over_valid <= over_found;
+      err_over_valid <= over_found | triple_found;
     end
   end
 
@@ -192,6 +242,8 @@ module rfu_slice_state
       err_addr <= record_addr;
     end else if (over_found) begin
       err_addr <= over_addr;
+    end else if (triple_found) begin
+      err_addr <= triple_addr;
     end
   end
 

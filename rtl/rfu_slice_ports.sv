@@ -1,0 +1,81 @@
+// SRAM port arbiter
+//
+// Writes always win: the lane's box write at the two box SRAMs and the link
+// queue at the link SRAM. A fetch read goes next if no write holds an SRAM it
+// needs, then the emitter if all three SRAMs are free, then the picker's link
+// read. The claims are taken before the duplicate check, so a dropped record can
+// leave an SRAM idle for a cycle but never lets two users meet.
+module rfu_slice_ports
+  import rfu_pkg::*;
+(
+  // Lane box write
+  input  logic                        box_claim,
+  input  logic                        box_write,
+  input  logic [ADDR_BITS-1:0]        box_addr,
+
+  // Link queue
+  input  logic                        link_claim,
+  input  logic                        link_enable,
+  input  logic                        link_write,
+  input  logic [ADDR_BITS-1:0]        link_addr,
+
+  // Fetch read
+  input  logic                        fetch_request,
+  input  logic                        fetch_box,
+  input  logic                        fetch_link,
+  input  logic [ADDR_BITS-1:0]        fetch_addr,
+  output logic                        fetch_go,
+
+  // Emitter read
+  input  logic                        emit_request,
+  input  logic [ADDR_BITS-1:0]        emit_addr,
+  output logic                        emit_go,
+
+  // Picker read
+  input  logic                        pick_request,
+  input  logic [ADDR_BITS-1:0]        pick_addr,
+  output logic                        pick_go,
+
+  // Box SRAM pair
+  output logic                        box_sram_enable,
+  output logic                        box_sram_write,
+  output logic [ADDR_BITS-1:0]        box_sram_addr,
+
+  // Link SRAM
+  output logic                        link_sram_enable,
+  output logic                        link_sram_write,
+  output logic [ADDR_BITS-1:0]        link_sram_addr
+);
+
+  // Grants
+  logic fetch_box_go;
+  logic fetch_link_go;
+
+  assign fetch_go = fetch_request & ~(fetch_box & box_claim) & ~(fetch_link & link_claim);
+  assign fetch_box_go = fetch_go & fetch_box;
+  assign fetch_link_go = fetch_go & fetch_link;
+  assign emit_go = emit_request & ~box_claim & ~link_claim & ~fetch_request;
+  assign pick_go = pick_request & ~link_claim & ~fetch_link_go & ~emit_go;
+
+  // Box SRAM pair
+  assign box_sram_enable = box_write | fetch_box_go | emit_go;
+  assign box_sram_write = box_write;
+  assign box_sram_addr = box_claim ? box_addr : (fetch_box_go ? fetch_addr : emit_addr);
+
+  // Link SRAM
+  assign link_sram_enable = link_enable | fetch_link_go | emit_go | pick_go;
+  assign link_sram_write = link_write;
+
+  always_comb begin
+    if (link_claim) begin
+      link_sram_addr = link_addr;
+    end else if (fetch_link_go) begin
+      link_sram_addr = fetch_addr;
+    end else if (emit_go) begin
+      link_sram_addr = emit_addr;
+    end else begin
+      link_sram_addr = pick_addr;
+    end
+  end
+
+endmodule
