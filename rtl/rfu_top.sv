@@ -256,7 +256,8 @@ module rfu_top
     .rotate_enable (rotate_enable),
     .issue_valid   (issue_valid),
     .issue_set     (issue_set),
-    .issue_link    (issue_link),
+    .issue_left    (issue_link[LINK_CHILD0_LSB +: INDEX_BITS]),
+    .issue_right   (issue_link[LINK_CHILD1_LSB +: INDEX_BITS]),
     .rd_valid_in   (slice_rd_valid_in),
     .rd_addr       (slice_rd_addr),
     .rd_box        (slice_rd_box),
@@ -320,7 +321,7 @@ module rfu_top
     .issue_valid   (issue_valid),
     .issue_ctx     (issue_ctx),
     .issue_index   (issue_index),
-    .issue_link    (issue_link),
+    .issue_parent  (issue_link[LINK_PARENT_LSB +: INDEX_BITS]),
     .res_valid     (res_valid),
     .res_ctx       (res_ctx),
     .res_rotated   (res_rotated),
@@ -338,24 +339,33 @@ module rfu_top
   );
 
   // Output stage
+  logic [3:0]           nlink_sent;
   logic                 out_valid_q;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      nlink_sent[s] = slice_wr_valid[s] & (slice_wr_kind[s * 3 +: 3] == OP_NLINK);
+    end
+  end
+
   logic [LINK_BITS-1:0] out_link;
 
   rfu_top_output u_output (
-    .clk       (clk),
-    .rst       (rst),
-    .enable    (emit_enable),
-    .rec_valid (slice_rec_valid),
-    .rec_index (slice_rec_index),
-    .rec_box   (slice_rec_box),
-    .rec_link  (slice_rec_link),
-    .rec_take  (slice_rec_take),
-    .out_valid (out_valid_q),
-    .out_ready (out_ready),
-    .out_index (out_index),
-    .out_box   (out_box),
-    .out_link  (out_link),
-    .empty     (output_empty)
+    .clk        (clk),
+    .rst        (rst),
+    .enable     (emit_enable),
+    .rec_valid  (slice_rec_valid),
+    .rec_index  (slice_rec_index),
+    .rec_box    (slice_rec_box),
+    .rec_link   (slice_rec_link),
+    .rec_take   (slice_rec_take),
+    .nlink_sent (nlink_sent),
+    .out_valid  (out_valid_q),
+    .out_ready  (out_ready),
+    .out_index  (out_index),
+    .out_box    (out_box),
+    .out_link   (out_link),
+    .empty      (output_empty)
   );
 
   assign out_valid = out_valid_q & rst_n_sync;
@@ -376,7 +386,7 @@ module rfu_top
     .clear          (clear),
     .emit_enable    (emit_enable),
     .wr_valid       (slice_wr_valid[0]),
-    .wr_kind        (slice_wr_kind[s * 3 +: 3]),
+    .wr_kind        (slice_wr_kind[0 * 3 +: 3]),
     .wr_addr        (slice_wr_addr[0 * ADDR_BITS +: ADDR_BITS]),
     .wr_ctx         (slice_wr_ctx[0 * CTX_BITS +: CTX_BITS]),
     .wr_box         (slice_wr_box[0 * BOX_BITS +: BOX_BITS]),
@@ -426,7 +436,7 @@ module rfu_top
     .clear          (clear),
     .emit_enable    (emit_enable),
     .wr_valid       (slice_wr_valid[1]),
-    .wr_kind        (slice_wr_kind[s * 3 +: 3]),
+    .wr_kind        (slice_wr_kind[1 * 3 +: 3]),
     .wr_addr        (slice_wr_addr[1 * ADDR_BITS +: ADDR_BITS]),
     .wr_ctx         (slice_wr_ctx[1 * CTX_BITS +: CTX_BITS]),
     .wr_box         (slice_wr_box[1 * BOX_BITS +: BOX_BITS]),
@@ -476,7 +486,7 @@ module rfu_top
     .clear          (clear),
     .emit_enable    (emit_enable),
     .wr_valid       (slice_wr_valid[2]),
-    .wr_kind        (slice_wr_kind[s * 3 +: 3]),
+    .wr_kind        (slice_wr_kind[2 * 3 +: 3]),
     .wr_addr        (slice_wr_addr[2 * ADDR_BITS +: ADDR_BITS]),
     .wr_ctx         (slice_wr_ctx[2 * CTX_BITS +: CTX_BITS]),
     .wr_box         (slice_wr_box[2 * BOX_BITS +: BOX_BITS]),
@@ -526,7 +536,7 @@ module rfu_top
     .clear          (clear),
     .emit_enable    (emit_enable),
     .wr_valid       (slice_wr_valid[3]),
-    .wr_kind        (slice_wr_kind[s * 3 +: 3]),
+    .wr_kind        (slice_wr_kind[3 * 3 +: 3]),
     .wr_addr        (slice_wr_addr[3 * ADDR_BITS +: ADDR_BITS]),
     .wr_ctx         (slice_wr_ctx[3 * CTX_BITS +: CTX_BITS]),
     .wr_box         (slice_wr_box[3 * BOX_BITS +: BOX_BITS]),

@@ -1,10 +1,9 @@
 // Treelet control
 // A tl_start accepted while idle samples the rotation setting, clears the
-// slices and then opens the input. The treelet ends with tl_done once the
-// root has landed and the whole unit has stayed empty for a few cycles, which
-// covers the slices' registered idle. An abort closes input and issue, waits
-// for the evaluations in flight to finish, clears the slices and returns to
-// idle without tl_done. Every end reports its status to the ring station.
+// slices and then opens the input. The treelet ends with tl_done once the root
+// has landed and the whole unit has stayed empty for a few cycles. An abort
+// closes input and issue, lets the evaluations in flight finish, clears the
+// slices and returns to idle, and every end reports its status to the station.
 module rfu_top_control
   import rfu_pkg::*;
 (
@@ -44,6 +43,10 @@ module rfu_top_control
   // The slices report idle from a flop, two cycles behind a lane op.
   localparam int QUIET_CYCLES = 4;
 
+  // During an abort the dirty nodes keep the slices from reporting idle, so we
+  // wait long enough for a full link queue of SETPARENT ops to drain instead.
+  localparam int DRAIN_CYCLES = 32;
+
   typedef enum logic [2:0] {
     IDLE,
     CLEARING,
@@ -53,7 +56,7 @@ module rfu_top_control
   } state_t;
 
   state_t      state;
-  logic [2:0]  quiet;
+  logic [5:0]  quiet;
   logic        settled;
   logic        finish;
   logic        drained;
@@ -65,8 +68,8 @@ module rfu_top_control
   logic        flag_over;
   logic        flag_start;
   logic        index_valid;
-  logic [INDEX_BITS-1:0] first_index;
   logic        error_found;
+  logic [INDEX_BITS-1:0] first_index;
   logic [INDEX_BITS-1:0] error_index;
 
   assign start = tl_start & ~tl_busy;
@@ -80,13 +83,13 @@ module rfu_top_control
       quiet <= '0;
     end else if (~settled | ((state != RUNNING) & (state != DRAINING)) | finish | drained | abort) begin
       quiet <= '0;
-    end else if (quiet != 3'(QUIET_CYCLES - 1)) begin
-      quiet <= quiet + 3'd1;
+    end else if (quiet != 6'(DRAIN_CYCLES - 1)) begin
+      quiet <= quiet + 6'd1;
     end
   end
 
-  assign finish = (state == RUNNING) & ~abort & settled & (quiet == 3'(QUIET_CYCLES - 1));
-  assign drained = (state == DRAINING) & settled & (quiet == 3'(QUIET_CYCLES - 1));
+  assign finish = (state == RUNNING) & ~abort & settled & (quiet >= 6'(QUIET_CYCLES - 1));
+  assign drained = (state == DRAINING) & settled & (quiet == 6'(DRAIN_CYCLES - 1));
 
   assign open_next = ((state == CLEARING) | (state == RUNNING)) & ~abort & ~finish;
   assign run = (state == RUNNING);

@@ -1,9 +1,8 @@
 // Contexts and landing increments
 // A leaf commit in slice s becomes an increment on source s of its parent's
-// slice. An evaluation's context collects the commit tokens of N's link word
-// and, after a rotation, of Y'. Then N's increment goes on source 4 of its
-// parent's slice, one per slice and cycle, and the context is freed. Node 0
-// has no parent, so its landing sets root_landed instead.
+// slice. A context waits for the commit tokens of N's link word and, after a
+// rotation, of Y', then sends N's increment on source 4 of the parent's slice
+// (one per slice and cycle) and is freed. Node 0 sets root_landed instead.
 module rfu_top_increments
   import rfu_pkg::*;
 (
@@ -14,7 +13,7 @@ module rfu_top_increments
   input  logic                          issue_valid,
   input  logic [CTX_BITS-1:0]           issue_ctx,
   input  logic [INDEX_BITS-1:0]         issue_index,
-  input  logic [LINK_BITS-1:0]          issue_link,
+  input  logic [INDEX_BITS-1:0]         issue_parent,
 
   input  logic                          res_valid,
   input  logic [CTX_BITS-1:0]           res_ctx,
@@ -124,7 +123,7 @@ module rfu_top_increments
       end
       if (issue_valid & (issue_ctx == CTX_BITS'(c))) begin
         is_root[c] <= (issue_index == '0);
-        parent[c] <= issue_link[LINK_PARENT_LSB +: INDEX_BITS];
+        parent[c] <= issue_parent;
       end
     end
   end

@@ -68,12 +68,18 @@ module rfu_top_issue
     end
   end
 
-  // Lowest free operand set
+  // Lowest free operand set. The evaluator has copied a set out when it
+  // reports it free, so the set can be reused in that cycle.
   always_comb begin
+    logic [OPERAND_SETS-1:0] set_open;
+    set_open = ~set_busy;
+    if (set_free) begin
+      set_open[set_free_id] = 1'b1;
+    end
     set_found = 1'b0;
     set_pick = '0;
     for (int k = OPERAND_SETS - 1; k >= 0; k--) begin
-      if (~set_busy[k]) begin
+      if (set_open[k]) begin
         set_found = 1'b1;
         set_pick = SET_BITS'(k);
       end

@@ -1,6 +1,8 @@
 // Output stage
 // Takes the slices' records round robin into the east-port flop, at most one
-// a cycle, whenever that flop is empty or being read.
+// a cycle, whenever that flop is empty or being read. A rotation makes up to
+// four records at once, and the evaluated node's own record sets the latency,
+// so a slice that has just received an NLINK goes ahead for a few cycles.
 module rfu_top_output
   import rfu_pkg::*;
 (
@@ -13,6 +15,7 @@ module rfu_top_output
   input  logic [4*BOX_BITS-1:0]         rec_box,
   input  logic [4*LINK_BITS-1:0]        rec_link,
   output logic [3:0]                    rec_take,
+  input  logic [3:0]                    nlink_sent,
 
   output logic                          out_valid,
   input  logic                          out_ready,
@@ -23,19 +26,45 @@ module rfu_top_output
   output logic                          empty
 );
 
+  // An NLINK on the lane flop in cycle c gives its record in cycle c + 4. We
+  // keep the preference three cycles longer for a link queue that is busy.
+  localparam int URGENT_CYCLES = 7;
+
   logic [1:0] last_slice;
+  logic [3:0] eligible;
+  logic [3:0] urgent;
+  logic [2:0] urgent_count [4];
   logic       found;
   logic [1:0] pick;
   logic       load;
 
-  // Round robin, skipping a slice in the cycle after its take
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (rst) begin
+        urgent_count[s] <= '0;
+      end else if (nlink_sent[s]) begin
+        urgent_count[s] <= 3'(URGENT_CYCLES);
+      end else if (urgent_count[s] != 3'd0) begin
+        urgent_count[s] <= urgent_count[s] - 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      eligible[s] = rec_valid[s] & ~rec_take[s];
+      urgent[s] = eligible[s] & (urgent_count[s] != 3'd0);
+    end
+  end
+
+  // Round robin, urgent slices first, skipping a slice in the cycle after its take
   always_comb begin
     found = 1'b0;
     pick = '0;
     for (int k = 4; k >= 1; k--) begin
       logic [1:0] s;
       s = last_slice + 2'(k);
-      if (rec_valid[s] & ~rec_take[s]) begin
+      if (urgent[s] | (eligible[s] & ~(|urgent))) begin
         found = 1'b1;
         pick = s;
       end

@@ -1,10 +1,8 @@
 // Fetch sequencer and read lanes
-// Keeps, per operand set, the reads still to be sent: L and R (box and link)
-// from the issue flops, and with rotations enabled the box reads of an
-// internal child's two children as soon as that child's link word comes back
-// on a read lane. Each slice gets at most one request a cycle, from a request
-// flop, and only after it showed room. Read data from the slices is
-// registered here and drives the evaluator's lanes.
+// We read L and R (box and link) for every issued node and, with rotations
+// enabled, the boxes of an internal child's children as soon as its link word
+// comes back on a read lane. Each slice gets at most one request a cycle from
+// its request flop, and reads that cannot go at once wait per operand set.
 module rfu_top_sequencer
   import rfu_pkg::*;
 (
@@ -14,7 +12,8 @@ module rfu_top_sequencer
 
   input  logic                          issue_valid,
   input  logic [SET_BITS-1:0]           issue_set,
-  input  logic [LINK_BITS-1:0]          issue_link,
+  input  logic [INDEX_BITS-1:0]         issue_left,
+  input  logic [INDEX_BITS-1:0]         issue_right,
 
   output logic [3:0]                    rd_valid_in,
   output logic [4*ADDR_BITS-1:0]        rd_addr,
@@ -38,98 +37,131 @@ module rfu_top_sequencer
 
   localparam int SLOTS = 6;
   localparam int ENTRIES = OPERAND_SETS * SLOTS;
+  localparam int FRESH = 2 + 4 * 2;
 
-  // Entry set * SLOTS + slot
-  logic [ENTRIES-1:0]                 pending;
-  logic [INDEX_BITS-1:0]              target [ENTRIES];
-  logic [ENTRIES-1:0]                 fresh;
-  logic [INDEX_BITS-1:0]              fresh_target [ENTRIES];
-  logic [ENTRIES-1:0]                 wanted;
-  logic [INDEX_BITS-1:0]              wanted_target [ENTRIES];
-  logic [ENTRIES-1:0]                 sent;
-  logic [3:0]                         request;
-  logic [ADDR_BITS-1:0]               request_addr [4];
-  logic [TAG_BITS-1:0]                request_tag [4];
+  // Reads that could not go at once, entry set * SLOTS + slot
+  logic [ENTRIES-1:0]    pending;
+  logic [ADDR_BITS-1:0]  pending_addr [ENTRIES];
+  logic [3:0]            pending_slice [ENTRIES];
 
-  // New reads: L and R at issue, grandchildren from returning link words
+  // New reads this cycle: L and R from the issue flops, then two per lane.
+  // A grandchild link of 0 is never read, because the evaluator does not wait
+  // for it and a late answer could land in the next owner of the set.
+  logic [FRESH-1:0]      fresh;
+  logic [INDEX_BITS-1:0] fresh_target [FRESH];
+  logic [TAG_BITS-1:0]   fresh_tag [FRESH];
+
+  logic [ENTRIES-1:0]    sent;
+  logic [FRESH-1:0]      fresh_sent;
+  logic [3:0]            request;
+  logic [ADDR_BITS-1:0]  request_addr [4];
+  logic [TAG_BITS-1:0]   request_tag [4];
+
   always_comb begin
-    fresh = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      fresh_target[e] = '0;
-    end
-
-    if (issue_valid) begin
-      fresh[issue_set * SLOTS + SLOT_L] = 1'b1;
-      fresh_target[issue_set * SLOTS + SLOT_L] = issue_link[LINK_CHILD0_LSB +: INDEX_BITS];
-      fresh[issue_set * SLOTS + SLOT_R] = 1'b1;
-      fresh_target[issue_set * SLOTS + SLOT_R] = issue_link[LINK_CHILD1_LSB +: INDEX_BITS];
-    end
-
+    fresh[0] = issue_valid;
+    fresh_target[0] = issue_left;
+    fresh_tag[0] = {issue_set, SLOT_L};
+    fresh[1] = issue_valid;
+    fresh_target[1] = issue_right;
+    fresh_tag[1] = {issue_set, SLOT_R};
     for (int s = 0; s < 4; s++) begin
       logic [TAG_BITS-1:0]   tag;
       logic [INDEX_BITS-1:0] child0;
       logic [INDEX_BITS-1:0] child1;
-      logic [SET_BITS-1:0]   set;
-      int                    first;
+      logic                  link_back;
+      logic [SLOT_BITS-1:0]  first;
       tag = lane_tag[s * TAG_BITS +: TAG_BITS];
       child0 = lane_link[s * LINK_BITS + LINK_CHILD0_LSB +: INDEX_BITS];
       child1 = lane_link[s * LINK_BITS + LINK_CHILD1_LSB +: INDEX_BITS];
-      set = tag[SLOT_BITS +: SET_BITS];
-      first = (tag[SLOT_BITS-1:0] == SLOT_L) ? int'(SLOT_LL) : int'(SLOT_RL);
-      if (rotate_enable & lane_valid[s] & (tag[SLOT_BITS-1:1] == 2'b00) & ((child0 != '0) | (child1 != '0))) begin
-        fresh[set * SLOTS + first] = 1'b1;
-        fresh_target[set * SLOTS + first] = child0;
-        fresh[set * SLOTS + first + 1] = 1'b1;
-        fresh_target[set * SLOTS + first + 1] = child1;
-      end
+      link_back = rotate_enable & lane_valid[s] & (tag[SLOT_BITS-1:1] == 2'b00);
+      first = (tag[SLOT_BITS-1:0] == SLOT_L) ? SLOT_LL : SLOT_RL;
+      fresh[2 + 2 * s] = link_back & (child0 != '0);
+      fresh_target[2 + 2 * s] = child0;
+      fresh_tag[2 + 2 * s] = {tag[SLOT_BITS +: SET_BITS], first};
+      fresh[3 + 2 * s] = link_back & (child1 != '0);
+      fresh_target[3 + 2 * s] = child1;
+      fresh_tag[3 + 2 * s] = {tag[SLOT_BITS +: SET_BITS], first + SLOT_BITS'(1)};
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      wanted[e] = pending[e] | fresh[e];
-      wanted_target[e] = fresh[e] ? fresh_target[e] : target[e];
-    end
-  end
-
-  // Per slice pick, grandchildren ahead of L and R
+  // Per slice pick, waiting reads ahead of new ones. The two searches run
+  // side by side, so a returning link word reaches the request flop in one cycle.
   always_comb begin
     sent = '0;
-    request = '0;
+    fresh_sent = '0;
     for (int p = 0; p < 4; p++) begin
-      logic found;
-      found = 1'b0;
-      request_addr[p] = '0;
-      request_tag[p] = '0;
-      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-        for (int k = 0; k < OPERAND_SETS; k++) begin
-          if (~found & wanted[k * SLOTS + slot] & (wanted_target[k * SLOTS + slot][1:0] == 2'(p))) begin
-            found = 1'b1;
-            request_addr[p] = wanted_target[k * SLOTS + slot][INDEX_BITS-1:2];
-            request_tag[p] = {SET_BITS'(k), SLOT_BITS'(slot)};
-            if (rd_room[p]) begin
-              sent[k * SLOTS + slot] = 1'b1;
-            end
-          end
+      logic                 waiting_found;
+      logic [ADDR_BITS-1:0] waiting_addr;
+      logic [TAG_BITS-1:0]  waiting_tag;
+      logic [ENTRIES-1:0]   waiting_pick;
+      logic                 fresh_found;
+      logic [ADDR_BITS-1:0] fresh_addr;
+      logic [TAG_BITS-1:0]  new_tag;
+      logic [FRESH-1:0]     fresh_pick;
+
+      waiting_found = 1'b0;
+      waiting_addr = '0;
+      waiting_tag = '0;
+      waiting_pick = '0;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (pending[e] & pending_slice[e][p]) begin
+          waiting_found = 1'b1;
+          waiting_addr = pending_addr[e];
+          waiting_tag = {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)};
+          waiting_pick = ENTRIES'(1) << e;
         end
       end
-      request[p] = found & rd_room[p];
+
+      fresh_found = 1'b0;
+      fresh_addr = '0;
+      new_tag = '0;
+      fresh_pick = '0;
+      for (int f = FRESH - 1; f >= 0; f--) begin
+        if (fresh[f] & (fresh_target[f][1:0] == 2'(p))) begin
+          fresh_found = 1'b1;
+          fresh_addr = fresh_target[f][INDEX_BITS-1:2];
+          new_tag = fresh_tag[f];
+          fresh_pick = FRESH'(1) << f;
+        end
+      end
+
+      request[p] = rd_room[p] & (waiting_found | fresh_found);
+      request_addr[p] = waiting_found ? waiting_addr : fresh_addr;
+      request_tag[p] = waiting_found ? waiting_tag : new_tag;
+      if (rd_room[p] & waiting_found) begin
+        sent = sent | waiting_pick;
+      end
+      if (rd_room[p] & ~waiting_found) begin
+        fresh_sent = fresh_sent | fresh_pick;
+      end
     end
   end
 
-  // Pending reads
+  // New reads that did not go wait in their entry
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
     end else begin
-      pending <= wanted & ~sent;
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic stored;
+        stored = 1'b0;
+        for (int f = 0; f < FRESH; f++) begin
+          if (fresh[f] & ~fresh_sent[f] & (fresh_tag[f] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)})) begin
+            stored = 1'b1;
+          end
+        end
+        pending[e] <= (pending[e] & ~sent[e]) | stored;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (fresh[e]) begin
-        target[e] <= fresh_target[e];
+    for (int f = 0; f < FRESH; f++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (fresh[f] & ~fresh_sent[f] & (fresh_tag[f] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)})) begin
+          pending_addr[e] <= fresh_target[f][INDEX_BITS-1:2];
+          pending_slice[e] <= 4'b0001 << fresh_target[f][1:0];
+        end
       end
     end
   end

@@ -67,25 +67,25 @@ module rfu_top_write_lanes
   result_t             incoming;
   result_t             queue [DEPTH];
   result_t             head;
-  logic [1:0]          read_ptr;
-  logic [1:0]          write_ptr;
   logic [2:0]          count;
-  logic [2:0]          count_next;
   logic [3:0]          head_sent;
-  logic [3:0]          head_sent_next;
   logic                head_valid;
   logic [3:0]          done_before;
+  logic [3:0]          waiting;
+  logic [3:0]          first;
+  logic [3:0]          clear;
   logic [3:0]          go;
   logic [3:0]          lane_used;
+  logic [3:0]          lane_wanted;
   logic                complete;
   logic                push;
   logic                pop;
   logic [1:0]          op_slice [4];
   logic [3:0]          op_needed;
+  logic [3:0]          op_ready;
   logic [3:0]          nbox_lane;
   logic [CONTEXTS-1:0] nbox_sent;
   logic [2:0]          in_flight;
-  logic [2:0]          in_flight_next;
 
   assign incoming = '{
     ctx: res_ctx,
@@ -102,7 +102,7 @@ module rfu_top_write_lanes
 
   // Oldest result, or the arriving one when the queue is empty
   assign head_valid = (count != 3'd0) | res_valid;
-  assign head = (count != 3'd0) ? queue[read_ptr] : incoming;
+  assign head = (count != 3'd0) ? queue[0] : incoming;
   assign done_before = (count != 3'd0) ? head_sent : 4'b0000;
 
   assign op_slice[0] = head.n_index[1:0];
@@ -117,70 +117,65 @@ module rfu_top_write_lanes
     end
   end
 
-  // Ops leave strictly in order, several in one cycle when their lanes differ
+  // Ops leave in order, several in one cycle when their lanes differ. An op
+  // is clear when it has gone or can go now with no earlier op on its lane,
+  // and it goes when it and every op before it are clear.
   always_comb begin
-    logic blocked;
-    blocked = ~head_valid;
-    go = '0;
-    lane_used = '0;
     for (int k = 0; k < 4; k++) begin
-      if (op_needed[k] & ~done_before[k]) begin
-        if (~blocked & wr_room[op_slice[k]] & ~nbox_lane[op_slice[k]] & ~lane_used[op_slice[k]] & ((k != 0) | nbox_sent[head.ctx])) begin
-          go[k] = 1'b1;
-          lane_used[op_slice[k]] = 1'b1;
-        end else begin
-          blocked = 1'b1;
-        end
+      logic conflict;
+      waiting[k] = head_valid & op_needed[k] & ~done_before[k];
+      op_ready[k] = wr_room[op_slice[k]] & ~nbox_lane[op_slice[k]] & ((k != 0) | nbox_sent[head.ctx]);
+      conflict = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        conflict = conflict | (waiting[j] & (op_slice[j] == op_slice[k]));
       end
+      first[k] = waiting[k] & ~conflict;
+      clear[k] = ~waiting[k] | (op_ready[k] & ~conflict);
     end
-    complete = head_valid & ~blocked;
+    for (int k = 0; k < 4; k++) begin
+      go[k] = waiting[k] & (&(clear | ~4'((5'd1 << (k + 1)) - 5'd1)));
+    end
+    complete = head_valid & (&clear);
   end
 
-  // Queue bookkeeping
+  always_comb begin
+    lane_used = '0;
+    lane_wanted = '0;
+    for (int k = 0; k < 4; k++) begin
+      lane_used[op_slice[k]] = lane_used[op_slice[k]] | go[k];
+      lane_wanted[op_slice[k]] = lane_wanted[op_slice[k]] | waiting[k];
+    end
+  end
+
+  // Queue with its head in entry 0
   assign push = res_valid & ((count != 3'd0) | ~complete);
   assign pop = (count != 3'd0) & complete;
 
-  always_comb begin
-    count_next = count;
-    if (push & ~pop) begin
-      count_next = count + 3'd1;
-    end
-    if (pop & ~push) begin
-      count_next = count - 3'd1;
-    end
-  end
-
-  always_comb begin
-    head_sent_next = 4'b0000;
-    if ((count != 3'd0) & ~complete) begin
-      head_sent_next = done_before | go;
-    end
-    if ((count == 3'd0) & res_valid & ~complete) begin
-      head_sent_next = go;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_ptr <= '0;
-      write_ptr <= '0;
       count <= '0;
       head_sent <= '0;
     end else begin
-      count <= count_next;
-      head_sent <= head_sent_next;
-      if (push) begin
-        write_ptr <= write_ptr + 2'd1;
-      end
-      if (pop) begin
-        read_ptr <= read_ptr + 2'd1;
+      count <= count + 3'(push) - 3'(pop);
+      if (complete) begin
+        head_sent <= '0;
+      end else if (head_valid) begin
+        head_sent <= done_before | go;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_ptr] <= incoming;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (pop & (3'(e) < count)) begin
+        if (push & (3'(e + 1) == count)) begin
+          queue[e] <= incoming;
+        end else if (e < DEPTH - 1) begin
+          queue[e] <= queue[(e + 1) % DEPTH];
+        end
+      end else if (push & (3'(e) == count)) begin
+        queue[e] <= incoming;
+      end
     end
   end
 
@@ -198,10 +193,11 @@ module rfu_top_write_lanes
     end
   end
 
-  // Input record where the lane is free
-  assign record_pop = record_valid & wr_room[record_slice] & ~nbox_lane[record_slice] & ~lane_used[record_slice];
+  // An input record never takes a lane that a result op still wants
+  assign record_pop = record_valid & wr_room[record_slice] & ~nbox_lane[record_slice] & ~lane_wanted[record_slice];
 
-  // Lane flops
+  // Lane flops. The payload follows the first op that wants each lane, so its
+  // select does not wait for the room and order checks. Only the valid does.
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid <= '0;
@@ -219,28 +215,28 @@ module rfu_top_write_lanes
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= nbox_index[INDEX_BITS-1:2];
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= nbox_ctx;
         wr_box[s * BOX_BITS +: BOX_BITS] <= nbox_box;
-      end else if (go[0] & (op_slice[0] == 2'(s))) begin
+      end else if (first[0] & (op_slice[0] == 2'(s))) begin
         wr_kind[s * 3 +: 3] <= OP_NLINK;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.n_index[INDEX_BITS-1:2];
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
         wr_link[s * LINK_BITS +: LINK_BITS] <= head.n_link;
-      end else if (go[1] & (op_slice[1] == 2'(s))) begin
+      end else if (first[1] & (op_slice[1] == 2'(s))) begin
         wr_kind[s * 3 +: 3] <= OP_FULL;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.y_index[INDEX_BITS-1:2];
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
         wr_box[s * BOX_BITS +: BOX_BITS] <= head.y_box;
         wr_link[s * LINK_BITS +: LINK_BITS] <= head.y_link;
-      end else if (go[2] & (op_slice[2] == 2'(s))) begin
+      end else if (first[2] & (op_slice[2] == 2'(s))) begin
         wr_kind[s * 3 +: 3] <= OP_LINK;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.x_index[INDEX_BITS-1:2];
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
         wr_link[s * LINK_BITS +: LINK_BITS] <= head.x_link;
-      end else if (go[3] & (op_slice[3] == 2'(s))) begin
+      end else if (first[3] & (op_slice[3] == 2'(s))) begin
         wr_kind[s * 3 +: 3] <= OP_SETPARENT;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.g_index[INDEX_BITS-1:2];
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
         wr_link[s * LINK_BITS +: LINK_BITS] <= LINK_BITS'(head.n_index);
-      end else if (record_pop & (record_slice == 2'(s))) begin
+      end else if (record_valid & (record_slice == 2'(s))) begin
         wr_kind[s * 3 +: 3] <= record_kind;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= record_addr;
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= '0;
@@ -250,25 +246,23 @@ module rfu_top_write_lanes
     end
   end
 
-  // Launches whose results are still to come
-  always_comb begin
-    in_flight_next = in_flight;
-    if (launch & ~res_valid) begin
-      in_flight_next = in_flight + 3'd1;
-    end
-    if (res_valid & ~launch) begin
-      in_flight_next = in_flight - 3'd1;
-    end
-  end
+  logic       launch_unseen;
+  logic [3:0] credit_used;
 
-  // A launch allowed in this cycle may not have shown yet, so count it too.
+  assign launch_unseen = launch_allow & ~launch;
+  assign credit_used = {1'b0, count} + {1'b0, in_flight} + 4'(launch) + 4'(launch_unseen);
+
+  // Launch credit: results queued or still to come, including a launch that
+  // shows now and one that the evaluator may start in this cycle, which it
+  // can only when none shows now, since it launches at most every second
+  // cycle. A result that leaves the head in this cycle frees its place.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
       launch_allow <= 1'b0;
     end else begin
-      in_flight <= in_flight_next;
-      launch_allow <= ({1'b0, count_next} + {1'b0, in_flight_next} + {3'b000, launch_allow}) < 4'(DEPTH);
+      in_flight <= in_flight + 3'(launch) - 3'(res_valid);
+      launch_allow <= (credit_used < 4'(DEPTH)) | (complete & (credit_used == 4'(DEPTH)));
     end
   end
 

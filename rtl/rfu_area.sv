@@ -1,0 +1,568 @@
+// Surface area of one box, four register stages
+//
+// Stage 1 forms each extent on two paths: a far path (alignment shift, then
+// add or subtract with the rounding constant for both possible leading-bit
+// positions) and a near path (subtraction of nearly equal values, leading-zero
+// count, normalize shift, round up). Stage 2 picks the path and multiplies the
+// extents, stage 3 rounds the products and forms s1, and stage 4 adds the third
+// product and rounds straight to bfloat16. Exponent differences are computed
+// one stage ahead of the significands that need them.
+module rfu_area (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_valid,
+  input  logic [191:0] in_box,
+  output logic         out_valid,
+  output logic [15:0]  out_area
+);
+
+  localparam logic [15:0] AREA_NAN = 16'h7fc0;
+  localparam logic [15:0] AREA_INF = 16'h7f80;
+
+  function automatic logic [4:0] trailing_zeros24(input logic [23:0] value);
+    logic [4:0] count;
+    count = 5'd24;
+    for (int bit_index = 23; bit_index >= 0; bit_index--) begin
+      if (value[bit_index]) begin
+        count = 5'(bit_index);
+      end
+    end
+    return count;
+  endfunction
+
+  // Right shift of a 12-bit significand, sticky of the lost bits in bit 12
+  function automatic logic [12:0] shift_sticky12(input logic [11:0] value, input logic [7:0] amount);
+    logic [11:0] shifted;
+    logic lost;
+    shifted = value;
+    lost = 1'b0;
+    for (int stage = 0; stage < 4; stage++) begin
+      if (amount[stage]) begin
+        lost = lost | (|(shifted & ((12'd1 << (1 << stage)) - 12'd1)));
+        shifted = shifted >> (1 << stage);
+      end
+    end
+    if (|amount[7:4]) begin
+      lost = |value;
+      shifted = '0;
+    end
+    return {lost, shifted};
+  endfunction
+
+  function automatic logic [4:0] leading_zeros25(input logic [24:0] value);
+    logic [4:0] count;
+    count = 5'd25;
+    for (int bit_index = 0; bit_index < 25; bit_index++) begin
+      if (value[bit_index]) begin
+        count = 5'(24 - bit_index);
+      end
+    end
+    return count;
+  endfunction
+
+  // Stage valids
+  logic valid1;
+  logic valid2;
+  logic valid3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      valid1 <= in_valid;
+      valid2 <= valid1;
+      valid3 <= valid2;
+      out_valid <= valid3;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: extents
+
+  logic [2:0] field_nan;
+  logic [2:0] axis_inverted;
+
+  logic [11:0] far_man_lo_d [3];
+  logic [11:0] far_man_hi_d [3];
+  logic [8:0]  far_exp_lo_d [3];
+  logic [8:0]  far_exp_hi_d [3];
+  logic        far_upper_d  [3];
+  logic        far_edge_d   [3];
+  logic [11:0] near_man_d  [3];
+  logic [9:0]  near_exp_d  [3];
+  logic        near_tiny_d [3];
+  logic        use_near_d  [3];
+  logic        ext_zero_d  [3];
+  logic        ext_inf_d   [3];
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_extent
+    logic [31:0] low;
+    logic [31:0] high;
+    logic        low_sign;
+    logic        high_sign;
+    logic [7:0]  low_exp;
+    logic [7:0]  high_exp;
+    logic        low_zero;
+    logic        high_zero;
+    logic        low_inf;
+    logic        high_inf;
+    logic [23:0] low_man;
+    logic [23:0] high_man;
+    logic        mag_below;
+    logic        mag_above;
+    logic        subtract;
+    logic [8:0]  high_minus_low;
+    logic [8:0]  low_minus_high;
+    logic        low_is_big;
+    logic [23:0] big_man;
+    logic [7:0]  big_scale;
+    logic [8:0]  big_scale_down;
+    logic [8:0]  big_scale_up;
+    logic        low_lost;
+    logic        high_lost;
+    logic [26:0] low_shifted;
+    logic [26:0] high_shifted;
+    logic [26:0] low_aligned;
+    logic [26:0] high_aligned;
+    logic [9:0]  low_lost_limit;
+    logic [9:0]  high_lost_limit;
+    logic [26:0] small_aligned;
+    logic [28:0] far_a;
+    logic [28:0] far_b;
+    logic [28:0] far_round_lo;
+    logic [28:0] far_round_hi;
+    logic [23:0] near_big;
+    logic [23:0] near_small;
+    logic [7:0]  near_scale;
+    logic        near_one;
+    logic [24:0] near_diff0;
+    logic [24:0] near_diff1;
+    logic [24:0] near_diff;
+    logic [4:0]  near_zeros;
+    logic [24:0] near_norm;
+    logic        near_lost;
+    logic        unused_low_bits;
+
+    assign unused_low_bits = ^{far_round_lo[14:0], far_round_hi[15:0], near_norm[13:0]};
+    assign low = in_box[axis*32 +: 32];
+    assign high = in_box[(axis+3)*32 +: 32];
+
+    // Field decode. A subnormal significand is shifted up one place so that
+    // the raw exponent field serves as the scale of every value.
+    always_comb begin
+      low_sign = low[31];
+      high_sign = high[31];
+      low_exp = low[30:23];
+      high_exp = high[30:23];
+      low_zero = low[30:0] == 31'd0;
+      high_zero = high[30:0] == 31'd0;
+      low_inf = low_exp == 8'hff;
+      high_inf = high_exp == 8'hff;
+      low_man = (low_exp == 8'd0) ? {low[22:0], 1'b0} : {1'b1, low[22:0]};
+      high_man = (high_exp == 8'd0) ? {high[22:0], 1'b0} : {1'b1, high[22:0]};
+    end
+
+    // Order and special cases
+    always_comb begin
+      mag_below = high[30:0] < low[30:0];
+      mag_above = high[30:0] > low[30:0];
+      field_nan[axis] = (low_inf & (low[22:0] != 23'd0)) | (high_inf & (high[22:0] != 23'd0));
+      axis_inverted[axis] = (high_sign & ~low_sign & ~(low_zero & high_zero))
+                          | (~high_sign & ~low_sign & mag_below)
+                          | (high_sign & low_sign & mag_above);
+      ext_zero_d[axis] = (high == low) | (low_zero & high_zero);
+      ext_inf_d[axis] = low_inf | high_inf;
+    end
+
+    // Operand order. With equal signs the larger magnitude is known from the
+    // sign alone, because an inverted axis is discarded.
+    always_comb begin
+      subtract = high_sign == low_sign;
+      high_minus_low = {1'b0, high_exp} - {1'b0, low_exp};
+      low_minus_high = {1'b0, low_exp} - {1'b0, high_exp};
+      low_is_big = subtract ? high_sign : high_minus_low[8];
+      big_man = low_is_big ? low_man : high_man;
+      big_scale = low_is_big ? low_exp : high_exp;
+      big_scale_down = {1'b0, big_scale} - 9'd1;
+      big_scale_up = {1'b0, big_scale} + 9'd1;
+    end
+
+    // Far path. Both alignments are formed before the order is known, and
+    // for a subtraction the operand is inverted before the shift, which then
+    // fills with ones. The bits shifted out are jammed into bit 0, and whether
+    // there are any is decided from the trailing zeros, away from the shifter.
+    // The rounding constant for each possible leading position goes into its
+    // own adder. Stage 2 takes the upper result when the lower one carried
+    // into the next binade.
+    always_comb begin
+      low_lost_limit = {2'd0, low_exp} + {5'd0, trailing_zeros24(low_man)} + 10'd3;
+      high_lost_limit = {2'd0, high_exp} + {5'd0, trailing_zeros24(high_man)} + 10'd3;
+      low_lost = ~low_zero & (low_lost_limit < {2'd0, high_exp});
+      high_lost = ~high_zero & (high_lost_limit < {2'd0, low_exp});
+      low_shifted = 27'($signed({subtract, low_man ^ {24{subtract}}, {3{subtract}}}) >>> high_minus_low[7:0]);
+      high_shifted = 27'($signed({subtract, high_man ^ {24{subtract}}, {3{subtract}}}) >>> low_minus_high[7:0]);
+      low_aligned = {low_shifted[26:1], subtract ? (low_shifted[0] & ~low_lost) : (low_shifted[0] | low_lost)};
+      high_aligned = {high_shifted[26:1], subtract ? (high_shifted[0] & ~high_lost) : (high_shifted[0] | high_lost)};
+      small_aligned = low_is_big ? high_aligned : low_aligned;
+      far_a = {2'd0, big_man, 3'd0};
+      far_b = {{2{subtract}}, small_aligned};
+      far_round_lo = far_a + far_b + (subtract ? 29'h0000_8000 : 29'h0000_ffff);
+      far_round_hi = far_a + far_b + (subtract ? 29'h0001_0000 : 29'h0001_ffff);
+      if (subtract) begin
+        far_upper_d[axis] = far_round_lo[27] | far_round_lo[26];
+        far_man_lo_d[axis] = far_round_lo[26:15];
+        far_man_hi_d[axis] = far_round_hi[27:16];
+        far_exp_lo_d[axis] = big_scale_down;
+        far_exp_hi_d[axis] = {1'b0, big_scale};
+      end else begin
+        far_upper_d[axis] = far_round_lo[28] | far_round_lo[27];
+        far_man_lo_d[axis] = far_round_lo[27:16];
+        far_man_hi_d[axis] = far_round_hi[28:17];
+        far_exp_lo_d[axis] = {1'b0, big_scale};
+        far_exp_hi_d[axis] = big_scale_up;
+      end
+      far_edge_d[axis] = big_scale == {7'd0, subtract};
+    end
+
+    // Near path: equal signs and scales at most one apart
+    always_comb begin
+      near_big = high_sign ? low_man : high_man;
+      near_small = high_sign ? high_man : low_man;
+      near_scale = high_sign ? low_exp : high_exp;
+      near_one = high_sign ? (low_minus_high == 9'd1) : (high_minus_low == 9'd1);
+      near_diff0 = {near_big, 1'b0} - {near_small, 1'b0};
+      near_diff1 = {near_big, 1'b0} - {1'b0, near_small};
+      near_diff = near_one ? near_diff1 : near_diff0;
+      near_zeros = leading_zeros25(near_diff);
+      near_norm = near_diff << near_zeros;
+      near_lost = |(near_diff & (25'h1ffffff >> ({1'b0, near_zeros} + 6'd11)));
+      near_man_d[axis] = {1'b0, near_norm[24:14]} + {11'd0, near_lost};
+      near_exp_d[axis] = {2'd0, near_scale} - {5'd0, near_zeros};
+      near_tiny_d[axis] = near_exp_d[axis][9] | (near_exp_d[axis] == 10'd0);
+      use_near_d[axis] = subtract & ((high_sign ? low_minus_high[7:1] : high_minus_low[7:1]) == 7'd0);
+    end
+  end
+
+  logic        box_nan1;
+  logic        box_empty1;
+  logic [11:0] far_man_lo [3];
+  logic [11:0] far_man_hi [3];
+  logic [8:0]  far_exp_lo [3];
+  logic [8:0]  far_exp_hi [3];
+  logic        far_upper  [3];
+  logic        far_edge   [3];
+  logic [11:0] near_man [3];
+  logic [9:0]  near_exp [3];
+  logic        near_tiny [3];
+  logic        use_near [3];
+  logic        ext_zero [3];
+  logic        ext_inf  [3];
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      box_nan1 <= |field_nan;
+      box_empty1 <= |axis_inverted;
+      for (int axis = 0; axis < 3; axis++) begin
+        far_man_lo[axis] <= far_man_lo_d[axis];
+        far_man_hi[axis] <= far_man_hi_d[axis];
+        far_exp_lo[axis] <= far_exp_lo_d[axis];
+        far_exp_hi[axis] <= far_exp_hi_d[axis];
+        far_upper[axis] <= far_upper_d[axis];
+        far_edge[axis] <= far_edge_d[axis];
+        near_man[axis] <= near_man_d[axis];
+        near_exp[axis] <= near_exp_d[axis];
+        near_tiny[axis] <= near_tiny_d[axis];
+        use_near[axis] <= use_near_d[axis];
+        ext_zero[axis] <= ext_zero_d[axis];
+        ext_inf[axis] <= ext_inf_d[axis];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: path select, products xy, yz, zx
+
+  // Extent as significand in [1024, 2048] and exponent. The four sources
+  // are picked with a one-hot select formed from flops.
+  logic [11:0] extent_man [3];
+  logic [7:0]  extent_exp [3];
+  logic        extent_inf [3];
+
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      logic pick_near;
+      logic pick_hi;
+      logic pick_lo;
+      logic pick_tiny;
+      logic [9:0] exp_wide;
+      pick_near = use_near[axis] & ~near_tiny[axis];
+      pick_hi = ~use_near[axis] & far_upper[axis];
+      pick_lo = ~use_near[axis] & ~far_upper[axis] & ~far_edge[axis];
+      pick_tiny = ~(pick_near | pick_hi | pick_lo);
+      extent_man[axis] = ({12{pick_near}} & near_man[axis]) | ({12{pick_hi}} & far_man_hi[axis])
+                       | ({12{pick_lo}} & far_man_lo[axis]) | {1'b0, pick_tiny, 10'd0};
+      exp_wide = ({10{pick_near}} & near_exp[axis]) | ({10{pick_hi}} & {1'b0, far_exp_hi[axis]})
+               | ({10{pick_lo}} & {1'b0, far_exp_lo[axis]}) | {9'd0, pick_tiny};
+      extent_exp[axis] = exp_wide[7:0];
+      extent_inf[axis] = ~ext_zero[axis]
+                       & (ext_inf[axis] | (exp_wide > 10'd254) | ((exp_wide == 10'd254) & extent_man[axis][11]));
+    end
+  end
+
+  logic [22:0] prod_d      [3];
+  logic        prod_zero_d [3];
+  logic        prod_inf_d  [3];
+  logic [7:0]  term_exp0_d [3];
+  logic [7:0]  term_exp1_d [3];
+  logic        term_big0_d [3];
+  logic        term_big1_d [3];
+  logic        term_tiny0_d [3];
+  logic        term_tiny1_d [3];
+
+  always_comb begin
+    for (int first = 0; first < 3; first++) begin
+      logic [1:0] second;
+      logic [9:0] raw;
+      logic [9:0] raw_next;
+      second = (first == 2) ? 2'd0 : 2'(first + 1);
+      prod_d[first] = 23'(extent_man[first] * extent_man[second]);
+      prod_zero_d[first] = ext_zero[first] | ext_zero[second];
+      prod_inf_d[first] = ~prod_zero_d[first] & (extent_inf[first] | extent_inf[second]);
+      raw = {2'd0, extent_exp[first]} + {2'd0, extent_exp[second]} - 10'd127;
+      raw_next = raw + 10'd1;
+      // Exponent for an unshifted and a shifted product, zero as scale 0
+      term_exp0_d[first] = prod_zero_d[first] ? 8'd0 : (raw[9] | (raw == 10'd0)) ? 8'd1 : raw[7:0];
+      term_exp1_d[first] = prod_zero_d[first] ? 8'd0 : (raw_next[9] | (raw_next == 10'd0)) ? 8'd1 : raw_next[7:0];
+      term_big0_d[first] = ~prod_zero_d[first] & ~raw[9] & (raw > 10'd254);
+      term_big1_d[first] = ~prod_zero_d[first] & ~raw_next[9] & (raw_next > 10'd254);
+      term_tiny0_d[first] = raw[9] | (raw == 10'd0);
+      term_tiny1_d[first] = raw_next[9] | (raw_next == 10'd0);
+    end
+  end
+
+  // Alignment of xy and yz for each pair of product shifts
+  logic       pair_swap_d     [4];
+  logic [7:0] pair_distance_d [4];
+
+  always_comb begin
+    for (int shifts = 0; shifts < 4; shifts++) begin
+      logic [7:0] exp_xy;
+      logic [7:0] exp_yz;
+      logic [8:0] xy_minus_yz;
+      logic [7:0] yz_minus_xy;
+      exp_xy = shifts[0] ? term_exp1_d[0] : term_exp0_d[0];
+      exp_yz = shifts[1] ? term_exp1_d[1] : term_exp0_d[1];
+      xy_minus_yz = {1'b0, exp_xy} - {1'b0, exp_yz};
+      yz_minus_xy = exp_yz - exp_xy;
+      pair_swap_d[shifts] = xy_minus_yz[8];
+      pair_distance_d[shifts] = xy_minus_yz[8] ? yz_minus_xy : xy_minus_yz[7:0];
+    end
+  end
+
+  logic        box_nan2;
+  logic        box_empty2;
+  logic [22:0] prod       [3];
+  logic        prod_zero  [3];
+  logic        prod_inf   [3];
+  logic [7:0]  term_exp0  [3];
+  logic [7:0]  term_exp1  [3];
+  logic        term_big0  [3];
+  logic        term_big1  [3];
+  logic        term_tiny0 [3];
+  logic        term_tiny1 [3];
+  logic        pair_swap  [4];
+  logic [7:0]  pair_distance [4];
+
+  always_ff @(posedge clk) begin
+    if (valid1) begin
+      box_nan2 <= box_nan1;
+      box_empty2 <= box_empty1;
+      for (int index = 0; index < 3; index++) begin
+        prod[index] <= prod_d[index];
+        prod_zero[index] <= prod_zero_d[index];
+        prod_inf[index] <= prod_inf_d[index];
+        term_exp0[index] <= term_exp0_d[index];
+        term_exp1[index] <= term_exp1_d[index];
+        term_big0[index] <= term_big0_d[index];
+        term_big1[index] <= term_big1_d[index];
+        term_tiny0[index] <= term_tiny0_d[index];
+        term_tiny1[index] <= term_tiny1_d[index];
+      end
+      for (int shifts = 0; shifts < 4; shifts++) begin
+        pair_swap[shifts] <= pair_swap_d[shifts];
+        pair_distance[shifts] <= pair_distance_d[shifts];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: product rounding, first sum
+
+  logic [11:0] term_man [3];
+  logic [7:0]  term_exp [3];
+  logic        term_inf [3];
+  logic        term_shift [3];
+
+  // Rounded products: significand in [1024, 2048], zero as 0 with scale 0
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      logic [11:0] kept;
+      logic lost;
+      term_shift[index] = prod[index][22] | prod[index][21];
+      kept = term_shift[index] ? prod[index][22:11] : prod[index][21:10];
+      lost = term_shift[index] ? |prod[index][10:0] : |prod[index][9:0];
+      term_exp[index] = term_shift[index] ? term_exp1[index] : term_exp0[index];
+      if (prod_zero[index]) begin
+        term_man[index] = 12'd0;
+      end else if (term_shift[index] ? term_tiny1[index] : term_tiny0[index]) begin
+        term_man[index] = 12'h400;
+      end else begin
+        term_man[index] = kept + {11'd0, lost};
+      end
+      term_inf[index] = prod_inf[index] | (term_shift[index] ? term_big1[index] : term_big0[index])
+                      | (~prod_zero[index] & (term_exp[index] == 8'd254) & term_man[index][11]);
+    end
+  end
+
+  // s1 = RU11(xy + yz). Both roundings of the sum are formed, and the carry
+  // of the bit-0 rounding picks one.
+  logic        sum_swap;
+  logic [7:0]  sum_distance;
+  logic [11:0] sum_big;
+  logic [7:0]  sum_big_exp;
+  logic [12:0] sum_small;
+  logic [12:0] sum_round0;
+  logic [12:0] sum_round1;
+  logic        sum_carry;
+  logic [11:0] first_man_d;
+  logic [7:0]  first_exp_d;
+  logic        first_inf_d;
+
+  always_comb begin
+    sum_swap = pair_swap[{term_shift[1], term_shift[0]}];
+    sum_distance = pair_distance[{term_shift[1], term_shift[0]}];
+    sum_big = sum_swap ? term_man[1] : term_man[0];
+    sum_big_exp = sum_swap ? term_exp[1] : term_exp[0];
+    sum_small = shift_sticky12(sum_swap ? term_man[0] : term_man[1], sum_distance);
+    sum_round0 = {1'b0, sum_big} + {1'b0, sum_small[11:0]} + {12'd0, sum_small[12]};
+    sum_round1 = {1'b0, sum_big} + {1'b0, sum_small[11:0]} + {11'd0, sum_small[12], ~sum_small[12]};
+    sum_carry = sum_round0[12] | sum_round0[11];
+    first_man_d = sum_carry ? sum_round1[12:1] : sum_round0[11:0];
+    first_exp_d = sum_big_exp + {7'd0, sum_carry};
+    first_inf_d = term_inf[0] | term_inf[1]
+                | (sum_carry & ((sum_big_exp == 8'd254) | ((sum_big_exp == 8'd253) & sum_round1[12])));
+  end
+
+  // Exponent difference s1 - zx for stage 4, for either carry
+  logic [8:0] s1_minus_zx;
+  logic [7:0] zx_minus_s1;
+  logic [8:0] s1_next_minus_zx;
+  logic [7:0] zx_minus_s1_next;
+  logic       last_swap_d;
+  logic [7:0] last_distance_d;
+
+  always_comb begin
+    s1_minus_zx = {1'b0, sum_big_exp} - {1'b0, term_exp[2]};
+    zx_minus_s1 = term_exp[2] - sum_big_exp;
+    s1_next_minus_zx = {1'b0, sum_big_exp} + 9'd1 - {1'b0, term_exp[2]};
+    zx_minus_s1_next = term_exp[2] - sum_big_exp - 8'd1;
+    if (sum_carry) begin
+      last_swap_d = s1_next_minus_zx[8];
+      last_distance_d = s1_next_minus_zx[8] ? zx_minus_s1_next : s1_next_minus_zx[7:0];
+    end else begin
+      last_swap_d = s1_minus_zx[8];
+      last_distance_d = s1_minus_zx[8] ? zx_minus_s1 : s1_minus_zx[7:0];
+    end
+  end
+
+  logic        box_nan3;
+  logic        box_empty3;
+  logic        box_zero3;
+  logic [11:0] first_man;
+  logic [7:0]  first_exp;
+  logic        first_inf;
+  logic [11:0] third_man;
+  logic [7:0]  third_exp;
+  logic        third_inf;
+  logic        last_swap;
+  logic [7:0]  last_distance;
+
+  always_ff @(posedge clk) begin
+    if (valid2) begin
+      box_nan3 <= box_nan2;
+      box_empty3 <= box_empty2;
+      box_zero3 <= prod_zero[0] & prod_zero[1] & prod_zero[2];
+      first_man <= first_man_d;
+      first_exp <= first_exp_d;
+      first_inf <= first_inf_d;
+      third_man <= term_man[2];
+      third_exp <= term_exp[2];
+      third_inf <= term_inf[2];
+      last_swap <= last_swap_d;
+      last_distance <= last_distance_d;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: second sum, doubling and bfloat16 rounding. RU8 of the exact sum
+  // equals RU8 of its RU11, since the coarser grid is a subset of the finer.
+  // The rounding constant for each leading position has its own adder.
+
+  logic [11:0] last_big;
+  logic [7:0]  last_big_exp;
+  logic [12:0] last_small;
+  logic [13:0] last_round3;
+  logic [13:0] last_round4;
+  logic [13:0] last_round5;
+  logic [8:0]  last_kept;
+  logic [1:0]  last_lead;
+  logic [9:0]  last_exp;
+  logic [15:0] area_d;
+
+  always_comb begin
+    last_big = last_swap ? third_man : first_man;
+    last_big_exp = last_swap ? third_exp : first_exp;
+    last_small = shift_sticky12(last_swap ? first_man : third_man, last_distance);
+    last_round3 = {2'd0, last_big} + {2'd0, last_small[11:0]} + 14'd7 + {13'd0, last_small[12]};
+    last_round4 = {2'd0, last_big} + {2'd0, last_small[11:0]} + 14'd15 + {13'd0, last_small[12]};
+    last_round5 = {2'd0, last_big} + {2'd0, last_small[11:0]} + 14'd31 + {13'd0, last_small[12]};
+    if (last_round4[12]) begin
+      last_kept = last_round5[13:5];
+      last_lead = 2'd2;
+    end else if (last_round3[11]) begin
+      last_kept = last_round4[12:4];
+      last_lead = 2'd1;
+    end else begin
+      last_kept = last_round3[11:3];
+      last_lead = 2'd0;
+    end
+    last_exp = {2'd0, last_big_exp} + 10'd1 + {8'd0, last_lead} + {9'd0, last_kept[8]};
+    if (box_nan3) begin
+      area_d = AREA_NAN;
+    end else if (box_empty3) begin
+      area_d = 16'h0000;
+    end else if (first_inf | third_inf | (last_exp > 10'd254)) begin
+      area_d = AREA_INF;
+    end else if (box_zero3) begin
+      area_d = 16'h0000;
+    end else begin
+      area_d = {1'b0, last_exp[7:0], last_kept[8] ? 7'd0 : last_kept[6:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid3) begin
+      out_area <= area_d;
+    end
+  end
+
+  // Carries only
+  logic unused_round_bits;
+
+  assign unused_round_bits = ^{sum_round1[0], last_round3[13:12], last_round3[2:0], last_round4[13],
+                               last_round4[3:0], last_round5[4:0], last_kept[7]};
+
+endmodule

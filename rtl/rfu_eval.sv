@@ -1,0 +1,720 @@
+// Rotation evaluator
+//
+// Read data from the four lanes is gathered into four operand sets, one per
+// node in evaluation. When L and R are in, union(L, R) is sent for N's slice,
+// and when the set is complete its four candidate unions are formed, kept in a
+// small ring of launch entries and fed to the area units. The select stage
+// forms each candidate's saving, keeps the best in arrival order (which is
+// rotation order, so ties go to the lower number) and builds N's, Y's and X's
+// link words in the result flops.
+module rfu_eval #(
+  parameter int AREA_UNITS = 2
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out,
+  input  logic         rotate_enable,
+  input  logic         issue_valid,
+  input  logic [1:0]   issue_set,
+  input  logic [2:0]   issue_ctx,
+  input  logic [9:0]   issue_index,
+  input  logic [45:0]  issue_link,
+  input  logic [3:0]   lane_valid,
+  input  logic [19:0]  lane_tag,
+  input  logic [767:0] lane_box,
+  input  logic [183:0] lane_link,
+  output logic         set_free,
+  output logic [1:0]   set_free_id,
+  input  logic         launch_allow,
+  output logic         launch,
+  output logic         nbox_valid,
+  output logic [2:0]   nbox_ctx,
+  output logic [9:0]   nbox_index,
+  output logic [191:0] nbox_box,
+  output logic         res_valid,
+  output logic [2:0]   res_ctx,
+  output logic         res_rotated,
+  output logic [1:0]   res_rotation,
+  output logic [9:0]   res_n_index,
+  output logic [45:0]  res_n_link,
+  output logic [9:0]   res_y_index,
+  output logic [191:0] res_y_box,
+  output logic [45:0]  res_y_link,
+  output logic [9:0]   res_x_index,
+  output logic [45:0]  res_x_link,
+  output logic [9:0]   res_g_index
+);
+
+  import rfu_pkg::*;
+
+  // Feed cycles per launch, launch entries alive at once, launch-to-select depth
+  localparam int FEEDS = 4 / AREA_UNITS;
+  localparam int ENTRIES = (4 + FEEDS) / FEEDS;
+  localparam int DEPTH = 4 + FEEDS;
+  localparam int ENTRY_BITS = (ENTRIES > 2) ? 2 : 1;
+  localparam int KEY_BITS = 26;
+
+  if (AREA_UNITS != 1 && AREA_UNITS != 2) begin : g_bad_units
+    $fatal(1, "AREA_UNITS must be 1 or 2");
+  end
+
+  // Scan chains are stitched after synthesis. N's own area is not used.
+  logic unused_inputs;
+
+  assign unused_inputs = ^{scan_en, test_mode, scan_in, issue_link[45:30]};
+  assign scan_out = '0;
+
+  // ---------------------------------------------------------------------------
+  // FP32 order and box union
+
+  function automatic logic fp_nan(input logic [30:0] magnitude);
+    return (magnitude[30:23] == 8'hff) & (magnitude[22:0] != 23'd0);
+  endfunction
+
+  // Magnitude order as a tree of 2-bit groups, so the depth is logarithmic
+  // whatever the synthesis mapping of a comparison
+  function automatic logic [1:0] magnitude_order(input logic [30:0] a, input logic [30:0] b);
+    logic [31:0] below;
+    logic [31:0] above;
+    below = {1'b0, ~a & b};
+    above = {1'b0, a & ~b};
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int group = 0; group < 32; group = group + 2 * width) begin
+        logic high_below;
+        logic high_above;
+        high_below = below[group + width];
+        high_above = above[group + width];
+        below[group] = high_below | (~high_above & below[group]);
+        above[group] = high_above | (~high_below & above[group]);
+      end
+    end
+    return {above[0], below[0]};
+  endfunction
+
+  // a < b, with -0 equal to +0
+  function automatic logic fp_below(input logic [31:0] a, input logic [31:0] b);
+    logic both_zero;
+    logic [1:0] order;
+    both_zero = (a[30:0] == 31'd0) & (b[30:0] == 31'd0);
+    order = magnitude_order(a[30:0], b[30:0]);
+    case ({a[31], b[31]})
+      2'b00:   return order[0];
+      2'b11:   return order[1];
+      2'b10:   return ~both_zero;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Equal fields keep the first operand
+  function automatic logic [191:0] box_union(input logic [191:0] first, input logic [191:0] second);
+    logic [191:0] result;
+    for (int field = 0; field < 6; field++) begin
+      logic [31:0] a;
+      logic [31:0] b;
+      logic take_second;
+      a = first[field*32 +: 32];
+      b = second[field*32 +: 32];
+      take_second = (field < 3) ? fp_below(b, a) : fp_below(a, b);
+      if (fp_nan(a[30:0]) | fp_nan(b[30:0])) begin
+        result[field*32 +: 32] = FP32_QNAN;
+      end else begin
+        result[field*32 +: 32] = take_second ? b : a;
+      end
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Saving old - new for a candidate below the old area: exact difference
+  // rounded toward zero to 16 significant bits, as {biased exponent, 16-bit
+  // significand}, so keys compare as unsigned integers. An infinite old area
+  // gives all ones.
+  //
+  // With scales two or more apart the difference is formed 16 places below
+  // old's last place, with the shifted new area rounded up (a carry-in when
+  // bits were lost), so the difference is rounded down and keeps its leading
+  // one in bit 23 or 22. Nearer scales give an exact difference of at most
+  // nine bits.
+
+  function automatic logic [4:0] trailing_zeros8(input logic [7:0] value);
+    logic [4:0] count;
+    count = 5'd8;
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      if (value[bit_index]) begin
+        count = 5'(bit_index);
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [KEY_BITS-1:0] saving_key(input logic [14:0] old_area, input logic [14:0] new_area);
+    logic [7:0]  old_scale;
+    logic [7:0]  new_scale;
+    logic [7:0]  old_man;
+    logic [7:0]  new_man;
+    logic [8:0]  distance;
+    logic        new_lost;
+    logic [23:0] far_new;
+    logic [23:0] far_diff;
+    logic [KEY_BITS-1:0] far_key;
+    logic [8:0]  near_diff;
+    logic [3:0]  near_lead;
+    logic [KEY_BITS-1:0] near_key;
+    old_man = {old_area[14:7] != 8'd0, old_area[6:0]};
+    new_man = {new_area[14:7] != 8'd0, new_area[6:0]};
+    old_scale = old_area[14:7] | {7'd0, old_area[14:7] == 8'd0};
+    new_scale = new_area[14:7] | {7'd0, new_area[14:7] == 8'd0};
+    distance = {1'b0, old_scale} - {1'b0, new_scale};
+
+    // Far
+    new_lost = (new_man != 8'd0) & ({4'd0, trailing_zeros8(new_man)} + 9'd16 < distance);
+    far_new = {new_man, 16'd0} >> distance;
+    far_diff = {old_man, 16'd0} + ~far_new + {23'd0, ~new_lost};
+    if (far_diff[23]) begin
+      far_key = {{2'd0, old_scale} + 10'd23, 16'(far_diff >> 8)};
+    end else begin
+      far_key = {{2'd0, old_scale} + 10'd22, 16'(far_diff >> 7)};
+    end
+
+    // Near
+    near_diff = distance[0] ? ({old_man, 1'b0} - {1'b0, new_man}) : ({1'b0, old_man} - {1'b0, new_man});
+    near_lead = 4'd0;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      if (near_diff[bit_index]) begin
+        near_lead = 4'(bit_index);
+      end
+    end
+    near_key = {{2'd0, new_scale} + {6'd0, near_lead} + 10'd16, 16'({near_diff, 7'd0} << (4'd8 - near_lead))};
+
+    if (old_area[14:7] == 8'hff) begin
+      return '1;
+    end
+    return (distance[8:1] == 8'd0) ? near_key : far_key;
+  endfunction
+
+  // a > b for keys, as a tree of 2-bit groups
+  function automatic logic key_above(input logic [KEY_BITS-1:0] a, input logic [KEY_BITS-1:0] b);
+    logic [31:0] below;
+    logic [31:0] above;
+    below = {{(32 - KEY_BITS){1'b0}}, ~a & b};
+    above = {{(32 - KEY_BITS){1'b0}}, a & ~b};
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int group = 0; group < 32; group = group + 2 * width) begin
+        logic high_below;
+        logic high_above;
+        high_below = below[group + width];
+        high_above = above[group + width];
+        below[group] = high_below | (~high_above & below[group]);
+        above[group] = high_above | (~high_below & above[group]);
+      end
+    end
+    return above[0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Operand sets
+
+  localparam int SLOTS = 6;
+
+  logic [191:0] operand_box  [4][SLOTS];
+  logic [45:0]  operand_link [4][2];
+  logic [SLOTS-1:0] have     [4];
+  logic [3:0]   busy;
+  logic [3:0]   nbox_done;
+  logic [2:0]   set_ctx    [4];
+  logic [9:0]   set_index  [4];
+  logic [29:0]  set_family [4];
+  logic [3:0]   older      [4];
+
+  // Configuration, static during a treelet
+  logic rotations_on;
+
+  always_ff @(posedge clk) begin
+    rotations_on <= rotate_enable;
+  end
+
+  // Each slot is written from the lane of its node's slice, which is known
+  // from N's link (L, R) or from L's and R's links (grandchildren) before the
+  // data arrives, so a lane input reaches its operand flop through a plain
+  // multiplexer with a registered select.
+  logic [1:0]       slot_lane [4][SLOTS];
+  logic [SLOTS-1:0] arriving  [4];
+
+  always_comb begin
+    for (int set = 0; set < 4; set++) begin
+      slot_lane[set][SLOT_L] = set_family[set][11:10];
+      slot_lane[set][SLOT_R] = set_family[set][21:20];
+      slot_lane[set][SLOT_LL] = operand_link[set][0][11:10];
+      slot_lane[set][SLOT_LR] = operand_link[set][0][21:20];
+      slot_lane[set][SLOT_RL] = operand_link[set][1][11:10];
+      slot_lane[set][SLOT_RR] = operand_link[set][1][21:20];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        arriving[set][slot] = lane_valid[slot_lane[set][slot]]
+                            & (lane_tag[slot_lane[set][slot]*5 +: 5] == {2'(set), 3'(slot)});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < 4; set++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (arriving[set][slot]) begin
+          operand_box[set][slot] <= lane_box[slot_lane[set][slot]*192 +: 192];
+        end
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        if (arriving[set][slot]) begin
+          operand_link[set][slot] <= lane_link[slot_lane[set][slot]*46 +: 46];
+        end
+      end
+      if (issue_valid & (issue_set == 2'(set))) begin
+        set_ctx[set] <= issue_ctx;
+        set_index[set] <= issue_index;
+        set_family[set] <= issue_link[29:0];
+      end
+    end
+  end
+
+  // Grandchildren still missing. Only they can complete a set in the cycle
+  // they land, because L and R must be in their flops for a cycle first to
+  // form the early union.
+  logic [3:0] missing [4];
+
+  always_comb begin
+    for (int set = 0; set < 4; set++) begin
+      logic [3:0] expected;
+      expected[0] = operand_link[set][0][19:10] != 10'd0;
+      expected[1] = operand_link[set][0][29:20] != 10'd0;
+      expected[2] = operand_link[set][1][19:10] != 10'd0;
+      expected[3] = operand_link[set][1][29:20] != 10'd0;
+      missing[set] = expected & ~have[set][5:2] & {4{rotations_on}};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Early union for N's slice, one set a cycle
+
+  logic [3:0] nbox_pending;
+  logic       nbox_fire;
+  logic [1:0] nbox_set;
+
+  always_comb begin
+    nbox_fire = 1'b0;
+    nbox_set = 2'd0;
+    for (int set = 3; set >= 0; set--) begin
+      nbox_pending[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R] & ~nbox_done[set];
+      if (nbox_pending[set]) begin
+        nbox_fire = 1'b1;
+        nbox_set = 2'(set);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nbox_valid <= 1'b0;
+    end else begin
+      nbox_valid <= nbox_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (nbox_fire) begin
+      nbox_ctx <= set_ctx[nbox_set];
+      nbox_index <= set_index[nbox_set];
+      nbox_box <= box_union(operand_box[nbox_set][SLOT_L], operand_box[nbox_set][SLOT_R]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Launch: oldest complete set, when the result queue has room and the area
+  // units are free
+
+  logic [3:0]            eligible;
+  logic                  launch_pick_valid;
+  logic [1:0]            launch_pick;
+  logic [1:0]            cooldown;
+  logic [1:0]            launch_set;
+  logic [ENTRY_BITS-1:0] launch_entry;
+  logic [ENTRY_BITS-1:0] next_entry;
+
+  always_comb begin
+    launch_pick_valid = 1'b0;
+    launch_pick = 2'd0;
+    for (int set = 0; set < 4; set++) begin
+      eligible[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R]
+                    & (nbox_done[set] | (nbox_fire & (nbox_set == 2'(set))))
+                    & ((missing[set] & ~arriving[set][5:2]) == 4'd0);
+    end
+    for (int set = 0; set < 4; set++) begin
+      if (eligible[set] & ~(|(eligible & older[set]))) begin
+        launch_pick_valid = 1'b1;
+        launch_pick = 2'(set);
+      end
+    end
+    launch_pick_valid = launch_pick_valid & launch_allow & (cooldown == 2'd0);
+  end
+
+  // older[a][b]: set b was issued before set a
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+      nbox_done <= '0;
+      launch <= 1'b0;
+      set_free <= 1'b0;
+      cooldown <= '0;
+      next_entry <= '0;
+      for (int set = 0; set < 4; set++) begin
+        have[set] <= '0;
+        older[set] <= '0;
+      end
+    end else begin
+      launch <= launch_pick_valid;
+      set_free <= launch_pick_valid;
+      if (launch_pick_valid) begin
+        cooldown <= 2'(FEEDS - 1);
+        next_entry <= (next_entry == ENTRY_BITS'(ENTRIES - 1)) ? '0 : next_entry + 1'b1;
+      end else if (cooldown != 2'd0) begin
+        cooldown <= cooldown - 2'd1;
+      end
+      for (int set = 0; set < 4; set++) begin
+        have[set] <= have[set] | arriving[set];
+        if (nbox_fire & (nbox_set == 2'(set))) begin
+          nbox_done[set] <= 1'b1;
+        end
+        if (launch_pick_valid & (launch_pick == 2'(set))) begin
+          busy[set] <= 1'b0;
+        end
+        if (issue_valid & (issue_set == 2'(set))) begin
+          busy[set] <= 1'b1;
+          nbox_done[set] <= 1'b0;
+          have[set] <= '0;
+          older[set] <= busy & ~(4'b1 << set);
+        end else if (issue_valid) begin
+          older[set][issue_set] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_pick_valid) begin
+      launch_set <= launch_pick;
+      launch_entry <= next_entry;
+      set_free_id <= launch_pick;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Candidate unions and launch entries
+  //
+  // The entry of a launch in cycle k is read by the select stage until cycle
+  // k + DEPTH, and the same entry is written again no earlier than the end of
+  // that cycle, since launches are at least FEEDS cycles apart.
+
+  logic [191:0] candidate [4];
+  logic [1:0]   candidate_exists;
+
+  always_comb begin
+    logic [191:0] left;
+    logic [191:0] right;
+    left = operand_box[launch_set][SLOT_L];
+    right = operand_box[launch_set][SLOT_R];
+    candidate[0] = box_union(left, operand_box[launch_set][SLOT_RR]);
+    candidate[1] = box_union(left, operand_box[launch_set][SLOT_RL]);
+    candidate[2] = box_union(right, operand_box[launch_set][SLOT_LR]);
+    candidate[3] = box_union(right, operand_box[launch_set][SLOT_LL]);
+    candidate_exists[0] = rotations_on & (operand_link[launch_set][1][19:10] != 10'd0)
+                        & (operand_link[launch_set][1][29:20] != 10'd0);
+    candidate_exists[1] = rotations_on & (operand_link[launch_set][0][19:10] != 10'd0)
+                        & (operand_link[launch_set][0][29:20] != 10'd0);
+  end
+
+  logic [191:0] entry_box    [ENTRIES][4];
+  logic [2:0]   entry_ctx    [ENTRIES];
+  logic [9:0]   entry_index  [ENTRIES];
+  logic [29:0]  entry_family [ENTRIES];
+  logic [45:10] entry_left   [ENTRIES];
+  logic [45:10] entry_right  [ENTRIES];
+  logic [1:0]   entry_exists [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (launch & (launch_entry == ENTRY_BITS'(entry))) begin
+        for (int rotation = 0; rotation < 4; rotation++) begin
+          entry_box[entry][rotation] <= candidate[rotation];
+        end
+        entry_ctx[entry] <= set_ctx[launch_set];
+        entry_index[entry] <= set_index[launch_set];
+        entry_family[entry] <= set_family[launch_set];
+        entry_left[entry] <= operand_link[launch_set][0][45:10];
+        entry_right[entry] <= operand_link[launch_set][1][45:10];
+        entry_exists[entry] <= candidate_exists;
+      end
+    end
+  end
+
+  // Launch pipeline: stage t is valid t cycles after the launch
+  logic                  stage_valid [1:DEPTH];
+  logic [ENTRY_BITS-1:0] stage_entry [1:DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stage = 1; stage <= DEPTH; stage++) begin
+        stage_valid[stage] <= 1'b0;
+      end
+    end else begin
+      stage_valid[1] <= launch;
+      for (int stage = 2; stage <= DEPTH; stage++) begin
+        stage_valid[stage] <= stage_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_entry[1] <= launch_entry;
+    for (int stage = 2; stage <= DEPTH; stage++) begin
+      stage_entry[stage] <= stage_entry[stage-1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Area units. Unit u scores rotation j * AREA_UNITS + u in feed cycle j.
+
+  logic [191:0] unit_box      [AREA_UNITS];
+  logic         unit_in_valid;
+  logic [AREA_UNITS-1:0] unit_out_valid;
+  logic [15:0]  unit_area      [AREA_UNITS];
+
+  always_comb begin
+    unit_in_valid = 1'b0;
+    for (int stage = 1; stage <= FEEDS; stage++) begin
+      unit_in_valid = unit_in_valid | stage_valid[stage];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < AREA_UNITS; unit++) begin
+      if (launch) begin
+        unit_box[unit] <= candidate[unit];
+      end
+      for (int feed = 1; feed < FEEDS; feed++) begin
+        if (stage_valid[feed]) begin
+          unit_box[unit] <= entry_box[stage_entry[feed]][feed*AREA_UNITS + unit];
+        end
+      end
+    end
+  end
+
+  // The stage pipeline already knows when areas arrive
+  logic unused_area_valid;
+
+  assign unused_area_valid = ^unit_out_valid;
+
+  for (genvar unit = 0; unit < AREA_UNITS; unit++) begin : g_unit
+    rfu_area u_area (
+      .clk      (clk),
+      .rst      (rst),
+      .in_valid (unit_in_valid),
+      .in_box   (unit_box[unit]),
+      .out_valid(unit_out_valid[unit]),
+      .out_area (unit_area[unit])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Select. Areas of feed j arrive in stage 5 + j; the best so far is kept
+  // and replaced only by a strictly larger saving.
+
+  logic                  arrive_valid;
+  logic [1:0]            arrive_feed;
+  logic [ENTRY_BITS-1:0] arrive_entry;
+  logic                  arrive_last;
+
+  always_comb begin
+    arrive_valid = 1'b0;
+    arrive_feed = 2'd0;
+    arrive_entry = '0;
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      if (stage_valid[5+feed]) begin
+        arrive_valid = 1'b1;
+        arrive_feed = 2'(feed);
+        arrive_entry = stage_entry[5+feed];
+      end
+    end
+    arrive_last = stage_valid[DEPTH];
+  end
+
+  // Old areas and existence of the arriving rotations, one cycle ahead
+  logic [15:0] arrive_old    [AREA_UNITS];
+  logic        arrive_exists [AREA_UNITS];
+
+  always_ff @(posedge clk) begin
+    for (int feed = 0; feed < FEEDS; feed++) begin
+      if (stage_valid[4+feed]) begin
+        for (int unit = 0; unit < AREA_UNITS; unit++) begin
+          logic left_rebuilt;
+          left_rebuilt = feed * AREA_UNITS + unit >= 2;
+          arrive_old[unit] <= left_rebuilt ? entry_left[stage_entry[4+feed]][45:30]
+                                           : entry_right[stage_entry[4+feed]][45:30];
+          arrive_exists[unit] <= entry_exists[stage_entry[4+feed]][left_rebuilt];
+        end
+      end
+    end
+  end
+
+  logic                best_valid;
+  logic [1:0]          best_rotation;
+  logic [KEY_BITS-1:0] best_key;
+  logic [15:0]         best_area;
+
+  logic                pick_valid;
+  logic [1:0]          pick_rotation;
+  logic [KEY_BITS-1:0] pick_key;
+  logic [15:0]         pick_area;
+
+  always_comb begin
+    if (arrive_feed == 2'd0) begin
+      pick_valid = 1'b0;
+      pick_rotation = 2'd0;
+      pick_key = '0;
+      pick_area = '0;
+    end else begin
+      pick_valid = best_valid;
+      pick_rotation = best_rotation;
+      pick_key = best_key;
+      pick_area = best_area;
+    end
+    for (int unit = 0; unit < AREA_UNITS; unit++) begin
+      logic [1:0] rotation;
+      logic [15:0] old_area;
+      logic [15:0] new_area;
+      logic qualifies;
+      logic [KEY_BITS-1:0] key;
+      rotation = 2'(arrive_feed * AREA_UNITS + unit);
+      old_area = arrive_old[unit];
+      new_area = unit_area[unit];
+      qualifies = arrive_exists[unit]
+                & ~((old_area[14:7] == 8'hff) & (old_area[6:0] != 7'd0))
+                & ~((new_area[14:7] == 8'hff) & (new_area[6:0] != 7'd0))
+                & (new_area < old_area);
+      key = saving_key(old_area[14:0], new_area[14:0]);
+      if (qualifies & (~pick_valid | key_above(key, pick_key))) begin
+        pick_valid = 1'b1;
+        pick_rotation = rotation;
+        pick_key = key;
+        pick_area = new_area;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      best_valid <= 1'b0;
+    end else if (arrive_valid) begin
+      best_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      best_rotation <= pick_rotation;
+      best_key <= pick_key;
+      best_area <= pick_area;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result words. Rotation r swaps X with G under Y:
+  //   0: X = L, G = RL    1: X = L, G = RR    2: X = R, G = LL    3: X = R, G = LR
+
+  logic [9:0]  family_parent;
+  logic [9:0]  left_index;
+  logic [9:0]  right_index;
+  logic [45:10] left_link;
+  logic [45:10] right_link;
+  logic [9:0]  grand_index [4];
+  logic [9:0]  x_index;
+  logic [9:0]  y_index;
+  logic [9:0]  g_index;
+  logic [9:0]  n_child0;
+  logic [9:0]  n_child1;
+  logic [9:0]  y_child0;
+  logic [9:0]  y_child1;
+  logic [45:10] x_link;
+
+  always_comb begin
+    family_parent = entry_family[arrive_entry][9:0];
+    left_index = entry_family[arrive_entry][19:10];
+    right_index = entry_family[arrive_entry][29:20];
+    left_link = entry_left[arrive_entry];
+    right_link = entry_right[arrive_entry];
+    grand_index[SLOT_LL - 2] = left_link[19:10];
+    grand_index[SLOT_LR - 2] = left_link[29:20];
+    grand_index[SLOT_RL - 2] = right_link[19:10];
+    grand_index[SLOT_RR - 2] = right_link[29:20];
+    x_index = pick_rotation[1] ? right_index : left_index;
+    y_index = pick_rotation[1] ? left_index : right_index;
+    x_link = pick_rotation[1] ? right_link : left_link;
+    case (pick_rotation)
+      2'd0: begin
+        g_index = grand_index[SLOT_RL - 2];
+        y_child0 = left_index;
+        y_child1 = grand_index[SLOT_RR - 2];
+      end
+      2'd1: begin
+        g_index = grand_index[SLOT_RR - 2];
+        y_child0 = grand_index[SLOT_RL - 2];
+        y_child1 = left_index;
+      end
+      2'd2: begin
+        g_index = grand_index[SLOT_LL - 2];
+        y_child0 = right_index;
+        y_child1 = grand_index[SLOT_LR - 2];
+      end
+      default: begin
+        g_index = grand_index[SLOT_LR - 2];
+        y_child0 = grand_index[SLOT_LL - 2];
+        y_child1 = right_index;
+      end
+    endcase
+    if (~pick_valid) begin
+      n_child0 = left_index;
+      n_child1 = right_index;
+    end else if (pick_rotation[1]) begin
+      n_child0 = left_index;
+      n_child1 = g_index;
+    end else begin
+      n_child0 = g_index;
+      n_child1 = right_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= arrive_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_last) begin
+      res_ctx <= entry_ctx[arrive_entry];
+      res_rotated <= pick_valid;
+      res_rotation <= pick_rotation;
+      res_n_index <= entry_index[arrive_entry];
+      res_n_link <= {16'd0, n_child1, n_child0, family_parent};
+      res_y_index <= y_index;
+      res_y_box <= entry_box[arrive_entry][pick_rotation];
+      res_y_link <= {pick_area, y_child1, y_child0, entry_index[arrive_entry]};
+      res_x_index <= x_index;
+      res_x_link <= {x_link, y_index};
+      res_g_index <= g_index;
+    end
+  end
+
+endmodule

@@ -1,0 +1,2062 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of the refit and rotation unit
+module rfu_tb;
+
+  import rfu_tb_model_pkg::*;
+  import rfu_tb_tree_pkg::*;
+
+  localparam logic [31:0] ID_VALUE = 32'h5246_5501;
+  localparam int ADDR_ID = 0;
+  localparam int ADDR_CONFIG = 1;
+  localparam int ADDR_CONTROL = 2;
+  localparam int ADDR_STATUS = 3;
+  localparam int ADDR_CYCLES = 4;
+  localparam int ADDR_ROTATIONS = 5;
+
+  // Run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real ring_period_ns = 10.0;
+  real ring_offset_ns;
+  bit clocks_on = 0;
+
+  // Clocks
+  logic clk = 0;
+  logic ring_clk = 0;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(ring_offset_ns);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Ports
+  logic rst_n = 1;
+  logic tl_start = 0;
+  wire tl_busy;
+  wire tl_done;
+  logic in_valid = 0;
+  wire in_ready;
+  logic [9:0] in_index = 0;
+  logic [191:0] in_box = 0;
+  logic [9:0] in_parent = 0;
+  logic [9:0] in_child0 = 0;
+  logic [9:0] in_child1 = 0;
+  logic [15:0] in_area = 0;
+  wire out_valid;
+  logic out_ready = 1;
+  wire [9:0] out_index;
+  wire [191:0] out_box;
+  wire [9:0] out_parent;
+  wire [9:0] out_child0;
+  wire [9:0] out_child1;
+  wire [15:0] out_area;
+  logic ring_rst_n = 1;
+  logic [3:0] ring_station = 4'd5;
+  logic ring_in_valid = 0;
+  logic ring_in_write = 0;
+  logic [3:0] ring_in_station = 0;
+  logic [3:0] ring_in_address = 0;
+  logic [31:0] ring_in_data = 0;
+  logic [1:0] ring_in_response = 0;
+  wire ring_out_valid;
+  wire ring_out_write;
+  wire [3:0] ring_out_station;
+  wire [3:0] ring_out_address;
+  wire [31:0] ring_out_data;
+  wire [1:0] ring_out_response;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = 0;
+  wire [15:0] scan_out;
+
+  rfu_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .tl_start         (tl_start),
+    .tl_busy          (tl_busy),
+    .tl_done          (tl_done),
+    .in_valid         (in_valid),
+    .in_ready         (in_ready),
+    .in_index         (in_index),
+    .in_box           (in_box),
+    .in_parent        (in_parent),
+    .in_child0        (in_child0),
+    .in_child1        (in_child1),
+    .in_area          (in_area),
+    .out_valid        (out_valid),
+    .out_ready        (out_ready),
+    .out_index        (out_index),
+    .out_box          (out_box),
+    .out_parent       (out_parent),
+    .out_child0       (out_child0),
+    .out_child1       (out_child1),
+    .out_area         (out_area),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .ring_station     (ring_station),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_write    (ring_in_write),
+    .ring_in_station  (ring_in_station),
+    .ring_in_address  (ring_in_address),
+    .ring_in_data     (ring_in_data),
+    .ring_in_response (ring_in_response),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_write   (ring_out_write),
+    .ring_out_station (ring_out_station),
+    .ring_out_address (ring_out_address),
+    .ring_out_data    (ring_out_data),
+    .ring_out_response(ring_out_response),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Failures
+
+  int failures = 0;
+  longint cycle = 0;
+
+  // Outputs are judged only once the first reset has acted
+  bit checking = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40)
+      $display("BENCH FAIL [cycle %0d, %0.2f ns] %s", cycle, $realtime, message);
+  endfunction
+
+  task automatic end_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d check(s) failed in test %s", failures, test_name);
+    end
+    $finish;
+  endtask
+
+  // Too many failures means the rest of the run tells nothing new
+  always @(posedge clk) begin
+    if (failures >= 100)
+      end_run();
+  end
+
+  // Main-domain tracking
+
+  treelet_c active;
+  treelet_c prepared;
+  treelet_c draining;
+  int treelet_count = 0;
+  bit busy_expected = 0;
+  bit last_busy = 0;
+  bit last_done = 0;
+  bit stalled = 0;
+  record_t stalled_record;
+  int reset_edges = 0;
+  longint last_activity = 0;
+  event treelet_end;
+
+  // Handle tests go through a function: mixed with logic operands in one expression, they misevaluate
+  function automatic bit open(treelet_c t);
+    return t != null;
+  endfunction
+
+  function automatic record_t port_in_record();
+    record_t r;
+    r.index = in_index;
+    r.box = in_box;
+    r.parent = in_parent;
+    r.child0 = in_child0;
+    r.child1 = in_child1;
+    r.area = in_area;
+    return r;
+  endfunction
+
+  function automatic record_t port_out_record();
+    record_t r;
+    r.index = out_index;
+    r.box = out_box;
+    r.parent = out_parent;
+    r.child0 = out_child0;
+    r.child1 = out_child1;
+    r.area = out_area;
+    return r;
+  endfunction
+
+  function automatic int slice(int index);
+    return index % 4;
+  endfunction
+
+  function automatic void accept_record(treelet_c t, record_t r);
+    if (t.accepted >= t.send.size())
+      fail($sformatf("treelet %0d: more records accepted than offered", t.number));
+    else if (t.send[t.accepted] != r)
+      fail($sformatf("treelet %0d: accepted record differs from the one offered (%s)", t.number, record_text(r)));
+    if (t.accept_cycle[r.index] < 0)
+      t.accept_cycle[r.index] = cycle;
+    if (t.first_in_cycle < 0)
+      t.first_in_cycle = cycle;
+    t.accepted++;
+    last_activity = cycle;
+  endfunction
+
+  function automatic void receive_record(treelet_c t, record_t r);
+    int index;
+    index = r.index;
+    t.records_out++;
+    t.last_out_cycle = cycle;
+    last_activity = cycle;
+    if (!t.present[index]) begin
+      fail($sformatf("treelet %0d: output record for index %0d, which is not in the treelet", t.number, index));
+      return;
+    end
+    if (t.check_content && !t.legitimate(r)) begin
+      fail($sformatf("treelet %0d: output record is no legitimate state of node %0d: %s", t.number, index, record_text(r)));
+      if (t.history[index].size() > 0)
+        $display("    newest model state: %s", record_text(t.history[index][$]));
+      else
+        $display("    the model has no state for this node yet");
+    end
+    t.seen[index]++;
+    t.last[index] = r;
+    if (t.first_out_cycle[index] < 0)
+      t.first_out_cycle[index] = cycle;
+  endfunction
+
+  // Timing bounds of a conflict-free treelet fed one evaluation at a time
+  int latency_checked = 0;
+  int latency_split = 0;
+
+  // An evaluation without bank conflicts: N, L and R in three slices, the grandchildren in
+  // slices of their own, apart from N's; and the child that landed last left no rotation
+  // writes behind (its X and G updates are not waited for, so they may still be in flight)
+  function automatic bit conflict_free(treelet_c t, int n);
+    int g[$];
+    int last_child;
+    if (t.rotation_of[n] == -2)
+      return 0;
+    if (slice(n) == slice(t.footprint[n][0]) || slice(n) == slice(t.footprint[n][1]) ||
+        slice(t.footprint[n][0]) == slice(t.footprint[n][1]))
+      return 0;
+    g.push_back(slice(n));
+    for (int k = 2; k < 6; k++)
+      if (t.footprint[n][k] >= 0)
+        g.push_back(slice(t.footprint[n][k]));
+    foreach (g[a])
+      foreach (g[b])
+        if (a != b && g[a] == g[b])
+          return 0;
+    last_child = (t.first_out_cycle[t.footprint[n][0]] > t.first_out_cycle[t.footprint[n][1]]) ? t.footprint[n][0] : t.footprint[n][1];
+    if (t.rotation_of[last_child] >= 0)
+      return 0;
+    return 1;
+  endfunction
+
+  // Runs in the test thread: inlined into the monitor's always block, its local counters read back as 0
+  task automatic latency_bounds(treelet_c t);
+    int checked;
+    int split_rotations;
+    longint worst_internal;
+    longint worst_any;
+    longint worst_pair;
+    longint child_out;
+    longint leaf_in;
+    longint d;
+    int l;
+    int r;
+    checked = 0;
+    split_rotations = 0;
+    worst_internal = 0;
+    worst_any = 0;
+    worst_pair = 0;
+    for (int n = 0; n < 1024; n++) begin
+      if (!t.present[n] || t.is_leaf_input(n))
+        continue;
+      l = t.input_record[n].child0;
+      r = t.input_record[n].child1;
+      child_out = (t.first_out_cycle[l] > t.first_out_cycle[r]) ? t.first_out_cycle[l] : t.first_out_cycle[r];
+      if (t.first_out_cycle[n] - child_out > worst_any)
+        worst_any = t.first_out_cycle[n] - child_out;
+      if (!conflict_free(t, n))
+        continue;
+      checked++;
+      l = t.input_record[n].child0;
+      r = t.input_record[n].child1;
+      child_out = (t.first_out_cycle[l] > t.first_out_cycle[r]) ? t.first_out_cycle[l] : t.first_out_cycle[r];
+      d = t.first_out_cycle[n] - child_out;
+      if (d > worst_internal)
+        worst_internal = d;
+      if (d > 30) begin
+        int c;
+        c = (t.first_out_cycle[l] > t.first_out_cycle[r]) ? l : r;
+        fail($sformatf("treelet %0d: node %0d sent its first record %0d cycles after its last child's record (bound 30)", t.number, n, d));
+        $display("    node %0d slice %0d, children %0d/%0d slices %0d/%0d; last child %0d: %s, rotation %0d (Y %0d, X %0d, G %0d in slices %0d, %0d, %0d)",
+                 n, slice(n), l, r, slice(l), slice(r), c, t.is_leaf_input(c) ? "leaf" : "internal", t.rotation_of[c],
+                 t.footprint[c][6], t.footprint[c][7], t.footprint[c][8],
+                 (t.footprint[c][6] >= 0) ? slice(t.footprint[c][6]) : -1, (t.footprint[c][7] >= 0) ? slice(t.footprint[c][7]) : -1,
+                 (t.footprint[c][8] >= 0) ? slice(t.footprint[c][8]) : -1);
+        $display("    node %0d reads L %0d R %0d LL %0d LR %0d RL %0d RR %0d; rotation %0d", n, t.footprint[n][0], t.footprint[n][1],
+                 t.footprint[n][2], t.footprint[n][3], t.footprint[n][4], t.footprint[n][5], t.rotation_of[n]);
+      end
+      if (t.is_leaf_input(l) && t.is_leaf_input(r)) begin
+        leaf_in = (t.accept_cycle[l] > t.accept_cycle[r]) ? t.accept_cycle[l] : t.accept_cycle[r];
+        d = t.first_out_cycle[n] - leaf_in;
+        if (d > worst_pair)
+          worst_pair = d;
+        if (d > 40)
+          fail($sformatf("treelet %0d: node %0d sent its first record %0d cycles after its later leaf was accepted (bound 40)", t.number, n, d));
+      end
+      if (t.rotation_of[n] >= 0 && slice(n) != slice(t.footprint[n][6]))
+        split_rotations++;
+    end
+    $display("    latency: %0d conflict-free nodes checked, worst %0d cycles after the last child (30), worst %0d after the later leaf (40), %0d rotations with N and Y' in different slices",
+             checked, worst_internal, worst_pair, split_rotations);
+    $display("    latency: worst over every internal node, conflicts included: %0d cycles after the last child", worst_any);
+    latency_checked += checked;
+    latency_split += split_rotations;
+  endtask
+
+  // Status expected on the ring for every treelet that ended
+
+  typedef struct {
+    int epoch;
+    int ordinal;
+    bit aborted;
+    bit dup;
+    bit over;
+    bit start;
+    int index;
+    longint cycles;
+    bit exempt;
+    realtime end_time;
+    int number;
+  } end_t;
+
+  end_t ends[$];
+  int epoch = 0;
+  int epoch_ordinal = 0;
+  int epoch_offset[int];
+  int confirmed_pos = -1;
+  logic [31:0] confirmed_word = 0;
+  bit zero_allowed = 1;
+  realtime ring_release_time = 0;
+  realtime main_fall_time = 0;
+  realtime main_rise_time = 0;
+
+  function automatic void push_end(treelet_c t);
+    end_t e;
+    e.epoch = epoch;
+    e.ordinal = ++epoch_ordinal;
+    e.aborted = t.aborted;
+    e.dup = t.expect_dup;
+    e.over = t.expect_over;
+    e.start = t.expect_start;
+    e.index = t.expect_index;
+    e.cycles = t.end_cycle - t.start_cycle;
+    e.exempt = 0;
+    e.end_time = $realtime;
+    e.number = t.number;
+    ends.push_back(e);
+  endfunction
+
+  function automatic void new_epoch();
+    foreach (ends[k])
+      if (k > confirmed_pos)
+        ends[k].exempt = 1;
+    epoch++;
+    epoch_ordinal = 0;
+  endfunction
+
+  function automatic bit status_matches(logic [31:0] v, end_t e, int offset);
+    if (v[7:0] != 8'(e.ordinal + offset))
+      return 0;
+    if (v[8] != e.aborted || v[9] != e.dup || v[10] != e.over || v[11] != e.start)
+      return 0;
+    if ((e.dup || e.over) && v[21:12] != 10'(e.index))
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic string status_text(logic [31:0] v);
+    return $sformatf("%h (sequence %0d, aborted %0d, DUP %0d, OVER %0d, START %0d, index %0d)",
+                     v, v[7:0], v[8], v[9], v[10], v[11], v[21:12]);
+  endfunction
+
+  // The first treelet after a main reset may carry sequence number 0 or 1; the first match fixes it
+  bit last_read_zero = 0;
+
+  function automatic void status_check(logic [31:0] v);
+    // The reset value 0 never fixes the sequence base, since a first treelet may carry 0 as well
+    last_read_zero = v == 0;
+    if (zero_allowed && v == 0)
+      return;
+    for (int pos = ends.size() - 1; pos > confirmed_pos; pos--) begin
+      int offsets[$];
+      if (epoch_offset.exists(ends[pos].epoch)) begin
+        offsets.push_back(epoch_offset[ends[pos].epoch]);
+      end else begin
+        offsets.push_back(0);
+        offsets.push_back(-1);
+      end
+      foreach (offsets[k]) begin
+        if (status_matches(v, ends[pos], offsets[k])) begin
+          epoch_offset[ends[pos].epoch] = offsets[k];
+          confirmed_pos = pos;
+          confirmed_word = v;
+          zero_allowed = 0;
+          return;
+        end
+      end
+    end
+    if (confirmed_pos >= 0 && v == confirmed_word)
+      return;
+    if (zero_allowed && v == 0)
+      return;
+    fail($sformatf("STATUS read %s matches no treelet that ended since the last one read", status_text(v)));
+    if (ends.size() > 0)
+      $display("    newest treelet ended: number %0d, aborted %0d, DUP %0d, OVER %0d, START %0d, index %0d",
+               ends[$].number, ends[$].aborted, ends[$].dup, ends[$].over, ends[$].start, ends[$].index);
+  endfunction
+
+  function automatic void cycles_check(logic [31:0] v);
+    int low;
+    if (zero_allowed && v == 0)
+      return;
+    if (ends.size() == 0 && v == 0)
+      return;
+    low = (confirmed_pos < 0) ? 0 : confirmed_pos;
+    for (int pos = low; pos < ends.size(); pos++) begin
+      if (ends[pos].aborted)
+        return;
+      if (longint'(v) >= ends[pos].cycles - 1 && longint'(v) <= ends[pos].cycles + 1)
+        return;
+    end
+    fail($sformatf("CYCLES read %0d matches no treelet that ended recently (newest %0d cycles)", v,
+                   (ends.size() > 0) ? ends[$].cycles : 0));
+  endfunction
+
+  function automatic void finish_treelet(treelet_c t, bit aborted);
+    int missing;
+    int wrong;
+    t.ended = 1;
+    t.aborted = aborted;
+    t.end_cycle = cycle;
+    missing = 0;
+    wrong = 0;
+    if (!aborted) begin
+      if (t.expect_abort)
+        fail($sformatf("treelet %0d: tl_done for a treelet that cannot complete", t.number));
+      if (!t.complete)
+        fail($sformatf("treelet %0d: tl_done but the model says the root never lands", t.number));
+      if (t.accepted != t.send.size())
+        fail($sformatf("treelet %0d: tl_done after %0d of %0d records were accepted", t.number, t.accepted, t.send.size()));
+      for (int i = 0; i < 1024; i++) begin
+        if (!t.present[i] || !t.landed[i])
+          continue;
+        if (t.seen[i] == 0) begin
+          missing++;
+          if (missing <= 5)
+            fail($sformatf("treelet %0d: node %0d never appeared on the output", t.number, i));
+        end else if (t.check_content && t.last[i] != t.node[i]) begin
+          wrong++;
+          if (wrong <= 5) begin
+            fail($sformatf("treelet %0d: last record of node %0d is not final", t.number, i));
+            $display("    last  %s", record_text(t.last[i]));
+            $display("    model %s", record_text(t.node[i]));
+          end
+        end
+      end
+    end
+    push_end(t);
+    $display("TREELET %0d %s: %0d nodes, %0d rotations (%0d/%0d/%0d/%0d, %0d ties), rotations %s, %0d records out, %0d cycles tl_start to end, %0d first in to last out, %s",
+             t.number, t.name, t.node_count, t.rotations, t.rotation_count[0], t.rotation_count[1],
+             t.rotation_count[2], t.rotation_count[3], t.ties, t.rotate_enable ? "on" : "off",
+             t.records_out, t.end_cycle - t.start_cycle, t.last_out_cycle - t.first_in_cycle,
+             aborted ? "aborted" : ((missing + wrong == 0) ? "final records match" : "MISMATCH"));
+    ->treelet_end;
+  endfunction
+
+  // Main-domain monitor: samples every port at the clock edge
+
+  always @(posedge clk) begin : main_monitor
+    record_t r;
+    treelet_c owner;
+    cycle++;
+    if (!checking) begin
+      last_busy = 0;
+      last_done = 0;
+    end else if (!rst_n) begin
+      if (in_ready)
+        fail("in_ready high during reset");
+      if (reset_edges > 0 && (out_valid || tl_busy || tl_done))
+        fail($sformatf("outputs not cleared in reset: out_valid %b tl_busy %b tl_done %b", out_valid, tl_busy, tl_done));
+      reset_edges++;
+      if (active != null) begin
+        active.lost = 1;
+        $display("TREELET %0d %s: lost in main reset after %0d records in, %0d out", active.number, active.name,
+                 active.accepted, active.records_out);
+        active = null;
+      end
+      draining = null;
+      stalled = 0;
+      busy_expected = 0;
+      last_busy = 0;
+      last_done = 0;
+    end else begin
+      reset_edges = 0;
+
+      if (busy_expected && !tl_busy) begin
+        fail("tl_busy did not rise in the cycle after tl_start was accepted");
+        if (open(active)) begin
+          active.started = 0;
+          prepared = active;
+          active = null;
+        end
+      end
+      busy_expected = 0;
+
+      // Treelet start
+      if (tl_start) begin
+        if (!tl_busy) begin
+          if (prepared == null) begin
+            fail("tl_start accepted while the bench had no treelet prepared");
+          end else begin
+            if (active != null)
+              fail("tl_start accepted while the previous treelet is still open");
+            active = prepared;
+            prepared = null;
+            active.started = 1;
+            active.start_cycle = cycle;
+            busy_expected = 1;
+          end
+        end else if (active != null) begin
+          active.expect_start = 1;
+        end
+      end
+
+      // Input port
+      if (in_ready && !tl_busy)
+        fail("in_ready high while the unit is idle");
+      if (in_valid && in_ready) begin
+        r = port_in_record();
+        if (!open(active) || !tl_busy)
+          fail($sformatf("record accepted with no treelet open: %s", record_text(r)));
+        else
+          accept_record(active, r);
+      end
+
+      // Output port
+      if (stalled) begin
+        if (!out_valid)
+          fail("out_valid withdrawn before the record was taken");
+        else if (port_out_record() != stalled_record)
+          fail($sformatf("output record changed while stalled: %s became %s", record_text(stalled_record),
+                         record_text(port_out_record())));
+      end
+      stalled = 0;
+      if (out_valid) begin
+        r = port_out_record();
+        owner = (active != null) ? active : draining;
+        if (owner == null)
+          fail($sformatf("out_valid with no treelet open: %s", record_text(r)));
+        if (out_ready) begin
+          if (owner != null)
+            receive_record(owner, r);
+        end else begin
+          stalled = 1;
+          stalled_record = r;
+        end
+      end else if (active == null) begin
+        draining = null;
+      end
+
+      // Treelet end
+      if (tl_done && last_done)
+        fail("tl_done high for more than one cycle");
+      if (tl_done) begin
+        if (active == null) begin
+          fail("tl_done with no treelet open");
+        end else begin
+          if (tl_busy)
+            fail("tl_busy still high in the tl_done cycle");
+          if (out_valid)
+            fail("tl_done while a record is still on out_valid");
+          finish_treelet(active, 0);
+          active = null;
+        end
+      end else if (last_busy && !tl_busy && open(active)) begin
+        if (active.abort_requested) begin
+          finish_treelet(active, 1);
+          draining = active;
+          active = null;
+        end else begin
+          fail($sformatf("tl_busy fell without tl_done in treelet %0d", active.number));
+          active = null;
+        end
+      end
+      if (tl_busy && !open(active))
+        fail($sformatf("tl_busy high with no treelet open (prepared %0d, tl_start %b, tl_done %b)", prepared != null, tl_start, tl_done));
+      last_busy = tl_busy;
+      last_done = tl_done;
+    end
+  end
+
+  // Input driver: records in order, each after its gap, held stop_at taken
+
+  typedef struct {
+    record_t r;
+    int gap;
+  } drive_t;
+
+  drive_t drive_queue[$];
+  bit drive_enable = 0;
+  bit drive_loaded = 0;
+  int drive_gap = 0;
+
+  always @(posedge clk) begin : input_driver
+    if (!rst_n) begin
+      in_valid <= 0;
+      drive_loaded = 0;
+    end else begin
+      if (in_valid && in_ready) begin
+        if (drive_queue.size() > 0)
+          void'(drive_queue.pop_front());
+        drive_loaded = 0;
+      end
+      if (in_valid && !in_ready) begin
+        in_valid <= 1;
+      end else if (drive_enable && drive_queue.size() > 0) begin
+        if (!drive_loaded) begin
+          drive_gap = drive_queue[0].gap;
+          drive_loaded = 1;
+        end
+        if (drive_gap > 0) begin
+          drive_gap--;
+          in_valid <= 0;
+        end else begin
+          in_valid <= 1;
+          in_index <= drive_queue[0].r.index;
+          in_box <= drive_queue[0].r.box;
+          in_parent <= drive_queue[0].r.parent;
+          in_child0 <= drive_queue[0].r.child0;
+          in_child1 <= drive_queue[0].r.child1;
+          in_area <= drive_queue[0].r.area;
+        end
+      end else begin
+        in_valid <= 0;
+      end
+    end
+  end
+
+  // Output ready: 0 always high, 1 random with ready_percent, 2 held low
+  int ready_mode = 0;
+  int ready_percent = 100;
+
+  always @(posedge clk) begin : output_ready
+    case (ready_mode)
+      0: out_ready <= 1;
+      1: out_ready <= ($urandom % 100) < ready_percent;
+      default: out_ready <= 0;
+    endcase
+  end
+
+  // Register ring: the bench plays every other station
+
+  typedef struct packed {
+    logic valid;
+    logic write;
+    logic [3:0] station;
+    logic [3:0] address;
+    logic [31:0] data;
+    logic [1:0] response;
+  } packet_t;
+
+  typedef enum int {KIND_IDLE, KIND_FILL, KIND_TEST, KIND_PROBE, KIND_POLL} kind_t;
+
+  typedef struct {
+    packet_t p;
+    int tag;
+  } request_t;
+
+  request_t ring_requests[$];
+  int ring_tag = 0;
+  bit ring_answered[int];
+  packet_t ring_answer[int];
+  bit ring_dropped[int];
+  realtime ring_sampled[int];
+  bit ring_fill = 1;
+  bit ring_poll = 1;
+  // Only the resets run offers a packet in the first ring cycle after a reset
+  bit ring_probe = 0;
+  realtime ring_quiet_until = 0;
+  bit config_copy = 1;
+  longint ring_cycle = 0;
+  kind_t kind_driven = KIND_IDLE;
+  int tag_driven = -1;
+  packet_t previous_packet;
+  kind_t previous_kind = KIND_IDLE;
+  int previous_tag = -1;
+  bit previous_reset = 0;
+  bit previous_main_reset = 0;
+  realtime previous_time = 0;
+  bit have_previous = 0;
+  int status_reads = 0;
+  int cycles_reads = 0;
+  int forwarded = 0;
+  realtime status_timeout_ns = 1500.0;
+
+  function automatic packet_t ring_out_packet();
+    return {ring_out_valid, ring_out_write, ring_out_station, ring_out_address, ring_out_data, ring_out_response};
+  endfunction
+
+  function automatic packet_t ring_in_packet();
+    return {ring_in_valid, ring_in_write, ring_in_station, ring_in_address, ring_in_data, ring_in_response};
+  endfunction
+
+  function automatic string packet_text(packet_t p);
+    return $sformatf("{valid %0d write %0d station %0d address %0d data %h response %0d}",
+                     p.valid, p.write, p.station, p.address, p.data, p.response);
+  endfunction
+
+  // 0: firmly in reset, 1: firmly running, 2: near a reset edge, either answer allowed
+  function automatic int main_state(bit main_reset_sampled, realtime t);
+    if (main_reset_sampled)
+      return (t - main_fall_time >= 40.0) ? 0 : 2;
+    if (t - main_rise_time >= 80.0 && t - ring_release_time >= 30.0 && t - main_fall_time >= 80.0)
+      return 1;
+    return 2;
+  endfunction
+
+  function automatic void register_check(packet_t p, packet_t o, kind_t kind, int state);
+    bit error;
+    error = o.response == 2;
+    case (p.address)
+      ADDR_ID: begin
+        if (p.write && !error)
+          fail($sformatf("write to ID answered without error: %s", packet_text(o)));
+        if (!p.write && (error || o.data != ID_VALUE))
+          fail($sformatf("ID read answered %s", packet_text(o)));
+      end
+      ADDR_CONFIG, ADDR_CONTROL: begin
+        if (state == 0 && !error)
+          fail($sformatf("%s access answered without error while the main domain is in reset: %s",
+                         (p.address == ADDR_CONFIG) ? "CONFIG" : "CONTROL", packet_text(o)));
+        if (state == 1 && !p.write && error)
+          fail($sformatf("%s read answered with an error: %s", (p.address == ADDR_CONFIG) ? "CONFIG" : "CONTROL", packet_text(o)));
+        if (!error) begin
+          if (p.write && o.data != p.data)
+            fail($sformatf("write answer does not carry the write data: %s", packet_text(o)));
+          if (!p.write && p.address == ADDR_CONFIG && o.data[0] != config_copy)
+            fail($sformatf("CONFIG read %h, expected rotations bit %0d", o.data, config_copy));
+          if (!p.write && p.address == ADDR_CONTROL && o.data != 0)
+            fail($sformatf("CONTROL read %h, expected 0", o.data));
+          // A ring reset that arrived after the write has already set the copy back to 1
+          if (p.write && p.address == ADDR_CONFIG && ring_rst_n)
+            config_copy = p.data[0];
+        end
+      end
+      ADDR_STATUS, ADDR_CYCLES: begin
+        if (p.write && !error)
+          fail($sformatf("write to a read-only register answered without error: %s", packet_text(o)));
+        if (!p.write) begin
+          if (state == 0 && !error)
+            fail($sformatf("%s read answered without error while the main domain is in reset: %s",
+                           (p.address == ADDR_STATUS) ? "STATUS" : "CYCLES", packet_text(o)));
+          if (state == 1 && error)
+            fail($sformatf("%s read answered with an error: %s", (p.address == ADDR_STATUS) ? "STATUS" : "CYCLES", packet_text(o)));
+          if (!error) begin
+            if (p.address == ADDR_STATUS) begin
+              status_reads++;
+              status_check(o.data);
+            end else begin
+              cycles_reads++;
+              cycles_check(o.data);
+            end
+          end
+        end
+      end
+      ADDR_ROTATIONS: begin
+        if (p.write && !error)
+          fail($sformatf("write to ROTATIONS answered without error: %s", packet_text(o)));
+        if (!p.write && state == 1 && (error || o.data != 0))
+          fail($sformatf("ROTATIONS read answered %s", packet_text(o)));
+      end
+      default: begin
+        if (!error)
+          fail($sformatf("access to unused address %0d answered without error: %s", p.address, packet_text(o)));
+      end
+    endcase
+  endfunction
+
+  // Check the packet that the unit took one edge ago against what it presents now
+  function automatic void ring_check(packet_t p, kind_t kind, int tag, bit reset_then, bit reset_now,
+                                     bit main_reset_then, realtime t, packet_t o);
+    if (!reset_then) begin
+      if (o.valid)
+        fail($sformatf("ring_out_valid high after a ring cycle in reset: %s", packet_text(o)));
+      if (kind == KIND_TEST)
+        ring_dropped[tag] = 1;
+      return;
+    end
+    if (!reset_now && !o.valid) begin
+      if (kind == KIND_TEST)
+        ring_dropped[tag] = 1;
+      return;
+    end
+    if (!p.valid) begin
+      if (o.valid)
+        fail($sformatf("ring_out_valid high with no packet in: %s", packet_text(o)));
+      return;
+    end
+    if (p.response != 0 || p.station != ring_station) begin
+      if (o != p)
+        fail($sformatf("ring packet not forwarded unchanged: in %s out %s", packet_text(p), packet_text(o)));
+      forwarded++;
+      return;
+    end
+    if (!o.valid || o.write != p.write || o.station != p.station || o.address != p.address ||
+        !(o.response == 1 || o.response == 2)) begin
+      fail($sformatf("request not answered in place: in %s out %s", packet_text(p), packet_text(o)));
+    end else begin
+      register_check(p, o, kind, main_state(main_reset_then, t));
+    end
+    if (kind == KIND_TEST) begin
+      ring_answered[tag] = 1;
+      ring_answer[tag] = o;
+    end
+  endfunction
+
+  function automatic packet_t request_packet(bit write, int address, logic [31:0] data);
+    packet_t p;
+    p.valid = 1;
+    p.write = write;
+    p.station = ring_station;
+    p.address = 4'(address);
+    p.data = data;
+    p.response = 0;
+    return p;
+  endfunction
+
+  function automatic packet_t filler_packet();
+    packet_t p;
+    int pick;
+    p = {1'b0, 1'($urandom), 4'($urandom), 4'($urandom), 32'($urandom), 2'($urandom)};
+    pick = $urandom % 100;
+    if (pick < 35) begin
+      p.valid = 0;
+    end else if (pick < 65) begin
+      p.valid = 1;
+      p.response = 2'($urandom % 3);
+      while (p.station == ring_station)
+        p.station = 4'($urandom);
+    end else if (pick < 80) begin
+      p.valid = 1;
+      p.station = ring_station;
+      p.response = 2'(1 + $urandom % 2);
+    end else if (pick < 90) begin
+      p = request_packet(1'($urandom), 6 + $urandom % 10, $urandom);
+    end else if (pick < 95) begin
+      p = request_packet(1, (($urandom % 4) == 0) ? ADDR_ID : (ADDR_STATUS + $urandom % 3), $urandom);
+    end else begin
+      p = request_packet(0, ($urandom % 2) ? ADDR_ID : ADDR_ROTATIONS, $urandom);
+    end
+    return p;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_side
+    packet_t next;
+    kind_t next_kind;
+    int next_tag;
+    ring_cycle++;
+    if (have_previous && checking)
+      ring_check(previous_packet, previous_kind, previous_tag, previous_reset, ring_rst_n,
+                 previous_main_reset, previous_time, ring_out_packet());
+    previous_packet = ring_in_packet();
+    previous_kind = kind_driven;
+    previous_tag = tag_driven;
+    previous_reset = ring_rst_n;
+    previous_main_reset = !rst_n;
+    previous_time = $realtime;
+    have_previous = 1;
+    if (kind_driven == KIND_TEST)
+      ring_sampled[tag_driven] = $realtime;
+
+    // Newest ended treelet must show on STATUS in time
+    if (ends.size() > 0 && confirmed_pos < int'(ends.size()) - 1 && !ends[$].exempt && ring_poll) begin
+      realtime since;
+      since = (ends[$].end_time > ring_release_time) ? ends[$].end_time : ring_release_time;
+      if ($realtime - since > status_timeout_ns) begin
+        fail($sformatf("STATUS never showed treelet %0d within %0.0f ns", ends[$].number, status_timeout_ns));
+        ends[$].exempt = 1;
+      end
+    end
+
+    // Next packet
+    next_tag = -1;
+    if (!ring_rst_n && ring_probe) begin
+      next = request_packet(0, ADDR_ID, 0);
+      next_kind = KIND_PROBE;
+    end else if (!ring_rst_n || $realtime < ring_quiet_until) begin
+      next = '0;
+      next_kind = KIND_IDLE;
+    end else if (ring_requests.size() > 0) begin
+      request_t q;
+      q = ring_requests.pop_front();
+      next = q.p;
+      next_tag = q.tag;
+      next_kind = KIND_TEST;
+    end else if (ring_poll && ring_cycle % 3 == 0) begin
+      next = request_packet(0, ADDR_STATUS, $urandom);
+      next_kind = KIND_POLL;
+    end else if (ring_poll && ring_cycle % 7 == 1) begin
+      next = request_packet(0, ADDR_CYCLES, $urandom);
+      next_kind = KIND_POLL;
+    end else if (ring_fill) begin
+      next = filler_packet();
+      next_kind = KIND_FILL;
+    end else begin
+      next = '0;
+      next_kind = KIND_IDLE;
+    end
+    kind_driven = next_kind;
+    tag_driven = next_tag;
+    ring_in_valid <= next.valid;
+    ring_in_write <= next.write;
+    ring_in_station <= next.station;
+    ring_in_address <= next.address;
+    ring_in_data <= next.data;
+    ring_in_response <= next.response;
+  end
+
+  // Bench tasks
+
+  task automatic mid_cycle();
+    @(posedge clk);
+    #(period_ns * 0.25);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic hang(string what);
+    fail($sformatf("timeout: %s (tl_busy %b in_ready %b out_valid %b)", what, tl_busy, in_ready, out_valid));
+    end_run();
+  endtask
+
+  task automatic ring_access(bit write, int address, logic [31:0] data, output packet_t answer, output bit dropped);
+    request_t q;
+    int tag;
+    realtime limit;
+    tag = ring_tag++;
+    q.p = request_packet(write, address, data);
+    q.tag = tag;
+    ring_requests.push_back(q);
+    limit = $realtime + 2000.0;
+    while (!ring_answered.exists(tag) && !ring_dropped.exists(tag)) begin
+      @(posedge ring_clk);
+      if ($realtime > limit)
+        hang("ring request never answered");
+    end
+    dropped = ring_dropped.exists(tag);
+    answer = dropped ? '0 : ring_answer[tag];
+  endtask
+
+  // Access that must be answered with the given response (1 done, 2 error)
+  task automatic ring_expect(bit write, int address, logic [31:0] data, int response, output logic [31:0] value);
+    packet_t answer;
+    bit dropped;
+    ring_access(write, address, data, answer, dropped);
+    value = answer.data;
+    if (dropped)
+      fail($sformatf("ring %s of address %0d was dropped", write ? "write" : "read", address));
+    else if (answer.response != 2'(response))
+      fail($sformatf("ring %s of address %0d answered %s, expected response %0d", write ? "write" : "read", address,
+                     packet_text(answer), response));
+  endtask
+
+  // Returns within 0.05 ns after the unit sampled the request
+  task automatic wait_sampled(int tag);
+    realtime limit;
+    limit = $realtime + 2000.0;
+    while (!ring_sampled.exists(tag)) begin
+      #(0.05);
+      if ($realtime > limit)
+        hang("ring request never sent");
+    end
+  endtask
+
+  task automatic delay_until(realtime when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  task automatic wait_ring(int n);
+    repeat (n) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_idle();
+    longint limit;
+    limit = cycle + 20000;
+    while (open(active) || open(prepared) || tl_busy || open(draining)) begin
+      @(posedge clk);
+      if (cycle > limit)
+        hang("unit never became idle");
+    end
+  endtask
+
+  task automatic load_driver(treelet_c t);
+    drive_t d;
+    foreach (t.send[k]) begin
+      d.r = t.send[k];
+      d.gap = t.gap[k];
+      drive_queue.push_back(d);
+    end
+    drive_enable = 1;
+  endtask
+
+  // Waits for idle, then pulses tl_start for one cycle
+  task automatic start_treelet(treelet_c t, bit load = 1);
+    wait_idle();
+    t.number = ++treelet_count;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      prepared = t;
+      mid_cycle();
+      tl_start = 1;
+      mid_cycle();
+      tl_start = 0;
+      // The monitor sees tl_busy one edge later
+      mid_cycle();
+      if (t.started)
+        break;
+      fail($sformatf("tl_start for treelet %0d was not accepted", t.number));
+    end
+    if (!t.started)
+      hang("tl_start never accepted");
+    if (load)
+      load_driver(t);
+  endtask
+
+  // After a refused tl_start: start again once the unit takes it, so the run goes on
+  task automatic retry_start(treelet_c t);
+    prepared = null;
+    t.started = 0;
+    wait_cycles(10);
+    treelet_count--;
+    start_treelet(t, 0);
+  endtask
+
+  task automatic wait_end(treelet_c t, int timeout_cycles = 30000);
+    longint limit;
+    limit = cycle + timeout_cycles;
+    while (!t.ended && !t.lost) begin
+      @(posedge clk);
+      if (cycle > limit)
+        hang($sformatf("treelet %0d %s never ended (%0d of %0d records in, %0d out)", t.number, t.name,
+                       t.accepted, t.send.size(), t.records_out));
+    end
+  endtask
+
+  // Waits stop_at STATUS shows this treelet (or a later one) and checks CYCLES once
+  task automatic check_status(treelet_c t);
+    int pos;
+    realtime limit;
+    logic [31:0] value;
+    pos = -1;
+    foreach (ends[k])
+      if (ends[k].number == t.number)
+        pos = k;
+    if (pos < 0) begin
+      fail($sformatf("treelet %0d has no status entry", t.number));
+      return;
+    end
+    limit = $realtime + status_timeout_ns;
+    while (confirmed_pos < pos) begin
+      @(posedge ring_clk);
+      if ($realtime > limit) begin
+        // A first treelet with sequence number 0 and no flags reads as the reset value
+        if (ends[pos].ordinal == 1 && !epoch_offset.exists(ends[pos].epoch) && last_read_zero && zero_allowed &&
+            !ends[pos].aborted && !ends[pos].dup && !ends[pos].over && !ends[pos].start) begin
+          $display("    STATUS reads 0: sequence number 0 for the first treelet, or no status yet");
+          return;
+        end
+        fail($sformatf("STATUS did not show treelet %0d within %0.0f ns", t.number, status_timeout_ns));
+        return;
+      end
+    end
+    if (confirmed_pos == pos && pos == ends.size() - 1) begin
+      ring_expect(0, ADDR_CYCLES, 0, 1, value);
+      $display("    STATUS %s, CYCLES %0d", status_text(confirmed_word), value);
+    end
+  endtask
+
+  task automatic run_treelet(treelet_c t, bit status = 1, int timeout_cycles = 30000);
+    start_treelet(t);
+    wait_end(t, timeout_cycles);
+    if (status && !t.lost)
+      check_status(t);
+  endtask
+
+  // Resets
+
+  task automatic assert_main_reset();
+    rst_n = 0;
+    main_fall_time = $realtime;
+    drive_queue.delete();
+    drive_enable = 0;
+    tl_start = 0;
+    new_epoch();
+  endtask
+
+  task automatic release_main_reset();
+    rst_n = 1;
+    main_rise_time = $realtime;
+  endtask
+
+  task automatic assert_ring_reset();
+    ring_rst_n = 0;
+    config_copy = 1;
+    zero_allowed = 1;
+  endtask
+
+  task automatic release_ring_reset();
+    ring_rst_n = 1;
+    ring_release_time = $realtime;
+  endtask
+
+  // Release lands half a cycle after a clock edge
+  task automatic release_main_mid_cycle(bit start_now);
+    @(posedge clk);
+    #(period_ns * 0.5);
+    release_main_reset();
+    if (start_now)
+      tl_start = 1;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    tl_start = 0;
+  endtask
+
+  task automatic release_ring_mid_cycle();
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.5);
+    release_ring_reset();
+  endtask
+
+  // Treelet helpers
+
+  function automatic treelet_c finish_build(treelet_c t, int order_kind, int gap_percent = 0, int gap_max = 0);
+    int order[$];
+    t.evaluate();
+    case (order_kind)
+      0: breadth_first(t, order);
+      1: leaves_first(t, order);
+      2: internal_then_sides(t, order);
+      default: random_order(t, order);
+    endcase
+    t.queue_order(order, gap_percent, gap_max);
+    return t;
+  endfunction
+
+  function automatic treelet_c numbered(treelet_c shape, string name);
+    int map[1024];
+    treelet_c t;
+    random_numbering(shape, 0, map);
+    t = renumber(shape, map, name);
+    return t;
+  endfunction
+
+  function automatic treelet_c rotation_tree(int nodes, int kinds[$], string name);
+    rotation_builder_c b;
+    treelet_c t;
+    b = new();
+    b.start();
+    b.grow(nodes, kinds);
+    t = builder_treelet(b, name);
+    return t;
+  endfunction
+
+  function automatic bit every_upper_rotated(treelet_c t);
+    for (int i = 0; i < 1024; i++) begin
+      if (!t.present[i] || t.is_leaf_input(i))
+        continue;
+      if (t.is_leaf_input(t.input_record[i].child0) && t.is_leaf_input(t.input_record[i].child1))
+        continue;
+      if (t.rotation_of[i] < 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Arithmetic self-check against the reference model's vectors
+
+  task automatic check_vectors();
+    int fd;
+    int count;
+    int bad;
+    string line;
+    logic [191:0] a;
+    logic [191:0] b;
+    logic [191:0] u;
+    logic [15:0] area;
+    fd = $fopen("tests/cases/area_vectors.hex", "r");
+    count = 0;
+    bad = 0;
+    if (fd == 0) begin
+      fail("tests/cases/area_vectors.hex cannot be read");
+    end else begin
+      while ($fgets(line, fd) > 0) begin
+        if (line.len() < 2 || line.substr(0, 1) == "//")
+          continue;
+        if ($sscanf(line, "%h %h", a, area) != 2)
+          continue;
+        count++;
+        if (box_area(a) != area) begin
+          bad++;
+          if (bad <= 5)
+            fail($sformatf("area vector %0d: box %h gives %h, file says %h", count, a, box_area(a), area));
+        end
+      end
+      $fclose(fd);
+      if (count == 0)
+        fail("tests/cases/area_vectors.hex holds no vectors");
+    end
+    $display("AREA VECTORS %0d checked, %0d mismatches", count, bad);
+    fd = $fopen("tests/cases/union_vectors.hex", "r");
+    count = 0;
+    bad = 0;
+    if (fd == 0) begin
+      fail("tests/cases/union_vectors.hex cannot be read");
+    end else begin
+      while ($fgets(line, fd) > 0) begin
+        if (line.len() < 2 || line.substr(0, 1) == "//")
+          continue;
+        if ($sscanf(line, "%h %h %h", a, b, u) != 3)
+          continue;
+        count++;
+        if (box_union(a, b) != u) begin
+          bad++;
+          if (bad <= 5)
+            fail($sformatf("union vector %0d: union(%h, %h) gives %h, file says %h", count, a, b, box_union(a, b), u));
+        end
+      end
+      $fclose(fd);
+      if (count == 0)
+        fail("tests/cases/union_vectors.hex holds no vectors");
+    end
+    $display("UNION VECTORS %0d checked, %0d mismatches", count, bad);
+  endtask
+
+
+  // Tests
+
+  function automatic treelet_c single_leaf(string name);
+    treelet_c t;
+    t = new(name);
+    t.add_leaf(0, 0, random_box());
+    return t;
+  endfunction
+
+  // Same records with new leaf boxes
+  function automatic treelet_c rebox(treelet_c src, string name);
+    treelet_c t;
+    t = new(name);
+    for (int i = 0; i < 1024; i++) begin
+      if (!src.present[i])
+        continue;
+      if (src.is_leaf_input(i))
+        t.add_leaf(i, src.input_record[i].parent, random_box());
+      else
+        t.add_internal(i, src.input_record[i].parent, src.input_record[i].child0, src.input_record[i].child1);
+    end
+    return t;
+  endfunction
+
+  task automatic test_workload();
+    treelet_c list[$];
+    string order_name[3];
+    longint worst;
+    longint span;
+    order_name[0] = "breadth first";
+    order_name[1] = "leaves first";
+    order_name[2] = "internal, child0 leaves, child1 leaves";
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 3; k++)
+        list.push_back(finish_build(balanced_tree(10, $sformatf("balanced 1023, %s", order_name[k])), k));
+    end
+    foreach (list[k]) begin
+      start_treelet(list[k]);
+      wait_end(list[k]);
+    end
+    worst = 0;
+    foreach (list[k]) begin
+      span = list[k].last_out_cycle - list[k].first_in_cycle;
+      if (span > worst)
+        worst = span;
+    end
+    check_status(list[$]);
+    $display("FIGURE treelet_cycles %0d", worst);
+    if (worst > 2500)
+      fail($sformatf("worst balanced treelet took %0d cycles from first record in to last record out (limit 2500)", worst));
+  endtask
+
+  task automatic test_random();
+    int leaves[$];
+    treelet_c t;
+    leaves = '{1, 2, 3, random_range(4, 16), random_range(17, 80), random_range(81, 250), random_range(251, 511), 512};
+    foreach (leaves[k]) begin
+      int mode;
+      int special;
+      mode = $urandom % 3;
+      special = (k % 3 == 2) ? 10 : 0;
+      t = numbered(random_tree(leaves[k], mode, special, ""),
+                   $sformatf("random %0d leaves, shape %0d%s", leaves[k], mode, special ? ", special values" : ""));
+      t = finish_build(t, 3, 30, 6);
+      ready_mode = (k % 2) ? 1 : 0;
+      ready_percent = 75;
+      run_treelet(t);
+    end
+    ready_mode = 0;
+  endtask
+
+  task automatic test_rotations();
+    treelet_c list[$];
+    int count[4];
+    int tie_low;
+    int tie_high;
+    list.push_back(rotation_tree(300, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "rotations, all step kinds"));
+    list.push_back(rotation_tree(160, '{0, 1, 2, 3}, "rotations, leaf steps"));
+    list.push_back(rotation_tree(220, '{4, 5, 6, 7, 8, 9, 9, 8}, "rotations, subtree and tie steps"));
+    foreach (count[k])
+      count[k] = 0;
+    tie_low = 0;
+    tie_high = 0;
+    foreach (list[k]) begin
+      void'(finish_build(list[k], (k == 1) ? 0 : 3, (k == 2) ? 20 : 0, 3));
+      if (!every_upper_rotated(list[k]))
+        fail($sformatf("generator: treelet %s has an upper node without a rotation", list[k].name));
+      for (int i = 0; i < 1024; i++) begin
+        if (!list[k].present[i] || list[k].rotation_of[i] < 0)
+          continue;
+        count[list[k].rotation_of[i]]++;
+        if (list[k].tie_of[i] && list[k].rotation_of[i] == 0)
+          tie_low++;
+        if (list[k].tie_of[i] && list[k].rotation_of[i] == 2)
+          tie_high++;
+      end
+    end
+    $display("ROTATION COVERAGE rotation 0: %0d, 1: %0d, 2: %0d, 3: %0d, ties won by 0: %0d, by 2: %0d",
+             count[0], count[1], count[2], count[3], tie_low, tie_high);
+    if (count[0] == 0 || count[1] == 0 || count[2] == 0 || count[3] == 0 || tie_low == 0 || tie_high == 0)
+      fail("generator: rotation coverage incomplete");
+    foreach (list[k])
+      run_treelet(list[k]);
+  endtask
+
+  task automatic test_conflicts();
+    int slice_of[1024];
+    int map[1024];
+    treelet_c shape;
+    treelet_c t;
+    int same;
+
+    // One slice for every node
+    shape = numbered(rotation_tree(230, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, ""), "");
+    foreach (slice_of[i])
+      slice_of[i] = 0;
+    if (!slice_numbering(shape, 0, slice_of, map))
+      fail("generator: slice 0 too small");
+    t = finish_build(renumber(shape, map, "conflicts: rotation tree, every node in slice 0"), 3);
+    same = 0;
+    for (int i = 0; i < 1024; i++)
+      if (t.present[i] && t.rotation_of[i] >= 0 && slice(i) == slice(t.footprint[i][6]))
+        same++;
+    $display("    %0d rotations with N, Y', X and G in one slice", same);
+    if (same == 0)
+      fail("generator: no rotation inside one slice");
+    run_treelet(t);
+
+    // Balanced: each grandchild subtree of the root in its own slice
+    shape = balanced_tree(9, "");
+    for (int i = 0; i < 1024; i++) begin
+      int a;
+      a = i;
+      while (a > 6)
+        a = (a - 1) / 2;
+      slice_of[i] = (a >= 3) ? a - 3 : 1;
+    end
+    slice_of[0] = 0;
+    if (!slice_numbering(shape, 0, slice_of, map))
+      fail("generator: slice numbering failed");
+    t = finish_build(renumber(shape, map, "conflicts: balanced 511, one slice per grandchild subtree"), 1);
+    run_treelet(t);
+
+    // Deep random tree in slice 2
+    shape = numbered(random_tree(120, 1, 0, ""), "");
+    foreach (slice_of[i])
+      slice_of[i] = 2;
+    if (!slice_numbering(shape, 0, slice_of, map))
+      fail("generator: slice 2 too small");
+    t = finish_build(renumber(shape, map, "conflicts: deep random tree in slice 2"), 0);
+    run_treelet(t);
+  endtask
+
+  // Internal records first, then one leaf at a time once the unit has gone quiet
+  task automatic feed_slowly(treelet_c t);
+    int order[$];
+    int internal_count;
+    drive_t d;
+    longint limit;
+    breadth_first(t, order);
+    internal_count = 0;
+    foreach (order[k])
+      if (!t.is_leaf_input(order[k])) begin
+        t.queue_record(order[k]);
+        internal_count++;
+      end
+    foreach (order[k])
+      if (t.is_leaf_input(order[k]))
+        t.queue_record(order[k]);
+    start_treelet(t, 0);
+    drive_enable = 1;
+    for (int k = 0; k < t.send.size(); k++) begin
+      d.r = t.send[k];
+      d.gap = 0;
+      drive_queue.push_back(d);
+      if (k < internal_count - 1)
+        continue;
+      limit = cycle + 2000;
+      while (t.accepted < k + 1 || cycle - last_activity < 60) begin
+        @(posedge clk);
+        if (cycle > limit)
+          hang("slow feed stalled");
+      end
+    end
+  endtask
+
+  task automatic test_latency();
+    treelet_c shapes[$];
+    int slice_of[1024];
+    int map[1024];
+    treelet_c t;
+    shapes.push_back(balanced_tree(5, ""));
+    shapes.push_back(numbered(rotation_tree(25, '{0, 2, 4, 6, 8}, ""), ""));
+    shapes.push_back(numbered(rotation_tree(23, '{1, 3, 5, 7, 9}, ""), ""));
+    shapes.push_back(numbered(random_tree(12, 1, 0, ""), ""));
+    shapes.push_back(numbered(rotating_units(2, ""), ""));
+    shapes.push_back(numbered(rotating_units(2, ""), ""));
+    foreach (shapes[k]) begin
+      shapes[k].evaluate();
+      if (!latency_slices(shapes[k], slice_of) || !slice_numbering(shapes[k], 0, slice_of, map)) begin
+        fail("generator: no conflict-free numbering found");
+        continue;
+      end
+      t = renumber(shapes[k], map, $sformatf("latency %0d, conflict-free, one evaluation at a time", k));
+      t.evaluate();
+      t.latency_check = 1;
+      feed_slowly(t);
+      wait_end(t);
+      latency_bounds(t);
+      check_status(t);
+    end
+    $display("LATENCY %0d nodes checked, %0d rotations with N and Y' in different slices", latency_checked, latency_split);
+    if (latency_checked == 0 || latency_split == 0)
+      fail("latency run checked no rotation with N and Y' in different slices");
+  endtask
+
+  task automatic test_chain();
+    int slice_of[1024];
+    int map[1024];
+    treelet_c t;
+    t = finish_build(numbered(chain_tree(150, ""), "chain of 150, random boxes"), 3);
+    run_treelet(t);
+    t = finish_build(rotation_tree(200, '{0, 1, 2, 3}, "chain of rotations"), 0);
+    if (!every_upper_rotated(t))
+      fail("generator: chain of rotations has a node without a rotation");
+    run_treelet(t);
+    t = chain_tree(100, "");
+    for (int i = 0; i < 1024; i++)
+      slice_of[i] = t.is_leaf_input(i) ? int'($urandom % 4) : 1;
+    void'(slice_numbering(t, 0, slice_of, map));
+    t = finish_build(renumber(t, map, "chain of 100, every internal node in slice 1"), 1);
+    run_treelet(t);
+  endtask
+
+  task automatic toggle_ready(treelet_c t);
+    longint stop_at;
+    while (!t.ended && !t.lost) begin
+      ready_mode = 2;
+      stop_at = cycle + random_range(100, 500);
+      while (cycle < stop_at && !t.ended)
+        @(posedge clk);
+      ready_mode = 1;
+      ready_percent = random_range(10, 90);
+      stop_at = cycle + random_range(40, 300);
+      while (cycle < stop_at && !t.ended)
+        @(posedge clk);
+    end
+    ready_mode = 0;
+  endtask
+
+  task automatic test_backpressure();
+    treelet_c t;
+    t = finish_build(numbered(random_tree(256, 0, 0, ""), "backpressure: random 511, ready low 400 then random"), 3);
+    start_treelet(t);
+    ready_mode = 2;
+    wait_cycles(400);
+    ready_mode = 1;
+    ready_percent = 50;
+    wait_end(t);
+    ready_mode = 0;
+    check_status(t);
+
+    t = finish_build(balanced_tree(10, "backpressure: balanced 1023 leaves first, ready low 700 mid-treelet"), 1);
+    start_treelet(t);
+    wait_cycles(300);
+    ready_mode = 2;
+    wait_cycles(700);
+    ready_mode = 1;
+    ready_percent = 30;
+    wait_end(t);
+    ready_mode = 0;
+    check_status(t);
+
+    t = finish_build(rotation_tree(200, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "backpressure: rotation tree, ready toggled"), 3);
+    start_treelet(t);
+    fork
+      toggle_ready(t);
+    join_none
+    wait_end(t);
+    check_status(t);
+    wait_cycles(2);
+    ready_mode = 0;
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    treelet_c t;
+    treelet_c next;
+    request_t q;
+    int first_tag;
+    longint stop_at;
+
+    // Registers at rest
+    ring_expect(0, ADDR_ID, 0, 1, value);
+    ring_expect(0, ADDR_CONFIG, 0, 1, value);
+    ring_expect(0, ADDR_CONTROL, 0, 1, value);
+    ring_expect(0, ADDR_ROTATIONS, 0, 1, value);
+    ring_expect(0, ADDR_STATUS, 0, 1, value);
+    ring_expect(0, ADDR_CYCLES, 0, 1, value);
+    ring_expect(1, ADDR_ID, 32'h1234, 2, value);
+    ring_expect(1, ADDR_STATUS, 32'h1, 2, value);
+    ring_expect(1, ADDR_CYCLES, 32'h1, 2, value);
+    ring_expect(1, ADDR_ROTATIONS, 32'h1, 2, value);
+    ring_expect(0, 9, 0, 2, value);
+    ring_expect(1, 15, 32'hffff_ffff, 2, value);
+
+    // CONFIG written during a treelet holds off stop_at the next tl_start
+    t = finish_build(numbered(random_tree(200, 0, 0, ""), "ring: rotations on, CONFIG written during it"), 3);
+    start_treelet(t);
+    wait_cycles(30);
+    ring_expect(1, ADDR_CONFIG, 0, 1, value);
+    ring_expect(0, ADDR_CONFIG, 0, 1, value);
+    next = rotation_tree(200, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "ring: rotation tree with rotations off");
+    next.rotate_enable = 0;
+    void'(finish_build(next, 3));
+    wait_end(t);
+    start_treelet(next);
+    wait_end(next);
+    check_status(next);
+
+    // A write that arrives while the previous one crosses answers with an error
+    first_tag = ring_tag;
+    q.p = request_packet(1, ADDR_CONFIG, 1);
+    q.tag = ring_tag++;
+    ring_requests.push_back(q);
+    q.p = request_packet(1, ADDR_CONFIG, 0);
+    q.tag = ring_tag++;
+    ring_requests.push_back(q);
+    stop_at = cycle + 2000;
+    while (!ring_answered.exists(first_tag + 1)) begin
+      @(posedge clk);
+      if (cycle > stop_at)
+        hang("back-to-back CONFIG writes never answered");
+    end
+    if (ring_answer[first_tag].response != 1)
+      fail($sformatf("first CONFIG write answered %s", packet_text(ring_answer[first_tag])));
+    if (ring_answer[first_tag + 1].response != 2)
+      fail($sformatf("CONFIG write during a crossing answered %s, expected an error", packet_text(ring_answer[first_tag + 1])));
+    ring_expect(0, ADDR_CONFIG, 0, 1, value);
+    wait_ring(30);
+    t = finish_build(rotation_tree(120, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "ring: rotations back on"), 3);
+    run_treelet(t);
+
+    // Short treelets back to back; every other one gets a tl_start while busy
+    for (int k = 0; k < 24; k++) begin
+      t = single_leaf($sformatf("ring: single leaf %0d", k));
+      t.evaluate();
+      t.queue_record(0, (k % 2) ? 8 : 0);
+      start_treelet(t);
+      if (k % 2) begin
+        mid_cycle();
+        tl_start = 1;
+        mid_cycle();
+        tl_start = 0;
+      end
+      wait_end(t);
+    end
+    check_status(t);
+    if (confirmed_pos != ends.size() - 1)
+      fail("STATUS did not settle on the last treelet");
+    repeat (3) begin
+      ring_expect(0, ADDR_STATUS, 0, 1, value);
+      if (value != confirmed_word)
+        fail($sformatf("STATUS moved after the last treelet: %s", status_text(value)));
+    end
+  endtask
+
+  // Release time on the clk grid, at least 2 ns from a ring_clk edge
+  function automatic realtime release_slot(realtime earliest);
+    realtime t;
+    realtime phase;
+    t = real'(longint'(earliest / period_ns) + 1) * period_ns;
+    forever begin
+      phase = t - (ring_offset_ns + ring_period_ns / 2.0);
+      while (phase < 0)
+        phase += ring_period_ns;
+      while (phase >= ring_period_ns)
+        phase -= ring_period_ns;
+      if (phase >= 2.0 && phase <= ring_period_ns - 2.0)
+        return t;
+      t += period_ns;
+    end
+  endfunction
+
+  task automatic test_resets();
+    logic [31:0] value;
+    treelet_c t;
+    treelet_c after;
+    realtime release_at;
+    int tag;
+    request_t q;
+
+    // Main reset alone in mid-treelet; the ring forwards and answers main registers with an error
+    t = finish_build(numbered(random_tree(150, 0, 0, ""), "resets: lost in main reset"), 3);
+    start_treelet(t);
+    wait_cycles(150);
+    #(0.37);
+    assert_main_reset();
+    #(45.0);
+    ring_expect(0, ADDR_STATUS, 0, 2, value);
+    ring_expect(0, ADDR_CYCLES, 0, 2, value);
+    ring_expect(0, ADDR_CONFIG, 0, 2, value);
+    ring_expect(1, ADDR_CONFIG, 0, 2, value);
+    ring_expect(1, ADDR_CONTROL, 1, 2, value);
+    ring_expect(0, ADDR_ID, 0, 1, value);
+    wait_ring(3);
+    after = finish_build(numbered(random_tree(16, 0, 0, ""), "resets: tl_start in the first cycle after main reset"), 3);
+    after.number = ++treelet_count;
+    prepared = after;
+    release_main_mid_cycle(1);
+    mid_cycle();
+    if (!after.started) begin
+      fail("tl_start in the first cycle after main reset was not accepted");
+      retry_start(after);
+    end
+    load_driver(after);
+    wait_end(after);
+    check_status(after);
+
+    // CONFIG is sent again when the main domain leaves reset
+    ring_expect(1, ADDR_CONFIG, 0, 1, value);
+    wait_ring(40);
+    #(0.61);
+    assert_main_reset();
+    #(60.0);
+    release_main_mid_cycle(0);
+    wait_ring(40);
+    t = rotation_tree(80, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "resets: CONFIG 0 kept across main reset");
+    t.rotate_enable = 0;
+    run_treelet(finish_build(t, 3));
+
+    // Ring reset alone in mid-treelet; the treelet keeps its configuration and completes
+    t = numbered(random_tree(200, 0, 0, ""), "resets: ring reset in mid-treelet, rotations off");
+    t.rotate_enable = 0;
+    void'(finish_build(t, 3));
+    start_treelet(t);
+    wait_cycles(200);
+    #(0.3);
+    assert_ring_reset();
+    #(60.0);
+    release_ring_mid_cycle();
+    wait_end(t);
+    ring_expect(0, ADDR_CONFIG, 0, 1, value);
+    check_status(t);
+    wait_ring(30);
+    run_treelet(finish_build(rotation_tree(80, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "resets: CONFIG 1 again after ring reset"), 3));
+
+    // Both resets together for the minimum 40 ns from different states
+    for (int k = 0; k < 4; k++) begin
+      case (k)
+        0: begin
+          t = finish_build(numbered(random_tree(150, 0, 0, ""), "resets: lost in both resets"), 3);
+          start_treelet(t);
+          wait_cycles(random_range(20, 300));
+        end
+        1: begin
+          t = finish_build(numbered(random_tree(6, 0, 0, ""), "resets: ends just before both resets"), 3);
+          run_treelet(t, 0);
+          wait_cycles(random_range(0, 20));
+        end
+        2: begin
+          q.p = request_packet(1, ADDR_CONFIG, 1);
+          q.tag = ring_tag++;
+          tag = q.tag;
+          ring_requests.push_back(q);
+          wait_sampled(tag);
+          #(real'(random_range(0, 40)));
+        end
+        default: wait_cycles(random_range(1, 50));
+      endcase
+      release_at = release_slot($realtime + 40.0);
+      delay_until(release_at - 40.0);
+      assert_main_reset();
+      assert_ring_reset();
+      after = finish_build(numbered(random_tree(10, 0, 0, ""), $sformatf("resets: tl_start in the first cycle after both resets (%0d)", k)), 3);
+      after.number = ++treelet_count;
+      #(40.0);
+      prepared = after;
+      release_main_reset();
+      release_ring_reset();
+      tl_start = 1;
+      @(posedge clk);
+      #(period_ns * 0.25);
+      tl_start = 0;
+      mid_cycle();
+      if (!after.started) begin
+        fail("tl_start in the first cycle after both resets was not accepted");
+        retry_start(after);
+      end
+      load_driver(after);
+      wait_end(after);
+      check_status(after);
+    end
+
+    // Ring reset swept over a CONFIG crossing: CONFIG must end at 1 on both sides
+    for (int step = 0; step <= 30; step++) begin
+      realtime sampled;
+      q.p = request_packet(1, ADDR_CONFIG, 0);
+      q.tag = ring_tag++;
+      tag = q.tag;
+      ring_requests.push_back(q);
+      wait_sampled(tag);
+      sampled = ring_sampled[tag];
+      delay_until(sampled + 2.0 * step + 0.13);
+      assert_ring_reset();
+      #(41.0);
+      release_ring_mid_cycle();
+      wait_ring(25);
+      ring_expect(0, ADDR_CONFIG, 0, 1, value);
+      t = rotation_tree(15, '{0, 1, 2, 3}, $sformatf("resets: ring reset %0.1f ns into a CONFIG crossing", 2.0 * step + 0.13));
+      run_treelet(finish_build(t, 3));
+    end
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    treelet_c t;
+    treelet_c shape;
+    record_t dup;
+    int order[$];
+    int missing;
+    int pos;
+
+    // A record offered before tl_start waits for it
+    t = finish_build(numbered(random_tree(8, 0, 0, ""), "errors: first record offered before tl_start"), 3);
+    wait_idle();
+    t.number = ++treelet_count;
+    load_driver(t);
+    wait_cycles(30);
+    if (t.accepted != 0)
+      fail("record taken before tl_start");
+    prepared = t;
+    mid_cycle();
+    tl_start = 1;
+    mid_cycle();
+    tl_start = 0;
+    wait_end(t);
+    check_status(t);
+
+    // Missing record, abort, then the same indices complete
+    shape = numbered(random_tree(16, 0, 0, ""), "errors: missing leaf, aborted");
+    missing = 0;
+    for (int i = 1024 - 1; i > 0; i--)
+      if (shape.present[i] && shape.is_leaf_input(i))
+        missing = i;
+    t = rebox(shape, "errors: missing leaf, aborted");
+    t.present[missing] = 0;
+    t.node_count--;
+    t.expect_abort = 1;
+    void'(finish_build(t, 3));
+    start_treelet(t);
+    while (t.accepted < t.send.size())
+      @(posedge clk);
+    wait_cycles(300);
+    if (t.ended)
+      fail("treelet with a missing record ended");
+    t.abort_requested = 1;
+    ring_expect(1, ADDR_CONTROL, 1, 1, value);
+    wait_end(t, 3000);
+    if (!t.aborted)
+      fail("abort did not end the treelet");
+    check_status(t);
+    run_treelet(finish_build(rebox(shape, "errors: clean treelet after abort"), 3));
+
+    // Stray leaves whose parent is never sent; then the parent's count must start from 0
+    t = new("errors: stray leaves, parent never sent");
+    t.add_internal(0, 0, 1, 2);
+    t.add_leaf(1, 0, random_box());
+    t.add_internal(2, 0, 5, 6);
+    t.add_leaf(5, 2, random_box());
+    t.add_leaf(6, 2, random_box());
+    t.present[2] = 0;
+    t.node_count--;
+    t.expect_abort = 1;
+    void'(finish_build(t, 3));
+    start_treelet(t);
+    while (t.accepted < t.send.size())
+      @(posedge clk);
+    wait_cycles(200);
+    t.abort_requested = 1;
+    ring_expect(1, ADDR_CONTROL, 1, 1, value);
+    wait_end(t, 3000);
+    check_status(t);
+    t = new("errors: parent of the stray leaves, children sent late");
+    t.add_internal(0, 0, 1, 2);
+    t.add_leaf(1, 0, random_box());
+    t.add_internal(2, 0, 5, 6);
+    t.add_leaf(5, 2, random_box());
+    t.add_leaf(6, 2, random_box());
+    t.evaluate();
+    t.queue_record(2);
+    t.queue_record(0);
+    t.queue_record(1);
+    t.queue_record(5, 100);
+    t.queue_record(6, 3);
+    run_treelet(t);
+
+    // Duplicate leaf right behind the first copy
+    t = numbered(random_tree(12, 0, 0, ""), "errors: duplicate leaf");
+    void'(finish_build(t, 3));
+    pos = 0;
+    while (!t.is_leaf_input(t.send[pos].index))
+      pos++;
+    dup = t.send[pos];
+    dup.box = random_box();
+    t.send.insert(pos + 1, dup);
+    t.gap.insert(pos + 1, 0);
+    t.expect_dup = 1;
+    t.expect_index = dup.index;
+    run_treelet(t);
+
+    // Duplicate internal record with other links, sent before any leaf
+    shape = numbered(random_tree(12, 0, 0, ""), "errors: duplicate internal node");
+    t = rebox(shape, "errors: duplicate internal node");
+    t.evaluate();
+    internal_then_sides(t, order);
+    t.queue_order(order);
+    pos = 1;
+    dup = t.send[pos];
+    dup.child0 = t.send[pos].child1;
+    dup.child1 = t.send[pos].child0;
+    t.send.insert(pos + 2, dup);
+    t.gap.insert(pos + 2, 0);
+    t.expect_dup = 1;
+    t.expect_index = dup.index;
+    run_treelet(t);
+
+    // tl_start while busy is ignored and flagged
+    t = finish_build(numbered(random_tree(20, 0, 0, ""), "errors: tl_start while busy"), 3, 30, 4);
+    start_treelet(t);
+    wait_cycles(5);
+    mid_cycle();
+    tl_start = 1;
+    mid_cycle();
+    tl_start = 0;
+    wait_cycles(15);
+    if (!t.ended) begin
+      mid_cycle();
+      tl_start = 1;
+      mid_cycle();
+      tl_start = 0;
+    end
+    wait_end(t);
+    if (!t.expect_start)
+      fail("no tl_start landed while the treelet was busy");
+    check_status(t);
+
+    // A third leaf names node 1 as its parent: the count would pass 2
+    t = new("errors: three leaves name node 1 as parent, aborted");
+    t.add_internal(0, 0, 1, 2);
+    t.add_internal(1, 0, 3, 4);
+    t.add_internal(2, 0, 5, 6);
+    t.add_leaf(3, 1, random_box());
+    t.add_leaf(4, 1, random_box());
+    t.add_leaf(5, 1, random_box());
+    t.add_leaf(6, 2, random_box());
+    t.evaluate();
+    t.queue_record(1);
+    t.queue_record(2);
+    t.queue_record(0);
+    t.queue_record(3);
+    t.queue_record(4);
+    t.queue_record(5, 100);
+    t.queue_record(6);
+    t.expect_over = 1;
+    t.expect_index = 1;
+    t.expect_abort = 1;
+    start_treelet(t);
+    while (t.accepted < t.send.size())
+      @(posedge clk);
+    wait_cycles(300);
+    t.abort_requested = 1;
+    ring_expect(1, ADDR_CONTROL, 1, 1, value);
+    wait_end(t, 3000);
+    check_status(t);
+    t = rebox(t, "errors: clean treelet after the overflow");
+    t.input_record[5].parent = 2;
+    run_treelet(finish_build(t, 3));
+  endtask
+
+  task automatic test_boundary();
+    treelet_c list[$];
+    treelet_c t;
+    for (int k = 0; k < 18; k++) begin
+      t = numbered(random_tree(random_range(1, 40), $urandom % 3, 0, ""), $sformatf("boundary %0d, variant %0d", k, k % 3));
+      list.push_back(finish_build(t, 3, (k % 4 == 3) ? 20 : 0, 3));
+    end
+    start_treelet(list[0]);
+    for (int k = 1; k < list.size(); k++) begin
+      @(treelet_end);
+      if (!list[k - 1].ended)
+        fail("bench: wrong treelet ended");
+      #(period_ns * 0.25);
+      list[k].number = ++treelet_count;
+      case (k % 3)
+        0: begin
+          // Records offered from the cycle after tl_start is taken
+          prepared = list[k];
+          tl_start = 1;
+          load_driver(list[k]);
+          mid_cycle();
+          tl_start = 0;
+        end
+        1: begin
+          // Records held before tl_start
+          load_driver(list[k]);
+          repeat (random_range(1, 5))
+            mid_cycle();
+          prepared = list[k];
+          tl_start = 1;
+          mid_cycle();
+          tl_start = 0;
+        end
+        default: begin
+          // tl_start in the first cycle after tl_done, records one cycle later
+          prepared = list[k];
+          tl_start = 1;
+          mid_cycle();
+          tl_start = 0;
+          load_driver(list[k]);
+        end
+      endcase
+      if (!list[k].started)
+        fail($sformatf("tl_start of treelet %0d was not accepted", list[k].number));
+    end
+    wait_end(list[$]);
+    check_status(list[$]);
+  endtask
+
+  // Run
+
+  initial begin : run
+    int hash;
+    realtime limit_ns;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    hash = seed;
+    for (int k = 0; k < test_name.len(); k++)
+      hash = hash * 31 + test_name[k];
+    if (hash < 0)
+      hash = -hash;
+    // Odd ring phase: never on a clk edge or half-period
+    ring_offset_ns = real'(hash % 10) + 0.1 * real'(1 + (hash / 10) % 4) + ((hash % 3 == 0) ? 0.5 : 0.0);
+    void'($urandom(seed * 7919 + hash % 1000));
+    ring_station = 4'(1 + hash % 14);
+    limit_ns = 100000.0;
+    $display("RUN test %s seed %0d clk %0.2f ns ring %0.1f ns offset %0.2f ns station %0d",
+             test_name, seed, period_ns, ring_period_ns, ring_offset_ns, ring_station);
+    clocks_on = 1;
+
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("run watchdog: %0.0f ns", limit_ns));
+        end_run();
+      end
+    join_none
+
+    check_vectors();
+
+    // Both resets from a clean edge, released at mid-cycle
+    #(0.2);
+    rst_n = 0;
+    ring_rst_n = 0;
+    main_fall_time = $realtime;
+    #(60.0);
+    checking = 1;
+    ring_probe = test_name == "resets";
+    ring_quiet_until = ring_probe ? 0.0 : 120.0;
+    release_ring_mid_cycle();
+    release_main_mid_cycle(0);
+    wait_cycles(20);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "rotations": test_rotations();
+      "conflicts": test_conflicts();
+      "latency": test_latency();
+      "chain": test_chain();
+      "backpressure": test_backpressure();
+      "ring": test_ring();
+      "resets": test_resets();
+      "errors": test_errors();
+      "boundary": test_boundary();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    wait_ring(4);
+    $display("RING %0d STATUS reads, %0d CYCLES reads, %0d packets forwarded", status_reads, cycles_reads, forwarded);
+    end_run();
+  end
+
+endmodule

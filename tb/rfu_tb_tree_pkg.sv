@@ -1,0 +1,584 @@
+// Treelet shapes, boxes, numberings and input orders for the testbench
+package rfu_tb_tree_pkg;
+
+  import rfu_tb_model_pkg::*;
+
+  // Coordinates are integers in quarter units, so every value is exact
+  localparam int GRID = -2;
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic box_t grid_box(int x0, int y0, int z0, int x1, int y1, int z1);
+    return {f32_from_int(z1, GRID), f32_from_int(y1, GRID), f32_from_int(x1, GRID),
+            f32_from_int(z0, GRID), f32_from_int(y0, GRID), f32_from_int(x0, GRID)};
+  endfunction
+
+  function automatic void box_to_grid(box_t b, output int lo[3], output int hi[3]);
+    for (int axis = 0; axis < 3; axis++) begin
+      lo[axis] = f32_to_grid(b[32*axis +: 32], GRID);
+      hi[axis] = f32_to_grid(b[32*(axis+3) +: 32], GRID);
+    end
+  endfunction
+
+  function automatic box_t random_box(int span = 4000, int size_max = 160);
+    int lo[3];
+    int hi[3];
+    for (int axis = 0; axis < 3; axis++) begin
+      lo[axis] = random_range(0, span);
+      hi[axis] = lo[axis] + random_range(1, size_max);
+    end
+    return grid_box(lo[0], lo[1], lo[2], hi[0], hi[1], hi[2]);
+  endfunction
+
+  // Random box with an occasional special field: zeros, infinities, subnormals, NaN, inversion
+  function automatic box_t special_box();
+    box_t b;
+    int field;
+    b = random_box();
+    field = random_range(0, 5);
+    case (random_range(0, 7))
+      0: b[32*0 +: 32] = 32'h8000_0000;
+      1: b[32*field +: 32] = (field < 3) ? 32'hff80_0000 : 32'h7f80_0000;
+      2: b[32*1 +: 32] = 32'h0000_0003;
+      3: b[32*field +: 32] = 32'h7fc0_0000;
+      4: b[32*4 +: 32] = 32'h0000_0000;
+      5: b[32*2 +: 32] = 32'h7f7f_ffff;
+      6: b[32*5 +: 32] = 32'h8000_0000;
+      default: b[32*field +: 32] = 32'h7f80_0001;
+    endcase
+    return b;
+  endfunction
+
+  function automatic box_t random_sub_box(box_t outer);
+    int lo[3];
+    int hi[3];
+    int a;
+    int b;
+    box_to_grid(outer, lo, hi);
+    for (int axis = 0; axis < 3; axis++) begin
+      a = random_range(lo[axis], hi[axis]);
+      b = random_range(lo[axis], hi[axis]);
+      lo[axis] = (a < b) ? a : b;
+      hi[axis] = (a < b) ? b : a;
+    end
+    return grid_box(lo[0], lo[1], lo[2], hi[0], hi[1], hi[2]);
+  endfunction
+
+  function automatic void shuffle(ref int q[$]);
+    int j;
+    int tmp;
+    for (int i = q.size() - 1; i > 0; i--) begin
+      j = int'($urandom % (i + 1));
+      tmp = q[i];
+      q[i] = q[j];
+      q[j] = tmp;
+    end
+  endfunction
+
+  // Shapes
+
+  // Heap-numbered balanced tree of 2^levels - 1 nodes
+  function automatic treelet_c balanced_tree(int levels, string name);
+    treelet_c t;
+    int count;
+    t = new(name);
+    count = (1 << levels) - 1;
+    for (int i = 0; i < count; i++) begin
+      int parent;
+      parent = (i == 0) ? 0 : (i - 1) / 2;
+      if (2 * i + 1 < count)
+        t.add_internal(i, parent, 2 * i + 1, 2 * i + 2);
+      else
+        t.add_leaf(i, parent, random_box());
+    end
+    return t;
+  endfunction
+
+  // Random shape by splitting leaves; mode 0 any leaf, 1 a recent leaf (deep), 2 the oldest (wide)
+  function automatic treelet_c random_tree(int leaves, int mode, int special_percent, string name);
+    treelet_c t;
+    int open[$];
+    int parent_of[1024];
+    int child0[1024];
+    int child1[1024];
+    int next;
+    int pick;
+    int n;
+    t = new(name);
+    open.push_back(0);
+    parent_of[0] = 0;
+    child0[0] = 0;
+    child1[0] = 0;
+    next = 1;
+    while (open.size() < leaves) begin
+      case (mode)
+        1: pick = open.size() - 1 - int'($urandom % ((open.size() < 3) ? open.size() : 3));
+        2: pick = 0;
+        default: pick = int'($urandom % open.size());
+      endcase
+      n = open[pick];
+      open.delete(pick);
+      child0[n] = next;
+      child1[n] = next + 1;
+      for (int k = 0; k < 2; k++) begin
+        parent_of[next + k] = n;
+        child0[next + k] = 0;
+        child1[next + k] = 0;
+        open.push_back(next + k);
+      end
+      next += 2;
+    end
+    for (int i = 0; i < next; i++) begin
+      if (child0[i] != 0)
+        t.add_internal(i, parent_of[i], child0[i], child1[i]);
+      else if (special_percent > 0 && ($urandom % 100) < special_percent)
+        t.add_leaf(i, parent_of[i], special_box());
+      else
+        t.add_leaf(i, parent_of[i], random_box());
+    end
+    return t;
+  endfunction
+
+  // Chain: every internal node has one leaf and one internal child, on a random side
+  function automatic treelet_c chain_tree(int internal_count, string name);
+    treelet_c t;
+    int down;
+    int leaf;
+    t = new(name);
+    for (int k = 0; k < internal_count; k++) begin
+      leaf = 2 * k + 1;
+      down = 2 * k + 2;
+      if ($urandom % 2)
+        t.add_internal(2 * k, (k == 0) ? 0 : 2 * k - 2, leaf, down);
+      else
+        t.add_internal(2 * k, (k == 0) ? 0 : 2 * k - 2, down, leaf);
+      t.add_leaf(leaf, 2 * k, random_box());
+    end
+    t.add_leaf(2 * internal_count, 2 * internal_count - 2, random_box());
+    return t;
+  endfunction
+
+  // Rotation builder. A spine grows by one node per step, and each step attaches new material
+  // placed against one of the spine's children, so that the new node's evaluation picks a
+  // rotation. Every step is checked with the model before it is kept.
+
+  class rotation_builder_c;
+    treelet_c t;
+    int spine;
+    int next_id;
+    int step_count[12];
+    int failures;
+
+    function new();
+      t = new("build");
+      next_id = 1;
+      failures = 0;
+      foreach (step_count[k])
+        step_count[k] = 0;
+    endfunction
+
+    function int new_leaf(box_t b);
+      int id;
+      id = next_id++;
+      t.add_leaf(id, 0, b);
+      t.load_leaf_state(id);
+      return id;
+    endfunction
+
+    function int new_internal(int child0, int child1);
+      int id;
+      id = next_id++;
+      t.add_internal(id, 0, child0, child1);
+      t.node[id] = t.input_record[id];
+      t.input_record[child0].parent = 10'(id);
+      t.input_record[child1].parent = 10'(id);
+      t.node[child0].parent = 10'(id);
+      t.node[child1].parent = 10'(id);
+      return id;
+    endfunction
+
+    function void forget(int first_id);
+      for (int id = first_id; id < next_id; id++) begin
+        if (t.present[id])
+          t.node_count--;
+        t.present[id] = 0;
+        t.landed[id] = 0;
+        t.history[id].delete();
+      end
+      next_id = first_id;
+      t.input_record[spine].parent = 0;
+      t.node[spine].parent = 0;
+    endfunction
+
+    // Evaluate a fresh node and keep it only if it rotates (or expect_tie and a tie decides)
+    function bit settle(int id, bit require_rotation, bit require_tie);
+      choice_t c;
+      c = t.choose(id);
+      if (require_rotation && c.rotation < 0)
+        return 0;
+      if (require_tie && !c.tie)
+        return 0;
+      t.apply(id, c);
+      t.landed[id] = 1;
+      return 1;
+    endfunction
+
+    function void start();
+      int a;
+      int b;
+      a = new_leaf(grid_box(0, 0, 0, 40, 40, 40));
+      b = new_leaf(grid_box(3000, 200, 100, 3050, 260, 150));
+      spine = new_internal(a, b);
+      void'(settle(spine, 0, 0));
+    endfunction
+
+    // Tie structure inside a box: m between p and q on x, so both rotations give one area
+    function int tie_structure(box_t outer, bit mirrored);
+      int lo[3];
+      int hi[3];
+      int c;
+      int m;
+      int p;
+      int q;
+      int s;
+      int w;
+      box_to_grid(outer, lo, hi);
+      if (hi[0] - lo[0] < 3 || hi[1] - lo[1] < 1 || hi[2] - lo[2] < 1)
+        return -1;
+      c = random_range(lo[0] + 1, hi[0] - 2);
+      m = new_leaf(grid_box(c, lo[1], lo[2], c + 1, lo[1] + 1, lo[2] + 1));
+      p = new_leaf(grid_box(c - 1, lo[1], lo[2], c, lo[1] + 1, lo[2] + 1));
+      q = new_leaf(grid_box(c + 1, lo[1], lo[2], c + 2, lo[1] + 1, lo[2] + 1));
+      s = new_internal(p, q);
+      void'(settle(s, 0, 0));
+      w = mirrored ? new_internal(s, m) : new_internal(m, s);
+      if (!settle(w, 1, 1))
+        return -1;
+      return w;
+    endfunction
+
+    // One spine step of the given kind; returns 1 when the new node rotates
+    function bit try_step(int kind);
+      int first;
+      int target;
+      int part;
+      int a;
+      int b;
+      int n;
+      box_t copy;
+      first = next_id;
+      target = (kind % 2 == 0) ? int'(t.node[spine].child1) : int'(t.node[spine].child0);
+      copy = t.node[target].box;
+      case (kind)
+        0, 1, 2, 3: part = new_leaf(copy);
+        4, 5, 6, 7: begin
+          a = new_leaf(copy);
+          b = new_leaf(random_sub_box(copy));
+          part = new_internal(a, b);
+          void'(settle(part, 0, 0));
+        end
+        8, 9: begin
+          part = tie_structure(t.node[int'(t.node[spine].child1)].box, kind == 9);
+          if (part < 0) begin
+            forget(first);
+            return 0;
+          end
+        end
+        default: begin
+          int lo[3];
+          int hi[3];
+          box_to_grid(copy, lo, hi);
+          for (int axis = 0; axis < 3; axis++) begin
+            lo[axis] = lo[axis] + random_range(-20, 20);
+            if (lo[axis] < 0)
+              lo[axis] = 0;
+            hi[axis] = lo[axis] + random_range(1, 60);
+          end
+          part = new_leaf(grid_box(lo[0], lo[1], lo[2], hi[0], hi[1], hi[2]));
+        end
+      endcase
+      // Kinds 0, 1, 4, 5, 8 put the new part first; 2, 3, 6, 7, 9 put it second
+      if (kind == 0 || kind == 1 || kind == 4 || kind == 5 || kind == 8 || (kind >= 10 && $urandom % 2))
+        n = new_internal(part, spine);
+      else
+        n = new_internal(spine, part);
+      if (!settle(n, 1, 0)) begin
+        forget(first);
+        return 0;
+      end
+      spine = n;
+      step_count[kind]++;
+      return 1;
+    endfunction
+
+    // Grow until the node count is reached, cycling through the step kinds
+    function void grow(int target_nodes, int kinds[$]);
+      int k;
+      int tries;
+      k = 0;
+      tries = 0;
+      while (t.node_count + 5 < target_nodes && tries < 20000) begin
+        int kind;
+        kind = kinds[k % kinds.size()];
+        if (try_step(kind)) begin
+          k++;
+          tries = 0;
+        end else begin
+          tries++;
+          if (!try_step(10 + int'($urandom % 2)))
+            failures++;
+          else
+            k++;
+        end
+      end
+    endfunction
+
+  endclass
+
+  // Units N = (F, S) or (S, F) with S = (a, b) two leaves far apart and F inside a or b,
+  // so each unit root rotates while its children never do; units are joined two by two
+  function automatic treelet_c rotating_units(int levels, string name);
+    treelet_c t;
+    int joins;
+    int units;
+    int unit_root;
+    int s;
+    int a;
+    int b;
+    int f;
+    int base;
+    box_t box_a;
+    box_t box_b;
+    t = new(name);
+    joins = (1 << levels) - 1;
+    units = 1 << levels;
+    for (int i = 0; i < joins; i++)
+      t.add_internal(i, (i == 0) ? 0 : (i - 1) / 2, 2 * i + 1, 2 * i + 2);
+    for (int u = 0; u < units; u++) begin
+      unit_root = joins + u;
+      s = joins + units + 4 * u;
+      a = s + 1;
+      b = s + 2;
+      f = s + 3;
+      base = 2000 * u;
+      box_a = grid_box(base + random_range(0, 40), random_range(0, 40), random_range(0, 40),
+                       base + random_range(60, 120), random_range(60, 120), random_range(60, 120));
+      box_b = grid_box(base + 900 + random_range(0, 40), random_range(0, 40), random_range(0, 40),
+                       base + 900 + random_range(60, 120), random_range(60, 120), random_range(60, 120));
+      // Kind u % 4 picks rotation 0, 1, 2 or 3 at the unit root
+      if (u % 4 < 2)
+        t.add_internal(unit_root, (unit_root - 1) / 2, f, s);
+      else
+        t.add_internal(unit_root, (unit_root - 1) / 2, s, f);
+      t.add_internal(s, unit_root, a, b);
+      t.add_leaf(a, s, box_a);
+      t.add_leaf(b, s, box_b);
+      t.add_leaf(f, unit_root, random_sub_box((u % 2 == 0) ? box_b : box_a));
+    end
+    return t;
+  endfunction
+
+  // Numbering
+
+  // Map from builder ids to indices, root to 0, others random
+  function automatic void random_numbering(treelet_c src, int root, ref int map[1024]);
+    int pool[$];
+    for (int i = 1; i < 1024; i++)
+      pool.push_back(i);
+    shuffle(pool);
+    for (int i = 0; i < 1024; i++)
+      map[i] = -1;
+    for (int i = 0; i < 1024; i++) begin
+      if (!src.present[i])
+        continue;
+      if (i == root)
+        map[i] = 0;
+      else
+        map[i] = pool.pop_front();
+    end
+  endfunction
+
+  // Map with a chosen slice (index bits [1:0]) per node; returns 0 when a slice runs out
+  function automatic bit slice_numbering(treelet_c src, int root, int slice_of[1024], ref int map[1024]);
+    int pool[4][$];
+    for (int i = 1; i < 1024; i++)
+      pool[i % 4].push_back(i);
+    for (int s = 0; s < 4; s++)
+      shuffle(pool[s]);
+    for (int i = 0; i < 1024; i++)
+      map[i] = -1;
+    for (int i = 0; i < 1024; i++) begin
+      if (!src.present[i])
+        continue;
+      if (i == root) begin
+        map[i] = 0;
+      end else begin
+        if (pool[slice_of[i]].size() == 0)
+          return 0;
+        map[i] = pool[slice_of[i]].pop_front();
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic treelet_c renumber(treelet_c src, int map[1024], string name);
+    treelet_c t;
+    record_t r;
+    t = new(name);
+    for (int i = 0; i < 1024; i++) begin
+      if (!src.present[i])
+        continue;
+      r = src.input_record[i];
+      if (map[i] == 0)
+        r.parent = 0;
+      else
+        r.parent = 10'(map[r.parent]);
+      if (r.child0 == 0 && r.child1 == 0)
+        t.add_leaf(map[i], r.parent, r.box);
+      else
+        t.add_internal(map[i], r.parent, map[r.child0], map[r.child1]);
+    end
+    return t;
+  endfunction
+
+  // Finish a builder tree: number it and evaluate from the input records
+  function automatic treelet_c builder_treelet(rotation_builder_c b, string name);
+    int map[1024];
+    treelet_c t;
+    random_numbering(b.t, b.spine, map);
+    t = renumber(b.t, map, name);
+    t.evaluate();
+    return t;
+  endfunction
+
+  // Input orders
+
+  function automatic void breadth_first(treelet_c t, ref int order[$]);
+    int q[$];
+    int n;
+    order.delete();
+    if (!t.present[0])
+      return;
+    q.push_back(0);
+    while (q.size() > 0) begin
+      n = q.pop_front();
+      order.push_back(n);
+      if (!t.is_leaf_input(n)) begin
+        q.push_back(t.input_record[n].child0);
+        q.push_back(t.input_record[n].child1);
+      end
+    end
+  endfunction
+
+  function automatic void leaves_first(treelet_c t, ref int order[$]);
+    int bfs[$];
+    breadth_first(t, bfs);
+    order.delete();
+    foreach (bfs[k])
+      if (t.is_leaf_input(bfs[k]))
+        order.push_back(bfs[k]);
+    foreach (bfs[k])
+      if (!t.is_leaf_input(bfs[k]))
+        order.push_back(bfs[k]);
+  endfunction
+
+  // All internal records, then every leaf that is a child0, then every leaf that is a child1
+  function automatic void internal_then_sides(treelet_c t, ref int order[$]);
+    int bfs[$];
+    int side1[$];
+    breadth_first(t, bfs);
+    order.delete();
+    foreach (bfs[k])
+      if (!t.is_leaf_input(bfs[k]))
+        order.push_back(bfs[k]);
+    foreach (bfs[k]) begin
+      int n;
+      n = bfs[k];
+      if (!t.is_leaf_input(n))
+        continue;
+      if (n != 0 && t.input_record[t.input_record[n].parent].child1 == 10'(n))
+        side1.push_back(n);
+      else
+        order.push_back(n);
+    end
+    foreach (side1[k])
+      order.push_back(side1[k]);
+  endfunction
+
+  function automatic void random_order(treelet_c t, ref int order[$]);
+    order.delete();
+    for (int i = 0; i < 1024; i++)
+      if (t.present[i])
+        order.push_back(i);
+    shuffle(order);
+  endfunction
+
+  // Slices for a latency tree: at every evaluation N, L and R differ, and the grandchildren
+  // differ from each other, so no two reads of one evaluation meet in one slice
+  function automatic bit latency_slices(treelet_c t, ref int slice_of[1024]);
+    int nodes[$];
+    int conflict[1024][$];
+    int tries;
+    for (int i = 0; i < 1024; i++)
+      if (t.present[i])
+        nodes.push_back(i);
+    for (int i = 0; i < 1024; i++) begin
+      int group[$];
+      if (!t.present[i] || t.rotation_of[i] == -2)
+        continue;
+      group.delete();
+      group.push_back(i);
+      group.push_back(t.footprint[i][0]);
+      group.push_back(t.footprint[i][1]);
+      foreach (group[a])
+        foreach (group[b])
+          if (a != b)
+            conflict[group[a]].push_back(group[b]);
+      group.delete();
+      for (int k = 2; k < 6; k++)
+        if (t.footprint[i][k] >= 0)
+          group.push_back(t.footprint[i][k]);
+      if (group.size() < 4)
+        group.push_back(i);
+      foreach (group[a])
+        foreach (group[b])
+          if (a != b)
+            conflict[group[a]].push_back(group[b]);
+    end
+    // Randomized greedy colouring with restarts
+    for (tries = 0; tries < 2000; tries++) begin
+      bit ok;
+      ok = 1;
+      for (int i = 0; i < 1024; i++)
+        slice_of[i] = -1;
+      slice_of[0] = 0;
+      foreach (nodes[k]) begin
+        int n;
+        int free[$];
+        n = nodes[k];
+        if (n == 0)
+          continue;
+        for (int s = 0; s < 4; s++) begin
+          bit used;
+          used = 0;
+          foreach (conflict[n][j])
+            if (slice_of[conflict[n][j]] == s)
+              used = 1;
+          if (!used)
+            free.push_back(s);
+        end
+        if (free.size() == 0) begin
+          ok = 0;
+          break;
+        end
+        slice_of[n] = free[$urandom % free.size()];
+      end
+      if (ok)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+endpackage
