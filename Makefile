@@ -8,7 +8,9 @@ THREADS ?= 4
 RTL := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
-.PHONY: all test ci model-test unit-test bench early signoff views clean
+.PHONY: all test ci model-test unit-test bench early signoff views clean cases
+
+include flow/flow.mk
 
 all: views
 
@@ -21,25 +23,43 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-unit-test: build/unit/area.ok build/unit/ring.ok
+# Unit tests of the area unit and the ring station, rerun every time
+unit-test: area-test ring-test
 
-build/unit/area.ok: tests/unit/area_tb.sv rtl/rfu_area.sv rtl/rfu_pkg.sv tests/cases/area_vectors.hex
+.PHONY: area-test ring-test
+area-test: tests/unit/area_tb.sv rtl/rfu_area.sv rtl/rfu_pkg.sv tests/cases/area_vectors.hex
 	mkdir -p build/unit/area
 	$(VERILATOR) --binary --timing -Wno-fatal -j $(THREADS) --Mdir build/unit/area --top-module area_tb \
 	  rtl/rfu_pkg.sv rtl/rfu_area.sv tests/unit/area_tb.sv -o area_tb >build/unit/area/build.log
 	build/unit/area/area_tb | tee build/unit/area/run.log
 	grep -q '^AREA PASS' build/unit/area/run.log
-	touch $@
 
-build/unit/ring.ok: tests/unit/ring_tb.sv rtl/rfu_ring_station.sv rtl/rfu_sync.sv rtl/rfu_reset_sync.sv
+ring-test:
 	mkdir -p build/unit/ring
 	$(VERILATOR) --binary --timing -Wno-fatal -j $(THREADS) --Mdir build/unit/ring --top-module ring_tb \
 	  rtl/rfu_pkg.sv rtl/rfu_sync.sv rtl/rfu_reset_sync.sv $(wildcard rtl/rfu_ring_*.sv) tests/unit/ring_tb.sv -o ring_tb >build/unit/ring/build.log
 	build/unit/ring/ring_tb | tee build/unit/ring/run.log
 	grep -q '^RING PASS' build/unit/ring/run.log
-	touch $@
 
 # Top-level bench through the sign-off command
 bench:
 	signoff run signoff/rfu_top.toml --only lock,design,bench
 
+
+# Constraints and taps of every level before routing
+early: place-rfu_slice synth-rfu_eval synth-rfu_top
+	signoff run signoff/rfu_slice.toml --early build/rfu_slice/place.odb
+	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v
+	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v
+
+# What CI runs on every landing
+ci: model-test unit-test bench ci-place-rfu_slice check-floorplan-selftest early-ci
+
+.PHONY: early-ci
+early-ci: ci-place-rfu_slice synth-rfu_eval synth-rfu_top
+	signoff run signoff/rfu_slice.toml --early build/rfu_slice/global_place.odb
+	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v
+	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v
+
+clean:
+	rm -rf build/*

@@ -55,15 +55,28 @@
   "bench": {
     "top": "rfu_tb",
     "files": [
+      "tb/rfu_tb_model_pkg.sv",
+      "tb/rfu_tb_tree_pkg.sv",
       "tb/rfu_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/area_vectors.hex",
+      "tests/cases/union_vectors.hex"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=rotations",
+      "+test=conflicts",
+      "+test=latency",
+      "+test=chain",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=resets",
+      "+test=errors",
+      "+test=boundary"
     ]
   },
   "spec": "doc/specification.rst",

@@ -114,7 +114,10 @@ Timing
 With no bank conflicts, a node issued for evaluation in cycle 0 reaches the
 east port, and its parent's landed-children count, by cycle 22. Issue is not
 seen at the ports, so the ports give two bounds that follow from it, with
-``out_ready`` high and only one evaluation in flight:
+``out_ready`` high and only one evaluation in flight. That excludes a node
+issued while the LINK or SETPARENT writes of its child's rotation are still
+under way, and a node with a grandchild in its own slice, since both share
+SRAM ports with the node's own reads:
 
 * an internal node's first record leaves at most 30 cycles after the record
   of its last child to land;
@@ -250,8 +253,13 @@ event                         effect
 both low                      Both of the above.
 ============================  ============================================================
 
-The first cycle after either reset ends accepts a transfer on that domain's
-ports as usual (``tl_start`` for the main domain, a ring packet for the ring).
+Inside the unit a reset ends later than its pin, because of the
+synchronizer. The main reset ends at the third rising edge of ``clk`` after
+``rst_n`` rises (two synchronizer stages and the reset register), so a
+``tl_start`` is accepted from the fourth rising edge on. The ring reset ends
+at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, so a
+ring packet is taken from the third rising edge on. The first cycle after
+each reset ends accepts a transfer as usual.
 
 Test mode
 ---------

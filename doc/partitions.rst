@@ -37,7 +37,7 @@ read tag        5      operand set [4:3], operand slot [2:0]
 ==============  =====  ==========================================================
 
 Operand slots are 0 for L, 1 for R, 2 for LL, 3 for LR, 4 for RL and 5 for RR.
-A context number (3 bits) names one of the top's eight evaluations in flight,
+A context number (4 bits) names one of the top's sixteen evaluations in flight,
 and an operand set (2 bits) names one of the evaluator's four operand stores.
 
 rfu_slice
@@ -60,7 +60,7 @@ port                             bits   dir  meaning
 ``wr_valid``                     1      in   write-lane op present
 ``wr_kind``                      3      in   op kind, table below
 ``wr_addr``                      8      in   node address in this slice
-``wr_ctx``                       3      in   context of an evaluation op
+``wr_ctx``                       4      in   context of an evaluation op
 ``wr_box``                       192    in   box for LEAF, NBOX and FULL
 ``wr_link``                      46     in   link for LEAF, INNER, NLINK, FULL, LINK; parent
                                              only for SETPARENT
@@ -69,7 +69,7 @@ port                             bits   dir  meaning
 ``commit_leaf``                  1      out  it was a LEAF record, so its parent gains a child
 ``commit_token``                 1      out  it was an NLINK or FULL op, which returns a token
 ``commit_addr``                  8      out  the node's address
-``commit_ctx``                   3      out  context of a token
+``commit_ctx``                   4      out  context of a token
 ``commit_parent``                10     out  the node's parent, for a leaf's increment
 ``inc_valid``                    5      in   landing increments, one per source
 ``inc_addr``                     5x8    in   their node addresses
@@ -172,7 +172,7 @@ port                             bits   dir  meaning
 ``rotate_enable``                1      in   configuration, static during a treelet
 ``issue_valid``                  1      in   a node is issued
 ``issue_set``                    2      in   operand set it owns
-``issue_ctx``                    3      in   its context
+``issue_ctx``                    4      in   its context
 ``issue_index``                  10     in   N
 ``issue_link``                   46     in   N's link word from the offer
 ``lane_valid``                   4      in   read data from slice s on lane s
@@ -184,11 +184,11 @@ port                             bits   dir  meaning
 ``launch_allow``                 1      in   the top's result queue has room for one more
 ``launch``                       1      out  a set entered the scoring pipeline (pulse)
 ``nbox_valid``                   1      out  union(L, R) for N (at most one a cycle)
-``nbox_ctx``                     3      out
+``nbox_ctx``                     4      out
 ``nbox_index``                   10     out
 ``nbox_box``                     192    out
 ``res_valid``                    1      out  one evaluation's write ops
-``res_ctx``                      3      out
+``res_ctx``                      4      out
 ``res_rotated``                  1      out  a rotation was applied
 ``res_rotation``                 2      out  its number
 ``res_n_index``                  10     out  N
@@ -211,7 +211,7 @@ cycle after L and R are both in their operand flops.
 rfu_top
 -------
 
-The top holds the input stage, the issue arbiter and eight evaluation
+The top holds the input stage, the issue arbiter and sixteen evaluation
 contexts, the fetch sequencer, the read-lane flops, the write crossbar with
 its result queue, the increment network, the output stage, the ring station,
 the reset synchronizers and the treelet control. Its ports are those of the

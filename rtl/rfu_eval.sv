@@ -19,7 +19,7 @@ module rfu_eval #(
   input  logic         rotate_enable,
   input  logic         issue_valid,
   input  logic [1:0]   issue_set,
-  input  logic [2:0]   issue_ctx,
+  input  logic [3:0]   issue_ctx,
   input  logic [9:0]   issue_index,
   input  logic [45:0]  issue_link,
   input  logic [3:0]   lane_valid,
@@ -31,11 +31,11 @@ module rfu_eval #(
   input  logic         launch_allow,
   output logic         launch,
   output logic         nbox_valid,
-  output logic [2:0]   nbox_ctx,
+  output logic [3:0]   nbox_ctx,
   output logic [9:0]   nbox_index,
   output logic [191:0] nbox_box,
   output logic         res_valid,
-  output logic [2:0]   res_ctx,
+  output logic [3:0]   res_ctx,
   output logic         res_rotated,
   output logic [1:0]   res_rotation,
   output logic [9:0]   res_n_index,
@@ -224,7 +224,7 @@ module rfu_eval #(
   logic [SLOTS-1:0] have     [4];
   logic [3:0]   busy;
   logic [3:0]   nbox_done;
-  logic [2:0]   set_ctx    [4];
+  logic [3:0]   set_ctx    [4];
   logic [9:0]   set_index  [4];
   logic [29:0]  set_family [4];
   logic [3:0]   older      [4];
@@ -434,7 +434,7 @@ module rfu_eval #(
   end
 
   logic [191:0] entry_box    [ENTRIES][4];
-  logic [2:0]   entry_ctx    [ENTRIES];
+  logic [3:0]   entry_ctx    [ENTRIES];
   logic [9:0]   entry_index  [ENTRIES];
   logic [29:0]  entry_family [ENTRIES];
   logic [45:10] entry_left   [ENTRIES];
@@ -571,43 +571,58 @@ module rfu_eval #(
   logic [KEY_BITS-1:0] best_key;
   logic [15:0]         best_area;
 
+  // Candidates in rotation order: the best so far, then this cycle's
+  // arrivals. All pairs are compared at once, and a candidate wins when it
+  // beats every earlier one and no later one beats it.
+  localparam int CANDIDATES = AREA_UNITS + 1;
+
+  logic [CANDIDATES-1:0] cand_valid;
+  logic [1:0]            cand_rotation [CANDIDATES];
+  logic [KEY_BITS-1:0]   cand_key      [CANDIDATES];
+  logic [15:0]           cand_area     [CANDIDATES];
+  logic [CANDIDATES-1:0] cand_wins;
+
   logic                pick_valid;
   logic [1:0]          pick_rotation;
-  logic [KEY_BITS-1:0] pick_key;
   logic [15:0]         pick_area;
+  logic [KEY_BITS-1:0] pick_key;
 
   always_comb begin
-    if (arrive_feed == 2'd0) begin
-      pick_valid = 1'b0;
-      pick_rotation = 2'd0;
-      pick_key = '0;
-      pick_area = '0;
-    end else begin
-      pick_valid = best_valid;
-      pick_rotation = best_rotation;
-      pick_key = best_key;
-      pick_area = best_area;
-    end
+    cand_valid[0] = best_valid & (arrive_feed != 2'd0);
+    cand_rotation[0] = best_rotation;
+    cand_key[0] = best_key;
+    cand_area[0] = best_area;
     for (int unit = 0; unit < AREA_UNITS; unit++) begin
-      logic [1:0] rotation;
       logic [15:0] old_area;
       logic [15:0] new_area;
-      logic qualifies;
-      logic [KEY_BITS-1:0] key;
-      rotation = 2'(arrive_feed * AREA_UNITS + unit);
       old_area = arrive_old[unit];
       new_area = unit_area[unit];
-      qualifies = arrive_exists[unit]
-                & ~((old_area[14:7] == 8'hff) & (old_area[6:0] != 7'd0))
-                & ~((new_area[14:7] == 8'hff) & (new_area[6:0] != 7'd0))
-                & (new_area < old_area);
-      key = saving_key(old_area[14:0], new_area[14:0]);
-      if (qualifies & (~pick_valid | key_above(key, pick_key))) begin
-        pick_valid = 1'b1;
-        pick_rotation = rotation;
-        pick_key = key;
-        pick_area = new_area;
+      cand_valid[unit+1] = arrive_exists[unit]
+                         & ~((old_area[14:7] == 8'hff) & (old_area[6:0] != 7'd0))
+                         & ~((new_area[14:7] == 8'hff) & (new_area[6:0] != 7'd0))
+                         & (new_area < old_area);
+      cand_rotation[unit+1] = 2'(arrive_feed * AREA_UNITS + unit);
+      cand_key[unit+1] = saving_key(old_area[14:0], new_area[14:0]);
+      cand_area[unit+1] = new_area;
+    end
+    for (int first = 0; first < CANDIDATES; first++) begin
+      cand_wins[first] = cand_valid[first];
+      for (int other = 0; other < CANDIDATES; other++) begin
+        if (other < first) begin
+          cand_wins[first] = cand_wins[first] & (~cand_valid[other] | key_above(cand_key[first], cand_key[other]));
+        end else if (other > first) begin
+          cand_wins[first] = cand_wins[first] & (~cand_valid[other] | ~key_above(cand_key[other], cand_key[first]));
+        end
       end
+    end
+    pick_valid = |cand_valid;
+    pick_rotation = 2'd0;
+    pick_area = '0;
+    pick_key = '0;
+    for (int first = 0; first < CANDIDATES; first++) begin
+      pick_rotation = pick_rotation | ({2{cand_wins[first]}} & cand_rotation[first]);
+      pick_area = pick_area | ({16{cand_wins[first]}} & cand_area[first]);
+      pick_key = pick_key | ({KEY_BITS{cand_wins[first]}} & cand_key[first]);
     end
   end
 

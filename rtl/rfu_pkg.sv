@@ -16,8 +16,8 @@ package rfu_pkg;
   localparam int LINK_AREA_LSB = 30;
 
   // Evaluation bookkeeping
-  localparam int CTX_BITS = 3;
-  localparam int CONTEXTS = 8;
+  localparam int CTX_BITS = 4;
+  localparam int CONTEXTS = 16;
   localparam int SET_BITS = 2;
   localparam int OPERAND_SETS = 4;
   localparam int SLOT_BITS = 3;

@@ -1,0 +1,89 @@
+{
+  "top": "rfu_slice",
+  "files": [
+    "rtl/rfu_pkg.sv",
+    "rtl/rfu_area.sv",
+    "rtl/rfu_sram_256x128.sv",
+    "rtl/rfu_sram_256x64.sv",
+    "rtl/rfu_slice.sv",
+    "rtl/rfu_slice_emit.sv",
+    "rtl/rfu_slice_fetch.sv",
+    "rtl/rfu_slice_lane.sv",
+    "rtl/rfu_slice_link.sv",
+    "rtl/rfu_slice_offer.sv",
+    "rtl/rfu_slice_pick.sv",
+    "rtl/rfu_slice_ports.sv",
+    "rtl/rfu_slice_state.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "rfu_tb",
+    "files": [
+      "rtl/rfu_sync.sv",
+      "rtl/rfu_reset_sync.sv",
+      "rtl/rfu_eval.sv",
+      "rtl/rfu_ring_station.sv",
+      "rtl/rfu_top.sv",
+      "rtl/rfu_top_control.sv",
+      "rtl/rfu_top_increments.sv",
+      "rtl/rfu_top_input.sv",
+      "rtl/rfu_top_issue.sv",
+      "rtl/rfu_top_output.sv",
+      "rtl/rfu_top_sequencer.sv",
+      "rtl/rfu_top_write_lanes.sv",
+      "tb/rfu_tb_model_pkg.sv",
+      "tb/rfu_tb_tree_pkg.sv",
+      "tb/rfu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/area_vectors.hex",
+      "tests/cases/union_vectors.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=rotations",
+      "+test=conflicts",
+      "+test=latency",
+      "+test=chain",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=resets",
+      "+test=errors",
+      "+test=boundary"
+    ]
+  },
+  "spec": "doc/partitions.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rfu_slice/config.mk",
+    "sdc": [
+      "flow/constraints/rfu_slice.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
