@@ -208,6 +208,14 @@ scoring pipeline when ``launch_allow`` is high and the area units are free
 k gives ``res_valid`` in k + 7 with two area units. ``nbox_valid`` follows one
 cycle after L and R are both in their operand flops.
 
+Each candidate union(X, S) is formed as it enters an area unit and is written
+back over S, so the set holds the candidate boxes and the winner is read from
+it at select. The set is therefore released in its last feed cycle:
+``set_free`` comes one cycle after ``launch`` with two units and three cycles
+after with one. A set that is reused receives its first grandchild at least 8
+cycles after the release, later than the select that reads it, and an
+assertion in the evaluator checks that.
+
 rfu_top
 -------
 

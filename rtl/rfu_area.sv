@@ -16,9 +16,6 @@ module rfu_area (
   output logic [15:0]  out_area
 );
 
-  localparam logic [15:0] AREA_NAN = 16'h7fc0;
-  localparam logic [15:0] AREA_INF = 16'h7f80;
-
   function automatic logic [4:0] trailing_zeros24(input logic [23:0] value);
     logic [4:0] count;
     count = 5'd24;
@@ -121,14 +118,13 @@ module rfu_area (
     logic [7:0]  big_scale;
     logic [8:0]  big_scale_down;
     logic [8:0]  big_scale_up;
-    logic        low_lost;
-    logic        high_lost;
-    logic [26:0] low_shifted;
-    logic [26:0] high_shifted;
-    logic [26:0] low_aligned;
-    logic [26:0] high_aligned;
-    logic [9:0]  low_lost_limit;
-    logic [9:0]  high_lost_limit;
+    logic [23:0] small_man;
+    logic [7:0]  small_scale;
+    logic        small_zero;
+    logic [7:0]  distance;
+    logic        small_lost;
+    logic [26:0] small_shifted;
+    logic [9:0]  small_lost_limit;
     logic [26:0] small_aligned;
     logic [28:0] far_a;
     logic [28:0] far_b;
@@ -138,8 +134,6 @@ module rfu_area (
     logic [23:0] near_small;
     logic [7:0]  near_scale;
     logic        near_one;
-    logic [24:0] near_diff0;
-    logic [24:0] near_diff1;
     logic [24:0] near_diff;
     logic [4:0]  near_zeros;
     logic [24:0] near_norm;
@@ -190,23 +184,21 @@ module rfu_area (
       big_scale_up = {1'b0, big_scale} + 9'd1;
     end
 
-    // Far path. Both alignments are formed before the order is known, and
-    // for a subtraction the operand is inverted before the shift, which then
-    // fills with ones. The bits shifted out are jammed into bit 0, and whether
-    // there are any is decided from the trailing zeros, away from the shifter.
-    // The rounding constant for each possible leading position goes into its
-    // own adder. Stage 2 takes the upper result when the lower one carried
-    // into the next binade.
+    // Far path. For a subtraction the smaller operand is inverted before the
+    // shift, which then fills with ones. The bits shifted out are jammed into
+    // bit 0, and whether there are any is decided from the trailing zeros,
+    // beside the shifter. The rounding constant for each possible leading
+    // position goes into its own adder. Stage 2 takes the upper result when
+    // the lower one carried into the next binade.
     always_comb begin
-      low_lost_limit = {2'd0, low_exp} + {5'd0, trailing_zeros24(low_man)} + 10'd3;
-      high_lost_limit = {2'd0, high_exp} + {5'd0, trailing_zeros24(high_man)} + 10'd3;
-      low_lost = ~low_zero & (low_lost_limit < {2'd0, high_exp});
-      high_lost = ~high_zero & (high_lost_limit < {2'd0, low_exp});
-      low_shifted = 27'($signed({subtract, low_man ^ {24{subtract}}, {3{subtract}}}) >>> high_minus_low[7:0]);
-      high_shifted = 27'($signed({subtract, high_man ^ {24{subtract}}, {3{subtract}}}) >>> low_minus_high[7:0]);
-      low_aligned = {low_shifted[26:1], subtract ? (low_shifted[0] & ~low_lost) : (low_shifted[0] | low_lost)};
-      high_aligned = {high_shifted[26:1], subtract ? (high_shifted[0] & ~high_lost) : (high_shifted[0] | high_lost)};
-      small_aligned = low_is_big ? high_aligned : low_aligned;
+      small_man = low_is_big ? high_man : low_man;
+      small_scale = low_is_big ? high_exp : low_exp;
+      small_zero = low_is_big ? high_zero : low_zero;
+      distance = low_is_big ? low_minus_high[7:0] : high_minus_low[7:0];
+      small_lost_limit = {2'd0, small_scale} + {5'd0, trailing_zeros24(small_man)} + 10'd3;
+      small_lost = ~small_zero & (small_lost_limit < {2'd0, big_scale});
+      small_shifted = 27'($signed({subtract, small_man ^ {24{subtract}}, {3{subtract}}}) >>> distance);
+      small_aligned = {small_shifted[26:1], subtract ? (small_shifted[0] & ~small_lost) : (small_shifted[0] | small_lost)};
       far_a = {2'd0, big_man, 3'd0};
       far_b = {{2{subtract}}, small_aligned};
       far_round_lo = far_a + far_b + (subtract ? 29'h0000_8000 : 29'h0000_ffff);
@@ -233,9 +225,7 @@ module rfu_area (
       near_small = high_sign ? high_man : low_man;
       near_scale = high_sign ? low_exp : high_exp;
       near_one = high_sign ? (low_minus_high == 9'd1) : (high_minus_low == 9'd1);
-      near_diff0 = {near_big, 1'b0} - {near_small, 1'b0};
-      near_diff1 = {near_big, 1'b0} - {1'b0, near_small};
-      near_diff = near_one ? near_diff1 : near_diff0;
+      near_diff = {near_big, 1'b0} - (near_one ? {1'b0, near_small} : {near_small, 1'b0});
       near_zeros = leading_zeros25(near_diff);
       near_norm = near_diff << near_zeros;
       near_lost = |(near_diff & (25'h1ffffff >> ({1'b0, near_zeros} + 6'd11)));
@@ -541,11 +531,11 @@ module rfu_area (
     end
     last_exp = {2'd0, last_big_exp} + 10'd1 + {8'd0, last_lead} + {9'd0, last_kept[8]};
     if (box_nan3) begin
-      area_d = AREA_NAN;
+      area_d = rfu_pkg::AREA_NAN;
     end else if (box_empty3) begin
       area_d = 16'h0000;
     end else if (first_inf | third_inf | (last_exp > 10'd254)) begin
-      area_d = AREA_INF;
+      area_d = rfu_pkg::AREA_INF;
     end else if (box_zero3) begin
       area_d = 16'h0000;
     end else begin

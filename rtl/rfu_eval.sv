@@ -1,12 +1,13 @@
 // Rotation evaluator
 //
 // Read data from the four lanes is gathered into four operand sets, one per
-// node in evaluation. When L and R are in, union(L, R) is sent for N's slice,
-// and when the set is complete its four candidate unions are formed, kept in a
-// small ring of launch entries and fed to the area units. The select stage
-// forms each candidate's saving, keeps the best in arrival order (which is
-// rotation order, so ties go to the lower number) and builds N's, Y's and X's
-// link words in the result flops.
+// node in evaluation. When L and R are in, union(L, R) is sent for N's slice.
+// A complete set is launched and fed to the area units over one or more
+// cycles, each candidate union(X, S) being formed on the way in and written
+// over S, and the set is released after its last feed. The select stage forms
+// each candidate's saving, keeps the best in arrival order (which is rotation
+// order, so ties go to the lower number), reads the winning box back from the
+// set and builds N's, Y's and X's link words in the result flops.
 module rfu_eval #(
   parameter int AREA_UNITS = 2
 ) (
@@ -238,36 +239,69 @@ module rfu_eval #(
 
   // Each slot is written from the lane of its node's slice, which is known
   // from N's link (L, R) or from L's and R's links (grandchildren) before the
-  // data arrives, so a lane input reaches its operand flop through a plain
-  // multiplexer with a registered select.
-  logic [1:0]       slot_lane [4][SLOTS];
+  // data arrives. The lane is kept one-hot in flops, so a lane input reaches
+  // its operand flop through a single AND-OR.
+  logic [3:0]       slot_lane [4][SLOTS];
   logic [SLOTS-1:0] arriving  [4];
+  logic [191:0]     slot_data [4][SLOTS];
+  logic [45:0]      slot_link [4][2];
 
-  always_comb begin
+  function automatic logic [3:0] lane_decode(input logic [1:0] slice);
+    return 4'b0001 << slice;
+  endfunction
+
+  always_ff @(posedge clk) begin
     for (int set = 0; set < 4; set++) begin
-      slot_lane[set][SLOT_L] = set_family[set][11:10];
-      slot_lane[set][SLOT_R] = set_family[set][21:20];
-      slot_lane[set][SLOT_LL] = operand_link[set][0][11:10];
-      slot_lane[set][SLOT_LR] = operand_link[set][0][21:20];
-      slot_lane[set][SLOT_RL] = operand_link[set][1][11:10];
-      slot_lane[set][SLOT_RR] = operand_link[set][1][21:20];
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        arriving[set][slot] = lane_valid[slot_lane[set][slot]]
-                            & (lane_tag[slot_lane[set][slot]*5 +: 5] == {2'(set), 3'(slot)});
+      if (issue_valid & (issue_set == 2'(set))) begin
+        slot_lane[set][SLOT_L] <= lane_decode(issue_link[11:10]);
+        slot_lane[set][SLOT_R] <= lane_decode(issue_link[21:20]);
+      end
+      for (int child = 0; child < 2; child++) begin
+        if (arriving[set][child]) begin
+          slot_lane[set][2 + 2 * child] <= lane_decode(slot_link[set][child][11:10]);
+          slot_lane[set][3 + 2 * child] <= lane_decode(slot_link[set][child][21:20]);
+        end
       end
     end
   end
+
+  always_comb begin
+    for (int set = 0; set < 4; set++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        arriving[set][slot] = 1'b0;
+        slot_data[set][slot] = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          arriving[set][slot] = arriving[set][slot]
+                              | (slot_lane[set][slot][lane] & lane_valid[lane]
+                                 & (lane_tag[lane*5 +: 5] == {2'(set), 3'(slot)}));
+          slot_data[set][slot] = slot_data[set][slot] | ({192{slot_lane[set][slot][lane]}} & lane_box[lane*192 +: 192]);
+        end
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_link[set][slot] = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          slot_link[set][slot] = slot_link[set][slot] | ({46{slot_lane[set][slot][lane]}} & lane_link[lane*46 +: 46]);
+        end
+      end
+    end
+  end
+
+  // Candidate unions from the area unit inputs, written back over S
+  logic [191:0]     feed_union [AREA_UNITS];
+  logic [SLOTS-1:0] write_back [4];
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < 4; set++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (arriving[set][slot]) begin
-          operand_box[set][slot] <= lane_box[slot_lane[set][slot]*192 +: 192];
+          operand_box[set][slot] <= slot_data[set][slot];
+        end else if (write_back[set][slot]) begin
+          operand_box[set][slot] <= feed_union[(5 - slot) % AREA_UNITS];
         end
       end
       for (int slot = 0; slot < 2; slot++) begin
         if (arriving[set][slot]) begin
-          operand_link[set][slot] <= lane_link[slot_lane[set][slot]*46 +: 46];
+          operand_link[set][slot] <= slot_link[set][slot];
         end
       end
       if (issue_valid & (issue_set == 2'(set))) begin
@@ -331,31 +365,31 @@ module rfu_eval #(
 
   // ---------------------------------------------------------------------------
   // Launch: oldest complete set, when the result queue has room and the area
-  // units are free
+  // units are free. Everything but the arrival of the last grandchild and
+  // launch_allow is known from flops, so the lane inputs pass through only
+  // the tag compare, an AND-OR per set and the oldest-first pick.
 
+  logic [3:0]            ready;
   logic [3:0]            eligible;
+  logic [3:0]            launch_pick;
   logic                  launch_pick_valid;
-  logic [1:0]            launch_pick;
+  logic [1:0]            launch_pick_id;
   logic [1:0]            cooldown;
   logic [1:0]            launch_set;
   logic [ENTRY_BITS-1:0] launch_entry;
   logic [ENTRY_BITS-1:0] next_entry;
 
   always_comb begin
-    launch_pick_valid = 1'b0;
-    launch_pick = 2'd0;
     for (int set = 0; set < 4; set++) begin
-      eligible[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R]
-                    & (nbox_done[set] | (nbox_fire & (nbox_set == 2'(set))))
-                    & ((missing[set] & ~arriving[set][5:2]) == 4'd0);
+      ready[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R]
+                 & (nbox_done[set] | (nbox_fire & (nbox_set == 2'(set))));
+      eligible[set] = ready[set] & ((missing[set] & ~arriving[set][5:2]) == 4'd0);
     end
     for (int set = 0; set < 4; set++) begin
-      if (eligible[set] & ~(|(eligible & older[set]))) begin
-        launch_pick_valid = 1'b1;
-        launch_pick = 2'(set);
-      end
+      launch_pick[set] = eligible[set] & ~(|(eligible & older[set])) & launch_allow & (cooldown == 2'd0);
     end
-    launch_pick_valid = launch_pick_valid & launch_allow & (cooldown == 2'd0);
+    launch_pick_valid = |launch_pick;
+    launch_pick_id = {launch_pick[3] | launch_pick[2], launch_pick[3] | launch_pick[1]};
   end
 
   // older[a][b]: set b was issued before set a
@@ -364,7 +398,6 @@ module rfu_eval #(
       busy <= '0;
       nbox_done <= '0;
       launch <= 1'b0;
-      set_free <= 1'b0;
       cooldown <= '0;
       next_entry <= '0;
       for (int set = 0; set < 4; set++) begin
@@ -373,7 +406,6 @@ module rfu_eval #(
       end
     end else begin
       launch <= launch_pick_valid;
-      set_free <= launch_pick_valid;
       if (launch_pick_valid) begin
         cooldown <= 2'(FEEDS - 1);
         next_entry <= (next_entry == ENTRY_BITS'(ENTRIES - 1)) ? '0 : next_entry + 1'b1;
@@ -385,7 +417,7 @@ module rfu_eval #(
         if (nbox_fire & (nbox_set == 2'(set))) begin
           nbox_done[set] <= 1'b1;
         end
-        if (launch_pick_valid & (launch_pick == 2'(set))) begin
+        if (launch_pick[set]) begin
           busy[set] <= 1'b0;
         end
         if (issue_valid & (issue_set == 2'(set))) begin
@@ -402,57 +434,139 @@ module rfu_eval #(
 
   always_ff @(posedge clk) begin
     if (launch_pick_valid) begin
-      launch_set <= launch_pick;
+      launch_set <= launch_pick_id;
       launch_entry <= next_entry;
-      set_free_id <= launch_pick;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Candidate unions and launch entries
+  // Feeds. Unit u scores rotation r = j * AREA_UNITS + u in feed cycle j,
+  // which is launch + j. Its box union(X, S) is formed from the set's flops
+  // on the way into the unit and also written over S, so the winning box can
+  // be read from the set at select time.
   //
-  // The entry of a launch in cycle k is read by the select stage until cycle
-  // k + DEPTH, and the same entry is written again no earlier than the end of
-  // that cycle, since launches are at least FEEDS cycles apart.
+  // The set is released in its last feed cycle. The top can issue into it in
+  // that cycle, and the first grandchild of the new node lands at least eight
+  // cycles later, after this evaluation's select has read the box.
 
-  logic [191:0] candidate [4];
-  logic [1:0]   candidate_exists;
+  logic [FEEDS-1:0] feed_step [4];
 
-  always_comb begin
-    logic [191:0] left;
-    logic [191:0] right;
-    left = operand_box[launch_set][SLOT_L];
-    right = operand_box[launch_set][SLOT_R];
-    candidate[0] = box_union(left, operand_box[launch_set][SLOT_RR]);
-    candidate[1] = box_union(left, operand_box[launch_set][SLOT_RL]);
-    candidate[2] = box_union(right, operand_box[launch_set][SLOT_LR]);
-    candidate[3] = box_union(right, operand_box[launch_set][SLOT_LL]);
-    candidate_exists[0] = rotations_on & (operand_link[launch_set][1][19:10] != 10'd0)
-                        & (operand_link[launch_set][1][29:20] != 10'd0);
-    candidate_exists[1] = rotations_on & (operand_link[launch_set][0][19:10] != 10'd0)
-                        & (operand_link[launch_set][0][29:20] != 10'd0);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int set = 0; set < 4; set++) begin
+        feed_step[set] <= '0;
+      end
+    end else begin
+      for (int set = 0; set < 4; set++) begin
+        feed_step[set] <= FEEDS'({feed_step[set], launch_pick[set]});
+      end
+    end
   end
 
-  logic [191:0] entry_box    [ENTRIES][4];
+  always_comb begin
+    for (int set = 0; set < 4; set++) begin
+      write_back[set] = '0;
+      for (int rotation = 0; rotation < 4; rotation++) begin
+        write_back[set][5 - rotation] = feed_step[set][rotation / AREA_UNITS];
+      end
+    end
+  end
+
+  // Released set, one pulse per launch
+  logic [3:0] release_next;
+
+  if (FEEDS == 1) begin : g_release_one
+    assign release_next = launch_pick;
+  end else begin : g_release_feed
+    for (genvar set = 0; set < 4; set++) begin : g_set
+      assign release_next[set] = feed_step[set][FEEDS-2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_free <= 1'b0;
+    end else begin
+      set_free <= |release_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|release_next) begin
+      set_free_id <= {release_next[3] | release_next[2], release_next[3] | release_next[1]};
+    end
+  end
+
+  logic unit_in_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_in_valid <= 1'b0;
+    end else begin
+      unit_in_valid <= |{feed_step[0], feed_step[1], feed_step[2], feed_step[3]};
+    end
+  end
+
+  logic [191:0] unit_box [AREA_UNITS];
+
+  always_comb begin
+    for (int unit = 0; unit < AREA_UNITS; unit++) begin
+      logic [191:0] moving;
+      logic [191:0] staying;
+      moving = '0;
+      staying = '0;
+      for (int set = 0; set < 4; set++) begin
+        for (int step = 0; step < FEEDS; step++) begin
+          int rotation;
+          rotation = step * AREA_UNITS + unit;
+          moving = moving | ({192{feed_step[set][step]}} & operand_box[set][(rotation < 2) ? SLOT_L : SLOT_R]);
+          staying = staying | ({192{feed_step[set][step]}} & operand_box[set][5 - rotation]);
+        end
+      end
+      feed_union[unit] = box_union(moving, staying);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < AREA_UNITS; unit++) begin
+      if (|{feed_step[0], feed_step[1], feed_step[2], feed_step[3]}) begin
+        unit_box[unit] <= feed_union[unit];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Launch entries: what the select stage needs of a set after its release.
+  // The entry of a launch in cycle k is read until cycle k + DEPTH and is
+  // written again no earlier than the end of that cycle, since launches are
+  // at least FEEDS cycles apart.
+
+  logic [1:0]   candidate_exists;
   logic [3:0]   entry_ctx    [ENTRIES];
   logic [9:0]   entry_index  [ENTRIES];
   logic [29:0]  entry_family [ENTRIES];
   logic [45:10] entry_left   [ENTRIES];
   logic [45:10] entry_right  [ENTRIES];
   logic [1:0]   entry_exists [ENTRIES];
+  logic [1:0]   entry_set    [ENTRIES];
+
+  always_comb begin
+    candidate_exists[0] = rotations_on & (operand_link[launch_set][1][19:10] != 10'd0)
+                        & (operand_link[launch_set][1][29:20] != 10'd0);
+    candidate_exists[1] = rotations_on & (operand_link[launch_set][0][19:10] != 10'd0)
+                        & (operand_link[launch_set][0][29:20] != 10'd0);
+  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (launch & (launch_entry == ENTRY_BITS'(entry))) begin
-        for (int rotation = 0; rotation < 4; rotation++) begin
-          entry_box[entry][rotation] <= candidate[rotation];
-        end
         entry_ctx[entry] <= set_ctx[launch_set];
         entry_index[entry] <= set_index[launch_set];
         entry_family[entry] <= set_family[launch_set];
         entry_left[entry] <= operand_link[launch_set][0][45:10];
         entry_right[entry] <= operand_link[launch_set][1][45:10];
         entry_exists[entry] <= candidate_exists;
+        entry_set[entry] <= launch_set;
       end
     end
   end
@@ -482,32 +596,10 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Area units. Unit u scores rotation j * AREA_UNITS + u in feed cycle j.
+  // Area units
 
-  logic [191:0] unit_box      [AREA_UNITS];
-  logic         unit_in_valid;
   logic [AREA_UNITS-1:0] unit_out_valid;
-  logic [15:0]  unit_area      [AREA_UNITS];
-
-  always_comb begin
-    unit_in_valid = 1'b0;
-    for (int stage = 1; stage <= FEEDS; stage++) begin
-      unit_in_valid = unit_in_valid | stage_valid[stage];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int unit = 0; unit < AREA_UNITS; unit++) begin
-      if (launch) begin
-        unit_box[unit] <= candidate[unit];
-      end
-      for (int feed = 1; feed < FEEDS; feed++) begin
-        if (stage_valid[feed]) begin
-          unit_box[unit] <= entry_box[stage_entry[feed]][feed*AREA_UNITS + unit];
-        end
-      end
-    end
-  end
+  logic [15:0]           unit_area [AREA_UNITS];
 
   // The stage pipeline already knows when areas arrive
   logic unused_area_valid;
@@ -642,6 +734,25 @@ module rfu_eval #(
     end
   end
 
+  // A set's candidate boxes must stay in place until its select has read them
+  logic [3:0] awaiting_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      awaiting_select <= '0;
+    end else begin
+      for (int set = 0; set < 4; set++) begin
+        if (launch_pick[set]) begin
+          awaiting_select[set] <= 1'b1;
+        end else if (arrive_last & (entry_set[arrive_entry] == 2'(set))) begin
+          awaiting_select[set] <= 1'b0;
+        end
+        assert (!(awaiting_select[set] & (|arriving[set][5:2])))
+          else $error("grandchild landed in set %0d before its select", set);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Result words. Rotation r swaps X with G under Y:
   //   0: X = L, G = RL    1: X = L, G = RR    2: X = R, G = LL    3: X = R, G = LR
@@ -724,7 +835,7 @@ module rfu_eval #(
       res_n_index <= entry_index[arrive_entry];
       res_n_link <= {16'd0, n_child1, n_child0, family_parent};
       res_y_index <= y_index;
-      res_y_box <= entry_box[arrive_entry][pick_rotation];
+      res_y_box <= operand_box[entry_set[arrive_entry]][3'd5 - {1'b0, pick_rotation}];
       res_y_link <= {pick_area, y_child1, y_child0, entry_index[arrive_entry]};
       res_x_index <= x_index;
       res_x_link <= {x_link, y_index};

@@ -1,9 +1,4 @@
-// Unit test of rfu_area against reference vectors
-//
-// Every vector line holds a box (48 hex digits) and its expected area (4 hex
-// digits). The vectors are sent back to back, then again with a bubble after
-// every third one, and each result must arrive exactly AREA_LATENCY cycles
-// after its box. The file is named by +vectors=PATH.
+// Unit test of rfu_area against the reference vectors
 module area_tb;
 
   localparam int LATENCY = rfu_pkg::AREA_LATENCY;
@@ -38,7 +33,6 @@ module area_tb;
   int           accepted;
   int           checked;
   bit           failed;
-  bit           sending;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -109,6 +103,7 @@ module area_tb;
     checked = 0;
     failed = 1'b0;
 
+    // One line per vector: box (48 hex digits), a space, area (4 hex digits)
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "tests/cases/area_vectors.hex";
     end
@@ -144,7 +139,7 @@ module area_tb;
     rst <= 1'b0;
     repeat (2) @(posedge clk);
 
-    // Back to back
+    // Back to back, and each result exactly AREA_LATENCY cycles after its box
     foreach (boxes[index]) begin
       send(index);
     end
