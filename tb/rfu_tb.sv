@@ -131,7 +131,7 @@ module rfu_tb;
   int failures = 0;
   longint cycle = 0;
 
-  // Outputs are judged only once the first reset has acted
+  // Armed at the first reset
   bit checking = 0;
 
   function automatic void fail(string message);
@@ -149,7 +149,7 @@ module rfu_tb;
     $finish;
   endtask
 
-  // Too many failures means the rest of the run tells nothing new
+  // Failure limit
   always @(posedge clk) begin
     if (failures >= 100)
       end_run();
@@ -168,9 +168,14 @@ module rfu_tb;
   record_t stalled_record;
   int reset_edges = 0;
   longint last_activity = 0;
+
+  // Edges since rst_n rose
+  int release_edges = 0;
+  bit [15:0] start_edges = 0;
   event treelet_end;
 
-  // Handle tests go through a function: mixed with logic operands in one expression, they misevaluate
+  // Handle tests go through a function, because Verilator misevaluates them when they are
+  // mixed with logic operands in one expression.
   function automatic bit open(treelet_c t);
     return t != null;
   endfunction
@@ -237,36 +242,48 @@ module rfu_tb;
       t.first_out_cycle[index] = cycle;
   endfunction
 
-  // Timing bounds of a conflict-free treelet fed one evaluation at a time
+  // Latency bounds
   int latency_checked = 0;
   int latency_split = 0;
 
-  // An evaluation without bank conflicts: N, L and R in three slices, the grandchildren in
-  // slices of their own, apart from N's; and the child that landed last left no rotation
-  // writes behind (its X and G updates are not waited for, so they may still be in flight)
+  // Nodes covered by the bounds in Interface specification, section Timing. We cannot see
+  // when a child's LINK and SETPARENT writes end, so a node whose last child to land rotated
+  // is skipped. The slow feed keeps the other child quiet for 60 cycles, so its writes are done.
   function automatic bit conflict_free(treelet_c t, int n);
+    int l;
+    int r;
     int g[$];
     int last_child;
     if (t.rotation_of[n] == -2)
       return 0;
-    if (slice(n) == slice(t.footprint[n][0]) || slice(n) == slice(t.footprint[n][1]) ||
-        slice(t.footprint[n][0]) == slice(t.footprint[n][1]))
-      return 0;
-    g.push_back(slice(n));
+    l = t.footprint[n][0];
+    r = t.footprint[n][1];
     for (int k = 2; k < 6; k++)
       if (t.footprint[n][k] >= 0)
         g.push_back(slice(t.footprint[n][k]));
+
+    // No bank conflicts
+    if (slice(n) == slice(l) || slice(n) == slice(r) || slice(l) == slice(r))
+      return 0;
     foreach (g[a])
       foreach (g[b])
         if (a != b && g[a] == g[b])
           return 0;
-    last_child = (t.first_out_cycle[t.footprint[n][0]] > t.first_out_cycle[t.footprint[n][1]]) ? t.footprint[n][0] : t.footprint[n][1];
+
+    // Grandchild in N's slice
+    foreach (g[a])
+      if (g[a] == slice(n))
+        return 0;
+
+    // Child's rotation writes possibly under way
+    last_child = (t.first_out_cycle[l] > t.first_out_cycle[r]) ? l : r;
     if (t.rotation_of[last_child] >= 0)
       return 0;
     return 1;
   endfunction
 
-  // Runs in the test thread: inlined into the monitor's always block, its local counters read back as 0
+  // Called from the test thread, because inlined into the monitor's always block its local
+  // counters read back as 0.
   task automatic latency_bounds(treelet_c t);
     int checked;
     int split_rotations;
@@ -330,7 +347,7 @@ module rfu_tb;
     latency_split += split_rotations;
   endtask
 
-  // Status expected on the ring for every treelet that ended
+  // Expected ring status
 
   typedef struct {
     int epoch;
@@ -396,34 +413,41 @@ module rfu_tb;
                      v, v[7:0], v[8], v[9], v[10], v[11], v[21:12]);
   endfunction
 
-  // The first treelet after a main reset may carry sequence number 0 or 1; the first match fixes it
+  // The first treelet after a main reset may carry sequence number 0 or 1, and the first
+  // match fixes which.
   bit last_read_zero = 0;
 
+  // Sequence offset of a word, 1 for none
+  function automatic int status_offset(logic [31:0] v, int pos);
+    if (epoch_offset.exists(ends[pos].epoch))
+      return status_matches(v, ends[pos], epoch_offset[ends[pos].epoch]) ? epoch_offset[ends[pos].epoch] : 1;
+    if (status_matches(v, ends[pos], 0))
+      return 0;
+    if (status_matches(v, ends[pos], -1))
+      return -1;
+    return 1;
+  endfunction
+
   function automatic void status_check(logic [31:0] v);
-    // The reset value 0 never fixes the sequence base, since a first treelet may carry 0 as well
+    int offset;
+    // The reset value 0 never fixes the sequence base, since a first treelet may carry 0 as well.
     last_read_zero = v == 0;
     if (zero_allowed && v == 0)
       return;
-    for (int pos = ends.size() - 1; pos > confirmed_pos; pos--) begin
-      int offsets[$];
-      if (epoch_offset.exists(ends[pos].epoch)) begin
-        offsets.push_back(epoch_offset[ends[pos].epoch]);
-      end else begin
-        offsets.push_back(0);
-        offsets.push_back(-1);
-      end
-      foreach (offsets[k]) begin
-        if (status_matches(v, ends[pos], offsets[k])) begin
-          epoch_offset[ends[pos].epoch] = offsets[k];
-          confirmed_pos = pos;
-          confirmed_word = v;
-          zero_allowed = 0;
-          return;
-        end
-      end
-    end
+    // The first treelet after a main reset can repeat the word of the last one before it, so a
+    // repeated word is taken as stale and only a CYCLES read can move past it.
     if (confirmed_pos >= 0 && v == confirmed_word)
       return;
+    for (int pos = ends.size() - 1; pos > confirmed_pos; pos--) begin
+      offset = status_offset(v, pos);
+      if (offset != 1) begin
+        epoch_offset[ends[pos].epoch] = offset;
+        confirmed_pos = pos;
+        confirmed_word = v;
+        zero_allowed = 0;
+        return;
+      end
+    end
     if (zero_allowed && v == 0)
       return;
     fail($sformatf("STATUS read %s matches no treelet that ended since the last one read", status_text(v)));
@@ -442,8 +466,14 @@ module rfu_tb;
     for (int pos = low; pos < ends.size(); pos++) begin
       if (ends[pos].aborted)
         return;
-      if (longint'(v) >= ends[pos].cycles - 1 && longint'(v) <= ends[pos].cycles + 1)
+      if (longint'(v) >= ends[pos].cycles - 1 && longint'(v) <= ends[pos].cycles + 1) begin
+        // Newer treelet behind a repeated word
+        if (pos > confirmed_pos && confirmed_pos >= 0 && status_offset(confirmed_word, pos) != 1) begin
+          epoch_offset[ends[pos].epoch] = status_offset(confirmed_word, pos);
+          confirmed_pos = pos;
+        end
         return;
+      end
     end
     fail($sformatf("CYCLES read %0d matches no treelet that ended recently (newest %0d cycles)", v,
                    (ends.size() > 0) ? ends[$].cycles : 0));
@@ -490,7 +520,7 @@ module rfu_tb;
     ->treelet_end;
   endfunction
 
-  // Main-domain monitor: samples every port at the clock edge
+  // Main-domain monitor
 
   always @(posedge clk) begin : main_monitor
     record_t r;
@@ -499,6 +529,8 @@ module rfu_tb;
     if (!checking) begin
       last_busy = 0;
       last_done = 0;
+      release_edges = 0;
+      start_edges = 0;
     end else if (!rst_n) begin
       if (in_ready)
         fail("in_ready high during reset");
@@ -516,8 +548,23 @@ module rfu_tb;
       busy_expected = 0;
       last_busy = 0;
       last_done = 0;
+      release_edges = 0;
+      start_edges = 0;
+    end else if (release_edges < 3) begin
+      // Reset still held inside the unit
+      reset_edges = 0;
+      release_edges++;
+      if (tl_start)
+        start_edges[release_edges] = 1;
+      if (in_ready || out_valid || tl_busy || tl_done)
+        fail($sformatf("outputs not cleared at rising edge %0d after rst_n rose: in_ready %b out_valid %b tl_busy %b tl_done %b",
+                       release_edges, in_ready, out_valid, tl_busy, tl_done));
     end else begin
       reset_edges = 0;
+      if (release_edges < 1000)
+        release_edges++;
+      if (tl_start && release_edges < 16)
+        start_edges[release_edges] = 1;
 
       if (busy_expected && !tl_busy) begin
         fail("tl_busy did not rise in the cycle after tl_start was accepted");
@@ -615,7 +662,7 @@ module rfu_tb;
     end
   end
 
-  // Input driver: records in order, each after its gap, held stop_at taken
+  // Input driver
 
   typedef struct {
     record_t r;
@@ -662,19 +709,30 @@ module rfu_tb;
     end
   end
 
-  // Output ready: 0 always high, 1 random with ready_percent, 2 held low
+  // Background processes draw from their own generator, so the treelets of a run depend on
+  // the seed alone and not on the unit's timing.
+  logic [31:0] background_state = 32'h1234_5678;
+
+  function automatic logic [31:0] background_random();
+    background_state ^= background_state << 13;
+    background_state ^= background_state >> 17;
+    background_state ^= background_state << 5;
+    return background_state;
+  endfunction
+
+  // Output ready (0 high, 1 random, 2 low)
   int ready_mode = 0;
   int ready_percent = 100;
 
   always @(posedge clk) begin : output_ready
     case (ready_mode)
       0: out_ready <= 1;
-      1: out_ready <= ($urandom % 100) < ready_percent;
+      1: out_ready <= (background_random() % 100) < ready_percent;
       default: out_ready <= 0;
     endcase
   end
 
-  // Register ring: the bench plays every other station
+  // Register ring
 
   typedef struct packed {
     logic valid;
@@ -700,8 +758,12 @@ module rfu_tb;
   realtime ring_sampled[int];
   bit ring_fill = 1;
   bit ring_poll = 1;
-  // Only the resets run offers a packet in the first ring cycle after a reset
+  // Probe packets in the resets run
   bit ring_probe = 0;
+  // Edges since ring_rst_n rose
+  int ring_release_edges = 0;
+  bit probe_sampled[4];
+  bit probe_out[4];
   realtime ring_quiet_until = 0;
   bit config_copy = 1;
   longint ring_cycle = 0;
@@ -710,7 +772,7 @@ module rfu_tb;
   packet_t previous_packet;
   kind_t previous_kind = KIND_IDLE;
   int previous_tag = -1;
-  bit previous_reset = 0;
+  int previous_edge = 0;
   bit previous_main_reset = 0;
   realtime previous_time = 0;
   bit have_previous = 0;
@@ -732,7 +794,7 @@ module rfu_tb;
                      p.valid, p.write, p.station, p.address, p.data, p.response);
   endfunction
 
-  // 0: firmly in reset, 1: firmly running, 2: near a reset edge, either answer allowed
+  // Main domain (0 in reset, 1 running, 2 near a reset edge)
   function automatic int main_state(bit main_reset_sampled, realtime t);
     if (main_reset_sampled)
       return (t - main_fall_time >= 40.0) ? 0 : 2;
@@ -764,7 +826,7 @@ module rfu_tb;
             fail($sformatf("CONFIG read %h, expected rotations bit %0d", o.data, config_copy));
           if (!p.write && p.address == ADDR_CONTROL && o.data != 0)
             fail($sformatf("CONTROL read %h, expected 0", o.data));
-          // A ring reset that arrived after the write has already set the copy back to 1
+          // A ring reset that arrived after the write has already set the copy back to 1.
           if (p.write && p.address == ADDR_CONFIG && ring_rst_n)
             config_copy = p.data[0];
         end
@@ -802,12 +864,15 @@ module rfu_tb;
     endcase
   endfunction
 
-  // Check the packet that the unit took one edge ago against what it presents now
-  function automatic void ring_check(packet_t p, kind_t kind, int tag, bit reset_then, bit reset_now,
+  // Previous packet against the output
+  function automatic void ring_check(packet_t p, kind_t kind, int tag, int sampled_edge, bit reset_now,
                                      bit main_reset_then, realtime t, packet_t o);
-    if (!reset_then) begin
-      if (o.valid)
+    if (sampled_edge < 3) begin
+      if (o.valid && sampled_edge == 0)
         fail($sformatf("ring_out_valid high after a ring cycle in reset: %s", packet_text(o)));
+      else if (o.valid)
+        fail($sformatf("packet sampled at ring_clk edge %0d after ring_rst_n rose came out: in %s out %s",
+                       sampled_edge, packet_text(p), packet_text(o)));
       if (kind == KIND_TEST)
         ring_dropped[tag] = 1;
       return;
@@ -854,25 +919,25 @@ module rfu_tb;
   function automatic packet_t filler_packet();
     packet_t p;
     int pick;
-    p = {1'b0, 1'($urandom), 4'($urandom), 4'($urandom), 32'($urandom), 2'($urandom)};
-    pick = $urandom % 100;
+    p = {1'b0, 1'(background_random()), 4'(background_random()), 4'(background_random()), 32'(background_random()), 2'(background_random())};
+    pick = background_random() % 100;
     if (pick < 35) begin
       p.valid = 0;
     end else if (pick < 65) begin
       p.valid = 1;
-      p.response = 2'($urandom % 3);
+      p.response = 2'(background_random() % 3);
       while (p.station == ring_station)
-        p.station = 4'($urandom);
+        p.station = 4'(background_random());
     end else if (pick < 80) begin
       p.valid = 1;
       p.station = ring_station;
-      p.response = 2'(1 + $urandom % 2);
+      p.response = 2'(1 + background_random() % 2);
     end else if (pick < 90) begin
-      p = request_packet(1'($urandom), 6 + $urandom % 10, $urandom);
+      p = request_packet(1'(background_random()), 6 + background_random() % 10, background_random());
     end else if (pick < 95) begin
-      p = request_packet(1, (($urandom % 4) == 0) ? ADDR_ID : (ADDR_STATUS + $urandom % 3), $urandom);
+      p = request_packet(1, ((background_random() % 4) == 0) ? ADDR_ID : (ADDR_STATUS + background_random() % 3), background_random());
     end else begin
-      p = request_packet(0, ($urandom % 2) ? ADDR_ID : ADDR_ROTATIONS, $urandom);
+      p = request_packet(0, (background_random() % 2) ? ADDR_ID : ADDR_ROTATIONS, background_random());
     end
     return p;
   endfunction
@@ -882,20 +947,32 @@ module rfu_tb;
     kind_t next_kind;
     int next_tag;
     ring_cycle++;
-    if (have_previous && checking)
-      ring_check(previous_packet, previous_kind, previous_tag, previous_reset, ring_rst_n,
+    if (have_previous && checking) begin
+      ring_check(previous_packet, previous_kind, previous_tag, previous_edge, ring_rst_n,
                  previous_main_reset, previous_time, ring_out_packet());
+      if (previous_kind == KIND_PROBE && previous_edge >= 1 && previous_edge <= 3) begin
+        probe_sampled[previous_edge] = 1;
+        probe_out[previous_edge] = ring_out_valid;
+      end
+    end
+    if (!ring_rst_n) begin
+      ring_release_edges = 0;
+      probe_sampled = '{default: 0};
+      probe_out = '{default: 0};
+    end else if (ring_release_edges < 1000) begin
+      ring_release_edges++;
+    end
     previous_packet = ring_in_packet();
     previous_kind = kind_driven;
     previous_tag = tag_driven;
-    previous_reset = ring_rst_n;
+    previous_edge = ring_rst_n ? ring_release_edges : 0;
     previous_main_reset = !rst_n;
     previous_time = $realtime;
     have_previous = 1;
     if (kind_driven == KIND_TEST)
       ring_sampled[tag_driven] = $realtime;
 
-    // Newest ended treelet must show on STATUS in time
+    // STATUS deadline
     if (ends.size() > 0 && confirmed_pos < int'(ends.size()) - 1 && !ends[$].exempt && ring_poll) begin
       realtime since;
       since = (ends[$].end_time > ring_release_time) ? ends[$].end_time : ring_release_time;
@@ -907,7 +984,7 @@ module rfu_tb;
 
     // Next packet
     next_tag = -1;
-    if (!ring_rst_n && ring_probe) begin
+    if (ring_probe && ring_release_edges < 3) begin
       next = request_packet(0, ADDR_ID, 0);
       next_kind = KIND_PROBE;
     end else if (!ring_rst_n || $realtime < ring_quiet_until) begin
@@ -920,10 +997,10 @@ module rfu_tb;
       next_tag = q.tag;
       next_kind = KIND_TEST;
     end else if (ring_poll && ring_cycle % 3 == 0) begin
-      next = request_packet(0, ADDR_STATUS, $urandom);
+      next = request_packet(0, ADDR_STATUS, background_random());
       next_kind = KIND_POLL;
     end else if (ring_poll && ring_cycle % 7 == 1) begin
-      next = request_packet(0, ADDR_CYCLES, $urandom);
+      next = request_packet(0, ADDR_CYCLES, background_random());
       next_kind = KIND_POLL;
     end else if (ring_fill) begin
       next = filler_packet();
@@ -976,7 +1053,7 @@ module rfu_tb;
     answer = dropped ? '0 : ring_answer[tag];
   endtask
 
-  // Access that must be answered with the given response (1 done, 2 error)
+  // Access with an expected response
   task automatic ring_expect(bit write, int address, logic [31:0] data, int response, output logic [31:0] value);
     packet_t answer;
     bit dropped;
@@ -989,7 +1066,7 @@ module rfu_tb;
                      packet_text(answer), response));
   endtask
 
-  // Returns within 0.05 ns after the unit sampled the request
+  // Wait until the request is sampled
   task automatic wait_sampled(int tag);
     realtime limit;
     limit = $realtime + 2000.0;
@@ -1029,7 +1106,7 @@ module rfu_tb;
     drive_enable = 1;
   endtask
 
-  // Waits for idle, then pulses tl_start for one cycle
+  // Treelet start
   task automatic start_treelet(treelet_c t, bit load = 1);
     wait_idle();
     t.number = ++treelet_count;
@@ -1039,7 +1116,7 @@ module rfu_tb;
       tl_start = 1;
       mid_cycle();
       tl_start = 0;
-      // The monitor sees tl_busy one edge later
+      // The monitor sees tl_busy one edge later.
       mid_cycle();
       if (t.started)
         break;
@@ -1051,7 +1128,7 @@ module rfu_tb;
       load_driver(t);
   endtask
 
-  // After a refused tl_start: start again once the unit takes it, so the run goes on
+  // Retry after a refused tl_start
   task automatic retry_start(treelet_c t);
     prepared = null;
     t.started = 0;
@@ -1071,7 +1148,7 @@ module rfu_tb;
     end
   endtask
 
-  // Waits stop_at STATUS shows this treelet (or a later one) and checks CYCLES once
+  // STATUS and CYCLES of a treelet
   task automatic check_status(treelet_c t);
     int pos;
     realtime limit;
@@ -1088,7 +1165,7 @@ module rfu_tb;
     while (confirmed_pos < pos) begin
       @(posedge ring_clk);
       if ($realtime > limit) begin
-        // A first treelet with sequence number 0 and no flags reads as the reset value
+        // A first treelet with sequence number 0 and no flags reads as the reset value.
         if (ends[pos].ordinal == 1 && !epoch_offset.exists(ends[pos].epoch) && last_read_zero && zero_allowed &&
             !ends[pos].aborted && !ends[pos].dup && !ends[pos].over && !ends[pos].start) begin
           $display("    STATUS reads 0: sequence number 0 for the first treelet, or no status yet");
@@ -1138,16 +1215,11 @@ module rfu_tb;
     ring_release_time = $realtime;
   endtask
 
-  // Release lands half a cycle after a clock edge
-  task automatic release_main_mid_cycle(bit start_now);
+  // Mid-cycle releases
+  task automatic release_main_mid_cycle();
     @(posedge clk);
     #(period_ns * 0.5);
     release_main_reset();
-    if (start_now)
-      tl_start = 1;
-    @(posedge clk);
-    #(period_ns * 0.25);
-    tl_start = 0;
   endtask
 
   task automatic release_ring_mid_cycle();
@@ -1156,7 +1228,52 @@ module rfu_tb;
     release_ring_reset();
   endtask
 
-  // Treelet helpers
+  // tl_start at one edge after the release
+  task automatic start_at_release_edge(int target);
+    repeat (target - 1) @(posedge clk);
+    #(period_ns * 0.25);
+    tl_start = 1;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    tl_start = 0;
+    if (release_edges != target || start_edges != 16'(1 << target))
+      fail($sformatf("bench: tl_start meant for rising edge %0d after rst_n rose was sampled at edges %b (now edge %0d)",
+                     target, start_edges, release_edges));
+  endtask
+
+  // Early tl_start
+  task automatic early_start_ignored();
+    prepared = null;
+    start_at_release_edge(3);
+    for (int k = 3; k <= 12; k++) begin
+      if (tl_busy) begin
+        fail($sformatf("tl_start at rising edge 3 after rst_n rose was accepted: tl_busy high after edge %0d", k));
+        break;
+      end
+      mid_cycle();
+    end
+  endtask
+
+  // Probes after the ring release
+  task automatic check_ring_release();
+    realtime limit;
+    limit = $realtime + 100.0;
+    while (ring_release_edges < 5) begin
+      @(posedge ring_clk);
+      if ($realtime > limit)
+        hang("ring never left reset");
+    end
+    for (int k = 1; k <= 3; k++) begin
+      if (!probe_sampled[k])
+        fail($sformatf("bench: no probe packet sampled at ring_clk edge %0d after ring_rst_n rose", k));
+      else if (k < 3 && probe_out[k])
+        fail($sformatf("probe packet sampled at ring_clk edge %0d after ring_rst_n rose came out", k));
+      else if (k == 3 && !probe_out[k])
+        fail("probe packet sampled at ring_clk edge 3 after ring_rst_n rose was not taken");
+    end
+  endtask
+
+  // Treelet building
 
   function automatic treelet_c finish_build(treelet_c t, int order_kind, int gap_percent = 0, int gap_max = 0);
     int order[$];
@@ -1201,7 +1318,7 @@ module rfu_tb;
     return 1;
   endfunction
 
-  // Arithmetic self-check against the reference model's vectors
+  // Arithmetic self-check
 
   task automatic check_vectors();
     int fd;
@@ -1270,7 +1387,7 @@ module rfu_tb;
     return t;
   endfunction
 
-  // Same records with new leaf boxes
+  // Same records, new leaf boxes
   function automatic treelet_c rebox(treelet_c src, string name);
     treelet_c t;
     t = new(name);
@@ -1389,7 +1506,7 @@ module rfu_tb;
       fail("generator: no rotation inside one slice");
     run_treelet(t);
 
-    // Balanced: each grandchild subtree of the root in its own slice
+    // Root's grandchild subtrees, one per slice
     shape = balanced_tree(9, "");
     for (int i = 0; i < 1024; i++) begin
       int a;
@@ -1404,7 +1521,7 @@ module rfu_tb;
     t = finish_build(renumber(shape, map, "conflicts: balanced 511, one slice per grandchild subtree"), 1);
     run_treelet(t);
 
-    // Deep random tree in slice 2
+    // Deep tree in slice 2
     shape = numbered(random_tree(120, 1, 0, ""), "");
     foreach (slice_of[i])
       slice_of[i] = 2;
@@ -1414,7 +1531,7 @@ module rfu_tb;
     run_treelet(t);
   endtask
 
-  // Internal records first, then one leaf at a time once the unit has gone quiet
+  // Slow feed
   task automatic feed_slowly(treelet_c t);
     int order[$];
     int internal_count;
@@ -1567,7 +1684,7 @@ module rfu_tb;
     ring_expect(0, 9, 0, 2, value);
     ring_expect(1, 15, 32'hffff_ffff, 2, value);
 
-    // CONFIG written during a treelet holds off stop_at the next tl_start
+    // CONFIG written during a treelet
     t = finish_build(numbered(random_tree(200, 0, 0, ""), "ring: rotations on, CONFIG written during it"), 3);
     start_treelet(t);
     wait_cycles(30);
@@ -1581,7 +1698,7 @@ module rfu_tb;
     wait_end(next);
     check_status(next);
 
-    // A write that arrives while the previous one crosses answers with an error
+    // Write during a crossing
     first_tag = ring_tag;
     q.p = request_packet(1, ADDR_CONFIG, 1);
     q.tag = ring_tag++;
@@ -1604,7 +1721,7 @@ module rfu_tb;
     t = finish_build(rotation_tree(120, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "ring: rotations back on"), 3);
     run_treelet(t);
 
-    // Short treelets back to back; every other one gets a tl_start while busy
+    // Short treelets, tl_start while busy
     for (int k = 0; k < 24; k++) begin
       t = single_leaf($sformatf("ring: single leaf %0d", k));
       t.evaluate();
@@ -1628,7 +1745,7 @@ module rfu_tb;
     end
   endtask
 
-  // Release time on the clk grid, at least 2 ns from a ring_clk edge
+  // Release time clear of ring_clk edges
   function automatic realtime release_slot(realtime earliest);
     realtime t;
     realtime phase;
@@ -1653,7 +1770,9 @@ module rfu_tb;
     int tag;
     request_t q;
 
-    // Main reset alone in mid-treelet; the ring forwards and answers main registers with an error
+    check_ring_release();
+
+    // Main reset in mid-treelet
     t = finish_build(numbered(random_tree(150, 0, 0, ""), "resets: lost in main reset"), 3);
     start_treelet(t);
     wait_cycles(150);
@@ -1670,29 +1789,31 @@ module rfu_tb;
     after = finish_build(numbered(random_tree(16, 0, 0, ""), "resets: tl_start in the first cycle after main reset"), 3);
     after.number = ++treelet_count;
     prepared = after;
-    release_main_mid_cycle(1);
+    release_main_mid_cycle();
+    start_at_release_edge(4);
     mid_cycle();
     if (!after.started) begin
-      fail("tl_start in the first cycle after main reset was not accepted");
+      fail("tl_start at rising edge 4 after rst_n rose, the first cycle after main reset, was not accepted");
       retry_start(after);
     end
     load_driver(after);
     wait_end(after);
     check_status(after);
 
-    // CONFIG is sent again when the main domain leaves reset
+    // CONFIG kept across main reset
     ring_expect(1, ADDR_CONFIG, 0, 1, value);
     wait_ring(40);
     #(0.61);
     assert_main_reset();
     #(60.0);
-    release_main_mid_cycle(0);
+    release_main_mid_cycle();
+    early_start_ignored();
     wait_ring(40);
     t = rotation_tree(80, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "resets: CONFIG 0 kept across main reset");
     t.rotate_enable = 0;
     run_treelet(finish_build(t, 3));
 
-    // Ring reset alone in mid-treelet; the treelet keeps its configuration and completes
+    // Ring reset in mid-treelet
     t = numbered(random_tree(200, 0, 0, ""), "resets: ring reset in mid-treelet, rotations off");
     t.rotate_enable = 0;
     void'(finish_build(t, 3));
@@ -1702,14 +1823,15 @@ module rfu_tb;
     assert_ring_reset();
     #(60.0);
     release_ring_mid_cycle();
+    check_ring_release();
     wait_end(t);
     ring_expect(0, ADDR_CONFIG, 0, 1, value);
     check_status(t);
     wait_ring(30);
     run_treelet(finish_build(rotation_tree(80, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "resets: CONFIG 1 again after ring reset"), 3));
 
-    // Both resets together for the minimum 40 ns from different states
-    for (int k = 0; k < 4; k++) begin
+    // Both resets from different states
+    for (int k = 0; k < 5; k++) begin
       case (k)
         0: begin
           t = finish_build(numbered(random_tree(150, 0, 0, ""), "resets: lost in both resets"), 3);
@@ -1735,27 +1857,30 @@ module rfu_tb;
       delay_until(release_at - 40.0);
       assert_main_reset();
       assert_ring_reset();
-      after = finish_build(numbered(random_tree(10, 0, 0, ""), $sformatf("resets: tl_start in the first cycle after both resets (%0d)", k)), 3);
-      after.number = ++treelet_count;
       #(40.0);
-      prepared = after;
       release_main_reset();
       release_ring_reset();
-      tl_start = 1;
-      @(posedge clk);
-      #(period_ns * 0.25);
-      tl_start = 0;
+      if (k == 4) begin
+        early_start_ignored();
+        check_ring_release();
+        continue;
+      end
+      after = finish_build(numbered(random_tree(10, 0, 0, ""), $sformatf("resets: tl_start in the first cycle after both resets (%0d)", k)), 3);
+      after.number = ++treelet_count;
+      prepared = after;
+      start_at_release_edge(4);
       mid_cycle();
       if (!after.started) begin
-        fail("tl_start in the first cycle after both resets was not accepted");
+        fail("tl_start at rising edge 4 after rst_n rose, the first cycle after both resets, was not accepted");
         retry_start(after);
       end
       load_driver(after);
+      check_ring_release();
       wait_end(after);
       check_status(after);
     end
 
-    // Ring reset swept over a CONFIG crossing: CONFIG must end at 1 on both sides
+    // Ring reset during a CONFIG crossing
     for (int step = 0; step <= 30; step++) begin
       realtime sampled;
       q.p = request_packet(1, ADDR_CONFIG, 0);
@@ -1768,6 +1893,7 @@ module rfu_tb;
       assert_ring_reset();
       #(41.0);
       release_ring_mid_cycle();
+      check_ring_release();
       wait_ring(25);
       ring_expect(0, ADDR_CONFIG, 0, 1, value);
       t = rotation_tree(15, '{0, 1, 2, 3}, $sformatf("resets: ring reset %0.1f ns into a CONFIG crossing", 2.0 * step + 0.13));
@@ -1784,7 +1910,7 @@ module rfu_tb;
     int missing;
     int pos;
 
-    // A record offered before tl_start waits for it
+    // Record before tl_start
     t = finish_build(numbered(random_tree(8, 0, 0, ""), "errors: first record offered before tl_start"), 3);
     wait_idle();
     t.number = ++treelet_count;
@@ -1800,7 +1926,7 @@ module rfu_tb;
     wait_end(t);
     check_status(t);
 
-    // Missing record, abort, then the same indices complete
+    // Missing record and abort
     shape = numbered(random_tree(16, 0, 0, ""), "errors: missing leaf, aborted");
     missing = 0;
     for (int i = 1024 - 1; i > 0; i--)
@@ -1825,7 +1951,7 @@ module rfu_tb;
     check_status(t);
     run_treelet(finish_build(rebox(shape, "errors: clean treelet after abort"), 3));
 
-    // Stray leaves whose parent is never sent; then the parent's count must start from 0
+    // Stray leaves, parent never sent
     t = new("errors: stray leaves, parent never sent");
     t.add_internal(0, 0, 1, 2);
     t.add_leaf(1, 0, random_box());
@@ -1858,7 +1984,7 @@ module rfu_tb;
     t.queue_record(6, 3);
     run_treelet(t);
 
-    // Duplicate leaf right behind the first copy
+    // Duplicate leaf
     t = numbered(random_tree(12, 0, 0, ""), "errors: duplicate leaf");
     void'(finish_build(t, 3));
     pos = 0;
@@ -1872,7 +1998,7 @@ module rfu_tb;
     t.expect_index = dup.index;
     run_treelet(t);
 
-    // Duplicate internal record with other links, sent before any leaf
+    // Duplicate internal record
     shape = numbered(random_tree(12, 0, 0, ""), "errors: duplicate internal node");
     t = rebox(shape, "errors: duplicate internal node");
     t.evaluate();
@@ -1888,7 +2014,7 @@ module rfu_tb;
     t.expect_index = dup.index;
     run_treelet(t);
 
-    // tl_start while busy is ignored and flagged
+    // tl_start while busy
     t = finish_build(numbered(random_tree(20, 0, 0, ""), "errors: tl_start while busy"), 3, 30, 4);
     start_treelet(t);
     wait_cycles(5);
@@ -1908,7 +2034,7 @@ module rfu_tb;
       fail("no tl_start landed while the treelet was busy");
     check_status(t);
 
-    // A third leaf names node 1 as its parent: the count would pass 2
+    // Count past 2
     t = new("errors: three leaves name node 1 as parent, aborted");
     t.add_internal(0, 0, 1, 2);
     t.add_internal(1, 0, 3, 4);
@@ -1957,7 +2083,7 @@ module rfu_tb;
       list[k].number = ++treelet_count;
       case (k % 3)
         0: begin
-          // Records offered from the cycle after tl_start is taken
+          // Records right after tl_start
           prepared = list[k];
           tl_start = 1;
           load_driver(list[k]);
@@ -1975,7 +2101,7 @@ module rfu_tb;
           tl_start = 0;
         end
         default: begin
-          // tl_start in the first cycle after tl_done, records one cycle later
+          // tl_start right after tl_done
           prepared = list[k];
           tl_start = 1;
           mid_cycle();
@@ -2006,9 +2132,10 @@ module rfu_tb;
       hash = hash * 31 + test_name[k];
     if (hash < 0)
       hash = -hash;
-    // Odd ring phase: never on a clk edge or half-period
+    // Ring phase clear of clk edges
     ring_offset_ns = real'(hash % 10) + 0.1 * real'(1 + (hash / 10) % 4) + ((hash % 3 == 0) ? 0.5 : 0.0);
     void'($urandom(seed * 7919 + hash % 1000));
+    background_state = 32'(seed * 2654435761 + hash) | 32'h1;
     ring_station = 4'(1 + hash % 14);
     limit_ns = 100000.0;
     $display("RUN test %s seed %0d clk %0.2f ns ring %0.1f ns offset %0.2f ns station %0d",
@@ -2025,7 +2152,7 @@ module rfu_tb;
 
     check_vectors();
 
-    // Both resets from a clean edge, released at mid-cycle
+    // Both resets, released at mid-cycle
     #(0.2);
     rst_n = 0;
     ring_rst_n = 0;
@@ -2035,7 +2162,7 @@ module rfu_tb;
     ring_probe = test_name == "resets";
     ring_quiet_until = ring_probe ? 0.0 : 120.0;
     release_ring_mid_cycle();
-    release_main_mid_cycle(0);
+    release_main_mid_cycle();
     wait_cycles(20);
 
     case (test_name)

@@ -1,9 +1,9 @@
-// Bit-exact reference model of the box arithmetic, rotation choice and treelet refit
+// Reference model of the arithmetic and treelet refit
 package rfu_tb_model_pkg;
 
   typedef logic [191:0] box_t;
 
-  // Exact intermediate values: an unsigned integer scaled by a power of two
+  // Exact intermediate values
   typedef logic [319:0] wide_t;
 
   typedef struct packed {
@@ -15,7 +15,7 @@ package rfu_tb_model_pkg;
     logic [15:0] area;
   } record_t;
 
-  // F11 value m * 2^(e - 10) with m in [1024, 2047]
+  // F11 value m * 2^(e - 10)
   typedef struct {
     bit zero;
     bit inf;
@@ -49,7 +49,7 @@ package rfu_tb_model_pkg;
     return v[30:23] == 8'hff && v[22:0] == 0;
   endfunction
 
-  // Both zeros map to one key, so -0 and +0 compare equal
+  // Both zeros map to one key, so -0 and +0 compare equal.
   function automatic logic [31:0] f32_key(logic [31:0] v);
     if (v[30:0] == 0)
       return 32'h8000_0000;
@@ -62,7 +62,7 @@ package rfu_tb_model_pkg;
     return f32_key(a) < f32_key(b);
   endfunction
 
-  // Magnitude of a finite value times 2^149
+  // Magnitude times 2^149
   function automatic wide_t f32_magnitude(logic [31:0] v);
     wide_t w;
     if (v[30:23] == 0)
@@ -72,7 +72,7 @@ package rfu_tb_model_pkg;
     return w;
   endfunction
 
-  // Exact FP32 value of v * 2^e2 for |v| < 2^24
+  // FP32 value of v * 2^e2
   function automatic logic [31:0] f32_from_int(int v, int e2);
     logic [31:0] magnitude;
     logic sign;
@@ -88,7 +88,7 @@ package rfu_tb_model_pkg;
     return {sign, 8'(top + e2 + 127), magnitude[22:0]};
   endfunction
 
-  // Grid value (units of 2^e2) of a non-negative FP32 value on that grid
+  // FP32 value in grid units
   function automatic int f32_to_grid(logic [31:0] v, int e2);
     int shift;
     longint unsigned m;
@@ -152,7 +152,7 @@ package rfu_tb_model_pkg;
     return r;
   endfunction
 
-  // Round mant * 2^exp2 toward +infinity to F11
+  // Round up to F11
   function automatic f11_t ru11(wide_t mant, int exp2);
     f11_t r;
     int top;
@@ -280,7 +280,7 @@ package rfu_tb_model_pkg;
     return a < b;
   endfunction
 
-  // Magnitude of a finite bfloat16 value times 2^133
+  // bfloat16 magnitude times 2^133
   function automatic wide_t bf16_magnitude(logic [15:0] a);
     if (a[14:7] == 0)
       return wide_t'(a[6:0]);
@@ -313,7 +313,7 @@ package rfu_tb_model_pkg;
     return a.inf == b.inf && (a.inf || a.value == b.value);
   endfunction
 
-  // Rotation choice: grandchild boxes are used only when that child is internal
+  // Rotation choice
   function automatic choice_t choose_rotation(bit enable,
                                               box_t l_box, box_t r_box,
                                               logic [15:0] l_area, logic [15:0] r_area,
@@ -367,7 +367,7 @@ package rfu_tb_model_pkg;
                      r.index, r.box, r.parent, r.child0, r.child1, r.area);
   endfunction
 
-  // Treelet: input records, send order, reference refit, and what was seen at the ports
+  // Treelet
 
   class treelet_c;
     string name;
@@ -464,7 +464,7 @@ package rfu_tb_model_pkg;
       return input_record[index].child0 == 0 && input_record[index].child1 == 0;
     endfunction
 
-    // Record as offered, with junk in the fields the unit ignores
+    // Record as offered
     function record_t offered(int index);
       record_t r;
       r = input_record[index];
@@ -596,7 +596,7 @@ package rfu_tb_model_pkg;
       push_state(index);
     endfunction
 
-    // Refit from the input records: post-order, bottom-up
+    // Refit, bottom-up
     function void evaluate();
       bit visited[1024];
       bit emitted[1024];
@@ -673,7 +673,7 @@ package rfu_tb_model_pkg;
       return 0;
     endfunction
 
-    // Nodes that have a child that is internal in the input
+    // Nodes with an internal child
     function int upper_nodes();
       int count;
       count = 0;

@@ -1,9 +1,9 @@
-// Treelet shapes, boxes, numberings and input orders for the testbench
+// Treelet shapes and input orders for the testbench
 package rfu_tb_tree_pkg;
 
   import rfu_tb_model_pkg::*;
 
-  // Coordinates are integers in quarter units, so every value is exact
+  // Coordinates are integers in quarter units, so every value is exact.
   localparam int GRID = -2;
 
   function automatic int random_range(int low, int high);
@@ -32,7 +32,7 @@ package rfu_tb_tree_pkg;
     return grid_box(lo[0], lo[1], lo[2], hi[0], hi[1], hi[2]);
   endfunction
 
-  // Random box with an occasional special field: zeros, infinities, subnormals, NaN, inversion
+  // Random box with special values
   function automatic box_t special_box();
     box_t b;
     int field;
@@ -79,7 +79,7 @@ package rfu_tb_tree_pkg;
 
   // Shapes
 
-  // Heap-numbered balanced tree of 2^levels - 1 nodes
+  // Balanced tree
   function automatic treelet_c balanced_tree(int levels, string name);
     treelet_c t;
     int count;
@@ -96,7 +96,7 @@ package rfu_tb_tree_pkg;
     return t;
   endfunction
 
-  // Random shape by splitting leaves; mode 0 any leaf, 1 a recent leaf (deep), 2 the oldest (wide)
+  // Random tree (mode 0 any, 1 deep, 2 wide)
   function automatic treelet_c random_tree(int leaves, int mode, int special_percent, string name);
     treelet_c t;
     int open[$];
@@ -141,7 +141,7 @@ package rfu_tb_tree_pkg;
     return t;
   endfunction
 
-  // Chain: every internal node has one leaf and one internal child, on a random side
+  // Chain
   function automatic treelet_c chain_tree(int internal_count, string name);
     treelet_c t;
     int down;
@@ -212,7 +212,7 @@ package rfu_tb_tree_pkg;
       t.node[spine].parent = 0;
     endfunction
 
-    // Evaluate a fresh node and keep it only if it rotates (or expect_tie and a tie decides)
+    // Keep a node that rotates
     function bit settle(int id, bit require_rotation, bit require_tie);
       choice_t c;
       c = t.choose(id);
@@ -234,7 +234,7 @@ package rfu_tb_tree_pkg;
       void'(settle(spine, 0, 0));
     endfunction
 
-    // Tie structure inside a box: m between p and q on x, so both rotations give one area
+    // Tie structure inside a box
     function int tie_structure(box_t outer, bit mirrored);
       int lo[3];
       int hi[3];
@@ -259,7 +259,7 @@ package rfu_tb_tree_pkg;
       return w;
     endfunction
 
-    // One spine step of the given kind; returns 1 when the new node rotates
+    // One spine step
     function bit try_step(int kind);
       int first;
       int target;
@@ -299,7 +299,7 @@ package rfu_tb_tree_pkg;
           part = new_leaf(grid_box(lo[0], lo[1], lo[2], hi[0], hi[1], hi[2]));
         end
       endcase
-      // Kinds 0, 1, 4, 5, 8 put the new part first; 2, 3, 6, 7, 9 put it second
+      // New part first or second
       if (kind == 0 || kind == 1 || kind == 4 || kind == 5 || kind == 8 || (kind >= 10 && $urandom % 2))
         n = new_internal(part, spine);
       else
@@ -313,7 +313,7 @@ package rfu_tb_tree_pkg;
       return 1;
     endfunction
 
-    // Grow until the node count is reached, cycling through the step kinds
+    // Grow the spine
     function void grow(int target_nodes, int kinds[$]);
       int k;
       int tries;
@@ -337,8 +337,8 @@ package rfu_tb_tree_pkg;
 
   endclass
 
-  // Units N = (F, S) or (S, F) with S = (a, b) two leaves far apart and F inside a or b,
-  // so each unit root rotates while its children never do; units are joined two by two
+  // Each unit is N = (F, S) or (S, F), with S two leaves far apart and F inside one of them,
+  // so the unit root rotates while its children never do. Units are joined two by two.
   function automatic treelet_c rotating_units(int levels, string name);
     treelet_c t;
     int joins;
@@ -367,7 +367,7 @@ package rfu_tb_tree_pkg;
                        base + random_range(60, 120), random_range(60, 120), random_range(60, 120));
       box_b = grid_box(base + 900 + random_range(0, 40), random_range(0, 40), random_range(0, 40),
                        base + 900 + random_range(60, 120), random_range(60, 120), random_range(60, 120));
-      // Kind u % 4 picks rotation 0, 1, 2 or 3 at the unit root
+      // Rotation of the unit root
       if (u % 4 < 2)
         t.add_internal(unit_root, (unit_root - 1) / 2, f, s);
       else
@@ -382,7 +382,7 @@ package rfu_tb_tree_pkg;
 
   // Numbering
 
-  // Map from builder ids to indices, root to 0, others random
+  // Random numbering
   function automatic void random_numbering(treelet_c src, int root, ref int map[1024]);
     int pool[$];
     for (int i = 1; i < 1024; i++)
@@ -400,7 +400,7 @@ package rfu_tb_tree_pkg;
     end
   endfunction
 
-  // Map with a chosen slice (index bits [1:0]) per node; returns 0 when a slice runs out
+  // Numbering by slice
   function automatic bit slice_numbering(treelet_c src, int root, int slice_of[1024], ref int map[1024]);
     int pool[4][$];
     for (int i = 1; i < 1024; i++)
@@ -443,7 +443,7 @@ package rfu_tb_tree_pkg;
     return t;
   endfunction
 
-  // Finish a builder tree: number it and evaluate from the input records
+  // Number and evaluate
   function automatic treelet_c builder_treelet(rotation_builder_c b, string name);
     int map[1024];
     treelet_c t;
@@ -484,7 +484,7 @@ package rfu_tb_tree_pkg;
         order.push_back(bfs[k]);
   endfunction
 
-  // All internal records, then every leaf that is a child0, then every leaf that is a child1
+  // Internal, child0 leaves, child1 leaves
   function automatic void internal_then_sides(treelet_c t, ref int order[$]);
     int bfs[$];
     int side1[$];
@@ -515,8 +515,7 @@ package rfu_tb_tree_pkg;
     shuffle(order);
   endfunction
 
-  // Slices for a latency tree: at every evaluation N, L and R differ, and the grandchildren
-  // differ from each other, so no two reads of one evaluation meet in one slice
+  // Slices for a latency tree
   function automatic bit latency_slices(treelet_c t, ref int slice_of[1024]);
     int nodes[$];
     int conflict[1024][$];
@@ -547,7 +546,7 @@ package rfu_tb_tree_pkg;
           if (a != b)
             conflict[group[a]].push_back(group[b]);
     end
-    // Randomized greedy colouring with restarts
+    // Greedy colouring with restarts
     for (tries = 0; tries < 2000; tries++) begin
       bit ok;
       ok = 1;
