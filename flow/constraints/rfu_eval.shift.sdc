@@ -1,0 +1,52 @@
+# rfu_eval, scan shift mode (ps, fF)
+
+# Main clock, 100 MHz for shift
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift: every flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# Test mode holds every clock gate open
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets: the functional split at the shift period, so inputs arrive
+# at 55% of the cycle and outputs leave by 40%.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Control and test
+set control_in [get_ports {rst rotate_enable launch_allow scan_in*}]
+set_input_delay {*}$outside -max 5500 $control_in
+set_input_delay {*}$outside -min 0 $control_in
+set control_out [get_ports {launch set_free set_free_id* scan_out*}]
+set_output_delay {*}$outside -max 6000 $control_out
+set_output_delay {*}$outside -min 0 $control_out
+
+# Issue
+set issue_in [get_ports {issue_valid issue_set* issue_ctx* issue_index* issue_link*}]
+set_input_delay {*}$outside -max 5500 $issue_in
+set_input_delay {*}$outside -min 0 $issue_in
+
+# Read lanes from the slices
+set lane_in [get_ports {lane_valid* lane_tag* lane_box* lane_link*}]
+set_input_delay {*}$outside -max 5500 $lane_in
+set_input_delay {*}$outside -min 0 $lane_in
+
+# Early union for N
+set nbox_out [get_ports {nbox_valid nbox_ctx* nbox_index* nbox_box*}]
+set_output_delay {*}$outside -max 6000 $nbox_out
+set_output_delay {*}$outside -min 0 $nbox_out
+
+# Results
+set result_out [get_ports {res_*}]
+set_output_delay {*}$outside -max 6000 $result_out
+set_output_delay {*}$outside -min 0 $result_out

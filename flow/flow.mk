@@ -1,0 +1,34 @@
+# Partition flow, synthesis to placement, included by the top-level Makefile.
+# Each target reruns a stage only when one of its inputs has changed.
+
+FLOW_LEVELS := rfu_slice rfu_eval
+FLOW_MAKE := $(MAKE) --no-print-directory -f flow/level.mk
+
+.PHONY: $(foreach stage,synth floorplan place check-floorplan,$(addprefix $(stage)-,$(FLOW_LEVELS)))
+
+$(addprefix synth-,$(FLOW_LEVELS)): synth-%:
+	$(FLOW_MAKE) LEVEL=$* synth
+
+$(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%:
+	$(FLOW_MAKE) LEVEL=$* floorplan
+
+$(addprefix place-,$(FLOW_LEVELS)): place-%:
+	$(FLOW_MAKE) LEVEL=$* place
+
+# Floorplan and scan targets held against the placed database
+$(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%:
+	$(FLOW_MAKE) LEVEL=$* check
+
+# CI: rfu_slice through global placement, failing on an unconstrained
+# endpoint, an SDC name that matches nothing, an illegal macro or an
+# unconnected supply
+.PHONY: ci-place-rfu_slice
+ci-place-rfu_slice:
+	@start=$$(date +%s); \
+	$(FLOW_MAKE) LEVEL=rfu_slice ci && \
+	echo "ci-place-rfu_slice: $$(( $$(date +%s) - start )) s"
+
+# The floorplan check must fail on a database with a turned SRAM and a moved pin
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	$(FLOW_MAKE) LEVEL=rfu_slice selftest

@@ -1,0 +1,92 @@
+# Stages of one hardened partition, run from the repository root:
+#   make -f flow/level.mk LEVEL=rfu_slice place
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+include flow/$(LEVEL)/config.mk
+
+export LEVEL
+export BUILD_DIR := build/$(LEVEL)
+ORFS_WORK := $(abspath $(BUILD_DIR)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+
+# DFFHQx4 is the only flop with Q and has no scan twin, so flops map to DFFHQN.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# One OpenROAD stage: script, log, run time and peak memory
+define run_stage
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	/usr/bin/time -f '$(1): %e s, peak %M kB' -o $(BUILD_DIR)/logs/$(1).time \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  flow/scripts/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+	cat $(BUILD_DIR)/logs/$(1).time
+endef
+
+LEVEL_FILES := flow/$(LEVEL)/config.mk flow/common/synth.mk
+SETUP_FILES := $(LEVEL_FILES) flow/common/setup.tcl
+SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+.PHONY: synth floorplan place global-place ci check selftest
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/pdn.odb
+global-place: $(BUILD_DIR)/global_place.odb
+place: $(BUILD_DIR)/place.odb
+
+# Synthesis by ORFS, with our own Yosys script
+$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(LEVEL_FILES) flow/scripts/synth.tcl
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	/usr/bin/time -f 'synth: %e s, peak %M kB' -o $(BUILD_DIR)/logs/synth.time \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) WORK_HOME=$(ORFS_WORK) \
+	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth > $(BUILD_DIR)/logs/synth.log 2>&1
+	cat $(BUILD_DIR)/logs/synth.time
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD_DIR)/synth.odb
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Outline, macros, pins, taps, scan flops
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(SETUP_FILES) $(SDC_FILES) \
+  flow/scripts/floorplan.tcl flow/scripts/scan_insert.tcl flow/$(LEVEL)/floorplan.tcl \
+  flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl
+	$(call run_stage,floorplan)
+
+# Power grid
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/scripts/pdn.tcl $(SETUP_FILES)
+	$(call run_stage,pdn)
+
+# Pins by connectivity, timing-driven global placement, scan stitching
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb $(SETUP_FILES) $(SDC_FILES) \
+  flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/$(LEVEL)/pins.tcl \
+  flow/common/pin_groups.tcl
+	$(call run_stage,global_place)
+
+# Electrical repair, legal placement, timing reports
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(SETUP_FILES) $(SDC_FILES) \
+  flow/scripts/place.tcl flow/scripts/report.tcl
+	$(call run_stage,place)
+
+# Continuous-integration hook: synthesis to global placement, then the checks
+ci: $(BUILD_DIR)/global_place.odb $(SDC_FILES) flow/scripts/ci_check.tcl
+	$(call run_stage,ci_check)
+	@if grep -E '^\[WARNING STA-0[0-9]+\]' $(BUILD_DIR)/logs/ci_check.log; then \
+	  echo "CI FAIL: the constraints name objects that do not exist"; exit 1; fi
+
+# Floorplan and scan targets on the placed database
+FLOORPLAN_CHECK := openroad -no_init -no_splash -exit -python tests/floorplan_check.py
+
+check: $(BUILD_DIR)/place.odb tests/floorplan_check.py
+	$(FLOORPLAN_CHECK) $(BUILD_DIR)/place.odb flow/$(LEVEL)/config.mk
+
+# The check must fail on a copy with a turned SRAM and a clock pin moved to
+# the west edge, and name both faults.
+selftest: $(BUILD_DIR)/place.odb tests/floorplan_check.py flow/scripts/floorplan_selftest.tcl
+	openroad -no_init -no_splash -exit flow/scripts/floorplan_selftest.tcl \
+	  > $(BUILD_DIR)/logs/selftest.log 2>&1
+	! $(FLOORPLAN_CHECK) $(BUILD_DIR)/selftest.odb flow/$(LEVEL)/config.mk \
+	  > $(BUILD_DIR)/reports/selftest.txt 2>&1
+	grep '^FAIL box SRAMs R90' $(BUILD_DIR)/reports/selftest.txt
+	grep '^FAIL clock pin in the middle of its edge' $(BUILD_DIR)/reports/selftest.txt
+	grep '^FAIL pin sides' $(BUILD_DIR)/reports/selftest.txt

@@ -1,0 +1,55 @@
+# rfu_eval pins. Each read lane faces the slice it comes from: lanes 0 and 2
+# (slices 0 and 2, north-west and south-west) on the west edge, lanes 1 and 3
+# on the east edge, the northern slice's lane in the northern half. Both
+# halves of the write crossbar read every result and early union, so those
+# words leave on the north and south edges, equally far from both vertical
+# channels. The clock enters in the middle of the north edge.
+
+source flow/common/pin_groups.tcl
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set right [expr {[$die xMax] / double($dbu)}]
+set top [expr {[$die yMax] / double($dbu)}]
+set middle [expr {$top / 2}]
+set center [expr {$right / 2}]
+
+proc lane_ports {lane} {
+  set names [list "lane_valid\[$lane\]"]
+  for {set bit 0} {$bit < 5} {incr bit} {
+    lappend names "lane_tag\[[expr {5 * $lane + $bit}]\]"
+  }
+  for {set bit 0} {$bit < 192} {incr bit} {
+    lappend names "lane_box\[[expr {192 * $lane + $bit}]\]"
+  }
+  for {set bit 0} {$bit < 46} {incr bit} {
+    lappend names "lane_link\[[expr {46 * $lane + $bit}]\]"
+  }
+  return $names
+}
+
+# Clock
+place_pin -pin_name clk -layer M5 -location [list $center $top] -force_to_die_boundary
+
+# Read lanes
+constrain_edge_groups left [expr {$top - 1}] [expr {$middle + 0.5}] [list [lane_ports 0]]
+constrain_edge_groups left [expr {$middle - 0.5}] 1 [list [lane_ports 2]]
+constrain_edge_groups right [expr {$top - 1}] [expr {$middle + 0.5}] [list [lane_ports 1]]
+constrain_edge_groups right [expr {$middle - 0.5}] 1 [list [lane_ports 3]]
+
+# North edge: issue, early union and control, either side of the clock
+constrain_edge_groups top 1 [expr {$center - 0.5}] {
+  {issue_*}
+  {rst rotate_enable launch_allow launch set_free set_free_id* scan_en test_mode}
+}
+constrain_edge_groups top [expr {$center + 0.5}] [expr {$right - 1}] {
+  {nbox_*}
+}
+
+# South edge: results and scan
+constrain_edge_groups bottom 1 [expr {$right - 1}] {
+  {res_*}
+  {scan_in* scan_out*}
+}
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1 \
+  -min_distance 1 -min_distance_in_tracks

@@ -1,0 +1,83 @@
+# rfu_slice outline and macros, drawn as the top-left copy (R0): the evaluator
+# is to the east and the middle channel to the south.
+
+# Outline. Synthesis gives 4,143 um2 of standard cells (34,609 cells, 3,738
+# flops). The first placement of that netlist held 1.21 times as much,
+# 5,027 um2: 273 um2 more for the scan flops (0.073 um2 each), 35 um2 of
+# taps, and the buffers of timing-driven placement. At 46% that needs
+# 10,980 um2 of free core, and with the three SRAMs (2,809 um2) the core is
+# 13,790 um2: 166.32 x 83.16 um at 2:1, which is 3,080 sites by 308 rows.
+# The die adds 1.08 um on each side.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area {0 0 168.48 85.32} \
+  -core_area {1.08 1.08 167.40 84.24}
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master named $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Place a macro with its lower-left corner at (x, y), then step it by less
+# than a track, towards xstep and ystep (+1 or -1), until its turned M4 pins
+# sit on an M5 column and an M4 row, so that each pin can be reached by a via.
+proc place_on_tracks {inst orient x y xstep ystep} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set columns [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  set rows [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  set column_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set row_pitch [expr {[lindex $rows 1] - [lindex $rows 0]}]
+
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set pin [[$inst findITerm {rd_out[0]}] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set dx [expr {($pin_x - [lindex $columns 0]) % $column_pitch}]
+  set dy [expr {($pin_y - [lindex $rows 0]) % $row_pitch}]
+  if {$xstep > 0 && $dx > 0} { set dx [expr {$dx - $column_pitch}] }
+  if {$ystep > 0 && $dy > 0} { set dy [expr {$dy - $row_pitch}] }
+  $inst setLocation [expr {$x - $dx}] [expr {$y - $dy}]
+  $inst setPlacementStatus FIRM
+}
+
+# Box SRAMs: one R90 row along the north edge, pins down towards the logic.
+# Each has its read data pins at its east end. With the 256x64 at the east
+# end of the row, no read data pin is more than 85 um from the edge.
+set box_high [find_macro fakeram_256x128 *box_high*]
+set box_low [find_macro fakeram_256x64 *box_low*]
+set link [find_macro fakeram_256x64 *link*]
+
+set left [$core xMin]
+set right [$core xMax]
+set bottom [$core yMin]
+set upper [$core yMax]
+set row_height [[$box_high getMaster] getWidth]
+place_on_tracks $box_high R90 $left [expr {$upper - $row_height}] 1 -1
+place_on_tracks $box_low R90 [[$box_high getBBox] xMax] [expr {$upper - $row_height}] 1 -1
+
+# Link SRAM: south-west corner, pins up towards the logic, read data at its
+# east end
+place_on_tracks $link MYR90 $left $bottom 1 1
+
+# Keep-out around each SRAM, the same halo by which the rows are cut
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+foreach inst [list $box_high $box_low $link] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, $left)}] [expr {max([$box yMin] - $halo, $bottom)}] \
+    [expr {min([$box xMax] + $halo, $right)}] [expr {min([$box yMax] + $halo, $upper)}]
+}

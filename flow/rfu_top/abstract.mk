@@ -1,0 +1,32 @@
+# Views of a placed partition for the top, run from the repository root:
+#   make -f flow/rfu_top/abstract.mk LEVEL=rfu_slice
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+include flow/$(LEVEL)/config.mk
+
+export BUILD_DIR := build/$(LEVEL)
+VIEWS := $(BUILD_DIR)/views
+
+# One corner a session
+define run_corner
+	mkdir -p $(BUILD_DIR)/logs
+	CORNER=$(1) /usr/bin/time -f 'abstract $(1): %e s, peak %M kB' \
+	  -o $(BUILD_DIR)/logs/abstract_$(1).time \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/top_abstract.tcl \
+	  > $(BUILD_DIR)/logs/abstract_$(1).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/abstract_$(1).log; exit 1; }
+	cat $(BUILD_DIR)/logs/abstract_$(1).time
+endef
+
+ABSTRACT_INPUTS := $(BUILD_DIR)/place.odb $(SDC_FILE) flow/$(LEVEL)/config.mk \
+  flow/scripts/top_abstract.tcl
+
+.PHONY: views
+views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_fast.lib
+
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib &: $(ABSTRACT_INPUTS)
+	$(call run_corner,slow)
+
+$(VIEWS)/$(LEVEL)_fast.lib: $(ABSTRACT_INPUTS)
+	$(call run_corner,fast)

@@ -1,0 +1,33 @@
+# rfu_top: channels around four slices and the evaluator
+
+export DESIGN_NAME = rfu_top
+export PLATFORM = asap7
+
+# Synthesis. The partitions are black boxes. Slang elaborates their bodies
+# all the same, so every RTL file is read, and only the top's are mapped.
+export VERILOG_FILES = $(sort $(abspath $(wildcard rtl/*.sv)))
+export SYNTH_BLACKBOXES = rfu_slice rfu_eval
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/rfu_top/canonicalize.tcl)
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SDC_FILE = $(abspath flow/constraints/rfu_top.func.sdc)
+export SHIFT_SDC_FILE = $(abspath flow/constraints/rfu_top.shift.sdc)
+export MACROS =
+include flow/common/synth.mk
+
+# The top routes up to M7, which runs north to south over the partitions
+export MAX_ROUTING_LAYER = M7
+
+# Partitions and their views
+export PARTITIONS = rfu_slice rfu_eval
+export VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/views)
+
+# Floorplan
+export CHANNEL = 12
+export PARTITION_HALO = 0.54
+
+# Scan: chains 12 to 14 on clk, chain 15 on ring_clk
+export SCAN_CHAINS_CLK = 12 13 14
+export SCAN_CHAINS_RING = 15
+
+# Placement
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,69 @@
+# Stages of the top level, run from the repository root:
+#   make -f flow/rfu_top/stages.mk place
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+include flow/rfu_top/config.mk
+
+export LEVEL := rfu_top
+export BUILD_DIR := build/rfu_top
+ORFS_WORK := $(abspath $(BUILD_DIR)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+
+# The partitions' don't-use list: flops map to DFFHQN, which has a scan twin
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# One OpenROAD stage: script, log, run time and peak memory
+define run_stage
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	/usr/bin/time -f '$(1): %e s, peak %M kB' -o $(BUILD_DIR)/logs/$(1).time \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  flow/scripts/top_$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+	cat $(BUILD_DIR)/logs/$(1).time
+endef
+
+CONFIG_FILES := flow/rfu_top/config.mk flow/common/synth.mk
+SETUP_FILES := $(CONFIG_FILES) flow/scripts/top_setup.tcl
+SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE)
+VIEW_FILES := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef \
+  build/$(level)/views/$(level)_slow.lib build/$(level)/views/$(level)_fast.lib)
+
+.PHONY: synth floorplan pdn place
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb
+
+# Synthesis by ORFS with the partitions' Yosys script, netlist only: the
+# partitions stay black boxes, so no database is linked here.
+$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(CONFIG_FILES) flow/scripts/synth.tcl \
+  flow/rfu_top/canonicalize.tcl
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	/usr/bin/time -f 'synth: %e s, peak %M kB' -o $(BUILD_DIR)/logs/synth.time \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/rfu_top/config.mk) WORK_HOME=$(ORFS_WORK) \
+	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_RESULTS)/1_2_yosys.v \
+	  > $(BUILD_DIR)/logs/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }
+	cat $(BUILD_DIR)/logs/synth.time
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Outline from the partitions' abstracts, pins, channel rows, taps, scan flops
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEW_FILES) $(SETUP_FILES) $(SDC_FILE) \
+  flow/scripts/top_floorplan.tcl flow/scripts/scan_insert.tcl flow/rfu_top/floorplan.tcl \
+  flow/rfu_top/pins.tcl flow/common/pin_groups.tcl
+	$(call run_stage,floorplan)
+
+# Power grid
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/scripts/top_pdn.tcl $(SETUP_FILES)
+	$(call run_stage,pdn)
+
+# Timing-driven placement, pins by connectivity, scan chains, electrical
+# repair, legal placement and reports
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(SETUP_FILES) $(SDC_FILE) \
+  flow/scripts/top_place.tcl flow/scripts/top_scan.tcl flow/scripts/report.tcl \
+  flow/rfu_top/pins.tcl flow/common/pin_groups.tcl
+	$(call run_stage,place)

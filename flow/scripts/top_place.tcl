@@ -1,0 +1,31 @@
+# Top placement: channel cells by timing, pins by connectivity, scan chains,
+# electrical repair, legal placement and the placement reports
+
+set design $::env(BUILD_DIR)/pdn.odb
+source flow/scripts/top_setup.tcl
+read_sdc $::env(SDC_FILE)
+
+# Cells alone, then the pins next to the cells they serve
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source flow/rfu_top/pins.tcl
+
+# Timing-driven placement with the pins in place
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+source flow/scripts/top_scan.tcl
+global_connect
+write_db $build/global_place.odb
+
+# Repair sees the scan enables too: held at 0 by the SDC, their nets would
+# keep one driver for every flop.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build/place.odb
+source flow/scripts/report.tcl
