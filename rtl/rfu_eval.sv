@@ -243,7 +243,6 @@ module rfu_eval #(
   // its operand flop through a single AND-OR.
   logic [3:0]       slot_lane [4][SLOTS];
   logic [SLOTS-1:0] arriving  [4];
-  logic [191:0]     slot_data [4][SLOTS];
   logic [45:0]      slot_link [4][2];
 
   function automatic logic [3:0] lane_decode(input logic [1:0] slice);
@@ -269,12 +268,10 @@ module rfu_eval #(
     for (int set = 0; set < 4; set++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         arriving[set][slot] = 1'b0;
-        slot_data[set][slot] = '0;
         for (int lane = 0; lane < 4; lane++) begin
           arriving[set][slot] = arriving[set][slot]
                               | (slot_lane[set][slot][lane] & lane_valid[lane]
                                  & (lane_tag[lane*5 +: 5] == {2'(set), 3'(slot)}));
-          slot_data[set][slot] = slot_data[set][slot] | ({192{slot_lane[set][slot][lane]}} & lane_box[lane*192 +: 192]);
         end
       end
       for (int slot = 0; slot < 2; slot++) begin
@@ -286,17 +283,34 @@ module rfu_eval #(
     end
   end
 
-  // Candidate unions from the area unit inputs, written back over S
+  // Candidate unions, written back over S from the area unit input flops one
+  // cycle after the feed
   logic [191:0]     feed_union [AREA_UNITS];
+  logic [191:0]     unit_box   [AREA_UNITS];
   logic [SLOTS-1:0] write_back [4];
+
+  // A slot is never written back while its node can land, so the lane
+  // selects are masked with the write-back flag and all sources come from
+  // flops or lane inputs through one AND-OR.
+  logic [191:0] slot_next [4][SLOTS];
+
+  always_comb begin
+    for (int set = 0; set < 4; set++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_next[set][slot] = {192{write_back[set][slot]}} & unit_box[(5 - slot) % AREA_UNITS];
+        for (int lane = 0; lane < 4; lane++) begin
+          slot_next[set][slot] = slot_next[set][slot]
+                               | ({192{slot_lane[set][slot][lane] & ~write_back[set][slot]}} & lane_box[lane*192 +: 192]);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < 4; set++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (arriving[set][slot]) begin
-          operand_box[set][slot] <= slot_data[set][slot];
-        end else if (write_back[set][slot]) begin
-          operand_box[set][slot] <= feed_union[(5 - slot) % AREA_UNITS];
+        if (arriving[set][slot] | write_back[set][slot]) begin
+          operand_box[set][slot] <= slot_next[set][slot];
         end
       end
       for (int slot = 0; slot < 2; slot++) begin
@@ -463,11 +477,17 @@ module rfu_eval #(
     end
   end
 
-  always_comb begin
-    for (int set = 0; set < 4; set++) begin
-      write_back[set] = '0;
-      for (int rotation = 0; rotation < 4; rotation++) begin
-        write_back[set][5 - rotation] = feed_step[set][rotation / AREA_UNITS];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int set = 0; set < 4; set++) begin
+        write_back[set] <= '0;
+      end
+    end else begin
+      for (int set = 0; set < 4; set++) begin
+        write_back[set] <= '0;
+        for (int rotation = 0; rotation < 4; rotation++) begin
+          write_back[set][5 - rotation] <= feed_step[set][rotation / AREA_UNITS];
+        end
       end
     end
   end
@@ -506,8 +526,6 @@ module rfu_eval #(
       unit_in_valid <= |{feed_step[0], feed_step[1], feed_step[2], feed_step[3]};
     end
   end
-
-  logic [191:0] unit_box [AREA_UNITS];
 
   always_comb begin
     for (int unit = 0; unit < AREA_UNITS; unit++) begin
@@ -819,6 +837,35 @@ module rfu_eval #(
     end
   end
 
+  // Winner box. The boxes of this cycle's arrivals are selected with flop
+  // signals only, and the best box so far is kept in its own register, so the
+  // late candidate pick drives a single AND-OR per bit.
+  logic [3:0]   select_set;
+  logic [191:0] arrive_box [AREA_UNITS];
+  logic [191:0] best_box;
+  logic [191:0] winner_box;
+
+  always_comb begin
+    select_set = 4'b0001 << entry_set[arrive_entry];
+    winner_box = {192{cand_wins[0]}} & best_box;
+    for (int unit = 0; unit < AREA_UNITS; unit++) begin
+      arrive_box[unit] = '0;
+      for (int feed = 0; feed < FEEDS; feed++) begin
+        for (int set = 0; set < 4; set++) begin
+          arrive_box[unit] = arrive_box[unit]
+                           | ({192{stage_valid[5+feed] & select_set[set]}} & operand_box[set][5 - (feed * AREA_UNITS + unit)]);
+        end
+      end
+      winner_box = winner_box | ({192{cand_wins[unit+1]}} & arrive_box[unit]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      best_box <= winner_box;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -835,7 +882,7 @@ module rfu_eval #(
       res_n_index <= entry_index[arrive_entry];
       res_n_link <= {16'd0, n_child1, n_child0, family_parent};
       res_y_index <= y_index;
-      res_y_box <= operand_box[entry_set[arrive_entry]][3'd5 - {1'b0, pick_rotation}];
+      res_y_box <= winner_box;
       res_y_link <= {pick_area, y_child1, y_child0, entry_index[arrive_entry]};
       res_x_index <= x_index;
       res_x_link <= {x_link, y_index};

@@ -1,0 +1,8 @@
+run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,note
+t1-slice-synth,74947f2,rfu_slice,synthesis,,,,,,32394,,,"first synthesis, 3,587 flops, 39 clock gates"
+t1-eval-synth,74947f2,rfu_eval,synthesis,,,,,,92894,10847,,"first synthesis, 9,545 flops; estimate was 19,000 cells"
+t1-slice-place,74947f2,rfu_slice,placement,-246.6,-107.3,-63.6,,,41081,5027,53.7,"outline from the plan's estimate; scan_en unbuffered"
+t2-slice-place,74947f2,rfu_slice,placement,-225.5,-124.3,-9.3,,,41469,5118,46.4,"outline 168.5 x 85.3 um sized from the first placement"
+t3-slice-place,3eec9c7,rfu_slice,placement,-184.9,-218.9,-9.4,,,41182,5126,46.5,"repair_design with scan_en free"
+t1-eval-place,74947f2,rfu_eval,placement,-935.8,-3335.7,1.3,,,103617,12908,51.1,"outline 81.6 x 320.2 um"
+t2-eval-place,3eec9c7,rfu_eval,placement,-462.4,-733.6,-1.3,,,106787,12997,51.4,"same RTL with lane select flops"
