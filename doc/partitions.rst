@@ -137,8 +137,11 @@ A link op presented on the lane in cycle c is written in cycle c + 1 when the
 queue is empty, and ``commit_valid`` shows it in cycle c + 2.
 
 A node is ready when loaded, internal, written, its count is 2 and it has not
-been issued. The picker offers the lowest ready address, reading its link word
-first, and sets issued when ``offer_take`` arrives.
+been issued. The picker offers the highest ready address, reading its link
+word first, and marks the node issued when it reads it, since an offer is
+never withdrawn. Children have higher indices than their parents in the
+treelets the unit serves, so the highest address is usually the deepest
+node, with the longest chain of ancestors still ahead of it.
 
 Landing increments: up to five per cycle (four leaf sources and the
 evaluation increments), captured in input flops. Increments to one node in one
@@ -153,7 +156,10 @@ c + 1, reads the SRAMs at the end of c + 1 and appears on ``rd_valid`` and
 The emitter reads all three SRAMs of one dirty node in a cycle when they are
 free, clears that dirty bit, and presents the record two cycles later. It
 serves the node whose link was written last, if still dirty, before the
-lowest dirty address.
+lowest dirty address. A spare record slot behind the record flop lets a
+slice send one record every second cycle. While a FULL op's link word waits
+in the link queue, the emitter starts no read, so no record mixes Y's new
+box with its old link word.
 
 rfu_eval
 --------
@@ -232,7 +238,7 @@ fetch ports of L's and R's slices have room.
 Each write lane takes, in order of priority, the evaluator's NBOX op, the ops
 of the oldest result, and input records. A result's ops go out in the order
 NLINK, FULL, LINK, SETPARENT, and an evaluation's NLINK waits until its NBOX
-has gone. The result queue holds four results, and ``launch_allow`` counts
+has gone. The result queue holds five results, and ``launch_allow`` counts
 the launches whose results are still to arrive.
 
 A context completes when its NLINK token and, after a rotation, its FULL

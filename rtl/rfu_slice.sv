@@ -190,6 +190,7 @@ module rfu_slice
   logic [ADDR_BITS-1:0]   write_addr;
 
   logic                   link_busy;
+  logic                   full_waiting;
 
   rfu_slice_link u_link_queue (
     .clk            (clk),
@@ -225,6 +226,7 @@ module rfu_slice
     .commit_ctx     (commit_ctx),
     .commit_parent  (commit_parent),
     .wr_room        (wr_room),
+    .full_waiting   (full_waiting),
     .busy           (link_busy)
   );
 
@@ -326,6 +328,7 @@ module rfu_slice
     .dirty          (dirty),
     .write_dirty    (write_dirty),
     .write_addr     (write_addr),
+    .fence          (full_waiting),
     .emit_request   (emit_request),
     .emit_addr      (emit_addr),
     .emit_go        (emit_go),

@@ -1,11 +1,12 @@
 // Record emitter
 //
 // The emitter reads the box and link words of one dirty node in a cycle when all
-// three SRAMs are free, clears its dirty bit, and loads the record flop from the
-// SRAM outputs in the next cycle. The node whose link was written last goes
-// first while it is still dirty, otherwise the lowest dirty address, which a
-// flop holds from the previous cycle. A read is started only when the record
-// flop is empty and no read is in flight, so no record ever needs a second slot.
+// three SRAMs are free and clears its dirty bit. The SRAM outputs go to the record
+// flop, or to a spare slot behind it while the record flop still waits for its
+// take, so a new read can start every second cycle. The node whose link was
+// written last goes first while it is still dirty, otherwise the lowest dirty
+// address, which a flop holds from the previous cycle. No read starts while the
+// link queue holds a FULL op whose box has already been written.
 module rfu_slice_emit
   import rfu_pkg::*;
 (
@@ -18,6 +19,7 @@ module rfu_slice_emit
   input  logic [255:0]                dirty,
   input  logic                        write_dirty,
   input  logic [ADDR_BITS-1:0]        write_addr,
+  input  logic                        fence,
 
   // Read request and its grant
   output logic                        emit_request,
@@ -93,14 +95,21 @@ module rfu_slice_emit
     end
   end
 
-  // Read request. The pick flop may name the node read two cycles ago only in
-  // the cycle right after that read, when a read is still in flight and no
-  // request is made.
+  // Read request. A read needs a free place for its data one cycle later,
+  // counting the record flop, the spare slot and the read in flight. The spare
+  // slot is only filled behind a full record flop. In the cycle after a read
+  // the pick flop may still name the node just read, so that address waits.
   logic                 in_flight;
   logic [ADDR_BITS-1:0] flight_addr;
+  logic                 spare_valid;
+  logic                 place_free;
+  logic                 pick_fresh;
+
+  assign place_free = ~spare_valid & ~(rec_valid & in_flight);
+  assign pick_fresh = pick_valid & ~(in_flight & (pick_addr == flight_addr));
 
   assign emit_addr = last_valid ? last_addr : pick_addr;
-  assign emit_request = enabled & (last_valid | pick_valid) & ~in_flight & ~rec_valid;
+  assign emit_request = enabled & ~fence & place_free & (last_valid | pick_fresh);
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -116,27 +125,50 @@ module rfu_slice_emit
     end
   end
 
-  // Record flop
-  logic load;
+  // Record flop and spare slot, in order
+  logic                 record_free;
+  logic                 load_record;
+  logic                 load_spare;
+  logic [ADDR_BITS-1:0] spare_addr;
+  logic [BOX_BITS-1:0]  spare_box;
+  logic [LINK_BITS-1:0] spare_link;
 
-  assign load = in_flight & enabled;
+  assign record_free = ~rec_valid | rec_take;
+  assign load_record = record_free & (spare_valid | in_flight);
+  assign load_spare = in_flight & (spare_valid | ~record_free);
 
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | clear | ~enabled) begin
       rec_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      rec_valid <= load | (rec_valid & ~rec_take & enabled);
+      rec_valid <= ~record_free | spare_valid | in_flight;
+      spare_valid <= load_spare | (spare_valid & ~record_free);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      rec_index <= {flight_addr, slice_id};
-      rec_box <= box_read_data;
-      rec_link <= link_read_data;
+    if (load_record) begin
+      if (spare_valid) begin
+        rec_index <= {spare_addr, slice_id};
+        rec_box <= spare_box;
+        rec_link <= spare_link;
+      end else begin
+        rec_index <= {flight_addr, slice_id};
+        rec_box <= box_read_data;
+        rec_link <= link_read_data;
+      end
     end
   end
 
-  assign busy = in_flight | rec_valid;
+  always_ff @(posedge clk) begin
+    if (load_spare) begin
+      spare_addr <= flight_addr;
+      spare_box <= box_read_data;
+      spare_link <= link_read_data;
+    end
+  end
+
+  assign busy = in_flight | rec_valid | spare_valid;
 
 endmodule

@@ -55,6 +55,7 @@ module rfu_slice_link
   output logic [INDEX_BITS-1:0]       commit_parent,
 
   output logic                        wr_room,
+  output logic                        full_waiting,
   output logic                        busy
 );
 
@@ -163,6 +164,26 @@ module rfu_slice_link
       count <= count + (PTR_BITS+1)'(push_leaf) + (PTR_BITS+1)'(push_lane) - (PTR_BITS+1)'(pop);
     end
   end
+
+  // A FULL op writes its box from the lane flop. While its link word waits in
+  // the queue the emitter must not read any node, or Y could go out with its
+  // new box and its old link word.
+  logic [PTR_BITS:0] full_count;
+  logic              push_full;
+  logic              pop_full;
+
+  assign push_full = push_lane & (lane_kind == OP_FULL);
+  assign pop_full = pop & (head_kind == OP_FULL);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full_count <= '0;
+    end else begin
+      full_count <= full_count + (PTR_BITS+1)'(push_full) - (PTR_BITS+1)'(pop_full);
+    end
+  end
+
+  assign full_waiting = full_count != '0;
 
   // Link SRAM access
   logic start_parent;

@@ -1,6 +1,6 @@
 // Ready picker and offer
 //
-// A flop holds the lowest ready address from the previous cycle. When no offer
+// A flop holds the highest ready address from the previous cycle. When no offer
 // is out, the picker reads that node's link word, marks it issued, and offers it
 // with the SRAM output in the next cycle. The offer is held until offer_take.
 module rfu_slice_offer
@@ -27,29 +27,38 @@ module rfu_slice_offer
   output logic                        busy
 );
 
-  // Lowest ready node, one cycle old
-  logic                 lowest_found;
-  logic [ADDR_BITS-1:0] lowest_addr;
+  // Highest ready node, one cycle old. Children usually have higher indices
+  // than their parents, so this favours deep nodes, which have the longest
+  // chain of evaluations still ahead of them.
+  logic [255:0]         ready_reversed;
+  logic                 highest_found;
+  logic [ADDR_BITS-1:0] highest_flipped;
   logic                 pick_valid;
 
+  always_comb begin
+    for (int a = 0; a < 256; a++) begin
+      ready_reversed[a] = ready[255 - a];
+    end
+  end
+
   rfu_slice_pick u_ready_pick (
-    .bits  (ready),
-    .found (lowest_found),
-    .index (lowest_addr)
+    .bits  (ready_reversed),
+    .found (highest_found),
+    .index (highest_flipped)
   );
 
-  assign any_ready = lowest_found;
+  assign any_ready = highest_found;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= lowest_found;
+      pick_valid <= highest_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_addr <= lowest_addr;
+    pick_addr <= ~highest_flipped;
   end
 
   // Issued is set with the read, so the pick flop is stale only in the cycle

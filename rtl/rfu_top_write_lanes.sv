@@ -1,7 +1,7 @@
 // Write lanes and result queue
 // Each slice has one lane flop. The evaluator's NBOX op takes it first, then
 // the ops of the oldest result in the order NLINK, FULL, LINK, SETPARENT, then
-// an input record. Results wait in a four-entry queue, which an arriving
+// an input record. Results wait in a five-entry queue, which an arriving
 // result passes straight through when the lanes are free, and launch_allow
 // keeps the evaluator from launching more results than the queue can hold.
 module rfu_top_write_lanes
@@ -49,7 +49,12 @@ module rfu_top_write_lanes
   output logic                          empty
 );
 
-  localparam int DEPTH = 4;
+  // Launches every second cycle keep four results inside the evaluator, and
+  // the credit counts them against the queue. With four entries it would
+  // hold back one launch in five.
+  localparam int DEPTH = 5;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int CREDIT_BITS = $clog2(2 * DEPTH + 3);
 
   typedef struct packed {
     logic [CTX_BITS-1:0]   ctx;
@@ -67,7 +72,7 @@ module rfu_top_write_lanes
   result_t             incoming;
   result_t             queue [DEPTH];
   result_t             head;
-  logic [2:0]          count;
+  logic [COUNT_BITS-1:0] count;
   logic [3:0]          head_sent;
   logic                head_valid;
   logic [3:0]          done_before;
@@ -85,7 +90,7 @@ module rfu_top_write_lanes
   logic [3:0]          op_ready;
   logic [3:0]          nbox_lane;
   logic [CONTEXTS-1:0] nbox_sent;
-  logic [2:0]          in_flight;
+  logic [COUNT_BITS-1:0] in_flight;
 
   assign incoming = '{
     ctx: res_ctx,
@@ -101,9 +106,9 @@ module rfu_top_write_lanes
   };
 
   // Oldest result, or the arriving one when the queue is empty
-  assign head_valid = (count != 3'd0) | res_valid;
-  assign head = (count != 3'd0) ? queue[0] : incoming;
-  assign done_before = (count != 3'd0) ? head_sent : 4'b0000;
+  assign head_valid = (count != '0) | res_valid;
+  assign head = (count != '0) ? queue[0] : incoming;
+  assign done_before = (count != '0) ? head_sent : 4'b0000;
 
   assign op_slice[0] = head.n_index[1:0];
   assign op_slice[1] = head.y_index[1:0];
@@ -148,15 +153,15 @@ module rfu_top_write_lanes
   end
 
   // Queue with its head in entry 0
-  assign push = res_valid & ((count != 3'd0) | ~complete);
-  assign pop = (count != 3'd0) & complete;
+  assign push = res_valid & ((count != '0) | ~complete);
+  assign pop = (count != '0) & complete;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
       head_sent <= '0;
     end else begin
-      count <= count + 3'(push) - 3'(pop);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
       if (complete) begin
         head_sent <= '0;
       end else if (head_valid) begin
@@ -167,13 +172,13 @@ module rfu_top_write_lanes
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (pop & (3'(e) < count)) begin
-        if (push & (3'(e + 1) == count)) begin
+      if (pop & (COUNT_BITS'(e) < count)) begin
+        if (push & (COUNT_BITS'(e + 1) == count)) begin
           queue[e] <= incoming;
         end else if (e < DEPTH - 1) begin
           queue[e] <= queue[(e + 1) % DEPTH];
         end
-      end else if (push & (3'(e) == count)) begin
+      end else if (push & (COUNT_BITS'(e) == count)) begin
         queue[e] <= incoming;
       end
     end
@@ -247,10 +252,10 @@ module rfu_top_write_lanes
   end
 
   logic       launch_unseen;
-  logic [3:0] credit_used;
+  logic [CREDIT_BITS-1:0] credit_used;
 
   assign launch_unseen = launch_allow & ~launch;
-  assign credit_used = {1'b0, count} + {1'b0, in_flight} + 4'(launch) + 4'(launch_unseen);
+  assign credit_used = CREDIT_BITS'(count) + CREDIT_BITS'(in_flight) + CREDIT_BITS'(launch) + CREDIT_BITS'(launch_unseen);
 
   // Launch credit: results queued or still to come, including a launch that
   // shows now and one that the evaluator may start in this cycle, which it
@@ -261,11 +266,11 @@ module rfu_top_write_lanes
       in_flight <= '0;
       launch_allow <= 1'b0;
     end else begin
-      in_flight <= in_flight + 3'(launch) - 3'(res_valid);
-      launch_allow <= (credit_used < 4'(DEPTH)) | (complete & (credit_used == 4'(DEPTH)));
+      in_flight <= in_flight + COUNT_BITS'(launch) - COUNT_BITS'(res_valid);
+      launch_allow <= (credit_used < CREDIT_BITS'(DEPTH)) | (complete & (credit_used == CREDIT_BITS'(DEPTH)));
     end
   end
 
-  assign empty = (count == 3'd0) & (in_flight == 3'd0) & ~(|wr_valid);
+  assign empty = (count == '0) & (in_flight == '0) & ~(|wr_valid);
 
 endmodule

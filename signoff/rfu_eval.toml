@@ -19,3 +19,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan outputs low"
+
+# Port budgets across a 12 um channel (derivation in the evaluator's
+# constraints)
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 55]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -25,3 +25,17 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Port budgets across a 12 um channel: a top flop launches, the slice
+# captures (derivation in the slice's constraints). Read data comes straight
+# from the SRAM outputs and so leaves later in the cycle.
+[[timing.port]]
+name = ["rd_data_*"]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 55]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
