@@ -11,6 +11,7 @@ SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 .PHONY: all test ci model-test unit-test bench early signoff views clean cases
 
 include flow/flow.mk
+include flow/top.mk
 
 all: views
 
@@ -45,21 +46,27 @@ ring-test:
 bench:
 	signoff run signoff/rfu_top.toml --only lock,design,bench
 
+# Bench, coverage and mutants, each with its own output folder
+.PHONY: function
+function:
+	signoff run signoff/rfu_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/rfu_top.function
+
 
 # Constraints and taps of every level before routing
 early: place-rfu_slice synth-rfu_eval synth-rfu_top
-	signoff run signoff/rfu_slice.toml --early build/rfu_slice/place.odb
-	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v
-	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v
+	signoff run signoff/rfu_slice.toml --early build/rfu_slice/place.odb --out build/signoff/rfu_slice.early
+	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v --out build/signoff/rfu_eval.early
+	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v --out build/signoff/rfu_top.early
 
 # What CI runs on every landing
-ci: model-test unit-test bench ci-place-rfu_slice check-floorplan-selftest early-ci
+ci: model-test unit-test function ci-place-rfu_slice check-floorplan-rfu_slice check-floorplan-selftest early-ci
 
 .PHONY: early-ci
 early-ci: ci-place-rfu_slice synth-rfu_eval synth-rfu_top
-	signoff run signoff/rfu_slice.toml --early build/rfu_slice/global_place.odb
-	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v
-	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v
+	signoff run signoff/rfu_slice.toml --early build/rfu_slice/global_place.odb --out build/signoff/rfu_slice.early
+	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v --out build/signoff/rfu_eval.early
+	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v --out build/signoff/rfu_top.early
 
 clean:
 	rm -rf build/*

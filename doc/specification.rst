@@ -82,7 +82,7 @@ Operation
    dirty, and reports the landing so that the top sends an increment to the
    parent's slice. For an internal node it writes the link word only.
 3. A node is ready when it is loaded, internal, written, and has two landed
-   children. Each slice offers its lowest ready address with the link word
+   children. Each slice offers its highest ready address with the link word
    already read, and the top takes one offer every second cycle at most.
 4. The fetch sequencer reads the box and link words of both children L and R,
    then the boxes of the grandchildren that exist. Reads return on the slice's
