@@ -1,9 +1,13 @@
 # Views of a placed partition for the top, run from the repository root:
-#   make -f flow/rfu_top/abstract.mk LEVEL=rfu_slice
+#   make -f flow/rfu_top/abstract.mk LEVEL=rfu_slice views
+# The top's flow reads the slow and fast models, sign-off the typical too.
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 include flow/$(LEVEL)/config.mk
+
+# A stage that fails leaves no output behind for the next run to trust
+.DELETE_ON_ERROR:
 
 export BUILD_DIR := build/$(LEVEL)
 VIEWS := $(BUILD_DIR)/views
@@ -23,10 +27,14 @@ ABSTRACT_INPUTS := $(BUILD_DIR)/place.odb $(SDC_FILE) flow/$(LEVEL)/config.mk \
   flow/scripts/top_abstract.tcl
 
 .PHONY: views
-views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_fast.lib
+views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_typical.lib \
+  $(VIEWS)/$(LEVEL)_fast.lib
 
 $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib &: $(ABSTRACT_INPUTS)
 	$(call run_corner,slow)
+
+$(VIEWS)/$(LEVEL)_typical.lib: $(ABSTRACT_INPUTS)
+	$(call run_corner,typical)
 
 $(VIEWS)/$(LEVEL)_fast.lib: $(ABSTRACT_INPUTS)
 	$(call run_corner,fast)

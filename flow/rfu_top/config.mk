@@ -8,18 +8,18 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(abspath $(wildcard rtl/*.sv)))
 export SYNTH_BLACKBOXES = rfu_slice rfu_eval
 export SYNTH_CANONICALIZE_TCL = $(abspath flow/rfu_top/canonicalize.tcl)
-export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SDC_FILE = $(abspath flow/constraints/rfu_top.func.sdc)
 export SHIFT_SDC_FILE = $(abspath flow/constraints/rfu_top.shift.sdc)
-export MACROS =
 include flow/common/synth.mk
+
+# The SRAM views only give slang the ports of the macros inside the slice
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # The top routes up to M7, which runs north to south over the partitions
 export MAX_ROUTING_LAYER = M7
 
-# Partitions and their views
+# Partitions, each read by its views in build/LEVEL/views
 export PARTITIONS = rfu_slice rfu_eval
-export VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/views)
 
 # Floorplan
 export CHANNEL = 12

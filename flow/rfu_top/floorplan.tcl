@@ -3,10 +3,8 @@
 # channels, and a channel along the north and the south edge. The top's own
 # cells sit in the channels.
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tech [ord::get_db_tech]
 
 proc find_partition {master name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -70,6 +68,8 @@ source $platform/openRoad/make_tracks.tcl
 
 # Step a partition onto the tracks: first its pins on one layer, then by
 # whole pitches of that layer to the position that best fits the second.
+# Four M4 pitches make the common pitch of M4 and M6 (0.192 um), the
+# largest step there is.
 proc track_step {inst direction layers} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]

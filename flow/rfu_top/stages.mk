@@ -5,6 +5,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 include flow/rfu_top/config.mk
 
+# A stage that fails leaves no output behind for the next run to trust
+.DELETE_ON_ERROR:
+
 export LEVEL := rfu_top
 export BUILD_DIR := build/rfu_top
 ORFS_WORK := $(abspath $(BUILD_DIR)/orfs)
@@ -26,7 +29,6 @@ endef
 
 CONFIG_FILES := flow/rfu_top/config.mk flow/common/synth.mk
 SETUP_FILES := $(CONFIG_FILES) flow/scripts/top_setup.tcl
-SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE)
 VIEW_FILES := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef \
   build/$(level)/views/$(level)_slow.lib build/$(level)/views/$(level)_fast.lib)
 
@@ -51,11 +53,17 @@ $(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(CONFIG_FILES) flow/scripts/
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
-# Outline from the partitions' abstracts, pins, channel rows, taps, scan flops
+# Outline from the partitions' abstracts, pins, channel rows, taps, scan
+# flops. Views written from an older netlist of a partition than the RTL
+# that the top was synthesized from link with a warning only, so that
+# warning fails the stage.
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEW_FILES) $(SETUP_FILES) $(SDC_FILE) \
   flow/scripts/top_floorplan.tcl flow/scripts/scan_insert.tcl flow/rfu_top/floorplan.tcl \
   flow/rfu_top/pins.tcl flow/common/pin_groups.tcl
 	$(call run_stage,floorplan)
+	@if grep '^\[WARNING STA-0200\]' $(BUILD_DIR)/logs/floorplan.log; then \
+	  echo "floorplan: a partition's view and the netlist differ in their ports"; \
+	  rm -f $@; exit 1; fi
 
 # Power grid
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/scripts/top_pdn.tcl $(SETUP_FILES)

@@ -8,9 +8,9 @@ set views $::env(BUILD_DIR)/views
 set_thread_count $::env(NUM_CORES)
 source $platform/liberty_suppressions.tcl
 
-# One corner a session: with both loaded, the fast model would get the slow
+# One corner a session: with several loaded, the fast model would get the slow
 # corner's clock-to-output and hide hold misses at the top.
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt $::env(ASAP7_USE_VT) {
   foreach family [list AO_${vt}_${process}_nldm_211120.lib.gz \
                     INVBUF_${vt}_${process}_nldm_220122.lib.gz \
@@ -51,19 +51,41 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
-# Mark the views as placement estimates
-proc prepend {file text} {
+# The model takes the clock as ideal inside the partition, but gives the
+# clock pin the tree-path latency of its untreed clock net (up to 630 ps at
+# the slow corner). A top with ideal clocks would take that latency off
+# every output arc, so the tree paths are dropped, and the views say what
+# they are.
+proc rewrite {file header} {
   set channel [open $file]
-  set body [read $channel]
+  set lines [split [read $channel] "\n"]
   close $channel
+  set kept {}
+  set depth 0
+  foreach line $lines {
+    set opens [regexp {^\s*timing\(\)\s*\{} $line]
+    if {$depth == 0 && !$opens} {
+      lappend kept $line
+      continue
+    }
+    if {$depth == 0} {
+      set group {}
+    }
+    lappend group $line
+    incr depth [regexp -all {\{} $line]
+    incr depth -[regexp -all {\}} $line]
+    if {$depth == 0 && ![string match *clock_tree_path* [join $group]]} {
+      lappend kept {*}$group
+    }
+  }
   set channel [open $file w]
-  puts -nonewline $channel $text
-  puts -nonewline $channel $body
+  puts $channel $header
+  puts -nonewline $channel [join $kept "\n"]
   close $channel
 }
 set stamp "$level from [file tail $::env(BUILD_DIR)]/place.odb, placement-stage estimate\
   (ideal clock, placement parasitics)"
-prepend $model "/* $stamp, $corner corner */\n"
+rewrite $model "/* $stamp, $corner corner */"
 if {$corner eq "slow"} {
-  prepend $views/$level.lef "# $stamp\n"
+  rewrite $views/$level.lef "# $stamp"
 }

@@ -19,6 +19,29 @@ tapcell -distance 25 \
 # Scan flops and clock-gate test enables, as in the partitions
 source flow/scripts/scan_insert.tcl
 
+# The partitions' scan ports stay on the top's scan ports, as in the RTL
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^scan_(in|out)\[} $pin -> direction]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set ports {}
+    if {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        lappend ports [$bterm getName]
+      }
+    }
+    if {![string match "scan_$direction\\\[*" [lindex $ports 0]]} {
+      error "[$inst getName]/$pin is not on a scan_$direction port"
+    }
+  }
+}
+
 # One tie cell per constant pin
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_$vt/L] 0]
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_$vt/H] 0]

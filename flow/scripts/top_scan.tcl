@@ -8,29 +8,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(5.4 * $dbu)}]
 
-# The partitions' scan ports stay on the top ports that the RTL gives them
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {![regexp {^scan_(in|out)\[} $pin -> direction]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set ports {}
-    if {$net ne "NULL"} {
-      foreach bterm [$net getBTerms] {
-        lappend ports [$bterm getName]
-      }
-    }
-    if {![string match "scan_$direction\\\[*" [lindex $ports 0]]} {
-      error "[$inst getName]/$pin is not on a scan_$direction port"
-    }
-  }
-}
-
 # Clock port of a register, through clock gates and buffers
 proc clock_port {iterm} {
   set net [$iterm getNet]
@@ -118,11 +95,11 @@ puts $record "# chain clock length (scan_in\[i\] -> chain -> scan_out\[i\], each
 set order {}
 foreach {clock chains} [list clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING)] {
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]]
-  set count [llength $sorted]
+  set total [llength $sorted]
   set parts [llength $chains]
   for {set part 0} {$part < $parts} {incr part} {
     set chain [lindex $chains $part]
-    set entries [lrange $sorted [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    set entries [lrange $sorted [expr {$part * $total / $parts}] [expr {($part + 1) * $total / $parts - 1}]]
 
     # A chain must not end on the first stage of a synchronizer, so such a
     # flop changes places with the nearest one before it.

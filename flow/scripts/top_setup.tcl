@@ -41,11 +41,11 @@ if {[file extension $design] eq ".v"} {
 # Cells kept out of repair: thin cells for pin access, flops without scan
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_* */DFFHQN* */DFFL* */SDFL*}]
 
-# Parasitics estimates. The platform gives M8 and M9 no resistance; the
-# values are those of the extraction rules.
+# Parasitics estimates. The platform gives M8 and M9 no resistance, which
+# stops the grid's drop analysis; these are the extraction rules' values.
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Routing layers, once the floorplan has made the tracks
 if {[file extension $design] eq ".odb"} {
