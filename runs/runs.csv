@@ -6,3 +6,6 @@ t2-slice-place,74947f2,rfu_slice,placement,-225.5,-124.3,-9.3,,,41469,5118,46.4,
 t3-slice-place,3eec9c7,rfu_slice,placement,-184.9,-218.9,-9.4,,,41182,5126,46.5,"repair_design with scan_en free"
 t1-eval-place,74947f2,rfu_eval,placement,-935.8,-3335.7,1.3,,,103617,12908,51.1,"outline 81.6 x 320.2 um"
 t2-eval-place,3eec9c7,rfu_eval,placement,-462.4,-733.6,-1.3,,,106787,12997,51.4,"same RTL with lane select flops"
+t1-eval-synth2,e2c489a,rfu_eval,synthesis,,,,,,64605,8511,,"candidates formed at the area units; 7,710 flops"
+t4-slice-place,e2c489a,rfu_slice,placement,-191.9,-247.4,-9.3,,,40289,5101,46.3,"emitter spare slot; 4,197 flops"
+t3-eval-place,e2c489a,rfu_eval,placement,-367.7,-230.2,-5.5,,,73014,10058,50.8,"outline 112.0 x 182.5 um spanning both slice rows"

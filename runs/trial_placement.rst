@@ -84,4 +84,31 @@ levels from the stored area to ``res_y_box``). The second run, with the
 lane selects in flops, moved the worst path into the select stage and the
 area units' first stage.
 
+Placement on the committed RTL
+------------------------------
+
+The last runs of this stage used commit e2c489a for both partitions. The
+evaluator's outline was redrawn to span both slice rows and the middle
+channel, so that each lane pin faces its slice across one vertical channel.
+
+=========  ==========  =========  ========  =====================  ===========  ======
+level      WNS (ps)    TNS (ns)   cells     outline (um)           utilization  SLVT
+=========  ==========  =========  ========  =====================  ===========  ======
+rfu_slice  -191.9      -247.4     40,289    168.5 x 85.3           46.3%        11.9%
+rfu_eval   -367.7      -230.2     73,014    112.0 x 182.5          50.8%        19.3%
+=========  ==========  =========  ========  =====================  ===========  ======
+
+The slice's worst path now ends at the dirty bits (``u_state.dirty[223]``),
+through the same duplicate-check cone as before. The evaluator's worst paths
+start at ``lane_tag`` and end at the launch logic and its clock gate
+(``next_entry``, ``cooldown``): the last grandchild's tag compare still feeds
+the launch decision in the cycle the grandchild arrives. Deciding launch from
+registered state costs a cycle on the 22-cycle path, so the fix has to come
+from elsewhere in the table, for example by predicting the last arrival from
+the request that the top sends.
+
+Neither partition is within the 50 ps that the trial netlist allows, and
+``rfu_area`` alone measures 110 to 190 ps over the cycle in each of its four
+stages in a standalone run with ideal wires. These are the next RTL work.
+
 Not done in these runs: clock tree, hold repair, routing and IR drop.

@@ -7,15 +7,37 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: trial netlist. Not signed off.** The RTL is complete at full size
-and runs the testbench; the partitions are placed; routing, GDS and sign-off
-runs have not been done yet.
+**Status: trial netlist, not signed off.** The RTL is complete at full size
+and passes its testbench, including the sustained workload. Both partitions
+are synthesized and placed, and miss the 1.0 ns clock. Routing, GDS and
+whole sign-off runs have not been done. The RTL is not frozen.
 
 ![rfu_slice placed](runs/pictures/rfu_slice_place.png)
 
 ## Targets against results
 
-FIGURES_TABLE
+Figures come from commit e2c489a (RTL) unless a row says otherwise. The SRAMs
+have a typical-corner view only, so every timing figure through them is an
+estimate. "Placement" means after detailed placement with an ideal clock.
+
+| target | specification | result | source |
+|---|---|---|---|
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -191.9 ps, evaluator -367.7 ps, top not yet on final views: **not met** | placement, `runs/trial_placement.rst` |
+| hold at FF | 8 ps uncertainty | slice -9.3 ps, evaluator -5.5 ps before any hold repair | placement |
+| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,416** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles` |
+| latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 34 of 40 | top-level bench, latency run |
+| testbench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
+| coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 80% (16 of 20): **not met** | `signoff run --only mutants`, commit 9779d12 |
+| cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,478 synthesized, 40,289 placed | synthesis and placement |
+| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 64,605 synthesized (56,820 without buffers): over the limit, under 1.5 times | synthesis |
+| utilization | slices 46%, evaluator 52% | 46.3%, 50.8% | floorplan check |
+| SLVT share | at most 28% of cells | slice 11.9%, evaluator 19.3% | placement report |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | set in the flow; nothing routed yet | flow settings |
+| outline | about 2:1, channels at most 12 um | slice 168.5 x 85.3 um, evaluator 112.0 x 182.5 um; die not final | floorplans |
+| static IR drop | 0.6% per partition, 1.4% in the top | not measured | |
+| DRC, LVS, antennas | no error beyond a stock block's | not run | |
+| late changes | two ECOs, 300 cells each | not started | |
 
 ## Using it
 
@@ -48,4 +70,22 @@ Verilator 5, Python 3.11. Nothing else is installed.
 
 ## Open items
 
-OPEN_ITEMS
+The design is not signed off. The open work, in the order it will be done:
+
+- **Timing.** Both partitions miss 1.0 ns after placement. The slice's worst
+  paths run through the duplicate check into the link-queue and dirty-bit
+  enables, and through the overflow check into the error address. The
+  evaluator's start at the lane tags and end at its launch logic, and every
+  stage of `rfu_area` is 110 to 190 ps long. The fixes are RTL changes that
+  keep the latency table.
+- **Evaluator size.** 64,605 synthesized cells against 38,000. The two area
+  units are about 23,000 of them.
+- **Mutants.** 8 survivors in `tb/pending` need directed tests.
+- **Top level.** The top's flow stages exist; its placement on the final
+  partition views, the clock trees, routing, GDS, IR drop, DRC and LVS, and a
+  whole `signoff run` at every level are the next milestone.
+- **Scan.** Chains are stitched in the partitions; the shift simulation
+  through every chain and the four-state reset simulation are not written yet.
+
+`tb/pending` and `signoff/pending` list every item that a check run by CI
+would fail, with its figure.
