@@ -111,4 +111,27 @@ Neither partition is within the 50 ps that the trial netlist allows, and
 ``rfu_area`` alone measures 110 to 190 ps over the cycle in each of its four
 stages in a standalone run with ideal wires. These are the next RTL work.
 
+Top level
+---------
+
+The top was placed on commit b294579 with the partitions' LEF abstracts and
+Liberty models from these placements, which makes its timing an estimate
+twice over. The floorplan report gives::
+
+    die_um 471.744 x 205.740
+    aspect 2.29
+    north_channel_um 11.748
+    middle_channel_um 11.544
+    south_channel_um 11.808
+    west_channel_um 11.232
+    east_channel_um 11.556
+
+Every channel is within 12 um and the die is close to 2:1. The top's 32,136
+cells (18,786 logic, 5,772 flops) sit in the channels at 25.9% of the free
+core. WNS is -664.8 ps. The worst path starts at ``u_slice2/rec_valid`` and
+ends at ``u_output.out_box[187]``: a record from the south-west slice crosses
+the die to the output flop at the east edge in one cycle, through the round
+robin and a 4-way select. The fix is a record stage per slice pair in the
+north and south channels, paid for elsewhere in the 22-cycle table.
+
 Not done in these runs: clock tree, hold repair, routing and IR drop.

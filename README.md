@@ -12,7 +12,7 @@ and passes its testbench, including the sustained workload. Both partitions
 are synthesized and placed, and miss the 1.0 ns clock. Routing, GDS and
 whole sign-off runs have not been done. The RTL is not frozen.
 
-![rfu_slice placed](runs/pictures/rfu_slice_place.png)
+![rfu_top placed: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_place.png)
 
 ## Targets against results
 
@@ -22,7 +22,7 @@ estimate. "Placement" means after detailed placement with an ideal clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -191.9 ps, evaluator -367.7 ps, top not yet on final views: **not met** | placement, `runs/trial_placement.rst` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -191.9 ps, evaluator -367.7 ps, top -664.8 ps: **not met** | placement, `runs/trial_placement.rst` |
 | hold at FF | 8 ps uncertainty | slice -9.3 ps, evaluator -5.5 ps before any hold repair | placement |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,416** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles` |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 34 of 40 | top-level bench, latency run |
@@ -34,7 +34,7 @@ estimate. "Placement" means after detailed placement with an ideal clock.
 | utilization | slices 46%, evaluator 52% | 46.3%, 50.8% | floorplan check |
 | SLVT share | at most 28% of cells | slice 11.9%, evaluator 19.3% | placement report |
 | routing layers | partitions M2 to M6, top to M7, power M8 and M9 | set in the flow; nothing routed yet | flow settings |
-| outline | about 2:1, channels at most 12 um | slice 168.5 x 85.3 um, evaluator 112.0 x 182.5 um; die not final | floorplans |
+| outline | about 2:1, channels at most 12 um | die 471.7 x 205.7 um (2.29:1), channels 11.2 to 11.8 um; slice 168.5 x 85.3 um, evaluator 112.0 x 182.5 um | top floorplan report |
 | static IR drop | 0.6% per partition, 1.4% in the top | not measured | |
 | DRC, LVS, antennas | no error beyond a stock block's | not run | |
 | late changes | two ECOs, 300 cells each | not started | |
@@ -81,9 +81,11 @@ The design is not signed off. The open work, in the order it will be done:
 - **Evaluator size.** 64,605 synthesized cells against 38,000. The two area
   units are about 23,000 of them.
 - **Mutants.** 8 survivors in `tb/pending` need directed tests.
-- **Top level.** The top's flow stages exist; its placement on the final
-  partition views, the clock trees, routing, GDS, IR drop, DRC and LVS, and a
-  whole `signoff run` at every level are the next milestone.
+- **Top level.** The top is placed on the partitions' placed views. Its
+  worst path takes a slice's record across the die to the east output flop
+  (-664.8 ps), which needs a record stage in the south and north channels
+  within the latency table. Clock trees, routing, GDS, IR drop, DRC and LVS,
+  and a whole `signoff run` at every level are the next milestone.
 - **Scan.** Chains are stitched in the partitions; the shift simulation
   through every chain and the four-state reset simulation are not written yet.
 
