@@ -20,8 +20,28 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# Hardened partitions; their views are added once they are routed
+[[macro]]
+name = "rfu_slice"
+
+[[macro]]
+name = "rfu_eval"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan outputs low"
+
+# Scan ports: shift data crosses the south channel to the partitions' chains
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 55]
+output_pct = [0, 60]
+
+# In shift mode the functional ports keep the ring's share of the period
+[[timing.port]]
+name = ["in_*", "out_*", "tl_*", "ring_in_*", "ring_out_*", "ring_station*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]

@@ -40,7 +40,7 @@ proc clock_port {iterm} {
 array set flops {clk {} ring_clk {}}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFFASRHQN* $master]} {
+  if {[string match DFFASRHQN* $master] && [string match *reset_sync.* [$inst getName]]} {
     continue
   }
   if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
