@@ -83,7 +83,9 @@
   "model": "model/rfu_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "rfu_slice",
+    "rfu_eval"
   ],
   "platform": "asap7",
   "flow": {
