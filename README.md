@@ -28,9 +28,10 @@ estimate. "Placement" means after detailed placement with an ideal clock.
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 34 of 40 | top-level bench, latency run |
 | testbench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 80% (16 of 20): **not met** | `signoff run --only mutants`, commit 9779d12 |
+| mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 80% (16 of 20): **not met** | `signoff run --only mutants`, commits 9779d12 and 70f1c1f |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,478 synthesized, 40,289 placed | synthesis and placement |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 64,605 synthesized (56,820 without buffers): over the limit, under 1.5 times | synthesis |
+| cells, top | 22,000 (synthesis may hold 1.5 times) | 26,492 synthesized with the partitions as black boxes, 32,136 placed: over the limit | top synthesis and placement |
 | utilization | slices 46%, evaluator 52% | 46.3%, 50.8% | floorplan check |
 | SLVT share | at most 28% of cells | slice 11.9%, evaluator 19.3% | placement report |
 | routing layers | partitions M2 to M6, top to M7, power M8 and M9 | set in the flow; nothing routed yet | flow settings |
@@ -89,5 +90,6 @@ The design is not signed off. The open work, in the order it will be done:
 - **Scan.** Chains are stitched in the partitions; the shift simulation
   through every chain and the four-state reset simulation are not written yet.
 
-`tb/pending` and `signoff/pending` list every item that a check run by CI
-would fail, with its figure.
+`tb/pending` lists every item that a check run by CI fails, with its
+figure. No whole `signoff run` has been made yet, so `signoff/pending` does
+not exist; the misses above are measured by the flow's own reports.
