@@ -276,4 +276,4 @@ cycle  register
 =====  ===========================================================
 
 The east-edge record and the parent's count are both at cycle 22, which is
-the statement of work's limit, so no stage on this path may be added.
+the specification's limit, so no stage on this path may be added.

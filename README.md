@@ -54,7 +54,9 @@ Verilator 5, Python 3.11. Nothing else is installed.
 | `make place-rfu_top` | the top level with the partitions' placed abstracts |
 | `make check-floorplan-rfu_slice` | utilization, keep-outs, pin sides, macro orientation, chains and layers of a placed partition |
 
-`build/` is scratch; every result is rebuilt from the committed files.
+`build/` is scratch; every result is rebuilt from the committed files. A
+`make ci` from a clean checkout took 31 minutes on 15 cores, 17 of them in
+the mutant runs.
 
 ## Layout of the repository
 
