@@ -1,10 +1,11 @@
-# Partition flow, synthesis to placement, included by the top-level Makefile.
+# Partition flow, synthesis to GDS, included by the top-level Makefile.
 # Each target reruns a stage only when one of its inputs has changed.
 
 FLOW_LEVELS := rfu_slice rfu_eval
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/level.mk
 
-.PHONY: $(foreach stage,synth floorplan place check-floorplan,$(addprefix $(stage)-,$(FLOW_LEVELS)))
+FLOW_STAGES := synth floorplan place cts global-route route final gds
+.PHONY: $(foreach stage,$(FLOW_STAGES) check-floorplan,$(addprefix $(stage)-,$(FLOW_LEVELS)))
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%:
 	$(FLOW_MAKE) LEVEL=$* synth
@@ -14,6 +15,21 @@ $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%:
 
 $(addprefix place-,$(FLOW_LEVELS)): place-%:
 	$(FLOW_MAKE) LEVEL=$* place
+
+$(addprefix cts-,$(FLOW_LEVELS)): cts-%:
+	$(FLOW_MAKE) LEVEL=$* cts
+
+$(addprefix global-route-,$(FLOW_LEVELS)): global-route-%:
+	$(FLOW_MAKE) LEVEL=$* global-route
+
+$(addprefix route-,$(FLOW_LEVELS)): route-%:
+	$(FLOW_MAKE) LEVEL=$* route
+
+$(addprefix final-,$(FLOW_LEVELS)): final-%:
+	$(FLOW_MAKE) LEVEL=$* final
+
+$(addprefix gds-,$(FLOW_LEVELS)): gds-%:
+	$(FLOW_MAKE) LEVEL=$* gds
 
 # Floorplan and scan targets held against the placed database
 $(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%:

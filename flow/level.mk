@@ -4,6 +4,7 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 include flow/$(LEVEL)/config.mk
+include flow/common/route.mk
 
 export LEVEL
 export BUILD_DIR := build/$(LEVEL)
@@ -28,11 +29,18 @@ LEVEL_FILES := flow/$(LEVEL)/config.mk flow/common/synth.mk
 SETUP_FILES := $(LEVEL_FILES) flow/common/setup.tcl
 SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-.PHONY: synth floorplan place global-place ci check selftest
+ROUTE_FILES := flow/common/route.mk flow/scripts/stage_report.tcl
+
+.PHONY: synth floorplan place global-place cts global-route route final gds ci check selftest
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/pdn.odb
 global-place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+global-route: $(BUILD_DIR)/global_route.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # Synthesis by ORFS, with our own Yosys script
 $(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(LEVEL_FILES) flow/scripts/synth.tcl
@@ -67,6 +75,44 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb $(SETUP_FILES) $(SDC_FILES) 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(SETUP_FILES) $(SDC_FILES) \
   flow/scripts/place.tcl flow/scripts/report.tcl
 	$(call run_stage,place)
+
+# Clock tree, SRAMs on the register tree, setup and hold repair at both corners
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
+  flow/scripts/cts.tcl
+	$(call run_stage,cts)
+
+# Global routing, repair on its parasitics, antennas
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
+  flow/scripts/global_route.tcl
+	$(call run_stage,global_route)
+
+# Decap and fill, detailed routing
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(SETUP_FILES) $(ROUTE_FILES) \
+  flow/scripts/route.tcl
+	$(call run_stage,route)
+
+# Final database, netlist, DEF, SPEF and reports
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
+  $(BUILD_DIR)/route.odb $(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) flow/scripts/final.tcl
+	$(call run_stage,final)
+
+# GDS: the DEF merged with the cells' layouts by the flow's KLayout script.
+# The technology file names its LEFs relative to the DEF's folder.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/common/route.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(CELL_LEFS) --reference-dir $(BUILD_DIR)
+	/usr/bin/time -f 'gds: %e s, peak %M kB' -o $(BUILD_DIR)/logs/gds.time \
+	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	cat $(BUILD_DIR)/logs/gds.time
 
 # Continuous-integration hook: synthesis to global placement, then the checks
 ci: $(BUILD_DIR)/global_place.odb $(SDC_FILES) flow/scripts/ci_check.tcl

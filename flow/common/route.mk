@@ -1,0 +1,19 @@
+# Clock tree, routing and finishing settings shared by the hardened partitions
+
+# Clock tree
+export CTS_BUFFER = BUFx12_ASAP7_75t_L
+
+# Timing repair after the tree and after global routing (ps). The margin
+# covers the 4 to 6 ps by which hold inside a block reads worse in a flat
+# run of the top.
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+export SETUP_REPAIR_TNS = 5
+
+# Fill, decap first
+export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# Stream out
+export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeram.*

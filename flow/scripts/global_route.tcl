@@ -1,0 +1,50 @@
+# Global routing, M2 to M6, with repair on global-route parasitics
+
+set design $::env(BUILD_DIR)/cts.odb
+source flow/common/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Electrical and timing repair, each followed by legal placement and an
+# incremental route of the nets it touched
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
+  -repair_tns $::env(SETUP_REPAIR_TNS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+check_placement -verbose
+
+# Antennas. The platform's technology LEF may carry no antenna rules, and
+# then there is nothing to repair.
+set antennas [check_antennas -report_file $reports/global_route_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $reports/global_route_antennas.rpt
+}
+global_connect
+
+estimate_parasitics -global_routing
+write_db $build/global_route.odb
+set stage global_route
+source flow/scripts/stage_report.tcl
