@@ -10,6 +10,10 @@ export SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
 export SETUP_REPAIR_TNS = 5
 
+# Delay cells, barred elsewhere as thin cells, serve hold repair alone. With
+# plain buffers the slice took 2,800 hold buffers, most on scan paths.
+export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*
+
 # Fill, decap first
 export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
   DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -64,7 +64,7 @@ set step [expr {50 * $dbu}]
 set stage_delay 25
 set target [mean_clock_arrival [get_name [lindex [all_clocks] 0]] fast]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
-set count 0
+set chain_count 0
 foreach {iterm root} $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -88,8 +88,8 @@ foreach {iterm root} $sram_clocks {
   lassign $chain stages dx dy
   set feed $best
   for {set k 0} {$k < $stages} {incr k} {
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_${count}_$k]
-    set net [odb::dbNet_create $block clknet_sram_${count}_$k]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_${chain_count}_$k]
+    set net [odb::dbNet_create $block clknet_sram_${chain_count}_$k]
     $net setSigType CLOCK
     foreach terminal [$buffer getITerms] {
       if {[$terminal isInputSignal]} {
@@ -106,7 +106,7 @@ foreach {iterm root} $sram_clocks {
   $iterm connect $feed
   puts "[[$iterm getInst] getName] clock fed from [$best getName] through $stages\
     buffers, about [format %.0f $best_arrival] ps against a mean of [format %.0f $target] ps"
-  incr count
+  incr chain_count
 }
 detailed_placement
 estimate_parasitics -placement
@@ -115,7 +115,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
   -repair_tns $::env(SETUP_REPAIR_TNS) -verbose
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
