@@ -133,6 +133,6 @@ selftest: $(BUILD_DIR)/place.odb tests/floorplan_check.py flow/scripts/floorplan
 	  > $(BUILD_DIR)/logs/selftest.log 2>&1
 	! $(FLOORPLAN_CHECK) $(BUILD_DIR)/selftest.odb flow/$(LEVEL)/config.mk \
 	  > $(BUILD_DIR)/reports/selftest.txt 2>&1
-	grep '^FAIL box SRAMs R90' $(BUILD_DIR)/reports/selftest.txt
+	grep '^FAIL SRAMs upright, pins east' $(BUILD_DIR)/reports/selftest.txt
 	grep '^FAIL clock pin in the middle of its edge' $(BUILD_DIR)/reports/selftest.txt
 	grep '^FAIL pin sides' $(BUILD_DIR)/reports/selftest.txt

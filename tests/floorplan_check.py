@@ -147,24 +147,23 @@ if design == "rfu_slice":
     if len(by_name) == 3:
         high, low, link = by_name["box_high"], by_name["box_low"], by_name["link"]
         check(
-            "box SRAMs R90",
-            high.getOrient() == "R90" and low.getOrient() == "R90",
-            f"{high.getOrient()} and {low.getOrient()}",
+            "SRAMs upright, pins east",
+            all(inst.getOrient() == "MY" for inst in (high, low, link)),
+            f"{high.getOrient()}, {low.getOrient()} and {link.getOrient()}",
         )
         check(
-            "box SRAMs in one row on the north edge",
-            high.getBBox().yMin() == low.getBBox().yMin()
-            and high.getBBox().yMax() == low.getBBox().yMax()
-            and abs(core.yMax() - high.getBBox().yMax()) < 0.1 * dbu
-            and high.getBBox().xMax() <= low.getBBox().xMin(),
-            "rows or edge differ",
+            "box-high SRAM along the west edge",
+            abs(high.getBBox().xMin() - core.xMin()) < 0.1 * dbu
+            and abs(high.getBBox().yMin() - core.yMin()) < 0.1 * dbu,
+            f"at {um(high.getBBox().xMin())}, {um(high.getBBox().yMin())}",
         )
-        check("link SRAM MYR90", link.getOrient() == "MYR90", link.getOrient())
         check(
-            "link SRAM in the south-west corner",
-            link.getBBox().xMin() - core.xMin() < 0.1 * dbu
-            and link.getBBox().yMin() - core.yMin() < 0.1 * dbu,
-            f"at {um(link.getBBox().xMin())}, {um(link.getBBox().yMin())}",
+            "box-low SRAM north and link SRAM south in the second column",
+            low.getBBox().xMin() == link.getBBox().xMin()
+            and low.getBBox().xMin() > high.getBBox().xMax()
+            and abs(core.yMax() - low.getBBox().yMax()) < 0.1 * dbu
+            and abs(link.getBBox().yMin() - core.yMin()) < 0.1 * dbu,
+            "column or edges differ",
         )
     tech = db.getTech()
     columns = block.findTrackGrid(tech.findLayer("M5")).getGridX()

@@ -6,11 +6,12 @@
 # 5,027 um2: 273 um2 more for the scan flops (0.073 um2 each), 35 um2 of
 # taps, and the buffers of timing-driven placement. At 46% that needs
 # 10,980 um2 of free core, and with the three SRAMs (2,809 um2) the core is
-# 13,790 um2: 166.32 x 83.16 um at 2:1, which is 3,080 sites by 308 rows.
-# The die adds 1.08 um on each side.
+# 13,790 um2. The SRAMs stand upright (below), so the core must be at least
+# as tall as the 84 um box-high SRAM: 312 rows, 84.24 um, by 3,080 sites,
+# 166.32 um. The die adds 1.08 um on each side.
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 168.48 85.32} \
-  -core_area {1.08 1.08 167.40 84.24}
+  -die_area {0 0 168.48 86.40} \
+  -core_area {1.08 1.08 167.40 85.32}
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -54,9 +55,13 @@ proc place_on_tracks {inst orient x y xstep ystep} {
   $inst setPlacementStatus FIRM
 }
 
-# Box SRAMs: one R90 row along the north edge, pins down towards the logic.
-# Each has its read data pins at its east end. With the 256x64 at the east
-# end of the row, no read data pin is more than 85 um from the edge.
+# SRAMs upright, MY, with their pins on the east side facing the logic.
+# Turned R90, their M4 pins would lie along a horizontal edge, where the
+# router finds no access point (DRT-0073). The box-high SRAM fills the west
+# edge. The box-low SRAM (north) and the link SRAM (south) stand in a second
+# column, with a channel of logic between the columns for the box-high
+# pins. The read data crosses to the east edge on M5 and M6, which the
+# SRAMs leave free.
 set box_high [find_macro fakeram_256x128 *box_high*]
 set box_low [find_macro fakeram_256x64 *box_low*]
 set link [find_macro fakeram_256x64 *link*]
@@ -65,13 +70,12 @@ set left [$core xMin]
 set right [$core xMax]
 set bottom [$core yMin]
 set upper [$core yMax]
-set row_height [[$box_high getMaster] getWidth]
-place_on_tracks $box_high R90 $left [expr {$upper - $row_height}] 1 -1
-place_on_tracks $box_low R90 [[$box_high getBBox] xMax] [expr {$upper - $row_height}] 1 -1
-
-# Link SRAM: south-west corner, pins up towards the logic, read data at its
-# east end
-place_on_tracks $link MYR90 $left $bottom 1 1
+set column [[$box_high getMaster] getWidth]
+set channel [expr {round(12.0 * $dbu)}]
+set second [expr {$left + $column + $channel}]
+place_on_tracks $box_high MY $left $bottom 1 1
+place_on_tracks $box_low MY $second [expr {$upper - [[$box_low getMaster] getHeight]}] 1 -1
+place_on_tracks $link MY $second $bottom 1 1
 
 # Keep-out around each SRAM, the same halo by which the rows are cut
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]

@@ -1,5 +1,5 @@
 # A faulty copy of the placed slice for the floorplan check's self-test:
-# the 256x128 SRAM turned back to R0 and the clock pin on the west edge.
+# the 256x128 SRAM turned to R0 and the clock pin on the west edge.
 
 read_db $::env(BUILD_DIR)/place.odb
 set block [ord::get_db_block]

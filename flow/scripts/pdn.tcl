@@ -19,13 +19,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs. Turned by 90 degrees, their M4 supply bars run north to south,
-# along the M5 straps, so the core grid's M6 straps over them make the
-# connection.
+# SRAMs. Their M4 supply bars run east to west, so M5 straps over each SRAM
+# pick them up and meet the core grid's M6 straps.
 if {[llength $::env(MACROS)] > 0} {
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACROS) \
     -halo $::env(MACRO_HALO)
-  add_pdn_connect -grid sram -layers {M4 M6}
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.0
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 }
 
 pdngen
