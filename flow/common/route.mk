@@ -20,9 +20,10 @@ export SETUP_REPAIR_ITERATIONS = 300
 # plain buffers the slice took 2,800 hold buffers, most on scan paths.
 export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*
 
-# Fill, decap first
-export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fill, decap first, in every Vt: a filler must carry its neighbours'
+# threshold implant (DPL-0050 otherwise)
+FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
 # Stream out
 export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
