@@ -121,7 +121,8 @@ module rfu_slice
   logic                   record_valid;
   logic                   record_internal;
   logic [ADDR_BITS-1:0]   record_addr;
-  logic                   record_accept;
+  logic                   record_kill;
+  logic                   arrival_valid;
 
   logic                   box_claim;
   logic                   box_write;
@@ -157,7 +158,7 @@ module rfu_slice
     .record_valid    (record_valid),
     .record_internal (record_internal),
     .record_addr     (record_addr),
-    .record_accept   (record_accept),
+    .record_kill     (record_kill),
     .box_claim       (box_claim),
     .box_write       (box_write),
     .box_addr        (box_addr),
@@ -239,14 +240,18 @@ module rfu_slice
   logic [255:0]           dirty;
   logic                   inc_busy;
 
+  assign arrival_valid = wr_valid & ((wr_kind == OP_LEAF) | (wr_kind == OP_INNER));
+
   rfu_slice_state u_state (
     .clk             (clk),
     .rst             (rst),
     .clear           (clear),
+    .arrival_valid   (arrival_valid),
+    .arrival_addr    (wr_addr),
     .record_valid    (record_valid),
     .record_internal (record_internal),
     .record_addr     (record_addr),
-    .record_accept   (record_accept),
+    .record_kill     (record_kill),
     .write_valid     (write_valid),
     .write_written   (write_written),
     .write_dirty     (write_dirty),

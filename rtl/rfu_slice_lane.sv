@@ -23,7 +23,7 @@ module rfu_slice_lane
   output logic                        record_valid,
   output logic                        record_internal,
   output logic [ADDR_BITS-1:0]        record_addr,
-  input  logic                        record_accept,
+  input  logic                        record_kill,
 
   // Box write
   output logic                        box_claim,
@@ -101,13 +101,13 @@ module rfu_slice_lane
 
   // Box write; claim ignores the duplicate check to keep the port arbiter shallow
   assign box_claim = stage_valid & (is_leaf | is_nbox | is_full);
-  assign box_write = box_claim & (~is_leaf | record_accept);
+  assign box_write = box_claim & ~(is_leaf & record_kill);
   assign box_addr = stage_addr;
   assign box_data = stage_box;
 
   // Link op to the queue; INNER stores area 0
   assign lane_claim = stage_valid & is_link_op;
-  assign lane_valid = lane_claim & (~is_inner | record_accept);
+  assign lane_valid = lane_claim & ~(is_inner & record_kill);
   assign lane_kind = stage_kind;
   assign lane_addr = stage_addr;
   assign lane_ctx = stage_ctx;
@@ -118,7 +118,7 @@ module rfu_slice_lane
   logic                 area_out_valid;
   logic [AREA_BITS-1:0] area_out;
 
-  assign area_in = stage_valid & ((is_leaf & record_accept) | is_nbox);
+  assign area_in = stage_valid & ((is_leaf & ~record_kill) | is_nbox);
 
   rfu_area u_area (
     .clk       (clk),

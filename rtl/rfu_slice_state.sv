@@ -12,11 +12,13 @@ module rfu_slice_state
   input  logic                        rst,
   input  logic                        clear,
 
-  // Input record in the lane flop
+  // Input record arriving on the lane, and the same record in the lane flop
+  input  logic                        arrival_valid,
+  input  logic [ADDR_BITS-1:0]        arrival_addr,
   input  logic                        record_valid,
   input  logic                        record_internal,
   input  logic [ADDR_BITS-1:0]        record_addr,
-  output logic                        record_accept,
+  output logic                        record_kill,
 
   // Link word writes
   input  logic                        write_valid,
@@ -55,17 +57,30 @@ module rfu_slice_state
 
   assign node_clear = rst | clear;
 
-  // Duplicate check
+  // Duplicate check, one cycle ahead. The kill bit is looked up while the
+  // record is still on the lane ports, so the lane flop's write enables see a
+  // flop in place of a 256-way lookup. A record one cycle ahead on the same
+  // node has not set its loaded bit yet, so it is compared directly.
   logic duplicate;
+  logic arrival_repeat;
 
-  assign duplicate = record_valid & loaded[record_addr];
-  assign record_accept = ~loaded[record_addr];
+  assign arrival_repeat = record_valid & ~record_kill & (record_addr == arrival_addr);
+
+  always_ff @(posedge clk) begin
+    if (node_clear) begin
+      record_kill <= 1'b0;
+    end else begin
+      record_kill <= arrival_valid & (loaded[arrival_addr] | arrival_repeat);
+    end
+  end
+
+  assign duplicate = record_valid & record_kill;
 
   always_ff @(posedge clk) begin
     if (node_clear) begin
       loaded <= '0;
       internal <= '0;
-    end else if (record_valid & ~duplicate) begin
+    end else if (record_valid & ~record_kill) begin
       loaded[record_addr] <= 1'b1;
       internal[record_addr] <= record_internal;
     end
