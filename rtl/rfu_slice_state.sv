@@ -220,51 +220,17 @@ module rfu_slice_state
     assign ready[a] = loaded[a] & internal[a] & written[a] & count[a][1] & ~count[a][0] & ~issued[a];
   end
 
-  // Overflow check per source. Only a lead source can pass a count of 2, so
-  // we look up its node's count directly and pick the lowest flagged node among
-  // the five, which is what a search of all 256 nodes would find.
-  logic [INC_SOURCES-1:0] inc_over;
-  logic [INC_SOURCES-1:0] inc_first;
-  logic                   over_found;
-  logic [ADDR_BITS-1:0]   over_addr;
-
-  always_comb begin
-    for (int i = 0; i < INC_SOURCES; i++) begin
-      logic [1:0] value;
-      value = count[inc_node[i]];
-      inc_over[i] = inc_lead[i] & (value[1] | (inc_double[i] & value[0]));
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < INC_SOURCES; i++) begin
-      inc_first[i] = inc_over[i];
-      for (int j = 0; j < INC_SOURCES; j++) begin
-        if (j < i) begin
-          if (inc_over[j] & (inc_node[j] <= inc_node[i])) begin
-            inc_first[i] = 1'b0;
-          end
-        end else if (j > i) begin
-          if (inc_over[j] & (inc_node[j] < inc_node[i])) begin
-            inc_first[i] = 1'b0;
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    over_found = |inc_over;
-    over_addr = '0;
-    for (int i = 0; i < INC_SOURCES; i++) begin
-      over_addr = over_addr | (inc_first[i] ? inc_node[i] : '0);
-    end
-  end
-
-  // Three or more increments for one node; a duplicate wins the shared
-  // address when both occur in one cycle
+  // Error flags; a duplicate wins the shared address when both occur in one cycle
+  logic                 over_found;
+  logic [ADDR_BITS-1:0] over_addr;
   logic                 triple_found;
   logic [ADDR_BITS-1:0] triple_addr;
+
+  rfu_slice_pick u_over_pick (
+    .bits  (over),
+    .found (over_found),
+    .index (over_addr)
+  );
 
   always_comb begin
     triple_found = |inc_triple;
