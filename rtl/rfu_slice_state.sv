@@ -57,23 +57,38 @@ module rfu_slice_state
 
   assign node_clear = rst | clear;
 
-  // Duplicate check, one cycle ahead. The kill bit is looked up while the
-  // record is still on the lane ports, so the lane flop's write enables see a
-  // flop in place of a 256-way lookup. A record one cycle ahead on the same
-  // node has not set its loaded bit yet, so it is compared directly.
-  logic duplicate;
-  logic arrival_repeat;
+  // Duplicate check, split over two cycles. While the record is on the lane
+  // ports we capture the 16 loaded bits of its row (address bits [7:4]), and
+  // in the lane flop we pick its bit with address bits [3:0]. A full 256-way
+  // lookup fits in neither cycle next to the port delay or the write enables.
+  // A record one cycle ahead on the same node has not set its loaded bit when
+  // the row is captured, so it is compared directly.
+  logic          duplicate;
+  logic [15:0]   arrival_row;
+  logic [15:0]   kill_row;
+  logic          kill_repeat;
 
-  assign arrival_repeat = record_valid & ~record_kill & (record_addr == arrival_addr);
-
-  always_ff @(posedge clk) begin
-    if (node_clear) begin
-      record_kill <= 1'b0;
-    end else begin
-      record_kill <= arrival_valid & (loaded[arrival_addr] | arrival_repeat);
+  always_comb begin
+    for (int column = 0; column < 16; column++) begin
+      arrival_row[column] = 1'b0;
+      for (int row = 0; row < 16; row++) begin
+        arrival_row[column] = arrival_row[column] |
+                              ((arrival_addr[7:4] == 4'(row)) & loaded[16*row + column]);
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (node_clear) begin
+      kill_row <= '0;
+      kill_repeat <= 1'b0;
+    end else begin
+      kill_row <= arrival_row;
+      kill_repeat <= arrival_valid & record_valid & ~record_kill & (record_addr == arrival_addr);
+    end
+  end
+
+  assign record_kill = kill_row[record_addr[3:0]] | kill_repeat;
   assign duplicate = record_valid & record_kill;
 
   always_ff @(posedge clk) begin
