@@ -3,7 +3,9 @@
 // Every link word reaches the link SRAM through one in-order queue. An op that
 // finds the queue empty is written in the cycle it arrives, and the others wait
 // behind the head. NLINK waits at the head until its context's hold table entry
-// is valid, and SETPARENT reads the word in one cycle and writes it back with the
+// is valid. Its area is copied into the queue entry when the entry is pushed or
+// when the hold table entry fills, so the head never looks up the hold table.
+// SETPARENT reads the word in one cycle and writes it back with the
 // new parent in the next. Each write is reported on the commit outputs one cycle
 // later.
 module rfu_slice_link
@@ -67,6 +69,7 @@ module rfu_slice_link
   logic [ADDR_BITS-1:0]   queue_addr [DEPTH];
   logic [CTX_BITS-1:0]    queue_ctx  [DEPTH];
   logic [LINK_BITS-1:0]   queue_link [DEPTH];
+  logic [DEPTH-1:0]       queue_filled;
 
   logic [PTR_BITS-1:0]    read_ptr;
   logic [PTR_BITS-1:0]    write_ptr;
@@ -95,28 +98,45 @@ module rfu_slice_link
   logic                   go;
   logic                   go_claimed;
 
+  // Area of an NLINK on the lane, with a hold entry filled this cycle
+  logic                   lane_filled;
+  logic [AREA_BITS-1:0]   lane_area;
+  logic                   hold_lane;
+
+  assign hold_lane = hold_valid & (hold_ctx == lane_ctx);
+  assign lane_filled = held[lane_ctx] | hold_lane;
+  assign lane_area = hold_lane ? hold_area : held_area[lane_ctx];
+
+  logic                   head_filled;
+
   always_comb begin
     if (queue_any) begin
       head_kind = queue_kind[read_ptr];
       head_addr = queue_addr[read_ptr];
       head_ctx = queue_ctx[read_ptr];
       head_link = queue_link[read_ptr];
+      head_filled = queue_filled[read_ptr];
     end else if (leaf_valid) begin
       head_kind = OP_LEAF;
       head_addr = leaf_addr;
       head_ctx = lane_ctx;
       head_link = leaf_link;
+      head_filled = 1'b1;
     end else begin
       head_kind = lane_kind;
       head_addr = lane_addr;
       head_ctx = lane_ctx;
       head_link = lane_link;
+      head_filled = held[lane_ctx];
+      if (lane_kind == OP_NLINK) begin
+        head_link[LINK_BITS-1:LINK_AREA_LSB] = held_area[lane_ctx];
+      end
     end
   end
 
   assign head_present = queue_any | leaf_valid | lane_valid;
   assign head_claimed = queue_any | leaf_valid | lane_claim;
-  assign head_blocked = (head_kind == OP_NLINK) & ~held[head_ctx];
+  assign head_blocked = (head_kind == OP_NLINK) & ~head_filled;
   assign go = head_present & ~parent_pending & ~head_blocked;
   assign go_claimed = head_claimed & ~parent_pending & ~head_blocked;
 
@@ -134,6 +154,13 @@ module rfu_slice_link
   assign push_lane = lane_valid & ~take_lane;
 
   logic [PTR_BITS-1:0] lane_slot;
+  logic [DEPTH-1:0]    queue_fill;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      queue_fill[e] = hold_valid & ~queue_filled[e] & (queue_kind[e] == OP_NLINK) & (queue_ctx[e] == hold_ctx);
+    end
+  end
 
   assign lane_slot = write_ptr + PTR_BITS'(push_leaf);
 
@@ -149,6 +176,27 @@ module rfu_slice_link
         queue_addr[e] <= lane_addr;
         queue_ctx[e] <= lane_ctx;
         queue_link[e] <= lane_link;
+        if (lane_kind == OP_NLINK) begin
+          queue_link[e][LINK_BITS-1:LINK_AREA_LSB] <= lane_area;
+        end
+      end else if (queue_fill[e]) begin
+        queue_link[e][LINK_BITS-1:LINK_AREA_LSB] <= hold_area;
+      end
+    end
+  end
+
+  // Filled is only read for NLINK entries; clear empties the hold table, so
+  // a waiting NLINK waits for a new hold entry as it would at the table
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (rst | clear) begin
+        queue_filled[e] <= 1'b0;
+      end else if (push_leaf & (write_ptr == PTR_BITS'(e))) begin
+        queue_filled[e] <= 1'b1;
+      end else if (push_lane & (lane_slot == PTR_BITS'(e))) begin
+        queue_filled[e] <= (lane_kind != OP_NLINK) | lane_filled;
+      end else if (queue_fill[e]) begin
+        queue_filled[e] <= 1'b1;
       end
     end
   end
@@ -201,8 +249,6 @@ module rfu_slice_link
     link_data = '0;
     if (parent_pending) begin
       link_data[LINK_BITS-1:0] = {link_read_data, parent_value};
-    end else if (head_kind == OP_NLINK) begin
-      link_data[LINK_BITS-1:0] = {held_area[head_ctx], head_link[LINK_AREA_LSB-1:0]};
     end else begin
       link_data[LINK_BITS-1:0] = head_link;
     end
