@@ -10,3 +10,7 @@ t1-eval-synth2,e2c489a,rfu_eval,synthesis,,,,,,64605,8511,,"candidates formed at
 t4-slice-place,e2c489a,rfu_slice,placement,-191.9,-247.4,-9.3,,,40289,5101,46.3,"emitter spare slot; 4,197 flops"
 t3-eval-place,e2c489a,rfu_eval,placement,-367.7,-230.2,-5.5,,,73014,10058,50.8,"outline 112.0 x 182.5 um spanning both slice rows"
 t1-top-place,b294579,rfu_top,placement,-664.8,-800.0,-7.6,,,32136,4890,25.9,"die 471.7 x 205.7 um, channels 11.2 to 11.8 um, on placed partition views"
+t4r-slice-place,392a124,rfu_slice,placement,-191.9,-247.4,-9.3,,,40289,5101,46.3,"rerun of the e2c489a slice RTL as the reference for the fixes below; same figures as t4"
+t5-slice-place,946f70e,rfu_slice,placement,-217.9,-50.6,-9.4,,,39727,5041,45.7,"duplicate kill looked up on the lane ports: dirty and queue ends -192 -> -23 ps, but wr_addr -> record_kill is now worst at -218 ps"
+t6-slice-place,cc5f07f,rfu_slice,placement,-276.6,-121.0,-9.4,,,41549,5265,47.8,"per-source overflow lookup: err_addr -183 -> -103 ps for 1,822 more cells; record_kill port path -277 ps; backed out"
+t7-slice-place,8c3434a,rfu_slice,placement,-200.0,-24.2,-9.4,,,38287,4974,45.1,"split duplicate lookup, tree pick, held area in the queue; left: error flags from the increment merge (-200 ps at the err_addr clock gate) and rfu_area stage 1 (-162 ps)"
