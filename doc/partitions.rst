@@ -149,6 +149,11 @@ cycle add up. A count that would pass 2 keeps its value, and the slice raises
 ``err_over_valid``. An increment presented in cycle c is in the count in cycle
 c + 2.
 
+Each error flag is a one-cycle pulse, with the node on ``err_addr`` in the
+same cycle. For a record or an increment presented in cycle c, the pulse is
+in cycle c + 3. When a duplicate and an overflow are flagged in the same
+cycle, ``err_addr`` names the duplicate.
+
 Fetch reads: a request presented in cycle c is in the slice's request flop in
 c + 1, reads the SRAMs at the end of c + 1 and appears on ``rd_valid`` and
 ``rd_data_*`` in c + 2. A read waits while a write holds the SRAM it needs.

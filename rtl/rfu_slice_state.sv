@@ -235,17 +235,12 @@ module rfu_slice_state
     assign ready[a] = loaded[a] & internal[a] & written[a] & count[a][1] & ~count[a][0] & ~issued[a];
   end
 
-  // Error flags; a duplicate wins the shared address when both occur in one cycle
-  logic                 over_found;
-  logic [ADDR_BITS-1:0] over_addr;
+  // Error flags. The overflow bits come out of the increment merge too late
+  // for the address search, so they are registered first, and the duplicate
+  // and triple flags wait one cycle with them to keep their order. Every flag
+  // therefore leaves the slice one cycle later than its cause would allow.
   logic                 triple_found;
   logic [ADDR_BITS-1:0] triple_addr;
-
-  rfu_slice_pick u_over_pick (
-    .bits  (over),
-    .found (over_found),
-    .index (over_addr)
-  );
 
   always_comb begin
     triple_found = |inc_triple;
@@ -257,23 +252,56 @@ module rfu_slice_state
     end
   end
 
+  // Inc_pending is cleared by reset, so the overflow bits need none
+  logic [255:0]         over_seen;
+  logic                 duplicate_seen;
+  logic [ADDR_BITS-1:0] duplicate_addr;
+  logic                 triple_seen;
+  logic [ADDR_BITS-1:0] triple_addr_seen;
+
+  always_ff @(posedge clk) begin
+    over_seen <= over;
+    duplicate_addr <= record_addr;
+    triple_addr_seen <= triple_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      duplicate_seen <= 1'b0;
+      triple_seen <= 1'b0;
+    end else begin
+      duplicate_seen <= duplicate;
+      triple_seen <= triple_found;
+    end
+  end
+
+  // A duplicate wins the shared address when both occur in one cycle
+  logic                 over_found;
+  logic [ADDR_BITS-1:0] over_addr;
+
+  rfu_slice_pick u_over_pick (
+    .bits  (over_seen),
+    .found (over_found),
+    .index (over_addr)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       err_dup_valid <= 1'b0;
       err_over_valid <= 1'b0;
     end else begin
-      err_dup_valid <= duplicate;
-      err_over_valid <= over_found | triple_found;
+      err_dup_valid <= duplicate_seen;
+      err_over_valid <= over_found | triple_seen;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (duplicate) begin
-      err_addr <= record_addr;
+    if (duplicate_seen) begin
+      err_addr <= duplicate_addr;
     end else if (over_found) begin
       err_addr <= over_addr;
-    end else if (triple_found) begin
-      err_addr <= triple_addr;
+    end else if (triple_seen) begin
+      err_addr <= triple_addr_seen;
     end
   end
 
