@@ -14,3 +14,4 @@ t4r-slice-place,392a124,rfu_slice,placement,-191.9,-247.4,-9.3,,,40289,5101,46.3
 t5-slice-place,946f70e,rfu_slice,placement,-217.9,-50.6,-9.4,,,39727,5041,45.7,"duplicate kill looked up on the lane ports: dirty and queue ends -192 -> -23 ps, but wr_addr -> record_kill is now worst at -218 ps"
 t6-slice-place,cc5f07f,rfu_slice,placement,-276.6,-121.0,-9.4,,,41549,5265,47.8,"per-source overflow lookup: err_addr -183 -> -103 ps for 1,822 more cells; record_kill port path -277 ps; backed out"
 t7-slice-place,8c3434a,rfu_slice,placement,-200.0,-24.2,-9.4,,,38287,4974,45.1,"split duplicate lookup, tree pick, held area in the queue; left: error flags from the increment merge (-200 ps at the err_addr clock gate) and rfu_area stage 1 (-162 ps)"
+t8-slice-place,5d2fdc5,rfu_slice,placement,-173.8,-26.8,-9.4,,,36942,4916,44.6,"overflow bits registered before the error search; slice's own ends -18 ps or better, all worse ends in rfu_area (-174 ps stage 1)"
