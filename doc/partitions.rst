@@ -124,6 +124,13 @@ An input record for a node whose loaded bit is set is dropped and flagged
 (``err_dup_valid``). Loaded is set when the op is accepted, so two records
 for one node in quick succession are caught too.
 
+The duplicate check is the one exception to the single gate level at the
+ports. While the record is still on ``wr_addr``, the slice selects the 16
+loaded bits of its row (address bits [7:4]) into flops, through about six
+gate levels, and in the lane flop it picks the record's bit from them. A full
+lookup in the lane flop's cycle would leave no time for the write enables
+behind it.
+
 Ops that compute an area (LEAF and NBOX) pass through ``rfu_area`` and reach
 the SRAMs four cycles later than the others. This never reorders two writes to
 one node, because the first write of any node in a treelet is its input
