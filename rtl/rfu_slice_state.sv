@@ -12,11 +12,13 @@ module rfu_slice_state
   input  logic                        rst,
   input  logic                        clear,
 
-  // Input record in the lane flop
+  // Input record arriving on the lane, and the same record in the lane flop
+  input  logic                        arrival_valid,
+  input  logic [ADDR_BITS-1:0]        arrival_addr,
   input  logic                        record_valid,
   input  logic                        record_internal,
   input  logic [ADDR_BITS-1:0]        record_addr,
-  output logic                        record_accept,
+  output logic                        record_kill,
 
   // Link word writes
   input  logic                        write_valid,
@@ -55,17 +57,45 @@ module rfu_slice_state
 
   assign node_clear = rst | clear;
 
-  // Duplicate check
-  logic duplicate;
+  // Duplicate check, split over two cycles. While the record is on the lane
+  // ports we capture the 16 loaded bits of its row (address bits [7:4]), and
+  // in the lane flop we pick its bit with address bits [3:0]. A full 256-way
+  // lookup fits in neither cycle next to the port delay or the write enables.
+  // A record one cycle ahead on the same node has not set its loaded bit when
+  // the row is captured, so it is compared directly.
+  logic          duplicate;
+  logic [15:0]   arrival_row;
+  logic [15:0]   kill_row;
+  logic          kill_repeat;
 
-  assign duplicate = record_valid & loaded[record_addr];
-  assign record_accept = ~loaded[record_addr];
+  always_comb begin
+    for (int column = 0; column < 16; column++) begin
+      arrival_row[column] = 1'b0;
+      for (int row = 0; row < 16; row++) begin
+        arrival_row[column] = arrival_row[column] |
+                              ((arrival_addr[7:4] == 4'(row)) & loaded[16*row + column]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_clear) begin
+      kill_row <= '0;
+      kill_repeat <= 1'b0;
+    end else begin
+      kill_row <= arrival_row;
+      kill_repeat <= arrival_valid & record_valid & ~record_kill & (record_addr == arrival_addr);
+    end
+  end
+
+  assign record_kill = kill_row[record_addr[3:0]] | kill_repeat;
+  assign duplicate = record_valid & record_kill;
 
   always_ff @(posedge clk) begin
     if (node_clear) begin
       loaded <= '0;
       internal <= '0;
-    end else if (record_valid & ~duplicate) begin
+    end else if (record_valid & ~record_kill) begin
       loaded[record_addr] <= 1'b1;
       internal[record_addr] <= record_internal;
     end
@@ -205,17 +235,12 @@ module rfu_slice_state
     assign ready[a] = loaded[a] & internal[a] & written[a] & count[a][1] & ~count[a][0] & ~issued[a];
   end
 
-  // Error flags; a duplicate wins the shared address when both occur in one cycle
-  logic                 over_found;
-  logic [ADDR_BITS-1:0] over_addr;
+  // Error flags. The overflow bits come out of the increment merge too late
+  // for the address search, so they are registered first, and the duplicate
+  // and triple flags wait one cycle with them to keep their order. Every flag
+  // therefore leaves the slice one cycle later than its cause would allow.
   logic                 triple_found;
   logic [ADDR_BITS-1:0] triple_addr;
-
-  rfu_slice_pick u_over_pick (
-    .bits  (over),
-    .found (over_found),
-    .index (over_addr)
-  );
 
   always_comb begin
     triple_found = |inc_triple;
@@ -227,23 +252,56 @@ module rfu_slice_state
     end
   end
 
+  // Inc_pending is cleared by reset, so the overflow bits need none
+  logic [255:0]         over_seen;
+  logic                 duplicate_seen;
+  logic [ADDR_BITS-1:0] duplicate_addr;
+  logic                 triple_seen;
+  logic [ADDR_BITS-1:0] triple_addr_seen;
+
+  always_ff @(posedge clk) begin
+    over_seen <= over;
+    duplicate_addr <= record_addr;
+    triple_addr_seen <= triple_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      duplicate_seen <= 1'b0;
+      triple_seen <= 1'b0;
+    end else begin
+      duplicate_seen <= duplicate;
+      triple_seen <= triple_found;
+    end
+  end
+
+  // A duplicate wins the shared address when both occur in one cycle
+  logic                 over_found;
+  logic [ADDR_BITS-1:0] over_addr;
+
+  rfu_slice_pick u_over_pick (
+    .bits  (over_seen),
+    .found (over_found),
+    .index (over_addr)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       err_dup_valid <= 1'b0;
       err_over_valid <= 1'b0;
     end else begin
-      err_dup_valid <= duplicate;
-      err_over_valid <= over_found | triple_found;
+      err_dup_valid <= duplicate_seen;
+      err_over_valid <= over_found | triple_seen;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (duplicate) begin
-      err_addr <= record_addr;
+    if (duplicate_seen) begin
+      err_addr <= duplicate_addr;
     end else if (over_found) begin
       err_addr <= over_addr;
-    end else if (triple_found) begin
-      err_addr <= triple_addr;
+    end else if (triple_seen) begin
+      err_addr <= triple_addr_seen;
     end
   end
 
