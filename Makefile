@@ -59,11 +59,22 @@ early: place-rfu_slice synth-rfu_eval synth-rfu_top
 	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v --out build/signoff/rfu_eval.early
 	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v --out build/signoff/rfu_top.early
 
-# What CI runs on every landing
-ci: model-test unit-test function ci-place-rfu_slice check-floorplan-rfu_slice check-floorplan-selftest early-ci
+# What CI runs on every landing. The mutant runs (8 jobs) go side by side
+# with the slice flow (4 threads) and the other two syntheses.
+ci: model-test unit-test
+	$(MAKE) -j 4 THREADS=8 ci-parallel
+	$(MAKE) early-ci
 
-.PHONY: early-ci
-early-ci: ci-place-rfu_slice synth-rfu_eval synth-rfu_top
+.PHONY: ci-parallel ci-slice early-ci
+ci-parallel: function ci-slice synth-rfu_eval synth-rfu_top
+
+# One level's stages in order, so that no two makes build the same file
+ci-slice:
+	$(MAKE) ci-place-rfu_slice
+	$(MAKE) check-floorplan-rfu_slice
+	$(MAKE) check-floorplan-selftest
+
+early-ci:
 	signoff run signoff/rfu_slice.toml --early build/rfu_slice/global_place.odb --out build/signoff/rfu_slice.early
 	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v --out build/signoff/rfu_eval.early
 	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v --out build/signoff/rfu_top.early
