@@ -2,12 +2,12 @@
 //
 // Read data from the four lanes is gathered into four operand sets, one per
 // node in evaluation. When L and R are in, union(L, R) is sent for N's slice.
-// A complete set is launched and fed to the area units over one or more
-// cycles, each candidate union(X, S) being formed on the way in and written
-// over S, and the set is released after its last feed. The select stage forms
-// each candidate's saving, keeps the best in arrival order (which is rotation
-// order, so ties go to the lower number), reads the winning box back from the
-// set and builds N's, Y's and X's link words in the result flops.
+// A rotation can only pay on the side of the child with the larger area, so a
+// set keeps the boxes of that side's two grandchildren only, and its two
+// candidates union(X, S) are scored in one feed by the two area units. Each
+// candidate is written back over S, and the select stage forms both savings,
+// picks the better one (the lower rotation on a tie) and builds the result
+// words from the launch entry.
 module rfu_eval #(
   parameter int AREA_UNITS = 2
 ) (
@@ -51,11 +51,12 @@ module rfu_eval #(
 
   import rfu_pkg::*;
 
-  // Feed cycles per launch, launch entries alive at once, launch-to-select depth
-  localparam int FEEDS = 4 / AREA_UNITS;
-  localparam int ENTRIES = (4 + FEEDS) / FEEDS;
+  // Feed cycles per launch, launch-to-select depth. Launches are at least two
+  // cycles apart, so three entries cover a launch until its select.
+  localparam int FEEDS = 2 / AREA_UNITS;
   localparam int DEPTH = 4 + FEEDS;
-  localparam int ENTRY_BITS = (ENTRIES > 2) ? 2 : 1;
+  localparam int ENTRIES = 3;
+  localparam int ENTRY_BITS = 2;
   localparam int KEY_BITS = 26;
 
   if (AREA_UNITS != 1 && AREA_UNITS != 2) begin : g_bad_units
@@ -216,19 +217,24 @@ module rfu_eval #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Operand sets
+  // Operand sets. Boxes are held for L, R and the two grandchildren G0 and G1
+  // (child0 and child1) of the side that can rotate. Arrivals are still
+  // tracked for all six operand slots, because a set is only launched once
+  // every read made for it has landed.
 
   localparam int SLOTS = 6;
+  localparam int BOXES = 4;
+  localparam int BOX_G0 = 2;
 
-  logic [191:0] operand_box  [4][SLOTS];
-  logic [45:0]  operand_link [4][2];
+  logic [191:0]     operand_box  [4][BOXES];
+  logic [45:0]      operand_link [4][2];
   logic [SLOTS-1:0] have     [4];
-  logic [3:0]   busy;
-  logic [3:0]   nbox_done;
-  logic [3:0]   set_ctx    [4];
-  logic [9:0]   set_index  [4];
-  logic [29:0]  set_family [4];
-  logic [3:0]   older      [4];
+  logic [3:0]       busy;
+  logic [3:0]       nbox_done;
+  logic [3:0]       set_ctx    [4];
+  logic [9:0]       set_index  [4];
+  logic [29:0]      set_family [4];
+  logic [3:0]       older      [4];
 
   // Configuration, static during a treelet
   logic rotations_on;
@@ -283,34 +289,71 @@ module rfu_eval #(
     end
   end
 
+  // Rotating side. With both links in, a rotation under R can only qualify
+  // when area(L) < area(R), and one under L only when area(R) < area(L),
+  // because a box never has a smaller area than a box that it contains.
+  // Before the second link is in, the grandchildren of the first child are
+  // kept, and those of the other side replace them later if needed.
+  function automatic logic area_below(input logic [15:0] a, input logic [15:0] b);
+    return (a < b) & ~((a[14:7] == 8'hff) & (a[6:0] != 7'd0)) & ~((b[14:7] == 8'hff) & (b[6:0] != 7'd0));
+  endfunction
+
+  logic [3:0] side_right;
+  logic [3:0] side_left;
+  logic [3:0] keep_left;
+  logic [3:0] keep_right;
+
+  always_comb begin
+    for (int set = 0; set < 4; set++) begin
+      side_right[set] = area_below(operand_link[set][0][45:30], operand_link[set][1][45:30]);
+      side_left[set] = area_below(operand_link[set][1][45:30], operand_link[set][0][45:30]);
+      keep_left[set] = have[set][SLOT_L] & (~have[set][SLOT_R] | side_left[set]);
+      keep_right[set] = have[set][SLOT_R] & (~have[set][SLOT_L] | side_right[set]);
+    end
+  end
+
   // Candidate unions, written back over S from the area unit input flops one
   // cycle after the feed
   logic [191:0]     feed_union [AREA_UNITS];
   logic [191:0]     unit_box   [AREA_UNITS];
-  logic [SLOTS-1:0] write_back [4];
+  logic [1:0]       write_back [4];
 
-  // A slot is never written back while its node can land, so the lane
-  // selects are masked with the write-back flag and all sources come from
-  // flops or lane inputs through one AND-OR.
-  logic [191:0] slot_next [4][SLOTS];
+  // Every source reaches an operand flop through one AND-OR whose selects
+  // come from flops. A box slot is never written back while its node can
+  // land.
+  logic [191:0] box_next   [4][BOXES];
+  logic [BOXES-1:0] box_load [4];
 
   always_comb begin
     for (int set = 0; set < 4; set++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_next[set][slot] = {192{write_back[set][slot]}} & unit_box[(5 - slot) % AREA_UNITS];
+      for (int slot = 0; slot < 2; slot++) begin
+        box_next[set][slot] = '0;
         for (int lane = 0; lane < 4; lane++) begin
-          slot_next[set][slot] = slot_next[set][slot]
-                               | ({192{slot_lane[set][slot][lane] & ~write_back[set][slot]}} & lane_box[lane*192 +: 192]);
+          box_next[set][slot] = box_next[set][slot] | ({192{slot_lane[set][slot][lane]}} & lane_box[lane*192 +: 192]);
         end
+        box_load[set][slot] = arriving[set][slot];
+      end
+      for (int grand = 0; grand < 2; grand++) begin
+        box_next[set][BOX_G0 + grand] = {192{write_back[set][grand]}} & unit_box[(1 - grand) % AREA_UNITS];
+        for (int lane = 0; lane < 4; lane++) begin
+          logic take;
+          take = ~write_back[set][grand]
+               & ((keep_left[set] & slot_lane[set][SLOT_LL + grand][lane])
+                  | (keep_right[set] & slot_lane[set][SLOT_RL + grand][lane]));
+          box_next[set][BOX_G0 + grand] = box_next[set][BOX_G0 + grand] | ({192{take}} & lane_box[lane*192 +: 192]);
+        end
+        box_load[set][BOX_G0 + grand] = write_back[set][grand]
+                                      | (keep_left[set] & arriving[set][SLOT_LL + grand])
+                                      | (keep_right[set] & arriving[set][SLOT_RL + grand]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < 4; set++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (arriving[set][slot] | write_back[set][slot]) begin
-          operand_box[set][slot] <= slot_next[set][slot];
+      for (int slot = 0; slot < BOXES; slot++) begin
+        if (box_load[set][slot]) begin
+          operand_box[set][slot] <= box_next[set][slot];
         end
       end
       for (int slot = 0; slot < 2; slot++) begin
@@ -326,9 +369,7 @@ module rfu_eval #(
     end
   end
 
-  // Grandchildren still missing. Only they can complete a set in the cycle
-  // they land, because L and R must be in their flops for a cycle first to
-  // form the early union.
+  // Reads still outstanding, all from flops
   logic [3:0] missing [4];
 
   always_comb begin
@@ -378,17 +419,16 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Launch: oldest complete set, when the result queue has room and the area
-  // units are free. Everything but the arrival of the last grandchild and
-  // launch_allow is known from flops, so the lane inputs pass through only
-  // the tag compare, an AND-OR per set and the oldest-first pick.
+  // Launch: oldest complete set, when the result queue has room and no launch
+  // was made in the previous cycle. The decision uses flops and launch_allow
+  // only. A set whose last read lands in cycle c is launched in c + 2, one
+  // cycle later than a decision on the lane tags would allow, which the
+  // single feed makes up.
 
   logic [3:0]            ready;
-  logic [3:0]            eligible;
   logic [3:0]            launch_pick;
   logic                  launch_pick_valid;
   logic [1:0]            launch_pick_id;
-  logic [1:0]            cooldown;
   logic [1:0]            launch_set;
   logic [ENTRY_BITS-1:0] launch_entry;
   logic [ENTRY_BITS-1:0] next_entry;
@@ -396,11 +436,11 @@ module rfu_eval #(
   always_comb begin
     for (int set = 0; set < 4; set++) begin
       ready[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R]
-                 & (nbox_done[set] | (nbox_fire & (nbox_set == 2'(set))));
-      eligible[set] = ready[set] & ((missing[set] & ~arriving[set][5:2]) == 4'd0);
+                 & (nbox_done[set] | (nbox_fire & (nbox_set == 2'(set))))
+                 & (missing[set] == 4'd0);
     end
     for (int set = 0; set < 4; set++) begin
-      launch_pick[set] = eligible[set] & ~(|(eligible & older[set])) & launch_allow & (cooldown == 2'd0);
+      launch_pick[set] = ready[set] & ~(|(ready & older[set])) & launch_allow & ~launch;
     end
     launch_pick_valid = |launch_pick;
     launch_pick_id = {launch_pick[3] | launch_pick[2], launch_pick[3] | launch_pick[1]};
@@ -412,7 +452,6 @@ module rfu_eval #(
       busy <= '0;
       nbox_done <= '0;
       launch <= 1'b0;
-      cooldown <= '0;
       next_entry <= '0;
       for (int set = 0; set < 4; set++) begin
         have[set] <= '0;
@@ -421,10 +460,7 @@ module rfu_eval #(
     end else begin
       launch <= launch_pick_valid;
       if (launch_pick_valid) begin
-        cooldown <= 2'(FEEDS - 1);
         next_entry <= (next_entry == ENTRY_BITS'(ENTRIES - 1)) ? '0 : next_entry + 1'b1;
-      end else if (cooldown != 2'd0) begin
-        cooldown <= cooldown - 2'd1;
       end
       for (int set = 0; set < 4; set++) begin
         have[set] <= have[set] | arriving[set];
@@ -454,16 +490,18 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Feeds. Unit u scores rotation r = j * AREA_UNITS + u in feed cycle j,
-  // which is launch + j. Its box union(X, S) is formed from the set's flops
-  // on the way into the unit and also written over S, so the winning box can
-  // be read from the set at select time.
+  // Feeds. Candidate c of the side is union(X, G(1 - c)), scored by unit
+  // c % AREA_UNITS in feed cycle c / AREA_UNITS, which is launch + that. Its
+  // box is formed from the set's flops on the way into the unit and also
+  // written over G(1 - c), so the winning box can be read from the set at
+  // select time.
   //
   // The set is released in its last feed cycle. The top can issue into it in
   // that cycle, and the first grandchild of the new node lands at least eight
   // cycles later, after this evaluation's select has read the box.
 
   logic [FEEDS-1:0] feed_step [4];
+  logic [3:0]       moving_left;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -477,6 +515,12 @@ module rfu_eval #(
     end
   end
 
+  // X is L for a rotation under R. Both links are in a cycle before any
+  // launch, so the flop is current at the feed.
+  always_ff @(posedge clk) begin
+    moving_left <= side_right;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int set = 0; set < 4; set++) begin
@@ -484,9 +528,8 @@ module rfu_eval #(
       end
     end else begin
       for (int set = 0; set < 4; set++) begin
-        write_back[set] <= '0;
-        for (int rotation = 0; rotation < 4; rotation++) begin
-          write_back[set][5 - rotation] <= feed_step[set][rotation / AREA_UNITS];
+        for (int candidate = 0; candidate < 2; candidate++) begin
+          write_back[set][1 - candidate] <= feed_step[set][candidate / AREA_UNITS];
         end
       end
     end
@@ -518,12 +561,15 @@ module rfu_eval #(
   end
 
   logic unit_in_valid;
+  logic feeding;
+
+  assign feeding = |{feed_step[0], feed_step[1], feed_step[2], feed_step[3]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       unit_in_valid <= 1'b0;
     end else begin
-      unit_in_valid <= |{feed_step[0], feed_step[1], feed_step[2], feed_step[3]};
+      unit_in_valid <= feeding;
     end
   end
 
@@ -535,10 +581,11 @@ module rfu_eval #(
       staying = '0;
       for (int set = 0; set < 4; set++) begin
         for (int step = 0; step < FEEDS; step++) begin
-          int rotation;
-          rotation = step * AREA_UNITS + unit;
-          moving = moving | ({192{feed_step[set][step]}} & operand_box[set][(rotation < 2) ? SLOT_L : SLOT_R]);
-          staying = staying | ({192{feed_step[set][step]}} & operand_box[set][5 - rotation]);
+          int candidate;
+          candidate = step * AREA_UNITS + unit;
+          moving = moving | ({192{feed_step[set][step] & moving_left[set]}} & operand_box[set][SLOT_L])
+                          | ({192{feed_step[set][step] & ~moving_left[set]}} & operand_box[set][SLOT_R]);
+          staying = staying | ({192{feed_step[set][step]}} & operand_box[set][BOX_G0 + 1 - candidate]);
         end
       end
       feed_union[unit] = box_union(moving, staying);
@@ -546,8 +593,8 @@ module rfu_eval #(
   end
 
   always_ff @(posedge clk) begin
-    for (int unit = 0; unit < AREA_UNITS; unit++) begin
-      if (|{feed_step[0], feed_step[1], feed_step[2], feed_step[3]}) begin
+    if (feeding) begin
+      for (int unit = 0; unit < AREA_UNITS; unit++) begin
         unit_box[unit] <= feed_union[unit];
       end
     end
@@ -556,34 +603,34 @@ module rfu_eval #(
   // ---------------------------------------------------------------------------
   // Launch entries: what the select stage needs of a set after its release.
   // The entry of a launch in cycle k is read until cycle k + DEPTH and is
-  // written again no earlier than the end of that cycle, since launches are
-  // at least FEEDS cycles apart.
+  // written again no earlier than the end of cycle k + 6.
 
-  logic [1:0]   candidate_exists;
   logic [3:0]   entry_ctx    [ENTRIES];
   logic [9:0]   entry_index  [ENTRIES];
   logic [29:0]  entry_family [ENTRIES];
-  logic [45:10] entry_left   [ENTRIES];
-  logic [45:10] entry_right  [ENTRIES];
-  logic [1:0]   entry_exists [ENTRIES];
+  logic [19:0]  entry_grand  [ENTRIES];
+  logic [35:0]  entry_moving [ENTRIES];
+  logic [15:0]  entry_old    [ENTRIES];
+  logic         entry_exists [ENTRIES];
+  logic         entry_left   [ENTRIES];
   logic [1:0]   entry_set    [ENTRIES];
-
-  always_comb begin
-    candidate_exists[0] = rotations_on & (operand_link[launch_set][1][19:10] != 10'd0)
-                        & (operand_link[launch_set][1][29:20] != 10'd0);
-    candidate_exists[1] = rotations_on & (operand_link[launch_set][0][19:10] != 10'd0)
-                        & (operand_link[launch_set][0][29:20] != 10'd0);
-  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (launch & (launch_entry == ENTRY_BITS'(entry))) begin
+        logic left;
+        logic [45:10] rebuilt;
+        left = moving_left[launch_set];
+        rebuilt = left ? operand_link[launch_set][1][45:10] : operand_link[launch_set][0][45:10];
         entry_ctx[entry] <= set_ctx[launch_set];
         entry_index[entry] <= set_index[launch_set];
         entry_family[entry] <= set_family[launch_set];
-        entry_left[entry] <= operand_link[launch_set][0][45:10];
-        entry_right[entry] <= operand_link[launch_set][1][45:10];
-        entry_exists[entry] <= candidate_exists;
+        entry_grand[entry] <= rebuilt[29:10];
+        entry_moving[entry] <= left ? operand_link[launch_set][0][45:10] : operand_link[launch_set][1][45:10];
+        entry_old[entry] <= rebuilt[45:30];
+        entry_exists[entry] <= rotations_on & (side_right[launch_set] | side_left[launch_set])
+                             & (rebuilt[19:10] != 10'd0) & (rebuilt[29:20] != 10'd0);
+        entry_left[entry] <= left;
         entry_set[entry] <= launch_set;
       end
     end
@@ -636,120 +683,57 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Select. Areas of feed j arrive in stage 5 + j; the best so far is kept
-  // and replaced only by a strictly larger saving.
+  // Select. Both candidates' areas are in hand in stage DEPTH: with one unit
+  // the first is held for a cycle.
 
-  logic                  arrive_valid;
-  logic [1:0]            arrive_feed;
-  logic [ENTRY_BITS-1:0] arrive_entry;
-  logic                  arrive_last;
+  logic                  select_valid;
+  logic [ENTRY_BITS-1:0] select_entry;
+  logic [15:0]           new_area [2];
 
-  always_comb begin
-    arrive_valid = 1'b0;
-    arrive_feed = 2'd0;
-    arrive_entry = '0;
-    for (int feed = 0; feed < FEEDS; feed++) begin
-      if (stage_valid[5+feed]) begin
-        arrive_valid = 1'b1;
-        arrive_feed = 2'(feed);
-        arrive_entry = stage_entry[5+feed];
+  assign select_valid = stage_valid[DEPTH];
+  assign select_entry = stage_entry[DEPTH];
+
+  if (AREA_UNITS == 2) begin : g_both
+    assign new_area[0] = unit_area[0];
+    assign new_area[1] = unit_area[1];
+  end else begin : g_held
+    logic [15:0] first_area;
+
+    always_ff @(posedge clk) begin
+      if (stage_valid[DEPTH-1]) begin
+        first_area <= unit_area[0];
       end
     end
-    arrive_last = stage_valid[DEPTH];
+
+    assign new_area[0] = first_area;
+    assign new_area[1] = unit_area[0];
   end
 
-  // Old areas and existence of the arriving rotations, one cycle ahead
-  logic [15:0] arrive_old    [AREA_UNITS];
-  logic        arrive_exists [AREA_UNITS];
+  // Old area and existence, one cycle ahead
+  logic [15:0] select_old;
+  logic        select_exists;
 
   always_ff @(posedge clk) begin
-    for (int feed = 0; feed < FEEDS; feed++) begin
-      if (stage_valid[4+feed]) begin
-        for (int unit = 0; unit < AREA_UNITS; unit++) begin
-          logic left_rebuilt;
-          left_rebuilt = feed * AREA_UNITS + unit >= 2;
-          arrive_old[unit] <= left_rebuilt ? entry_left[stage_entry[4+feed]][45:30]
-                                           : entry_right[stage_entry[4+feed]][45:30];
-          arrive_exists[unit] <= entry_exists[stage_entry[4+feed]][left_rebuilt];
-        end
-      end
+    if (stage_valid[DEPTH-1]) begin
+      select_old <= entry_old[stage_entry[DEPTH-1]];
+      select_exists <= entry_exists[stage_entry[DEPTH-1]];
     end
   end
 
-  logic                best_valid;
-  logic [1:0]          best_rotation;
-  logic [KEY_BITS-1:0] best_key;
-  logic [15:0]         best_area;
-
-  // Candidates in rotation order: the best so far, then this cycle's
-  // arrivals. All pairs are compared at once, and a candidate wins when it
-  // beats every earlier one and no later one beats it.
-  localparam int CANDIDATES = AREA_UNITS + 1;
-
-  logic [CANDIDATES-1:0] cand_valid;
-  logic [1:0]            cand_rotation [CANDIDATES];
-  logic [KEY_BITS-1:0]   cand_key      [CANDIDATES];
-  logic [15:0]           cand_area     [CANDIDATES];
-  logic [CANDIDATES-1:0] cand_wins;
-
+  logic [1:0]          cand_valid;
+  logic [KEY_BITS-1:0] cand_key [2];
   logic                pick_valid;
-  logic [1:0]          pick_rotation;
+  logic                pick_second;
   logic [15:0]         pick_area;
-  logic [KEY_BITS-1:0] pick_key;
 
   always_comb begin
-    cand_valid[0] = best_valid & (arrive_feed != 2'd0);
-    cand_rotation[0] = best_rotation;
-    cand_key[0] = best_key;
-    cand_area[0] = best_area;
-    for (int unit = 0; unit < AREA_UNITS; unit++) begin
-      logic [15:0] old_area;
-      logic [15:0] new_area;
-      old_area = arrive_old[unit];
-      new_area = unit_area[unit];
-      cand_valid[unit+1] = arrive_exists[unit]
-                         & ~((old_area[14:7] == 8'hff) & (old_area[6:0] != 7'd0))
-                         & ~((new_area[14:7] == 8'hff) & (new_area[6:0] != 7'd0))
-                         & (new_area < old_area);
-      cand_rotation[unit+1] = 2'(arrive_feed * AREA_UNITS + unit);
-      cand_key[unit+1] = saving_key(old_area[14:0], new_area[14:0]);
-      cand_area[unit+1] = new_area;
-    end
-    for (int first = 0; first < CANDIDATES; first++) begin
-      cand_wins[first] = cand_valid[first];
-      for (int other = 0; other < CANDIDATES; other++) begin
-        if (other < first) begin
-          cand_wins[first] = cand_wins[first] & (~cand_valid[other] | key_above(cand_key[first], cand_key[other]));
-        end else if (other > first) begin
-          cand_wins[first] = cand_wins[first] & (~cand_valid[other] | ~key_above(cand_key[other], cand_key[first]));
-        end
-      end
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      cand_valid[candidate] = select_exists & area_below(new_area[candidate], select_old);
+      cand_key[candidate] = saving_key(select_old[14:0], new_area[candidate][14:0]);
     end
     pick_valid = |cand_valid;
-    pick_rotation = 2'd0;
-    pick_area = '0;
-    pick_key = '0;
-    for (int first = 0; first < CANDIDATES; first++) begin
-      pick_rotation = pick_rotation | ({2{cand_wins[first]}} & cand_rotation[first]);
-      pick_area = pick_area | ({16{cand_wins[first]}} & cand_area[first]);
-      pick_key = pick_key | ({KEY_BITS{cand_wins[first]}} & cand_key[first]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      best_valid <= 1'b0;
-    end else if (arrive_valid) begin
-      best_valid <= pick_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (arrive_valid) begin
-      best_rotation <= pick_rotation;
-      best_key <= pick_key;
-      best_area <= pick_area;
-    end
+    pick_second = cand_valid[1] & (~cand_valid[0] | key_above(cand_key[1], cand_key[0]));
+    pick_area = pick_second ? new_area[1] : new_area[0];
   end
 
   // A set's candidate boxes must stay in place until its select has read them
@@ -762,7 +746,7 @@ module rfu_eval #(
       for (int set = 0; set < 4; set++) begin
         if (launch_pick[set]) begin
           awaiting_select[set] <= 1'b1;
-        end else if (arrive_last & (entry_set[arrive_entry] == 2'(set))) begin
+        end else if (select_valid & (entry_set[select_entry] == 2'(set))) begin
           awaiting_select[set] <= 1'b0;
         end
         assert (!(awaiting_select[set] & (|arriving[set][5:2])))
@@ -772,97 +756,51 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Result words. Rotation r swaps X with G under Y:
-  //   0: X = L, G = RL    1: X = L, G = RR    2: X = R, G = LL    3: X = R, G = LR
+  // Result words. Candidate c swaps X with G(c) under Y, and Y' gets X in
+  // G's place:
+  //   rotation 0 (c = 0, X = L, Y = R): Y' = (L, RR), N = (RL, R)
+  //   rotation 1 (c = 1, X = L, Y = R): Y' = (RL, L), N = (RR, R)
+  //   rotation 2 (c = 0, X = R, Y = L): Y' = (R, LR), N = (L, LL)
+  //   rotation 3 (c = 1, X = R, Y = L): Y' = (LL, R), N = (L, LR)
 
-  logic [9:0]  family_parent;
-  logic [9:0]  left_index;
-  logic [9:0]  right_index;
-  logic [45:10] left_link;
-  logic [45:10] right_link;
-  logic [9:0]  grand_index [4];
-  logic [9:0]  x_index;
-  logic [9:0]  y_index;
-  logic [9:0]  g_index;
-  logic [9:0]  n_child0;
-  logic [9:0]  n_child1;
-  logic [9:0]  y_child0;
-  logic [9:0]  y_child1;
-  logic [45:10] x_link;
-
-  always_comb begin
-    family_parent = entry_family[arrive_entry][9:0];
-    left_index = entry_family[arrive_entry][19:10];
-    right_index = entry_family[arrive_entry][29:20];
-    left_link = entry_left[arrive_entry];
-    right_link = entry_right[arrive_entry];
-    grand_index[SLOT_LL - 2] = left_link[19:10];
-    grand_index[SLOT_LR - 2] = left_link[29:20];
-    grand_index[SLOT_RL - 2] = right_link[19:10];
-    grand_index[SLOT_RR - 2] = right_link[29:20];
-    x_index = pick_rotation[1] ? right_index : left_index;
-    y_index = pick_rotation[1] ? left_index : right_index;
-    x_link = pick_rotation[1] ? right_link : left_link;
-    case (pick_rotation)
-      2'd0: begin
-        g_index = grand_index[SLOT_RL - 2];
-        y_child0 = left_index;
-        y_child1 = grand_index[SLOT_RR - 2];
-      end
-      2'd1: begin
-        g_index = grand_index[SLOT_RR - 2];
-        y_child0 = grand_index[SLOT_RL - 2];
-        y_child1 = left_index;
-      end
-      2'd2: begin
-        g_index = grand_index[SLOT_LL - 2];
-        y_child0 = right_index;
-        y_child1 = grand_index[SLOT_LR - 2];
-      end
-      default: begin
-        g_index = grand_index[SLOT_LR - 2];
-        y_child0 = grand_index[SLOT_LL - 2];
-        y_child1 = right_index;
-      end
-    endcase
-    if (~pick_valid) begin
-      n_child0 = left_index;
-      n_child1 = right_index;
-    end else if (pick_rotation[1]) begin
-      n_child0 = left_index;
-      n_child1 = g_index;
-    end else begin
-      n_child0 = g_index;
-      n_child1 = right_index;
-    end
-  end
-
-  // Winner box. The boxes of this cycle's arrivals are selected with flop
-  // signals only, and the best box so far is kept in its own register, so the
-  // late candidate pick drives a single AND-OR per bit.
+  logic         moved_left;
+  logic [9:0]   family_parent;
+  logic [9:0]   left_index;
+  logic [9:0]   right_index;
+  logic [9:0]   x_index;
+  logic [9:0]   y_index;
+  logic [9:0]   g_index;
+  logic [9:0]   grand0;
+  logic [9:0]   grand1;
+  logic [9:0]   n_child0;
+  logic [9:0]   n_child1;
+  logic [9:0]   y_child0;
+  logic [9:0]   y_child1;
   logic [3:0]   select_set;
-  logic [191:0] arrive_box [AREA_UNITS];
-  logic [191:0] best_box;
   logic [191:0] winner_box;
 
   always_comb begin
-    select_set = 4'b0001 << entry_set[arrive_entry];
-    winner_box = {192{cand_wins[0]}} & best_box;
-    for (int unit = 0; unit < AREA_UNITS; unit++) begin
-      arrive_box[unit] = '0;
-      for (int feed = 0; feed < FEEDS; feed++) begin
-        for (int set = 0; set < 4; set++) begin
-          arrive_box[unit] = arrive_box[unit]
-                           | ({192{stage_valid[5+feed] & select_set[set]}} & operand_box[set][5 - (feed * AREA_UNITS + unit)]);
-        end
-      end
-      winner_box = winner_box | ({192{cand_wins[unit+1]}} & arrive_box[unit]);
-    end
-  end
+    moved_left = entry_left[select_entry];
+    family_parent = entry_family[select_entry][9:0];
+    left_index = entry_family[select_entry][19:10];
+    right_index = entry_family[select_entry][29:20];
+    grand0 = entry_grand[select_entry][9:0];
+    grand1 = entry_grand[select_entry][19:10];
+    x_index = moved_left ? left_index : right_index;
+    y_index = moved_left ? right_index : left_index;
+    g_index = pick_second ? grand1 : grand0;
+    y_child0 = pick_second ? grand0 : x_index;
+    y_child1 = pick_second ? x_index : grand1;
+    n_child0 = (pick_valid & moved_left) ? g_index : left_index;
+    n_child1 = (pick_valid & ~moved_left) ? g_index : right_index;
 
-  always_ff @(posedge clk) begin
-    if (arrive_valid) begin
-      best_box <= winner_box;
+    // Candidate c was written over G(1 - c)
+    select_set = 4'b0001 << entry_set[select_entry];
+    winner_box = '0;
+    for (int set = 0; set < 4; set++) begin
+      winner_box = winner_box
+                 | ({192{select_set[set] & ~pick_second}} & operand_box[set][BOX_G0 + 1])
+                 | ({192{select_set[set] & pick_second}} & operand_box[set][BOX_G0]);
     end
   end
 
@@ -870,22 +808,22 @@ module rfu_eval #(
     if (rst) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= arrive_last;
+      res_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrive_last) begin
-      res_ctx <= entry_ctx[arrive_entry];
+    if (select_valid) begin
+      res_ctx <= entry_ctx[select_entry];
       res_rotated <= pick_valid;
-      res_rotation <= pick_rotation;
-      res_n_index <= entry_index[arrive_entry];
+      res_rotation <= {~moved_left, pick_second};
+      res_n_index <= entry_index[select_entry];
       res_n_link <= {16'd0, n_child1, n_child0, family_parent};
       res_y_index <= y_index;
       res_y_box <= winner_box;
-      res_y_link <= {pick_area, y_child1, y_child0, entry_index[arrive_entry]};
+      res_y_link <= {pick_area, y_child1, y_child0, entry_index[select_entry]};
       res_x_index <= x_index;
-      res_x_link <= {x_link, y_index};
+      res_x_link <= {entry_moving[select_entry], y_index};
       res_g_index <= g_index;
     end
   end
