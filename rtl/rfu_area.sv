@@ -1,12 +1,13 @@
 // Surface area of one box, four register stages
 //
 // Stage 1 forms each extent on two paths: a far path (alignment shift, then
-// add or subtract with the rounding constant for both possible leading-bit
-// positions) and a near path (subtraction of nearly equal values, leading-zero
-// count, normalize shift, round up). Stage 2 picks the path and multiplies the
-// extents, stage 3 rounds the products and forms s1, and stage 4 adds the third
-// product and rounds straight to bfloat16. Exponent differences are computed
-// one stage ahead of the significands that need them.
+// add or subtract) and a near path (subtraction of nearly equal values,
+// leading-zero count, normalize shift). Both give 11 bits and a round-up bit.
+// Stage 2 picks the path and multiplies the extents, with the round-up bits
+// as extra rows of the carry-save tree. Stage 3 rounds the products and forms
+// s1, and stage 4 adds the third product and rounds straight to bfloat16.
+// Exponent differences are computed one stage ahead of the significands that
+// need them.
 module rfu_area (
   input  logic         clk,
   input  logic         rst,
@@ -57,6 +58,58 @@ module rfu_area (
     return count;
   endfunction
 
+  // Sum and carry of three rows
+  function automatic logic [47:0] compress(input logic [23:0] x, input logic [23:0] y, input logic [23:0] z);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Three-operand sum as one carry-save level and one adder
+  function automatic logic [13:0] sum3_14(input logic [13:0] x, input logic [13:0] y, input logic [13:0] z);
+    logic [13:0] sum;
+    logic [13:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return sum + carry;
+  endfunction
+
+  // (a + a_up)(b + b_up) for 12-bit a and b, through six levels of 3:2
+  // compressors and one adder. The round-up bits of the operands enter as
+  // three more rows, so no incrementer sits in front of the multiplier.
+  function automatic logic [22:0] multiply12(input logic [11:0] a, input logic a_up,
+                                             input logic [11:0] b, input logic b_up);
+    logic [23:0] rows [15];
+    logic [47:0] level1 [5];
+    logic [47:0] level2 [3];
+    logic [47:0] level3 [2];
+    logic [47:0] level4;
+    logic [47:0] level5;
+    logic [47:0] level6;
+    logic [23:0] product;
+    for (int row = 0; row < 12; row++) begin
+      rows[row] = {12'd0, a & {12{b[row]}}} << row;
+    end
+    rows[12] = {12'd0, a & {12{b_up}}};
+    rows[13] = {12'd0, b & {12{a_up}}};
+    rows[14] = {23'd0, a_up & b_up};
+    for (int group = 0; group < 5; group++) begin
+      level1[group] = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    level2[0] = compress(level1[0][23:0], level1[0][47:24], level1[1][23:0]);
+    level2[1] = compress(level1[1][47:24], level1[2][23:0], level1[2][47:24]);
+    level2[2] = compress(level1[3][23:0], level1[3][47:24], level1[4][23:0]);
+    level3[0] = compress(level2[0][23:0], level2[0][47:24], level2[1][23:0]);
+    level3[1] = compress(level2[1][47:24], level2[2][23:0], level2[2][47:24]);
+    level4 = compress(level3[0][23:0], level3[0][47:24], level3[1][23:0]);
+    level5 = compress(level4[23:0], level4[47:24], level3[1][47:24]);
+    level6 = compress(level5[23:0], level5[47:24], level1[4][47:24]);
+    product = level6[23:0] + level6[47:24];
+    return product[22:0];
+  endfunction
+
   // Stage valids
   logic valid1;
   logic valid2;
@@ -82,13 +135,16 @@ module rfu_area (
   logic [2:0] field_nan;
   logic [2:0] axis_inverted;
 
-  logic [11:0] far_man_lo_d [3];
-  logic [11:0] far_man_hi_d [3];
+  logic [10:0] far_man_d    [3];
+  logic        far_up_d     [3];
+  logic        far_ones_d   [3];
   logic [8:0]  far_exp_lo_d [3];
   logic [8:0]  far_exp_hi_d [3];
   logic        far_upper_d  [3];
   logic        far_edge_d   [3];
-  logic [11:0] near_man_d  [3];
+  logic [10:0] near_man_d  [3];
+  logic        near_up_d   [3];
+  logic        near_ones_d [3];
   logic [9:0]  near_exp_d  [3];
   logic        near_tiny_d [3];
   logic        use_near_d  [3];
@@ -128,8 +184,7 @@ module rfu_area (
     logic [26:0] small_aligned;
     logic [28:0] far_a;
     logic [28:0] far_b;
-    logic [28:0] far_round_lo;
-    logic [28:0] far_round_hi;
+    logic [28:0] far_sum;
     logic [23:0] near_big;
     logic [23:0] near_small;
     logic [7:0]  near_scale;
@@ -140,7 +195,7 @@ module rfu_area (
     logic        near_lost;
     logic        unused_low_bits;
 
-    assign unused_low_bits = ^{far_round_lo[14:0], far_round_hi[15:0], near_norm[13:0]};
+    assign unused_low_bits = far_sum[28];
     assign low = in_box[axis*32 +: 32];
     assign high = in_box[(axis+3)*32 +: 32];
 
@@ -187,9 +242,10 @@ module rfu_area (
     // Far path. For a subtraction the smaller operand is inverted before the
     // shift, which then fills with ones. The bits shifted out are jammed into
     // bit 0, and whether there are any is decided from the trailing zeros,
-    // beside the shifter. The rounding constant for each possible leading
-    // position goes into its own adder. Stage 2 takes the upper result when
-    // the lower one carried into the next binade.
+    // beside the shifter. The difference is truncated to 11 bits below its
+    // leading one, and far_up records that bits were lost. The round-up
+    // itself happens in the multiplier, so a carry into the next binade
+    // leaves a significand of 2048 at the lower scale.
     always_comb begin
       small_man = low_is_big ? high_man : low_man;
       small_scale = low_is_big ? high_exp : low_exp;
@@ -201,21 +257,21 @@ module rfu_area (
       small_aligned = {small_shifted[26:1], subtract ? (small_shifted[0] & ~small_lost) : (small_shifted[0] | small_lost)};
       far_a = {2'd0, big_man, 3'd0};
       far_b = {{2{subtract}}, small_aligned};
-      far_round_lo = far_a + far_b + (subtract ? 29'h0000_8000 : 29'h0000_ffff);
-      far_round_hi = far_a + far_b + (subtract ? 29'h0001_0000 : 29'h0001_ffff);
+      far_sum = far_a + far_b + {28'd0, subtract};
       if (subtract) begin
-        far_upper_d[axis] = far_round_lo[27] | far_round_lo[26];
-        far_man_lo_d[axis] = far_round_lo[26:15];
-        far_man_hi_d[axis] = far_round_hi[27:16];
+        far_upper_d[axis] = far_sum[26];
+        far_man_d[axis] = far_sum[26] ? far_sum[26:16] : far_sum[25:15];
+        far_up_d[axis] = far_sum[26] ? (|far_sum[15:0]) : (|far_sum[14:0]);
         far_exp_lo_d[axis] = big_scale_down;
         far_exp_hi_d[axis] = {1'b0, big_scale};
       end else begin
-        far_upper_d[axis] = far_round_lo[28] | far_round_lo[27];
-        far_man_lo_d[axis] = far_round_lo[27:16];
-        far_man_hi_d[axis] = far_round_hi[28:17];
+        far_upper_d[axis] = far_sum[27];
+        far_man_d[axis] = far_sum[27] ? far_sum[27:17] : far_sum[26:16];
+        far_up_d[axis] = far_sum[27] ? (|far_sum[16:0]) : (|far_sum[15:0]);
         far_exp_lo_d[axis] = {1'b0, big_scale};
         far_exp_hi_d[axis] = big_scale_up;
       end
+      far_ones_d[axis] = &far_man_d[axis];
       far_edge_d[axis] = big_scale == {7'd0, subtract};
     end
 
@@ -228,8 +284,10 @@ module rfu_area (
       near_diff = {near_big, 1'b0} - (near_one ? {1'b0, near_small} : {near_small, 1'b0});
       near_zeros = leading_zeros25(near_diff);
       near_norm = near_diff << near_zeros;
-      near_lost = |(near_diff & (25'h1ffffff >> ({1'b0, near_zeros} + 6'd11)));
-      near_man_d[axis] = {1'b0, near_norm[24:14]} + {11'd0, near_lost};
+      near_lost = |near_norm[13:0];
+      near_man_d[axis] = near_norm[24:14];
+      near_up_d[axis] = near_lost;
+      near_ones_d[axis] = &near_norm[24:14];
       near_exp_d[axis] = {2'd0, near_scale} - {5'd0, near_zeros};
       near_tiny_d[axis] = near_exp_d[axis][9] | (near_exp_d[axis] == 10'd0);
       use_near_d[axis] = subtract & ((high_sign ? low_minus_high[7:1] : high_minus_low[7:1]) == 7'd0);
@@ -238,13 +296,16 @@ module rfu_area (
 
   logic        box_nan1;
   logic        box_empty1;
-  logic [11:0] far_man_lo [3];
-  logic [11:0] far_man_hi [3];
+  logic [10:0] far_man   [3];
+  logic        far_up    [3];
+  logic        far_ones  [3];
   logic [8:0]  far_exp_lo [3];
   logic [8:0]  far_exp_hi [3];
   logic        far_upper  [3];
   logic        far_edge   [3];
-  logic [11:0] near_man [3];
+  logic [10:0] near_man [3];
+  logic        near_up [3];
+  logic        near_ones [3];
   logic [9:0]  near_exp [3];
   logic        near_tiny [3];
   logic        use_near [3];
@@ -256,13 +317,16 @@ module rfu_area (
       box_nan1 <= |field_nan;
       box_empty1 <= |axis_inverted;
       for (int axis = 0; axis < 3; axis++) begin
-        far_man_lo[axis] <= far_man_lo_d[axis];
-        far_man_hi[axis] <= far_man_hi_d[axis];
+        far_man[axis] <= far_man_d[axis];
+        far_up[axis] <= far_up_d[axis];
+        far_ones[axis] <= far_ones_d[axis];
         far_exp_lo[axis] <= far_exp_lo_d[axis];
         far_exp_hi[axis] <= far_exp_hi_d[axis];
         far_upper[axis] <= far_upper_d[axis];
         far_edge[axis] <= far_edge_d[axis];
         near_man[axis] <= near_man_d[axis];
+        near_up[axis] <= near_up_d[axis];
+        near_ones[axis] <= near_ones_d[axis];
         near_exp[axis] <= near_exp_d[axis];
         near_tiny[axis] <= near_tiny_d[axis];
         use_near[axis] <= use_near_d[axis];
@@ -276,8 +340,10 @@ module rfu_area (
   // Stage 2: path select, products xy, yz, zx
 
   // Extent as significand in [1024, 2048] and exponent. The four sources
-  // are picked with a one-hot select formed from flops.
+  // are picked with a one-hot select formed from flops. A near-path extent
+  // is its truncated significand plus the round-up bit extent_up.
   logic [11:0] extent_man [3];
+  logic        extent_up  [3];
   logic [7:0]  extent_exp [3];
   logic        extent_inf [3];
 
@@ -288,17 +354,20 @@ module rfu_area (
       logic pick_lo;
       logic pick_tiny;
       logic [9:0] exp_wide;
+      logic extent_top;
       pick_near = use_near[axis] & ~near_tiny[axis];
       pick_hi = ~use_near[axis] & far_upper[axis];
       pick_lo = ~use_near[axis] & ~far_upper[axis] & ~far_edge[axis];
       pick_tiny = ~(pick_near | pick_hi | pick_lo);
-      extent_man[axis] = ({12{pick_near}} & near_man[axis]) | ({12{pick_hi}} & far_man_hi[axis])
-                       | ({12{pick_lo}} & far_man_lo[axis]) | {1'b0, pick_tiny, 10'd0};
+      extent_man[axis] = {1'b0, ({11{pick_near}} & near_man[axis]) | ({11{pick_hi | pick_lo}} & far_man[axis])
+                                | {pick_tiny, 10'd0}};
+      extent_up[axis] = (pick_near & near_up[axis]) | ((pick_hi | pick_lo) & far_up[axis]);
+      extent_top = (pick_near & near_up[axis] & near_ones[axis]) | ((pick_hi | pick_lo) & far_up[axis] & far_ones[axis]);
       exp_wide = ({10{pick_near}} & near_exp[axis]) | ({10{pick_hi}} & {1'b0, far_exp_hi[axis]})
                | ({10{pick_lo}} & {1'b0, far_exp_lo[axis]}) | {9'd0, pick_tiny};
       extent_exp[axis] = exp_wide[7:0];
       extent_inf[axis] = ~ext_zero[axis]
-                       & (ext_inf[axis] | (exp_wide > 10'd254) | ((exp_wide == 10'd254) & extent_man[axis][11]));
+                       & (ext_inf[axis] | (exp_wide > 10'd254) | ((exp_wide == 10'd254) & extent_top));
     end
   end
 
@@ -318,7 +387,7 @@ module rfu_area (
       logic [9:0] raw;
       logic [9:0] raw_next;
       second = (first == 2) ? 2'd0 : 2'(first + 1);
-      prod_d[first] = 23'(extent_man[first] * extent_man[second]);
+      prod_d[first] = multiply12(extent_man[first], extent_up[first], extent_man[second], extent_up[second]);
       prod_zero_d[first] = ext_zero[first] | ext_zero[second];
       prod_inf_d[first] = ~prod_zero_d[first] & (extent_inf[first] | extent_inf[second]);
       raw = {2'd0, extent_exp[first]} + {2'd0, extent_exp[second]} - 10'd127;
@@ -437,8 +506,8 @@ module rfu_area (
     sum_big = sum_swap ? term_man[1] : term_man[0];
     sum_big_exp = sum_swap ? term_exp[1] : term_exp[0];
     sum_small = shift_sticky12(sum_swap ? term_man[0] : term_man[1], sum_distance);
-    sum_round0 = {1'b0, sum_big} + {1'b0, sum_small[11:0]} + {12'd0, sum_small[12]};
-    sum_round1 = {1'b0, sum_big} + {1'b0, sum_small[11:0]} + {11'd0, sum_small[12], ~sum_small[12]};
+    sum_round0 = 13'(sum3_14({2'd0, sum_big}, {2'd0, sum_small[11:0]}, {13'd0, sum_small[12]}));
+    sum_round1 = 13'(sum3_14({2'd0, sum_big}, {2'd0, sum_small[11:0]}, {12'd0, sum_small[12], ~sum_small[12]}));
     sum_carry = sum_round0[12] | sum_round0[11];
     first_man_d = sum_carry ? sum_round1[12:1] : sum_round0[11:0];
     first_exp_d = sum_big_exp + {7'd0, sum_carry};
@@ -509,16 +578,19 @@ module rfu_area (
   logic [13:0] last_round5;
   logic [8:0]  last_kept;
   logic [1:0]  last_lead;
-  logic [9:0]  last_exp;
+  logic [7:0]  last_exp;
+  logic        last_over;
+  logic [7:0]  exp_step [4];
+  logic [3:0]  over_step;
   logic [15:0] area_d;
 
   always_comb begin
     last_big = last_swap ? third_man : first_man;
     last_big_exp = last_swap ? third_exp : first_exp;
     last_small = shift_sticky12(last_swap ? first_man : third_man, last_distance);
-    last_round3 = {2'd0, last_big} + {2'd0, last_small[11:0]} + 14'd7 + {13'd0, last_small[12]};
-    last_round4 = {2'd0, last_big} + {2'd0, last_small[11:0]} + 14'd15 + {13'd0, last_small[12]};
-    last_round5 = {2'd0, last_big} + {2'd0, last_small[11:0]} + 14'd31 + {13'd0, last_small[12]};
+    last_round3 = sum3_14({2'd0, last_big}, {2'd0, last_small[11:0]}, 14'd7 + {13'd0, last_small[12]});
+    last_round4 = sum3_14({2'd0, last_big}, {2'd0, last_small[11:0]}, 14'd15 + {13'd0, last_small[12]});
+    last_round5 = sum3_14({2'd0, last_big}, {2'd0, last_small[11:0]}, 14'd31 + {13'd0, last_small[12]});
     if (last_round4[12]) begin
       last_kept = last_round5[13:5];
       last_lead = 2'd2;
@@ -529,17 +601,27 @@ module rfu_area (
       last_kept = last_round3[11:3];
       last_lead = 2'd0;
     end
-    last_exp = {2'd0, last_big_exp} + 10'd1 + {8'd0, last_lead} + {9'd0, last_kept[8]};
+
+    // The result exponent is big + 1 + lead + kept[8]. All four are formed
+    // beside the adders, so the late carries only pick one.
+    for (int step = 0; step < 4; step++) begin
+      logic [9:0] stepped;
+      stepped = {2'd0, last_big_exp} + 10'(step + 1);
+      exp_step[step] = stepped[7:0];
+      over_step[step] = stepped > 10'd254;
+    end
+    last_exp = exp_step[{1'b0, last_kept[8]} + last_lead];
+    last_over = over_step[{1'b0, last_kept[8]} + last_lead];
     if (box_nan3) begin
       area_d = rfu_pkg::AREA_NAN;
     end else if (box_empty3) begin
       area_d = 16'h0000;
-    end else if (first_inf | third_inf | (last_exp > 10'd254)) begin
+    end else if (first_inf | third_inf | last_over) begin
       area_d = rfu_pkg::AREA_INF;
     end else if (box_zero3) begin
       area_d = 16'h0000;
     end else begin
-      area_d = {1'b0, last_exp[7:0], last_kept[8] ? 7'd0 : last_kept[6:0]};
+      area_d = {1'b0, last_exp, last_kept[8] ? 7'd0 : last_kept[6:0]};
     end
   end
 
