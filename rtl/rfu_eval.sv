@@ -27,6 +27,7 @@ module rfu_eval #(
   input  logic [19:0]  lane_tag,
   input  logic [767:0] lane_box,
   input  logic [183:0] lane_link,
+  input  logic [3:0]   lane_last,
   output logic         set_free,
   output logic [1:0]   set_free_id,
   input  logic         launch_allow,
@@ -51,11 +52,12 @@ module rfu_eval #(
 
   import rfu_pkg::*;
 
-  // Feed cycles per launch, launch-to-select depth. Launches are at least two
-  // cycles apart, so three entries cover a launch until its select.
+  // Feed cycles per launch, launch to the arrival of the last area. Launches
+  // are at least two cycles apart, and an entry is read until one cycle after
+  // the last area arrives.
   localparam int FEEDS = 2 / AREA_UNITS;
   localparam int DEPTH = 4 + FEEDS;
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = DEPTH / 2 + 1;
   localparam int ENTRY_BITS = 2;
   localparam int KEY_BITS = 26;
 
@@ -420,10 +422,10 @@ module rfu_eval #(
 
   // ---------------------------------------------------------------------------
   // Launch: oldest complete set, when the result queue has room and no launch
-  // was made in the previous cycle. The decision uses flops and launch_allow
-  // only. A set whose last read lands in cycle c is launched in c + 2, one
-  // cycle later than a decision on the lane tags would allow, which the
-  // single feed makes up.
+  // was made in the previous cycle. A set is complete when its flops hold
+  // every operand, or in the cycle in which the top marks its last
+  // grandchild on the lanes (lane_last, from a top flop). The lane tags
+  // themselves never reach this decision.
 
   logic [3:0]            ready;
   logic [3:0]            launch_pick;
@@ -437,13 +439,23 @@ module rfu_eval #(
     for (int set = 0; set < 4; set++) begin
       ready[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R]
                  & (nbox_done[set] | (nbox_fire & (nbox_set == 2'(set))))
-                 & (missing[set] == 4'd0);
+                 & ((missing[set] == 4'd0) | lane_last[set]);
     end
     for (int set = 0; set < 4; set++) begin
       launch_pick[set] = ready[set] & ~(|(ready & older[set])) & launch_allow & ~launch;
     end
     launch_pick_valid = |launch_pick;
     launch_pick_id = {launch_pick[3] | launch_pick[2], launch_pick[3] | launch_pick[1]};
+  end
+
+  // The top's mark must agree with the reads that the set is waiting for
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int set = 0; set < 4; set++) begin
+        assert (!(lane_last[set] & busy[set] & ((missing[set] & ~arriving[set][5:2]) != 4'd0)))
+          else $error("set %0d marked complete with reads outstanding", set);
+      end
+    end
   end
 
   // older[a][b]: set b was issued before set a
@@ -602,8 +614,7 @@ module rfu_eval #(
 
   // ---------------------------------------------------------------------------
   // Launch entries: what the select stage needs of a set after its release.
-  // The entry of a launch in cycle k is read until cycle k + DEPTH and is
-  // written again no earlier than the end of cycle k + 6.
+  // The entry of a launch in cycle k is read until cycle k + DEPTH + 1.
 
   logic [3:0]   entry_ctx    [ENTRIES];
   logic [9:0]   entry_index  [ENTRIES];
@@ -637,17 +648,17 @@ module rfu_eval #(
   end
 
   // Launch pipeline: stage t is valid t cycles after the launch
-  logic                  stage_valid [1:DEPTH];
-  logic [ENTRY_BITS-1:0] stage_entry [1:DEPTH];
+  logic                  stage_valid [1:DEPTH+1];
+  logic [ENTRY_BITS-1:0] stage_entry [1:DEPTH+1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = 1; stage <= DEPTH; stage++) begin
+      for (int stage = 1; stage <= DEPTH + 1; stage++) begin
         stage_valid[stage] <= 1'b0;
       end
     end else begin
       stage_valid[1] <= launch;
-      for (int stage = 2; stage <= DEPTH; stage++) begin
+      for (int stage = 2; stage <= DEPTH + 1; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
       end
     end
@@ -655,7 +666,7 @@ module rfu_eval #(
 
   always_ff @(posedge clk) begin
     stage_entry[1] <= launch_entry;
-    for (int stage = 2; stage <= DEPTH; stage++) begin
+    for (int stage = 2; stage <= DEPTH + 1; stage++) begin
       stage_entry[stage] <= stage_entry[stage-1];
     end
   end
@@ -683,15 +694,15 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Select. Both candidates' areas are in hand in stage DEPTH: with one unit
-  // the first is held for a cycle.
+  // Select, over two cycles. In stage DEPTH both candidates' areas are in
+  // hand (with one unit the first is held for a cycle), their savings are
+  // formed and compared, and the choice is registered. In stage DEPTH + 1 the
+  // result words and the winning box are formed from flops.
 
-  logic                  select_valid;
-  logic [ENTRY_BITS-1:0] select_entry;
+  logic                  compare_valid;
   logic [15:0]           new_area [2];
 
-  assign select_valid = stage_valid[DEPTH];
-  assign select_entry = stage_entry[DEPTH];
+  assign compare_valid = stage_valid[DEPTH];
 
   if (AREA_UNITS == 2) begin : g_both
     assign new_area[0] = unit_area[0];
@@ -710,31 +721,47 @@ module rfu_eval #(
   end
 
   // Old area and existence, one cycle ahead
-  logic [15:0] select_old;
-  logic        select_exists;
+  logic [15:0] compare_old;
+  logic        compare_exists;
 
   always_ff @(posedge clk) begin
     if (stage_valid[DEPTH-1]) begin
-      select_old <= entry_old[stage_entry[DEPTH-1]];
-      select_exists <= entry_exists[stage_entry[DEPTH-1]];
+      compare_old <= entry_old[stage_entry[DEPTH-1]];
+      compare_exists <= entry_exists[stage_entry[DEPTH-1]];
     end
   end
 
   logic [1:0]          cand_valid;
   logic [KEY_BITS-1:0] cand_key [2];
-  logic                pick_valid;
-  logic                pick_second;
-  logic [15:0]         pick_area;
+  logic                choose_valid;
+  logic                choose_second;
 
   always_comb begin
     for (int candidate = 0; candidate < 2; candidate++) begin
-      cand_valid[candidate] = select_exists & area_below(new_area[candidate], select_old);
-      cand_key[candidate] = saving_key(select_old[14:0], new_area[candidate][14:0]);
+      cand_valid[candidate] = compare_exists & area_below(new_area[candidate], compare_old);
+      cand_key[candidate] = saving_key(compare_old[14:0], new_area[candidate][14:0]);
     end
-    pick_valid = |cand_valid;
-    pick_second = cand_valid[1] & (~cand_valid[0] | key_above(cand_key[1], cand_key[0]));
-    pick_area = pick_second ? new_area[1] : new_area[0];
+    choose_valid = |cand_valid;
+    choose_second = cand_valid[1] & (~cand_valid[0] | key_above(cand_key[1], cand_key[0]));
   end
+
+  logic        pick_valid;
+  logic        pick_second;
+  logic [15:0] pick_area;
+
+  always_ff @(posedge clk) begin
+    if (compare_valid) begin
+      pick_valid <= choose_valid;
+      pick_second <= choose_second;
+      pick_area <= choose_second ? new_area[1] : new_area[0];
+    end
+  end
+
+  logic                  select_valid;
+  logic [ENTRY_BITS-1:0] select_entry;
+
+  assign select_valid = stage_valid[DEPTH+1];
+  assign select_entry = stage_entry[DEPTH+1];
 
   // A set's candidate boxes must stay in place until its select has read them
   logic [3:0] awaiting_select;

@@ -113,6 +113,7 @@ module rfu_top
   logic [LINK_BITS-1:0]  issue_link;
   logic [3:0]            lane_valid;
   logic [4*TAG_BITS-1:0] lane_tag;
+  logic [OPERAND_SETS-1:0] lane_last;
   logic [4*BOX_BITS-1:0] lane_box;
   logic [4*LINK_BITS-1:0] lane_link;
   logic                  set_free;
@@ -272,6 +273,7 @@ module rfu_top
     .lane_tag      (lane_tag),
     .lane_box      (lane_box),
     .lane_link     (lane_link),
+    .lane_last     (lane_last),
     .empty         (sequencer_empty)
   );
 
@@ -593,6 +595,7 @@ module rfu_top
     .lane_tag      (lane_tag),
     .lane_box      (lane_box),
     .lane_link     (lane_link),
+    .lane_last     (lane_last),
     .set_free      (set_free),
     .set_free_id   (set_free_id),
     .launch_allow  (launch_allow),

@@ -31,6 +31,7 @@ module rfu_top_sequencer
   output logic [4*TAG_BITS-1:0]         lane_tag,
   output logic [4*BOX_BITS-1:0]         lane_box,
   output logic [4*LINK_BITS-1:0]        lane_link,
+  output logic [OPERAND_SETS-1:0]       lane_last,
 
   output logic                          empty
 );
@@ -202,6 +203,65 @@ module rfu_top_sequencer
         lane_tag[s * TAG_BITS +: TAG_BITS] <= rd_tag[s * TAG_BITS +: TAG_BITS];
         lane_box[s * BOX_BITS +: BOX_BITS] <= rd_data_box[s * BOX_BITS +: BOX_BITS];
         lane_link[s * LINK_BITS +: LINK_BITS] <= rd_data_link[s * LINK_BITS +: LINK_BITS];
+      end
+    end
+  end
+
+  // Last grandchild of each operand set. Its grandchild reads are all known
+  // once both child link words are on the lanes, and lane_last marks the
+  // lane flops that carry the last of them, so that the evaluator can launch
+  // the set from a flop in that cycle.
+  logic [1:0]              links_back [OPERAND_SETS];
+  logic [3:0]              grand_wait [OPERAND_SETS];
+  logic [1:0]              links_now  [OPERAND_SETS];
+  logic [3:0]              grand_made [OPERAND_SETS];
+  logic [3:0]              grand_back [OPERAND_SETS];
+  logic [OPERAND_SETS-1:0] last_next;
+
+  always_comb begin
+    for (int set = 0; set < OPERAND_SETS; set++) begin
+      links_now[set] = links_back[set];
+      grand_made[set] = '0;
+      grand_back[set] = '0;
+      for (int s = 0; s < 4; s++) begin
+        logic [TAG_BITS-1:0] tag;
+        logic [TAG_BITS-1:0] returned;
+        tag = lane_tag[s * TAG_BITS +: TAG_BITS];
+        returned = rd_tag[s * TAG_BITS +: TAG_BITS];
+        if (lane_valid[s] & (tag[SLOT_BITS +: SET_BITS] == SET_BITS'(set)) & (tag[SLOT_BITS-1:1] == 2'b00)) begin
+          links_now[set][tag[0]] = 1'b1;
+        end
+        for (int f = 2 + 2 * s; f < 4 + 2 * s; f++) begin
+          if (fresh[f] & (fresh_tag[f][SLOT_BITS +: SET_BITS] == SET_BITS'(set))) begin
+            grand_made[set][fresh_tag[f][1:0] - 2'd2] = 1'b1;
+          end
+        end
+        if (rd_valid[s] & (returned[SLOT_BITS +: SET_BITS] == SET_BITS'(set)) & (returned[SLOT_BITS-1:1] != 2'b00)) begin
+          grand_back[set][returned[1:0] - 2'd2] = 1'b1;
+        end
+      end
+      last_next[set] = (|grand_back[set]) & (&links_now[set])
+                     & (((grand_wait[set] | grand_made[set]) & ~grand_back[set]) == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_last <= '0;
+      for (int set = 0; set < OPERAND_SETS; set++) begin
+        links_back[set] <= '0;
+        grand_wait[set] <= '0;
+      end
+    end else begin
+      lane_last <= last_next;
+      for (int set = 0; set < OPERAND_SETS; set++) begin
+        if (issue_valid & (issue_set == SET_BITS'(set))) begin
+          links_back[set] <= '0;
+          grand_wait[set] <= '0;
+        end else begin
+          links_back[set] <= links_now[set];
+          grand_wait[set] <= (grand_wait[set] | grand_made[set]) & ~grand_back[set];
+        end
       end
     end
   end
