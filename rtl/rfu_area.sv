@@ -135,16 +135,13 @@ module rfu_area (
   logic [2:0] field_nan;
   logic [2:0] axis_inverted;
 
-  logic [10:0] far_man_d    [3];
-  logic        far_up_d     [3];
-  logic        far_ones_d   [3];
+  logic [11:0] far_window_d [3];
+  logic        far_lost_d   [3];
   logic [8:0]  far_exp_lo_d [3];
   logic [8:0]  far_exp_hi_d [3];
-  logic        far_upper_d  [3];
   logic        far_edge_d   [3];
   logic [10:0] near_man_d  [3];
   logic        near_up_d   [3];
-  logic        near_ones_d [3];
   logic [9:0]  near_exp_d  [3];
   logic        near_tiny_d [3];
   logic        use_near_d  [3];
@@ -242,10 +239,12 @@ module rfu_area (
     // Far path. For a subtraction the smaller operand is inverted before the
     // shift, which then fills with ones. The bits shifted out are jammed into
     // bit 0, and whether there are any is decided from the trailing zeros,
-    // beside the shifter. The difference is truncated to 11 bits below its
-    // leading one, and far_up records that bits were lost. The round-up
-    // itself happens in the multiplier, so a carry into the next binade
-    // leaves a significand of 2048 at the lower scale.
+    // beside the shifter. The window holds the twelve bits from the upper
+    // leading position down, and far_lost whether any bit below the lower
+    // position's last place is set. Stage 2 takes the upper or lower eleven
+    // bits by the window's top bit. The round-up itself happens in the
+    // multiplier, so a carry into the next binade leaves a significand of
+    // 2048 at the lower scale.
     always_comb begin
       small_man = low_is_big ? high_man : low_man;
       small_scale = low_is_big ? high_exp : low_exp;
@@ -259,19 +258,16 @@ module rfu_area (
       far_b = {{2{subtract}}, small_aligned};
       far_sum = far_a + far_b + {28'd0, subtract};
       if (subtract) begin
-        far_upper_d[axis] = far_sum[26];
-        far_man_d[axis] = far_sum[26] ? far_sum[26:16] : far_sum[25:15];
-        far_up_d[axis] = far_sum[26] ? (|far_sum[15:0]) : (|far_sum[14:0]);
+        far_window_d[axis] = far_sum[26:15];
+        far_lost_d[axis] = |far_sum[14:0];
         far_exp_lo_d[axis] = big_scale_down;
         far_exp_hi_d[axis] = {1'b0, big_scale};
       end else begin
-        far_upper_d[axis] = far_sum[27];
-        far_man_d[axis] = far_sum[27] ? far_sum[27:17] : far_sum[26:16];
-        far_up_d[axis] = far_sum[27] ? (|far_sum[16:0]) : (|far_sum[15:0]);
+        far_window_d[axis] = far_sum[27:16];
+        far_lost_d[axis] = |far_sum[15:0];
         far_exp_lo_d[axis] = {1'b0, big_scale};
         far_exp_hi_d[axis] = big_scale_up;
       end
-      far_ones_d[axis] = &far_man_d[axis];
       far_edge_d[axis] = big_scale == {7'd0, subtract};
     end
 
@@ -287,25 +283,21 @@ module rfu_area (
       near_lost = |near_norm[13:0];
       near_man_d[axis] = near_norm[24:14];
       near_up_d[axis] = near_lost;
-      near_ones_d[axis] = &near_norm[24:14];
       near_exp_d[axis] = {2'd0, near_scale} - {5'd0, near_zeros};
-      near_tiny_d[axis] = near_exp_d[axis][9] | (near_exp_d[axis] == 10'd0);
+      near_tiny_d[axis] = (near_scale[7:5] == 3'd0) & (near_scale[4:0] <= near_zeros);
       use_near_d[axis] = subtract & ((high_sign ? low_minus_high[7:1] : high_minus_low[7:1]) == 7'd0);
     end
   end
 
   logic        box_nan1;
   logic        box_empty1;
-  logic [10:0] far_man   [3];
-  logic        far_up    [3];
-  logic        far_ones  [3];
+  logic [11:0] far_window [3];
+  logic        far_lost   [3];
   logic [8:0]  far_exp_lo [3];
   logic [8:0]  far_exp_hi [3];
-  logic        far_upper  [3];
   logic        far_edge   [3];
   logic [10:0] near_man [3];
   logic        near_up [3];
-  logic        near_ones [3];
   logic [9:0]  near_exp [3];
   logic        near_tiny [3];
   logic        use_near [3];
@@ -317,16 +309,13 @@ module rfu_area (
       box_nan1 <= |field_nan;
       box_empty1 <= |axis_inverted;
       for (int axis = 0; axis < 3; axis++) begin
-        far_man[axis] <= far_man_d[axis];
-        far_up[axis] <= far_up_d[axis];
-        far_ones[axis] <= far_ones_d[axis];
+        far_window[axis] <= far_window_d[axis];
+        far_lost[axis] <= far_lost_d[axis];
         far_exp_lo[axis] <= far_exp_lo_d[axis];
         far_exp_hi[axis] <= far_exp_hi_d[axis];
-        far_upper[axis] <= far_upper_d[axis];
         far_edge[axis] <= far_edge_d[axis];
         near_man[axis] <= near_man_d[axis];
         near_up[axis] <= near_up_d[axis];
-        near_ones[axis] <= near_ones_d[axis];
         near_exp[axis] <= near_exp_d[axis];
         near_tiny[axis] <= near_tiny_d[axis];
         use_near[axis] <= use_near_d[axis];
@@ -355,14 +344,17 @@ module rfu_area (
       logic pick_tiny;
       logic [9:0] exp_wide;
       logic extent_top;
+      logic far_upper;
+      far_upper = far_window[axis][11];
       pick_near = use_near[axis] & ~near_tiny[axis];
-      pick_hi = ~use_near[axis] & far_upper[axis];
-      pick_lo = ~use_near[axis] & ~far_upper[axis] & ~far_edge[axis];
+      pick_hi = ~use_near[axis] & far_upper;
+      pick_lo = ~use_near[axis] & ~far_upper & ~far_edge[axis];
       pick_tiny = ~(pick_near | pick_hi | pick_lo);
-      extent_man[axis] = {1'b0, ({11{pick_near}} & near_man[axis]) | ({11{pick_hi | pick_lo}} & far_man[axis])
-                                | {pick_tiny, 10'd0}};
-      extent_up[axis] = (pick_near & near_up[axis]) | ((pick_hi | pick_lo) & far_up[axis]);
-      extent_top = (pick_near & near_up[axis] & near_ones[axis]) | ((pick_hi | pick_lo) & far_up[axis] & far_ones[axis]);
+      extent_man[axis] = {1'b0, ({11{pick_near}} & near_man[axis]) | ({11{pick_hi}} & far_window[axis][11:1])
+                                | ({11{pick_lo}} & far_window[axis][10:0]) | {pick_tiny, 10'd0}};
+      extent_up[axis] = (pick_near & near_up[axis]) | (pick_hi & (far_lost[axis] | far_window[axis][0]))
+                      | (pick_lo & far_lost[axis]);
+      extent_top = extent_up[axis] & (&extent_man[axis][10:0]);
       exp_wide = ({10{pick_near}} & near_exp[axis]) | ({10{pick_hi}} & {1'b0, far_exp_hi[axis]})
                | ({10{pick_lo}} & {1'b0, far_exp_lo[axis]}) | {9'd0, pick_tiny};
       extent_exp[axis] = exp_wide[7:0];

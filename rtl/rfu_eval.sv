@@ -59,7 +59,6 @@ module rfu_eval #(
   localparam int DEPTH = 4 + FEEDS;
   localparam int ENTRIES = DEPTH / 2 + 1;
   localparam int ENTRY_BITS = 2;
-  localparam int KEY_BITS = 26;
 
   if (AREA_UNITS != 1 && AREA_UNITS != 2) begin : g_bad_units
     $fatal(1, "AREA_UNITS must be 1 or 2");
@@ -132,16 +131,19 @@ module rfu_eval #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Saving old - new for a candidate below the old area: exact difference
-  // rounded toward zero to 16 significant bits, as {biased exponent, 16-bit
-  // significand}, so keys compare as unsigned integers. An infinite old area
-  // gives all ones.
+  // Saving old - new for a candidate below the old area, as a fixed-point
+  // value whose bit 16 is old's last place: the exact difference rounded
+  // toward zero to 16 significant bits. Both candidates of a node share old,
+  // so their savings compare as unsigned integers, and old / 16 is
+  // old_man << 12 in the same units.
   //
-  // With scales two or more apart the difference is formed 16 places below
-  // old's last place, with the shifted new area rounded up (a carry-in when
-  // bits were lost), so the difference is rounded down and keeps its leading
-  // one in bit 23 or 22. Nearer scales give an exact difference of at most
-  // nine bits.
+  // The new area is shifted to old's scale, and a carry-in takes one more
+  // unit off when bits were lost, which rounds the difference down. With
+  // scales two or more apart the difference keeps its leading one in bit 23
+  // or 22, so the low 8 or 7 bits are cleared. Nearer scales give an exact
+  // difference with no bits below bit 15. Stored areas are never subnormal,
+  // so old's leading one is in bit 23. An infinite old area is handled by
+  // the caller.
 
   function automatic logic [4:0] trailing_zeros8(input logic [7:0] value);
     logic [4:0] count;
@@ -154,68 +156,24 @@ module rfu_eval #(
     return count;
   endfunction
 
-  function automatic logic [KEY_BITS-1:0] saving_key(input logic [14:0] old_area, input logic [14:0] new_area);
+  function automatic logic [23:0] saving(input logic [14:0] old_area, input logic [14:0] new_area);
     logic [7:0]  old_scale;
     logic [7:0]  new_scale;
     logic [7:0]  old_man;
     logic [7:0]  new_man;
     logic [8:0]  distance;
     logic        new_lost;
-    logic [23:0] far_new;
-    logic [23:0] far_diff;
-    logic [KEY_BITS-1:0] far_key;
-    logic [8:0]  near_diff;
-    logic [3:0]  near_lead;
-    logic [KEY_BITS-1:0] near_key;
+    logic [23:0] new_aligned;
+    logic [23:0] difference;
     old_man = {old_area[14:7] != 8'd0, old_area[6:0]};
     new_man = {new_area[14:7] != 8'd0, new_area[6:0]};
     old_scale = old_area[14:7] | {7'd0, old_area[14:7] == 8'd0};
     new_scale = new_area[14:7] | {7'd0, new_area[14:7] == 8'd0};
     distance = {1'b0, old_scale} - {1'b0, new_scale};
-
-    // Far
     new_lost = (new_man != 8'd0) & ({4'd0, trailing_zeros8(new_man)} + 9'd16 < distance);
-    far_new = {new_man, 16'd0} >> distance;
-    far_diff = {old_man, 16'd0} + ~far_new + {23'd0, ~new_lost};
-    if (far_diff[23]) begin
-      far_key = {{2'd0, old_scale} + 10'd23, 16'(far_diff >> 8)};
-    end else begin
-      far_key = {{2'd0, old_scale} + 10'd22, 16'(far_diff >> 7)};
-    end
-
-    // Near
-    near_diff = distance[0] ? ({old_man, 1'b0} - {1'b0, new_man}) : ({1'b0, old_man} - {1'b0, new_man});
-    near_lead = 4'd0;
-    for (int bit_index = 0; bit_index < 9; bit_index++) begin
-      if (near_diff[bit_index]) begin
-        near_lead = 4'(bit_index);
-      end
-    end
-    near_key = {{2'd0, new_scale} + {6'd0, near_lead} + 10'd16, 16'({near_diff, 7'd0} << (4'd8 - near_lead))};
-
-    if (old_area[14:7] == 8'hff) begin
-      return '1;
-    end
-    return (distance[8:1] == 8'd0) ? near_key : far_key;
-  endfunction
-
-  // a > b for keys, as a tree of 2-bit groups
-  function automatic logic key_above(input logic [KEY_BITS-1:0] a, input logic [KEY_BITS-1:0] b);
-    logic [31:0] below;
-    logic [31:0] above;
-    below = {{(32 - KEY_BITS){1'b0}}, ~a & b};
-    above = {{(32 - KEY_BITS){1'b0}}, a & ~b};
-    for (int width = 1; width < 32; width = width * 2) begin
-      for (int group = 0; group < 32; group = group + 2 * width) begin
-        logic high_below;
-        logic high_above;
-        high_below = below[group + width];
-        high_above = above[group + width];
-        below[group] = high_below | (~high_above & below[group]);
-        above[group] = high_above | (~high_below & above[group]);
-      end
-    end
-    return above[0];
+    new_aligned = {new_man, 16'd0} >> distance;
+    difference = {old_man, 16'd0} - new_aligned - {23'd0, new_lost};
+    return difference[23] ? {difference[23:8], 8'd0} : {difference[23:7], 7'd0};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -731,18 +689,22 @@ module rfu_eval #(
     end
   end
 
-  logic [1:0]          cand_valid;
-  logic [KEY_BITS-1:0] cand_key [2];
-  logic                choose_valid;
-  logic                choose_second;
+  // An infinite old area gives both candidates an infinite saving, a tie
+  logic [1:0]  cand_valid;
+  logic [23:0] cand_saving [2];
+  logic        old_infinite;
+  logic        choose_valid;
+  logic        choose_second;
 
   always_comb begin
     for (int candidate = 0; candidate < 2; candidate++) begin
       cand_valid[candidate] = compare_exists & area_below(new_area[candidate], compare_old);
-      cand_key[candidate] = saving_key(compare_old[14:0], new_area[candidate][14:0]);
+      cand_saving[candidate] = saving(compare_old[14:0], new_area[candidate][14:0]);
     end
+    old_infinite = compare_old[14:7] == 8'hff;
     choose_valid = |cand_valid;
-    choose_second = cand_valid[1] & (~cand_valid[0] | key_above(cand_key[1], cand_key[0]));
+    choose_second = cand_valid[1]
+                  & (~cand_valid[0] | (~old_infinite & (cand_saving[1] > cand_saving[0])));
   end
 
   logic        pick_valid;
