@@ -169,6 +169,18 @@ N's slice as soon as L and R are in, scores the rotations with
 ``AREA_UNITS`` area units (default 2), and forms the write ops of the
 result.
 
+Only one side of a node can rotate. A rotation under R qualifies only when
+area(L) < area(R), and one under L only when area(R) < area(L), because a
+box never has a smaller area than a box it contains (*Box and area
+arithmetic*, section Rotation choice). So a set keeps four boxes: L, R and
+the two grandchildren G0 and G1 (child0 and child1) of the child with the
+larger area, called Y. The other child is X. With equal areas, or a NaN,
+no rotation can qualify and the grandchildren are not kept. Until both link
+words are in, the grandchildren of the child that came first are kept, and
+those of the other child replace them if that side turns out to be the one.
+The set still waits for every grandchild read that was made for it, so no
+late read can land in the set's next owner.
+
 ===============================  =====  ===  ================================================
 port                             bits   dir  meaning
 ===============================  =====  ===  ================================================
@@ -185,6 +197,8 @@ port                             bits   dir  meaning
 ``lane_tag``                     4x5    in
 ``lane_box``                     4x192  in
 ``lane_link``                    4x46   in
+``lane_last``                    4      in   bit k: the lanes carry the last grandchild of
+                                             operand set k in this cycle (top flop)
 ``set_free``                     1      out  an operand set was released (pulse)
 ``set_free_id``                  2      out
 ``launch_allow``                 1      in   the top's result queue has room for one more
@@ -209,18 +223,29 @@ port                             bits   dir  meaning
 
 A set is complete when L and R are in and, with rotations enabled, the
 grandchildren of every internal child are in. ``launch`` moves it into the
-scoring pipeline when ``launch_allow`` is high and the area units are free
-(every second cycle with two units, every fourth with one). A launch in cycle
-k gives ``res_valid`` in k + 7 with two area units. ``nbox_valid`` follows one
-cycle after L and R are both in their operand flops.
+scoring pipeline when ``launch_allow`` is high and no launch was made in the
+previous cycle, so launches are at least two cycles apart. The decision is
+made from the evaluator's flops and from ``lane_last``, which the top raises
+in the cycle in which the last grandchild is on the lanes, so the lane tags
+never reach it. A launch in cycle k gives ``res_valid`` in k + 7 with two
+area units and in k + 8 with one. ``nbox_valid`` follows one cycle after L
+and R are both in their operand flops.
 
-Each candidate union(X, S) is formed as it enters an area unit and is written
-back over S, so the set holds the candidate boxes and the winner is read from
-it at select. The set is therefore released in its last feed cycle:
-``set_free`` comes one cycle after ``launch`` with two units and three cycles
-after with one. A set that is reused receives its first grandchild at least 8
-cycles after the release, later than the select that reads it, and an
-assertion in the evaluator checks that.
+In the launch cycle the two candidates union(X, G1) and union(X, G0)
+(rotations 0 and 1 under R, 2 and 3 under L) are formed on the way into the
+two area units, and each is written back over the grandchild that it keeps,
+so the set holds the candidate boxes and the winner is read from it at
+select. With one area unit the candidates take two feed cycles. The set is
+released in its last feed cycle: ``set_free`` comes in the cycle of
+``launch`` with two units and one cycle after with one. A set that is
+reused receives its first grandchild at least 8 cycles after the release,
+later than the select that reads it, and an assertion in the evaluator
+checks that.
+
+The select takes two cycles. In the first, both savings are formed as
+fixed-point values at the scale of Y's area, compared, and the choice is
+registered. In the second, the winning box and the result words are formed
+from flops.
 
 rfu_top
 -------
@@ -234,6 +259,11 @@ unit, in the interface specification.
 The issue arbiter takes one offer at most every second cycle, round robin
 over the slices, when a context and an operand set are free and the
 fetch ports of L's and R's slices have room.
+
+The fetch sequencer counts, for each operand set, the grandchild reads that
+it has made and that have not come back. Once both child link words are on
+the lanes, the read that takes the count to zero sets ``lane_last`` for that
+set in the read-lane flops that carry its data.
 
 Each write lane takes, in order of priority, the evaluator's NBOX op, the ops
 of the oldest result, and input records. A result's ops go out in the order
@@ -261,12 +291,12 @@ cycle  register
 5      grandchild request flops; L and R in the operand flops
 6      slice request flops; union(L, R) in the NBOX flop
 7      grandchild SRAM outputs; NBOX in the top's lane flop
-8      grandchild read-lane flops; NBOX in N's slice
+8      grandchild read-lane flops with ``lane_last``; NBOX in N's slice
 9      operand set complete, launch
 10     candidate unions
-11-14  area units, first pair (four stages, area in the last)
-12-15  area units, second pair
-16     select and result flops (``res_valid``)
+11-14  area units, both candidates (four stages, area in the last)
+15     savings compared, choice registered
+16     result flops (``res_valid``)
 17     top lane flops
 18     slice writes N's link word and Y' at the end of the cycle
 19     commit token flop; N is dirty and the emitter reads it

@@ -146,8 +146,9 @@ Errors
 Throughput
 ----------
 
-The evaluator accepts one node every second cycle with two area units, and
-one every fourth with one. The SRAM ports set the pace of a run of rotating
+The evaluator accepts one node every second cycle with one or two area
+units, because it scores only the two rotations on the side that can
+qualify. The SRAM ports set the pace of a run of rotating
 nodes, because one rotation needs four link reads and four link writes, all
 eight link cycles of an issue pair. The budget is therefore counted in port
 cycles over a whole balanced treelet of 1,023 nodes, per slice:
