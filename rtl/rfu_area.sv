@@ -28,6 +28,26 @@ module rfu_area (
     return count;
   endfunction
 
+  function automatic logic [4:0] trailing_zeros25(input logic [24:0] value);
+    logic [4:0] count;
+    count = 5'd25;
+    for (int bit_index = 24; bit_index >= 0; bit_index--) begin
+      if (value[bit_index]) begin
+        count = 5'(bit_index);
+      end
+    end
+    return count;
+  endfunction
+
+  // Low bits of x + y + carry_in all zero, per bit and without the carry
+  // chain: bit i of the sum is zero exactly when x[i] ^ y[i] equals the
+  // carry that zero bits below it pass on, which is x[i-1] | y[i-1].
+  function automatic logic [15:0] sum_zero_bits(input logic [15:0] x, input logic [15:0] y, input logic carry_in);
+    logic [15:0] carry;
+    carry = {x[14:0] | y[14:0], carry_in};
+    return ~(x ^ y ^ carry);
+  endfunction
+
   // Right shift of a 12-bit significand, sticky of the lost bits in bit 12
   function automatic logic [12:0] shift_sticky12(input logic [11:0] value, input logic [7:0] amount);
     logic [11:0] shifted;
@@ -139,12 +159,12 @@ module rfu_area (
   logic        far_lost_d   [3];
   logic [8:0]  far_exp_lo_d [3];
   logic [8:0]  far_exp_hi_d [3];
-  logic        far_edge_d   [3];
   logic [10:0] near_man_d  [3];
   logic        near_up_d   [3];
   logic [9:0]  near_exp_d  [3];
-  logic        near_tiny_d [3];
-  logic        use_near_d  [3];
+  logic        pick_near_d [3];
+  logic        pick_hi_d   [3];
+  logic        pick_lo_d   [3];
   logic        ext_zero_d  [3];
   logic        ext_inf_d   [3];
 
@@ -190,6 +210,11 @@ module rfu_area (
     logic [4:0]  near_zeros;
     logic [24:0] near_norm;
     logic        near_lost;
+    logic [4:0]  near_low_zeros;
+    logic        near_tiny;
+    logic        use_near;
+    logic        far_edge;
+    logic [15:0] far_zero;
     logic        unused_low_bits;
 
     assign unused_low_bits = far_sum[28];
@@ -257,21 +282,25 @@ module rfu_area (
       far_a = {2'd0, big_man, 3'd0};
       far_b = {{2{subtract}}, small_aligned};
       far_sum = far_a + far_b + {28'd0, subtract};
+      far_zero = sum_zero_bits(far_a[15:0], far_b[15:0], subtract);
       if (subtract) begin
         far_window_d[axis] = far_sum[26:15];
-        far_lost_d[axis] = |far_sum[14:0];
+        far_lost_d[axis] = ~&far_zero[14:0];
         far_exp_lo_d[axis] = big_scale_down;
         far_exp_hi_d[axis] = {1'b0, big_scale};
       end else begin
         far_window_d[axis] = far_sum[27:16];
-        far_lost_d[axis] = |far_sum[15:0];
+        far_lost_d[axis] = ~&far_zero;
         far_exp_lo_d[axis] = {1'b0, big_scale};
         far_exp_hi_d[axis] = big_scale_up;
       end
-      far_edge_d[axis] = big_scale == {7'd0, subtract};
+      far_edge = big_scale == {7'd0, subtract};
     end
 
-    // Near path: equal signs and scales at most one apart
+    // Near path: equal signs and scales at most one apart. The lowest set bit
+    // of the difference is the lowest bit where its operands differ, so the
+    // round-up bit (a set bit below the eleven kept after normalizing) is
+    // known from the leading-zero count alone.
     always_comb begin
       near_big = high_sign ? low_man : high_man;
       near_small = high_sign ? high_man : low_man;
@@ -280,12 +309,20 @@ module rfu_area (
       near_diff = {near_big, 1'b0} - (near_one ? {1'b0, near_small} : {near_small, 1'b0});
       near_zeros = leading_zeros25(near_diff);
       near_norm = near_diff << near_zeros;
-      near_lost = |near_norm[13:0];
+      near_low_zeros = trailing_zeros25({near_big, 1'b0} ^ (near_one ? {1'b0, near_small} : {near_small, 1'b0}));
+      near_lost = (near_low_zeros < 5'd14) & (near_zeros < 5'd14 - near_low_zeros);
       near_man_d[axis] = near_norm[24:14];
       near_up_d[axis] = near_lost;
       near_exp_d[axis] = {2'd0, near_scale} - {5'd0, near_zeros};
-      near_tiny_d[axis] = (near_scale[7:5] == 3'd0) & (near_scale[4:0] <= near_zeros);
-      use_near_d[axis] = subtract & ((high_sign ? low_minus_high[7:1] : high_minus_low[7:1]) == 7'd0);
+      near_tiny = (near_scale[7:5] == 3'd0) & (near_scale[4:0] <= near_zeros);
+      use_near = subtract & ((high_sign ? low_minus_high[7:1] : high_minus_low[7:1]) == 7'd0);
+    end
+
+    // Extent source for stage 2, one-hot with the tiny case left over
+    always_comb begin
+      pick_near_d[axis] = use_near & ~near_tiny;
+      pick_hi_d[axis] = ~use_near & far_window_d[axis][11];
+      pick_lo_d[axis] = ~use_near & ~far_window_d[axis][11] & ~far_edge;
     end
   end
 
@@ -295,12 +332,12 @@ module rfu_area (
   logic        far_lost   [3];
   logic [8:0]  far_exp_lo [3];
   logic [8:0]  far_exp_hi [3];
-  logic        far_edge   [3];
   logic [10:0] near_man [3];
   logic        near_up [3];
   logic [9:0]  near_exp [3];
-  logic        near_tiny [3];
-  logic        use_near [3];
+  logic        pick_near [3];
+  logic        pick_hi   [3];
+  logic        pick_lo   [3];
   logic        ext_zero [3];
   logic        ext_inf  [3];
 
@@ -313,12 +350,12 @@ module rfu_area (
         far_lost[axis] <= far_lost_d[axis];
         far_exp_lo[axis] <= far_exp_lo_d[axis];
         far_exp_hi[axis] <= far_exp_hi_d[axis];
-        far_edge[axis] <= far_edge_d[axis];
         near_man[axis] <= near_man_d[axis];
         near_up[axis] <= near_up_d[axis];
         near_exp[axis] <= near_exp_d[axis];
-        near_tiny[axis] <= near_tiny_d[axis];
-        use_near[axis] <= use_near_d[axis];
+        pick_near[axis] <= pick_near_d[axis];
+        pick_hi[axis] <= pick_hi_d[axis];
+        pick_lo[axis] <= pick_lo_d[axis];
         ext_zero[axis] <= ext_zero_d[axis];
         ext_inf[axis] <= ext_inf_d[axis];
       end
@@ -329,8 +366,8 @@ module rfu_area (
   // Stage 2: path select, products xy, yz, zx
 
   // Extent as significand in [1024, 2048] and exponent. The four sources
-  // are picked with a one-hot select formed from flops. A near-path extent
-  // is its truncated significand plus the round-up bit extent_up.
+  // are picked with a one-hot select from flops. An extent is its truncated
+  // significand plus the round-up bit extent_up.
   logic [11:0] extent_man [3];
   logic        extent_up  [3];
   logic [7:0]  extent_exp [3];
@@ -338,25 +375,17 @@ module rfu_area (
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      logic pick_near;
-      logic pick_hi;
-      logic pick_lo;
       logic pick_tiny;
       logic [9:0] exp_wide;
       logic extent_top;
-      logic far_upper;
-      far_upper = far_window[axis][11];
-      pick_near = use_near[axis] & ~near_tiny[axis];
-      pick_hi = ~use_near[axis] & far_upper;
-      pick_lo = ~use_near[axis] & ~far_upper & ~far_edge[axis];
-      pick_tiny = ~(pick_near | pick_hi | pick_lo);
-      extent_man[axis] = {1'b0, ({11{pick_near}} & near_man[axis]) | ({11{pick_hi}} & far_window[axis][11:1])
-                                | ({11{pick_lo}} & far_window[axis][10:0]) | {pick_tiny, 10'd0}};
-      extent_up[axis] = (pick_near & near_up[axis]) | (pick_hi & (far_lost[axis] | far_window[axis][0]))
-                      | (pick_lo & far_lost[axis]);
+      pick_tiny = ~(pick_near[axis] | pick_hi[axis] | pick_lo[axis]);
+      extent_man[axis] = {1'b0, ({11{pick_near[axis]}} & near_man[axis]) | ({11{pick_hi[axis]}} & far_window[axis][11:1])
+                                | ({11{pick_lo[axis]}} & far_window[axis][10:0]) | {pick_tiny, 10'd0}};
+      extent_up[axis] = (pick_near[axis] & near_up[axis]) | (pick_hi[axis] & (far_lost[axis] | far_window[axis][0]))
+                      | (pick_lo[axis] & far_lost[axis]);
       extent_top = extent_up[axis] & (&extent_man[axis][10:0]);
-      exp_wide = ({10{pick_near}} & near_exp[axis]) | ({10{pick_hi}} & {1'b0, far_exp_hi[axis]})
-               | ({10{pick_lo}} & {1'b0, far_exp_lo[axis]}) | {9'd0, pick_tiny};
+      exp_wide = ({10{pick_near[axis]}} & near_exp[axis]) | ({10{pick_hi[axis]}} & {1'b0, far_exp_hi[axis]})
+               | ({10{pick_lo[axis]}} & {1'b0, far_exp_lo[axis]}) | {9'd0, pick_tiny};
       extent_exp[axis] = exp_wide[7:0];
       extent_inf[axis] = ~ext_zero[axis]
                        & (ext_inf[axis] | (exp_wide > 10'd254) | ((exp_wide == 10'd254) & extent_top));
