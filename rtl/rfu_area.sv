@@ -87,6 +87,28 @@ module rfu_area (
     return {carry, sum};
   endfunction
 
+  // Carry-select sums: the upper half is added for both carries out of the
+  // lower half, which then picks one, so no carry runs the full width
+  function automatic logic [28:0] add_select29(input logic [28:0] x, input logic [28:0] y, input logic carry_in);
+    logic [15:0] low;
+    logic [13:0] high0;
+    logic [13:0] high1;
+    low = {1'b0, x[14:0]} + {1'b0, y[14:0]} + {15'd0, carry_in};
+    high0 = x[28:15] + y[28:15];
+    high1 = x[28:15] + y[28:15] + 14'd1;
+    return {low[15] ? high1 : high0, low[14:0]};
+  endfunction
+
+  function automatic logic [23:0] add_select24(input logic [23:0] x, input logic [23:0] y);
+    logic [12:0] low;
+    logic [11:0] high0;
+    logic [11:0] high1;
+    low = {1'b0, x[11:0]} + {1'b0, y[11:0]};
+    high0 = x[23:12] + y[23:12];
+    high1 = x[23:12] + y[23:12] + 12'd1;
+    return {low[12] ? high1 : high0, low[11:0]};
+  endfunction
+
   // Three-operand sum as one carry-save level and one adder
   function automatic logic [13:0] sum3_14(input logic [13:0] x, input logic [13:0] y, input logic [13:0] z);
     logic [13:0] sum;
@@ -126,7 +148,7 @@ module rfu_area (
     level4 = compress(level3[0][23:0], level3[0][47:24], level3[1][23:0]);
     level5 = compress(level4[23:0], level4[47:24], level3[1][47:24]);
     level6 = compress(level5[23:0], level5[47:24], level1[4][47:24]);
-    product = level6[23:0] + level6[47:24];
+    product = add_select24(level6[23:0], level6[47:24]);
     return product[22:0];
   endfunction
 
@@ -281,7 +303,7 @@ module rfu_area (
       small_aligned = {small_shifted[26:1], subtract ? (small_shifted[0] & ~small_lost) : (small_shifted[0] | small_lost)};
       far_a = {2'd0, big_man, 3'd0};
       far_b = {{2{subtract}}, small_aligned};
-      far_sum = far_a + far_b + {28'd0, subtract};
+      far_sum = add_select29(far_a, far_b, subtract);
       far_zero = sum_zero_bits(far_a[15:0], far_b[15:0], subtract);
       if (subtract) begin
         far_window_d[axis] = far_sum[26:15];
