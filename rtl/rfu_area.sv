@@ -17,26 +17,47 @@ module rfu_area (
   output logic [15:0]  out_area
 );
 
-  function automatic logic [4:0] trailing_zeros24(input logic [23:0] value);
-    logic [4:0] count;
-    count = 5'd24;
-    for (int bit_index = 23; bit_index >= 0; bit_index--) begin
-      if (value[bit_index]) begin
-        count = 5'(bit_index);
-      end
+  // Leading zeros of a nonzero 32-bit word, as a tree of halves so that the
+  // count is five multiplexer levels deep
+  function automatic logic [4:0] leading_zeros32(input logic [31:0] value);
+    logic [15:0] zero1;
+    logic [15:0] count1;
+    logic [7:0]  zero2;
+    logic [1:0]  count2 [8];
+    logic [3:0]  zero3;
+    logic [2:0]  count3 [4];
+    logic [1:0]  zero4;
+    logic [3:0]  count4 [2];
+    for (int group = 0; group < 16; group++) begin
+      zero1[group] = ~(value[2 * group + 1] | value[2 * group]);
+      count1[group] = ~value[2 * group + 1];
     end
-    return count;
+    for (int group = 0; group < 8; group++) begin
+      zero2[group] = zero1[2 * group + 1] & zero1[2 * group];
+      count2[group] = zero1[2 * group + 1] ? {1'b1, count1[2 * group]} : {1'b0, count1[2 * group + 1]};
+    end
+    for (int group = 0; group < 4; group++) begin
+      zero3[group] = zero2[2 * group + 1] & zero2[2 * group];
+      count3[group] = zero2[2 * group + 1] ? {1'b1, count2[2 * group]} : {1'b0, count2[2 * group + 1]};
+    end
+    for (int group = 0; group < 2; group++) begin
+      zero4[group] = zero3[2 * group + 1] & zero3[2 * group];
+      count4[group] = zero3[2 * group + 1] ? {1'b1, count3[2 * group]} : {1'b0, count3[2 * group + 1]};
+    end
+    return zero4[1] ? {1'b1, count4[0]} : {1'b0, count4[1]};
+  endfunction
+
+  // Ones below the value stop the count at its width when it is zero
+  function automatic logic [4:0] leading_zeros25(input logic [24:0] value);
+    return leading_zeros32({value, 7'h7f});
   endfunction
 
   function automatic logic [4:0] trailing_zeros25(input logic [24:0] value);
-    logic [4:0] count;
-    count = 5'd25;
-    for (int bit_index = 24; bit_index >= 0; bit_index--) begin
-      if (value[bit_index]) begin
-        count = 5'(bit_index);
-      end
-    end
-    return count;
+    return leading_zeros32({{<<{value}}, 7'h7f});
+  endfunction
+
+  function automatic logic [4:0] trailing_zeros24(input logic [23:0] value);
+    return leading_zeros32({{<<{value}}, 8'hff});
   endfunction
 
   // Low bits of x + y + carry_in all zero, per bit and without the carry
@@ -67,16 +88,6 @@ module rfu_area (
     return {lost, shifted};
   endfunction
 
-  function automatic logic [4:0] leading_zeros25(input logic [24:0] value);
-    logic [4:0] count;
-    count = 5'd25;
-    for (int bit_index = 0; bit_index < 25; bit_index++) begin
-      if (value[bit_index]) begin
-        count = 5'(24 - bit_index);
-      end
-    end
-    return count;
-  endfunction
 
   // Sum and carry of three rows
   function automatic logic [47:0] compress(input logic [23:0] x, input logic [23:0] y, input logic [23:0] z);
