@@ -10,3 +10,19 @@ t1-eval-synth2,e2c489a,rfu_eval,synthesis,,,,,,64605,8511,,"candidates formed at
 t4-slice-place,e2c489a,rfu_slice,placement,-191.9,-247.4,-9.3,,,40289,5101,46.3,"emitter spare slot; 4,197 flops"
 t3-eval-place,e2c489a,rfu_eval,placement,-367.7,-230.2,-5.5,,,73014,10058,50.8,"outline 112.0 x 182.5 um spanning both slice rows"
 t1-top-place,b294579,rfu_top,placement,-664.8,-800.0,-7.6,,,32136,4890,25.9,"die 471.7 x 205.7 um, channels 11.2 to 11.8 um, on placed partition views"
+t1-area-synth,e2c489a,rfu_area,synthesis,-66.2,-3.2,,,,13318,1523,,"standalone, no wires, no scan; worst in stage 1 (far_upper)"
+t2-area-synth,3d675ee,rfu_area,synthesis,-77.7,-2.9,,,,12852,1440,,"standalone; round-up bits in the multiplier, one far adder; worst in stage 2"
+t3-area-synth,876bcf8,rfu_area,synthesis,-43.0,-0.7,,,,12075,1355,,"standalone; far window handed to stage 2"
+t4-area-synth,d05bdd0,rfu_area,synthesis,-4.4,,,,,12719,1434,,"standalone; lost bits beside the adders, extent source in flops"
+t3-eval-synth,f32d9a2,rfu_eval,synthesis,,,,,,55932,7121,,"one-sided operand sets, one feed; 5,928 flops; 49,966 by the size check"
+t4-eval-place,f32d9a2,rfu_eval,placement,-324.4,-187.4,-2.9,,,64858,8518,43.0,"launch paths gone; worst select_old to res_y_box"
+t4-eval-synth,58441c3,rfu_eval,synthesis,,,,,,53481,6914,,"lane_last, two-cycle select, area unit rework; 47,614 by the size check"
+t5-eval-synth,876bcf8,rfu_eval,synthesis,,,,,,51871,6718,,"savings at old's scale; 5,876 flops; 46,167 by the size check"
+t5-eval-place,876bcf8,rfu_eval,placement,-168.8,-58.8,-2.9,,,59001,7975,40.3,"worst in area stage 1 near path, then stage 2"
+t6-eval-synth,d05bdd0,rfu_eval,synthesis,,,,,,51601,6648,,"45,908 by the size check"
+t6-eval-place,d05bdd0,rfu_eval,placement,-215.6,-81.6,1.4,,,58976,7912,39.9,"far-path adder mapped as a ripple chain; worst area stage 1 far_window"
+t5-area-synth,6bdf584,rfu_area,synthesis,7.0,,,,,13194,1475,,"standalone; carry-select far sum and product; every stage meets 1.0 ns without wires"
+t7-eval-synth,6bdf584,rfu_eval,synthesis,,,,,,52148,6708,,"carry-select far sum and product; 46,418 by the size check"
+t7-eval-place,6bdf584,rfu_eval,placement,-188.5,-55.1,4.5,,,58901,7922,40.0,"lane_last constrained (a6db530); worst area stage 1 near path, launch paths +9.5 ps"
+t8-eval-synth,db51286,rfu_eval,synthesis,,,,,,53581,6898,,"zero counts as trees; 47,705 by the size check; +11.1 ps without wires"
+t8-eval-place,db51286,rfu_eval,placement,-106.0,-25.9,8.0,,,59935,8075,40.8,"worst area stage 2 product, then lane_tag to operand clock gates -105.2"
