@@ -38,3 +38,39 @@ selftest-scan:
 	grep '^FAIL chain 3 end: .* first stage' $(CHECKS)/selftest/scan.txt
 	grep '^FAIL every scan flop on a chain' $(CHECKS)/selftest/scan.txt
 	grep '^PASS chain 0: 3 flops' $(CHECKS)/selftest/scan.txt
+
+# Control outputs after reset from an unknown state, on the RTL and on the
+# levels' netlists. Icarus reads no SystemVerilog structures, so the RTL is
+# elaborated by Yosys first, hierarchy and four-state behaviour kept.
+.PHONY: reset-sim reset-sim-netlist selftest-reset
+RESET := $(CHECKS)/reset
+
+$(RESET)/rfu_top_rtl.v: $(RTL) $(SRAM_MODELS)
+	mkdir -p $(@D)
+	yosys -q -m slang -l $(RESET)/yosys.log -p "read_verilog -lib $(SRAM_MODELS); \
+	  read_slang $(RTL) --top rfu_top --keep-hierarchy; hierarchy -top rfu_top; proc; \
+	  chformal -remove; bwmuxmap; bmuxmap; demuxmap; opt_clean; write_verilog -noattr $@"
+
+define reset_run
+	iverilog -g2012 -s reset_tb -o $(RESET)/$(1).vvp tests/reset/reset_tb.v $(2) > $(RESET)/$(1).build.log 2>&1 \
+	  || { tail $(RESET)/$(1).build.log; exit 1; }
+	vvp -n $(RESET)/$(1).vvp | tee $(RESET)/$(1).log
+	grep -q '^RESET PASS' $(RESET)/$(1).log
+endef
+
+reset-sim: $(RESET)/rfu_top_rtl.v tests/reset/reset_tb.v
+	$(call reset_run,rtl,$(RESET)/rfu_top_rtl.v $(SRAM_MODELS))
+
+reset-sim-netlist: $(TOP_NETLISTS) tests/reset/reset_tb.v
+	mkdir -p $(RESET)
+	$(PYTHON) tests/scan/asap7_cells.py $(RESET)/asap7_cells.v
+	$(call reset_run,$(STAGE),$(RESET)/asap7_cells.v $(SRAM_MODELS) $(TOP_NETLISTS))
+
+# The check must fail when the output stage never sees its reset
+selftest-reset: $(RESET)/rfu_top_rtl.v tests/reset/reset_tb.v
+	$(PYTHON) tests/reset/cut_reset.py $< $(RESET)/output_unreset.v u_output
+	iverilog -g2012 -s reset_tb -o $(RESET)/output_unreset.vvp tests/reset/reset_tb.v \
+	  $(RESET)/output_unreset.v $(SRAM_MODELS)
+	vvp -n $(RESET)/output_unreset.vvp > $(RESET)/output_unreset.log
+	grep '^X out_valid' $(RESET)/output_unreset.log
+	grep '^RESET FAIL' $(RESET)/output_unreset.log
