@@ -74,3 +74,50 @@ selftest-reset: $(RESET)/rfu_top_rtl.v tests/reset/reset_tb.v
 	vvp -n $(RESET)/output_unreset.vvp > $(RESET)/output_unreset.log
 	grep '^X out_valid' $(RESET)/output_unreset.log
 	grep '^RESET FAIL' $(RESET)/output_unreset.log
+
+# Flat timing of the top through every partition copy, setup and hold in
+# each mode at the slow and the fast corner, one sta session each. The
+# inputs are sign-off's netlists and parasitics. In the paths, NAME stands
+# for a level, CORNER for a corner and MODE for a mode.
+.PHONY: flat-timing flat-timing-dry-run selftest-flat-timing
+FLAT_LEVELS ?= rfu_top rfu_slice rfu_eval
+FLAT_NETLIST ?= build/signoff/NAME/layout/final.v
+FLAT_SPEF ?= build/signoff/NAME/parasitics/CORNER.spef
+FLAT_SDC ?= flow/constraints/NAME.MODE.sdc
+FLAT_OUT ?= $(CHECKS)/flat
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+define flat_run
+	mkdir -p $(FLAT_OUT)/$(1)
+	FLAT_MODE=$(word 1,$(subst -, ,$(1))) FLAT_CORNER=$(word 2,$(subst -, ,$(1))) \
+	  FLAT_LEVELS='$(FLAT_LEVELS)' FLAT_NETLIST='$(FLAT_NETLIST)' FLAT_SPEF='$(FLAT_SPEF)' \
+	  FLAT_SDC='$(FLAT_SDC)' FLAT_OUT=$(FLAT_OUT)/$(1) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/scripts/flat_timing.tcl \
+	  > $(FLAT_OUT)/$(1)/sta.log 2>&1 || { tail -5 $(FLAT_OUT)/$(1)/sta.log; exit 1; }
+
+endef
+
+flat-timing:
+	rm -f $(FLAT_OUT)/summary.txt
+	$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run)))
+	cat $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run)/summary.txt) | tee $(FLAT_OUT)/summary.txt
+	$(if $(FLAT_SPEF),! grep -v ' met$$' $(FLAT_OUT)/summary.txt,@echo "flat timing: dry run, no verdict")
+
+# The same sessions on the STAGE netlists without parasitics. They show that
+# the hierarchy links and the constraints read, and give no verdict.
+flat-timing-dry-run: $(TOP_NETLISTS)
+	$(MAKE) --no-print-directory flat-timing FLAT_NETLIST='$(CHECKS)/NAME/$(STAGE).v' FLAT_SPEF= \
+	  FLAT_OUT=$(CHECKS)/flat-dry-run
+
+# The run must stop when a partition's netlist is missing, so that its copy
+# would be timed as an empty box, and when a level's parasitics are missing.
+selftest-flat-timing: $(TOP_NETLISTS)
+	mkdir -p $(CHECKS)/selftest
+	! $(MAKE) --no-print-directory flat-timing FLAT_LEVELS='rfu_top rfu_slice' \
+	  FLAT_NETLIST='$(CHECKS)/NAME/$(STAGE).v' FLAT_SPEF= FLAT_RUNS=func-slow \
+	  FLAT_OUT=$(CHECKS)/selftest/flat-no-eval
+	grep 'u_eval (rfu_eval) has neither a netlist nor a timing view' $(CHECKS)/selftest/flat-no-eval/func-slow/sta.log
+	! $(MAKE) --no-print-directory flat-timing FLAT_NETLIST='$(CHECKS)/NAME/$(STAGE).v' \
+	  FLAT_SPEF='$(CHECKS)/NAME/missing.CORNER.spef' FLAT_RUNS=func-slow \
+	  FLAT_OUT=$(CHECKS)/selftest/flat-no-spef
+	grep 'missing.slow.spef' $(CHECKS)/selftest/flat-no-spef/func-slow/sta.log
