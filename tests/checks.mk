@@ -121,3 +121,33 @@ selftest-flat-timing: $(TOP_NETLISTS)
 	  FLAT_SPEF='$(CHECKS)/NAME/missing.CORNER.spef' FLAT_RUNS=func-slow \
 	  FLAT_OUT=$(CHECKS)/selftest/flat-no-spef
 	grep 'missing.slow.spef' $(CHECKS)/selftest/flat-no-spef/func-slow/sta.log
+
+# Utilization and SLVT share of each partition, and the top's SLVT share,
+# channels and aspect ratio
+.PHONY: targets $(addprefix targets-,$(CHECK_LEVELS)) selftest-targets
+targets: $(addprefix targets-,$(CHECK_LEVELS))
+
+$(addprefix targets-,$(CHECK_LEVELS)): targets-%: build/%/$(STAGE).odb
+	mkdir -p $(CHECKS)
+	$(CHECK_OPENROAD) -python tests/targets.py $< flow/$*/config.mk | tee $(CHECKS)/targets-$*.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must fail on a slice whose RVT cells are all made SLVT and on a
+# top whose eastern slices stand 4 um further east
+selftest-targets: build/rfu_slice/$(STAGE).odb build/rfu_top/$(STAGE).odb tests/targets_fault.tcl
+	mkdir -p $(CHECKS)/selftest
+	DATABASE=build/rfu_slice/$(STAGE).odb FAULT=slvt FAULTY=$(CHECKS)/selftest/rfu_slice.odb \
+	  $(CHECK_OPENROAD) tests/targets_fault.tcl > $(CHECKS)/selftest/rfu_slice.log 2>&1
+	DATABASE=build/rfu_top/$(STAGE).odb FAULT=channel FAULTY=$(CHECKS)/selftest/rfu_top.odb \
+	  $(CHECK_OPENROAD) tests/targets_fault.tcl > $(CHECKS)/selftest/rfu_top.log 2>&1
+	! $(CHECK_OPENROAD) -python tests/targets.py $(CHECKS)/selftest/rfu_slice.odb flow/rfu_slice/config.mk \
+	  > $(CHECKS)/selftest/targets-rfu_slice.txt 2>&1
+	grep '^FAIL SLVT share' $(CHECKS)/selftest/targets-rfu_slice.txt
+	! $(CHECK_OPENROAD) -python tests/targets.py $(CHECKS)/selftest/rfu_top.odb flow/rfu_top/config.mk \
+	  > $(CHECKS)/selftest/targets-rfu_top.txt 2>&1
+	grep '^FAIL channel u_eval u_slice1' $(CHECKS)/selftest/targets-rfu_top.txt
+	grep '^FAIL channel u_eval u_slice3' $(CHECKS)/selftest/targets-rfu_top.txt
+
+# Every self-test of the checks above
+.PHONY: selftest-checks
+selftest-checks: selftest-scan selftest-reset selftest-flat-timing selftest-targets

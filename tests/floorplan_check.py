@@ -8,7 +8,7 @@ import sys
 
 import odb
 
-TOLERANCE_PCT = 3.0
+import layout_figures
 
 failures = []
 passes = []
@@ -21,22 +21,6 @@ def check(name, ok, detail=""):
     else:
         failures.append(name)
         print(f"FAIL {name}: {detail}")
-
-
-def read_config(path):
-    settings = {}
-    pending = [path]
-    while pending:
-        with open(pending.pop()) as config:
-            for line in config:
-                include = re.match(r"include\s+(\S+)", line)
-                if include:
-                    pending.append(include.group(1))
-                    continue
-                setting = re.match(r"export\s+(\w+)\s*=\s*(.*)", line)
-                if setting:
-                    settings[setting.group(1)] = setting.group(2).strip()
-    return settings
 
 
 def um(value):
@@ -71,10 +55,7 @@ def pin_side(bterm):
     return "inside", (x, y)
 
 
-database_path, config_path = sys.argv[1], sys.argv[2]
-settings = read_config(config_path)
-db = odb.dbDatabase.create()
-odb.read_db(db, database_path)
+db, settings = layout_figures.load(sys.argv[1], sys.argv[2])
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
@@ -84,20 +65,12 @@ insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 
 # Utilization: cells and taps over the core less the macros
-cell_area = sum(
-    inst.getMaster().getWidth() * inst.getMaster().getHeight()
-    for inst in insts
-    if not inst.getMaster().isBlock()
-    and not re.match(r"(FILLER|DECAP)", inst.getMaster().getName())
-)
-macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
-core_area = core.dx() * core.dy()
-utilization = 100.0 * cell_area / (core_area - macro_area)
+utilization = layout_figures.utilization(block)
 target = float(settings["UTILIZATION_TARGET"])
 check(
     "utilization",
-    abs(utilization - target) <= TOLERANCE_PCT,
-    f"{utilization:.1f}% against {target:.0f}% +-{TOLERANCE_PCT:.0f}",
+    abs(utilization - target) <= layout_figures.UTILIZATION_TOLERANCE_PCT,
+    f"{utilization:.1f}% against {target:.0f}% +-{layout_figures.UTILIZATION_TOLERANCE_PCT:.0f}",
 )
 print(f"  utilization {utilization:.1f}% (target {target:.0f}%)")
 
