@@ -151,3 +151,7 @@ selftest-targets: build/rfu_slice/$(STAGE).odb build/rfu_top/$(STAGE).odb tests/
 # Every self-test of the checks above
 .PHONY: selftest-checks
 selftest-checks: selftest-scan selftest-reset selftest-flat-timing selftest-targets
+
+# Every check above on the final databases and sign-off's parasitics
+.PHONY: checks
+checks: scan-check reset-sim reset-sim-netlist flat-timing targets

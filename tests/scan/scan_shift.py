@@ -2,10 +2,9 @@
 
 Usage: python3 tests/scan/scan_shift.py LEVEL OUTDIR NETLIST... [--records DIR] [--map FILE]
 
-The netlists are the level's own and, for the top, its partitions'. The
-expected chains come from the scan records that stitching wrote
-(DIR/LEVEL/scan_chains.txt), through tests/scan/LEVEL.chains where a level
-takes chains from its partitions.
+The chain lengths come from the records that stitching writes
+(DIR/LEVEL/scan_chains.txt), through tests/scan/LEVEL.chains for a level
+whose chains run through its partitions.
 """
 
 import argparse
@@ -27,29 +26,24 @@ SRAM_MODELS = [os.path.join(ROOT, "tb", "models", name) for name in ("fakeram_25
 MARGIN = 256
 WINDOW = 64
 
-# First stage of rfu_sync and rfu_reset_sync. A chain that ends there hands
-# the tester a flop that the crossing check expects to see only its
-# synchronizer's input.
+# First stage of rfu_sync and rfu_reset_sync. A scan output there would carry
+# a metastable value away from the synchronizer, and sign-off's crossing check
+# fails it.
 SYNC_FIRST_STAGE = re.compile(r"(^|[./])meta(\[\d+\])?(\$|$)")
 
 BUFFERS = re.compile(r"(BUF|HB\d|INV)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 
 
-def read_record(path):
-    """Chain lengths and last flops of one scan record."""
+def read_lengths(path):
+    """Chain lengths of one scan record."""
     lengths = {}
-    last = {}
     with open(path) as record:
         for line in record:
             fields = line.split()
-            if not fields or fields[0].startswith("#"):
-                continue
-            if len(fields) >= 2 and fields[-1].isdigit():
+            if len(fields) >= 2 and fields[0].isdigit() and fields[-1].isdigit():
                 lengths[int(fields[0])] = int(fields[-1])
-            else:
-                last[int(fields[0])] = fields[1].replace("\\", "")
-    return lengths, last
+    return lengths
 
 
 def expected_chains(level, records, map_path):
@@ -62,14 +56,14 @@ def expected_chains(level, records, map_path):
                 if fields:
                     entries.append((int(fields[0]), fields[1], int(fields[2])))
     else:
-        lengths, _ = read_record(os.path.join(records, level, "scan_chains.txt"))
+        lengths = read_lengths(os.path.join(records, level, "scan_chains.txt"))
         entries = [(chain, level, chain) for chain in sorted(lengths)]
     cache = {}
     expected = {}
     for port, owner, chain in entries:
         if owner not in cache:
-            cache[owner] = read_record(os.path.join(records, owner, "scan_chains.txt"))
-        expected[port] = (owner, chain, cache[owner][0][chain])
+            cache[owner] = read_lengths(os.path.join(records, owner, "scan_chains.txt"))
+        expected[port] = (owner, chain, cache[owner][chain])
     return expected
 
 
@@ -203,6 +197,9 @@ def main():
     subprocess.run([sys.executable, os.path.join(HERE, "asap7_cells.py"), cells], check=True)
 
     # Simulation
+    output_path = os.path.join(arguments.out, "scan_out.txt")
+    if os.path.exists(output_path):
+        os.remove(output_path)
     log = open(os.path.join(arguments.out, "sim.log"), "w")
     compiled = subprocess.run(
         ["iverilog", "-g2005", "-s", "scan_shift_tb", "-o", "scan_shift.vvp", "scan_shift_tb.v", cells]
@@ -211,7 +208,6 @@ def main():
     if compiled.returncode == 0:
         subprocess.run(["vvp", "-n", "scan_shift.vvp"], cwd=arguments.out, stdout=log, stderr=subprocess.STDOUT)
     log.close()
-    output_path = os.path.join(arguments.out, "scan_out.txt")
     seen_rows = open(output_path).read().split() if os.path.exists(output_path) else []
     check("simulation", len(seen_rows) == cycles, f"{len(seen_rows)} of {cycles} shift cycles recorded")
 

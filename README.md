@@ -44,7 +44,8 @@ estimate. "Placement" means after detailed placement with an ideal clock.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator 5, Python 3.11. Nothing else is installed.
+Verilator 5, Icarus Verilog 13, OpenSTA (`sta`), Python 3.11. Nothing else is
+installed.
 
 | command | what it does |
 |---|---|
@@ -53,6 +54,11 @@ Verilator 5, Python 3.11. Nothing else is installed.
 | `make place-rfu_slice`, `make place-rfu_eval` | a partition from synthesis to placement, in `build/LEVEL/` |
 | `make place-rfu_top` | the top level with the partitions' placed abstracts |
 | `make check-floorplan-rfu_slice` | utilization, keep-outs, pin sides, macro orientation, chains and layers of a placed partition |
+| `make scan-check-LEVEL` | shifts a random pattern through every chain of a level's netlist in Icarus, the top's 16 through its partitions |
+| `make reset-sim`, `make reset-sim-netlist` | the top from an unknown state through both resets, on the RTL or the levels' netlists: no control output may be unknown |
+| `make flat-timing` | setup and hold of the whole hierarchy in sta, both modes at the slow and the fast corner, from sign-off's netlists and parasitics |
+| `make targets` | utilization and SLVT share of each level, and the top's channels and aspect ratio |
+| `make checks`, `make selftest-checks` | all four on the final databases; each shown to fail on a faulty input |
 
 `build/` is scratch; every result is rebuilt from the committed files. A
 `make ci` from a clean checkout took 31 minutes on 15 cores, 17 of them in
