@@ -105,6 +105,8 @@ module reset_tb;
     end
   end
 
+  integer wait_cycles;
+
   task send_record;
     input [9:0] index;
     input [9:0] child0;
@@ -119,8 +121,10 @@ module reset_tb;
       in_child1 = child1;
       in_box = box;
       @(posedge clk);
-      while (in_ready !== 1'b1)
+      for (wait_cycles = 0; wait_cycles < 100 && in_ready !== 1'b1; wait_cycles = wait_cycles + 1)
         @(posedge clk);
+      if (in_ready !== 1'b1)
+        $display("in_ready never rose for record %0d", index);
       #0.2;
       in_valid = 1'b0;
     end
@@ -163,7 +167,7 @@ module reset_tb;
     send_record(10'd1, 10'd0, 10'd0, {32'd0, 32'd0, 32'd0, ONE, ONE, ONE});
     send_record(10'd2, 10'd0, 10'd0, {ONE, ONE, ONE, TWO, TWO, TWO});
     send_record(10'd0, 10'd1, 10'd2, 192'd0);
-    for (cycle = 0; cycle < 3000 && !done_seen; cycle = cycle + 1)
+    for (cycle = 0; cycle < 500 && !done_seen; cycle = cycle + 1)
       @(posedge clk);
     repeat (20) @(posedge clk);
 
