@@ -57,19 +57,41 @@ module reset_tb;
     forever #5 ring_clk = ~ring_clk;
   end
 
-  integer unknown = 0;
+  // Unknown samples of each control output, and of records and ring packets
+  // while they are valid
+  localparam SIGNALS = 7;
+  reg [8*16-1:0] signal_name [0:SIGNALS-1];
+  integer unknown [0:SIGNALS-1];
   integer checked = 0;
   integer records = 0;
   integer answers = 0;
+  integer total = 0;
+  integer which;
   reg     released = 1'b0;
   reg     done_seen = 1'b0;
 
-  task report_unknown;
-    input [8*16-1:0] name;
+  initial begin
+    signal_name[0] = "in_ready";
+    signal_name[1] = "out_valid";
+    signal_name[2] = "tl_busy";
+    signal_name[3] = "tl_done";
+    signal_name[4] = "ring_out_valid";
+    signal_name[5] = "out record";
+    signal_name[6] = "ring packet";
+    for (which = 0; which < SIGNALS; which = which + 1)
+      unknown[which] = 0;
+  end
+
+  task sample;
+    input integer index;
+    input known;
     begin
-      unknown = unknown + 1;
-      if (unknown <= 20)
-        $display("X %0s at %0.2f ns", name, $realtime);
+      if (!known) begin
+        if (unknown[index] == 0)
+          $display("X %0s first at %0.2f ns", signal_name[index], $realtime);
+        unknown[index] = unknown[index] + 1;
+        total = total + 1;
+      end
     end
   endtask
 
@@ -77,13 +99,13 @@ module reset_tb;
   always @(negedge clk) begin
     if (released) begin
       checked = checked + 1;
-      if (^{in_ready, out_valid, tl_busy, tl_done} === 1'bx)
-        report_unknown(in_ready === 1'bx ? "in_ready" : out_valid === 1'bx ? "out_valid" :
-                       tl_busy === 1'bx ? "tl_busy" : "tl_done");
+      sample(0, ^in_ready !== 1'bx);
+      sample(1, ^out_valid !== 1'bx);
+      sample(2, ^tl_busy !== 1'bx);
+      sample(3, ^tl_done !== 1'bx);
       if (out_valid === 1'b1) begin
         records = records + 1;
-        if (^{out_index, out_box, out_parent, out_child0, out_child1, out_area} === 1'bx)
-          report_unknown("out record");
+        sample(5, ^{out_index, out_box, out_parent, out_child0, out_child1, out_area} !== 1'bx);
       end
       if (tl_done === 1'b1)
         done_seen = 1'b1;
@@ -94,11 +116,9 @@ module reset_tb;
   always @(negedge ring_clk) begin
     if (released) begin
       checked = checked + 1;
-      if (ring_out_valid === 1'bx)
-        report_unknown("ring_out_valid");
+      sample(4, ^ring_out_valid !== 1'bx);
       if (ring_out_valid === 1'b1) begin
-        if (^{ring_out_write, ring_out_station, ring_out_address, ring_out_data, ring_out_response} === 1'bx)
-          report_unknown("ring packet");
+        sample(6, ^{ring_out_write, ring_out_station, ring_out_address, ring_out_data, ring_out_response} !== 1'bx);
         if (ring_out_response == 2'd1 && ring_out_station == ring_station)
           answers = answers + 1;
       end
@@ -142,7 +162,7 @@ module reset_tb;
     if ({in_ready, out_valid, tl_busy, tl_done, ring_out_valid} !== 5'b00000) begin
       $display("FAIL in reset: in_ready %b out_valid %b tl_busy %b tl_done %b ring_out_valid %b",
                in_ready, out_valid, tl_busy, tl_done, ring_out_valid);
-      unknown = unknown + 1;
+      total = total + 1;
     end
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -171,9 +191,12 @@ module reset_tb;
       @(posedge clk);
     repeat (20) @(posedge clk);
 
+    for (which = 0; which < SIGNALS; which = which + 1)
+      if (unknown[which] > 0)
+        $display("X %0s unknown in %0d samples", signal_name[which], unknown[which]);
     $display("RESET %0d samples checked, %0d unknown, %0d records out, %0d ring answers, tl_done %0s",
-             checked, unknown, records, answers, done_seen ? "seen" : "missing");
-    if (unknown == 0 && records >= 3 && answers >= 1 && done_seen)
+             checked, total, records, answers, done_seen ? "seen" : "missing");
+    if (total == 0 && records >= 3 && answers >= 1 && done_seen)
       $display("RESET PASS");
     else
       $display("RESET FAIL");
