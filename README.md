@@ -60,6 +60,12 @@ installed.
 | `make targets` | utilization and SLVT share of each level, and the top's channels and aspect ratio |
 | `make checks`, `make selftest-checks` | all four on the final databases; each shown to fail on a faulty input |
 
+The checks read `build/LEVEL/final.odb`; `STAGE=place` runs them on the
+placed databases. On one core, `scan-check-rfu_top` takes 17 to 19 minutes,
+`scan-check-rfu_eval` 4 and `scan-check-rfu_slice` 1.5, `reset-sim` under a
+minute and `reset-sim-netlist` 2, and the four flat timing sessions about 2
+minutes without parasitics.
+
 `build/` is scratch; every result is rebuilt from the committed files. A
 `make ci` from a clean checkout took 31 minutes on 15 cores, 17 of them in
 the mutant runs.
@@ -95,8 +101,26 @@ The design is not signed off. The open work, in the order it will be done:
   (-664.8 ps), which needs a record stage in the south and north channels
   within the latency table. Clock trees, routing, GDS, IR drop, DRC and LVS,
   and a whole `signoff run` at every level are the next milestone.
-- **Scan.** Chains are stitched in the partitions; the shift simulation
-  through every chain and the four-state reset simulation are not written yet.
+- **Scan.** Chains are stitched at every level, but `make scan-check-LEVEL
+  STAGE=place` reads every chain as unknown at `scan_out`. Stitching moves
+  each scan output port to its chain's last flop and leaves the RTL's tie-off
+  buffer driving a net named after the port, which the written netlist joins
+  to the port (`scan_out[0] has 2 drivers: _63482_ (BUFx2_ASAP7_75t_L),
+  _01733_ (assign)` in the slice). With those buffers taken out of a copy of
+  the netlists, all 16 chains of the top shifted at their recorded lengths,
+  30,270 flops in all.
+- **Reset.** `make reset-sim` passes on the RTL, where an `if` on an
+  unknown condition takes its else branch, so that run is optimistic. On the
+  placed netlists (`make reset-sim-netlist STAGE=place`) `out_valid` is
+  unknown from 53 ns, eight cycles after the resets end and before any
+  traffic, and `in_ready`, `tl_busy` and `tl_done` once the treelet starts;
+  `ring_out_valid` stays known. The unknown reaches the slices' emitter
+  (`u_emit.in_flight`, then `rec_valid`) from the lane's stage registers,
+  which have no reset and load only with `wr_valid`. The RTL qualifies every
+  use of them with `stage_valid`, so this may be the netlist's pessimism
+  rather than a fault; it is not settled yet.
+- **Outline.** The die is 2.29:1, and `make targets` reads "about 2:1" as
+  1.75 to 2.25.
 
 `tb/pending` lists every item that a check run by CI fails, with its
 figure. No whole `signoff run` has been made yet, so `signoff/pending` does
