@@ -59,7 +59,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/scripts/pdn.tcl $(SETUP_FI
 
 # Pins by connectivity, timing-driven global placement, scan stitching
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb $(SETUP_FILES) $(SDC_FILES) \
-  flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/$(LEVEL)/pins.tcl \
+  flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_port.tcl flow/$(LEVEL)/pins.tcl \
   flow/common/pin_groups.tcl
 	$(call run_stage,global_place)
 

@@ -72,6 +72,6 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/scripts/top_pdn.tcl $(SETU
 # Timing-driven placement, pins by connectivity, scan chains, electrical
 # repair, legal placement and reports
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(SETUP_FILES) $(SDC_FILE) \
-  flow/scripts/top_place.tcl flow/scripts/top_scan.tcl flow/scripts/report.tcl \
+  flow/scripts/top_place.tcl flow/scripts/top_scan.tcl flow/scripts/scan_port.tcl flow/scripts/report.tcl \
   flow/rfu_top/pins.tcl flow/common/pin_groups.tcl
 	$(call run_stage,place)

@@ -4,6 +4,8 @@
 # from scan_in[i] to scan_out[i]. SDFH has QN only, so every flop inverts
 # the shifted data.
 
+source flow/scripts/scan_port.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(5.4 * $dbu)}]
@@ -43,21 +45,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order $chain [$inst getName]
   }
 
-  # The last flop drives the port in place of the RTL's tie-off.
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$port getNet]
-  $port disconnect
-  $port connect $net
-  if {[llength [$tie_net getBTerms]] == 0} {
-    foreach iterm [$tie_net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if {[llength [$tie_net getITerms]] == 0} {
-      odb::dbNet_destroy $tie_net
-    }
-  }
+  drive_scan_out $chain $net
   puts $record "$chain [expr {$last - $first + 1}]"
 }
 puts $record ""

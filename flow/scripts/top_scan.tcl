@@ -4,6 +4,8 @@
 # cut into chains of equal length, chain i runs from scan_in[i] to
 # scan_out[i], and every SDFH inverts the shifted data.
 
+source flow/scripts/scan_port.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(5.4 * $dbu)}]
@@ -73,21 +75,7 @@ proc stitch {chain entries} {
     }
   }
 
-  # The last flop drives the port in place of the RTL's tie-off.
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$port getNet]
-  $port disconnect
-  $port connect $net
-  if {[llength [$tie_net getBTerms]] == 0} {
-    foreach iterm [$tie_net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if {[llength [$tie_net getITerms]] == 0} {
-      odb::dbNet_destroy $tie_net
-    }
-  }
+  drive_scan_out $chain $net
 }
 
 set record [open $build/scan_chains.txt w]
