@@ -339,14 +339,7 @@ module rfu_top
   );
 
   // Output stage
-  logic [3:0]           nlink_sent;
   logic                 out_valid_q;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      nlink_sent[s] = slice_wr_valid[s] & (slice_wr_kind[s * 3 +: 3] == OP_NLINK);
-    end
-  end
 
   logic [LINK_BITS-1:0] out_link;
 
@@ -359,7 +352,8 @@ module rfu_top
     .rec_box    (slice_rec_box),
     .rec_link   (slice_rec_link),
     .rec_take   (slice_rec_take),
-    .nlink_sent (nlink_sent),
+    .lane_valid (slice_wr_valid),
+    .lane_kind  (slice_wr_kind),
     .out_valid  (out_valid_q),
     .out_ready  (out_ready),
     .out_index  (out_index),

@@ -4,11 +4,15 @@
 // four records at once, and the evaluated node's own record sets the latency,
 // so a slice that has just received an NLINK goes ahead for a few cycles.
 //
-// The records come from all four corners of the die, so the crossing has to
-// stay shallow. The priority between slices is worked out a cycle ahead into
-// registered masks, which leaves one gate level from each live rec_valid to a
-// one-hot grant that selects the record. out_ready only opens the clock gate
-// of the output flops and never reaches the grant.
+// The records come from all four corners of the die, so the slice to take
+// is chosen a cycle ahead into a registered one-hot select, and a live
+// rec_valid only decides whether that slice's record is taken. An offer
+// seen and not taken is still there in the next cycle, so the choice falls
+// first on those. N's record is expected four cycles after its NLINK left
+// the lane, and its slice gets the select in that cycle even before it
+// offers. With nothing pending the select rests on the next slice in turn,
+// and a record from another slice waits one cycle. out_ready only opens the
+// clock gate of the output flops.
 module rfu_top_output
   import rfu_pkg::*;
 (
@@ -21,7 +25,8 @@ module rfu_top_output
   input  logic [4*BOX_BITS-1:0]         rec_box,
   input  logic [4*LINK_BITS-1:0]        rec_link,
   output logic [3:0]                    rec_take,
-  input  logic [3:0]                    nlink_sent,
+  input  logic [3:0]                    lane_valid,
+  input  logic [4*3-1:0]                lane_kind,
 
   output logic                          out_valid,
   input  logic                          out_ready,
@@ -32,32 +37,71 @@ module rfu_top_output
   output logic                          empty
 );
 
-  // An NLINK on the lane flop in cycle c gives its record in cycle c + 4. We
-  // keep the preference three cycles longer for a link queue that is busy.
+  // An NLINK on the lane flop in cycle c gives its record in cycle c + 4,
+  // when the count has come down to RECORD_DUE. We keep the preference three
+  // cycles longer for a link queue that is busy.
   localparam int URGENT_CYCLES = 7;
+  localparam int RECORD_DUE = 4;
 
+  // Cycles from a lane op to its record with idle SRAM ports: a set-parent
+  // update takes one more link cycle, and a leaf goes through the area unit.
+  localparam int LINK_DELAY = 4;
+  localparam int SETPARENT_DELAY = 5;
+  localparam int LEAF_DELAY = 8;
+
+  logic [3:0] nlink_sent;
   logic [2:0] urgent_count [4];
   logic [2:0] urgent_count_next [4];
   logic [3:0] urgent_next;
+  logic [3:0] due_next;
+  logic [LEAF_DELAY-1:1] expected [4];
+  logic [3:0] expected_next;
   logic [1:0] last_slice;
   logic [1:0] last_next;
-  logic [3:0] allow;
-  logic [3:0] beaten [4];
+  logic [3:0] select;
+  logic [3:0] select_next;
   logic [3:0] grant;
+  logic [3:0] pending;
   logic       space;
   logic [3:0] take;
 
-  // Grant: a slice wins when it offers, may be taken and no slice ahead of it offers
+  // Records on their way, from the ops on the lanes. Entry k of a slice
+  // stands for a record k cycles ahead.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      grant[s] = rec_valid[s] & allow[s] & enable & ~(|(rec_valid & beaten[s]));
+      nlink_sent[s] = lane_valid[s] & (lane_kind[s * 3 +: 3] == OP_NLINK);
+      expected_next[s] = expected[s][1];
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      logic [2:0] kind;
+      kind = lane_kind[s * 3 +: 3];
+      if (rst) begin
+        expected[s] <= '0;
+      end else begin
+        expected[s] <= expected[s] >> 1;
+        if (lane_valid[s] & ((kind == OP_FULL) | (kind == OP_LINK))) begin
+          expected[s][LINK_DELAY - 1] <= 1'b1;
+        end
+        if (lane_valid[s] & (kind == OP_SETPARENT)) begin
+          expected[s][SETPARENT_DELAY - 1] <= 1'b1;
+        end
+        if (lane_valid[s] & (kind == OP_LEAF)) begin
+          expected[s][LEAF_DELAY - 1] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign grant = select & rec_valid & {4{enable}};
   assign space = ~out_valid | out_ready;
   assign take = grant & {4{space}};
 
-  // Priority for the next cycle
+  // Offers that will still stand in the next cycle
+  assign pending = rec_valid & ~take & ~rec_take;
+
   always_comb begin
     last_next = last_slice;
     for (int s = 0; s < 4; s++) begin
@@ -68,40 +112,57 @@ module rfu_top_output
     for (int s = 0; s < 4; s++) begin
       if (nlink_sent[s]) begin
         urgent_count_next[s] = 3'(URGENT_CYCLES);
-      end else if (urgent_count[s] != 3'd0) begin
-        urgent_count_next[s] = urgent_count[s] - 3'd1;
-      end else begin
+      end else if (urgent_count[s] == 3'd0) begin
         urgent_count_next[s] = 3'd0;
+      end else begin
+        urgent_count_next[s] = urgent_count[s] - 3'd1;
       end
       urgent_next[s] = urgent_count_next[s] != 3'd0;
+      due_next[s] = urgent_count_next[s] == 3'(RECORD_DUE);
     end
   end
 
-  // Slice a is ahead of slice s when it is urgent and s is not, or when both
-  // are alike and a comes first after the last slice taken. A slice just
-  // taken sits out the next cycle.
+  // Next select: pending urgent offers, then a due record, then any pending
+  // offer, then a slice that may show its spare record after a take, then a
+  // record due from a lane op, then the next slice in turn. A slice taken now shows its old
+  // record once more and is left out.
+  always_comb begin
+    logic [3:0] candidates;
+    if (|(pending & urgent_next)) begin
+      candidates = pending & urgent_next;
+    end else if (|(due_next & ~take)) begin
+      candidates = due_next & ~take;
+    end else if (|pending) begin
+      candidates = pending;
+    end else if (|rec_take) begin
+      candidates = rec_take;
+    end else if (|(expected_next & ~take)) begin
+      candidates = expected_next & ~take;
+    end else begin
+      candidates = ~take;
+    end
+    select_next = '0;
+    for (int k = 4; k >= 1; k--) begin
+      logic [1:0] s;
+      s = last_next + 2'(k);
+      if (candidates[s]) begin
+        select_next = 4'b0001 << s;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_slice <= 2'd3;
-      allow <= '1;
+      select <= '0;
       for (int s = 0; s < 4; s++) begin
         urgent_count[s] <= '0;
-        beaten[s] <= '0;
       end
     end else begin
       last_slice <= last_next;
-      allow <= ~take;
+      select <= select_next;
       for (int s = 0; s < 4; s++) begin
         urgent_count[s] <= urgent_count_next[s];
-        for (int a = 0; a < 4; a++) begin
-          logic [1:0] rank_a;
-          logic [1:0] rank_s;
-          rank_a = 2'(a) - last_next - 2'd1;
-          rank_s = 2'(s) - last_next - 2'd1;
-          beaten[s][a] <= ~take[a] & (a != s)
-                          & ((urgent_next[a] & ~urgent_next[s])
-                             | ((urgent_next[a] == urgent_next[s]) & (rank_a < rank_s)));
-        end
       end
     end
   end
@@ -119,18 +180,18 @@ module rfu_top_output
 
   always_ff @(posedge clk) begin
     if (space) begin
-      out_index <= ({INDEX_BITS{grant[0]}} & rec_index[0 * INDEX_BITS +: INDEX_BITS])
-                 | ({INDEX_BITS{grant[1]}} & rec_index[1 * INDEX_BITS +: INDEX_BITS])
-                 | ({INDEX_BITS{grant[2]}} & rec_index[2 * INDEX_BITS +: INDEX_BITS])
-                 | ({INDEX_BITS{grant[3]}} & rec_index[3 * INDEX_BITS +: INDEX_BITS]);
-      out_box <= ({BOX_BITS{grant[0]}} & rec_box[0 * BOX_BITS +: BOX_BITS])
-               | ({BOX_BITS{grant[1]}} & rec_box[1 * BOX_BITS +: BOX_BITS])
-               | ({BOX_BITS{grant[2]}} & rec_box[2 * BOX_BITS +: BOX_BITS])
-               | ({BOX_BITS{grant[3]}} & rec_box[3 * BOX_BITS +: BOX_BITS]);
-      out_link <= ({LINK_BITS{grant[0]}} & rec_link[0 * LINK_BITS +: LINK_BITS])
-                | ({LINK_BITS{grant[1]}} & rec_link[1 * LINK_BITS +: LINK_BITS])
-                | ({LINK_BITS{grant[2]}} & rec_link[2 * LINK_BITS +: LINK_BITS])
-                | ({LINK_BITS{grant[3]}} & rec_link[3 * LINK_BITS +: LINK_BITS]);
+      out_index <= ({INDEX_BITS{select[0]}} & rec_index[0 * INDEX_BITS +: INDEX_BITS])
+                 | ({INDEX_BITS{select[1]}} & rec_index[1 * INDEX_BITS +: INDEX_BITS])
+                 | ({INDEX_BITS{select[2]}} & rec_index[2 * INDEX_BITS +: INDEX_BITS])
+                 | ({INDEX_BITS{select[3]}} & rec_index[3 * INDEX_BITS +: INDEX_BITS]);
+      out_box <= ({BOX_BITS{select[0]}} & rec_box[0 * BOX_BITS +: BOX_BITS])
+               | ({BOX_BITS{select[1]}} & rec_box[1 * BOX_BITS +: BOX_BITS])
+               | ({BOX_BITS{select[2]}} & rec_box[2 * BOX_BITS +: BOX_BITS])
+               | ({BOX_BITS{select[3]}} & rec_box[3 * BOX_BITS +: BOX_BITS]);
+      out_link <= ({LINK_BITS{select[0]}} & rec_link[0 * LINK_BITS +: LINK_BITS])
+                | ({LINK_BITS{select[1]}} & rec_link[1 * LINK_BITS +: LINK_BITS])
+                | ({LINK_BITS{select[2]}} & rec_link[2 * LINK_BITS +: LINK_BITS])
+                | ({LINK_BITS{select[3]}} & rec_link[3 * LINK_BITS +: LINK_BITS]);
     end
   end
 
