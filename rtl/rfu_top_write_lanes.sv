@@ -4,6 +4,12 @@
 // an input record. Results wait in a five-entry queue, which an arriving
 // result passes straight through when the lanes are free, and launch_allow
 // keeps the evaluator from launching more results than the queue can hold.
+//
+// Every arriving result is written into the queue entry at the tail, and the
+// tail only moves on when the result did not leave at once, so the queue
+// enables depend on res_valid alone. NBOX ops wait one cycle in a flop of
+// their own, which gives the lane selects a full cycle; N's slice has its
+// area long before N's link word arrives.
 module rfu_top_write_lanes
   import rfu_pkg::*;
 (
@@ -55,24 +61,31 @@ module rfu_top_write_lanes
   localparam int DEPTH = 5;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int CREDIT_BITS = $clog2(2 * DEPTH + 3);
+  localparam int FAMILY_BITS = LINK_BITS - INDEX_BITS;
 
+  // A result as queued. N's area comes from the slice's hold table, Y' has
+  // parent N and X has parent Y, so those link fields are not stored.
   typedef struct packed {
-    logic [CTX_BITS-1:0]   ctx;
-    logic                  rotated;
-    logic [INDEX_BITS-1:0] n_index;
-    logic [LINK_BITS-1:0]  n_link;
-    logic [INDEX_BITS-1:0] y_index;
-    logic [BOX_BITS-1:0]   y_box;
-    logic [LINK_BITS-1:0]  y_link;
-    logic [INDEX_BITS-1:0] x_index;
-    logic [LINK_BITS-1:0]  x_link;
-    logic [INDEX_BITS-1:0] g_index;
+    logic [CTX_BITS-1:0]    ctx;
+    logic                   rotated;
+    logic [INDEX_BITS-1:0]  n_index;
+    logic [3*INDEX_BITS-1:0] n_link;
+    logic [INDEX_BITS-1:0]  y_index;
+    logic [BOX_BITS-1:0]    y_box;
+    logic [FAMILY_BITS-1:0] y_family;
+    logic [INDEX_BITS-1:0]  x_index;
+    logic [FAMILY_BITS-1:0] x_family;
+    logic [INDEX_BITS-1:0]  g_index;
   } result_t;
 
   result_t             incoming;
   result_t             queue [DEPTH];
   result_t             head;
   logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+  logic [DEPTH-1:0]    tail;
+  logic [DEPTH-1:0]    head_select;
+  logic                head_bypass;
   logic [3:0]          head_sent;
   logic                head_valid;
   logic [3:0]          done_before;
@@ -83,12 +96,11 @@ module rfu_top_write_lanes
   logic [3:0]          lane_used;
   logic [3:0]          lane_wanted;
   logic                complete;
-  logic                push;
+  logic                keep;
   logic                pop;
   logic [1:0]          op_slice [4];
   logic [3:0]          op_needed;
   logic [3:0]          op_ready;
-  logic [3:0]          nbox_lane;
   logic [CONTEXTS-1:0] nbox_sent;
   logic [COUNT_BITS-1:0] in_flight;
 
@@ -96,31 +108,58 @@ module rfu_top_write_lanes
     ctx: res_ctx,
     rotated: res_rotated,
     n_index: res_n_index,
-    n_link: res_n_link,
+    n_link: res_n_link[3*INDEX_BITS-1:0],
     y_index: res_y_index,
     y_box: res_y_box,
-    y_link: res_y_link,
+    y_family: res_y_link[LINK_BITS-1:INDEX_BITS],
     x_index: res_x_index,
-    x_link: res_x_link,
+    x_family: res_x_link[LINK_BITS-1:INDEX_BITS],
     g_index: res_g_index
   };
 
+  // NBOX flop
+  logic                  nbox_staged;
+  logic [3:0]            nbox_lane;
+  logic [CTX_BITS-1:0]   nbox_staged_ctx;
+  logic [ADDR_BITS-1:0]  nbox_staged_addr;
+  logic [BOX_BITS-1:0]   nbox_staged_box;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nbox_staged <= 1'b0;
+      nbox_lane <= '0;
+    end else begin
+      nbox_staged <= nbox_valid;
+      for (int s = 0; s < 4; s++) begin
+        nbox_lane[s] <= nbox_valid & (nbox_index[1:0] == 2'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (nbox_valid) begin
+      nbox_staged_ctx <= nbox_ctx;
+      nbox_staged_addr <= nbox_index[INDEX_BITS-1:2];
+      nbox_staged_box <= nbox_box;
+    end
+  end
+
   // Oldest result, or the arriving one when the queue is empty
-  assign head_valid = (count != '0) | res_valid;
-  assign head = (count != '0) ? queue[0] : incoming;
-  assign done_before = (count != '0) ? head_sent : 4'b0000;
+  always_comb begin
+    head = head_bypass ? incoming : '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head = head | (head_select[e] ? queue[e] : '0);
+    end
+  end
+
+  assign head_valid = ~head_bypass | res_valid;
+  assign done_before = head_bypass ? 4'b0000 : head_sent;
 
   assign op_slice[0] = head.n_index[1:0];
   assign op_slice[1] = head.y_index[1:0];
   assign op_slice[2] = head.x_index[1:0];
   assign op_slice[3] = head.g_index[1:0];
   assign op_needed = {head.rotated, head.rotated, head.rotated, 1'b1};
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      nbox_lane[s] = nbox_valid & (nbox_index[1:0] == 2'(s));
-    end
-  end
 
   // Ops leave in order, several in one cycle when their lanes differ. An op
   // is clear when it has gone or can go now with no earlier op on its lane,
@@ -152,16 +191,33 @@ module rfu_top_write_lanes
     end
   end
 
-  // Queue with its head in entry 0
-  assign push = res_valid & ((count != '0) | ~complete);
-  assign pop = (count != '0) & complete;
+  // Queue pointers, one-hot. A result that arrives stays when it cannot
+  // leave at once or the queue already holds an older one.
+  assign pop = ~head_bypass & complete;
+  assign keep = res_valid & ~(head_bypass & complete);
+
+  always_comb begin
+    count_next = count + COUNT_BITS'(keep) - COUNT_BITS'(pop);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
+      tail <= DEPTH'(1);
+      head_select <= '0;
+      head_bypass <= 1'b1;
       head_sent <= '0;
     end else begin
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= count_next;
+      if (keep) begin
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+      end
+      head_bypass <= (count_next == '0);
+      if (count_next == '0) begin
+        head_select <= '0;
+      end else if (pop | head_bypass) begin
+        head_select <= head_bypass ? tail : {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+      end
       if (complete) begin
         head_sent <= '0;
       end else if (head_valid) begin
@@ -172,13 +228,7 @@ module rfu_top_write_lanes
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (pop & (COUNT_BITS'(e) < count)) begin
-        if (push & (COUNT_BITS'(e + 1) == count)) begin
-          queue[e] <= incoming;
-        end else if (e < DEPTH - 1) begin
-          queue[e] <= queue[(e + 1) % DEPTH];
-        end
-      end else if (push & (COUNT_BITS'(e) == count)) begin
+      if (res_valid & tail[e]) begin
         queue[e] <= incoming;
       end
     end
@@ -192,8 +242,8 @@ module rfu_top_write_lanes
       if (go[0]) begin
         nbox_sent[head.ctx] <= 1'b0;
       end
-      if (nbox_valid) begin
-        nbox_sent[nbox_ctx] <= 1'b1;
+      if (nbox_staged) begin
+        nbox_sent[nbox_staged_ctx] <= 1'b1;
       end
     end
   end
@@ -213,39 +263,65 @@ module rfu_top_write_lanes
     end
   end
 
+  // Payload selects. The lanes' data flops load in every cycle, and a lane
+  // with nothing to send takes the head record's fields, which it ignores.
+  logic [3:0] op_lane [4];
+  logic [3:0] result_lane;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        op_lane[s][k] = first[k] & (op_slice[k] == 2'(s));
+      end
+      result_lane[s] = |op_lane[s];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (nbox_lane[s]) begin
         wr_kind[s * 3 +: 3] <= OP_NBOX;
-        wr_addr[s * ADDR_BITS +: ADDR_BITS] <= nbox_index[INDEX_BITS-1:2];
-        wr_ctx[s * CTX_BITS +: CTX_BITS] <= nbox_ctx;
-        wr_box[s * BOX_BITS +: BOX_BITS] <= nbox_box;
-      end else if (first[0] & (op_slice[0] == 2'(s))) begin
+        wr_addr[s * ADDR_BITS +: ADDR_BITS] <= nbox_staged_addr;
+        wr_ctx[s * CTX_BITS +: CTX_BITS] <= nbox_staged_ctx;
+      end else if (op_lane[s][0]) begin
         wr_kind[s * 3 +: 3] <= OP_NLINK;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.n_index[INDEX_BITS-1:2];
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
-        wr_link[s * LINK_BITS +: LINK_BITS] <= head.n_link;
-      end else if (first[1] & (op_slice[1] == 2'(s))) begin
+      end else if (op_lane[s][1]) begin
         wr_kind[s * 3 +: 3] <= OP_FULL;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.y_index[INDEX_BITS-1:2];
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
-        wr_box[s * BOX_BITS +: BOX_BITS] <= head.y_box;
-        wr_link[s * LINK_BITS +: LINK_BITS] <= head.y_link;
-      end else if (first[2] & (op_slice[2] == 2'(s))) begin
+      end else if (op_lane[s][2]) begin
         wr_kind[s * 3 +: 3] <= OP_LINK;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.x_index[INDEX_BITS-1:2];
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
-        wr_link[s * LINK_BITS +: LINK_BITS] <= head.x_link;
-      end else if (first[3] & (op_slice[3] == 2'(s))) begin
+      end else if (op_lane[s][3]) begin
         wr_kind[s * 3 +: 3] <= OP_SETPARENT;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.g_index[INDEX_BITS-1:2];
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
-        wr_link[s * LINK_BITS +: LINK_BITS] <= LINK_BITS'(head.n_index);
-      end else if (record_valid & (record_slice == 2'(s))) begin
+      end else begin
         wr_kind[s * 3 +: 3] <= record_kind;
         wr_addr[s * ADDR_BITS +: ADDR_BITS] <= record_addr;
         wr_ctx[s * CTX_BITS +: CTX_BITS] <= '0;
+      end
+
+      if (nbox_lane[s]) begin
+        wr_box[s * BOX_BITS +: BOX_BITS] <= nbox_staged_box;
+      end else if (result_lane[s]) begin
+        wr_box[s * BOX_BITS +: BOX_BITS] <= head.y_box;
+      end else begin
         wr_box[s * BOX_BITS +: BOX_BITS] <= record_box;
+      end
+
+      if (op_lane[s][0]) begin
+        wr_link[s * LINK_BITS +: LINK_BITS] <= LINK_BITS'(head.n_link);
+      end else if (op_lane[s][1]) begin
+        wr_link[s * LINK_BITS +: LINK_BITS] <= {head.y_family, head.n_index};
+      end else if (op_lane[s][2]) begin
+        wr_link[s * LINK_BITS +: LINK_BITS] <= {head.x_family, head.y_index};
+      end else if (op_lane[s][3]) begin
+        wr_link[s * LINK_BITS +: LINK_BITS] <= LINK_BITS'(head.n_index);
+      end else begin
         wr_link[s * LINK_BITS +: LINK_BITS] <= record_link;
       end
     end
@@ -271,6 +347,6 @@ module rfu_top_write_lanes
     end
   end
 
-  assign empty = (count == '0) & (in_flight == '0) & ~(|wr_valid);
+  assign empty = (count == '0) & (in_flight == '0) & ~(|wr_valid) & ~nbox_staged;
 
 endmodule
