@@ -34,34 +34,36 @@ module rfu_top_increments
   output logic                          empty
 );
 
-  logic [CONTEXTS-1:0]   result_in;
-  logic [CONTEXTS-1:0]   rotated;
-  logic [1:0]            tokens [CONTEXTS];
-  logic [2:0]            tokens_next [CONTEXTS];
+  logic [CONTEXTS-1:0]   need_one;
+  logic [CONTEXTS-1:0]   need_two;
+  logic [CONTEXTS-1:0]   hit_one;
+  logic [CONTEXTS-1:0]   hit_two;
   logic [CONTEXTS-1:0]   waiting;
   logic [CONTEXTS-1:0]   is_root;
   logic [INDEX_BITS-1:0] parent [CONTEXTS];
+  logic [3:0]            parent_slice [CONTEXTS];
   logic [CONTEXTS-1:0]   landed;
   logic [CONTEXTS-1:0]   freed;
   logic                  root_now;
   logic [3:0]            leaf_root;
   logic [3:0]            context_send;
-  logic [CTX_BITS-1:0]   context_pick [4];
+  logic [CONTEXTS-1:0]   context_pick [4];
 
-  // Commit tokens
+  // Commit tokens. A context needs one token, or two after a rotation, and
+  // both can come in one cycle from N's and Y's slices.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      tokens_next[c] = {1'b0, tokens[c]};
+      logic [3:0] hit;
       for (int s = 0; s < 4; s++) begin
-        if (commit_valid[s] & commit_token[s] & (commit_ctx[s * CTX_BITS +: CTX_BITS] == CTX_BITS'(c))) begin
-          tokens_next[c] = tokens_next[c] + 3'd1;
-        end
+        hit[s] = commit_valid[s] & commit_token[s] & (commit_ctx[s * CTX_BITS +: CTX_BITS] == CTX_BITS'(c));
       end
-      landed[c] = waiting[c] | (context_busy[c] & result_in[c] & (tokens_next[c] >= {1'b0, rotated[c], ~rotated[c]}));
+      hit_one[c] = |hit;
+      hit_two[c] = (hit[0] & (hit[1] | hit[2] | hit[3])) | (hit[1] & (hit[2] | hit[3])) | (hit[2] & hit[3]);
+      landed[c] = waiting[c] | (need_one[c] & hit_one[c]) | (need_two[c] & hit_two[c]);
     end
   end
 
-  // One evaluation increment per parent slice and cycle
+  // One evaluation increment per parent slice and cycle, lowest context first
   always_comb begin
     freed = '0;
     root_now = 1'b0;
@@ -72,17 +74,18 @@ module rfu_top_increments
       end
     end
     for (int p = 0; p < 4; p++) begin
-      context_send[p] = 1'b0;
-      context_pick[p] = '0;
-      for (int c = CONTEXTS - 1; c >= 0; c--) begin
-        if (landed[c] & ~is_root[c] & (parent[c][1:0] == 2'(p))) begin
-          context_send[p] = 1'b1;
-          context_pick[p] = CTX_BITS'(c);
-        end
+      logic [CONTEXTS-1:0] candidate;
+      logic [CONTEXTS-1:0] earlier;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        candidate[c] = landed[c] & parent_slice[c][p];
       end
-      if (context_send[p]) begin
-        freed[context_pick[p]] = 1'b1;
+      earlier[0] = 1'b0;
+      for (int c = 1; c < CONTEXTS; c++) begin
+        earlier[c] = earlier[c - 1] | candidate[c - 1];
       end
+      context_pick[p] = candidate & ~earlier;
+      context_send[p] = |candidate;
+      freed = freed | context_pick[p];
     end
   end
 
@@ -90,23 +93,27 @@ module rfu_top_increments
   always_ff @(posedge clk) begin
     if (rst) begin
       context_busy <= '0;
-      result_in <= '0;
+      need_one <= '0;
+      need_two <= '0;
       waiting <= '0;
-      for (int c = 0; c < CONTEXTS; c++) begin
-        tokens[c] <= '0;
-      end
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
         if (freed[c]) begin
           context_busy[c] <= 1'b0;
-          result_in[c] <= 1'b0;
+          need_one[c] <= 1'b0;
+          need_two[c] <= 1'b0;
           waiting[c] <= 1'b0;
-          tokens[c] <= '0;
         end else begin
           waiting[c] <= landed[c];
-          tokens[c] <= tokens_next[c][1:0];
           if (res_valid & (res_ctx == CTX_BITS'(c))) begin
-            result_in[c] <= 1'b1;
+            need_one[c] <= ~res_rotated;
+            need_two[c] <= res_rotated;
+          end else if (landed[c]) begin
+            need_one[c] <= 1'b0;
+            need_two[c] <= 1'b0;
+          end else if (need_two[c] & hit_one[c]) begin
+            need_one[c] <= 1'b1;
+            need_two[c] <= 1'b0;
           end
           if (issue_valid & (issue_ctx == CTX_BITS'(c))) begin
             context_busy[c] <= 1'b1;
@@ -118,12 +125,12 @@ module rfu_top_increments
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (res_valid & (res_ctx == CTX_BITS'(c))) begin
-        rotated[c] <= res_rotated;
-      end
       if (issue_valid & (issue_ctx == CTX_BITS'(c))) begin
         is_root[c] <= (issue_index == '0);
         parent[c] <= issue_parent;
+        for (int p = 0; p < 4; p++) begin
+          parent_slice[c][p] <= (issue_index != '0) & (issue_parent[1:0] == 2'(p));
+        end
       end
     end
   end
@@ -151,14 +158,15 @@ module rfu_top_increments
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
+      logic [ADDR_BITS-1:0] context_addr;
       for (int s = 0; s < 4; s++) begin
-        if (commit_valid[s] & commit_leaf[s]) begin
-          inc_addr[(p * INC_SOURCES + s) * ADDR_BITS +: ADDR_BITS] <= commit_parent[s * INDEX_BITS + 2 +: ADDR_BITS];
-        end
+        inc_addr[(p * INC_SOURCES + s) * ADDR_BITS +: ADDR_BITS] <= commit_parent[s * INDEX_BITS + 2 +: ADDR_BITS];
       end
-      if (context_send[p]) begin
-        inc_addr[(p * INC_SOURCES + 4) * ADDR_BITS +: ADDR_BITS] <= parent[context_pick[p]][INDEX_BITS-1:2];
+      context_addr = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        context_addr = context_addr | ({ADDR_BITS{context_pick[p][c]}} & parent[c][INDEX_BITS-1:2]);
       end
+      inc_addr[(p * INC_SOURCES + 4) * ADDR_BITS +: ADDR_BITS] <= context_addr;
     end
   end
 
