@@ -238,6 +238,7 @@ module rfu_top
     .offer_link   (slice_offer_link),
     .offer_take   (slice_offer_take),
     .rd_room      (slice_rd_room),
+    .inc_valid    (slice_inc_valid),
     .context_busy (context_busy),
     .set_free     (set_free),
     .set_free_id  (set_free_id),
