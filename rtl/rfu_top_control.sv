@@ -75,8 +75,26 @@ module rfu_top_control
   assign start = tl_start & ~tl_busy;
   assign abort = abort_pulse & ((state == CLEARING) | (state == RUNNING));
 
-  // Quiet window before an end
-  assign settled = (state == RUNNING) ? (root_landed & core_empty & input_empty & ~input_transfer & output_empty & (&slice_idle)) : core_empty;
+  // Quiet window before an end. The empty flags come from every corner of
+  // the die, so they are sampled into a flop first. Nothing can start again
+  // in a unit that was empty with no record accepted at the west port, so
+  // the flop may lag by a cycle. A record accepted in this cycle holds off
+  // the end, and it comes in last, since in_valid arrives late from outside.
+  logic empty_seen;
+  logic core_seen;
+  logic finish_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty_seen <= 1'b0;
+      core_seen <= 1'b0;
+    end else begin
+      empty_seen <= root_landed & core_empty & input_empty & ~input_transfer & output_empty & (&slice_idle);
+      core_seen <= core_empty;
+    end
+  end
+
+  assign settled = (state == RUNNING) ? (empty_seen & ~input_transfer) : core_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,7 +106,8 @@ module rfu_top_control
     end
   end
 
-  assign finish = (state == RUNNING) & ~abort & settled & (quiet >= 6'(QUIET_CYCLES - 1));
+  assign finish_ready = (state == RUNNING) & ~abort & empty_seen & (quiet >= 6'(QUIET_CYCLES - 1));
+  assign finish = finish_ready & ~input_transfer;
   assign drained = (state == DRAINING) & settled & (quiet == 6'(DRAIN_CYCLES - 1));
 
   assign open_next = ((state == CLEARING) | (state == RUNNING)) & ~abort & ~finish;
@@ -197,22 +216,21 @@ module rfu_top_control
     end
   end
 
-  // Status at each end
+  // Status at each end. The ring station takes it in the cycle of
+  // status_valid, when tl_busy is already low, so the counters and flags
+  // still hold the ended treelet's values and need no copy.
   always_ff @(posedge clk) begin
     if (rst) begin
       status_valid <= 1'b0;
+      status_aborted <= 1'b0;
     end else begin
       status_valid <= finish | (state == FLUSHING);
+      status_aborted <= (state == FLUSHING);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish | (state == FLUSHING)) begin
-      status_aborted <= (state == FLUSHING);
-      status_flags <= {flag_start, flag_over, flag_dup};
-      status_index <= first_index;
-      status_cycles <= cycles_next;
-    end
-  end
+  assign status_flags = {flag_start, flag_over, flag_dup};
+  assign status_index = first_index;
+  assign status_cycles = cycles;
 
 endmodule
