@@ -1,7 +1,9 @@
 // Input skid buffer
 // Records from the west port land in a two-entry buffer with a registered
 // ready, so the port sees no combinational path. The head is offered to the
-// write lanes of its slice, already sorted into a LEAF or INNER op.
+// write lanes of its slice, already sorted into a LEAF or INNER op. The
+// entries are written in turn and never moved, so a pop from the lanes only
+// reaches the count and the read pointer.
 module rfu_top_input
   import rfu_pkg::*;
 (
@@ -37,10 +39,10 @@ module rfu_top_input
   logic                  push;
   logic                  pop;
   logic [ENTRY_BITS-1:0] incoming;
-  logic [ENTRY_BITS-1:0] entry0;
-  logic [ENTRY_BITS-1:0] entry1;
-  logic                  load0;
-  logic                  load1;
+  logic [ENTRY_BITS-1:0] entry [2];
+  logic [ENTRY_BITS-1:0] head;
+  logic                  write_pointer;
+  logic                  read_pointer;
   logic                  leaf;
 
   assign push = in_valid & in_ready;
@@ -65,37 +67,42 @@ module rfu_top_input
     end
   end
 
-  assign load0 = ((count == 2'd0) & push) | ((count == 2'd1) & push & pop) | ((count == 2'd2) & pop);
-  assign load1 = (count == 2'd1) & push & ~pop;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
       in_ready <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
       count <= count_next;
       in_ready <= open_next & (count_next != 2'd2);
+      if (flush) begin
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+      end else begin
+        write_pointer <= write_pointer ^ push;
+        read_pointer <= read_pointer ^ pop;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load0) begin
-      entry0 <= (count == 2'd2) ? entry1 : incoming;
+    if (push & ~write_pointer) begin
+      entry[0] <= incoming;
+    end
+    if (push & write_pointer) begin
+      entry[1] <= incoming;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load1) begin
-      entry1 <= incoming;
-    end
-  end
+  assign head = read_pointer ? entry[1] : entry[0];
 
   // Head as a write-lane op
   assign head_valid = (count != 2'd0);
-  assign head_slice = entry0[1:0];
-  assign head_kind = entry0[2] ? OP_LEAF : OP_INNER;
-  assign head_addr = entry0[3 +: ADDR_BITS];
-  assign head_box = entry0[3 + ADDR_BITS +: BOX_BITS];
-  assign head_link = {{AREA_BITS{1'b0}}, entry0[3 + ADDR_BITS + BOX_BITS +: 3 * INDEX_BITS]};
+  assign head_slice = head[1:0];
+  assign head_kind = head[2] ? OP_LEAF : OP_INNER;
+  assign head_addr = head[3 +: ADDR_BITS];
+  assign head_box = head[3 + ADDR_BITS +: BOX_BITS];
+  assign head_link = {{AREA_BITS{1'b0}}, head[3 + ADDR_BITS + BOX_BITS +: 3 * INDEX_BITS]};
 
 endmodule
