@@ -178,20 +178,44 @@ module rfu_top_output
     end
   end
 
+  // Copies of the select next to each slice's record pins, one per half of
+  // the record. They differ from the select above in their reset only, so
+  // that synthesis keeps them apart and placement can put each copy beside
+  // its gates. The west slices' records are merged first, in the channel
+  // they cross the die in.
+  logic [3:0] select_low;
+  logic [3:0] select_high;
+  logic [RECORD_BITS-1:0] record [4];
+  logic [RECORD_BITS-1:0] west;
+  logic [RECORD_BITS-1:0] east;
+
+  always_ff @(posedge clk) begin
+    select_low <= select_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_high <= '1;
+    end else begin
+      select_high <= select_next;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [RECORD_BITS-1:0] fields;
+      fields = {rec_link[s * LINK_BITS +: LINK_BITS], rec_box[s * BOX_BITS +: BOX_BITS],
+                rec_index[s * INDEX_BITS +: INDEX_BITS]};
+      record[s][RECORD_BITS/2-1:0] = {(RECORD_BITS/2){select_low[s]}} & fields[RECORD_BITS/2-1:0];
+      record[s][RECORD_BITS-1:RECORD_BITS/2] = {(RECORD_BITS/2){select_high[s]}} & fields[RECORD_BITS-1:RECORD_BITS/2];
+    end
+    west = record[0] | record[2];
+    east = record[1] | record[3];
+  end
+
   always_ff @(posedge clk) begin
     if (space) begin
-      out_index <= ({INDEX_BITS{select[0]}} & rec_index[0 * INDEX_BITS +: INDEX_BITS])
-                 | ({INDEX_BITS{select[1]}} & rec_index[1 * INDEX_BITS +: INDEX_BITS])
-                 | ({INDEX_BITS{select[2]}} & rec_index[2 * INDEX_BITS +: INDEX_BITS])
-                 | ({INDEX_BITS{select[3]}} & rec_index[3 * INDEX_BITS +: INDEX_BITS]);
-      out_box <= ({BOX_BITS{select[0]}} & rec_box[0 * BOX_BITS +: BOX_BITS])
-               | ({BOX_BITS{select[1]}} & rec_box[1 * BOX_BITS +: BOX_BITS])
-               | ({BOX_BITS{select[2]}} & rec_box[2 * BOX_BITS +: BOX_BITS])
-               | ({BOX_BITS{select[3]}} & rec_box[3 * BOX_BITS +: BOX_BITS]);
-      out_link <= ({LINK_BITS{select[0]}} & rec_link[0 * LINK_BITS +: LINK_BITS])
-                | ({LINK_BITS{select[1]}} & rec_link[1 * LINK_BITS +: LINK_BITS])
-                | ({LINK_BITS{select[2]}} & rec_link[2 * LINK_BITS +: LINK_BITS])
-                | ({LINK_BITS{select[3]}} & rec_link[3 * LINK_BITS +: LINK_BITS]);
+      {out_link, out_box, out_index} <= west | east;
     end
   end
 
