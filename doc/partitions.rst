@@ -233,13 +233,26 @@ unit, in the interface specification.
 
 The issue arbiter takes one offer at most every second cycle, round robin
 over the slices, when a context and an operand set are free and the
-fetch ports of L's and R's slices have room.
+fetch ports of L's and R's slices have room. It chooses the slice a cycle
+ahead, from the offers that will still stand, so the issue flops load through
+a select driven by a flop. An offer that appears when nothing else stands
+waits one cycle unless its slice was next in turn.
 
 Each write lane takes, in order of priority, the evaluator's NBOX op, the ops
 of the oldest result, and input records. A result's ops go out in the order
 NLINK, FULL, LINK, SETPARENT, and an evaluation's NLINK waits until its NBOX
-has gone. The result queue holds five results, and ``launch_allow`` counts
-the launches whose results are still to arrive.
+has gone. The NBOX op first waits one cycle in a flop of its own, so that no
+lane select depends on an evaluator port in the same cycle. The result queue
+holds five results, and ``launch_allow`` counts the launches whose results
+are still to arrive. Every arriving result is written into the queue, and it
+stays there only when its ops cannot all leave at once.
+
+The output stage also chooses its slice a cycle ahead. The first choice is a
+standing offer from a slice that has just received an NLINK, then the slice
+whose N record is due (four cycles after the NLINK left the lane), then any
+standing offer, then a slice that may show its spare record after a take,
+then a record due from another lane op. A record that nobody expected waits
+one cycle.
 
 A context completes when its NLINK token and, after a rotation, its FULL
 token are back. The top then sends N's landing increment to N's parent's
@@ -259,10 +272,10 @@ cycle  register
 3      SRAM outputs; top read-lane flops load at the end
 4      evaluator lanes; top sees L's and R's children
 5      grandchild request flops; L and R in the operand flops
-6      slice request flops; union(L, R) in the NBOX flop
-7      grandchild SRAM outputs; NBOX in the top's lane flop
-8      grandchild read-lane flops; NBOX in N's slice
-9      operand set complete, launch
+6      slice request flops; union(L, R) in the evaluator's NBOX flop
+7      grandchild SRAM outputs; NBOX in the top's NBOX flop
+8      grandchild read-lane flops; NBOX in the top's lane flop
+9      operand set complete, launch; NBOX in N's slice
 10     candidate unions
 11-14  area units, first pair (four stages, area in the last)
 12-15  area units, second pair
@@ -276,4 +289,6 @@ cycle  register
 =====  ===========================================================
 
 The east-edge record and the parent's count are both at cycle 22, which is
-the specification's limit, so no stage on this path may be added.
+the specification's limit, so no stage on this path may be added. The NBOX
+op is off that path: N's slice has N's area four cycles after the op
+arrives, long before N's link word at cycle 18.

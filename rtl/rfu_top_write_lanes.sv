@@ -265,15 +265,17 @@ module rfu_top_write_lanes
 
   // Payload selects. The lanes' data flops load in every cycle, and a lane
   // with nothing to send takes the head record's fields, which it ignores.
+  // Y's box goes on Y's lane whenever the FULL op waits. Another op can take
+  // that lane only ahead of it, and none of those carries a box.
   logic [3:0] op_lane [4];
-  logic [3:0] result_lane;
+  logic [3:0] full_lane;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 4; k++) begin
         op_lane[s][k] = first[k] & (op_slice[k] == 2'(s));
       end
-      result_lane[s] = |op_lane[s];
+      full_lane[s] = waiting[1] & (op_slice[1] == 2'(s));
     end
   end
 
@@ -307,7 +309,7 @@ module rfu_top_write_lanes
 
       if (nbox_lane[s]) begin
         wr_box[s * BOX_BITS +: BOX_BITS] <= nbox_staged_box;
-      end else if (result_lane[s]) begin
+      end else if (full_lane[s]) begin
         wr_box[s * BOX_BITS +: BOX_BITS] <= head.y_box;
       end else begin
         wr_box[s * BOX_BITS +: BOX_BITS] <= record_box;
