@@ -1,8 +1,9 @@
 // Contexts and landing increments
 // A leaf commit in slice s becomes an increment on source s of its parent's
-// slice. A context waits for the commit tokens of N's link word and, after a
-// rotation, of Y', then sends N's increment on source 4 of the parent's slice
-// (one per slice and cycle) and is freed. Node 0 sets root_landed instead.
+// slice two cycles later. A context waits for the commit tokens of N's link
+// word and, after a rotation, of Y', then sends N's increment on source 4 of
+// the parent's slice (one per slice and cycle) and is freed. Node 0 sets
+// root_landed instead.
 module rfu_top_increments
   import rfu_pkg::*;
 (
@@ -135,11 +136,31 @@ module rfu_top_increments
     end
   end
 
-  // Leaf landings
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      leaf_root[s] = (s == 0) & commit_valid[s] & commit_leaf[s] & (commit_addr[s * ADDR_BITS +: ADDR_BITS] == '0);
+  // Leaf commits, captured beside their slice. A leaf's increment is not on
+  // the path from issue to the parent's count, so it takes a second flop
+  // beside the parent's slice to cross the die.
+  logic [3:0]            leaf_commit;
+  logic [INDEX_BITS-1:0] leaf_parent [4];
+  logic                  leaf_is_root;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      leaf_commit <= '0;
+    end else begin
+      leaf_commit <= commit_valid & commit_leaf;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      leaf_parent[s] <= commit_parent[s * INDEX_BITS +: INDEX_BITS];
+    end
+    leaf_is_root <= (commit_addr[ADDR_BITS-1:0] == '0);
+  end
+
+  always_comb begin
+    leaf_root = '0;
+    leaf_root[0] = leaf_commit[0] & leaf_is_root;
   end
 
   // Network flops
@@ -149,7 +170,7 @@ module rfu_top_increments
     end else begin
       for (int p = 0; p < 4; p++) begin
         for (int s = 0; s < 4; s++) begin
-          inc_valid[p * INC_SOURCES + s] <= commit_valid[s] & commit_leaf[s] & ~leaf_root[s] & (commit_parent[s * INDEX_BITS +: 2] == 2'(p));
+          inc_valid[p * INC_SOURCES + s] <= leaf_commit[s] & ~leaf_root[s] & (leaf_parent[s][1:0] == 2'(p));
         end
         inc_valid[p * INC_SOURCES + 4] <= context_send[p];
       end
@@ -160,7 +181,7 @@ module rfu_top_increments
     for (int p = 0; p < 4; p++) begin
       logic [ADDR_BITS-1:0] context_addr;
       for (int s = 0; s < 4; s++) begin
-        inc_addr[(p * INC_SOURCES + s) * ADDR_BITS +: ADDR_BITS] <= commit_parent[s * INDEX_BITS + 2 +: ADDR_BITS];
+        inc_addr[(p * INC_SOURCES + s) * ADDR_BITS +: ADDR_BITS] <= leaf_parent[s][INDEX_BITS-1:2];
       end
       context_addr = '0;
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -179,6 +200,6 @@ module rfu_top_increments
     end
   end
 
-  assign empty = ~(|context_busy) & ~(|inc_valid);
+  assign empty = ~(|context_busy) & ~(|inc_valid) & ~(|leaf_commit);
 
 endmodule
