@@ -62,6 +62,7 @@ module rfu_top_output
   logic [3:0] select_next;
   logic [3:0] grant;
   logic [3:0] pending;
+  logic [3:0] offered;
   logic       space;
   logic [3:0] take;
 
@@ -95,12 +96,17 @@ module rfu_top_output
     end
   end
 
-  assign grant = select & rec_valid & {4{enable}};
+  // A slice taken in the last cycle still shows that record, so rec_take
+  // keeps it out even when the select falls on it.
+  assign grant = select & rec_valid & ~rec_take & {4{enable}};
   assign space = ~out_valid | out_ready;
   assign take = grant & {4{space}};
 
-  // Offers that will still stand in the next cycle
-  assign pending = rec_valid & ~take & ~rec_take;
+  // The next select assumes that the selected offer is taken, so it needs
+  // neither out_ready nor the enable. While the port is stalled that only
+  // costs a cycle when it reopens.
+  assign offered = select & rec_valid;
+  assign pending = rec_valid & ~offered & ~rec_take;
 
   always_comb begin
     last_next = last_slice;
@@ -124,27 +130,27 @@ module rfu_top_output
 
   // Next select: pending urgent offers, then a due record, then any pending
   // offer, then a slice that may show its spare record after a take, then a
-  // record due from a lane op, then the next slice in turn. A slice taken now shows its old
-  // record once more and is left out.
+  // record due from a lane op, then the next slice in turn. Within a group
+  // the order starts after the last slice taken, one cycle old.
   always_comb begin
     logic [3:0] candidates;
     if (|(pending & urgent_next)) begin
       candidates = pending & urgent_next;
-    end else if (|(due_next & ~take)) begin
-      candidates = due_next & ~take;
+    end else if (|(due_next & ~offered)) begin
+      candidates = due_next & ~offered;
     end else if (|pending) begin
       candidates = pending;
     end else if (|rec_take) begin
       candidates = rec_take;
-    end else if (|(expected_next & ~take)) begin
-      candidates = expected_next & ~take;
+    end else if (|(expected_next & ~offered)) begin
+      candidates = expected_next & ~offered;
     end else begin
-      candidates = ~take;
+      candidates = ~offered;
     end
     select_next = '0;
     for (int k = 4; k >= 1; k--) begin
       logic [1:0] s;
-      s = last_next + 2'(k);
+      s = last_slice + 2'(k);
       if (candidates[s]) begin
         select_next = 4'b0001 << s;
       end
