@@ -156,7 +156,6 @@ module rfu_top
   logic                  lanes_empty;
   logic                  increments_empty;
   logic                  input_empty;
-  logic                  input_transfer;
   logic                  output_empty;
   logic [CONTEXTS-1:0]   context_busy;
 
@@ -189,8 +188,7 @@ module rfu_top
     .head_box   (record_box),
     .head_link  (record_link),
     .head_pop   (record_pop),
-    .empty      (input_empty),
-    .transfer   (input_transfer)
+    .empty      (input_empty)
   );
 
   // Treelet control
@@ -211,7 +209,7 @@ module rfu_top
     .slice_idle     (slice_idle),
     .core_empty     (issue_empty & sequencer_empty & lanes_empty & increments_empty),
     .input_empty    (input_empty),
-    .input_transfer (input_transfer),
+    .input_ready    (ready),
     .output_empty   (output_empty),
     .err_dup_valid  (slice_err_dup_valid),
     .err_over_valid (slice_err_over_valid),
@@ -223,10 +221,37 @@ module rfu_top
     .status_cycles  (status_cycles)
   );
 
-  // Outputs read 0 from the moment rst_n falls
-  assign tl_busy = busy & rst_n_sync;
-  assign tl_done = done & rst_n_sync;
-  assign in_ready = ready & rst_n_sync;
+  // Outputs read 0 from the moment rst_n falls. Each port edge has its own
+  // synchronizer, placed beside its ports, since one flop cannot reach the
+  // north, west and east edges within their output budgets.
+  logic rst_n_north;
+  logic rst_n_west;
+  logic rst_n_east;
+
+  rfu_reset_sync u_reset_sync_north (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (rst_n_north)
+  );
+
+  rfu_reset_sync u_reset_sync_west (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (rst_n_west)
+  );
+
+  rfu_reset_sync u_reset_sync_east (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (rst_n_east)
+  );
+
+  assign tl_busy = busy & rst_n_north;
+  assign tl_done = done & rst_n_north;
+  assign in_ready = ready & rst_n_west;
 
   // Issue arbiter
   rfu_top_issue u_issue (
@@ -363,7 +388,7 @@ module rfu_top
     .empty      (output_empty)
   );
 
-  assign out_valid = out_valid_q & rst_n_sync;
+  assign out_valid = out_valid_q & rst_n_east;
   assign out_parent = out_link[LINK_PARENT_LSB +: INDEX_BITS];
   assign out_child0 = out_link[LINK_CHILD0_LSB +: INDEX_BITS];
   assign out_child1 = out_link[LINK_CHILD1_LSB +: INDEX_BITS];

@@ -26,7 +26,7 @@ module rfu_top_control
   input  logic [3:0]                    slice_idle,
   input  logic                          core_empty,
   input  logic                          input_empty,
-  input  logic                          input_transfer,
+  input  logic                          input_ready,
   input  logic                          output_empty,
 
   input  logic [3:0]                    err_dup_valid,
@@ -77,24 +77,30 @@ module rfu_top_control
 
   // Quiet window before an end. The empty flags come from every corner of
   // the die, so they are sampled into a flop first. Nothing can start again
-  // in a unit that was empty with no record accepted at the west port, so
-  // the flop may lag by a cycle. A record accepted in this cycle holds off
-  // the end, and it comes in last, since in_valid arrives late from outside.
+  // in a unit that was empty with no record arriving at the west port, so
+  // the flop may lag by a cycle. in_valid comes late from outside and is not
+  // looked at: once the window is complete the input port closes, and the
+  // treelet ends when in_ready has been low for two cycles with the window
+  // still complete. A record accepted meanwhile breaks the window and opens
+  // the port again.
   logic empty_seen;
   logic core_seen;
-  logic finish_ready;
+  logic closing;
+  logic input_closed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       empty_seen <= 1'b0;
       core_seen <= 1'b0;
+      input_closed <= 1'b0;
     end else begin
-      empty_seen <= root_landed & core_empty & input_empty & ~input_transfer & output_empty & (&slice_idle);
+      empty_seen <= root_landed & core_empty & input_empty & output_empty & (&slice_idle);
       core_seen <= core_empty;
+      input_closed <= ~input_ready;
     end
   end
 
-  assign settled = (state == RUNNING) ? (empty_seen & ~input_transfer) : core_seen;
+  assign settled = (state == RUNNING) ? empty_seen : core_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,11 +112,11 @@ module rfu_top_control
     end
   end
 
-  assign finish_ready = (state == RUNNING) & ~abort & empty_seen & (quiet >= 6'(QUIET_CYCLES - 1));
-  assign finish = finish_ready & ~input_transfer;
+  assign closing = (state == RUNNING) & ~abort & empty_seen & (quiet >= 6'(QUIET_CYCLES - 1));
+  assign finish = closing & ~input_ready & input_closed;
   assign drained = (state == DRAINING) & settled & (quiet == 6'(DRAIN_CYCLES - 1));
 
-  assign open_next = ((state == CLEARING) | (state == RUNNING)) & ~abort & ~finish;
+  assign open_next = ((state == CLEARING) | (state == RUNNING)) & ~abort & ~closing;
   assign run = (state == RUNNING);
 
   // Treelet state

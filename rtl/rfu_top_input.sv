@@ -28,8 +28,7 @@ module rfu_top_input
   output logic [LINK_BITS-1:0]  head_link,
   input  logic                  head_pop,
 
-  output logic                  empty,
-  output logic                  transfer
+  output logic                  empty
 );
 
   localparam int ENTRY_BITS = 2 + 1 + ADDR_BITS + BOX_BITS + 3 * INDEX_BITS;
@@ -47,7 +46,6 @@ module rfu_top_input
 
   assign push = in_valid & in_ready;
   assign pop = head_pop & (count != 2'd0);
-  assign transfer = push;
   assign empty = (count == 2'd0);
 
   // Entry layout
@@ -67,6 +65,15 @@ module rfu_top_input
     end
   end
 
+  // Ready for the next cycle, with in_valid in the last gate since it comes
+  // late from the west edge. The buffer fills only with two entries and no
+  // pop, or with one entry, a push and no pop.
+  logic ready_base;
+  logic ready_full_on_push;
+
+  assign ready_base = open_next & (flush | ~((count == 2'd2) & ~pop));
+  assign ready_full_on_push = ~flush & (count == 2'd1) & ~pop & in_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
@@ -75,7 +82,7 @@ module rfu_top_input
       read_pointer <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= open_next & (count_next != 2'd2);
+      in_ready <= ready_base & ~(ready_full_on_push & in_valid);
       if (flush) begin
         write_pointer <= 1'b0;
         read_pointer <= 1'b0;
