@@ -228,21 +228,21 @@ module rfu_top
   logic rst_n_west;
   logic rst_n_east;
 
-  rfu_reset_sync u_reset_sync_north (
+  rfu_reset_sync u_north_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (rst_n_north)
   );
 
-  rfu_reset_sync u_reset_sync_west (
+  rfu_reset_sync u_west_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (rst_n_west)
   );
 
-  rfu_reset_sync u_reset_sync_east (
+  rfu_reset_sync u_east_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
