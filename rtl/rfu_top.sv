@@ -221,37 +221,45 @@ module rfu_top
     .status_cycles  (status_cycles)
   );
 
-  // Outputs read 0 from the moment rst_n falls. Each port edge has its own
-  // synchronizer, placed beside its ports, since one flop cannot reach the
-  // north, west and east edges within their output budgets.
-  logic rst_n_north;
+  // Outputs read 0 from the moment rst_n falls. The west and east ports get
+  // copies of the synchronized reset, each placed beside its ports, since
+  // one flop cannot reach the north, west and east edges within their output
+  // budgets. Each copy is taken from the previous one so that synthesis
+  // keeps them apart, and the ports open one and two cycles after the rest
+  // of the unit, when they still read 0 anyway.
   logic rst_n_west;
   logic rst_n_east;
 
-  rfu_reset_sync u_north_reset_sync (
-    .clk         (clk),
-    .rst_n_async (rst_n),
-    .test_mode   (test_mode),
-    .rst_n_sync  (rst_n_north)
-  );
+  if (1) begin : west_reset_sync
+    logic stable;
 
-  rfu_reset_sync u_west_reset_sync (
-    .clk         (clk),
-    .rst_n_async (rst_n),
-    .test_mode   (test_mode),
-    .rst_n_sync  (rst_n_west)
-  );
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stable <= 1'b0;
+      end else begin
+        stable <= rst_n_sync;
+      end
+    end
+  end
 
-  rfu_reset_sync u_east_reset_sync (
-    .clk         (clk),
-    .rst_n_async (rst_n),
-    .test_mode   (test_mode),
-    .rst_n_sync  (rst_n_east)
-  );
+  if (1) begin : east_reset_sync
+    logic stable;
 
-  assign tl_busy = busy & rst_n_north;
-  assign tl_done = done & rst_n_north;
-  assign in_ready = ready & rst_n_west;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stable <= 1'b0;
+      end else begin
+        stable <= west_reset_sync.stable;
+      end
+    end
+  end
+
+  assign rst_n_west = west_reset_sync.stable;
+  assign rst_n_east = east_reset_sync.stable;
+
+  assign tl_busy = busy & rst_n_sync;
+  assign tl_done = done & rst_n_sync;
+  assign in_ready = ready & (test_mode ? rst_n : rst_n_west);
 
   // Issue arbiter
   rfu_top_issue u_issue (
@@ -388,7 +396,7 @@ module rfu_top
     .empty      (output_empty)
   );
 
-  assign out_valid = out_valid_q & rst_n_east;
+  assign out_valid = out_valid_q & (test_mode ? rst_n : rst_n_east);
   assign out_parent = out_link[LINK_PARENT_LSB +: INDEX_BITS];
   assign out_child0 = out_link[LINK_CHILD0_LSB +: INDEX_BITS];
   assign out_child1 = out_link[LINK_CHILD1_LSB +: INDEX_BITS];

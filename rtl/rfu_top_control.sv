@@ -88,16 +88,12 @@ module rfu_top_control
   logic closing;
   logic input_closed;
 
+  // No reset: these flops are only read in RUNNING and DRAINING, which
+  // never follow a reset directly, and the reset net is the slowest input.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      empty_seen <= 1'b0;
-      core_seen <= 1'b0;
-      input_closed <= 1'b0;
-    end else begin
-      empty_seen <= root_landed & core_empty & input_empty & output_empty & (&slice_idle);
-      core_seen <= core_empty;
-      input_closed <= ~input_ready;
-    end
+    empty_seen <= root_landed & core_empty & input_empty & output_empty & (&slice_idle);
+    core_seen <= core_empty;
+    input_closed <= ~input_ready;
   end
 
   assign settled = (state == RUNNING) ? empty_seen : core_seen;

@@ -38,9 +38,10 @@ module rfu_top_output
 );
 
   // An NLINK on the lane flop in cycle c gives its record in cycle c + 4,
-  // when the count has come down to RECORD_DUE. We keep the preference three
-  // cycles longer for a link queue that is busy.
-  localparam int URGENT_CYCLES = 7;
+  // when the count has come down to RECORD_DUE. The lane ops reach us one
+  // cycle late through the flops below, so the count starts one lower. We
+  // keep the preference three cycles longer for a link queue that is busy.
+  localparam int URGENT_CYCLES = 6;
   localparam int RECORD_DUE = 4;
 
   // Cycles from a lane op to its record with idle SRAM ports: a set-parent
@@ -50,11 +51,14 @@ module rfu_top_output
   localparam int LEAF_DELAY = 8;
 
   logic [3:0] nlink_sent;
+  logic [3:0] link_sent;
+  logic [3:0] setparent_sent;
+  logic [3:0] leaf_sent;
   logic [2:0] urgent_count [4];
   logic [2:0] urgent_count_next [4];
   logic [3:0] urgent_next;
   logic [3:0] due_next;
-  logic [LEAF_DELAY-1:1] expected [4];
+  logic [LEAF_DELAY-2:1] expected [4];
   logic [3:0] expected_next;
   logic [1:0] last_slice;
   logic [1:0] last_next;
@@ -66,31 +70,47 @@ module rfu_top_output
   logic       space;
   logic [3:0] take;
 
-  // Records on their way, from the ops on the lanes. Entry k of a slice
-  // stands for a record k cycles ahead.
+  // Lane ops, one cycle late, since the lane flops sit beside the slices
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      logic [2:0] kind;
+      kind = lane_kind[s * 3 +: 3];
+      if (rst) begin
+        nlink_sent[s] <= 1'b0;
+        link_sent[s] <= 1'b0;
+        setparent_sent[s] <= 1'b0;
+        leaf_sent[s] <= 1'b0;
+      end else begin
+        nlink_sent[s] <= lane_valid[s] & (kind == OP_NLINK);
+        link_sent[s] <= lane_valid[s] & ((kind == OP_FULL) | (kind == OP_LINK));
+        setparent_sent[s] <= lane_valid[s] & (kind == OP_SETPARENT);
+        leaf_sent[s] <= lane_valid[s] & (kind == OP_LEAF);
+      end
+    end
+  end
+
+  // Records on their way. Entry k of a slice stands for a record k cycles
+  // ahead.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      nlink_sent[s] = lane_valid[s] & (lane_kind[s * 3 +: 3] == OP_NLINK);
       expected_next[s] = expected[s][1];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      logic [2:0] kind;
-      kind = lane_kind[s * 3 +: 3];
       if (rst) begin
         expected[s] <= '0;
       end else begin
         expected[s] <= expected[s] >> 1;
-        if (lane_valid[s] & ((kind == OP_FULL) | (kind == OP_LINK))) begin
-          expected[s][LINK_DELAY - 1] <= 1'b1;
+        if (link_sent[s]) begin
+          expected[s][LINK_DELAY - 2] <= 1'b1;
         end
-        if (lane_valid[s] & (kind == OP_SETPARENT)) begin
-          expected[s][SETPARENT_DELAY - 1] <= 1'b1;
+        if (setparent_sent[s]) begin
+          expected[s][SETPARENT_DELAY - 2] <= 1'b1;
         end
-        if (lane_valid[s] & (kind == OP_LEAF)) begin
-          expected[s][LEAF_DELAY - 1] <= 1'b1;
+        if (leaf_sent[s]) begin
+          expected[s][LEAF_DELAY - 2] <= 1'b1;
         end
       end
     end
