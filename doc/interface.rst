@@ -86,7 +86,10 @@ transfers in each cycle in which both are high, and the payload must be held
 while ``in_valid`` is high without ``in_ready``. ``in_ready`` is low during
 reset, while the unit is idle, during the clear that follows ``tl_start``,
 and after an abort. It may also fall for a few cycles while evaluator writes
-use the slice lanes.
+use the slice lanes. Once the unit has been empty for a few cycles it lowers
+``in_ready``, and ``tl_done`` follows two cycles later. A record accepted in
+the last cycle before that keeps the treelet running, and ``in_ready`` rises
+again.
 
 The output port follows the same rules. ``out_valid`` is never withdrawn
 before the record is taken. ``out_ready`` low stalls only the record

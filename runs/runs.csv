@@ -10,3 +10,8 @@ t1-eval-synth2,e2c489a,rfu_eval,synthesis,,,,,,64605,8511,,"candidates formed at
 t4-slice-place,e2c489a,rfu_slice,placement,-191.9,-247.4,-9.3,,,40289,5101,46.3,"emitter spare slot; 4,197 flops"
 t3-eval-place,e2c489a,rfu_eval,placement,-367.7,-230.2,-5.5,,,73014,10058,50.8,"outline 112.0 x 182.5 um spanning both slice rows"
 t1-top-place,b294579,rfu_top,placement,-664.8,-800.0,-7.6,,,32136,4890,25.9,"die 471.7 x 205.7 um, channels 11.2 to 11.8 um, on placed partition views"
+t2-top-place,cfde4eb,rfu_top,placement,-479.8,-788.7,-5.8,,,31770,4851,25.7,"output grant from registered priority masks; synthesis 25,562 cells; worst path nbox_index into the result queue"
+t3-top-place,69191d8,rfu_top,placement,-653.1,-248.6,-8.5,,,30214,4737,25.1,"registered output select, circular result queue, NBOX flop; synthesis 22,591 cells; worst path rd_room into issue_link"
+t4-top-place,eed1734,rfu_top,placement,-914.5,-372.1,-8.5,,,32420,5241,27.8,"issue and control on flops, input pointers, select copies; synthesis 22,020 cells; routability loop ran 30 passes, worst path commit_valid into inc_addr"
+t5-top-place,ccb749b,rfu_top,placement,-385.8,-45.6,-7.0,,,28635,4636,24.6,"leaf increments through two flops; synthesis 22,243 cells; worst path urgency counters into the output select copies"
+t6-top-place,3ce987e,rfu_top,placement,-375.8,-134.6,-8.0,,,30492,4895,26.0,"next select without out_ready, input ready and end without in_valid; synthesis 22,118 cells; routability loop 29 passes; worst path res_rotated into the lane box select"
