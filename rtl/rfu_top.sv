@@ -157,7 +157,6 @@ module rfu_top
   logic                  lanes_empty;
   logic                  increments_empty;
   logic                  input_empty;
-  logic                  input_transfer;
   logic                  output_empty;
   logic [CONTEXTS-1:0]   context_busy;
 
@@ -190,8 +189,7 @@ module rfu_top
     .head_box   (record_box),
     .head_link  (record_link),
     .head_pop   (record_pop),
-    .empty      (input_empty),
-    .transfer   (input_transfer)
+    .empty      (input_empty)
   );
 
   // Treelet control
@@ -212,7 +210,7 @@ module rfu_top
     .slice_idle     (slice_idle),
     .core_empty     (issue_empty & sequencer_empty & lanes_empty & increments_empty),
     .input_empty    (input_empty),
-    .input_transfer (input_transfer),
+    .input_ready    (ready),
     .output_empty   (output_empty),
     .err_dup_valid  (slice_err_dup_valid),
     .err_over_valid (slice_err_over_valid),
@@ -224,10 +222,45 @@ module rfu_top
     .status_cycles  (status_cycles)
   );
 
-  // Outputs read 0 from the moment rst_n falls
+  // Outputs read 0 from the moment rst_n falls. The west and east ports get
+  // copies of the synchronized reset, each placed beside its ports, since
+  // one flop cannot reach the north, west and east edges within their output
+  // budgets. Each copy is taken from the previous one so that synthesis
+  // keeps them apart, and the ports open one and two cycles after the rest
+  // of the unit, when they still read 0 anyway.
+  logic rst_n_west;
+  logic rst_n_east;
+
+  if (1) begin : west_reset_sync
+    logic stable;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stable <= 1'b0;
+      end else begin
+        stable <= rst_n_sync;
+      end
+    end
+  end
+
+  if (1) begin : east_reset_sync
+    logic stable;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stable <= 1'b0;
+      end else begin
+        stable <= west_reset_sync.stable;
+      end
+    end
+  end
+
+  assign rst_n_west = west_reset_sync.stable;
+  assign rst_n_east = east_reset_sync.stable;
+
   assign tl_busy = busy & rst_n_sync;
   assign tl_done = done & rst_n_sync;
-  assign in_ready = ready & rst_n_sync;
+  assign in_ready = ready & (test_mode ? rst_n : rst_n_west);
 
   // Issue arbiter
   rfu_top_issue u_issue (
@@ -239,6 +272,7 @@ module rfu_top
     .offer_link   (slice_offer_link),
     .offer_take   (slice_offer_take),
     .rd_room      (slice_rd_room),
+    .inc_valid    (slice_inc_valid),
     .context_busy (context_busy),
     .set_free     (set_free),
     .set_free_id  (set_free_id),
@@ -341,14 +375,7 @@ module rfu_top
   );
 
   // Output stage
-  logic [3:0]           nlink_sent;
   logic                 out_valid_q;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      nlink_sent[s] = slice_wr_valid[s] & (slice_wr_kind[s * 3 +: 3] == OP_NLINK);
-    end
-  end
 
   logic [LINK_BITS-1:0] out_link;
 
@@ -361,7 +388,8 @@ module rfu_top
     .rec_box    (slice_rec_box),
     .rec_link   (slice_rec_link),
     .rec_take   (slice_rec_take),
-    .nlink_sent (nlink_sent),
+    .lane_valid (slice_wr_valid),
+    .lane_kind  (slice_wr_kind),
     .out_valid  (out_valid_q),
     .out_ready  (out_ready),
     .out_index  (out_index),
@@ -370,7 +398,7 @@ module rfu_top
     .empty      (output_empty)
   );
 
-  assign out_valid = out_valid_q & rst_n_sync;
+  assign out_valid = out_valid_q & (test_mode ? rst_n : rst_n_east);
   assign out_parent = out_link[LINK_PARENT_LSB +: INDEX_BITS];
   assign out_child0 = out_link[LINK_CHILD0_LSB +: INDEX_BITS];
   assign out_child1 = out_link[LINK_CHILD1_LSB +: INDEX_BITS];

@@ -26,7 +26,7 @@ module rfu_top_control
   input  logic [3:0]                    slice_idle,
   input  logic                          core_empty,
   input  logic                          input_empty,
-  input  logic                          input_transfer,
+  input  logic                          input_ready,
   input  logic                          output_empty,
 
   input  logic [3:0]                    err_dup_valid,
@@ -75,8 +75,28 @@ module rfu_top_control
   assign start = tl_start & ~tl_busy;
   assign abort = abort_pulse & ((state == CLEARING) | (state == RUNNING));
 
-  // Quiet window before an end
-  assign settled = (state == RUNNING) ? (root_landed & core_empty & input_empty & ~input_transfer & output_empty & (&slice_idle)) : core_empty;
+  // Quiet window before an end. The empty flags come from every corner of
+  // the die, so they are sampled into a flop first. Nothing can start again
+  // in a unit that was empty with no record arriving at the west port, so
+  // the flop may lag by a cycle. in_valid comes late from outside and is not
+  // looked at: once the window is complete the input port closes, and the
+  // treelet ends when in_ready has been low for two cycles with the window
+  // still complete. A record accepted meanwhile breaks the window and opens
+  // the port again.
+  logic empty_seen;
+  logic core_seen;
+  logic closing;
+  logic input_closed;
+
+  // No reset: these flops are only read in RUNNING and DRAINING, which
+  // never follow a reset directly, and the reset net is the slowest input.
+  always_ff @(posedge clk) begin
+    empty_seen <= root_landed & core_empty & input_empty & output_empty & (&slice_idle);
+    core_seen <= core_empty;
+    input_closed <= ~input_ready;
+  end
+
+  assign settled = (state == RUNNING) ? empty_seen : core_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,10 +108,11 @@ module rfu_top_control
     end
   end
 
-  assign finish = (state == RUNNING) & ~abort & settled & (quiet >= 6'(QUIET_CYCLES - 1));
+  assign closing = (state == RUNNING) & ~abort & empty_seen & (quiet >= 6'(QUIET_CYCLES - 1));
+  assign finish = closing & ~input_ready & input_closed;
   assign drained = (state == DRAINING) & settled & (quiet == 6'(DRAIN_CYCLES - 1));
 
-  assign open_next = ((state == CLEARING) | (state == RUNNING)) & ~abort & ~finish;
+  assign open_next = ((state == CLEARING) | (state == RUNNING)) & ~abort & ~closing;
   assign run = (state == RUNNING);
 
   // Treelet state
@@ -197,22 +218,21 @@ module rfu_top_control
     end
   end
 
-  // Status at each end
+  // Status at each end. The ring station takes it in the cycle of
+  // status_valid, when tl_busy is already low, so the counters and flags
+  // still hold the ended treelet's values and need no copy.
   always_ff @(posedge clk) begin
     if (rst) begin
       status_valid <= 1'b0;
+      status_aborted <= 1'b0;
     end else begin
       status_valid <= finish | (state == FLUSHING);
+      status_aborted <= (state == FLUSHING);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish | (state == FLUSHING)) begin
-      status_aborted <= (state == FLUSHING);
-      status_flags <= {flag_start, flag_over, flag_dup};
-      status_index <= first_index;
-      status_cycles <= cycles_next;
-    end
-  end
+  assign status_flags = {flag_start, flag_over, flag_dup};
+  assign status_index = first_index;
+  assign status_cycles = cycles;
 
 endmodule

@@ -31,3 +31,8 @@ t7-eval-synth,6bdf584,rfu_eval,synthesis,,,,,,52148,6708,,"carry-select far sum 
 t7-eval-place,6bdf584,rfu_eval,placement,-188.5,-55.1,4.5,,,58901,7922,40.0,"lane_last constrained (a6db530); worst area stage 1 near path, launch paths +9.5 ps"
 t8-eval-synth,db51286,rfu_eval,synthesis,,,,,,53581,6898,,"zero counts as trees; 47,705 by the size check; +11.1 ps without wires"
 t8-eval-place,db51286,rfu_eval,placement,-106.0,-25.9,8.0,,,59935,8075,40.8,"worst area stage 2 product, then lane_tag to operand clock gates -105.2"
+t2-top-place,cfde4eb,rfu_top,placement,-479.8,-788.7,-5.8,,,31770,4851,25.7,"output grant from registered priority masks; synthesis 25,562 cells; worst path nbox_index into the result queue"
+t3-top-place,69191d8,rfu_top,placement,-653.1,-248.6,-8.5,,,30214,4737,25.1,"registered output select, circular result queue, NBOX flop; synthesis 22,591 cells; worst path rd_room into issue_link"
+t4-top-place,eed1734,rfu_top,placement,-914.5,-372.1,-8.5,,,32420,5241,27.8,"issue and control on flops, input pointers, select copies; synthesis 22,020 cells; routability loop ran 30 passes, worst path commit_valid into inc_addr"
+t5-top-place,ccb749b,rfu_top,placement,-385.8,-45.6,-7.0,,,28635,4636,24.6,"leaf increments through two flops; synthesis 22,243 cells; worst path urgency counters into the output select copies"
+t6-top-place,3ce987e,rfu_top,placement,-375.8,-134.6,-8.0,,,30492,4895,26.0,"next select without out_ready, input ready and end without in_valid; synthesis 22,118 cells; routability loop 29 passes; worst path res_rotated into the lane box select"
