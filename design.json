@@ -76,7 +76,8 @@
       "+test=ring",
       "+test=resets",
       "+test=errors",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=nodes"
     ]
   },
   "spec": "doc/specification.rst",

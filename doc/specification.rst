@@ -298,4 +298,6 @@ workload of balanced treelets in three input orders, which prints the worst
 ``FIGURE treelet_cycles`` and gives the power activity, random and unbalanced
 trees, rotations at every upper node, heavy bank conflicts, the latency
 bounds, a chain-shaped tree, output back-pressure, ring traffic, resets,
-errors with abort, and back-to-back treelets at the boundary.
+errors with abort, back-to-back treelets at the boundary, and a node sweep in
+which every node counts a landing from each increment source and a landing
+past a count of 2.

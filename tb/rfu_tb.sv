@@ -2067,6 +2067,209 @@ module rfu_tb;
     run_treelet(finish_build(t, 3));
   endtask
 
+  // Sources that reach each node's count: a leaf child in slice 0 to 3, or an internal child
+  function automatic void increment_sources(treelet_c t, ref bit covered[1024][5]);
+    int child;
+    for (int i = 0; i < 1024; i++) begin
+      if (!t.present[i] || t.is_leaf_input(i))
+        continue;
+      for (int k = 0; k < 2; k++) begin
+        child = k ? t.input_record[i].child1 : t.input_record[i].child0;
+        covered[i][t.is_leaf_input(child) ? slice(child) : 4] = 1;
+      end
+    end
+  endfunction
+
+  // Child leaves with the chosen node's first, its stray, the other strays, then the internal
+  // records, so that every bottom node has counted three increments before it is loaded
+  function automatic void stray_order(treelet_c t, int first);
+    int leaves[$];
+    int strays[$];
+    int internal[$];
+    int parent;
+    for (int i = 0; i < 1024; i++) begin
+      if (!t.present[i])
+        continue;
+      if (!t.is_leaf_input(i)) begin
+        internal.push_back(i);
+        continue;
+      end
+      parent = t.input_record[i].parent;
+      if (t.input_record[parent].child0 != 10'(i) && t.input_record[parent].child1 != 10'(i))
+        strays.push_back(i);
+      else if (parent == first)
+        leaves.push_front(i);
+      else
+        leaves.push_back(i);
+    end
+    for (int k = 0; k < strays.size(); k++) begin
+      if (t.input_record[strays[k]].parent == 10'(first)) begin
+        parent = strays[k];
+        strays.delete(k);
+        strays.push_front(parent);
+        break;
+      end
+    end
+    foreach (leaves[k])
+      t.queue_record(leaves[k]);
+    foreach (strays[k])
+      t.queue_record(strays[k], (k == 1) ? 30 : 0);
+    foreach (internal[k])
+      t.queue_record(internal[k], (k == 0) ? 40 : 0);
+  endfunction
+
+  task automatic test_nodes();
+    bit covered[1024][5];
+    treelet_c list[$];
+    treelet_c t;
+    int bottom[$];
+    int slice_a[$];
+    int slice_b[$];
+    int upper[$];
+    int need[$];
+    int first[8];
+    int missing;
+
+    // Every node as parent of a leaf from each slice and of an internal node. Address groups of
+    // 32 take turns at the roles, so every index is a bottom node with leaves from slices 0 and 1,
+    // one with leaves from slices 2 and 3, and twice an upper node.
+    foreach (covered[i, s])
+      covered[i][s] = 0;
+    for (int k = 0; k < 8; k++) begin
+      bottom.delete();
+      slice_a.delete();
+      slice_b.delete();
+      upper.delete();
+      for (int i = 1; i < 1024; i++) begin
+        case ((k - i / 128 + 8) % 8)
+          0: begin
+            bottom.push_back(i);
+            slice_a.push_back(0);
+            slice_b.push_back(1);
+          end
+          3: begin
+            bottom.push_back(i);
+            slice_a.push_back(2);
+            slice_b.push_back(3);
+          end
+          1, 5: upper.push_back(i);
+          default: ;
+        endcase
+      end
+      t = finish_build(joined_tree($sformatf("nodes: increment sources, set %0d", k), bottom, slice_a, slice_b, 0, upper), k % 4);
+      increment_sources(t, covered);
+      list.push_back(t);
+    end
+
+    // Patches for the pairs that the sets missed
+    for (int round = 0; round < 4; round++) begin
+      bottom.delete();
+      slice_a.delete();
+      slice_b.delete();
+      upper.delete();
+      for (int i = 1; i < 1024; i++) begin
+        need.delete();
+        for (int s = 0; s < 4; s++)
+          if (!covered[i][s])
+            need.push_back(s);
+        if (need.size() > 0) begin
+          bottom.push_back(i);
+          slice_a.push_back(need[0]);
+          slice_b.push_back((need.size() > 1) ? need[1] : (need[0] + 1) % 4);
+        end else if (!covered[i][4]) begin
+          upper.push_back(i);
+        end
+      end
+      if (bottom.size() + upper.size() == 0)
+        break;
+      for (int i = 1; i < 1024 && bottom.size() < upper.size() + 2; i++) begin
+        bit taken;
+        taken = 0;
+        foreach (bottom[k])
+          taken |= bottom[k] == i;
+        foreach (upper[k])
+          taken |= upper[k] == i;
+        if (!taken) begin
+          bottom.push_back(i);
+          slice_a.push_back((i + 1) % 4);
+          slice_b.push_back((i + 2) % 4);
+        end
+      end
+      t = finish_build(joined_tree($sformatf("nodes: increment sources, patch %0d", round), bottom, slice_a, slice_b, 0, upper), 3);
+      increment_sources(t, covered);
+      list.push_back(t);
+    end
+
+    // Root with leaf children
+    for (int s = 0; s < 4; s += 2) begin
+      bottom = '{0};
+      slice_a = '{s};
+      slice_b = '{s + 1};
+      upper.delete();
+      t = finish_build(joined_tree($sformatf("nodes: root with leaves from slices %0d and %0d", s, s + 1), bottom, slice_a, slice_b, 0, upper), 0);
+      increment_sources(t, covered);
+      list.push_back(t);
+    end
+
+    missing = 0;
+    foreach (covered[i, s])
+      if (!covered[i][s])
+        missing++;
+    $display("NODE SWEEP %0d treelets, %0d of 5120 node and source pairs covered", list.size(), 5120 - missing);
+    if (missing > 0)
+      fail($sformatf("generator: %0d node and source pairs never covered", missing));
+    foreach (list[k]) begin
+      if (!list[k].complete)
+        fail($sformatf("generator: treelet %s never completes", list[k].name));
+      start_treelet(list[k]);
+      wait_end(list[k], 8000);
+    end
+    check_status(list[$]);
+
+    // A count past 2 at every node. The first stray of each set goes to a node whose address is
+    // 0x55 or 0xaa, a different slice each time, so STATUS shows every bit of the index both ways.
+    list.delete();
+    for (int k = 0; k < 8; k++)
+      first[k] = 4 * ((k < 4) ? 'h55 : 'haa) + k % 4;
+    for (int k = 0; k < 8; k++) begin
+      bottom = '{first[k]};
+      slice_a = '{(first[k] + 1) % 4};
+      slice_b = '{(first[k] + 2) % 4};
+      upper.delete();
+      for (int i = 1; i < 1024; i++) begin
+        bit designated;
+        designated = 0;
+        foreach (first[j])
+          designated |= first[j] == i;
+        if (!designated && i / 128 == k) begin
+          bottom.push_back(i);
+          slice_a.push_back((i + 1) % 4);
+          slice_b.push_back((i + 2) % 4);
+        end
+      end
+      t = joined_tree($sformatf("nodes: three increments before the record, set %0d", k), bottom, slice_a, slice_b, 1, upper);
+      t.evaluate();
+      stray_order(t, first[k]);
+      t.expect_over = 1;
+      t.expect_index = first[k];
+      list.push_back(t);
+    end
+    bottom = '{0};
+    slice_a = '{1};
+    slice_b = '{2};
+    t = joined_tree("nodes: three increments before the root's record", bottom, slice_a, slice_b, 1, upper);
+    t.evaluate();
+    stray_order(t, 0);
+    t.expect_over = 1;
+    t.expect_index = 0;
+    list.push_back(t);
+    foreach (list[k]) begin
+      if (!list[k].complete)
+        fail($sformatf("generator: treelet %s never completes", list[k].name));
+      run_treelet(list[k], 1, 8000);
+    end
+  endtask
+
   task automatic test_boundary();
     treelet_c list[$];
     treelet_c t;
@@ -2177,6 +2380,7 @@ module rfu_tb;
       "resets": test_resets();
       "errors": test_errors();
       "boundary": test_boundary();
+      "nodes": test_nodes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -380,6 +380,83 @@ package rfu_tb_tree_pkg;
     return t;
   endfunction
 
+  // Bottom nodes with two leaf children each, from the slices given, and one stray leaf each when
+  // asked, which names the bottom node as parent without being its child. Upper nodes join the
+  // subtrees two by two, first from the list given and then from the unused indices, and node 0
+  // makes the last join. A bottom node whose leaf slices have run dry is left out, and so is every
+  // unused index. Node 0 may be a bottom node only on its own.
+  function automatic treelet_c joined_tree(string name, int bottom[$], int slice_a[$], int slice_b[$],
+                                           bit strays, int upper[$]);
+    treelet_c t;
+    bit used[1024];
+    int pool[4][$];
+    int subtrees[$];
+    int spare[$];
+    int stray_slice;
+    int a;
+    int b;
+    int s;
+    int n;
+    t = new(name);
+    foreach (used[i])
+      used[i] = 0;
+    used[0] = 1;
+    foreach (bottom[k])
+      used[bottom[k]] = 1;
+    foreach (upper[k])
+      used[upper[k]] = 1;
+    for (int i = 1; i < 1024; i++)
+      if (!used[i])
+        pool[i % 4].push_back(i);
+    for (int q = 0; q < 4; q++)
+      shuffle(pool[q]);
+
+    // Bottom nodes and their leaves
+    stray_slice = 0;
+    foreach (bottom[k]) begin
+      n = bottom[k];
+      if (pool[slice_a[k]].size() == 0 || pool[slice_b[k]].size() < ((slice_a[k] == slice_b[k]) ? 2 : 1))
+        continue;
+      a = pool[slice_a[k]].pop_front();
+      b = pool[slice_b[k]].pop_front();
+      t.add_leaf(a, n, random_box());
+      t.add_leaf(b, n, random_box());
+      t.add_internal(n, 0, a, b);
+      if (strays) begin
+        for (int tries = 0; tries < 4 && pool[stray_slice].size() == 0; tries++)
+          stray_slice = (stray_slice + 1) % 4;
+        if (pool[stray_slice].size() > 0)
+          t.add_leaf(pool[stray_slice].pop_front(), n, random_box());
+        stray_slice = (stray_slice + 1) % 4;
+      end
+      subtrees.push_back(n);
+    end
+    if (subtrees.size() == 1 && subtrees[0] == 0)
+      return t;
+
+    // Upper nodes, root last
+    foreach (upper[k])
+      spare.push_back(upper[k]);
+    for (int q = 0; q < 4; q++)
+      foreach (pool[q][k])
+        spare.push_back(pool[q][k]);
+    while (subtrees.size() > 2 && spare.size() > 0) begin
+      n = spare.pop_front();
+      a = subtrees.pop_front();
+      b = subtrees.pop_front();
+      t.add_internal(n, 0, a, b);
+      t.input_record[a].parent = 10'(n);
+      t.input_record[b].parent = 10'(n);
+      subtrees.push_back(n);
+    end
+    if (subtrees.size() == 2) begin
+      t.add_internal(0, 0, subtrees[0], subtrees[1]);
+      t.input_record[subtrees[0]].parent = 0;
+      t.input_record[subtrees[1]].parent = 0;
+    end
+    return t;
+  endfunction
+
   // Numbering
 
   // Random numbering
