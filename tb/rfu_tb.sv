@@ -1430,6 +1430,82 @@ module rfu_tb;
       fail($sformatf("worst balanced treelet took %0d cycles from first record in to last record out (limit 2500)", worst));
   endtask
 
+  // Flat, thin and special boxes, each as a leaf in every slice and as the box of a node in every
+  // slice, so that every slice's area unit sees each case
+  function automatic treelet_c special_slices(string name);
+    box_t kinds[$];
+    bit shift_x[$];
+    int next[4];
+    int level[$];
+    int joined[$];
+    treelet_c t;
+    int p;
+    int a;
+    int c;
+    kinds.push_back(grid_box(0, 0, 0, 4, 4, 4));
+    kinds.push_back(grid_box(0, 0, 0, 4, 8, 12));
+    kinds.push_back(grid_box(0, 0, 0, 4, 4, 0));
+    kinds.push_back(grid_box(0, 0, 0, 4, 0, 4));
+    kinds.push_back(grid_box(0, 0, 0, 0, 4, 4));
+    kinds.push_back(grid_box(0, 0, 0, 1, 0, 2));
+    kinds.push_back(grid_box(0, 0, 0, 1, 2, 0));
+    kinds.push_back(grid_box(0, 0, 0, 0, 1, 3));
+    kinds.push_back(grid_box(0, 0, 0, 4000, 0, 1));
+    kinds.push_back(grid_box(0, 0, 0, 1, 4000, 0));
+    kinds.push_back(grid_box(0, 0, 0, 4, 0, 0));
+    kinds.push_back(grid_box(0, 0, 0, 0, 4, 0));
+    kinds.push_back(grid_box(0, 0, 0, 0, 0, 4));
+    kinds.push_back(grid_box(4, 4, 4, 4, 4, 4));
+    // 1e30 by 0 by 1e-30, 1e-20 by 3e-20 by 0, 1.001 by 1 by 1
+    kinds.push_back({32'h0da2_4260, 32'h0000_0000, 32'h7149_f2ca, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000});
+    kinds.push_back({32'h0000_0000, 32'h1f0d_abfe, 32'h1e3c_e508, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000});
+    kinds.push_back({32'h3f80_0000, 32'h3f80_0000, 32'h3f80_20c5, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000});
+    // Inverted on x, NaN in min y, infinite max x
+    kinds.push_back(grid_box(4, 0, 0, 0, 4, 4));
+    kinds.push_back({32'h3f80_0000, 32'h3f80_0000, 32'h3f80_0000, 32'h0000_0000, 32'h7fc0_0000, 32'h0000_0000});
+    kinds.push_back({32'h3f80_0000, 32'h3f80_0000, 32'h7f80_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000});
+    t = new(name);
+    for (int s = 0; s < 4; s++)
+      next[s] = (s == 0) ? 4 : s;
+    foreach (kinds[k]) begin
+      for (int s = 0; s < 4; s++) begin
+        p = next[s];
+        next[s] += 4;
+        a = next[(s + 1) % 4];
+        next[(s + 1) % 4] += 4;
+        c = next[(s + 2) % 4];
+        next[(s + 2) % 4] += 4;
+        // Both children carry the box, so their union is the same case again
+        t.add_leaf(a, p, kinds[k]);
+        t.add_leaf(c, p, kinds[k]);
+        t.add_internal(p, 0, a, c);
+        level.push_back(p);
+      end
+    end
+
+    // Join the nodes two by two, node 0 last
+    while (level.size() > 2) begin
+      joined.delete();
+      while (level.size() >= 2) begin
+        p = next[level.size() % 4];
+        next[level.size() % 4] += 4;
+        a = level.pop_front();
+        c = level.pop_front();
+        t.add_internal(p, 0, a, c);
+        t.input_record[a].parent = 10'(p);
+        t.input_record[c].parent = 10'(p);
+        joined.push_back(p);
+      end
+      foreach (level[k])
+        joined.push_back(level[k]);
+      level = joined;
+    end
+    t.add_internal(0, 0, level[0], level[1]);
+    t.input_record[level[0]].parent = 0;
+    t.input_record[level[1]].parent = 0;
+    return t;
+  endfunction
+
   task automatic test_random();
     int leaves[$];
     treelet_c t;
@@ -1447,6 +1523,7 @@ module rfu_tb;
       run_treelet(t);
     end
     ready_mode = 0;
+    run_treelet(finish_build(special_slices("random: flat, thin and special boxes in every slice"), 3));
   endtask
 
   task automatic test_rotations();
