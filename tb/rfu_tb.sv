@@ -169,8 +169,11 @@ module rfu_tb;
   int reset_edges = 0;
   longint last_activity = 0;
 
-  // Edges since rst_n rose
+  // Edges since rst_n rose, and the first edge at which the unit takes a transfer. In test mode
+  // the pins drive the resets without the synchronizers.
   int release_edges = 0;
+  int main_reset_end = 3;
+  int ring_reset_end = 3;
   bit [15:0] start_edges = 0;
   event treelet_end;
 
@@ -550,7 +553,7 @@ module rfu_tb;
       last_done = 0;
       release_edges = 0;
       start_edges = 0;
-    end else if (release_edges < 3) begin
+    end else if (release_edges < main_reset_end) begin
       // Reset still held inside the unit
       reset_edges = 0;
       release_edges++;
@@ -867,7 +870,7 @@ module rfu_tb;
   // Previous packet against the output
   function automatic void ring_check(packet_t p, kind_t kind, int tag, int sampled_edge, bit reset_now,
                                      bit main_reset_then, realtime t, packet_t o);
-    if (sampled_edge < 3) begin
+    if (sampled_edge < ring_reset_end) begin
       if (o.valid && sampled_edge == 0)
         fail($sformatf("ring_out_valid high after a ring cycle in reset: %s", packet_text(o)));
       else if (o.valid)
@@ -1266,10 +1269,11 @@ module rfu_tb;
     for (int k = 1; k <= 3; k++) begin
       if (!probe_sampled[k])
         fail($sformatf("bench: no probe packet sampled at ring_clk edge %0d after ring_rst_n rose", k));
-      else if (k < 3 && probe_out[k])
+      else if (k < ring_reset_end && probe_out[k])
         fail($sformatf("probe packet sampled at ring_clk edge %0d after ring_rst_n rose came out", k));
-      else if (k == 3 && !probe_out[k])
-        fail("probe packet sampled at ring_clk edge 3 after ring_rst_n rose was not taken");
+      else if (k >= ring_reset_end && !probe_out[k])
+        fail($sformatf("probe packet sampled at ring_clk edge %0d after ring_rst_n rose was not taken%s", k,
+                       test_mode ? " in test mode" : ""));
     end
   endtask
 
@@ -1976,6 +1980,36 @@ module rfu_tb;
       t = rotation_tree(15, '{0, 1, 2, 3}, $sformatf("resets: ring reset %0.1f ns into a CONFIG crossing", 2.0 * step + 0.13));
       run_treelet(finish_build(t, 3));
     end
+
+    // Test mode: both resets end with their pins, so the ring takes a packet at the first
+    // ring_clk edge and tl_start is accepted at the second clk edge
+    wait_idle();
+    test_mode = 1;
+    main_reset_end = 1;
+    ring_reset_end = 1;
+    release_at = release_slot($realtime + 41.0);
+    delay_until(release_at - 41.0);
+    assert_main_reset();
+    assert_ring_reset();
+    #(41.0);
+    release_main_reset();
+    release_ring_reset();
+    after = finish_build(numbered(random_tree(10, 0, 0, ""), "resets: tl_start in the second cycle after both resets in test mode"), 3);
+    after.number = ++treelet_count;
+    prepared = after;
+    start_at_release_edge(2);
+    mid_cycle();
+    if (!after.started) begin
+      fail("tl_start at rising edge 2 after rst_n rose in test mode was not accepted");
+      retry_start(after);
+    end
+    load_driver(after);
+    check_ring_release();
+    wait_end(after);
+    check_status(after);
+    test_mode = 0;
+    main_reset_end = 3;
+    ring_reset_end = 3;
   endtask
 
   task automatic test_errors();
