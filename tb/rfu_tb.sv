@@ -2379,6 +2379,26 @@ module rfu_tb;
         fail($sformatf("generator: treelet %s never completes", list[k].name));
       run_treelet(list[k], 1, 8000);
     end
+
+    // Two landings for one node in one cycle, on a count of 1
+    list.delete();
+    for (int k = 0; k < 7; k++) begin
+      bottom.delete();
+      for (int i = 1 + k; i < 1024; i += 7)
+        bottom.push_back(i);
+      t = paired_tree($sformatf("nodes: two landings in one cycle on a count of 1, set %0d", k), bottom);
+      foreach (bottom[j])
+        if (!t.present[bottom[j]] || t.is_leaf_input(bottom[j]))
+          fail($sformatf("generator: node %0d left out of %s", bottom[j], t.name));
+      t.expect_over = 1;
+      t.expect_index = bottom[0];
+      list.push_back(t);
+    end
+    foreach (list[k]) begin
+      if (!list[k].complete)
+        fail($sformatf("generator: treelet %s never completes", list[k].name));
+      run_treelet(list[k], 1, 8000);
+    end
   endtask
 
   task automatic test_boundary();

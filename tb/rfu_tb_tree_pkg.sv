@@ -440,6 +440,15 @@ package rfu_tb_tree_pkg;
     for (int q = 0; q < 4; q++)
       foreach (pool[q][k])
         spare.push_back(pool[q][k]);
+    join_subtrees(t, subtrees, spare);
+    return t;
+  endfunction
+
+  // Upper nodes from the spare indices join the subtrees two by two, and node 0 makes the last join
+  function automatic void join_subtrees(treelet_c t, int subtrees[$], int spare[$]);
+    int a;
+    int b;
+    int n;
     while (subtrees.size() > 2 && spare.size() > 0) begin
       n = spare.pop_front();
       a = subtrees.pop_front();
@@ -454,6 +463,92 @@ package rfu_tb_tree_pkg;
       t.input_record[subtrees[0]].parent = 0;
       t.input_record[subtrees[1]].parent = 0;
     end
+  endfunction
+
+  // Each target node gets a leaf child c0 and two stray leaves, the first in c0's slice and the
+  // second in another. An upper node's record for c0's slice follows c0 by four cycles, so its
+  // link op meets c0's LEAF at the link queue, which has to hold it for a cycle. The first stray
+  // then waits behind it and lands in the same cycle as the second, as a pair on a count of 1. The
+  // other child, then the targets and the other upper nodes come last.
+  function automatic treelet_c paired_tree(string name, int target[$]);
+    treelet_c t;
+    bit used[1024];
+    int pool[4][$];
+    int spare[$];
+    int helpers[4][$];
+    int c0[$];
+    int c1[$];
+    int first[$];
+    int second[$];
+    int a;
+    int b;
+    int any;
+    t = new(name);
+    foreach (used[i])
+      used[i] = 0;
+    used[0] = 1;
+    foreach (target[k])
+      used[target[k]] = 1;
+    for (int i = 1; i < 1024; i++)
+      if (!used[i])
+        pool[i % 4].push_back(i);
+    for (int q = 0; q < 4; q++)
+      shuffle(pool[q]);
+    any = 0;
+    foreach (target[k]) begin
+      a = k % 4;
+      b = (a + 1 + (k / 4) % 3) % 4;
+      for (int tries = 0; tries < 4 && pool[any].size() == 0; tries++)
+        any = (any + 1) % 4;
+      if (pool[a].size() < 2 || pool[b].size() == 0 || pool[any].size() == 0 || (any == b && pool[b].size() < 2))
+        break;
+      c0.push_back(pool[a].pop_front());
+      first.push_back(pool[a].pop_front());
+      second.push_back(pool[b].pop_front());
+      c1.push_back(pool[any].pop_front());
+      any = (any + 1) % 4;
+      t.add_internal(target[k], 0, c0[k], c1[k]);
+      t.add_leaf(c0[k], target[k], random_box());
+      t.add_leaf(c1[k], target[k], random_box());
+      t.add_leaf(first[k], target[k], random_box());
+      t.add_leaf(second[k], target[k], random_box());
+    end
+    for (int q = 0; q < 4; q++)
+      foreach (pool[q][k])
+        spare.push_back(pool[q][k]);
+    begin
+      int subtrees[$];
+      foreach (c0[k])
+        subtrees.push_back(target[k]);
+      join_subtrees(t, subtrees, spare);
+    end
+    for (int i = 0; i < 1024; i++) begin
+      bit is_target;
+      is_target = 0;
+      foreach (target[k])
+        is_target |= target[k] == i;
+      if (t.present[i] && !t.is_leaf_input(i) && !is_target)
+        helpers[i % 4].push_back(i);
+    end
+    t.evaluate();
+
+    // Pairs
+    foreach (c0[k]) begin
+      t.queue_record(c0[k], (k == 0) ? 0 : 3);
+      t.queue_record(first[k]);
+      t.queue_record(second[k]);
+      if (helpers[k % 4].size() > 0)
+        t.queue_record(helpers[k % 4].pop_front(), 1);
+    end
+
+    // The rest
+    foreach (c1[k])
+      t.queue_record(c1[k]);
+    foreach (c0[k])
+      t.queue_record(target[k], (k == 0) ? 40 : 0);
+    for (int q = 0; q < 4; q++)
+      foreach (helpers[q][k])
+        t.queue_record(helpers[q][k]);
     return t;
   endfunction
 
