@@ -270,3 +270,8 @@ four in the evaluator, three on ``clk`` in the top and one on ``ring_clk``.
 Chain lengths are given in the integration notes. ``test_mode`` high holds
 every clock gate open during capture and keeps the reset synchronizers
 controlled from ``rst_n`` and ``ring_rst_n``.
+The synchronizer stages are then bypassed, so the main reset ends at the first
+rising edge of ``clk`` after ``rst_n`` rises (the reset register alone) and a
+``tl_start`` is accepted from the second. The ring reset ends with
+``ring_rst_n`` itself, and a ring packet is taken from the first rising edge
+of ``ring_clk`` after it rises.

@@ -299,5 +299,5 @@ workload of balanced treelets in three input orders, which prints the worst
 trees, rotations at every upper node, heavy bank conflicts, the latency
 bounds, a chain-shaped tree, output back-pressure, ring traffic, resets,
 errors with abort, back-to-back treelets at the boundary, and a node sweep in
-which every node counts a landing from each increment source and a landing
-past a count of 2.
+which every node counts a landing from each increment source, a landing past a
+count of 2, and two landings in one cycle on a count of 1.

@@ -26,9 +26,9 @@ estimate. "Placement" means after detailed placement with an ideal clock.
 | hold at FF | 8 ps uncertainty | slice -9.3 ps, evaluator -5.5 ps before any hold repair | placement |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,416** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles` |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 34 of 40 | top-level bench, latency run |
-| testbench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
+| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench` |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 80% (16 of 20): **not met** | `signoff run --only mutants`, commits 9779d12 and 70f1c1f |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `signoff run --only mutants`, commit 5fb03be |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,478 synthesized, 40,289 placed | synthesis and placement |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 64,605 synthesized (56,820 without buffers): over the limit, under 1.5 times | synthesis |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 26,492 synthesized with the partitions as black boxes, 32,136 placed: over the limit | top synthesis and placement |
@@ -83,7 +83,9 @@ The design is not signed off. The open work, in the order it will be done:
   keep the latency table.
 - **Evaluator size.** 64,605 synthesized cells against 38,000. The two area
   units are about 23,000 of them.
-- **Mutants.** 8 survivors in `tb/pending` need directed tests.
+- **Mutants.** The six survivors are listed in `tb/pending` with the reason
+  each one stays. One of them needs the specification to say whether a
+  treelet that ends just before a main reset shows in STATUS.
 - **Top level.** The top is placed on the partitions' placed views. Its
   worst path takes a slice's record across the die to the east output flop
   (-664.8 ps), which needs a record stage in the south and north channels
@@ -93,5 +95,5 @@ The design is not signed off. The open work, in the order it will be done:
   through every chain and the four-state reset simulation are not written yet.
 
 `tb/pending` lists every item that a check run by CI fails, with its
-figure. No whole `signoff run` has been made yet, so `signoff/pending` does
+figure, and every surviving mutant with the reason it stays. No whole `signoff run` has been made yet, so `signoff/pending` does
 not exist; the misses above are measured by the flow's own reports.
