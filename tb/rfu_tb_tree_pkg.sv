@@ -513,9 +513,11 @@ package rfu_tb_tree_pkg;
       t.add_leaf(first[k], target[k], random_box());
       t.add_leaf(second[k], target[k], random_box());
     end
-    for (int q = 0; q < 4; q++)
-      foreach (pool[q][k])
-        spare.push_back(pool[q][k]);
+    // Spares taken from the slices in turn, so every slice has upper nodes to send early
+    while (pool[0].size() + pool[1].size() + pool[2].size() + pool[3].size() > 0)
+      for (int q = 0; q < 4; q++)
+        if (pool[q].size() > 0)
+          spare.push_back(pool[q].pop_front());
     begin
       int subtrees[$];
       foreach (c0[k])
