@@ -28,7 +28,7 @@ estimate. "Placement" means after detailed placement with an ideal clock.
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 34 of 40 | top-level bench, latency run |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench` |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `signoff run --only mutants`, commit 5fb03be |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `signoff run --only mutants`, commit c565404 |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,478 synthesized, 40,289 placed | synthesis and placement |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 64,605 synthesized (56,820 without buffers): over the limit, under 1.5 times | synthesis |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 26,492 synthesized with the partitions as black boxes, 32,136 placed: over the limit | top synthesis and placement |
