@@ -169,8 +169,11 @@ module rfu_tb;
   int reset_edges = 0;
   longint last_activity = 0;
 
-  // Edges since rst_n rose
+  // Edges since rst_n rose, and the first edge at which the unit takes a transfer. In test mode
+  // the pins drive the resets without the synchronizers.
   int release_edges = 0;
+  int main_reset_end = 3;
+  int ring_reset_end = 3;
   bit [15:0] start_edges = 0;
   event treelet_end;
 
@@ -550,7 +553,7 @@ module rfu_tb;
       last_done = 0;
       release_edges = 0;
       start_edges = 0;
-    end else if (release_edges < 3) begin
+    end else if (release_edges < main_reset_end) begin
       // Reset still held inside the unit
       reset_edges = 0;
       release_edges++;
@@ -867,7 +870,7 @@ module rfu_tb;
   // Previous packet against the output
   function automatic void ring_check(packet_t p, kind_t kind, int tag, int sampled_edge, bit reset_now,
                                      bit main_reset_then, realtime t, packet_t o);
-    if (sampled_edge < 3) begin
+    if (sampled_edge < ring_reset_end) begin
       if (o.valid && sampled_edge == 0)
         fail($sformatf("ring_out_valid high after a ring cycle in reset: %s", packet_text(o)));
       else if (o.valid)
@@ -1266,10 +1269,11 @@ module rfu_tb;
     for (int k = 1; k <= 3; k++) begin
       if (!probe_sampled[k])
         fail($sformatf("bench: no probe packet sampled at ring_clk edge %0d after ring_rst_n rose", k));
-      else if (k < 3 && probe_out[k])
+      else if (k < ring_reset_end && probe_out[k])
         fail($sformatf("probe packet sampled at ring_clk edge %0d after ring_rst_n rose came out", k));
-      else if (k == 3 && !probe_out[k])
-        fail("probe packet sampled at ring_clk edge 3 after ring_rst_n rose was not taken");
+      else if (k >= ring_reset_end && !probe_out[k])
+        fail($sformatf("probe packet sampled at ring_clk edge %0d after ring_rst_n rose was not taken%s", k,
+                       test_mode ? " in test mode" : ""));
     end
   endtask
 
@@ -1430,6 +1434,82 @@ module rfu_tb;
       fail($sformatf("worst balanced treelet took %0d cycles from first record in to last record out (limit 2500)", worst));
   endtask
 
+  // Flat, thin and special boxes, each as a leaf in every slice and as the box of a node in every
+  // slice, so that every slice's area unit sees each case
+  function automatic treelet_c special_slices(string name);
+    box_t kinds[$];
+    bit shift_x[$];
+    int next[4];
+    int level[$];
+    int joined[$];
+    treelet_c t;
+    int p;
+    int a;
+    int c;
+    kinds.push_back(grid_box(0, 0, 0, 4, 4, 4));
+    kinds.push_back(grid_box(0, 0, 0, 4, 8, 12));
+    kinds.push_back(grid_box(0, 0, 0, 4, 4, 0));
+    kinds.push_back(grid_box(0, 0, 0, 4, 0, 4));
+    kinds.push_back(grid_box(0, 0, 0, 0, 4, 4));
+    kinds.push_back(grid_box(0, 0, 0, 1, 0, 2));
+    kinds.push_back(grid_box(0, 0, 0, 1, 2, 0));
+    kinds.push_back(grid_box(0, 0, 0, 0, 1, 3));
+    kinds.push_back(grid_box(0, 0, 0, 4000, 0, 1));
+    kinds.push_back(grid_box(0, 0, 0, 1, 4000, 0));
+    kinds.push_back(grid_box(0, 0, 0, 4, 0, 0));
+    kinds.push_back(grid_box(0, 0, 0, 0, 4, 0));
+    kinds.push_back(grid_box(0, 0, 0, 0, 0, 4));
+    kinds.push_back(grid_box(4, 4, 4, 4, 4, 4));
+    // 1e30 by 0 by 1e-30, 1e-20 by 3e-20 by 0, 1.001 by 1 by 1
+    kinds.push_back({32'h0da2_4260, 32'h0000_0000, 32'h7149_f2ca, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000});
+    kinds.push_back({32'h0000_0000, 32'h1f0d_abfe, 32'h1e3c_e508, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000});
+    kinds.push_back({32'h3f80_0000, 32'h3f80_0000, 32'h3f80_20c5, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000});
+    // Inverted on x, NaN in min y, infinite max x
+    kinds.push_back(grid_box(4, 0, 0, 0, 4, 4));
+    kinds.push_back({32'h3f80_0000, 32'h3f80_0000, 32'h3f80_0000, 32'h0000_0000, 32'h7fc0_0000, 32'h0000_0000});
+    kinds.push_back({32'h3f80_0000, 32'h3f80_0000, 32'h7f80_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000});
+    t = new(name);
+    for (int s = 0; s < 4; s++)
+      next[s] = (s == 0) ? 4 : s;
+    foreach (kinds[k]) begin
+      for (int s = 0; s < 4; s++) begin
+        p = next[s];
+        next[s] += 4;
+        a = next[(s + 1) % 4];
+        next[(s + 1) % 4] += 4;
+        c = next[(s + 2) % 4];
+        next[(s + 2) % 4] += 4;
+        // Both children carry the box, so their union is the same case again
+        t.add_leaf(a, p, kinds[k]);
+        t.add_leaf(c, p, kinds[k]);
+        t.add_internal(p, 0, a, c);
+        level.push_back(p);
+      end
+    end
+
+    // Join the nodes two by two, node 0 last
+    while (level.size() > 2) begin
+      joined.delete();
+      while (level.size() >= 2) begin
+        p = next[level.size() % 4];
+        next[level.size() % 4] += 4;
+        a = level.pop_front();
+        c = level.pop_front();
+        t.add_internal(p, 0, a, c);
+        t.input_record[a].parent = 10'(p);
+        t.input_record[c].parent = 10'(p);
+        joined.push_back(p);
+      end
+      foreach (level[k])
+        joined.push_back(level[k]);
+      level = joined;
+    end
+    t.add_internal(0, 0, level[0], level[1]);
+    t.input_record[level[0]].parent = 0;
+    t.input_record[level[1]].parent = 0;
+    return t;
+  endfunction
+
   task automatic test_random();
     int leaves[$];
     treelet_c t;
@@ -1447,6 +1527,7 @@ module rfu_tb;
       run_treelet(t);
     end
     ready_mode = 0;
+    run_treelet(finish_build(special_slices("random: flat, thin and special boxes in every slice"), 3));
   endtask
 
   task automatic test_rotations();
@@ -1899,6 +1980,36 @@ module rfu_tb;
       t = rotation_tree(15, '{0, 1, 2, 3}, $sformatf("resets: ring reset %0.1f ns into a CONFIG crossing", 2.0 * step + 0.13));
       run_treelet(finish_build(t, 3));
     end
+
+    // Test mode: both resets end with their pins, so the ring takes a packet at the first
+    // ring_clk edge and tl_start is accepted at the second clk edge
+    wait_idle();
+    test_mode = 1;
+    main_reset_end = 1;
+    ring_reset_end = 1;
+    release_at = release_slot($realtime + 41.0);
+    delay_until(release_at - 41.0);
+    assert_main_reset();
+    assert_ring_reset();
+    #(41.0);
+    release_main_reset();
+    release_ring_reset();
+    after = finish_build(numbered(random_tree(10, 0, 0, ""), "resets: tl_start in the second cycle after both resets in test mode"), 3);
+    after.number = ++treelet_count;
+    prepared = after;
+    start_at_release_edge(2);
+    mid_cycle();
+    if (!after.started) begin
+      fail("tl_start at rising edge 2 after rst_n rose in test mode was not accepted");
+      retry_start(after);
+    end
+    load_driver(after);
+    check_ring_release();
+    wait_end(after);
+    check_status(after);
+    test_mode = 0;
+    main_reset_end = 3;
+    ring_reset_end = 3;
   endtask
 
   task automatic test_errors();
@@ -2067,6 +2178,229 @@ module rfu_tb;
     run_treelet(finish_build(t, 3));
   endtask
 
+  // Sources that reach each node's count: a leaf child in slice 0 to 3, or an internal child
+  function automatic void increment_sources(treelet_c t, ref bit covered[1024][5]);
+    int child;
+    for (int i = 0; i < 1024; i++) begin
+      if (!t.present[i] || t.is_leaf_input(i))
+        continue;
+      for (int k = 0; k < 2; k++) begin
+        child = k ? t.input_record[i].child1 : t.input_record[i].child0;
+        covered[i][t.is_leaf_input(child) ? slice(child) : 4] = 1;
+      end
+    end
+  endfunction
+
+  // Child leaves with the chosen node's first, its stray, the other strays, then the internal
+  // records, so that every bottom node has counted three increments before it is loaded
+  function automatic void stray_order(treelet_c t, int first);
+    int leaves[$];
+    int strays[$];
+    int internal[$];
+    int parent;
+    for (int i = 0; i < 1024; i++) begin
+      if (!t.present[i])
+        continue;
+      if (!t.is_leaf_input(i)) begin
+        internal.push_back(i);
+        continue;
+      end
+      parent = t.input_record[i].parent;
+      if (t.input_record[parent].child0 != 10'(i) && t.input_record[parent].child1 != 10'(i))
+        strays.push_back(i);
+      else if (parent == first)
+        leaves.push_front(i);
+      else
+        leaves.push_back(i);
+    end
+    for (int k = 0; k < strays.size(); k++) begin
+      if (t.input_record[strays[k]].parent == 10'(first)) begin
+        parent = strays[k];
+        strays.delete(k);
+        strays.push_front(parent);
+        break;
+      end
+    end
+    foreach (leaves[k])
+      t.queue_record(leaves[k]);
+    foreach (strays[k])
+      t.queue_record(strays[k], (k == 1) ? 30 : 0);
+    foreach (internal[k])
+      t.queue_record(internal[k], (k == 0) ? 40 : 0);
+  endfunction
+
+  task automatic test_nodes();
+    bit covered[1024][5];
+    treelet_c list[$];
+    treelet_c t;
+    int bottom[$];
+    int slice_a[$];
+    int slice_b[$];
+    int upper[$];
+    int need[$];
+    int first[8];
+    int missing;
+
+    // Every node as parent of a leaf from each slice and of an internal node. Address groups of
+    // 32 take turns at the roles, so every index is a bottom node with leaves from slices 0 and 1,
+    // one with leaves from slices 2 and 3, and twice an upper node.
+    foreach (covered[i, s])
+      covered[i][s] = 0;
+    for (int k = 0; k < 8; k++) begin
+      bottom.delete();
+      slice_a.delete();
+      slice_b.delete();
+      upper.delete();
+      for (int i = 1; i < 1024; i++) begin
+        case ((k - i / 128 + 8) % 8)
+          0: begin
+            bottom.push_back(i);
+            slice_a.push_back(0);
+            slice_b.push_back(1);
+          end
+          3: begin
+            bottom.push_back(i);
+            slice_a.push_back(2);
+            slice_b.push_back(3);
+          end
+          1, 5: upper.push_back(i);
+          default: ;
+        endcase
+      end
+      t = finish_build(joined_tree($sformatf("nodes: increment sources, set %0d", k), bottom, slice_a, slice_b, 0, upper), k % 4);
+      increment_sources(t, covered);
+      list.push_back(t);
+    end
+
+    // Patches for the pairs that the sets missed
+    for (int round = 0; round < 4; round++) begin
+      bottom.delete();
+      slice_a.delete();
+      slice_b.delete();
+      upper.delete();
+      for (int i = 1; i < 1024; i++) begin
+        need.delete();
+        for (int s = 0; s < 4; s++)
+          if (!covered[i][s])
+            need.push_back(s);
+        if (need.size() > 0) begin
+          bottom.push_back(i);
+          slice_a.push_back(need[0]);
+          slice_b.push_back((need.size() > 1) ? need[1] : (need[0] + 1) % 4);
+        end else if (!covered[i][4]) begin
+          upper.push_back(i);
+        end
+      end
+      if (bottom.size() + upper.size() == 0)
+        break;
+      for (int i = 1; i < 1024 && bottom.size() < upper.size() + 2; i++) begin
+        bit taken;
+        taken = 0;
+        foreach (bottom[k])
+          taken |= bottom[k] == i;
+        foreach (upper[k])
+          taken |= upper[k] == i;
+        if (!taken) begin
+          bottom.push_back(i);
+          slice_a.push_back((i + 1) % 4);
+          slice_b.push_back((i + 2) % 4);
+        end
+      end
+      t = finish_build(joined_tree($sformatf("nodes: increment sources, patch %0d", round), bottom, slice_a, slice_b, 0, upper), 3);
+      increment_sources(t, covered);
+      list.push_back(t);
+    end
+
+    // Root with leaf children
+    for (int s = 0; s < 4; s += 2) begin
+      bottom = '{0};
+      slice_a = '{s};
+      slice_b = '{s + 1};
+      upper.delete();
+      t = finish_build(joined_tree($sformatf("nodes: root with leaves from slices %0d and %0d", s, s + 1), bottom, slice_a, slice_b, 0, upper), 0);
+      increment_sources(t, covered);
+      list.push_back(t);
+    end
+
+    missing = 0;
+    foreach (covered[i, s])
+      if (!covered[i][s])
+        missing++;
+    $display("NODE SWEEP %0d treelets, %0d of 5120 node and source pairs covered", list.size(), 5120 - missing);
+    if (missing > 0)
+      fail($sformatf("generator: %0d node and source pairs never covered", missing));
+    foreach (list[k]) begin
+      if (!list[k].complete)
+        fail($sformatf("generator: treelet %s never completes", list[k].name));
+      start_treelet(list[k]);
+      wait_end(list[k], 8000);
+    end
+    check_status(list[$]);
+
+    // A count past 2 at every node. The first stray of each set goes to a node whose address is
+    // 0x55 or 0xaa, a different slice each time, so STATUS shows every bit of the index both ways.
+    list.delete();
+    for (int k = 0; k < 8; k++)
+      first[k] = 4 * ((k < 4) ? 'h55 : 'haa) + k % 4;
+    for (int k = 0; k < 8; k++) begin
+      bottom = '{first[k]};
+      slice_a = '{(first[k] + 1) % 4};
+      slice_b = '{(first[k] + 2) % 4};
+      upper.delete();
+      for (int i = 1; i < 1024; i++) begin
+        bit designated;
+        designated = 0;
+        foreach (first[j])
+          designated |= first[j] == i;
+        if (!designated && i / 128 == k) begin
+          bottom.push_back(i);
+          slice_a.push_back((i + 1) % 4);
+          slice_b.push_back((i + 2) % 4);
+        end
+      end
+      t = joined_tree($sformatf("nodes: three increments before the record, set %0d", k), bottom, slice_a, slice_b, 1, upper);
+      t.evaluate();
+      stray_order(t, first[k]);
+      t.expect_over = 1;
+      t.expect_index = first[k];
+      list.push_back(t);
+    end
+    bottom = '{0};
+    slice_a = '{1};
+    slice_b = '{2};
+    t = joined_tree("nodes: three increments before the root's record", bottom, slice_a, slice_b, 1, upper);
+    t.evaluate();
+    stray_order(t, 0);
+    t.expect_over = 1;
+    t.expect_index = 0;
+    list.push_back(t);
+    foreach (list[k]) begin
+      if (!list[k].complete)
+        fail($sformatf("generator: treelet %s never completes", list[k].name));
+      run_treelet(list[k], 1, 8000);
+    end
+
+    // Two landings for one node in one cycle, on a count of 1
+    list.delete();
+    for (int k = 0; k < 7; k++) begin
+      bottom.delete();
+      for (int i = 1 + k; i < 1024; i += 7)
+        bottom.push_back(i);
+      t = paired_tree($sformatf("nodes: two landings in one cycle on a count of 1, set %0d", k), bottom);
+      foreach (bottom[j])
+        if (!t.present[bottom[j]] || t.is_leaf_input(bottom[j]))
+          fail($sformatf("generator: node %0d left out of %s", bottom[j], t.name));
+      t.expect_over = 1;
+      t.expect_index = bottom[0];
+      list.push_back(t);
+    end
+    foreach (list[k]) begin
+      if (!list[k].complete)
+        fail($sformatf("generator: treelet %s never completes", list[k].name));
+      run_treelet(list[k], 1, 8000);
+    end
+  endtask
+
   task automatic test_boundary();
     treelet_c list[$];
     treelet_c t;
@@ -2177,6 +2511,7 @@ module rfu_tb;
       "resets": test_resets();
       "errors": test_errors();
       "boundary": test_boundary();
+      "nodes": test_nodes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

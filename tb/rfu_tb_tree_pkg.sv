@@ -380,6 +380,180 @@ package rfu_tb_tree_pkg;
     return t;
   endfunction
 
+  // Bottom nodes with two leaf children each, from the slices given, and one stray leaf each when
+  // asked, which names the bottom node as parent without being its child. Upper nodes join the
+  // subtrees two by two, first from the list given and then from the unused indices, and node 0
+  // makes the last join. A bottom node whose leaf slices have run dry is left out, and so is every
+  // unused index. Node 0 may be a bottom node only on its own.
+  function automatic treelet_c joined_tree(string name, int bottom[$], int slice_a[$], int slice_b[$],
+                                           bit strays, int upper[$]);
+    treelet_c t;
+    bit used[1024];
+    int pool[4][$];
+    int subtrees[$];
+    int spare[$];
+    int stray_slice;
+    int a;
+    int b;
+    int s;
+    int n;
+    t = new(name);
+    foreach (used[i])
+      used[i] = 0;
+    used[0] = 1;
+    foreach (bottom[k])
+      used[bottom[k]] = 1;
+    foreach (upper[k])
+      used[upper[k]] = 1;
+    for (int i = 1; i < 1024; i++)
+      if (!used[i])
+        pool[i % 4].push_back(i);
+    for (int q = 0; q < 4; q++)
+      shuffle(pool[q]);
+
+    // Bottom nodes and their leaves
+    stray_slice = 0;
+    foreach (bottom[k]) begin
+      n = bottom[k];
+      if (pool[slice_a[k]].size() == 0 || pool[slice_b[k]].size() < ((slice_a[k] == slice_b[k]) ? 2 : 1))
+        continue;
+      a = pool[slice_a[k]].pop_front();
+      b = pool[slice_b[k]].pop_front();
+      t.add_leaf(a, n, random_box());
+      t.add_leaf(b, n, random_box());
+      t.add_internal(n, 0, a, b);
+      if (strays) begin
+        for (int tries = 0; tries < 4 && pool[stray_slice].size() == 0; tries++)
+          stray_slice = (stray_slice + 1) % 4;
+        if (pool[stray_slice].size() > 0)
+          t.add_leaf(pool[stray_slice].pop_front(), n, random_box());
+        stray_slice = (stray_slice + 1) % 4;
+      end
+      subtrees.push_back(n);
+    end
+    if (subtrees.size() == 1 && subtrees[0] == 0)
+      return t;
+
+    // Upper nodes, root last
+    foreach (upper[k])
+      spare.push_back(upper[k]);
+    for (int q = 0; q < 4; q++)
+      foreach (pool[q][k])
+        spare.push_back(pool[q][k]);
+    join_subtrees(t, subtrees, spare);
+    return t;
+  endfunction
+
+  // Upper nodes from the spare indices join the subtrees two by two, and node 0 makes the last join
+  function automatic void join_subtrees(treelet_c t, int subtrees[$], int spare[$]);
+    int a;
+    int b;
+    int n;
+    while (subtrees.size() > 2 && spare.size() > 0) begin
+      n = spare.pop_front();
+      a = subtrees.pop_front();
+      b = subtrees.pop_front();
+      t.add_internal(n, 0, a, b);
+      t.input_record[a].parent = 10'(n);
+      t.input_record[b].parent = 10'(n);
+      subtrees.push_back(n);
+    end
+    if (subtrees.size() == 2) begin
+      t.add_internal(0, 0, subtrees[0], subtrees[1]);
+      t.input_record[subtrees[0]].parent = 0;
+      t.input_record[subtrees[1]].parent = 0;
+    end
+  endfunction
+
+  // Each target node gets a leaf child c0 and two stray leaves, the first in c0's slice and the
+  // second in another. An upper node's record for c0's slice follows c0 by four cycles, so its
+  // link op meets c0's LEAF at the link queue, which has to hold it for a cycle. The first stray
+  // then waits behind it and lands in the same cycle as the second, as a pair on a count of 1. The
+  // other child, then the targets and the other upper nodes come last.
+  function automatic treelet_c paired_tree(string name, int target[$]);
+    treelet_c t;
+    bit used[1024];
+    int pool[4][$];
+    int spare[$];
+    int helpers[4][$];
+    int c0[$];
+    int c1[$];
+    int first[$];
+    int second[$];
+    int a;
+    int b;
+    int any;
+    t = new(name);
+    foreach (used[i])
+      used[i] = 0;
+    used[0] = 1;
+    foreach (target[k])
+      used[target[k]] = 1;
+    for (int i = 1; i < 1024; i++)
+      if (!used[i])
+        pool[i % 4].push_back(i);
+    for (int q = 0; q < 4; q++)
+      shuffle(pool[q]);
+    any = 0;
+    foreach (target[k]) begin
+      a = k % 4;
+      b = (a + 1 + (k / 4) % 3) % 4;
+      for (int tries = 0; tries < 4 && pool[any].size() == 0; tries++)
+        any = (any + 1) % 4;
+      if (pool[a].size() < 2 || pool[b].size() == 0 || pool[any].size() == 0 || (any == b && pool[b].size() < 2))
+        break;
+      c0.push_back(pool[a].pop_front());
+      first.push_back(pool[a].pop_front());
+      second.push_back(pool[b].pop_front());
+      c1.push_back(pool[any].pop_front());
+      any = (any + 1) % 4;
+      t.add_internal(target[k], 0, c0[k], c1[k]);
+      t.add_leaf(c0[k], target[k], random_box());
+      t.add_leaf(c1[k], target[k], random_box());
+      t.add_leaf(first[k], target[k], random_box());
+      t.add_leaf(second[k], target[k], random_box());
+    end
+    // Spares taken from the slices in turn, so every slice has upper nodes to send early
+    while (pool[0].size() + pool[1].size() + pool[2].size() + pool[3].size() > 0)
+      for (int q = 0; q < 4; q++)
+        if (pool[q].size() > 0)
+          spare.push_back(pool[q].pop_front());
+    begin
+      int subtrees[$];
+      foreach (c0[k])
+        subtrees.push_back(target[k]);
+      join_subtrees(t, subtrees, spare);
+    end
+    for (int i = 0; i < 1024; i++) begin
+      bit is_target;
+      is_target = 0;
+      foreach (target[k])
+        is_target |= target[k] == i;
+      if (t.present[i] && !t.is_leaf_input(i) && !is_target)
+        helpers[i % 4].push_back(i);
+    end
+    t.evaluate();
+
+    // Pairs
+    foreach (c0[k]) begin
+      t.queue_record(c0[k], (k == 0) ? 0 : 3);
+      t.queue_record(first[k]);
+      t.queue_record(second[k]);
+      if (helpers[k % 4].size() > 0)
+        t.queue_record(helpers[k % 4].pop_front(), 1);
+    end
+
+    // The rest
+    foreach (c1[k])
+      t.queue_record(c1[k]);
+    foreach (c0[k])
+      t.queue_record(target[k], (k == 0) ? 40 : 0);
+    for (int q = 0; q < 4; q++)
+      foreach (helpers[q][k])
+        t.queue_record(helpers[q][k]);
+    return t;
+  endfunction
+
   // Numbering
 
   // Random numbering
