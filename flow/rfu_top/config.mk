@@ -31,3 +31,8 @@ export SCAN_CHAINS_RING = 15
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Clock tree. The hold margin covers placement estimates against extracted
+# wires and the partitions' hold, which flat timing reads a few ps worse.
+export CLOCK_PORT = clk
+export HOLD_MARGIN = 10
