@@ -20,12 +20,19 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
-# Hardened partitions; their views are added once they are routed
+# Hardened partitions by their views; the LEF and the Liberty models are
+# those that the top was placed and routed on
 [[macro]]
 name = "rfu_slice"
+lef = "build/rfu_slice/views/rfu_slice.lef"
+gds = "build/rfu_slice/final.gds"
+lib = { slow = "build/rfu_slice/views/rfu_slice_slow.lib", typical = "build/rfu_slice/views/rfu_slice_typical.lib", fast = "build/rfu_slice/views/rfu_slice_fast.lib" }
 
 [[macro]]
 name = "rfu_eval"
+lef = "build/rfu_eval/views/rfu_eval.lef"
+gds = "build/rfu_eval/final.gds"
+lib = { slow = "build/rfu_eval/views/rfu_eval_slow.lib", typical = "build/rfu_eval/views/rfu_eval_typical.lib", fast = "build/rfu_eval/views/rfu_eval_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -29,12 +29,17 @@ def fill(box, colour):
     image[height - y1:height - y0, x0:x1] = colour
 
 
-# Cells by kind, macros and hardened blocks in grey
+# Cells by kind, macros and hardened blocks in grey, clock tree in magenta;
+# fill is left out
 for instance in block.getInsts():
     master = instance.getMaster()
     name = master.getName()
+    if master.isFiller():
+        continue
     if master.isBlock():
         fill(instance.getBBox(), (150, 150, 150))
+    elif instance.getName().startswith(("clk", "clkbuf", "delaybuf")):
+        fill(instance.getBBox(), (200, 0, 200))
     elif name.startswith("TAPCELL"):
         fill(instance.getBBox(), (200, 200, 200))
     elif master.isSequential():

@@ -1,5 +1,6 @@
 # Stages of the top level, run from the repository root:
 #   make -f flow/rfu_top/stages.mk place
+#   make -f flow/rfu_top/stages.mk gds
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
@@ -32,11 +33,16 @@ SETUP_FILES := $(CONFIG_FILES) flow/scripts/top_setup.tcl
 VIEW_FILES := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef \
   build/$(level)/views/$(level)_slow.lib build/$(level)/views/$(level)_fast.lib)
 
-.PHONY: synth floorplan pdn place
+.PHONY: synth floorplan pdn place cts global_route detail_route final gds
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+global_route: $(BUILD_DIR)/global_route.odb
+detail_route: $(BUILD_DIR)/detail_route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # Synthesis by ORFS with the partitions' Yosys script, netlist only: the
 # partitions stay black boxes, so no database is linked here.
@@ -75,3 +81,59 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(SETUP_FILES) $(SDC_FILE) \
   flow/scripts/top_place.tcl flow/scripts/top_scan.tcl flow/scripts/report.tcl \
   flow/rfu_top/pins.tcl flow/common/pin_groups.tcl
 	$(call run_stage,place)
+
+# Clock trees, partition trunk and balance, post-tree repair
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(SETUP_FILES) $(SDC_FILE) \
+  flow/scripts/top_cts.tcl flow/scripts/top_report.tcl
+	$(call run_stage,cts)
+
+# Global route, antennas and hold on the routed estimate
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(SETUP_FILES) $(SDC_FILE) \
+  flow/scripts/top_global_route.tcl flow/scripts/top_report.tcl
+	$(call run_stage,global_route)
+
+# Detailed route; the router's markers stay in reports/detail_route_drc.rpt
+$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(SETUP_FILES) $(SDC_FILE) \
+  flow/scripts/top_detail_route.tcl
+	$(call run_stage,detail_route)
+
+# Fill, extraction, reports and IR drop
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb $(SETUP_FILES) $(SDC_FILE) \
+  flow/scripts/top_final.tcl flow/scripts/top_report.tcl
+	$(call run_stage,final)
+
+# GDS: the top's DEF streamed with the cells' and the partitions' GDS. A
+# partition without its routed GDS stops the stage; gds_trial merges
+# whatever exists and leaves the partitions empty.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PARTITION_GDS := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
+PARTITION_LEFS := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
+
+define stream
+	mkdir -p $(BUILD_DIR)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PARTITION_LEFS) \
+	  --reference-dir $(abspath $(BUILD_DIR)) > $(BUILD_DIR)/logs/$(2).log 2>&1
+	/usr/bin/time -f '$(2): %e s, peak %M kB' -o $(BUILD_DIR)/logs/$(2).time \
+	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" -rd out_file=$(1) \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/logs/$(2).log 2>&1 \
+	  || { grep -E 'ERROR|WARNING' $(BUILD_DIR)/logs/$(2).log | tail -20; exit 1; }
+	cat $(BUILD_DIR)/logs/$(2).time
+endef
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(PARTITION_LEFS) $(wildcard $(PARTITION_GDS))
+	@for gds in $(PARTITION_GDS); do \
+	  test -f $$gds || { echo "gds: $$gds does not exist; the partition must be routed and streamed first"; exit 1; }; \
+	done
+	$(call stream,$@,gds,$(PARTITION_GDS))
+
+empty :=
+space := $(empty) $(empty)
+.PHONY: gds_trial
+gds_trial: export GDS_ALLOW_EMPTY = ^($(subst $(space),|,$(PARTITIONS)))$$
+gds_trial: $(BUILD_DIR)/final.odb
+	$(call stream,$(BUILD_DIR)/trial.gds,gds_trial,$(wildcard $(PARTITION_GDS)))

@@ -1,0 +1,18 @@
+# Top detailed route on the global route's guides, M2 to M7
+
+set design $::env(BUILD_DIR)/global_route.odb
+source flow/scripts/top_setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set reports $build/reports
+file mkdir $reports
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports/detail_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+check_antennas -report_file $reports/detail_route_antennas.txt
+write_db $build/detail_route.odb

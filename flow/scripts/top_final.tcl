@@ -1,0 +1,45 @@
+# Top final database: fill, supply connections, extracted timing at both
+# corners and static IR drop on the top's grid
+
+set design $::env(BUILD_DIR)/detail_route.odb
+source flow/scripts/top_setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# Fill. No decap after routing, whose M1 shapes could break spacing to the
+# wires.
+filler_placement [get_lib_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}]
+global_connect
+check_placement -verbose
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Parasitics. The kit has one set of extraction rules, so both corners read
+# the same SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+
+set stage final
+source flow/scripts/top_report.tcl
+
+# Static IR drop at the slow corner, fed from the bumps over the M9
+# straps. Each partition's current is set from its budgeted power, which
+# its timing view does not carry.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[info exists ::env(POWER_MW_$master)]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(POWER_MW_$master) * 1e-3}] \
+      -corner slow
+  }
+}
+set_pdnsim_source_settings -bump_dx $::env(BUMP_PITCH) -bump_dy $::env(BUMP_PITCH) \
+  -bump_size $::env(BUMP_SIZE)
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -source_type BUMPS \
+    -voltage_file $reports/final_ir_$net.csv -error_file $reports/final_ir_$net.rpt
+}

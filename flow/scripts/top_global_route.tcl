@@ -1,0 +1,44 @@
+# Top global route: signals on M2 to M7 around and over the partitions,
+# whose abstracts block M1 to M6, then hold repair on the routed estimate
+
+set design $::env(BUILD_DIR)/cts.odb
+source flow/scripts/top_setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# The setup's 0.25 adjustment stands on every layer. Half of M2 and a third
+# of M3 taken away kept global routing in overflow repair for over five
+# minutes.
+set reports $build/reports
+file mkdir $reports
+global_route -guide_file $build/global_route.guide \
+  -congestion_report_file $reports/global_route_congestion.rpt \
+  -allow_congestion -verbose
+
+# Antennas. The kit's technology LEF has no antenna rules and its library
+# no diode, so there is nothing to repair, and the check only confirms it.
+check_antennas -report_file $reports/global_route_antennas.txt
+
+# Slew and capacitance left by setup repair's clones, then hold, on the
+# routed estimate with the test inputs free as at the tree. New buffers are
+# routed incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -guide_file $build/global_route.guide \
+  -congestion_report_file $reports/global_route_congestion.rpt
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+write_db $build/global_route.odb
+
+set stage global_route
+source flow/scripts/top_report.tcl
