@@ -10,3 +10,5 @@ t1-eval-synth2,e2c489a,rfu_eval,synthesis,,,,,,64605,8511,,"candidates formed at
 t4-slice-place,e2c489a,rfu_slice,placement,-191.9,-247.4,-9.3,,,40289,5101,46.3,"emitter spare slot; 4,197 flops"
 t3-eval-place,e2c489a,rfu_eval,placement,-367.7,-230.2,-5.5,,,73014,10058,50.8,"outline 112.0 x 182.5 um spanning both slice rows"
 t1-top-place,b294579,rfu_top,placement,-664.8,-800.0,-7.6,,,32136,4890,25.9,"die 471.7 x 205.7 um, channels 11.2 to 11.8 um, on placed partition views"
+t1-top-cts,90ab7ef,rfu_top,clock tree,-363.2,-572.0,10.0,,,37603,5599,29.7,"placed partition views; clk skew 222 ps (slow); 4,107 hold buffers; 16 unconstrained endpoints"
+t1-top-grt,90ab7ef,rfu_top,global route,,,,605859,,37603,5599,29.7,"probe at the setup's 0.25 adjustments, 21.5 min; overflow mostly over the partitions; not detail routed"

@@ -36,3 +36,9 @@ export PLACE_DENSITY = 0.55
 # wires and the partitions' hold, which flat timing reads a few ps worse.
 export CLOCK_PORT = clk
 export HOLD_MARGIN = 10
+
+# Supply bumps over the M9 straps for the flow's IR drop: 16 um pads on a
+# 21.6 um grid, the two rails alternating. Partition currents are set by
+# POWER_MW_<master> in mW once the partitions have power figures.
+export BUMP_PITCH = 21.6
+export BUMP_SIZE = 16
