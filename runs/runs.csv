@@ -36,3 +36,5 @@ t3-top-place,69191d8,rfu_top,placement,-653.1,-248.6,-8.5,,,30214,4737,25.1,"reg
 t4-top-place,eed1734,rfu_top,placement,-914.5,-372.1,-8.5,,,32420,5241,27.8,"issue and control on flops, input pointers, select copies; synthesis 22,020 cells; routability loop ran 30 passes, worst path commit_valid into inc_addr"
 t5-top-place,ccb749b,rfu_top,placement,-385.8,-45.6,-7.0,,,28635,4636,24.6,"leaf increments through two flops; synthesis 22,243 cells; worst path urgency counters into the output select copies"
 t6-top-place,3ce987e,rfu_top,placement,-375.8,-134.6,-8.0,,,30492,4895,26.0,"next select without out_ready, input ready and end without in_valid; synthesis 22,118 cells; routability loop 29 passes; worst path res_rotated into the lane box select"
+t1-top-cts,90ab7ef,rfu_top,clock tree,-363.2,-572.0,10.0,,,37603,5599,29.7,"placed partition views; clk skew 222 ps (slow); 4,107 hold buffers; 16 unconstrained endpoints"
+t1-top-grt,90ab7ef,rfu_top,global route,,,,605859,,37603,5599,29.7,"probe at the setup's 0.25 adjustments, 21.5 min; overflow mostly over the partitions; not detail routed"
