@@ -10,6 +10,11 @@ export SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
 export SETUP_REPAIR_TNS = 5
 
+# Setup repair stops after this many moves. On the evaluator at -300 ps one
+# clock-gate path held WNS for 3,600 moves at global route (40 minutes) while
+# TNS crept down by a fraction of a percent; the misses left are RTL work.
+export SETUP_REPAIR_ITERATIONS = 800
+
 # Delay cells, barred elsewhere as thin cells, serve hold repair alone. With
 # plain buffers the slice took 2,800 hold buffers, most on scan paths.
 export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*

@@ -114,7 +114,7 @@ estimate_parasitics -placement
 # Repair with the scan enables free, so the shift paths get hold repair too
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
-  -repair_tns $::env(SETUP_REPAIR_TNS) -verbose
+  -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]

@@ -26,7 +26,7 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
-  -repair_tns $::env(SETUP_REPAIR_TNS) -verbose
+  -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
