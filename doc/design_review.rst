@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it
 and who worked concrete cases through it. A second reading of the plan added
 cases 12 to 16. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Runs are the testbench's
+reason for none, and the test or run that covers it. Cases 17 and 18 came
+from the first routing runs and change the floorplan of the plan, so they
+were read in the same way. Runs are the testbench's
 ``+test=`` entries in ``design.json``.
 
 .. list-table::
@@ -146,3 +148,30 @@ reason for none, and the test or run that covers it. Runs are the testbench's
      - medium
      - Only link writes of leaves and of evaluations mark a node dirty.
      - Every run: each record must be a state the node had in this treelet.
+   * - 17
+     - Turned R90, the fakeram pins lie on M4 along a horizontal edge, and
+       detailed routing of the slice found no access point on any macro
+       (DRT-0073), with or without via-in-pin.
+     - high
+     - The three SRAMs of a slice stand upright, mirrored so that their pins
+       face the logic: the box-high SRAM along the west edge, box-low and
+       link in a second column behind a 12 um channel. The slice is
+       86.40 um tall so that the 84 um SRAM fits. This replaces the R90 row
+       of case 11.
+     - The floorplan check (orientation and pin side); the slice's detailed
+       route.
+   * - 18
+     - The top's first global route (old top RTL, placed partition views)
+       ended with 605,859 overflows, M2 at 88% and M3 at 80% of capacity.
+       About 1,900 nets cross the die east to west past the evaluator, where
+       only the north and south channels, 24 um together, carry horizontal
+       tracks: some 1,500 on M2, M4 and M6 before the top's own cells take
+       their share. Most are the evaluator's results and early union, which
+       leave on its north and south edges for both halves of the write
+       crossbar, and the records that cross to the far side.
+     - high
+     - Open. The results must reach each half of the write crossbar across
+       its own vertical channel, from the evaluator's side edges, which have
+       room for several thousand pins. That changes the ports between the
+       evaluator and the top.
+     - The top's global route with no overflow.
