@@ -206,13 +206,13 @@ Floorplan
 
    north: clk, rst_n, tl_*       ============ north channel, 12 um ============
    +-----------------------+ | +------+ | +-----------------------+
-   | S0  box SRAMs on top  | | |      | | |  box SRAMs on top  S1 |
-   | link SRAM at W corner | | | EVAL | | | link SRAM at E corner |
+   | S0 SRAMs at west edge | | |      | | | SRAMs at east edge S1 |
+   |                       | | | EVAL | | |                       |
    +-----------------------+ | |      | | +-----------------------+
    in_* ==== middle channel  | |      | |  middle channel ==== out_*
    +-----------------------+ | |      | | +-----------------------+
-   | link SRAM at W corner | | |      | | | link SRAM at E corner |
-   | S2  box SRAMs at foot | | |      | | |  box SRAMs at foot S3 |
+   |                       | | |      | | |                       |
+   | S2 SRAMs at west edge | | |      | | | SRAMs at east edge S3 |
    +-----------------------+ | +------+ | +-----------------------+
    south: ring_*, scan_*, ring_clk  ========= south channel, 12 um =========
 
@@ -224,10 +224,13 @@ use M2 to M6 and the top adds only M7, which runs north to south, so input
 records for S1 and S3 cross in the north channel and output records from S0
 and S2 in the south channel. The top's own cells sit in the channels.
 
-In each slice the two box SRAMs sit in one R90 row along the outer long edge,
-with their pins facing the logic, and the link SRAM sits in the outer corner
-next to the middle channel. Macro origins are snapped so that the turned M4
-pins lie on routing tracks.
+In each slice the three SRAMs stand upright along the outer short edge,
+mirrored so that their pins face the logic. The 84 um box-high SRAM fills
+that edge, and the box-low and link SRAMs stand in a second column behind a
+12 um channel of logic that reaches the box-high pins. Turned R90, the
+SRAMs' M4 pins would lie along a horizontal edge, where the router finds no
+access point. Macro origins are snapped so that the pins lie on routing
+tracks.
 
 The outlines are sized from the first synthesis to give 46% utilization in
 the slices and 52% in the evaluator, where utilization is standard-cell area
