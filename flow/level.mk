@@ -5,6 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 include flow/$(LEVEL)/config.mk
 include flow/common/route.mk
+include flow/common/sums.mk
 
 export LEVEL
 export BUILD_DIR := build/$(LEVEL)
@@ -43,7 +44,8 @@ final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
 # Synthesis by ORFS, with our own Yosys script
-$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(LEVEL_FILES) flow/scripts/synth.tcl
+$(BUILD_DIR)/synth.v: $(call input_sum,synth,$(VERILOG_FILES) $(SDC_FILE) $(LEVEL_FILES) \
+  flow/scripts/synth.tcl)
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	/usr/bin/time -f 'synth: %e s, peak %M kB' -o $(BUILD_DIR)/logs/synth.time \
@@ -56,44 +58,45 @@ $(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(LEVEL_FILES) flow/scripts/s
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # Outline, macros, pins, taps, scan flops
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(SETUP_FILES) $(SDC_FILES) \
-  flow/scripts/floorplan.tcl flow/scripts/scan_insert.tcl flow/$(LEVEL)/floorplan.tcl \
-  flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(call input_sum,floorplan,$(SETUP_FILES) \
+  $(SDC_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_insert.tcl flow/$(LEVEL)/floorplan.tcl \
+  flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl)
 	$(call run_stage,floorplan)
 
 # Power grid
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/scripts/pdn.tcl $(SETUP_FILES)
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb $(call input_sum,pdn,flow/scripts/pdn.tcl $(SETUP_FILES))
 	$(call run_stage,pdn)
 
 # Pins by connectivity, timing-driven global placement, scan stitching
-$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb $(SETUP_FILES) $(SDC_FILES) \
-  flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_port.tcl flow/$(LEVEL)/pins.tcl \
-  flow/common/pin_groups.tcl
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb $(call input_sum,global_place,$(SETUP_FILES) \
+  $(SDC_FILES) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_port.tcl \
+  flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl)
 	$(call run_stage,global_place)
 
 # Electrical repair, legal placement, timing reports
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(SETUP_FILES) $(SDC_FILES) \
-  flow/scripts/place.tcl flow/scripts/report.tcl
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(call input_sum,place,$(SETUP_FILES) \
+  $(SDC_FILES) flow/scripts/place.tcl flow/scripts/report.tcl)
 	$(call run_stage,place)
 
 # Clock tree, SRAMs on the register tree, setup and hold repair at both corners
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
-  flow/scripts/cts.tcl
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(call input_sum,cts,$(SETUP_FILES) $(ROUTE_FILES) \
+  $(SDC_FILES) flow/scripts/cts.tcl)
 	$(call run_stage,cts)
 
 # Global routing, repair on its parasitics, antennas
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
-  flow/scripts/global_route.tcl
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(call input_sum,global_route,$(SETUP_FILES) \
+  $(ROUTE_FILES) $(SDC_FILES) flow/scripts/global_route.tcl)
 	$(call run_stage,global_route)
 
 # Decap and fill, detailed routing
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(SETUP_FILES) $(ROUTE_FILES) \
-  flow/scripts/route.tcl
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(call input_sum,route,$(SETUP_FILES) \
+  $(ROUTE_FILES) flow/scripts/route.tcl)
 	$(call run_stage,route)
 
 # Final database, netlist, DEF, SPEF and reports
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
-  $(BUILD_DIR)/route.odb $(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) flow/scripts/final.tcl
+  $(BUILD_DIR)/route.odb $(call input_sum,final,$(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
+  flow/scripts/final.tcl)
 	$(call run_stage,final)
 
 # GDS: the DEF merged with the cells' layouts by the flow's KLayout script.
@@ -102,7 +105,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/common/route.mk
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(call input_sum,gds,flow/common/route.mk)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
 	  --lef-files $(CELL_LEFS) --reference-dir $(BUILD_DIR)

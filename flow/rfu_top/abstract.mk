@@ -5,6 +5,7 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 include flow/$(LEVEL)/config.mk
+include flow/common/sums.mk
 
 # A stage that fails leaves no output behind for the next run to trust
 .DELETE_ON_ERROR:
@@ -23,8 +24,8 @@ define run_corner
 	cat $(BUILD_DIR)/logs/abstract_$(1).time
 endef
 
-ABSTRACT_INPUTS := $(BUILD_DIR)/place.odb $(SDC_FILE) flow/$(LEVEL)/config.mk \
-  flow/scripts/top_abstract.tcl
+ABSTRACT_SOURCES := $(SDC_FILE) flow/$(LEVEL)/config.mk flow/scripts/top_abstract.tcl
+ABSTRACT_INPUTS := $(BUILD_DIR)/place.odb $(call input_sum,views,$(ABSTRACT_SOURCES))
 
 .PHONY: views
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_typical.lib \

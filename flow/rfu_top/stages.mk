@@ -5,6 +5,7 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 include flow/rfu_top/config.mk
+include flow/common/sums.mk
 
 # A stage that fails leaves no output behind for the next run to trust
 .DELETE_ON_ERROR:
@@ -46,8 +47,8 @@ gds: $(BUILD_DIR)/final.gds
 
 # Synthesis by ORFS with the partitions' Yosys script, netlist only: the
 # partitions stay black boxes, so no database is linked here.
-$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(CONFIG_FILES) flow/scripts/synth.tcl \
-  flow/rfu_top/canonicalize.tcl
+$(BUILD_DIR)/synth.v: $(call input_sum,synth,$(VERILOG_FILES) $(SDC_FILE) $(CONFIG_FILES) \
+  flow/scripts/synth.tcl flow/rfu_top/canonicalize.tcl)
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	/usr/bin/time -f 'synth: %e s, peak %M kB' -o $(BUILD_DIR)/logs/synth.time \
@@ -63,43 +64,47 @@ $(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(CONFIG_FILES) flow/scripts/
 # flops. Views written from an older netlist of a partition than the RTL
 # that the top was synthesized from link with a warning only, so that
 # warning fails the stage.
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEW_FILES) $(SETUP_FILES) $(SDC_FILE) \
-  flow/scripts/top_floorplan.tcl flow/scripts/scan_insert.tcl flow/rfu_top/floorplan.tcl \
-  flow/rfu_top/pins.tcl flow/common/pin_groups.tcl
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEW_FILES) \
+  $(call input_sum,floorplan,$(SETUP_FILES) $(SDC_FILE) flow/scripts/top_floorplan.tcl \
+  flow/scripts/scan_insert.tcl flow/rfu_top/floorplan.tcl flow/rfu_top/pins.tcl \
+  flow/common/pin_groups.tcl)
 	$(call run_stage,floorplan)
 	@if grep '^\[WARNING STA-0200\]' $(BUILD_DIR)/logs/floorplan.log; then \
 	  echo "floorplan: a partition's view and the netlist differ in their ports"; \
 	  rm -f $@; exit 1; fi
 
 # Power grid
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/scripts/top_pdn.tcl $(SETUP_FILES)
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb \
+  $(call input_sum,pdn,flow/scripts/top_pdn.tcl $(SETUP_FILES))
 	$(call run_stage,pdn)
 
 # Timing-driven placement, pins by connectivity, scan chains, electrical
 # repair, legal placement and reports
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(SETUP_FILES) $(SDC_FILE) \
-  flow/scripts/top_place.tcl flow/scripts/top_scan.tcl flow/scripts/scan_port.tcl flow/scripts/report.tcl \
-  flow/rfu_top/pins.tcl flow/common/pin_groups.tcl
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(call input_sum,place,$(SETUP_FILES) \
+  $(SDC_FILE) flow/scripts/top_place.tcl flow/scripts/top_scan.tcl \
+  flow/scripts/scan_port.tcl flow/scripts/report.tcl flow/rfu_top/pins.tcl \
+  flow/common/pin_groups.tcl)
 	$(call run_stage,place)
 
 # Clock trees, partition trunk and balance, post-tree repair
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(SETUP_FILES) $(SDC_FILE) \
-  flow/scripts/top_cts.tcl flow/scripts/top_report.tcl
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(call input_sum,cts,$(SETUP_FILES) $(SDC_FILE) \
+  flow/scripts/top_cts.tcl flow/scripts/top_report.tcl)
 	$(call run_stage,cts)
 
 # Global route, antennas and hold on the routed estimate
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(SETUP_FILES) $(SDC_FILE) \
-  flow/scripts/top_global_route.tcl flow/scripts/top_report.tcl
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb \
+  $(call input_sum,global_route,$(SETUP_FILES) $(SDC_FILE) flow/scripts/top_global_route.tcl \
+  flow/scripts/top_report.tcl)
 	$(call run_stage,global_route)
 
 # Detailed route; the router's markers stay in reports/detail_route_drc.rpt
-$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(SETUP_FILES) $(SDC_FILE) \
-  flow/scripts/top_detail_route.tcl
+$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb \
+  $(call input_sum,detail_route,$(SETUP_FILES) $(SDC_FILE) flow/scripts/top_detail_route.tcl)
 	$(call run_stage,detail_route)
 
 # Fill, extraction, reports and IR drop
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb $(SETUP_FILES) $(SDC_FILE) \
-  flow/scripts/top_final.tcl flow/scripts/top_report.tcl
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb $(call input_sum,final,$(SETUP_FILES) \
+  $(SDC_FILE) flow/scripts/top_final.tcl flow/scripts/top_report.tcl)
 	$(call run_stage,final)
 
 # GDS: the top's DEF streamed with the cells' and the partitions' GDS. A
@@ -125,7 +130,8 @@ define stream
 	cat $(BUILD_DIR)/logs/$(2).time
 endef
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(PARTITION_LEFS) $(wildcard $(PARTITION_GDS))
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(PARTITION_LEFS) \
+  $(wildcard $(PARTITION_GDS))
 	@for gds in $(PARTITION_GDS); do \
 	  test -f $$gds || { echo "gds: $$gds does not exist; the partition must be routed and streamed first"; exit 1; }; \
 	done
