@@ -176,6 +176,10 @@ module rfu_tb;
   int ring_reset_end = 3;
   bit [15:0] start_edges = 0;
   event treelet_end;
+  realtime done_rise_time = 0;
+
+  always @(posedge tl_done)
+    done_rise_time = $realtime;
 
   // Handle tests go through a function, because Verilator misevaluates them when they are
   // mixed with logic operands in one expression.
@@ -364,6 +368,7 @@ module rfu_tb;
     bit exempt;
     realtime end_time;
     int number;
+    bit cancelled;
   } end_t;
 
   end_t ends[$];
@@ -390,6 +395,7 @@ module rfu_tb;
     e.exempt = 0;
     e.end_time = $realtime;
     e.number = t.number;
+    e.cancelled = 0;
     ends.push_back(e);
   endfunction
 
@@ -442,6 +448,8 @@ module rfu_tb;
     if (confirmed_pos >= 0 && v == confirmed_word)
       return;
     for (int pos = ends.size() - 1; pos > confirmed_pos; pos--) begin
+      if (ends[pos].cancelled)
+        continue;
       offset = status_offset(v, pos);
       if (offset != 1) begin
         epoch_offset[ends[pos].epoch] = offset;
@@ -467,6 +475,8 @@ module rfu_tb;
       return;
     low = (confirmed_pos < 0) ? 0 : confirmed_pos;
     for (int pos = low; pos < ends.size(); pos++) begin
+      if (ends[pos].cancelled)
+        continue;
       if (ends[pos].aborted)
         return;
       if (longint'(v) >= ends[pos].cycles - 1 && longint'(v) <= ends[pos].cycles + 1) begin
@@ -1850,6 +1860,9 @@ module rfu_tb;
     realtime release_at;
     int tag;
     request_t q;
+    int kept_pos;
+    logic [31:0] kept_status;
+    logic [31:0] kept_cycles;
 
     check_ring_release();
 
@@ -1910,6 +1923,53 @@ module rfu_tb;
     check_status(t);
     wait_ring(30);
     run_treelet(finish_build(rotation_tree(80, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "resets: CONFIG 1 again after ring reset"), 3));
+
+    // Main reset cancels a status crossing
+    t = finish_build(numbered(random_tree(40, 0, 0, ""), "resets: status kept across main reset"), 3);
+    run_treelet(t);
+    kept_pos = ends.size() - 1;
+    ring_expect(0, ADDR_STATUS, 0, 1, kept_status);
+    ring_expect(0, ADDR_CYCLES, 0, 1, kept_cycles);
+    if (confirmed_pos != kept_pos || kept_status != confirmed_word)
+      fail($sformatf("STATUS did not settle on treelet %0d: %s", t.number, status_text(kept_status)));
+    else if (!status_matches(kept_status, ends[kept_pos], epoch_offset[ends[kept_pos].epoch]))
+      fail($sformatf("STATUS of treelet %0d read %s", t.number, status_text(kept_status)));
+    if (longint'(kept_cycles) < ends[kept_pos].cycles - 1 || longint'(kept_cycles) > ends[kept_pos].cycles + 1)
+      fail($sformatf("CYCLES of treelet %0d read %0d, expected %0d", t.number, kept_cycles, ends[kept_pos].cycles));
+    after = single_leaf("resets: ends just before a main reset");
+    after.evaluate();
+    after.queue_record(0);
+    start_treelet(after);
+    @(treelet_end);
+    if (!after.ended || ends[$].number != after.number)
+      fail($sformatf("bench: treelet %0d did not end as expected", after.number));
+    // The monitor takes tl_done at the next clk edge. The reset falls 0.4 periods after that
+    // edge, well before the status can have crossed to the ring side.
+    #(period_ns * 0.4);
+    assert_main_reset();
+    ends[$].cancelled = 1;
+    if ($realtime - done_rise_time > 2.0 * period_ns)
+      fail($sformatf("bench: main reset %0.2f ns after tl_done", $realtime - done_rise_time));
+    if (ends[$].cycles >= ends[kept_pos].cycles - 2)
+      fail("bench: the two treelets around the main reset take the same number of cycles");
+    #(40.0);
+    release_main_reset();
+
+    // Well past the 12 ring_clk cycles that a crossing may take
+    wait_ring(10);
+    for (int k = 0; k < 6; k++) begin
+      ring_expect(0, ADDR_STATUS, 0, 1, value);
+      if (value != kept_status)
+        fail($sformatf("STATUS after a main reset cut its crossing read %s, expected %s of treelet %0d", status_text(value),
+                       status_text(kept_status), t.number));
+      ring_expect(0, ADDR_CYCLES, 0, 1, value);
+      if (value != kept_cycles)
+        fail($sformatf("CYCLES after a main reset cut its crossing read %0d, expected %0d of treelet %0d", value,
+                       kept_cycles, t.number));
+      wait_ring(6);
+    end
+    $display("    main reset %0.2f ns after tl_done of treelet %0d, held 40 ns; STATUS %s and CYCLES %0d of treelet %0d kept",
+             main_fall_time - done_rise_time, after.number, status_text(kept_status), kept_cycles, t.number);
 
     // Both resets from different states
     for (int k = 0; k < 5; k++) begin
