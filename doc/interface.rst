@@ -225,10 +225,12 @@ back-to-back treelets never wait, a read never sees a mix of two treelets, and
 the ring settles on the last treelet that ended. Treelets that end while a
 crossing is under way are skipped, which the sequence number shows. STATUS
 and CYCLES show a treelet within 12 ``ring_clk`` cycles of its end, unless a
-later treelet ends first or the main reset is asserted first. A main reset
-cancels a crossing that the ring side has not yet taken, so a treelet that
-ends less than 12 ``ring_clk`` cycles before ``rst_n`` falls may never show,
-and STATUS and CYCLES keep the treelet before it.
+later treelet ends first or the main reset is asserted first. The ring side
+sees the main reset through a synchronizer, so a crossing under way when
+``rst_n`` falls either completes within two ``ring_clk`` cycles or is
+cancelled. A treelet that ends less than 12 ``ring_clk`` cycles before
+``rst_n`` falls may therefore never show, and STATUS and CYCLES then keep the
+treelet before it.
 
 Clocks and resets
 -----------------
