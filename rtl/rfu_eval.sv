@@ -28,6 +28,7 @@ module rfu_eval #(
   input  logic [767:0] lane_box,
   input  logic [183:0] lane_link,
   input  logic [3:0]   lane_last,
+  input  logic [23:0]  slot_arrive,
   output logic         set_free,
   output logic [1:0]   set_free_id,
   input  logic         launch_allow,
@@ -64,10 +65,11 @@ module rfu_eval #(
     $fatal(1, "AREA_UNITS must be 1 or 2");
   end
 
-  // Scan chains are stitched after synthesis. N's own area is not used.
+  // Scan chains are stitched after synthesis. N's own area is not used, and
+  // the lane tags are only checked against the arrival flags.
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_en, test_mode, scan_in, issue_link[45:30]};
+  assign unused_inputs = ^{scan_en, test_mode, scan_in, issue_link[45:30], lane_valid, lane_tag};
   assign scan_out = '0;
 
   // ---------------------------------------------------------------------------
@@ -206,7 +208,9 @@ module rfu_eval #(
   // Each slot is written from the lane of its node's slice, which is known
   // from N's link (L, R) or from L's and R's links (grandchildren) before the
   // data arrives. The lane is kept one-hot in flops, so a lane input reaches
-  // its operand flop through a single AND-OR.
+  // its operand flop through a single AND-OR. Arrivals come decoded from the
+  // top's lane flops (slot_arrive), because a tag compare here would sit in
+  // front of the operand clock gates, which see the clock early.
   logic [3:0]       slot_lane [4][SLOTS];
   logic [SLOTS-1:0] arriving  [4];
   logic [45:0]      slot_link [4][2];
@@ -232,18 +236,29 @@ module rfu_eval #(
 
   always_comb begin
     for (int set = 0; set < 4; set++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        arriving[set][slot] = 1'b0;
-        for (int lane = 0; lane < 4; lane++) begin
-          arriving[set][slot] = arriving[set][slot]
-                              | (slot_lane[set][slot][lane] & lane_valid[lane]
-                                 & (lane_tag[lane*5 +: 5] == {2'(set), 3'(slot)}));
-        end
-      end
+      arriving[set] = slot_arrive[set*SLOTS +: SLOTS];
       for (int slot = 0; slot < 2; slot++) begin
         slot_link[set][slot] = '0;
         for (int lane = 0; lane < 4; lane++) begin
           slot_link[set][slot] = slot_link[set][slot] | ({46{slot_lane[set][slot][lane]}} & lane_link[lane*46 +: 46]);
+        end
+      end
+    end
+  end
+
+  // The top's flags must match the lane tags, on the lane of the slot's node
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int set = 0; set < 4; set++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          logic [3:0] carried;
+          for (int lane = 0; lane < 4; lane++) begin
+            carried[lane] = lane_valid[lane] & (lane_tag[lane*5 +: 5] == {2'(set), 3'(slot)});
+          end
+          assert (arriving[set][slot] == (|carried))
+            else $error("set %0d slot %0d: arrival flag disagrees with the lane tags", set, slot);
+          assert (!arriving[set][slot] | (carried == slot_lane[set][slot]))
+            else $error("set %0d slot %0d arrived on an unexpected lane", set, slot);
         end
       end
     end

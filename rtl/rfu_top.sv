@@ -114,6 +114,7 @@ module rfu_top
   logic [3:0]            lane_valid;
   logic [4*TAG_BITS-1:0] lane_tag;
   logic [OPERAND_SETS-1:0] lane_last;
+  logic [OPERAND_SETS*6-1:0] slot_arrive;
   logic [4*BOX_BITS-1:0] lane_box;
   logic [4*LINK_BITS-1:0] lane_link;
   logic                  set_free;
@@ -274,6 +275,7 @@ module rfu_top
     .lane_box      (lane_box),
     .lane_link     (lane_link),
     .lane_last     (lane_last),
+    .slot_arrive   (slot_arrive),
     .empty         (sequencer_empty)
   );
 
@@ -596,6 +598,7 @@ module rfu_top
     .lane_box      (lane_box),
     .lane_link     (lane_link),
     .lane_last     (lane_last),
+    .slot_arrive   (slot_arrive),
     .set_free      (set_free),
     .set_free_id   (set_free_id),
     .launch_allow  (launch_allow),

@@ -32,6 +32,7 @@ module rfu_top_sequencer
   output logic [4*BOX_BITS-1:0]         lane_box,
   output logic [4*LINK_BITS-1:0]        lane_link,
   output logic [OPERAND_SETS-1:0]       lane_last,
+  output logic [OPERAND_SETS*6-1:0]     slot_arrive,
 
   output logic                          empty
 );
@@ -203,6 +204,24 @@ module rfu_top_sequencer
         lane_tag[s * TAG_BITS +: TAG_BITS] <= rd_tag[s * TAG_BITS +: TAG_BITS];
         lane_box[s * BOX_BITS +: BOX_BITS] <= rd_data_box[s * BOX_BITS +: BOX_BITS];
         lane_link[s * LINK_BITS +: LINK_BITS] <= rd_data_link[s * LINK_BITS +: LINK_BITS];
+      end
+    end
+  end
+
+  // Operand arrivals, decoded from the tags into one flop per set and slot,
+  // so that the evaluator's operand clock gates are enabled straight from a
+  // top flop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_arrive <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          hit = hit | (rd_valid[s] & (rd_tag[s * TAG_BITS +: TAG_BITS] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)}));
+        end
+        slot_arrive[e] <= hit;
       end
     end
   end

@@ -43,7 +43,7 @@ set_input_delay {*}$outside -max 550 $issue_in
 set_input_delay {*}$outside -min 0 $issue_in
 
 # Read lanes from the slices
-set lane_in [get_ports {lane_valid* lane_tag* lane_box* lane_link* lane_last*}]
+set lane_in [get_ports {lane_valid* lane_tag* lane_box* lane_link* lane_last* slot_arrive*}]
 set_input_delay {*}$outside -max 550 $lane_in
 set_input_delay {*}$outside -min 0 $lane_in
 

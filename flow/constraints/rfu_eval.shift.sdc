@@ -37,7 +37,7 @@ set_input_delay {*}$outside -max 5500 $issue_in
 set_input_delay {*}$outside -min 0 $issue_in
 
 # Read lanes from the slices
-set lane_in [get_ports {lane_valid* lane_tag* lane_box* lane_link* lane_last*}]
+set lane_in [get_ports {lane_valid* lane_tag* lane_box* lane_link* lane_last* slot_arrive*}]
 set_input_delay {*}$outside -max 5500 $lane_in
 set_input_delay {*}$outside -min 0 $lane_in
 

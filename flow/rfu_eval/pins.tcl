@@ -1,6 +1,7 @@
 # rfu_eval pins. Each read lane faces the slice it comes from: lanes 0 and 2
 # (slices 0 and 2, north-west and south-west) on the west edge, lanes 1 and 3
-# on the east edge, the northern slice's lane in the northern half. Both
+# on the east edge, the northern slice's lane in the northern half. The
+# lane_last bit of set k goes with lane k. Both
 # halves of the write crossbar read every result and early union, so those
 # words leave on the north and south edges, equally far from both vertical
 # channels. The clock enters in the middle of the north edge.
@@ -14,7 +15,7 @@ set middle [expr {$top / 2}]
 set center [expr {$right / 2}]
 
 proc lane_ports {lane} {
-  set names [list "lane_valid\[$lane\]"]
+  set names [list "lane_valid\[$lane\]" "lane_last\[$lane\]"]
   for {set bit 0} {$bit < 5} {incr bit} {
     lappend names "lane_tag\[[expr {5 * $lane + $bit}]\]"
   }
@@ -36,10 +37,14 @@ constrain_edge_groups left [expr {$middle - 0.5}] 1 [list [lane_ports 2]]
 constrain_edge_groups right [expr {$top - 1}] [expr {$middle + 0.5}] [list [lane_ports 1]]
 constrain_edge_groups right [expr {$middle - 0.5}] 1 [list [lane_ports 3]]
 
-# North edge: issue, early union and control, either side of the clock
+# North edge: issue, early union and control, either side of the clock. The
+# arrival flags are decoded from all four lanes in the top and enable clock
+# gates all over the operand sets, so they go next to the clock, equally far
+# from both vertical channels.
 constrain_edge_groups top 1 [expr {$center - 0.5}] {
   {issue_*}
   {rst rotate_enable launch_allow launch set_free set_free_id* scan_en test_mode}
+  {slot_arrive*}
 }
 constrain_edge_groups top [expr {$center + 0.5}] [expr {$right - 1}] {
   {nbox_*}
