@@ -129,37 +129,36 @@ module rfu_area (
     return sum + carry;
   endfunction
 
-  // (a + a_up)(b + b_up) for 12-bit a and b, through six levels of 3:2
-  // compressors and one adder. The round-up bits of the operands enter as
-  // three more rows, so no incrementer sits in front of the multiplier.
-  function automatic logic [22:0] multiply12(input logic [11:0] a, input logic a_up,
-                                             input logic [11:0] b, input logic b_up);
-    logic [23:0] rows [15];
-    logic [47:0] level1 [5];
+  // (a + a_up)(b + b_up) for 11-bit a and b, through five levels of 3:2
+  // compressors and one adder. The round-up bits enter as two more rows, and
+  // a_up b_up takes the empty bit 0 of row 1. Thirteen rows is the tallest
+  // column (bit 10), so no level can be saved by another arrangement.
+  function automatic logic [22:0] multiply11(input logic [10:0] a, input logic a_up,
+                                             input logic [10:0] b, input logic b_up);
+    logic [23:0] rows [13];
+    logic [47:0] level1 [4];
     logic [47:0] level2 [3];
     logic [47:0] level3 [2];
     logic [47:0] level4;
     logic [47:0] level5;
-    logic [47:0] level6;
     logic [23:0] product;
-    for (int row = 0; row < 12; row++) begin
-      rows[row] = {12'd0, a & {12{b[row]}}} << row;
+    for (int row = 0; row < 11; row++) begin
+      rows[row] = {13'd0, a & {11{b[row]}}} << row;
     end
-    rows[12] = {12'd0, a & {12{b_up}}};
-    rows[13] = {12'd0, b & {12{a_up}}};
-    rows[14] = {23'd0, a_up & b_up};
-    for (int group = 0; group < 5; group++) begin
+    rows[1][0] = a_up & b_up;
+    rows[11] = {13'd0, a & {11{b_up}}};
+    rows[12] = {13'd0, b & {11{a_up}}};
+    for (int group = 0; group < 4; group++) begin
       level1[group] = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
     end
     level2[0] = compress(level1[0][23:0], level1[0][47:24], level1[1][23:0]);
     level2[1] = compress(level1[1][47:24], level1[2][23:0], level1[2][47:24]);
-    level2[2] = compress(level1[3][23:0], level1[3][47:24], level1[4][23:0]);
+    level2[2] = compress(level1[3][23:0], level1[3][47:24], rows[12]);
     level3[0] = compress(level2[0][23:0], level2[0][47:24], level2[1][23:0]);
     level3[1] = compress(level2[1][47:24], level2[2][23:0], level2[2][47:24]);
     level4 = compress(level3[0][23:0], level3[0][47:24], level3[1][23:0]);
     level5 = compress(level4[23:0], level4[47:24], level3[1][47:24]);
-    level6 = compress(level5[23:0], level5[47:24], level1[4][47:24]);
-    product = add_select24(level6[23:0], level6[47:24]);
+    product = add_select24(level5[23:0], level5[47:24]);
     return product[22:0];
   endfunction
 
@@ -401,7 +400,7 @@ module rfu_area (
   // Extent as significand in [1024, 2048] and exponent. The four sources
   // are picked with a one-hot select from flops. An extent is its truncated
   // significand plus the round-up bit extent_up.
-  logic [11:0] extent_man [3];
+  logic [10:0] extent_man [3];
   logic        extent_up  [3];
   logic [7:0]  extent_exp [3];
   logic        extent_inf [3];
@@ -412,11 +411,11 @@ module rfu_area (
       logic [9:0] exp_wide;
       logic extent_top;
       pick_tiny = ~(pick_near[axis] | pick_hi[axis] | pick_lo[axis]);
-      extent_man[axis] = {1'b0, ({11{pick_near[axis]}} & near_man[axis]) | ({11{pick_hi[axis]}} & far_window[axis][11:1])
-                                | ({11{pick_lo[axis]}} & far_window[axis][10:0]) | {pick_tiny, 10'd0}};
+      extent_man[axis] = ({11{pick_near[axis]}} & near_man[axis]) | ({11{pick_hi[axis]}} & far_window[axis][11:1])
+                       | ({11{pick_lo[axis]}} & far_window[axis][10:0]) | {pick_tiny, 10'd0};
       extent_up[axis] = (pick_near[axis] & near_up[axis]) | (pick_hi[axis] & (far_lost[axis] | far_window[axis][0]))
                       | (pick_lo[axis] & far_lost[axis]);
-      extent_top = extent_up[axis] & (&extent_man[axis][10:0]);
+      extent_top = extent_up[axis] & (&extent_man[axis]);
       exp_wide = ({10{pick_near[axis]}} & near_exp[axis]) | ({10{pick_hi[axis]}} & {1'b0, far_exp_hi[axis]})
                | ({10{pick_lo[axis]}} & {1'b0, far_exp_lo[axis]}) | {9'd0, pick_tiny};
       extent_exp[axis] = exp_wide[7:0];
@@ -441,7 +440,7 @@ module rfu_area (
       logic [9:0] raw;
       logic [9:0] raw_next;
       second = (first == 2) ? 2'd0 : 2'(first + 1);
-      prod_d[first] = multiply12(extent_man[first], extent_up[first], extent_man[second], extent_up[second]);
+      prod_d[first] = multiply11(extent_man[first], extent_up[first], extent_man[second], extent_up[second]);
       prod_zero_d[first] = ext_zero[first] | ext_zero[second];
       prod_inf_d[first] = ~prod_zero_d[first] & (extent_inf[first] | extent_inf[second]);
       raw = {2'd0, extent_exp[first]} + {2'd0, extent_exp[second]} - 10'd127;
