@@ -359,37 +359,48 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Early union for N's slice, one set a cycle
+  // Early union for N's slice, one set a cycle. The lowest set whose L and
+  // R are in is picked a cycle ahead, from the arrival flags, into one-hot
+  // flops, so the 384-bit operand select starts at a flop.
 
   logic [3:0] nbox_pending;
+  logic [3:0] nbox_pick;
   logic       nbox_fire;
-  logic [1:0] nbox_set;
 
   always_comb begin
-    nbox_fire = 1'b0;
-    nbox_set = 2'd0;
-    for (int set = 3; set >= 0; set--) begin
-      nbox_pending[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R] & ~nbox_done[set];
-      if (nbox_pending[set]) begin
-        nbox_fire = 1'b1;
-        nbox_set = 2'(set);
-      end
+    for (int set = 0; set < 4; set++) begin
+      nbox_pending[set] = busy[set] & ~(issue_valid & (issue_set == 2'(set)))
+                        & (have[set][SLOT_L] | arriving[set][SLOT_L])
+                        & (have[set][SLOT_R] | arriving[set][SLOT_R])
+                        & ~nbox_done[set] & ~nbox_pick[set];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      nbox_pick <= '0;
       nbox_valid <= 1'b0;
     end else begin
+      nbox_pick <= nbox_pending & ~(nbox_pending - 4'd1);
       nbox_valid <= nbox_fire;
     end
   end
 
+  assign nbox_fire = |nbox_pick;
+
   always_ff @(posedge clk) begin
     if (nbox_fire) begin
-      nbox_ctx <= set_ctx[nbox_set];
-      nbox_index <= set_index[nbox_set];
-      nbox_box <= box_union(operand_box[nbox_set][SLOT_L], operand_box[nbox_set][SLOT_R]);
+      logic [191:0] left_box;
+      logic [191:0] right_box;
+      left_box = '0;
+      right_box = '0;
+      for (int set = 0; set < 4; set++) begin
+        left_box = left_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_L]);
+        right_box = right_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_R]);
+      end
+      nbox_ctx <= set_ctx[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
+      nbox_index <= set_index[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
+      nbox_box <= box_union(left_box, right_box);
     end
   end
 
@@ -411,7 +422,7 @@ module rfu_eval #(
   always_comb begin
     for (int set = 0; set < 4; set++) begin
       ready[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R]
-                 & (nbox_done[set] | (nbox_fire & (nbox_set == 2'(set))))
+                 & (nbox_done[set] | nbox_pick[set])
                  & ((missing[set] == 4'd0) | lane_last[set]);
     end
     for (int set = 0; set < 4; set++) begin
@@ -449,7 +460,7 @@ module rfu_eval #(
       end
       for (int set = 0; set < 4; set++) begin
         have[set] <= have[set] | arriving[set];
-        if (nbox_fire & (nbox_set == 2'(set))) begin
+        if (nbox_pick[set]) begin
           nbox_done[set] <= 1'b1;
         end
         if (launch_pick[set]) begin
