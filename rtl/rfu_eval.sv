@@ -681,27 +681,47 @@ module rfu_eval #(
   // Select, over two cycles. In stage DEPTH both candidates' areas are in
   // hand (with one unit the first is held for a cycle), their savings are
   // formed and compared, and the choice is registered. In stage DEPTH + 1 the
-  // result words and the winning box are formed from flops.
+  // result words, the winning box and Y's new area are formed from flops.
+  // With two units the areas are still in the units' output flops then,
+  // because those load at most every second cycle, and with one unit both
+  // are held for the cycle.
 
   logic                  compare_valid;
   logic [15:0]           new_area [2];
+  logic [15:0]           late_area [2];
 
   assign compare_valid = stage_valid[DEPTH];
 
   if (AREA_UNITS == 2) begin : g_both
     assign new_area[0] = unit_area[0];
     assign new_area[1] = unit_area[1];
+    assign late_area[0] = unit_area[0];
+    assign late_area[1] = unit_area[1];
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(stage_valid[DEPTH+1] & (|unit_out_valid)))
+          else $error("area units reloaded before the select read them");
+      end
+    end
   end else begin : g_held
     logic [15:0] first_area;
+    logic [15:0] held_area [2];
 
     always_ff @(posedge clk) begin
       if (stage_valid[DEPTH-1]) begin
         first_area <= unit_area[0];
       end
+      if (stage_valid[DEPTH]) begin
+        held_area[0] <= first_area;
+        held_area[1] <= unit_area[0];
+      end
     end
 
     assign new_area[0] = first_area;
     assign new_area[1] = unit_area[0];
+    assign late_area[0] = held_area[0];
+    assign late_area[1] = held_area[1];
   end
 
   // Old area and existence, one cycle ahead
@@ -733,15 +753,13 @@ module rfu_eval #(
                   & (~cand_valid[0] | (~old_infinite & (cand_saving[1] > cand_saving[0])));
   end
 
-  logic        pick_valid;
-  logic        pick_second;
-  logic [15:0] pick_area;
+  logic pick_valid;
+  logic pick_second;
 
   always_ff @(posedge clk) begin
     if (compare_valid) begin
       pick_valid <= choose_valid;
       pick_second <= choose_second;
-      pick_area <= choose_second ? new_area[1] : new_area[0];
     end
   end
 
@@ -836,7 +854,7 @@ module rfu_eval #(
       res_n_link <= {16'd0, n_child1, n_child0, family_parent};
       res_y_index <= y_index;
       res_y_box <= winner_box;
-      res_y_link <= {pick_area, y_child1, y_child0, entry_index[select_entry]};
+      res_y_link <= {pick_second ? late_area[1] : late_area[0], y_child1, y_child0, entry_index[select_entry]};
       res_x_index <= x_index;
       res_x_link <= {entry_moving[select_entry], y_index};
       res_g_index <= g_index;
