@@ -1,7 +1,6 @@
 # rfu_eval pins. Each read lane faces the slice it comes from: lanes 0 and 2
 # (slices 0 and 2, north-west and south-west) on the west edge, lanes 1 and 3
-# on the east edge, the northern slice's lane in the northern half. The
-# lane_last bit of set k goes with lane k. Both
+# on the east edge, the northern slice's lane in the northern half. Both
 # halves of the write crossbar read every result and early union, so those
 # words leave on the north and south edges, equally far from both vertical
 # channels. The clock enters in the middle of the north edge.
@@ -15,7 +14,7 @@ set middle [expr {$top / 2}]
 set center [expr {$right / 2}]
 
 proc lane_ports {lane} {
-  set names [list "lane_valid\[$lane\]" "lane_last\[$lane\]"]
+  set names [list "lane_valid\[$lane\]"]
   for {set bit 0} {$bit < 5} {incr bit} {
     lappend names "lane_tag\[[expr {5 * $lane + $bit}]\]"
   }
@@ -38,12 +37,14 @@ constrain_edge_groups right [expr {$top - 1}] [expr {$middle + 0.5}] [list [lane
 constrain_edge_groups right [expr {$middle - 0.5}] 1 [list [lane_ports 3]]
 
 # North edge: issue, early union and control, either side of the clock. The
-# arrival flags are decoded from all four lanes in the top and enable clock
-# gates all over the operand sets, so they go next to the clock, equally far
-# from both vertical channels.
+# arrival flags and lane_last are per operand set, decoded from all four
+# lanes in the top, so they sit next to the clock, equally far from both
+# vertical channels. lane_last goes beside launch_allow, which enters the
+# same launch decision; on the lane edges it cost that decision 80 ps.
 constrain_edge_groups top 1 [expr {$center - 0.5}] {
   {issue_*}
-  {rst rotate_enable launch_allow launch set_free set_free_id* scan_en test_mode}
+  {rst rotate_enable scan_en test_mode set_free set_free_id* launch}
+  {launch_allow lane_last*}
   {slot_arrive*}
 }
 constrain_edge_groups top [expr {$center + 0.5}] [expr {$right - 1}] {
