@@ -205,12 +205,16 @@ port                             bits   dir  meaning
 ``issue_ctx``                    4      in   its context
 ``issue_index``                  10     in   N
 ``issue_link``                   46     in   N's link word from the offer
-``lane_valid``                   4      in   read data from slice s on lane s
+``lane_valid``                   4      in   read data from slice s on lane s; with
+                                             ``lane_tag`` only checked against
+                                             ``slot_arrive`` in simulation
 ``lane_tag``                     4x5    in
 ``lane_box``                     4x192  in
 ``lane_link``                    4x46   in
 ``lane_last``                    4      in   bit k: the lanes carry the last grandchild of
                                              operand set k in this cycle (top flop)
+``slot_arrive``                  24     in   bit 6k + j: the lanes carry operand slot j of
+                                             set k in this cycle (top flop)
 ``set_free``                     1      out  an operand set was released (pulse)
 ``set_free_id``                  2      out
 ``launch_allow``                 1      in   the top's result queue has room for one more
@@ -239,9 +243,14 @@ scoring pipeline when ``launch_allow`` is high and no launch was made in the
 previous cycle, so launches are at least two cycles apart. The decision is
 made from the evaluator's flops and from ``lane_last``, which the top raises
 in the cycle in which the last grandchild is on the lanes, so the lane tags
-never reach it. A launch in cycle k gives ``res_valid`` in k + 7 with two
+never reach it. Operands are loaded in the same way: the top decodes every
+returning tag into ``slot_arrive``, and that flag enables the slot's operand
+flops and their clock gate. A tag compare in the evaluator would sit in
+front of those clock gates, which see the clock earlier than the flops. A launch in cycle k gives ``res_valid`` in k + 7 with two
 area units and in k + 8 with one. ``nbox_valid`` follows one cycle after L
-and R are both in their operand flops.
+and R are both in their operand flops. The set for the early union is
+picked in the cycle before, from the arrival flags, so its operand select
+starts at a flop.
 
 In the launch cycle the two candidates union(X, G1) and union(X, G0)
 (rotations 0 and 1 under R, 2 and 3 under L) are formed on the way into the
@@ -256,8 +265,10 @@ checks that.
 
 The select takes two cycles. In the first, both savings are formed as
 fixed-point values at the scale of Y's area, compared, and the choice is
-registered. In the second, the winning box and the result words are formed
-from flops.
+registered. In the second, the winning box, Y's new area and the result
+words are formed from flops. With two area units the areas are still in the
+units' output flops in that cycle, since a unit loads them at most every
+second cycle, and with one unit both are held for it.
 
 rfu_top
 -------
@@ -275,7 +286,9 @@ fetch ports of L's and R's slices have room.
 The fetch sequencer counts, for each operand set, the grandchild reads that
 it has made and that have not come back. Once both child link words are on
 the lanes, the read that takes the count to zero sets ``lane_last`` for that
-set in the read-lane flops that carry its data.
+set in the read-lane flops that carry its data. Beside the read-lane flops
+it also decodes each returning tag into ``slot_arrive``, one flop per set
+and slot.
 
 Each write lane takes, in order of priority, the evaluator's NBOX op, the ops
 of the oldest result, and input records. A result's ops go out in the order
