@@ -282,8 +282,33 @@ module rfu_eval #(
     for (int set = 0; set < 4; set++) begin
       side_right[set] = area_below(operand_link[set][0][45:30], operand_link[set][1][45:30]);
       side_left[set] = area_below(operand_link[set][1][45:30], operand_link[set][0][45:30]);
-      keep_left[set] = have[set][SLOT_L] & (~have[set][SLOT_R] | side_left[set]);
-      keep_right[set] = have[set][SLOT_R] & (~have[set][SLOT_L] | side_right[set]);
+    end
+  end
+
+  // The kept side selects 384 operand bits per set, so it is registered,
+  // formed from the values that have and the child links take at the edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keep_left <= '0;
+      keep_right <= '0;
+    end else begin
+      for (int set = 0; set < 4; set++) begin
+        logic       left_in;
+        logic       right_in;
+        logic [15:0] left_area;
+        logic [15:0] right_area;
+        left_in = have[set][SLOT_L] | arriving[set][SLOT_L];
+        right_in = have[set][SLOT_R] | arriving[set][SLOT_R];
+        left_area = arriving[set][SLOT_L] ? slot_link[set][0][45:30] : operand_link[set][0][45:30];
+        right_area = arriving[set][SLOT_R] ? slot_link[set][1][45:30] : operand_link[set][1][45:30];
+        if (issue_valid & (issue_set == 2'(set))) begin
+          keep_left[set] <= 1'b0;
+          keep_right[set] <= 1'b0;
+        end else begin
+          keep_left[set] <= left_in & (~right_in | area_below(right_area, left_area));
+          keep_right[set] <= right_in & (~left_in | area_below(left_area, right_area));
+        end
+      end
     end
   end
 
@@ -478,11 +503,11 @@ module rfu_eval #(
     end
   end
 
+  // Loaded every cycle and read only while launch is high, so the late
+  // launch decision reaches no clock gate here
   always_ff @(posedge clk) begin
-    if (launch_pick_valid) begin
-      launch_set <= launch_pick_id;
-      launch_entry <= next_entry;
-    end
+    launch_set <= launch_pick_id;
+    launch_entry <= next_entry;
   end
 
   // ---------------------------------------------------------------------------
