@@ -238,15 +238,11 @@ module rfu_area (
     logic [23:0] near_small;
     logic [7:0]  near_scale;
     logic        near_one;
-    logic [24:0] near_diff_same;
-    logic [24:0] near_diff_one;
     logic [24:0] near_diff;
     logic [4:0]  near_zeros;
     logic [24:0] near_norm;
     logic        near_lost;
     logic [4:0]  near_low_zeros;
-    logic [4:0]  near_low_zeros_same;
-    logic [4:0]  near_low_zeros_one;
     logic        near_tiny;
     logic        use_near;
     logic        far_edge;
@@ -336,22 +332,16 @@ module rfu_area (
     // Near path: equal signs and scales at most one apart. The lowest set bit
     // of the difference is the lowest bit where its operands differ, so the
     // round-up bit (a set bit below the eleven kept after normalizing) is
-    // known from the leading-zero count alone. The difference and that bit
-    // are formed for both alignments, and the exponent compare only picks
-    // one, so the subtraction does not wait for it.
+    // known from the leading-zero count alone.
     always_comb begin
       near_big = high_sign ? low_man : high_man;
       near_small = high_sign ? high_man : low_man;
       near_scale = high_sign ? low_exp : high_exp;
       near_one = high_sign ? (low_minus_high == 9'd1) : (high_minus_low == 9'd1);
-      near_diff_same = {near_big, 1'b0} - {near_small, 1'b0};
-      near_diff_one = {near_big, 1'b0} - {1'b0, near_small};
-      near_diff = near_one ? near_diff_one : near_diff_same;
+      near_diff = {near_big, 1'b0} - (near_one ? {1'b0, near_small} : {near_small, 1'b0});
       near_zeros = leading_zeros25(near_diff);
       near_norm = near_diff << near_zeros;
-      near_low_zeros_same = trailing_zeros25({near_big, 1'b0} ^ {near_small, 1'b0});
-      near_low_zeros_one = trailing_zeros25({near_big, 1'b0} ^ {1'b0, near_small});
-      near_low_zeros = near_one ? near_low_zeros_one : near_low_zeros_same;
+      near_low_zeros = trailing_zeros25({near_big, 1'b0} ^ (near_one ? {1'b0, near_small} : {near_small, 1'b0}));
       near_lost = (near_low_zeros < 5'd14) & (near_zeros < 5'd14 - near_low_zeros);
       near_man_d[axis] = near_norm[24:14];
       near_up_d[axis] = near_lost;
