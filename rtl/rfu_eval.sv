@@ -282,33 +282,8 @@ module rfu_eval #(
     for (int set = 0; set < 4; set++) begin
       side_right[set] = area_below(operand_link[set][0][45:30], operand_link[set][1][45:30]);
       side_left[set] = area_below(operand_link[set][1][45:30], operand_link[set][0][45:30]);
-    end
-  end
-
-  // The kept side selects 384 operand bits per set, so it is registered,
-  // formed from the values that have and the child links take at the edge
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      keep_left <= '0;
-      keep_right <= '0;
-    end else begin
-      for (int set = 0; set < 4; set++) begin
-        logic       left_in;
-        logic       right_in;
-        logic [15:0] left_area;
-        logic [15:0] right_area;
-        left_in = have[set][SLOT_L] | arriving[set][SLOT_L];
-        right_in = have[set][SLOT_R] | arriving[set][SLOT_R];
-        left_area = arriving[set][SLOT_L] ? slot_link[set][0][45:30] : operand_link[set][0][45:30];
-        right_area = arriving[set][SLOT_R] ? slot_link[set][1][45:30] : operand_link[set][1][45:30];
-        if (issue_valid & (issue_set == 2'(set))) begin
-          keep_left[set] <= 1'b0;
-          keep_right[set] <= 1'b0;
-        end else begin
-          keep_left[set] <= left_in & (~right_in | area_below(right_area, left_area));
-          keep_right[set] <= right_in & (~left_in | area_below(left_area, right_area));
-        end
-      end
+      keep_left[set] = have[set][SLOT_L] & (~have[set][SLOT_R] | side_left[set]);
+      keep_right[set] = have[set][SLOT_R] & (~have[set][SLOT_L] | side_right[set]);
     end
   end
 
@@ -444,22 +419,33 @@ module rfu_eval #(
   logic [ENTRY_BITS-1:0] launch_entry;
   logic [ENTRY_BITS-1:0] next_entry;
 
+  // lane_last arrives late in the cycle, so it enters the valid two gates
+  // before the end: ready_now needs no mark, ready_last waits for it
+  logic [3:0] ready_now;
+  logic [3:0] ready_last;
+  logic       launch_go;
+
   always_comb begin
     for (int set = 0; set < 4; set++) begin
-      ready[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R]
-                 & (nbox_done[set] | nbox_pick[set])
-                 & ((missing[set] == 4'd0) | lane_last[set]);
+      logic operands_in;
+      operands_in = busy[set] & have[set][SLOT_L] & have[set][SLOT_R] & (nbox_done[set] | nbox_pick[set]);
+      ready_now[set] = operands_in & (missing[set] == 4'd0);
+      ready_last[set] = operands_in & (missing[set] != 4'd0);
+      ready[set] = ready_now[set] | (ready_last[set] & lane_last[set]);
     end
+    launch_go = launch_allow & ~launch;
     for (int set = 0; set < 4; set++) begin
-      launch_pick[set] = ready[set] & ~(|(ready & older[set])) & launch_allow & ~launch;
+      launch_pick[set] = launch_go & ready[set] & ~(|(ready & older[set]));
     end
-    launch_pick_valid = |launch_pick;
+    launch_pick_valid = launch_go & ((|ready_now) | (|(ready_last & lane_last)));
     launch_pick_id = {launch_pick[3] | launch_pick[2], launch_pick[3] | launch_pick[1]};
   end
 
   // The top's mark must agree with the reads that the set is waiting for
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (launch_pick_valid == (|launch_pick))
+        else $error("launch valid without a picked set");
       for (int set = 0; set < 4; set++) begin
         assert (!(lane_last[set] & busy[set] & ((missing[set] & ~arriving[set][5:2]) != 4'd0)))
           else $error("set %0d marked complete with reads outstanding", set);
