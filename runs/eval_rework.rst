@@ -125,3 +125,112 @@ unit, clock tree, hold repair, routing, and the top level on the new
 evaluator views. The size check was run on the netlists of e2c489a, f32d9a2
 and 58441c3, and the later counts without buffers and ties come from the
 synthesis statistics in the same way.
+
+Second round: arrival flags, pins and the area unit's deeper paths
+==================================================================
+
+This round started from the placement of db51286 (-106.0 ps, -25.9 ns) with
+the same flow, outline and clock assumptions as above.
+
+Changes
+-------
+
+Arrival flags (2e40fab). The sequencer in the top decodes each returning
+tag into ``slot_arrive``, one flop per operand set and slot beside the
+read-lane flops, and the evaluator loads its operands from those flags.
+The tag compare no longer sits in front of the operand clock gates. The
+paths from ``slot_arrive`` have +193.1 ps in the run of 2e40fab, where the
+lane tags had -105.2 ps. ``lane_valid`` and ``lane_tag`` stay as ports and
+are compared with the flags by two assertions in simulation.
+
+Pins of lane_last (aba9c8c). With ``lane_last[k]`` in the pin group of lane
+k, the pins were on both lane edges, and the launch decision reached -97.1
+ps at a clock gate and -66.3 ps at ``next_entry``. They are now on the north
+edge beside ``launch_allow``, next to ``slot_arrive``.
+
+Product tree (f56a243). The extents are 11-bit significands, so each
+product has eleven partial-product rows and the two round-up rows, and
+a_up b_up fits in the empty bit 0 of row 1. Thirteen rows take five levels
+of 3:2 compressors in place of six. The new multiplier equals the former one
+and the exact product on all 2^24 inputs.
+
+Early union pick (be5eddf). The set for union(L, R) is picked one cycle
+ahead into one-hot flops. The 384-bit select still has to be buffered from
+four flops, which takes about 280 ps after placement. The early union was
+at -96.5 ps in the run of aba9c8c and at -55.5 ps in the last run, so the
+change has no clear gain beyond the noise.
+
+Y's area after the choice (7272c43). The 16-bit area multiplexer moved from
+behind the savings compare into the result cycle, since the area units'
+output flops still hold both areas then. The compare now ends at
+``pick_second`` and ``pick_valid``.
+
+Near path, backed out (7990bbf, 0f377db). Forming the near-path difference
+and its lowest differing bit for both alignments, so that the exponent
+compare only picks one, cost about 500 cells per area unit. In its
+placement the near path was still at -100.4 ps and the far path, which
+limits stage 1 anyway, at -110.8 ps, so it was taken out again. The unit
+with it equalled the unit of db51286 on 12 million random boxes (474,858
+finite nonzero areas).
+
+Kept side, backed out (9da23b7, d7ddf4c). Registering the kept side of each
+set, which selects 384 operand bits, moved its 16-bit area compare onto the
+``lane_link`` input path, which then reached -246.2 ps at ``keep_left``. It
+is formed from the flops again.
+
+Launch (9da23b7, d7ddf4c). ``launch_set`` and ``launch_entry`` load every
+cycle, because they are read only while ``launch`` is high, so the launch
+decision drives no clock gate there (-84.2 ps before, +58.9 ps after). The
+launch valid is written so that ``lane_last`` is two gates from its end,
+and an assertion checks it against the picked set.
+
+Results
+-------
+
+=========  =======  ==========  =========  ==================  =======
+commit     stage    WNS (ps)    TNS (ns)   cells (size check)  flops
+=========  =======  ==========  =========  ==================  =======
+db51286    place    -106.0      -25.9      59,935              5,876
+2e40fab    synth                           53,922 (48,017)     5,876
+2e40fab    place    -132.1      -32.2      60,187              5,876
+7272c43    synth                           54,398 (48,399)     5,865
+aba9c8c    place    -96.5       -50.1      59,534              5,865
+9da23b7    synth                           56,027 (49,859)     5,873
+9da23b7    place    -246.2      -34.5      63,191              5,873
+d7ddf4c    synth                           54,643 (48,613)     5,866
+d7ddf4c    place    -87.4       -30.9      61,197              5,866
+=========  =======  ==========  =========  ==================  =======
+
+The placement of aba9c8c is the RTL of 7272c43 with the new pins. Hold
+before any repair is -9.3 ps in the last run, against +8.0 ps at db51286;
+we have not looked at which paths these are. Counts without buffers and
+ties come from the synthesis statistics.
+
+Worst groups after placement of d7ddf4c (endpoint, slack in ps)::
+
+    g_unit[1].u_area.first_man[0]        -87.4   area stage 3
+    g_unit[0].u_area.prod[0][44]         -87.0   area stage 2
+    g_unit[1].u_area.near_man[0][13]     -82.5   area stage 1, near path
+    g_unit[0].u_area.far_window[0][32]   -76.6   area stage 1, far path
+    unit_box[0][274]                     -74.8   candidate union
+    nbox_box[60]                         -55.5   early union
+    pick_second                          -31.9   savings compare
+    set_free                             -28.5   launch, from lane_last
+    g_unit[0].u_area.out_area[5]         -22.0   area stage 4
+    next_entry[1]                         +6.4   launch
+    operand clock gates (ENA)            +97.0   from slot_arrive
+
+The lane-tag paths are gone, the launch paths meet the clock but for
+``set_free`` (-28.5 ps), and the savings compare has 15 ps more than at
+db51286, which is still not the margin that the hysteresis compare needs.
+Every group that is left is in the area units or behind a 384-bit select
+(``unit_box``, ``nbox_box``). Stage 2 went from -106.0 ps to -87.0 ps, and
+stage 3 moved from -36.7 ps to -87.4 ps without any change to it, which
+shows how much the slack of one stage still moves between runs. Each figure
+comes from one run. The bench passes all runs after every commit at 2,389
+cycles, and a local build with ``AREA_UNITS`` = 1 passes at 2,437 cycles.
+
+Not run: the slice with the new area unit, clock tree, hold repair, routing
+and the top level with ``slot_arrive``. The floorplan check of the
+evaluator was not run; it has no width for ``lane_last``, so it stops at
+that port.

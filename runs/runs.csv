@@ -31,3 +31,12 @@ t7-eval-synth,6bdf584,rfu_eval,synthesis,,,,,,52148,6708,,"carry-select far sum 
 t7-eval-place,6bdf584,rfu_eval,placement,-188.5,-55.1,4.5,,,58901,7922,40.0,"lane_last constrained (a6db530); worst area stage 1 near path, launch paths +9.5 ps"
 t8-eval-synth,db51286,rfu_eval,synthesis,,,,,,53581,6898,,"zero counts as trees; 47,705 by the size check; +11.1 ps without wires"
 t8-eval-place,db51286,rfu_eval,placement,-106.0,-25.9,8.0,,,59935,8075,40.8,"worst area stage 2 product, then lane_tag to operand clock gates -105.2"
+t9-eval-synth,2e40fab,rfu_eval,synthesis,,,,,,53922,6956,,"slot_arrive flags from the top; 48,017 by the size check; 5,876 flops"
+t9-eval-place,2e40fab,rfu_eval,placement,-132.1,-32.2,-8.7,,,60187,8140,41.1,"slot_arrive to operand clock gates +193.1 (lane tags were -105.2); lane_last in lane groups -97.1 at the launch clock gate; worst area stage 2 product"
+t6-area-synth,f56a243,rfu_area,synthesis,54.3,,,,,13765,1558,,"standalone, no wires, no scan, no input delay; thirteen-row product tree, stage 2 +33.5 -> +54.3 against db51286 in the same setup"
+t10-eval-synth,7272c43,rfu_eval,synthesis,,,,,,54398,6994,,"product tree, early-union pick, area mux after the choice; 48,399 by the size check; 5,865 flops"
+t10-eval-place,aba9c8c,rfu_eval,placement,-96.5,-50.1,-9.3,,,59534,8103,40.9,"RTL of 7272c43, lane_last on the north edge; worst nbox_box -96.5, launch clock gate -84.2, operand_box -78.6; area stage 2 -46.1"
+t11-eval-synth,9da23b7,rfu_eval,synthesis,,,,,,56027,7128,,"near path for both alignments, kept side registered; 49,859 by the size check; 5,873 flops"
+t11-eval-place,9da23b7,rfu_eval,placement,-246.2,-34.5,-4.8,,,63191,8377,42.3,"lane_link to the registered kept side -246.2; clock gates +58.9; near path -100.4, far -110.8; both changes backed out"
+t12-eval-synth,d7ddf4c,rfu_eval,synthesis,,,,,,54643,6987,,"48,613 by the size check; 5,866 flops"
+t12-eval-place,d7ddf4c,rfu_eval,placement,-87.4,-30.9,-9.3,,,61197,8211,41.4,"clock gates +97.0, launch +6.4; worst area stage 3 first_man -87.4, stage 2 -87.0, near -82.5, far -76.6, unit_box -74.8, nbox_box -55.5, savings -31.9"
