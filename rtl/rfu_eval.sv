@@ -28,6 +28,7 @@ module rfu_eval #(
   input  logic [767:0] lane_box,
   input  logic [183:0] lane_link,
   input  logic [3:0]   lane_last,
+  input  logic [23:0]  slot_arrive,
   output logic         set_free,
   output logic [1:0]   set_free_id,
   input  logic         launch_allow,
@@ -64,10 +65,11 @@ module rfu_eval #(
     $fatal(1, "AREA_UNITS must be 1 or 2");
   end
 
-  // Scan chains are stitched after synthesis. N's own area is not used.
+  // Scan chains are stitched after synthesis. N's own area is not used, and
+  // the lane tags are only checked against the arrival flags.
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_en, test_mode, scan_in, issue_link[45:30]};
+  assign unused_inputs = ^{scan_en, test_mode, scan_in, issue_link[45:30], lane_valid, lane_tag};
   assign scan_out = '0;
 
   // ---------------------------------------------------------------------------
@@ -206,7 +208,9 @@ module rfu_eval #(
   // Each slot is written from the lane of its node's slice, which is known
   // from N's link (L, R) or from L's and R's links (grandchildren) before the
   // data arrives. The lane is kept one-hot in flops, so a lane input reaches
-  // its operand flop through a single AND-OR.
+  // its operand flop through a single AND-OR. Arrivals come decoded from the
+  // top's lane flops (slot_arrive), because a tag compare here would sit in
+  // front of the operand clock gates, which see the clock early.
   logic [3:0]       slot_lane [4][SLOTS];
   logic [SLOTS-1:0] arriving  [4];
   logic [45:0]      slot_link [4][2];
@@ -232,18 +236,29 @@ module rfu_eval #(
 
   always_comb begin
     for (int set = 0; set < 4; set++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        arriving[set][slot] = 1'b0;
-        for (int lane = 0; lane < 4; lane++) begin
-          arriving[set][slot] = arriving[set][slot]
-                              | (slot_lane[set][slot][lane] & lane_valid[lane]
-                                 & (lane_tag[lane*5 +: 5] == {2'(set), 3'(slot)}));
-        end
-      end
+      arriving[set] = slot_arrive[set*SLOTS +: SLOTS];
       for (int slot = 0; slot < 2; slot++) begin
         slot_link[set][slot] = '0;
         for (int lane = 0; lane < 4; lane++) begin
           slot_link[set][slot] = slot_link[set][slot] | ({46{slot_lane[set][slot][lane]}} & lane_link[lane*46 +: 46]);
+        end
+      end
+    end
+  end
+
+  // The top's flags must match the lane tags, on the lane of the slot's node
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int set = 0; set < 4; set++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          logic [3:0] carried;
+          for (int lane = 0; lane < 4; lane++) begin
+            carried[lane] = lane_valid[lane] & (lane_tag[lane*5 +: 5] == {2'(set), 3'(slot)});
+          end
+          assert (arriving[set][slot] == (|carried))
+            else $error("set %0d slot %0d: arrival flag disagrees with the lane tags", set, slot);
+          assert (!arriving[set][slot] | (carried == slot_lane[set][slot]))
+            else $error("set %0d slot %0d arrived on an unexpected lane", set, slot);
         end
       end
     end
@@ -344,37 +359,48 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Early union for N's slice, one set a cycle
+  // Early union for N's slice, one set a cycle. The lowest set whose L and
+  // R are in is picked a cycle ahead, from the arrival flags, into one-hot
+  // flops, so the 384-bit operand select starts at a flop.
 
   logic [3:0] nbox_pending;
+  logic [3:0] nbox_pick;
   logic       nbox_fire;
-  logic [1:0] nbox_set;
 
   always_comb begin
-    nbox_fire = 1'b0;
-    nbox_set = 2'd0;
-    for (int set = 3; set >= 0; set--) begin
-      nbox_pending[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R] & ~nbox_done[set];
-      if (nbox_pending[set]) begin
-        nbox_fire = 1'b1;
-        nbox_set = 2'(set);
-      end
+    for (int set = 0; set < 4; set++) begin
+      nbox_pending[set] = busy[set] & ~(issue_valid & (issue_set == 2'(set)))
+                        & (have[set][SLOT_L] | arriving[set][SLOT_L])
+                        & (have[set][SLOT_R] | arriving[set][SLOT_R])
+                        & ~nbox_done[set] & ~nbox_pick[set];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      nbox_pick <= '0;
       nbox_valid <= 1'b0;
     end else begin
+      nbox_pick <= nbox_pending & ~(nbox_pending - 4'd1);
       nbox_valid <= nbox_fire;
     end
   end
 
+  assign nbox_fire = |nbox_pick;
+
   always_ff @(posedge clk) begin
     if (nbox_fire) begin
-      nbox_ctx <= set_ctx[nbox_set];
-      nbox_index <= set_index[nbox_set];
-      nbox_box <= box_union(operand_box[nbox_set][SLOT_L], operand_box[nbox_set][SLOT_R]);
+      logic [191:0] left_box;
+      logic [191:0] right_box;
+      left_box = '0;
+      right_box = '0;
+      for (int set = 0; set < 4; set++) begin
+        left_box = left_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_L]);
+        right_box = right_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_R]);
+      end
+      nbox_ctx <= set_ctx[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
+      nbox_index <= set_index[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
+      nbox_box <= box_union(left_box, right_box);
     end
   end
 
@@ -393,22 +419,33 @@ module rfu_eval #(
   logic [ENTRY_BITS-1:0] launch_entry;
   logic [ENTRY_BITS-1:0] next_entry;
 
+  // lane_last arrives late in the cycle, so it enters the valid two gates
+  // before the end: ready_now needs no mark, ready_last waits for it
+  logic [3:0] ready_now;
+  logic [3:0] ready_last;
+  logic       launch_go;
+
   always_comb begin
     for (int set = 0; set < 4; set++) begin
-      ready[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R]
-                 & (nbox_done[set] | (nbox_fire & (nbox_set == 2'(set))))
-                 & ((missing[set] == 4'd0) | lane_last[set]);
+      logic operands_in;
+      operands_in = busy[set] & have[set][SLOT_L] & have[set][SLOT_R] & (nbox_done[set] | nbox_pick[set]);
+      ready_now[set] = operands_in & (missing[set] == 4'd0);
+      ready_last[set] = operands_in & (missing[set] != 4'd0);
+      ready[set] = ready_now[set] | (ready_last[set] & lane_last[set]);
     end
+    launch_go = launch_allow & ~launch;
     for (int set = 0; set < 4; set++) begin
-      launch_pick[set] = ready[set] & ~(|(ready & older[set])) & launch_allow & ~launch;
+      launch_pick[set] = launch_go & ready[set] & ~(|(ready & older[set]));
     end
-    launch_pick_valid = |launch_pick;
+    launch_pick_valid = launch_go & ((|ready_now) | (|(ready_last & lane_last)));
     launch_pick_id = {launch_pick[3] | launch_pick[2], launch_pick[3] | launch_pick[1]};
   end
 
   // The top's mark must agree with the reads that the set is waiting for
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (launch_pick_valid == (|launch_pick))
+        else $error("launch valid without a picked set");
       for (int set = 0; set < 4; set++) begin
         assert (!(lane_last[set] & busy[set] & ((missing[set] & ~arriving[set][5:2]) != 4'd0)))
           else $error("set %0d marked complete with reads outstanding", set);
@@ -434,7 +471,7 @@ module rfu_eval #(
       end
       for (int set = 0; set < 4; set++) begin
         have[set] <= have[set] | arriving[set];
-        if (nbox_fire & (nbox_set == 2'(set))) begin
+        if (nbox_pick[set]) begin
           nbox_done[set] <= 1'b1;
         end
         if (launch_pick[set]) begin
@@ -452,11 +489,11 @@ module rfu_eval #(
     end
   end
 
+  // Loaded every cycle and read only while launch is high, so the late
+  // launch decision reaches no clock gate here
   always_ff @(posedge clk) begin
-    if (launch_pick_valid) begin
-      launch_set <= launch_pick_id;
-      launch_entry <= next_entry;
-    end
+    launch_set <= launch_pick_id;
+    launch_entry <= next_entry;
   end
 
   // ---------------------------------------------------------------------------
@@ -655,27 +692,47 @@ module rfu_eval #(
   // Select, over two cycles. In stage DEPTH both candidates' areas are in
   // hand (with one unit the first is held for a cycle), their savings are
   // formed and compared, and the choice is registered. In stage DEPTH + 1 the
-  // result words and the winning box are formed from flops.
+  // result words, the winning box and Y's new area are formed from flops.
+  // With two units the areas are still in the units' output flops then,
+  // because those load at most every second cycle, and with one unit both
+  // are held for the cycle.
 
   logic                  compare_valid;
   logic [15:0]           new_area [2];
+  logic [15:0]           late_area [2];
 
   assign compare_valid = stage_valid[DEPTH];
 
   if (AREA_UNITS == 2) begin : g_both
     assign new_area[0] = unit_area[0];
     assign new_area[1] = unit_area[1];
+    assign late_area[0] = unit_area[0];
+    assign late_area[1] = unit_area[1];
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(stage_valid[DEPTH+1] & (|unit_out_valid)))
+          else $error("area units reloaded before the select read them");
+      end
+    end
   end else begin : g_held
     logic [15:0] first_area;
+    logic [15:0] held_area [2];
 
     always_ff @(posedge clk) begin
       if (stage_valid[DEPTH-1]) begin
         first_area <= unit_area[0];
       end
+      if (stage_valid[DEPTH]) begin
+        held_area[0] <= first_area;
+        held_area[1] <= unit_area[0];
+      end
     end
 
     assign new_area[0] = first_area;
     assign new_area[1] = unit_area[0];
+    assign late_area[0] = held_area[0];
+    assign late_area[1] = held_area[1];
   end
 
   // Old area and existence, one cycle ahead
@@ -707,15 +764,13 @@ module rfu_eval #(
                   & (~cand_valid[0] | (~old_infinite & (cand_saving[1] > cand_saving[0])));
   end
 
-  logic        pick_valid;
-  logic        pick_second;
-  logic [15:0] pick_area;
+  logic pick_valid;
+  logic pick_second;
 
   always_ff @(posedge clk) begin
     if (compare_valid) begin
       pick_valid <= choose_valid;
       pick_second <= choose_second;
-      pick_area <= choose_second ? new_area[1] : new_area[0];
     end
   end
 
@@ -810,7 +865,7 @@ module rfu_eval #(
       res_n_link <= {16'd0, n_child1, n_child0, family_parent};
       res_y_index <= y_index;
       res_y_box <= winner_box;
-      res_y_link <= {pick_area, y_child1, y_child0, entry_index[select_entry]};
+      res_y_link <= {pick_second ? late_area[1] : late_area[0], y_child1, y_child0, entry_index[select_entry]};
       res_x_index <= x_index;
       res_x_link <= {entry_moving[select_entry], y_index};
       res_g_index <= g_index;

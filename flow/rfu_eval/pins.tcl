@@ -36,10 +36,16 @@ constrain_edge_groups left [expr {$middle - 0.5}] 1 [list [lane_ports 2]]
 constrain_edge_groups right [expr {$top - 1}] [expr {$middle + 0.5}] [list [lane_ports 1]]
 constrain_edge_groups right [expr {$middle - 0.5}] 1 [list [lane_ports 3]]
 
-# North edge: issue, early union and control, either side of the clock
+# North edge: issue, early union and control, either side of the clock. The
+# arrival flags and lane_last are per operand set, decoded from all four
+# lanes in the top, so they sit next to the clock, equally far from both
+# vertical channels. lane_last goes beside launch_allow, which enters the
+# same launch decision; on the lane edges it cost that decision 80 ps.
 constrain_edge_groups top 1 [expr {$center - 0.5}] {
   {issue_*}
-  {rst rotate_enable launch_allow launch set_free set_free_id* scan_en test_mode}
+  {rst rotate_enable scan_en test_mode set_free set_free_id* launch}
+  {launch_allow lane_last*}
+  {slot_arrive*}
 }
 constrain_edge_groups top [expr {$center + 0.5}] [expr {$right - 1}] {
   {nbox_*}
