@@ -228,9 +228,6 @@ module rfu_top
   // budgets. Each copy is taken from the previous one so that synthesis
   // keeps them apart, and the ports open one and two cycles after the rest
   // of the unit, when they still read 0 anyway.
-  logic rst_n_west;
-  logic rst_n_east;
-
   if (1) begin : west_reset_sync
     logic stable;
 
@@ -255,12 +252,9 @@ module rfu_top
     end
   end
 
-  assign rst_n_west = west_reset_sync.stable;
-  assign rst_n_east = east_reset_sync.stable;
-
   assign tl_busy = busy & rst_n_sync;
   assign tl_done = done & rst_n_sync;
-  assign in_ready = ready & (test_mode ? rst_n : rst_n_west);
+  assign in_ready = ready & (test_mode ? rst_n : west_reset_sync.stable);
 
   // Issue arbiter
   rfu_top_issue u_issue (
@@ -398,7 +392,7 @@ module rfu_top
     .empty      (output_empty)
   );
 
-  assign out_valid = out_valid_q & (test_mode ? rst_n : rst_n_east);
+  assign out_valid = out_valid_q & (test_mode ? rst_n : east_reset_sync.stable);
   assign out_parent = out_link[LINK_PARENT_LSB +: INDEX_BITS];
   assign out_child0 = out_link[LINK_CHILD0_LSB +: INDEX_BITS];
   assign out_child1 = out_link[LINK_CHILD1_LSB +: INDEX_BITS];
