@@ -9,8 +9,13 @@ read_sdc $::env(SDC_FILE)
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/rfu_top/pins.tcl
 
-# Timing-driven placement with the pins in place
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement with the pins in place. Routability mode is left
+# off: the partitions cover 82% of the core, and the placer's estimate puts
+# the demand of every bus that crosses the die over them, where no top cell
+# can go. Its inflation loop then only spread the channel logic along the
+# channels (+126% area after 26 passes). Channel congestion comes from the
+# buses themselves and is checked by global routing.
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source flow/scripts/top_scan.tcl
 global_connect
