@@ -145,11 +145,14 @@ module rfu_top_write_lanes
   end
 
   // Oldest result, or the arriving one when the queue is empty
+  result_t queued;
+
   always_comb begin
-    head = head_bypass ? incoming : '0;
+    queued = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head = head | (head_select[e] ? queue[e] : '0);
+      queued = queued | (head_select[e] ? queue[e] : '0);
     end
+    head = queued | (head_bypass ? incoming : '0);
   end
 
   assign head_valid = ~head_bypass | res_valid;
@@ -267,16 +270,27 @@ module rfu_top_write_lanes
   // with nothing to send takes the head record's fields, which it ignores.
   // Y's box goes on Y's lane whenever the FULL op waits. Another op can take
   // that lane only ahead of it, and none of those carries a box.
+  //
+  // The box lane select of a result that arrives with the queue empty is
+  // formed from the evaluator's ports alone, and that of the queued head
+  // from flops, so the ports reach the box select through one gate and a
+  // two-way select on head_bypass.
   logic [3:0] op_lane [4];
   logic [3:0] full_lane;
+  logic [BOX_BITS-1:0] head_box;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 4; k++) begin
         op_lane[s][k] = first[k] & (op_slice[k] == 2'(s));
       end
-      full_lane[s] = waiting[1] & (op_slice[1] == 2'(s));
+      if (head_bypass) begin
+        full_lane[s] = res_valid & res_rotated & (res_y_index[1:0] == 2'(s));
+      end else begin
+        full_lane[s] = queued.rotated & ~head_sent[1] & (queued.y_index[1:0] == 2'(s));
+      end
     end
+    head_box = head_bypass ? res_y_box : queued.y_box;
   end
 
   always_ff @(posedge clk) begin
@@ -310,7 +324,7 @@ module rfu_top_write_lanes
       if (nbox_lane[s]) begin
         wr_box[s * BOX_BITS +: BOX_BITS] <= nbox_staged_box;
       end else if (full_lane[s]) begin
-        wr_box[s * BOX_BITS +: BOX_BITS] <= head.y_box;
+        wr_box[s * BOX_BITS +: BOX_BITS] <= head_box;
       end else begin
         wr_box[s * BOX_BITS +: BOX_BITS] <= record_box;
       end
