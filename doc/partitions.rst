@@ -289,6 +289,14 @@ holds five results, and ``launch_allow`` counts the launches whose results
 are still to arrive. Every arriving result is written into the queue, and it
 stays there only when its ops cannot all leave at once.
 
+A result that arrives with the queue empty goes onto the lanes in the same
+cycle, because N's link word must be in the top's lane flop at cycle 17 of
+the latency table below. That bypass and the completion of a context from
+the commit tokens (below) are on the 22-cycle path, and both take more than
+one gate level after the ports. To keep the bypass short, the box select of
+Y's lane is formed from ``res_valid``, ``res_rotated`` and ``res_y_index``
+alone, and the queued head's select from flops.
+
 The output stage also chooses its slice a cycle ahead. The first choice is a
 standing offer from a slice that has just received an NLINK, then the slice
 whose N record is due (four cycles after the NLINK left the lane), then any

@@ -36,3 +36,8 @@ t3-top-place,69191d8,rfu_top,placement,-653.1,-248.6,-8.5,,,30214,4737,25.1,"reg
 t4-top-place,eed1734,rfu_top,placement,-914.5,-372.1,-8.5,,,32420,5241,27.8,"issue and control on flops, input pointers, select copies; synthesis 22,020 cells; routability loop ran 30 passes, worst path commit_valid into inc_addr"
 t5-top-place,ccb749b,rfu_top,placement,-385.8,-45.6,-7.0,,,28635,4636,24.6,"leaf increments through two flops; synthesis 22,243 cells; worst path urgency counters into the output select copies"
 t6-top-place,3ce987e,rfu_top,placement,-375.8,-134.6,-8.0,,,30492,4895,26.0,"next select without out_ready, input ready and end without in_valid; synthesis 22,118 cells; routability loop 29 passes; worst path res_rotated into the lane box select"
+t7-top-place,288d819,rfu_top,placement,-348.8,-93.7,-8.1,,,30418,4873.0,25.8,"06704d4 with the west reset copy named for scan stitching; synthesis 22,365 cells; routability loop 26 passes, +126% inflation; worst path rec_valid into the output select copies, reset paths gone"
+t8-top-place,288d819,rfu_top,placement,-523.7,-228.8,-8.7,,,31950,4993.5,26.5,"uncommitted: every lane select split into queued and arriving copies; synthesis 23,966 cells; routability loop 26 passes; backed out"
+t9-top-place,a451746,rfu_top,placement,-304.1,-8.9,4.0,,,26128,4372.3,23.2,"routability mode off, same netlist as t7; worst path res_rotated into the lane box select (26 endpoints)"
+t10-top-place,48acf61,rfu_top,placement,-175.9,-6.6,-10.8,,,26007,4320.0,22.9,"box lane select of an arriving result from the evaluator's ports alone; synthesis 22,494 cells; worst path res_rotated into the lane box select (86 endpoints), then scan_out ports -111"
+t11-top-place,48acf61,rfu_top,placement,-286.3,-8.3,0.4,,,26390,4360.9,23.1,"uncommitted: box lane select last before the flops; synthesis 22,507 cells; its gates placed about 330 ps of wire from the flops; backed out"

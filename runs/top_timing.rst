@@ -95,3 +95,119 @@ Not done
 --------
 
 Clock tree, hold repair, routing and IR drop were not run.
+
+Placement without routability mode
+==================================
+
+Commit 06704d4 could not be placed as it stood. Scan stitching stopped at::
+
+    Error: top_place.tcl, 15 rst_n_west$_DFF_PN0_ (DFFASRHQNx1_ASAP7_75t_L) has no scan input
+
+Synthesis names a flop after the net it drives, and the west reset copy
+drove an alias net (``rst_n_west``) whose name does not match the
+stitcher's pattern for reset synchronizers. Both copies are now used by
+their block names (``west_reset_sync.stable``, ``east_reset_sync.stable``).
+Run t7 places that netlist, and the reset paths into ``in_ready``,
+``tl_done`` and ``tl_busy`` have left the worst groups.
+
+Cause
+-----
+
+Run t7 spent 26 routability passes, and each pass found more overflowed
+tiles than the one before::
+
+    [INFO GPL-0042] Number of overflowed tiles: 153190 (51.45%)      pass 1
+    [INFO GPL-0042] Number of overflowed tiles: 235441 (79.08%)      pass 26
+    [INFO GPL-1012] Total routability artificial inflation: 5072.90 (+126.46%)
+
+The channels are only 18% of the core, so most of those tiles lie over
+the partitions, where the top has no cells and only M7 to route on. We
+checked that with one pass of global routing on the t7 placement (no
+rip-up). Of the first 20,000 overflow markers in its congestion report,
+18,304 are over a partition. The usage is high on M2 and M3 (88% and 83%
+of the derated tracks) and low on M5 and M7 (35% and 24%). Both kinds
+of overflow come from the buses that cross the die, not from cell density,
+so inflating cells cannot remove them. The loop only spread the channel
+logic along the channels and lengthened every path that crosses them.
+
+Fix
+---
+
+The top's timing-driven placement now runs without routability mode
+(``flow/scripts/top_place.tcl``). Channel congestion is left to global
+routing, where layer assignment can move the buses up to M5 and M7.
+The first placement pass was already run without it.
+
+With the cells no longer spread, the evaluator's result ports into the
+lane box select were the one large group left (-304 ps, 26 endpoints in
+t9). When a result arrives with the queue empty, the FULL op's box select
+went through the head multiplexer and the op order logic. It is now formed
+from ``res_valid``, ``res_rotated`` and ``res_y_index`` alone, the queued
+head's select comes from flops, and ``head_bypass`` picks between them
+(commit 48acf61). No stage was added, so the latency table stands.
+
+Two variants were placed and backed out. Run t8 split every lane select
+(box, link, kind, address, context) into a queued and an arriving copy.
+That cost 1,601 cells in synthesis and placed at -524 ps, still with the
+routability loop. Run t11 made the box select the last gate before the box
+flops, and the placer put that gate about 330 ps of wire away from them
+(-286 ps).
+
+Results
+-------
+
+Each run is ``make -f flow/rfu_top/stages.mk place`` (t7, t10 and t11 at
+three threads, t8 and t9 at two) on the partition views of the previous
+runs, so these figures are estimates too.
+
+=============  =======  ==========  =========  =========  ========  ==============================================
+run            commit   synthesis   placed     WNS (ps)   TNS (ns)  worst path
+=============  =======  ==========  =========  =========  ========  ==============================================
+t6-top-place   3ce987e  22,118      30,492     -375.8     -134.6    res_rotated into the lane box select
+t7-top-place   288d819  22,365      30,418     -348.8     -93.7     rec_valid into the output select copies
+t8-top-place   288d819+ 23,966      31,950     -523.7     -228.8    res_rotated into the lane box select
+t9-top-place   a451746  22,365      26,128     -304.1     -8.9      res_rotated into the lane box select
+t10-top-place  48acf61  22,494      26,007     -175.9     -6.6      res_rotated into the lane box select
+t11-top-place  48acf61+ 22,507      26,390     -286.3     -8.3      res_valid into the lane box select
+=============  =======  ==========  =========  =========  ========  ==============================================
+
+Runs t8 and t11 are the backed-out variants on top of the commit named.
+The bench passed 15 of 15 items at 288d819 and at 48acf61, with a worst
+balanced treelet of 2,453 cycles, a worst conflict-free node 26 cycles
+after its last child (bound 30) and 35 after its later leaf (bound 40).
+
+Remaining paths
+---------------
+
+In run t10 the groups worse than -20 ps are::
+
+    u_eval/res_rotated -> u_write_lanes.wr_box             -175.9 ps  86 endpoints
+    u_slice1, u_slice3 scan_out -> scan_out ports           -111.0 ps
+    u_slice0 scan_out -> scan_out ports                     -107.2 ps
+    u_slice2 scan_out -> scan_out ports                      -76.9 ps
+    u_eval scan_out -> scan_out port                         -51.3 ps
+    u_write_lanes.head_select -> u_write_lanes.wr_box        -26.0 ps
+
+The first still gathers the evaluator's result control and fans it out to
+768 box flops beside four slices in one cycle. The evaluator registers
+its choice a cycle before ``res_valid`` (the select's first stage), so
+an early copy of ``res_rotated`` and Y's slice at its ports would let the
+top register the lane selects and capture the result with one gate. That
+is a change at the evaluator's ports, outside these runs. The scan output
+paths are functional-mode figures. Each partition's chains end at pins on
+its evaluator-facing edge, and the wire from there to the partition's
+scan group on the south edge gets about 120 ps after the partition's own
+clock-to-output (248 ps) within the ports' 600 ps output budget. The
+order of those groups along the edge is set in the pin script.
+
+Between runs t10 and t11 the commit-token paths into the increment flops
+moved from -18 to -97 ps on nearly the same netlist, so the run-to-run
+spread without the routability loop is still about 100 ps on the paths
+that cross the die.
+
+Not done
+--------
+
+Global routing with rip-up, clock tree, hold repair, routing and IR drop
+were not run on these placements, so the channel congestion after the
+change of placement mode is not yet known.
