@@ -136,7 +136,17 @@ Fix
 The top's timing-driven placement now runs without routability mode
 (``flow/scripts/top_place.tcl``). Channel congestion is left to global
 routing, where layer assignment can move the buses up to M5 and M7.
-The first placement pass was already run without it.
+The first placement pass was already run without it. The same single
+pass of global routing on run t10 finds less demand, not more:
+
+=====================  ==============  ==============
+first routing pass     t7 (loop on)    t10 (loop off)
+=====================  ==============  ==============
+wire length            1,116,226 um    747,475 um
+usage of all layers    64.2%           42.2%
+usage M2 / M3          88.1% / 83.4%   54.2% / 52.8%
+overflow (edges)       547,931         468,795
+=====================  ==============  ==============
 
 With the cells no longer spread, the evaluator's result ports into the
 lane box select were the one large group left (-304 ps, 26 endpoints in
@@ -156,8 +166,8 @@ flops, and the placer put that gate about 330 ps of wire away from them
 Results
 -------
 
-Each run is ``make -f flow/rfu_top/stages.mk place`` (t7, t10 and t11 at
-three threads, t8 and t9 at two) on the partition views of the previous
+Each run is ``make -f flow/rfu_top/stages.mk place`` (t7 and t10 to t12
+at three threads, t8 and t9 at two) on the partition views of the previous
 runs, so these figures are estimates too.
 
 =============  =======  ==========  =========  =========  ========  ==============================================
@@ -169,9 +179,12 @@ t8-top-place   288d819+ 23,966      31,950     -523.7     -228.8    res_rotated 
 t9-top-place   a451746  22,365      26,128     -304.1     -8.9      res_rotated into the lane box select
 t10-top-place  48acf61  22,494      26,007     -175.9     -6.6      res_rotated into the lane box select
 t11-top-place  48acf61+ 22,507      26,390     -286.3     -8.3      res_valid into the lane box select
+t12-top-place  48acf61  22,494      25,976     -314.0     -7.6      res_rotated into the lane box select
 =============  =======  ==========  =========  =========  ========  ==============================================
 
 Runs t8 and t11 are the backed-out variants on top of the commit named.
+Run t12 placed the t10 netlist at ``PLACE_DENSITY`` 0.65 in place of 0.55
+and came out at -314.0 ps (TNS -7.6 ns), so the density stays at 0.55.
 The bench passed 15 of 15 items at 288d819 and at 48acf61, with a worst
 balanced treelet of 2,453 cycles, a worst conflict-free node 26 cycles
 after its last child (bound 30) and 35 after its later leaf (bound 40).
@@ -201,9 +214,9 @@ clock-to-output (248 ps) within the ports' 600 ps output budget. The
 order of those groups along the edge is set in the pin script.
 
 Between runs t10 and t11 the commit-token paths into the increment flops
-moved from -18 to -97 ps on nearly the same netlist, so the run-to-run
-spread without the routability loop is still about 100 ps on the paths
-that cross the die.
+moved from -18 to -97 ps on nearly the same netlist, and t12 moved the box
+select by 138 ps on the same netlist, so the spread without the
+routability loop is still 100 to 150 ps on the paths that cross the die.
 
 Not done
 --------
