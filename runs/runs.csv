@@ -42,3 +42,4 @@ t9-top-place,a451746,rfu_top,placement,-304.1,-8.9,4.0,,,26128,4372.3,23.2,"rout
 t10-top-place,48acf61,rfu_top,placement,-175.9,-6.6,-10.8,,,26007,4320.0,22.9,"box lane select of an arriving result from the evaluator's ports alone; synthesis 22,494 cells; worst path res_rotated into the lane box select (86 endpoints), then scan_out ports -111"
 t11-top-place,48acf61,rfu_top,placement,-286.3,-8.3,0.4,,,26390,4360.9,23.1,"uncommitted: box lane select last before the flops; synthesis 22,507 cells; its gates placed about 330 ps of wire from the flops; backed out"
 t12-top-place,48acf61,rfu_top,placement,-314.0,-7.6,-10.9,,,25976,4295.3,22.8,"t10 netlist at PLACE_DENSITY 0.65; worst path res_rotated into the lane box select; density kept at 0.55"
+t13-top-place,ce2b25d,rfu_top,placement,-175.9,-6.6,-10.8,,,26007,4320.0,22.9,"repeat of the committed state (same RTL and settings as t10); identical figures"

@@ -166,7 +166,7 @@ flops, and the placer put that gate about 330 ps of wire away from them
 Results
 -------
 
-Each run is ``make -f flow/rfu_top/stages.mk place`` (t7 and t10 to t12
+Each run is ``make -f flow/rfu_top/stages.mk place`` (t7 and t10 to t13
 at three threads, t8 and t9 at two) on the partition views of the previous
 runs, so these figures are estimates too.
 
@@ -180,12 +180,13 @@ t9-top-place   a451746  22,365      26,128     -304.1     -8.9      res_rotated 
 t10-top-place  48acf61  22,494      26,007     -175.9     -6.6      res_rotated into the lane box select
 t11-top-place  48acf61+ 22,507      26,390     -286.3     -8.3      res_valid into the lane box select
 t12-top-place  48acf61  22,494      25,976     -314.0     -7.6      res_rotated into the lane box select
+t13-top-place  ce2b25d  22,494      26,007     -175.9     -6.6      res_rotated into the lane box select
 =============  =======  ==========  =========  =========  ========  ==============================================
 
 Runs t8 and t11 are the backed-out variants on top of the commit named.
 Run t12 placed the t10 netlist at ``PLACE_DENSITY`` 0.65 in place of 0.55
 and came out at -314.0 ps (TNS -7.6 ns), so the density stays at 0.55.
-The bench passed 15 of 15 items at 288d819 and at 48acf61, with a worst
+The bench passed 15 of 15 items at 288d819, 48acf61 and ce2b25d, with a worst
 balanced treelet of 2,453 cycles, a worst conflict-free node 26 cycles
 after its last child (bound 30) and 35 after its later leaf (bound 40).
 
@@ -213,14 +214,18 @@ scan group on the south edge gets about 120 ps after the partition's own
 clock-to-output (248 ps) within the ports' 600 ps output budget. The
 order of those groups along the edge is set in the pin script.
 
-Between runs t10 and t11 the commit-token paths into the increment flops
-moved from -18 to -97 ps on nearly the same netlist, and t12 moved the box
-select by 138 ps on the same netlist, so the spread without the
-routability loop is still 100 to 150 ps on the paths that cross the die.
+Run t13 placed the committed state again and gave exactly the figures of
+t10 (-175.9 ps, TNS -6.56 ns, 26,007 cells), so a placement repeats for
+one netlist and one set of settings. A small change still moves the paths
+that cross the die a long way: between t10 and t11 the commit-token paths
+into the increment flops went from -18 to -97 ps, and t12 moved the box
+select by 138 ps on the same netlist. A single run therefore still does
+not resolve a change of less than about 150 ps.
 
 Not done
 --------
 
 Global routing with rip-up, clock tree, hold repair, routing and IR drop
-were not run on these placements, so the channel congestion after the
-change of placement mode is not yet known.
+were not run on these placements. Whether the channels route after the
+change of placement mode therefore rests on the single routing pass
+above, which is an estimate.
