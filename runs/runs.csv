@@ -47,3 +47,10 @@ t11-eval-synth,9da23b7,rfu_eval,synthesis,,,,,,56027,7128,,"near path for both a
 t11-eval-place,9da23b7,rfu_eval,placement,-246.2,-34.5,-4.8,,,63191,8377,42.3,"lane_link to the registered kept side -246.2; clock gates +58.9; near path -100.4, far -110.8; both changes backed out"
 t12-eval-synth,d7ddf4c,rfu_eval,synthesis,,,,,,54643,6987,,"48,613 by the size check; 5,866 flops"
 t12-eval-place,d7ddf4c,rfu_eval,placement,-87.4,-30.9,-9.3,,,61197,8211,41.4,"clock gates +97.0, launch +6.4; worst area stage 3 first_man -87.4, stage 2 -87.0, near -82.5, far -76.6, unit_box -74.8, nbox_box -55.5, savings -31.9"
+t7-top-place,288d819,rfu_top,placement,-348.8,-93.7,-8.1,,,30418,4873.0,25.8,"06704d4 with the west reset copy named for scan stitching; synthesis 22,365 cells; routability loop 26 passes, +126% inflation; worst path rec_valid into the output select copies, reset paths gone"
+t8-top-place,288d819,rfu_top,placement,-523.7,-228.8,-8.7,,,31950,4993.5,26.5,"uncommitted: every lane select split into queued and arriving copies; synthesis 23,966 cells; routability loop 26 passes; backed out"
+t9-top-place,a451746,rfu_top,placement,-304.1,-8.9,4.0,,,26128,4372.3,23.2,"routability mode off, same netlist as t7; worst path res_rotated into the lane box select (26 endpoints)"
+t10-top-place,48acf61,rfu_top,placement,-175.9,-6.6,-10.8,,,26007,4320.0,22.9,"box lane select of an arriving result from the evaluator's ports alone; synthesis 22,494 cells; worst path res_rotated into the lane box select (86 endpoints), then scan_out ports -111"
+t11-top-place,48acf61,rfu_top,placement,-286.3,-8.3,0.4,,,26390,4360.9,23.1,"uncommitted: box lane select last before the flops; synthesis 22,507 cells; its gates placed about 330 ps of wire from the flops; backed out"
+t12-top-place,48acf61,rfu_top,placement,-314.0,-7.6,-10.9,,,25976,4295.3,22.8,"t10 netlist at PLACE_DENSITY 0.65; worst path res_rotated into the lane box select; density kept at 0.55"
+t13-top-place,ce2b25d,rfu_top,placement,-175.9,-6.6,-10.8,,,26007,4320.0,22.9,"repeat of the committed state (same RTL and settings as t10); identical figures"
