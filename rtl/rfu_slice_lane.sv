@@ -63,6 +63,12 @@ module rfu_slice_lane
   logic [BOX_BITS-1:0]    stage_box;
   logic [LINK_BITS-1:0]   stage_link;
 
+  // The area unit gets its own copy of the box, loaded only for the ops that
+  // take an area, because the SRAM write pins stand at the far edge of the
+  // slice and their buffers would otherwise sit on the area unit's first
+  // stage.
+  logic [BOX_BITS-1:0] area_box;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
@@ -78,6 +84,12 @@ module rfu_slice_lane
       stage_ctx <= wr_ctx;
       stage_box <= wr_box;
       stage_link <= wr_link;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid & ((wr_kind == OP_LEAF) | (wr_kind == OP_NBOX))) begin
+      area_box <= wr_box;
     end
   end
 
@@ -124,7 +136,7 @@ module rfu_slice_lane
     .clk       (clk),
     .rst       (rst),
     .in_valid  (area_in),
-    .in_box    (stage_box),
+    .in_box    (area_box),
     .out_valid (area_out_valid),
     .out_area  (area_out)
   );
