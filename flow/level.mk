@@ -5,6 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 include flow/$(LEVEL)/config.mk
 include flow/common/route.mk
+include flow/common/fill.mk
 include flow/common/sums.mk
 
 export LEVEL
@@ -90,7 +91,7 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(call input_sum,global_rout
 
 # Decap and fill, detailed routing
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(call input_sum,route,$(SETUP_FILES) \
-  $(ROUTE_FILES) flow/scripts/route.tcl)
+  $(ROUTE_FILES) flow/common/fill.mk flow/scripts/route.tcl)
 	$(call run_stage,route)
 
 # Final database, netlist, DEF, SPEF and reports

@@ -19,10 +19,6 @@ export SETUP_REPAIR_ITERATIONS = 800
 # plain buffers the slice took 2,800 hold buffers, most on scan paths.
 export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*
 
-# Fill, decap first
-export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-
 # Stream out
 export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fakeram.*
