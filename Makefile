@@ -80,5 +80,18 @@ early-ci:
 	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v --out build/signoff/rfu_eval.early
 	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v --out build/signoff/rfu_top.early
 
+# Hand-off views of the partitions: LEF, Liberty at each corner, GDS
+views: $(addprefix abstract-,$(TOP_PARTITIONS)) $(addprefix gds-,$(TOP_PARTITIONS))
+
+# Every level from the committed files to GDS, each through the sign-off
+# command, then the project's own checks. The partitions go first, since the
+# top is timed on their views.
+signoff: views
+	signoff run signoff/rfu_slice.toml --out build/signoff/rfu_slice
+	signoff run signoff/rfu_eval.toml --out build/signoff/rfu_eval
+	$(TOP_MAKE) gds
+	signoff run signoff/rfu_top.toml --out build/signoff/rfu_top
+	$(MAKE) checks
+
 clean:
 	rm -rf build/*
