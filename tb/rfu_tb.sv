@@ -1540,6 +1540,32 @@ module rfu_tb;
     run_treelet(finish_build(special_slices("random: flat, thin and special boxes in every slice"), 3));
   endtask
 
+  // One rotation whose candidate union spans zero on one axis, from -2^-11 up to 1, so
+  // that the exact extent needs a twelfth bit and rounds up. The candidate is union(X, G0),
+  // which the evaluator's second area unit scores.
+  function automatic treelet_c crossing_tree(int axis, bit right_side, string name);
+    box_t near_box;
+    box_t far_box;
+    box_t moving_box;
+    treelet_c t;
+    near_box = grid_box(0, 0, 0, 4, 4, 4);
+    far_box = grid_box(40, 40, 40, 44, 44, 44);
+    moving_box = near_box;
+    moving_box[32*axis +: 32] = 32'hba00_0000;
+    t = new(name);
+    t.add_internal(0, 0, 1, 2);
+    if (right_side) begin
+      t.add_leaf(1, 0, moving_box);
+      t.add_internal(2, 0, 3, 4);
+    end else begin
+      t.add_internal(1, 0, 3, 4);
+      t.add_leaf(2, 0, moving_box);
+    end
+    t.add_leaf(3, right_side ? 2 : 1, near_box);
+    t.add_leaf(4, right_side ? 2 : 1, far_box);
+    return finish_build(t, 0);
+  endfunction
+
   task automatic test_rotations();
     treelet_c list[$];
     int count[4];
@@ -1572,6 +1598,18 @@ module rfu_tb;
       fail("generator: rotation coverage incomplete");
     foreach (list[k])
       run_treelet(list[k]);
+
+    // Candidate extents across zero
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int side = 0; side < 2; side++) begin
+        treelet_c t;
+        t = crossing_tree(axis, side == 0, $sformatf("rotations: candidate across zero on axis %0d, %s side",
+                                                     axis, (side == 0) ? "R" : "L"));
+        if (t.rotation_of[0] != ((side == 0) ? 1 : 3))
+          fail($sformatf("generator: treelet %s takes rotation %0d", t.name, t.rotation_of[0]));
+        run_treelet(t);
+      end
+    end
   endtask
 
   task automatic test_conflicts();
