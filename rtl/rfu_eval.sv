@@ -33,22 +33,42 @@ module rfu_eval #(
   output logic [1:0]   set_free_id,
   input  logic         launch_allow,
   output logic         launch,
-  output logic         nbox_valid,
-  output logic [3:0]   nbox_ctx,
-  output logic [9:0]   nbox_index,
-  output logic [191:0] nbox_box,
-  output logic         res_valid,
-  output logic [3:0]   res_ctx,
-  output logic         res_rotated,
-  output logic [1:0]   res_rotation,
-  output logic [9:0]   res_n_index,
-  output logic [45:0]  res_n_link,
-  output logic [9:0]   res_y_index,
-  output logic [191:0] res_y_box,
-  output logic [45:0]  res_y_link,
-  output logic [9:0]   res_x_index,
-  output logic [45:0]  res_x_link,
-  output logic [9:0]   res_g_index
+  output logic         west_nbox_valid,
+  output logic [3:0]   west_nbox_ctx,
+  output logic [9:0]   west_nbox_index,
+  output logic [191:0] west_nbox_box,
+  output logic         west_pick_rotated,
+  output logic [1:0]   west_pick_y_slice,
+  output logic         west_res_valid,
+  output logic [3:0]   west_res_ctx,
+  output logic         west_res_rotated,
+  output logic [1:0]   west_res_rotation,
+  output logic [9:0]   west_res_n_index,
+  output logic [45:0]  west_res_n_link,
+  output logic [9:0]   west_res_y_index,
+  output logic [191:0] west_res_y_box,
+  output logic [45:0]  west_res_y_link,
+  output logic [9:0]   west_res_x_index,
+  output logic [45:0]  west_res_x_link,
+  output logic [9:0]   west_res_g_index,
+  output logic         east_nbox_valid,
+  output logic [3:0]   east_nbox_ctx,
+  output logic [9:0]   east_nbox_index,
+  output logic [191:0] east_nbox_box,
+  output logic         east_pick_rotated,
+  output logic [1:0]   east_pick_y_slice,
+  output logic         east_res_valid,
+  output logic [3:0]   east_res_ctx,
+  output logic         east_res_rotated,
+  output logic [1:0]   east_res_rotation,
+  output logic [9:0]   east_res_n_index,
+  output logic [45:0]  east_res_n_link,
+  output logic [9:0]   east_res_y_index,
+  output logic [191:0] east_res_y_box,
+  output logic [45:0]  east_res_y_link,
+  output logic [9:0]   east_res_x_index,
+  output logic [45:0]  east_res_x_link,
+  output logic [9:0]   east_res_g_index
 );
 
   import rfu_pkg::*;
@@ -363,9 +383,13 @@ module rfu_eval #(
   // R are in is picked a cycle ahead, from the arrival flags, into one-hot
   // flops, so the 384-bit operand select starts at a flop.
 
-  logic [3:0] nbox_pending;
-  logic [3:0] nbox_pick;
-  logic       nbox_fire;
+  logic [3:0]   nbox_pending;
+  logic [3:0]   nbox_pick;
+  logic         nbox_fire;
+  logic         nbox_valid;
+  logic [3:0]   nbox_ctx;
+  logic [9:0]   nbox_index;
+  logic [191:0] nbox_box;
 
   always_comb begin
     for (int set = 0; set < 4; set++) begin
@@ -403,6 +427,17 @@ module rfu_eval #(
       nbox_box <= box_union(left_box, right_box);
     end
   end
+
+  // One copy of the early union on each side edge, for the half of the
+  // write crossbar in that vertical channel. The flops are shared.
+  assign west_nbox_valid = nbox_valid;
+  assign west_nbox_ctx = nbox_ctx;
+  assign west_nbox_index = nbox_index;
+  assign west_nbox_box = nbox_box;
+  assign east_nbox_valid = nbox_valid;
+  assign east_nbox_ctx = nbox_ctx;
+  assign east_nbox_index = nbox_index;
+  assign east_nbox_box = nbox_box;
 
   // ---------------------------------------------------------------------------
   // Launch: oldest complete set, when the result queue has room and no launch
@@ -848,6 +883,19 @@ module rfu_eval #(
     end
   end
 
+  logic         res_valid;
+  logic [3:0]   res_ctx;
+  logic         res_rotated;
+  logic [1:0]   res_rotation;
+  logic [9:0]   res_n_index;
+  logic [45:0]  res_n_link;
+  logic [9:0]   res_y_index;
+  logic [191:0] res_y_box;
+  logic [45:0]  res_y_link;
+  logic [9:0]   res_x_index;
+  logic [45:0]  res_x_link;
+  logic [9:0]   res_g_index;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -871,5 +919,57 @@ module rfu_eval #(
       res_g_index <= g_index;
     end
   end
+
+  // Choice ahead of the result. The compare stage loads these beside the
+  // choice, so the top can register its lane selects a cycle before the
+  // result words arrive.
+  logic       pick_rotated;
+  logic [1:0] pick_y_slice;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_rotated <= 1'b0;
+    end else begin
+      pick_rotated <= compare_valid & choose_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_valid) begin
+      pick_y_slice <= entry_left[stage_entry[DEPTH]] ? entry_family[stage_entry[DEPTH]][21:20]
+                                                      : entry_family[stage_entry[DEPTH]][11:10];
+    end
+  end
+
+  // One copy of the result on each side edge, from the same flops
+  assign west_pick_rotated = pick_rotated;
+  assign west_pick_y_slice = pick_y_slice;
+  assign west_res_valid = res_valid;
+  assign west_res_ctx = res_ctx;
+  assign west_res_rotated = res_rotated;
+  assign west_res_rotation = res_rotation;
+  assign west_res_n_index = res_n_index;
+  assign west_res_n_link = res_n_link;
+  assign west_res_y_index = res_y_index;
+  assign west_res_y_box = res_y_box;
+  assign west_res_y_link = res_y_link;
+  assign west_res_x_index = res_x_index;
+  assign west_res_x_link = res_x_link;
+  assign west_res_g_index = res_g_index;
+
+  assign east_pick_rotated = pick_rotated;
+  assign east_pick_y_slice = pick_y_slice;
+  assign east_res_valid = res_valid;
+  assign east_res_ctx = res_ctx;
+  assign east_res_rotated = res_rotated;
+  assign east_res_rotation = res_rotation;
+  assign east_res_n_index = res_n_index;
+  assign east_res_n_link = res_n_link;
+  assign east_res_y_index = res_y_index;
+  assign east_res_y_box = res_y_box;
+  assign east_res_y_link = res_y_link;
+  assign east_res_x_index = res_x_index;
+  assign east_res_x_link = res_x_link;
+  assign east_res_g_index = res_g_index;
 
 endmodule

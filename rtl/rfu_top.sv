@@ -121,22 +121,27 @@ module rfu_top
   logic [SET_BITS-1:0]   set_free_id;
   logic                  launch_allow;
   logic                  launch;
-  logic                  nbox_valid;
-  logic [CTX_BITS-1:0]   nbox_ctx;
-  logic [INDEX_BITS-1:0] nbox_index;
-  logic [BOX_BITS-1:0]   nbox_box;
-  logic                  res_valid;
-  logic [CTX_BITS-1:0]   res_ctx;
-  logic                  res_rotated;
-  logic [1:0]            res_rotation;
-  logic [INDEX_BITS-1:0] res_n_index;
-  logic [LINK_BITS-1:0]  res_n_link;
-  logic [INDEX_BITS-1:0] res_y_index;
-  logic [BOX_BITS-1:0]   res_y_box;
-  logic [LINK_BITS-1:0]  res_y_link;
-  logic [INDEX_BITS-1:0] res_x_index;
-  logic [LINK_BITS-1:0]  res_x_link;
-  logic [INDEX_BITS-1:0] res_g_index;
+
+  // Results and early unions, one copy for each half of the write crossbar,
+  // west (0) and east (1)
+  logic [1:0]            nbox_valid;
+  logic [CTX_BITS-1:0]   nbox_ctx [2];
+  logic [INDEX_BITS-1:0] nbox_index [2];
+  logic [BOX_BITS-1:0]   nbox_box [2];
+  logic [1:0]            pick_rotated;
+  logic [1:0]            pick_y_slice [2];
+  logic [1:0]            res_valid;
+  logic [CTX_BITS-1:0]   res_ctx [2];
+  logic [1:0]            res_rotated;
+  logic [1:0]            res_rotation [2];
+  logic [INDEX_BITS-1:0] res_n_index [2];
+  logic [LINK_BITS-1:0]  res_n_link [2];
+  logic [INDEX_BITS-1:0] res_y_index [2];
+  logic [BOX_BITS-1:0]   res_y_box [2];
+  logic [LINK_BITS-1:0]  res_y_link [2];
+  logic [INDEX_BITS-1:0] res_x_index [2];
+  logic [LINK_BITS-1:0]  res_x_link [2];
+  logic [INDEX_BITS-1:0] res_g_index [2];
 
   // Control and station
   logic                  clear;
@@ -307,43 +312,76 @@ module rfu_top
     .empty         (sequencer_empty)
   );
 
-  // Write lanes
-  rfu_top_write_lanes u_write_lanes (
-    .clk          (clk),
-    .rst          (rst),
-    .nbox_valid   (nbox_valid),
-    .nbox_ctx     (nbox_ctx),
-    .nbox_index   (nbox_index),
-    .nbox_box     (nbox_box),
-    .res_valid    (res_valid),
-    .res_ctx      (res_ctx),
-    .res_rotated  (res_rotated),
-    .res_n_index  (res_n_index),
-    .res_n_link   (res_n_link),
-    .res_y_index  (res_y_index),
-    .res_y_box    (res_y_box),
-    .res_y_link   (res_y_link),
-    .res_x_index  (res_x_index),
-    .res_x_link   (res_x_link),
-    .res_g_index  (res_g_index),
-    .launch       (launch),
-    .launch_allow (launch_allow),
-    .record_valid (record_valid & run),
-    .record_slice (record_slice),
-    .record_kind  (record_kind),
-    .record_addr  (record_addr),
-    .record_box   (record_box),
-    .record_link  (record_link),
-    .record_pop   (record_pop),
-    .wr_room      (slice_wr_room),
-    .wr_valid     (slice_wr_valid),
-    .wr_kind      (slice_wr_kind),
-    .wr_addr      (slice_wr_addr),
-    .wr_ctx       (slice_wr_ctx),
-    .wr_box       (slice_wr_box),
-    .wr_link      (slice_wr_link),
-    .empty        (lanes_empty)
-  );
+  // Write lanes, one half in each vertical channel. Half h drives the lanes
+  // of slices h and h + 2.
+  logic [1:0]             half_launch_allow;
+  logic [1:0]             half_record_pop;
+  logic [1:0]             half_empty;
+  logic [1:0]             half_wr_room [2];
+  logic [1:0]             half_wr_valid [2];
+  logic [2*3-1:0]         half_wr_kind [2];
+  logic [2*ADDR_BITS-1:0] half_wr_addr [2];
+  logic [2*CTX_BITS-1:0]  half_wr_ctx [2];
+  logic [2*BOX_BITS-1:0]  half_wr_box [2];
+  logic [2*LINK_BITS-1:0] half_wr_link [2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_lanes
+    rfu_top_write_lanes #(
+      .SIDE (half)
+    ) u_write_lanes (
+      .clk          (clk),
+      .rst          (rst),
+      .nbox_valid   (nbox_valid[half]),
+      .nbox_ctx     (nbox_ctx[half]),
+      .nbox_index   (nbox_index[half]),
+      .nbox_box     (nbox_box[half]),
+      .pick_rotated (pick_rotated[half]),
+      .pick_y_slice (pick_y_slice[half]),
+      .res_valid    (res_valid[half]),
+      .res_ctx      (res_ctx[half]),
+      .res_n_index  (res_n_index[half]),
+      .res_n_link   (res_n_link[half]),
+      .res_y_index  (res_y_index[half]),
+      .res_y_box    (res_y_box[half]),
+      .res_y_link   (res_y_link[half]),
+      .res_x_index  (res_x_index[half]),
+      .res_x_link   (res_x_link[half]),
+      .res_g_index  (res_g_index[half]),
+      .launch       (launch),
+      .launch_allow (half_launch_allow[half]),
+      .record_valid (record_valid & run),
+      .record_slice (record_slice),
+      .record_kind  (record_kind),
+      .record_addr  (record_addr),
+      .record_box   (record_box),
+      .record_link  (record_link),
+      .record_pop   (half_record_pop[half]),
+      .wr_room      (half_wr_room[half]),
+      .wr_valid     (half_wr_valid[half]),
+      .wr_kind      (half_wr_kind[half]),
+      .wr_addr      (half_wr_addr[half]),
+      .wr_ctx       (half_wr_ctx[half]),
+      .wr_box       (half_wr_box[half]),
+      .wr_link      (half_wr_link[half]),
+      .empty        (half_empty[half])
+    );
+
+    for (genvar j = 0; j < 2; j++) begin : g_lane
+      localparam int S = half + 2 * j;
+
+      assign half_wr_room[half][j] = slice_wr_room[S];
+      assign slice_wr_valid[S] = half_wr_valid[half][j];
+      assign slice_wr_kind[S * 3 +: 3] = half_wr_kind[half][j * 3 +: 3];
+      assign slice_wr_addr[S * ADDR_BITS +: ADDR_BITS] = half_wr_addr[half][j * ADDR_BITS +: ADDR_BITS];
+      assign slice_wr_ctx[S * CTX_BITS +: CTX_BITS] = half_wr_ctx[half][j * CTX_BITS +: CTX_BITS];
+      assign slice_wr_box[S * BOX_BITS +: BOX_BITS] = half_wr_box[half][j * BOX_BITS +: BOX_BITS];
+      assign slice_wr_link[S * LINK_BITS +: LINK_BITS] = half_wr_link[half][j * LINK_BITS +: LINK_BITS];
+    end
+  end
+
+  assign launch_allow = &half_launch_allow;
+  assign record_pop = |half_record_pop;
+  assign lanes_empty = &half_empty;
 
   // Contexts and increment network
   rfu_top_increments u_increments (
@@ -354,9 +392,9 @@ module rfu_top
     .issue_ctx     (issue_ctx),
     .issue_index   (issue_index),
     .issue_parent  (issue_link[LINK_PARENT_LSB +: INDEX_BITS]),
-    .res_valid     (res_valid),
-    .res_ctx       (res_ctx),
-    .res_rotated   (res_rotated),
+    .res_valid     (res_valid[0]),
+    .res_ctx       (res_ctx[0]),
+    .res_rotated   (res_rotated[0]),
     .commit_valid  (slice_commit_valid),
     .commit_leaf   (slice_commit_leaf),
     .commit_token  (slice_commit_token),
@@ -625,22 +663,42 @@ module rfu_top
     .set_free_id   (set_free_id),
     .launch_allow  (launch_allow),
     .launch        (launch),
-    .nbox_valid    (nbox_valid),
-    .nbox_ctx      (nbox_ctx),
-    .nbox_index    (nbox_index),
-    .nbox_box      (nbox_box),
-    .res_valid     (res_valid),
-    .res_ctx       (res_ctx),
-    .res_rotated   (res_rotated),
-    .res_rotation  (res_rotation),
-    .res_n_index   (res_n_index),
-    .res_n_link    (res_n_link),
-    .res_y_index   (res_y_index),
-    .res_y_box     (res_y_box),
-    .res_y_link    (res_y_link),
-    .res_x_index   (res_x_index),
-    .res_x_link    (res_x_link),
-    .res_g_index   (res_g_index)
+    .west_nbox_valid    (nbox_valid[0]),
+    .west_nbox_ctx      (nbox_ctx[0]),
+    .west_nbox_index    (nbox_index[0]),
+    .west_nbox_box      (nbox_box[0]),
+    .west_pick_rotated  (pick_rotated[0]),
+    .west_pick_y_slice  (pick_y_slice[0]),
+    .west_res_valid     (res_valid[0]),
+    .west_res_ctx       (res_ctx[0]),
+    .west_res_rotated   (res_rotated[0]),
+    .west_res_rotation  (res_rotation[0]),
+    .west_res_n_index   (res_n_index[0]),
+    .west_res_n_link    (res_n_link[0]),
+    .west_res_y_index   (res_y_index[0]),
+    .west_res_y_box     (res_y_box[0]),
+    .west_res_y_link    (res_y_link[0]),
+    .west_res_x_index   (res_x_index[0]),
+    .west_res_x_link    (res_x_link[0]),
+    .west_res_g_index   (res_g_index[0]),
+    .east_nbox_valid    (nbox_valid[1]),
+    .east_nbox_ctx      (nbox_ctx[1]),
+    .east_nbox_index    (nbox_index[1]),
+    .east_nbox_box      (nbox_box[1]),
+    .east_pick_rotated  (pick_rotated[1]),
+    .east_pick_y_slice  (pick_y_slice[1]),
+    .east_res_valid     (res_valid[1]),
+    .east_res_ctx       (res_ctx[1]),
+    .east_res_rotated   (res_rotated[1]),
+    .east_res_rotation  (res_rotation[1]),
+    .east_res_n_index   (res_n_index[1]),
+    .east_res_n_link    (res_n_link[1]),
+    .east_res_y_index   (res_y_index[1]),
+    .east_res_y_box     (res_y_box[1]),
+    .east_res_y_link    (res_y_link[1]),
+    .east_res_x_index   (res_x_index[1]),
+    .east_res_x_link    (res_x_link[1]),
+    .east_res_g_index   (res_g_index[1])
   );
 
   // Register ring station
@@ -676,7 +734,9 @@ module rfu_top
   // Top chains are stitched after synthesis
   assign scan_out[15:12] = 4'b0000;
 
+  // The increments read the west copy of the result's context
   logic unused;
-  assign unused = ^{in_area, res_rotation, scan_in[15:12]};
+  assign unused = ^{in_area, res_rotation[0], res_rotation[1], res_valid[1], res_ctx[1],
+                    res_rotated[1], scan_in[15:12]};
 
 endmodule

@@ -1,9 +1,13 @@
-// Write lanes and result queue
-// Each slice has one lane flop. The evaluator's NBOX op takes it first, then
-// the ops of the oldest result in the order NLINK, FULL, LINK, SETPARENT, then
-// an input record. Results wait in a five-entry queue, which an arriving
-// result passes straight through when the lanes are free, and launch_allow
-// keeps the evaluator from launching more results than the queue can hold.
+// Write lanes and result queue of one half of the write crossbar
+// The west half (SIDE 0) drives the lanes of slices 0 and 2, the east half
+// (SIDE 1) those of slices 1 and 3, each from its own copy of the
+// evaluator's results. Each lane flop takes the evaluator's NBOX op first,
+// then the ops of the oldest result in the order NLINK, FULL, LINK,
+// SETPARENT, then an input record. Results wait in a five-entry queue,
+// which an arriving result passes straight through when the lanes are free,
+// and launch_allow keeps the evaluator from launching more results than the
+// queue can hold. Both halves see every result, and an op for the other
+// half counts as sent, so each half keeps the order on its own lanes.
 //
 // Every arriving result is written into the queue entry at the tail, and the
 // tail only moves on when the result did not leave at once, so the queue
@@ -12,7 +16,9 @@
 // area long before N's link word arrives.
 module rfu_top_write_lanes
   import rfu_pkg::*;
-(
+#(
+  parameter int SIDE = 0
+) (
   input  logic                          clk,
   input  logic                          rst,
 
@@ -21,9 +27,11 @@ module rfu_top_write_lanes
   input  logic [INDEX_BITS-1:0]         nbox_index,
   input  logic [BOX_BITS-1:0]           nbox_box,
 
+  input  logic                          pick_rotated,
+  input  logic [1:0]                    pick_y_slice,
+
   input  logic                          res_valid,
   input  logic [CTX_BITS-1:0]           res_ctx,
-  input  logic                          res_rotated,
   input  logic [INDEX_BITS-1:0]         res_n_index,
   input  logic [LINK_BITS-1:0]          res_n_link,
   input  logic [INDEX_BITS-1:0]         res_y_index,
@@ -44,13 +52,13 @@ module rfu_top_write_lanes
   input  logic [LINK_BITS-1:0]          record_link,
   output logic                          record_pop,
 
-  input  logic [3:0]                    wr_room,
-  output logic [3:0]                    wr_valid,
-  output logic [4*3-1:0]                wr_kind,
-  output logic [4*ADDR_BITS-1:0]        wr_addr,
-  output logic [4*CTX_BITS-1:0]         wr_ctx,
-  output logic [4*BOX_BITS-1:0]         wr_box,
-  output logic [4*LINK_BITS-1:0]        wr_link,
+  input  logic [1:0]                    wr_room,
+  output logic [1:0]                    wr_valid,
+  output logic [2*3-1:0]                wr_kind,
+  output logic [2*ADDR_BITS-1:0]        wr_addr,
+  output logic [2*CTX_BITS-1:0]         wr_ctx,
+  output logic [2*BOX_BITS-1:0]         wr_box,
+  output logic [2*LINK_BITS-1:0]        wr_link,
 
   output logic                          empty
 );
@@ -93,23 +101,47 @@ module rfu_top_write_lanes
   logic [3:0]          first;
   logic [3:0]          clear;
   logic [3:0]          go;
-  logic [3:0]          lane_used;
-  logic [3:0]          lane_wanted;
+  logic [1:0]          lane_used;
+  logic [1:0]          lane_wanted;
   logic                complete;
   logic                keep;
   logic                pop;
   logic [1:0]          op_slice [4];
+  logic [3:0]          op_mine;
   logic [3:0]          op_needed;
   logic [3:0]          op_ready;
   logic [CONTEXTS-1:0] nbox_sent;
   logic [COUNT_BITS-1:0] in_flight;
 
+  // Choice of the arriving result, registered from the evaluator's early
+  // copy, so that no lane select waits for res_rotated or Y's slice
+  logic       arriving_rotated;
+  logic [1:0] arriving_y_slice;
+  logic [1:0] arriving_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arriving_rotated <= 1'b0;
+      arriving_full <= '0;
+    end else begin
+      arriving_rotated <= pick_rotated;
+      for (int j = 0; j < 2; j++) begin
+        arriving_full[j] <= pick_rotated & (pick_y_slice == 2'(SIDE + 2 * j));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arriving_y_slice <= pick_y_slice;
+  end
+
+  // Y's slice, index bits [1:0], comes from the early copy too
   assign incoming = '{
     ctx: res_ctx,
-    rotated: res_rotated,
+    rotated: arriving_rotated,
     n_index: res_n_index,
     n_link: res_n_link[3*INDEX_BITS-1:0],
-    y_index: res_y_index,
+    y_index: {res_y_index[INDEX_BITS-1:2], arriving_y_slice},
     y_box: res_y_box,
     y_family: res_y_link[LINK_BITS-1:INDEX_BITS],
     x_index: res_x_index,
@@ -117,27 +149,30 @@ module rfu_top_write_lanes
     g_index: res_g_index
   };
 
-  // NBOX flop
+  // NBOX flop, for this half's slices only
+  logic                  nbox_mine;
   logic                  nbox_staged;
-  logic [3:0]            nbox_lane;
+  logic [1:0]            nbox_lane;
   logic [CTX_BITS-1:0]   nbox_staged_ctx;
   logic [ADDR_BITS-1:0]  nbox_staged_addr;
   logic [BOX_BITS-1:0]   nbox_staged_box;
+
+  assign nbox_mine = nbox_valid & (nbox_index[0] == 1'(SIDE));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       nbox_staged <= 1'b0;
       nbox_lane <= '0;
     end else begin
-      nbox_staged <= nbox_valid;
-      for (int s = 0; s < 4; s++) begin
-        nbox_lane[s] <= nbox_valid & (nbox_index[1:0] == 2'(s));
+      nbox_staged <= nbox_mine;
+      for (int j = 0; j < 2; j++) begin
+        nbox_lane[j] <= nbox_mine & (nbox_index[1] == 1'(j));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (nbox_valid) begin
+    if (nbox_mine) begin
       nbox_staged_ctx <= nbox_ctx;
       nbox_staged_addr <= nbox_index[INDEX_BITS-1:2];
       nbox_staged_box <= nbox_box;
@@ -162,16 +197,24 @@ module rfu_top_write_lanes
   assign op_slice[1] = head.y_index[1:0];
   assign op_slice[2] = head.x_index[1:0];
   assign op_slice[3] = head.g_index[1:0];
-  assign op_needed = {head.rotated, head.rotated, head.rotated, 1'b1};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      op_mine[k] = op_slice[k][0] == 1'(SIDE);
+    end
+  end
+
+  assign op_needed = {head.rotated, head.rotated, head.rotated, 1'b1} & op_mine;
 
   // Ops leave in order, several in one cycle when their lanes differ. An op
   // is clear when it has gone or can go now with no earlier op on its lane,
-  // and it goes when it and every op before it are clear.
+  // and it goes when it and every op before it are clear. The other half's
+  // ops are always clear.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic conflict;
       waiting[k] = head_valid & op_needed[k] & ~done_before[k];
-      op_ready[k] = wr_room[op_slice[k]] & ~nbox_lane[op_slice[k]] & ((k != 0) | nbox_sent[head.ctx]);
+      op_ready[k] = wr_room[op_slice[k][1]] & ~nbox_lane[op_slice[k][1]] & ((k != 0) | nbox_sent[head.ctx]);
       conflict = 1'b0;
       for (int j = 0; j < k; j++) begin
         conflict = conflict | (waiting[j] & (op_slice[j] == op_slice[k]));
@@ -189,8 +232,8 @@ module rfu_top_write_lanes
     lane_used = '0;
     lane_wanted = '0;
     for (int k = 0; k < 4; k++) begin
-      lane_used[op_slice[k]] = lane_used[op_slice[k]] | go[k];
-      lane_wanted[op_slice[k]] = lane_wanted[op_slice[k]] | waiting[k];
+      lane_used[op_slice[k][1]] = lane_used[op_slice[k][1]] | go[k];
+      lane_wanted[op_slice[k][1]] = lane_wanted[op_slice[k][1]] | waiting[k];
     end
   end
 
@@ -252,7 +295,11 @@ module rfu_top_write_lanes
   end
 
   // An input record never takes a lane that a result op still wants
-  assign record_pop = record_valid & wr_room[record_slice] & ~nbox_lane[record_slice] & ~lane_wanted[record_slice];
+  logic record_lane;
+
+  assign record_lane = record_slice[1];
+  assign record_pop = record_valid & (record_slice[0] == 1'(SIDE)) & wr_room[record_lane]
+                    & ~nbox_lane[record_lane] & ~lane_wanted[record_lane];
 
   // Lane flops. The payload follows the first op that wants each lane, so its
   // select does not wait for the room and order checks. Only the valid does.
@@ -260,8 +307,8 @@ module rfu_top_write_lanes
     if (rst) begin
       wr_valid <= '0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        wr_valid[s] <= nbox_lane[s] | lane_used[s] | (record_pop & (record_slice == 2'(s)));
+      for (int j = 0; j < 2; j++) begin
+        wr_valid[j] <= nbox_lane[j] | lane_used[j] | (record_pop & (record_lane == 1'(j)));
       end
     end
   end
@@ -271,74 +318,72 @@ module rfu_top_write_lanes
   // Y's box goes on Y's lane whenever the FULL op waits. Another op can take
   // that lane only ahead of it, and none of those carries a box.
   //
-  // The box lane select of a result that arrives with the queue empty is
-  // formed from the evaluator's ports alone, and that of the queued head
-  // from flops, so the ports reach the box select through one gate and a
-  // two-way select on head_bypass.
-  logic [3:0] op_lane [4];
-  logic [3:0] full_lane;
-  logic [BOX_BITS-1:0] head_box;
+  // Every box select comes from flops, that of an arriving result from the
+  // early copy of the choice, so res_y_box reaches the box flops through a
+  // single AND-OR.
+  logic [3:0] op_lane [2];
+  logic [1:0] box_nbox;
+  logic [1:0] box_arriving;
+  logic [1:0] box_queued;
+  logic [1:0] box_record;
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
+    for (int j = 0; j < 2; j++) begin
+      logic queued_full;
       for (int k = 0; k < 4; k++) begin
-        op_lane[s][k] = first[k] & (op_slice[k] == 2'(s));
+        op_lane[j][k] = first[k] & (op_slice[k][1] == 1'(j));
       end
-      if (head_bypass) begin
-        full_lane[s] = res_valid & res_rotated & (res_y_index[1:0] == 2'(s));
-      end else begin
-        full_lane[s] = queued.rotated & ~head_sent[1] & (queued.y_index[1:0] == 2'(s));
-      end
+      queued_full = queued.rotated & ~head_sent[1] & (queued.y_index[1:0] == 2'(SIDE + 2 * j));
+      box_nbox[j] = nbox_lane[j];
+      box_arriving[j] = ~nbox_lane[j] & head_bypass & arriving_full[j];
+      box_queued[j] = ~nbox_lane[j] & ~head_bypass & queued_full;
+      box_record[j] = ~nbox_lane[j] & ~box_arriving[j] & ~box_queued[j];
     end
-    head_box = head_bypass ? res_y_box : queued.y_box;
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (nbox_lane[s]) begin
-        wr_kind[s * 3 +: 3] <= OP_NBOX;
-        wr_addr[s * ADDR_BITS +: ADDR_BITS] <= nbox_staged_addr;
-        wr_ctx[s * CTX_BITS +: CTX_BITS] <= nbox_staged_ctx;
-      end else if (op_lane[s][0]) begin
-        wr_kind[s * 3 +: 3] <= OP_NLINK;
-        wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.n_index[INDEX_BITS-1:2];
-        wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
-      end else if (op_lane[s][1]) begin
-        wr_kind[s * 3 +: 3] <= OP_FULL;
-        wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.y_index[INDEX_BITS-1:2];
-        wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
-      end else if (op_lane[s][2]) begin
-        wr_kind[s * 3 +: 3] <= OP_LINK;
-        wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.x_index[INDEX_BITS-1:2];
-        wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
-      end else if (op_lane[s][3]) begin
-        wr_kind[s * 3 +: 3] <= OP_SETPARENT;
-        wr_addr[s * ADDR_BITS +: ADDR_BITS] <= head.g_index[INDEX_BITS-1:2];
-        wr_ctx[s * CTX_BITS +: CTX_BITS] <= head.ctx;
+    for (int j = 0; j < 2; j++) begin
+      if (nbox_lane[j]) begin
+        wr_kind[j * 3 +: 3] <= OP_NBOX;
+        wr_addr[j * ADDR_BITS +: ADDR_BITS] <= nbox_staged_addr;
+        wr_ctx[j * CTX_BITS +: CTX_BITS] <= nbox_staged_ctx;
+      end else if (op_lane[j][0]) begin
+        wr_kind[j * 3 +: 3] <= OP_NLINK;
+        wr_addr[j * ADDR_BITS +: ADDR_BITS] <= head.n_index[INDEX_BITS-1:2];
+        wr_ctx[j * CTX_BITS +: CTX_BITS] <= head.ctx;
+      end else if (op_lane[j][1]) begin
+        wr_kind[j * 3 +: 3] <= OP_FULL;
+        wr_addr[j * ADDR_BITS +: ADDR_BITS] <= head.y_index[INDEX_BITS-1:2];
+        wr_ctx[j * CTX_BITS +: CTX_BITS] <= head.ctx;
+      end else if (op_lane[j][2]) begin
+        wr_kind[j * 3 +: 3] <= OP_LINK;
+        wr_addr[j * ADDR_BITS +: ADDR_BITS] <= head.x_index[INDEX_BITS-1:2];
+        wr_ctx[j * CTX_BITS +: CTX_BITS] <= head.ctx;
+      end else if (op_lane[j][3]) begin
+        wr_kind[j * 3 +: 3] <= OP_SETPARENT;
+        wr_addr[j * ADDR_BITS +: ADDR_BITS] <= head.g_index[INDEX_BITS-1:2];
+        wr_ctx[j * CTX_BITS +: CTX_BITS] <= head.ctx;
       end else begin
-        wr_kind[s * 3 +: 3] <= record_kind;
-        wr_addr[s * ADDR_BITS +: ADDR_BITS] <= record_addr;
-        wr_ctx[s * CTX_BITS +: CTX_BITS] <= '0;
+        wr_kind[j * 3 +: 3] <= record_kind;
+        wr_addr[j * ADDR_BITS +: ADDR_BITS] <= record_addr;
+        wr_ctx[j * CTX_BITS +: CTX_BITS] <= '0;
       end
 
-      if (nbox_lane[s]) begin
-        wr_box[s * BOX_BITS +: BOX_BITS] <= nbox_staged_box;
-      end else if (full_lane[s]) begin
-        wr_box[s * BOX_BITS +: BOX_BITS] <= head_box;
-      end else begin
-        wr_box[s * BOX_BITS +: BOX_BITS] <= record_box;
-      end
+      wr_box[j * BOX_BITS +: BOX_BITS] <= ({BOX_BITS{box_nbox[j]}} & nbox_staged_box)
+                                        | ({BOX_BITS{box_arriving[j]}} & res_y_box)
+                                        | ({BOX_BITS{box_queued[j]}} & queued.y_box)
+                                        | ({BOX_BITS{box_record[j]}} & record_box);
 
-      if (op_lane[s][0]) begin
-        wr_link[s * LINK_BITS +: LINK_BITS] <= LINK_BITS'(head.n_link);
-      end else if (op_lane[s][1]) begin
-        wr_link[s * LINK_BITS +: LINK_BITS] <= {head.y_family, head.n_index};
-      end else if (op_lane[s][2]) begin
-        wr_link[s * LINK_BITS +: LINK_BITS] <= {head.x_family, head.y_index};
-      end else if (op_lane[s][3]) begin
-        wr_link[s * LINK_BITS +: LINK_BITS] <= LINK_BITS'(head.n_index);
+      if (op_lane[j][0]) begin
+        wr_link[j * LINK_BITS +: LINK_BITS] <= LINK_BITS'(head.n_link);
+      end else if (op_lane[j][1]) begin
+        wr_link[j * LINK_BITS +: LINK_BITS] <= {head.y_family, head.n_index};
+      end else if (op_lane[j][2]) begin
+        wr_link[j * LINK_BITS +: LINK_BITS] <= {head.x_family, head.y_index};
+      end else if (op_lane[j][3]) begin
+        wr_link[j * LINK_BITS +: LINK_BITS] <= LINK_BITS'(head.n_index);
       end else begin
-        wr_link[s * LINK_BITS +: LINK_BITS] <= record_link;
+        wr_link[j * LINK_BITS +: LINK_BITS] <= record_link;
       end
     end
   end
@@ -349,10 +394,11 @@ module rfu_top_write_lanes
   assign launch_unseen = launch_allow & ~launch;
   assign credit_used = CREDIT_BITS'(count) + CREDIT_BITS'(in_flight) + CREDIT_BITS'(launch) + CREDIT_BITS'(launch_unseen);
 
-  // Launch credit: results queued or still to come, including a launch that
-  // shows now and one that the evaluator may start in this cycle, which it
-  // can only when none shows now, since it launches at most every second
-  // cycle. A result that leaves the head in this cycle frees its place.
+  // Launch credit of this half: results queued or still to come, including a
+  // launch that shows now and one that the evaluator may start in this
+  // cycle, which it can only when none shows now, since it launches at most
+  // every second cycle. A result that leaves the head in this cycle frees
+  // its place. The top ands the two halves' credits.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;

@@ -42,11 +42,11 @@ set_input_delay {*}$outside -max 5500 $lane_in
 set_input_delay {*}$outside -min 0 $lane_in
 
 # Early union for N
-set nbox_out [get_ports {nbox_valid nbox_ctx* nbox_index* nbox_box*}]
+set nbox_out [get_ports {west_nbox_* east_nbox_*}]
 set_output_delay {*}$outside -max 6000 $nbox_out
 set_output_delay {*}$outside -min 0 $nbox_out
 
-# Results
-set result_out [get_ports {res_*}]
+# Results and the choice a cycle ahead of them
+set result_out [get_ports {west_res_* east_res_* west_pick_* east_pick_*}]
 set_output_delay {*}$outside -max 6000 $result_out
 set_output_delay {*}$outside -min 0 $result_out
