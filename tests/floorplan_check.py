@@ -168,7 +168,11 @@ for bterm in block.getBTerms():
         expected = "west" if lane in (0, 2) else "east"
         if side == expected and (point[1] > middle_y) != (lane in (0, 1)):
             wrong.append(f"{name} in the wrong half")
-    elif base.startswith(("res_", "scan_in", "scan_out")):
+    elif base.startswith(("west_res_", "west_nbox_", "west_pick_")):
+        expected = "west"
+    elif base.startswith(("east_res_", "east_nbox_", "east_pick_")):
+        expected = "east"
+    elif base.startswith(("scan_in", "scan_out")):
         expected = "south"
     else:
         expected = "north"

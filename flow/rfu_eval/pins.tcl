@@ -1,9 +1,10 @@
 # rfu_eval pins. Each read lane faces the slice it comes from: lanes 0 and 2
 # (slices 0 and 2, north-west and south-west) on the west edge, lanes 1 and 3
-# on the east edge, the northern slice's lane in the northern half. Both
-# halves of the write crossbar read every result and early union, so those
-# words leave on the north and south edges, equally far from both vertical
-# channels. The clock enters in the middle of the north edge.
+# on the east edge, the northern slice's lane in the northern half. Each half
+# of the write crossbar gets its own copy of the results and early union,
+# on the middle of its side edge between the two lanes, so that no result
+# crosses the die east to west. The clock enters in the middle of the north
+# edge.
 
 source flow/common/pin_groups.tcl
 set die [[ord::get_db_block] getDieArea]
@@ -30,14 +31,18 @@ proc lane_ports {lane} {
 # Clock
 place_pin -pin_name clk -layer M5 -location [list $center $top] -force_to_die_boundary
 
-# Read lanes
-constrain_edge_groups left [expr {$top - 1}] [expr {$middle + 0.5}] [list [lane_ports 0]]
-constrain_edge_groups left [expr {$middle - 0.5}] 1 [list [lane_ports 2]]
-constrain_edge_groups right [expr {$top - 1}] [expr {$middle + 0.5}] [list [lane_ports 1]]
-constrain_edge_groups right [expr {$middle - 0.5}] 1 [list [lane_ports 3]]
+# Side edges, north to south: the northern lane, the early union and the
+# result copy for the write lanes in that vertical channel, the southern
+# lane
+set band 30
+foreach {side name north_lane south_lane} {left west 0 2 right east 1 3} {
+  constrain_edge_groups $side [expr {$top - 1}] [expr {$middle + $band}] [list [lane_ports $north_lane]]
+  constrain_edge_groups $side [expr {$middle + $band}] [expr {$middle - $band}] [list \
+    "${name}_nbox_*" "${name}_pick_* ${name}_res_*"]
+  constrain_edge_groups $side [expr {$middle - $band}] 1 [list [lane_ports $south_lane]]
+}
 
-# North edge: issue, early union and control, either side of the clock. The
-# arrival flags and lane_last are per operand set, decoded from all four
+# North edge: issue and control, west of the clock. The arrival flags and lane_last are per operand set, decoded from all four
 # lanes in the top, so they sit next to the clock, equally far from both
 # vertical channels. lane_last goes beside launch_allow, which enters the
 # same launch decision; on the lane edges it cost that decision 80 ps.
@@ -47,13 +52,9 @@ constrain_edge_groups top 1 [expr {$center - 0.5}] {
   {launch_allow lane_last*}
   {slot_arrive*}
 }
-constrain_edge_groups top [expr {$center + 0.5}] [expr {$right - 1}] {
-  {nbox_*}
-}
 
-# South edge: results and scan
+# South edge: scan
 constrain_edge_groups bottom 1 [expr {$right - 1}] {
-  {res_*}
   {scan_in* scan_out*}
 }
 
