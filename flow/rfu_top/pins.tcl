@@ -35,21 +35,33 @@ constrain_edge_groups right $channel_high $channel_low {
   {out_valid out_ready out_index* out_box* out_parent* out_child0* out_child1* out_area*}
 }
 
-# South edge: scan of the western partitions and the top's main-clock
-# chains west of the ring clock, the ring and the eastern slices' scan east
-# of it
-constrain_edge_groups bottom 1 [expr {$center - 1}] {
+# South edge. Every partition's scan pins sit on its evaluator-facing edge
+# next to the middle channel, so the slices' scan ports go at the foot of
+# their vertical channel and the evaluator's under the evaluator. The top's
+# chains and the test controls take the west end, the ring the east end.
+set evaluator [[$block findInst u_eval] getBBox]
+set west_foot [expr {[$north_row xMax] / double($dbu)}]
+set east_foot [expr {[[[$block findInst u_slice1] getBBox] xMin] / double($dbu)}]
+set eval_west [expr {[$evaluator xMin] / double($dbu)}]
+set eval_east [expr {[$evaluator xMax] / double($dbu)}]
+constrain_edge_groups bottom 1 [expr {$west_foot - 12}] {
+  {scan_in[12] scan_in[13] scan_in[14] scan_out[12] scan_out[13] scan_out[14]}
+  {scan_en test_mode}
+}
+constrain_edge_groups bottom [expr {$west_foot - 6}] [expr {$eval_west + 6}] {
   {scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
   {scan_in[4] scan_in[5] scan_out[4] scan_out[5]}
-  {scan_en test_mode}
-  {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
-  {scan_in[12] scan_in[13] scan_in[14] scan_out[12] scan_out[13] scan_out[14]}
 }
-constrain_edge_groups bottom [expr {$center + 1}] [expr {$right - 1}] {
-  {ring_rst_n ring_station* ring_in_* scan_in[15]}
-  {ring_out_* scan_out[15]}
+constrain_edge_groups bottom [expr {$eval_west + 12}] [expr {$center - 1}] {
+  {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
+}
+constrain_edge_groups bottom [expr {$eval_east - 6}] [expr {$east_foot + 6}] {
   {scan_in[2] scan_in[3] scan_out[2] scan_out[3]}
   {scan_in[6] scan_in[7] scan_out[6] scan_out[7]}
+}
+constrain_edge_groups bottom [expr {$east_foot + 12}] [expr {$right - 1}] {
+  {ring_rst_n ring_station* ring_in_* scan_in[15]}
+  {ring_out_* scan_out[15]}
 }
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1 \
