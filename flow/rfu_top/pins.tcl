@@ -37,15 +37,15 @@ constrain_edge_groups right $channel_high $channel_low {
 
 # South edge. Every partition's scan pins sit on its evaluator-facing edge
 # next to the middle channel, so the slices' scan ports go at the foot of
-# their vertical channel and the evaluator's under the evaluator. The top's
-# chains and the test controls take the west end, the ring the east end.
+# their vertical channel, and the evaluator's and the top's own chains
+# under the evaluator, beside the ring clock. The test controls take the
+# west end and the ring the east end.
 set evaluator [[$block findInst u_eval] getBBox]
 set west_foot [expr {[$north_row xMax] / double($dbu)}]
 set east_foot [expr {[[[$block findInst u_slice1] getBBox] xMin] / double($dbu)}]
 set eval_west [expr {[$evaluator xMin] / double($dbu)}]
 set eval_east [expr {[$evaluator xMax] / double($dbu)}]
 constrain_edge_groups bottom 1 [expr {$west_foot - 12}] {
-  {scan_in[12] scan_in[13] scan_in[14] scan_out[12] scan_out[13] scan_out[14]}
   {scan_en test_mode}
 }
 constrain_edge_groups bottom [expr {$west_foot - 6}] [expr {$eval_west + 6}] {
@@ -54,6 +54,7 @@ constrain_edge_groups bottom [expr {$west_foot - 6}] [expr {$eval_west + 6}] {
 }
 constrain_edge_groups bottom [expr {$eval_west + 12}] [expr {$center - 1}] {
   {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
+  {scan_in[12] scan_in[13] scan_in[14] scan_out[12] scan_out[13] scan_out[14]}
 }
 constrain_edge_groups bottom [expr {$eval_east - 6}] [expr {$east_foot + 6}] {
   {scan_in[2] scan_in[3] scan_out[2] scan_out[3]}
