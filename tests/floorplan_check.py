@@ -162,7 +162,7 @@ for bterm in block.getBTerms():
     base, index = bus_index(name)
     if design == "rfu_slice":
         expected = "east"
-    elif base.startswith("lane_"):
+    elif base in ("lane_valid", "lane_tag", "lane_box", "lane_link"):
         width = {"lane_valid": 1, "lane_tag": 5, "lane_box": 192, "lane_link": 46}[base]
         lane = index // width
         expected = "west" if lane in (0, 2) else "east"
