@@ -170,8 +170,13 @@ were read in the same way. Runs are the testbench's
        leave on its north and south edges for both halves of the write
        crossbar, and the records that cross to the far side.
      - high
-     - Open. The results must reach each half of the write crossbar across
-       its own vertical channel, from the evaluator's side edges, which have
-       room for several thousand pins. That changes the ports between the
-       evaluator and the top.
-     - The top's global route with no overflow.
+     - The evaluator drives its results and early union twice, a west
+       and an east copy from the same flops, on the middle of its side
+       edges, and shows its choice a cycle ahead. The write crossbar is
+       split into a west and an east half, each with its own result queue
+       in its own vertical channel. The nets across the evaluator went
+       from 1,196 to 754 and the overflow from 494,908 to 375,181. The
+       rest comes from the input and output records and from full
+       vertical channels, so the case stays open.
+     - ``latency`` and ``workload``; *Top level: results across their own
+       vertical channel* (runs); the top's global route with no overflow.

@@ -217,12 +217,16 @@ port                             bits   dir  meaning
                                              set k in this cycle (top flop)
 ``set_free``                     1      out  an operand set was released (pulse)
 ``set_free_id``                  2      out
-``launch_allow``                 1      in   the top's result queue has room for one more
+``launch_allow``                 1      in   both result queues of the top have room for one
+                                             more
 ``launch``                       1      out  a set entered the scoring pipeline (pulse)
 ``nbox_valid``                   1      out  union(L, R) for N (at most one a cycle)
 ``nbox_ctx``                     4      out
-``nbox_index``                   10     out
+``nbox_index``                   10     out  N
 ``nbox_box``                     192    out
+``pick_rotated``                 1      out  a rotation will be applied to the result that
+                                             follows in the next cycle (pulse)
+``pick_y_slice``                 2      out  Y's slice for that result
 ``res_valid``                    1      out  one evaluation's write ops
 ``res_ctx``                      4      out
 ``res_rotated``                  1      out  a rotation was applied
@@ -236,6 +240,15 @@ port                             bits   dir  meaning
 ``res_x_link``                   46     out  X's link word with parent Y
 ``res_g_index``                  10     out  G (raised grandchild); its new parent is N
 ===============================  =====  ===  ================================================
+
+The early union, the choice and the result ports from ``nbox_valid`` down
+come twice, with the prefix ``west_`` and ``east_`` (``west_res_y_box``,
+``east_res_y_box``), one copy for each half of the top's write crossbar.
+Both copies are driven by the same flops and always carry the same values.
+The west copy leaves on the middle of the west edge, between read lanes 0
+and 2, and the east copy on the middle of the east edge, so the results
+reach the write lanes of each slice across that slice's own vertical
+channel and no result crosses the die from east to west.
 
 A set is complete when L and R are in and, with rotations enabled, the
 grandchildren of every internal child are in. ``launch`` moves it into the
@@ -270,12 +283,18 @@ words are formed from flops. With two area units the areas are still in the
 units' output flops in that cycle, since a unit loads them at most every
 second cycle, and with one unit both are held for it.
 
+The choice is also loaded into flops of its own in the first select
+cycle, which drive ``pick_rotated`` (gated with the valid, so it is a
+pulse) and ``pick_y_slice`` during the second. The top registers them
+and has the lane selects for the result ready in the cycle in which
+``res_valid`` arrives.
+
 rfu_top
 -------
 
 The top holds the input stage, the issue arbiter and sixteen evaluation
 contexts, the fetch sequencer, the read-lane flops, the write crossbar with
-its result queue, the increment network, the output stage, the ring station,
+a result queue in each half, the increment network, the output stage, the ring station,
 the reset synchronizers and the treelet control. Its ports are those of the
 unit, in the interface specification.
 
@@ -293,22 +312,39 @@ set in the read-lane flops that carry its data. Beside the read-lane flops
 it also decodes each returning tag into ``slot_arrive``, one flop per set
 and slot.
 
-Each write lane takes, in order of priority, the evaluator's NBOX op, the ops
-of the oldest result, and input records. A result's ops go out in the order
-NLINK, FULL, LINK, SETPARENT, and an evaluation's NLINK waits until its NBOX
-has gone. The NBOX op first waits one cycle in a flop of its own, so that no
-lane select depends on an evaluator port in the same cycle. The result queue
-holds five results, and ``launch_allow`` counts the launches whose results
-are still to arrive. Every arriving result is written into the queue, and it
-stays there only when its ops cannot all leave at once.
+The write crossbar has two halves, one in each vertical channel. The west
+half drives the write lanes of slices 0 and 2 from the evaluator's west
+copy of the results, and the east half those of slices 1 and 3 from the
+east copy. Both halves are one module, ``rfu_top_write_lanes``, with its
+``SIDE`` parameter at 0 and 1. Each half keeps its own result queue and
+sees every result, and an op whose slice belongs to the other half counts
+as already sent. A result with no op in a half passes through that half
+in its arrival cycle, or in one head cycle when the queue is not empty.
+
+Each write lane takes, in order of priority, the evaluator's NBOX op, the
+ops of the oldest result, and input records. A result's ops go out in the
+order NLINK, FULL, LINK, SETPARENT, and an evaluation's NLINK waits until
+its NBOX has gone. Both halves keep that order on their own lanes, and one
+half may run ahead of the other. The order between two lanes was never a
+rule, since two ops of one node always go to the same slice. The NBOX op
+first waits one cycle in a flop of its own, so that no lane select
+depends on an evaluator port in the same cycle. Each half's result queue
+holds five results, and its ``launch_allow`` counts the launches whose
+results are still to arrive. The top ands the two halves' flops into the
+evaluator's ``launch_allow``. Every arriving result is written into the
+queue, and it stays there only when its ops cannot all leave at once.
 
 A result that arrives with the queue empty goes onto the lanes in the same
 cycle, because N's link word must be in the top's lane flop at cycle 17 of
 the latency table below. That bypass and the completion of a context from
 the commit tokens (below) are on the 22-cycle path, and both take more than
-one gate level after the ports. To keep the bypass short, the box select of
-Y's lane is formed from ``res_valid``, ``res_rotated`` and ``res_y_index``
-alone, and the queued head's select from flops.
+one gate level after the ports. To keep the bypass short, each half
+registers ``pick_rotated`` and Y's lane from ``pick_y_slice`` a cycle
+ahead, so every box select of the lane flops comes from flops and
+``res_y_box`` reaches them through one AND-OR. The arriving result's
+rotation flag and Y's slice in the op order logic come from the same
+flops. The increment network reads ``res_valid``, ``res_ctx`` and
+``res_rotated`` from the west copy.
 
 The output stage also chooses its slice a cycle ahead. The first choice is a
 standing offer from a slice that has just received an NLINK, then the slice
@@ -341,8 +377,8 @@ cycle  register
 9      operand set complete, launch; NBOX in N's slice
 10     candidate unions
 11-14  area units, both candidates (four stages, area in the last)
-15     savings compared, choice registered
-16     result flops (``res_valid``)
+15     savings compared, choice registered and on ``pick_*``
+16     result flops (``res_valid``); top's choice flops
 17     top lane flops
 18     slice writes N's link word and Y' at the end of the cycle
 19     commit token flop; N is dirty and the emitter reads it

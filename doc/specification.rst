@@ -224,6 +224,21 @@ use M2 to M6 and the top adds only M7, which runs north to south, so input
 records for S1 and S3 cross in the north channel and output records from S0
 and S2 in the south channel. The top's own cells sit in the channels.
 
+Only the north and south channels carry horizontal tracks past the
+evaluator, 24 um together, and the records that cross to the far side
+already need them. Both crossbars therefore have a west and an east half,
+each in its own vertical channel serving the two slices beside it. The
+evaluator has its read lanes and a copy of its results and early union on
+each side edge (182 um, with room for several thousand pins on M4 and M6),
+and each half of the write crossbar reads its own copy. The evaluator's
+north edge carries issue and control, and its south edge scan only.
+
+Every partition's scan pins are on its evaluator-facing edge next to the
+middle channel. The slices' scan ports therefore sit at the foot of their
+vertical channel on the south edge, and those of the evaluator and of the
+top's own chains under the evaluator. The test controls take the west end
+of the south edge and the ring the east end.
+
 In each slice the three SRAMs stand upright along the outer short edge,
 mirrored so that their pins face the logic. The 84 um box-high SRAM fills
 that edge, and the box-low and link SRAMs stand in a second column behind a
