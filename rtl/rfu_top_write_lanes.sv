@@ -135,7 +135,9 @@ module rfu_top_write_lanes
     arriving_y_slice <= pick_y_slice;
   end
 
-  // Y's slice, index bits [1:0], comes from the early copy too
+  // Y's slice, index bits [1:0], comes from the early copy too. Y's new
+  // area is never negative, and the evaluator ties its sign bit to 0, which
+  // would leave that bit's queue flops unconstrained, so it is not stored.
   assign incoming = '{
     ctx: res_ctx,
     rotated: arriving_rotated,
@@ -143,7 +145,7 @@ module rfu_top_write_lanes
     n_link: res_n_link[3*INDEX_BITS-1:0],
     y_index: {res_y_index[INDEX_BITS-1:2], arriving_y_slice},
     y_box: res_y_box,
-    y_family: res_y_link[LINK_BITS-1:INDEX_BITS],
+    y_family: {1'b0, res_y_link[LINK_BITS-2:INDEX_BITS]},
     x_index: res_x_index,
     x_family: res_x_link[LINK_BITS-1:INDEX_BITS],
     g_index: res_g_index
