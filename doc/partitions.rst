@@ -294,9 +294,9 @@ rfu_top
 
 The top holds the input stage, the issue arbiter and sixteen evaluation
 contexts, the fetch sequencer, the read-lane flops, the write crossbar with
-a result queue in each half, the increment network, the output stage, the ring station,
-the reset synchronizers and the treelet control. Its ports are those of the
-unit, in the interface specification.
+a result queue in each half, the increment network, the output stage, the
+ring station, the reset synchronizers and the treelet control. Its ports
+are those of the unit, in the interface specification.
 
 The issue arbiter takes one offer at most every second cycle, round robin
 over the slices, when a context and an operand set are free and the
