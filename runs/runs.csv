@@ -54,3 +54,12 @@ t10-top-place,48acf61,rfu_top,placement,-175.9,-6.6,-10.8,,,26007,4320.0,22.9,"b
 t11-top-place,48acf61,rfu_top,placement,-286.3,-8.3,0.4,,,26390,4360.9,23.1,"uncommitted: box lane select last before the flops; synthesis 22,507 cells; its gates placed about 330 ps of wire from the flops; backed out"
 t12-top-place,48acf61,rfu_top,placement,-314.0,-7.6,-10.9,,,25976,4295.3,22.8,"t10 netlist at PLACE_DENSITY 0.65; worst path res_rotated into the lane box select; density kept at 0.55"
 t13-top-place,ce2b25d,rfu_top,placement,-175.9,-6.6,-10.8,,,26007,4320.0,22.9,"repeat of the committed state (same RTL and settings as t10); identical figures"
+t13-top-grt,ce2b25d,rfu_top,global route,,,,494908,,26007,4320.0,22.9,"probe on the t13 placement, ideal clock, 3 repair iterations (468,795 at 0); 1,196 nets across the evaluator"
+t13-eval-synth,2753a31,rfu_eval,synthesis,,,,,,54148,6908,,"results and early union on a west and an east port copy from the same flops; pick_rotated and pick_y_slice a cycle ahead"
+t13-eval-place,e8f7957,rfu_eval,placement,-120.0,-36.7,-3.7,,,61186,8142.0,51.4,"copies on the middle of the side edges; worst paths inside rfu_area (unchanged); new ports 205 to 240 ps clock to output"
+t14-top-place,814a451,rfu_top,placement,-74.0,-0.3,-8.9,,,28421,5100.8,27.8,"write lanes in a west and an east half; synthesis 25,709 cells; wr_box +79.0 ps; worst tl_start into rotate_enable, then scan_out[14] -58.4"
+t14-top-grt,814a451,rfu_top,global route,,,,368956,,28421,5100.8,27.8,"probe, ideal clock, 3 repair iterations (329,247 at 0); 729 nets across the evaluator"
+t15-top-place,75b4411,rfu_top,placement,-32.4,-0.6,-8.8,,,28441,5100.5,27.8,"top scan ports under the evaluator; worst u_control error flags; slice scan_out -2.7 ps worst (was -111.0)"
+t15-top-grt,75b4411,rfu_top,global route,,,,375181,,28441,5100.5,27.8,"probe, ideal clock, 3 repair iterations (334,312 at 0); 754 nets across the evaluator, mostly input and output records; vertical channels full"
+t16-top-place,f02f196,rfu_top,placement,-186.2,-1.7,-8.9,,,28320,5106.7,27.8,"Y's area sign bit not queued; synthesis 25,655 cells; worst out_ready into the output clock gate (-116.2 in plain timing), wr_box +50.5"
+t16-top-grt,f02f196,rfu_top,global route,,,,372494,,28320,5106.7,27.8,"probe, ideal clock, 3 repair iterations; 15 iterations on t15 stopped at GRT-0229 after nine"
