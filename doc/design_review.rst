@@ -175,8 +175,9 @@ were read in the same way. Runs are the testbench's
        edges, and shows its choice a cycle ahead. The write crossbar is
        split into a west and an east half, each with its own result queue
        in its own vertical channel. The nets across the evaluator went
-       from 1,196 to 754 and the overflow from 494,908 to 375,181. The
-       rest comes from the input and output records and from full
-       vertical channels, so the case stays open.
+       from 1,196 to 720 and the overflow from 494,908 to 372,494, both
+       at three repair iterations. The rest comes from the input and
+       output records and from full vertical channels, so the case stays
+       open.
      - ``latency`` and ``workload``; *Top level: results across their own
        vertical channel* (runs); the top's global route with no overflow.

@@ -85,7 +85,7 @@ wr_box slack (ps)                  -175.9      +79.0       +84.3       +50.5
 slice scan_out worst (ps)          -111.0      +7.8        -2.7        +6.6
 overflow, 0 iterations             468,795     329,247     334,312
 overflow, 3 iterations             494,908     368,956     375,181     372,494
-nets across the evaluator          1,196       729         754
+nets across the evaluator          1,196       729         754         720
 =================================  ==========  ==========  ==========  ==========
 
 Run t16 places the final netlist, which differs from t15 by the ten
