@@ -52,7 +52,7 @@ Fix
 
 The cycles of the latency table are unchanged. The bench (``signoff run
 signoff/rfu_top.toml --only lock,design,bench``) passed 16 of 16 items at
-2753a31, with a worst balanced treelet of 2,454 cycles (2,453 before) and
+2753a31 and again at f02f196, with a worst balanced treelet of 2,454 cycles (2,453 before) and
 the worst conflict-free node 26 cycles after its last child (bound 30)
 and 35 after its later leaf (bound 40). ``make unit-test`` passed.
 
