@@ -12,6 +12,7 @@ SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
 include flow/flow.mk
 include flow/top.mk
+include tests/checks.mk
 
 all: views
 
@@ -59,14 +60,38 @@ early: place-rfu_slice synth-rfu_eval synth-rfu_top
 	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v --out build/signoff/rfu_eval.early
 	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v --out build/signoff/rfu_top.early
 
-# What CI runs on every landing
-ci: model-test unit-test function ci-place-rfu_slice check-floorplan-rfu_slice check-floorplan-selftest early-ci
+# What CI runs on every landing. The mutant runs (8 jobs) go side by side
+# with the slice flow (4 threads) and the other two syntheses.
+ci: model-test unit-test
+	$(MAKE) -j 4 THREADS=8 ci-parallel
+	$(MAKE) early-ci
 
-.PHONY: early-ci
-early-ci: ci-place-rfu_slice synth-rfu_eval synth-rfu_top
+.PHONY: ci-parallel ci-slice early-ci
+ci-parallel: function ci-slice synth-rfu_eval synth-rfu_top
+
+# One level's stages in order, so that no two makes build the same file
+ci-slice:
+	$(MAKE) ci-place-rfu_slice
+	$(MAKE) check-floorplan-rfu_slice
+	$(MAKE) check-floorplan-selftest
+
+early-ci:
 	signoff run signoff/rfu_slice.toml --early build/rfu_slice/global_place.odb --out build/signoff/rfu_slice.early
 	signoff run signoff/rfu_eval.toml --early build/rfu_eval/synth.v --out build/signoff/rfu_eval.early
 	signoff run signoff/rfu_top.toml --early build/rfu_top/synth.v --out build/signoff/rfu_top.early
+
+# Hand-off views of the partitions: LEF, Liberty at each corner, GDS
+views: $(addprefix abstract-,$(TOP_PARTITIONS)) $(addprefix gds-,$(TOP_PARTITIONS))
+
+# Every level from the committed files to GDS, each through the sign-off
+# command, then the project's own checks. The partitions go first, since the
+# top is timed on their views.
+signoff: views
+	signoff run signoff/rfu_slice.toml --out build/signoff/rfu_slice
+	signoff run signoff/rfu_eval.toml --out build/signoff/rfu_eval
+	$(TOP_MAKE) gds
+	signoff run signoff/rfu_top.toml --out build/signoff/rfu_top
+	$(MAKE) checks
 
 clean:
 	rm -rf build/*

@@ -86,7 +86,10 @@ transfers in each cycle in which both are high, and the payload must be held
 while ``in_valid`` is high without ``in_ready``. ``in_ready`` is low during
 reset, while the unit is idle, during the clear that follows ``tl_start``,
 and after an abort. It may also fall for a few cycles while evaluator writes
-use the slice lanes.
+use the slice lanes. Once the unit has been empty for a few cycles it lowers
+``in_ready``, and ``tl_done`` follows two cycles later. A record accepted in
+the last cycle before that keeps the treelet running, and ``in_ready`` rises
+again.
 
 The output port follows the same rules. ``out_valid`` is never withdrawn
 before the record is taken. ``out_ready`` low stalls only the record
@@ -222,7 +225,12 @@ back-to-back treelets never wait, a read never sees a mix of two treelets, and
 the ring settles on the last treelet that ended. Treelets that end while a
 crossing is under way are skipped, which the sequence number shows. STATUS
 and CYCLES show a treelet within 12 ``ring_clk`` cycles of its end, unless a
-later treelet ends first.
+later treelet ends first or the main reset is asserted first. The ring side
+sees the main reset through a synchronizer, so a crossing under way when
+``rst_n`` falls either completes within two ``ring_clk`` cycles or is
+cancelled. A treelet that ends less than 12 ``ring_clk`` cycles before
+``rst_n`` falls may therefore never show, and STATUS and CYCLES then keep the
+treelet before it.
 
 Clocks and resets
 -----------------
@@ -270,3 +278,8 @@ four in the evaluator, three on ``clk`` in the top and one on ``ring_clk``.
 Chain lengths are given in the integration notes. ``test_mode`` high holds
 every clock gate open during capture and keeps the reset synchronizers
 controlled from ``rst_n`` and ``ring_rst_n``.
+The synchronizer stages are then bypassed, so the main reset ends at the first
+rising edge of ``clk`` after ``rst_n`` rises (the reset register alone) and a
+``tl_start`` is accepted from the second. The ring reset ends with
+``ring_rst_n`` itself, and a ring packet is taken from the first rising edge
+of ``ring_clk`` after it rises.

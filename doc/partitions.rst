@@ -124,6 +124,13 @@ An input record for a node whose loaded bit is set is dropped and flagged
 (``err_dup_valid``). Loaded is set when the op is accepted, so two records
 for one node in quick succession are caught too.
 
+The duplicate check is the one exception to the single gate level at the
+ports. While the record is still on ``wr_addr``, the slice selects the 16
+loaded bits of its row (address bits [7:4]) into flops, through about six
+gate levels, and in the lane flop it picks the record's bit from them. A full
+lookup in the lane flop's cycle would leave no time for the write enables
+behind it.
+
 Ops that compute an area (LEAF and NBOX) pass through ``rfu_area`` and reach
 the SRAMs four cycles later than the others. This never reorders two writes to
 one node, because the first write of any node in a treelet is its input
@@ -149,6 +156,11 @@ cycle add up. A count that would pass 2 keeps its value, and the slice raises
 ``err_over_valid``. An increment presented in cycle c is in the count in cycle
 c + 2.
 
+Each error flag is a one-cycle pulse, with the node on ``err_addr`` in the
+same cycle. For a record or an increment presented in cycle c, the pulse is
+in cycle c + 3. When a duplicate and an overflow are flagged in the same
+cycle, ``err_addr`` names the duplicate.
+
 Fetch reads: a request presented in cycle c is in the slice's request flop in
 c + 1, reads the SRAMs at the end of c + 1 and appears on ``rd_valid`` and
 ``rd_data_*`` in c + 2. A read waits while a write holds the SRAM it needs.
@@ -169,6 +181,18 @@ N's slice as soon as L and R are in, scores the rotations with
 ``AREA_UNITS`` area units (default 2), and forms the write ops of the
 result.
 
+Only one side of a node can rotate. A rotation under R qualifies only when
+area(L) < area(R), and one under L only when area(R) < area(L), because a
+box never has a smaller area than a box it contains (*Box and area
+arithmetic*, section Rotation choice). So a set keeps four boxes: L, R and
+the two grandchildren G0 and G1 (child0 and child1) of the child with the
+larger area, called Y. The other child is X. With equal areas, or a NaN,
+no rotation can qualify and the grandchildren are not kept. Until both link
+words are in, the grandchildren of the child that came first are kept, and
+those of the other child replace them if that side turns out to be the one.
+The set still waits for every grandchild read that was made for it, so no
+late read can land in the set's next owner.
+
 ===============================  =====  ===  ================================================
 port                             bits   dir  meaning
 ===============================  =====  ===  ================================================
@@ -181,18 +205,28 @@ port                             bits   dir  meaning
 ``issue_ctx``                    4      in   its context
 ``issue_index``                  10     in   N
 ``issue_link``                   46     in   N's link word from the offer
-``lane_valid``                   4      in   read data from slice s on lane s
+``lane_valid``                   4      in   read data from slice s on lane s; with
+                                             ``lane_tag`` only checked against
+                                             ``slot_arrive`` in simulation
 ``lane_tag``                     4x5    in
 ``lane_box``                     4x192  in
 ``lane_link``                    4x46   in
+``lane_last``                    4      in   bit k: the lanes carry the last grandchild of
+                                             operand set k in this cycle (top flop)
+``slot_arrive``                  24     in   bit 6k + j: the lanes carry operand slot j of
+                                             set k in this cycle (top flop)
 ``set_free``                     1      out  an operand set was released (pulse)
 ``set_free_id``                  2      out
-``launch_allow``                 1      in   the top's result queue has room for one more
+``launch_allow``                 1      in   both result queues of the top have room for one
+                                             more
 ``launch``                       1      out  a set entered the scoring pipeline (pulse)
 ``nbox_valid``                   1      out  union(L, R) for N (at most one a cycle)
 ``nbox_ctx``                     4      out
-``nbox_index``                   10     out
+``nbox_index``                   10     out  N
 ``nbox_box``                     192    out
+``pick_rotated``                 1      out  a rotation will be applied to the result that
+                                             follows in the next cycle (pulse)
+``pick_y_slice``                 2      out  Y's slice for that result
 ``res_valid``                    1      out  one evaluation's write ops
 ``res_ctx``                      4      out
 ``res_rotated``                  1      out  a rotation was applied
@@ -207,39 +241,117 @@ port                             bits   dir  meaning
 ``res_g_index``                  10     out  G (raised grandchild); its new parent is N
 ===============================  =====  ===  ================================================
 
+The early union, the choice and the result ports from ``nbox_valid`` down
+come twice, with the prefix ``west_`` and ``east_`` (``west_res_y_box``,
+``east_res_y_box``), one copy for each half of the top's write crossbar.
+Both copies are driven by the same flops and always carry the same values.
+The west copy leaves on the middle of the west edge, between read lanes 0
+and 2, and the east copy on the middle of the east edge, so the results
+reach the write lanes of each slice across that slice's own vertical
+channel and no result crosses the die from east to west.
+
 A set is complete when L and R are in and, with rotations enabled, the
 grandchildren of every internal child are in. ``launch`` moves it into the
-scoring pipeline when ``launch_allow`` is high and the area units are free
-(every second cycle with two units, every fourth with one). A launch in cycle
-k gives ``res_valid`` in k + 7 with two area units. ``nbox_valid`` follows one
-cycle after L and R are both in their operand flops.
+scoring pipeline when ``launch_allow`` is high and no launch was made in the
+previous cycle, so launches are at least two cycles apart. The decision is
+made from the evaluator's flops and from ``lane_last``, which the top raises
+in the cycle in which the last grandchild is on the lanes, so the lane tags
+never reach it. Operands are loaded in the same way: the top decodes every
+returning tag into ``slot_arrive``, and that flag enables the slot's operand
+flops and their clock gate. A tag compare in the evaluator would sit in
+front of those clock gates, which see the clock earlier than the flops. A launch in cycle k gives ``res_valid`` in k + 7 with two
+area units and in k + 8 with one. ``nbox_valid`` follows one cycle after L
+and R are both in their operand flops. The set for the early union is
+picked in the cycle before, from the arrival flags, so its operand select
+starts at a flop.
 
-Each candidate union(X, S) is formed as it enters an area unit and is written
-back over S, so the set holds the candidate boxes and the winner is read from
-it at select. The set is therefore released in its last feed cycle:
-``set_free`` comes one cycle after ``launch`` with two units and three cycles
-after with one. A set that is reused receives its first grandchild at least 8
-cycles after the release, later than the select that reads it, and an
-assertion in the evaluator checks that.
+In the launch cycle the two candidates union(X, G1) and union(X, G0)
+(rotations 0 and 1 under R, 2 and 3 under L) are formed on the way into the
+two area units, and each is written back over the grandchild that it keeps,
+so the set holds the candidate boxes and the winner is read from it at
+select. With one area unit the candidates take two feed cycles. The set is
+released in its last feed cycle: ``set_free`` comes in the cycle of
+``launch`` with two units and one cycle after with one. A set that is
+reused receives its first grandchild at least 8 cycles after the release,
+later than the select that reads it, and an assertion in the evaluator
+checks that.
+
+The select takes two cycles. In the first, both savings are formed as
+fixed-point values at the scale of Y's area, compared, and the choice is
+registered. In the second, the winning box, Y's new area and the result
+words are formed from flops. With two area units the areas are still in the
+units' output flops in that cycle, since a unit loads them at most every
+second cycle, and with one unit both are held for it.
+
+The choice is also loaded into flops of its own in the first select
+cycle, which drive ``pick_rotated`` (gated with the valid, so it is a
+pulse) and ``pick_y_slice`` during the second. The top registers them
+and has the lane selects for the result ready in the cycle in which
+``res_valid`` arrives.
 
 rfu_top
 -------
 
 The top holds the input stage, the issue arbiter and sixteen evaluation
 contexts, the fetch sequencer, the read-lane flops, the write crossbar with
-its result queue, the increment network, the output stage, the ring station,
-the reset synchronizers and the treelet control. Its ports are those of the
-unit, in the interface specification.
+a result queue in each half, the increment network, the output stage, the
+ring station, the reset synchronizers and the treelet control. Its ports
+are those of the unit, in the interface specification.
 
 The issue arbiter takes one offer at most every second cycle, round robin
 over the slices, when a context and an operand set are free and the
-fetch ports of L's and R's slices have room.
+fetch ports of L's and R's slices have room. It chooses the slice a cycle
+ahead, from the offers that will still stand, so the issue flops load through
+a select driven by a flop. An offer that appears when nothing else stands
+waits one cycle unless its slice was next in turn.
 
-Each write lane takes, in order of priority, the evaluator's NBOX op, the ops
-of the oldest result, and input records. A result's ops go out in the order
-NLINK, FULL, LINK, SETPARENT, and an evaluation's NLINK waits until its NBOX
-has gone. The result queue holds five results, and ``launch_allow`` counts
-the launches whose results are still to arrive.
+The fetch sequencer counts, for each operand set, the grandchild reads that
+it has made and that have not come back. Once both child link words are on
+the lanes, the read that takes the count to zero sets ``lane_last`` for that
+set in the read-lane flops that carry its data. Beside the read-lane flops
+it also decodes each returning tag into ``slot_arrive``, one flop per set
+and slot.
+
+The write crossbar has two halves, one in each vertical channel. The west
+half drives the write lanes of slices 0 and 2 from the evaluator's west
+copy of the results, and the east half those of slices 1 and 3 from the
+east copy. Both halves are one module, ``rfu_top_write_lanes``, with its
+``SIDE`` parameter at 0 and 1. Each half keeps its own result queue and
+sees every result, and an op whose slice belongs to the other half counts
+as already sent. A result with no op in a half passes through that half
+in its arrival cycle, or in one head cycle when the queue is not empty.
+
+Each write lane takes, in order of priority, the evaluator's NBOX op, the
+ops of the oldest result, and input records. A result's ops go out in the
+order NLINK, FULL, LINK, SETPARENT, and an evaluation's NLINK waits until
+its NBOX has gone. Both halves keep that order on their own lanes, and one
+half may run ahead of the other. The order between two lanes was never a
+rule, since two ops of one node always go to the same slice. The NBOX op
+first waits one cycle in a flop of its own, so that no lane select
+depends on an evaluator port in the same cycle. Each half's result queue
+holds five results, and its ``launch_allow`` counts the launches whose
+results are still to arrive. The top ands the two halves' flops into the
+evaluator's ``launch_allow``. Every arriving result is written into the
+queue, and it stays there only when its ops cannot all leave at once.
+
+A result that arrives with the queue empty goes onto the lanes in the same
+cycle, because N's link word must be in the top's lane flop at cycle 17 of
+the latency table below. That bypass and the completion of a context from
+the commit tokens (below) are on the 22-cycle path, and both take more than
+one gate level after the ports. To keep the bypass short, each half
+registers ``pick_rotated`` and Y's lane from ``pick_y_slice`` a cycle
+ahead, so every box select of the lane flops comes from flops and
+``res_y_box`` reaches them through one AND-OR. The arriving result's
+rotation flag and Y's slice in the op order logic come from the same
+flops. The increment network reads ``res_valid``, ``res_ctx`` and
+``res_rotated`` from the west copy.
+
+The output stage also chooses its slice a cycle ahead. The first choice is a
+standing offer from a slice that has just received an NLINK, then the slice
+whose N record is due (four cycles after the NLINK left the lane), then any
+standing offer, then a slice that may show its spare record after a take,
+then a record due from another lane op. A record that nobody expected waits
+one cycle.
 
 A context completes when its NLINK token and, after a rotation, its FULL
 token are back. The top then sends N's landing increment to N's parent's
@@ -259,14 +371,14 @@ cycle  register
 3      SRAM outputs; top read-lane flops load at the end
 4      evaluator lanes; top sees L's and R's children
 5      grandchild request flops; L and R in the operand flops
-6      slice request flops; union(L, R) in the NBOX flop
-7      grandchild SRAM outputs; NBOX in the top's lane flop
-8      grandchild read-lane flops; NBOX in N's slice
-9      operand set complete, launch
+6      slice request flops; union(L, R) in the evaluator's NBOX flop
+7      grandchild SRAM outputs; NBOX in the top's NBOX flop
+8      grandchild read-lane flops with ``lane_last``; NBOX in the top's lane flop
+9      operand set complete, launch; NBOX in N's slice
 10     candidate unions
-11-14  area units, first pair (four stages, area in the last)
-12-15  area units, second pair
-16     select and result flops (``res_valid``)
+11-14  area units, both candidates (four stages, area in the last)
+15     savings compared, choice registered and on ``pick_*``
+16     result flops (``res_valid``); top's choice flops
 17     top lane flops
 18     slice writes N's link word and Y' at the end of the cycle
 19     commit token flop; N is dirty and the emitter reads it
@@ -276,4 +388,6 @@ cycle  register
 =====  ===========================================================
 
 The east-edge record and the parent's count are both at cycle 22, which is
-the specification's limit, so no stage on this path may be added.
+the specification's limit, so no stage on this path may be added. The NBOX
+op is off that path: N's slice has N's area four cycles after the op
+arrives, long before N's link word at cycle 18.

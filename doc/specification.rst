@@ -146,8 +146,9 @@ Errors
 Throughput
 ----------
 
-The evaluator accepts one node every second cycle with two area units, and
-one every fourth with one. The SRAM ports set the pace of a run of rotating
+The evaluator accepts one node every second cycle with one or two area
+units, because it scores only the two rotations on the side that can
+qualify. The SRAM ports set the pace of a run of rotating
 nodes, because one rotation needs four link reads and four link writes, all
 eight link cycles of an issue pair. The budget is therefore counted in port
 cycles over a whole balanced treelet of 1,023 nodes, per slice:
@@ -205,13 +206,13 @@ Floorplan
 
    north: clk, rst_n, tl_*       ============ north channel, 12 um ============
    +-----------------------+ | +------+ | +-----------------------+
-   | S0  box SRAMs on top  | | |      | | |  box SRAMs on top  S1 |
-   | link SRAM at W corner | | | EVAL | | | link SRAM at E corner |
+   | S0 SRAMs at west edge | | |      | | | SRAMs at east edge S1 |
+   |                       | | | EVAL | | |                       |
    +-----------------------+ | |      | | +-----------------------+
    in_* ==== middle channel  | |      | |  middle channel ==== out_*
    +-----------------------+ | |      | | +-----------------------+
-   | link SRAM at W corner | | |      | | | link SRAM at E corner |
-   | S2  box SRAMs at foot | | |      | | |  box SRAMs at foot S3 |
+   |                       | | |      | | |                       |
+   | S2 SRAMs at west edge | | |      | | | SRAMs at east edge S3 |
    +-----------------------+ | +------+ | +-----------------------+
    south: ring_*, scan_*, ring_clk  ========= south channel, 12 um =========
 
@@ -223,10 +224,28 @@ use M2 to M6 and the top adds only M7, which runs north to south, so input
 records for S1 and S3 cross in the north channel and output records from S0
 and S2 in the south channel. The top's own cells sit in the channels.
 
-In each slice the two box SRAMs sit in one R90 row along the outer long edge,
-with their pins facing the logic, and the link SRAM sits in the outer corner
-next to the middle channel. Macro origins are snapped so that the turned M4
-pins lie on routing tracks.
+Only the north and south channels carry horizontal tracks past the
+evaluator, 24 um together, and the records that cross to the far side
+already need them. Both crossbars therefore have a west and an east half,
+each in its own vertical channel serving the two slices beside it. The
+evaluator has its read lanes and a copy of its results and early union on
+each side edge (182 um, with room for several thousand pins on M4 and M6),
+and each half of the write crossbar reads its own copy. The evaluator's
+north edge carries issue and control, and its south edge scan only.
+
+Every partition's scan pins are on its evaluator-facing edge next to the
+middle channel. The slices' scan ports therefore sit at the foot of their
+vertical channel on the south edge, and those of the evaluator and of the
+top's own chains under the evaluator. The test controls take the west end
+of the south edge and the ring the east end.
+
+In each slice the three SRAMs stand upright along the outer short edge,
+mirrored so that their pins face the logic. The 84 um box-high SRAM fills
+that edge, and the box-low and link SRAMs stand in a second column behind a
+12 um channel of logic that reaches the box-high pins. Turned R90, the
+SRAMs' M4 pins would lie along a horizontal edge, where the router finds no
+access point. Macro origins are snapped so that the pins lie on routing
+tracks.
 
 The outlines are sized from the first synthesis to give 46% utilization in
 the slices and 52% in the evaluator, where utilization is standard-cell area
@@ -298,4 +317,6 @@ workload of balanced treelets in three input orders, which prints the worst
 ``FIGURE treelet_cycles`` and gives the power activity, random and unbalanced
 trees, rotations at every upper node, heavy bank conflicts, the latency
 bounds, a chain-shaped tree, output back-pressure, ring traffic, resets,
-errors with abort, and back-to-back treelets at the boundary.
+errors with abort, back-to-back treelets at the boundary, and a node sweep in
+which every node counts a landing from each increment source, a landing past a
+count of 2, and two landings in one cycle on a count of 1.

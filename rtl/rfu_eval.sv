@@ -2,12 +2,12 @@
 //
 // Read data from the four lanes is gathered into four operand sets, one per
 // node in evaluation. When L and R are in, union(L, R) is sent for N's slice.
-// A complete set is launched and fed to the area units over one or more
-// cycles, each candidate union(X, S) being formed on the way in and written
-// over S, and the set is released after its last feed. The select stage forms
-// each candidate's saving, keeps the best in arrival order (which is rotation
-// order, so ties go to the lower number), reads the winning box back from the
-// set and builds N's, Y's and X's link words in the result flops.
+// A rotation can only pay on the side of the child with the larger area, so a
+// set keeps the boxes of that side's two grandchildren only, and its two
+// candidates union(X, S) are scored in one feed by the two area units. Each
+// candidate is written back over S, and the select stage forms both savings,
+// picks the better one (the lower rotation on a tie) and builds the result
+// words from the launch entry.
 module rfu_eval #(
   parameter int AREA_UNITS = 2
 ) (
@@ -27,45 +27,69 @@ module rfu_eval #(
   input  logic [19:0]  lane_tag,
   input  logic [767:0] lane_box,
   input  logic [183:0] lane_link,
+  input  logic [3:0]   lane_last,
+  input  logic [23:0]  slot_arrive,
   output logic         set_free,
   output logic [1:0]   set_free_id,
   input  logic         launch_allow,
   output logic         launch,
-  output logic         nbox_valid,
-  output logic [3:0]   nbox_ctx,
-  output logic [9:0]   nbox_index,
-  output logic [191:0] nbox_box,
-  output logic         res_valid,
-  output logic [3:0]   res_ctx,
-  output logic         res_rotated,
-  output logic [1:0]   res_rotation,
-  output logic [9:0]   res_n_index,
-  output logic [45:0]  res_n_link,
-  output logic [9:0]   res_y_index,
-  output logic [191:0] res_y_box,
-  output logic [45:0]  res_y_link,
-  output logic [9:0]   res_x_index,
-  output logic [45:0]  res_x_link,
-  output logic [9:0]   res_g_index
+  output logic         west_nbox_valid,
+  output logic [3:0]   west_nbox_ctx,
+  output logic [9:0]   west_nbox_index,
+  output logic [191:0] west_nbox_box,
+  output logic         west_pick_rotated,
+  output logic [1:0]   west_pick_y_slice,
+  output logic         west_res_valid,
+  output logic [3:0]   west_res_ctx,
+  output logic         west_res_rotated,
+  output logic [1:0]   west_res_rotation,
+  output logic [9:0]   west_res_n_index,
+  output logic [45:0]  west_res_n_link,
+  output logic [9:0]   west_res_y_index,
+  output logic [191:0] west_res_y_box,
+  output logic [45:0]  west_res_y_link,
+  output logic [9:0]   west_res_x_index,
+  output logic [45:0]  west_res_x_link,
+  output logic [9:0]   west_res_g_index,
+  output logic         east_nbox_valid,
+  output logic [3:0]   east_nbox_ctx,
+  output logic [9:0]   east_nbox_index,
+  output logic [191:0] east_nbox_box,
+  output logic         east_pick_rotated,
+  output logic [1:0]   east_pick_y_slice,
+  output logic         east_res_valid,
+  output logic [3:0]   east_res_ctx,
+  output logic         east_res_rotated,
+  output logic [1:0]   east_res_rotation,
+  output logic [9:0]   east_res_n_index,
+  output logic [45:0]  east_res_n_link,
+  output logic [9:0]   east_res_y_index,
+  output logic [191:0] east_res_y_box,
+  output logic [45:0]  east_res_y_link,
+  output logic [9:0]   east_res_x_index,
+  output logic [45:0]  east_res_x_link,
+  output logic [9:0]   east_res_g_index
 );
 
   import rfu_pkg::*;
 
-  // Feed cycles per launch, launch entries alive at once, launch-to-select depth
-  localparam int FEEDS = 4 / AREA_UNITS;
-  localparam int ENTRIES = (4 + FEEDS) / FEEDS;
+  // Feed cycles per launch, launch to the arrival of the last area. Launches
+  // are at least two cycles apart, and an entry is read until one cycle after
+  // the last area arrives.
+  localparam int FEEDS = 2 / AREA_UNITS;
   localparam int DEPTH = 4 + FEEDS;
-  localparam int ENTRY_BITS = (ENTRIES > 2) ? 2 : 1;
-  localparam int KEY_BITS = 26;
+  localparam int ENTRIES = DEPTH / 2 + 1;
+  localparam int ENTRY_BITS = 2;
 
   if (AREA_UNITS != 1 && AREA_UNITS != 2) begin : g_bad_units
     $fatal(1, "AREA_UNITS must be 1 or 2");
   end
 
-  // Scan chains are stitched after synthesis. N's own area is not used.
+  // Scan chains are stitched after synthesis. N's own area is not used, and
+  // the lane tags are only checked against the arrival flags.
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_en, test_mode, scan_in, issue_link[45:30]};
+  assign unused_inputs = ^{scan_en, test_mode, scan_in, issue_link[45:30], lane_valid, lane_tag};
   assign scan_out = '0;
 
   // ---------------------------------------------------------------------------
@@ -129,16 +153,19 @@ module rfu_eval #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Saving old - new for a candidate below the old area: exact difference
-  // rounded toward zero to 16 significant bits, as {biased exponent, 16-bit
-  // significand}, so keys compare as unsigned integers. An infinite old area
-  // gives all ones.
+  // Saving old - new for a candidate below the old area, as a fixed-point
+  // value whose bit 16 is old's last place: the exact difference rounded
+  // toward zero to 16 significant bits. Both candidates of a node share old,
+  // so their savings compare as unsigned integers, and old / 16 is
+  // old_man << 12 in the same units.
   //
-  // With scales two or more apart the difference is formed 16 places below
-  // old's last place, with the shifted new area rounded up (a carry-in when
-  // bits were lost), so the difference is rounded down and keeps its leading
-  // one in bit 23 or 22. Nearer scales give an exact difference of at most
-  // nine bits.
+  // The new area is shifted to old's scale, and a carry-in takes one more
+  // unit off when bits were lost, which rounds the difference down. With
+  // scales two or more apart the difference keeps its leading one in bit 23
+  // or 22, so the low 8 or 7 bits are cleared. Nearer scales give an exact
+  // difference with no bits below bit 15. Stored areas are never subnormal,
+  // so old's leading one is in bit 23. An infinite old area is handled by
+  // the caller.
 
   function automatic logic [4:0] trailing_zeros8(input logic [7:0] value);
     logic [4:0] count;
@@ -151,84 +178,45 @@ module rfu_eval #(
     return count;
   endfunction
 
-  function automatic logic [KEY_BITS-1:0] saving_key(input logic [14:0] old_area, input logic [14:0] new_area);
+  function automatic logic [23:0] saving(input logic [14:0] old_area, input logic [14:0] new_area);
     logic [7:0]  old_scale;
     logic [7:0]  new_scale;
     logic [7:0]  old_man;
     logic [7:0]  new_man;
     logic [8:0]  distance;
     logic        new_lost;
-    logic [23:0] far_new;
-    logic [23:0] far_diff;
-    logic [KEY_BITS-1:0] far_key;
-    logic [8:0]  near_diff;
-    logic [3:0]  near_lead;
-    logic [KEY_BITS-1:0] near_key;
+    logic [23:0] new_aligned;
+    logic [23:0] difference;
     old_man = {old_area[14:7] != 8'd0, old_area[6:0]};
     new_man = {new_area[14:7] != 8'd0, new_area[6:0]};
     old_scale = old_area[14:7] | {7'd0, old_area[14:7] == 8'd0};
     new_scale = new_area[14:7] | {7'd0, new_area[14:7] == 8'd0};
     distance = {1'b0, old_scale} - {1'b0, new_scale};
-
-    // Far
     new_lost = (new_man != 8'd0) & ({4'd0, trailing_zeros8(new_man)} + 9'd16 < distance);
-    far_new = {new_man, 16'd0} >> distance;
-    far_diff = {old_man, 16'd0} + ~far_new + {23'd0, ~new_lost};
-    if (far_diff[23]) begin
-      far_key = {{2'd0, old_scale} + 10'd23, 16'(far_diff >> 8)};
-    end else begin
-      far_key = {{2'd0, old_scale} + 10'd22, 16'(far_diff >> 7)};
-    end
-
-    // Near
-    near_diff = distance[0] ? ({old_man, 1'b0} - {1'b0, new_man}) : ({1'b0, old_man} - {1'b0, new_man});
-    near_lead = 4'd0;
-    for (int bit_index = 0; bit_index < 9; bit_index++) begin
-      if (near_diff[bit_index]) begin
-        near_lead = 4'(bit_index);
-      end
-    end
-    near_key = {{2'd0, new_scale} + {6'd0, near_lead} + 10'd16, 16'({near_diff, 7'd0} << (4'd8 - near_lead))};
-
-    if (old_area[14:7] == 8'hff) begin
-      return '1;
-    end
-    return (distance[8:1] == 8'd0) ? near_key : far_key;
-  endfunction
-
-  // a > b for keys, as a tree of 2-bit groups
-  function automatic logic key_above(input logic [KEY_BITS-1:0] a, input logic [KEY_BITS-1:0] b);
-    logic [31:0] below;
-    logic [31:0] above;
-    below = {{(32 - KEY_BITS){1'b0}}, ~a & b};
-    above = {{(32 - KEY_BITS){1'b0}}, a & ~b};
-    for (int width = 1; width < 32; width = width * 2) begin
-      for (int group = 0; group < 32; group = group + 2 * width) begin
-        logic high_below;
-        logic high_above;
-        high_below = below[group + width];
-        high_above = above[group + width];
-        below[group] = high_below | (~high_above & below[group]);
-        above[group] = high_above | (~high_below & above[group]);
-      end
-    end
-    return above[0];
+    new_aligned = {new_man, 16'd0} >> distance;
+    difference = {old_man, 16'd0} - new_aligned - {23'd0, new_lost};
+    return difference[23] ? {difference[23:8], 8'd0} : {difference[23:7], 7'd0};
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Operand sets
+  // Operand sets. Boxes are held for L, R and the two grandchildren G0 and G1
+  // (child0 and child1) of the side that can rotate. Arrivals are still
+  // tracked for all six operand slots, because a set is only launched once
+  // every read made for it has landed.
 
   localparam int SLOTS = 6;
+  localparam int BOXES = 4;
+  localparam int BOX_G0 = 2;
 
-  logic [191:0] operand_box  [4][SLOTS];
-  logic [45:0]  operand_link [4][2];
+  logic [191:0]     operand_box  [4][BOXES];
+  logic [45:0]      operand_link [4][2];
   logic [SLOTS-1:0] have     [4];
-  logic [3:0]   busy;
-  logic [3:0]   nbox_done;
-  logic [3:0]   set_ctx    [4];
-  logic [9:0]   set_index  [4];
-  logic [29:0]  set_family [4];
-  logic [3:0]   older      [4];
+  logic [3:0]       busy;
+  logic [3:0]       nbox_done;
+  logic [3:0]       set_ctx    [4];
+  logic [9:0]       set_index  [4];
+  logic [29:0]      set_family [4];
+  logic [3:0]       older      [4];
 
   // Configuration, static during a treelet
   logic rotations_on;
@@ -240,7 +228,9 @@ module rfu_eval #(
   // Each slot is written from the lane of its node's slice, which is known
   // from N's link (L, R) or from L's and R's links (grandchildren) before the
   // data arrives. The lane is kept one-hot in flops, so a lane input reaches
-  // its operand flop through a single AND-OR.
+  // its operand flop through a single AND-OR. Arrivals come decoded from the
+  // top's lane flops (slot_arrive), because a tag compare here would sit in
+  // front of the operand clock gates, which see the clock early.
   logic [3:0]       slot_lane [4][SLOTS];
   logic [SLOTS-1:0] arriving  [4];
   logic [45:0]      slot_link [4][2];
@@ -266,14 +256,7 @@ module rfu_eval #(
 
   always_comb begin
     for (int set = 0; set < 4; set++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        arriving[set][slot] = 1'b0;
-        for (int lane = 0; lane < 4; lane++) begin
-          arriving[set][slot] = arriving[set][slot]
-                              | (slot_lane[set][slot][lane] & lane_valid[lane]
-                                 & (lane_tag[lane*5 +: 5] == {2'(set), 3'(slot)}));
-        end
-      end
+      arriving[set] = slot_arrive[set*SLOTS +: SLOTS];
       for (int slot = 0; slot < 2; slot++) begin
         slot_link[set][slot] = '0;
         for (int lane = 0; lane < 4; lane++) begin
@@ -283,34 +266,89 @@ module rfu_eval #(
     end
   end
 
+  // The top's flags must match the lane tags, on the lane of the slot's node
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int set = 0; set < 4; set++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          logic [3:0] carried;
+          for (int lane = 0; lane < 4; lane++) begin
+            carried[lane] = lane_valid[lane] & (lane_tag[lane*5 +: 5] == {2'(set), 3'(slot)});
+          end
+          assert (arriving[set][slot] == (|carried))
+            else $error("set %0d slot %0d: arrival flag disagrees with the lane tags", set, slot);
+          assert (!arriving[set][slot] | (carried == slot_lane[set][slot]))
+            else $error("set %0d slot %0d arrived on an unexpected lane", set, slot);
+        end
+      end
+    end
+  end
+
+  // Rotating side. With both links in, a rotation under R can only qualify
+  // when area(L) < area(R), and one under L only when area(R) < area(L),
+  // because a box never has a smaller area than a box that it contains.
+  // Before the second link is in, the grandchildren of the first child are
+  // kept, and those of the other side replace them later if needed.
+  function automatic logic area_below(input logic [15:0] a, input logic [15:0] b);
+    return (a < b) & ~((a[14:7] == 8'hff) & (a[6:0] != 7'd0)) & ~((b[14:7] == 8'hff) & (b[6:0] != 7'd0));
+  endfunction
+
+  logic [3:0] side_right;
+  logic [3:0] side_left;
+  logic [3:0] keep_left;
+  logic [3:0] keep_right;
+
+  always_comb begin
+    for (int set = 0; set < 4; set++) begin
+      side_right[set] = area_below(operand_link[set][0][45:30], operand_link[set][1][45:30]);
+      side_left[set] = area_below(operand_link[set][1][45:30], operand_link[set][0][45:30]);
+      keep_left[set] = have[set][SLOT_L] & (~have[set][SLOT_R] | side_left[set]);
+      keep_right[set] = have[set][SLOT_R] & (~have[set][SLOT_L] | side_right[set]);
+    end
+  end
+
   // Candidate unions, written back over S from the area unit input flops one
   // cycle after the feed
   logic [191:0]     feed_union [AREA_UNITS];
   logic [191:0]     unit_box   [AREA_UNITS];
-  logic [SLOTS-1:0] write_back [4];
+  logic [1:0]       write_back [4];
 
-  // A slot is never written back while its node can land, so the lane
-  // selects are masked with the write-back flag and all sources come from
-  // flops or lane inputs through one AND-OR.
-  logic [191:0] slot_next [4][SLOTS];
+  // Every source reaches an operand flop through one AND-OR whose selects
+  // come from flops. A box slot is never written back while its node can
+  // land.
+  logic [191:0] box_next   [4][BOXES];
+  logic [BOXES-1:0] box_load [4];
 
   always_comb begin
     for (int set = 0; set < 4; set++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_next[set][slot] = {192{write_back[set][slot]}} & unit_box[(5 - slot) % AREA_UNITS];
+      for (int slot = 0; slot < 2; slot++) begin
+        box_next[set][slot] = '0;
         for (int lane = 0; lane < 4; lane++) begin
-          slot_next[set][slot] = slot_next[set][slot]
-                               | ({192{slot_lane[set][slot][lane] & ~write_back[set][slot]}} & lane_box[lane*192 +: 192]);
+          box_next[set][slot] = box_next[set][slot] | ({192{slot_lane[set][slot][lane]}} & lane_box[lane*192 +: 192]);
         end
+        box_load[set][slot] = arriving[set][slot];
+      end
+      for (int grand = 0; grand < 2; grand++) begin
+        box_next[set][BOX_G0 + grand] = {192{write_back[set][grand]}} & unit_box[(1 - grand) % AREA_UNITS];
+        for (int lane = 0; lane < 4; lane++) begin
+          logic take;
+          take = ~write_back[set][grand]
+               & ((keep_left[set] & slot_lane[set][SLOT_LL + grand][lane])
+                  | (keep_right[set] & slot_lane[set][SLOT_RL + grand][lane]));
+          box_next[set][BOX_G0 + grand] = box_next[set][BOX_G0 + grand] | ({192{take}} & lane_box[lane*192 +: 192]);
+        end
+        box_load[set][BOX_G0 + grand] = write_back[set][grand]
+                                      | (keep_left[set] & arriving[set][SLOT_LL + grand])
+                                      | (keep_right[set] & arriving[set][SLOT_RL + grand]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < 4; set++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (arriving[set][slot] | write_back[set][slot]) begin
-          operand_box[set][slot] <= slot_next[set][slot];
+      for (int slot = 0; slot < BOXES; slot++) begin
+        if (box_load[set][slot]) begin
+          operand_box[set][slot] <= box_next[set][slot];
         end
       end
       for (int slot = 0; slot < 2; slot++) begin
@@ -326,9 +364,7 @@ module rfu_eval #(
     end
   end
 
-  // Grandchildren still missing. Only they can complete a set in the cycle
-  // they land, because L and R must be in their flops for a cycle first to
-  // form the early union.
+  // Reads still outstanding, all from flops
   logic [3:0] missing [4];
 
   always_comb begin
@@ -343,67 +379,113 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Early union for N's slice, one set a cycle
+  // Early union for N's slice, one set a cycle. The lowest set whose L and
+  // R are in is picked a cycle ahead, from the arrival flags, into one-hot
+  // flops, so the 384-bit operand select starts at a flop.
 
-  logic [3:0] nbox_pending;
-  logic       nbox_fire;
-  logic [1:0] nbox_set;
+  logic [3:0]   nbox_pending;
+  logic [3:0]   nbox_pick;
+  logic         nbox_fire;
+  logic         nbox_valid;
+  logic [3:0]   nbox_ctx;
+  logic [9:0]   nbox_index;
+  logic [191:0] nbox_box;
 
   always_comb begin
-    nbox_fire = 1'b0;
-    nbox_set = 2'd0;
-    for (int set = 3; set >= 0; set--) begin
-      nbox_pending[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R] & ~nbox_done[set];
-      if (nbox_pending[set]) begin
-        nbox_fire = 1'b1;
-        nbox_set = 2'(set);
-      end
+    for (int set = 0; set < 4; set++) begin
+      nbox_pending[set] = busy[set] & ~(issue_valid & (issue_set == 2'(set)))
+                        & (have[set][SLOT_L] | arriving[set][SLOT_L])
+                        & (have[set][SLOT_R] | arriving[set][SLOT_R])
+                        & ~nbox_done[set] & ~nbox_pick[set];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      nbox_pick <= '0;
       nbox_valid <= 1'b0;
     end else begin
+      nbox_pick <= nbox_pending & ~(nbox_pending - 4'd1);
       nbox_valid <= nbox_fire;
     end
   end
 
+  assign nbox_fire = |nbox_pick;
+
   always_ff @(posedge clk) begin
     if (nbox_fire) begin
-      nbox_ctx <= set_ctx[nbox_set];
-      nbox_index <= set_index[nbox_set];
-      nbox_box <= box_union(operand_box[nbox_set][SLOT_L], operand_box[nbox_set][SLOT_R]);
+      logic [191:0] left_box;
+      logic [191:0] right_box;
+      left_box = '0;
+      right_box = '0;
+      for (int set = 0; set < 4; set++) begin
+        left_box = left_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_L]);
+        right_box = right_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_R]);
+      end
+      nbox_ctx <= set_ctx[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
+      nbox_index <= set_index[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
+      nbox_box <= box_union(left_box, right_box);
     end
   end
 
+  // One copy of the early union on each side edge, for the half of the
+  // write crossbar in that vertical channel. The flops are shared.
+  assign west_nbox_valid = nbox_valid;
+  assign west_nbox_ctx = nbox_ctx;
+  assign west_nbox_index = nbox_index;
+  assign west_nbox_box = nbox_box;
+  assign east_nbox_valid = nbox_valid;
+  assign east_nbox_ctx = nbox_ctx;
+  assign east_nbox_index = nbox_index;
+  assign east_nbox_box = nbox_box;
+
   // ---------------------------------------------------------------------------
-  // Launch: oldest complete set, when the result queue has room and the area
-  // units are free. Everything but the arrival of the last grandchild and
-  // launch_allow is known from flops, so the lane inputs pass through only
-  // the tag compare, an AND-OR per set and the oldest-first pick.
+  // Launch: oldest complete set, when the result queue has room and no launch
+  // was made in the previous cycle. A set is complete when its flops hold
+  // every operand, or in the cycle in which the top marks its last
+  // grandchild on the lanes (lane_last, from a top flop). The lane tags
+  // themselves never reach this decision.
 
   logic [3:0]            ready;
-  logic [3:0]            eligible;
   logic [3:0]            launch_pick;
   logic                  launch_pick_valid;
   logic [1:0]            launch_pick_id;
-  logic [1:0]            cooldown;
   logic [1:0]            launch_set;
   logic [ENTRY_BITS-1:0] launch_entry;
   logic [ENTRY_BITS-1:0] next_entry;
 
+  // lane_last arrives late in the cycle, so it enters the valid two gates
+  // before the end: ready_now needs no mark, ready_last waits for it
+  logic [3:0] ready_now;
+  logic [3:0] ready_last;
+  logic       launch_go;
+
   always_comb begin
     for (int set = 0; set < 4; set++) begin
-      ready[set] = busy[set] & have[set][SLOT_L] & have[set][SLOT_R]
-                 & (nbox_done[set] | (nbox_fire & (nbox_set == 2'(set))));
-      eligible[set] = ready[set] & ((missing[set] & ~arriving[set][5:2]) == 4'd0);
+      logic operands_in;
+      operands_in = busy[set] & have[set][SLOT_L] & have[set][SLOT_R] & (nbox_done[set] | nbox_pick[set]);
+      ready_now[set] = operands_in & (missing[set] == 4'd0);
+      ready_last[set] = operands_in & (missing[set] != 4'd0);
+      ready[set] = ready_now[set] | (ready_last[set] & lane_last[set]);
     end
+    launch_go = launch_allow & ~launch;
     for (int set = 0; set < 4; set++) begin
-      launch_pick[set] = eligible[set] & ~(|(eligible & older[set])) & launch_allow & (cooldown == 2'd0);
+      launch_pick[set] = launch_go & ready[set] & ~(|(ready & older[set]));
     end
-    launch_pick_valid = |launch_pick;
+    launch_pick_valid = launch_go & ((|ready_now) | (|(ready_last & lane_last)));
     launch_pick_id = {launch_pick[3] | launch_pick[2], launch_pick[3] | launch_pick[1]};
+  end
+
+  // The top's mark must agree with the reads that the set is waiting for
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (launch_pick_valid == (|launch_pick))
+        else $error("launch valid without a picked set");
+      for (int set = 0; set < 4; set++) begin
+        assert (!(lane_last[set] & busy[set] & ((missing[set] & ~arriving[set][5:2]) != 4'd0)))
+          else $error("set %0d marked complete with reads outstanding", set);
+      end
+    end
   end
 
   // older[a][b]: set b was issued before set a
@@ -412,7 +494,6 @@ module rfu_eval #(
       busy <= '0;
       nbox_done <= '0;
       launch <= 1'b0;
-      cooldown <= '0;
       next_entry <= '0;
       for (int set = 0; set < 4; set++) begin
         have[set] <= '0;
@@ -421,14 +502,11 @@ module rfu_eval #(
     end else begin
       launch <= launch_pick_valid;
       if (launch_pick_valid) begin
-        cooldown <= 2'(FEEDS - 1);
         next_entry <= (next_entry == ENTRY_BITS'(ENTRIES - 1)) ? '0 : next_entry + 1'b1;
-      end else if (cooldown != 2'd0) begin
-        cooldown <= cooldown - 2'd1;
       end
       for (int set = 0; set < 4; set++) begin
         have[set] <= have[set] | arriving[set];
-        if (nbox_fire & (nbox_set == 2'(set))) begin
+        if (nbox_pick[set]) begin
           nbox_done[set] <= 1'b1;
         end
         if (launch_pick[set]) begin
@@ -446,24 +524,26 @@ module rfu_eval #(
     end
   end
 
+  // Loaded every cycle and read only while launch is high, so the late
+  // launch decision reaches no clock gate here
   always_ff @(posedge clk) begin
-    if (launch_pick_valid) begin
-      launch_set <= launch_pick_id;
-      launch_entry <= next_entry;
-    end
+    launch_set <= launch_pick_id;
+    launch_entry <= next_entry;
   end
 
   // ---------------------------------------------------------------------------
-  // Feeds. Unit u scores rotation r = j * AREA_UNITS + u in feed cycle j,
-  // which is launch + j. Its box union(X, S) is formed from the set's flops
-  // on the way into the unit and also written over S, so the winning box can
-  // be read from the set at select time.
+  // Feeds. Candidate c of the side is union(X, G(1 - c)), scored by unit
+  // c % AREA_UNITS in feed cycle c / AREA_UNITS, which is launch + that. Its
+  // box is formed from the set's flops on the way into the unit and also
+  // written over G(1 - c), so the winning box can be read from the set at
+  // select time.
   //
   // The set is released in its last feed cycle. The top can issue into it in
   // that cycle, and the first grandchild of the new node lands at least eight
   // cycles later, after this evaluation's select has read the box.
 
   logic [FEEDS-1:0] feed_step [4];
+  logic [3:0]       moving_left;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -477,6 +557,12 @@ module rfu_eval #(
     end
   end
 
+  // X is L for a rotation under R. Both links are in a cycle before any
+  // launch, so the flop is current at the feed.
+  always_ff @(posedge clk) begin
+    moving_left <= side_right;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int set = 0; set < 4; set++) begin
@@ -484,9 +570,8 @@ module rfu_eval #(
       end
     end else begin
       for (int set = 0; set < 4; set++) begin
-        write_back[set] <= '0;
-        for (int rotation = 0; rotation < 4; rotation++) begin
-          write_back[set][5 - rotation] <= feed_step[set][rotation / AREA_UNITS];
+        for (int candidate = 0; candidate < 2; candidate++) begin
+          write_back[set][1 - candidate] <= feed_step[set][candidate / AREA_UNITS];
         end
       end
     end
@@ -518,12 +603,15 @@ module rfu_eval #(
   end
 
   logic unit_in_valid;
+  logic feeding;
+
+  assign feeding = |{feed_step[0], feed_step[1], feed_step[2], feed_step[3]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       unit_in_valid <= 1'b0;
     end else begin
-      unit_in_valid <= |{feed_step[0], feed_step[1], feed_step[2], feed_step[3]};
+      unit_in_valid <= feeding;
     end
   end
 
@@ -535,10 +623,11 @@ module rfu_eval #(
       staying = '0;
       for (int set = 0; set < 4; set++) begin
         for (int step = 0; step < FEEDS; step++) begin
-          int rotation;
-          rotation = step * AREA_UNITS + unit;
-          moving = moving | ({192{feed_step[set][step]}} & operand_box[set][(rotation < 2) ? SLOT_L : SLOT_R]);
-          staying = staying | ({192{feed_step[set][step]}} & operand_box[set][5 - rotation]);
+          int candidate;
+          candidate = step * AREA_UNITS + unit;
+          moving = moving | ({192{feed_step[set][step] & moving_left[set]}} & operand_box[set][SLOT_L])
+                          | ({192{feed_step[set][step] & ~moving_left[set]}} & operand_box[set][SLOT_R]);
+          staying = staying | ({192{feed_step[set][step]}} & operand_box[set][BOX_G0 + 1 - candidate]);
         end
       end
       feed_union[unit] = box_union(moving, staying);
@@ -546,8 +635,8 @@ module rfu_eval #(
   end
 
   always_ff @(posedge clk) begin
-    for (int unit = 0; unit < AREA_UNITS; unit++) begin
-      if (|{feed_step[0], feed_step[1], feed_step[2], feed_step[3]}) begin
+    if (feeding) begin
+      for (int unit = 0; unit < AREA_UNITS; unit++) begin
         unit_box[unit] <= feed_union[unit];
       end
     end
@@ -555,52 +644,51 @@ module rfu_eval #(
 
   // ---------------------------------------------------------------------------
   // Launch entries: what the select stage needs of a set after its release.
-  // The entry of a launch in cycle k is read until cycle k + DEPTH and is
-  // written again no earlier than the end of that cycle, since launches are
-  // at least FEEDS cycles apart.
+  // The entry of a launch in cycle k is read until cycle k + DEPTH + 1.
 
-  logic [1:0]   candidate_exists;
   logic [3:0]   entry_ctx    [ENTRIES];
   logic [9:0]   entry_index  [ENTRIES];
   logic [29:0]  entry_family [ENTRIES];
-  logic [45:10] entry_left   [ENTRIES];
-  logic [45:10] entry_right  [ENTRIES];
-  logic [1:0]   entry_exists [ENTRIES];
+  logic [19:0]  entry_grand  [ENTRIES];
+  logic [35:0]  entry_moving [ENTRIES];
+  logic [15:0]  entry_old    [ENTRIES];
+  logic         entry_exists [ENTRIES];
+  logic         entry_left   [ENTRIES];
   logic [1:0]   entry_set    [ENTRIES];
-
-  always_comb begin
-    candidate_exists[0] = rotations_on & (operand_link[launch_set][1][19:10] != 10'd0)
-                        & (operand_link[launch_set][1][29:20] != 10'd0);
-    candidate_exists[1] = rotations_on & (operand_link[launch_set][0][19:10] != 10'd0)
-                        & (operand_link[launch_set][0][29:20] != 10'd0);
-  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (launch & (launch_entry == ENTRY_BITS'(entry))) begin
+        logic left;
+        logic [45:10] rebuilt;
+        left = moving_left[launch_set];
+        rebuilt = left ? operand_link[launch_set][1][45:10] : operand_link[launch_set][0][45:10];
         entry_ctx[entry] <= set_ctx[launch_set];
         entry_index[entry] <= set_index[launch_set];
         entry_family[entry] <= set_family[launch_set];
-        entry_left[entry] <= operand_link[launch_set][0][45:10];
-        entry_right[entry] <= operand_link[launch_set][1][45:10];
-        entry_exists[entry] <= candidate_exists;
+        entry_grand[entry] <= rebuilt[29:10];
+        entry_moving[entry] <= left ? operand_link[launch_set][0][45:10] : operand_link[launch_set][1][45:10];
+        entry_old[entry] <= rebuilt[45:30];
+        entry_exists[entry] <= rotations_on & (side_right[launch_set] | side_left[launch_set])
+                             & (rebuilt[19:10] != 10'd0) & (rebuilt[29:20] != 10'd0);
+        entry_left[entry] <= left;
         entry_set[entry] <= launch_set;
       end
     end
   end
 
   // Launch pipeline: stage t is valid t cycles after the launch
-  logic                  stage_valid [1:DEPTH];
-  logic [ENTRY_BITS-1:0] stage_entry [1:DEPTH];
+  logic                  stage_valid [1:DEPTH+1];
+  logic [ENTRY_BITS-1:0] stage_entry [1:DEPTH+1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = 1; stage <= DEPTH; stage++) begin
+      for (int stage = 1; stage <= DEPTH + 1; stage++) begin
         stage_valid[stage] <= 1'b0;
       end
     end else begin
       stage_valid[1] <= launch;
-      for (int stage = 2; stage <= DEPTH; stage++) begin
+      for (int stage = 2; stage <= DEPTH + 1; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
       end
     end
@@ -608,7 +696,7 @@ module rfu_eval #(
 
   always_ff @(posedge clk) begin
     stage_entry[1] <= launch_entry;
-    for (int stage = 2; stage <= DEPTH; stage++) begin
+    for (int stage = 2; stage <= DEPTH + 1; stage++) begin
       stage_entry[stage] <= stage_entry[stage-1];
     end
   end
@@ -636,121 +724,96 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Select. Areas of feed j arrive in stage 5 + j; the best so far is kept
-  // and replaced only by a strictly larger saving.
+  // Select, over two cycles. In stage DEPTH both candidates' areas are in
+  // hand (with one unit the first is held for a cycle), their savings are
+  // formed and compared, and the choice is registered. In stage DEPTH + 1 the
+  // result words, the winning box and Y's new area are formed from flops.
+  // With two units the areas are still in the units' output flops then,
+  // because those load at most every second cycle, and with one unit both
+  // are held for the cycle.
 
-  logic                  arrive_valid;
-  logic [1:0]            arrive_feed;
-  logic [ENTRY_BITS-1:0] arrive_entry;
-  logic                  arrive_last;
+  logic                  compare_valid;
+  logic [15:0]           new_area [2];
+  logic [15:0]           late_area [2];
+
+  assign compare_valid = stage_valid[DEPTH];
+
+  if (AREA_UNITS == 2) begin : g_both
+    assign new_area[0] = unit_area[0];
+    assign new_area[1] = unit_area[1];
+    assign late_area[0] = unit_area[0];
+    assign late_area[1] = unit_area[1];
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(stage_valid[DEPTH+1] & (|unit_out_valid)))
+          else $error("area units reloaded before the select read them");
+      end
+    end
+  end else begin : g_held
+    logic [15:0] first_area;
+    logic [15:0] held_area [2];
+
+    always_ff @(posedge clk) begin
+      if (stage_valid[DEPTH-1]) begin
+        first_area <= unit_area[0];
+      end
+      if (stage_valid[DEPTH]) begin
+        held_area[0] <= first_area;
+        held_area[1] <= unit_area[0];
+      end
+    end
+
+    assign new_area[0] = first_area;
+    assign new_area[1] = unit_area[0];
+    assign late_area[0] = held_area[0];
+    assign late_area[1] = held_area[1];
+  end
+
+  // Old area and existence, one cycle ahead
+  logic [15:0] compare_old;
+  logic        compare_exists;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[DEPTH-1]) begin
+      compare_old <= entry_old[stage_entry[DEPTH-1]];
+      compare_exists <= entry_exists[stage_entry[DEPTH-1]];
+    end
+  end
+
+  // An infinite old area gives both candidates an infinite saving, a tie
+  logic [1:0]  cand_valid;
+  logic [23:0] cand_saving [2];
+  logic        old_infinite;
+  logic        choose_valid;
+  logic        choose_second;
 
   always_comb begin
-    arrive_valid = 1'b0;
-    arrive_feed = 2'd0;
-    arrive_entry = '0;
-    for (int feed = 0; feed < FEEDS; feed++) begin
-      if (stage_valid[5+feed]) begin
-        arrive_valid = 1'b1;
-        arrive_feed = 2'(feed);
-        arrive_entry = stage_entry[5+feed];
-      end
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      cand_valid[candidate] = compare_exists & area_below(new_area[candidate], compare_old);
+      cand_saving[candidate] = saving(compare_old[14:0], new_area[candidate][14:0]);
     end
-    arrive_last = stage_valid[DEPTH];
+    old_infinite = compare_old[14:7] == 8'hff;
+    choose_valid = |cand_valid;
+    choose_second = cand_valid[1]
+                  & (~cand_valid[0] | (~old_infinite & (cand_saving[1] > cand_saving[0])));
   end
 
-  // Old areas and existence of the arriving rotations, one cycle ahead
-  logic [15:0] arrive_old    [AREA_UNITS];
-  logic        arrive_exists [AREA_UNITS];
+  logic pick_valid;
+  logic pick_second;
 
   always_ff @(posedge clk) begin
-    for (int feed = 0; feed < FEEDS; feed++) begin
-      if (stage_valid[4+feed]) begin
-        for (int unit = 0; unit < AREA_UNITS; unit++) begin
-          logic left_rebuilt;
-          left_rebuilt = feed * AREA_UNITS + unit >= 2;
-          arrive_old[unit] <= left_rebuilt ? entry_left[stage_entry[4+feed]][45:30]
-                                           : entry_right[stage_entry[4+feed]][45:30];
-          arrive_exists[unit] <= entry_exists[stage_entry[4+feed]][left_rebuilt];
-        end
-      end
+    if (compare_valid) begin
+      pick_valid <= choose_valid;
+      pick_second <= choose_second;
     end
   end
 
-  logic                best_valid;
-  logic [1:0]          best_rotation;
-  logic [KEY_BITS-1:0] best_key;
-  logic [15:0]         best_area;
+  logic                  select_valid;
+  logic [ENTRY_BITS-1:0] select_entry;
 
-  // Candidates in rotation order: the best so far, then this cycle's
-  // arrivals. All pairs are compared at once, and a candidate wins when it
-  // beats every earlier one and no later one beats it.
-  localparam int CANDIDATES = AREA_UNITS + 1;
-
-  logic [CANDIDATES-1:0] cand_valid;
-  logic [1:0]            cand_rotation [CANDIDATES];
-  logic [KEY_BITS-1:0]   cand_key      [CANDIDATES];
-  logic [15:0]           cand_area     [CANDIDATES];
-  logic [CANDIDATES-1:0] cand_wins;
-
-  logic                pick_valid;
-  logic [1:0]          pick_rotation;
-  logic [15:0]         pick_area;
-  logic [KEY_BITS-1:0] pick_key;
-
-  always_comb begin
-    cand_valid[0] = best_valid & (arrive_feed != 2'd0);
-    cand_rotation[0] = best_rotation;
-    cand_key[0] = best_key;
-    cand_area[0] = best_area;
-    for (int unit = 0; unit < AREA_UNITS; unit++) begin
-      logic [15:0] old_area;
-      logic [15:0] new_area;
-      old_area = arrive_old[unit];
-      new_area = unit_area[unit];
-      cand_valid[unit+1] = arrive_exists[unit]
-                         & ~((old_area[14:7] == 8'hff) & (old_area[6:0] != 7'd0))
-                         & ~((new_area[14:7] == 8'hff) & (new_area[6:0] != 7'd0))
-                         & (new_area < old_area);
-      cand_rotation[unit+1] = 2'(arrive_feed * AREA_UNITS + unit);
-      cand_key[unit+1] = saving_key(old_area[14:0], new_area[14:0]);
-      cand_area[unit+1] = new_area;
-    end
-    for (int first = 0; first < CANDIDATES; first++) begin
-      cand_wins[first] = cand_valid[first];
-      for (int other = 0; other < CANDIDATES; other++) begin
-        if (other < first) begin
-          cand_wins[first] = cand_wins[first] & (~cand_valid[other] | key_above(cand_key[first], cand_key[other]));
-        end else if (other > first) begin
-          cand_wins[first] = cand_wins[first] & (~cand_valid[other] | ~key_above(cand_key[other], cand_key[first]));
-        end
-      end
-    end
-    pick_valid = |cand_valid;
-    pick_rotation = 2'd0;
-    pick_area = '0;
-    pick_key = '0;
-    for (int first = 0; first < CANDIDATES; first++) begin
-      pick_rotation = pick_rotation | ({2{cand_wins[first]}} & cand_rotation[first]);
-      pick_area = pick_area | ({16{cand_wins[first]}} & cand_area[first]);
-      pick_key = pick_key | ({KEY_BITS{cand_wins[first]}} & cand_key[first]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      best_valid <= 1'b0;
-    end else if (arrive_valid) begin
-      best_valid <= pick_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (arrive_valid) begin
-      best_rotation <= pick_rotation;
-      best_key <= pick_key;
-      best_area <= pick_area;
-    end
-  end
+  assign select_valid = stage_valid[DEPTH+1];
+  assign select_entry = stage_entry[DEPTH+1];
 
   // A set's candidate boxes must stay in place until its select has read them
   logic [3:0] awaiting_select;
@@ -762,7 +825,7 @@ module rfu_eval #(
       for (int set = 0; set < 4; set++) begin
         if (launch_pick[set]) begin
           awaiting_select[set] <= 1'b1;
-        end else if (arrive_last & (entry_set[arrive_entry] == 2'(set))) begin
+        end else if (select_valid & (entry_set[select_entry] == 2'(set))) begin
           awaiting_select[set] <= 1'b0;
         end
         assert (!(awaiting_select[set] & (|arriving[set][5:2])))
@@ -772,122 +835,141 @@ module rfu_eval #(
   end
 
   // ---------------------------------------------------------------------------
-  // Result words. Rotation r swaps X with G under Y:
-  //   0: X = L, G = RL    1: X = L, G = RR    2: X = R, G = LL    3: X = R, G = LR
+  // Result words. Candidate c swaps X with G(c) under Y, and Y' gets X in
+  // G's place:
+  //   rotation 0 (c = 0, X = L, Y = R): Y' = (L, RR), N = (RL, R)
+  //   rotation 1 (c = 1, X = L, Y = R): Y' = (RL, L), N = (RR, R)
+  //   rotation 2 (c = 0, X = R, Y = L): Y' = (R, LR), N = (L, LL)
+  //   rotation 3 (c = 1, X = R, Y = L): Y' = (LL, R), N = (L, LR)
 
-  logic [9:0]  family_parent;
-  logic [9:0]  left_index;
-  logic [9:0]  right_index;
-  logic [45:10] left_link;
-  logic [45:10] right_link;
-  logic [9:0]  grand_index [4];
-  logic [9:0]  x_index;
-  logic [9:0]  y_index;
-  logic [9:0]  g_index;
-  logic [9:0]  n_child0;
-  logic [9:0]  n_child1;
-  logic [9:0]  y_child0;
-  logic [9:0]  y_child1;
-  logic [45:10] x_link;
-
-  always_comb begin
-    family_parent = entry_family[arrive_entry][9:0];
-    left_index = entry_family[arrive_entry][19:10];
-    right_index = entry_family[arrive_entry][29:20];
-    left_link = entry_left[arrive_entry];
-    right_link = entry_right[arrive_entry];
-    grand_index[SLOT_LL - 2] = left_link[19:10];
-    grand_index[SLOT_LR - 2] = left_link[29:20];
-    grand_index[SLOT_RL - 2] = right_link[19:10];
-    grand_index[SLOT_RR - 2] = right_link[29:20];
-    x_index = pick_rotation[1] ? right_index : left_index;
-    y_index = pick_rotation[1] ? left_index : right_index;
-    x_link = pick_rotation[1] ? right_link : left_link;
-    case (pick_rotation)
-      2'd0: begin
-        g_index = grand_index[SLOT_RL - 2];
-        y_child0 = left_index;
-        y_child1 = grand_index[SLOT_RR - 2];
-      end
-      2'd1: begin
-        g_index = grand_index[SLOT_RR - 2];
-        y_child0 = grand_index[SLOT_RL - 2];
-        y_child1 = left_index;
-      end
-      2'd2: begin
-        g_index = grand_index[SLOT_LL - 2];
-        y_child0 = right_index;
-        y_child1 = grand_index[SLOT_LR - 2];
-      end
-      default: begin
-        g_index = grand_index[SLOT_LR - 2];
-        y_child0 = grand_index[SLOT_LL - 2];
-        y_child1 = right_index;
-      end
-    endcase
-    if (~pick_valid) begin
-      n_child0 = left_index;
-      n_child1 = right_index;
-    end else if (pick_rotation[1]) begin
-      n_child0 = left_index;
-      n_child1 = g_index;
-    end else begin
-      n_child0 = g_index;
-      n_child1 = right_index;
-    end
-  end
-
-  // Winner box. The boxes of this cycle's arrivals are selected with flop
-  // signals only, and the best box so far is kept in its own register, so the
-  // late candidate pick drives a single AND-OR per bit.
+  logic         moved_left;
+  logic [9:0]   family_parent;
+  logic [9:0]   left_index;
+  logic [9:0]   right_index;
+  logic [9:0]   x_index;
+  logic [9:0]   y_index;
+  logic [9:0]   g_index;
+  logic [9:0]   grand0;
+  logic [9:0]   grand1;
+  logic [9:0]   n_child0;
+  logic [9:0]   n_child1;
+  logic [9:0]   y_child0;
+  logic [9:0]   y_child1;
   logic [3:0]   select_set;
-  logic [191:0] arrive_box [AREA_UNITS];
-  logic [191:0] best_box;
   logic [191:0] winner_box;
 
   always_comb begin
-    select_set = 4'b0001 << entry_set[arrive_entry];
-    winner_box = {192{cand_wins[0]}} & best_box;
-    for (int unit = 0; unit < AREA_UNITS; unit++) begin
-      arrive_box[unit] = '0;
-      for (int feed = 0; feed < FEEDS; feed++) begin
-        for (int set = 0; set < 4; set++) begin
-          arrive_box[unit] = arrive_box[unit]
-                           | ({192{stage_valid[5+feed] & select_set[set]}} & operand_box[set][5 - (feed * AREA_UNITS + unit)]);
-        end
-      end
-      winner_box = winner_box | ({192{cand_wins[unit+1]}} & arrive_box[unit]);
+    moved_left = entry_left[select_entry];
+    family_parent = entry_family[select_entry][9:0];
+    left_index = entry_family[select_entry][19:10];
+    right_index = entry_family[select_entry][29:20];
+    grand0 = entry_grand[select_entry][9:0];
+    grand1 = entry_grand[select_entry][19:10];
+    x_index = moved_left ? left_index : right_index;
+    y_index = moved_left ? right_index : left_index;
+    g_index = pick_second ? grand1 : grand0;
+    y_child0 = pick_second ? grand0 : x_index;
+    y_child1 = pick_second ? x_index : grand1;
+    n_child0 = (pick_valid & moved_left) ? g_index : left_index;
+    n_child1 = (pick_valid & ~moved_left) ? g_index : right_index;
+
+    // Candidate c was written over G(1 - c)
+    select_set = 4'b0001 << entry_set[select_entry];
+    winner_box = '0;
+    for (int set = 0; set < 4; set++) begin
+      winner_box = winner_box
+                 | ({192{select_set[set] & ~pick_second}} & operand_box[set][BOX_G0 + 1])
+                 | ({192{select_set[set] & pick_second}} & operand_box[set][BOX_G0]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive_valid) begin
-      best_box <= winner_box;
-    end
-  end
+  logic         res_valid;
+  logic [3:0]   res_ctx;
+  logic         res_rotated;
+  logic [1:0]   res_rotation;
+  logic [9:0]   res_n_index;
+  logic [45:0]  res_n_link;
+  logic [9:0]   res_y_index;
+  logic [191:0] res_y_box;
+  logic [45:0]  res_y_link;
+  logic [9:0]   res_x_index;
+  logic [45:0]  res_x_link;
+  logic [9:0]   res_g_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= arrive_last;
+      res_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrive_last) begin
-      res_ctx <= entry_ctx[arrive_entry];
+    if (select_valid) begin
+      res_ctx <= entry_ctx[select_entry];
       res_rotated <= pick_valid;
-      res_rotation <= pick_rotation;
-      res_n_index <= entry_index[arrive_entry];
+      res_rotation <= {~moved_left, pick_second};
+      res_n_index <= entry_index[select_entry];
       res_n_link <= {16'd0, n_child1, n_child0, family_parent};
       res_y_index <= y_index;
       res_y_box <= winner_box;
-      res_y_link <= {pick_area, y_child1, y_child0, entry_index[arrive_entry]};
+      res_y_link <= {pick_second ? late_area[1] : late_area[0], y_child1, y_child0, entry_index[select_entry]};
       res_x_index <= x_index;
-      res_x_link <= {x_link, y_index};
+      res_x_link <= {entry_moving[select_entry], y_index};
       res_g_index <= g_index;
     end
   end
+
+  // Choice ahead of the result. The compare stage loads these beside the
+  // choice, so the top can register its lane selects a cycle before the
+  // result words arrive.
+  logic       pick_rotated;
+  logic [1:0] pick_y_slice;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_rotated <= 1'b0;
+    end else begin
+      pick_rotated <= compare_valid & choose_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_valid) begin
+      pick_y_slice <= entry_left[stage_entry[DEPTH]] ? entry_family[stage_entry[DEPTH]][21:20]
+                                                      : entry_family[stage_entry[DEPTH]][11:10];
+    end
+  end
+
+  // One copy of the result on each side edge, from the same flops
+  assign west_pick_rotated = pick_rotated;
+  assign west_pick_y_slice = pick_y_slice;
+  assign west_res_valid = res_valid;
+  assign west_res_ctx = res_ctx;
+  assign west_res_rotated = res_rotated;
+  assign west_res_rotation = res_rotation;
+  assign west_res_n_index = res_n_index;
+  assign west_res_n_link = res_n_link;
+  assign west_res_y_index = res_y_index;
+  assign west_res_y_box = res_y_box;
+  assign west_res_y_link = res_y_link;
+  assign west_res_x_index = res_x_index;
+  assign west_res_x_link = res_x_link;
+  assign west_res_g_index = res_g_index;
+
+  assign east_pick_rotated = pick_rotated;
+  assign east_pick_y_slice = pick_y_slice;
+  assign east_res_valid = res_valid;
+  assign east_res_ctx = res_ctx;
+  assign east_res_rotated = res_rotated;
+  assign east_res_rotation = res_rotation;
+  assign east_res_n_index = res_n_index;
+  assign east_res_n_link = res_n_link;
+  assign east_res_y_index = res_y_index;
+  assign east_res_y_box = res_y_box;
+  assign east_res_y_link = res_y_link;
+  assign east_res_x_index = res_x_index;
+  assign east_res_x_link = res_x_link;
+  assign east_res_g_index = res_g_index;
 
 endmodule

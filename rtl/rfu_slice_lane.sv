@@ -23,7 +23,7 @@ module rfu_slice_lane
   output logic                        record_valid,
   output logic                        record_internal,
   output logic [ADDR_BITS-1:0]        record_addr,
-  input  logic                        record_accept,
+  input  logic                        record_kill,
 
   // Box write
   output logic                        box_claim,
@@ -63,6 +63,12 @@ module rfu_slice_lane
   logic [BOX_BITS-1:0]    stage_box;
   logic [LINK_BITS-1:0]   stage_link;
 
+  // The area unit gets its own copy of the box, loaded only for the ops that
+  // take an area, because the SRAM write pins stand at the far edge of the
+  // slice and their buffers would otherwise sit on the area unit's first
+  // stage.
+  logic [BOX_BITS-1:0] area_box;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
@@ -78,6 +84,12 @@ module rfu_slice_lane
       stage_ctx <= wr_ctx;
       stage_box <= wr_box;
       stage_link <= wr_link;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid & ((wr_kind == OP_LEAF) | (wr_kind == OP_NBOX))) begin
+      area_box <= wr_box;
     end
   end
 
@@ -101,13 +113,13 @@ module rfu_slice_lane
 
   // Box write; claim ignores the duplicate check to keep the port arbiter shallow
   assign box_claim = stage_valid & (is_leaf | is_nbox | is_full);
-  assign box_write = box_claim & (~is_leaf | record_accept);
+  assign box_write = box_claim & ~(is_leaf & record_kill);
   assign box_addr = stage_addr;
   assign box_data = stage_box;
 
   // Link op to the queue; INNER stores area 0
   assign lane_claim = stage_valid & is_link_op;
-  assign lane_valid = lane_claim & (~is_inner | record_accept);
+  assign lane_valid = lane_claim & ~(is_inner & record_kill);
   assign lane_kind = stage_kind;
   assign lane_addr = stage_addr;
   assign lane_ctx = stage_ctx;
@@ -118,13 +130,13 @@ module rfu_slice_lane
   logic                 area_out_valid;
   logic [AREA_BITS-1:0] area_out;
 
-  assign area_in = stage_valid & ((is_leaf & record_accept) | is_nbox);
+  assign area_in = stage_valid & ((is_leaf & ~record_kill) | is_nbox);
 
   rfu_area u_area (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (area_in),
-    .in_box    (stage_box),
+    .in_box    (area_box),
     .out_valid (area_out_valid),
     .out_area  (area_out)
   );

@@ -10,3 +10,56 @@ t1-eval-synth2,e2c489a,rfu_eval,synthesis,,,,,,64605,8511,,"candidates formed at
 t4-slice-place,e2c489a,rfu_slice,placement,-191.9,-247.4,-9.3,,,40289,5101,46.3,"emitter spare slot; 4,197 flops"
 t3-eval-place,e2c489a,rfu_eval,placement,-367.7,-230.2,-5.5,,,73014,10058,50.8,"outline 112.0 x 182.5 um spanning both slice rows"
 t1-top-place,b294579,rfu_top,placement,-664.8,-800.0,-7.6,,,32136,4890,25.9,"die 471.7 x 205.7 um, channels 11.2 to 11.8 um, on placed partition views"
+t4r-slice-place,392a124,rfu_slice,placement,-191.9,-247.4,-9.3,,,40289,5101,46.3,"rerun of the e2c489a slice RTL as the reference for the fixes below; same figures as t4"
+t5-slice-place,946f70e,rfu_slice,placement,-217.9,-50.6,-9.4,,,39727,5041,45.7,"duplicate kill looked up on the lane ports: dirty and queue ends -192 -> -23 ps, but wr_addr -> record_kill is now worst at -218 ps"
+t6-slice-place,cc5f07f,rfu_slice,placement,-276.6,-121.0,-9.4,,,41549,5265,47.8,"per-source overflow lookup: err_addr -183 -> -103 ps for 1,822 more cells; record_kill port path -277 ps; backed out"
+t7-slice-place,8c3434a,rfu_slice,placement,-200.0,-24.2,-9.4,,,38287,4974,45.1,"split duplicate lookup, tree pick, held area in the queue; left: error flags from the increment merge (-200 ps at the err_addr clock gate) and rfu_area stage 1 (-162 ps)"
+t8-slice-place,5d2fdc5,rfu_slice,placement,-173.8,-26.8,-9.4,,,36942,4916,44.6,"overflow bits registered before the error search; slice's own ends -18 ps or better, all worse ends in rfu_area (-174 ps stage 1)"
+t1-area-synth,e2c489a,rfu_area,synthesis,-66.2,-3.2,,,,13318,1523,,"standalone, no wires, no scan; worst in stage 1 (far_upper)"
+t2-area-synth,3d675ee,rfu_area,synthesis,-77.7,-2.9,,,,12852,1440,,"standalone; round-up bits in the multiplier, one far adder; worst in stage 2"
+t3-area-synth,876bcf8,rfu_area,synthesis,-43.0,-0.7,,,,12075,1355,,"standalone; far window handed to stage 2"
+t4-area-synth,d05bdd0,rfu_area,synthesis,-4.4,,,,,12719,1434,,"standalone; lost bits beside the adders, extent source in flops"
+t3-eval-synth,f32d9a2,rfu_eval,synthesis,,,,,,55932,7121,,"one-sided operand sets, one feed; 5,928 flops; 49,966 by the size check"
+t4-eval-place,f32d9a2,rfu_eval,placement,-324.4,-187.4,-2.9,,,64858,8518,43.0,"launch paths gone; worst select_old to res_y_box"
+t4-eval-synth,58441c3,rfu_eval,synthesis,,,,,,53481,6914,,"lane_last, two-cycle select, area unit rework; 47,614 by the size check"
+t5-eval-synth,876bcf8,rfu_eval,synthesis,,,,,,51871,6718,,"savings at old's scale; 5,876 flops; 46,167 by the size check"
+t5-eval-place,876bcf8,rfu_eval,placement,-168.8,-58.8,-2.9,,,59001,7975,40.3,"worst in area stage 1 near path, then stage 2"
+t6-eval-synth,d05bdd0,rfu_eval,synthesis,,,,,,51601,6648,,"45,908 by the size check"
+t6-eval-place,d05bdd0,rfu_eval,placement,-215.6,-81.6,1.4,,,58976,7912,39.9,"far-path adder mapped as a ripple chain; worst area stage 1 far_window"
+t5-area-synth,6bdf584,rfu_area,synthesis,7.0,,,,,13194,1475,,"standalone; carry-select far sum and product; every stage meets 1.0 ns without wires"
+t7-eval-synth,6bdf584,rfu_eval,synthesis,,,,,,52148,6708,,"carry-select far sum and product; 46,418 by the size check"
+t7-eval-place,6bdf584,rfu_eval,placement,-188.5,-55.1,4.5,,,58901,7922,40.0,"lane_last constrained (a6db530); worst area stage 1 near path, launch paths +9.5 ps"
+t8-eval-synth,db51286,rfu_eval,synthesis,,,,,,53581,6898,,"zero counts as trees; 47,705 by the size check; +11.1 ps without wires"
+t8-eval-place,db51286,rfu_eval,placement,-106.0,-25.9,8.0,,,59935,8075,40.8,"worst area stage 2 product, then lane_tag to operand clock gates -105.2"
+t2-top-place,cfde4eb,rfu_top,placement,-479.8,-788.7,-5.8,,,31770,4851,25.7,"output grant from registered priority masks; synthesis 25,562 cells; worst path nbox_index into the result queue"
+t3-top-place,69191d8,rfu_top,placement,-653.1,-248.6,-8.5,,,30214,4737,25.1,"registered output select, circular result queue, NBOX flop; synthesis 22,591 cells; worst path rd_room into issue_link"
+t4-top-place,eed1734,rfu_top,placement,-914.5,-372.1,-8.5,,,32420,5241,27.8,"issue and control on flops, input pointers, select copies; synthesis 22,020 cells; routability loop ran 30 passes, worst path commit_valid into inc_addr"
+t5-top-place,ccb749b,rfu_top,placement,-385.8,-45.6,-7.0,,,28635,4636,24.6,"leaf increments through two flops; synthesis 22,243 cells; worst path urgency counters into the output select copies"
+t6-top-place,3ce987e,rfu_top,placement,-375.8,-134.6,-8.0,,,30492,4895,26.0,"next select without out_ready, input ready and end without in_valid; synthesis 22,118 cells; routability loop 29 passes; worst path res_rotated into the lane box select"
+t1-top-cts,90ab7ef,rfu_top,clock tree,-363.2,-572.0,10.0,,,37603,5599,29.7,"placed partition views; clk skew 222 ps (slow); 4,107 hold buffers; 16 unconstrained endpoints"
+t1-top-grt,90ab7ef,rfu_top,global route,,,,605859,,37603,5599,29.7,"probe at the setup's 0.25 adjustments, 21.5 min; overflow mostly over the partitions; not detail routed"
+t9-eval-synth,2e40fab,rfu_eval,synthesis,,,,,,53922,6956,,"slot_arrive flags from the top; 48,017 by the size check; 5,876 flops"
+t9-eval-place,2e40fab,rfu_eval,placement,-132.1,-32.2,-8.7,,,60187,8140,41.1,"slot_arrive to operand clock gates +193.1 (lane tags were -105.2); lane_last in lane groups -97.1 at the launch clock gate; worst area stage 2 product"
+t6-area-synth,f56a243,rfu_area,synthesis,54.3,,,,,13765,1558,,"standalone, no wires, no scan, no input delay; thirteen-row product tree, stage 2 +33.5 -> +54.3 against db51286 in the same setup"
+t10-eval-synth,7272c43,rfu_eval,synthesis,,,,,,54398,6994,,"product tree, early-union pick, area mux after the choice; 48,399 by the size check; 5,865 flops"
+t10-eval-place,aba9c8c,rfu_eval,placement,-96.5,-50.1,-9.3,,,59534,8103,40.9,"RTL of 7272c43, lane_last on the north edge; worst nbox_box -96.5, launch clock gate -84.2, operand_box -78.6; area stage 2 -46.1"
+t11-eval-synth,9da23b7,rfu_eval,synthesis,,,,,,56027,7128,,"near path for both alignments, kept side registered; 49,859 by the size check; 5,873 flops"
+t11-eval-place,9da23b7,rfu_eval,placement,-246.2,-34.5,-4.8,,,63191,8377,42.3,"lane_link to the registered kept side -246.2; clock gates +58.9; near path -100.4, far -110.8; both changes backed out"
+t12-eval-synth,d7ddf4c,rfu_eval,synthesis,,,,,,54643,6987,,"48,613 by the size check; 5,866 flops"
+t12-eval-place,d7ddf4c,rfu_eval,placement,-87.4,-30.9,-9.3,,,61197,8211,41.4,"clock gates +97.0, launch +6.4; worst area stage 3 first_man -87.4, stage 2 -87.0, near -82.5, far -76.6, unit_box -74.8, nbox_box -55.5, savings -31.9"
+t7-top-place,288d819,rfu_top,placement,-348.8,-93.7,-8.1,,,30418,4873.0,25.8,"06704d4 with the west reset copy named for scan stitching; synthesis 22,365 cells; routability loop 26 passes, +126% inflation; worst path rec_valid into the output select copies, reset paths gone"
+t8-top-place,288d819,rfu_top,placement,-523.7,-228.8,-8.7,,,31950,4993.5,26.5,"uncommitted: every lane select split into queued and arriving copies; synthesis 23,966 cells; routability loop 26 passes; backed out"
+t9-top-place,a451746,rfu_top,placement,-304.1,-8.9,4.0,,,26128,4372.3,23.2,"routability mode off, same netlist as t7; worst path res_rotated into the lane box select (26 endpoints)"
+t10-top-place,48acf61,rfu_top,placement,-175.9,-6.6,-10.8,,,26007,4320.0,22.9,"box lane select of an arriving result from the evaluator's ports alone; synthesis 22,494 cells; worst path res_rotated into the lane box select (86 endpoints), then scan_out ports -111"
+t11-top-place,48acf61,rfu_top,placement,-286.3,-8.3,0.4,,,26390,4360.9,23.1,"uncommitted: box lane select last before the flops; synthesis 22,507 cells; its gates placed about 330 ps of wire from the flops; backed out"
+t12-top-place,48acf61,rfu_top,placement,-314.0,-7.6,-10.9,,,25976,4295.3,22.8,"t10 netlist at PLACE_DENSITY 0.65; worst path res_rotated into the lane box select; density kept at 0.55"
+t13-top-place,ce2b25d,rfu_top,placement,-175.9,-6.6,-10.8,,,26007,4320.0,22.9,"repeat of the committed state (same RTL and settings as t10); identical figures"
+t13-top-grt,ce2b25d,rfu_top,global route,,,,494908,,26007,4320.0,22.9,"probe on the t13 placement, ideal clock, 3 repair iterations (468,795 at 0); 1,196 nets across the evaluator"
+t13-eval-synth,2753a31,rfu_eval,synthesis,,,,,,54148,6908,,"results and early union on a west and an east port copy from the same flops; pick_rotated and pick_y_slice a cycle ahead"
+t13-eval-place,e8f7957,rfu_eval,placement,-120.0,-36.7,-3.7,,,61186,8142.0,51.4,"copies on the middle of the side edges; worst paths inside rfu_area (unchanged); new ports 205 to 240 ps clock to output"
+t14-top-place,814a451,rfu_top,placement,-74.0,-0.3,-8.9,,,28421,5100.8,27.8,"write lanes in a west and an east half; synthesis 25,709 cells; wr_box +79.0 ps; worst tl_start into rotate_enable, then scan_out[14] -58.4"
+t14-top-grt,814a451,rfu_top,global route,,,,368956,,28421,5100.8,27.8,"probe, ideal clock, 3 repair iterations (329,247 at 0); 729 nets across the evaluator"
+t15-top-place,75b4411,rfu_top,placement,-32.4,-0.6,-8.8,,,28441,5100.5,27.8,"top scan ports under the evaluator; worst u_control error flags; slice scan_out -2.7 ps worst (was -111.0)"
+t15-top-grt,75b4411,rfu_top,global route,,,,375181,,28441,5100.5,27.8,"probe, ideal clock, 3 repair iterations (334,312 at 0); 754 nets across the evaluator, mostly input and output records; vertical channels full"
+t16-top-place,f02f196,rfu_top,placement,-186.2,-1.7,-8.9,,,28320,5106.7,27.8,"Y's area sign bit not queued; synthesis 25,655 cells; worst out_ready into the output clock gate (-116.2 in plain timing), wr_box +50.5"
+t16-top-grt,f02f196,rfu_top,global route,,,,372494,,28320,5106.7,27.8,"probe, ideal clock, 3 repair iterations; 15 iterations on t15 stopped at GRT-0229 after nine"

@@ -10,20 +10,14 @@ export SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
 export SETUP_REPAIR_TNS = 5
 
-# Setup repair on global-route parasitics is capped. On the evaluator, with
-# the worst path behind a clock-gate enable, it ran 35 minutes without
-# moving the worst slack, and on the slice 1,300 iterations gained nothing
-# after the first 40.
-export SETUP_REPAIR_ITERATIONS = 300
+# Setup repair stops after this many moves. On the evaluator at -300 ps one
+# clock-gate path held WNS for 3,600 moves at global route (40 minutes) while
+# TNS crept down by a fraction of a percent; the misses left are RTL work.
+export SETUP_REPAIR_ITERATIONS = 800
 
 # Delay cells, barred elsewhere as thin cells, serve hold repair alone. With
 # plain buffers the slice took 2,800 hold buffers, most on scan paths.
 export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*
-
-# Fill, decap first, in every Vt: a filler must carry its neighbours'
-# threshold implant (DPL-0050 otherwise)
-FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
-export FILL_CELLS = $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
 # Stream out
 export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
