@@ -9,9 +9,11 @@ ABSTRACT_MAKE := $(MAKE) --no-print-directory -f flow/rfu_top/abstract.mk
 .PHONY: $(addprefix abstract-,$(TOP_PARTITIONS))
 .PHONY: synth-rfu_top floorplan-rfu_top pdn-rfu_top place-rfu_top
 
-# Views of a placed partition: LEF, and a Liberty model for each corner
-$(addprefix abstract-,$(TOP_PARTITIONS)): abstract-%: place-%
-	$(ABSTRACT_MAKE) LEVEL=$* views
+# Views of a routed partition (ABSTRACT_SOURCE=place for early ones): LEF,
+# and a Liberty model for each corner
+ABSTRACT_SOURCE ?= final
+$(addprefix abstract-,$(TOP_PARTITIONS)): abstract-%: $(ABSTRACT_SOURCE)-%
+	$(ABSTRACT_MAKE) LEVEL=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) views
 
 # Netlist with the partitions as black boxes, also used by CI
 synth-rfu_top:

@@ -1,6 +1,8 @@
-# Views of a placed partition for the top, run from the repository root:
+# Views of a partition for the top, run from the repository root:
 #   make -f flow/rfu_top/abstract.mk LEVEL=rfu_slice views
 # The top's flow reads the slow and fast models, sign-off the typical too.
+# They come from the routed database; ABSTRACT_SOURCE=place gives early
+# views from the placed one.
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
@@ -12,6 +14,7 @@ include flow/common/sums.mk
 
 export BUILD_DIR := build/$(LEVEL)
 VIEWS := $(BUILD_DIR)/views
+export ABSTRACT_SOURCE ?= final
 
 # One corner a session
 define run_corner
@@ -25,7 +28,9 @@ define run_corner
 endef
 
 ABSTRACT_SOURCES := $(SDC_FILE) flow/$(LEVEL)/config.mk flow/scripts/top_abstract.tcl
-ABSTRACT_INPUTS := $(BUILD_DIR)/place.odb $(call input_sum,views,$(ABSTRACT_SOURCES))
+ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb \
+  $(if $(filter final,$(ABSTRACT_SOURCE)),$(BUILD_DIR)/final.spef) \
+  $(call input_sum,views,$(ABSTRACT_SOURCES))
 
 .PHONY: views
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_typical.lib \

@@ -1,5 +1,6 @@
-# Abstract of a placed partition for the top: the Liberty model of one
-# corner, and at the slow corner the LEF
+# Abstract of a partition for the top: the Liberty model of one corner, and
+# at the slow corner the LEF. ABSTRACT_SOURCE is final (routed, extracted,
+# clock tree in place) or place (estimates with an ideal clock).
 
 set platform $::env(PLATFORM_DIR)
 set level $::env(DESIGN_NAME)
@@ -23,27 +24,37 @@ foreach vt $::env(ASAP7_USE_VT) {
 foreach macro $::env(MACROS) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $::env(BUILD_DIR)/place.odb
+set source $::env(ABSTRACT_SOURCE)
+read_db $::env(BUILD_DIR)/$source.odb
 
 # Functional constraints without the input driver, which write_timing_model
 # would count into every arc (about 25 ps), and without the mode's case
 # analysis, so that the scan arcs stay in the model.
 file mkdir $views
-set source [open $::env(SDC_FILE)]
+set original [open $::env(SDC_FILE)]
 set sdc [open $views/$level.views.sdc w]
-foreach line [split [read $source] "\n"] {
+foreach line [split [read $original] "\n"] {
   if {![regexp {^\s*(set_driving_cell|set_case_analysis)} $line]} {
     puts $sdc $line
   }
 }
-close $source
+close $original
 close $sdc
-read_sdc $views/$level.views.sdc
 
-# Placement estimates, ideal clocks without source latency
-source $platform/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# Routed: extracted parasitics and the built tree, whose insertion delay
+# the model keeps for the top to balance against. Placed: estimates and
+# ideal clocks without source latency.
+if {$source eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $views/$level.views.sdc
+  read_spef $::env(BUILD_DIR)/final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $views/$level.views.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 set model $views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $model
@@ -51,12 +62,12 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
-# The model takes the clock as ideal inside the partition, but gives the
-# clock pin the tree-path latency of its untreed clock net (up to 630 ps at
-# the slow corner). A top with ideal clocks would take that latency off
-# every output arc, so the tree paths are dropped, and the views say what
-# they are.
-proc rewrite {file header} {
+# The placed model takes the clock as ideal inside the partition, but gives
+# the clock pin the tree-path latency of its untreed clock net (up to 630 ps
+# at the slow corner). A top with ideal clocks would take that latency off
+# every output arc, so there the tree paths are dropped. Each view says what
+# it rests on.
+proc rewrite {file header strip} {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
@@ -64,7 +75,7 @@ proc rewrite {file header} {
   set depth 0
   foreach line $lines {
     set opens [regexp {^\s*timing\(\)\s*\{} $line]
-    if {$depth == 0 && !$opens} {
+    if {!$strip || ($depth == 0 && !$opens)} {
       lappend kept $line
       continue
     }
@@ -83,9 +94,15 @@ proc rewrite {file header} {
   puts -nonewline $channel [join $kept "\n"]
   close $channel
 }
-set stamp "$level from [file tail $::env(BUILD_DIR)]/place.odb, placement-stage estimate\
-  (ideal clock, placement parasitics)"
-rewrite $model "/* $stamp, $corner corner */"
+if {$source eq "final"} {
+  set stamp "$level from [file tail $::env(BUILD_DIR)]/final.odb, routed, extracted\
+    parasitics, propagated clock; SRAM arcs rest on typical-only views (estimate)"
+} else {
+  set stamp "$level from [file tail $::env(BUILD_DIR)]/place.odb, placement-stage estimate\
+    (ideal clock, placement parasitics)"
+}
+set strip [expr {$source ne "final"}]
+rewrite $model "/* $stamp, $corner corner */" $strip
 if {$corner eq "slow"} {
-  rewrite $views/$level.lef "# $stamp"
+  rewrite $views/$level.lef "# $stamp" 0
 }
