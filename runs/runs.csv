@@ -63,3 +63,14 @@ t15-top-place,75b4411,rfu_top,placement,-32.4,-0.6,-8.8,,,28441,5100.5,27.8,"top
 t15-top-grt,75b4411,rfu_top,global route,,,,375181,,28441,5100.5,27.8,"probe, ideal clock, 3 repair iterations (334,312 at 0); 754 nets across the evaluator, mostly input and output records; vertical channels full"
 t16-top-place,f02f196,rfu_top,placement,-186.2,-1.7,-8.9,,,28320,5106.7,27.8,"Y's area sign bit not queued; synthesis 25,655 cells; worst out_ready into the output clock gate (-116.2 in plain timing), wr_box +50.5"
 t16-top-grt,f02f196,rfu_top,global route,,,,372494,,28320,5106.7,27.8,"probe, ideal clock, 3 repair iterations; 15 iterations on t15 stopped at GRT-0229 after nine"
+b1-slice-cts,4c5bad5,rfu_slice,clock tree,-110.1,-13.9,-113.2,,,45355,5577.7,50.6,"SRAMs R90; SRAM clock pins on the nearest leaf net, 271 ps slew at the pin; hold stops at SRAM wd_in"
+b2-slice-cts,b8f2281,rfu_slice,clock tree,-111.2,-19.5,4.2,,,44113,5484.7,49.8,"SRAM clock through a buffer chain; hold with plain buffers only (2,777), over the 44,000-cell bound"
+b3-slice-cts,b8f2281,rfu_slice,clock tree,-110.8,-19.7,10.0,,,43039,5456.0,49.5,"hold with delay cells; 15.4 min on 6 threads, 1.7 GB"
+b3-slice-grt,b8f2281,rfu_slice,global route,,,,,,43039,,,"stopped at pin access: DRT-0073 on all three R90 SRAMs"
+b4-slice-place,8dce2e7,rfu_slice,placement,-281.7,-348.5,-9.3,,,40994,5182.2,46.3,"SRAMs upright, die 168.48 x 86.40 um; read data crosses from the west"
+b4-slice-cts,8dce2e7,rfu_slice,clock tree,-142.0,-53.1,4.2,,,43734,5543.2,49.5,"28.7 min on 2 threads, 1.6 GB"
+b4-slice-grt,54f30a9,rfu_slice,global route,-189.7,-126.4,10.0,0,,43850,5556.1,49.6,"setup repair capped at 300 moves; no antenna violation; 15.4 min on 2 threads, 2.3 GB"
+b4-slice-route,c0349b1,rfu_slice,detailed route,,,,,,,,,"terminated at 60% of the first pass (5,488 markers); later 6-thread run held at 30% for 20 min"
+b1-eval-cts,b8f2281,rfu_eval,clock tree,-200.0,-224.4,10.0,,,80401,10953.0,55.3,"5,563 hold cells; 32.5 min on 4 threads, 2.2 GB"
+b1-eval-grt,54f30a9,rfu_eval,global route,-294.5,-429.9,-14.4,0,,81409,11068.3,55.9,"FF setup -45.9 and hold -14.4 on one operand flop behind a 92 ps gated-branch buffer; 25.8 min, 3.8 GB"
+b1-eval-route,c0349b1,rfu_eval,detailed route,,,,,,,,,"terminated at 30% of the first pass (11,851 markers, 18.6 GB)"
