@@ -74,3 +74,9 @@ b4-slice-route,c0349b1,rfu_slice,detailed route,,,,,,,,,"terminated at 60% of th
 b1-eval-cts,b8f2281,rfu_eval,clock tree,-200.0,-224.4,10.0,,,80401,10953.0,55.3,"5,563 hold cells; 32.5 min on 4 threads, 2.2 GB"
 b1-eval-grt,54f30a9,rfu_eval,global route,-294.5,-429.9,-14.4,0,,81409,11068.3,55.9,"FF setup -45.9 and hold -14.4 on one operand flop behind a 92 ps gated-branch buffer; 25.8 min, 3.8 GB"
 b1-eval-route,c0349b1,rfu_eval,detailed route,,,,,,,,,"terminated at 30% of the first pass (11,851 markers, 18.6 GB)"
+r1-slice-place,83f9ab8,rfu_slice,placement,-105.4,-7.0,-11.7,,,37478,5056.3,45.1,"SRAMs upright, die 168.5 x 86.4 um; area unit's own box copy"
+r1-slice-cts,83f9ab8,rfu_slice,clock tree,-21.6,-0.21,10.0,,,40214,5412.2,48.3,"SRAM clocks on the register tree; hold FF, setup and hold repaired at both corners"
+r1-slice-grt,83f9ab8,rfu_slice,global route,-22.5,-0.39,5.3,0,,40583,5446.8,48.6,"30% of routing resources"
+r1-eval-place,ea5629f,rfu_eval,placement,-140.1,-53.7,-4.4,,,59500,8023.1,50.7,"outline 90.0 x 182.5 um; evaluator RTL of db51286"
+r1-eval-cts,ea5629f,rfu_eval,clock tree,-78.0,-38.5,10.0,,,64884,8680.8,54.8,"hold FF"
+r1-eval-grt,ea5629f,rfu_eval,global route,-73.5,-37.7,10.0,0,,65168,8714.7,55.0,"37% of routing resources; detailed route stopped twice (out of memory, then a signal) and not finished"
