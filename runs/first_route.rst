@@ -131,6 +131,76 @@ it had reached 60% in 11.
 Not done in this pass
 ---------------------
 
+Neither detailed route finished. The slice's ran on four threads for more
+than an hour and was in its third pass (1,998 markers, down from 13,972 after
+the first) when this record was written. The evaluator's was ended twice,
+once by the kernel for memory and once by a signal from outside the flow
+while at 40% of its second pass (26,171 markers), and was not restarted. So
+there is no final database, GDS, routed view or whole sign-off run of either
+partition yet, and no IR drop, DRC or LVS figure. The top level was not
+routed: its first global route (``top_first_route.rst``) overflowed, and the
+side-edge results of ``top_channels.rst`` reduce but do not remove that
+(review case 18).
+
+The pictures ``pictures/rfu_slice_global_route.png`` and
+``pictures/rfu_eval_global_route.png`` show both partitions after global
+routing, fill left out.
+
+Earlier pass on the RTL of 392a124
+----------------------------------
+
+Before the RTL changes above, the same stages ran on the committed RTL of
+392a124, which missed 1.0 ns by 192 ps (slice) and 368 ps (evaluator) at
+placement. Three findings of that pass shaped the clock-tree stage.
+
+Hung on the nearest ungated leaf net, an SRAM clock pin was 115 um from its
+driver, and hold repair stopped at the SRAM write data:
+
+.. code-block:: text
+
+   clkbuf_leaf_5_clk_regs/Y (BUFx12_ASAP7_75t_L)    slew 18.6   at 194.6
+   u_box_high.u_macro/clk (fakeram_256x128)         slew 271.3  at 315.1
+   library hold time 50.0                           slack -113.2 (VIOLATED)
+
+No ungated leaf lies near the SRAM pins, because the flops around them are
+behind clock gates. Each SRAM pin now has a chain of BUFx12 (one for every
+50 um, the last at the pin, which loads 25 fF), fed from the register-tree
+net that puts the SRAM nearest the registers' mean latency. The SRAM pins
+then saw 16 ps of slew at 192 ps, against a mean of 177 ps at the fast
+corner, and hold closed. Hold repair with plain buffers then took 2,777
+buffers, most of them on scan paths, which put the slice at 44,113 cells,
+over its bound of 44,000. With the kit's delay cells freed for hold repair
+alone it took about 900 cells. The third finding was the R90 pin access
+above, which this pass met first.
+
+=======================  =========  =========  ============  ========  =======
+slice (392a124)          setup WNS  setup TNS  hold WNS      overflow  cells
+                         (ps)       (ns)       FF / SS (ps)
+=======================  =========  =========  ============  ========  =======
+clock tree, leaf hook    -110.1     -13.9      -113.2 / -63            45,355
+clock tree, chain        -111.2     -19.5      4.2 / 11.3              44,113
+clock tree, delay cells  -110.8     -19.7      10.0 / 18.8             43,039
+placement, upright       -281.7     -348.5     -9.3                    40,994
+clock tree, upright      -142.0     -53.1      4.2 / 11.0              43,734
+global route, upright    -189.7     -126.4     10.0 / 21.6   0         43,850
+=======================  =========  =========  ============  ========  =======
+
+The R90 rows stopped at pin access. Upright, the read data crosses the slice
+from the west edge, which took placement slack from -191.9 to -281.7 ps on
+this RTL. The evaluator reached global route: clock tree -200.0 ps, hold 10.0
+ps, 80,401 cells (5,563 hold cells), 32.5 minutes and 2.2 GB on four
+threads; global route with no overflow and no antenna violation, -294.5 ps
+at the slow corner, and one operand flop at -14.4 ps hold and -45.9 ps setup
+at the fast corner, behind a gated branch whose first buffer drove a 39 fF
+net (92 ps). Neither partition finished detailed routing in this pass: the
+runs were terminated (signal 15) at 30 and 60% of the first pass, with 2,620
+and 5,488 markers in the slice and 11,851 in the evaluator. On six threads
+the slice's first pass stood at 30% for 20 minutes at 600% CPU, while on two
+it had reached 60% in 11.
+
+Not done in this pass
+---------------------
+
 Detailed routing, the final database, the GDS and the whole sign-off run of
 each partition are given below as far as they were reached. The top level
 was not routed: its first global route (``top_first_route.rst``) overflowed,

@@ -7,36 +7,42 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: trial netlist, not signed off.** The RTL is complete at full size
-and passes its testbench, including the sustained workload. Both partitions
-are synthesized and placed, and miss the 1.0 ns clock. Routing, GDS and
-whole sign-off runs have not been done. The RTL is not frozen.
+**Status: first routing pass, not signed off.** The RTL is complete at full
+size and passes its testbench, including the sustained workload. Both
+partitions have been taken through clock tree and global routing with no
+overflow; neither detailed route finished in this pass, so there is no GDS
+and no whole `signoff run` yet. The top has been placed, given its clock
+tree and globally routed on the partitions' placed views, and overflows in
+the channels past the evaluator (review case 18). The RTL is not frozen.
 
 ![rfu_top placed: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_place.png)
 
 ## Targets against results
 
-Figures come from commit e2c489a (RTL) unless a row says otherwise. The SRAMs
-have a typical-corner view only, so every timing figure through them is an
-estimate. "Placement" means after detailed placement with an ideal clock.
+Each row names the commit of the RTL that it was measured on. The SRAMs have
+a typical-corner view only, so every timing figure through them is an
+estimate, and the top's figures rest on the partitions' placed abstracts as
+well. "Placement" is after detailed placement with an ideal clock; the later
+stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -191.9 ps, evaluator -367.7 ps, top -664.8 ps: **not met** | placement, `runs/trial_placement.rst` |
-| hold at FF | 8 ps uncertainty | slice -9.3 ps, evaluator -5.5 ps before any hold repair | placement |
-| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,416** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles` |
-| latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 34 of 40 | top-level bench, latency run |
-| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench` |
-| coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `signoff run --only mutants`, commit c565404 |
-| cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,478 synthesized, 40,289 placed | synthesis and placement |
-| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 64,605 synthesized (56,820 without buffers): over the limit, under 1.5 times | synthesis |
-| cells, top | 22,000 (synthesis may hold 1.5 times) | 26,492 synthesized with the partitions as black boxes, 32,136 placed: over the limit | top synthesis and placement |
-| utilization | slices 46%, evaluator 52% | 46.3%, 50.8% | floorplan check |
-| SLVT share | at most 28% of cells | slice 11.9%, evaluator 19.3% | placement report |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | set in the flow; nothing routed yet | flow settings |
-| outline | about 2:1, channels at most 12 um | die 471.7 x 205.7 um (2.29:1), channels 11.2 to 11.8 um; slice 168.5 x 85.3 um, evaluator 112.0 x 182.5 um | top floorplan report |
-| static IR drop | 0.6% per partition, 1.4% in the top | not measured | |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -22.5 ps at global route (83f9ab8); evaluator -73.5 ps at global route (ea5629f); top -186.2 ps at placement (65f80fd), on `out_ready` into the output stage's clock gate: **not met** | `runs/first_route.rst`, `runs/top_channels.rst` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice -105.4 ps (83f9ab8), evaluator -87.4 ps (d7ddf4c), top -32.4 to -186.2 ps over three placements of the same units (65f80fd and its parents): **not met** | `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +5.3 ps at global route (83f9ab8); evaluator +10.0 ps at global route | stage reports |
+| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,453** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 2ab5d63 |
+| latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
+| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 2ab5d63 |
+| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 83f9ab8 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (83%), 18 of 20 (90%): **not met** | `signoff run --only mutants`, 65f80fd, `tb/pending` |
+| cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
+| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 54,643 synthesized, 48,613 by the size check: over the limit, under 1.5 times | synthesis, d7ddf4c |
+| cells, top | 22,000 (synthesis may hold 1.5 times) | 25,655 synthesized with the partitions as black boxes, 28,320 placed: over the limit, under 1.5 times | top synthesis and placement, 65f80fd |
+| utilization | slices 46%, evaluator 52% | slice 45.1% placed, 48.6% at global route; evaluator 50.7% placed, 55.0% at global route | stage reports |
+| SLVT share | at most 28% of cells | slice 17.6%, evaluator 24.8% at global route | stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | both partitions routed globally on M2 to M6; top globally routed on M2 to M7 with overflow | flow settings, route reports |
+| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 90.0 x 182.5 um; the top's die follows from them and has not been drawn again since the evaluator narrowed (last drawn 471.7 x 205.7 um, 2.29:1, channels 11.2 to 11.8 um) | floorplan reports |
+| static IR drop | 0.6% per partition, 1.4% in the top | not measured: no level has had a whole sign-off run | |
 | DRC, LVS, antennas | no error beyond a stock block's | not run | |
 | late changes | two ECOs, 300 cells each | not started | |
 
@@ -52,7 +58,10 @@ installed.
 | `make ci` | the test command: model tests, unit tests, the top-level bench through `signoff`, the slice flow to global placement with its checks, the floorplan check's self-test, and `signoff run --early` on every level |
 | `make test` | model tests, unit tests and the bench only |
 | `make place-rfu_slice`, `make place-rfu_eval` | a partition from synthesis to placement, in `build/LEVEL/` |
-| `make place-rfu_top` | the top level with the partitions' placed abstracts |
+| `make gds-rfu_slice`, `make gds-rfu_eval` | a partition on through clock tree, global and detailed routing, final database and GDS |
+| `make views` | the partitions' GDS, LEF abstracts and Liberty models at each corner |
+| `make place-rfu_top` | the top level with the partitions' abstracts |
+| `make signoff` | every level from the committed files to GDS, `signoff run` on each, then `make checks` |
 | `make check-floorplan-rfu_slice` | utilization, keep-outs, pin sides, macro orientation, chains and layers of a placed partition |
 | `make scan-check-LEVEL` | shifts a random pattern through every chain of a level's netlist in Icarus, the top's 16 through its partitions |
 | `make reset-sim`, `make reset-sim-netlist` | the top from an unknown state through both resets, on the RTL or the levels' netlists: no control output may be unknown |
@@ -67,8 +76,9 @@ minute and `reset-sim-netlist` 2, and the four flat timing sessions about 2
 minutes without parasitics.
 
 `build/` is scratch; every result is rebuilt from the committed files. A
-`make ci` from a clean checkout took 31 minutes on 15 cores, 17 of them in
-the mutant runs.
+stage reruns when the content of one of its committed inputs changes, not
+its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
+(commit 29ffde1), with the mutant runs beside the slice flow.
 
 ## Layout of the repository
 
@@ -87,43 +97,43 @@ the mutant runs.
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Timing.** Both partitions miss 1.0 ns after placement. The slice's worst
-  paths run through the duplicate check into the link-queue and dirty-bit
-  enables, and through the overflow check into the error address. The
-  evaluator's start at the lane tags and end at its launch logic, and every
-  stage of `rfu_area` is 110 to 190 ps long. The fixes are RTL changes that
-  keep the latency table.
-- **Evaluator size.** 64,605 synthesized cells against 38,000. The two area
-  units are about 23,000 of them.
-- **Mutants.** The six survivors are listed in `tb/pending` with the reason
-  each one stays. One of them needs the specification to say whether a
-  treelet that ends just before a main reset shows in STATUS.
-- **Top level.** The top is placed on the partitions' placed views. Its
-  worst path takes a slice's record across the die to the east output flop
-  (-664.8 ps), which needs a record stage in the south and north channels
-  within the latency table. Clock trees, routing, GDS, IR drop, DRC and LVS,
-  and a whole `signoff run` at every level are the next milestone.
-- **Scan.** Chains are stitched at every level, but `make scan-check-LEVEL
-  STAGE=place` reads every chain as unknown at `scan_out`. Stitching moves
-  each scan output port to its chain's last flop and leaves the RTL's tie-off
-  buffer driving a net named after the port, which the written netlist joins
-  to the port (`scan_out[0] has 2 drivers: _63482_ (BUFx2_ASAP7_75t_L),
-  _01733_ (assign)` in the slice). With those buffers taken out of a copy of
-  the netlists, all 16 chains of the top shifted at their recorded lengths,
-  30,270 flops in all.
-- **Reset.** `make reset-sim` passes on the RTL, where an `if` on an
-  unknown condition takes its else branch, so that run is optimistic. On the
-  placed netlists (`make reset-sim-netlist STAGE=place`) `out_valid` is
-  unknown from 53 ns, eight cycles after the resets end and before any
-  traffic, and `in_ready`, `tl_busy` and `tl_done` once the treelet starts;
-  `ring_out_valid` stays known. The unknown reaches the slices' emitter
-  (`u_emit.in_flight`, then `rec_valid`) from the lane's stage registers,
-  which have no reset and load only with `wr_valid`. The RTL qualifies every
-  use of them with `stage_valid`, so this may be the netlist's pessimism
-  rather than a fault; it is not settled yet.
-- **Outline.** The die is 2.29:1, and `make targets` reads "about 2:1" as
-  1.75 to 2.25.
+- **Top-level channels.** The top's first global route overflowed 605,859
+  times, with about 1,900 nets crossing the die east to west past the
+  evaluator, where only the north and south channels carry horizontal
+  tracks. With the evaluator's results and early union now leaving from both
+  side edges and a write-lane half in each vertical channel (commit
+  65f80fd), a global-route probe on placed views gives 372,494 after three
+  repair iterations, against 494,908 before. The input and output records
+  (about 510 nets) and the offers still cross over the evaluator at the
+  height of the middle channel, and each vertical channel carries 370 to 580
+  nets across a cut against about 580 tracks (`runs/top_channels.rst`,
+  review case 18). Until the top routes it has no routed database, GDS, IR
+  drop or sign-off run, and the flat timing and the top's scan and reset
+  checks have nothing final to read.
+- **Partition routing.** Global routing is clean at both partitions. The
+  detailed routes, the final databases, the GDS, the routed views and the
+  whole `signoff run` of each partition are the next step. A detailed route
+  of the evaluator needs about 20 GB and of the slice about 11 GB, so at
+  most two run side by side here (`runs/first_route.rst`).
+- **Timing.** No level is within -50 ps at placement. The slice's and the
+  evaluator's worst paths are in the stages of `rfu_area` and in the
+  evaluator's candidate unions; the top's move between runs
+  by up to 150 ps, from control logic to `out_ready` into the output
+  stage's clock gate.
+- **Sizes.** The evaluator synthesizes to 54,148 cells against 38,000 and the
+  top to 25,655 against 22,000 (65f80fd), the second result queue costing
+  about 3,200; both are within the 1.5 times that the size
+  check allows.
+- **Mutants.** 25 of 30 caught on the last campaign, against 26; the
+  survivors are listed in `tb/pending` with the reason each one stays.
+- **Reset from an unknown state.** `make reset-sim` passes on the RTL, where
+  an `if` on an unknown condition takes its else branch. On placed netlists
+  `out_valid` is unknown from 53 ns, traced to the slices' emitter and the
+  lane's stage registers, which have no reset; whether that is the
+  netlist's pessimism or a fault is not settled.
+- **Outline.** The die must be drawn again around the narrower evaluator; at
+  2.29:1 it missed the 1.75 to 2.25 that `make targets` reads "about 2:1" as.
+- **Not started:** the two late changes, RTL freeze.
 
-`tb/pending` lists every item that a check run by CI fails, with its
-figure, and every surviving mutant with the reason it stays. No whole `signoff run` has been made yet, so `signoff/pending` does
-not exist; the misses above are measured by the flow's own reports.
+`tb/pending` and `signoff/pending` list every item that a check run by CI
+or by the last sign-off runs fails, with its figure.
