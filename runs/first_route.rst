@@ -128,19 +128,31 @@ and 5,488 markers in the slice and 11,851 in the evaluator. On six threads
 the slice's first pass stood at 30% for 20 minutes at 600% CPU, while on two
 it had reached 60% in 11.
 
+Detailed routing of the slice
+-----------------------------
+
+The slice's detailed route ran on four threads for 71 minutes in 14.9 GB.
+The router's passes left 13,972, 2,415, 1,982, 115, 1 and then 0 markers::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the flow's own extraction of the routed slice, setup at the slow corner
+is -79.9 ps (TNS -1.0 ns) and hold at the fast corner +4.4 ps. The worst
+endpoints are the area unit's box copy (``u_lane.area_box``), which is loaded
+from the write-lane port: the copy's flops sit by the area unit, far from the
+port, so the wire goes into the port's budget. They should stand by the port,
+as ``stage_box`` does. The GDS merge took 7 s and leaves the fakeram cells
+empty, since the platform ships no layout for them.
+
 Not done in this pass
 ---------------------
 
-Neither detailed route finished. The slice's ran on four threads for more
-than an hour and was in its third pass (1,998 markers, down from 13,972 after
-the first) when this record was written. The evaluator's was ended twice,
-once by the kernel for memory and once by a signal from outside the flow
-while at 40% of its second pass (26,171 markers), and was not restarted. So
-there is no final database, GDS, routed view or whole sign-off run of either
-partition yet, and no IR drop, DRC or LVS figure. The top level was not
-routed: its first global route (``top_first_route.rst``) overflowed, and the
-side-edge results of ``top_channels.rst`` reduce but do not remove that
-(review case 18).
+The evaluator's detailed route was ended twice, once by the kernel for memory
+and once by a signal from outside the flow while at 40% of its second pass
+(26,171 markers), and was not finished. The top level was not routed: its
+first global route (``top_first_route.rst``) overflowed, and the side-edge
+results of ``top_channels.rst`` reduce but do not remove that (review case
+18). The slice's whole sign-off run is below as far as it was reached.
 
 The pictures ``pictures/rfu_slice_global_route.png`` and
 ``pictures/rfu_eval_global_route.png`` show both partitions after global

@@ -8,10 +8,10 @@ main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
 **Status: first routing pass, not signed off.** The RTL is complete at full
-size and passes its testbench, including the sustained workload. Both
-partitions have been taken through clock tree and global routing with no
-overflow; neither detailed route finished in this pass, so there is no GDS
-and no whole `signoff run` yet. The top has been placed, given its clock
+size and passes its testbench, including the sustained workload. The slice
+partition is routed with no router markers and streamed to GDS; the
+evaluator is through clock tree and global routing with no overflow, and its
+detailed route did not finish in this pass. The top has been placed, given its clock
 tree and globally routed on the partitions' placed views, and overflows in
 the channels past the evaluator (review case 18). The RTL is not frozen.
 
@@ -27,9 +27,9 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -22.5 ps at global route (83f9ab8); evaluator -73.5 ps at global route (ea5629f); top -186.2 ps at placement (65f80fd), on `out_ready` into the output stage's clock gate: **not met** | `runs/first_route.rst`, `runs/top_channels.rst` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -79.9 ps routed, on the flow's extraction (83f9ab8); evaluator -73.5 ps at global route (ea5629f); top -186.2 ps at placement (65f80fd), on `out_ready` into the output stage's clock gate: **not met** | `runs/first_route.rst`, `runs/top_channels.rst` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice -105.4 ps (83f9ab8), evaluator -87.4 ps (d7ddf4c), top -32.4 to -186.2 ps over three placements of the same units (65f80fd and its parents): **not met** | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +5.3 ps at global route (83f9ab8); evaluator +10.0 ps at global route | stage reports |
+| hold at FF | 8 ps uncertainty | slice +4.4 ps routed (83f9ab8); evaluator +10.0 ps at global route | stage reports |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,453** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 2ab5d63 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 2ab5d63 |
@@ -38,9 +38,9 @@ stages have a propagated clock.
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 54,643 synthesized, 48,613 by the size check: over the limit, under 1.5 times | synthesis, d7ddf4c |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 25,655 synthesized with the partitions as black boxes, 28,320 placed: over the limit, under 1.5 times | top synthesis and placement, 65f80fd |
-| utilization | slices 46%, evaluator 52% | slice 45.1% placed, 48.6% at global route; evaluator 50.7% placed, 55.0% at global route | stage reports |
+| utilization | slices 46%, evaluator 52% | slice 45.1% placed, 48.6% routed; evaluator 50.7% placed, 55.0% at global route | stage reports |
 | SLVT share | at most 28% of cells | slice 17.6%, evaluator 24.8% at global route | stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | both partitions routed globally on M2 to M6; top globally routed on M2 to M7 with overflow | flow settings, route reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6, evaluator globally; top globally routed on M2 to M7 with overflow | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 90.0 x 182.5 um; the top's die follows from them and has not been drawn again since the evaluator narrowed (last drawn 471.7 x 205.7 um, 2.29:1, channels 11.2 to 11.8 um) | floorplan reports |
 | static IR drop | 0.6% per partition, 1.4% in the top | not measured: no level has had a whole sign-off run | |
 | DRC, LVS, antennas | no error beyond a stock block's | not run | |
@@ -110,9 +110,12 @@ The design is not signed off. The open work, in the order it will be done:
   review case 18). Until the top routes it has no routed database, GDS, IR
   drop or sign-off run, and the flat timing and the top's scan and reset
   checks have nothing final to read.
-- **Partition routing.** Global routing is clean at both partitions. The
-  detailed routes, the final databases, the GDS, the routed views and the
-  whole `signoff run` of each partition are the next step. A detailed route
+- **Partition routing.** The slice is routed (0 markers after six router
+  passes, 71 minutes) and its scan chains shift at their recorded lengths on
+  the final netlist (`make scan-check-rfu_slice`). Its worst paths after
+  extraction (-79.9 ps) are inputs into the area unit's box copy, whose
+  flops should stand by the port. The evaluator's detailed route, its GDS
+  and routed views are the next step. A detailed route
   of the evaluator needs about 20 GB and of the slice about 11 GB, so at
   most two run side by side here (`runs/first_route.rst`).
 - **Timing.** No level is within -50 ps at placement. The slice's and the
