@@ -152,7 +152,33 @@ and once by a signal from outside the flow while at 40% of its second pass
 (26,171 markers), and was not finished. The top level was not routed: its
 first global route (``top_first_route.rst``) overflowed, and the side-edge
 results of ``top_channels.rst`` reduce but do not remove that (review case
-18). The slice's whole sign-off run is below as far as it was reached.
+18). 
+Sign-off run of the slice
+-------------------------
+
+``signoff run signoff/rfu_slice.toml`` on the routed slice (commit d7448ca,
+eight jobs, 11 minutes) ended::
+
+    SIGNOFF FAIL rfu_slice (not signed off): 23 passed; failed: mutants,
+    gatesim, slack, electrical, record
+
+===================  ===========================================================
+check                result
+===================  ===========================================================
+slack                setup -96.2 ps at SS (266 of 9,637 endpoints), hold +4.4 ps at FF
+electrical           8 pins over the 320 ps slew limit; 121 ports without a buffer
+gatesim              every run fails from random start states on the evaluator's
+                     arrival-flag assertion (rfu_eval.sv:279)
+mutants              23 of 30 in the slice's own draw
+record               no row in runs/signoff.csv
+ir                   0.38% (2.65 mV), within 0.6%
+drc, lvs             pass (13,492 markers in rules that stock blocks break too)
+clocks               skew 71 ps, latency 304 ps
+===================  ===========================================================
+
+Equivalence, the RTL check, structure, crossings, the grid, routing,
+macros, corners, parasitics, power, the SDC checks and coverage pass. The
+misses are rows of ``tb/pending``.
 
 The pictures ``pictures/rfu_slice_global_route.png`` and
 ``pictures/rfu_eval_global_route.png`` show both partitions after global

@@ -9,7 +9,10 @@ partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
 **Status: first routing pass, not signed off.** The RTL is complete at full
 size and passes its testbench, including the sustained workload. The slice
-partition is routed with no router markers and streamed to GDS; the
+partition is routed with no router markers, streamed to GDS and through one
+whole `signoff run` (SIGNOFF FAIL: setup -96.2 ps, port buffers and slew,
+the gate-level runs from random start states, the slice's own mutant draw,
+and the run record; DRC, LVS, IR drop, equivalence and clocks pass). The
 evaluator is through clock tree and global routing with no overflow, and its
 detailed route did not finish in this pass. The top has been placed, given its clock
 tree and globally routed on the partitions' placed views, and overflows in
@@ -27,9 +30,9 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -79.9 ps routed, on the flow's extraction (83f9ab8); evaluator -73.5 ps at global route (ea5629f); top -186.2 ps at placement (65f80fd), on `out_ready` into the output stage's clock gate: **not met** | `runs/first_route.rst`, `runs/top_channels.rst` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -96.2 ps in its sign-off run (d7448ca, RTL of 83f9ab8); evaluator -73.5 ps at global route (ea5629f); top -186.2 ps at placement (65f80fd), on `out_ready` into the output stage's clock gate: **not met** | `runs/first_route.rst`, `runs/top_channels.rst` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice -105.4 ps (83f9ab8), evaluator -87.4 ps (d7ddf4c), top -32.4 to -186.2 ps over three placements of the same units (65f80fd and its parents): **not met** | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +4.4 ps routed (83f9ab8); evaluator +10.0 ps at global route | stage reports |
+| hold at FF | 8 ps uncertainty | slice +4.4 ps in its sign-off run; evaluator +10.0 ps at global route | stage reports |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,453** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 2ab5d63 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 2ab5d63 |
@@ -42,8 +45,8 @@ stages have a propagated clock.
 | SLVT share | at most 28% of cells | slice 17.6%, evaluator 24.8% at global route | stage reports |
 | routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6, evaluator globally; top globally routed on M2 to M7 with overflow | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 90.0 x 182.5 um; the top's die follows from them and has not been drawn again since the evaluator narrowed (last drawn 471.7 x 205.7 um, 2.29:1, channels 11.2 to 11.8 um) | floorplan reports |
-| static IR drop | 0.6% per partition, 1.4% in the top | not measured: no level has had a whole sign-off run | |
-| DRC, LVS, antennas | no error beyond a stock block's | not run | |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (2.65 mV) with ideal supplies at its M6 pins; evaluator and top not measured | slice sign-off run |
+| DRC, LVS, antennas | no error beyond a stock block's | slice: DRC 0 outside the 14 rules that stock blocks break (on 36 of 153 windows), LVS passes, the kit has no antenna rules; evaluator and top not run | slice sign-off run |
 | late changes | two ECOs, 300 cells each | not started | |
 
 ## Using it
@@ -110,6 +113,12 @@ The design is not signed off. The open work, in the order it will be done:
   review case 18). Until the top routes it has no routed database, GDS, IR
   drop or sign-off run, and the flat timing and the top's scan and reset
   checks have nothing final to read.
+- **Slice sign-off.** The whole run's misses are in `tb/pending`: setup
+  -96.2 ps and slew on the inputs into the area unit's box copy, 121 ports
+  without a buffer, every gate-level run from a random start state failing
+  on the evaluator's arrival-flag assertion (the RTL bench passes), 23 of 30
+  mutants in the slice's own draw, and no `--record` row yet. Clock skew is
+  71 ps and latency 304 ps.
 - **Partition routing.** The slice is routed (0 markers after six router
   passes, 71 minutes) and its scan chains shift at their recorded lengths on
   the final netlist (`make scan-check-rfu_slice`). Its worst paths after
@@ -138,5 +147,5 @@ The design is not signed off. The open work, in the order it will be done:
   2.29:1 it missed the 1.75 to 2.25 that `make targets` reads "about 2:1" as.
 - **Not started:** the two late changes, RTL freeze.
 
-`tb/pending` and `signoff/pending` list every item that a check run by CI
-or by the last sign-off runs fails, with its figure.
+`tb/pending` lists every item that a check run by CI or by the last
+sign-off runs fails, with its figure; the command keeps one list.
