@@ -74,9 +74,9 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb $(call input_sum,global_plac
   flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl)
 	$(call run_stage,global_place)
 
-# Electrical repair, legal placement, timing reports
+# Port buffers, electrical and setup repair, legal placement, timing reports
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(call input_sum,place,$(SETUP_FILES) \
-  $(SDC_FILES) flow/scripts/place.tcl flow/scripts/report.tcl)
+  flow/common/route.mk $(SDC_FILES) flow/scripts/place.tcl flow/scripts/report.tcl)
 	$(call run_stage,place)
 
 # Clock tree, SRAMs on the register tree, setup and hold repair at both corners

@@ -92,6 +92,17 @@ module rfu_eval #(
   assign unused_inputs = ^{scan_en, test_mode, scan_in, issue_link[45:30], lane_valid, lane_tag};
   assign scan_out = '0;
 
+  // The assertions below start after the first reset, because the flops
+  // power up at random and only reset makes the lane state consistent.
+  // Synthesis drops this flop with the assertions.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // FP32 order and box union
 
@@ -268,7 +279,7 @@ module rfu_eval #(
 
   // The top's flags must match the lane tags, on the lane of the slot's node
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking & !rst) begin
       for (int set = 0; set < 4; set++) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
           logic [3:0] carried;
@@ -478,7 +489,7 @@ module rfu_eval #(
 
   // The top's mark must agree with the reads that the set is waiting for
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking & !rst) begin
       assert (launch_pick_valid == (|launch_pick))
         else $error("launch valid without a picked set");
       for (int set = 0; set < 4; set++) begin
@@ -745,7 +756,7 @@ module rfu_eval #(
     assign late_area[1] = unit_area[1];
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checking & !rst) begin
         assert (!(stage_valid[DEPTH+1] & (|unit_out_valid)))
           else $error("area units reloaded before the select read them");
       end
@@ -828,7 +839,7 @@ module rfu_eval #(
         end else if (select_valid & (entry_set[select_entry] == 2'(set))) begin
           awaiting_select[set] <= 1'b0;
         end
-        assert (!(awaiting_select[set] & (|arriving[set][5:2])))
+        assert (!checking | !(awaiting_select[set] & (|arriving[set][5:2])))
           else $error("grandchild landed in set %0d before its select", set);
       end
     end
