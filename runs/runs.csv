@@ -82,3 +82,6 @@ r1-eval-cts,ea5629f,rfu_eval,clock tree,-78.0,-38.5,10.0,,,64884,8680.8,54.8,"ho
 r1-eval-grt,ea5629f,rfu_eval,global route,-73.5,-37.7,10.0,0,,65168,8714.7,55.0,"37% of routing resources; detailed route stopped twice (out of memory, then a signal) and not finished"
 r1-slice-route,83f9ab8,rfu_slice,detailed route,-79.9,-1.0,4.4,,0,40583,5446.8,48.6,"router passes 13,972 -> 2,415 -> 1,982 -> 115 -> 1 -> 0 markers in 71 min, 14.9 GB; final figures on the flow's own extraction; worst paths are inputs into the area unit's box copy"
 r1-slice-signoff,d7448ca,rfu_slice,sign-off,-96.2,-4.0,4.4,,0,40583,5392.1,48.6,"SIGNOFF FAIL: slack, electrical (slew, port buffers), gatesim, mutants 23 of 30, record; IR 0.38%, DRC and LVS pass, skew 71 ps"
+r2-slice-place,d5d33e5,rfu_slice,placement,-0.2,-0.0002,-11.7,,,38056,5056.6,45.1,"port buffers (303 in, 588 out) and setup repair at placement"
+r2-eval-place,d5d33e5,rfu_eval,placement,-29.2,-3.67,0.4,,,62911,8270.7,52.2,"54,877 synthesized; port buffers (935 in, 1,150 out) and setup repair at placement"
+r2-slice-cts,d5d33e5,rfu_slice,clock tree,-8.8,-0.03,10.0,,,40757,5406.8,48.3,"hold FF +10.0, slow +19.3; SLVT 14.9%"
