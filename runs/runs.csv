@@ -85,3 +85,6 @@ r1-slice-signoff,d7448ca,rfu_slice,sign-off,-96.2,-4.0,4.4,,0,40583,5392.1,48.6,
 r2-slice-place,d5d33e5,rfu_slice,placement,-0.2,-0.0002,-11.7,,,38056,5056.6,45.1,"port buffers (303 in, 588 out) and setup repair at placement"
 r2-eval-place,d5d33e5,rfu_eval,placement,-29.2,-3.67,0.4,,,62911,8270.7,52.2,"54,877 synthesized; port buffers (935 in, 1,150 out) and setup repair at placement"
 r2-slice-cts,d5d33e5,rfu_slice,clock tree,-8.8,-0.03,10.0,,,40757,5406.8,48.3,"hold FF +10.0, slow +19.3; SLVT 14.9%"
+r2-slice-grt,d5d33e5,rfu_slice,global route,-23.7,-0.40,0.7,0,,41094,,48.6,"31% of routing resources; hold FF +0.7 on the routed estimate"
+r2-eval-cts,d5d33e5,rfu_eval,clock tree,-50.7,-7.09,8.4,,,68197,,56.4,"hold FF +8.4, slow +14.9"
+r2-eval-grt,d5d33e5,rfu_eval,global route,-45.1,-12.55,6.3,0,,68607,,56.7,"42% of routing resources, M3 at 53%"
