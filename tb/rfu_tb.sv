@@ -369,6 +369,7 @@ module rfu_tb;
     realtime end_time;
     int number;
     bit cancelled;
+    bit shown;
   } end_t;
 
   end_t ends[$];
@@ -396,6 +397,7 @@ module rfu_tb;
     e.end_time = $realtime;
     e.number = t.number;
     e.cancelled = 0;
+    e.shown = 0;
     ends.push_back(e);
   endfunction
 
@@ -455,6 +457,7 @@ module rfu_tb;
         epoch_offset[ends[pos].epoch] = offset;
         confirmed_pos = pos;
         confirmed_word = v;
+        ends[pos].shown = 1;
         zero_allowed = 0;
         return;
       end
@@ -1332,7 +1335,9 @@ module rfu_tb;
     return 1;
   endfunction
 
-  // Arithmetic self-check
+  // Arithmetic self-check. The area vectors' boxes are kept for the random run.
+
+  box_t vector_boxes[$];
 
   task automatic check_vectors();
     int fd;
@@ -1355,6 +1360,7 @@ module rfu_tb;
         if ($sscanf(line, "%h %h", a, area) != 2)
           continue;
         count++;
+        vector_boxes.push_back(a);
         if (box_area(a) != area) begin
           bad++;
           if (bad <= 5)
@@ -1520,7 +1526,51 @@ module rfu_tb;
     return t;
   endfunction
 
+  // Boxes of the area vectors as leaves, leaf k in slice k % 4, joined two by two up to node 0
+  function automatic treelet_c vector_tree(int first, int count, string name);
+    treelet_c shape;
+    int level[$];
+    int joined[$];
+    int slice_of[1024];
+    int map[1024];
+    int next;
+    int internal;
+    int a;
+    int c;
+    shape = new("");
+    foreach (slice_of[i])
+      slice_of[i] = 0;
+    next = 1;
+    for (int k = 0; k < count; k++) begin
+      shape.add_leaf(next, 0, vector_boxes[first + k]);
+      slice_of[next] = k % 4;
+      level.push_back(next++);
+    end
+    internal = 0;
+    while (level.size() > 2) begin
+      joined.delete();
+      while (level.size() >= 2) begin
+        a = level.pop_front();
+        c = level.pop_front();
+        shape.add_internal(next, 0, a, c);
+        shape.input_record[a].parent = 10'(next);
+        shape.input_record[c].parent = 10'(next);
+        slice_of[next] = internal++ % 4;
+        joined.push_back(next++);
+      end
+      foreach (level[k])
+        joined.push_back(level[k]);
+      level = joined;
+    end
+    shape.add_internal(0, 0, level[0], level[1]);
+    if (!slice_numbering(shape, 0, slice_of, map))
+      fail("generator: vector tree does not fit the slices");
+    return renumber(shape, map, name);
+  endfunction
+
   task automatic test_random();
+    int chunks;
+    int size;
     int leaves[$];
     treelet_c t;
     leaves = '{1, 2, 3, random_range(4, 16), random_range(17, 80), random_range(81, 250), random_range(251, 511), 512};
@@ -1538,6 +1588,16 @@ module rfu_tb;
     end
     ready_mode = 0;
     run_treelet(finish_build(special_slices("random: flat, thin and special boxes in every slice"), 3));
+
+    // Every area vector through a slice's area unit
+    chunks = (vector_boxes.size() + 499) / 500;
+    size = (vector_boxes.size() + chunks - 1) / chunks;
+    for (int first = 0; first < vector_boxes.size(); first += size) begin
+      int count;
+      count = (vector_boxes.size() - first < size) ? vector_boxes.size() - first : size;
+      run_treelet(finish_build(vector_tree(first, count, $sformatf("random: area vectors %0d to %0d as leaves", first,
+                                                                   first + count - 1)), 3));
+    end
   endtask
 
   // One rotation whose candidate union spans zero on one axis, from -2^-11 up to 1, so
@@ -2114,10 +2174,13 @@ module rfu_tb;
     logic [31:0] value;
     treelet_c t;
     treelet_c shape;
+    treelet_c list[$];
     record_t dup;
     int order[$];
     int missing;
     int pos;
+    int first_end;
+    int skipped;
 
     // Record before tl_start
     t = finish_build(numbered(random_tree(8, 0, 0, ""), "errors: first record offered before tl_start"), 3);
@@ -2223,6 +2286,21 @@ module rfu_tb;
     t.expect_index = dup.index;
     run_treelet(t);
 
+    // Duplicate internal record right behind the first, both on the lane in consecutive cycles
+    t = rebox(shape, "errors: duplicate internal node back to back");
+    t.evaluate();
+    internal_then_sides(t, order);
+    t.queue_order(order);
+    pos = 2;
+    dup = t.send[pos];
+    dup.child0 = t.send[pos].child1;
+    dup.child1 = t.send[pos].child0;
+    t.send.insert(pos + 1, dup);
+    t.gap.insert(pos + 1, 0);
+    t.expect_dup = 1;
+    t.expect_index = dup.index;
+    run_treelet(t);
+
     // tl_start while busy
     t = finish_build(numbered(random_tree(20, 0, 0, ""), "errors: tl_start while busy"), 3, 30, 4);
     start_treelet(t);
@@ -2274,7 +2352,85 @@ module rfu_tb;
     t = rebox(t, "errors: clean treelet after the overflow");
     t.input_record[5].parent = 2;
     run_treelet(finish_build(t, 3));
+
+    // A count past 2 at every address, in each slice in turn. A treelet starts as soon as the
+    // previous one ends, and each must still show its own index in STATUS.
+    list.delete();
+    for (int a = 0; a < 256; a++)
+      list.push_back(stray_treelet(4 * a + a % 4, $sformatf("errors: count past 2 at address %0d of slice %0d", a, a % 4)));
+    first_end = ends.size();
+    foreach (list[k]) begin
+      start_treelet(list[k]);
+      wait_end(list[k], 3000);
+    end
+    check_status(list[$]);
+    skipped = 0;
+    for (int pos = first_end; pos < ends.size(); pos++)
+      if (!ends[pos].shown)
+        skipped++;
+    $display("OVERFLOW SWEEP %0d treelets, %0d not shown in STATUS", list.size(), skipped);
+    if (skipped > 0)
+      fail($sformatf("bench: STATUS never showed %0d of the %0d overflow treelets", skipped, list.size()));
+
+    // Two landings in one cycle on a count of 1 at every address, in each slice in turn, with each
+    // target's record ahead of its last child. Node 0 cannot take part, so address 0 is taken in
+    // slice 1.
+    for (int half = 0; half < 2; half++) begin
+      int target[$];
+      for (int a = 128 * half; a < 128 * (half + 1); a++)
+        target.push_back(4 * a + ((a == 0) ? 1 : a % 4));
+      t = paired_tree($sformatf("errors: two landings in one cycle on a count of 1, addresses %0d to %0d", 128 * half,
+                                128 * half + 127), target, 1);
+      foreach (target[k])
+        if (!t.present[target[k]] || t.is_leaf_input(target[k]))
+          fail($sformatf("generator: node %0d left out of %s", target[k], t.name));
+      if (!t.complete)
+        fail($sformatf("generator: treelet %s never completes", t.name));
+      t.expect_over = 1;
+      t.expect_index = target[0];
+      run_treelet(t, 1, 8000);
+    end
   endtask
+
+  // Node n with two leaves and a stray leaf that names it as parent, under node 0 with one more
+  // leaf. The three leaves land a few cycles apart before n's record, so n counts past 2 once.
+  function automatic treelet_c stray_treelet(int n, string name);
+    treelet_c t;
+    int pool[$];
+    int c0;
+    int c1;
+    int stray;
+    int other;
+    for (int i = 1; i < 1024; i++)
+      if (i != n)
+        pool.push_back(i);
+    shuffle(pool);
+    c0 = pool.pop_front();
+    c1 = pool.pop_front();
+    stray = pool.pop_front();
+    other = pool.pop_front();
+    t = new(name);
+    t.add_internal(n, 0, c0, c1);
+    t.add_leaf(c0, n, random_box());
+    t.add_leaf(c1, n, random_box());
+    t.add_leaf(stray, n, random_box());
+    if (n != 0) begin
+      t.add_internal(0, 0, n, other);
+      t.add_leaf(other, 0, random_box());
+    end
+    t.evaluate();
+    t.queue_record(c0);
+    t.queue_record(c1, 4);
+    t.queue_record(stray, 4);
+    t.queue_record(n, 6);
+    if (n != 0) begin
+      t.queue_record(other);
+      t.queue_record(0);
+    end
+    t.expect_over = 1;
+    t.expect_index = n;
+    return t;
+  endfunction
 
   // Sources that reach each node's count: a leaf child in slice 0 to 3, or an internal child
   function automatic void increment_sources(treelet_c t, ref bit covered[1024][5]);

@@ -469,8 +469,11 @@ package rfu_tb_tree_pkg;
   // second in another. An upper node's record for c0's slice follows c0 by four cycles, so its
   // link op meets c0's LEAF at the link queue, which has to hold it for a cycle. The first stray
   // then waits behind it and lands in the same cycle as the second, as a pair on a count of 1. The
-  // other child, then the targets and the other upper nodes come last.
-  function automatic treelet_c paired_tree(string name, int target[$]);
+  // other child, then the targets and the other upper nodes come last. With records_early the
+  // targets come before their other child, which then follows 40 cycles later, so a pair that
+  // counted would let a target issue before that child is written. Targets then serve as upper
+  // nodes for the pairs too, since a slice may run short of the others.
+  function automatic treelet_c paired_tree(string name, int target[$], bit records_early = 0);
     treelet_c t;
     bit used[1024];
     int pool[4][$];
@@ -483,6 +486,9 @@ package rfu_tb_tree_pkg;
     int a;
     int b;
     int any;
+    int helper;
+    int gap;
+    bit sent[1024];
     t = new(name);
     foreach (used[i])
       used[i] = 0;
@@ -532,6 +538,11 @@ package rfu_tb_tree_pkg;
       if (t.present[i] && !t.is_leaf_input(i) && !is_target)
         helpers[i % 4].push_back(i);
     end
+    if (records_early)
+      foreach (c0[k])
+        helpers[target[k] % 4].push_back(target[k]);
+    foreach (sent[i])
+      sent[i] = 0;
     t.evaluate();
 
     // Pairs
@@ -539,18 +550,35 @@ package rfu_tb_tree_pkg;
       t.queue_record(c0[k], (k == 0) ? 0 : 3);
       t.queue_record(first[k]);
       t.queue_record(second[k]);
-      if (helpers[k % 4].size() > 0)
-        t.queue_record(helpers[k % 4].pop_front(), 1);
+      if (helpers[k % 4].size() > 0) begin
+        helper = helpers[k % 4].pop_front();
+        sent[helper] = 1;
+        t.queue_record(helper, 1);
+      end
     end
 
     // The rest
-    foreach (c1[k])
-      t.queue_record(c1[k]);
-    foreach (c0[k])
-      t.queue_record(target[k], (k == 0) ? 40 : 0);
+    if (records_early) begin
+      gap = 40;
+      foreach (c0[k]) begin
+        if (!sent[target[k]]) begin
+          t.queue_record(target[k], gap);
+          sent[target[k]] = 1;
+          gap = 0;
+        end
+      end
+      foreach (c1[k])
+        t.queue_record(c1[k], (k == 0) ? 40 : 0);
+    end else begin
+      foreach (c1[k])
+        t.queue_record(c1[k]);
+      foreach (c0[k])
+        t.queue_record(target[k], (k == 0) ? 40 : 0);
+    end
     for (int q = 0; q < 4; q++)
       foreach (helpers[q][k])
-        t.queue_record(helpers[q][k]);
+        if (!sent[helpers[q][k]])
+          t.queue_record(helpers[q][k]);
     return t;
   endfunction
 
