@@ -61,7 +61,7 @@ $(BUILD_DIR)/synth.v: $(call input_sum,synth,$(VERILOG_FILES) $(SDC_FILE) $(LEVE
 # Outline, macros, pins, taps, scan flops
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(call input_sum,floorplan,$(SETUP_FILES) \
   $(SDC_FILES) flow/scripts/floorplan.tcl flow/scripts/scan_insert.tcl flow/$(LEVEL)/floorplan.tcl \
-  flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl)
+  flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl flow/common/lane_groups.tcl)
 	$(call run_stage,floorplan)
 
 # Power grid
@@ -71,7 +71,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb $(call input_sum,pdn,flow/scrip
 # Pins by connectivity, timing-driven global placement, scan stitching
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb $(call input_sum,global_place,$(SETUP_FILES) \
   $(SDC_FILES) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_port.tcl \
-  flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl)
+  flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl flow/common/lane_groups.tcl)
 	$(call run_stage,global_place)
 
 # Electrical repair, legal placement, timing reports

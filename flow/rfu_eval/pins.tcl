@@ -1,12 +1,13 @@
-# rfu_eval pins. Each read lane faces the slice it comes from: lanes 0 and 2
-# (slices 0 and 2, north-west and south-west) on the west edge, lanes 1 and 3
-# on the east edge, the northern slice's lane in the northern half. Each half
-# of the write crossbar gets its own copy of the results and early union,
-# on the middle of its side edge between the two lanes, so that no result
-# crosses the die east to west. The clock enters in the middle of the north
-# edge.
+# rfu_eval pins. Each read lane faces the slice it comes from, bit for bit:
+# lanes 0 and 2 (slices 0 and 2, north-west and south-west) on the west
+# edge, lanes 1 and 3 on the east edge, the northern slice's lane in the
+# northern half. Each half of the write crossbar gets its own copy of the
+# results and early union, on the middle of its side edge between the two
+# lanes, so that no result crosses the die east to west. The clock enters
+# in the middle of the north edge.
 
 source flow/common/pin_groups.tcl
+source flow/common/lane_groups.tcl
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set right [expr {[$die xMax] / double($dbu)}]
@@ -31,15 +32,20 @@ proc lane_ports {lane} {
 # Clock
 place_pin -pin_name clk -layer M5 -location [list $center $top] -force_to_die_boundary
 
-# Side edges, north to south: the northern lane, the early union and the
-# result copy for the write lanes in that vertical channel, the southern
-# lane
-set band 30
+# Side edges. Each lane lies in ordered groups over the band that faces its
+# slice's read data in the top, 24 um to 78 um out from the middle channel,
+# whose half width is taken as 5.85 um. The early union and the result copy
+# for the write lanes of that vertical channel fill the band between.
+set half_channel 5.85
+set near [expr {$half_channel + 24}]
+set far [expr {$half_channel + 78}]
 foreach {side name north_lane south_lane} {left west 0 2 right east 1 3} {
-  constrain_edge_groups $side [expr {$top - 1}] [expr {$middle + $band}] [list [lane_ports $north_lane]]
-  constrain_edge_groups $side [expr {$middle + $band}] [expr {$middle - $band}] [list \
+  constrain_edge_groups $side [expr {$middle + $near}] [expr {$middle + $far}] \
+    [lane_groups [lane_ports $north_lane] 16]
+  constrain_edge_groups $side [expr {$middle + $near - 0.5}] [expr {$middle - $near + 0.5}] [list \
     "${name}_nbox_*" "${name}_pick_* ${name}_res_*"]
-  constrain_edge_groups $side [expr {$middle - $band}] 1 [list [lane_ports $south_lane]]
+  constrain_edge_groups $side [expr {$middle - $near}] [expr {$middle - $far}] \
+    [lane_groups [lane_ports $south_lane] 16]
 }
 
 # North edge: issue and control, west of the clock. The arrival flags and lane_last are per operand set, decoded from all four
