@@ -82,3 +82,7 @@ r1-eval-cts,ea5629f,rfu_eval,clock tree,-78.0,-38.5,10.0,,,64884,8680.8,54.8,"ho
 r1-eval-grt,ea5629f,rfu_eval,global route,-73.5,-37.7,10.0,0,,65168,8714.7,55.0,"37% of routing resources; detailed route stopped twice (out of memory, then a signal) and not finished"
 r1-slice-route,83f9ab8,rfu_slice,detailed route,-79.9,-1.0,4.4,,0,40583,5446.8,48.6,"router passes 13,972 -> 2,415 -> 1,982 -> 115 -> 1 -> 0 markers in 71 min, 14.9 GB; final figures on the flow's own extraction; worst paths are inputs into the area unit's box copy"
 r1-slice-signoff,d7448ca,rfu_slice,sign-off,-96.2,-4.0,4.4,,0,40583,5392.1,48.6,"SIGNOFF FAIL: slack, electrical (slew, port buffers), gatesim, mutants 23 of 30, record; IR 0.38%, DRC and LVS pass, skew 71 ps"
+t17-top-place,d1695e0,rfu_top,placement,-145.7,-0.57,-8.5,,,27816,5077.6,27.1,"committed state on placed views of the slice and the evaluator; worst path the control's empty_seen"
+t17-top-grt,d1695e0,rfu_top,global route,,,,346226,,27816,5077.6,27.1,"probe, ideal clock, 3 repair iterations (312,412 at 0); 684 nets over the evaluator, channel cuts 529 and 508 on average"
+t18-top-place,dc6b1a1,rfu_top,placement,-98.3,-2.02,-10.0,,,27715,5049.1,27.0,"new slice and evaluator pin scripts re-placed on the placed partition databases (partitions not rebuilt); worst path empty_seen"
+t18-top-grt,dc6b1a1,rfu_top,global route,,,,223276,,27715,5049.1,27.0,"probe, 3 repair iterations (205,676 at 0); 613 nets over the evaluator, channel cuts 459 and 393 on average"
