@@ -171,9 +171,13 @@ What is open
   the evaluator on M4 and M6 kept free of its own routing, which its
   abstract would then leave open.
 * The middle of each vertical channel carries the result copy, both write
-  lanes and the records. The M7 straps take about a sixth of its vertical
-  tracks, where one pair per channel would feed the rows. That changes the
-  top's grid and IR drop, which were not checked here.
+  lanes and the records. The M7 straps and their via stacks take about a
+  sixth of its vertical tracks, where one pair per channel would feed the
+  rows. With every supply shape above M2 taken out of both vertical
+  channels in a copy of the t18 placement, the overflow at 0 iterations
+  falls from 205,676 to 170,982 (M3 from 62,997 to 38,512), which bounds
+  what a lighter grid there can give. That changes the top's grid and IR
+  drop, which were not checked here.
 * Clock tree, the flow's own global route with hold repair, detailed
   routing and IR drop were not run. The bench was not run, since no RTL
   changed.
