@@ -88,3 +88,7 @@ r2-slice-cts,d5d33e5,rfu_slice,clock tree,-8.8,-0.03,10.0,,,40757,5406.8,48.3,"h
 r2-slice-grt,d5d33e5,rfu_slice,global route,-23.7,-0.40,0.7,0,,41094,,48.6,"31% of routing resources; hold FF +0.7 on the routed estimate"
 r2-eval-cts,d5d33e5,rfu_eval,clock tree,-50.7,-7.09,8.4,,,68197,,56.4,"hold FF +8.4, slow +14.9"
 r2-eval-grt,d5d33e5,rfu_eval,global route,-45.1,-12.55,6.3,0,,68607,,56.7,"42% of routing resources, M3 at 53%"
+t17-top-place,d1695e0,rfu_top,placement,-145.7,-0.57,-8.5,,,27816,5077.6,27.1,"committed state on placed views of the slice and the evaluator; worst path the control's empty_seen"
+t17-top-grt,d1695e0,rfu_top,global route,,,,346226,,27816,5077.6,27.1,"probe, ideal clock, 3 repair iterations (312,412 at 0); 684 nets over the evaluator, channel cuts 529 and 508 on average"
+t18-top-place,dc6b1a1,rfu_top,placement,-98.3,-2.02,-10.0,,,27715,5049.1,27.0,"new slice and evaluator pin scripts re-placed on the placed partition databases (partitions not rebuilt); worst path empty_seen"
+t18-top-grt,dc6b1a1,rfu_top,global route,,,,223276,,27715,5049.1,27.0,"probe, 3 repair iterations (205,676 at 0); 613 nets over the evaluator, channel cuts 459 and 393 on average"

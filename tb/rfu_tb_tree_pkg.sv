@@ -478,7 +478,7 @@ package rfu_tb_tree_pkg;
     bit used[1024];
     int pool[4][$];
     int spare[$];
-    int helpers[4][$];
+    int fillers[4][$];
     int c0[$];
     int c1[$];
     int first[$];
@@ -486,7 +486,7 @@ package rfu_tb_tree_pkg;
     int a;
     int b;
     int any;
-    int helper;
+    int filler;
     int gap;
     bit sent[1024];
     t = new(name);
@@ -536,11 +536,11 @@ package rfu_tb_tree_pkg;
       foreach (target[k])
         is_target |= target[k] == i;
       if (t.present[i] && !t.is_leaf_input(i) && !is_target)
-        helpers[i % 4].push_back(i);
+        fillers[i % 4].push_back(i);
     end
     if (records_early)
       foreach (c0[k])
-        helpers[target[k] % 4].push_back(target[k]);
+        fillers[target[k] % 4].push_back(target[k]);
     foreach (sent[i])
       sent[i] = 0;
     t.evaluate();
@@ -550,10 +550,10 @@ package rfu_tb_tree_pkg;
       t.queue_record(c0[k], (k == 0) ? 0 : 3);
       t.queue_record(first[k]);
       t.queue_record(second[k]);
-      if (helpers[k % 4].size() > 0) begin
-        helper = helpers[k % 4].pop_front();
-        sent[helper] = 1;
-        t.queue_record(helper, 1);
+      if (fillers[k % 4].size() > 0) begin
+        filler = fillers[k % 4].pop_front();
+        sent[filler] = 1;
+        t.queue_record(filler, 1);
       end
     end
 
@@ -576,9 +576,9 @@ package rfu_tb_tree_pkg;
         t.queue_record(target[k], (k == 0) ? 40 : 0);
     end
     for (int q = 0; q < 4; q++)
-      foreach (helpers[q][k])
-        if (!sent[helpers[q][k]])
-          t.queue_record(helpers[q][k]);
+      foreach (fillers[q][k])
+        if (!sent[fillers[q][k]])
+          t.queue_record(fillers[q][k]);
     return t;
   endfunction
 
