@@ -92,3 +92,5 @@ t17-top-place,d1695e0,rfu_top,placement,-145.7,-0.57,-8.5,,,27816,5077.6,27.1,"c
 t17-top-grt,d1695e0,rfu_top,global route,,,,346226,,27816,5077.6,27.1,"probe, ideal clock, 3 repair iterations (312,412 at 0); 684 nets over the evaluator, channel cuts 529 and 508 on average"
 t18-top-place,dc6b1a1,rfu_top,placement,-98.3,-2.02,-10.0,,,27715,5049.1,27.0,"new slice and evaluator pin scripts re-placed on the placed partition databases (partitions not rebuilt); worst path empty_seen"
 t18-top-grt,dc6b1a1,rfu_top,global route,,,,223276,,27715,5049.1,27.0,"probe, 3 repair iterations (205,676 at 0); 613 nets over the evaluator, channel cuts 459 and 393 on average"
+r2-slice-route,d5d33e5,rfu_slice,detailed route,-9.6,-0.03,4.9,,0,41094,5443.8,48.6,"router passes 14,382 -> 2,664 -> 1,891 -> 88 -> 8 -> 3 -> 2 ... -> 0 markers in 167 min at 4 threads on a loaded machine, 15.2 GB; final figures on the flow's own extraction"
+r2-slice-signoff,f26f87d,rfu_slice,sign-off,-24.6,-0.50,4.9,,0,41094,5389.1,48.6,"database of d5d33e5; SIGNOFF FAIL: 24 pass (mutants 28 of 30, gatesim 21 of 22, DRC, LVS, IR, equivalence, clocks, power 25.8 mW); slack -24.6 ps, slew 1 pin at 323 ps, final-netlist resets run; recorded in runs/signoff.csv"
