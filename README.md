@@ -7,16 +7,18 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: first routing pass, not signed off.** The RTL is complete at full
-size and passes its testbench, including the sustained workload. The slice
-partition is routed with no router markers, streamed to GDS and through one
-whole `signoff run` (SIGNOFF FAIL: setup -96.2 ps, port buffers and slew,
-the gate-level runs from random start states, the slice's own mutant draw,
-and the run record; DRC, LVS, IR drop, equivalence and clocks pass). The
-evaluator is through clock tree and global routing with no overflow, and its
-detailed route did not finish in this pass. The top has been placed, given its clock
-tree and globally routed on the partitions' placed views, and overflows in
-the channels past the evaluator (review case 18). The RTL is not frozen.
+**Status: second routing pass, not signed off.** The RTL is complete at
+full size and passes its testbench, including the sustained workload. The
+slice partition is routed with no router markers, streamed to GDS and
+through its second whole `signoff run` (SIGNOFF FAIL, 24 checks passing:
+setup -24.6 ps, one slew pin at 323 ps and the resets run on the final
+netlist remain). Both partitions place within the 50 ps target. The
+evaluator reaches global routing with no overflow, and its detailed route
+did not finish in this pass. The top has been placed and globally routed
+only as a probe on placed partition views, and still overflows in the
+channels past the evaluator (review case 18). The RTL is not frozen.
+Figures below name their commit; the second pass is recorded in
+`runs/second_pass.rst`.
 
 ![rfu_top placed: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_place.png)
 
@@ -30,22 +32,22 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -96.2 ps in its sign-off run (d7448ca, RTL of 83f9ab8); evaluator -73.5 ps at global route (ea5629f); top -186.2 ps at placement (65f80fd), on `out_ready` into the output stage's clock gate: **not met** | `runs/first_route.rst`, `runs/top_channels.rst` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice -105.4 ps (83f9ab8), evaluator -87.4 ps (d7ddf4c), top -32.4 to -186.2 ps over three placements of the same units (65f80fd and its parents): **not met** | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +4.4 ps in its sign-off run; evaluator +10.0 ps at global route | stage reports |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -24.6 ps in its sign-off run (database of d5d33e5); evaluator -45.1 ps at global route (d5d33e5); top -98.3 ps at placement on placed views (dc6b1a1): **not met** | `runs/second_pass.rst`, `runs/top_congestion.rst` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice -0.2 ps, evaluator -29.2 ps (d5d33e5); top -98.3 ps (dc6b1a1): **not met at the top** | `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +4.9 ps in its sign-off run; evaluator +6.3 ps at global route | stage reports |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,453** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 2ab5d63 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 2ab5d63 |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 83f9ab8 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (83%), 18 of 20 (90%): **not met** | `signoff run --only mutants`, 65f80fd, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20: **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 54,643 synthesized, 48,613 by the size check: over the limit, under 1.5 times | synthesis, d7ddf4c |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 25,655 synthesized with the partitions as black boxes, 28,320 placed: over the limit, under 1.5 times | top synthesis and placement, 65f80fd |
-| utilization | slices 46%, evaluator 52% | slice 45.1% placed, 48.6% routed; evaluator 50.7% placed, 55.0% at global route | stage reports |
-| SLVT share | at most 28% of cells | slice 17.6%, evaluator 24.8% at global route | stage reports |
+| utilization | slices 46%, evaluator 52% | slice 48.6% routed (passes 46 +-3); evaluator 52.2% placed, 56.7% at global route: **over 55%, outline to grow** | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 17.7% routed, evaluator 21.9% after the clock tree | `make targets`, stage reports |
 | routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6, evaluator globally; top globally routed on M2 to M7 with overflow | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 90.0 x 182.5 um; the top's die follows from them and has not been drawn again since the evaluator narrowed (last drawn 471.7 x 205.7 um, 2.29:1, channels 11.2 to 11.8 um) | floorplan reports |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (2.65 mV) with ideal supplies at its M6 pins; evaluator and top not measured | slice sign-off run |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice passes its sign-off IR check with ideal supplies at its M6 pins; evaluator and top not measured | slice sign-off run |
 | DRC, LVS, antennas | no error beyond a stock block's | slice: DRC 0 outside the 14 rules that stock blocks break (on 36 of 153 windows), LVS passes, the kit has no antenna rules; evaluator and top not run | slice sign-off run |
 | late changes | two ECOs, 300 cells each | not started | |
 
@@ -100,51 +102,37 @@ its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Top-level channels.** The top's first global route overflowed 605,859
-  times, with about 1,900 nets crossing the die east to west past the
-  evaluator, where only the north and south channels carry horizontal
-  tracks. With the evaluator's results and early union now leaving from both
-  side edges and a write-lane half in each vertical channel (commit
-  65f80fd), a global-route probe on placed views gives 372,494 after three
-  repair iterations, against 494,908 before. The input and output records
-  (about 510 nets) and the offers still cross over the evaluator at the
-  height of the middle channel, and each vertical channel carries 370 to 580
-  nets across a cut against about 580 tracks (`runs/top_channels.rst`,
-  review case 18). Until the top routes it has no routed database, GDS, IR
-  drop or sign-off run, and the flat timing and the top's scan and reset
-  checks have nothing final to read.
-- **Slice sign-off.** The whole run's misses are in `tb/pending`: setup
-  -96.2 ps and slew on the inputs into the area unit's box copy, 121 ports
-  without a buffer, every gate-level run from a random start state failing
-  on the evaluator's arrival-flag assertion (the RTL bench passes), 23 of 30
-  mutants in the slice's own draw, and no `--record` row yet. Clock skew is
-  71 ps and latency 304 ps.
-- **Partition routing.** The slice is routed (0 markers after six router
-  passes, 71 minutes) and its scan chains shift at their recorded lengths on
-  the final netlist (`make scan-check-rfu_slice`). Its worst paths after
-  extraction (-79.9 ps) are inputs into the area unit's box copy, whose
-  flops should stand by the port. The evaluator's detailed route, its GDS
-  and routed views are the next step. A detailed route
-  of the evaluator needs about 20 GB and of the slice about 11 GB, so at
-  most two run side by side here (`runs/first_route.rst`).
-- **Timing.** No level is within -50 ps at placement. The slice's and the
-  evaluator's worst paths are in the stages of `rfu_area` and in the
-  evaluator's candidate unions; the top's move between runs
-  by up to 150 ps, from control logic to `out_ready` into the output
-  stage's clock gate.
-- **Sizes.** The evaluator synthesizes to 54,148 cells against 38,000 and the
-  top to 25,655 against 22,000 (65f80fd), the second result queue costing
-  about 3,200; both are within the 1.5 times that the size
-  check allows.
-- **Mutants.** 25 of 30 caught on the last campaign, against 26; the
-  survivors are listed in `tb/pending` with the reason each one stays.
-- **Reset from an unknown state.** `make reset-sim` passes on the RTL, where
-  an `if` on an unknown condition takes its else branch. On placed netlists
-  `out_valid` is unknown from 53 ns, traced to the slices' emitter and the
-  lane's stage registers, which have no reset; whether that is the
-  netlist's pessimism or a fault is not settled.
-- **Outline.** The die must be drawn again around the narrower evaluator; at
-  2.29:1 it missed the 1.75 to 2.25 that `make targets` reads "about 2:1" as.
+- **Top-level channels.** The partition pins were laid out for the
+  channels at commit f26f87d: the read lanes in matching bit order between
+  slice and evaluator, the write lanes, commits and records at the slice's
+  middle-channel end. A global-route probe on placed views went from
+  346,226 to 223,276 overflows (three repair iterations) and placed WNS from
+  -145.7 to -98.3 ps (`runs/top_congestion.rst`). About 500 record nets
+  still cross over the evaluator at middle-channel height, the north gap is
+  taken by the fetch sequencer's request nets, and the middle of each
+  vertical channel meets 584 to 690 nets against about 430 tracks. Until
+  the top routes it has no routed database, GDS, IR drop or sign-off run,
+  and flat timing has nothing final to read.
+- **Partition rebuild.** The routed slice and the evaluator's databases
+  carry the pins before f26f87d, so both must be rebuilt. The evaluator's
+  outline must grow by about 7% first, since the clock tree and hold repair
+  take it from 52.2% to 56.7%, outside 52 +-3.
+- **Slice sign-off.** Setup -24.6 ps (83 endpoints, `wr_addr` into the
+  duplicate kill), one slew pin at 323 ps against 320, and the resets run
+  failing on the final netlist only (the synthesized netlist and the RTL
+  pass it from every start). All are in `tb/pending`.
+- **Evaluator routing.** Its detailed route was at 8,898 markers after two
+  passes (22 GB) when this pass ended; it has no GDS or sign-off run.
+- **Mutants.** The top's draw catches 25 of 30 against 26; its survivors
+  are listed in `tb/pending` with the reason each one stays.
+- **Sizes.** The evaluator synthesizes to 54,877 cells against 38,000 and
+  the top to 25,655 against 22,000, both within the 1.5 times that the
+  size check allows.
+- **Checks on placed netlists.** On the placed netlists (partitions of
+  d5d33e5, top of dc6b1a1), `make reset-sim-netlist STAGE=place` passes with
+  no unknown control output, and `make scan-check STAGE=place` shifts all 16
+  chains through the top (32,363 flops). They have not run on final
+  netlists, since the top has none.
 - **Not started:** the two late changes, RTL freeze.
 
 `tb/pending` lists every item that a check run by CI or by the last
