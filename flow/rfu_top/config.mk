@@ -32,6 +32,11 @@ export SCAN_CHAINS_RING = 15
 # Placement
 export PLACE_DENSITY = 0.55
 
+# Setup repair after legal placement, with the partitions' knobs (ps)
+export SETUP_MARGIN = 0
+export SETUP_REPAIR_TNS = 5
+export SETUP_REPAIR_ITERATIONS = 800
+
 # Clock tree. The hold margin covers placement estimates against extracted
 # wires and the partitions' hold, which flat timing reads a few ps worse.
 export CLOCK_PORT = clk

@@ -1,5 +1,5 @@
 # Top placement: channel cells by timing, pins by connectivity, scan chains,
-# electrical repair, legal placement and the placement reports
+# port buffers, electrical and setup repair, legal placement and the reports
 
 set design $::env(BUILD_DIR)/pdn.odb
 source flow/scripts/top_setup.tcl
@@ -25,8 +25,19 @@ write_db $build/global_place.odb
 # keep one driver for every flop.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Port buffers on the chip's ports, scan ports included, so that sign-off
+# finds a buffer at every switching port
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# Setup repair on placement parasitics with an ideal clock and the
+# partitions' knobs, so the clock tree starts from the netlist it will keep
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
+  -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
