@@ -92,3 +92,5 @@ t17-top-place,d1695e0,rfu_top,placement,-145.7,-0.57,-8.5,,,27816,5077.6,27.1,"c
 t17-top-grt,d1695e0,rfu_top,global route,,,,346226,,27816,5077.6,27.1,"probe, ideal clock, 3 repair iterations (312,412 at 0); 684 nets over the evaluator, channel cuts 529 and 508 on average"
 t18-top-place,dc6b1a1,rfu_top,placement,-98.3,-2.02,-10.0,,,27715,5049.1,27.0,"new slice and evaluator pin scripts re-placed on the placed partition databases (partitions not rebuilt); worst path empty_seen"
 t18-top-grt,dc6b1a1,rfu_top,global route,,,,223276,,27715,5049.1,27.0,"probe, 3 repair iterations (205,676 at 0); 613 nets over the evaluator, channel cuts 459 and 393 on average"
+t19-top-place,ac43739,rfu_top,placement,-41.7,-0.15,1.3,,,27682,4967.4,26.5,"port buffers on the chip ports and setup repair after legal placement; worst the slices' scan_out ports (-41.7, -40.0), control flags and increments pass"
+t19-top-grt,ac43739,rfu_top,global route,,,,222623,,27682,4967.4,26.5,"probe, 3 repair iterations (205,303 at 0); WNS on the 0-iteration estimate -46.4 (out_valid)"

@@ -181,3 +181,48 @@ What is open
 * Clock tree, the flow's own global route with hold repair, detailed
   routing and IR drop were not run. The bench was not run, since no RTL
   changed.
+
+Setup repair at placement (t19)
+-------------------------------
+
+The partitions' place stage buffers every port and repairs setup after
+legal placement, and the top's stage did neither. The top's placement
+therefore went to the report with the timing-driven placer's sizing alone,
+and its worst paths were the ones that gather from the whole die
+(``empty_seen`` at -98.3 ps, the increment address flops at -77.0 ps).
+
+The top's place stage now buffers its chip ports, the scan ports
+included, so that every switching port has a buffer, and runs
+``repair_timing -setup`` after legal placement with the partitions' knobs
+(setup margin 0, 5% of the violating endpoints for TNS, at most 800 moves),
+which the top's configuration now sets too. It inserted 281 input and 312
+output buffers, and repair started at -101.7 ps::
+
+    Iter | Removed | Resized | ... |    WNS   |  StTNS  |  EnTNS  | Viol | Worst
+       0*|       0 |       0 | ... | -101.718 | -6653.4 | -2285.4 |   60 | u_control.empty_seen
+    final|       4 |     102 | ... |  -41.888 | -6400.0 |  -130.9 |    4 | scan_out[5]
+
+=================================  ===============  ===============
+figure                             t18              t19
+=================================  ===============  ===============
+top placed (cells)                 27,715           27,682
+WNS at placement (ps)              -98.3            -41.7
+TNS at placement (ns)              -2.02            -0.15
+hold at placement (ps)             -10.0            +1.3
+WNS, probe at 0 iterations (ps)    -103.2           -46.4
+overflow, 0 iterations             205,676          205,303
+overflow, 3 iterations             223,276          222,623
+=================================  ===============  ===============
+
+The worst paths at placement are now the slices' scan outputs to the
+``scan_out`` ports, where the new port buffer sits at the south edge
+(-41.7 ps for slice 2, -40.0 ps for slice 3, -25.0 and -22.7 ps for the
+northern slices), and a clock gate fed from the read lane's link flops
+(-18.9 ps at the report's clock-gate latency). The control flags and the
+increment addresses now pass. The probe at 0 iterations finds
+``out_valid`` worst (-46.4 ps). Routing is as before, since the overflow
+is set by the buses and not by the cells.
+
+The run is ``make -f flow/rfu_top/stages.mk NUM_CORES=4 place`` on the
+floorplan and grid of t18 (477 s, peak 1.2 GB), then the probe at 0 and 3
+iterations. Clock tree and the later stages were not run.
