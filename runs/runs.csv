@@ -94,3 +94,5 @@ t18-top-place,dc6b1a1,rfu_top,placement,-98.3,-2.02,-10.0,,,27715,5049.1,27.0,"n
 t18-top-grt,dc6b1a1,rfu_top,global route,,,,223276,,27715,5049.1,27.0,"probe, 3 repair iterations (205,676 at 0); 613 nets over the evaluator, channel cuts 459 and 393 on average"
 r2-slice-route,d5d33e5,rfu_slice,detailed route,-9.6,-0.03,4.9,,0,41094,5443.8,48.6,"router passes 14,382 -> 2,664 -> 1,891 -> 88 -> 8 -> 3 -> 2 ... -> 0 markers in 167 min at 4 threads on a loaded machine, 15.2 GB; final figures on the flow's own extraction"
 r2-slice-signoff,f26f87d,rfu_slice,sign-off,-24.6,-0.50,4.9,,0,41094,5389.1,48.6,"database of d5d33e5; SIGNOFF FAIL: 24 pass (mutants 28 of 30, gatesim 21 of 22, DRC, LVS, IR, equivalence, clocks, power 25.8 mW); slack -24.6 ps, slew 1 pin at 323 ps, final-netlist resets run; recorded in runs/signoff.csv"
+t19-top-place,ac43739,rfu_top,placement,-41.7,-0.15,1.3,,,27682,4967.4,26.5,"port buffers on the chip ports and setup repair after legal placement; worst the slices' scan_out ports (-41.7, -40.0), control flags and increments pass"
+t19-top-grt,ac43739,rfu_top,global route,,,,222623,,27682,4967.4,26.5,"probe, 3 repair iterations (205,303 at 0); WNS on the 0-iteration estimate -46.4 (out_valid)"
