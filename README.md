@@ -32,8 +32,8 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -24.6 ps in its sign-off run (database of d5d33e5); evaluator -45.1 ps at global route (d5d33e5); top -98.3 ps at placement on placed views (dc6b1a1): **not met** | `runs/second_pass.rst`, `runs/top_congestion.rst` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice -0.2 ps, evaluator -29.2 ps (d5d33e5); top -98.3 ps (dc6b1a1): **not met at the top** | `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -24.6 ps in its sign-off run (database of d5d33e5); evaluator -45.1 ps at global route (d5d33e5); top -41.7 ps at placement on placed views (ac43739): **not met** | `runs/second_pass.rst`, `runs/top_congestion.rst` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice -0.2 ps, evaluator -29.2 ps (d5d33e5); top -41.7 ps on placed partition views (ac43739), to be repeated on routed views | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +4.9 ps in its sign-off run; evaluator +6.3 ps at global route | stage reports |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,453** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 2ab5d63 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
