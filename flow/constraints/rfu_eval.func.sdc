@@ -29,6 +29,14 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Data inputs come from flops of the top, whose clock to output at the fast
+# corner is at least 26.8 ps (SDFHx1 at the least load in the table). We take
+# 25 ps as their earliest arrival, so that hold repair does not put a delay
+# cell on the port, where it costs every setup path from that pin. The top
+# closes hold across the channel against this block's timing view. Control
+# and scan inputs keep 0, since a reset or scan chain may come from a port.
+set data_in_min 25
+
 # Control and test
 set control_in [get_ports {rst rotate_enable launch_allow scan_in*}]
 set_input_delay {*}$outside -max 550 $control_in
@@ -40,12 +48,12 @@ set_output_delay {*}$outside -min 0 $control_out
 # Issue
 set issue_in [get_ports {issue_valid issue_set* issue_ctx* issue_index* issue_link*}]
 set_input_delay {*}$outside -max 550 $issue_in
-set_input_delay {*}$outside -min 0 $issue_in
+set_input_delay {*}$outside -min $data_in_min $issue_in
 
 # Read lanes from the slices
 set lane_in [get_ports {lane_valid* lane_tag* lane_box* lane_link* lane_last* slot_arrive*}]
 set_input_delay {*}$outside -max 550 $lane_in
-set_input_delay {*}$outside -min 0 $lane_in
+set_input_delay {*}$outside -min $data_in_min $lane_in
 
 # Early union for N
 set nbox_out [get_ports {west_nbox_* east_nbox_*}]

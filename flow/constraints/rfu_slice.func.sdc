@@ -35,6 +35,14 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Data inputs come from flops of the top, whose clock to output at the fast
+# corner is at least 26.8 ps (SDFHx1 at the least load in the table). We take
+# 25 ps as their earliest arrival, so that hold repair does not put a delay
+# cell on the port, where it costs every setup path from that pin. The top
+# closes hold across the channel against this block's timing view. Control
+# and scan inputs keep 0, since a reset or scan chain may come from a port.
+set data_in_min 25
+
 # Control and test
 set control_in [get_ports {rst clear emit_enable slice_id* scan_in*}]
 set_input_delay {*}$outside -max 550 $control_in
@@ -46,7 +54,7 @@ set_output_delay {*}$outside -min 0 $control_out
 # Write lane and commit
 set write_in [get_ports {wr_valid wr_kind* wr_addr* wr_ctx* wr_box* wr_link*}]
 set_input_delay {*}$outside -max 550 $write_in
-set_input_delay {*}$outside -min 0 $write_in
+set_input_delay {*}$outside -min $data_in_min $write_in
 set write_out [get_ports {wr_room commit_*}]
 set_output_delay {*}$outside -max 600 $write_out
 set_output_delay {*}$outside -min 0 $write_out
@@ -54,11 +62,11 @@ set_output_delay {*}$outside -min 0 $write_out
 # Landing increments
 set increment_in [get_ports {inc_valid* inc_addr*}]
 set_input_delay {*}$outside -max 550 $increment_in
-set_input_delay {*}$outside -min 0 $increment_in
+set_input_delay {*}$outside -min $data_in_min $increment_in
 
 # Offer
 set_input_delay {*}$outside -max 550 [get_ports offer_take]
-set_input_delay {*}$outside -min 0 [get_ports offer_take]
+set_input_delay {*}$outside -min $data_in_min [get_ports offer_take]
 set offer_out [get_ports {offer_valid offer_addr* offer_link*}]
 set_output_delay {*}$outside -max 600 $offer_out
 set_output_delay {*}$outside -min 0 $offer_out
@@ -66,7 +74,7 @@ set_output_delay {*}$outside -min 0 $offer_out
 # Fetch
 set fetch_in [get_ports {rd_valid_in rd_addr* rd_box rd_link rd_tag_in*}]
 set_input_delay {*}$outside -max 550 $fetch_in
-set_input_delay {*}$outside -min 0 $fetch_in
+set_input_delay {*}$outside -min $data_in_min $fetch_in
 set fetch_out [get_ports {rd_room rd_valid rd_tag[*]}]
 set_output_delay {*}$outside -max 600 $fetch_out
 set_output_delay {*}$outside -min 0 $fetch_out
@@ -76,7 +84,7 @@ set_output_delay {*}$outside -min 0 $read_data
 
 # Records
 set_input_delay {*}$outside -max 550 [get_ports rec_take]
-set_input_delay {*}$outside -min 0 [get_ports rec_take]
+set_input_delay {*}$outside -min $data_in_min [get_ports rec_take]
 set record_out [get_ports {rec_valid rec_index* rec_box* rec_link*}]
 set_output_delay {*}$outside -max 600 $record_out
 set_output_delay {*}$outside -min 0 $record_out

@@ -19,7 +19,10 @@ report_worst_slack -min -digits 1
 # Electrical and timing repair, each followed by legal placement and an
 # incremental route of the nets it touched
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# Repair to 10% inside the slew and load limits: the slice's first routed
+# sign-off found one pin at 323 ps against 320 after detailed routing had
+# lengthened its net.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
