@@ -275,9 +275,10 @@ Test mode
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 100 MHz. The unit has 16 scan chains, each on one clock: two in each slice,
 four in the evaluator, three on ``clk`` in the top and one on ``ring_clk``.
-Chain lengths are given in the integration notes. ``test_mode`` high holds
-every clock gate open during capture and keeps the reset synchronizers
-controlled from ``rst_n`` and ``ring_rst_n``.
+Chain lengths are given in the integration notes. ``scan_en`` high holds
+every clock gate open, so in capture the gates follow their enables.
+``test_mode`` high keeps the reset synchronizers controlled from ``rst_n``
+and ``ring_rst_n`` and leaves the unit otherwise functional.
 The synchronizer stages are then bypassed, so the main reset ends at the first
 rising edge of ``clk`` after ``rst_n`` rises (the reset register alone) and a
 ``tl_start`` is accepted from the second. The ring reset ends with

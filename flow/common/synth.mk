@@ -14,9 +14,10 @@ export SYNTH_ARGS = -noabc
 # than the enable multiplexers it replaces.
 export CLOCK_GATE_MIN_FLOPS = 4
 
-# Test enable of the clock gates: test_mode holds every gate open in shift
-# and in capture.
-export ICG_TEST_ENABLE = test_mode
+# Test enable of the clock gates. scan_en opens them for shift only, because
+# the unit must still run treelets with test_mode at 1 (reset synchronizers
+# bypassed), and a gate held open there reloads its flops every cycle.
+export ICG_TEST_ENABLE = scan_en
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -17,7 +17,7 @@ if {$text ne ""} {
   lappend failures "check_setup in functional mode:\n$text"
 }
 
-# Shift constraints are read for their names only. With test_mode at 1 the
+# Shift constraints are read for their names only. With scan_en at 1 the
 # ICG cells pass no clock edge in OpenSTA, so their flops show up unclocked.
 read_sdc $::env(SHIFT_SDC_FILE)
 
