@@ -250,6 +250,26 @@ and 2, and the east copy on the middle of the east edge, so the results
 reach the write lanes of each slice across that slice's own vertical
 channel and no result crosses the die from east to west.
 
+Two buses pass straight through the evaluator for the top, since the top
+cannot cross the die at mid height on its own layers:
+
+===============================  =====  ===  ================================================
+port                             bits   dir  meaning
+===============================  =====  ===  ================================================
+``through_input_in``             249    in   input record fields for the east write half
+                                             (kind, address, box, link), from the input stage
+``through_input_out``            249    out  the same bits on the east edge
+``through_record_in``            248    in   output record of slice 0 or 2, merged in the
+                                             west channel by the output stage's select
+``through_record_out``           248    out  the same bits on the east edge
+===============================  =====  ===  ================================================
+
+Each output equals its input in the same cycle. The inputs lie on the
+middle 27 um of the west edge and the outputs at the same heights on the
+east edge. The block's constraints let them enter by 500 ps and leave by
+700 ps after the clock, and the top times the whole path from its launching
+flop to its capturing flop through the block's timing view.
+
 A set is complete when L and R are in and, with rotations enabled, the
 grandchildren of every internal child are in. ``launch`` moves it into the
 scoring pipeline when ``launch_allow`` is high and no launch was made in the

@@ -220,13 +220,17 @@ The evaluator is a tall block in the center column. Each slice's
 evaluator-facing edge holds its lane pins, so the read and write crossbars
 cross a single 12 um channel. The four slices are one block placed R0, MY, MX
 and R180, so the same pin edge faces the evaluator in every copy. Partitions
-use M2 to M6 and the top adds only M7, which runs north to south, so input
-records for S1 and S3 cross in the north channel and output records from S0
-and S2 in the south channel. The top's own cells sit in the channels.
+use M2 to M6 and the top adds only M7, which runs north to south, so the top
+has horizontal tracks past the evaluator only in the gaps above and below
+it, about 13 um each. The top's own cells sit in the channels.
 
-Only the north and south channels carry horizontal tracks past the
-evaluator, 24 um together, and the records that cross to the far side
-already need them. Both crossbars therefore have a west and an east half,
+The records that must cross the die at mid height therefore go through the
+evaluator on wires of its own: the input record fields for S1 and S3 (249
+bits) and the output record merged from S0 and S2 (248 bits). They enter on
+the middle 27 um of the evaluator's west edge and leave at the same heights
+on its east edge, with no flop in between, so they add no cycle. The gaps
+then carry the fetch sequencer, offers, increments and control. Both
+crossbars have a west and an east half,
 each in its own vertical channel serving the two slices beside it. The
 evaluator has its read lanes and a copy of its results and early union on
 each side edge (182 um, with room for several thousand pins on M4 and M6),

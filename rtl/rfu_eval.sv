@@ -7,7 +7,9 @@
 // candidates union(X, S) are scored in one feed by the two area units. Each
 // candidate is written back over S, and the select stage forms both savings,
 // picks the better one (the lower rotation on a tie) and builds the result
-// words from the launch entry.
+// words from the launch entry. Input records for the eastern slices and the
+// western slices' output records pass straight through on wires of their
+// own, since the top has no other room to cross the die at mid height.
 module rfu_eval #(
   parameter int AREA_UNITS = 2
 ) (
@@ -68,7 +70,11 @@ module rfu_eval #(
   output logic [45:0]  east_res_y_link,
   output logic [9:0]   east_res_x_index,
   output logic [45:0]  east_res_x_link,
-  output logic [9:0]   east_res_g_index
+  output logic [9:0]   east_res_g_index,
+  input  logic [230:0] through_input_in,
+  output logic [230:0] through_input_out,
+  input  logic [246:0] through_record_in,
+  output logic [246:0] through_record_out
 );
 
   import rfu_pkg::*;
@@ -982,5 +988,9 @@ module rfu_eval #(
   assign east_res_x_index = res_x_index;
   assign east_res_x_link = res_x_link;
   assign east_res_g_index = res_g_index;
+
+  // Crossings for the top
+  assign through_input_out = through_input_in;
+  assign through_record_out = through_record_in;
 
 endmodule

@@ -325,6 +325,21 @@ module rfu_top
   logic [2*BOX_BITS-1:0]  half_wr_box [2];
   logic [2*LINK_BITS-1:0] half_wr_link [2];
 
+  // Input record fields for each half. The east half gets them through the
+  // evaluator, while valid and slice stay in the top for the pop. An input
+  // record is always LEAF or INNER and its area field is 0, so only kind[0]
+  // and the three links cross, and the rest is rebuilt on the east side.
+  localparam int INPUT_FIELD_BITS = 3 + ADDR_BITS + BOX_BITS + LINK_BITS;
+  localparam int INPUT_THROUGH_BITS = 1 + ADDR_BITS + BOX_BITS + 3 * INDEX_BITS;
+
+  logic [INPUT_FIELD_BITS-1:0]   half_record [2];
+  logic [INPUT_THROUGH_BITS-1:0] input_west;
+  logic [INPUT_THROUGH_BITS-1:0] input_east;
+
+  assign half_record[0] = {record_link, record_box, record_addr, record_kind};
+  assign input_west = {record_link[3 * INDEX_BITS - 1:0], record_box, record_addr, record_kind[0]};
+  assign half_record[1] = {{AREA_BITS{1'b0}}, input_east[INPUT_THROUGH_BITS-1:1], 2'b00, input_east[0]};
+
   for (genvar half = 0; half < 2; half++) begin : g_lanes
     rfu_top_write_lanes #(
       .SIDE (half)
@@ -351,10 +366,10 @@ module rfu_top
       .launch_allow (half_launch_allow[half]),
       .record_valid (record_valid & run),
       .record_slice (record_slice),
-      .record_kind  (record_kind),
-      .record_addr  (record_addr),
-      .record_box   (record_box),
-      .record_link  (record_link),
+      .record_kind  (half_record[half][0 +: 3]),
+      .record_addr  (half_record[half][3 +: ADDR_BITS]),
+      .record_box   (half_record[half][3 + ADDR_BITS +: BOX_BITS]),
+      .record_link  (half_record[half][3 + ADDR_BITS + BOX_BITS +: LINK_BITS]),
       .record_pop   (half_record_pop[half]),
       .wr_room      (half_wr_room[half]),
       .wr_valid     (half_wr_valid[half]),
@@ -412,6 +427,13 @@ module rfu_top
   logic                 out_valid_q;
 
   logic [LINK_BITS-1:0] out_link;
+  logic [RECORD_BITS-1:0] west_record;
+  logic [RECORD_BITS-1:0] west_record_through;
+  logic [RECORD_BITS-1:1] west_record_east;
+
+  // Slices 0 and 2 hold the even indices, so bit 0 of the west record is 0
+  // and does not cross
+  assign west_record_through = {west_record_east, 1'b0};
 
   rfu_top_output u_output (
     .clk        (clk),
@@ -429,6 +451,8 @@ module rfu_top
     .out_index  (out_index),
     .out_box    (out_box),
     .out_link   (out_link),
+    .west_record  (west_record),
+    .west_through (west_record_through),
     .empty      (output_empty)
   );
 
@@ -698,7 +722,11 @@ module rfu_top
     .east_res_y_link    (res_y_link[1]),
     .east_res_x_index   (res_x_index[1]),
     .east_res_x_link    (res_x_link[1]),
-    .east_res_g_index   (res_g_index[1])
+    .east_res_g_index   (res_g_index[1]),
+    .through_input_in   (input_west),
+    .through_input_out  (input_east),
+    .through_record_in  (west_record[RECORD_BITS-1:1]),
+    .through_record_out (west_record_east)
   );
 
   // Register ring station

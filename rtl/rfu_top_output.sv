@@ -34,6 +34,9 @@ module rfu_top_output
   output logic [BOX_BITS-1:0]           out_box,
   output logic [LINK_BITS-1:0]          out_link,
 
+  output logic [RECORD_BITS-1:0]        west_record,
+  input  logic [RECORD_BITS-1:0]        west_through,
+
   output logic                          empty
 );
 
@@ -207,12 +210,12 @@ module rfu_top_output
   // Copies of the select next to each slice's record pins, one per half of
   // the record. They differ from the select above in their reset only, so
   // that synthesis keeps them apart and placement can put each copy beside
-  // its gates. The west slices' records are merged first, in the channel
-  // they cross the die in.
+  // its gates. The west slices' records are merged first, in their own
+  // vertical channel, and the merged record crosses to the east through the
+  // evaluator (west_record out, west_through back in).
   logic [3:0] select_low;
   logic [3:0] select_high;
   logic [RECORD_BITS-1:0] record [4];
-  logic [RECORD_BITS-1:0] west;
   logic [RECORD_BITS-1:0] east;
 
   always_ff @(posedge clk) begin
@@ -235,13 +238,13 @@ module rfu_top_output
       record[s][RECORD_BITS/2-1:0] = {(RECORD_BITS/2){select_low[s]}} & fields[RECORD_BITS/2-1:0];
       record[s][RECORD_BITS-1:RECORD_BITS/2] = {(RECORD_BITS/2){select_high[s]}} & fields[RECORD_BITS-1:RECORD_BITS/2];
     end
-    west = record[0] | record[2];
+    west_record = record[0] | record[2];
     east = record[1] | record[3];
   end
 
   always_ff @(posedge clk) begin
     if (space) begin
-      {out_link, out_box, out_index} <= west | east;
+      {out_link, out_box, out_index} <= west_through | east;
     end
   end
 

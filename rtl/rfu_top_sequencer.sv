@@ -41,10 +41,14 @@ module rfu_top_sequencer
   localparam int ENTRIES = OPERAND_SETS * SLOTS;
   localparam int FRESH = 2 + 4 * 2;
 
-  // Reads that could not go at once, entry set * SLOTS + slot
-  logic [ENTRIES-1:0]    pending;
-  logic [ADDR_BITS-1:0]  pending_addr [ENTRIES];
-  logic [3:0]            pending_slice [ENTRIES];
+  // Reads that could not go at once, entry set * SLOTS + slot. An entry
+  // waits on the side of the slice it goes to (side 0 for slices 0 and 2,
+  // side 1 for slices 1 and 3), and pending_row picks one of that side's two
+  // slices. The searches of one side then read only their own side's
+  // entries, and the two halves place in their own vertical channels.
+  logic [ENTRIES-1:0]    pending [2];
+  logic [ADDR_BITS-1:0]  pending_addr [2][ENTRIES];
+  logic [ENTRIES-1:0]    pending_row [2];
 
   // New reads this cycle: L and R from the issue flops, then two per lane.
   // A grandchild link of 0 is never read, because the evaluator does not wait
@@ -53,7 +57,7 @@ module rfu_top_sequencer
   logic [INDEX_BITS-1:0] fresh_target [FRESH];
   logic [TAG_BITS-1:0]   fresh_tag [FRESH];
 
-  logic [ENTRIES-1:0]    sent;
+  logic [ENTRIES-1:0]    sent [2];
   logic [FRESH-1:0]      fresh_sent;
   logic [3:0]            request;
   logic [ADDR_BITS-1:0]  request_addr [4];
@@ -89,7 +93,8 @@ module rfu_top_sequencer
   // Per slice pick, waiting reads ahead of new ones. The two searches run
   // side by side, so a returning link word reaches the request flop in one cycle.
   always_comb begin
-    sent = '0;
+    sent[0] = '0;
+    sent[1] = '0;
     fresh_sent = '0;
     for (int p = 0; p < 4; p++) begin
       logic                 waiting_found;
@@ -106,9 +111,9 @@ module rfu_top_sequencer
       waiting_tag = '0;
       waiting_pick = '0;
       for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if (pending[e] & pending_slice[e][p]) begin
+        if (pending[p % 2][e] & (pending_row[p % 2][e] == 1'(p / 2))) begin
           waiting_found = 1'b1;
-          waiting_addr = pending_addr[e];
+          waiting_addr = pending_addr[p % 2][e];
           waiting_tag = {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)};
           waiting_pick = ENTRIES'(1) << e;
         end
@@ -131,7 +136,7 @@ module rfu_top_sequencer
       request_addr[p] = waiting_found ? waiting_addr : fresh_addr;
       request_tag[p] = waiting_found ? waiting_tag : new_tag;
       if (rd_room[p] & waiting_found) begin
-        sent = sent | waiting_pick;
+        sent[p % 2] = sent[p % 2] | waiting_pick;
       end
       if (rd_room[p] & ~waiting_found) begin
         fresh_sent = fresh_sent | fresh_pick;
@@ -139,20 +144,49 @@ module rfu_top_sequencer
     end
   end
 
-  // New reads that did not go wait in their entry
+  // New reads that did not go wait in their entry, on the side of their
+  // slice. Each side sees only its own stores, since a set's tags come back
+  // into use only after the set is freed, and a set is freed only when all
+  // its reads have gone, so an entry is never pending when a read is stored
+  // into it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending <= '0;
+      pending[0] <= '0;
+      pending[1] <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        logic stored;
-        stored = 1'b0;
+        logic [1:0] stored;
+        stored = '0;
         for (int f = 0; f < FRESH; f++) begin
           if (fresh[f] & ~fresh_sent[f] & (fresh_tag[f] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)})) begin
-            stored = 1'b1;
+            stored[fresh_target[f][0]] = 1'b1;
           end
         end
-        pending[e] <= (pending[e] & ~sent[e]) | stored;
+        for (int side = 0; side < 2; side++) begin
+          pending[side][e] <= (pending[side][e] & ~sent[side][e]) | stored[side];
+        end
+      end
+    end
+  end
+
+  // Entry reuse, judged only after the first reset
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking & !rst) begin
+      for (int f = 0; f < FRESH; f++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (fresh[f] & ~fresh_sent[f] & (fresh_tag[f] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)})) begin
+            assert (!pending[0][e] & !pending[1][e])
+              else $error("read stored into entry %0d while it is still pending", e);
+          end
+        end
       end
     end
   end
@@ -160,9 +194,12 @@ module rfu_top_sequencer
   always_ff @(posedge clk) begin
     for (int f = 0; f < FRESH; f++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (fresh[f] & ~fresh_sent[f] & (fresh_tag[f] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)})) begin
-          pending_addr[e] <= fresh_target[f][INDEX_BITS-1:2];
-          pending_slice[e] <= 4'b0001 << fresh_target[f][1:0];
+        for (int side = 0; side < 2; side++) begin
+          if (fresh[f] & ~fresh_sent[f] & (fresh_target[f][0] == 1'(side))
+              & (fresh_tag[f] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)})) begin
+            pending_addr[side][e] <= fresh_target[f][INDEX_BITS-1:2];
+            pending_row[side][e] <= fresh_target[f][1];
+          end
         end
       end
     end
@@ -285,6 +322,6 @@ module rfu_top_sequencer
     end
   end
 
-  assign empty = ~(|pending) & ~(|rd_valid_in) & ~(|lane_valid);
+  assign empty = ~(|pending[0]) & ~(|pending[1]) & ~(|rd_valid_in) & ~(|lane_valid);
 
 endmodule

@@ -21,7 +21,13 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan outputs low"
 
 # Port budgets across a 12 um channel (derivation in the evaluator's
-# constraints)
+# constraints). The crossings for the top have no flop here: they enter by
+# half the cycle and leave by 70% of it.
+[[timing.port]]
+name = ["through_*"]
+input_pct = [0, 50]
+output_pct = [0, 30]
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 55]

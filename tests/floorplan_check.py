@@ -172,6 +172,10 @@ for bterm in block.getBTerms():
         expected = "west"
     elif base.startswith(("east_res_", "east_nbox_", "east_pick_")):
         expected = "east"
+    elif base in ("through_input_in", "through_record_in", "through_input_out", "through_record_out"):
+        expected = "west" if base.endswith("_in") else "east"
+        if side == expected and abs(point[1] - middle_y) > 13.5 * dbu:
+            wrong.append(f"{name} outside the middle 27 um")
     elif base.startswith(("scan_in", "scan_out")):
         expected = "south"
     else:

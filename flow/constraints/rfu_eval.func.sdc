@@ -64,3 +64,15 @@ set_output_delay {*}$outside -min 0 $nbox_out
 set result_out [get_ports {west_res_* east_res_* west_pick_* east_pick_*}]
 set_output_delay {*}$outside -max 600 $result_out
 set_output_delay {*}$outside -min 0 $result_out
+
+# Crossings for the top, wires with no flop in this block. The top's paths
+# run from a slice's record flop or its own input flop, through this block,
+# to a flop in the far vertical channel. We let them enter by 500 ps and
+# leave by 700 ps, which gives this block 170 ps for its 97 um and leaves the
+# top 225 ps beyond its east edge.
+set through_in [get_ports {through_input_in* through_record_in*}]
+set_input_delay {*}$outside -max 500 $through_in
+set_input_delay {*}$outside -min 0 $through_in
+set through_out [get_ports {through_input_out* through_record_out*}]
+set_output_delay {*}$outside -max 300 $through_out
+set_output_delay {*}$outside -min 0 $through_out

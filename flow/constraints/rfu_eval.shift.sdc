@@ -58,3 +58,11 @@ set_output_delay {*}$outside -min 0 $nbox_out
 set result_out [get_ports {west_res_* east_res_* west_pick_* east_pick_*}]
 set_output_delay {*}$outside -max 6000 $result_out
 set_output_delay {*}$outside -min 0 $result_out
+
+# Crossings for the top, at the functional split of the shift period
+set through_in [get_ports {through_input_in* through_record_in*}]
+set_input_delay {*}$outside -max 5000 $through_in
+set_input_delay {*}$outside -min 0 $through_in
+set through_out [get_ports {through_input_out* through_record_out*}]
+set_output_delay {*}$outside -max 3000 $through_out
+set_output_delay {*}$outside -min 0 $through_out

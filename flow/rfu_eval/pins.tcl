@@ -29,21 +29,39 @@ proc lane_ports {lane} {
   return $names
 }
 
+proc bus_ports {name width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
 # Clock
 place_pin -pin_name clk -layer M5 -location [list $center $top] -force_to_die_boundary
 
 # Side edges. Each lane lies in ordered groups over the band that faces its
 # slice's read data in the top, 24 um to 78 um out from the middle channel,
-# whose half width is taken as 5.85 um. The early union and the result copy
-# for the write lanes of that vertical channel fill the band between.
+# whose half width is taken as 5.85 um. The crossings take the middle 27 um,
+# in the same groups on both edges, so that each one runs straight across.
+# The early union and the result copy for the write lanes of that vertical
+# channel fill the bands either side of them.
 set half_channel 5.85
 set near [expr {$half_channel + 24}]
 set far [expr {$half_channel + 78}]
-foreach {side name north_lane south_lane} {left west 0 2 right east 1 3} {
+set through_half 13.5
+set through_west [concat [lane_groups [bus_ports through_input_in 249] 16] \
+  [lane_groups [bus_ports through_record_in 248] 16]]
+set through_east [concat [lane_groups [bus_ports through_input_out 249] 16] \
+  [lane_groups [bus_ports through_record_out 248] 16]]
+foreach {side name north_lane south_lane through} [list left west 0 2 $through_west right east 1 3 $through_east] {
   constrain_edge_groups $side [expr {$middle + $near}] [expr {$middle + $far}] \
     [lane_groups [lane_ports $north_lane] 16]
-  constrain_edge_groups $side [expr {$middle + $near - 0.5}] [expr {$middle - $near + 0.5}] [list \
-    "${name}_nbox_*" "${name}_pick_* ${name}_res_*"]
+  constrain_edge_groups $side [expr {$middle + $near - 0.5}] [expr {$middle + $through_half + 0.5}] \
+    [list "${name}_nbox_*"]
+  constrain_edge_groups $side [expr {$middle + $through_half}] [expr {$middle - $through_half}] $through
+  constrain_edge_groups $side [expr {$middle - $through_half - 0.5}] [expr {$middle - $near + 0.5}] \
+    [list "${name}_pick_* ${name}_res_*"]
   constrain_edge_groups $side [expr {$middle - $near}] [expr {$middle - $far}] \
     [lane_groups [lane_ports $south_lane] 16]
 }
