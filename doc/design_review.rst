@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it
 and who worked concrete cases through it. A second reading of the plan added
 cases 12 to 16. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Cases 17 and 18 came
-from the first routing runs and change the floorplan of the plan, so they
-were read in the same way. Runs are the testbench's
+reason for none, and the test or run that covers it. Cases 17 to 19 came
+from the routing runs and change the floorplan of the plan, so each change
+was read in the same way. Runs are the testbench's
 ``+test=`` entries in ``design.json``.
 
 .. list-table::
@@ -181,3 +181,29 @@ were read in the same way. Runs are the testbench's
        open.
      - ``latency`` and ``workload``; *Top level: results across their own
        vertical channel* (runs); the top's global route with no overflow.
+   * - 19
+     - With the results crossing in their own vertical channels (case 18),
+       the top's probe on placed views still met 205,303 overflows at 0
+       repair iterations. About 600 nets crossed the evaluator's centre line
+       over the evaluator, where the top has no horizontal layer: the
+       input records for the east write half and the merged output record
+       of slices 0 and 2, both at mid height. The gaps above and below the
+       evaluator hold about 1,200 tracks and already carried 760 nets.
+     - high
+     - The evaluator carries both buses on wires of its own, with no flop,
+       from the middle 27 um of its west edge to the same heights on its
+       east edge (231 and 247 bits, constant bits rebuilt in the top). Its
+       constraints give them 500 ps in and 700 ps out, and the top times
+       the whole path through the block's view. A reading of the change
+       found the sign-off port budgets and the floorplan check's pin sides
+       missing for the new ports, the documents' flop-to-flop rule
+       unqualified, 19 constant wires, and a split of the sequencer's table
+       that still crossed between sides; all are fixed. It also found that
+       the view's through arcs ignore input slew (about 15 to 30 ps), which
+       flat timing must cover. The nets over the evaluator fell to 173 and
+       the overflow to 171,833; the vertical channels at mid height (about
+       700 nets against 430 tracks) and the sequencer in the north gap keep
+       the case open.
+     - ``workload`` and ``latency`` (no cycle added); *Top level: crossings
+       through the evaluator* (runs); the top's global route with no
+       overflow.

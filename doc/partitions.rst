@@ -8,7 +8,11 @@ index bits [1:0] equal s, at SRAM address index[9:2].
 
 Every partition port is driven by a flop or an SRAM output and captured by a
 flop or an SRAM input, with at most one gate level on either side, so every
-crossing of a channel has nearly a full cycle. A handshake across a partition
+crossing of a channel has nearly a full cycle. The one exception is the pair
+of buses that pass through the evaluator for the top (below). Their path
+runs from a slice's record flop or the input stage's flop, through one gate
+level in the west channel, through the evaluator and one gate level in the
+east channel, to a flop, in one cycle. A handshake across a partition
 edge therefore never has a combinational ready. We use two patterns:
 
 * **Offer and take.** The sender holds ``valid`` with its payload. The receiver
@@ -256,19 +260,25 @@ cannot cross the die at mid height on its own layers:
 ===============================  =====  ===  ================================================
 port                             bits   dir  meaning
 ===============================  =====  ===  ================================================
-``through_input_in``             249    in   input record fields for the east write half
-                                             (kind, address, box, link), from the input stage
-``through_input_out``            249    out  the same bits on the east edge
-``through_record_in``            248    in   output record of slice 0 or 2, merged in the
-                                             west channel by the output stage's select
-``through_record_out``           248    out  the same bits on the east edge
+``through_input_in``             231    in   input record fields for the east write half
+                                             (kind bit 0, address, box, the three links)
+``through_input_out``            231    out  the same bits on the east edge
+``through_record_in``            247    in   output record of slice 0 or 2 without index
+                                             bit 0, merged in the west channel by the
+                                             output stage's select
+``through_record_out``           247    out  the same bits on the east edge
 ===============================  =====  ===  ================================================
 
-Each output equals its input in the same cycle. The inputs lie on the
-middle 27 um of the west edge and the outputs at the same heights on the
-east edge. The block's constraints let them enter by 500 ps and leave by
-700 ps after the clock, and the top times the whole path from its launching
-flop to its capturing flop through the block's timing view.
+Each output equals its input in the same cycle. Bits that are constant are
+not carried: an input record is LEAF or INNER with an area field of 0, and
+slices 0 and 2 hold even indices, so the top rebuilds those bits on the east
+side. The inputs lie on the middle 27 um of the west edge and the outputs at
+the same heights on the east edge. The slice lets a record leave by 400 ps,
+the top's west channel brings it to the evaluator by 500 ps, the evaluator
+lets it leave by 700 ps, and the top's east channel has the rest of the
+cycle to its flop. The top times the whole path through the block's timing
+view, and flat timing checks it with the input slew that the view leaves
+out.
 
 A set is complete when L and R are in and, with rotations enabled, the
 grandchildren of every internal child are in. ``launch`` moves it into the

@@ -225,8 +225,8 @@ has horizontal tracks past the evaluator only in the gaps above and below
 it, about 13 um each. The top's own cells sit in the channels.
 
 The records that must cross the die at mid height therefore go through the
-evaluator on wires of its own: the input record fields for S1 and S3 (249
-bits) and the output record merged from S0 and S2 (248 bits). They enter on
+evaluator on wires of its own: the input record fields for S1 and S3 (231
+bits) and the output record merged from S0 and S2 (247 bits). They enter on
 the middle 27 um of the evaluator's west edge and leave at the same heights
 on its east edge, with no flop in between, so they add no cycle. The gaps
 then carry the fetch sequencer, offers, increments and control. Both
@@ -282,6 +282,8 @@ treelet start and done        north            450 ps
 register ring                 south            40% of ``ring_clk``
 partition ports               channel          flop to flop, split in the
                                                partitions' constraints
+crossings through evaluator   channels         flop to flop across the die:
+                                               in by 500 ps, out by 700 ps
 ============================  ===============  =============================
 
 SLVT cells are at most 28% of the cells at each level. LVT is unrestricted.

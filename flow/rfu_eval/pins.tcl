@@ -50,10 +50,12 @@ set half_channel 5.85
 set near [expr {$half_channel + 24}]
 set far [expr {$half_channel + 78}]
 set through_half 13.5
-set through_west [concat [lane_groups [bus_ports through_input_in 249] 16] \
-  [lane_groups [bus_ports through_record_in 248] 16]]
-set through_east [concat [lane_groups [bus_ports through_input_out 249] 16] \
-  [lane_groups [bus_ports through_record_out 248] 16]]
+set input_bits [llength [get_ports through_input_in*]]
+set record_bits [llength [get_ports through_record_in*]]
+set through_west [concat [lane_groups [bus_ports through_input_in $input_bits] 16] \
+  [lane_groups [bus_ports through_record_in $record_bits] 16]]
+set through_east [concat [lane_groups [bus_ports through_input_out $input_bits] 16] \
+  [lane_groups [bus_ports through_record_out $record_bits] 16]]
 foreach {side name north_lane south_lane through} [list left west 0 2 $through_west right east 1 3 $through_east] {
   constrain_edge_groups $side [expr {$middle + $near}] [expr {$middle + $far}] \
     [lane_groups [lane_ports $north_lane] 16]
