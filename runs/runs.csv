@@ -96,3 +96,9 @@ r2-slice-route,d5d33e5,rfu_slice,detailed route,-9.6,-0.03,4.9,,0,41094,5443.8,4
 r2-slice-signoff,f26f87d,rfu_slice,sign-off,-24.6,-0.50,4.9,,0,41094,5389.1,48.6,"database of d5d33e5; SIGNOFF FAIL: 24 pass (mutants 28 of 30, gatesim 21 of 22, DRC, LVS, IR, equivalence, clocks, power 25.8 mW); slack -24.6 ps, slew 1 pin at 323 ps, final-netlist resets run; recorded in runs/signoff.csv"
 t19-top-place,ac43739,rfu_top,placement,-41.7,-0.15,1.3,,,27682,4967.4,26.5,"port buffers on the chip ports and setup repair after legal placement; worst the slices' scan_out ports (-41.7, -40.0), control flags and increments pass"
 t19-top-grt,ac43739,rfu_top,global route,,,,222623,,27682,4967.4,26.5,"probe, 3 repair iterations (205,303 at 0); WNS on the 0-iteration estimate -46.4 (out_valid)"
+t20-top-grt,683c2d8,rfu_top,global route,,,,181435,,27651,,,"probe, routing band of 32.4 um across the evaluator on M4 and M6 (not landed); 180,496 at 0 iterations; WNS at placement -63.2"
+t21a-eval-place,a7755e7,rfu_eval,placement,-58.3,-17.77,0.8,,,65459,8539.6,49.8,"first variant of the crossings through the evaluator (249 and 248 bits), branch build"
+t21a-top-grt,a7755e7,rfu_top,global route,,,,176205,,28845,5138.8,27.3,"probe on placed views, 171,833 at 0 iterations; 173 nets over the evaluator; WNS at placement -52.6"
+t21b-eval-place,1368696,rfu_eval,placement,-24.7,-1.38,0.1,,,64128,,49.1,"crossings of 231 and 247 bits; synthesis 55,318 cells; floorplan check 18 of 18"
+t21b-top-place,1368696,rfu_top,placement,-54.3,-0.61,1.0,,,29144,,27.5,"on placed views of the slice (1842385) and the evaluator (t21b)"
+t21b-top-grt,1368696,rfu_top,global route,,,,173202,,29144,,27.5,"probe, 168,443 at 0 iterations; 180 nets over the evaluator, 585 across the north gap (388 the sequencer's), mid-height channel cuts 738 and 775 (west) against about 430 tracks"
