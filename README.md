@@ -7,18 +7,20 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: second routing pass, not signed off.** The RTL is complete at
+**Status: third routing pass, not signed off.** The RTL is complete at
 full size and passes its testbench, including the sustained workload. The
-slice partition is routed with no router markers, streamed to GDS and
-through its second whole `signoff run` (SIGNOFF FAIL, 24 checks passing:
-setup -24.6 ps, one slew pin at 323 ps and the resets run on the final
-netlist remain). Both partitions place within the 50 ps target. The
-evaluator reaches global routing with no overflow, and its detailed route
-did not finish in this pass. The top has been placed and globally routed
-only as a probe on placed partition views, and still overflows in the
-channels past the evaluator (review case 18). The RTL is not frozen.
-Figures below name their commit; the second pass is recorded in
-`runs/second_pass.rst`.
+slice's last routed database (d5d33e5, SIGNOFF FAIL with 24 checks passing)
+predates the pins laid out for the top's channels, and its rebuild with
+those pins reached global routing in this pass. Its resets-run failure on
+the final netlist was traced to the clock gates' test enable and the flow
+fixed (1842385). The evaluator, with an outline 8% wider, went through
+global routing with no overflow at 52.7% and into its first detailed
+route. The records that must cross the die at mid height now pass through
+the evaluator (review case 19), which took the top's global-route probe on
+placed views from 205,303 to 168,443 overflows; the vertical channels at
+mid height still overflow. The RTL is not frozen. Figures below name their
+commit; the passes are recorded in `runs/second_pass.rst` and
+`runs/top_crossings.rst`.
 
 ![rfu_top placed: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_place.png)
 
@@ -32,21 +34,21 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -24.6 ps in its sign-off run (database of d5d33e5); evaluator -45.1 ps at global route (d5d33e5); top -41.7 ps at placement on placed views (ac43739): **not met** | `runs/second_pass.rst`, `runs/top_congestion.rst` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice -0.2 ps, evaluator -29.2 ps (d5d33e5); top -41.7 ps on placed partition views (ac43739), to be repeated on routed views | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +4.9 ps in its sign-off run; evaluator +6.3 ps at global route | stage reports |
-| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,453** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 2ab5d63 |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -24.6 ps in its sign-off run (database of d5d33e5), -13.9 ps after setup repair at global route in its rebuild (1842385); evaluator -46.2 ps at global route (floorplan to tree at 88c0632); top -54.3 ps at placement on placed views (1368696): **not met** | `runs/second_pass.rst`, `runs/top_crossings.rst`, stage reports |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.8 ps (1842385), evaluator -28.0 ps (88c0632), -24.7 ps with the crossings (1368696); top -54.3 ps on placed partition views (1368696): **top not met** | `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +4.9 ps in its sign-off run, +10.0 ps after the tree in its rebuild; evaluator +9.7 ps at global route | stage reports |
+| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,454** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 1368696 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
-| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 2ab5d63 |
-| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 83f9ab8 |
-| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20: **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
+| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 1368696 |
+| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 1368696 |
+| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
-| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 54,643 synthesized, 48,613 by the size check: over the limit, under 1.5 times | synthesis, d7ddf4c |
-| cells, top | 22,000 (synthesis may hold 1.5 times) | 25,655 synthesized with the partitions as black boxes, 28,320 placed: over the limit, under 1.5 times | top synthesis and placement, 65f80fd |
-| utilization | slices 46%, evaluator 52% | slice 48.6% routed (passes 46 +-3); evaluator 52.2% placed, 56.7% at global route: **over 55%, outline to grow** | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 17.7% routed, evaluator 21.9% after the clock tree | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6, evaluator globally; top globally routed on M2 to M7 with overflow | flow settings, route reports |
-| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 90.0 x 182.5 um; the top's die follows from them and has not been drawn again since the evaluator narrowed (last drawn 471.7 x 205.7 um, 2.29:1, channels 11.2 to 11.8 um) | floorplan reports |
+| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 55,318 synthesized with the crossings (1368696), 54,877 without: over the limit, under 1.5 times | synthesis |
+| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,144 placed with the partitions as blocks (1368696): over the limit, under 1.5 times | top placement |
+| utilization | slices 46%, evaluator 52% | slice 48.6% routed (d5d33e5), 48.2% after the tree in its rebuild; evaluator 48.7% placed and 52.7% at global route in its wider outline (88c0632) | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 17.7% routed, 14.5% after the tree in its rebuild; evaluator 24.9% at global route | `make targets`, stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6, evaluator globally with no overflow; top globally routed on M2 to M7 with overflow | flow settings, route reports |
+| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 97.2 x 182.5 um; die 456.6 x 208.2 um (2.19:1), channels 11.2 to 11.9 um, as drawn for the probe t21b | floorplan reports |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice passes its sign-off IR check with ideal supplies at its M6 pins; evaluator and top not measured | slice sign-off run |
 | DRC, LVS, antennas | no error beyond a stock block's | slice: DRC 0 outside the 14 rules that stock blocks break (on 36 of 153 windows), LVS passes, the kit has no antenna rules; evaluator and top not run | slice sign-off run |
 | late changes | two ECOs, 300 cells each | not started | |
@@ -102,31 +104,33 @@ its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Top-level channels.** The partition pins were laid out for the
-  channels at commit f26f87d: the read lanes in matching bit order between
-  slice and evaluator, the write lanes, commits and records at the slice's
-  middle-channel end. A global-route probe on placed views went from
-  346,226 to 223,276 overflows (three repair iterations) and placed WNS from
-  -145.7 to -98.3 ps (`runs/top_congestion.rst`). About 500 record nets
-  still cross over the evaluator at middle-channel height, the north gap is
-  taken by the fetch sequencer's request nets, and the middle of each
-  vertical channel meets 584 to 690 nets against about 430 tracks. Until
-  the top routes it has no routed database, GDS, IR drop or sign-off run,
-  and flat timing has nothing final to read.
-- **Partition rebuild.** The routed slice and the evaluator's databases
-  carry the pins before f26f87d, so both must be rebuilt. The evaluator's
-  outline must grow by about 7% first, since the clock tree and hold repair
-  take it from 52.2% to 56.7%, outside 52 +-3.
-- **Slice sign-off.** Setup -24.6 ps (83 endpoints, `wr_addr` into the
-  duplicate kill), one slew pin at 323 ps against 320, and the resets run
-  failing on the final netlist only (the synthesized netlist and the RTL
-  pass it from every start). All are in `tb/pending`.
-- **Evaluator routing.** Its detailed route was at 8,898 markers after two
-  passes (22 GB) when this pass ended; it has no GDS or sign-off run.
+- **Top-level channels.** With the crossings through the evaluator
+  (1368696) the probe on placed views meets 168,443 overflows at 0 repair
+  iterations and 173,202 at three, and about 180 nets still cross over the
+  evaluator. The middle of each vertical channel meets 650 to 775 nets
+  against about 430 tracks, where the write lanes, the records of the two
+  slices of that side and the crossings share about 40 um of channel, and
+  the fetch sequencer's own logic fills the north gap (388 of 585 nets).
+  The next change moves the slices' write-lane and record pins so that
+  these buses use different stretches of the channel, which needs the slice
+  rebuilt. Until the top routes it has no routed database, GDS, IR drop or
+  sign-off run, and flat timing has nothing final to read
+  (`runs/top_crossings.rst`).
+- **Partition rebuild.** The slice's rebuild with the channel pins and the
+  clock-gate fix (1842385) is through global routing and must be routed
+  and signed off. The evaluator's database of 88c0632 (wider outline,
+  without the crossings) is in its first detailed route; the evaluator must
+  then be built again with the crossings, whose placement passes the
+  floorplan check.
+- **Slice sign-off.** On the database of d5d33e5: setup -24.6 ps, one slew
+  pin at 323 ps against 320, and the resets run on the final netlist. The
+  last has its cause found (clock gates held open by `test_mode`) and is
+  fixed in the flow; the first two have changes in the flow whose effect on
+  a routed database is not yet measured. All are in `tb/pending`.
 - **Mutants.** The top's draw catches 25 of 30 against 26; its survivors
   are listed in `tb/pending` with the reason each one stays.
-- **Sizes.** The evaluator synthesizes to 54,877 cells against 38,000 and
-  the top to 25,655 against 22,000, both within the 1.5 times that the
+- **Sizes.** The evaluator synthesizes to 55,318 cells against 38,000 and
+  the top places 29,144 against 22,000, both within the 1.5 times that the
   size check allows.
 - **Checks on placed netlists.** On the placed netlists (partitions of
   d5d33e5, top of dc6b1a1), `make reset-sim-netlist STAGE=place` passes with
