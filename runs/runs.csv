@@ -102,3 +102,9 @@ t21a-top-grt,a7755e7,rfu_top,global route,,,,176205,,28845,5138.8,27.3,"probe on
 t21b-eval-place,1368696,rfu_eval,placement,-24.7,-1.38,0.1,,,64128,,49.1,"crossings of 231 and 247 bits; synthesis 55,318 cells; floorplan check 18 of 18"
 t21b-top-place,1368696,rfu_top,placement,-54.3,-0.61,1.0,,,29144,,27.5,"on placed views of the slice (1842385) and the evaluator (t21b)"
 t21b-top-grt,1368696,rfu_top,global route,,,,173202,,29144,,27.5,"probe, 168,443 at 0 iterations; 180 nets over the evaluator, 585 across the north gap (388 the sequencer's), mid-height channel cuts 738 and 775 (west) against about 430 tracks"
+r3-eval-place,88c0632,rfu_eval,placement,-28.0,-3.55,0.4,,,63541,8346.9,48.7,"core 95.04 um wide (87.8 before); data inputs no earlier than 25 ps"
+r3-eval-cts,88c0632,rfu_eval,clock tree,-29.6,-4.57,10.0,,,68497,8961.1,52.3,"hold at FF; 20 min at 8 threads"
+r3-eval-grt,1842385,rfu_eval,global route,-46.2,-7.14,9.7,0,,69244,9040.9,52.7,"database from floorplan to tree of 88c0632; SLVT 24.9%; 32 min at 8 threads"
+r3-slice-place,1842385,rfu_slice,placement,1.8,,-11.3,,,,,45.3,"pins of f26f87d, clock gates on scan_en"
+r3-slice-cts,1842385,rfu_slice,clock tree,-12.7,-0.05,10.0,,,40355,5402.3,48.2,"hold at FF"
+r3-slice-grt,1842385,rfu_slice,global route,-13.9,,,,,,,,"stopped in the last incremental route after timing repair (GRT-0232) after 96 min; 19 gcells over by 1 to 3 at the south-east pin corner"
