@@ -10,8 +10,9 @@ partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 **Status: third routing pass, not signed off.** The RTL is complete at
 full size and passes its testbench, including the sustained workload. The
 slice's last routed database (d5d33e5, SIGNOFF FAIL with 24 checks passing)
-predates the pins laid out for the top's channels, and its rebuild with
-those pins reached global routing in this pass. Its resets-run failure on
+predates the pins laid out for the top's channels. Its rebuild with those
+pins stopped in the last incremental route of global routing, at the
+corner where the new pins gather (`runs/third_pass.rst`). Its resets-run failure on
 the final netlist was traced to the clock gates' test enable and the flow
 fixed (1842385). The evaluator, with an outline 8% wider, went through
 global routing with no overflow at 52.7% and into its first detailed
@@ -34,7 +35,7 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -24.6 ps in its sign-off run (database of d5d33e5), -13.9 ps after setup repair at global route in its rebuild (1842385); evaluator -46.2 ps at global route (floorplan to tree at 88c0632); top -54.3 ps at placement on placed views (1368696): **not met** | `runs/second_pass.rst`, `runs/top_crossings.rst`, stage reports |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -24.6 ps in its sign-off run (database of d5d33e5), -13.9 ps after setup repair at global route in its rebuild (1842385), which then stopped; evaluator -46.2 ps at global route (floorplan to tree at 88c0632); top -54.3 ps at placement on placed views (1368696): **not met** | `runs/second_pass.rst`, `runs/top_crossings.rst`, stage reports |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.8 ps (1842385), evaluator -28.0 ps (88c0632), -24.7 ps with the crossings (1368696); top -54.3 ps on placed partition views (1368696): **top not met** | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +4.9 ps in its sign-off run, +10.0 ps after the tree in its rebuild; evaluator +9.7 ps at global route | stage reports |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,454** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 1368696 |
@@ -117,8 +118,9 @@ The design is not signed off. The open work, in the order it will be done:
   sign-off run, and flat timing has nothing final to read
   (`runs/top_crossings.rst`).
 - **Partition rebuild.** The slice's rebuild with the channel pins and the
-  clock-gate fix (1842385) is through global routing and must be routed
-  and signed off. The evaluator's database of 88c0632 (wider outline,
+  clock-gate fix (1842385) stopped in global routing, with 19 gcells over
+  by 1 to 3 tracks at the corner where its write-lane and record pins
+  gather; those pins move in the next slice build. The evaluator's database of 88c0632 (wider outline,
   without the crossings) is in its first detailed route; the evaluator must
   then be built again with the crossings, whose placement passes the
   floorplan check.
