@@ -91,6 +91,11 @@ way to the merge (95 to 143 each) and the crossings themselves (93 to 97).
 The north gap still holds 585 nets, 388 of them the sequencer's. Repair
 iterations do not help: they move demand onto M2 and M3.
 
+The sequencer's new assertion (no read is stored into an entry that is
+still pending) was seen to fire on a copy whose entries are never cleared
+once sent: the ``conflicts`` run stops at 344 ns with "read stored into
+entry 1 while it is still pending".
+
 The sign-off command's mutant campaign on the change catches 25 of 30 and
 18 of 20 in control, the same draw and survivors as before, and the bench
 passes with the same worst treelet (2,454 cycles). The RTL's latency is
