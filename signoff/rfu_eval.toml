@@ -28,6 +28,14 @@ name = ["through_*"]
 input_pct = [0, 50]
 output_pct = [0, 30]
 
+# Data inputs come from flops of the top and arrive no earlier than 25 ps
+# (reason in the constraints).
+[[timing.port]]
+name = ["issue_valid", "issue_set*", "issue_ctx*", "issue_index*", "issue_link*", "lane_valid*", "lane_tag*", "lane_box*", "lane_link*", "lane_last*", "slot_arrive*"]
+input_pct = [2.5, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 55]

@@ -33,6 +33,14 @@ name = "fakeram_256x64"
 name = ["rd_data_*"]
 output_pct = [0, 45]
 
+# Data inputs come from flops of the top and arrive no earlier than 25 ps
+# (reason in the constraints).
+[[timing.port]]
+name = ["wr_valid", "wr_kind*", "wr_addr*", "wr_ctx*", "wr_box*", "wr_link*", "inc_valid*", "inc_addr*", "offer_take", "rd_valid_in", "rd_addr*", "rd_box", "rd_link", "rd_tag_in*", "rec_take"]
+input_pct = [2.5, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 55]
