@@ -108,3 +108,4 @@ r3-eval-grt,1842385,rfu_eval,global route,-46.2,-7.14,9.7,0,,69244,9040.9,52.7,"
 r3-slice-place,1842385,rfu_slice,placement,1.8,,-11.3,,,,,45.3,"pins of f26f87d, clock gates on scan_en"
 r3-slice-cts,1842385,rfu_slice,clock tree,-12.7,-0.05,10.0,,,40355,5402.3,48.2,"hold at FF"
 r3-slice-grt,1842385,rfu_slice,global route,-13.9,,,,,,,,"stopped in the last incremental route after timing repair (GRT-0232) after 96 min; 19 gcells over by 1 to 3 at the south-east pin corner"
+r3-eval-route,1842385,rfu_eval,detailed route,,,,,8195,,,,"stopped after three router passes (33,207 -> 8,979 -> 8,195), 47 to 52 min each at 8 threads, 25 GB; two thirds on M2, mostly eolKeepOut"

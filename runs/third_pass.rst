@@ -64,8 +64,28 @@ Before, the worst paths at global routing came from the read-lane ports
 through a delay cell (``lane_box[503]`` into ``operand_box[3][311]``,
 -43.8 ps, with an HB4xp67 of 141.5 ps on the port). Now the worst are
 inside the area units (``unit_box[0][90]`` into ``near_exp``, -46.2 ps),
-where the first pass had them too. Detailed routing started with 33,207
-markers after its first pass (34,401 before), at about 24 GB.
+where the first pass had them too.
+
+Detailed routing, at eight threads on a machine also running the slice and
+CI, went from 33,207 markers after its first pass (34,401 in the second
+pass's attempt) to 8,979 and 8,195, at 47 to 52 minutes a pass and 25 GB
+at the peak. Since the third pass took only a tenth off, the run was
+stopped there. The markers of the third pass::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+    CutSpcTbl            0      0      0      0    110      0     58      0      7
+    EOL                  0    762      0    150      0     67      0      4      0
+    Metal Spacing      135    199      0    931      0     60      0      7      0
+    Short                0    461      5    271      0     66      0      3      0
+    eolKeepOut           0   4011      0    469      0    291      0     18      0
+
+Two thirds are on M2, most of them end-of-line keep-outs, which on this kit
+come from wires crowded next to cell pins. The slice, at 48% with far
+fewer small cells, went from 14,382 to 2,664 in the same two passes. The
+global route used 84,368 um of M2 against 209,452 um of M3, so the
+evaluator's next route should be judged with more of M2 held back for pin
+access, and with the area units' local density looked at in the
+congestion map, before detailed routing starts again.
 
 Slice
 -----
@@ -96,5 +116,5 @@ What was not run
 ----------------
 
 The slice's detailed route and sign-off with the new pins; any gate-level
-run on a netlist built with the clock-gate fix; the evaluator's sign-off
-(its detailed route was still running when these notes were written).
+run on a netlist built with the clock-gate fix; the evaluator's GDS and
+sign-off, since its detailed route was stopped.

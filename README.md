@@ -15,8 +15,8 @@ pins stopped in the last incremental route of global routing, at the
 corner where the new pins gather (`runs/third_pass.rst`). Its resets-run failure on
 the final netlist was traced to the clock gates' test enable and the flow
 fixed (1842385). The evaluator, with an outline 8% wider, went through
-global routing with no overflow at 52.7% and into its first detailed
-route. The records that must cross the die at mid height now pass through
+global routing with no overflow at 52.7%. Its detailed route was stopped
+after three passes at 8,195 markers, two thirds of them on M2. The records that must cross the die at mid height now pass through
 the evaluator (review case 19), which took the top's global-route probe on
 placed views from 205,303 to 168,443 overflows; the vertical channels at
 mid height still overflow. The RTL is not frozen. Figures below name their
@@ -121,9 +121,11 @@ The design is not signed off. The open work, in the order it will be done:
   clock-gate fix (1842385) stopped in global routing, with 19 gcells over
   by 1 to 3 tracks at the corner where its write-lane and record pins
   gather; those pins move in the next slice build. The evaluator's database of 88c0632 (wider outline,
-  without the crossings) is in its first detailed route; the evaluator must
-  then be built again with the crossings, whose placement passes the
-  floorplan check.
+  without the crossings) routed globally with no overflow, and its detailed
+  route was stopped after three passes (33,207, 8,979, 8,195 markers, most
+  of them M2 end-of-line keep-outs), so it has no GDS or sign-off run. It
+  must be built again with the crossings, whose placement passes the
+  floorplan check, and with more of M2 left for pin access.
 - **Slice sign-off.** On the database of d5d33e5: setup -24.6 ps, one slew
   pin at 323 ps against 320, and the resets run on the final netlist. The
   last has its cause found (clock gates held open by `test_mode`) and is
