@@ -117,7 +117,11 @@ What is open
   two slices and the crossings meet within about 40 um of mid height.
   Moving the slices' write-lane and record pins so that these buses do not
   share the same stretch of channel is the next change, and it needs the
-  slice to be rebuilt.
+  slice to be rebuilt. The result copy on the middle of each side edge
+  feeds both slices of that side, so half of it always runs past the middle;
+  a copy for each slice, facing that slice's write-lane pins, would remove
+  that run at the cost of about 600 more evaluator pins a side (the flops
+  stay shared). Neither was probed.
 * The fetch sequencer still places in the north gap, where it is nearly
   equidistant from all four lanes.
 * The evaluator's timing view gives each crossing one delay, computed
