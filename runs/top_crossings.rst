@@ -91,6 +91,14 @@ way to the merge (95 to 143 each) and the crossings themselves (93 to 97).
 The north gap still holds 585 nets, 388 of them the sequencer's. Repair
 iterations do not help: they move demand onto M2 and M3.
 
+The picture ``pictures/rfu_top_congestion_t21.png`` shows t21b as the
+earlier ones do: above, the top's cells by unit (write crossbar halves red
+and orange, sequencer blue, input stage purple, output stage green), below,
+every overflowed gcell after three repair iterations, red for horizontal
+and blue for vertical. The overflow now lies over the evaluator and over
+the slices' edges beside the vertical channels, where the router has put
+what the channels cannot hold, and no longer in a band across the middle.
+
 The sequencer's new assertion (no read is stored into an entry that is
 still pending) was seen to fire on a copy whose entries are never cleared
 once sent: the ``conflicts`` run stops at 344 ns with "read stored into
