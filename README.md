@@ -86,7 +86,9 @@ minutes without parasitics.
 `build/` is scratch; every result is rebuilt from the committed files. A
 stage reruns when the content of one of its committed inputs changes, not
 its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
-(commit 29ffde1), with the mutant runs beside the slice flow.
+(commit 29ffde1), with the mutant runs beside the slice flow, and 33
+minutes at 6149b74 on a machine that was also running a detailed route at
+eight threads.
 
 ## Layout of the repository
 
