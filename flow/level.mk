@@ -28,7 +28,7 @@ define run_stage
 endef
 
 LEVEL_FILES := flow/$(LEVEL)/config.mk flow/common/synth.mk
-SETUP_FILES := $(LEVEL_FILES) flow/common/setup.tcl
+SETUP_FILES := $(LEVEL_FILES) flow/common/setup.tcl flow/common/route.mk
 SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 ROUTE_FILES := flow/common/route.mk flow/scripts/stage_report.tcl

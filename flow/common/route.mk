@@ -19,6 +19,12 @@ export SETUP_REPAIR_ITERATIONS = 800
 # plain buffers the slice took 2,800 hold buffers, most on scan paths.
 export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*
 
+# Pin access. The slice routes clean with neither; the evaluator, whose area
+# units pack many small cells, left two thirds of its router markers on M2
+# as end-of-line keep-outs beside cell pins.
+export CELL_PAD_SITES ?= 0
+export M2_ADJUSTMENT ?= 0.25
+
 # Stream out
 export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -50,4 +50,8 @@ if {[file extension $design] eq ".odb"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_global_routing_layer_adjustment M2 $::env(M2_ADJUSTMENT)
 }
+
+# Free sites either side of each cell for pin access in detailed placement
+set_placement_padding -global -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)

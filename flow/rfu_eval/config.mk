@@ -18,5 +18,8 @@ export MACRO_HALO = 0
 # Scan
 export SCAN_CHAINS = 4
 
-# Placement
+# Placement. A free site beside each cell and half of M2 kept out of global
+# routing leave the router room at the cell pins.
 export PLACE_DENSITY = 0.65
+export CELL_PAD_SITES = 1
+export M2_ADJUSTMENT = 0.5

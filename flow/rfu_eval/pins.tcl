@@ -41,13 +41,13 @@ proc bus_ports {name width} {
 place_pin -pin_name clk -layer M5 -location [list $center $top] -force_to_die_boundary
 
 # Side edges. Each lane lies in ordered groups over the band that faces its
-# slice's read data in the top, 24 um to 78 um out from the middle channel,
+# slice's read data in the top, 31.5 um to 78 um out from the middle channel,
 # whose half width is taken as 5.85 um. The crossings take the middle 27 um,
 # in the same groups on both edges, so that each one runs straight across.
 # The early union and the result copy for the write lanes of that vertical
 # channel fill the bands either side of them.
 set half_channel 5.85
-set near [expr {$half_channel + 24}]
+set near [expr {$half_channel + 31.5}]
 set far [expr {$half_channel + 78}]
 set through_half 13.5
 set input_bits [llength [get_ports through_input_in*]]

@@ -17,7 +17,7 @@ set middle [expr {$top / 2}]
 place_pin -pin_name clk -layer M4 -location [list $east $middle] -force_to_die_boundary
 
 # Middle-channel end
-constrain_edge_groups right 1 23.5 {
+constrain_edge_groups right 1 31 {
   {rst clear emit_enable idle err_* slice_id* scan_en test_mode scan_in* scan_out*}
   {rec_valid rec_take rec_index* rec_box* rec_link*}
   {commit_*}
@@ -26,7 +26,9 @@ constrain_edge_groups right 1 23.5 {
 }
 
 # Read data, in the band that faces the evaluator's lane of this slice in
-# the top (24 um to 78 um from the middle-channel end)
+# the top (31.5 um to 78 um from the middle-channel end). The write lane and
+# record pins below take 30 um, since 23 um packed them at 25 a micron and
+# global routing overflowed at that corner.
 set lane [list rd_valid]
 for {set bit 0} {$bit < 5} {incr bit} {
   lappend lane "rd_tag\[$bit\]"
@@ -37,7 +39,7 @@ for {set bit 0} {$bit < 192} {incr bit} {
 for {set bit 0} {$bit < 46} {incr bit} {
   lappend lane "rd_data_link\[$bit\]"
 }
-constrain_edge_groups right 24 78 [lane_groups $lane 16]
+constrain_edge_groups right 31.5 78 [lane_groups $lane 16]
 
 # Outer end
 constrain_edge_groups right 78.5 [expr {$top - 1}] {

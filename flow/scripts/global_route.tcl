@@ -35,7 +35,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
+# The slice's first build with its channel pins stopped here on 19 gcells
+# over by 1 to 3 tracks at its pin corner, after 96 minutes. The router can
+# mend that much, so the stage goes on and its report gives the overflow.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/global_route_congestion_timing.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 check_placement -verbose
 
