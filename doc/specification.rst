@@ -286,6 +286,11 @@ crossings through evaluator   channels         flop to flop across the die:
                                                in by 500 ps, out by 700 ps
 ============================  ===============  =============================
 
+The scan ports are timed in shift mode, where the tester reads them. In
+functional mode a scan output only shows the last flop of its chain and
+nothing samples it, so the top's functional constraints keep its budget but
+do not time the paths to it.
+
 SLVT cells are at most 28% of the cells at each level. LVT is unrestricted.
 
 Late changes

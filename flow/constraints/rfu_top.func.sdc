@@ -89,3 +89,11 @@ set_input_delay {*}$ring -max 5500 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring -max 6000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
+
+# In functional mode a scan output only shows the last flop of its chain,
+# and nothing samples it: the tester reads the chains in shift mode alone.
+# The budget above stays for the sign-off port check, and the paths to these
+# ports are not timed here. The north slices' chains reach the south edge
+# 100 um or more away, which cost placement 55 ps on paths that carry no
+# data in this mode.
+set_false_path -to [get_ports scan_out*]
