@@ -47,8 +47,8 @@ RESET := $(CHECKS)/reset
 
 $(RESET)/rfu_top_rtl.v: $(RTL) $(SRAM_MODELS)
 	mkdir -p $(@D)
-	yosys -q -m slang -l $(RESET)/yosys.log -p "read_verilog -lib $(SRAM_MODELS); \
-	  read_slang $(RTL) --top rfu_top --keep-hierarchy; hierarchy -top rfu_top; proc; \
+	yosys -q -l $(RESET)/yosys.log -p "read_verilog -lib $(SRAM_MODELS); \
+	  read_slang --compat=vcs $(RTL) --top rfu_top --keep-hierarchy; hierarchy -top rfu_top; proc; \
 	  chformal -remove; bwmuxmap; bmuxmap; demuxmap; opt_clean; write_verilog -noattr $@"
 
 define reset_run
