@@ -4,7 +4,7 @@
 FLOW_LEVELS := rfu_slice rfu_eval
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/level.mk
 
-FLOW_STAGES := synth floorplan place cts global-route route final gds
+FLOW_STAGES := synth floorplan place cts global-route route eco final gds
 .PHONY: $(foreach stage,$(FLOW_STAGES) check-floorplan,$(addprefix $(stage)-,$(FLOW_LEVELS)))
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%:
@@ -24,6 +24,9 @@ $(addprefix global-route-,$(FLOW_LEVELS)): global-route-%:
 
 $(addprefix route-,$(FLOW_LEVELS)): route-%:
 	$(FLOW_MAKE) LEVEL=$* route
+
+$(addprefix eco-,$(FLOW_LEVELS)): eco-%:
+	$(FLOW_MAKE) LEVEL=$* eco
 
 $(addprefix final-,$(FLOW_LEVELS)): final-%:
 	$(FLOW_MAKE) LEVEL=$* final

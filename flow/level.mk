@@ -33,7 +33,7 @@ SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 ROUTE_FILES := flow/common/route.mk flow/scripts/stage_report.tcl
 
-.PHONY: synth floorplan place global-place cts global-route route final gds ci check selftest
+.PHONY: synth floorplan place global-place cts global-route route eco final gds ci check selftest
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/pdn.odb
 global-place: $(BUILD_DIR)/global_place.odb
@@ -41,6 +41,7 @@ place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 global-route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -94,9 +95,15 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(call input_sum,route,$(S
   $(ROUTE_FILES) flow/common/fill.mk flow/scripts/route.tcl)
 	$(call run_stage,route)
 
+# Setup and hold repair on extracted parasitics, and a detailed route of
+# the nets it touched
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(call input_sum,eco,$(SETUP_FILES) $(ROUTE_FILES) \
+  $(SDC_FILES) flow/scripts/eco.tcl)
+	$(call run_stage,eco)
+
 # Final database, netlist, DEF, SPEF and reports
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
-  $(BUILD_DIR)/route.odb $(call input_sum,final,$(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
+  $(BUILD_DIR)/eco.odb $(call input_sum,final,$(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
   flow/scripts/final.tcl)
 	$(call run_stage,final)
 

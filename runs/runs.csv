@@ -109,3 +109,16 @@ r3-slice-place,1842385,rfu_slice,placement,1.8,,-11.3,,,,,45.3,"pins of f26f87d,
 r3-slice-cts,1842385,rfu_slice,clock tree,-12.7,-0.05,10.0,,,40355,5402.3,48.2,"hold at FF"
 r3-slice-grt,1842385,rfu_slice,global route,-13.9,,,,,,,,"stopped in the last incremental route after timing repair (GRT-0232) after 96 min; 19 gcells over by 1 to 3 at the south-east pin corner"
 r3-eval-route,1842385,rfu_eval,detailed route,,,,,8195,,,,"stopped after three router passes (33,207 -> 8,979 -> 8,195), 47 to 52 min each at 8 threads, 25 GB; two thirds on M2, mostly eolKeepOut"
+r4-slice-place,7e33b0c,rfu_slice,placement,1.2,0.0,-11.5,,,37768,5066.0,45.2,"write-lane and record pins over 30 um of the edge (was 22.5)"
+r4-slice-cts,7e33b0c,rfu_slice,clock tree,-11.5,-0.05,10.0,,,40082,5375.9,48.0,"hold at FF; SLVT 14.0%"
+r4-slice-grt,7e33b0c,rfu_slice,global route,-20.9,-0.10,10.0,0,,40209,5390.5,48.1,"31% of routing resources; 7 min at 6 threads"
+r4-slice-route,7e33b0c,rfu_slice,detailed route,-9.5,-0.13,-7.0,,0,40209,,48.1,"14,212 -> 2,875 -> ... -> 0 markers in 47 min at 6 threads, 15.4 GB; extracted figures, hold at FF"
+r4-slice-eco,7e33b0c,rfu_slice,routed repair,-29.0,-0.38,8.8,,0,40329,5402.9,48.2,"137 new or resized cells, every wire routed again (14,212 -> ... -> 0 markers, 49 min); hold met, setup 19.5 ps worse"
+r4-eval-place,7e33b0c,rfu_eval,placement,-36.4,-9.36,0.5,,,65640,8538.9,49.8,"one free site beside each cell; crossings in"
+r4-eval-cts,7e33b0c,rfu_eval,clock tree,-39.5,-8.42,10.0,,,70694,9170.6,53.5,"hold at FF; 9 min at 8 threads"
+r4-eval-grt,7e33b0c,rfu_eval,global route,-103.9,-10.56,10.0,0,,71170,9227.3,53.8,"M2 adjustment 0.5; 55.5% of routing resources; repair reached -38.1 ps before 347 hold buffers"
+r4-eval-route,7e33b0c,rfu_eval,detailed route,,,,,8714,,,,"33,044 -> 8,714 markers in the first two passes, about 60 min each at 4 threads"
+t22a-top-place,7e33b0c,rfu_top,placement,-55.4,-0.52,1.1,,,29130,5181.7,27.5,"on placed views of this pass; worst the north slices' scan_out in func mode"
+t22b-top-place,324ca5d,rfu_top,placement,-17.7,-0.07,0.8,,,29114,,27.5,"scan outputs untimed in func mode; worst rd_room of slice 2 into a sequencer clock gate"
+t22b-top-grt,324ca5d,rfu_top,global route,,,,177161,,29114,,27.5,"probe, 0 repair iterations"
+t23-top-grt,probe,rfu_top,global route,,,,80344,,14416,,,"side branch wt-arch: write crossbar and output stage inside the evaluator (core 124.848 um); 68,227 at 3 iterations; not merged"
