@@ -98,7 +98,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(call input_sum,route,$(S
 # Setup and hold repair on extracted parasitics, and a detailed route of
 # the nets it touched
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(call input_sum,eco,$(SETUP_FILES) $(ROUTE_FILES) \
-  $(SDC_FILES) flow/scripts/eco.tcl)
+  $(SDC_FILES) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
+	$(call run_stage,eco_extract)
 	$(call run_stage,eco)
 
 # Final database, netlist, DEF, SPEF and reports

@@ -8,15 +8,9 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# Parasitics of the routed wires, one RC set read at both corners
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-define_process_corner -ext_model_index 0 X
-extract_routed $build/logs/eco_before.spef
+# Parasitics of the routed wires, extracted in a session of their own
+read_spef -corner slow $build/route.spef
+read_spef -corner fast $build/route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -34,7 +28,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
-  -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+  -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
@@ -62,28 +56,27 @@ foreach inst $locked {
 check_placement -verbose
 puts "ECO: [llength $changed] new or resized cells"
 
-# A detailed route over the old wires, with only the changed nets taken up,
-# left 1.4 million markers on the slice. So every signal wire is taken up,
-# and the router starts again from the guides, new ones for changed nets.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/eco_congestion.rpt
-set taken 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken
+# The router takes up every net whose pins changed or moved, and keeps the
+# other wires as they are
+set touched 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
   }
 }
-puts "ECO: wires of $taken nets taken up"
+puts "ECO: wires of $touched nets taken up"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/eco_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-extract_routed $build/logs/eco_after.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
+# Written before any extraction, which would drop the router's patches. The
+# final stage extracts and reports.
 write_db $build/eco.odb
