@@ -42,3 +42,11 @@ input_pct = [0, 55]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The clock gates take scan_en as their test enable, so nothing inside the
+# partition reads test_mode. The port stays, so that every partition keeps
+# the top's test interface and its pin order.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "clock gates use scan_en; test_mode is kept on the port list for the top's test interface"

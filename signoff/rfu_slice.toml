@@ -20,6 +20,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan outputs low"
 
+# The clock gates take scan_en as their test enable, so nothing inside the
+# partition reads test_mode. The port stays, so that every partition keeps
+# the top's test interface and its pin order.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "clock gates use scan_en; test_mode is kept on the port list for the top's test interface"
+
 [[macro]]
 name = "fakeram_256x128"
 
