@@ -30,12 +30,13 @@ Changes
   paths were the north slices' chains to ``scan_out`` on the south edge,
   which nothing samples in functional mode. The functional constraints keep
   the port budget and no longer time these paths.
-* **Repair on the routed database.** A new stage, ``eco``, extracts the
-  routed wires, repairs slew, setup and hold, places the new and resized
-  cells with every other cell locked, and routes again. Its first version
-  took up only the changed nets' wires and left 1.4 million markers in the
-  router's first pass over the old ones, so it now takes up every signal
-  wire and routes again from the guides.
+* **Repair on the routed database.** A new stage, ``eco``, reads the
+  routed database with parasitics extracted in a session of its own,
+  repairs slew, setup and hold, places the new and resized cells with every
+  other cell locked, takes up the wires of the nets they touch and routes
+  again. Extraction drops the router's patches from the wires in memory, so
+  no database is written after it. The two versions that got this wrong are
+  described below.
 
 Slice
 -----
@@ -114,29 +115,43 @@ Routed-database repair on the slice
 -----------------------------------
 
 The slice's routed database read -9.5 ps of setup (TNS -126.9 ps) and
--7.0 ps of hold at the fast corner on extracted parasitics. The ``eco``
-stage then made 137 new or resized cells (hold buffers for 120 endpoints,
-and one setup endpoint of 19 within the 5% TNS limit that the stage shares
-with global routing). Its router went 14,212, 2,875, 2,082, 250, 123, 56
-and 0 markers in 49 minutes at six threads, with 16.7 GB at the peak. The
-final database reads:
+-7.0 ps of hold at the fast corner on extracted parasitics. Three versions
+of the ``eco`` stage ran on it.
+
+1. Extraction in the stage's own session, then only the changed nets' wires
+   taken up: the router's first pass found 1.4 million markers, and the run
+   stopped on a broken net (``checkConnectivity break, net wr_link[14]``).
+2. The same, with every signal wire taken up and routed again from the
+   guides: 14,212, 2,875, 2,082, 250, 123, 56 and 0 markers in 49 minutes,
+   hold +8.8 ps and setup -29.0 ps. Sign-off's own checks of that layout
+   then found thousands of markers that the router had not reported
+   (corner spacing on M2 to M5, 12,158 of V1 enclosure by M2) and five M2
+   shapes of the database missing from the GDS. The same checks on the
+   routed database without the stage passed routing and DRC. Our reading
+   is that extraction drops the router's patches from the wires in memory:
+   in the first version it came before the router, which then met the old
+   wires without their patches, and in the second the database was written
+   after the closing extraction, so the new patches were not in the
+   layout.
+3. Extraction in a session of its own (``eco_extract``), the repair reading
+   its SPEF, only the changed nets' wires taken up, and the database
+   written before any extraction. Setup repair now has no TNS limit on this
+   stage.
 
 ==========================  ==============  ==============
-figure (extracted)          routed          after eco
+figure (extracted)          routed          after eco (3)
 ==========================  ==============  ==============
-setup WNS, slow (ps)        -9.5            -29.0
-setup TNS, slow (ps)        -126.9          -376.1
-hold WNS, fast (ps)         -7.0            +8.8
-hold WNS, slow (ps)                         +25.1
-markers                     0               0
+setup WNS, slow (ps)        -9.5            -3.1
+setup TNS, slow (ps)        -126.9          -9.8
+hold WNS, fast (ps)         -7.0            +9.5
+hold WNS, slow (ps)         +25.0           +25.8
+new or resized cells                        137
+nets routed again                           171
+router markers              0               594, 345, 346, 1, 0
+run time                                    29 min at six threads, 17.4 GB
 utilization                 48.1%           48.2%
 SLVT share                                  16.1%
 ==========================  ==============  ==============
-
-Hold is met, but setup lost 19.5 ps, because every wire was routed again
-and the new wiring of the area unit's paths came out longer. The next
-version of the stage needs an incremental detailed route that keeps the
-untouched wires, and setup repair without the 5% limit.
 
 Top global-route probe
 ----------------------

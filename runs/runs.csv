@@ -113,7 +113,8 @@ r4-slice-place,7e33b0c,rfu_slice,placement,1.2,0.0,-11.5,,,37768,5066.0,45.2,"wr
 r4-slice-cts,7e33b0c,rfu_slice,clock tree,-11.5,-0.05,10.0,,,40082,5375.9,48.0,"hold at FF; SLVT 14.0%"
 r4-slice-grt,7e33b0c,rfu_slice,global route,-20.9,-0.10,10.0,0,,40209,5390.5,48.1,"31% of routing resources; 7 min at 6 threads"
 r4-slice-route,7e33b0c,rfu_slice,detailed route,-9.5,-0.13,-7.0,,0,40209,,48.1,"14,212 -> 2,875 -> ... -> 0 markers in 47 min at 6 threads, 15.4 GB; extracted figures, hold at FF"
-r4-slice-eco,7e33b0c,rfu_slice,routed repair,-29.0,-0.38,8.8,,0,40329,5402.9,48.2,"137 new or resized cells, every wire routed again (14,212 -> ... -> 0 markers, 49 min); hold met, setup 19.5 ps worse"
+r4-slice-eco2,7e33b0c,rfu_slice,routed repair,-29.0,-0.38,8.8,,0,40329,5402.9,48.2,"second version: every wire routed again (14,212 -> ... -> 0 markers, 49 min); database written after extraction, sign-off found thousands of DRC markers; replaced"
+r4-slice-eco3,e76ff26,rfu_slice,routed repair,-3.1,-0.01,9.5,,0,,,48.2,"third version: extraction in its own session, 137 new or resized cells, 171 nets routed again (594 -> 345 -> 346 -> 1 -> 0 markers, 29 min at 6 threads)"
 r4-eval-place,7e33b0c,rfu_eval,placement,-36.4,-9.36,0.5,,,65640,8538.9,49.8,"one free site beside each cell; crossings in"
 r4-eval-cts,7e33b0c,rfu_eval,clock tree,-39.5,-8.42,10.0,,,70694,9170.6,53.5,"hold at FF; 9 min at 8 threads"
 r4-eval-grt,7e33b0c,rfu_eval,global route,-103.9,-10.56,10.0,0,,71170,9227.3,53.8,"M2 adjustment 0.5; 55.5% of routing resources; repair reached -38.1 ps before 347 hold buffers"

@@ -7,21 +7,18 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: third routing pass, not signed off.** The RTL is complete at
-full size and passes its testbench, including the sustained workload. The
-slice's last routed database (d5d33e5, SIGNOFF FAIL with 24 checks passing)
-predates the pins laid out for the top's channels. Its rebuild with those
-pins stopped in the last incremental route of global routing, at the
-corner where the new pins gather (`runs/third_pass.rst`). Its resets-run failure on
-the final netlist was traced to the clock gates' test enable and the flow
-fixed (1842385). The evaluator, with an outline 8% wider, went through
-global routing with no overflow at 52.7%. Its detailed route was stopped
-after three passes at 8,195 markers, two thirds of them on M2. The records that must cross the die at mid height now pass through
-the evaluator (review case 19), which took the top's global-route probe on
-placed views from 205,303 to 168,443 overflows; the vertical channels at
-mid height still overflow. The RTL is not frozen. Figures below name their
-commit; the passes are recorded in `runs/second_pass.rst` and
-`runs/top_crossings.rst`.
+**Status: fourth pass, not signed off.** The RTL is complete at full size
+and passes its testbench, including the sustained workload. Every level
+was built again at 7e33b0c, and every level now places within 5% of the
+period: slice +1.2 ps, evaluator -36.4 ps, top -17.7 ps on the partitions'
+placed views. The slice routes with its channel pins (0 markers), and a new
+stage repairs the routed database on extracted parasitics before the final
+one (`runs/fourth_pass.rst`). The evaluator's detailed route again stalls
+near 8,000 markers, most of them M2 end-of-line keep-outs, so it still has
+no GDS. The top's vertical channels still overflow on its global-route
+probe (177,161 at 0 iterations); a probe that moves the write crossbar and
+the output stage into the evaluator halves that, and is not merged. The RTL
+is not frozen. Figures below name their commit.
 
 ![rfu_top placed: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_place.png)
 
@@ -35,23 +32,23 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -24.6 ps in its sign-off run (database of d5d33e5), -13.9 ps after setup repair at global route in its rebuild (1842385), which then stopped; evaluator -46.2 ps at global route (floorplan to tree at 88c0632); top -54.3 ps at placement on placed views (1368696): **not met** | `runs/second_pass.rst`, `runs/top_crossings.rst`, stage reports |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.8 ps (1842385), evaluator -28.0 ps (88c0632), -24.7 ps with the crossings (1368696); top -54.3 ps on placed partition views (1368696): **top not met** | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +4.9 ps in its sign-off run, +10.0 ps after the tree in its rebuild; evaluator +9.7 ps at global route | stage reports |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -3.1 ps in its sign-off run (9 of 9,637 endpoints; database of 7e33b0c after the routed repair of e76ff26); evaluator -103.9 ps at global route (7e33b0c); top -17.7 ps at placement on placed views (324ca5d): **not met** | `runs/fourth_pass.rst`, `runs/signoff.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.2 ps, evaluator -36.4 ps (7e33b0c); top -17.7 ps on placed partition views (324ca5d) | `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +9.5 ps in its sign-off run (e76ff26); evaluator +10.0 ps at global route (7e33b0c) | sign-off run, stage reports |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,454** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 1368696 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 1368696 |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 1368696 |
 | mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
-| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 55,318 synthesized with the crossings (1368696), 54,877 without: over the limit, under 1.5 times | synthesis |
-| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,144 placed with the partitions as blocks (1368696): over the limit, under 1.5 times | top placement |
-| utilization | slices 46%, evaluator 52% | slice 48.6% routed (d5d33e5), 48.2% after the tree in its rebuild; evaluator 48.7% placed and 52.7% at global route in its wider outline (88c0632) | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 17.7% routed, 14.5% after the tree in its rebuild; evaluator 24.9% at global route | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6, evaluator globally with no overflow; top globally routed on M2 to M7 with overflow | flow settings, route reports |
+| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 55,318 synthesized, 71,170 after global route (7e33b0c): over the limit, under 1.5 times at synthesis | synthesis |
+| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,114 placed with the partitions as blocks (324ca5d): over the limit, under 1.5 times | top placement |
+| utilization | slices 46%, evaluator 52% | slice 45.2% placed, 48.2% routed (7e33b0c); evaluator 49.8% placed, 53.8% at global route (7e33b0c) | floorplan check, stage reports |
+| SLVT share | at most 28% of cells | slice 16.1% routed; evaluator 25.8% at global route (7e33b0c) | stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6; evaluator globally with no overflow, its detailed route not finished; top globally routed on M2 to M7 with overflow | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 97.2 x 182.5 um; die 456.6 x 208.2 um (2.19:1), channels 11.2 to 11.9 um, as drawn for the probe t21b | floorplan reports |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice passes its sign-off IR check with ideal supplies at its M6 pins; evaluator and top not measured | slice sign-off run |
-| DRC, LVS, antennas | no error beyond a stock block's | slice: DRC 0 outside the 14 rules that stock blocks break (on 36 of 153 windows), LVS passes, the kit has no antenna rules; evaluator and top not run | slice sign-off run |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice passes its sign-off IR check with ideal supplies at its M6 pins (e76ff26); evaluator and top not measured | slice sign-off run |
+| DRC, LVS, antennas | no error beyond a stock block's | slice: DRC and routing checks pass (on 36 of 153 windows), LVS passes, the kit has no antenna rules (e76ff26); evaluator and top not run | slice sign-off run |
 | late changes | two ECOs, 300 cells each | not started | |
 
 ## Using it
@@ -66,7 +63,7 @@ installed.
 | `make ci` | the test command: model tests, unit tests, the top-level bench through `signoff`, the slice flow to global placement with its checks, the floorplan check's self-test, and `signoff run --early` on every level |
 | `make test` | model tests, unit tests and the bench only |
 | `make place-rfu_slice`, `make place-rfu_eval` | a partition from synthesis to placement, in `build/LEVEL/` |
-| `make gds-rfu_slice`, `make gds-rfu_eval` | a partition on through clock tree, global and detailed routing, final database and GDS |
+| `make gds-rfu_slice`, `make gds-rfu_eval` | a partition on through clock tree, global and detailed routing, repair on the routed database, final database and GDS |
 | `make views` | the partitions' GDS, LEF abstracts and Liberty models at each corner |
 | `make place-rfu_top` | the top level with the partitions' abstracts |
 | `make signoff` | every level from the committed files to GDS, `signoff run` on each, then `make checks` |
@@ -107,36 +104,33 @@ eight threads.
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Top-level channels.** With the crossings through the evaluator
-  (1368696) the probe on placed views meets 168,443 overflows at 0 repair
-  iterations and 173,202 at three, and about 180 nets still cross over the
-  evaluator. The middle of each vertical channel meets 650 to 775 nets
-  against about 430 tracks, where the write lanes, the records of the two
-  slices of that side and the crossings share about 40 um of channel, and
-  the fetch sequencer's own logic fills the north gap (388 of 585 nets).
-  The next change moves the slices' write-lane and record pins so that
-  these buses use different stretches of the channel, which needs the slice
-  rebuilt. Until the top routes it has no routed database, GDS, IR drop or
-  sign-off run, and flat timing has nothing final to read
-  (`runs/top_crossings.rst`).
-- **Partition rebuild.** The slice's rebuild with the channel pins and the
-  clock-gate fix (1842385) stopped in global routing, with 19 gcells over
-  by 1 to 3 tracks at the corner where its write-lane and record pins
-  gather; those pins move in the next slice build. The evaluator's database of 88c0632 (wider outline,
-  without the crossings) routed globally with no overflow, and its detailed
-  route was stopped after three passes (33,207, 8,979, 8,195 markers, most
-  of them M2 end-of-line keep-outs), so it has no GDS or sign-off run. It
-  must be built again with the crossings, whose placement passes the
-  floorplan check, and with more of M2 left for pin access.
-- **Slice sign-off.** On the database of d5d33e5: setup -24.6 ps, one slew
-  pin at 323 ps against 320, and the resets run on the final netlist. The
-  last has its cause found (clock gates held open by `test_mode`) and is
-  fixed in the flow; the first two have changes in the flow whose effect on
-  a routed database is not yet measured. All are in `tb/pending`.
+- **Top-level channels.** The probe on placed views of this pass meets
+  177,161 overflows at 0 repair iterations. The write crossbar halves and
+  the output stage sit in the vertical channels, so buses of 200 to 600
+  bits run along the channel past mid height, where each channel has about
+  430 tracks. A probe on the side branch `wt-arch` moved both into the
+  evaluator (same flops and latency, bench passing): 80,344 overflows, the
+  east channel nearly clear, but the fetch sequencer then fills the west
+  channel, the evaluator grows to 67,216 cells and a core 31% wider (die
+  2.34:1), and four new evaluator ports miss the one-gate-level rule by up
+  to 75.7 ps. Until the top routes it has no routed database, GDS, IR drop
+  or sign-off run, and flat timing has nothing final to read
+  (`runs/fourth_pass.rst`).
+- **Evaluator.** Its detailed route stalls near 8,000 markers after the
+  first pass (33,044, 8,714, 8,101), about half of them M2 end-of-line
+  keep-outs, with a free site beside each cell and half of M2 held back in
+  global routing as well, and its third pass was ended by the machine
+  running out of memory. Its global route uses 55% of the routing
+  resources against the slice's 31%, and it holds 71,170 cells against
+  38,000. It has no GDS or sign-off run.
+- **Slice.** Its sign-off run on the database of 7e33b0c after the routed
+  repair (e76ff26) fails only setup, by 3.1 ps on 9 endpoints (an
+  estimate, since the SRAM views are typical only). DRC, LVS, routing, IR,
+  the gate-level runs and the mutants pass.
 - **Mutants.** The top's draw catches 25 of 30 against 26; its survivors
   are listed in `tb/pending` with the reason each one stays.
 - **Sizes.** The evaluator synthesizes to 55,318 cells against 38,000 and
-  the top places 29,144 against 22,000, both within the 1.5 times that the
+  the top places 29,114 against 22,000, both within the 1.5 times that the
   size check allows.
 - **Checks on placed netlists.** On the placed netlists (partitions of
   d5d33e5, top of dc6b1a1), `make reset-sim-netlist STAGE=place` passes with
