@@ -153,6 +153,16 @@ utilization                 48.1%           48.2%
 SLVT share                                  16.1%
 ==========================  ==============  ==============
 
+A fourth run aimed setup repair 10 ps past zero. It changed 171 cells and
+routed 267 nets again (1,035, 377, 371, 1, 0 markers, 29 minutes), and the
+final database read -20.4 ps of setup (TNS -77.2 ps) with hold at FF
++9.5 ps. More cells changed and more nets were routed again than in the
+third run, and their new wires read slower than the repair had assumed
+(its log was overwritten by the rerun of the third version, so the
+repair's own closing slack is not recorded). The stage keeps a margin of 0.
+The last few picoseconds need a repair that estimates the new nets from
+their global routes, or a second round on the third run's database.
+
 Top global-route probe
 ----------------------
 

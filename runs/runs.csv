@@ -123,3 +123,4 @@ t22a-top-place,7e33b0c,rfu_top,placement,-55.4,-0.52,1.1,,,29130,5181.7,27.5,"on
 t22b-top-place,324ca5d,rfu_top,placement,-17.7,-0.07,0.8,,,29114,,27.5,"scan outputs untimed in func mode; worst rd_room of slice 2 into a sequencer clock gate"
 t22b-top-grt,324ca5d,rfu_top,global route,,,,177161,,29114,,27.5,"probe, 0 repair iterations"
 t23-top-grt,probe,rfu_top,global route,,,,80344,,14416,,,"side branch wt-arch: write crossbar and output stage inside the evaluator (core 124.848 um); 68,227 at 3 iterations; not merged"
+r4-slice-eco4,e76ff26 with margin 10,rfu_slice,routed repair,-20.4,-0.08,9.5,,0,40332,,48.2,"setup repair aimed 10 ps past zero: 171 cells changed, 267 nets routed again; worse than the third version, not kept"
