@@ -83,9 +83,9 @@ minutes without parasitics.
 `build/` is scratch; every result is rebuilt from the committed files. A
 stage reruns when the content of one of its committed inputs changes, not
 its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
-(commit 29ffde1), with the mutant runs beside the slice flow, and 33
-minutes at 6149b74 on a machine that was also running a detailed route at
-eight threads.
+(commit 29ffde1), with the mutant runs beside the slice flow, and 13.5
+minutes at 1419d03 on a machine that was also running the slice's routed
+repair at six threads.
 
 ## Layout of the repository
 
