@@ -4,7 +4,7 @@
 FLOW_LEVELS := rfu_slice rfu_eval
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/level.mk
 
-FLOW_STAGES := synth floorplan place cts global-route route eco final gds
+FLOW_STAGES := synth floorplan place cts global-route route eco vt-swap final gds
 .PHONY: $(foreach stage,$(FLOW_STAGES) check-floorplan,$(addprefix $(stage)-,$(FLOW_LEVELS)))
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%:
@@ -27,6 +27,9 @@ $(addprefix route-,$(FLOW_LEVELS)): route-%:
 
 $(addprefix eco-,$(FLOW_LEVELS)): eco-%:
 	$(FLOW_MAKE) LEVEL=$* eco
+
+$(addprefix vt-swap-,$(FLOW_LEVELS)): vt-swap-%:
+	$(FLOW_MAKE) LEVEL=$* vt-swap
 
 $(addprefix final-,$(FLOW_LEVELS)): final-%:
 	$(FLOW_MAKE) LEVEL=$* final

@@ -33,7 +33,7 @@ SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 ROUTE_FILES := flow/common/route.mk flow/scripts/stage_report.tcl
 
-.PHONY: synth floorplan place global-place cts global-route route eco final gds ci check selftest
+.PHONY: synth floorplan place global-place cts global-route route eco vt-swap final gds ci check selftest
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/pdn.odb
 global-place: $(BUILD_DIR)/global_place.odb
@@ -42,6 +42,7 @@ cts: $(BUILD_DIR)/cts.odb
 global-route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+vt-swap: $(BUILD_DIR)/vt_swap.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -102,9 +103,15 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(call input_sum,eco,$(SETUP_FILES)
 	$(call run_stage,eco_extract)
 	$(call run_stage,eco)
 
+# Setup repair by threshold-voltage swaps, which leave the wires as they are
+$(BUILD_DIR)/vt_swap.odb: $(BUILD_DIR)/eco.odb $(call input_sum,vt_swap,$(SETUP_FILES) $(ROUTE_FILES) \
+  $(SDC_FILES) flow/scripts/vt_choose.tcl flow/scripts/vt_swap.tcl)
+	$(call run_stage,vt_choose)
+	$(call run_stage,vt_swap)
+
 # Final database, netlist, DEF, SPEF and reports
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
-  $(BUILD_DIR)/eco.odb $(call input_sum,final,$(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
+  $(BUILD_DIR)/vt_swap.odb $(call input_sum,final,$(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
   flow/scripts/final.tcl)
 	$(call run_stage,final)
 

@@ -124,3 +124,4 @@ t22b-top-place,324ca5d,rfu_top,placement,-17.7,-0.07,0.8,,,29114,,27.5,"scan out
 t22b-top-grt,324ca5d,rfu_top,global route,,,,177161,,29114,,27.5,"probe, 0 repair iterations"
 t23-top-grt,probe,rfu_top,global route,,,,80344,,14416,,,"side branch wt-arch: write crossbar and output stage inside the evaluator (core 124.848 um); 68,227 at 3 iterations; not merged"
 r4-slice-eco4,e76ff26 with margin 10,rfu_slice,routed repair,-20.4,-0.08,9.5,,0,40332,,48.2,"setup repair aimed 10 ps past zero: 171 cells changed, 267 nets routed again; worse than the third version, not kept"
+r5-slice-vt,e76ff26 with the swap stage,rfu_slice,threshold swaps,2.4,0.0,9.5,,0,40329,5402.9,48.2,"23 cells RVT to SLVT on the routed repair's database, no wire changed; sign-off +2.5 ps setup, +9.5 ps hold at FF: SIGNOFF PASS"

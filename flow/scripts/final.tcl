@@ -1,6 +1,6 @@
 # Final database, netlist, DEF and parasitics, and the sign-off-like reports
 
-set design $::env(BUILD_DIR)/eco.odb
+set design $::env(BUILD_DIR)/vt_swap.odb
 source flow/common/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -30,6 +30,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
+
+# Port delays measured again on the extracted wires, as sign-off does
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set stage final
 source flow/scripts/stage_report.tcl
