@@ -15,7 +15,8 @@ ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 
 # DFFHQx4 is the only flop with Q and has no scan twin, so flops map to DFFHQN.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+  $(addsuffix _ASAP7*,$(PIN_ACCESS_DONT_USE))
 
 # One OpenROAD stage: script, log, run time and peak memory
 define run_stage

@@ -125,3 +125,7 @@ t22b-top-grt,324ca5d,rfu_top,global route,,,,177161,,29114,,27.5,"probe, 0 repai
 t23-top-grt,probe,rfu_top,global route,,,,80344,,14416,,,"side branch wt-arch: write crossbar and output stage inside the evaluator (core 124.848 um); 68,227 at 3 iterations; not merged"
 r4-slice-eco4,e76ff26 with margin 10,rfu_slice,routed repair,-20.4,-0.08,9.5,,0,40332,,48.2,"setup repair aimed 10 ps past zero: 171 cells changed, 267 nets routed again; worse than the third version, not kept"
 r5-slice-vt,e76ff26 with the swap stage,rfu_slice,threshold swaps,2.4,0.0,9.5,,0,40329,5402.9,48.2,"23 cells RVT to SLVT on the routed repair's database, no wire changed; sign-off +2.5 ps setup, +9.5 ps hold at FF: SIGNOFF PASS"
+r5-eval-synth,4bc74d8 with the pin-access cells barred,rfu_eval,synthesis,,,,,,60644,7412.3,,"AO221, AO222, OA33, AO33 and OA222 barred; 53,354 cells without buffers and ties (55,318 with them at 7e33b0c)"
+r5-eval-place,4bc74d8 with the pin-access cells barred,rfu_eval,placement,-40.2,-8.12,0.7,,,69216,8756.1,51.1,"no cell padding, M2 adjustment 0.25"
+r5-eval-cts,4bc74d8 with the pin-access cells barred,rfu_eval,clock tree,-49.8,-15.11,10.0,,,74268,9386.7,54.8,"hold at FF; 9 min at 8 threads"
+r5-eval-grt,4bc74d8 with the pin-access cells barred,rfu_eval,global route,-353.7,-33.82,10.0,0,,74601,9427.4,55.0,"49.8% of routing resources (55.5% at r4), M3 64.1%; 13 min at 8 threads; repair read -89.8 ps before the last incremental route, whose detours took a west-and-east result copy net (115 um between its pins) to -353.7 ps"

@@ -25,6 +25,10 @@ export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*
 export CELL_PAD_SITES ?= 0
 export M2_ADJUSTMENT ?= 0.25
 
+# Cells whose M1 pins the router cannot reach cleanly where they are packed,
+# barred from synthesis and repair in the levels that name them
+export PIN_ACCESS_DONT_USE ?=
+
 # Stream out
 export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fakeram.*

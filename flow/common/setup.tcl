@@ -41,6 +41,9 @@ if {[file extension $design] eq ".v"} {
 
 # Cells kept out of repair: thin cells for pin access, flops without scan
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_* */DFFHQN* */DFFL* */SDFL*}]
+foreach cell $::env(PIN_ACCESS_DONT_USE) {
+  set_dont_use [get_lib_cells */${cell}_ASAP7*]
+}
 
 # Parasitics estimates
 source $platform/setRC.tcl

@@ -18,8 +18,13 @@ export MACRO_HALO = 0
 # Scan
 export SCAN_CHAINS = 4
 
-# Placement. A free site beside each cell and half of M2 kept out of global
-# routing leave the router room at the cell pins.
+# Placement
 export PLACE_DENSITY = 0.65
-export CELL_PAD_SITES = 1
-export M2_ADJUSTMENT = 0.5
+
+# Pin access. After the first two passes of detailed routing at 7e33b0c,
+# 69% of the markers on M1 and M2 lay over AO221x1 cells, which are 5% of
+# the cells, and AO222x2, OA33x2, AO33x2 and OA222x2 drew 3 to 7 times
+# their share. Their five and six input pins sit on every M1 track of the
+# cell. Padding each cell by a site and keeping half of M2 out of global
+# routing left the markers as they were.
+export PIN_ACCESS_DONT_USE = AO221x1 AO221x2 AO222x2 OA33x2 AO33x2 OA222x2
