@@ -129,3 +129,6 @@ r5-eval-synth,4bc74d8 with the pin-access cells barred,rfu_eval,synthesis,,,,,,6
 r5-eval-place,4bc74d8 with the pin-access cells barred,rfu_eval,placement,-40.2,-8.12,0.7,,,69216,8756.1,51.1,"no cell padding, M2 adjustment 0.25"
 r5-eval-cts,4bc74d8 with the pin-access cells barred,rfu_eval,clock tree,-49.8,-15.11,10.0,,,74268,9386.7,54.8,"hold at FF; 9 min at 8 threads"
 r5-eval-grt,4bc74d8 with the pin-access cells barred,rfu_eval,global route,-353.7,-33.82,10.0,0,,74601,9427.4,55.0,"49.8% of routing resources (55.5% at r4), M3 64.1%; 13 min at 8 threads; repair read -89.8 ps before the last incremental route, whose detours took a west-and-east result copy net (115 um between its pins) to -353.7 ps"
+r5-eval-route,806ae30,rfu_eval,detailed route,-258.9,-52.50,1.1,,0,74601,9427.4,55.0,"31,407 -> 6,927 -> 5,740 -> 538 -> ... -> 0 markers in 62 min at 12 threads, 28.5 GB; extracted figures, hold the lower of both corners"
+r5-eval-eco,806ae30,rfu_eval,routed repair,-476.0,-153.38,8.3,,0,,,,"1,726 new or resized cells, 3,983 nets routed again (20,172 -> 1,556 -> 977 -> 28 -> 3 -> 0 markers, 48 min at 12 threads, 31.7 GB); the new wires' detours cost 217 ps"
+r5-eval-vt,806ae30,rfu_eval,threshold swaps,-411.5,-79.71,7.3,,0,74775,9457.6,55.2,"1,932 cells to a faster flavor; SLVT 25.4%; worst a result flop to its east and west port copies through a 82 fF net"
