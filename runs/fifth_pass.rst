@@ -186,3 +186,27 @@ evaluator's configuration with their reasons, as do the two SRAMs for the
 bench. A run of ``structure`` and ``bench`` alone then passed both (the
 bench's 14 items, with the same 2,454-cycle worst treelet). Gate-level
 runs, power, IR drop, coverage and mutants have not run on the evaluator.
+
+Evaluator: routed repair without setup repair
+---------------------------------------------
+
+Since the rerouted nets had cost more than the setup repair gained, the
+evaluator's routed repair now mends slew and hold only
+(``ECO_SETUP_REPAIR`` = 0) and leaves setup to the threshold swaps. Run
+again from the same routed database:
+
+==============================  ==================  ==================
+figure (extracted, slow)        with setup repair   slew and hold only
+==============================  ==================  ==================
+cells changed, nets rerouted    1,726, 3,983        142, 143
+after the repair: WNS, TNS      -476.0, -153.4 ns   -506.1, -65.4 ns
+after the swaps: WNS, TNS       -411.5, -79.7 ns    -441.3, -18.8 ns
+endpoints that miss             780                 590
+hold (fast)                     +7.3 ps             +6.9 ps
+SLVT share                      25.4%               23.4%
+==============================  ==================  ==================
+
+TNS falls to a quarter, and the worst path is 30 ps worse: it is again a
+result flop driving its two port copies, whose 71 slew buffers the repair
+placed along the detoured nets. That path needs the RTL change above, not
+a flow setting.

@@ -132,3 +132,5 @@ r5-eval-grt,4bc74d8 with the pin-access cells barred,rfu_eval,global route,-353.
 r5-eval-route,806ae30,rfu_eval,detailed route,-258.9,-52.50,1.1,,0,74601,9427.4,55.0,"31,407 -> 6,927 -> 5,740 -> 538 -> ... -> 0 markers in 62 min at 12 threads, 28.5 GB; extracted figures, hold the lower of both corners"
 r5-eval-eco,806ae30,rfu_eval,routed repair,-476.0,-153.38,8.3,,0,,,,"1,726 new or resized cells, 3,983 nets routed again (20,172 -> 1,556 -> 977 -> 28 -> 3 -> 0 markers, 48 min at 12 threads, 31.7 GB); the new wires' detours cost 217 ps"
 r5-eval-vt,806ae30,rfu_eval,threshold swaps,-411.5,-79.71,7.3,,0,74775,9457.6,55.2,"1,932 cells to a faster flavor; SLVT 25.4%; worst a result flop to its east and west port copies through a 82 fF net"
+r5b-eval-eco,806ae30 with routed setup repair off,rfu_eval,routed repair,-506.1,-65.38,8.8,,0,,,,"slew and hold only: 142 new or resized cells, 143 nets routed again (4,826 -> 525 -> 398 -> 42 -> 23 -> 1 ... -> 0 markers, 55 min at 8 threads, 30.2 GB)"
+r5b-eval-vt,806ae30 with routed setup repair off,rfu_eval,threshold swaps,-441.3,-18.82,6.9,,0,74739,9439.9,55.1,"1,759 cells to a faster flavor, SLVT 23.4%; 590 endpoints miss (780 after r5-eval-vt), worst again a result flop to its two port copies"

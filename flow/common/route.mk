@@ -15,6 +15,11 @@ export SETUP_REPAIR_TNS = 5
 # TNS crept down by a fraction of a percent; the misses left are RTL work.
 export SETUP_REPAIR_ITERATIONS = 800
 
+# Setup repair on the routed database. Where it would change many cells in
+# a crowded block, their new wires can cost more than the repair gains, and
+# the threshold-voltage stage after it does the setup repair alone.
+export ECO_SETUP_REPAIR ?= 1
+
 # Delay cells, barred elsewhere as thin cells, serve hold repair alone. With
 # plain buffers the slice took 2,800 hold buffers, most on scan paths.
 export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*

@@ -28,3 +28,8 @@ export PLACE_DENSITY = 0.65
 # cell. Padding each cell by a site and keeping half of M2 out of global
 # routing left the markers as they were.
 export PIN_ACCESS_DONT_USE = AO221x1 AO221x2 AO222x2 OA33x2 AO33x2 OA222x2
+
+# Routed repair of slew and hold only. With setup repair as well, it changed
+# 1,726 cells and routed 3,983 nets again at 806ae30, and the extracted WNS
+# went from -258.9 to -476.0 ps on the new wires' detours.
+export ECO_SETUP_REPAIR = 0

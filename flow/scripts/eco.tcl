@@ -27,8 +27,10 @@ remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
-  -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+if {$::env(ECO_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
+    -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+}
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
