@@ -66,7 +66,8 @@ $(BUILD_DIR)/synth.v: $(call input_sum,synth,$(VERILOG_FILES) $(SDC_FILE) $(CONF
 # warning fails the stage.
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEW_FILES) \
   $(call input_sum,floorplan,$(SETUP_FILES) $(SDC_FILE) flow/scripts/top_floorplan.tcl \
-  flow/scripts/scan_insert.tcl flow/rfu_top/floorplan.tcl flow/rfu_top/pins.tcl \
+  flow/scripts/clock_gate_ties.tcl flow/scripts/scan_insert.tcl flow/rfu_top/floorplan.tcl \
+  flow/rfu_top/pins.tcl \
   flow/common/pin_groups.tcl)
 	$(call run_stage,floorplan)
 	@if grep '^\[WARNING STA-0200\]' $(BUILD_DIR)/logs/floorplan.log; then \

@@ -16,6 +16,9 @@ tapcell -distance 25 \
   -halo_width_x $::env(MACRO_HALO) \
   -halo_width_y $::env(MACRO_HALO)
 
+# Clock gates that synthesis left with a constant enable
+source flow/scripts/clock_gate_ties.tcl
+
 # Scan flops and clock-gate test enables
 source flow/scripts/scan_insert.tcl
 

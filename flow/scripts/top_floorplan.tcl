@@ -16,7 +16,9 @@ tapcell -distance 25 \
   -halo_width_x $::env(PARTITION_HALO) \
   -halo_width_y $::env(PARTITION_HALO)
 
-# Scan flops and clock-gate test enables, as in the partitions
+# Clock gates that synthesis left with a constant enable, and scan flops
+# and clock-gate test enables, as in the partitions
+source flow/scripts/clock_gate_ties.tcl
 source flow/scripts/scan_insert.tcl
 
 # The partitions' scan ports stay on the top's scan ports, as in the RTL
