@@ -210,3 +210,37 @@ TNS falls to a quarter, and the worst path is 30 ps worse: it is again a
 result flop driving its two port copies, whose 71 slew buffers the repair
 placed along the detoured nets. That path needs the RTL change above, not
 a flow setting.
+
+Evaluator sign-off (cd20564)
+----------------------------
+
+The second whole run, on the database without routed setup repair, gives
+SIGNOFF FAIL with 22 checks passed. Bench, coverage, gate-level runs,
+power (8.59 mW), IR drop, DRC, LVS, routing, structure, equivalence and
+the constraint checks pass. Slack, clocks and electrical stand open in the
+pending list, and the mutants fail.
+
+=========================  =============  =============
+figure                     806ae30        cd20564
+=========================  =============  =============
+setup inside, SS (ps)      -406.9         -149.1
+  endpoints, TNS           647, 76.1 ns   408, 15.0 ns
+setup at outputs, SS (ps)  -411.3         -440.5
+hold, SS (ps)              -303.3         -303.4
+slew over the limit        227 pins       68 pins
+clock port skew, SS (ps)   272.9          273.0
+mutants                    not run        21 of 30
+=========================  =============  =============
+
+The evaluator's mutant draw catches 21 of 30 against 85%. Its survivors
+sit in the area units (near-path zero counts, the far edge) and in the
+second-choice compare, which the top-level bench reaches only through the
+unions of real trees.
+
+What was not run
+----------------
+
+The evaluator has not been rebuilt with the removal of tied clock gates
+(1503247), and neither partition's views were written for the top, which
+was not built in this pass. The top has no routed database, so flat timing
+and the hierarchy's scan and reset checks on final netlists have not run.

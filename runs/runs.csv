@@ -134,3 +134,4 @@ r5-eval-eco,806ae30,rfu_eval,routed repair,-476.0,-153.38,8.3,,0,,,,"1,726 new o
 r5-eval-vt,806ae30,rfu_eval,threshold swaps,-411.5,-79.71,7.3,,0,74775,9457.6,55.2,"1,932 cells to a faster flavor; SLVT 25.4%; worst a result flop to its east and west port copies through a 82 fF net"
 r5b-eval-eco,806ae30 with routed setup repair off,rfu_eval,routed repair,-506.1,-65.38,8.8,,0,,,,"slew and hold only: 142 new or resized cells, 143 nets routed again (4,826 -> 525 -> 398 -> 42 -> 23 -> 1 ... -> 0 markers, 55 min at 8 threads, 30.2 GB)"
 r5b-eval-vt,806ae30 with routed setup repair off,rfu_eval,threshold swaps,-441.3,-18.82,6.9,,0,74739,9439.9,55.1,"1,759 cells to a faster flavor, SLVT 23.4%; 590 endpoints miss (780 after r5-eval-vt), worst again a result flop to its two port copies"
+r5b-eval-signoff,cd20564,rfu_eval,sign-off,-440.5,,-303.4,,0,74739,9371.6,55.1,"SIGNOFF FAIL, 22 passed; setup inside -149.1 ps (408 endpoints), hold behind three tied clock gates, 68 slew pins and clock skew open; mutants 21 of 30"

@@ -1,4 +1,17 @@
 name,figure,value
+rfu_eval,bench_treelet_cycles,2454
+rfu_eval,cell_area_um2,9371.6
+rfu_eval,core_area_um2,17141.4
+rfu_eval,die_area_um2,17740.9
+rfu_eval,excepted_endpoints,0
+rfu_eval,exceptions,4
+rfu_eval,hold_slack_ns,-0.303405
+rfu_eval,period_ns,1
+rfu_eval,power_mw,8.59258
+rfu_eval,setup_slack_ns,-0.440515
+rfu_eval,synth_cells,60644
+rfu_eval,timed_endpoints,26796
+rfu_eval,wire_length_um,667357
 rfu_slice,bench_treelet_cycles,2454
 rfu_slice,cell_area_um2,5348.2
 rfu_slice,core_area_um2,14011
@@ -12,15 +25,3 @@ rfu_slice,setup_slack_ns,0.002493
 rfu_slice,synth_cells,34489
 rfu_slice,timed_endpoints,20450
 rfu_slice,wire_length_um,286150
-rfu_eval,bench_treelet_cycles,2454
-rfu_eval,cell_area_um2,9389.3
-rfu_eval,core_area_um2,17141
-rfu_eval,die_area_um2,17741
-rfu_eval,excepted_endpoints,0
-rfu_eval,exceptions,4
-rfu_eval,hold_slack_ns,-0.303299
-rfu_eval,period_ns,1
-rfu_eval,setup_slack_ns,-0.411268
-rfu_eval,synth_cells,60644
-rfu_eval,timed_endpoints,26796
-rfu_eval,wire_length_um,671865

@@ -7,18 +7,20 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: fourth pass, not signed off.** The RTL is complete at full size
-and passes its testbench, including the sustained workload. Every level
-was built again at 7e33b0c, and every level now places within 5% of the
-period: slice +1.2 ps, evaluator -36.4 ps, top -17.7 ps on the partitions'
-placed views. The slice routes with its channel pins (0 markers), and a new
-stage repairs the routed database on extracted parasitics before the final
-one (`runs/fourth_pass.rst`). The evaluator's detailed route again stalls
-near 8,000 markers, most of them M2 end-of-line keep-outs, so it still has
-no GDS. The top's vertical channels still overflow on its global-route
-probe (177,161 at 0 iterations); a probe that moves the write crossbar and
-the output stage into the evaluator halves that, and is not merged. The RTL
-is not frozen. Figures below name their commit.
+**Status: fifth pass, not signed off; the slice partition is signed off.**
+The RTL is complete at full size and passes its testbench, including the
+sustained workload. The slice (`rfu_slice`, placed four times) gives
+SIGNOFF PASS in its own sign-off run, on the database of 7e33b0c carried
+through the routed repair of e76ff26 and the threshold-voltage swaps of
+4bc74d8 (setup +2.5 ps, hold +9.5 ps at FF). The evaluator routes for the
+first time, to 0 markers, and has a GDS and whole sign-off runs in both
+modes. On its database of cd20564, 22 checks pass (DRC, LVS, routing, IR
+drop, gate-level runs, bench, coverage and equivalence among them); setup
+(-149 ps inside, -441 ps at the result ports), hold on scan paths behind
+three constant clock gates, slew on its result nets and clock skew stand
+open, and its mutants fail (`runs/fifth_pass.rst`). The top's
+vertical channels still overflow on its global-route probe, so the top has
+no routed database. The RTL is not frozen. Figures below name their commit.
 
 ![rfu_top placed: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_place.png)
 
@@ -32,23 +34,23 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice -3.1 ps in its sign-off run (9 of 9,637 endpoints; database of 7e33b0c after the routed repair of e76ff26); evaluator -103.9 ps at global route (7e33b0c); top -17.7 ps at placement on placed views (324ca5d): **not met** | `runs/fourth_pass.rst`, `runs/signoff.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+2.5 ps** in its sign-off run (database of 7e33b0c after the routed repair of e76ff26 and the swaps of 4bc74d8); evaluator -149.1 ps inside and -440.5 ps at the result ports in its sign-off run (cd20564); top -17.7 ps at placement on placed views (324ca5d): **not met** | `runs/fifth_pass.rst`, `runs/signoff.csv` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.2 ps, evaluator -36.4 ps (7e33b0c); top -17.7 ps on placed partition views (324ca5d) | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +9.5 ps in its sign-off run (e76ff26); evaluator +10.0 ps at global route (7e33b0c) | sign-off run, stage reports |
+| hold at FF | 8 ps uncertainty | slice +9.5 ps in its sign-off run (4bc74d8); evaluator -187.6 ps in its sign-off run on 22 scan paths behind tied clock gates, which the flow did not time (cd20564): **not met** | sign-off runs |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,454** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 1368696 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 1368696 |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 1368696 |
-| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696); evaluator's own draw 21 of 30 against 85% (cd20564): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
-| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 55,318 synthesized, 71,170 after global route (7e33b0c): over the limit, under 1.5 times at synthesis | synthesis |
+| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,644 synthesized (53,354 without buffers and ties), 74,739 routed (cd20564): over the limit, under 1.5 times at synthesis | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 29,114 placed with the partitions as blocks (324ca5d): over the limit, under 1.5 times | top placement |
-| utilization | slices 46%, evaluator 52% | slice 45.2% placed, 48.2% routed (7e33b0c); evaluator 49.8% placed, 53.8% at global route (7e33b0c) | floorplan check, stage reports |
-| SLVT share | at most 28% of cells | slice 16.1% routed; evaluator 25.8% at global route (7e33b0c) | stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6; evaluator globally with no overflow, its detailed route not finished; top globally routed on M2 to M7 with overflow | flow settings, route reports |
+| utilization | slices 46%, evaluator 52% | slice 48.2% routed (7e33b0c); evaluator 51.1% placed, 55.1% routed (cd20564): **over** | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 16.2% routed (4bc74d8); evaluator 23.4% routed (cd20564) | `make targets`, stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with overflow | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 97.2 x 182.5 um; die 456.6 x 208.2 um (2.19:1), channels 11.2 to 11.9 um, as drawn for the probe t21b | floorplan reports |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice passes its sign-off IR check with ideal supplies at its M6 pins (e76ff26); evaluator and top not measured | slice sign-off run |
-| DRC, LVS, antennas | no error beyond a stock block's | slice: DRC and routing checks pass (on 36 of 153 windows), LVS passes, the kit has no antenna rules (e76ff26); evaluator and top not run | slice sign-off run |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice and evaluator pass their sign-off IR checks with ideal supplies at their M6 pins (4bc74d8, cd20564); top not measured | sign-off runs |
+| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 38 of 190 windows), LVS passes, the kit has no antenna rules (4bc74d8, cd20564); top not run | sign-off runs |
 | late changes | two ECOs, 300 cells each | not started | |
 
 ## Using it
@@ -63,7 +65,7 @@ installed.
 | `make ci` | the test command: model tests, unit tests, the top-level bench through `signoff`, the slice flow to global placement with its checks, the floorplan check's self-test, and `signoff run --early` on every level |
 | `make test` | model tests, unit tests and the bench only |
 | `make place-rfu_slice`, `make place-rfu_eval` | a partition from synthesis to placement, in `build/LEVEL/` |
-| `make gds-rfu_slice`, `make gds-rfu_eval` | a partition on through clock tree, global and detailed routing, repair on the routed database, final database and GDS |
+| `make gds-rfu_slice`, `make gds-rfu_eval` | a partition on through clock tree, global and detailed routing, repair on the routed database, threshold-voltage swaps, final database and GDS |
 | `make views` | the partitions' GDS, LEF abstracts and Liberty models at each corner |
 | `make place-rfu_top` | the top level with the partitions' abstracts |
 | `make signoff` | every level from the committed files to GDS, `signoff run` on each, then `make checks` |
@@ -116,27 +118,37 @@ The design is not signed off. The open work, in the order it will be done:
   to 75.7 ps. Until the top routes it has no routed database, GDS, IR drop
   or sign-off run, and flat timing has nothing final to read
   (`runs/fourth_pass.rst`).
-- **Evaluator.** Its detailed route stalls near 8,000 markers after the
-  first pass (33,044, 8,714, 8,101), about half of them M2 end-of-line
-  keep-outs, with a free site beside each cell and half of M2 held back in
-  global routing as well, and its third pass was ended by the machine
-  running out of memory. Its global route uses 55% of the routing
-  resources against the slice's 31%, and it holds 71,170 cells against
-  38,000. It has no GDS or sign-off run.
-- **Slice.** Its sign-off run on the database of 7e33b0c after the routed
-  repair (e76ff26) fails only setup, by 3.1 ps on 9 endpoints (an
-  estimate, since the SRAM views are typical only). DRC, LVS, routing, IR,
-  the gate-level runs and the mutants pass.
+- **Evaluator timing.** Its sign-off run leaves setup, hold on scan paths,
+  slew and clock skew open (`runs/fifth_pass.rst`, `tb/pending`). Three
+  causes are known. Three clock gates were left by synthesis with their enable
+  tied high, so the flow's timer passed no clock through them and never
+  repaired the registers behind them; the tree builder then clocked those
+  registers about 0.3 ns late. Each result flop drives both its west and
+  its east port copy, so one net spans the block, and the routed nets
+  carry 80 fF and more, with slews to 1.4 ns. The global route's last
+  incremental pass lays long detours (one such net carried 66 fF, and 22.5
+  fF when routed again from scratch). Since 1503247 the floorplan removes
+  the tied clock gates, not yet rebuilt; the result copies need a flop of
+  their own at each edge.
+- **Evaluator mutants.** 21 of 30 against 85%. The survivors sit in the
+  area units and the second-choice compare, which the top-level bench
+  reaches only through the unions of real trees.
+- **Evaluator utilization.** 55.2% after routing against 52%: the core is
+  to widen to about 101 um before RTL freeze, which also takes the die to
+  about 462 um.
 - **Mutants.** The top's draw catches 25 of 30 against 26; its survivors
   are listed in `tb/pending` with the reason each one stays.
-- **Sizes.** The evaluator synthesizes to 55,318 cells against 38,000 and
+- **Sizes.** The evaluator synthesizes to 60,644 cells (53,354 without
+  buffers and ties, which the size check leaves out) against 38,000, and
   the top places 29,114 against 22,000, both within the 1.5 times that the
   size check allows.
 - **Checks on placed netlists.** On the placed netlists (partitions of
   d5d33e5, top of dc6b1a1), `make reset-sim-netlist STAGE=place` passes with
   no unknown control output, and `make scan-check STAGE=place` shifts all 16
-  chains through the top (32,363 flops). They have not run on final
-  netlists, since the top has none.
+  chains through the top (32,363 flops). On the slice's final netlist,
+  `make scan-check-rfu_slice` and `make targets-rfu_slice` pass. The top
+  has no final netlist, so the checks of the whole hierarchy have not run
+  on final netlists.
 - **Not started:** the two late changes, RTL freeze.
 
 `tb/pending` lists every item that a check run by CI or by the last
