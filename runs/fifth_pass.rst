@@ -237,6 +237,11 @@ sit in the area units (near-path zero counts, the far edge) and in the
 second-choice compare, which the top-level bench reaches only through the
 unions of real trees.
 
+The project's own checks on the evaluator's final netlist: the scan shift
+passes through its four chains (1,467 or 1,468 flops each, 1,724 shift
+cycles), the SLVT share is 23.4% of 74,739 cells, and utilization fails at
+55.1% against 52% within 3 points.
+
 What was not run
 ----------------
 

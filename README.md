@@ -145,10 +145,11 @@ The design is not signed off. The open work, in the order it will be done:
 - **Checks on placed netlists.** On the placed netlists (partitions of
   d5d33e5, top of dc6b1a1), `make reset-sim-netlist STAGE=place` passes with
   no unknown control output, and `make scan-check STAGE=place` shifts all 16
-  chains through the top (32,363 flops). On the slice's final netlist,
-  `make scan-check-rfu_slice` and `make targets-rfu_slice` pass. The top
-  has no final netlist, so the checks of the whole hierarchy have not run
-  on final netlists.
+  chains through the top (32,363 flops). On the final netlists,
+  `make scan-check-rfu_slice` and `make scan-check-rfu_eval` pass (2 and 4
+  chains), `make targets-rfu_slice` passes, and `make targets-rfu_eval`
+  fails on utilization (55.1%). The top has no final netlist, so the
+  checks of the whole hierarchy have not run on final netlists.
 - **Not started:** the two late changes, RTL freeze.
 
 `tb/pending` lists every item that a check run by CI or by the last
