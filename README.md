@@ -85,9 +85,9 @@ minutes without parasitics.
 `build/` is scratch; every result is rebuilt from the committed files. A
 stage reruns when the content of one of its committed inputs changes, not
 its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
-(commit 29ffde1), with the mutant runs beside the slice flow, and 13.5
-minutes at 1419d03 on a machine that was also running the slice's routed
-repair at six threads.
+(commit 29ffde1), with the mutant runs beside the slice flow, 16 minutes
+at 9796d79 on an idle machine, and 20 minutes at 1503247 beside a sign-off
+run of the evaluator.
 
 ## Layout of the repository
 
