@@ -429,32 +429,57 @@ module rfu_eval #(
 
   assign nbox_fire = |nbox_pick;
 
+  logic [3:0]   nbox_ctx_next;
+  logic [9:0]   nbox_index_next;
+  logic [191:0] nbox_box_next;
+
+  always_comb begin
+    logic [191:0] left_box;
+    logic [191:0] right_box;
+    left_box = '0;
+    right_box = '0;
+    for (int set = 0; set < 4; set++) begin
+      left_box = left_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_L]);
+      right_box = right_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_R]);
+    end
+    nbox_ctx_next = set_ctx[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
+    nbox_index_next = set_index[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
+    nbox_box_next = box_union(left_box, right_box);
+  end
+
   always_ff @(posedge clk) begin
     if (nbox_fire) begin
-      logic [191:0] left_box;
-      logic [191:0] right_box;
-      left_box = '0;
-      right_box = '0;
-      for (int set = 0; set < 4; set++) begin
-        left_box = left_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_L]);
-        right_box = right_box | ({192{nbox_pick[set]}} & operand_box[set][SLOT_R]);
-      end
-      nbox_ctx <= set_ctx[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
-      nbox_index <= set_index[{nbox_pick[3] | nbox_pick[2], nbox_pick[3] | nbox_pick[1]}];
-      nbox_box <= box_union(left_box, right_box);
+      nbox_ctx <= nbox_ctx_next;
+      nbox_index <= nbox_index_next;
+      nbox_box <= nbox_box_next;
     end
   end
 
   // One copy of the early union on each side edge, for the half of the
-  // write crossbar in that vertical channel. The flops are shared.
+  // write crossbar in that vertical channel. The east copy has flops of its
+  // own, so that each copy can sit at its edge. Its enable also holds during
+  // reset, which differs from the west copy's only there and keeps synthesis
+  // from merging the two.
+  logic [3:0]   east_nbox_ctx_q;
+  logic [9:0]   east_nbox_index_q;
+  logic [191:0] east_nbox_box_q;
+
+  always_ff @(posedge clk) begin
+    if (nbox_fire | rst) begin
+      east_nbox_ctx_q <= nbox_ctx_next;
+      east_nbox_index_q <= nbox_index_next;
+      east_nbox_box_q <= nbox_box_next;
+    end
+  end
+
   assign west_nbox_valid = nbox_valid;
   assign west_nbox_ctx = nbox_ctx;
   assign west_nbox_index = nbox_index;
   assign west_nbox_box = nbox_box;
   assign east_nbox_valid = nbox_valid;
-  assign east_nbox_ctx = nbox_ctx;
-  assign east_nbox_index = nbox_index;
-  assign east_nbox_box = nbox_box;
+  assign east_nbox_ctx = east_nbox_ctx_q;
+  assign east_nbox_index = east_nbox_index_q;
+  assign east_nbox_box = east_nbox_box_q;
 
   // ---------------------------------------------------------------------------
   // Launch: oldest complete set, when the result queue has room and no launch
@@ -921,19 +946,61 @@ module rfu_eval #(
     end
   end
 
+  logic [3:0]   res_ctx_next;
+  logic [9:0]   res_n_index_next;
+  logic [45:0]  res_n_link_next;
+  logic [45:0]  res_y_link_next;
+  logic [45:0]  res_x_link_next;
+
+  assign res_ctx_next = entry_ctx[select_entry];
+  assign res_n_index_next = entry_index[select_entry];
+  assign res_n_link_next = {16'd0, n_child1, n_child0, family_parent};
+  assign res_y_link_next = {pick_second ? late_area[1] : late_area[0], y_child1, y_child0, entry_index[select_entry]};
+  assign res_x_link_next = {entry_moving[select_entry], y_index};
+
   always_ff @(posedge clk) begin
     if (select_valid) begin
-      res_ctx <= entry_ctx[select_entry];
+      res_ctx <= res_ctx_next;
       res_rotated <= pick_valid;
       res_rotation <= {~moved_left, pick_second};
-      res_n_index <= entry_index[select_entry];
-      res_n_link <= {16'd0, n_child1, n_child0, family_parent};
+      res_n_index <= res_n_index_next;
+      res_n_link <= res_n_link_next;
       res_y_index <= y_index;
       res_y_box <= winner_box;
-      res_y_link <= {pick_second ? late_area[1] : late_area[0], y_child1, y_child0, entry_index[select_entry]};
+      res_y_link <= res_y_link_next;
       res_x_index <= x_index;
-      res_x_link <= {entry_moving[select_entry], y_index};
+      res_x_link <= res_x_link_next;
       res_g_index <= g_index;
+    end
+  end
+
+  // East copy of the result flops, apart from the west copy in the same way
+  // as the early union's
+  logic [3:0]   east_res_ctx_q;
+  logic         east_res_rotated_q;
+  logic [1:0]   east_res_rotation_q;
+  logic [9:0]   east_res_n_index_q;
+  logic [45:0]  east_res_n_link_q;
+  logic [9:0]   east_res_y_index_q;
+  logic [191:0] east_res_y_box_q;
+  logic [45:0]  east_res_y_link_q;
+  logic [9:0]   east_res_x_index_q;
+  logic [45:0]  east_res_x_link_q;
+  logic [9:0]   east_res_g_index_q;
+
+  always_ff @(posedge clk) begin
+    if (select_valid | rst) begin
+      east_res_ctx_q <= res_ctx_next;
+      east_res_rotated_q <= pick_valid;
+      east_res_rotation_q <= {~moved_left, pick_second};
+      east_res_n_index_q <= res_n_index_next;
+      east_res_n_link_q <= res_n_link_next;
+      east_res_y_index_q <= y_index;
+      east_res_y_box_q <= winner_box;
+      east_res_y_link_q <= res_y_link_next;
+      east_res_x_index_q <= x_index;
+      east_res_x_link_q <= res_x_link_next;
+      east_res_g_index_q <= g_index;
     end
   end
 
@@ -958,7 +1025,7 @@ module rfu_eval #(
     end
   end
 
-  // One copy of the result on each side edge, from the same flops
+  // One copy of the result on each side edge
   assign west_pick_rotated = pick_rotated;
   assign west_pick_y_slice = pick_y_slice;
   assign west_res_valid = res_valid;
@@ -977,17 +1044,17 @@ module rfu_eval #(
   assign east_pick_rotated = pick_rotated;
   assign east_pick_y_slice = pick_y_slice;
   assign east_res_valid = res_valid;
-  assign east_res_ctx = res_ctx;
-  assign east_res_rotated = res_rotated;
-  assign east_res_rotation = res_rotation;
-  assign east_res_n_index = res_n_index;
-  assign east_res_n_link = res_n_link;
-  assign east_res_y_index = res_y_index;
-  assign east_res_y_box = res_y_box;
-  assign east_res_y_link = res_y_link;
-  assign east_res_x_index = res_x_index;
-  assign east_res_x_link = res_x_link;
-  assign east_res_g_index = res_g_index;
+  assign east_res_ctx = east_res_ctx_q;
+  assign east_res_rotated = east_res_rotated_q;
+  assign east_res_rotation = east_res_rotation_q;
+  assign east_res_n_index = east_res_n_index_q;
+  assign east_res_n_link = east_res_n_link_q;
+  assign east_res_y_index = east_res_y_index_q;
+  assign east_res_y_box = east_res_y_box_q;
+  assign east_res_y_link = east_res_y_link_q;
+  assign east_res_x_index = east_res_x_index_q;
+  assign east_res_x_link = east_res_x_link_q;
+  assign east_res_g_index = east_res_g_index_q;
 
   // Crossings for the top
   assign through_input_out = through_input_in;

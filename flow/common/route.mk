@@ -1,7 +1,8 @@
 # Clock tree, routing and finishing settings shared by the hardened partitions
 
-# Clock tree
+# Clock tree. An empty cluster diameter leaves the tree builder's own.
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER ?=
 
 # Timing repair after the tree and after global routing (ps). The margin
 # covers the 4 to 6 ps by which hold inside a block reads worse in a flat
@@ -19,6 +20,10 @@ export SETUP_REPAIR_ITERATIONS = 800
 # a crowded block, their new wires can cost more than the repair gains, and
 # the threshold-voltage stage after it does the setup repair alone.
 export ECO_SETUP_REPAIR ?= 1
+
+# A last global route of every net after the repairs, in place of the
+# incremental one alone
+export GRT_FINAL_REROUTE ?= 0
 
 # Delay cells, barred elsewhere as thin cells, serve hold repair alone. With
 # plain buffers the slice took 2,800 hold buffers, most on scan paths.

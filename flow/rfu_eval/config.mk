@@ -18,6 +18,11 @@ export MACRO_HALO = 0
 # Scan
 export SCAN_CHAINS = 4
 
+# Clock tree. With the tree builder's own clusters, leaves of 15 flops
+# spread over 46 um and sign-off read 70 ps of clock slew at TT against 60
+# on 11 pins at cd20564.
+export CTS_CLUSTER_DIAMETER = 20
+
 # Placement
 export PLACE_DENSITY = 0.65
 
@@ -33,3 +38,8 @@ export PIN_ACCESS_DONT_USE = AO221x1 AO221x2 AO222x2 OA33x2 AO33x2 OA222x2
 # 1,726 cells and routed 3,983 nets again at 806ae30, and the extracted WNS
 # went from -258.9 to -476.0 ps on the new wires' detours.
 export ECO_SETUP_REPAIR = 0
+
+# The incremental route after repair laid detours on the worst paths of
+# cd20564 (66 fF on a net that carried 22.5 fF when routed again from
+# scratch).
+export GRT_FINAL_REROUTE = 1

@@ -27,8 +27,12 @@ foreach inst [$block getInsts] {
 
 # Tree
 repair_clock_inverters
+set cluster_args {}
+if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  lappend cluster_args -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable {*}$cluster_args -repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 

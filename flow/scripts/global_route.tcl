@@ -40,6 +40,14 @@ detailed_placement
 # mend that much, so the stage goes on and its report gives the overflow.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/global_route_congestion_timing.rpt
+if {$::env(GRT_FINAL_REROUTE)} {
+  # The incremental route lays the repaired nets around the others, on
+  # detours that the evaluator's routed repair then found on its worst
+  # paths (66 fF on a net that carried 22.5 fF when routed afresh), so
+  # every net is routed again from the guides of no earlier pass.
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $reports/global_route_congestion_final.rpt
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 check_placement -verbose
 
