@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=rotations",
+      "+test=rotations +also=candidates",
       "+test=conflicts",
       "+test=latency",
       "+test=chain",

@@ -65,7 +65,8 @@
       "+test=ring",
       "+test=resets",
       "+test=errors",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=candidates"
     ]
   },
   "spec": "doc/partitions.rst",

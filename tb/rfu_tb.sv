@@ -16,6 +16,7 @@ module rfu_tb;
 
   // Run settings
   string test_name;
+  string also_name;
   int seed;
   real period_ns;
   real ring_period_ns = 10.0;
@@ -2704,13 +2705,91 @@ module rfu_tb;
     check_status(list[$]);
   endtask
 
+  // Candidate units for the evaluator's area units and its choice. A unit is kept only when the
+  // model gives it the rotation it was built for, and the rest are counted as skipped.
+
+  task automatic run_units(candidate_plan_c plan, string what);
+    unit_t part[$];
+    int first;
+    first = 0;
+    while (first < plan.units.size()) begin
+      part.delete();
+      for (int k = first; k < plan.units.size() && k < first + 168; k++)
+        part.push_back(plan.units[k]);
+      run_treelet(finish_build(unit_tree(part, $sformatf("candidates: %s, units %0d to %0d", what, first,
+                                                         first + part.size() - 1)), 3));
+      first += part.size();
+    end
+    plan.units.delete();
+  endtask
+
+  task automatic test_candidates();
+    candidate_plan_c plan;
+    int ties;
+    plan = new();
+
+    // Every area vector as the winning candidate in each area unit
+    foreach (vector_boxes[k])
+      for (int c = 0; c < 2; c++)
+        void'(plan.add_winner(c, (k + c) % 2, vector_boxes[k], vector_boxes[k]));
+    run_units(plan, "area vectors");
+
+    plan.near_extents();
+    plan.round_up_extents();
+    run_units(plan, "near-path extents");
+    plan.far_extents();
+    run_units(plan, "far-path and smallest extents");
+    plan.product_sums();
+    run_units(plan, "product sums");
+    plan.feed_unions();
+    run_units(plan, "feed unions one bit apart");
+
+    ties = plan.ties;
+    plan.savings();
+    plan.infinite_old();
+    if (plan.missed > 0)
+      fail($sformatf("generator: %0d infinite old area cases are no tie won by the first candidate", plan.missed));
+    if (plan.ties == ties)
+      fail("generator: no tie between qualifying candidates");
+    run_units(plan, "savings compared");
+
+    $display("CANDIDATES %0d units, rotation 0: %0d, 1: %0d, 2: %0d, 3: %0d, %0d ties, %0d skipped",
+             plan.count, plan.rotations[0], plan.rotations[1], plan.rotations[2], plan.rotations[3],
+             plan.ties, plan.skipped);
+    foreach (plan.rotations[k])
+      if (plan.rotations[k] == 0)
+        fail($sformatf("generator: no candidate unit takes rotation %0d", k));
+  endtask
+
   // Run
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "rotations": test_rotations();
+      "conflicts": test_conflicts();
+      "latency": test_latency();
+      "chain": test_chain();
+      "backpressure": test_backpressure();
+      "ring": test_ring();
+      "resets": test_resets();
+      "errors": test_errors();
+      "boundary": test_boundary();
+      "nodes": test_nodes();
+      "candidates": test_candidates();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin : run
     int hash;
     realtime limit_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // A second test can follow in the same run
+    if (!$value$plusargs("also=%s", also_name))
+      also_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -2725,9 +2804,10 @@ module rfu_tb;
     void'($urandom(seed * 7919 + hash % 1000));
     background_state = 32'(seed * 2654435761 + hash) | 32'h1;
     ring_station = 4'(1 + hash % 14);
-    limit_ns = 100000.0;
-    $display("RUN test %s seed %0d clk %0.2f ns ring %0.1f ns offset %0.2f ns station %0d",
-             test_name, seed, period_ns, ring_period_ns, ring_offset_ns, ring_station);
+    limit_ns = (also_name == "") ? 100000.0 : 200000.0;
+    $display("RUN test %s%s seed %0d clk %0.2f ns ring %0.1f ns offset %0.2f ns station %0d",
+             test_name, (also_name == "") ? "" : {" then ", also_name}, seed, period_ns, ring_period_ns,
+             ring_offset_ns, ring_station);
     clocks_on = 1;
 
     fork
@@ -2753,21 +2833,11 @@ module rfu_tb;
     release_main_mid_cycle();
     wait_cycles(20);
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "rotations": test_rotations();
-      "conflicts": test_conflicts();
-      "latency": test_latency();
-      "chain": test_chain();
-      "backpressure": test_backpressure();
-      "ring": test_ring();
-      "resets": test_resets();
-      "errors": test_errors();
-      "boundary": test_boundary();
-      "nodes": test_nodes();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if (also_name != "") begin
+      wait_idle();
+      run_test(also_name);
+    end
 
     wait_idle();
     wait_ring(4);

@@ -782,4 +782,417 @@ package rfu_tb_tree_pkg;
     return 0;
   endfunction
 
+  // Candidate units. N has a leaf X and an internal Y, whose leaves are G0 and G1. The
+  // evaluator scores candidate c, union(X, G(1 - c)), in its area unit c, so a unit whose
+  // G(1 - c) is close to X and whose G(c) is far away takes rotation c, or c + 2 with Y on the
+  // left.
+
+  typedef struct {
+    bit y_left;
+    box_t x_box;
+    box_t g0_box;
+    box_t g1_box;
+  } unit_t;
+
+  // Units joined two by two up to node 0, randomly numbered. At most 170 units fit.
+  function automatic treelet_c unit_tree(unit_t units[$], string name);
+    treelet_c shape;
+    int subtrees[$];
+    int spare[$];
+    int map[1024];
+    int n;
+    int next;
+    shape = new("");
+    next = 1;
+    foreach (units[k]) begin
+      n = 0;
+      if (units.size() > 1)
+        n = next++;
+      if (units[k].y_left)
+        shape.add_internal(n, 0, next + 1, next);
+      else
+        shape.add_internal(n, 0, next, next + 1);
+      shape.add_leaf(next, n, units[k].x_box);
+      shape.add_internal(next + 1, n, next + 2, next + 3);
+      shape.add_leaf(next + 2, next + 1, units[k].g0_box);
+      shape.add_leaf(next + 3, next + 1, units[k].g1_box);
+      next += 4;
+      subtrees.push_back(n);
+    end
+    for (int i = next; i < 1024; i++)
+      spare.push_back(i);
+    if (subtrees.size() > 1)
+      join_subtrees(shape, subtrees, spare);
+    random_numbering(shape, 0, map);
+    return renumber(shape, map, name);
+  endfunction
+
+  function automatic logic [31:0] power_of_two(int e);
+    return {1'b0, 8'(e + 127), 23'd0};
+  endfunction
+
+  // Positive value with the given number of significant bits, leading one at 2^scale
+  function automatic logic [31:0] few_bits(int scale, int bits);
+    logic [23:0] man;
+    man = 24'(1 << 23);
+    for (int k = 1; k < bits && k < 24; k++)
+      man[23 - k] = 1'($urandom);
+    return {1'b0, 8'(scale + 127), man[22:0]};
+  endfunction
+
+  function automatic logic [31:0] negated(logic [31:0] v);
+    return {~v[31], v[30:0]};
+  endfunction
+
+  // Candidate boxes by family. The methods are kept in a class, because Verilator would
+  // otherwise inline the area model into every call.
+  class candidate_plan_c;
+    unit_t units[$];
+    int count = 0;
+    int rotations[4] = '{0, 0, 0, 0};
+    int ties = 0;
+    int skipped = 0;
+    int missed = 0;
+
+    function choice_t choice(unit_t u);
+      box_t y_box;
+      y_box = box_union(u.g0_box, u.g1_box);
+      if (u.y_left)
+        return choose_rotation(1, y_box, u.x_box, box_area(y_box), box_area(u.x_box),
+                               1, u.g0_box, u.g1_box, 0, '0, '0);
+      return choose_rotation(1, u.x_box, y_box, box_area(u.x_box), box_area(y_box),
+                             0, '0, '0, 1, u.g0_box, u.g1_box);
+    endfunction
+
+    // Kept when the model takes the rotation given (any with -1)
+    function bit add(unit_t u, int rotation);
+      choice_t c;
+      c = choice(u);
+      if (c.rotation < 0 || (rotation >= 0 && c.rotation != rotation)) begin
+        skipped++;
+        return 0;
+      end
+      units.push_back(u);
+      count++;
+      rotations[c.rotation]++;
+      if (c.tie)
+        ties++;
+      return 1;
+    endfunction
+
+    // Candidate c wins, against the first far leaf that lets it
+    function bit add_winner(int c, bit y_left, box_t x_box, box_t staying);
+      box_t far_box;
+      unit_t u;
+      u.y_left = y_left;
+      u.x_box = x_box;
+      for (int k = 0; k < 3; k++) begin
+        case (k)
+          0: far_box = {{3{power_of_two(21)}}, {3{power_of_two(20)}}};
+          1: far_box = {{3{power_of_two(100)}}, {3{power_of_two(99)}}};
+          default: far_box = {{3{32'h7f80_0000}}, {3{32'hff80_0000}}};
+        endcase
+        u.g0_box = (c == 0) ? far_box : staying;
+        u.g1_box = (c == 0) ? staying : far_box;
+        if (choice(u).rotation == c + (y_left ? 2 : 0))
+          return add(u, c + (y_left ? 2 : 0));
+      end
+      skipped++;
+      return 0;
+    endfunction
+
+    // One box in both area units, Y on a random side
+    function void add_both(box_t b);
+      for (int c = 0; c < 2; c++)
+        void'(add_winner(c, 1'($urandom), b, b));
+    endfunction
+
+    // Difference with its leading one at top: eight significant bits (kind 0), the same with
+    // one more set bit at least twelve places below (kind 1), or random bits below (kind 2)
+    function int difference_bits(int top, int kind);
+      int d;
+      d = 1 << top;
+      if (kind == 2) begin
+        d |= int'($urandom) & ((1 << top) - 1);
+      end else begin
+        for (int k = 1; k < 8 && top - k >= 0; k++)
+          if ($urandom % 2)
+            d |= 1 << (top - k);
+        if (kind == 1 && top >= 12)
+          d |= 1 << random_range(0, top - 12);
+      end
+      return d;
+    endfunction
+
+    // Pair of one sign whose scales are equal or one apart, the exact difference d units of the
+    // smaller operand's last place (d below 2^23 for equal scales, below 2^24 otherwise)
+    function void near_pair(bit negative, int scale, bit one_apart, int d,
+                            output logic [31:0] low, output logic [31:0] high);
+      int lesser;
+      int greater;
+      logic [31:0] lesser_value;
+      logic [31:0] greater_value;
+      if (one_apart) begin
+        // lesser + d reaches 2^24 and is even
+        lesser = random_range((d >= (1 << 23)) ? (1 << 23) : (1 << 24) - d, (1 << 24) - 1);
+        if ((lesser + d) % 2 != 0)
+          lesser = (lesser == (1 << 24) - 1) ? lesser - 1 : lesser + 1;
+        greater = (lesser + d) / 2;
+      end else begin
+        lesser = random_range(1 << 23, (1 << 24) - 1 - d);
+        greater = lesser + d;
+      end
+      lesser_value = {1'b0, 8'(scale), 23'(lesser)};
+      greater_value = {1'b0, 8'(scale + int'(one_apart)), 23'(greater)};
+      low = negative ? negated(greater_value) : lesser_value;
+      high = negative ? negated(lesser_value) : greater_value;
+    endfunction
+
+    // Pair on the far path: with one sign the smaller magnitude is at least two scales below,
+    // and with opposite signs the magnitudes add. A small scale of 0 is a subnormal.
+    function void far_pair(bit add, bit negative, int big_scale, int distance, bit single,
+                           output logic [31:0] low, output logic [31:0] high);
+      logic [31:0] greater_value;
+      logic [31:0] lesser_value;
+      logic [22:0] fraction;
+      int lesser_scale;
+      greater_value = few_bits(big_scale - 127, 8);
+      lesser_scale = (big_scale - distance < 0) ? 0 : big_scale - distance;
+      fraction = single ? 23'(1 << random_range(0, 22)) : 23'($urandom);
+      if (lesser_scale == 0 && fraction == 0)
+        fraction = 23'd1;
+      lesser_value = {1'b0, 8'(lesser_scale), fraction};
+      if (add) begin
+        low = negative ? negated(greater_value) : negated(lesser_value);
+        high = negative ? lesser_value : greater_value;
+      end else begin
+        low = negative ? negated(greater_value) : lesser_value;
+        high = negative ? negated(lesser_value) : greater_value;
+      end
+    endfunction
+
+    // Box whose area is twice the tested extent scaled into [1, 2): the axis runs from low to
+    // high, the next one from 0 to 2^scale, and the third is flat
+    function box_t extent_box(int axis, logic [31:0] low, logic [31:0] high);
+      box_t b;
+      f11_t e;
+      int scale;
+      int next;
+      int flat;
+      logic [31:0] level;
+      e = f11_extent(low, high);
+      scale = (e.zero || e.inf) ? 0 : -e.e;
+      if (scale > 127)
+        scale = 127;
+      if (scale < -126)
+        scale = -126;
+      next = (axis + 1) % 3;
+      flat = (axis + 2) % 3;
+      case ($urandom % 4)
+        0: level = 32'h0000_0000;
+        1: level = 32'h8000_0000;
+        2: level = few_bits(random_range(-20, 20), 12);
+        default: level = negated(few_bits(random_range(-20, 20), 12));
+      endcase
+      b[32*axis +: 32] = low;
+      b[32*(axis+3) +: 32] = high;
+      b[32*next +: 32] = 32'h0000_0000;
+      b[32*(next+3) +: 32] = power_of_two(scale);
+      b[32*flat +: 32] = level;
+      b[32*(flat+3) +: 32] = level;
+      return b;
+    endfunction
+
+    // Near path: every axis and sign, scales equal or one apart, leading one at every place
+    function void near_extents();
+      logic [31:0] low;
+      logic [31:0] high;
+      int axis;
+      int top;
+      bit negative;
+      bit one_apart;
+      for (int k = 0; k < 288; k++) begin
+        axis = k % 3;
+        negative = (k / 3) % 2;
+        one_apart = (k / 6) % 2;
+        top = k / 12;
+        if (top == 23 && !one_apart)
+          continue;
+        near_pair(negative, ($urandom % 4 == 0) ? random_range(1, 30) : random_range(40, 200), one_apart,
+                  difference_bits(top, $urandom % 3), low, high);
+        add_both(extent_box(axis, low, high));
+      end
+    endfunction
+
+    // Near path with the round-up bit alone at each of the low places, and the smaller
+    // operand clear there, so that the operands agree on the place above it
+    function void round_up_extents();
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] lesser_value;
+      int axis;
+      int place;
+      bit negative;
+      bit one_apart;
+      bit found;
+      for (int k = 0; k < 132; k++) begin
+        axis = k % 3;
+        negative = (k / 3) % 2;
+        one_apart = (k / 6) % 2;
+        place = k / 12;
+        found = 0;
+        for (int tries = 0; tries < 50 && !found; tries++) begin
+          near_pair(negative, random_range(40, 200), one_apart,
+                    difference_bits(random_range(place + 12, 22 + int'(one_apart)), 0) | (1 << place), low, high);
+          lesser_value = negative ? high : low;
+          found = !lesser_value[place];
+        end
+        if (found)
+          add_both(extent_box(axis, low, high));
+      end
+    endfunction
+
+    // Far path: one sign with scales 2 to 30 apart, opposite signs 0 to 30 apart, and pairs of
+    // subnormal, zero and smallest normal values
+    function void far_extents();
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] edge_pair[$];
+      bit add;
+      for (int k = 0; k < 96; k++) begin
+        add = (k / 3) % 2;
+        far_pair(add, 1'($urandom), ($urandom % 3 == 0) ? random_range(1, 4) : random_range(30, 220),
+                 2 * (k / 6) + (add ? 0 : 2), 1'($urandom), low, high);
+        add_both(extent_box(k % 3, low, high));
+      end
+      edge_pair = '{32'h8000_0001, 32'h0000_0003, 32'h807f_ffff, 32'h0000_0001, 32'h8080_0000, 32'h0040_0000,
+                    32'h8040_0000, 32'h0080_0000, 32'h80c0_0000, 32'h0000_0100, 32'h8100_0000, 32'h0001_0000,
+                    32'h0000_0001, 32'h007f_ffff, 32'h0040_0000, 32'h0080_0001, 32'h0080_0000, 32'h00ff_ffff,
+                    32'h8080_0001, 32'h8000_0001, 32'h0000_0000, 32'h0080_0000, 32'h8000_0000, 32'h0000_0005,
+                    32'h80ff_ffff, 32'h8000_7fff, 32'h0100_0000, 32'h0180_0001};
+      for (int k = 0; k < 3 * edge_pair.size() / 2; k++)
+        add_both(extent_box(k % 3, edge_pair[2 * (k / 3)], edge_pair[2 * (k / 3) + 1]));
+    endfunction
+
+    // Boxes from the origin with few significant bits, so that many areas are exact on the
+    // bfloat16 grid, and 1 by 1 by 2^-d in every order
+    function void product_sums();
+      box_t b;
+      int base;
+      for (int k = 0; k < 153; k++) begin
+        b = '0;
+        if (k < 90) begin
+          base = random_range(-40, 40);
+          for (int axis = 0; axis < 3; axis++)
+            b[32*(axis+3) +: 32] = few_bits(base + random_range(-12, 12), random_range(1, 4));
+        end else begin
+          b = {{3{32'h3f80_0000}}, 96'd0};
+          b[32*((k - 90) % 3 + 3) +: 32] = power_of_two(-(k - 90) / 3);
+        end
+        add_both(b);
+      end
+    endfunction
+
+    // X and a staying leaf one bit apart in every field. Each place up to bit 28 is taken with
+    // X's bit set and then clear, and the last cases pair zeros of both signs.
+    function void feed_unions();
+      box_t b;
+      box_t s;
+      logic [31:0] low;
+      logic [31:0] high;
+      int scale;
+      int position;
+      for (int k = 0; k < 66; k++) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          scale = random_range(100, 140);
+          case ((k + axis) % 3)
+            0: begin
+              low = {1'b0, 8'(scale), 23'($urandom)};
+              high = {1'b0, 8'(scale + random_range(1, 3)), 23'($urandom)};
+            end
+            1: begin
+              low = {1'b1, 8'(scale + random_range(1, 3)), 23'($urandom)};
+              high = {1'b1, 8'(scale), 23'($urandom)};
+            end
+            default: begin
+              low = {1'b1, 8'(scale), 23'($urandom)};
+              high = {1'b0, 8'(scale), 23'($urandom)};
+            end
+          endcase
+          b[32*axis +: 32] = low;
+          b[32*(axis+3) +: 32] = high;
+        end
+        s = b;
+        for (int field = 0; field < 6; field++) begin
+          position = (k + 5 * field) % 29;
+          b[32*field + position] = k < 29;
+          s[32*field + position] = ~b[32*field + position];
+        end
+        if (k >= 58) begin
+          b = {{3{32'h3f80_0000}}, 96'd0};
+          s = b;
+          for (int field = 0; field < 6; field++) begin
+            if ((k + field) % 2) begin
+              b[32*field +: 32] = (field < 3) ? 32'h8000_0000 : 32'h0000_0000;
+              s[32*field +: 32] = (field < 3) ? 32'h0000_0000 : 32'h8000_0000;
+            end
+          end
+        end
+        for (int c = 0; c < 2; c++)
+          void'(add_winner(c, (k / 2 + c) % 2, b, s));
+      end
+    endfunction
+
+    // Both candidates qualify: X runs from 0 to u, G0 from -b to u - b and G1 from c - u to c
+    // on x, so the candidates are b + u and c wide, with b from c - u - 8 to c - u + 8 units
+    function void savings();
+      unit_t u;
+      logic [31:0] h;
+      int q;
+      int wide;
+      int step;
+      int left;
+      for (int k = 0; k < 120; k++) begin
+        q = random_range(-30, 30);
+        wide = random_range(1 << 10, (1 << 11) - 1);
+        step = 1 << random_range(0, 6);
+        left = wide - step + random_range(-8, 8);
+        if (k % 4 == 0)
+          left = wide - step;
+        h = power_of_two(q + 10 + random_range(-6, 8));
+        u.y_left = 1'($urandom);
+        u.x_box = {h, h, f32_from_int(step, q), 32'd0, 32'd0, 32'd0};
+        u.g0_box = {h, h, f32_from_int(step - left, q), 32'd0, 32'd0, f32_from_int(-left, q)};
+        u.g1_box = {h, h, f32_from_int(wide, q), 32'd0, 32'd0, f32_from_int(wide - step, q)};
+        void'(add(u, -1));
+      end
+    endfunction
+
+    // An infinite old area gives both candidates an infinite saving, so they tie whichever is
+    // smaller. X runs from 2^97 to 2^98 on z, G0 from 0 to 2^97 and G1 from 2^99 to 2^100, or
+    // the same mirrored, and Y's union is 2^100 long, with x and y from 0 to 2^26.
+    function void infinite_old();
+      unit_t u;
+      logic [31:0] h;
+      int q;
+      for (int k = 0; k < 8; k++) begin
+        q = 2 * (k % 4);
+        h = power_of_two(26 + q);
+        u.y_left = k / 4;
+        if (k % 2) begin
+          u.x_box = {negated(power_of_two(97 - q)), h, h, negated(power_of_two(98 - q)), 32'd0, 32'd0};
+          u.g0_box = {negated(power_of_two(99 - q)), h, h, negated(power_of_two(100 - q)), 32'd0, 32'd0};
+          u.g1_box = {32'd0, h, h, negated(power_of_two(97 - q)), 32'd0, 32'd0};
+        end else begin
+          u.x_box = {power_of_two(98 - q), h, h, power_of_two(97 - q), 32'd0, 32'd0};
+          u.g0_box = {power_of_two(97 - q), h, h, 32'd0, 32'd0, 32'd0};
+          u.g1_box = {power_of_two(100 - q), h, h, power_of_two(99 - q), 32'd0, 32'd0};
+        end
+        if (!choice(u).tie || !add(u, u.y_left ? 2 : 0))
+          missed++;
+      end
+    endfunction
+
+  endclass
+
 endpackage
