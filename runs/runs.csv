@@ -135,3 +135,12 @@ r5-eval-vt,806ae30,rfu_eval,threshold swaps,-411.5,-79.71,7.3,,0,74775,9457.6,55
 r5b-eval-eco,806ae30 with routed setup repair off,rfu_eval,routed repair,-506.1,-65.38,8.8,,0,,,,"slew and hold only: 142 new or resized cells, 143 nets routed again (4,826 -> 525 -> 398 -> 42 -> 23 -> 1 ... -> 0 markers, 55 min at 8 threads, 30.2 GB)"
 r5b-eval-vt,806ae30 with routed setup repair off,rfu_eval,threshold swaps,-441.3,-18.82,6.9,,0,74739,9439.9,55.1,"1,759 cells to a faster flavor, SLVT 23.4%; 590 endpoints miss (780 after r5-eval-vt), worst again a result flop to its two port copies"
 r5b-eval-signoff,cd20564,rfu_eval,sign-off,-440.5,,-303.4,,0,74739,9371.6,55.1,"SIGNOFF FAIL, 22 passed; setup inside -149.1 ps (408 endpoints), hold behind three tied clock gates, 68 slew pins and clock skew open; mutants 21 of 30"
+r6-eval-synth,8fb404c,rfu_eval,synthesis,,,,,,60324,7410.8,,"east copies of the result and early-union flops; 192 box flops in each copy"
+r6-eval-place,8fb404c,rfu_eval,placement,-59.9,-22.26,0.6,,,70737,8978.6,48.0,"core 103.68 um wide; three tied clock gates removed at the floorplan; 10 threads"
+r6-eval-cts,8fb404c,rfu_eval,clock tree,-69.9,-38.92,10.0,,,75216,9535.9,51.0,"hold at FF; leaf clusters at most 20 um, 595 clock buffers; 10 min at 10 threads"
+r6-eval-grt,8fb404c,rfu_eval,global route,-216.3,-67.75,-17.4,0,,75723,9609.5,51.4,"every net routed again after repair; 47.6% of routing resources; worst the feed select (feed_step) into unit_box; 15.5 min"
+r6-eval-route,8fb404c,rfu_eval,detailed route,-218.6,,-18.0,,0,75723,9609.5,51.4,"28,690 -> 5,616 -> 4,707 -> 196 -> ... -> 0 markers, 52 min at 10 threads, 28.3 GB; extracted figures"
+r6-eval-eco,8fb404c,rfu_eval,routed repair,-218.5,,9.7,,0,,,,"slew and hold only: 89 nets buffered, 98 hold buffers; 3,626 -> 438 -> 348 -> 5 -> 0 markers, 32 min, 31.2 GB"
+r6-eval-vt,8fb404c,rfu_eval,threshold swaps,-67.6,-10.22,5.4,,0,75895,9625.4,51.5,"2,568 cells to a faster flavor, SLVT 23.6%; worst inside the area units' first stage"
+r6-eval-signoff,8fb404c,rfu_eval,sign-off,-67.6,,5.4,,0,75895,9547.4,51.5,"SIGNOFF FAIL, 21 passed; hold, DRC, LVS, IR, routing, gate-level runs pass; setup -67.6 ps (329 endpoints), crossings -27.7 ps, 37 slew pins, clock slew 94.5 ps, port skew 62.9 ps on 2 registers, mutants 22 of 30 (29 of 30 with the candidates run)"
+r6-top-place,8fb404c,rfu_top,placement,-51.8,-0.36,,188494,,29341,,27.2,"on the final evaluator's views (105.84 um wide) and the slice's placed views; die 465.3 x 208.2 um (2.24:1); overflow of the 0-iteration routing probe"
