@@ -7,18 +7,17 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: fifth pass, not signed off; the slice partition is signed off.**
+**Status: sixth pass, not signed off; the slice partition is signed off.**
 The RTL is complete at full size and passes its testbench, including the
 sustained workload. The slice (`rfu_slice`, placed four times) gives
 SIGNOFF PASS in its own sign-off run, on the database of 7e33b0c carried
 through the routed repair of e76ff26 and the threshold-voltage swaps of
-4bc74d8 (setup +2.5 ps, hold +9.5 ps at FF). The evaluator routes for the
-first time, to 0 markers, and has a GDS and whole sign-off runs in both
-modes. On its database of cd20564, 22 checks pass (DRC, LVS, routing, IR
-drop, gate-level runs, bench, coverage and equivalence among them); setup
-(-149 ps inside, -441 ps at the result ports), hold on scan paths behind
-three constant clock gates, slew on its result nets and clock skew stand
-open, and its mutants fail (`runs/fifth_pass.rst`). The top's
+4bc74d8 (setup +2.5 ps, hold +9.5 ps at FF). The evaluator, rebuilt at
+8fb404c with its own flops for each result copy and a wider core, routes to
+0 markers and has a GDS and a whole sign-off run in both modes: 21 checks
+pass, hold among them, and setup misses by 67.6 ps inside the area units
+and 27.7 ps on the crossings for the top, with clock slew, 37 slew pins
+and the control mutants open (`runs/sixth_pass.rst`). The top's
 vertical channels still overflow on its global-route probe, so the top has
 no routed database. The RTL is not frozen. Figures below name their commit.
 
@@ -34,23 +33,23 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+2.5 ps** in its sign-off run (database of 7e33b0c after the routed repair of e76ff26 and the swaps of 4bc74d8); evaluator -149.1 ps inside and -440.5 ps at the result ports in its sign-off run (cd20564); top -17.7 ps at placement on placed views (324ca5d): **not met** | `runs/fifth_pass.rst`, `runs/signoff.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.2 ps, evaluator -36.4 ps (7e33b0c); top -17.7 ps on placed partition views (324ca5d) | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +9.5 ps in its sign-off run (4bc74d8); evaluator -187.6 ps in its sign-off run on 22 scan paths behind tied clock gates, which the flow did not time (cd20564): **not met** | sign-off runs |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+2.5 ps** in its sign-off run (database of 7e33b0c after the routed repair of e76ff26 and the swaps of 4bc74d8); evaluator -67.6 ps inside and -27.7 ps on the crossings in its sign-off run (8fb404c); top -51.8 ps at placement on the final evaluator's views (8fb404c): **not met** | `runs/sixth_pass.rst`, `runs/signoff.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.2 ps (7e33b0c), evaluator -59.9 ps (8fb404c), top -51.8 ps on the evaluator's final and the slice's placed views (8fb404c): evaluator **not met** | `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +9.5 ps in its sign-off run (4bc74d8); evaluator +5.4 ps in its sign-off run (8fb404c) | sign-off runs |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,454** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 1368696 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 1368696 |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 1368696 |
-| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696); evaluator's own draw 21 of 30 against 85% (cd20564): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
-| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,644 synthesized (53,354 without buffers and ties), 74,739 routed (cd20564): over the limit, under 1.5 times at synthesis | synthesis, final report |
-| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,114 placed with the partitions as blocks (324ca5d): over the limit, under 1.5 times | top placement |
-| utilization | slices 46%, evaluator 52% | slice 48.2% routed (7e33b0c); evaluator 51.1% placed, 55.1% routed (cd20564): **over** | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 16.2% routed (4bc74d8); evaluator 23.4% routed (cd20564) | `make targets`, stage reports |
+| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,324 synthesized, 75,895 routed (8fb404c): over the limit, under 1.5 times at synthesis, and the sign-off size check passes | synthesis, final report |
+| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,341 placed with the partitions as blocks (8fb404c): over the limit, under 1.5 times | top placement |
+| utilization | slices 46%, evaluator 52% | slice 48.2% routed (7e33b0c); evaluator 48.0% placed, 51.5% routed (8fb404c) | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 16.2% routed (4bc74d8); evaluator 23.6% routed (8fb404c) | `make targets`, stage reports |
 | routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with overflow | flow settings, route reports |
-| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 97.2 x 182.5 um; die 456.6 x 208.2 um (2.19:1), channels 11.2 to 11.9 um, as drawn for the probe t21b | floorplan reports |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice and evaluator pass their sign-off IR checks with ideal supplies at their M6 pins (4bc74d8, cd20564); top not measured | sign-off runs |
-| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 38 of 190 windows), LVS passes, the kit has no antenna rules (4bc74d8, cd20564); top not run | sign-off runs |
+| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.3 x 208.2 um (2.24:1), channels 11.2 to 11.9 um, as placed at 8fb404c | floorplan reports |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice and evaluator pass their sign-off IR checks with ideal supplies at their M6 pins (4bc74d8; 8fb404c, 0.19% at most); top not measured | sign-off runs |
+| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (4bc74d8, 8fb404c); top not run | sign-off runs |
 | late changes | two ECOs, 300 cells each | not started | |
 
 ## Using it
@@ -106,50 +105,49 @@ run of the evaluator.
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Top-level channels.** The probe on placed views of this pass meets
-  177,161 overflows at 0 repair iterations. The write crossbar halves and
-  the output stage sit in the vertical channels, so buses of 200 to 600
-  bits run along the channel past mid height, where each channel has about
-  430 tracks. A probe on the side branch `wt-arch` moved both into the
-  evaluator (same flops and latency, bench passing): 80,344 overflows, the
-  east channel nearly clear, but the fetch sequencer then fills the west
-  channel, the evaluator grows to 67,216 cells and a core 31% wider (die
-  2.34:1), and four new evaluator ports miss the one-gate-level rule by up
-  to 75.7 ps. Until the top routes it has no routed database, GDS, IR drop
-  or sign-off run, and flat timing has nothing final to read
-  (`runs/fourth_pass.rst`).
-- **Evaluator timing.** Its sign-off run leaves setup, hold on scan paths,
-  slew and clock skew open (`runs/fifth_pass.rst`, `tb/pending`). Three
-  causes are known. Three clock gates were left by synthesis with their enable
-  tied high, so the flow's timer passed no clock through them and never
-  repaired the registers behind them; the tree builder then clocked those
-  registers about 0.3 ns late. Each result flop drives both its west and
-  its east port copy, so one net spans the block, and the routed nets
-  carry 80 fF and more, with slews to 1.4 ns. The global route's last
-  incremental pass lays long detours (one such net carried 66 fF, and 22.5
-  fF when routed again from scratch). Since 1503247 the floorplan removes
-  the tied clock gates, not yet rebuilt; the result copies need a flop of
-  their own at each edge.
-- **Evaluator mutants.** 21 of 30 against 85%. The survivors sit in the
-  area units and the second-choice compare, which the top-level bench
-  reaches only through the unions of real trees.
-- **Evaluator utilization.** 55.2% after routing against 52%: the core is
-  to widen to about 101 um before RTL freeze, which also takes the die to
-  about 462 um.
+- **Top-level channels.** On the final evaluator's views (8fb404c) the
+  top places on a die of 465.3 x 208.2 um and its routing probe meets
+  188,494 overflows at 0 repair iterations. Each vertical channel holds
+  541 vertical tracks after the routing adjustment, and 1,055 nets cross
+  the middle of the west one: the write-crossbar half (its 1,690-flop
+  result queue, lane flops and selects), the result copy on its way up to
+  slice 0's write lane, and the slices' records on their way to the merge.
+  Moving only the queues into the middle channel made it worse (495,606),
+  so the queue's traffic has to leave the channels with it. A probe on the
+  side branch `wt-arch` moved the write crossbar and the output stage into
+  the evaluator (80,344 overflows), but its evaluator grew to 67,216 cells
+  and the fetch sequencer then filled the west channel. The next top pass
+  takes the write crossbar into the evaluator with one queue for all four
+  lanes, splits the sequencer by side and moves the increment network out
+  of the north gap (`runs/sixth_pass.rst`, `runs/fourth_pass.rst`). Until
+  the top routes it has no routed database, GDS, IR drop or sign-off run,
+  and flat timing has nothing final to read.
+- **Evaluator timing.** Its sign-off run at 8fb404c leaves setup, slew,
+  clock slew and port skew open (`runs/sixth_pass.rst`, `tb/pending`).
+  The worst setup paths are the first stage of each area unit (27 cells,
+  all SLVT, -67.6 ps), whose logic has to be shared out with the next stage
+  in the RTL. The crossings for the top miss by 27.7 ps over the wider
+  block, where the routed repair makes no setup repair. One clock leaf
+  under a gate of the second area unit spans 137 um and gives 94.5 ps of
+  slew at TT.
+- **Evaluator mutants.** The candidates run catches 29 of 30, but the
+  control draw catches 10 of 20 against 70%. Eight of its survivors are
+  in the east result copies and the area units' valid flops, which no test
+  at the top's ports can see; they are listed in `tb/pending`.
 - **Mutants.** The top's draw catches 25 of 30 against 26; its survivors
   are listed in `tb/pending` with the reason each one stays.
-- **Sizes.** The evaluator synthesizes to 60,644 cells (53,354 without
-  buffers and ties, which the size check leaves out) against 38,000, and
-  the top places 29,114 against 22,000, both within the 1.5 times that the
+- **Sizes.** The evaluator synthesizes to 60,324 cells against 38,000, and
+  the top places 29,341 against 22,000, both within the 1.5 times that the
   size check allows.
 - **Checks on placed netlists.** On the placed netlists (partitions of
   d5d33e5, top of dc6b1a1), `make reset-sim-netlist STAGE=place` passes with
   no unknown control output, and `make scan-check STAGE=place` shifts all 16
   chains through the top (32,363 flops). On the final netlists,
   `make scan-check-rfu_slice` and `make scan-check-rfu_eval` pass (2 and 4
-  chains), `make targets-rfu_slice` passes, and `make targets-rfu_eval`
-  fails on utilization (55.1%). The top has no final netlist, so the
-  checks of the whole hierarchy have not run on final netlists.
+  chains, the evaluator's at 8fb404c), and `make targets-rfu_slice` and
+  `make targets-rfu_eval` pass (utilization 51.5%, SLVT 23.6% in the
+  evaluator). The top has no final netlist, so the checks of the whole
+  hierarchy have not run on final netlists.
 - **Not started:** the two late changes, RTL freeze.
 
 `tb/pending` lists every item that a check run by CI or by the last
