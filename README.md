@@ -85,8 +85,8 @@ minutes without parasitics.
 stage reruns when the content of one of its committed inputs changes, not
 its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 (commit 29ffde1), with the mutant runs beside the slice flow, 16 minutes
-at 9796d79 on an idle machine, and 20 minutes at 1503247 beside a sign-off
-run of the evaluator.
+at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
+run of the evaluator, and 16 minutes at 33176d7.
 
 ## Layout of the repository
 
