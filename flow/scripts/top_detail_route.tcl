@@ -11,7 +11,7 @@ detailed_route \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports/detail_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1
 
 check_antennas -report_file $reports/detail_route_antennas.txt

@@ -12,6 +12,7 @@ read_sdc $::env(SDC_FILE)
 set reports $build/reports
 file mkdir $reports
 global_route -guide_file $build/global_route.guide \
+  -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/global_route_congestion.rpt \
   -allow_congestion -verbose
 
