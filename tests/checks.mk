@@ -77,12 +77,13 @@ selftest-reset: $(RESET)/rfu_top_rtl.v tests/reset/reset_tb.v
 
 # Flat timing of the top through every partition copy, setup and hold in
 # each mode at the slow and the fast corner, one sta session each. The
-# inputs are sign-off's netlists and parasitics. In the paths, NAME stands
-# for a level, CORNER for a corner and MODE for a mode.
+# inputs are sign-off's netlists and parasitics, which sign-off names by
+# process corner. In the paths, NAME stands for a level, CORNER for a corner,
+# PROCESS for its process corner and MODE for a mode.
 .PHONY: flat-timing flat-timing-dry-run selftest-flat-timing
 FLAT_LEVELS ?= rfu_top rfu_slice rfu_eval
 FLAT_NETLIST ?= build/signoff/NAME/layout/final.v
-FLAT_SPEF ?= build/signoff/NAME/parasitics/CORNER.spef
+FLAT_SPEF ?= build/signoff/NAME/parasitics/PROCESS.spef
 FLAT_SDC ?= flow/constraints/NAME.MODE.sdc
 FLAT_OUT ?= $(CHECKS)/flat
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast

@@ -44,11 +44,12 @@ export HOLD_MARGIN = 10
 
 # Routing. The channels cannot hold the crossbars' traffic yet, so global
 # routing keeps its overflow after three repair passes, which is where more
-# passes stopped gaining in the probes. The detailed route is then a bounded
-# number of router passes, enough to see every class of marker, since more
-# passes cannot clear wires that the global route laid over the partitions.
+# passes stopped gaining in the probes. The detailed route is then the
+# router's first pass alone (about 30 minutes), which shows every class of
+# marker, since later passes cannot clear wires that the global route laid
+# over the partitions.
 export GRT_CONGESTION_ITERATIONS = 3
-export DROUTE_END_ITER = 4
+export DROUTE_END_ITER = 1
 
 # Supply bumps over the M9 straps for the flow's IR drop: 16 um pads on a
 # 21.6 um grid, the two rails alternating. Partition currents are set by

@@ -2,7 +2,8 @@
 #   sta -exit flow/scripts/flat_timing.tcl, with FLAT_MODE, FLAT_CORNER,
 #   FLAT_LEVELS (the top first), FLAT_NETLIST, FLAT_SPEF, FLAT_SDC and FLAT_OUT.
 # In FLAT_NETLIST, FLAT_SPEF and FLAT_SDC, NAME stands for a level, CORNER
-# for the corner and MODE for the mode. An empty FLAT_SPEF is a dry run: no
+# for the corner (slow, fast), PROCESS for its process corner (SS, FF) and
+# MODE for the mode. An empty FLAT_SPEF is a dry run: no
 # parasitics, ideal clocks and no verdict.
 
 set mode $::env(FLAT_MODE)
@@ -14,7 +15,8 @@ set out $::env(FLAT_OUT)
 file mkdir $out
 
 proc level_file {template level} {
-  string map [list NAME $level CORNER $::corner MODE $::mode] $template
+  set process [dict get {slow SS fast FF} $::corner]
+  string map [list NAME $level CORNER $::corner PROCESS $process MODE $::mode] $template
 }
 
 # Libraries of the corner. The SRAMs have a typical view only.

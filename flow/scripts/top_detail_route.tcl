@@ -8,8 +8,6 @@ read_sdc $::env(SDC_FILE)
 set reports $build/reports
 file mkdir $reports
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports/detail_route_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1
