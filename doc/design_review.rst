@@ -6,7 +6,8 @@ and who worked concrete cases through it. A second reading of the plan added
 cases 12 to 16. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Cases 17 to 19 came
 from the routing runs and change the floorplan of the plan, so each change
-was read in the same way. Runs are the testbench's
+was read in the same way. Case 20 came from the top's first detailed route,
+and its change has not been made or read yet. Runs are the testbench's
 ``+test=`` entries in ``design.json``.
 
 .. list-table::
@@ -207,3 +208,23 @@ was read in the same way. Runs are the testbench's
      - ``workload`` and ``latency`` (no cycle added); *Top level: crossings
        through the evaluator* (runs); the top's global route with no
        overflow.
+   * - 20
+     - The slice's M4 and M6 tracks start a quarter pitch in from its
+       origin (12 and 16 nm), as the kit's track script sets them. A copy
+       placed MX or R180 puts each pin at the block's top edge less its
+       offset. Upright and flipped copies can have both layers' pins on
+       the top's tracks only if the two offsets differ by 0 or 8 nm modulo
+       16 nm, and the kit's differ by 4 nm. The top's floorplan puts the
+       flipped slices' M4 pins on track and leaves their 583 M6 lane pins
+       8 nm off, which was taken to be within the pin's 32 nm. The top's
+       detailed route stopped on them (``DRT-0255``, no path to a pin) all
+       along slice 3's edge.
+     - high
+     - Not fixed yet. The M4 and M6 tracks of the slice, the evaluator and
+       the top move to half a pitch from each origin (24 and 32 nm), and
+       both partitions are built and signed off again. Every slice pin on
+       M4 alone would keep the evaluator, but the band by the middle
+       channel holds about 20 pins a micron against 20.8 M4 tracks.
+     - *Seventh pass* (runs): the top's detailed route, and ``make
+       targets-rfu_top``, which fails on any partition signal pin off the
+       top's tracks (583 in each flipped slice at 82a09bf).

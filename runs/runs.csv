@@ -144,3 +144,7 @@ r6-eval-eco,8fb404c,rfu_eval,routed repair,-218.5,,9.7,,0,,,,"slew and hold only
 r6-eval-vt,8fb404c,rfu_eval,threshold swaps,-67.6,-10.22,5.4,,0,75895,9625.4,51.5,"2,568 cells to a faster flavor, SLVT 23.6%; worst inside the area units' first stage"
 r6-eval-signoff,8fb404c,rfu_eval,sign-off,-67.6,,5.4,,0,75895,9547.4,51.5,"SIGNOFF FAIL, 21 passed; hold, DRC, LVS, IR, routing, gate-level runs pass; setup -67.6 ps (329 endpoints), crossings -27.7 ps, 37 slew pins, clock slew 94.5 ps, port skew 62.9 ps on 2 registers, mutants 22 of 30 (29 of 30 with the candidates run)"
 r6-top-place,8fb404c,rfu_top,placement,-51.8,-0.36,,188494,,29341,,27.2,"on the final evaluator's views (105.84 um wide) and the slice's placed views; die 465.3 x 208.2 um (2.24:1); overflow of the 0-iteration routing probe"
+r7-top-place,82a09bf,rfu_top,placement,-138.4,-0.94,-19.7,,,29202,5180.4,27.2,"first top on the slice's routed views (signed-off database) and the evaluator's final views of 8fb404c; worst out_ready into the output stage's clock gate"
+r7-top-cts,82a09bf,rfu_top,clock tree,-447.6,-68.57,-71.6,,,39320,6417.4,33.7,"register tree 660 ps, partitions' taps delayed to about 434 ps; hold at FF after 319 hold buffers (6,246 endpoints before)"
+r7-top-grt,82a09bf,rfu_top,global route,-606.1,-244.19,-185.2,343200,,39320,6417.4,33.7,"three repair passes; repair after routing skipped on the congested route; 1,779 slew violations"
+r7-top-droute,82a09bf,rfu_top,detailed route,,,,,,39320,,,"stopped in the first pass (DRT-0255) along slice 3's edge: the flipped slices' 583 M6 lane pins lie 8 nm off the top's tracks; 10.5 min, 16.8 GB"

@@ -3,12 +3,14 @@
 Run with OpenROAD's Python: openroad -python tests/targets.py DB CONFIG
 
 A partition is held to its utilization and SLVT share, the top to its SLVT
-share, the channels between its partitions and the die's aspect ratio.
+share, the channels between its partitions, the die's aspect ratio and its
+partitions' signal pins on the top's routing tracks.
 """
 
 import sys
 
 import layout_figures
+import odb
 
 SLVT_MAX_PCT = 28.0
 CHANNEL_MAX_UM = 12.0
@@ -97,6 +99,42 @@ if partitions:
     check("aspect ratio", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
           f"{die.dx() / dbu:.1f} x {die.dy() / dbu:.1f} um, {aspect:.2f}:1 east-west, "
           f"{ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+
+# Top: every signal pin of a partition copy on one of the top's tracks of its
+# layer, across the layer's direction, or the router cannot reach it
+def track_offset(grid, position, horizontal):
+    if horizontal:
+        patterns = [grid.getGridPatternY(i) for i in range(grid.getNumGridPatternsY())]
+    else:
+        patterns = [grid.getGridPatternX(i) for i in range(grid.getNumGridPatternsX())]
+    return min(abs(position - origin - round((position - origin) / step) * step)
+               for origin, count, step in patterns)
+
+
+if partitions:
+    grids = {grid.getTechLayer().getName(): grid for grid in block.getTrackGrids()}
+    for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        if inst.getName() not in partitions:
+            continue
+        transform = inst.getTransform()
+        pins = off = 0
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in iterm.getMTerm().getMPins():
+                for shape in mpin.getGeometry():
+                    layer = shape.getTechLayer()
+                    if layer.getName() not in grids:
+                        continue
+                    centre = odb.Point((shape.xMin() + shape.xMax()) // 2, (shape.yMin() + shape.yMax()) // 2)
+                    transform.apply(centre)
+                    horizontal = layer.getDirection() == "HORIZONTAL"
+                    position = centre.y() if horizontal else centre.x()
+                    pins += 1
+                    if track_offset(grids[layer.getName()], position, horizontal) != 0:
+                        off += 1
+        check(f"pins on tracks {inst.getName()}", pins > 0 and off == 0,
+              f"{off} of {pins} signal pin shapes off the top's tracks ({inst.getOrient()})")
 
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)

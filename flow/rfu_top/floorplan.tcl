@@ -113,8 +113,9 @@ proc track_step {inst direction layers} {
 # Place a partition with its pins on the top's tracks. Mirrored about the
 # x axis, a slice cannot have its M4 and its M6 pins on tracks together
 # (the two layers' track offsets differ by 4 nm modulo their common 16 nm),
-# so its M4 pins go on tracks and its M6 pins stay 8 nm off, within the
-# pin's 32 nm width.
+# so its M4 pins go on tracks and its M6 pins stay 8 nm off. The detailed
+# router does not reach those pins (DRT-0255), so this stands only until the
+# partitions' tracks are moved to half a pitch.
 proc place_partition {inst orient x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient

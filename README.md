@@ -7,7 +7,7 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: sixth pass, not signed off; the slice partition is signed off.**
+**Status: seventh pass, not signed off; the slice partition is signed off.**
 The RTL is complete at full size and passes its testbench, including the
 sustained workload. The slice (`rfu_slice`, placed four times) gives
 SIGNOFF PASS in its own sign-off run, on the database of 7e33b0c carried
@@ -17,9 +17,14 @@ through the routed repair of e76ff26 and the threshold-voltage swaps of
 0 markers and has a GDS and a whole sign-off run in both modes: 21 checks
 pass, hold among them, and setup misses by 67.6 ps inside the area units
 and 27.7 ps on the crossings for the top, with clock slew, 37 slew pins
-and the control mutants open (`runs/sixth_pass.rst`). The top's
-vertical channels still overflow on its global-route probe, so the top has
-no routed database. The RTL is not frozen. Figures below name their commit.
+and the control mutants open (`runs/sixth_pass.rst`). The top was taken
+into detailed routing for the first time, on the routed views of both
+partitions (82a09bf). Its global route keeps 343,200 overflows in the
+vertical channels, and the detailed router stopped in its first pass on
+the lane pins of the two slices placed upside down, which lie 8 nm off the
+top's M6 tracks (`runs/seventh_pass.rst`). The top therefore has no routed
+database, GDS or sign-off run. The RTL is not frozen. Figures below name
+their commit.
 
 ![rfu_top placed: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_place.png)
 
@@ -33,8 +38,8 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+2.5 ps** in its sign-off run (database of 7e33b0c after the routed repair of e76ff26 and the swaps of 4bc74d8); evaluator -67.6 ps inside and -27.7 ps on the crossings in its sign-off run (8fb404c); top -51.8 ps at placement on the final evaluator's views (8fb404c): **not met** | `runs/sixth_pass.rst`, `runs/signoff.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.2 ps (7e33b0c), evaluator -59.9 ps (8fb404c), top -51.8 ps on the evaluator's final and the slice's placed views (8fb404c): evaluator **not met** | `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+2.5 ps** in its sign-off run (database of 7e33b0c after the routed repair of e76ff26 and the swaps of 4bc74d8); evaluator -67.6 ps inside and -27.7 ps on the crossings in its sign-off run (8fb404c); top -138.4 ps at placement and -447.6 ps after its clock tree, on the routed views of both partitions (82a09bf): **not met** | `runs/sixth_pass.rst`, `runs/signoff.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.2 ps (7e33b0c), evaluator -59.9 ps (8fb404c), top -138.4 ps on both partitions' routed views (82a09bf): evaluator and top **not met** | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +9.5 ps in its sign-off run (4bc74d8); evaluator +5.4 ps in its sign-off run (8fb404c) | sign-off runs |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,454** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 1368696 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
@@ -43,11 +48,11 @@ stages have a propagated clock.
 | mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,324 synthesized, 75,895 routed (8fb404c): over the limit, under 1.5 times at synthesis, and the sign-off size check passes | synthesis, final report |
-| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,341 placed with the partitions as blocks (8fb404c): over the limit, under 1.5 times | top placement |
+| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,202 placed and 39,320 after the clock tree and hold repair, with the partitions as blocks (82a09bf): over the limit | top placement and clock tree |
 | utilization | slices 46%, evaluator 52% | slice 48.2% routed (7e33b0c); evaluator 48.0% placed, 51.5% routed (8fb404c) | `make targets`, stage reports |
 | SLVT share | at most 28% of cells | slice 16.2% routed (4bc74d8); evaluator 23.6% routed (8fb404c) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with overflow | flow settings, route reports |
-| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.3 x 208.2 um (2.24:1), channels 11.2 to 11.9 um, as placed at 8fb404c | floorplan reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 343,200 overflows, and its detailed route stopped in the first pass on the flipped slices' M6 pins (82a09bf) | flow settings, route reports |
+| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.3 x 208.2 um (2.24:1), channels 11.2 to 11.9 um, as placed at 82a09bf | floorplan reports |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice and evaluator pass their sign-off IR checks with ideal supplies at their M6 pins (4bc74d8; 8fb404c, 0.19% at most); top not measured | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (4bc74d8, 8fb404c); top not run | sign-off runs |
 | late changes | two ECOs, 300 cells each | not started | |
@@ -86,7 +91,7 @@ stage reruns when the content of one of its committed inputs changes, not
 its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 (commit 29ffde1), with the mutant runs beside the slice flow, 16 minutes
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
-run of the evaluator, and 16 minutes at 33176d7.
+run of the evaluator, 16 minutes at 33176d7, and 17 minutes at 3eede16.
 
 ## Layout of the repository
 
@@ -105,9 +110,18 @@ run of the evaluator, and 16 minutes at 33176d7.
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Top-level channels.** On the final evaluator's views (8fb404c) the
-  top places on a die of 465.3 x 208.2 um and its routing probe meets
-  188,494 overflows at 0 repair iterations. Each vertical channel holds
+- **Slice track grid.** The slice's M4 and M6 tracks start a quarter
+  pitch from its origin, so in the two copies placed upside down (MX and
+  R180) either the M4 or the M6 lane pins miss the top's tracks, whatever
+  their height. At 82a09bf the 583 M6 lane pins of slices 2 and 3 lie 8 nm
+  off, and the top's detailed route stopped on them (`DRT-0255`);
+  `make targets-rfu_top` now fails on them. The fix is half-pitch M4 and
+  M6 tracks in every level, with new builds and sign-off runs of both
+  partitions, to go with the evaluator's rebuild for the write crossbar
+  (case 20 of the design review, `runs/seventh_pass.rst`).
+- **Top-level channels.** On the routed views of both partitions (82a09bf)
+  the top's global route keeps 343,200 overflows after three repair
+  passes. Each vertical channel holds
   541 vertical tracks after the routing adjustment, and 1,055 nets cross
   the middle of the west one: the write-crossbar half (its 1,690-flop
   result queue, lane flops and selects), the result copy on its way up to
@@ -119,7 +133,9 @@ The design is not signed off. The open work, in the order it will be done:
   and the fetch sequencer then filled the west channel. The next top pass
   takes the write crossbar into the evaluator with one queue for all four
   lanes, splits the sequencer by side and moves the increment network out
-  of the north gap (`runs/sixth_pass.rst`, `runs/fourth_pass.rst`). Until
+  of the north gap (`runs/sixth_pass.rst`, `runs/fourth_pass.rst`). On
+  the congested route the top skips its repair after global routing, so
+  1,779 slew violations and -185.2 ps of hold at FF are left. Until
   the top routes it has no routed database, GDS, IR drop or sign-off run,
   and flat timing has nothing final to read.
 - **Evaluator timing.** Its sign-off run at 8fb404c leaves setup, slew,
@@ -137,7 +153,7 @@ The design is not signed off. The open work, in the order it will be done:
 - **Mutants.** The top's draw catches 25 of 30 against 26; its survivors
   are listed in `tb/pending` with the reason each one stays.
 - **Sizes.** The evaluator synthesizes to 60,324 cells against 38,000, and
-  the top places 29,341 against 22,000, both within the 1.5 times that the
+  the top places 29,202 against 22,000 (82a09bf), both within the 1.5 times that the
   size check allows.
 - **Checks on placed netlists.** On the placed netlists (partitions of
   d5d33e5, top of dc6b1a1), `make reset-sim-netlist STAGE=place` passes with
