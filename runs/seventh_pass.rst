@@ -162,6 +162,12 @@ this pass.
 What was not run
 ----------------
 
+On the placed netlists (this top's placement with the partitions' placed
+netlists), ``make reset-sim-netlist STAGE=place`` passes (``RESET 103
+samples checked, 0 unknown``) and ``make scan-check-rfu_top STAGE=place``
+shifts all 16 chains (``33077 flops on chains, 33077 scan flops in the
+netlist``, 1,541 s on one core).
+
 There is no final database for the top, so fill, extraction, IR drop, the
 GDS merge, the top's sign-off run and the checks of the whole hierarchy on
 final netlists (scan shift, reset simulation, flat timing, targets) were not

@@ -91,7 +91,8 @@ stage reruns when the content of one of its committed inputs changes, not
 its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 (commit 29ffde1), with the mutant runs beside the slice flow, 16 minutes
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
-run of the evaluator, 16 minutes at 33176d7, and 17 minutes at 3eede16.
+run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16 and
+16 minutes at 0bf3e7e.
 
 ## Layout of the repository
 
@@ -155,11 +156,12 @@ The design is not signed off. The open work, in the order it will be done:
 - **Sizes.** The evaluator synthesizes to 60,324 cells against 38,000, and
   the top places 29,202 against 22,000 (82a09bf), both within the 1.5 times that the
   size check allows.
-- **Checks on placed netlists.** On the placed netlists (partitions of
-  d5d33e5, top of dc6b1a1), `make reset-sim-netlist STAGE=place` passes with
-  no unknown control output, and `make scan-check STAGE=place` shifts all 16
-  chains through the top (32,363 flops). On the final netlists,
-  `make scan-check-rfu_slice` and `make scan-check-rfu_eval` pass (2 and 4
+- **Checks on placed netlists.** On the placed netlists (the top placed at
+  82a09bf on the partitions' routed views, with the partitions' placed
+  netlists), `make reset-sim-netlist STAGE=place` passes with no unknown
+  control output, and `make scan-check-rfu_top STAGE=place` shifts all 16
+  chains through the top (33,077 flops, 1,541 s on one core). On the
+  final netlists, `make scan-check-rfu_slice` and `make scan-check-rfu_eval` pass (2 and 4
   chains, the evaluator's at 8fb404c), and `make targets-rfu_slice` and
   `make targets-rfu_eval` pass (utilization 51.5%, SLVT 23.6% in the
   evaluator). The top has no final netlist, so the checks of the whole
