@@ -159,6 +159,15 @@ built and signed off again. The evaluator is rebuilt anyway for the write
 crossbar (*Sixth pass*), so the two changes go together. Neither fitted in
 this pass.
 
+A probe outside the flow ran the slice's floorplan and pin scripts on its
+netlist with the M4 and M6 tracks moved to 24 and 32 nm (the kit's track
+command wrapped, nothing written back). The pin placer put all 915 signal
+pins on the new tracks (374 on M4, 541 on M6), and the SRAM placement
+stepped each macro so that its first read pin lies on an M4 track (y at
+1.176 um, 24 nm past a multiple of 48). With those offsets in the top as
+well, an upright copy's origin and a flipped copy's top edge both have to
+lie on a multiple of 0.192 um, which the top's floorplan can choose.
+
 What was not run
 ----------------
 
