@@ -227,4 +227,5 @@ and its change has not been made or read yet. Runs are the testbench's
        channel holds about 20 pins a micron against 20.8 M4 tracks.
      - *Seventh pass* (runs): the top's detailed route, and ``make
        targets-rfu_top``, which fails on any partition signal pin off the
-       top's tracks (583 in each flipped slice at 82a09bf).
+       top's tracks (583 in each flipped slice at 82a09bf) and passed on a
+       floorplan probe with the new offsets in all three levels.

@@ -168,6 +168,23 @@ stepped each macro so that its first read pin lies on an M4 track (y at
 well, an upright copy's origin and a flipped copy's top edge both have to
 lie on a multiple of 0.192 um, which the top's floorplan can choose.
 
+The same probe then ran the evaluator's floorplan and pin scripts (all
+3,108 pins on the new tracks), wrote both partitions' LEF abstracts, and
+ran the top's floorplan stage on them with the same offsets, in a scratch
+folder. The floorplan moved slices 2 and 3 down by 24 nm (to 11.712 um),
+and the top's targets check passes on it::
+
+    PASS channel u_slice2 u_slice0: 11.71 um (north-south), at most 12 um
+    PASS aspect ratio: 465.3 x 208.2 um, 2.24:1 east-west, 1.75 to 2.25
+    PASS pins on tracks u_eval: 0 of 3217 signal pin shapes off the top's tracks (R0)
+    PASS pins on tracks u_slice0: 0 of 915 signal pin shapes off the top's tracks (R0)
+    PASS pins on tracks u_slice1: 0 of 915 signal pin shapes off the top's tracks (MY)
+    PASS pins on tracks u_slice2: 0 of 915 signal pin shapes off the top's tracks (MX)
+    PASS pins on tracks u_slice3: 0 of 915 signal pin shapes off the top's tracks (R180)
+
+Only the floorplans were probed. Nothing was placed or routed with the new
+offsets, and the flow's scripts are unchanged.
+
 What was not run
 ----------------
 

@@ -117,7 +117,8 @@ The design is not signed off. The open work, in the order it will be done:
   their height. At 82a09bf the 583 M6 lane pins of slices 2 and 3 lie 8 nm
   off, and the top's detailed route stopped on them (`DRT-0255`);
   `make targets-rfu_top` now fails on them. The fix is half-pitch M4 and
-  M6 tracks in every level, with new builds and sign-off runs of both
+  M6 tracks in every level, which put every pin on track in a floorplan
+  probe of all three levels, with new builds and sign-off runs of both
   partitions, to go with the evaluator's rebuild for the write crossbar
   (case 20 of the design review, `runs/seventh_pass.rst`).
 - **Top-level channels.** On the routed views of both partitions (82a09bf)
