@@ -1,5 +1,5 @@
-Seventh pass: the top routed on the final partitions
-====================================================
+Seventh pass: the top's first detailed route
+============================================
 
 The top was taken from synthesis into detailed routing for the first time,
 on the final views of both partitions. Its channels still cannot hold the
@@ -169,7 +169,7 @@ well, an upright copy's origin and a flipped copy's top edge both have to
 lie on a multiple of 0.192 um, which the top's floorplan can choose.
 
 The same probe then ran the evaluator's floorplan and pin scripts (all
-3,108 pins on the new tracks), wrote both partitions' LEF abstracts, and
+3,108 of its M4 and M6 pins on the new tracks), wrote both partitions' LEF abstracts, and
 ran the top's floorplan stage on them with the same offsets, in a scratch
 folder. The floorplan moved slices 2 and 3 down by 24 nm (to 11.712 um),
 and the top's targets check passes on it::
@@ -185,14 +185,17 @@ and the top's targets check passes on it::
 Only the floorplans were probed. Nothing was placed or routed with the new
 offsets, and the flow's scripts are unchanged.
 
-What was not run
-----------------
+Checks on the placed netlists
+-----------------------------
 
 On the placed netlists (this top's placement with the partitions' placed
 netlists), ``make reset-sim-netlist STAGE=place`` passes (``RESET 103
 samples checked, 0 unknown``) and ``make scan-check-rfu_top STAGE=place``
 shifts all 16 chains (``33077 flops on chains, 33077 scan flops in the
 netlist``, 1,541 s on one core).
+
+What was not run
+----------------
 
 There is no final database for the top, so fill, extraction, IR drop, the
 GDS merge, the top's sign-off run and the checks of the whole hierarchy on
