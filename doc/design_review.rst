@@ -7,7 +7,7 @@ cases 12 to 16. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Cases 17 to 19 came
 from the routing runs and change the floorplan of the plan, so each change
 was read in the same way. Case 20 came from the top's first detailed route,
-and its change has not been made or read yet. Runs are the testbench's
+and its change is in the flow of every level. Runs are the testbench's
 ``+test=`` entries in ``design.json``.
 
 .. list-table::
@@ -220,11 +220,12 @@ and its change has not been made or read yet. Runs are the testbench's
        detailed route stopped on them (``DRT-0255``, no path to a pin) all
        along slice 3's edge.
      - high
-     - Not fixed yet. The M4 and M6 tracks of the slice, the evaluator and
-       the top move to half a pitch from each origin (24 and 32 nm), and
-       both partitions are built and signed off again. Every slice pin on
-       M4 alone would keep the evaluator, but the band by the middle
-       channel holds about 20 pins a micron against 20.8 M4 tracks.
+     - The M4 and M6 tracks of the slice, the evaluator and the top start
+       half a pitch from each origin (24 and 32 nm), set by one track
+       script that every level's floorplan runs, and both partitions are
+       built and signed off again on them. Every slice pin on M4 alone
+       would have kept the evaluator, but the band by the middle channel
+       holds about 20 pins a micron against 20.8 M4 tracks.
      - *Seventh pass* (runs): the top's detailed route, and ``make
        targets-rfu_top``, which fails on any partition signal pin off the
        top's tracks (583 in each flipped slice at 82a09bf) and passed on a

@@ -64,7 +64,7 @@ $(BUILD_DIR)/synth.v: $(call input_sum,synth,$(VERILOG_FILES) $(SDC_FILE) $(LEVE
 # Outline, macros, pins, taps, scan flops
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(call input_sum,floorplan,$(SETUP_FILES) \
   $(SDC_FILES) flow/scripts/floorplan.tcl flow/scripts/clock_gate_ties.tcl flow/scripts/scan_insert.tcl \
-  flow/$(LEVEL)/floorplan.tcl \
+  flow/$(LEVEL)/floorplan.tcl flow/common/tracks.tcl \
   flow/$(LEVEL)/pins.tcl flow/common/pin_groups.tcl flow/common/lane_groups.tcl)
 	$(call run_stage,floorplan)
 

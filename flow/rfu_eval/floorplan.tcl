@@ -12,4 +12,4 @@
 initialize_floorplan -site asap7sc7p5t \
   -die_area {0 0 105.84 182.52} \
   -core_area {1.08 1.08 104.76 181.44}
-source $platform/openRoad/make_tracks.tcl
+source flow/common/tracks.tcl

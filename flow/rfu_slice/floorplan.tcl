@@ -12,7 +12,7 @@
 initialize_floorplan -site asap7sc7p5t \
   -die_area {0 0 168.48 86.40} \
   -core_area {1.08 1.08 167.40 85.32}
-source $platform/openRoad/make_tracks.tcl
+source flow/common/tracks.tcl
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -52,7 +52,9 @@ export GRT_CONGESTION_ITERATIONS = 3
 export DROUTE_END_ITER = 1
 
 # Supply bumps over the M9 straps for the flow's IR drop: 16 um pads on a
-# 21.6 um grid, the two rails alternating. Partition currents are set by
+# 22 um grid, the two rails alternating, each pad over at least one strap
+# of each rail (pairs every 21.6 um). The drop analysis takes the pitch
+# and size in whole microns. Partition currents are set by
 # POWER_MW_<master> in mW once the partitions have power figures.
-export BUMP_PITCH = 21.6
+export BUMP_PITCH = 22
 export BUMP_SIZE = 16

@@ -64,7 +64,7 @@ set height_um [expr {$die_height / double($dbu)}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width_um $height_um] \
   -core_area [list 0 0.27 $width_um [expr {$height_um - 0.27}]]
-source $platform/openRoad/make_tracks.tcl
+source flow/common/tracks.tcl
 
 # Step a partition onto the tracks: first its pins on one layer, then by
 # whole pitches of that layer to the position that best fits the second.
@@ -110,12 +110,11 @@ proc track_step {inst direction layers} {
   return $best
 }
 
-# Place a partition with its pins on the top's tracks. Mirrored about the
-# x axis, a slice cannot have its M4 and its M6 pins on tracks together
-# (the two layers' track offsets differ by 4 nm modulo their common 16 nm),
-# so its M4 pins go on tracks and its M6 pins stay 8 nm off. The detailed
-# router does not reach those pins (DRT-0255), so this stands only until the
-# partitions' tracks are moved to half a pitch.
+# Place a partition with its pins on the top's tracks. Every level has its
+# M4 and M6 tracks at half a pitch (flow/common/tracks.tcl), so a copy
+# mirrored about the x axis has both layers' pins on track as well; a copy
+# whose pins still miss is placed where the nearest fit puts it, and the
+# miss is reported (the targets check then fails on it).
 proc place_partition {inst orient x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient

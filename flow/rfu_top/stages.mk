@@ -67,7 +67,7 @@ $(BUILD_DIR)/synth.v: $(call input_sum,synth,$(VERILOG_FILES) $(SDC_FILE) $(CONF
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEW_FILES) \
   $(call input_sum,floorplan,$(SETUP_FILES) $(SDC_FILE) flow/scripts/top_floorplan.tcl \
   flow/scripts/clock_gate_ties.tcl flow/scripts/scan_insert.tcl flow/rfu_top/floorplan.tcl \
-  flow/rfu_top/pins.tcl \
+  flow/rfu_top/pins.tcl flow/common/tracks.tcl \
   flow/common/pin_groups.tcl)
 	$(call run_stage,floorplan)
 	@if grep '^\[WARNING STA-0200\]' $(BUILD_DIR)/logs/floorplan.log; then \
@@ -131,6 +131,9 @@ define stream
 	cat $(BUILD_DIR)/logs/$(2).time
 endef
 
+# The SRAMs inside the slices are fakeram macros, which the kit ships
+# without a layout; they stay empty cells, as in the slice's own GDS.
+$(BUILD_DIR)/final.gds: export GDS_ALLOW_EMPTY = fakeram.*
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(PARTITION_LEFS) \
   $(wildcard $(PARTITION_GDS))
 	@for gds in $(PARTITION_GDS); do \
@@ -141,6 +144,6 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(PARTITION_LEFS) \
 empty :=
 space := $(empty) $(empty)
 .PHONY: gds_trial
-gds_trial: export GDS_ALLOW_EMPTY = ^($(subst $(space),|,$(PARTITIONS)))$$
+gds_trial: export GDS_ALLOW_EMPTY = ^($(subst $(space),|,$(PARTITIONS))|fakeram.*)$$
 gds_trial: $(BUILD_DIR)/final.odb
 	$(call stream,$(BUILD_DIR)/trial.gds,gds_trial,$(wildcard $(PARTITION_GDS)))

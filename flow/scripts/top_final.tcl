@@ -7,9 +7,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
-# Fill. No decap after routing, whose M1 shapes could break spacing to the
-# wires.
-filler_placement [get_lib_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}]
+# Fill, in each flavour in use: the rows carry each flavour's implant, and
+# the filler placer wants a filler of the flavour beside each gap (DPL-0050
+# otherwise). No decap after routing, whose M1 shapes could break spacing to
+# the wires. Fillers have no Liberty view, so they go by master name.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $build/final.odb
