@@ -1,6 +1,10 @@
 include = "signoff/rfu_top.limits.toml"
 design = "design.json"
 
+# The top holds four slices and the evaluator: every tool reads about
+# 160,000 cells flat, so each time-out is four times the default
+patience = 4
+
 [files]
 synth = "build/rfu_top/synth.v"
 odb = "build/rfu_top/final.odb"

@@ -77,7 +77,46 @@ global_route -end_incremental -allow_congestion \
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# The router can stop on a pin for which it finds no access point
+# (DRT-1231) on a net that the repair did not touch, whose old wire reaches
+# the pin where a changed neighbour now stands (seen on the slice at
+# 56131d6). The wires of that pin's net are taken up too, and the route is
+# run again, at most three times; any other stop, or the same pin twice,
+# ends the stage.
+set refused {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    lappend pins $pin
+  }
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
+    error $message
+  }
+  global_route -start_incremental
+  foreach pin $pins {
+    if {$pin in $refused} {
+      error "ECO: no access point on $pin again"
+    }
+    lappend refused $pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: route again after no access point on $pin (net [$net getName])"
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/eco_congestion_$attempt.rpt
+}
 
 # Written before any extraction, which would drop the router's patches. The
 # final stage extracts and reports.
