@@ -71,6 +71,27 @@ foreach inst $changed {
   }
 }
 puts "ECO: wires of $touched nets taken up"
+
+# Nets of pins for which an earlier run of this stage found no access point
+set take_up {}
+if {[info exists ::env(ECO_TAKE_UP)]} {
+  set take_up [regexp -all -inline {\S+} $::env(ECO_TAKE_UP)]
+}
+foreach pin $take_up {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance for $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    error "ECO: no net on $pin"
+  }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: wires of [$net getName] taken up for $pin"
+}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/eco_congestion.rpt
 
@@ -81,41 +102,32 @@ global_connect
 # The router can stop on a pin for which it finds no access point
 # (DRT-1231) on a net that the repair did not touch, whose old wire reaches
 # the pin where a changed neighbour now stands (seen on the slice at
-# 56131d6). The wires of that pin's net are taken up too, and the route is
-# run again, at most three times; any other stop, or the same pin twice,
-# ends the stage.
-set refused {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins {}
+# 56131d6). A second route in the same session routed every net again
+# (14,240 markers after its first pass, as many as a route from scratch),
+# so the stage instead writes such pins to reports/eco_access.txt and
+# fails, and the flow runs the whole stage again with ECO_TAKE_UP naming
+# them: their nets' wires are then taken up with those of the changed
+# cells. A stop with no new such pin leaves no file, and the flow stops.
+set access_file $reports/eco_access.txt
+file delete $access_file
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set pins $take_up
+  set found 0
   foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-    lappend pins $pin
-  }
-  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
-    error $message
-  }
-  global_route -start_incremental
-  foreach pin $pins {
-    if {$pin in $refused} {
-      error "ECO: no access point on $pin again"
+    if {$pin ni $pins} {
+      lappend pins $pin
+      incr found
     }
-    lappend refused $pin
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "ECO: route again after no access point on $pin (net [$net getName])"
   }
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $reports/eco_congestion_$attempt.rpt
+  if {$found > 0} {
+    set channel [open $access_file w]
+    puts $channel [join $pins "\n"]
+    close $channel
+  }
+  error $message
 }
 
 # Written before any extraction, which would drop the router's patches. The
