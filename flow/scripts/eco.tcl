@@ -72,6 +72,44 @@ foreach inst $changed {
 }
 puts "ECO: wires of $touched nets taken up"
 
+# The same for each cell that abuts a new or resized one in its row, or
+# stands within a site of it: the router stopped on such cells' scan pins
+# (DRT-1231, no access point), one after another, when only the changed
+# cells' nets were taken up (slice at 0b12c6f: _62575_/SE, whose two
+# neighbours the repair had changed).
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && ![[$inst getMaster] isFiller]} {
+    dict lappend by_row [[$inst getBBox] yMin] $inst
+  }
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $by_row [$box yMin]]} {
+    continue
+  }
+  foreach other [dict get $by_row [$box yMin]] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMax] >= [$box xMin] - $site
+        && [$other_box xMin] <= [$box xMax] + $site} {
+      lappend neighbours $other
+    }
+  }
+}
+set near 0
+foreach inst [lsort -unique $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr near
+    }
+  }
+}
+puts "ECO: wires of $near nets of [llength [lsort -unique $neighbours]] neighbouring cells taken up"
+
 # Nets of pins for which an earlier run of this stage found no access point
 set take_up {}
 if {[info exists ::env(ECO_TAKE_UP)]} {
