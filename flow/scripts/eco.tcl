@@ -133,6 +133,21 @@ foreach pin $take_up {
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/eco_congestion.rpt
 
+# With ECO_REROUTE_ALL set, every signal wire is taken up and the router
+# lays all nets again on their guides: the fallback when the incremental
+# route stops on a pin without access point (DRT-1231), which on the slice
+# at 0b12c6f moved on to a new scan pin in each of three runs.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set all 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+  }
+  puts "ECO: every signal wire taken up ($all nets), to be routed again on the guides"
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
