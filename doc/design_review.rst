@@ -229,4 +229,7 @@ and its change is in the flow of every level. Runs are the testbench's
      - *Seventh pass* (runs): the top's detailed route, and ``make
        targets-rfu_top``, which fails on any partition signal pin off the
        top's tracks (583 in each flipped slice at 82a09bf) and passed on a
-       floorplan probe with the new offsets in all three levels.
+       floorplan probe with the new offsets in all three levels. *Eighth
+       pass* (runs): with the new tracks in the flow, the same check passes
+       on the placed top (0 pins off in every copy, 56131d6), and the top's
+       detailed route found access to every pin (no ``DRT-0419``).

@@ -148,3 +148,21 @@ r7-top-place,82a09bf,rfu_top,placement,-138.4,-0.94,-19.7,,,29202,5180.4,27.2,"f
 r7-top-cts,82a09bf,rfu_top,clock tree,-447.6,-68.57,-71.6,,,39320,6417.4,33.7,"register tree 660 ps, partitions' taps delayed to about 434 ps; hold at FF after 319 hold buffers (6,246 endpoints before)"
 r7-top-grt,82a09bf,rfu_top,global route,-606.1,-244.19,-185.2,343200,,39320,6417.4,33.7,"three repair passes; repair after routing skipped on the congested route; 1,779 slew violations"
 r7-top-droute,82a09bf,rfu_top,detailed route,,,,,,39320,,,"stopped in the first pass (DRT-0255) along slice 3's edge: the flipped slices' 583 M6 lane pins lie 8 nm off the top's tracks; 10.5 min, 16.8 GB"
+r8-slice-place,56131d6,rfu_slice,placement,0.3,0.0,-11.4,,,37890,5075.6,45.3,"M4 and M6 tracks at half a pitch; all 915 signal pins on them; 6 threads beside the evaluator's build"
+r8-slice-cts,56131d6,rfu_slice,clock tree,0.0,0.0,10.0,,,40424,5407.8,48.3,"hold at FF; SLVT 14.4%"
+r8-slice-grt,56131d6,rfu_slice,global route,-23.4,-0.40,10.0,0,,40493,5417.7,48.4,"31.5% of routing resources; 8.4 min"
+r8-slice-route,56131d6,rfu_slice,detailed route,,,,,0,40493,,48.4,"14,209 -> 2,511 -> 2,000 -> 50 -> 15 -> 8 -> 8 -> 0 markers in 66 min at 6 threads beside the evaluator's route, 16.5 GB"
+r8-eval-place,56131d6,rfu_eval,placement,-59.4,-20.56,0.6,,,70675,8980.0,48.0,"M4 and M6 tracks at half a pitch; all 3,108 M4 and M6 pins on them; 8 threads"
+r8-eval-cts,56131d6,rfu_eval,clock tree,-89.2,-34.16,-14.6,,,75154,9540.8,51.0,"hold at FF"
+r8-eval-grt,56131d6,rfu_eval,global route,-168.8,-38.47,2.9,0,,75556,9595.3,51.3,"47.4% of routing resources; 18.5 min"
+r8-eval-route,56131d6,rfu_eval,detailed route,,,,,0,75556,,51.3,"28,074 -> 4,853 -> 4,086 -> 111 -> 9 -> 6 -> 6 -> 0 markers in 79 min at 8 threads beside the slice's route, 28.3 GB"
+r8-slice-eco1,56131d6,rfu_slice,routed repair,,,,,,,,,"stopped in the router's first pass: DRT-1231, no access point on _62575_/SE (65 new or resized cells, 82 nets taken up)"
+r8-slice-eco2,f1c5cb1,rfu_slice,routed repair,,,,,,,,,"the same stop, then a second route in the same session with that pin's net taken up: it routed every net again (14,240 markers after its first pass); stopped by hand, and the stage now runs again in a new session instead (0b12c6f)"
+r8-top-place,56131d6,rfu_top,placement,-98.2,-0.40,-19.7,,,29329,5193.6,27.3,"partitions' pins from their new placed databases, their obstructions and Liberty from the previous final views; every partition pin on the top's tracks; 2 threads"
+r8-top-cts,56131d6,rfu_top,clock tree,-214.3,-23.38,-4.1,,,39542,6433.3,33.8,"hold at FF; register tree 657 ps, partitions' taps at about 434 ps; 3,559 hold buffers (RSZ-0064)"
+r8-top-grt,56131d6,rfu_top,global route,-521.0,-181.85,-235.1,345149,,39542,6433.3,33.8,"three repair passes; repair after routing skipped on the congested route; 1,795 slew violations; 21.6 min at 2 threads"
+r8-slice-eco3,24fe7d2,rfu_slice,routed repair,,,,,,,,,"with the nets of 48 cells beside the 65 changed ones also taken up (151 nets) the route still stopped on _62575_/SE (DRT-1231)"
+r8-slice-eco4,6742f83,rfu_slice,routed repair,,,,,0,,,,"from -11.0 ps setup and +4.9 ps hold: 3 slew buffers, 11 cells resized, 53 hold buffers; every signal wire taken up (40,474 nets) and routed again on the guides: 14,200 -> 2,429 -> 1,885 -> 77 -> 12 -> 6 -> 6 -> 0 markers, 68.7 min with the repair at 6 threads, 18.3 GB"
+r8-slice-vt,6742f83,rfu_slice,threshold swaps,5.1,0.0,9.2,,0,40549,5424.3,48.4,"66 cells to a faster flavor, no wire changed; SLVT 17.2%; final database, GDS and views"
+r8-slice-signoff,6742f83,rfu_slice,sign-off,5.1,,9.2,,0,40549,5369.6,48.4,"SIGNOFF PASS, 26 passed, on the half-pitch grid; power 25.83 mW, IR 0.38%, clock skew 62.5 ps, mutants 28 of 30; 12 min at 12 jobs"
+r8-top-droute,56131d6,rfu_top,detailed route,,,,,2830244,39542,,,"first pass: 2,830,244 markers in 91.5 min at 8 threads, 29.3 GB; no pin without access (no DRT-0419); stopped by hand in the second pass to free memory for the slice's repair"

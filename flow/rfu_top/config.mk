@@ -44,10 +44,11 @@ export HOLD_MARGIN = 10
 
 # Routing. The channels cannot hold the crossbars' traffic yet, so global
 # routing keeps its overflow after three repair passes, which is where more
-# passes stopped gaining in the probes. The detailed route is then the
-# router's first pass alone (about 30 minutes), which shows every class of
-# marker, since later passes cannot clear wires that the global route laid
-# over the partitions.
+# passes stopped gaining in the probes. The detailed route is then meant to
+# be short, since later passes cannot clear wires that the global route
+# laid over the partitions. DROUTE_END_ITER = 1 still starts the router's
+# second pass; its first alone took 91.5 minutes at 8 threads on 345,149
+# overflows and left 2.8 million markers.
 export GRT_CONGESTION_ITERATIONS = 3
 export DROUTE_END_ITER = 1
 

@@ -7,26 +7,27 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: seventh pass, not signed off; the slice partition is signed off.**
+**Status: eighth pass, not signed off; the slice partition is signed off.**
 The RTL is complete at full size and passes its testbench, including the
 sustained workload. The slice (`rfu_slice`, placed four times) gives
-SIGNOFF PASS in its own sign-off run, on the database of 7e33b0c carried
-through the routed repair of e76ff26 and the threshold-voltage swaps of
-4bc74d8 (setup +2.5 ps, hold +9.5 ps at FF). The evaluator, rebuilt at
-8fb404c with its own flops for each result copy and a wider core, routes to
-0 markers and has a GDS and a whole sign-off run in both modes: 21 checks
-pass, hold among them, and setup misses by 67.6 ps inside the area units
-and 27.7 ps on the crossings for the top, with clock slew, 37 slew pins
-and the control mutants open (`runs/sixth_pass.rst`). The top was taken
-into detailed routing for the first time, on the routed views of both
-partitions (82a09bf). Its global route keeps 343,200 overflows in the
-vertical channels, and the detailed router stopped in its first pass on
-the lane pins of the two slices placed upside down, which lie 8 nm off the
-top's M6 tracks (`runs/seventh_pass.rst`). The top therefore has no routed
-database, GDS or sign-off run. The RTL is not frozen. Figures below name
-their commit.
+SIGNOFF PASS in its own sign-off run, on its build of this pass with the
+half-pitch track grid (routed at 56131d6, routed repair and
+threshold-voltage swaps at 6742f83). The evaluator's last whole sign-off
+run is that of 8fb404c: 21 checks pass, hold among them, and setup misses
+by 67.6 ps inside the area units and 27.7 ps on the crossings, with clock
+slew, 37 slew pins and the control mutants open (`runs/sixth_pass.rst`).
+In this pass every level's M4 and M6 tracks moved to half a pitch (design
+review case 20), so that the two slices placed upside down have their pins
+on the top's tracks, and both partitions were built again on the new grid
+and routed to 0 markers (56131d6); the evaluator's routed repair on it has
+not run yet. The top, placed on the new pins, passes
+its pin-track check, and its detailed route no longer stops on a pin; but
+its first pass left 2.8 million markers on 345,149 global-route overflows,
+so the top still has no routed database, GDS or sign-off run
+(`runs/eighth_pass.rst`). The RTL is not frozen. Figures below name their
+commit.
 
-![rfu_top placed: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_place.png)
+![rfu_top placed at 56131d6: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_place.png)
 
 ## Targets against results
 
@@ -38,23 +39,23 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+2.5 ps** in its sign-off run (database of 7e33b0c after the routed repair of e76ff26 and the swaps of 4bc74d8); evaluator -67.6 ps inside and -27.7 ps on the crossings in its sign-off run (8fb404c); top -138.4 ps at placement and -447.6 ps after its clock tree, on the routed views of both partitions (82a09bf): **not met** | `runs/sixth_pass.rst`, `runs/signoff.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.2 ps (7e33b0c), evaluator -59.9 ps (8fb404c), top -138.4 ps on both partitions' routed views (82a09bf): evaluator and top **not met** | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +9.5 ps in its sign-off run (4bc74d8); evaluator +5.4 ps in its sign-off run (8fb404c) | sign-off runs |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+5.1 ps** in its sign-off run (6742f83, half-pitch tracks); evaluator -67.6 ps inside and -27.7 ps on the crossings in its sign-off run (8fb404c); top -98.2 ps at placement and -214.3 ps after its clock tree (56131d6, on the partitions' new pins with their previous final timing views): **not met** | `runs/sixth_pass.rst`, `runs/signoff.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +0.3 ps (56131d6), evaluator -59.9 ps (8fb404c; -59.4 ps on the new grid at 56131d6), top -98.2 ps (56131d6): evaluator and top **not met** | `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +9.2 ps in its sign-off run (6742f83); evaluator +5.4 ps in its sign-off run (8fb404c) | sign-off runs |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,454** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 1368696 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 1368696 |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 1368696 |
-| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run on f26f87d) | `signoff run --only mutants`, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run of 6742f83) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,324 synthesized, 75,895 routed (8fb404c): over the limit, under 1.5 times at synthesis, and the sign-off size check passes | synthesis, final report |
-| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,202 placed and 39,320 after the clock tree and hold repair, with the partitions as blocks (82a09bf): over the limit | top placement and clock tree |
-| utilization | slices 46%, evaluator 52% | slice 48.2% routed (7e33b0c); evaluator 48.0% placed, 51.5% routed (8fb404c) | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 16.2% routed (4bc74d8); evaluator 23.6% routed (8fb404c) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 343,200 overflows, and its detailed route stopped in the first pass on the flipped slices' M6 pins (82a09bf) | flow settings, route reports |
-| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.3 x 208.2 um (2.24:1), channels 11.2 to 11.9 um, as placed at 82a09bf | floorplan reports |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice and evaluator pass their sign-off IR checks with ideal supplies at their M6 pins (4bc74d8; 8fb404c, 0.19% at most); top not measured | sign-off runs |
-| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (4bc74d8, 8fb404c); top not run | sign-off runs |
+| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,329 placed and 39,542 after the clock tree and hold repair, with the partitions as blocks (56131d6): over the limit | top placement and clock tree |
+| utilization | slices 46%, evaluator 52% | slice 48.4% routed (6742f83); evaluator 48.0% placed, 51.5% routed (8fb404c) | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 17.2% routed (6742f83); evaluator 23.6% routed (8fb404c) | `make targets`, stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 345,149 overflows, and its detailed route's first pass left 2,830,244 markers (56131d6) | flow settings, route reports |
+| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.3 x 208.2 um (2.24:1), channels 11.2 to 11.9 um, every partition pin on the top's tracks, as placed at 56131d6 | floorplan reports |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice and evaluator pass their sign-off IR checks with ideal supplies at their M6 pins (slice 0.38% at 6742f83; evaluator 0.19% at most at 8fb404c); top not measured | sign-off runs |
+| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (6742f83, 8fb404c); top not run | sign-off runs |
 | late changes | two ECOs, 300 cells each | not started | |
 
 ## Using it
@@ -91,8 +92,9 @@ stage reruns when the content of one of its committed inputs changes, not
 its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 (commit 29ffde1), with the mutant runs beside the slice flow, 16 minutes
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
-run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16 and
-16 minutes at 0bf3e7e.
+run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16,
+16 minutes at 0bf3e7e and 17.6 minutes at 6742f83 beside the slice's
+routed repair.
 
 ## Layout of the repository
 
@@ -111,19 +113,25 @@ run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16 and
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Slice track grid.** The slice's M4 and M6 tracks start a quarter
-  pitch from its origin, so in the two copies placed upside down (MX and
-  R180) either the M4 or the M6 lane pins miss the top's tracks, whatever
-  their height. At 82a09bf the 583 M6 lane pins of slices 2 and 3 lie 8 nm
-  off, and the top's detailed route stopped on them (`DRT-0255`);
-  `make targets-rfu_top` now fails on them. The fix is half-pitch M4 and
-  M6 tracks in every level, which put every pin on track in a floorplan
-  probe of all three levels, with new builds and sign-off runs of both
-  partitions, to go with the evaluator's rebuild for the write crossbar
-  (case 20 of the design review, `runs/seventh_pass.rst`).
-- **Top-level channels.** On the routed views of both partitions (82a09bf)
-  the top's global route keeps 343,200 overflows after three repair
-  passes. Each vertical channel holds
+- **Partitions on the half-pitch grid.** Every level's floorplan now
+  makes its M4 and M6 tracks half a pitch from its origin
+  (`flow/common/tracks.tcl`, design review case 20). Both partitions were
+  built again on it and routed to 0 markers (56131d6). The slice's routed
+  repair then stopped on scan pins without an access point (`DRT-1231`),
+  one new pin in each run, on nets that the repair had not touched; the
+  stage now routes every net again on its guides when that happens
+  (6742f83). The slice's repair ended with 0 markers that way, and the
+  slice gives SIGNOFF PASS on the new grid (setup +5.1 ps, hold +9.2 ps at
+  FF). The evaluator's repair was stopped to keep the machine's memory for
+  the slice's, so its final database, GDS and views are still
+  those of 8fb404c on the old grid, and it needs its routed repair and
+  sign-off run on the new one (`runs/eighth_pass.rst`).
+- **Top-level channels.** Placed on the partitions' new pins (56131d6),
+  every partition pin is on the top's tracks and the detailed router
+  reaches them all, but the global route keeps 345,149 overflows after
+  three repair passes and the router's first pass left 2,830,244 markers
+  after 91.5 minutes (29.3 GB at 8 threads); it was stopped in its second
+  pass. Each vertical channel holds
   541 vertical tracks after the routing adjustment, and 1,055 nets cross
   the middle of the west one: the write-crossbar half (its 1,690-flop
   result queue, lane flops and selects), the result copy on its way up to
@@ -137,7 +145,7 @@ The design is not signed off. The open work, in the order it will be done:
   lanes, splits the sequencer by side and moves the increment network out
   of the north gap (`runs/sixth_pass.rst`, `runs/fourth_pass.rst`). On
   the congested route the top skips its repair after global routing, so
-  1,779 slew violations and -185.2 ps of hold at FF are left. Until
+  1,795 slew violations and -235.1 ps of hold at FF are left. Until
   the top routes it has no routed database, GDS, IR drop or sign-off run,
   and flat timing has nothing final to read.
 - **Evaluator timing.** Its sign-off run at 8fb404c leaves setup, slew,
@@ -155,7 +163,7 @@ The design is not signed off. The open work, in the order it will be done:
 - **Mutants.** The top's draw catches 25 of 30 against 26; its survivors
   are listed in `tb/pending` with the reason each one stays.
 - **Sizes.** The evaluator synthesizes to 60,324 cells against 38,000, and
-  the top places 29,202 against 22,000 (82a09bf), both within the 1.5 times that the
+  the top places 29,329 against 22,000 (56131d6), both within the 1.5 times that the
   size check allows.
 - **Checks on placed netlists.** On the placed netlists (the top placed at
   82a09bf on the partitions' routed views, with the partitions' placed
@@ -163,9 +171,11 @@ The design is not signed off. The open work, in the order it will be done:
   control output, and `make scan-check-rfu_top STAGE=place` shifts all 16
   chains through the top (33,077 flops, 1,541 s on one core). On the
   final netlists, `make scan-check-rfu_slice` and `make scan-check-rfu_eval` pass (2 and 4
-  chains, the evaluator's at 8fb404c), and `make targets-rfu_slice` and
-  `make targets-rfu_eval` pass (utilization 51.5%, SLVT 23.6% in the
-  evaluator). The top has no final netlist, so the checks of the whole
+  chains; the slice's at 6742f83, the evaluator's at 8fb404c), and `make targets-rfu_slice` and
+  `make targets-rfu_eval` pass (slice 48.4% and SLVT 17.2% at 6742f83;
+  evaluator 51.5% and 23.6% at 8fb404c). `make targets-rfu_top STAGE=place`
+  passes on this pass's placed top, every partition pin on the top's
+  tracks (56131d6). The top has no final netlist, so the checks of the whole
   hierarchy have not run on final netlists.
 - **Not started:** the two late changes, RTL freeze.
 
