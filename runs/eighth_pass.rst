@@ -1,14 +1,16 @@
-Eighth pass: half-pitch tracks, and the top routed
-==================================================
+Eighth pass: half-pitch tracks, and the top's first detailed route pass
+=======================================================================
 
 This pass puts the fix of design review case 20 into the flow of every
-level, builds both partitions again on it, and takes the top through
-detailed routing, the final stage and the GDS on them. The top's channels
-still hold more traffic than they have tracks (the write crossbar's move
-into the evaluator has not been made), so its route was expected to be
-dirty; the point was a routed top database, a GDS, a whole sign-off run and
-the checks of the whole hierarchy on final netlists. The SRAM models are
-typical only, so every timing figure through them is an estimate.
+level and builds both partitions again on it. The slice is signed off again
+on the new grid. The top was placed on the new pins and its detailed route
+reached every pin, but the route's first pass left 2.8 million markers and
+was stopped in its second. The top's channels still hold more traffic than
+they have tracks (the write crossbar's move into the evaluator has not been
+made), so a dirty route was expected; what did not fit in the pass was the
+route's end, the top's final stage, GDS and sign-off run, and the
+evaluator's routed repair. The SRAM models are typical only, so every timing
+figure through them is an estimate.
 
 Track grid
 ----------
@@ -56,28 +58,28 @@ The slice's routed repair stopped in the router's first pass::
 
     [ERROR DRT-1231] Pin _62575_/SE does not have access point
 
-This is the stop that the sign-off notes describe for a routed block's ECO:
-a pin on a net that the repair did not touch, beside cells that it did
-(the flop's two neighbours, a buffer and a hold buffer, were among the 65
-new or resized cells). Three changes to the repair stage followed, each
-from a run:
+This is the stop that the sign-off command's closing notes describe for a
+routed block's ECO: a pin without access point on a net that the repair
+did not touch. In the routed database the flop stands between a buffer and
+a hold buffer; whether the repair changed either was not read. Four changes
+to the repair stage followed, each from a run:
 
 - f1c5cb1 took up the wires of each such pin's net and ran the detailed
   route again in the same session. That route started from no wires at
   all: 14,240 markers after its first pass, as many as the slice's route
   from scratch. It was stopped by hand.
 - 0b12c6f ran the whole stage again in a new session with the pin's net
-  taken up, up to three runs. Each run stopped on one more scan pin of a
-  flop next to a changed cell (``_62575_/SE``, then
+  taken up, up to three runs. Each run stopped on one more scan pin
+  (``_62575_/SE``, then
   ``u_state.g_node[128].value[1]$_SDFFE_PP0P_/SE``, then
   ``u_state.internal[170]$_SDFFE_PP0P_/SI``), and the stage failed.
 - 24fe7d2 also took up the nets of every cell within a site of a changed
   cell in its row (151 nets of 48 cells). The route stopped on
-  ``_62575_/SE`` again, so the neighbours' wires are not the cause; the
-  code stays, since it costs little.
+  ``_62575_/SE`` again, so taking up the neighbours' wires did not help;
+  the code stays, since it costs little.
 - 6742f83 runs the stage once more when the incremental route stops this
   way, with every signal wire taken up and all nets routed again on their
-  guides (``ECO_REROUTE_ALL``), the other way that the sign-off notes give.
+  guides (``ECO_REROUTE_ALL``), the other way that those notes give.
   The slice's run was started with it set, since the incremental route was
   known to stop. ``make`` reaches it after one stop, with the stopping
   pin's net also given a new global route, so a rebuild may differ from
