@@ -93,7 +93,8 @@ threads, 18.3 GB). The threshold-voltage stage moved 66 cells to a faster
 flavour, without touching a wire. The final database reads +5.1 ps of setup
 at SS and +9.2 ps of hold at FF, 40,549 cells, 48.4% utilization and 17.2%
 SLVT, and ``make targets-rfu_slice`` and ``make scan-check-rfu_slice`` pass
-on it (2 chains of 2,328 flops, 107 s).
+on it (2 chains of 2,328 flops, 107 s). ``runs/pictures/rfu_slice_final.png``
+is drawn from that database.
 
 The evaluator's repair started at 20:59 beside the slice's. With the two
 at 45.8 GB of the machine's 48, it was stopped before its route, since the
