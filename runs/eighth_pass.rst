@@ -99,8 +99,19 @@ is drawn from that database.
 The evaluator's repair started at 20:59 beside the slice's. With the two
 at 45.8 GB of the machine's 48, it was stopped before its route, since the
 slice's run mattered more: the slice was signed off before and the
-evaluator was not. Its repaired, final and hand-off databases are
-therefore still those of 8fb404c on the kit's track grid.
+evaluator was not. It ran again alone at 6742f83 with 12 threads, from
+-203.9 ps of setup and +2.4 ps of hold (extracted, before repair): 59 slew
+buffers and 92 hold buffers, 155 new or resized cells, and the nets of 107
+neighbouring cells taken up. Its incremental route went to 5,701 and then
+504 markers, and stopped in its third pass on a scan pin as the slice's
+had::
+
+    [ERROR DRT-1231] Pin set_family\[2\]\[5\]$_DFFE_PP_/SE does not have access point
+
+The stage then started its run with every wire taken up, which could not
+end before the session did and was stopped. The evaluator's repaired,
+final and hand-off databases are therefore still those of 8fb404c on the
+kit's track grid.
 
 Top
 ---

@@ -166,3 +166,4 @@ r8-slice-eco4,6742f83,rfu_slice,routed repair,,,,,0,,,,"from -11.0 ps setup and 
 r8-slice-vt,6742f83,rfu_slice,threshold swaps,5.1,0.0,9.2,,0,40549,5424.3,48.4,"66 cells to a faster flavor, no wire changed; SLVT 17.2%; final database, GDS and views"
 r8-slice-signoff,6742f83,rfu_slice,sign-off,5.1,,9.2,,0,40549,5369.6,48.4,"SIGNOFF PASS, 26 passed, on the half-pitch grid; power 25.83 mW, IR 0.38%, clock skew 62.5 ps, mutants 28 of 30; 12 min at 12 jobs"
 r8-top-droute,56131d6,rfu_top,detailed route,,,,,2830244,39542,,,"first pass: 2,830,244 markers in 91.5 min at 8 threads, 29.3 GB; no pin without access (no DRT-0419); stopped by hand in the second pass to free memory for the slice's repair"
+r8-eval-eco1,6742f83,rfu_eval,routed repair,,,,,,,,,"from -203.9 ps setup and +2.4 ps hold: 59 slew buffers, 92 hold buffers, 155 new or resized cells; incremental route 5,701 -> 504 markers, then DRT-1231 on set_family[2][5]$_DFFE_PP_/SE; the run with every net routed again was stopped at the session's end"

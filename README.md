@@ -20,7 +20,7 @@ In this pass every level's M4 and M6 tracks moved to half a pitch (design
 review case 20), so that the two slices placed upside down have their pins
 on the top's tracks, and both partitions were built again on the new grid
 and routed to 0 markers (56131d6); the evaluator's routed repair on it has
-not run yet. The top, placed on the new pins, passes
+not completed. The top, placed on the new pins, passes
 its pin-track check, and its detailed route no longer stops on a pin; but
 its first pass left 2.8 million markers on 345,149 global-route overflows,
 so the top still has no routed database, GDS or sign-off run
@@ -122,8 +122,9 @@ The design is not signed off. The open work, in the order it will be done:
   stage now routes every net again on its guides when that happens
   (6742f83). The slice's repair ended with 0 markers that way, and the
   slice gives SIGNOFF PASS on the new grid (setup +5.1 ps, hold +9.2 ps at
-  FF). The evaluator's repair was stopped to keep the machine's memory for
-  the slice's, so its final database, GDS and views are still
+  FF). The evaluator's repair stopped the same way (`DRT-1231` on a scan
+  pin in its route's third pass), and its run with every net routed again
+  did not fit in the pass, so its final database, GDS and views are still
   those of 8fb404c on the old grid, and it needs its routed repair and
   sign-off run on the new one (`runs/eighth_pass.rst`).
 - **Top-level channels.** Placed on the partitions' new pins (56131d6),
