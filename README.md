@@ -93,8 +93,8 @@ its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 (commit 29ffde1), with the mutant runs beside the slice flow, 16 minutes
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
 run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16,
-16 minutes at 0bf3e7e and 17.6 minutes at 6742f83 beside the slice's
-routed repair.
+16 minutes at 0bf3e7e, 17.6 minutes at 6742f83 beside the slice's
+routed repair, and 16.4 minutes at 983f725.
 
 ## Layout of the repository
 
