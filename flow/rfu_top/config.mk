@@ -44,18 +44,18 @@ export HOLD_MARGIN = 10
 
 # Routing. The channels cannot hold the crossbars' traffic yet, so global
 # routing keeps its overflow after three repair passes, which is where more
-# passes stopped gaining in the probes. The detailed route is then meant to
-# be short, since later passes cannot clear wires that the global route
-# laid over the partitions. DROUTE_END_ITER = 1 still starts the router's
-# second pass; its first alone took 91.5 minutes at 8 threads on 345,149
-# overflows and left 2.8 million markers.
+# passes stopped gaining in the probes. The router's later passes cannot
+# clear wires that the global route laid over the partitions, so the
+# detailed route stops after its first pass (iteration 0), which took
+# 91.5 minutes at 8 threads on 345,149 overflows and left 2.8 million
+# markers.
 export GRT_CONGESTION_ITERATIONS = 3
-export DROUTE_END_ITER = 1
+export DROUTE_END_ITER = 0
 
 # Supply bumps over the M9 straps for the flow's IR drop: 16 um pads on a
 # 22 um grid, the two rails alternating, each pad over at least one strap
 # of each rail (pairs every 21.6 um). The drop analysis takes the pitch
-# and size in whole microns. Partition currents are set by
-# POWER_MW_<master> in mW once the partitions have power figures.
+# and size in whole microns. The partitions' currents are in
+# flow/rfu_top/power.mk, which only the final stage reads.
 export BUMP_PITCH = 22
 export BUMP_SIZE = 16

@@ -104,8 +104,9 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb \
 	$(call run_stage,detail_route)
 
 # Fill, extraction, reports and IR drop
+include flow/rfu_top/power.mk
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb $(call input_sum,final,$(SETUP_FILES) \
-  $(SDC_FILE) flow/scripts/top_final.tcl flow/scripts/top_report.tcl)
+  $(SDC_FILE) flow/scripts/top_final.tcl flow/scripts/top_report.tcl flow/rfu_top/power.mk)
 	$(call run_stage,final)
 
 # GDS: the top's DEF streamed with the cells' and the partitions' GDS. A
