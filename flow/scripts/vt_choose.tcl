@@ -41,10 +41,16 @@ global_route -start_incremental
 # Swaps leave every wire in place, so the slack found here is the slack
 # that sign-off extracts again. A margin of 5 ps covers the difference
 # between this session's extraction and sign-off's.
+#
+# Hold buffers stay open to the swap, since the kit's bar on its *xp* cells
+# otherwise leads the swap to a plain buffer of another layout (HB4xp67 to
+# BUFx4 in the evaluator).
 set margin 5
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -setup -setup_margin $margin -sequence vt_swap \
   -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
