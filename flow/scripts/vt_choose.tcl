@@ -42,15 +42,16 @@ global_route -start_incremental
 # that sign-off extracts again. A margin of 5 ps covers the difference
 # between this session's extraction and sign-off's.
 #
-# Hold buffers stay open to the swap, since the kit's bar on its *xp* cells
-# otherwise leads the swap to a plain buffer of another layout (HB4xp67 to
-# BUFx4 in the evaluator).
+# Hold buffers are left alone: the swap takes any buffer of the same
+# function, and turned an HB4xp67 of the evaluator into a BUFx4 of another
+# layout, and a faster hold buffer would undo its hold repair anyway.
 set margin 5
+set hold_buffers [get_cells -filter "ref_name =~ HB*" *]
+puts "VT swap: [llength $hold_buffers] hold buffers left alone"
+set_dont_touch $hold_buffers
 unset_case_analysis [get_ports {scan_en test_mode}]
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -setup -setup_margin $margin -sequence vt_swap \
   -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
-set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
