@@ -18,6 +18,16 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+
+# Verilog keeps instances and nets in one name space, and the buffers of
+# the top's clock trunk carry their output nets' names, which the netlist
+# simulators reject. Such nets get a suffix.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
