@@ -2,7 +2,8 @@
 //
 // Stage 1 forms each extent on two paths: a far path (alignment shift, then
 // add or subtract) and a near path (subtraction of nearly equal values,
-// leading-zero count, normalize shift). Both give 11 bits and a round-up bit.
+// leading-zero count, normalize shift), on which the exponent comparisons
+// pick results rather than operands. Both give 11 bits and a round-up bit.
 // Stage 2 picks the path and multiplies the extents, with the round-up bits
 // as extra rows of the carry-save tree. Stage 3 rounds the products and forms
 // s1, and stage 4 adds the third product and rounds straight to bfloat16.
@@ -67,6 +68,19 @@ module rfu_area (
     logic [15:0] carry;
     carry = {x[14:0] | y[14:0], carry_in};
     return ~(x ^ y ^ carry);
+  endfunction
+
+  // Largest step first, since the high bits of a leading-zero count are
+  // known before its low bits
+  function automatic logic [24:0] shift_left25(input logic [24:0] value, input logic [4:0] amount);
+    logic [24:0] shifted;
+    shifted = value;
+    for (int stage = 4; stage >= 0; stage--) begin
+      if (amount[stage]) begin
+        shifted = shifted << (1 << stage);
+      end
+    end
+    return shifted;
   endfunction
 
   // Right shift of a 12-bit significand, sticky of the lost bits in bit 12
@@ -213,23 +227,31 @@ module rfu_area (
     logic        high_inf;
     logic [23:0] low_man;
     logic [23:0] high_man;
+    logic [23:0] low_significand;
+    logic [23:0] high_significand;
+    logic [7:0]  low_scale;
+    logic [7:0]  high_scale;
     logic        mag_below;
     logic        mag_above;
     logic        subtract;
     logic [8:0]  high_minus_low;
     logic [8:0]  low_minus_high;
+    logic        high_one_above;
+    logic        low_one_above;
     logic        low_is_big;
     logic [23:0] big_man;
     logic [7:0]  big_scale;
     logic [8:0]  big_scale_down;
     logic [8:0]  big_scale_up;
-    logic [23:0] small_man;
-    logic [7:0]  small_scale;
-    logic        small_zero;
-    logic [7:0]  distance;
+    logic [27:0] low_source;
+    logic [27:0] high_source;
+    logic [7:0]  lost_offset;
+    logic [26:0] low_shifted;
+    logic [26:0] high_shifted;
+    logic        low_lost;
+    logic        high_lost;
     logic        small_lost;
     logic [26:0] small_shifted;
-    logic [9:0]  small_lost_limit;
     logic [26:0] small_aligned;
     logic [28:0] far_a;
     logic [28:0] far_b;
@@ -238,7 +260,11 @@ module rfu_area (
     logic [23:0] near_small;
     logic [7:0]  near_scale;
     logic        near_one;
+    logic [24:0] near_diff_even;
+    logic [24:0] near_diff_odd;
     logic [24:0] near_diff;
+    logic [4:0]  near_low_zeros_even;
+    logic [4:0]  near_low_zeros_odd;
     logic [4:0]  near_zeros;
     logic [24:0] near_norm;
     logic        near_lost;
@@ -249,12 +275,14 @@ module rfu_area (
     logic [15:0] far_zero;
     logic        unused_low_bits;
 
-    assign unused_low_bits = far_sum[28];
+    assign unused_low_bits = ^{far_sum[28:27], far_zero[15]};
     assign low = in_box[axis*32 +: 32];
     assign high = in_box[(axis+3)*32 +: 32];
 
-    // Field decode. A subnormal significand is shifted up one place so that
-    // the raw exponent field serves as the scale of every value.
+    // Field decode. For the far path a subnormal significand is shifted up one
+    // place, so that the raw exponent field serves as the scale of every
+    // value. The near path takes the significand as stored, with a subnormal
+    // at scale 1, so that only the hidden bit waits for the exponent test.
     always_comb begin
       low_sign = low[31];
       high_sign = high[31];
@@ -266,6 +294,10 @@ module rfu_area (
       high_inf = high_exp == 8'hff;
       low_man = (low_exp == 8'd0) ? {low[22:0], 1'b0} : {1'b1, low[22:0]};
       high_man = (high_exp == 8'd0) ? {high[22:0], 1'b0} : {1'b1, high[22:0]};
+      low_significand = {low_exp != 8'd0, low[22:0]};
+      high_significand = {high_exp != 8'd0, high[22:0]};
+      low_scale = {low_exp[7:1], low_exp[0] | (low_exp == 8'd0)};
+      high_scale = {high_exp[7:1], high_exp[0] | (high_exp == 8'd0)};
     end
 
     // Order and special cases
@@ -281,11 +313,14 @@ module rfu_area (
     end
 
     // Operand order. With equal signs the larger magnitude is known from the
-    // sign alone, because an inverted axis is discarded.
+    // sign alone, because an inverted axis is discarded. Scales one apart are
+    // found without a carry chain, as a difference less one that is zero.
     always_comb begin
       subtract = high_sign == low_sign;
       high_minus_low = {1'b0, high_exp} - {1'b0, low_exp};
       low_minus_high = {1'b0, low_exp} - {1'b0, high_exp};
+      high_one_above = &sum_zero_bits({8'd0, high_scale}, ~{8'd0, low_scale}, 1'b0);
+      low_one_above = &sum_zero_bits({8'd0, low_scale}, ~{8'd0, high_scale}, 1'b0);
       low_is_big = subtract ? high_sign : high_minus_low[8];
       big_man = low_is_big ? low_man : high_man;
       big_scale = low_is_big ? low_exp : high_exp;
@@ -294,35 +329,39 @@ module rfu_area (
     end
 
     // Far path. For a subtraction the smaller operand is inverted before the
-    // shift, which then fills with ones. The bits shifted out are jammed into
-    // bit 0, and whether there are any is decided from the trailing zeros,
-    // beside the shifter. The window holds the twelve bits from the upper
-    // leading position down, and far_lost whether any bit below the lower
-    // position's last place is set. Stage 2 takes the upper or lower eleven
-    // bits by the window's top bit. The round-up itself happens in the
-    // multiplier, so a carry into the next binade leaves a significand of
-    // 2048 at the lower scale.
+    // shift, which then fills with ones. An addition sits one place lower, so
+    // that the window is the same sum bits for both. Each operand is aligned
+    // as if it were the smaller one, by its own exponent difference, and the
+    // operand order only picks one of the two results, so that it stays off
+    // the shifter's path. The bits shifted out are jammed into bit 0, and
+    // whether there are any is decided from the trailing zeros, beside the
+    // shifter. The window holds the twelve bits from the upper leading
+    // position down, and far_lost whether any bit below the lower position's
+    // last place is set. Stage 2 takes the upper or lower eleven bits by the
+    // window's top bit. The round-up itself happens in the multiplier, so a
+    // carry into the next binade leaves a significand of 2048 at the lower
+    // scale.
     always_comb begin
-      small_man = low_is_big ? high_man : low_man;
-      small_scale = low_is_big ? high_exp : low_exp;
-      small_zero = low_is_big ? high_zero : low_zero;
-      distance = low_is_big ? low_minus_high[7:0] : high_minus_low[7:0];
-      small_lost_limit = {2'd0, small_scale} + {5'd0, trailing_zeros24(small_man)} + 10'd3;
-      small_lost = ~small_zero & (small_lost_limit < {2'd0, big_scale});
-      small_shifted = 27'($signed({subtract, small_man ^ {24{subtract}}, {3{subtract}}}) >>> distance);
+      low_source = subtract ? {1'b1, ~low_man, 3'b111} : {2'b00, low_man, 2'b00};
+      high_source = subtract ? {1'b1, ~high_man, 3'b111} : {2'b00, high_man, 2'b00};
+      lost_offset = subtract ? 8'd3 : 8'd2;
+      low_shifted = 27'($signed(low_source) >>> high_minus_low[7:0]);
+      high_shifted = 27'($signed(high_source) >>> low_minus_high[7:0]);
+      low_lost = ~low_zero & ~high_minus_low[8] & ({3'd0, trailing_zeros24(low_man)} + lost_offset < high_minus_low[7:0]);
+      high_lost = ~high_zero & ~low_minus_high[8] & ({3'd0, trailing_zeros24(high_man)} + lost_offset < low_minus_high[7:0]);
+      small_shifted = low_is_big ? high_shifted : low_shifted;
+      small_lost = low_is_big ? high_lost : low_lost;
       small_aligned = {small_shifted[26:1], subtract ? (small_shifted[0] & ~small_lost) : (small_shifted[0] | small_lost)};
-      far_a = {2'd0, big_man, 3'd0};
+      far_a = subtract ? {2'd0, big_man, 3'd0} : {3'd0, big_man, 2'd0};
       far_b = {{2{subtract}}, small_aligned};
       far_sum = add_select29(far_a, far_b, subtract);
       far_zero = sum_zero_bits(far_a[15:0], far_b[15:0], subtract);
+      far_window_d[axis] = far_sum[26:15];
+      far_lost_d[axis] = ~&far_zero[14:0];
       if (subtract) begin
-        far_window_d[axis] = far_sum[26:15];
-        far_lost_d[axis] = ~&far_zero[14:0];
         far_exp_lo_d[axis] = big_scale_down;
         far_exp_hi_d[axis] = {1'b0, big_scale};
       end else begin
-        far_window_d[axis] = far_sum[27:16];
-        far_lost_d[axis] = ~&far_zero;
         far_exp_lo_d[axis] = {1'b0, big_scale};
         far_exp_hi_d[axis] = big_scale_up;
       end
@@ -332,16 +371,21 @@ module rfu_area (
     // Near path: equal signs and scales at most one apart. The lowest set bit
     // of the difference is the lowest bit where its operands differ, so the
     // round-up bit (a set bit below the eleven kept after normalizing) is
-    // known from the leading-zero count alone.
+    // known from the leading-zero count alone. Both alignments are
+    // subtracted, and the exponent test only picks a difference.
     always_comb begin
-      near_big = high_sign ? low_man : high_man;
-      near_small = high_sign ? high_man : low_man;
-      near_scale = high_sign ? low_exp : high_exp;
-      near_one = high_sign ? (low_minus_high == 9'd1) : (high_minus_low == 9'd1);
-      near_diff = {near_big, 1'b0} - (near_one ? {1'b0, near_small} : {near_small, 1'b0});
+      near_big = high_sign ? low_significand : high_significand;
+      near_small = high_sign ? high_significand : low_significand;
+      near_scale = high_sign ? low_scale : high_scale;
+      near_one = high_sign ? low_one_above : high_one_above;
+      near_diff_even = {near_big, 1'b0} - {near_small, 1'b0};
+      near_diff_odd = {near_big, 1'b0} - {1'b0, near_small};
+      near_low_zeros_even = trailing_zeros25({near_big, 1'b0} ^ {near_small, 1'b0});
+      near_low_zeros_odd = trailing_zeros25({near_big, 1'b0} ^ {1'b0, near_small});
+      near_diff = near_one ? near_diff_odd : near_diff_even;
       near_zeros = leading_zeros25(near_diff);
-      near_norm = near_diff << near_zeros;
-      near_low_zeros = trailing_zeros25({near_big, 1'b0} ^ (near_one ? {1'b0, near_small} : {near_small, 1'b0}));
+      near_norm = shift_left25(near_diff, near_zeros);
+      near_low_zeros = near_one ? near_low_zeros_odd : near_low_zeros_even;
       near_lost = (near_low_zeros < 5'd14) & (near_zeros < 5'd14 - near_low_zeros);
       near_man_d[axis] = near_norm[24:14];
       near_up_d[axis] = near_lost;
