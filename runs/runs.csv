@@ -167,3 +167,14 @@ r8-slice-vt,6742f83,rfu_slice,threshold swaps,5.1,0.0,9.2,,0,40549,5424.3,48.4,"
 r8-slice-signoff,6742f83,rfu_slice,sign-off,5.1,,9.2,,0,40549,5369.6,48.4,"SIGNOFF PASS, 26 passed, on the half-pitch grid; power 25.83 mW, IR 0.38%, clock skew 62.5 ps, mutants 28 of 30; 12 min at 12 jobs"
 r8-top-droute,56131d6,rfu_top,detailed route,,,,,2830244,39542,,,"first pass: 2,830,244 markers in 91.5 min at 8 threads, 29.3 GB; no pin without access (no DRT-0419); stopped by hand in the second pass to free memory for the slice's repair"
 r8-eval-eco1,6742f83,rfu_eval,routed repair,,,,,,,,,"from -203.9 ps setup and +2.4 ps hold: 59 slew buffers, 92 hold buffers, 155 new or resized cells; incremental route 5,701 -> 504 markers, then DRT-1231 on set_family[2][5]$_DFFE_PP_/SE; the run with every net routed again was stopped at the session's end"
+r9-eval-eco,6742f83,rfu_eval,routed repair,-124.4,-70.68,8.5,,0,,,,"started with every signal wire taken up (ECO_REROUTE_ALL = 1): 59 slew buffers, 92 hold buffers; 27,752 -> 4,771 -> 3,684 -> 143 -> 17 -> 7 -> 6 -> 6 -> 0 markers; 74.5 min at 10 threads, 31.9 GB; slack extracted after the repair"
+r9-eval-vt1,6742f83,rfu_eval,threshold swaps,,,,,,,,,"stopped by the stage's layout check: the swap made hold31395 a BUFx4 from an HB4xp67"
+r9-eval-vt2,768c72b,rfu_eval,threshold swaps,-90.2,-9.02,7.4,,0,75707,9610.2,51.4,"3,813 hold buffers left alone, 2,192 swaps; SLVT 23.1%; final database, GDS and views (typical, slow, fast, one session each)"
+r9-eval-signoff,768c72b,rfu_eval,sign-off,-90.2,,7.4,,0,75707,9532.1,51.4,"SIGNOFF OPEN, 22 passed; open: slack (area units -90.2 ps, crossings -21.6 ps), clocks (port skew 66.7 ps, clock slew 77.4 ps), electrical (9 slew pins to 0.335 ns), control mutants 10 of 20; 8.55 mW, hold +7.4 ps at FF; 24 min at 8 jobs"
+r9-top-place,7cda178,rfu_top,placement,-86.7,-0.17,-19.1,,,29302,5187.3,27.2,"slice's final views of 6742f83, the evaluator's LEF (equal to its new final LEF) and its Liberty of 8fb404c; 4 threads"
+r9-top-cts,7cda178,rfu_top,clock tree,-207.0,-39.02,-64.0,,,39402,6415.5,33.7,"hold at FF; 535 hold buffers (RSZ-0064); register tree 500 to 806 ps at SS"
+r9-top-grt,7cda178,rfu_top,global route,-459.1,-217.32,-198.7,348177,,39402,6415.5,33.7,"three repair passes, repair after routing skipped; 2,045 slew violations; 31 min at 4 threads"
+r9-top-droute,7cda178,rfu_top,detailed route,,,,,3089716,39402,,,"first pass only (DROUTE_END_ITER = 0): 72.6 min at 12 threads, 31.5 GB; shorts and end-of-line keep-outs on M4 to M7 over the partitions"
+r9-top-final,46c311b,rfu_top,final,-737.4,-473.22,-295.6,,3089716,39402,6415.5,33.7,"evaluator's final Liberty of 768c72b; 3,287 slew violations; IR drop 1.77% VDD and 1.83% VSS against 1.4%; GDS merged with both partitions' GDS"
+r9-area-probe,6b322ee,rfu_eval,placement,2.1,0.0,0.2,,,68523,,47.5,"area unit with a shorter first stage, same latency: 63,093 cells synthesized (60,324); worst path now the through_record crossing; 4 threads"
+r9-area-probe-slice,6b322ee,rfu_slice,placement,4.1,0.0,-11.8,,,35901,4892.6,43.7,"the same area unit in the slice: +4.1 ps (+0.3 at 56131d6), 35,901 cells (37,890); 4 threads"
