@@ -9,9 +9,8 @@ set reports $build/reports
 file mkdir $reports
 
 # Route. The evaluator with the shorter area unit kept 120 overflows here,
-# each of 1 to 4 tracks at its east pins, so the stage goes on and leaves
-# them to the repair's reroute and the detailed router; the report gives
-# the overflow.
+# all in 1 to 4 tracks over at its east pins, which the detailed router
+# can mend, so the stage goes on and the report gives the overflow.
 pin_access
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
