@@ -8,11 +8,9 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# Route. The evaluator with the shorter area unit kept 120 overflows here,
-# all in 1 to 4 tracks over at its east pins, which the detailed router
-# can mend, so the stage goes on and the report gives the overflow.
+# Route
 pin_access
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
