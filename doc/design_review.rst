@@ -207,7 +207,10 @@ and its change is in the flow of every level. Runs are the testbench's
        the case open.
      - ``workload`` and ``latency`` (no cycle added); *Top level: crossings
        through the evaluator* (runs); the top's global route with no
-       overflow.
+       overflow. *Ninth pass* (runs): routed for one pass on this load, the
+       top kept 3.1 million markers, with 62 mm of M6 and 138 mm of M7 laid
+       over the partitions, since M7 over a slice cannot be reached from a
+       vertical channel.
    * - 20
      - The slice's M4 and M6 tracks start a quarter pitch in from its
        origin (12 and 16 nm), as the kit's track script sets them. A copy

@@ -79,23 +79,36 @@ found no difference in the area or the extents. ``make function`` on it
 gives the same bench, coverage and mutant results as before (25 of 30, the
 same survivors).
 
-Placed in a build folder of its own (4 threads, ideal clock):
+Both partitions were taken on from their placement in a build folder of
+their own (4 threads at placement, 3 to 6 after):
 
-=================  ==================  ==================
-figure             before (56131d6)    after (6b322ee)
-=================  ==================  ==================
-evaluator WNS      -59.4 ps            +2.1 ps
-evaluator cells    70,675 placed       68,523 placed
-evaluator synth    60,324              63,093
-slice WNS          +0.3 ps             +4.1 ps
-slice cells        37,890 placed       35,901 placed
-=================  ==================  ==================
+=====================  ==================  ==================
+figure                 before (56131d6)    after (6b322ee)
+=====================  ==================  ==================
+evaluator, placement   -59.4 ps            +2.1 ps
+evaluator, tree        -89.2 ps            -19.6 ps
+evaluator cells        75,154 at the tree  73,055 at the tree
+evaluator synthesized  60,324              63,093
+slice, placement       +0.3 ps             +4.1 ps
+slice, tree            0.0 ps              -6.3 ps
+slice, global route    -23.4 ps            -1.0 ps
+slice cells            40,493 at route     38,439 at route
+slice utilization      48.4% at route      46.7% at route
+=====================  ==================  ==================
 
 The evaluator's worst path at placement is now the record crossing
-(``through_record_in[176]`` to ``through_record_out[176]``), and the area
-unit's worst stage is its second. Both partitions have to be built and
-signed off again on the new RTL; the slice's sign-off of 6742f83 stands
-for its RTL only.
+(``through_record_in[176]`` to ``through_record_out[176]``), and after
+its tree the area unit's second stage (``far_window`` into the product).
+
+The evaluator's global route then stopped on 120 overflows, all of 1 to 4
+tracks and all at its east edge, where the east result copy has 220 pins
+within 12 um (``east_res_y_box`` and its links). Allowed to go on
+(8e5844b), the stage's incremental route after the slew repair had not
+ended after 23 minutes on one core, as the top's had not on its congested
+route, and it was stopped; the stage stops on overflow again (97dc6f1). The
+hotspot has to be relieved in the evaluator's placement before it is built
+on the new RTL. Both partitions have to be built and signed off again on
+it; the slice's sign-off of 6742f83 stands for its RTL only.
 
 Top
 ---

@@ -178,3 +178,6 @@ r9-top-droute,7cda178,rfu_top,detailed route,,,,,3089716,39402,,,"first pass onl
 r9-top-final,46c311b,rfu_top,final,-737.4,-473.22,-295.6,,3089716,39402,6415.5,33.7,"evaluator's final Liberty of 768c72b; 3,287 slew violations; IR drop 1.77% VDD and 1.83% VSS against 1.4%; GDS merged with both partitions' GDS"
 r9-area-probe,6b322ee,rfu_eval,placement,2.1,0.0,0.2,,,68523,,47.5,"area unit with a shorter first stage, same latency: 63,093 cells synthesized (60,324); worst path now the through_record crossing; 4 threads"
 r9-area-probe-slice,6b322ee,rfu_slice,placement,4.1,0.0,-11.8,,,35901,4892.6,43.7,"the same area unit in the slice: +4.1 ps (+0.3 at 56131d6), 35,901 cells (37,890); 4 threads"
+r9-area-probe-cts,6b322ee,rfu_eval,clock tree,-19.6,-0.92,10.0,,,73055,9440.1,50.5,"shorter area unit; hold at FF; worst path now the area unit's second stage (far_window into the product); 4 threads"
+r9-area-probe-grt,8e5844b,rfu_eval,global route,,,,120,,,,,"120 overflows of 1 to 4 tracks at the east result pins; with overflow allowed the incremental route after the slew repair had not ended after 23 minutes on one core and was stopped; the stage stops on overflow again (97dc6f1)"
+r9-area-probe-slice-grt,6b322ee,rfu_slice,global route,-1.0,-0.00,9.4,0,,38439,5226.7,46.7,"shorter area unit; tree -6.3 ps; hold at FF; 3 threads"

@@ -94,7 +94,7 @@ its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
 run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16,
 16 minutes at 0bf3e7e, 17.6 minutes at 6742f83 beside the slice's
-routed repair, and 16.4 minutes at 983f725.
+routed repair, 16.4 minutes at 983f725, and 15.2 minutes at 8dcc8d4.
 
 ## Layout of the repository
 
@@ -132,8 +132,10 @@ The design is not signed off. The open work, in the order it will be done:
   shorter at the same latency (6b322ee). In probes at their own build
   folders, the evaluator reads +2.1 ps at placement and -19.6 ps after its
   clock tree (was -59.4 and -89.2 ps), and the slice +4.1 ps at placement
-  and -1.0 ps after global routing. Both partitions need a full build and
-  sign-off run on it; until then the slice's SIGNOFF PASS (6742f83) and the
+  and -1.0 ps after global routing. The evaluator's global route on it
+  then stopped on 120 overflows at its east result pins, which its
+  placement has to relieve. Both partitions need a full build and sign-off
+  run on it; until then the slice's SIGNOFF PASS (6742f83) and the
   evaluator's run (768c72b) stand for the RTL before it.
 - **Evaluator timing.** Its sign-off run at 768c72b leaves setup (-90.2 ps
   in the area units' first stage, -21.6 ps on the crossings), clock slew
