@@ -43,8 +43,8 @@ From a clean worktree of 768c72b::
     SIGNOFF OPEN rfu_eval (not signed off): 22 passed; open: mutants, slack, clocks, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 A first run beside the top's detailed route lost its routing check to the
-memory limit (``openroad exited with -9``) and was run again alone, which
-gave the line above in 24 minutes. Against the run of 8fb404c on the kit's
+memory limit (``openroad exited with -9``) and was run again once the
+route had ended, which gave the line above in 24 minutes. Against the run of 8fb404c on the kit's
 grid:
 
 =========================  ===================  ===================
@@ -139,10 +139,11 @@ and left 3,089,716 markers::
 Reading the wires of the final DEF by layer, the router laid 138 mm of M7
 over the partitions and 62 mm of M6 there, where the partitions' own M6
 lies, against 33 mm of M7 and 64 mm of M6 in the channels. The global
-route, by contrast, kept M7 almost empty (5,882 of 700,326 guide boxes, 97
+route, by contrast, kept M7 almost empty (5,680 of 693,762 guide boxes, 77
 of them over a partition), and its overflow sits mostly over the
-partitions where no horizontal layer is free (9,263 of the first 20,000
-overflowed cells are horizontal ones of capacity 0 there). Over a
+partitions, where the reported cells have no capacity left (of the first
+20,000 overflowed cells in its report, 9,244 horizontal and 9,405 vertical
+ones there have a capacity of 0). Over a
 partition the top has only M7, which runs north to south, so a net in a
 vertical channel can reach it only where a horizontal channel meets that
 column; M7 over the slices gives the vertical channels no room. The
