@@ -17,9 +17,10 @@ its final database, GDS and views, and its sign-off run at 768c72b passes
 -21.6 ps on the crossings), clock slew, port skew, 9 slew pins and its
 control mutants open. Every level now has a routed database and GDS: the
 top was routed for one pass only, which left 3.1 million markers, because
-its vertical channels carry more nets than they have tracks, and its
-first whole sign-off run (46c311b) fails on routing, timing, IR drop and
-the rest that such a route gives (`runs/ninth_pass.rst`). The scan shift
+its vertical channels carry more nets than they have tracks. Its first
+whole sign-off run (46c311b) fails on routing, timing, IR drop and the
+rest that such a route gives, and it was killed for memory in its DRC
+step, as was its LVS when run by itself (`runs/ninth_pass.rst`). The scan shift
 and the reset simulation pass on the final netlists of all three levels.
 The area unit's first stage was shortened at the same latency (6b322ee),
 which takes the evaluator from -59.4 to +2.1 ps at placement and -89.2 to
@@ -32,8 +33,7 @@ off again on it. The RTL is not frozen. Figures below name their commit.
 
 Each row names the commit of the RTL that it was measured on. The SRAMs have
 a typical-corner view only, so every timing figure through them is an
-estimate, and the top's figures rest on the partitions' placed abstracts as
-well. "Placement" is after detailed placement with an ideal clock; the later
+estimate, and the top's figures rest on the partitions' views as well. "Placement" is after detailed placement with an ideal clock; the later
 stages have a propagated clock.
 
 | target | specification | result | source |
