@@ -107,7 +107,10 @@ within 12 um (``east_res_y_box`` and its links). Allowed to go on
 ended after 23 minutes on one core, as the top's had not on its congested
 route, and it was stopped; the stage stops on overflow again (97dc6f1). The
 hotspot has to be relieved in the evaluator's placement before it is built
-on the new RTL. Both partitions have to be built and signed off again on
+on the new RTL. A first probe with a partial blockage (40%, 3 um deep)
+over both result-copy pin bands stopped in legal placement
+(``DPL-0033``), because the blockage covered the edge rows' end cells; it
+was not run again in this pass. Both partitions have to be built and signed off again on
 it; the slice's sign-off of 6742f83 stands for its RTL only.
 
 Top
