@@ -7,7 +7,9 @@ cases 12 to 16. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Cases 17 to 19 came
 from the routing runs and change the floorplan of the plan, so each change
 was read in the same way. Case 20 came from the top's first detailed route,
-and its change is in the flow of every level. Runs are the testbench's
+and its change is in the flow of every level. Case 21 came from the ninth
+pass's route and moves the write crossbar and the slices' narrow ports to
+the die's north and south edges. Runs are the testbench's
 ``+test=`` entries in ``design.json``.
 
 .. list-table::
@@ -236,3 +238,36 @@ and its change is in the flow of every level. Runs are the testbench's
        pass* (runs): with the new tracks in the flow, the same check passes
        on the placed top (0 pins off in every copy, 56131d6), and the top's
        detailed route found access to every pin (no ``DRT-0419``).
+   * - 21
+     - After case 19, a horizontal cut through the west vertical channel at
+       mid height met about 1,050 nets against about 580 tracks: the west
+       write half with its five-entry result queue (about 2,600 flops in a
+       12 um channel), the write lanes and records of slices 0 and 2, and
+       the input records for the evaluator's crossing all met where the
+       middle channel joins it. Routed for one pass, the top kept 3.1
+       million markers. A probe with a queue of two entries moved the
+       overflow by 11% only, so the traffic, not the queue's area, fills
+       the channel.
+     - high
+     - Each slice's write lane and its narrow ports (offers, fetch
+       requests, increments, commits, controls) leave on its outer long
+       edge within 90 um of the evaluator, its records on its
+       middle-channel edge, and only the read data on the evaluator-facing
+       edge. The write crossbar is split into a north half (slices 0 and 1)
+       and a south half (slices 2 and 3), each in a 20 um strip along the
+       die's edge, fed by an evaluator copy of the results on that edge.
+       The input records reach both halves from the input stage, and the
+       evaluator's input crossing is removed. The fetch sequencer keeps its
+       waiting reads by the same north and south sides. The strips lie
+       between partitions and the die's edge, so the 12 um limit does not
+       bind them; the die grows from 465.3 x 208.2 to 465.7 x 224.1 um
+       (2.08:1). The cut at mid height fell to about 760 nets, and the
+       overflow of the top's global-route probe (three repair iterations)
+       from 177,675 to 160,679, which keeps the case open: the sequencer,
+       issue and increment logic still fill the vertical channels.
+       Holding those channels for the read-lane flops during placement
+       raised the overflow to 272,261 and setup to -281 ps, and was not
+       kept.
+     - ``workload`` (2,466 cycles) and ``latency``; the floorplan check's
+       pin sides; *Tenth pass* (runs); the top's global route with no
+       overflow.

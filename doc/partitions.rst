@@ -8,11 +8,11 @@ index bits [1:0] equal s, at SRAM address index[9:2].
 
 Every partition port is driven by a flop or an SRAM output and captured by a
 flop or an SRAM input, with at most one gate level on either side, so every
-crossing of a channel has nearly a full cycle. The one exception is the pair
-of buses that pass through the evaluator for the top (below). Their path
-runs from a slice's record flop or the input stage's flop, through one gate
-level in the west channel, through the evaluator and one gate level in the
-east channel, to a flop, in one cycle. A handshake across a partition
+crossing of a channel has nearly a full cycle. The one exception is the bus
+that passes through the evaluator for the top (below). Its path runs from a
+western slice's record flop, through one gate level west of the evaluator,
+through the evaluator and one gate level east of it, to a flop, in one
+cycle. A handshake across a partition
 edge therefore never has a combinational ready. We use two patterns:
 
 * **Offer and take.** The sender holds ``valid`` with its payload. The receiver
@@ -246,39 +246,34 @@ port                             bits   dir  meaning
 ===============================  =====  ===  ================================================
 
 The early union, the choice and the result ports from ``nbox_valid`` down
-come twice, with the prefix ``west_`` and ``east_`` (``west_res_y_box``,
-``east_res_y_box``), one copy for each half of the top's write crossbar.
-Both copies are driven by the same flops and always carry the same values.
-The west copy leaves on the middle of the west edge, between read lanes 0
-and 2, and the east copy on the middle of the east edge, so the results
-reach the write lanes of each slice across that slice's own vertical
-channel and no result crosses the die from east to west.
+come twice, with the prefix ``north_`` and ``south_`` (``north_res_y_box``,
+``south_res_y_box``), one copy for each half of the top's write crossbar.
+Each copy has flops of its own, and both always carry the same values. The
+north copy leaves on the north edge, the early union west of the clock pin
+and the results east of it, and the south copy in the same way on the south
+edge, so the results reach each half of the write crossbar in the strip
+beside them.
 
-Two buses pass straight through the evaluator for the top, since the top
+One bus passes straight through the evaluator for the top, since the top
 cannot cross the die at mid height on its own layers:
 
 ===============================  =====  ===  ================================================
 port                             bits   dir  meaning
 ===============================  =====  ===  ================================================
-``through_input_in``             231    in   input record fields for the east write half
-                                             (kind bit 0, address, box, the three links)
-``through_input_out``            231    out  the same bits on the east edge
 ``through_record_in``            247    in   output record of slice 0 or 2 without index
-                                             bit 0, merged in the west channel by the
+                                             bit 0, merged west of the evaluator by the
                                              output stage's select
 ``through_record_out``           247    out  the same bits on the east edge
 ===============================  =====  ===  ================================================
 
-Each output equals its input in the same cycle. Bits that are constant are
-not carried: an input record is LEAF or INNER with an area field of 0, and
-slices 0 and 2 hold even indices, so the top rebuilds those bits on the east
-side. The inputs lie on the middle 27 um of the west edge and the outputs at
-the same heights on the east edge. The slice lets a record leave by 400 ps,
-the top's west channel brings it to the evaluator by 500 ps, the evaluator
-lets it leave by 700 ps, and the top's east channel has the rest of the
-cycle to its flop. The top times the whole path through the block's timing
-view, and flat timing checks it with the input slew that the view leaves
-out.
+Each output equals its input in the same cycle. Slices 0 and 2 hold even
+indices, so index bit 0 is not carried, and the top rebuilds it on the east
+side. The inputs lie on the middle 27 um of the west edge and the outputs
+at the same heights on the east edge. The slice lets a record leave by
+400 ps, the top brings it to the evaluator by 500 ps, the evaluator lets it
+leave by 700 ps, and the top has the rest of the cycle to its output flop.
+The top times the whole path through the block's timing view, and flat
+timing checks it with the input slew that the view leaves out.
 
 A set is complete when L and R are in and, with rotations enabled, the
 grandchildren of every internal child are in. ``launch`` moves it into the
@@ -342,14 +337,16 @@ set in the read-lane flops that carry its data. Beside the read-lane flops
 it also decodes each returning tag into ``slot_arrive``, one flop per set
 and slot.
 
-The write crossbar has two halves, one in each vertical channel. The west
-half drives the write lanes of slices 0 and 2 from the evaluator's west
-copy of the results, and the east half those of slices 1 and 3 from the
-east copy. Both halves are one module, ``rfu_top_write_lanes``, with its
-``SIDE`` parameter at 0 and 1. Each half keeps its own result queue and
-sees every result, and an op whose slice belongs to the other half counts
-as already sent. A result with no op in a half passes through that half
-in its arrival cycle, or in one head cycle when the queue is not empty.
+The write crossbar has two halves, one in the strip along the north edge
+and one along the south edge. The north half drives the write lanes of
+slices 0 and 1 from the evaluator's north copy of the results, and the
+south half those of slices 2 and 3 from the south copy. Both halves are
+one module, ``rfu_top_write_lanes``, with its ``SIDE`` parameter at 0 and 1.
+Each half keeps its own result queue and sees every result, and an op whose
+slice belongs to the other half counts as already sent. A result with no op
+in a half passes through that half in its arrival cycle, or in one head
+cycle when the queue is not empty. Input records reach both halves straight
+from the input stage.
 
 Each write lane takes, in order of priority, the evaluator's NBOX op, the
 ops of the oldest result, and input records. A result's ops go out in the
@@ -374,7 +371,7 @@ ahead, so every box select of the lane flops comes from flops and
 ``res_y_box`` reaches them through one AND-OR. The arriving result's
 rotation flag and Y's slice in the op order logic come from the same
 flops. The increment network reads ``res_valid``, ``res_ctx`` and
-``res_rotated`` from the west copy.
+``res_rotated`` from the north copy.
 
 The output stage also chooses its slice a cycle ahead. The first choice is a
 standing offer from a slice that has just received an NLINK, then the slice

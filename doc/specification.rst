@@ -204,7 +204,7 @@ Floorplan
 
 ::
 
-   north: clk, rst_n, tl_*       ============ north channel, 12 um ============
+   north: clk, rst_n, tl_*   ========= north strip, 20 um: north write half =========
    +-----------------------+ | +------+ | +-----------------------+
    | S0 SRAMs at west edge | | |      | | | SRAMs at east edge S1 |
    |                       | | | EVAL | | |                       |
@@ -214,28 +214,38 @@ Floorplan
    |                       | | |      | | |                       |
    | S2 SRAMs at west edge | | |      | | | SRAMs at east edge S3 |
    +-----------------------+ | +------+ | +-----------------------+
-   south: ring_*, scan_*, ring_clk  ========= south channel, 12 um =========
+   south: ring_*, scan_*, ring_clk  ==== south strip, 20 um: south write half ====
 
-The evaluator is a tall block in the center column. Each slice's
-evaluator-facing edge holds its lane pins, so the read and write crossbars
-cross a single 12 um channel. The four slices are one block placed R0, MY, MX
-and R180, so the same pin edge faces the evaluator in every copy. Partitions
-use M2 to M6 and the top adds only M7, which runs north to south, so the top
-has horizontal tracks past the evaluator only in the gaps above and below
-it, about 13 um each. The top's own cells sit in the channels.
+The evaluator is a tall block in the center column, between two vertical
+channels of 12 um. The four slices are one block placed R0, MY, MX and
+R180, so each edge of a slice faces the same way relative to the evaluator
+in every copy. Partitions use M2 to M6 and the top adds only M7, which runs
+north to south, so the top has horizontal tracks only in the middle
+channel and in the strips along the north and south edges. M7 over a
+partition is free, so a net can go from one of those to another over a
+slice. The top's own cells sit in the channels and strips.
 
-The records that must cross the die at mid height therefore go through the
-evaluator on wires of its own: the input record fields for S1 and S3 (231
-bits) and the output record merged from S0 and S2 (247 bits). They enter on
-the middle 27 um of the evaluator's west edge and leave at the same heights
-on its east edge, with no flop in between, so they add no cycle. The gaps
-then carry the fetch sequencer, offers, increments and control. Both
-crossbars have a west and an east half,
-each in its own vertical channel serving the two slices beside it. The
-evaluator has its read lanes and a copy of its results and early union on
-each side edge (182 um, with room for several thousand pins on M4 and M6),
-and each half of the write crossbar reads its own copy. The evaluator's
-north edge carries issue and control, and its south edge scan only.
+Each crossbar's traffic takes the shortest way out of its slice. The read
+data leave on the slice's evaluator-facing edge and cross the vertical
+channel straight into the evaluator's lane pins, with the read-lane flops
+in the channel. The write crossbar has a north and a south half, each in
+the strip along that die edge. The north half drives the write lanes of
+S0 and S1 and the south half those of S2 and S3, from its own copy of the
+evaluator's results and early union on that edge of the evaluator. Each
+slice's write-lane pins are on its outer long edge, within 60 um of the
+evaluator. Input records reach both halves from the input stage over the
+slices on M7. The records that a slice emits leave on its middle-channel
+edge within 60 um of the evaluator. Those of S0 and S2 are merged at the
+west end of the evaluator and cross it on wires of their own (247 bits),
+which enter on the middle 27 um of its west edge and leave at the same
+heights on its east edge, with no flop in between, so they add no cycle.
+The vertical channels then carry the read lanes, offers, fetch requests,
+increments, commits and the clock trunks.
+
+The north and south strips lie between the partitions and the die's edge,
+not between two partitions, so the 12 um limit on channels does not bind
+them. They are 20 um high, because each holds a write half with its result
+queue (about 2,600 flops) beside the evaluator's result pins.
 
 Every partition's scan pins are on its evaluator-facing edge next to the
 middle channel. The slices' scan ports therefore sit at the foot of their

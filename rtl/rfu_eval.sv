@@ -7,9 +7,9 @@
 // candidates union(X, S) are scored in one feed by the two area units. Each
 // candidate is written back over S, and the select stage forms both savings,
 // picks the better one (the lower rotation on a tie) and builds the result
-// words from the launch entry. Input records for the eastern slices and the
-// western slices' output records pass straight through on wires of their
-// own, since the top has no other room to cross the die at mid height.
+// words from the launch entry. The western slices' output records pass
+// straight through on wires of their own, since the top has no other room to
+// cross the die at mid height.
 module rfu_eval #(
   parameter int AREA_UNITS = 2
 ) (
@@ -35,44 +35,42 @@ module rfu_eval #(
   output logic [1:0]   set_free_id,
   input  logic         launch_allow,
   output logic         launch,
-  output logic         west_nbox_valid,
-  output logic [3:0]   west_nbox_ctx,
-  output logic [9:0]   west_nbox_index,
-  output logic [191:0] west_nbox_box,
-  output logic         west_pick_rotated,
-  output logic [1:0]   west_pick_y_slice,
-  output logic         west_res_valid,
-  output logic [3:0]   west_res_ctx,
-  output logic         west_res_rotated,
-  output logic [1:0]   west_res_rotation,
-  output logic [9:0]   west_res_n_index,
-  output logic [45:0]  west_res_n_link,
-  output logic [9:0]   west_res_y_index,
-  output logic [191:0] west_res_y_box,
-  output logic [45:0]  west_res_y_link,
-  output logic [9:0]   west_res_x_index,
-  output logic [45:0]  west_res_x_link,
-  output logic [9:0]   west_res_g_index,
-  output logic         east_nbox_valid,
-  output logic [3:0]   east_nbox_ctx,
-  output logic [9:0]   east_nbox_index,
-  output logic [191:0] east_nbox_box,
-  output logic         east_pick_rotated,
-  output logic [1:0]   east_pick_y_slice,
-  output logic         east_res_valid,
-  output logic [3:0]   east_res_ctx,
-  output logic         east_res_rotated,
-  output logic [1:0]   east_res_rotation,
-  output logic [9:0]   east_res_n_index,
-  output logic [45:0]  east_res_n_link,
-  output logic [9:0]   east_res_y_index,
-  output logic [191:0] east_res_y_box,
-  output logic [45:0]  east_res_y_link,
-  output logic [9:0]   east_res_x_index,
-  output logic [45:0]  east_res_x_link,
-  output logic [9:0]   east_res_g_index,
-  input  logic [230:0] through_input_in,
-  output logic [230:0] through_input_out,
+  output logic         north_nbox_valid,
+  output logic [3:0]   north_nbox_ctx,
+  output logic [9:0]   north_nbox_index,
+  output logic [191:0] north_nbox_box,
+  output logic         north_pick_rotated,
+  output logic [1:0]   north_pick_y_slice,
+  output logic         north_res_valid,
+  output logic [3:0]   north_res_ctx,
+  output logic         north_res_rotated,
+  output logic [1:0]   north_res_rotation,
+  output logic [9:0]   north_res_n_index,
+  output logic [45:0]  north_res_n_link,
+  output logic [9:0]   north_res_y_index,
+  output logic [191:0] north_res_y_box,
+  output logic [45:0]  north_res_y_link,
+  output logic [9:0]   north_res_x_index,
+  output logic [45:0]  north_res_x_link,
+  output logic [9:0]   north_res_g_index,
+  output logic         south_nbox_valid,
+  output logic [3:0]   south_nbox_ctx,
+  output logic [9:0]   south_nbox_index,
+  output logic [191:0] south_nbox_box,
+  output logic         south_pick_rotated,
+  output logic [1:0]   south_pick_y_slice,
+  output logic         south_res_valid,
+  output logic [3:0]   south_res_ctx,
+  output logic         south_res_rotated,
+  output logic [1:0]   south_res_rotation,
+  output logic [9:0]   south_res_n_index,
+  output logic [45:0]  south_res_n_link,
+  output logic [9:0]   south_res_y_index,
+  output logic [191:0] south_res_y_box,
+  output logic [45:0]  south_res_y_link,
+  output logic [9:0]   south_res_x_index,
+  output logic [45:0]  south_res_x_link,
+  output logic [9:0]   south_res_g_index,
   input  logic [246:0] through_record_in,
   output logic [246:0] through_record_out
 );
@@ -455,31 +453,31 @@ module rfu_eval #(
     end
   end
 
-  // One copy of the early union on each side edge, for the half of the
-  // write crossbar in that vertical channel. The east copy has flops of its
-  // own, so that each copy can sit at its edge. Its enable also holds during
-  // reset, which differs from the west copy's only there and keeps synthesis
-  // from merging the two.
-  logic [3:0]   east_nbox_ctx_q;
-  logic [9:0]   east_nbox_index_q;
-  logic [191:0] east_nbox_box_q;
+  // One copy of the early union on the north and one on the south edge, for
+  // the half of the write crossbar along that edge. The south copy has flops
+  // of its own, so that each copy can sit at its edge. Its enable also holds
+  // during reset, which differs from the north copy's only there and keeps
+  // synthesis from merging the two.
+  logic [3:0]   south_nbox_ctx_q;
+  logic [9:0]   south_nbox_index_q;
+  logic [191:0] south_nbox_box_q;
 
   always_ff @(posedge clk) begin
     if (nbox_fire | rst) begin
-      east_nbox_ctx_q <= nbox_ctx_next;
-      east_nbox_index_q <= nbox_index_next;
-      east_nbox_box_q <= nbox_box_next;
+      south_nbox_ctx_q <= nbox_ctx_next;
+      south_nbox_index_q <= nbox_index_next;
+      south_nbox_box_q <= nbox_box_next;
     end
   end
 
-  assign west_nbox_valid = nbox_valid;
-  assign west_nbox_ctx = nbox_ctx;
-  assign west_nbox_index = nbox_index;
-  assign west_nbox_box = nbox_box;
-  assign east_nbox_valid = nbox_valid;
-  assign east_nbox_ctx = east_nbox_ctx_q;
-  assign east_nbox_index = east_nbox_index_q;
-  assign east_nbox_box = east_nbox_box_q;
+  assign north_nbox_valid = nbox_valid;
+  assign north_nbox_ctx = nbox_ctx;
+  assign north_nbox_index = nbox_index;
+  assign north_nbox_box = nbox_box;
+  assign south_nbox_valid = nbox_valid;
+  assign south_nbox_ctx = south_nbox_ctx_q;
+  assign south_nbox_index = south_nbox_index_q;
+  assign south_nbox_box = south_nbox_box_q;
 
   // ---------------------------------------------------------------------------
   // Launch: oldest complete set, when the result queue has room and no launch
@@ -974,33 +972,33 @@ module rfu_eval #(
     end
   end
 
-  // East copy of the result flops, apart from the west copy in the same way
-  // as the early union's
-  logic [3:0]   east_res_ctx_q;
-  logic         east_res_rotated_q;
-  logic [1:0]   east_res_rotation_q;
-  logic [9:0]   east_res_n_index_q;
-  logic [45:0]  east_res_n_link_q;
-  logic [9:0]   east_res_y_index_q;
-  logic [191:0] east_res_y_box_q;
-  logic [45:0]  east_res_y_link_q;
-  logic [9:0]   east_res_x_index_q;
-  logic [45:0]  east_res_x_link_q;
-  logic [9:0]   east_res_g_index_q;
+  // South copy of the result flops, apart from the north copy in the same
+  // way as the early union's
+  logic [3:0]   south_res_ctx_q;
+  logic         south_res_rotated_q;
+  logic [1:0]   south_res_rotation_q;
+  logic [9:0]   south_res_n_index_q;
+  logic [45:0]  south_res_n_link_q;
+  logic [9:0]   south_res_y_index_q;
+  logic [191:0] south_res_y_box_q;
+  logic [45:0]  south_res_y_link_q;
+  logic [9:0]   south_res_x_index_q;
+  logic [45:0]  south_res_x_link_q;
+  logic [9:0]   south_res_g_index_q;
 
   always_ff @(posedge clk) begin
     if (select_valid | rst) begin
-      east_res_ctx_q <= res_ctx_next;
-      east_res_rotated_q <= pick_valid;
-      east_res_rotation_q <= {~moved_left, pick_second};
-      east_res_n_index_q <= res_n_index_next;
-      east_res_n_link_q <= res_n_link_next;
-      east_res_y_index_q <= y_index;
-      east_res_y_box_q <= winner_box;
-      east_res_y_link_q <= res_y_link_next;
-      east_res_x_index_q <= x_index;
-      east_res_x_link_q <= res_x_link_next;
-      east_res_g_index_q <= g_index;
+      south_res_ctx_q <= res_ctx_next;
+      south_res_rotated_q <= pick_valid;
+      south_res_rotation_q <= {~moved_left, pick_second};
+      south_res_n_index_q <= res_n_index_next;
+      south_res_n_link_q <= res_n_link_next;
+      south_res_y_index_q <= y_index;
+      south_res_y_box_q <= winner_box;
+      south_res_y_link_q <= res_y_link_next;
+      south_res_x_index_q <= x_index;
+      south_res_x_link_q <= res_x_link_next;
+      south_res_g_index_q <= g_index;
     end
   end
 
@@ -1025,39 +1023,38 @@ module rfu_eval #(
     end
   end
 
-  // One copy of the result on each side edge
-  assign west_pick_rotated = pick_rotated;
-  assign west_pick_y_slice = pick_y_slice;
-  assign west_res_valid = res_valid;
-  assign west_res_ctx = res_ctx;
-  assign west_res_rotated = res_rotated;
-  assign west_res_rotation = res_rotation;
-  assign west_res_n_index = res_n_index;
-  assign west_res_n_link = res_n_link;
-  assign west_res_y_index = res_y_index;
-  assign west_res_y_box = res_y_box;
-  assign west_res_y_link = res_y_link;
-  assign west_res_x_index = res_x_index;
-  assign west_res_x_link = res_x_link;
-  assign west_res_g_index = res_g_index;
+  // One copy of the result on the north and one on the south edge
+  assign north_pick_rotated = pick_rotated;
+  assign north_pick_y_slice = pick_y_slice;
+  assign north_res_valid = res_valid;
+  assign north_res_ctx = res_ctx;
+  assign north_res_rotated = res_rotated;
+  assign north_res_rotation = res_rotation;
+  assign north_res_n_index = res_n_index;
+  assign north_res_n_link = res_n_link;
+  assign north_res_y_index = res_y_index;
+  assign north_res_y_box = res_y_box;
+  assign north_res_y_link = res_y_link;
+  assign north_res_x_index = res_x_index;
+  assign north_res_x_link = res_x_link;
+  assign north_res_g_index = res_g_index;
 
-  assign east_pick_rotated = pick_rotated;
-  assign east_pick_y_slice = pick_y_slice;
-  assign east_res_valid = res_valid;
-  assign east_res_ctx = east_res_ctx_q;
-  assign east_res_rotated = east_res_rotated_q;
-  assign east_res_rotation = east_res_rotation_q;
-  assign east_res_n_index = east_res_n_index_q;
-  assign east_res_n_link = east_res_n_link_q;
-  assign east_res_y_index = east_res_y_index_q;
-  assign east_res_y_box = east_res_y_box_q;
-  assign east_res_y_link = east_res_y_link_q;
-  assign east_res_x_index = east_res_x_index_q;
-  assign east_res_x_link = east_res_x_link_q;
-  assign east_res_g_index = east_res_g_index_q;
+  assign south_pick_rotated = pick_rotated;
+  assign south_pick_y_slice = pick_y_slice;
+  assign south_res_valid = res_valid;
+  assign south_res_ctx = south_res_ctx_q;
+  assign south_res_rotated = south_res_rotated_q;
+  assign south_res_rotation = south_res_rotation_q;
+  assign south_res_n_index = south_res_n_index_q;
+  assign south_res_n_link = south_res_n_link_q;
+  assign south_res_y_index = south_res_y_index_q;
+  assign south_res_y_box = south_res_y_box_q;
+  assign south_res_y_link = south_res_y_link_q;
+  assign south_res_x_index = south_res_x_index_q;
+  assign south_res_x_link = south_res_x_link_q;
+  assign south_res_g_index = south_res_g_index_q;
 
-  // Crossings for the top
-  assign through_input_out = through_input_in;
+  // Crossing for the top
   assign through_record_out = through_record_in;
 
 endmodule

@@ -123,7 +123,7 @@ module rfu_top
   logic                  launch;
 
   // Results and early unions, one copy for each half of the write crossbar,
-  // west (0) and east (1)
+  // north (0) and south (1)
   logic [1:0]            nbox_valid;
   logic [CTX_BITS-1:0]   nbox_ctx [2];
   logic [INDEX_BITS-1:0] nbox_index [2];
@@ -312,8 +312,9 @@ module rfu_top
     .empty         (sequencer_empty)
   );
 
-  // Write lanes, one half in each vertical channel. Half h drives the lanes
-  // of slices h and h + 2.
+  // Write lanes, one half along the north and one along the south edge. Half
+  // h drives the lanes of slices 2h and 2h + 1, whose lane pins face that
+  // edge.
   logic [1:0]             half_launch_allow;
   logic [1:0]             half_record_pop;
   logic [1:0]             half_empty;
@@ -324,21 +325,6 @@ module rfu_top
   logic [2*CTX_BITS-1:0]  half_wr_ctx [2];
   logic [2*BOX_BITS-1:0]  half_wr_box [2];
   logic [2*LINK_BITS-1:0] half_wr_link [2];
-
-  // Input record fields for each half. The east half gets them through the
-  // evaluator, while valid and slice stay in the top for the pop. An input
-  // record is always LEAF or INNER and its area field is 0, so only kind[0]
-  // and the three links cross, and the rest is rebuilt on the east side.
-  localparam int INPUT_FIELD_BITS = 3 + ADDR_BITS + BOX_BITS + LINK_BITS;
-  localparam int INPUT_THROUGH_BITS = 1 + ADDR_BITS + BOX_BITS + 3 * INDEX_BITS;
-
-  logic [INPUT_FIELD_BITS-1:0]   half_record [2];
-  logic [INPUT_THROUGH_BITS-1:0] input_west;
-  logic [INPUT_THROUGH_BITS-1:0] input_east;
-
-  assign half_record[0] = {record_link, record_box, record_addr, record_kind};
-  assign input_west = {record_link[3 * INDEX_BITS - 1:0], record_box, record_addr, record_kind[0]};
-  assign half_record[1] = {{AREA_BITS{1'b0}}, input_east[INPUT_THROUGH_BITS-1:1], 2'b00, input_east[0]};
 
   for (genvar half = 0; half < 2; half++) begin : g_lanes
     rfu_top_write_lanes #(
@@ -366,10 +352,10 @@ module rfu_top
       .launch_allow (half_launch_allow[half]),
       .record_valid (record_valid & run),
       .record_slice (record_slice),
-      .record_kind  (half_record[half][0 +: 3]),
-      .record_addr  (half_record[half][3 +: ADDR_BITS]),
-      .record_box   (half_record[half][3 + ADDR_BITS +: BOX_BITS]),
-      .record_link  (half_record[half][3 + ADDR_BITS + BOX_BITS +: LINK_BITS]),
+      .record_kind  (record_kind),
+      .record_addr  (record_addr),
+      .record_box   (record_box),
+      .record_link  (record_link),
       .record_pop   (half_record_pop[half]),
       .wr_room      (half_wr_room[half]),
       .wr_valid     (half_wr_valid[half]),
@@ -382,7 +368,7 @@ module rfu_top
     );
 
     for (genvar j = 0; j < 2; j++) begin : g_lane
-      localparam int S = half + 2 * j;
+      localparam int S = 2 * half + j;
 
       assign half_wr_room[half][j] = slice_wr_room[S];
       assign slice_wr_valid[S] = half_wr_valid[half][j];
@@ -687,44 +673,42 @@ module rfu_top
     .set_free_id   (set_free_id),
     .launch_allow  (launch_allow),
     .launch        (launch),
-    .west_nbox_valid    (nbox_valid[0]),
-    .west_nbox_ctx      (nbox_ctx[0]),
-    .west_nbox_index    (nbox_index[0]),
-    .west_nbox_box      (nbox_box[0]),
-    .west_pick_rotated  (pick_rotated[0]),
-    .west_pick_y_slice  (pick_y_slice[0]),
-    .west_res_valid     (res_valid[0]),
-    .west_res_ctx       (res_ctx[0]),
-    .west_res_rotated   (res_rotated[0]),
-    .west_res_rotation  (res_rotation[0]),
-    .west_res_n_index   (res_n_index[0]),
-    .west_res_n_link    (res_n_link[0]),
-    .west_res_y_index   (res_y_index[0]),
-    .west_res_y_box     (res_y_box[0]),
-    .west_res_y_link    (res_y_link[0]),
-    .west_res_x_index   (res_x_index[0]),
-    .west_res_x_link    (res_x_link[0]),
-    .west_res_g_index   (res_g_index[0]),
-    .east_nbox_valid    (nbox_valid[1]),
-    .east_nbox_ctx      (nbox_ctx[1]),
-    .east_nbox_index    (nbox_index[1]),
-    .east_nbox_box      (nbox_box[1]),
-    .east_pick_rotated  (pick_rotated[1]),
-    .east_pick_y_slice  (pick_y_slice[1]),
-    .east_res_valid     (res_valid[1]),
-    .east_res_ctx       (res_ctx[1]),
-    .east_res_rotated   (res_rotated[1]),
-    .east_res_rotation  (res_rotation[1]),
-    .east_res_n_index   (res_n_index[1]),
-    .east_res_n_link    (res_n_link[1]),
-    .east_res_y_index   (res_y_index[1]),
-    .east_res_y_box     (res_y_box[1]),
-    .east_res_y_link    (res_y_link[1]),
-    .east_res_x_index   (res_x_index[1]),
-    .east_res_x_link    (res_x_link[1]),
-    .east_res_g_index   (res_g_index[1]),
-    .through_input_in   (input_west),
-    .through_input_out  (input_east),
+    .north_nbox_valid    (nbox_valid[0]),
+    .north_nbox_ctx      (nbox_ctx[0]),
+    .north_nbox_index    (nbox_index[0]),
+    .north_nbox_box      (nbox_box[0]),
+    .north_pick_rotated  (pick_rotated[0]),
+    .north_pick_y_slice  (pick_y_slice[0]),
+    .north_res_valid     (res_valid[0]),
+    .north_res_ctx       (res_ctx[0]),
+    .north_res_rotated   (res_rotated[0]),
+    .north_res_rotation  (res_rotation[0]),
+    .north_res_n_index   (res_n_index[0]),
+    .north_res_n_link    (res_n_link[0]),
+    .north_res_y_index   (res_y_index[0]),
+    .north_res_y_box     (res_y_box[0]),
+    .north_res_y_link    (res_y_link[0]),
+    .north_res_x_index   (res_x_index[0]),
+    .north_res_x_link    (res_x_link[0]),
+    .north_res_g_index   (res_g_index[0]),
+    .south_nbox_valid    (nbox_valid[1]),
+    .south_nbox_ctx      (nbox_ctx[1]),
+    .south_nbox_index    (nbox_index[1]),
+    .south_nbox_box      (nbox_box[1]),
+    .south_pick_rotated  (pick_rotated[1]),
+    .south_pick_y_slice  (pick_y_slice[1]),
+    .south_res_valid     (res_valid[1]),
+    .south_res_ctx       (res_ctx[1]),
+    .south_res_rotated   (res_rotated[1]),
+    .south_res_rotation  (res_rotation[1]),
+    .south_res_n_index   (res_n_index[1]),
+    .south_res_n_link    (res_n_link[1]),
+    .south_res_y_index   (res_y_index[1]),
+    .south_res_y_box     (res_y_box[1]),
+    .south_res_y_link    (res_y_link[1]),
+    .south_res_x_index   (res_x_index[1]),
+    .south_res_x_link    (res_x_link[1]),
+    .south_res_g_index   (res_g_index[1]),
     .through_record_in  (west_record[RECORD_BITS-1:1]),
     .through_record_out (west_record_east)
   );
@@ -762,7 +746,7 @@ module rfu_top
   // Top chains are stitched after synthesis
   assign scan_out[15:12] = 4'b0000;
 
-  // The increments read the west copy of the result's context
+  // The increments read the north copy of the result's context
   logic unused;
   assign unused = ^{in_area, res_rotation[0], res_rotation[1], res_valid[1], res_ctx[1],
                     res_rotated[1], scan_in[15:12]};

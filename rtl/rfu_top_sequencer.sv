@@ -42,10 +42,11 @@ module rfu_top_sequencer
   localparam int FRESH = 2 + 4 * 2;
 
   // Reads that could not go at once, entry set * SLOTS + slot. An entry
-  // waits on the side of the slice it goes to (side 0 for slices 0 and 2,
-  // side 1 for slices 1 and 3), and pending_row picks one of that side's two
+  // waits on the side of the slice it goes to (side 0 for slices 0 and 1,
+  // side 1 for slices 2 and 3), and pending_row picks one of that side's two
   // slices. The searches of one side then read only their own side's
-  // entries, and the two halves place in their own vertical channels.
+  // entries, and the two halves place in the strips along the north and
+  // south edges, beside their slices' request pins.
   logic [ENTRIES-1:0]    pending [2];
   logic [ADDR_BITS-1:0]  pending_addr [2][ENTRIES];
   logic [ENTRIES-1:0]    pending_row [2];
@@ -111,9 +112,9 @@ module rfu_top_sequencer
       waiting_tag = '0;
       waiting_pick = '0;
       for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if (pending[p % 2][e] & (pending_row[p % 2][e] == 1'(p / 2))) begin
+        if (pending[p / 2][e] & (pending_row[p / 2][e] == 1'(p % 2))) begin
           waiting_found = 1'b1;
-          waiting_addr = pending_addr[p % 2][e];
+          waiting_addr = pending_addr[p / 2][e];
           waiting_tag = {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)};
           waiting_pick = ENTRIES'(1) << e;
         end
@@ -136,7 +137,7 @@ module rfu_top_sequencer
       request_addr[p] = waiting_found ? waiting_addr : fresh_addr;
       request_tag[p] = waiting_found ? waiting_tag : new_tag;
       if (rd_room[p] & waiting_found) begin
-        sent[p % 2] = sent[p % 2] | waiting_pick;
+        sent[p / 2] = sent[p / 2] | waiting_pick;
       end
       if (rd_room[p] & ~waiting_found) begin
         fresh_sent = fresh_sent | fresh_pick;
@@ -159,7 +160,7 @@ module rfu_top_sequencer
         stored = '0;
         for (int f = 0; f < FRESH; f++) begin
           if (fresh[f] & ~fresh_sent[f] & (fresh_tag[f] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)})) begin
-            stored[fresh_target[f][0]] = 1'b1;
+            stored[fresh_target[f][1]] = 1'b1;
           end
         end
         for (int side = 0; side < 2; side++) begin
@@ -195,10 +196,10 @@ module rfu_top_sequencer
     for (int f = 0; f < FRESH; f++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         for (int side = 0; side < 2; side++) begin
-          if (fresh[f] & ~fresh_sent[f] & (fresh_target[f][0] == 1'(side))
+          if (fresh[f] & ~fresh_sent[f] & (fresh_target[f][1] == 1'(side))
               & (fresh_tag[f] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)})) begin
             pending_addr[side][e] <= fresh_target[f][INDEX_BITS-1:2];
-            pending_row[side][e] <= fresh_target[f][1];
+            pending_row[side][e] <= fresh_target[f][0];
           end
         end
       end

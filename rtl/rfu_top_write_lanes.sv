@@ -1,6 +1,6 @@
 // Write lanes and result queue of one half of the write crossbar
-// The west half (SIDE 0) drives the lanes of slices 0 and 2, the east half
-// (SIDE 1) those of slices 1 and 3, each from its own copy of the
+// The north half (SIDE 0) drives the lanes of slices 0 and 1, the south half
+// (SIDE 1) those of slices 2 and 3, each from its own copy of the
 // evaluator's results. Each lane flop takes the evaluator's NBOX op first,
 // then the ops of the oldest result in the order NLINK, FULL, LINK,
 // SETPARENT, then an input record. Results wait in a five-entry queue,
@@ -126,7 +126,7 @@ module rfu_top_write_lanes
     end else begin
       arriving_rotated <= pick_rotated;
       for (int j = 0; j < 2; j++) begin
-        arriving_full[j] <= pick_rotated & (pick_y_slice == 2'(SIDE + 2 * j));
+        arriving_full[j] <= pick_rotated & (pick_y_slice == 2'(2 * SIDE + j));
       end
     end
   end
@@ -159,7 +159,7 @@ module rfu_top_write_lanes
   logic [ADDR_BITS-1:0]  nbox_staged_addr;
   logic [BOX_BITS-1:0]   nbox_staged_box;
 
-  assign nbox_mine = nbox_valid & (nbox_index[0] == 1'(SIDE));
+  assign nbox_mine = nbox_valid & (nbox_index[1] == 1'(SIDE));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,7 +168,7 @@ module rfu_top_write_lanes
     end else begin
       nbox_staged <= nbox_mine;
       for (int j = 0; j < 2; j++) begin
-        nbox_lane[j] <= nbox_mine & (nbox_index[1] == 1'(j));
+        nbox_lane[j] <= nbox_mine & (nbox_index[0] == 1'(j));
       end
     end
   end
@@ -202,7 +202,7 @@ module rfu_top_write_lanes
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      op_mine[k] = op_slice[k][0] == 1'(SIDE);
+      op_mine[k] = op_slice[k][1] == 1'(SIDE);
     end
   end
 
@@ -216,7 +216,7 @@ module rfu_top_write_lanes
     for (int k = 0; k < 4; k++) begin
       logic conflict;
       waiting[k] = head_valid & op_needed[k] & ~done_before[k];
-      op_ready[k] = wr_room[op_slice[k][1]] & ~nbox_lane[op_slice[k][1]] & ((k != 0) | nbox_sent[head.ctx]);
+      op_ready[k] = wr_room[op_slice[k][0]] & ~nbox_lane[op_slice[k][0]] & ((k != 0) | nbox_sent[head.ctx]);
       conflict = 1'b0;
       for (int j = 0; j < k; j++) begin
         conflict = conflict | (waiting[j] & (op_slice[j] == op_slice[k]));
@@ -234,8 +234,8 @@ module rfu_top_write_lanes
     lane_used = '0;
     lane_wanted = '0;
     for (int k = 0; k < 4; k++) begin
-      lane_used[op_slice[k][1]] = lane_used[op_slice[k][1]] | go[k];
-      lane_wanted[op_slice[k][1]] = lane_wanted[op_slice[k][1]] | waiting[k];
+      lane_used[op_slice[k][0]] = lane_used[op_slice[k][0]] | go[k];
+      lane_wanted[op_slice[k][0]] = lane_wanted[op_slice[k][0]] | waiting[k];
     end
   end
 
@@ -299,8 +299,8 @@ module rfu_top_write_lanes
   // An input record never takes a lane that a result op still wants
   logic record_lane;
 
-  assign record_lane = record_slice[1];
-  assign record_pop = record_valid & (record_slice[0] == 1'(SIDE)) & wr_room[record_lane]
+  assign record_lane = record_slice[0];
+  assign record_pop = record_valid & (record_slice[1] == 1'(SIDE)) & wr_room[record_lane]
                     & ~nbox_lane[record_lane] & ~lane_wanted[record_lane];
 
   // Lane flops. The payload follows the first op that wants each lane, so its
@@ -333,9 +333,9 @@ module rfu_top_write_lanes
     for (int j = 0; j < 2; j++) begin
       logic queued_full;
       for (int k = 0; k < 4; k++) begin
-        op_lane[j][k] = first[k] & (op_slice[k][1] == 1'(j));
+        op_lane[j][k] = first[k] & (op_slice[k][0] == 1'(j));
       end
-      queued_full = queued.rotated & ~head_sent[1] & (queued.y_index[1:0] == 2'(SIDE + 2 * j));
+      queued_full = queued.rotated & ~head_sent[1] & (queued.y_index[1:0] == 2'(2 * SIDE + j));
       box_nbox[j] = nbox_lane[j];
       box_arriving[j] = ~nbox_lane[j] & head_bypass & arriving_full[j];
       box_queued[j] = ~nbox_lane[j] & ~head_bypass & queued_full;

@@ -56,9 +56,9 @@ reason = "clock gates use scan_en; test_mode is kept on the port list for the to
 # area's sign bit is 0 by its format.
 [[allow]]
 what = "constant_output"
-names = ["west_res_n_link[30]", "west_res_n_link[31]", "west_res_n_link[32]", "west_res_n_link[33]", "west_res_n_link[34]", "west_res_n_link[35]", "west_res_n_link[36]", "west_res_n_link[37]", "west_res_n_link[38]", "west_res_n_link[39]", "west_res_n_link[40]", "west_res_n_link[41]", "west_res_n_link[42]", "west_res_n_link[43]", "west_res_n_link[44]", "west_res_n_link[45]",
-  "east_res_n_link[30]", "east_res_n_link[31]", "east_res_n_link[32]", "east_res_n_link[33]", "east_res_n_link[34]", "east_res_n_link[35]", "east_res_n_link[36]", "east_res_n_link[37]", "east_res_n_link[38]", "east_res_n_link[39]", "east_res_n_link[40]", "east_res_n_link[41]", "east_res_n_link[42]", "east_res_n_link[43]", "east_res_n_link[44]", "east_res_n_link[45]",
-  "west_res_y_link[45]", "east_res_y_link[45]"]
+names = ["north_res_n_link[30]", "north_res_n_link[31]", "north_res_n_link[32]", "north_res_n_link[33]", "north_res_n_link[34]", "north_res_n_link[35]", "north_res_n_link[36]", "north_res_n_link[37]", "north_res_n_link[38]", "north_res_n_link[39]", "north_res_n_link[40]", "north_res_n_link[41]", "north_res_n_link[42]", "north_res_n_link[43]", "north_res_n_link[44]", "north_res_n_link[45]",
+  "south_res_n_link[30]", "south_res_n_link[31]", "south_res_n_link[32]", "south_res_n_link[33]", "south_res_n_link[34]", "south_res_n_link[35]", "south_res_n_link[36]", "south_res_n_link[37]", "south_res_n_link[38]", "south_res_n_link[39]", "south_res_n_link[40]", "south_res_n_link[41]", "south_res_n_link[42]", "south_res_n_link[43]", "south_res_n_link[44]", "south_res_n_link[45]",
+  "north_res_y_link[45]", "south_res_y_link[45]"]
 reason = "N's area is held and written by N's slice; the sign bit of an area is 0 by its format"
 
 # The operand sets are loaded by slot_arrive, which the top's sequencer

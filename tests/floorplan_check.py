@@ -161,18 +161,24 @@ for bterm in block.getBTerms():
     side, point = pin_side(bterm)
     base, index = bus_index(name)
     if design == "rfu_slice":
-        expected = "east"
+        if base.startswith("rec_"):
+            expected = "south"
+        elif base in ("clk", "rd_valid", "rd_tag", "rd_data_box", "rd_data_link", "slice_id",
+                      "scan_en", "test_mode", "scan_in", "scan_out"):
+            expected = "east"
+        else:
+            expected = "north"
     elif base in ("lane_valid", "lane_tag", "lane_box", "lane_link"):
         width = {"lane_valid": 1, "lane_tag": 5, "lane_box": 192, "lane_link": 46}[base]
         lane = index // width
         expected = "west" if lane in (0, 2) else "east"
         if side == expected and (point[1] > middle_y) != (lane in (0, 1)):
             wrong.append(f"{name} in the wrong half")
-    elif base.startswith(("west_res_", "west_nbox_", "west_pick_")):
-        expected = "west"
-    elif base.startswith(("east_res_", "east_nbox_", "east_pick_")):
-        expected = "east"
-    elif base in ("through_input_in", "through_record_in", "through_input_out", "through_record_out"):
+    elif base.startswith(("north_res_", "north_nbox_", "north_pick_")):
+        expected = "north"
+    elif base.startswith(("south_res_", "south_nbox_", "south_pick_")):
+        expected = "south"
+    elif base in ("through_record_in", "through_record_out"):
         expected = "west" if base.endswith("_in") else "east"
         if side == expected and abs(point[1] - middle_y) > 13.5 * dbu:
             wrong.append(f"{name} outside the middle 27 um")

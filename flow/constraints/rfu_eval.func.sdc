@@ -56,23 +56,23 @@ set_input_delay {*}$outside -max 550 $lane_in
 set_input_delay {*}$outside -min $data_in_min $lane_in
 
 # Early union for N
-set nbox_out [get_ports {west_nbox_* east_nbox_*}]
+set nbox_out [get_ports {north_nbox_* south_nbox_*}]
 set_output_delay {*}$outside -max 600 $nbox_out
 set_output_delay {*}$outside -min 0 $nbox_out
 
 # Results and the choice a cycle ahead of them
-set result_out [get_ports {west_res_* east_res_* west_pick_* east_pick_*}]
+set result_out [get_ports {north_res_* south_res_* north_pick_* south_pick_*}]
 set_output_delay {*}$outside -max 600 $result_out
 set_output_delay {*}$outside -min 0 $result_out
 
-# Crossings for the top, wires with no flop in this block. The top's paths
-# run from a slice's record flop or its own input flop, through this block,
-# to a flop in the far vertical channel. We let them enter by 500 ps and
+# Crossing for the top, wires with no flop in this block. The top's paths
+# run from a western slice's record flop, through this block, to the output
+# stage's flop on the east side. We let them enter by 500 ps and
 # leave by 700 ps, which gives this block 170 ps for its 97 um and leaves the
 # top 225 ps beyond its east edge.
-set through_in [get_ports {through_input_in* through_record_in*}]
+set through_in [get_ports {through_record_in*}]
 set_input_delay {*}$outside -max 500 $through_in
 set_input_delay {*}$outside -min 0 $through_in
-set through_out [get_ports {through_input_out* through_record_out*}]
+set through_out [get_ports {through_record_out*}]
 set_output_delay {*}$outside -max 300 $through_out
 set_output_delay {*}$outside -min 0 $through_out

@@ -50,19 +50,19 @@ set_input_delay {*}$outside -max 5500 $lane_in
 set_input_delay {*}$outside -min $data_in_min $lane_in
 
 # Early union for N
-set nbox_out [get_ports {west_nbox_* east_nbox_*}]
+set nbox_out [get_ports {north_nbox_* south_nbox_*}]
 set_output_delay {*}$outside -max 6000 $nbox_out
 set_output_delay {*}$outside -min 0 $nbox_out
 
 # Results and the choice a cycle ahead of them
-set result_out [get_ports {west_res_* east_res_* west_pick_* east_pick_*}]
+set result_out [get_ports {north_res_* south_res_* north_pick_* south_pick_*}]
 set_output_delay {*}$outside -max 6000 $result_out
 set_output_delay {*}$outside -min 0 $result_out
 
-# Crossings for the top, at the functional split of the shift period
-set through_in [get_ports {through_input_in* through_record_in*}]
+# Crossing for the top, at the functional split of the shift period
+set through_in [get_ports {through_record_in*}]
 set_input_delay {*}$outside -max 5000 $through_in
 set_input_delay {*}$outside -min 0 $through_in
-set through_out [get_ports {through_input_out* through_record_out*}]
+set through_out [get_ports {through_record_out*}]
 set_output_delay {*}$outside -max 3000 $through_out
 set_output_delay {*}$outside -min 0 $through_out

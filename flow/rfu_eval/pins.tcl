@@ -1,10 +1,10 @@
 # rfu_eval pins. Each read lane faces the slice it comes from, bit for bit:
 # lanes 0 and 2 (slices 0 and 2, north-west and south-west) on the west
 # edge, lanes 1 and 3 on the east edge, the northern slice's lane in the
-# northern half. Each half of the write crossbar gets its own copy of the
-# results and early union, on the middle of its side edge between the two
-# lanes, so that no result crosses the die east to west. The clock enters
-# in the middle of the north edge.
+# northern half. The western slices' records cross in the middle of the
+# side edges. Each half of the write crossbar runs along the die's north or
+# south edge and gets its own copy of the results and early union on that
+# edge of this block. The clock enters in the middle of the north edge.
 
 source flow/common/pin_groups.tcl
 source flow/common/lane_groups.tcl
@@ -42,46 +42,50 @@ place_pin -pin_name clk -layer M5 -location [list $center $top] -force_to_die_bo
 
 # Side edges. Each lane lies in ordered groups over the band that faces its
 # slice's read data in the top, 31.5 um to 78 um out from the middle channel,
-# whose half width is taken as 5.85 um. The crossings take the middle 27 um,
+# whose half width is taken as 5.85 um. The records take the middle 27 um,
 # in the same groups on both edges, so that each one runs straight across.
-# The early union and the result copy for the write lanes of that vertical
-# channel fill the bands either side of them.
 set half_channel 5.85
 set near [expr {$half_channel + 31.5}]
 set far [expr {$half_channel + 78}]
 set through_half 13.5
-set input_bits [llength [get_ports through_input_in*]]
 set record_bits [llength [get_ports through_record_in*]]
-set through_west [concat [lane_groups [bus_ports through_input_in $input_bits] 16] \
-  [lane_groups [bus_ports through_record_in $record_bits] 16]]
-set through_east [concat [lane_groups [bus_ports through_input_out $input_bits] 16] \
-  [lane_groups [bus_ports through_record_out $record_bits] 16]]
-foreach {side name north_lane south_lane through} [list left west 0 2 $through_west right east 1 3 $through_east] {
+set through_west [lane_groups [bus_ports through_record_in $record_bits] 16]
+set through_east [lane_groups [bus_ports through_record_out $record_bits] 16]
+foreach {side north_lane south_lane through} [list left 0 2 $through_west right 1 3 $through_east] {
   constrain_edge_groups $side [expr {$middle + $near}] [expr {$middle + $far}] \
     [lane_groups [lane_ports $north_lane] 16]
-  constrain_edge_groups $side [expr {$middle + $near - 0.5}] [expr {$middle + $through_half + 0.5}] \
-    [list "${name}_nbox_*"]
   constrain_edge_groups $side [expr {$middle + $through_half}] [expr {$middle - $through_half}] $through
-  constrain_edge_groups $side [expr {$middle - $through_half - 0.5}] [expr {$middle - $near + 0.5}] \
-    [list "${name}_pick_* ${name}_res_*"]
   constrain_edge_groups $side [expr {$middle - $near}] [expr {$middle - $far}] \
     [lane_groups [lane_ports $south_lane] 16]
 }
 
-# North edge: issue and control, west of the clock. The arrival flags and lane_last are per operand set, decoded from all four
-# lanes in the top, so they sit next to the clock, equally far from both
-# vertical channels. lane_last goes beside launch_allow, which enters the
-# same launch decision; on the lane edges it cost that decision 80 ps.
-constrain_edge_groups top 1 [expr {$center - 0.5}] {
+# North edge: issue and control at the west end, then the north copy of the
+# early union west of the clock and of the results east of it. The arrival
+# flags and lane_last are per operand set, decoded from all four lanes in
+# the top, so they sit next to launch_allow, which enters the same launch
+# decision; on the lane edges it cost that decision 80 ps.
+constrain_edge_groups top 1 20 {
   {issue_*}
   {rst rotate_enable scan_en test_mode set_free set_free_id* launch}
   {launch_allow lane_last*}
   {slot_arrive*}
 }
+constrain_edge_groups top 20.5 [expr {$center - 0.5}] {
+  {north_nbox_*}
+}
+constrain_edge_groups top [expr {$center + 0.5}] [expr {$right - 1}] {
+  {north_pick_* north_res_*}
+}
 
-# South edge: scan
-constrain_edge_groups bottom 1 [expr {$right - 1}] {
+# South edge: scan, then the south copy
+constrain_edge_groups bottom 1 8 {
   {scan_in* scan_out*}
+}
+constrain_edge_groups bottom 8.5 [expr {$center - 0.5}] {
+  {south_nbox_*}
+}
+constrain_edge_groups bottom [expr {$center + 0.5}] [expr {$right - 1}] {
+  {south_pick_* south_res_*}
 }
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1 \

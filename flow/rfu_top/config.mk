@@ -21,8 +21,11 @@ export MAX_ROUTING_LAYER = M7
 # Partitions, each read by its views in build/LEVEL/views
 export PARTITIONS = rfu_slice rfu_eval
 
-# Floorplan
+# Floorplan. The channels between partitions are at most 12 um. The strips
+# along the north and south edges hold the write crossbar's halves, whose
+# result queues need the room.
 export CHANNEL = 12
+export EDGE_STRIP = 20
 export PARTITION_HALO = 0.54
 
 # Scan: chains 12 to 14 on clk, chain 15 on ring_clk

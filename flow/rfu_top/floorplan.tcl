@@ -1,7 +1,7 @@
 # rfu_top outline and partitions: slices in two rows either side of the
 # middle channel, the evaluator in the center column between two vertical
-# channels, and a channel along the north and the south edge. The top's own
-# cells sit in the channels.
+# channels, and a strip along the north and the south edge. The top's own
+# cells sit in the channels and strips.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,24 +35,27 @@ set x_grid [expr {round(0.432 * $dbu)}]
 set y_grid [expr {round(0.192 * $dbu)}]
 set row_height [expr {round(0.27 * $dbu)}]
 set channel [expr {round($::env(CHANNEL) * $dbu)}]
+set edge [expr {round($::env(EDGE_STRIP) * $dbu)}]
 proc snap_down {value grid} {
   expr {$value / $grid * $grid}
 }
 
-# Columns: slice, channel, evaluator, channel, slice. The slices have no
-# pins on vertical layers, so they take no step in x.
+# Columns: slice, channel, evaluator, channel, slice. A slice steps east by
+# less than one M5 pitch to bring its north and south pins onto the tracks,
+# so the die leaves one grid beyond the eastern slices.
 set west_x 0
 set eval_x [snap_down [expr {$west_x + $slice_width + $channel - $x_grid}] $x_grid]
 set east_x [snap_down [expr {$eval_x + $eval_width + $channel - $x_grid}] $x_grid]
-set die_width [expr {$east_x + $slice_width}]
+set die_width [expr {$east_x + $slice_width + $x_grid}]
 
-# Rows: south channel, S2 and S3, middle channel, S0 and S1, north channel.
+# Rows: south strip, S2 and S3, middle channel, S0 and S1, north strip.
 # An evaluator taller than two slices and a channel widens the middle
-# channel.
+# channel. The strips lie between the partitions and the die's edge, and
+# each holds one half of the write crossbar.
 set middle_channel [expr {max($channel, $eval_height - 2 * $slice_height)}]
-set south_y [snap_down [expr {$channel - $y_grid}] $y_grid]
+set south_y [snap_down [expr {$edge - $y_grid}] $y_grid]
 set north_y [snap_down [expr {$south_y + $slice_height + $middle_channel - $y_grid}] $y_grid]
-set die_height [snap_down [expr {$north_y + $slice_height + $channel}] $row_height]
+set die_height [snap_down [expr {$north_y + $slice_height + $edge}] $row_height]
 set eval_y [snap_down [expr {($die_height - $eval_height) / 2}] $y_grid]
 
 # Die and rows. The slices reach the west and east edges, and rows outside
@@ -161,9 +164,9 @@ puts $report "die_um [um $die_width] x [um $die_height]"
 puts $report "aspect [format %.2f [expr {$die_width / double($die_height)}]]"
 puts $report "slice_um [um $slice_width] x [um $slice_height]"
 puts $report "eval_um [um $eval_width] x [um $eval_height]"
-puts $report "north_channel_um [um [expr {$die_height - [$s0 yMax]}]]"
+puts $report "north_strip_um [um [expr {$die_height - [$s0 yMax]}]]"
 puts $report "middle_channel_um [um [expr {[$s0 yMin] - [$s2 yMax]}]]"
-puts $report "south_channel_um [um [$s2 yMin]]"
+puts $report "south_strip_um [um [$s2 yMin]]"
 puts $report "west_channel_um [um [expr {[$e xMin] - [$s0 xMax]}]]"
 puts $report "east_channel_um [um [expr {[$s1 xMin] - [$e xMax]}]]"
 puts $report "eval_north_gap_um [um [expr {$die_height - [$e yMax]}]]"
