@@ -261,9 +261,11 @@ the die's north and south edges. Runs are the testbench's
        waiting reads by the same north and south sides. The strips lie
        between partitions and the die's edge, so the 12 um limit does not
        bind them; the die grows from 465.3 x 208.2 to 465.7 x 224.1 um
-       (2.08:1). The cut at mid height fell to about 760 nets, and the
-       overflow of the top's global-route probe (three repair iterations)
-       from 177,675 to 160,679, which keeps the case open: the sequencer,
+       (2.08:1). The cut at mid height fell to about 670 nets, and the
+       overflow of the top's global-route probe from 196,647 to 177,387
+       at 0 repair iterations (160,679 at three), and the flow's global
+       route after the clock tree from 348,177 to 194,253, which keeps the
+       case open: the sequencer,
        issue and increment logic still fill the vertical channels.
        Holding those channels for the read-lane flops during placement
        raised the overflow to 272,261 and setup to -281 ps, and was not

@@ -181,3 +181,17 @@ r9-area-probe-slice,6b322ee,rfu_slice,placement,4.1,0.0,-11.8,,,35901,4892.6,43.
 r9-area-probe-cts,6b322ee,rfu_eval,clock tree,-19.6,-0.92,10.0,,,73055,9440.1,50.5,"shorter area unit; hold at FF; worst path now the area unit's second stage (far_window into the product); 4 threads"
 r9-area-probe-grt,8e5844b,rfu_eval,global route,,,,120,,,,,"120 overflows of 1 to 4 tracks at the east result pins; with overflow allowed the incremental route after the slew repair had not ended after 23 minutes on one core and was stopped; the stage stops on overflow again (97dc6f1)"
 r9-area-probe-slice-grt,6b322ee,rfu_slice,global route,-1.0,-0.00,9.4,0,,38439,5226.7,46.7,"shorter area unit; tree -6.3 ps; hold at FF; 3 threads"
+r10-probe-queue2,34f0829,rfu_top,placement,,,,174521,,,,,"probe only, not a design: write queue of two entries on the ninth pass's floorplan; global-route probe at 0 repair iterations (196,647 with five entries); 4 threads"
+r10-n20-place,9f760e1,rfu_top,placement,-90.5,-0.58,1.2,186473,,30339,5419.9,20.4,"write halves in 20 um strips along the north and south edges, write-lane and record pins moved, narrow slice ports still on the east edge; overflow from the probe at 0 iterations (164,447 at 3); 8 threads"
+r10-slice-place,9f760e1,rfu_slice,placement,1.4,0.0,,,,36478,4908.6,43.8,"narrow ports and write lane on the outer edge, records on the middle-channel edge, shorter area unit; 4 threads"
+r10-eval-place,9f760e1,rfu_eval,placement,-0.5,-0.00,5.4,,,69033,8975.8,48.0,"result copies on the north and south edges, input crossing removed; 4 threads"
+r10-top-place,9f760e1,rfu_top,placement,-46.0,-0.34,2.4,177387,,30321,5394.1,20.4,"committed state on placed partition views; overflow from the probe at 0 iterations (160,679 at 3); 8 threads"
+r10-top-fence,9f760e1,rfu_top,placement,-281.0,,0.9,272261,,31882,,,"vertical channels blocked for all but the read-lane flops during placement; overflow from the probe at 3 iterations; not kept"
+r10-top-copies,9f760e1,rfu_top,placement,-57.8,,2.7,188377,,30671,,,"slices' copy of the returning tag and children on the outer edge for the sequencer; overflow from the probe at 0 iterations; not kept"
+r10-top-density,9f760e1,rfu_top,placement,-221.0,,,200761,,31444,,,"placement density 0.35 in place of 0.55; overflow from the probe at 0 iterations; not kept"
+r10-top-cts,9f760e1,rfu_top,clock tree,-114.0,-6.20,-50.4,,,39701,6560.7,24.7,"hold at FF; placed partition views; 12.4 min at 3 threads"
+r10-top-grt,9f760e1,rfu_top,global route,-462.0,-154.19,-208.0,194253,,39701,6560.7,24.7,"three repair passes, repair after routing skipped on overflow (348,177 at 7cda178); hold at FF; 25.7 min at 3 threads"
+r10-slice-cts,9f760e1,rfu_slice,clock tree,-4.0,,12.4,,,38926,,46.7,"3 threads"
+r10-slice-grt,9f760e1,rfu_slice,global route,-9.1,-0.03,10.0,0,,39007,5242.2,46.8,"hold at FF; 8.8 min at 3 threads"
+r10-eval-cts,9f760e1,rfu_eval,clock tree,-21.3,-2.78,10.0,,,73787,9561.2,51.1,"hold at FF; 9.7 min at 6 threads"
+r10-eval-grt,9f760e1,rfu_eval,global route,-63.6,-23.31,-3.2,0,,74219,9621.8,51.5,"no overflow (120 at the east result pins in the ninth pass's probe); hold at FF before the routed repair; 17.6 min at 6 threads"

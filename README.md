@@ -7,27 +7,27 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: ninth pass, not signed off; the slice partition is signed off
-on the RTL before 6b322ee.** The RTL is complete at full size and passes
-its testbench, including the sustained workload. The slice (`rfu_slice`,
-placed four times) gives SIGNOFF PASS in its own sign-off run on the
-half-pitch track grid (6742f83). The evaluator, on the same grid, now has
-its final database, GDS and views, and its sign-off run at 768c72b passes
-22 checks and leaves setup (-90.2 ps in the first stage of its area units,
--21.6 ps on the crossings), clock slew, port skew, 9 slew pins and its
-control mutants open. Every level now has a routed database and GDS: the
-top was routed for one pass only, which left 3.1 million markers, because
-its vertical channels carry more nets than they have tracks. Its first
-whole sign-off run (46c311b) fails on routing, timing, IR drop and the
-rest that such a route gives, and it was killed for memory in its DRC
-step, as was its LVS when run by itself (`runs/ninth_pass.rst`). The scan shift
-and the reset simulation pass on the final netlists of all three levels.
-The area unit's first stage was shortened at the same latency (6b322ee),
-which takes the evaluator from -59.4 to +2.1 ps at placement and -89.2 to
--19.6 ps after its clock tree; both partitions have to be built and signed
-off again on it. The RTL is not frozen. Figures below name their commit.
+**Status: tenth pass, not signed off.** The RTL is complete at full size
+and passes its testbench, including the sustained workload. In the ninth
+pass every level reached a routed database and GDS, but the top was
+routed for one pass only and left 3.1 million markers, because its
+vertical channels carried more nets than they have tracks
+(`runs/ninth_pass.rst`). This pass moves the write crossbar into two
+halves in 20 um strips along the die's north and south edges, with each
+slice's write lane and narrow ports on its outer edge and its records on
+its middle-channel edge (9f760e1). The top then places at -46.0 ps
+(-86.7 before) and its global-route probe on placed views drops from
+196,647 to 177,387 overflows, so it still cannot route: the fetch
+sequencer and the other logic that joins the northern and southern slices
+now fill the vertical channels (`runs/tenth_pass.rst`). The evaluator's
+results moved off its side edges, and its global route on the new pins
+and the shorter area unit (6b322ee) has no overflow. Both partitions are
+being built again on these pins, so the slice's SIGNOFF PASS (6742f83) and
+the evaluator's sign-off run (768c72b, 22 checks passed, setup -90.2 ps)
+stand for the RTL and pins before them. The RTL is not frozen. Figures
+below name their commit.
 
-![rfu_top final at 46c311b: four slices, the evaluator in the center column, the top's cells in the channels](runs/pictures/rfu_top_final.png)
+![rfu_top placed at 9f760e1: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_place.png)
 
 ## Targets against results
 
@@ -38,8 +38,8 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+5.1 ps** in its sign-off run (6742f83, half-pitch tracks); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the shorter area unit (6b322ee) the evaluator reads -19.6 ps after its clock tree and the slice -1.0 ps after global routing | `runs/ninth_pass.rst`, `runs/signoff.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +4.1 ps and evaluator +2.1 ps (6b322ee; +0.3 and -59.4 ps at 56131d6), top -86.7 ps (7cda178): top **not met** | `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+5.1 ps** in its sign-off run (6742f83, half-pitch tracks); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the shorter area unit and the new pins (9f760e1) the evaluator reads -21.3 ps after its clock tree and -63.6 ps at global routing (an estimate before its routed repair), and the top -114.0 ps after its clock tree on placed partition views | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/signoff.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.4 ps, evaluator -0.5 ps and top -46.0 ps on placed partition views (9f760e1; top -86.7 ps at 7cda178) | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +9.2 ps in its sign-off run (6742f83); evaluator +7.4 ps in its sign-off run (768c72b); top -291.0 ps (46c311b, one routing pass, no repair after global routing) | sign-off runs |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,454** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 1368696 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
@@ -51,8 +51,8 @@ stages have a propagated clock.
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 29,302 placed and 39,402 routed, with the partitions as blocks (46c311b): over the limit, and the sign-off size check passes | top stage reports |
 | utilization | slices 46%, evaluator 52% | slice 48.4% routed (6742f83), 46.7% at global route with the shorter area unit (6b322ee); evaluator 51.4% routed (768c72b) | `make targets`, stage reports |
 | SLVT share | at most 28% of cells | slice 17.2% routed (6742f83); evaluator 23.1% routed (768c72b); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 348,177 overflows, and the first pass of its detailed route, where it stops, left 3,089,716 markers (7cda178) | flow settings, route reports |
-| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.3 x 208.2 um (2.24:1), channels 11.2 to 11.9 um, every partition pin on the top's tracks (`make targets-rfu_top` on the final top, 46c311b) | floorplan reports, `make targets` |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 194,253 overflows on placed partition views (9f760e1; 348,177 at 7cda178, where the first pass of its detailed route left 3,089,716 markers); evaluator and slice globally routed with no overflow on the new pins (9f760e1) | flow settings, route reports |
+| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.7 x 224.1 um (2.08:1), channels between partitions 11.2 to 11.7 um, strips along the north and south edges 19.8 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 9f760e1; 465.3 x 208.2 um with 12 um strips at 46c311b) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (6742f83) and evaluator 0.18% (768c72b) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (6742f83, 768c72b); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
 | late changes | two ECOs, 300 cells each | not started | |
@@ -113,30 +113,26 @@ routed repair, 16.4 minutes at 983f725, and 15.2 minutes at 8dcc8d4.
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Top-level channels.** The top routes only on a route of one pass.
-  Placed at 7cda178 on the partitions' new pins, its global route keeps
-  348,177 overflows, and the first pass of its detailed route, where the
-  flow now stops it, left 3,089,716 markers in 72.6 minutes (31.5 GB at 12
-  threads). Each vertical channel holds about 540 vertical tracks after
-  the routing adjustment, and over 1,000 nets cross the middle of the
-  west one (the write-crossbar half with its result queue, the lanes and
-  the records on their way to the merge). Over a partition the top has
-  only M7, which runs north to south, so a net in a vertical channel
-  cannot leave it for M7 over a slice: the router laid 62 mm of M6 and
-  138 mm of M7 over the partitions, and those wires are the shorts. The
-  traffic along the vertical channels has to shrink before the top can
-  route (`runs/ninth_pass.rst`, `runs/eighth_pass.rst`). Until then the
-  top's timing, slew, clock, IR-drop and routing figures describe a
-  shorted route only.
-- **Partitions on the shorter area unit.** The area unit's first stage is
-  shorter at the same latency (6b322ee). In probes at their own build
-  folders, the evaluator reads +2.1 ps at placement and -19.6 ps after its
-  clock tree (was -59.4 and -89.2 ps), and the slice +4.1 ps at placement
-  and -1.0 ps after global routing. The evaluator's global route on it
-  then stopped on 120 overflows at its east result pins, which its
-  placement has to relieve. Both partitions need a full build and sign-off
-  run on it; until then the slice's SIGNOFF PASS (6742f83) and the
-  evaluator's run (768c72b) stand for the RTL before it.
+- **Top-level channels.** The top does not route yet. With the write
+  crossbar in the edge strips (9f760e1) its global route after the clock
+  tree keeps 194,253 overflows (348,177 at 7cda178, whose one-pass
+  detailed route left 3,089,716 markers). A horizontal cut through the
+  west vertical channel now meets about 670 nets against about 580
+  tracks. The fetch sequencer's cross-lane logic, the issue arbiter's
+  offers and the input records, which join the northern and southern
+  slices in one cycle, place in the vertical channels and cross over the
+  evaluator at mid height, where the top has no horizontal layer: with
+  those 256 nets taken out, a probe reads 121,972. The top's M7 power
+  straps and their via stacks take about a fifth of each vertical
+  channel's tracks: with them taken out, 146,436. Until the top routes,
+  its timing, slew, clock, IR-drop and routing figures describe a shorted
+  route only (`runs/tenth_pass.rst`, `runs/ninth_pass.rst`).
+- **Partitions on the new pins.** Both partitions were built to global
+  routing on the new pins and the shorter area unit (9f760e1), with no
+  overflow: the slice at -9.1 ps and the evaluator at -63.6 ps of setup
+  before its routed repair. Neither has a final database, views or a
+  sign-off run on them yet, so the slice's SIGNOFF PASS (6742f83) and the
+  evaluator's run (768c72b) stand for the RTL and pins before them.
 - **Evaluator timing.** Its sign-off run at 768c72b leaves setup (-90.2 ps
   in the area units' first stage, -21.6 ps on the crossings), clock slew
   (77.4 ps at TT against 60), port skew (66.7 ps against 50) and 9 slew
@@ -145,7 +141,7 @@ The design is not signed off. The open work, in the order it will be done:
   the routed repair makes no setup repair.
 - **Evaluator mutants.** The candidates run catches 29 of 30, but the
   control draw catches 10 of 20 against 70%. Eight of its survivors are
-  in the east result copies and the area units' valid flops, which no test
+  in the second result copy and the area units' valid flops, which no test
   at the top's ports can see; they are listed in `tb/pending`.
 - **Mutants.** The top's draw catches 25 of 30 against 26; its survivors
   are listed in `tb/pending` with the reason each one stays.
