@@ -146,7 +146,13 @@ so neither is kept.
 
 Together those are about half the overflow. The rest lies over the
 partitions' edges, where the partition pins on M5 face the strips and the
-middle channel, and in the strips.
+middle channel, and in the strips. The nets that join the two vertical
+channels need a legal way across: either wires of their own through the
+evaluator at mid height, as the records have (design review, case 19), or
+a split of the sequencer and the issue arbiter into an east and a west
+part that exchange only their few shared bits. The channel straps can be
+narrowed only together with the top's IR drop, which misses its share
+already (1.62% against 1.4% in the ninth pass).
 
 Top through its global route
 ----------------------------

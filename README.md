@@ -41,11 +41,11 @@ stages have a propagated clock.
 | main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+5.1 ps** in its sign-off run (6742f83, half-pitch tracks); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the shorter area unit and the new pins (9f760e1) the evaluator reads -21.3 ps after its clock tree and -63.6 ps at global routing (an estimate before its routed repair), and the top -114.0 ps after its clock tree on placed partition views | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/signoff.csv` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.4 ps, evaluator -0.5 ps and top -46.0 ps on placed partition views (9f760e1; top -86.7 ps at 7cda178) | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +9.2 ps in its sign-off run (6742f83); evaluator +7.4 ps in its sign-off run (768c72b); top -291.0 ps (46c311b, one routing pass, no repair after global routing) | sign-off runs |
-| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,454** (worst of three input orders) | `signoff` bench, `bench_treelet_cycles`, 1368696 |
-| latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 | top-level bench, latency run |
-| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, 1368696 |
-| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 1368696 |
-| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 (1368696); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run of 6742f83) | `signoff run --only mutants`, `tb/pending` |
+| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,466** (worst of three input orders; 2,454 at 1368696) | `signoff` bench, `bench_treelet_cycles`, 9f760e1 |
+| latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 (latency run in CI at 3281286, as at 1368696) | top-level bench, latency run |
+| testbench | every run passes | every run passes, 16 of 16 bench items | `signoff run --only bench`, 9f760e1 and CI at 3281286 |
+| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, CI at 3281286 |
+| mutants | 26 of 30, 14 of 20 in control | top 24 of 30 (80%), 18 of 20 on the draw of 9f760e1, whose new survivor is in the increment network's pick (25 of 30 on 1368696's draw); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run of 6742f83) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,324 synthesized, 75,707 routed (768c72b); 63,093 synthesized with the shorter area unit (6b322ee): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 29,302 placed and 39,402 routed, with the partitions as blocks (46c311b): over the limit, and the sign-off size check passes | top stage reports |
@@ -94,7 +94,7 @@ its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
 run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16,
 16 minutes at 0bf3e7e, 17.6 minutes at 6742f83 beside the slice's
-routed repair, 16.4 minutes at 983f725, and 15.2 minutes at 8dcc8d4.
+routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, and 15.4 minutes at 3281286 beside the evaluator's detailed route.
 
 ## Layout of the repository
 
@@ -143,7 +143,7 @@ The design is not signed off. The open work, in the order it will be done:
   control draw catches 10 of 20 against 70%. Eight of its survivors are
   in the second result copy and the area units' valid flops, which no test
   at the top's ports can see; they are listed in `tb/pending`.
-- **Mutants.** The top's draw catches 25 of 30 against 26; its survivors
+- **Mutants.** The top's draw catches 24 of 30 against 26 (9f760e1); its survivors
   are listed in `tb/pending` with the reason each one stays.
 - **Sizes.** The evaluator synthesizes to 60,324 cells against 38,000
   (63,093 with the shorter area unit), and the top places 29,302 against
