@@ -232,15 +232,17 @@ in the channel. The write crossbar has a north and a south half, each in
 the strip along that die edge. The north half drives the write lanes of
 S0 and S1 and the south half those of S2 and S3, from its own copy of the
 evaluator's results and early union on that edge of the evaluator. Each
-slice's write-lane pins are on its outer long edge, within 60 um of the
-evaluator. Input records reach both halves from the input stage over the
+slice's write lane and its narrow ports (offers, fetch requests,
+increments, commits and controls) are on its outer long edge, within 90 um
+of the evaluator, beside the top's issue, sequencer and increment logic in
+the strip. Input records reach both halves from the input stage over the
 slices on M7. The records that a slice emits leave on its middle-channel
 edge within 60 um of the evaluator. Those of S0 and S2 are merged at the
 west end of the evaluator and cross it on wires of their own (247 bits),
 which enter on the middle 27 um of its west edge and leave at the same
 heights on its east edge, with no flop in between, so they add no cycle.
-The vertical channels then carry the read lanes, offers, fetch requests,
-increments, commits and the clock trunks.
+The vertical channels then carry the read lanes and the clock trunks, and
+the slices' clock and scan pins stay on their evaluator-facing edges.
 
 The north and south strips lie between the partitions and the die's edge,
 not between two partitions, so the 12 um limit on channels does not bind
