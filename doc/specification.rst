@@ -234,8 +234,8 @@ S0 and S1 and the south half those of S2 and S3, from its own copy of the
 evaluator's results and early union on that edge of the evaluator. Each
 slice's write lane and its narrow ports (offers, fetch requests,
 increments, commits and controls) are on its outer long edge, within 90 um
-of the evaluator, beside the top's issue, sequencer and increment logic in
-the strip. Input records reach both halves from the input stage over the
+of the evaluator, facing the strip, where the top's issue, sequencer and
+increment logic can sit. Input records reach both halves from the input stage over the
 slices on M7. The records that a slice emits leave on its middle-channel
 edge within 60 um of the evaluator. Those of S0 and S2 are merged at the
 west end of the evaluator and cross it on wires of their own (247 bits),
