@@ -144,6 +144,19 @@ further and gave 200,761 overflows at 0 iterations and -221.0 ps, and the
 M7 adjustment at 0 in place of 0.25 gave 163,423, with M7 still 15% used,
 so neither is kept.
 
+The input records are the largest single load. With the nets from the
+input buffer's entries through its head select and buffers to the write
+halves disconnected (1,882 nets), the probe reads 96,677 at 0 iterations.
+Two changes aimed at them were tried and not kept. Run i6 kept the
+buffer's entries twice, one copy for each write half (462 more flops):
+the placer put both copies in the west vertical channel, between the port
+and the strips, and the overflow was 200,792. Run i7 then held both copies
+by the node input port at the west end of the middle channel during
+placement, so that their records could reach the strips on M7 over the
+western slices: the overflow was 205,608 at 0 and 188,737 at 3 iterations,
+with M7 still 15% used. The global router does not take the way over the
+slices on M7, and the records still run along the channels.
+
 Together those are about half the overflow. The rest lies over the
 partitions' edges, where the partition pins on M5 face the strips and the
 middle channel, and in the strips. The nets that join the two vertical
