@@ -122,7 +122,10 @@ The design is not signed off. The open work, in the order it will be done:
   offers and the input records, which join the northern and southern
   slices in one cycle, place in the vertical channels and cross over the
   evaluator at mid height, where the top has no horizontal layer: with
-  those 256 nets taken out, a probe reads 121,972. The top's M7 power
+  those 256 nets taken out, a probe reads 121,972. The input records are
+  the largest single load: with their distribution taken out, 96,677.
+  Copying the input buffer for each write half, or holding it by the west
+  port, did not move them onto M7 over the slices. The top's M7 power
   straps and their via stacks take about a fifth of each vertical
   channel's tracks: with them taken out, 146,436. Until the top routes,
   its timing, slew, clock, IR-drop and routing figures describe a shorted
