@@ -197,3 +197,4 @@ r10-eval-cts,9f760e1,rfu_eval,clock tree,-21.3,-2.78,10.0,,,73787,9561.2,51.1,"h
 r10-eval-grt,9f760e1,rfu_eval,global route,-63.6,-23.31,-3.2,0,,74219,9621.8,51.5,"no overflow (120 at the east result pins in the ninth pass's probe); hold at FF before the routed repair; 17.6 min at 6 threads"
 r10-top-input-copies,9f760e1,rfu_top,placement,-57.0,,,200792,,31825,,,"input buffer's entries kept once for each write half; both copies placed in the west vertical channel; overflow from the probe at 0 iterations; not kept"
 r10-top-input-held,9f760e1,rfu_top,placement,-66.8,,,205608,,32001,,,"both input copies held by the west port during placement; 188,737 at 3 iterations, M7 15% used; not kept"
+r10-eval-route,9f760e1,rfu_eval,detailed route,,,,,0,,,,"new pins and shorter area unit: 0 markers after the last iteration (9 before it), 103 min at 6 threads, 30.9 GB; routed repair started after it"

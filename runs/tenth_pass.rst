@@ -211,7 +211,9 @@ The evaluator's global route, which stopped on 120 overflows at its east
 result pins in the ninth pass's probe, is clean now that the results leave
 on its north and south edges. Its setup at global route (-63.6 ps, in the
 area units) is before the routed repair and the threshold-voltage swaps,
-which took -124.4 ps to -90.2 ps in the ninth pass. Its detailed route was
-started at 6 threads; the slice's was not, since the two routes together
-need about 44 GB of the machine's 47. Neither partition has a final
-database, views or a sign-off run on these pins yet.
+which took -124.4 ps to -90.2 ps in the ninth pass. Its detailed route
+ended with no marker in 103 minutes at 6 threads (30.9 GB), and its routed
+repair was started after it. The slice's detailed route was started once
+the evaluator's had ended, since the two routes together need about 47 GB
+of the machine's 47. Neither partition has a final database, views or a
+sign-off run on these pins yet.
