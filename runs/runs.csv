@@ -198,3 +198,5 @@ r10-eval-grt,9f760e1,rfu_eval,global route,-63.6,-23.31,-3.2,0,,74219,9621.8,51.
 r10-top-input-copies,9f760e1,rfu_top,placement,-57.0,,,200792,,31825,,,"input buffer's entries kept once for each write half; both copies placed in the west vertical channel; overflow from the probe at 0 iterations; not kept"
 r10-top-input-held,9f760e1,rfu_top,placement,-66.8,,,205608,,32001,,,"both input copies held by the west port during placement; 188,737 at 3 iterations, M7 15% used; not kept"
 r10-eval-route,9f760e1,rfu_eval,detailed route,,,,,0,,,,"new pins and shorter area unit: 0 markers after the last iteration (9 before it), 103 min at 6 threads, 30.9 GB; routed repair started after it"
+r10-eval-eco,9f760e1,rfu_eval,routed repair,-122.5,-58.43,-7.7,,,,,,"slack read at the start on the routed database's extracted parasitics, both corners; the incremental route found no access point on operand_box[3][677]/SI and the stage started again with every signal wire taken up, which was still running at the session's end"
+r10-slice-route,9f760e1,rfu_slice,detailed route,,,,,,,,,"killed for memory 11 minutes in (3,266 to 6,387 markers), beside the evaluator's repair and a CI run; to run again"

@@ -212,8 +212,12 @@ result pins in the ninth pass's probe, is clean now that the results leave
 on its north and south edges. Its setup at global route (-63.6 ps, in the
 area units) is before the routed repair and the threshold-voltage swaps,
 which took -124.4 ps to -90.2 ps in the ninth pass. Its detailed route
-ended with no marker in 103 minutes at 6 threads (30.9 GB), and its routed
-repair was started after it. The slice's detailed route was started once
-the evaluator's had ended, since the two routes together need about 47 GB
-of the machine's 47. Neither partition has a final database, views or a
-sign-off run on these pins yet.
+ended with no marker in 103 minutes at 6 threads (30.9 GB). On its
+extracted parasitics the routed repair read -122.5 ps of setup and -7.7 ps
+of hold before repairing. Its incremental route then found no access point
+on one scan input (``operand_box[3][677]/SI``), as in the eighth pass, and
+the stage started again with every signal wire taken up, which was still
+running when the session ended. The slice's detailed route, started once
+the evaluator's had ended, was killed for memory eleven minutes in, beside
+the evaluator's repair and a CI run. Neither partition has a final
+database, views or a sign-off run on these pins yet.

@@ -134,7 +134,9 @@ The design is not signed off. The open work, in the order it will be done:
   routing on the new pins and the shorter area unit (9f760e1), with no
   overflow: the slice at -9.1 ps and the evaluator at -63.6 ps of setup
   before its routed repair. The evaluator's detailed route ended with no
-  marker. Neither has a final database, views or a
+  marker, and its routed repair (from -122.5 ps setup and -7.7 ps hold on
+  extracted parasitics) had not ended; the slice's detailed route was
+  killed for memory and has to run again. Neither has a final database, views or a
   sign-off run on them yet, so the slice's SIGNOFF PASS (6742f83) and the
   evaluator's run (768c72b) stand for the RTL and pins before them.
 - **Evaluator timing.** Its sign-off run at 768c72b leaves setup (-90.2 ps
