@@ -9,7 +9,8 @@ from the routing runs and change the floorplan of the plan, so each change
 was read in the same way. Case 20 came from the top's first detailed route,
 and its change is in the flow of every level. Case 21 came from the ninth
 pass's route and moves the write crossbar and the slices' narrow ports to
-the die's north and south edges. Runs are the testbench's
+the die's north and south edges. Case 22 came from the tenth pass's global
+route and opens a band for the top through the evaluator. Runs are the testbench's
 ``+test=`` entries in ``design.json``.
 
 .. list-table::
@@ -273,3 +274,27 @@ the die's north and south edges. Runs are the testbench's
      - ``workload`` (2,466 cycles) and ``latency``; the floorplan check's
        pin sides; *Tenth pass* (runs); the top's global route with no
        overflow.
+   * - 22
+     - After case 21 the top's global route still kept 194,253 overflows,
+       with M7 over the partitions about 15% used. The global router takes
+       an obstruction on one layer as blocking the layer above it too, so
+       the partitions' M6 obstructions took M7 away over every partition:
+       with the abstracts' obstructions stopping at M5, a probe gave M7
+       2,210,880 track segments against 561,744, and the overflow at 0
+       repair passes fell from 177,387 to 20,388. With M7 given back and
+       M6 held over the partitions, 63,993 remained after three passes,
+       57,678 of them on M6: about 230 nets that cross the evaluator
+       between the two vertical channels, where the top has no horizontal
+       track.
+     - high
+     - The top's global route runs on routing views of the partitions
+       without obstructions, with each obstruction as a full region
+       adjustment on its own layer, and gives the abstracts back before
+       timing. The evaluator keeps a band at mid height, 40.32 um high,
+       free of its own signal wires on M6, and its abstract leaves the
+       band out of the M6 obstruction. On the same placement the probe
+       fell to 21,840 overflows after three passes and 7,361 after
+       fifteen, and the evaluator's own global route stays clean (M6 at
+       15.7% of its capacity).
+     - *Eleventh pass* (runs); the top's global route with no overflow;
+       the evaluator's detailed route with the band.

@@ -254,8 +254,14 @@ and the results east of it, and the south copy in the same way on the south
 edge, so the results reach each half of the write crossbar in the strip
 beside them.
 
-One bus passes straight through the evaluator for the top, since the top
-cannot cross the die at mid height on its own layers:
+The evaluator keeps a band from 71.04 to 111.36 um above its origin,
+across its whole width, free of its own signal wires on M6. Its abstract
+leaves the band out of the M6 obstruction, and the top's wires cross
+there between the vertical channels. Only the evaluator's supply straps
+run through the band.
+
+One bus passes straight through the evaluator for the top on wires of its
+own:
 
 ===============================  =====  ===  ================================================
 port                             bits   dir  meaning

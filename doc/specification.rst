@@ -220,10 +220,14 @@ The evaluator is a tall block in the center column, between two vertical
 channels of 12 um. The four slices are one block placed R0, MY, MX and
 R180, so each edge of a slice faces the same way relative to the evaluator
 in every copy. Partitions use M2 to M6 and the top adds only M7, which runs
-north to south, so the top has horizontal tracks only in the middle
-channel and in the strips along the north and south edges. M7 over a
-partition is free, so a net can go from one of those to another over a
-slice. The top's own cells sit in the channels and strips.
+north to south, so over the slices the top has no horizontal track. Its
+horizontal tracks lie in the middle channel, in the strips along the north
+and south edges, and in a band across the evaluator at mid height, 40.32 um
+high, where the evaluator lays no signal wire on M6 and the top's wires
+cross between the vertical channels on M6 (only the evaluator's supply
+straps run through it). M7 over every partition is free, so a net can go
+from one of those to another over a slice or the evaluator. The top's own
+cells sit in the channels and strips.
 
 Each crossbar's traffic takes the shortest way out of its slice. The read
 data leave on the slice's evaluator-facing edge and cross the vertical

@@ -90,7 +90,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(call input_sum,cts,$(SETUP_FILES)
 
 # Global routing, repair on its parasitics, antennas
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(call input_sum,global_route,$(SETUP_FILES) \
-  $(ROUTE_FILES) $(SDC_FILES) flow/scripts/global_route.tcl)
+  $(ROUTE_FILES) $(SDC_FILES) flow/scripts/global_route.tcl $(wildcard flow/$(LEVEL)/crossing.tcl))
 	$(call run_stage,global_route)
 
 # Decap and fill, detailed routing

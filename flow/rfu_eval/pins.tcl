@@ -2,7 +2,7 @@
 # lanes 0 and 2 (slices 0 and 2, north-west and south-west) on the west
 # edge, lanes 1 and 3 on the east edge, the northern slice's lane in the
 # northern half. The western slices' records cross in the middle of the
-# side edges. Each half of the write crossbar runs along the die's north or
+# side edges, on M4. Each half of the write crossbar runs along the die's north or
 # south edge and gets its own copy of the results and early union on that
 # edge of this block. The clock enters in the middle of the north edge.
 
@@ -40,21 +40,31 @@ proc bus_ports {name width} {
 # Clock
 place_pin -pin_name clk -layer M5 -location [list $center $top] -force_to_die_boundary
 
+# Records crossing for the top, in the middle of both side edges, each bit
+# at the same height on both so that it runs straight across. They sit on
+# M4 only, on every second track, because the band through the middle of
+# the block keeps M6 for the top's own wires (flow/rfu_eval/crossing.tcl).
+set record_bits [llength [get_ports through_record_in*]]
+set m4_pitch 0.048
+set m4_offset 0.024
+set first_track [expr {int(ceil(($middle - $record_bits * $m4_pitch - $m4_offset) / $m4_pitch))}]
+for {set bit 0} {$bit < $record_bits} {incr bit} {
+  set y [expr {$m4_offset + ($first_track + 2 * $bit) * $m4_pitch}]
+  place_pin -pin_name "through_record_in\[$bit\]" -layer M4 -location [list 0 $y] \
+    -force_to_die_boundary
+  place_pin -pin_name "through_record_out\[$bit\]" -layer M4 -location [list $right $y] \
+    -force_to_die_boundary
+}
+
 # Side edges. Each lane lies in ordered groups over the band that faces its
 # slice's read data in the top, 31.5 um to 78 um out from the middle channel,
-# whose half width is taken as 5.85 um. The records take the middle 27 um,
-# in the same groups on both edges, so that each one runs straight across.
+# whose half width is taken as 5.85 um.
 set half_channel 5.85
 set near [expr {$half_channel + 31.5}]
 set far [expr {$half_channel + 78}]
-set through_half 13.5
-set record_bits [llength [get_ports through_record_in*]]
-set through_west [lane_groups [bus_ports through_record_in $record_bits] 16]
-set through_east [lane_groups [bus_ports through_record_out $record_bits] 16]
-foreach {side north_lane south_lane through} [list left 0 2 $through_west right 1 3 $through_east] {
+foreach {side north_lane south_lane} {left 0 2 right 1 3} {
   constrain_edge_groups $side [expr {$middle + $near}] [expr {$middle + $far}] \
     [lane_groups [lane_ports $north_lane] 16]
-  constrain_edge_groups $side [expr {$middle + $through_half}] [expr {$middle - $through_half}] $through
   constrain_edge_groups $side [expr {$middle - $near}] [expr {$middle - $far}] \
     [lane_groups [lane_ports $south_lane] 16]
 }

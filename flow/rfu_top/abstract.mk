@@ -27,7 +27,8 @@ define run_corner
 	cat $(BUILD_DIR)/logs/abstract_$(1).time
 endef
 
-ABSTRACT_SOURCES := $(SDC_FILE) flow/$(LEVEL)/config.mk flow/scripts/top_abstract.tcl
+ABSTRACT_SOURCES := $(SDC_FILE) flow/$(LEVEL)/config.mk flow/scripts/top_abstract.tcl \
+  $(wildcard flow/$(LEVEL)/crossing.tcl)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb \
   $(if $(filter final,$(ABSTRACT_SOURCE)),$(BUILD_DIR)/final.spef) \
   $(call input_sum,views,$(ABSTRACT_SOURCES))

@@ -45,14 +45,15 @@ export SETUP_REPAIR_ITERATIONS = 800
 export CLOCK_PORT = clk
 export HOLD_MARGIN = 10
 
-# Routing. The channels cannot hold the crossbars' traffic yet, so global
-# routing keeps its overflow after three repair passes, which is where more
-# passes stopped gaining in the probes. The router's later passes cannot
+# Routing. The global router rips up and routes again on its overflow for
+# up to 15 passes: with the partitions' routing views and the evaluator's
+# crossing band, a probe on the placed top went from 21,840 overflows after
+# three passes to 7,361 after fifteen. The router's later passes cannot
 # clear wires that the global route laid over the partitions, so the
 # detailed route stops after its first pass (iteration 0), which took
 # 91.5 minutes at 8 threads on 345,149 overflows and left 2.8 million
 # markers.
-export GRT_CONGESTION_ITERATIONS = 3
+export GRT_CONGESTION_ITERATIONS = 15
 export DROUTE_END_ITER = 0
 
 # Supply bumps over the M9 straps for the flow's IR drop: 16 um pads on a

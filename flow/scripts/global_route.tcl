@@ -8,6 +8,18 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
+# A level that the top crosses keeps its band free of its own signal wires
+set crossing flow/$::env(LEVEL)/crossing.tcl
+if {[file exists $crossing]} {
+  source $crossing
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $crossing_layer] \
+    [$die xMin] [ord::microns_to_dbu $crossing_bottom] \
+    [$die xMax] [ord::microns_to_dbu $crossing_top]
+  puts "Global route: $crossing_layer kept free from $crossing_bottom to $crossing_top um"
+}
+
 # Route
 pin_access
 global_route -congestion_iterations 50 -verbose \

@@ -62,6 +62,73 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
+# A level with a top crossing leaves its band out of the obstruction on that
+# layer, which the bloated abstract draws over the whole block. No signal
+# pin may lie on that layer in the band, and a routed source must have kept
+# the band free with an obstruction across the whole block.
+set crossing flow/$level/crossing.tcl
+if {$corner eq "slow" && [file exists $crossing]} {
+  source $crossing
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $crossing_layer]
+  set bottom [ord::microns_to_dbu $crossing_bottom]
+  set top [ord::microns_to_dbu $crossing_top]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer && [$box yMax] > $bottom && [$box yMin] < $top} {
+          error "abstract: pin [$bterm getName] lies on $crossing_layer in the crossing band"
+        }
+      }
+    }
+  }
+  if {$source ne "place"} {
+    set die [$block getDieArea]
+    set kept 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $layer && [$box yMin] <= $bottom && [$box yMax] >= $top \
+          && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
+      error "abstract: $source.odb has no $crossing_layer obstruction over the crossing band"
+    }
+  }
+  set channel [open $views/$level.lef]
+  set lef [read $channel]
+  close $channel
+  set obstructions [string first "\n  OBS\n" $lef]
+  set start [string first "\n    LAYER $crossing_layer ;\n" $lef $obstructions]
+  if {$obstructions < 0 || $start < 0} {
+    error "abstract: no $crossing_layer obstruction to leave the crossing band out of"
+  }
+  incr start
+  set end [string first "\n    LAYER " $lef $start]
+  set obs_end [string first "\n  END\n" $lef $start]
+  if {$end < 0 || $end > $obs_end} {
+    set end $obs_end
+  }
+  set parts "    LAYER $crossing_layer ;"
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} \
+                              [string range $lef $start $end]] {
+    if {$y0 < $crossing_bottom} {
+      append parts "\n     RECT  $x0 $y0 $x1 [expr {min($y1, $crossing_bottom)}] ;"
+    }
+    if {$y1 > $crossing_top} {
+      append parts "\n     RECT  $x0 [expr {max($y0, $crossing_top)}] $x1 $y1 ;"
+    }
+  }
+  set lef [string replace $lef $start [expr {$end - 1}] $parts]
+  set channel [open $views/$level.lef w]
+  puts -nonewline $channel $lef
+  close $channel
+}
+
 # The placed model takes the clock as ideal inside the partition, but gives
 # the clock pin the tree-path latency of its untreed clock net (up to 630 ps
 # at the slow corner). A top with ideal clocks would take that latency off

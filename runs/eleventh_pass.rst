@@ -1,0 +1,106 @@
+Eleventh pass: M7 over the partitions and a crossing band
+==========================================================
+
+The tenth pass left the top's global route at 194,253 overflows after the
+clock tree and found that the global router kept M7 over the partitions
+about 15% used. This pass finds why, gives the router M7 back, and opens a
+band through the evaluator for the top's wires between the vertical
+channels. All top figures rest on the partitions' placed views and their
+typical-corner SRAM models, so all are estimates.
+
+Cause
+-----
+
+The global router's resource table for the top's placement of 9f760e1
+gave M7 561,744 track segments, about as much as M2 after the pitch is
+taken into account, although M7 is free over every partition. The
+probes below read that placement (``i2`` of the tenth pass), wrote it as
+DEF, and loaded it again with changed copies of the partitions' abstracts
+(``global_route -allow_congestion`` with the flow's 0.25 adjustment on
+every layer):
+
+=============================================  =========  =========  ==========
+partition obstructions in the abstracts        M6 (seg.)  M7 (seg.)  overflow, 0
+=============================================  =========  =========  ==========
+M1 to M6, as written (committed)               703,535    561,744    177,387
+M1 to M6, M6 split in two rectangles           703,535    561,744    177,387
+M1 to M6, M6 over the west half only           1,089,751  1,381,792  67,143
+M1 to M5                                       1,476,262  2,210,880  20,388
+M1 to M4                                       2,568,241  2,210,880  4,330
+none                                           2,568,241  2,210,880  1,596
+=============================================  =========  =========  ==========
+
+An obstruction on one layer also takes the layer above it out of the
+global router's capacity, fully for M6 and partly for the layers below.
+Taking the M7 straps of the top's grid out changed M7 by 1% only, so the
+grid was not the cause. Over the partitions the router therefore had no
+track at all and kept the top's wires in the channels and strips, which
+is also why the M7 probes of the tenth pass moved so little. The detailed
+router reads the obstructions as drawn, so only the global route was
+wrong.
+
+Fix
+---
+
+The top's global route stage (``flow/scripts/top_global_route.tcl``) swaps
+each partition for a routing view, a copy of its abstract without
+obstructions, and turns each obstruction of the abstract into a full region
+adjustment on its own layer. After the route the partitions get their
+abstracts back, so timing, repair and the database see the real views.
+With that alone the probe met 90,628 overflows at 0 passes and 63,993 at
+three, 57,678 of them on M6: nets that cross the evaluator between the two
+vertical channels, where the top still had no horizontal track. Traced to
+their cells, they are the fetch sequencer's logic on both sides, the input
+records on their way to write-lane cells in the east channel, and the
+evaluator's lane tags.
+
+The evaluator therefore keeps a band at mid height free of its own signal
+wires on M6 (``flow/rfu_eval/crossing.tcl``), 40.32 um high, from 71.04 to
+111.36 um above its origin, which is 91.8 to 132.1 um in the top. Its
+global route stage draws an M6 obstruction there, and its abstract leaves
+the band out of the M6 obstruction. The supply straps still run through
+the band. Probes with the band on M6 only, each on the same placement:
+
+=====================================  ===========  ===========  ============
+band                                   0 passes     3 passes     15 passes
+=====================================  ===========  ===========  ============
+none (routing views only)              90,628       63,993       22,512
+12 um, M4 and M6                                    27,347
+24 um, M6                                           27,747
+40.32 um, M6                                        21,840       7,361
+=====================================  ===========  ===========  ============
+
+With the 40.32 um band, 15 passes leave 6,520 overflows on M6, most over
+slices 0 and 2, where the router laid a horizontal leg from the middle
+channel to the west channel over the slice, and the middle channel near
+the west channel is full (414 overflows there).
+
+The evaluator's own global route with the band (``make -f flow/level.mk
+LEVEL=rfu_eval global-route``, from its clock tree of 9f760e1) ends with
+no overflow, and M6 at 15.7% of its capacity (22.3% without the band).
+
+A reading of the change by a reader who had no part in it found three
+faults, all fixed before the runs below:
+
+* The routing views had the partitions' own names. The detailed router
+  reads a block's obstructions by name, so with the copies still in the
+  database it saw no obstruction over the partitions on M2 to M6 (shown
+  on a small block: its M2 to M4 shapes fell from 1, 1, 3 to 0, 0, 2). The
+  copies are now named ``rfu_slice_routing`` and ``rfu_eval_routing``,
+  each with a renamed copy of its timing models, which the swap needs.
+* 233 of the evaluator's record pins (``through_record_in`` and
+  ``_out``) lay on M6 inside the band, where its own obstruction covered
+  them and where the top's wires would have met them. They now sit on M4
+  only, on every second track, each bit at the same height on both
+  edges (``flow/rfu_eval/pins.tcl``), which moves the evaluator back to
+  its floorplan stage.
+* The abstract's check of the band looked only for an obstruction. It
+  now also fails on any signal pin on M6 in the band and on an
+  obstruction that does not span the block. On the evaluator's placement
+  of 9f760e1 it failed as it should::
+
+     Error: top_abstract.tcl, 127 abstract: pin through_record_in[100] lies on M6 in the crossing band
+
+The band holds 630 M6 tracks. Without the straps' share and the 0.25
+adjustment, about 390 are left for the top, which is the figure that the
+crossing's comment gives.
