@@ -200,3 +200,8 @@ r10-top-input-held,9f760e1,rfu_top,placement,-66.8,,,205608,,32001,,,"both input
 r10-eval-route,9f760e1,rfu_eval,detailed route,,,,,0,,,,"new pins and shorter area unit: 0 markers after the last iteration (9 before it), 103 min at 6 threads, 30.9 GB; routed repair started after it"
 r10-eval-eco,9f760e1,rfu_eval,routed repair,-122.5,-58.43,-7.7,,,,,,"slack read at the start on the routed database's extracted parasitics, both corners; the incremental route found no access point on operand_box[3][677]/SI and the stage started again with every signal wire taken up, which was still running at the session's end"
 r10-slice-route,9f760e1,rfu_slice,detailed route,,,,,,,,,"killed for memory 11 minutes in (3,266 to 6,387 markers), beside the evaluator's repair and a CI run; to run again"
+r11-slice-route,9f760e1,rfu_slice,detailed route,,,,,0,,,,"new pins and shorter area unit: 0 markers after the last iteration, 71 min at 6 threads, 16.8 GB"
+r11-slice-eco,9f760e1,rfu_slice,routed repair,,,,,,,,,"incremental route of the repaired nets found every access point on its first try; 45 min at 6 threads, 18.4 GB"
+r11-slice-final,65e84a6,rfu_slice,final,5.3,0.00,9.1,,,39073,5249.4,46.9,"hold at FF; SLVT 14.8%"
+r11-slice-signoff,65e84a6,rfu_slice,sign-off,5.2,,9.1,,0,,5194.7,,"SIGNOFF PASS, 27 checks; IR 0.38%; mutants 27 of 30 and 18 of 20"
+r11-eval-grt-band,65e84a6,rfu_eval,global route,-66.5,-28.39,0.4,0,,74239,9625.8,51.5,"M6 band of 40.32 um kept free for the top, from the clock tree of 9f760e1 (record pins still on M6, moved after); M6 15.7% used"

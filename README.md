@@ -7,25 +7,21 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: tenth pass, not signed off.** The RTL is complete at full size
-and passes its testbench, including the sustained workload. In the ninth
-pass every level reached a routed database and GDS, but the top was
-routed for one pass only and left 3.1 million markers, because its
-vertical channels carried more nets than they have tracks
-(`runs/ninth_pass.rst`). This pass moves the write crossbar into two
-halves in 20 um strips along the die's north and south edges, with each
-slice's write lane and narrow ports on its outer edge and its records on
-its middle-channel edge (9f760e1). The top then places at -46.0 ps
-(-86.7 before) and its global-route probe on placed views drops from
-196,647 to 177,387 overflows, so it still cannot route: the fetch
-sequencer and the other logic that joins the northern and southern slices
-now fill the vertical channels (`runs/tenth_pass.rst`). The evaluator's
-results moved off its side edges, and its global route on the new pins
-and the shorter area unit (6b322ee) has no overflow. Both partitions are
-being built again on these pins, so the slice's SIGNOFF PASS (6742f83) and
-the evaluator's sign-off run (768c72b, 22 checks passed, setup -90.2 ps)
-stand for the RTL and pins before them. The RTL is not frozen. Figures
-below name their commit.
+**Status: eleventh pass, not signed off.** The RTL is complete at full
+size and passes its testbench, including the sustained workload. The
+slice gives SIGNOFF PASS on the pins of the tenth pass (65e84a6, RTL of
+9f760e1). The top does not route yet. This pass found that the global
+router takes each partition's M6 obstruction as blocking M7 above it too,
+so it never used M7 over the partitions and pressed the top's wires into
+the channels. The top's global route now runs on routing views of the
+partitions that give M7 back, and the evaluator keeps a band at mid
+height free of its own M6 wires, where the top's wires cross between the
+vertical channels (65e84a6). On the tenth pass's placement the top's
+global-route probe went from 160,679 overflows to 7,361 after fifteen
+repair passes (`runs/eleventh_pass.rst`). The evaluator is being built
+again with its record pins moved off the band, so its sign-off run
+(768c72b) stands for the RTL and pins before the tenth pass. The RTL is
+not frozen. Figures below name their commit.
 
 ![rfu_top placed at 9f760e1: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_place.png)
 
@@ -38,23 +34,23 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+5.1 ps** in its sign-off run (6742f83, half-pitch tracks); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the shorter area unit and the new pins (9f760e1) the evaluator reads -21.3 ps after its clock tree and -63.6 ps at global routing (an estimate before its routed repair), and the top -114.0 ps after its clock tree on placed partition views | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/signoff.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+5.2 ps** in its sign-off run on the new pins (65e84a6; +5.1 ps at 6742f83); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the shorter area unit and the new pins (9f760e1) the evaluator reads -21.3 ps after its clock tree and -63.6 ps at global routing (an estimate before its routed repair), and the top -114.0 ps after its clock tree on placed partition views | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/signoff.csv` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.4 ps, evaluator -0.5 ps and top -46.0 ps on placed partition views (9f760e1; top -86.7 ps at 7cda178) | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +9.2 ps in its sign-off run (6742f83); evaluator +7.4 ps in its sign-off run (768c72b); top -291.0 ps (46c311b, one routing pass, no repair after global routing) | sign-off runs |
+| hold at FF | 8 ps uncertainty | slice +9.1 ps in its sign-off run (65e84a6); evaluator +7.4 ps in its sign-off run (768c72b); top -291.0 ps (46c311b, one routing pass, no repair after global routing) | sign-off runs |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,466** (worst of three input orders; 2,454 at 1368696) | `signoff` bench, `bench_treelet_cycles`, 9f760e1 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 (latency run in CI at 3281286, as at 1368696) | top-level bench, latency run |
 | testbench | every run passes | every run passes, 16 of 16 bench items | `signoff run --only bench`, 9f760e1 and CI at 3281286 |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, CI at 3281286 |
-| mutants | 26 of 30, 14 of 20 in control | top 24 of 30 (80%), 18 of 20 on the draw of 9f760e1, whose new survivor is in the increment network's pick (25 of 30 on 1368696's draw); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run of 6742f83) | `signoff run --only mutants`, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top 24 of 30 (80%), 18 of 20 on the draw of 9f760e1, whose new survivor is in the increment network's pick (25 of 30 on 1368696's draw); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 27 of 30, 18 of 20 (sign-off run of 65e84a6, new survivor in the area unit's extent alignment, listed in `tb/pending`) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,324 synthesized, 75,707 routed (768c72b); 63,093 synthesized with the shorter area unit (6b322ee): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 29,302 placed and 39,402 routed, with the partitions as blocks (46c311b): over the limit, and the sign-off size check passes | top stage reports |
-| utilization | slices 46%, evaluator 52% | slice 48.4% routed (6742f83), 46.7% at global route with the shorter area unit (6b322ee); evaluator 51.4% routed (768c72b) | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 17.2% routed (6742f83); evaluator 23.1% routed (768c72b); top 7.4% (46c311b) | `make targets`, stage reports |
+| utilization | slices 46%, evaluator 52% | slice 46.9% routed (65e84a6); evaluator 51.4% routed (768c72b) | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 14.8% routed (65e84a6); evaluator 23.1% routed (768c72b); top 7.4% (46c311b) | `make targets`, stage reports |
 | routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 194,253 overflows on placed partition views (9f760e1; 348,177 at 7cda178, where the first pass of its detailed route left 3,089,716 markers); evaluator and slice globally routed with no overflow on the new pins (9f760e1) | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.7 x 224.1 um (2.08:1), channels between partitions 11.2 to 11.7 um, strips along the north and south edges 19.8 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 9f760e1; 465.3 x 208.2 um with 12 um strips at 46c311b) | floorplan reports, `make targets` |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (6742f83) and evaluator 0.18% (768c72b) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
-| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (6742f83, 768c72b); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (65e84a6) and evaluator 0.18% (768c72b) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
+| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (65e84a6, 768c72b); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
 | late changes | two ECOs, 300 cells each | not started | |
 
 ## Using it
@@ -130,15 +126,15 @@ The design is not signed off. The open work, in the order it will be done:
   channel's tracks: with them taken out, 146,436. Until the top routes,
   its timing, slew, clock, IR-drop and routing figures describe a shorted
   route only (`runs/tenth_pass.rst`, `runs/ninth_pass.rst`).
-- **Partitions on the new pins.** Both partitions were built to global
-  routing on the new pins and the shorter area unit (9f760e1), with no
-  overflow: the slice at -9.1 ps and the evaluator at -63.6 ps of setup
-  before its routed repair. The evaluator's detailed route ended with no
-  marker, and its routed repair (from -122.5 ps setup and -7.7 ps hold on
-  extracted parasitics) had not ended; the slice's detailed route was
-  killed for memory and has to run again. Neither has a final database, views or a
-  sign-off run on them yet, so the slice's SIGNOFF PASS (6742f83) and the
-  evaluator's run (768c72b) stand for the RTL and pins before them.
+- **Evaluator on the new pins and the crossing band.** The slice gives
+  SIGNOFF PASS on the new pins (65e84a6). The evaluator's record pins
+  moved to M4 off the band, so it is built again from its floorplan; its
+  detailed route, routed repair, views and sign-off run on these pins are
+  still to run, and its run at 768c72b stands for the pins before the
+  tenth pass. Its utilization at placement is 47.8% against 52% +-3
+  (`make check-floorplan-rfu_eval`, listed in `tb/pending`), because the
+  shorter area unit (6b322ee) took cells out of an outline sized for the
+  longer one.
 - **Evaluator timing.** Its sign-off run at 768c72b leaves setup (-90.2 ps
   in the area units' first stage, -21.6 ps on the crossings), clock slew
   (77.4 ps at TT against 60), port skew (66.7 ps against 50) and 9 slew
