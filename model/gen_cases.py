@@ -4,6 +4,7 @@
 import math
 import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -251,12 +252,39 @@ def rounding_boundary_boxes(rng):
     return boxes
 
 
+def aligned_sticky_boxes():
+    # Min y has the larger magnitude, so the far path aligns max y to it, and
+    # bit 6 of the aligned max y alone decides whether y rounds up. For a
+    # difference that bit is inverted, so max y has a zero there and the low
+    # bits of min y leave y just above the grid. Each area is on the bfloat16
+    # grid unless y rounds up.
+    half = Fraction(1, 2)
+    y_pairs = [
+        # opposite signs, a sum
+        (-1, half**19),
+        (-1, half**4 + half**19),
+        (Fraction(-3, 2), half**6 + half**19),
+        (-(2 - half**10), half**10 + half**19),
+        # both negative, a difference
+        (-(2 + half**22), -half**2),
+        (-(1 + 3 * half**23), -(half**8 + half**22)),
+        (-(2 + 5 * half**22), -half**20),
+        (-(2 + half**22), -half**40),
+        (-(2**21 + half**2), -2**19),
+    ]
+    boxes = [axes((0, ONE), tuple(m.f32_encode(value) for value in pair), (0, 0))
+             for pair in y_pairs]
+    # y in two products
+    boxes.append(axes((0, ONE), (m.f32_encode(-3), m.f32_encode(half**5 + half**18)), (0, ONE)))
+    return boxes
+
+
 def area_cases():
     rng = random.Random(20240)
     groups = [worked_examples(), nan_boxes(rng), infinity_boxes(), zero_sign_boxes(),
               subnormal_boxes(rng), inverted_boxes(rng), equal_boxes(rng), huge_boxes(rng),
               tiny_boxes(rng), random_normal_boxes(rng), random_bit_boxes(rng),
-              power_of_two_boxes(rng), rounding_boundary_boxes(rng)]
+              power_of_two_boxes(rng), rounding_boundary_boxes(rng), aligned_sticky_boxes()]
     boxes = dict.fromkeys(box for group in groups for box in group)
     return [(box, m.area(box)) for box in boxes]
 

@@ -104,3 +104,34 @@ faults, all fixed before the runs below:
 The band holds 630 M6 tracks. Without the straps' share and the 0.25
 adjustment, about 390 are left for the top, which is the figure that the
 crossing's comment gives.
+
+Evaluator with the band
+-----------------------
+
+With its record pins on M4, the evaluator was built again from its
+floorplan (65e84a6): placement +0.6 ps at 47.8% utilization, -21.8 ps after
+its clock tree. Its global route stage ended with no overflow, but at
+-245.8 ps of setup and -61.1 ps (SS) and -80.8 ps (FF) of hold after its
+repairs, against -66.5 ps and +0.4 ps on the tenth pass's placement with
+the same band. The worst setup path runs through a net of 72 um laid along
+the band on M2 and M4 (147 um of M2 in its guides), and the worst hold
+path through a clock leaf net under a clock gate of area unit 0 whose
+delay is 144.8 ps: the band takes M6, the only layer above M4 for clock
+nets, out of 22% of the block's height. Two probes on the same clock tree
+(global route with 50 passes, no repair) read the cost of the band alone:
+
+===========================  ============  ============
+figure                       no band       band
+===========================  ============  ============
+setup WNS (SS)               -128.5 ps     -162.1 ps
+setup TNS (SS)               -56.2 ns      -72.6 ns
+hold WNS                     -31.2 ps      -26.0 ps
+setup skew, worst path       203.2 ps      219.7 ps
+===========================  ============  ============
+
+The band costs the evaluator about 34 ps of setup at global route, and
+this placement is worse than the tenth pass's with or without it. The
+evaluator's detailed route on it was stopped after a minute, to leave the
+memory to the top's detailed route, so the evaluator has no routed
+database with the band yet. Its placement does not know about the band,
+which is the next thing to change.
