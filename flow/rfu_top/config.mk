@@ -49,11 +49,11 @@ export HOLD_MARGIN = 10
 # up to 15 passes: with the partitions' routing views and the evaluator's
 # crossing band, a probe on the placed top went from 21,840 overflows after
 # three passes to 7,361 after fifteen. The detailed route stops after its
-# ninth pass (iteration 8), which bounds its run time; on the shorted
+# fourth pass (iteration 3), which bounds its run time; on the shorted
 # routes before the routing views its first pass alone took 91.5 minutes
 # at 8 threads and left 2.8 million markers.
 export GRT_CONGESTION_ITERATIONS = 15
-export DROUTE_END_ITER = 8
+export DROUTE_END_ITER = 3
 
 # Supply bumps over the M9 straps for the flow's IR drop: 16 um pads on a
 # 22 um grid, the two rails alternating, each pad over at least one strap

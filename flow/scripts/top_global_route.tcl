@@ -108,6 +108,19 @@ foreach inst [$block getInsts] {
   lappend routed_partitions $inst $master
 }
 
+# Clock nets on the default rule. While overflow is left after its passes,
+# the global router drops the non-default rule of one clock net and starts
+# all its passes again; with the 301 nets of the top's tree that took about
+# ten minutes a net at 65e84a6.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Global route: $ndr_nets clock nets put on the default rule"
+
 # The setup's 0.25 adjustment stands on every layer. Half of M2 and a third
 # of M3 taken away kept global routing in overflow repair for over five
 # minutes.
