@@ -292,9 +292,14 @@ route and opens a band for the top through the evaluator. Runs are the testbench
        adjustment on its own layer, and gives the abstracts back before
        timing. The evaluator keeps a band at mid height, 40.32 um high,
        free of its own signal wires on M6, and its abstract leaves the
-       band out of the M6 obstruction. On the same placement the probe
-       fell to 21,840 overflows after three passes and 7,361 after
-       fifteen, and the evaluator's own global route stays clean (M6 at
-       15.7% of its capacity).
+       band out of the M6 obstruction, and its record pins move to M4.
+       A reading of the change found the routing views named like the
+       partitions, which hid the partitions' obstructions from the
+       detailed router, the record pins on M6 inside the band, and an
+       abstract check that looked only for the obstruction; all are
+       fixed. On the same placement the probe fell to 21,840 overflows
+       after three passes and 7,361 after fifteen, and the flow's global
+       route after the clock tree to 7,534. The band costs the evaluator
+       about 34 ps of setup at global route, so the case stays open.
      - *Eleventh pass* (runs); the top's global route with no overflow;
        the evaluator's detailed route with the band.

@@ -135,3 +135,39 @@ evaluator's detailed route on it was stopped after a minute, to leave the
 memory to the top's detailed route, so the evaluator has no routed
 database with the band yet. Its placement does not know about the band,
 which is the next thing to change.
+
+Top through its global route
+----------------------------
+
+With the evaluator's new placed views, the top was taken again through
+placement, its clock tree and global route (``make -f flow/rfu_top/stages.mk
+global_route``). The first global route stage on these views ran for
+over an hour: while overflow was left after its 15 passes, the router
+dropped the non-default rule of one clock net and started all its passes
+again, about ten minutes a net, and the clock tree had 301 such nets. The
+stage now puts the top's clock nets on the default rule before routing
+(ef50521), after which it ends in 15 minutes:
+
+===========================  ==============  ==============
+figure                       9f760e1         ef50521
+===========================  ==============  ==============
+setup at placement (SS)      -46.0 ps        -119.3 ps
+setup after the tree (SS)    -114.0 ps       -161.0 ps
+hold after the tree (FF)     -50.4 ps        +1.4 ps
+overflow at global route     194,253         7,534
+of which on M6                               6,699
+setup at global route (SS)   -462.0 ps       -1,563.4 ps
+hold at global route (FF)                    -279.9 ps
+===========================  ==============  ==============
+
+The overflow left lies where the probe put it: 2,340 and 2,307 over
+slices 0 and 2 (horizontal legs from the middle channel to the west
+vertical channel), 1,835 over the evaluator outside the band and 374 in
+the middle channel's west half. The timing at global route is worse,
+since the flow skips the repair after global routing on a route with
+overflow, and nets that now detour through the band or over the
+partitions stay unbuffered: the worst path ends on a net of 148.9 fF into
+``u_output.select_low[2]``, and slice 0's clock pin sees 1.3 ns of slew.
+Placement is worse too (-119.3 ps, from ``u_slice3/commit_valid`` to the
+increment network's ``inc_addr[158]``), on the evaluator's new timing
+views; the top's placement was not changed in this pass.

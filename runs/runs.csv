@@ -205,3 +205,10 @@ r11-slice-eco,9f760e1,rfu_slice,routed repair,,,,,,,,,"incremental route of the 
 r11-slice-final,65e84a6,rfu_slice,final,5.3,0.00,9.1,,,39073,5249.4,46.9,"hold at FF; SLVT 14.8%"
 r11-slice-signoff,65e84a6,rfu_slice,sign-off,5.2,,9.1,,0,,5194.7,,"SIGNOFF PASS, 27 checks; IR 0.38%; mutants 27 of 30 and 18 of 20"
 r11-eval-grt-band,65e84a6,rfu_eval,global route,-66.5,-28.39,0.4,0,,74239,9625.8,51.5,"M6 band of 40.32 um kept free for the top, from the clock tree of 9f760e1 (record pins still on M6, moved after); M6 15.7% used"
+r11-top-probe-views,9f760e1,rfu_top,global route probe,,,,90628,,,,,"placement i2 of the tenth pass with routing views (obstructions to M5, M6 as a region adjustment): M7 2,210,880 track segments against 561,744; 63,993 at 3 passes, 22,512 at 15"
+r11-top-probe-band,9f760e1,rfu_top,global route probe,,,,21840,,,,,"same placement with a 40.32 um M6 band through the evaluator, 3 passes; 7,361 at 15 passes, 6,520 of them on M6"
+r11-eval-place,65e84a6,rfu_eval,placement,0.6,,,,,68635,,47.8,"record pins on M4 only, off the band"
+r11-eval-grt,65e84a6,rfu_eval,global route,-245.8,-56.30,-80.8,0,,73673,,51.2,"hold at FF (-61.1 at SS); M6 band kept free; worst setup net laid 72 um along the band on M2 and M4, worst hold on a clock leaf net of 144.8 ps; detailed route stopped after a minute for memory"
+r11-top-place,65e84a6,rfu_top,placement,-119.3,-0.95,,,,30240,,20.3,"on the evaluator's new placed views; worst path u_slice3/commit_valid to u_increments.inc_addr[158] (-46.0 ps at 9f760e1 on the old views)"
+r11-top-cts,65e84a6,rfu_top,clock tree,-161.0,-2.59,1.4,,,39047,,24.4,"hold at FF"
+r11-top-grt,ef50521,rfu_top,global route,-1563.4,-548.90,-279.9,7534,,39047,,,"routing views, crossing band, 15 passes, clock nets on the default rule: 6,699 overflows on M6, over slices 0 and 2 by the middle channel and over the evaluator outside the band; repair skipped on overflow, so long detoured nets are unbuffered (148.9 fF into u_output.select_low[2]); 15 min at 6 threads"

@@ -16,14 +16,15 @@ so it never used M7 over the partitions and pressed the top's wires into
 the channels. The top's global route now runs on routing views of the
 partitions that give M7 back, and the evaluator keeps a band at mid
 height free of its own M6 wires, where the top's wires cross between the
-vertical channels (65e84a6). On the tenth pass's placement the top's
-global-route probe went from 160,679 overflows to 7,361 after fifteen
-repair passes (`runs/eleventh_pass.rst`). The evaluator is being built
-again with its record pins moved off the band, so its sign-off run
-(768c72b) stands for the RTL and pins before the tenth pass. The RTL is
-not frozen. Figures below name their commit.
+vertical channels. The top's global route after the clock tree went from
+194,253 overflows to 7,534 (ef50521), most of them on M6 over slices 0
+and 2 by the middle channel (`runs/eleventh_pass.rst`). The band costs
+the evaluator about 34 ps of setup at global route, and the evaluator is
+being built again with its record pins moved off the band, so its
+sign-off run (768c72b) stands for the RTL and pins before the tenth pass.
+The RTL is not frozen. Figures below name their commit.
 
-![rfu_top placed at 9f760e1: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_place.png)
+![rfu_top placed at 65e84a6: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_place.png)
 
 ## Targets against results
 
@@ -34,8 +35,8 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+5.2 ps** in its sign-off run on the new pins (65e84a6; +5.1 ps at 6742f83); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the shorter area unit and the new pins (9f760e1) the evaluator reads -21.3 ps after its clock tree and -63.6 ps at global routing (an estimate before its routed repair), and the top -114.0 ps after its clock tree on placed partition views | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/signoff.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.4 ps, evaluator -0.5 ps and top -46.0 ps on placed partition views (9f760e1; top -86.7 ps at 7cda178) | `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+5.2 ps** in its sign-off run on the new pins (65e84a6; +5.1 ps at 6742f83); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the shorter area unit and the new pins (9f760e1) the evaluator reads -21.3 ps after its clock tree and -63.6 ps at global routing (an estimate before its routed repair), and the top -161.0 ps after its clock tree on placed partition views (65e84a6; -114.0 ps at 9f760e1) and -1,563.4 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered (ef50521) | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/signoff.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.4 ps (9f760e1), evaluator +0.6 ps and top -119.3 ps on placed partition views (65e84a6; top -46.0 ps at 9f760e1 on the evaluator's old views): top **not met** | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +9.1 ps in its sign-off run (65e84a6); evaluator +7.4 ps in its sign-off run (768c72b); top -291.0 ps (46c311b, one routing pass, no repair after global routing) | sign-off runs |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,466** (worst of three input orders; 2,454 at 1368696) | `signoff` bench, `bench_treelet_cycles`, 9f760e1 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 (latency run in CI at 3281286, as at 1368696) | top-level bench, latency run |
@@ -47,7 +48,7 @@ stages have a propagated clock.
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 29,302 placed and 39,402 routed, with the partitions as blocks (46c311b): over the limit, and the sign-off size check passes | top stage reports |
 | utilization | slices 46%, evaluator 52% | slice 46.9% routed (65e84a6); evaluator 51.4% routed (768c72b) | `make targets`, stage reports |
 | SLVT share | at most 28% of cells | slice 14.8% routed (65e84a6); evaluator 23.1% routed (768c72b); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 194,253 overflows on placed partition views (9f760e1; 348,177 at 7cda178, where the first pass of its detailed route left 3,089,716 markers); evaluator and slice globally routed with no overflow on the new pins (9f760e1) | flow settings, route reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 7,534 overflows on placed partition views, with routing views that give the global router M7 over the partitions and the evaluator's M6 crossing band (ef50521; 194,253 at 9f760e1 and 348,177 at 7cda178, where the first pass of its detailed route left 3,089,716 markers); evaluator and slice globally routed with no overflow on the new pins (9f760e1) | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.7 x 224.1 um (2.08:1), channels between partitions 11.2 to 11.7 um, strips along the north and south edges 19.8 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 9f760e1; 465.3 x 208.2 um with 12 um strips at 46c311b) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (65e84a6) and evaluator 0.18% (768c72b) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (65e84a6, 768c72b); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
@@ -109,23 +110,25 @@ routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Top-level channels.** The top does not route yet. With the write
-  crossbar in the edge strips (9f760e1) its global route after the clock
-  tree keeps 194,253 overflows (348,177 at 7cda178, whose one-pass
-  detailed route left 3,089,716 markers). A horizontal cut through the
-  west vertical channel now meets about 670 nets against about 580
-  tracks. The fetch sequencer's cross-lane logic, the issue arbiter's
-  offers and the input records, which join the northern and southern
-  slices in one cycle, place in the vertical channels and cross over the
-  evaluator at mid height, where the top has no horizontal layer: with
-  those 256 nets taken out, a probe reads 121,972. The input records are
-  the largest single load: with their distribution taken out, 96,677.
-  Copying the input buffer for each write half, or holding it by the west
-  port, did not move them onto M7 over the slices. The top's M7 power
-  straps and their via stacks take about a fifth of each vertical
-  channel's tracks: with them taken out, 146,436. Until the top routes,
-  its timing, slew, clock, IR-drop and routing figures describe a shorted
-  route only (`runs/tenth_pass.rst`, `runs/ninth_pass.rst`).
+- **Top-level routing.** The top does not route yet. With the routing
+  views and the evaluator's crossing band its global route after the clock
+  tree keeps 7,534 overflows (ef50521; 194,253 at 9f760e1), 6,699 of them
+  on M6: nets from the middle channel's west half to the west vertical
+  channel laid across slices 0 and 2, where the top has no horizontal
+  track, and nets over the evaluator outside the band. The junction of the
+  middle channel and the west vertical channel is full, with the input
+  stage, the output merge and the sequencer's waiting reads placed around
+  it. The flow skips the repair after global routing while overflow
+  remains, so the top reads -1,563.4 ps of setup there on unbuffered
+  detours. Its detailed route on this global route is running
+  (`runs/eleventh_pass.rst`). Until the top routes, its timing, slew,
+  clock, IR-drop and routing figures describe a shorted route only.
+- **Crossing band in the evaluator.** The band takes M6 out of 22% of the
+  evaluator's height, and its placement does not know about it: on its
+  new placement the band costs about 34 ps of setup at global route, and
+  a clock leaf net under the band reads 144.8 ps. The evaluator's
+  placement has to keep long horizontal nets and clock leaves out of the
+  band, or the band has to narrow.
 - **Evaluator on the new pins and the crossing band.** The slice gives
   SIGNOFF PASS on the new pins (65e84a6). The evaluator's record pins
   moved to M4 off the band, so it is built again from its floorplan; its
