@@ -69,7 +69,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=rotations +also=candidates",
-      "+test=conflicts",
+      "+test=conflicts +also=contexts",
       "+test=latency",
       "+test=chain",
       "+test=backpressure",

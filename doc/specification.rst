@@ -342,7 +342,8 @@ reference's final record, and every record is a state that the node really
 had in this treelet. Its runs are listed in ``design.json``: the sustained
 workload of balanced treelets in three input orders, which prints the worst
 ``FIGURE treelet_cycles`` and gives the power activity, random and unbalanced
-trees, rotations at every upper node, heavy bank conflicts, the latency
+trees, rotations at every upper node, heavy bank conflicts, two
+evaluations landing in one cycle under one parent slice, the latency
 bounds, a chain-shaped tree, output back-pressure, ring traffic, resets,
 errors with abort, back-to-back treelets at the boundary, and a node sweep in
 which every node counts a landing from each increment source, a landing past a

@@ -13,6 +13,7 @@ module rfu_tb;
   localparam int ADDR_STATUS = 3;
   localparam int ADDR_CYCLES = 4;
   localparam int ADDR_ROTATIONS = 5;
+  localparam int CONTEXTS_SEED = 44;
 
   // Run settings
   string test_name;
@@ -1721,6 +1722,58 @@ module rfu_tb;
     run_treelet(t);
   endtask
 
+  // Landings under one parent slice. Most evaluated nodes have their parent
+  // in slice 2, and every third rotating unit lies wholly in slice 0,
+  // so that its four ops hold the north write half while the south half runs
+  // on. An NLINK that waits behind them can commit in the same cycle as a
+  // later one from the south half, and the two increments for slice 2 must
+  // then go out one after the other. The seed picks a treelet in which
+  // contexts 6 and 7 land together with no lower context landed for slice 2.
+  // The bench may not look inside the unit, so that was found with a probe on
+  // the increment network, and a change to issue or write timing can move the
+  // treelet off the case.
+  task automatic test_contexts();
+    int slice_of[1024];
+    int map[1024];
+    treelet_c shape;
+    treelet_c t;
+    int joins;
+    int units;
+    int held;
+
+    // Same treelet whatever ran before
+    void'($urandom(CONTEXTS_SEED));
+    joins = 127;
+    units = 128;
+    shape = rotating_units(7, "");
+
+    // Joins and unit roots in slice 2
+    for (int i = 0; i < joins + units; i++)
+      slice_of[i] = 2;
+
+    // Units by thirds in slices 0, 1 and 3
+    for (int u = 0; u < units; u++) begin
+      int first;
+      first = joins + units + 4 * u;
+      for (int k = 0; k < 4; k++)
+        slice_of[first + k] = (u % 3 == 0) ? 0 : (u % 3 == 1) ? 1 : 3;
+      if (u % 3 == 0)
+        slice_of[joins + u] = 0;
+    end
+    if (!slice_numbering(shape, 0, slice_of, map))
+      fail("generator: slice numbering failed");
+    t = finish_build(renumber(shape, map, "contexts: rotating units, parents in slice 2"), 0);
+
+    held = 0;
+    for (int i = 0; i < 1024; i++)
+      if (t.present[i] && t.rotation_of[i] >= 0 && slice(i) == 0 && slice(t.footprint[i][6]) == 0)
+        held++;
+    $display("    %0d rotations with N and Y' in slice 0", held);
+    if (held == 0)
+      fail("generator: no rotation inside slice 0");
+    run_treelet(t, 1, 6000);
+  endtask
+
   // Slow feed
   task automatic feed_slowly(treelet_c t);
     int order[$];
@@ -2769,6 +2822,7 @@ module rfu_tb;
       "random": test_random();
       "rotations": test_rotations();
       "conflicts": test_conflicts();
+      "contexts": test_contexts();
       "latency": test_latency();
       "chain": test_chain();
       "backpressure": test_backpressure();

@@ -42,7 +42,7 @@ stages have a propagated clock.
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 (latency run in CI at 3281286, as at 1368696) | top-level bench, latency run |
 | testbench | every run passes | every run passes, 16 of 16 bench items | `signoff run --only bench`, 9f760e1 and CI at 3281286 |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, CI at 3281286 |
-| mutants | 26 of 30, 14 of 20 in control | top 24 of 30 (80%), 18 of 20 on the draw of 9f760e1, whose new survivor is in the increment network's pick (25 of 30 on 1368696's draw); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 27 of 30, 18 of 20 (sign-off run of 65e84a6, new survivor in the area unit's extent alignment, listed in `tb/pending`) | `signoff run --only mutants`, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 on the draw of 9f760e1, with the contexts run added (24 of 30 before it); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 27 of 30, 18 of 20 (sign-off run of 65e84a6, new survivor in the area unit's extent alignment, listed in `tb/pending`) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,324 synthesized, 75,707 routed (768c72b); 63,093 synthesized with the shorter area unit (6b322ee): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 29,302 placed and 39,402 routed, with the partitions as blocks (46c311b): over the limit, and the sign-off size check passes | top stage reports |
@@ -148,7 +148,7 @@ The design is not signed off. The open work, in the order it will be done:
   control draw catches 10 of 20 against 70%. Eight of its survivors are
   in the second result copy and the area units' valid flops, which no test
   at the top's ports can see; they are listed in `tb/pending`.
-- **Mutants.** The top's draw catches 24 of 30 against 26 (9f760e1); its survivors
+- **Mutants.** The top's draw catches 25 of 30 against 26 (9f760e1, with the contexts run); its survivors
   are listed in `tb/pending` with the reason each one stays.
 - **Sizes.** The evaluator synthesizes to 60,324 cells against 38,000
   (63,093 with the shorter area unit), and the top places 29,302 against
