@@ -171,3 +171,39 @@ partitions stay unbuffered: the worst path ends on a net of 148.9 fF into
 Placement is worse too (-119.3 ps, from ``u_slice3/commit_valid`` to the
 increment network's ``inc_addr[158]``), on the evaluator's new timing
 views; the top's placement was not changed in this pass.
+
+Top detailed route
+------------------
+
+The top's detailed route then ran on that global route to its fourth pass
+(``make -f flow/rfu_top/stages.mk NUM_CORES=12 detail_route``, ef50521
+settings, 89 minutes, 27.6 GB):
+
+=========================  ==============  ==============
+markers after pass         ninth pass      ef50521
+=========================  ==============  ==============
+first (iteration 0)        3,089,716       175,965
+second                                     45,813
+third                                      38,073
+fourth                                     24,097
+=========================  ==============  ==============
+
+The last pass's table from the router's log::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    542      0    399      0    262      0    499      0
+   EOL                  0    282      0    179      0    184      0     86      0     69      0     14
+   Metal Spacing       17    252      0    838      0    225      0    302      0    246      0     84
+   Recheck              0    146      0    103      0     25      0      5      0      0      0      0
+   Short                0   1722    128   3405    113   1629     92   1156     91   3712     61    560
+   eolKeepOut           0   1137      0    935      0   1881      0   1612      0    915      0    189
+
+Of the 21,913 markers in the report, 3,995 lie over the evaluator outside
+the band and 3,552 and 2,919 over slices 2 and 0, where the global route
+left its overflow, 3,169 in the west vertical channel, 2,193 in the middle
+channel's west half, 2,190 in the north strip, 1,800 in the middle
+channel's east half and 178 in the band. The markers fell by 37% in the
+last pass, so more passes would lower them further, but those over the
+partitions are wires that the global route laid where the partitions
+block the layer, and only a global route without overflow removes them.
+No final database, extraction or sign-off run was made on this route.

@@ -212,3 +212,4 @@ r11-eval-grt,65e84a6,rfu_eval,global route,-245.8,-56.30,-80.8,0,,73673,,51.2,"h
 r11-top-place,65e84a6,rfu_top,placement,-119.3,-0.95,,,,30240,,20.3,"on the evaluator's new placed views; worst path u_slice3/commit_valid to u_increments.inc_addr[158] (-46.0 ps at 9f760e1 on the old views)"
 r11-top-cts,65e84a6,rfu_top,clock tree,-161.0,-2.59,1.4,,,39047,,24.4,"hold at FF"
 r11-top-grt,ef50521,rfu_top,global route,-1563.4,-548.90,-279.9,7534,,39047,,,"routing views, crossing band, 15 passes, clock nets on the default rule: 6,699 overflows on M6, over slices 0 and 2 by the middle channel and over the evaluator outside the band; repair skipped on overflow, so long detoured nets are unbuffered (148.9 fF into u_output.select_low[2]); 15 min at 6 threads"
+r11-top-route,ef50521,rfu_top,detailed route,,,,,24097,,,,"four passes (175,965, 45,813, 38,073, 24,097 markers); 3,995 over the evaluator outside the band, 3,552 and 2,919 over slices 2 and 0, 3,169 in the west vertical channel; 89 min at 12 threads, 27.6 GB"

@@ -18,7 +18,9 @@ partitions that give M7 back, and the evaluator keeps a band at mid
 height free of its own M6 wires, where the top's wires cross between the
 vertical channels. The top's global route after the clock tree went from
 194,253 overflows to 7,534 (ef50521), most of them on M6 over slices 0
-and 2 by the middle channel (`runs/eleventh_pass.rst`). The band costs
+and 2 by the middle channel, and four passes of its detailed route leave
+24,097 markers, against 3.1 million after one pass in the ninth pass
+(`runs/eleventh_pass.rst`). The band costs
 the evaluator about 34 ps of setup at global route, and the evaluator is
 being built again with its record pins moved off the band, so its
 sign-off run (768c72b) stands for the RTL and pins before the tenth pass.
@@ -48,7 +50,7 @@ stages have a propagated clock.
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 29,302 placed and 39,402 routed, with the partitions as blocks (46c311b): over the limit, and the sign-off size check passes | top stage reports |
 | utilization | slices 46%, evaluator 52% | slice 46.9% routed (65e84a6); evaluator 51.4% routed (768c72b) | `make targets`, stage reports |
 | SLVT share | at most 28% of cells | slice 14.8% routed (65e84a6); evaluator 23.1% routed (768c72b); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 7,534 overflows on placed partition views, with routing views that give the global router M7 over the partitions and the evaluator's M6 crossing band (ef50521; 194,253 at 9f760e1 and 348,177 at 7cda178, where the first pass of its detailed route left 3,089,716 markers); evaluator and slice globally routed with no overflow on the new pins (9f760e1) | flow settings, route reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 7,534 overflows and detailed-routed for four passes with 24,097 markers on placed partition views, with routing views that give the global router M7 over the partitions and the evaluator's M6 crossing band (ef50521; 194,253 at 9f760e1 and 348,177 at 7cda178, where the first pass of its detailed route left 3,089,716 markers); evaluator and slice globally routed with no overflow on the new pins (9f760e1) | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.7 x 224.1 um (2.08:1), channels between partitions 11.2 to 11.7 um, strips along the north and south edges 19.8 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 9f760e1; 465.3 x 208.2 um with 12 um strips at 46c311b) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (65e84a6) and evaluator 0.18% (768c72b) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (65e84a6, 768c72b); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
@@ -120,8 +122,9 @@ The design is not signed off. The open work, in the order it will be done:
   stage, the output merge and the sequencer's waiting reads placed around
   it. The flow skips the repair after global routing while overflow
   remains, so the top reads -1,563.4 ps of setup there on unbuffered
-  detours. Its detailed route on this global route is running
-  (`runs/eleventh_pass.rst`). Until the top routes, its timing, slew,
+  detours. Four passes of its detailed route on this global route leave
+  24,097 markers, a third of them over the partitions where the global
+  route left its overflow (`runs/eleventh_pass.rst`). Until the top routes, its timing, slew,
   clock, IR-drop and routing figures describe a shorted route only.
 - **Crossing band in the evaluator.** The band takes M6 out of 22% of the
   evaluator's height, and its placement does not know about it: on its
