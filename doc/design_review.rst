@@ -299,7 +299,8 @@ route and opens a band for the top through the evaluator. Runs are the testbench
        abstract check that looked only for the obstruction; all are
        fixed. On the same placement the probe fell to 21,840 overflows
        after three passes and 7,361 after fifteen, and the flow's global
-       route after the clock tree to 7,534. The band costs the evaluator
+       route after the clock tree to 7,534, on which four passes of the
+       detailed route leave 24,097 markers. The band costs the evaluator
        about 34 ps of setup at global route, so the case stays open.
      - *Eleventh pass* (runs); the top's global route with no overflow;
        the evaluator's detailed route with the band.
