@@ -123,7 +123,7 @@ The design is not signed off. The open work, in the order it will be done:
   it. The flow skips the repair after global routing while overflow
   remains, so the top reads -1,563.4 ps of setup there on unbuffered
   detours. Four passes of its detailed route on this global route leave
-  24,097 markers, a third of them over the partitions where the global
+  24,097 markers, half of them over the partitions where the global
   route left its overflow (`runs/eleventh_pass.rst`). Until the top routes, its timing, slew,
   clock, IR-drop and routing figures describe a shorted route only.
 - **Crossing band in the evaluator.** The band takes M6 out of 22% of the
