@@ -254,11 +254,15 @@ and the results east of it, and the south copy in the same way on the south
 edge, so the results reach each half of the write crossbar in the strip
 beside them.
 
-The evaluator keeps a band from 71.04 to 111.36 um above its origin,
-across its whole width, free of its own signal wires on M6. Its abstract
-leaves the band out of the M6 obstruction, and the top's wires cross
-there between the vertical channels. Only the evaluator's supply straps
-run through the band.
+The evaluator keeps three areas free of its own signal wires on M6: a band
+from 71.04 to 111.36 um above its origin across its whole width, and a
+corridor of 24 um along each side edge. Each slice keeps a corridor of
+32 um along its evaluator-facing edge. The abstracts leave these areas out
+of the M6 obstruction, and the top's wires use them. The band carries the
+top's wires between the vertical channels. The corridors widen each
+vertical channel for the top's M6 jogs to and from M7 over the partitions.
+Only supply straps run through them, and every signal pin on the side
+edges of both partitions is on M4.
 
 One bus passes straight through the evaluator for the top on wires of its
 own:

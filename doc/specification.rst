@@ -220,13 +220,16 @@ The evaluator is a tall block in the center column, between two vertical
 channels of 12 um. The four slices are one block placed R0, MY, MX and
 R180, so each edge of a slice faces the same way relative to the evaluator
 in every copy. Partitions use M2 to M6 and the top adds only M7, which runs
-north to south, so over the slices the top has no horizontal track. Its
-horizontal tracks lie in the middle channel, in the strips along the north
-and south edges, and in a band across the evaluator at mid height, 40.32 um
-high, where the evaluator lays no signal wire on M6 and the top's wires
-cross between the vertical channels on M6 (only the evaluator's supply
-straps run through it). M7 over every partition is free, so a net can go
-from one of those to another over a slice or the evaluator. The top's own
+north to south. The partitions leave some of their M6 to the top, with
+only supply straps on it. The evaluator keeps a band across its width at
+mid height, 40.32 um high, where the top's wires cross between the
+vertical channels, and a corridor of 24 um along each side edge. Each
+slice keeps a corridor of 32 um along its evaluator-facing edge. Elsewhere
+over the partitions the top has no horizontal track, so its horizontal
+wires lie in the middle channel, in the strips along the north and south
+edges, in the band and in the corridors. The corridors let a wire in a
+vertical channel jog to M7 over the neighbouring partition, which is free
+everywhere, and back. The top's own
 cells sit in the channels and strips.
 
 Each crossbar's traffic takes the shortest way out of its slice. The read

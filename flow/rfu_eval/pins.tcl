@@ -41,9 +41,8 @@ proc bus_ports {name width} {
 place_pin -pin_name clk -layer M5 -location [list $center $top] -force_to_die_boundary
 
 # Records crossing for the top, in the middle of both side edges, each bit
-# at the same height on both so that it runs straight across. They sit on
-# M4 only, on every second track, because the band through the middle of
-# the block keeps M6 for the top's own wires (flow/rfu_eval/crossing.tcl).
+# at the same height on both so that it runs straight across, on every
+# second M4 track.
 set record_bits [llength [get_ports through_record_in*]]
 set m4_pitch 0.048
 set m4_offset 0.024
@@ -98,5 +97,7 @@ constrain_edge_groups bottom [expr {$center + 0.5}] [expr {$right - 1}] {
   {south_pick_* south_res_*}
 }
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1 \
+# M4 only on the side edges, whose corridors keep M6 for the top
+# (flow/rfu_eval/crossing.tcl)
+place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance 1 \
   -min_distance 1 -min_distance_in_tracks

@@ -52,5 +52,7 @@ constrain_edge_groups bottom [expr {$east - 61}] [expr {$east - 1}] {
   {rec_valid rec_take rec_index* rec_box* rec_link*}
 }
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1 \
+# M4 only on the east edge, whose corridor keeps M6 for the top
+# (flow/rfu_slice/crossing.tcl)
+place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance 1 \
   -min_distance 1 -min_distance_in_tracks

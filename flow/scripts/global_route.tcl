@@ -8,16 +8,19 @@ set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# A level that the top crosses keeps its band free of its own signal wires
+# A level that the top crosses keeps its crossings free of its own signal
+# wires
 set crossing flow/$::env(LEVEL)/crossing.tcl
 if {[file exists $crossing]} {
   source $crossing
   set block [ord::get_db_block]
-  set die [$block getDieArea]
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $crossing_layer] \
-    [$die xMin] [ord::microns_to_dbu $crossing_bottom] \
-    [$die xMax] [ord::microns_to_dbu $crossing_top]
-  puts "Global route: $crossing_layer kept free from $crossing_bottom to $crossing_top um"
+  foreach box $crossing_boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $crossing_layer] \
+      [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    puts "Global route: $crossing_layer kept free over $box um"
+  }
 }
 
 # Route

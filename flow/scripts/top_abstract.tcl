@@ -62,41 +62,78 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
-# A level with a top crossing leaves its band out of the obstruction on that
+# A level with top crossings leaves them out of the obstruction on their
 # layer, which the bloated abstract draws over the whole block. No signal
-# pin may lie on that layer in the band, and a routed source must have kept
-# the band free with an obstruction across the whole block.
+# pin may lie on that layer in a crossing, and a routed source must have
+# kept each crossing free with an obstruction over all of it.
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc subtract {rect hole} {
+  if {![overlaps $rect $hole]} {
+    return [list $rect]
+  }
+  lassign $rect x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  set low [expr {max($y0, $hy0)}]
+  set high [expr {min($y1, $hy1)}]
+  set pieces {}
+  if {$y0 < $hy0} {
+    lappend pieces [list $x0 $y0 $x1 $hy0]
+  }
+  if {$y1 > $hy1} {
+    lappend pieces [list $x0 $hy1 $x1 $y1]
+  }
+  if {$x0 < $hx0} {
+    lappend pieces [list $x0 $low $hx0 $high]
+  }
+  if {$x1 > $hx1} {
+    lappend pieces [list $hx1 $low $x1 $high]
+  }
+  return $pieces
+}
+
 set crossing flow/$level/crossing.tcl
 if {$corner eq "slow" && [file exists $crossing]} {
   source $crossing
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $crossing_layer]
-  set bottom [ord::microns_to_dbu $crossing_bottom]
-  set top [ord::microns_to_dbu $crossing_top]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] eq $layer && [$box yMax] > $bottom && [$box yMin] < $top} {
-          error "abstract: pin [$bterm getName] lies on $crossing_layer in the crossing band"
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        set pin [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        foreach crossing_box $crossing_boxes {
+          if {[overlaps $pin $crossing_box]} {
+            error "abstract: pin [$bterm getName] lies on $crossing_layer in the crossing $crossing_box"
+          }
         }
       }
     }
   }
   if {$source ne "place"} {
-    set die [$block getDieArea]
-    set kept 0
-    foreach obstruction [$block getObstructions] {
-      set box [$obstruction getBBox]
-      if {[$box getTechLayer] eq $layer && [$box yMin] <= $bottom && [$box yMax] >= $top \
-          && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
-        set kept 1
+    foreach crossing_box $crossing_boxes {
+      lassign [lmap value $crossing_box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+      set kept 0
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $layer && [$box xMin] <= $x0 && [$box yMin] <= $y0 \
+            && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+          set kept 1
+        }
       }
-    }
-    if {!$kept} {
-      error "abstract: $source.odb has no $crossing_layer obstruction over the crossing band"
+      if {!$kept} {
+        error "abstract: $source.odb has no $crossing_layer obstruction over the crossing $crossing_box"
+      }
     }
   }
   set channel [open $views/$level.lef]
@@ -105,7 +142,7 @@ if {$corner eq "slow" && [file exists $crossing]} {
   set obstructions [string first "\n  OBS\n" $lef]
   set start [string first "\n    LAYER $crossing_layer ;\n" $lef $obstructions]
   if {$obstructions < 0 || $start < 0} {
-    error "abstract: no $crossing_layer obstruction to leave the crossing band out of"
+    error "abstract: no $crossing_layer obstruction to leave the crossings out of"
   }
   incr start
   set end [string first "\n    LAYER " $lef $start]
@@ -113,15 +150,21 @@ if {$corner eq "slow" && [file exists $crossing]} {
   if {$end < 0 || $end > $obs_end} {
     set end $obs_end
   }
-  set parts "    LAYER $crossing_layer ;"
+  set rects {}
   foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} \
                               [string range $lef $start $end]] {
-    if {$y0 < $crossing_bottom} {
-      append parts "\n     RECT  $x0 $y0 $x1 [expr {min($y1, $crossing_bottom)}] ;"
+    lappend rects [list $x0 $y0 $x1 $y1]
+  }
+  foreach crossing_box $crossing_boxes {
+    set kept {}
+    foreach rect $rects {
+      lappend kept {*}[subtract $rect $crossing_box]
     }
-    if {$y1 > $crossing_top} {
-      append parts "\n     RECT  $x0 [expr {max($y0, $crossing_top)}] $x1 $y1 ;"
-    }
+    set rects $kept
+  }
+  set parts "    LAYER $crossing_layer ;"
+  foreach rect $rects {
+    append parts "\n     RECT  [join $rect] ;"
   }
   set lef [string replace $lef $start [expr {$end - 1}] $parts]
   set channel [open $views/$level.lef w]
