@@ -8,7 +8,7 @@ read_sdc $::env(SDC_FILE)
 set reports $build/reports
 file mkdir $reports
 detailed_route \
-  -output_drc $reports/detail_route_drc.rpt \
+  -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1
 
