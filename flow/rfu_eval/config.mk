@@ -39,7 +39,11 @@ export PIN_ACCESS_DONT_USE = AO221x1 AO221x2 AO222x2 OA33x2 AO33x2 OA222x2
 # went from -258.9 to -476.0 ps on the new wires' detours.
 export ECO_SETUP_REPAIR = 0
 
-# The incremental route after repair laid detours on the worst paths of
-# cd20564 (66 fF on a net that carried 22.5 fF when routed again from
-# scratch).
-export GRT_FINAL_REROUTE = 1
+# Global route weighs wire resistance, and no net is routed again after the
+# repairs. A route of every net after them laid new detours on lane inputs
+# that the repair had left with slack to spare (-252.9 ps at 39339cc, with
+# resistance-aware routing), while the resistance-aware incremental route
+# keeps the repaired nets as they were (-20.6 ps against -20.3 at the end
+# of setup repair).
+export GRT_RESISTANCE_AWARE = 1
+export GRT_FINAL_REROUTE = 0

@@ -23,9 +23,17 @@ if {[file exists $crossing]} {
   }
 }
 
-# Route
+# Route. A level may have every pass weigh wire resistance in the layers
+# that it gives the nets of the worst paths. Without it, the evaluator's
+# lane inputs, which run 130 um from the side edges to the operand stores,
+# were laid on M2 and M3 detours of up to twice their length, with up to
+# 240 ps of wire delay (60 ps as first routed).
+set resistance_aware {}
+if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+  set resistance_aware -resistance_aware
+}
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 {*}$resistance_aware -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -40,7 +48,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
+global_route -end_incremental {*}$resistance_aware \
+  -congestion_report_file $reports/global_route_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
@@ -53,14 +62,14 @@ detailed_placement
 # The slice's first build with its channel pins stopped here on 19 gcells
 # over by 1 to 3 tracks at its pin corner, after 96 minutes. The router can
 # mend that much, so the stage goes on and its report gives the overflow.
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental {*}$resistance_aware -allow_congestion \
   -congestion_report_file $reports/global_route_congestion_timing.rpt
 if {$::env(GRT_FINAL_REROUTE)} {
   # The incremental route lays the repaired nets around the others, on
   # detours that the evaluator's routed repair then found on its worst
   # paths (66 fF on a net that carried 22.5 fF when routed afresh), so
   # every net is routed again from the guides of no earlier pass.
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
+  global_route -congestion_iterations 50 {*}$resistance_aware -allow_congestion -verbose \
     -congestion_report_file $reports/global_route_congestion_final.rpt
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -50,16 +50,19 @@ set hold_buffers [get_cells -filter "ref_name =~ HB*" *]
 puts "VT swap: [llength $hold_buffers] hold buffers left alone"
 set_dont_touch $hold_buffers
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $margin -sequence vt_swap \
+repair_timing -setup -setup_margin $margin -sequence vt_swap -skip_pin_swap \
   -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Swap list, each checked to keep its cell's layout
+# Swap list. The repair's last pass can also size a cell up, which would
+# need new wires, so such a cell gets its routed master back and the slack
+# is reported again.
 set swaps [open $build/vt_swaps.tcl w]
 set count 0
+set reverted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -67,10 +70,18 @@ foreach inst [$block getInsts] {
   regsub {_ASAP7_75t_(L|R|SL)$} $routed_master($name) {} before
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} after
   if {$before ne $after} {
-    error "VT swap: $name changed from $routed_master($name) to $master"
+    puts "VT swap: $name keeps $routed_master($name), not $master"
+    $inst swapMaster [[ord::get_db] findMaster $routed_master($name)]
+    incr reverted
+    continue
   }
   puts $swaps [list $name $master]
   incr count
 }
 close $swaps
+if {$reverted > 0} {
+  puts "VT swap: $reverted resized cells kept as routed"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+}
 puts "VT swap: $count cells"
