@@ -10,7 +10,9 @@ was read in the same way. Case 20 came from the top's first detailed route,
 and its change is in the flow of every level. Case 21 came from the ninth
 pass's route and moves the write crossbar and the slices' narrow ports to
 the die's north and south edges. Case 22 came from the tenth pass's global
-route and opens a band for the top through the evaluator. Runs are the testbench's
+route and opens a band for the top through the evaluator. Case 23 came
+from the eleventh pass's global route and gives the top M6 corridors over
+the partitions beside the vertical channels. Runs are the testbench's
 ``+test=`` entries in ``design.json``.
 
 .. list-table::
@@ -304,3 +306,26 @@ route and opens a band for the top through the evaluator. Runs are the testbench
        about 34 ps of setup at global route, so the case stays open.
      - *Eleventh pass* (runs); the top's global route with no overflow;
        the evaluator's detailed route with the band.
+   * - 23
+     - After case 22 the top's global route kept 7,534 overflows, 6,699 of
+       them on M6. Binned by 10 um they lay within 30 um of the vertical
+       channels over slices 0 and 2 along their whole height, and over the
+       evaluator next to both channels. A wire in an 11.2 um channel can
+       reach M7 over a partition only through a jog on M6, and over a
+       partition M6 was the partition's own.
+     - high
+     - Each slice keeps a 32 um corridor on M6 along its evaluator-facing
+       edge, and the evaluator a 24 um corridor along each side edge,
+       besides its band. Both partitions put their side-edge pins on M4.
+       Probes put the overflow at 1,064 with corridors of 28 um, and the
+       flow's global route after the clock tree gave 972. A reading of the
+       change found the top's floorplan aligning the partitions to their
+       ground pin once no signal pin was left on M6 (fixed: supply pins are
+       skipped), an abstract check that did not look at the routed wires
+       (fixed: a routed M6 signal wire in a corridor now fails it, shown on
+       a copy of the slice with one such wire), and probe figures in
+       comments that the records did not give (fixed). The overflow left
+       lies at the corridors' inner edges, and the first pass of the top's
+       detailed route still leaves 155,093 markers, so the case stays open.
+     - *Twelfth pass* (runs); the top's global route with no overflow; the
+       slice's sign-off run with its corridor (2fdf14d, SIGNOFF PASS).

@@ -12,8 +12,9 @@
 # Along each side edge a corridor of 24 um widens the vertical channel for
 # the top's jogs between its channel wires and M7 over the block. Without
 # the corridors, a probe of the top's global route on its placement of
-# 65e84a6 left 850 overflows on M6 over the evaluator next to the channels,
-# and 230 with corridors of 28 um.
+# 65e84a6 with corridors on the slices only left 850 overflows on M6 over
+# the evaluator next to the channels, and 224 with corridors of 28 um here
+# too.
 set crossing_layer M6
 set crossing_die [[ord::get_db_block] getDieArea]
 set crossing_width [ord::dbu_to_microns [$crossing_die xMax]]

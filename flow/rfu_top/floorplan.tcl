@@ -84,6 +84,9 @@ proc track_step {inst direction layers} {
     set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
     set offset [expr {[lindex $tracks 0] % $pitch}]
     foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
       set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
       if {$shape eq "" || [[$shape getTechLayer] getName] ne $name} {
         continue

@@ -135,6 +135,33 @@ if {$corner eq "slow" && [file exists $crossing]} {
         error "abstract: $source.odb has no $crossing_layer obstruction over the crossing $crossing_box"
       }
     }
+
+    # Routed signal wires on the layer, patches included
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+        continue
+      }
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set box [$path_shape cget -shape]
+          if {[$box getTechLayer] ne $layer} {
+            continue
+          }
+          set wire_box [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+          foreach crossing_box $crossing_boxes {
+            if {[overlaps $wire_box $crossing_box]} {
+              error "abstract: net [$net getName] has a $crossing_layer wire in the crossing $crossing_box"
+            }
+          }
+        }
+      }
+    }
   }
   set channel [open $views/$level.lef]
   set lef [read $channel]
