@@ -213,3 +213,24 @@ r11-top-place,65e84a6,rfu_top,placement,-119.3,-0.95,,,,30240,,20.3,"on the eval
 r11-top-cts,65e84a6,rfu_top,clock tree,-161.0,-2.59,1.4,,,39047,,24.4,"hold at FF"
 r11-top-grt,ef50521,rfu_top,global route,-1563.4,-548.90,-279.9,7534,,39047,,,"routing views, crossing band, 15 passes, clock nets on the default rule: 6,699 overflows on M6, over slices 0 and 2 by the middle channel and over the evaluator outside the band; repair skipped on overflow, so long detoured nets are unbuffered (148.9 fF into u_output.select_low[2]); 15 min at 6 threads"
 r11-top-route,ef50521,rfu_top,detailed route,,,,,24097,,,,"four passes (175,965, 45,813, 38,073, 24,097 markers); 3,995 over the evaluator outside the band, 3,552 and 2,919 over slices 2 and 0, 3,169 in the west vertical channel; 89 min at 12 threads, 27.6 GB"
+r12-top-probe-c16,ef50521,rfu_top,global route probe,,,,2054,,,,,"M6 corridors of 16 um along the channel edges of the slices and the evaluator, on the clock tree of ef50521 with the placed views of 65e84a6, 15 passes; 1,203 overflows over the slices, 532 over the evaluator"
+r12-top-probe-s28,ef50521,rfu_top,global route probe,,,,1728,,,,,"corridors of 28 um on the slices only: 543 over the slices, 850 over the evaluator next to the channels"
+r12-top-probe-c28,ef50521,rfu_top,global route probe,,,,1064,,,,,"corridors of 28 um on the slices and the evaluator: 564 over the slices, 224 over the evaluator; wirelength 889,426 um against 960,512"
+r12-top-probe-s40e16,ef50521,rfu_top,global route probe,,,,1169,,,,,"corridors of 40 um on the slices, 16 um on the evaluator"
+r12-top-probe-s40e28,ef50521,rfu_top,global route probe,,,,874,,,,,"corridors of 40 um on the slices, 28 um on the evaluator: the overflow left lies at the corridors' inner edges"
+r12-slice-place,39339cc,rfu_slice,placement,1.7,0.00,,,,36651,4918.1,43.9,"east-edge pins on M4 only; 6 threads"
+r12-slice-cts,39339cc,rfu_slice,clock tree,-12.5,-0.03,10.0,,,39178,5246.8,46.8,"hold at FF"
+r12-slice-grt,39339cc,rfu_slice,global route,-14.5,-0.03,10.0,0,,39274,5258.9,46.9,"hold at FF; M6 corridor of 32 um kept free along the east edge, M6 34.2% of the rest used; -9.1 ps at 9f760e1 without it"
+r12-slice-route,39339cc,rfu_slice,detailed route,,,,,0,,,,"0 markers after the last iteration"
+r12-eval-place,39339cc,rfu_eval,placement,-6.2,-0.01,2.5,,,69302,8986.1,51.3,"core 97.2 um wide (103.68 before); side-edge pins on M4 only; 8 threads"
+r12-eval-cts,39339cc,rfu_eval,clock tree,-37.0,-0.69,9.7,,,73989,9560.7,,"hold at FF"
+r12-eval-grt,39339cc,rfu_eval,global route,-198.1,-32.85,-16.7,0,,74607,9654.6,55.1,"hold at FF; band and two 24 um corridors kept free on M6 (19.0% of the rest used, M3 at 74.9%); repair_timing ended at -58.3 ps, and the incremental route after it lost the rest; worst path from lane_box[108] through an input buffer with 49.2 fF"
+r12-top-place,39339cc,rfu_top,placement,-53.4,-0.32,1.9,,,30205,5369.8,20.4,"die 459.2 x 224.1 um on the partitions' new placed views"
+r12-top-cts,39339cc,rfu_top,clock tree,-76.0,-2.02,4.0,,,39246,,24.7,"hold at FF; worst path from u_slice3/commit_ctx, whose clock pin sees 1,289 ps of slew on the placed view"
+r12-top-grt,39339cc,rfu_top,global route,-764.4,-75.29,-220.7,972,,39246,,24.7,"hold at FF; corridors in the views: 765 overflows on M6, at the corridors' inner edges; repair skipped on overflow; 11.7 min at 8 threads"
+r12-top-probe-repair,39339cc,rfu_top,global route probe,,,,972,,,,,"the same stage with its repair forced on the route with 857 congested cells: repair_design made no progress in 12 minutes and was stopped"
+r12-top-route-a,39339cc,rfu_top,detailed route,,,,,155093,,,,"first pass 155,093 markers (175,965 at ef50521), stopped in the second pass for memory beside the slice's routed repair (24.9 GB at 8 threads)"
+r12-slice-eco,39339cc,rfu_slice,routed repair,0.4,,,,0,,,,"-17.7 ps before; 99 hold buffers; the incremental route stopped on a pin without access point, so every net was routed again from the guides: 0 markers, 54 min at 6 threads, 17.0 GB"
+r12-slice-final,2fdf14d,rfu_slice,final,1.2,0.00,7.4,,,39375,5269.4,47.0,"hold at FF; SLVT 15.0%; three cells that the threshold swaps sized up keep their routed masters (+5.1 ps with them)"
+r12-slice-signoff,2fdf14d,rfu_slice,sign-off,1.2,,7.4,,0,,5214.7,,"SIGNOFF PASS, 27 checks; IR 0.39%; mutants 28 of 30 and 18 of 20"
+r12-eval-grt-steps,2fdf14d,rfu_eval,global route,-20.6,-0.83,7.3,0,,,,,"resistance-aware global route and no route of every net after the repairs, on the clock tree of 39339cc at 4 threads, 27 min; -252.9 ps with the route of every net kept"

@@ -13,15 +13,15 @@ rfu_eval,synth_cells,60324
 rfu_eval,timed_endpoints,28984
 rfu_eval,wire_length_um,682527
 rfu_slice,bench_treelet_cycles,2466
-rfu_slice,cell_area_um2,5194.68
+rfu_slice,cell_area_um2,5214.74
 rfu_slice,core_area_um2,14010.8
 rfu_slice,die_area_um2,14556.7
 rfu_slice,excepted_endpoints,0
 rfu_slice,exceptions,4
-rfu_slice,hold_slack_ns,0.009122
+rfu_slice,hold_slack_ns,0.007413
 rfu_slice,period_ns,1
-rfu_slice,power_mw,25.8238
-rfu_slice,setup_slack_ns,0.005228
+rfu_slice,power_mw,25.6773
+rfu_slice,setup_slack_ns,0.001224
 rfu_slice,synth_cells,35068
 rfu_slice,timed_endpoints,20450
-rfu_slice,wire_length_um,284272
+rfu_slice,wire_length_um,287292

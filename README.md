@@ -7,26 +7,25 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: eleventh pass, not signed off.** The RTL is complete at full
+**Status: twelfth pass, not signed off.** The RTL is complete at full
 size and passes its testbench, including the sustained workload. The
-slice gives SIGNOFF PASS on the pins of the tenth pass (65e84a6, RTL of
-9f760e1). The top does not route yet. This pass found that the global
-router takes each partition's M6 obstruction as blocking M7 above it too,
-so it never used M7 over the partitions and pressed the top's wires into
-the channels. The top's global route now runs on routing views of the
-partitions that give M7 back, and the evaluator keeps a band at mid
-height free of its own M6 wires, where the top's wires cross between the
-vertical channels. The top's global route after the clock tree went from
-194,253 overflows to 7,534 (ef50521), most of them on M6 over slices 0
-and 2 by the middle channel, and four passes of its detailed route leave
-24,097 markers, against 3.1 million after one pass in the ninth pass
-(`runs/eleventh_pass.rst`). The band costs
-the evaluator about 34 ps of setup at global route, and the evaluator is
-being built again with its record pins moved off the band, so its
-sign-off run (768c72b) stands for the RTL and pins before the tenth pass.
-The RTL is not frozen. Figures below name their commit.
+slice gives SIGNOFF PASS with its new corridor and M4 pins (2fdf14d, RTL
+of 9f760e1). The top does not route yet. Its global route after the clock
+tree had kept 7,534 overflows (ef50521), most of them M6 jogs over the
+partitions beside the 11.2 um vertical channels, where wires in the
+channels reach M7 over the partitions. The slices now keep a 32 um M6
+corridor along their evaluator-facing edge for the top, and the
+evaluator a 24 um corridor along each side edge besides its band at mid
+height. The top's global route went to 972 overflows (39339cc), and the
+first pass of its detailed route to 155,093 markers (175,965 at ef50521)
+(`runs/twelfth_pass.rst`). The evaluator is 6.48 um narrower and places at
+51.3% against 52%. With resistance-aware global routing its global route
+stage ends at -20.6 ps (a run from its clock tree of 39339cc); it has no
+routed database on these pins, so its sign-off run (768c72b) stands for
+the RTL and pins before the tenth pass. The RTL is not frozen. Figures
+below name their commit.
 
-![rfu_top placed at 65e84a6: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_place.png)
+![rfu_top placed at 39339cc: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_place.png)
 
 ## Targets against results
 
@@ -37,22 +36,22 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+5.2 ps** in its sign-off run on the new pins (65e84a6; +5.1 ps at 6742f83); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the shorter area unit and the new pins (9f760e1) the evaluator reads -21.3 ps after its clock tree and -63.6 ps at global routing (an estimate before its routed repair), and the top -161.0 ps after its clock tree on placed partition views (65e84a6; -114.0 ps at 9f760e1) and -1,563.4 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered (ef50521) | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/signoff.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.4 ps (9f760e1), evaluator +0.6 ps and top -119.3 ps on placed partition views (65e84a6; top -46.0 ps at 9f760e1 on the evaluator's old views): top **not met** | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +9.1 ps in its sign-off run (65e84a6); evaluator +7.4 ps in its sign-off run (768c72b); top -291.0 ps (46c311b, one routing pass, no repair after global routing) | sign-off runs |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+1.2 ps** in its sign-off run with its corridor (2fdf14d; +5.2 ps at 65e84a6 without it); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the corridors and the narrower outline (39339cc) the evaluator reads -37.0 ps after its clock tree and -20.6 ps at the end of its global route stage with resistance-aware routing (an estimate before its routed repair), and the top -76.0 ps after its clock tree on placed partition views and -764.4 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered (39339cc) | `runs/twelfth_pass.rst`, `runs/ninth_pass.rst`, `runs/signoff.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.7 ps, evaluator -6.2 ps and top -53.4 ps on placed partition views (39339cc): top **not met** | `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +7.4 ps in its sign-off run (2fdf14d); evaluator +7.4 ps in its sign-off run (768c72b); top -291.0 ps (46c311b, one routing pass, no repair after global routing) | sign-off runs |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,466** (worst of three input orders; 2,454 at 1368696) | `signoff` bench, `bench_treelet_cycles`, 9f760e1 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 (latency run in CI at 3281286, as at 1368696) | top-level bench, latency run |
 | testbench | every run passes | every run passes, 16 of 16 bench items | `signoff run --only bench`, 9f760e1 and CI at 3281286 |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, CI at 3281286 |
-| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 on the draw of 9f760e1, with the contexts run added (24 of 30 before it); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 27 of 30, 18 of 20 (sign-off run of 65e84a6, new survivor in the area unit's extent alignment, listed in `tb/pending`) | `signoff run --only mutants`, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 on the draw of 9f760e1, with the contexts run added (24 of 30 before it); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run of 2fdf14d, where the directed area vectors catch the survivor of 65e84a6) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,324 synthesized, 75,707 routed (768c72b); 63,093 synthesized with the shorter area unit (6b322ee): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 29,302 placed and 39,402 routed, with the partitions as blocks (46c311b): over the limit, and the sign-off size check passes | top stage reports |
-| utilization | slices 46%, evaluator 52% | slice 46.9% routed (65e84a6); evaluator 51.4% routed (768c72b) | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 14.8% routed (65e84a6); evaluator 23.1% routed (768c72b); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 7,534 overflows and detailed-routed for four passes with 24,097 markers on placed partition views, with routing views that give the global router M7 over the partitions and the evaluator's M6 crossing band (ef50521; 194,253 at 9f760e1 and 348,177 at 7cda178, where the first pass of its detailed route left 3,089,716 markers); evaluator and slice globally routed with no overflow on the new pins (9f760e1) | flow settings, route reports |
-| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 105.8 x 182.5 um; die 465.7 x 224.1 um (2.08:1), channels between partitions 11.2 to 11.7 um, strips along the north and south edges 19.8 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 9f760e1; 465.3 x 208.2 um with 12 um strips at 46c311b) | floorplan reports, `make targets` |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (65e84a6) and evaluator 0.18% (768c72b) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
+| utilization | slices 46%, evaluator 52% | slice 47.0% routed (2fdf14d); evaluator 51.3% placed on its new outline (39339cc; 47.8% on the old one at 65e84a6), 51.4% routed on the old one (768c72b) | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 15.0% routed (2fdf14d); evaluator 23.1% routed (768c72b); top 7.4% (46c311b) | `make targets`, stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 972 overflows on placed partition views with M6 corridors and the evaluator's band (39339cc; 7,534 at ef50521, whose four passes of detailed route left 24,097 markers; 194,253 at 9f760e1); evaluator and slice globally routed with no overflow with their corridors (39339cc) | flow settings, route reports |
+| outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.18% (768c72b) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (65e84a6, 768c72b); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
 | late changes | two ECOs, 300 cells each | not started | |
 
@@ -112,35 +111,25 @@ routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Top-level routing.** The top does not route yet. With the routing
-  views and the evaluator's crossing band its global route after the clock
-  tree keeps 7,534 overflows (ef50521; 194,253 at 9f760e1), 6,699 of them
-  on M6: nets from the middle channel's west half to the west vertical
-  channel laid across slices 0 and 2, where the top has no horizontal
-  track, and nets over the evaluator outside the band. The junction of the
-  middle channel and the west vertical channel is full, with the input
-  stage, the output merge and the sequencer's waiting reads placed around
-  it. The flow skips the repair after global routing while overflow
-  remains, so the top reads -1,563.4 ps of setup there on unbuffered
-  detours. Four passes of its detailed route on this global route leave
-  24,097 markers, half of them over the partitions where the global
-  route left its overflow (`runs/eleventh_pass.rst`). Until the top routes, its timing, slew,
-  clock, IR-drop and routing figures describe a shorted route only.
-- **Crossing band in the evaluator.** The band takes M6 out of 22% of the
-  evaluator's height, and its placement does not know about it: on its
-  new placement the band costs about 34 ps of setup at global route, and
-  a clock leaf net under the band reads 144.8 ps. The evaluator's
-  placement has to keep long horizontal nets and clock leaves out of the
-  band, or the band has to narrow.
-- **Evaluator on the new pins and the crossing band.** The slice gives
-  SIGNOFF PASS on the new pins (65e84a6). The evaluator's record pins
-  moved to M4 off the band, so it is built again from its floorplan; its
-  detailed route, routed repair, views and sign-off run on these pins are
-  still to run, and its run at 768c72b stands for the pins before the
-  tenth pass. Its utilization at placement is 47.8% against 52% +-3
-  (`make check-floorplan-rfu_eval`, listed in `tb/pending`), because the
-  shorter area unit (6b322ee) took cells out of an outline sized for the
-  longer one.
+- **Top-level routing.** The top does not route yet. With M6 corridors
+  beside the vertical channels its global route after the clock tree
+  keeps 972 overflows (39339cc; 7,534 at ef50521), at the corridors' inner
+  edges: nets between the top's cells in the middle channel's west half
+  and the west vertical channel take M7 straight above their cells and
+  jog on M6 over the slice. Wider corridors moved this overflow without
+  removing it. The first pass of the detailed route leaves 155,093
+  markers (175,965 at ef50521). The flow skips the repair after global
+  routing while overflow remains, since the incremental router then made
+  no progress (12 minutes without one repaired net at 39339cc), so the
+  top reads -764.4 ps of setup there on unbuffered detours. Until the top
+  routes, its timing, slew, clock, IR-drop and routing figures describe a
+  shorted route only.
+- **Evaluator on the new outline.** The evaluator was built again to
+  its global route with its corridors, the narrower outline and
+  resistance-aware global routing; its detailed route, routed repair,
+  views and sign-off run on these pins are still to run, and its run at
+  768c72b stands for the pins before the tenth pass. The top's figures of
+  this pass rest on its placed views.
 - **Evaluator timing.** Its sign-off run at 768c72b leaves setup (-90.2 ps
   in the area units' first stage, -21.6 ps on the crossings), clock slew
   (77.4 ps at TT against 60), port skew (66.7 ps against 50) and 9 slew
