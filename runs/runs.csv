@@ -234,3 +234,8 @@ r12-slice-eco,39339cc,rfu_slice,routed repair,0.4,,,,0,,,,"-17.7 ps before; 99 h
 r12-slice-final,2fdf14d,rfu_slice,final,1.2,0.00,7.4,,,39375,5269.4,47.0,"hold at FF; SLVT 15.0%; three cells that the threshold swaps sized up keep their routed masters (+5.1 ps with them)"
 r12-slice-signoff,2fdf14d,rfu_slice,sign-off,1.2,,7.4,,0,,5214.7,,"SIGNOFF PASS, 27 checks; IR 0.39%; mutants 28 of 30 and 18 of 20"
 r12-eval-grt-steps,2fdf14d,rfu_eval,global route,-20.6,-0.83,7.3,0,,,,,"resistance-aware global route and no route of every net after the repairs, on the clock tree of 39339cc at 4 threads, 27 min; -252.9 ps with the route of every net kept"
+r12-eval-grt,2fdf14d,rfu_eval,global route,-20.6,-0.83,7.3,0,,74429,9620.9,54.9,"hold at FF (+21.4 at SS); resistance-aware, no route of every net after the repairs; rebuilt from synthesis on the committed settings, the same figures as the reading's run; 20 min at 6 threads"
+r12-top-route,39339cc,rfu_top,detailed route,,,,,6696,,,,"four passes (155,093, 21,267, 16,501, 6,696 markers); north strip 1,776, south strip 1,286, west vertical channel 1,228, 947 over the partitions; 77 min at 8 threads, 25.6 GB"
+r12-top-place-final-slice,39618b9,rfu_top,placement,-92.3,-0.33,-25.8,,,30461,5399.2,20.5,"on the slice's routed views of 2fdf14d and the evaluator's placed views; partitions stepped onto tracks by signal pins"
+r12-top-cts-final-slice,39618b9,rfu_top,clock tree,-161.1,-13.13,-23.0,,,39373,6517.4,24.8,"hold at FF; worst path u_slice3/commit_ctx[1] through the increment network to u_increments.inc_addr[118]"
+r12-top-grt-final-slice,39618b9,rfu_top,global route,-891.4,-243.71,-349.0,1072,,39373,,24.8,"hold at FF; repair skipped on overflow; 11 min at 6 threads"

@@ -142,3 +142,63 @@ fell from +5.1 to +1.2 ps. ``signoff run signoff/rfu_slice.toml`` on
 IR drop 0.39%, mutants 28 of 30 and 18 of 20 in control. The directed area
 vectors now catch the mutant of ``rfu_area.sv:352`` that survived at
 65e84a6.
+
+Top
+---
+
+The top was taken from its floorplan through global route on the
+partitions' placed views of 39339cc (``make -f flow/rfu_top/stages.mk
+global_route``, 8 threads):
+
+===========================  ==============  ==============
+figure                       ef50521         39339cc
+===========================  ==============  ==============
+setup at placement (SS)      -119.3 ps       -53.4 ps
+setup after the tree (SS)    -161.0 ps       -76.0 ps
+hold after the tree (FF)     +1.4 ps         +4.0 ps
+overflow at global route     7,534           972
+of which on M6                6,699           765
+setup at global route (SS)   -1,563.4 ps     -764.4 ps
+===========================  ==============  ==============
+
+The overflow left lies 0 to 8 um inside the corridors' inner edges. The
+repair after global routing is still skipped on overflow. Forced on this
+route in a probe, ``repair_design`` made no progress in 12 minutes and was
+stopped, as on the congested routes before.
+
+The detailed route on it (``make -f flow/rfu_top/stages.mk NUM_CORES=8
+detail_route``, four passes, 77 minutes, 25.6 GB) now writes its marker
+report after every pass. A first run was stopped in its second pass to
+leave memory to the slice's routed repair, and was run again from the
+start.
+
+=========================  ==============  ==============
+markers after pass         ef50521         39339cc
+=========================  ==============  ==============
+first                      175,965         155,093
+second                     45,813          21,267
+third                      38,073          16,501
+fourth                     24,097          6,696
+=========================  ==============  ==============
+
+By region, from the fourth pass's report: north strip 1,776, south strip
+1,286, west vertical channel 1,228, middle channel 703 (east half) and 653
+(west half), east vertical channel 103, and 947 over the partitions (104
+in the slices' corridors, 91 in the evaluator's). By layer, M3 holds
+2,322, M2 1,593 and M4 1,068. Most markers now lie where the top's own
+cells are, in the strips and channels, rather than over the partitions.
+
+With the floorplan fix of 39618b9 and the slice's routed views of 2fdf14d,
+the top was run again through global route (6 threads). Its placement
+reads -92.3 ps and its clock tree -161.1 ps of setup and -23.0 ps of hold
+at FF, and its global route keeps 1,072 overflows. The worst path after
+the tree runs from ``u_slice3/commit_ctx[1]``, 442.4 ps after the slice's
+clock pin on its routed view, through about twelve gate levels of the
+increment network to ``u_increments.inc_addr[118]``, with 84 ps on its last
+net. That path is the top's critical one on every view so far (-46.0 ps at
+9f760e1, -119.3 ps at 65e84a6), and the increment network has to be
+shortened in the RTL.
+
+Not run in this pass: the evaluator's detailed route, routed repair and
+views on its new outline, the top's repair after global routing, and a
+sign-off run of the evaluator or the top.

@@ -16,11 +16,12 @@ partitions beside the 11.2 um vertical channels, where wires in the
 channels reach M7 over the partitions. The slices now keep a 32 um M6
 corridor along their evaluator-facing edge for the top, and the
 evaluator a 24 um corridor along each side edge besides its band at mid
-height. The top's global route went to 972 overflows (39339cc), and the
-first pass of its detailed route to 155,093 markers (175,965 at ef50521)
+height. The top's global route went to 972 overflows (39339cc), and four
+passes of its detailed route leave 6,696 markers (24,097 at ef50521), most
+of them now in the strips and channels where the top's own cells sit
 (`runs/twelfth_pass.rst`). The evaluator is 6.48 um narrower and places at
 51.3% against 52%. With resistance-aware global routing its global route
-stage ends at -20.6 ps (a run from its clock tree of 39339cc); it has no
+stage ends at -20.6 ps (2fdf14d); it has no
 routed database on these pins, so its sign-off run (768c72b) stands for
 the RTL and pins before the tenth pass. The RTL is not frozen. Figures
 below name their commit.
@@ -49,7 +50,7 @@ stages have a propagated clock.
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 29,302 placed and 39,402 routed, with the partitions as blocks (46c311b): over the limit, and the sign-off size check passes | top stage reports |
 | utilization | slices 46%, evaluator 52% | slice 47.0% routed (2fdf14d); evaluator 51.3% placed on its new outline (39339cc; 47.8% on the old one at 65e84a6), 51.4% routed on the old one (768c72b) | `make targets`, stage reports |
 | SLVT share | at most 28% of cells | slice 15.0% routed (2fdf14d); evaluator 23.1% routed (768c72b); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 972 overflows on placed partition views with M6 corridors and the evaluator's band (39339cc; 7,534 at ef50521, whose four passes of detailed route left 24,097 markers; 194,253 at 9f760e1); evaluator and slice globally routed with no overflow with their corridors (39339cc) | flow settings, route reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 972 overflows on placed partition views with M6 corridors and the evaluator's band, and detailed-routed for four passes with 6,696 markers (39339cc; 7,534 overflows and 24,097 markers at ef50521; 194,253 overflows at 9f760e1); evaluator and slice globally routed with no overflow with their corridors (39339cc) | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.18% (768c72b) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (65e84a6, 768c72b); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
@@ -117,13 +118,21 @@ The design is not signed off. The open work, in the order it will be done:
   edges: nets between the top's cells in the middle channel's west half
   and the west vertical channel take M7 straight above their cells and
   jog on M6 over the slice. Wider corridors moved this overflow without
-  removing it. The first pass of the detailed route leaves 155,093
-  markers (175,965 at ef50521). The flow skips the repair after global
+  removing it. Four passes of the detailed route leave 6,696 markers
+  (24,097 at ef50521), 4,290 of them in the north and south strips and the
+  west vertical channel, mostly on M2 and M3 among the top's cells, and
+  947 over the partitions. The flow skips the repair after global
   routing while overflow remains, since the incremental router then made
   no progress (12 minutes without one repaired net at 39339cc), so the
   top reads -764.4 ps of setup there on unbuffered detours. Until the top
   routes, its timing, slew, clock, IR-drop and routing figures describe a
   shorted route only.
+- **Top's increment network.** On the slice's routed views (39618b9) the
+  top reads -161.1 ps after its clock tree, on the path from a slice's
+  commit outputs, which come 442 ps after its clock pin, through about
+  twelve gate levels of the increment network to `u_increments.inc_addr`.
+  It has been the top's worst path on every set of views, and needs a
+  shorter increment network in the RTL.
 - **Evaluator on the new outline.** The evaluator was built again to
   its global route with its corridors, the narrower outline and
   resistance-aware global routing; its detailed route, routed repair,
