@@ -239,3 +239,4 @@ r12-top-route,39339cc,rfu_top,detailed route,,,,,6696,,,,"four passes (155,093, 
 r12-top-place-final-slice,39618b9,rfu_top,placement,-92.3,-0.33,-25.8,,,30461,5399.2,20.5,"on the slice's routed views of 2fdf14d and the evaluator's placed views; partitions stepped onto tracks by signal pins"
 r12-top-cts-final-slice,39618b9,rfu_top,clock tree,-161.1,-13.13,-23.0,,,39373,6517.4,24.8,"hold at FF; worst path u_slice3/commit_ctx[1] through the increment network to u_increments.inc_addr[118]"
 r12-top-grt-final-slice,39618b9,rfu_top,global route,-891.4,-243.71,-349.0,1072,,39373,,24.8,"hold at FF; repair skipped on overflow; 11 min at 6 threads"
+r12-top-probe-density,39618b9,rfu_top,global route probe,,,-39.0,1562,,,,,"placement density 0.45 instead of 0.55, to thin the top's cells in the strips and channels where most markers lie: placement -75.0 ps, clock tree -144.9 ps, hold -39.0 ps at FF, 1,562 overflows against 1,072; not adopted, its detailed route not run"

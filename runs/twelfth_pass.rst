@@ -199,6 +199,12 @@ net. That path is the top's critical one on every view so far (-46.0 ps at
 9f760e1, -119.3 ps at 65e84a6), and the increment network has to be
 shortened in the RTL.
 
+To thin the top's cells where the markers lie, a probe placed the top at
+a density of 0.45 instead of 0.55 on the same views. Its global route kept
+1,562 overflows against 1,072, with placement at -75.0 ps and the clock
+tree at -144.9 ps. It was not adopted, and its detailed route, which would
+show whether the markers among the cells fall, was not run.
+
 Not run in this pass: the evaluator's detailed route, routed repair and
 views on its new outline, the top's repair after global routing, and a
 sign-off run of the evaluator or the top.
