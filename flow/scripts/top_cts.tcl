@@ -36,13 +36,19 @@ foreach iterm $partition_pins {
   $iterm disconnect
 }
 
-# Register trees of both clocks from their ports. With sink clustering,
-# with or without tighter clusters for the clock gates, the middle 98% of
-# the registers' arrivals spread over 116 to 121 ps, against 81 ps with the
-# defaults.
+# Register trees of both clocks from their ports. The registers sit in
+# narrow channels and strips between the partitions, and a tree that steers
+# its branch points around the partitions spread the middle 98% of their
+# arrivals over 195 ps after legalization. Built across the partitions and
+# then legalized into the channels, with sink clustering and without the
+# builder's dummy loads, they spread over 128 ps, with 1,328 clock cells
+# in place of 2,233.
 clock_tree_synthesis \
   -root_buf $tree_buffer \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt $tree_buffer] \
+  -sink_clustering_enable \
+  -no_obstruction_aware \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # Clock buffer ahead of the given loads of a net, or of all its loads.
