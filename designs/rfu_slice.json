@@ -40,6 +40,7 @@
       "rtl/rfu_top_increments.sv",
       "rtl/rfu_top_input.sv",
       "rtl/rfu_top_issue.sv",
+      "rtl/rfu_top_landing.sv",
       "rtl/rfu_top_output.sv",
       "rtl/rfu_top_sequencer.sv",
       "rtl/rfu_top_write_lanes.sv",

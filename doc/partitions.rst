@@ -392,7 +392,11 @@ one cycle.
 
 A context completes when its NLINK token and, after a rotation, its FULL
 token are back. The top then sends N's landing increment to N's parent's
-slice, or marks the root landed when N is node 0.
+slice, or marks the root landed when N is node 0. Each parent slice has a
+context table of its own beside its increment pins, which holds only the
+contexts whose parent is in that slice, so a commit token reaches the
+increment flops without a trip through a shared table. A fifth table
+holds the contexts of node 0.
 
 Latency without bank conflicts
 ------------------------------

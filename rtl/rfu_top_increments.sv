@@ -3,7 +3,8 @@
 // slice two cycles later. A context waits for the commit tokens of N's link
 // word and, after a rotation, of Y', then sends N's increment on source 4 of
 // the parent's slice (one per slice and cycle) and is freed. Node 0 sets
-// root_landed instead.
+// root_landed instead. Each parent slice has a context table of its own
+// beside its pins, and a fifth table holds the contexts of node 0.
 module rfu_top_increments
   import rfu_pkg::*;
 (
@@ -35,106 +36,63 @@ module rfu_top_increments
   output logic                          empty
 );
 
-  logic [CONTEXTS-1:0]   need_one;
-  logic [CONTEXTS-1:0]   need_two;
-  logic [CONTEXTS-1:0]   hit_one;
-  logic [CONTEXTS-1:0]   hit_two;
-  logic [CONTEXTS-1:0]   waiting;
-  logic [CONTEXTS-1:0]   is_root;
-  logic [INDEX_BITS-1:0] parent [CONTEXTS];
-  logic [3:0]            parent_slice [CONTEXTS];
-  logic [CONTEXTS-1:0]   landed;
-  logic [CONTEXTS-1:0]   freed;
+  logic [CONTEXTS-1:0]   parent_busy [4];
+  logic [CONTEXTS-1:0]   root_busy;
+  logic [3:0]            context_valid;
+  logic [ADDR_BITS-1:0]  context_addr [4];
   logic                  root_now;
   logic [3:0]            leaf_root;
-  logic [3:0]            context_send;
-  logic [CONTEXTS-1:0]   context_pick [4];
 
-  // Commit tokens. A context needs one token, or two after a rotation, and
-  // both can come in one cycle from N's and Y's slices.
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      logic [3:0] hit;
-      for (int s = 0; s < 4; s++) begin
-        hit[s] = commit_valid[s] & commit_token[s] & (commit_ctx[s * CTX_BITS +: CTX_BITS] == CTX_BITS'(c));
-      end
-      hit_one[c] = |hit;
-      hit_two[c] = (hit[0] & (hit[1] | hit[2] | hit[3])) | (hit[1] & (hit[2] | hit[3])) | (hit[2] & hit[3]);
-      landed[c] = waiting[c] | (need_one[c] & hit_one[c]) | (need_two[c] & hit_two[c]);
-    end
+  // Context tables, one per parent slice
+  for (genvar p = 0; p < 4; p++) begin : g_landing
+    rfu_top_landing #(
+      .SLICE (p),
+      .ROOT  (1'b0)
+    ) u_landing (
+      .clk          (clk),
+      .rst          (rst),
+      .issue_valid  (issue_valid),
+      .issue_ctx    (issue_ctx),
+      .issue_index  (issue_index),
+      .issue_parent (issue_parent),
+      .res_valid    (res_valid),
+      .res_ctx      (res_ctx),
+      .res_rotated  (res_rotated),
+      .commit_valid (commit_valid),
+      .commit_token (commit_token),
+      .commit_ctx   (commit_ctx),
+      .busy         (parent_busy[p]),
+      .inc_valid    (context_valid[p]),
+      .inc_addr     (context_addr[p]),
+      .root_now     ()
+    );
   end
 
-  // One evaluation increment per parent slice and cycle, lowest context first
-  always_comb begin
-    freed = '0;
-    root_now = 1'b0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (landed[c] & is_root[c]) begin
-        freed[c] = 1'b1;
-        root_now = 1'b1;
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      logic [CONTEXTS-1:0] candidate;
-      logic [CONTEXTS-1:0] earlier;
-      for (int c = 0; c < CONTEXTS; c++) begin
-        candidate[c] = landed[c] & parent_slice[c][p];
-      end
-      earlier[0] = 1'b0;
-      for (int c = 1; c < CONTEXTS; c++) begin
-        earlier[c] = earlier[c - 1] | candidate[c - 1];
-      end
-      context_pick[p] = candidate & ~earlier;
-      context_send[p] = |candidate;
-      freed = freed | context_pick[p];
-    end
-  end
+  // Contexts of node 0
+  rfu_top_landing #(
+    .SLICE (0),
+    .ROOT  (1'b1)
+  ) u_root (
+    .clk          (clk),
+    .rst          (rst),
+    .issue_valid  (issue_valid),
+    .issue_ctx    (issue_ctx),
+    .issue_index  (issue_index),
+    .issue_parent (issue_parent),
+    .res_valid    (res_valid),
+    .res_ctx      (res_ctx),
+    .res_rotated  (res_rotated),
+    .commit_valid (commit_valid),
+    .commit_token (commit_token),
+    .commit_ctx   (commit_ctx),
+    .busy         (root_busy),
+    .inc_valid    (),
+    .inc_addr     (),
+    .root_now     (root_now)
+  );
 
-  // Context table
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      context_busy <= '0;
-      need_one <= '0;
-      need_two <= '0;
-      waiting <= '0;
-    end else begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (freed[c]) begin
-          context_busy[c] <= 1'b0;
-          need_one[c] <= 1'b0;
-          need_two[c] <= 1'b0;
-          waiting[c] <= 1'b0;
-        end else begin
-          waiting[c] <= landed[c];
-          if (res_valid & (res_ctx == CTX_BITS'(c))) begin
-            need_one[c] <= ~res_rotated;
-            need_two[c] <= res_rotated;
-          end else if (landed[c]) begin
-            need_one[c] <= 1'b0;
-            need_two[c] <= 1'b0;
-          end else if (need_two[c] & hit_one[c]) begin
-            need_one[c] <= 1'b1;
-            need_two[c] <= 1'b0;
-          end
-          if (issue_valid & (issue_ctx == CTX_BITS'(c))) begin
-            context_busy[c] <= 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (issue_valid & (issue_ctx == CTX_BITS'(c))) begin
-        is_root[c] <= (issue_index == '0);
-        parent[c] <= issue_parent;
-        for (int p = 0; p < 4; p++) begin
-          parent_slice[c][p] <= (issue_index != '0) & (issue_parent[1:0] == 2'(p));
-        end
-      end
-    end
-  end
+  // Busy in any table
+  assign context_busy = parent_busy[0] | parent_busy[1] | parent_busy[2] | parent_busy[3] | root_busy;
 
   // Leaf commits, captured beside their slice. A leaf's increment is not on
   // the path from issue to the parent's count, so it takes a second flop
@@ -163,31 +121,41 @@ module rfu_top_increments
     leaf_root[0] = leaf_commit[0] & leaf_is_root;
   end
 
-  // Network flops
+  // Leaf network flops
+  logic [3:0]            leaf_valid [4];
+  logic [ADDR_BITS-1:0]  leaf_addr [4][4];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      inc_valid <= '0;
+      for (int p = 0; p < 4; p++) begin
+        leaf_valid[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < 4; p++) begin
         for (int s = 0; s < 4; s++) begin
-          inc_valid[p * INC_SOURCES + s] <= leaf_commit[s] & ~leaf_root[s] & (leaf_parent[s][1:0] == 2'(p));
+          leaf_valid[p][s] <= leaf_commit[s] & ~leaf_root[s] & (leaf_parent[s][1:0] == 2'(p));
         end
-        inc_valid[p * INC_SOURCES + 4] <= context_send[p];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      logic [ADDR_BITS-1:0] context_addr;
       for (int s = 0; s < 4; s++) begin
-        inc_addr[(p * INC_SOURCES + s) * ADDR_BITS +: ADDR_BITS] <= leaf_parent[s][INDEX_BITS-1:2];
+        leaf_addr[p][s] <= leaf_parent[s][INDEX_BITS-1:2];
       end
-      context_addr = '0;
-      for (int c = 0; c < CONTEXTS; c++) begin
-        context_addr = context_addr | ({ADDR_BITS{context_pick[p][c]}} & parent[c][INDEX_BITS-1:2]);
+    end
+  end
+
+  // Increment ports
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        inc_valid[p * INC_SOURCES + s] = leaf_valid[p][s];
+        inc_addr[(p * INC_SOURCES + s) * ADDR_BITS +: ADDR_BITS] = leaf_addr[p][s];
       end
-      inc_addr[(p * INC_SOURCES + 4) * ADDR_BITS +: ADDR_BITS] <= context_addr;
+      inc_valid[p * INC_SOURCES + 4] = context_valid[p];
+      inc_addr[(p * INC_SOURCES + 4) * ADDR_BITS +: ADDR_BITS] = context_addr[p];
     end
   end
 
