@@ -1,6 +1,7 @@
-# Top clock trees: a register tree for clk and ring_clk, and a clk trunk
-# down both vertical channels to the partitions' clock pins, balanced
-# against the partitions' insertion delay from their timing views
+# Top clock trees: for clk, a register tree in each region of the channels
+# on a trunk of its own, and trunks down both vertical channels to the
+# partitions' clock pins, all balanced against the partitions' insertion
+# delay from their timing views; for ring_clk, one tree from its port
 
 set design $::env(BUILD_DIR)/place.odb
 source flow/scripts/top_setup.tcl
@@ -15,6 +16,7 @@ set_wire_rc -clock -layer M5
 set vt [string map {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
 set tree_buffer BUFx12_ASAP7_75t_$vt
 set tap_buffer BUFx16f_ASAP7_75t_$vt
+set root_buffer BUFx16f_ASAP7_75t_$vt
 set delay_buffer BUFx4_ASAP7_75t_$vt
 
 # Partition clock pins
@@ -29,27 +31,11 @@ if {[llength $partition_pins] == 0} {
   error "no partition clock pin on $::env(CLOCK_PORT)"
 }
 
-# The tree builder would put the partitions on a tree of their own and
-# balance it coarsely against the registers, so their pins leave the clock
-# net until the register tree is built.
+# The partitions' clock pins leave the clock net until the register trees
+# are built, and join the root on trunks of their own.
 foreach iterm $partition_pins {
   $iterm disconnect
 }
-
-# Register trees of both clocks from their ports. The registers sit in
-# narrow channels and strips between the partitions, and a tree that steers
-# its branch points around the partitions spread the middle 98% of their
-# arrivals over 195 ps after legalization. Built across the partitions and
-# then legalized into the channels, with sink clustering and without the
-# builder's dummy loads, they spread over 128 ps, with 1,328 clock cells
-# in place of 2,233.
-clock_tree_synthesis \
-  -root_buf $tree_buffer \
-  -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt $tree_buffer] \
-  -sink_clustering_enable \
-  -no_obstruction_aware \
-  -dont_use_dummy_load \
-  -repair_clock_nets
 
 # Clock buffer ahead of the given loads of a net, or of all its loads.
 # insert_buffer numbers its names, so the buffer and its output net are
@@ -76,11 +62,221 @@ proc um {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# Root buffer at the north edge, driving the register tree and the trunk
+# Channel geometry, from the partitions' outlines. The top's registers sit
+# in the north and south strips, the two vertical channels beside the
+# evaluator and the middle channels between the slices.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions $inst
+  }
+}
+set die_box [$block getDieArea]
+set north_edge [$die_box yMin]
+set south_edge [$die_box yMax]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set north_edge [expr {max($north_edge, [$box yMax])}]
+  set south_edge [expr {min($south_edge, [$box yMin])}]
+  if {[[$inst getMaster] getName] eq "rfu_eval"} {
+    set evaluator $box
+  }
+}
+set west_slices [$die_box xMin]
+set east_slices [$die_box xMax]
+set middle_low [$die_box yMin]
+set middle_high [$die_box yMax]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box xMax] <= [$evaluator xMin]} {
+    set west_slices [expr {max($west_slices, [$box xMax])}]
+    if {[$box yMin] > $south_edge} {
+      set middle_high [expr {min($middle_high, [$box yMin])}]
+    }
+    if {[$box yMax] < $north_edge} {
+      set middle_low [expr {max($middle_low, [$box yMax])}]
+    }
+  } elseif {[$box xMin] >= [$evaluator xMax]} {
+    set east_slices [expr {min($east_slices, [$box xMin])}]
+  }
+}
+set center_x [expr {([$die_box xMin] + [$die_box xMax]) / 2}]
+set north_y [um [expr {($north_edge + [$die_box yMax]) / 2}]]
+set south_y [um [expr {([$die_box yMin] + $south_edge) / 2}]]
+set middle_y [um [expr {($middle_low + $middle_high) / 2}]]
+set west_x [um [expr {($west_slices + [$evaluator xMin]) / 2}]]
+set east_x [um [expr {([$evaluator xMax] + $east_slices) / 2}]]
+
+proc channel_region {x y} {
+  global north_edge south_edge evaluator west_slices east_slices center_x
+  if {$y >= $north_edge} {
+    return [expr {$x < $center_x ? "north_west" : "north_east"}]
+  } elseif {$y <= $south_edge} {
+    return [expr {$x < $center_x ? "south_west" : "south_east"}]
+  } elseif {$x < $west_slices} {
+    return middle_west
+  } elseif {$x < [$evaluator xMin]} {
+    return channel_west
+  } elseif {$x > $east_slices} {
+    return middle_east
+  }
+  return channel_east
+}
+
+# Register trees, one for each region of the channels. A tree built across
+# the die steered its branches over the partitions, where the top has only
+# M7 north to south, so its global route detoured those wires through the
+# channels, and a level of the tree drove 935 um of wire: at global route
+# the registers' latency spread over 552 ps (1061ad3). Here each region
+# gets a tree of its own from a root buffer at its centroid, fed by a
+# buffered trunk along the channels, and the trunks are balanced below.
+proc clock_gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x / double([llength $iterms])}]
+    set y [expr {$y + $inst_y / double([llength $iterms])}]
+  }
+  list [expr {round($x)}] [expr {round($y)}]
+}
+
+# A clock gate whose registers lie in several regions gets a copy in each,
+# beside its registers there, with the same enables. Each gate then sits
+# among its own registers, at the foot of its region's tree.
+array set region_sinks {}
+set copies 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend region_sinks([channel_region $x $y]) $iterm
+    continue
+  }
+  array unset gated
+  foreach load [clock_gate_loads $inst] {
+    lassign [[$load getInst] getLocation] x y
+    lappend gated([channel_region $x $y]) $load
+  }
+  set regions [lsort [array names gated]]
+  foreach region $regions {
+    if {$region eq [lindex $regions 0]} {
+      set gate $inst
+    } else {
+      incr copies
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$region]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set gated_net [odb::dbNet_create $block [$gate getName]_gclk]
+      $gated_net setSigType CLOCK
+      [$gate findITerm GCLK] connect $gated_net
+      foreach load $gated($region) {
+        $load disconnect
+        $load connect $gated_net
+      }
+    }
+    lassign [centroid $gated($region)] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend region_sinks($region) [$gate findITerm CLK]
+  }
+}
+puts "Clock gates copied into further regions: $copies"
+detailed_placement
+
+# Root buffer at the north edge, driving the trunks
 set port_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
 set root_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set root_y [expr {[um [$port_box yMin]] - 3.0}]
-clock_buffer $tree_buffer [$clock_net getName] {} $root_x $root_y clk_root
+clock_buffer $root_buffer [$clock_net getName] {} $root_x $root_y clk_root
+
+# Trunk to a region root along the channels, with a buffer at each corner
+# and about every 60 um between, inserted from the region root back
+proc clock_trunk {net load points name} {
+  global tree_buffer
+  set stops {}
+  for {set i [expr {[llength $points] - 1}]} {$i > 0} {incr i -1} {
+    lassign [lindex $points $i] x1 y1
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / 60.0)))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set fraction [expr {double($k) / $count}]
+      lappend stops [list [expr {$x1 + ($x0 - $x1) * $fraction}] \
+        [expr {$y1 + ($y0 - $y1) * $fraction}]]
+    }
+  }
+  set index 0
+  foreach stop [lrange $stops 1 end] {
+    lassign $stop x y
+    set buffer [clock_buffer $tree_buffer $net [list $load] $x $y ${name}_trunk_$index]
+    set load [get_pins $buffer/A]
+    incr index
+  }
+}
+
+set region_roots {}
+foreach region [lsort [array names region_sinks]] {
+  lassign [centroid $region_sinks($region)] x y
+  set x [um $x]
+  set y [um $y]
+  set name clk_region_$region
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $name]
+  $root setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  [$root findITerm A] connect [$block findNet clk_root]
+  foreach iterm $region_sinks($region) {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  switch -glob $region {
+    north_* {set points [list [list $root_x $root_y] [list $x $north_y] [list $x $y]]}
+    channel_west {set points [list [list $root_x $root_y] [list $west_x $north_y] [list $west_x $y]]}
+    channel_east {set points [list [list $root_x $root_y] [list $east_x $north_y] [list $east_x $y]]}
+    middle_west {set points [list [list $root_x $root_y] [list $west_x $north_y] [list $west_x $middle_y] [list $x $y]]}
+    middle_east {set points [list [list $root_x $root_y] [list $east_x $north_y] [list $east_x $middle_y] [list $x $y]]}
+    south_west {set points [list [list $root_x $root_y] [list $west_x $north_y] [list $west_x $south_y] [list $x $y]]}
+    south_east {set points [list [list $root_x $root_y] [list $east_x $north_y] [list $east_x $south_y] [list $x $y]]}
+  }
+  clock_trunk clk_root [get_pins $name/A] $points $name
+  lappend region_roots $name
+}
+global_connect
+
+# Trees below the region roots and their clock gates, and the ring clock's
+# tree from its port. With its roots named, the tree builder does not follow
+# the clock gates, so their outputs are named too.
+set tree_nets [list [[[$block findBTerm ring_clk] getNet] getName]]
+foreach name $region_roots {
+  lappend tree_nets $name
+  foreach iterm [[$block findNet $name] getITerms] {
+    set gate_output [[$iterm getInst] findITerm GCLK]
+    if {$gate_output ne "NULL"} {
+      lappend tree_nets [[$gate_output getNet] getName]
+    }
+  }
+}
+clock_tree_synthesis \
+  -clk_nets $tree_nets \
+  -root_buf $tree_buffer \
+  -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt $tree_buffer] \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
 foreach iterm $partition_pins {
   $iterm connect [$block findNet clk_root]
 }
@@ -209,9 +405,9 @@ proc late_arrival {pin} {
 }
 
 # Balance at the slow corner. Each partition's pin arrival plus its
-# insertion delay, and the mean of the top's registers, are brought up to
-# the latest of them by delay buffers ahead of the tap or ahead of the
-# register tree. Delay is only ever added, so each round adds the whole
+# insertion delay, and the mean arrival of each region's registers, are
+# brought up to the latest of them by delay buffers ahead of the tap or the
+# region root. Delay is only ever added, so each round adds the whole
 # stages that fit in the gap, at a stage delay taken from the round before
 # and first set high.
 set_propagated_clock [all_clocks]
@@ -220,13 +416,24 @@ set stages 0
 proc branch_arrivals {taps} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set total 0.0
-  set pins [get_pins -of_objects [all_registers -clock $::env(CLOCK_PORT) -edge_triggered] \
-    -filter "is_clock"]
-  foreach pin $pins {
-    set total [expr {$total + [late_arrival $pin]}]
+  array set total {}
+  array set count {}
+  foreach pin [get_pins -of_objects [all_registers -clock $::env(CLOCK_PORT) -edge_triggered] \
+      -filter "is_clock"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set region [channel_region $x $y]
+    if {![info exists total($region)]} {
+      set total($region) 0.0
+      set count($region) 0
+    }
+    set total($region) [expr {$total($region) + [late_arrival $pin]}]
+    incr count($region)
   }
-  set arrivals [dict create registers [expr {$total / [llength $pins]}]]
+  set arrivals [dict create]
+  foreach region [lsort [array names total]] {
+    dict set arrivals $region [expr {$total($region) / $count($region)}]
+    puts [format "Clock balance: %s registers %.1f ps" $region [dict get $arrivals $region]]
+  }
   foreach tap $taps {
     set name [lindex $tap 0]
     set pin [get_pins $name/$::env(CLOCK_PORT)]
@@ -237,7 +444,6 @@ proc branch_arrivals {taps} {
     puts [format "Clock balance: %s pin %.1f ps, insertion %.1f ps" $name $arrival $insertion]
     dict set arrivals $name [expr {$arrival + $insertion}]
   }
-  puts [format "Clock balance: registers %.1f ps" [dict get $arrivals registers]]
   return $arrivals
 }
 set arrivals [branch_arrivals $taps]
@@ -252,22 +458,15 @@ for {set round 0} {$round < 8} {incr round} {
     dict set added $branch $count
     for {set i 0} {$i < $count} {incr i} {
       incr stages
-      if {$branch eq "registers"} {
-        set loads {}
-        foreach load [get_pins -of_objects [get_nets clk_root] -filter "direction == input"] {
-          set cell [get_full_name [get_cells -of_objects $load]]
-          if {![string match clk_corner_* $cell] && ![string match clk_tap_* $cell]} {
-            lappend loads $load
-          }
-        }
-        clock_buffer $delay_buffer clk_root $loads $root_x [expr {$root_y - 1.0}] \
-          clk_delay_registers_$stages
+      if {[$block findInst clk_region_$branch] ne "NULL"} {
+        set head clk_region_$branch
       } else {
-        set tap_input [get_pins clk_tap_$branch/A]
-        set net [get_full_name [get_nets -of_objects $tap_input]]
-        lassign [[$block findInst clk_tap_$branch] getLocation] x y
-        clock_buffer $delay_buffer $net $tap_input [um $x] [um $y] clk_delay_${branch}_$stages
+        set head clk_tap_$branch
       }
+      set head_input [get_pins $head/A]
+      set net [get_full_name [get_nets -of_objects $head_input]]
+      lassign [[$block findInst $head] getLocation] x y
+      clock_buffer $delay_buffer $net $head_input [um $x] [um $y] clk_delay_${branch}_$stages
     }
   }
   if {[dict size $added] == 0} {
