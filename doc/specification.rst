@@ -199,6 +199,19 @@ enables, and their test enable is driven by ``scan_en``. There are 16 chains:
 2 in each slice, 4 in the evaluator, 3 on ``clk`` in the top and 1 on
 ``ring_clk``.
 
+In the top, ``clk`` is distributed by region, because the top's registers
+sit in narrow channels between partitions that the top can cross only on
+M7, north to south. The regions are the north and south strips, each split
+into a west and an east half, the two vertical channels and the two middle
+channels. Each region has a tree of its own from a root buffer at its
+centroid, fed by a buffered trunk that runs along the channels from the
+root buffer at the north edge. A clock gate whose registers lie in several
+regions is copied into each of them. The partitions' clock pins hang on
+trunks of their own in the vertical channels. Delay buffers ahead of each
+region root and each partition tap bring every region's mean register
+arrival and every partition's pin arrival plus its insertion delay to the
+same time at SS.
+
 Floorplan
 ---------
 

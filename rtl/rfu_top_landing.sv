@@ -66,14 +66,17 @@ module rfu_top_landing
     end
   end
 
-  // One increment per cycle, lowest landed context first
+  // One increment per cycle, lowest landed context first. The OR of the
+  // lower contexts is formed in doubling steps, since synthesis keeps the
+  // structure written here and a chain over sixteen contexts was the top's
+  // worst path.
   always_comb begin
-    logic [CONTEXTS-1:0] earlier;
-    earlier[0] = 1'b0;
-    for (int c = 1; c < CONTEXTS; c++) begin
-      earlier[c] = earlier[c - 1] | landed[c - 1];
+    logic [CONTEXTS-1:0] landed_up_to;
+    landed_up_to = landed;
+    for (int step = 1; step < CONTEXTS; step = step * 2) begin
+      landed_up_to = landed_up_to | (landed_up_to << step);
     end
-    freed = ROOT ? landed : (landed & ~earlier);
+    freed = ROOT ? landed : (landed & ~(landed_up_to << 1));
   end
 
   // Context state. A result is taken only by the table that holds its
@@ -136,17 +139,30 @@ module rfu_top_landing
       if (rst) begin
         inc_valid <= 1'b0;
       end else begin
-        inc_valid <= |landed;
+        inc_valid <= pick_valid[0];
+      end
+    end
+
+    // Parent of the lowest landed context, by a tree of two-way selects
+    // whose lower half wins. Node n has children 2n + 1 and 2n + 2, and
+    // context c is leaf CONTEXTS - 1 + c. A leaf that has not landed
+    // gives 0, so the address is 0 when no context lands.
+    logic                 pick_valid [2 * CONTEXTS - 1];
+    logic [ADDR_BITS-1:0] pick_addr  [2 * CONTEXTS - 1];
+
+    always_comb begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        pick_valid[CONTEXTS - 1 + c] = landed[c];
+        pick_addr[CONTEXTS - 1 + c] = {ADDR_BITS{landed[c]}} & parent[c];
+      end
+      for (int node = CONTEXTS - 2; node >= 0; node--) begin
+        pick_valid[node] = pick_valid[2 * node + 1] | pick_valid[2 * node + 2];
+        pick_addr[node] = pick_valid[2 * node + 1] ? pick_addr[2 * node + 1] : pick_addr[2 * node + 2];
       end
     end
 
     always_ff @(posedge clk) begin
-      logic [ADDR_BITS-1:0] address;
-      address = '0;
-      for (int c = 0; c < CONTEXTS; c++) begin
-        address = address | ({ADDR_BITS{freed[c]}} & parent[c]);
-      end
-      inc_addr <= address;
+      inc_addr <= pick_addr[0];
     end
   end
 

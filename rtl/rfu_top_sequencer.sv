@@ -192,11 +192,14 @@ module rfu_top_sequencer
     end
   end
 
+  // An entry's address and row are written for every new read, sent or
+  // not, and read only while the entry is pending. The slices' rd_room,
+  // which comes late from their ports, then reaches only the pending bits.
   always_ff @(posedge clk) begin
     for (int f = 0; f < FRESH; f++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         for (int side = 0; side < 2; side++) begin
-          if (fresh[f] & ~fresh_sent[f] & (fresh_target[f][1] == 1'(side))
+          if (fresh[f] & (fresh_target[f][1] == 1'(side))
               & (fresh_tag[f] == {SET_BITS'(e / SLOTS), SLOT_BITS'(e % SLOTS)})) begin
             pending_addr[side][e] <= fresh_target[f][INDEX_BITS-1:2];
             pending_row[side][e] <= fresh_target[f][0];
