@@ -240,3 +240,13 @@ r12-top-place-final-slice,39618b9,rfu_top,placement,-92.3,-0.33,-25.8,,,30461,53
 r12-top-cts-final-slice,39618b9,rfu_top,clock tree,-161.1,-13.13,-23.0,,,39373,6517.4,24.8,"hold at FF; worst path u_slice3/commit_ctx[1] through the increment network to u_increments.inc_addr[118]"
 r12-top-grt-final-slice,39618b9,rfu_top,global route,-891.4,-243.71,-349.0,1072,,39373,,24.8,"hold at FF; repair skipped on overflow; 11 min at 6 threads"
 r12-top-probe-density,39618b9,rfu_top,global route probe,,,-39.0,1562,,,,,"placement density 0.45 instead of 0.55, to thin the top's cells in the strips and channels where most markers lie: placement -75.0 ps, clock tree -144.9 ps, hold -39.0 ps at FF, 1,562 overflows against 1,072; not adopted, its detailed route not run"
+r13-top-cts-sinkclust,1061ad3,rfu_top,clock tree probe,-163.2,-5.65,10.0,,,36241,6123.7,23.3,"on the placement of 39618b9 (slice's routed views, evaluator's placed views); one register tree with sink clustering, built across the partitions and legalized, no dummy loads; hold at FF"
+r13-top-grt-sinkclust,1061ad3,rfu_top,global route probe,-578.1,-285.16,-356.7,981,,36241,,23.3,"same clock tree; registers' latency spreads over 552 ps at global route, a level of the tree drives 935 um of detoured wire; hold at FF -356.7, at SS -384.5; repair skipped on overflow"
+r13-top-cts-regions,cca297e,rfu_top,clock tree probe,-283.1,-26.57,10.0,,,37550,6298.9,23.9,"on the placement of 39618b9; a register tree per channel region on its own trunk, 35 clock gates copied into further regions; worst paths through the old increment network"
+r13-top-grt-regions,cca297e,rfu_top,global route probe,-503.8,-70.60,-14.6,1076,,37550,,23.9,"registers' latency spreads over 235 ps at global route; hold +4.3 ps at SS; worst path a detoured net left unbuffered, since repair is skipped on overflow"
+r13-top-place,eefe8e8,rfu_top,placement,-43.4,-0.40,-29.6,,,32298,5703.1,21.7,"context table per parent slice; evaluator's placed views; 8,582 flops, 138 clock gates"
+r13-top-cts-landing,eefe8e8,rfu_top,clock tree,-188.3,-42.96,10.0,,,39970,6692.5,25.4,"region trees of cca297e; hold at FF; worst path u_slice2/commit_ctx to the landing table of slice 2 through a linear pick chain; 310 sequencer pending_addr endpoints from the slices' rd_room"
+r13-top-place-tree,8de7b98,rfu_top,placement,-7.3,-0.01,-29.3,,,32097,,,"landing tables pick by a tree of selects, sequencer entries written for every new read"
+r13-top-cts-tree,8de7b98,rfu_top,clock tree,-183.9,-8.90,10.0,,,39851,6741.1,25.6,"hold at FF; worst path u_slice0/commit_ctx (435 ps after the slice's clock pin) to the landing table of slice 2; then clock-gate enables from the landing tables' busy bits through the issue arbiter"
+r13-top-grt-tree,8de7b98,rfu_top,global route,-760.4,-238.52,-27.9,1115,,39851,,25.6,"hold at FF (-2.7 at SS); 859 of the overflows on M6, most within 8 um of the corridors' inner edges; latency spread 264.5 ps; repair skipped on overflow; 10 min at 3 threads"
+r13-eval-route,99eda85,rfu_eval,detailed route,,,,,0,,,,"on the global route of 2fdf14d with corridors and the narrower outline; 33,067 markers after the first pass, 0 after the fourteenth; 117 min at 8 threads, 28.6 GB"
