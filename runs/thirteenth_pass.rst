@@ -104,9 +104,11 @@ comparison of the new module against the old one, both driven by the same
 stimulus that keeps to the protocol, matched on every cycle over six
 seeds of 500,000 cycles and four more after the select tree. It found
 each of three deliberate faults within 900 cycles. The bench passes 16 of
-16 with ``bench_treelet_cycles`` 2466 as before. Mutants are 25 of 30 and
-19 of 20. The new survivor, ``rfu_top_landing.sv:145``, sits in context
-10, which the bench never reaches, like the survivor it replaces.
+16 with ``bench_treelet_cycles`` 2466 as before. On the RTL of eefe8e8 the
+mutants were 25 of 30 and 19 of 20, with a survivor in context 10 of a
+landing table, which the bench never reaches. The draw of 8de7b98 in CI
+catches 26 of 30 (86.7%, the bar is 26) and 18 of 20 in control, so that
+item left the pending list.
 
 The top from synthesis on the evaluator's placed views, with the region
 trees of cca297e for the last two columns:
