@@ -112,27 +112,32 @@ routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Top-level routing.** The top does not route yet. With M6 corridors
-  beside the vertical channels its global route after the clock tree
-  keeps 972 overflows (39339cc; 7,534 at ef50521), at the corridors' inner
-  edges: nets between the top's cells in the middle channel's west half
-  and the west vertical channel take M7 straight above their cells and
-  jog on M6 over the slice. Wider corridors moved this overflow without
-  removing it. Four passes of the detailed route leave 6,696 markers
-  (24,097 at ef50521), 4,290 of them in the north and south strips and the
-  west vertical channel, mostly on M2 and M3 among the top's cells, and
-  947 over the partitions. The flow skips the repair after global
-  routing while overflow remains, since the incremental router then made
-  no progress (12 minutes without one repaired net at 39339cc), so the
-  top reads -764.4 ps of setup there on unbuffered detours. Until the top
-  routes, its timing, slew, clock, IR-drop and routing figures describe a
-  shorted route only.
-- **Top's increment network.** On the slice's routed views (39618b9) the
-  top reads -161.1 ps after its clock tree, on the path from a slice's
-  commit outputs, which come 442 ps after its clock pin, through about
-  twelve gate levels of the increment network to `u_increments.inc_addr`.
-  It has been the top's worst path on every set of views, and needs a
-  shorter increment network in the RTL.
+- **Top-level routing.** The top does not route yet. Its global route
+  after the clock tree keeps 1,115 overflows (8de7b98, on the evaluator's
+  placed views), 859 of them on M6 within 8 um of the corridors' inner
+  edges, where nets in the channels jog between their cells and M7 over
+  the partitions. Wider corridors moved this overflow without removing it
+  (twelfth pass). Four passes of the detailed route at 39339cc left 6,696
+  markers, most on M2 and M3 among the top's cells in the strips and the
+  west channel. The flow skips the repair after global routing while
+  overflow remains, since the incremental router then made no progress,
+  so the top reads -760.4 ps of setup there on unbuffered detours. Until
+  the top routes, its timing, slew, clock, IR-drop and routing figures
+  describe a shorted route only.
+- **Top's increment network.** With a context table per parent slice and
+  a select tree (8de7b98) the top reads -183.9 ps after its clock tree,
+  still on the path from a slice's `commit_ctx`, which leaves the slice
+  435 ps after its clock pin, across the die to the landing table of the
+  parent's slice (about twelve cells). The slices budget 600 ps of output
+  delay on these ports, which leaves the top too little for a crossing of
+  the die and the landing logic. It needs the landing decision inside the
+  slices (new slice ports) or one more register, which breaks the 22-cycle
+  bound that a rotating node meets exactly (`runs/thirteenth_pass.rst`).
+- **Top's clock gates.** Clock-gate enables that start at the landing
+  tables' busy bits and run through the issue arbiter read -137.9 ps after
+  the clock tree (8de7b98), since each gate now sits among its registers
+  at the foot of its region's tree and is clocked about 100 ps ahead of
+  them.
 - **Evaluator on the new outline.** The evaluator was built again to
   its global route with its corridors, the narrower outline and
   resistance-aware global routing; its detailed route, routed repair,
