@@ -250,3 +250,5 @@ r13-top-place-tree,8de7b98,rfu_top,placement,-7.3,-0.01,-29.3,,,32097,,,"landing
 r13-top-cts-tree,8de7b98,rfu_top,clock tree,-183.9,-8.90,10.0,,,39851,6741.1,25.6,"hold at FF; worst path u_slice0/commit_ctx (435 ps after the slice's clock pin) to the landing table of slice 2; then clock-gate enables from the landing tables' busy bits through the issue arbiter"
 r13-top-grt-tree,8de7b98,rfu_top,global route,-760.4,-238.52,-27.9,1115,,39851,,25.6,"hold at FF (-2.7 at SS); 859 of the overflows on M6, most within 8 um of the corridors' inner edges; latency spread 264.5 ps; repair skipped on overflow; 10 min at 3 threads"
 r13-eval-route,99eda85,rfu_eval,detailed route,,,,,0,,,,"on the global route of 2fdf14d with corridors and the narrower outline; 33,067 markers after the first pass, 0 after the fourteenth; 117 min at 8 threads, 28.6 GB"
+r13-eval-eco,99eda85,rfu_eval,routed repair,-72.9,,-3.2,,0,,,,"slack read at the start on the routed database's extracted parasitics; 127 slew buffers in 134 nets and 130 hold buffers, 874 nets taken up; incremental route 19,700 markers after its first pass, 0 after its fifteenth; 87 min, 31.4 GB"
+r13-eval-final,99eda85,rfu_eval,final,-394.8,-107.35,5.8,,,74686,9647.3,55.0,"hold at FF; worst paths lane_box inputs into the operand stores through a slew buffer of the routed repair (BUFx2, wire25068) that drives 70 fF after the incremental route, 561.7 ps on the next stage; SLVT 20.4%"
