@@ -252,3 +252,6 @@ r13-top-grt-tree,8de7b98,rfu_top,global route,-760.4,-238.52,-27.9,1115,,39851,,
 r13-eval-route,99eda85,rfu_eval,detailed route,,,,,0,,,,"on the global route of 2fdf14d with corridors and the narrower outline; 33,067 markers after the first pass, 0 after the fourteenth; 117 min at 8 threads, 28.6 GB"
 r13-eval-eco,99eda85,rfu_eval,routed repair,-72.9,,-3.2,,0,,,,"slack read at the start on the routed database's extracted parasitics; 127 slew buffers in 134 nets and 130 hold buffers, 874 nets taken up; incremental route 19,700 markers after its first pass, 0 after its fifteenth; 87 min, 31.4 GB"
 r13-eval-final,99eda85,rfu_eval,final,-394.8,-107.35,5.8,,,74686,9647.3,55.0,"hold at FF; worst paths lane_box inputs into the operand stores through a slew buffer of the routed repair (BUFx2, wire25068) that drives 70 fF after the incremental route, 561.7 ps on the next stage; SLVT 20.4%"
+r13-top-place-final-views,8de7b98,rfu_top,placement,-21.2,-0.02,-28.9,,,32044,,,"on the routed views of the slice (2fdf14d) and of the evaluator (final of this pass)"
+r13-top-cts-final-views,8de7b98,rfu_top,clock tree,-142.4,-4.30,10.0,,,39240,6689.6,25.4,"hold at FF; latency spread 124.8 ps; worst paths u_slice commit_ctx to g_landing[2].inc_valid, the output stage select (-111.4 ps) and a clock-gate enable (-107.2 ps)"
+r13-top-grt-final-views,8de7b98,rfu_top,global route,-713.8,-157.90,-49.8,936,,39240,,25.4,"hold at FF (-23.1 at SS); latency spread 290.5 ps; repair skipped on overflow; 11 min at 3 threads"

@@ -7,26 +7,23 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: twelfth pass, not signed off.** The RTL is complete at full
+**Status: thirteenth pass, not signed off.** The RTL is complete at full
 size and passes its testbench, including the sustained workload. The
-slice gives SIGNOFF PASS with its new corridor and M4 pins (2fdf14d, RTL
-of 9f760e1). The top does not route yet. Its global route after the clock
-tree had kept 7,534 overflows (ef50521), most of them M6 jogs over the
-partitions beside the 11.2 um vertical channels, where wires in the
-channels reach M7 over the partitions. The slices now keep a 32 um M6
-corridor along their evaluator-facing edge for the top, and the
-evaluator a 24 um corridor along each side edge besides its band at mid
-height. The top's global route went to 972 overflows (39339cc), and four
-passes of its detailed route leave 6,696 markers (24,097 at ef50521), most
-of them now in the strips and channels where the top's own cells sit
-(`runs/twelfth_pass.rst`). The evaluator is 6.48 um narrower and places at
-51.3% against 52%. With resistance-aware global routing its global route
-stage ends at -20.6 ps (2fdf14d); it has no
-routed database on these pins, so its sign-off run (768c72b) stands for
-the RTL and pins before the tenth pass. The RTL is not frozen. Figures
-below name their commit.
+slice gives SIGNOFF PASS with its corridor and M4 pins (2fdf14d). The
+evaluator is routed on its new outline with no marker, and its sign-off
+run (529a499) passes 22 checks, DRC, LVS, routing, IR drop, equivalence
+and both mutant draws among them, but misses setup by 394.8 ps after its
+routed repair (-72.9 ps after the detailed route), with 581 slew pins. The
+top does not route yet. Its clock is now distributed by region of the
+channels (cca297e), which took the registers' latency spread at global
+route from 552 ps to 235 to 290 ps and its hold at FF from -349.0 ps to
+-49.8 ps. Its increment network is split into one context table per
+parent slice (8de7b98), and it places at -21.2 ps. On the routed views of
+both partitions it reads -142.4 ps after its clock tree and keeps 936
+overflows at global route (`runs/thirteenth_pass.rst`). The RTL is not
+frozen. Figures below name their commit.
 
-![rfu_top placed at 39339cc: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_place.png)
+![rfu_top after its clock tree at 8de7b98: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_cts.png)
 
 ## Targets against results
 
@@ -37,23 +34,23 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+1.2 ps** in its sign-off run with its corridor (2fdf14d; +5.2 ps at 65e84a6 without it); evaluator -90.2 ps inside the area units and -21.6 ps on the crossings in its sign-off run (768c72b, half-pitch tracks); top -728.5 ps in its sign-off run on a route of one pass (46c311b): **not met**. With the corridors and the narrower outline (39339cc) the evaluator reads -37.0 ps after its clock tree and -20.6 ps at the end of its global route stage with resistance-aware routing (an estimate before its routed repair), and the top -76.0 ps after its clock tree on placed partition views and -764.4 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered (39339cc) | `runs/twelfth_pass.rst`, `runs/ninth_pass.rst`, `runs/signoff.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.7 ps, evaluator -6.2 ps and top -53.4 ps on placed partition views (39339cc): top **not met** | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +7.4 ps in its sign-off run (2fdf14d); evaluator +7.4 ps in its sign-off run (768c72b); top -291.0 ps (46c311b, one routing pass, no repair after global routing) | sign-off runs |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+1.2 ps** in its sign-off run with its corridor (2fdf14d); evaluator **-394.8 ps** in its sign-off run on the new outline (529a499), from lane inputs that its routed repair buffered, against -72.9 ps after its detailed route and -90.2 ps in its run at 768c72b; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.7 ps, evaluator -6.2 ps (39339cc); top -21.2 ps on the routed views of both partitions (8de7b98; -92.3 ps at 39618b9) | `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +7.4 ps (2fdf14d) and evaluator +5.8 ps (529a499) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,466** (worst of three input orders; 2,454 at 1368696) | `signoff` bench, `bench_treelet_cycles`, 9f760e1 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 (latency run in CI at 3281286, as at 1368696) | top-level bench, latency run |
-| testbench | every run passes | every run passes, 16 of 16 bench items | `signoff run --only bench`, 9f760e1 and CI at 3281286 |
-| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, CI at 3281286 |
-| mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (83%), 18 of 20 on the draw of 9f760e1, with the contexts run added (24 of 30 before it); evaluator's own draw 29 of 30 with the candidates run, but 10 of 20 in control against 70% (8fb404c): **not met**; slice's own draw 28 of 30, 18 of 20 (sign-off run of 2fdf14d, where the directed area vectors catch the survivor of 65e84a6) | `signoff run --only mutants`, `tb/pending` |
+| testbench | every run passes | every run passes, 16 of 16 bench items | `signoff run --only bench` at 8de7b98 and CI at b894f32 |
+| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, CI at b894f32; evaluator sign-off run at 529a499 |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%) and 18 of 20 on the draw of 8de7b98 (CI at b894f32); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (529a499); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
-| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 60,324 synthesized, 75,707 routed (768c72b); 63,093 synthesized with the shorter area unit (6b322ee): over the limit, and the sign-off size check passes | synthesis, final report |
-| cells, top | 22,000 (synthesis may hold 1.5 times) | 29,302 placed and 39,402 routed, with the partitions as blocks (46c311b): over the limit, and the sign-off size check passes | top stage reports |
-| utilization | slices 46%, evaluator 52% | slice 47.0% routed (2fdf14d); evaluator 51.3% placed on its new outline (39339cc; 47.8% on the old one at 65e84a6), 51.4% routed on the old one (768c72b) | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 15.0% routed (2fdf14d); evaluator 23.1% routed (768c72b); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers; top globally routed on M2 to M7 with 972 overflows on placed partition views with M6 corridors and the evaluator's band, and detailed-routed for four passes with 6,696 markers (39339cc; 7,534 overflows and 24,097 markers at ef50521; 194,253 overflows at 9f760e1); evaluator and slice globally routed with no overflow with their corridors (39339cc) | flow settings, route reports |
+| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 63,767 synthesized, 74,686 routed (529a499): over the limit, and the sign-off size check passes | synthesis, final report |
+| cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
+| utilization | slices 46%, evaluator 52% | slice 47.0% routed (2fdf14d); evaluator 51.3% placed and **55.0%** routed on its new outline (529a499), over the 52% +-3 of `make targets-rfu_eval` | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 15.0% routed (2fdf14d); evaluator 20.4% routed (529a499); top 7.4% (46c311b) | `make targets`, stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499); top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.18% (768c72b) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
-| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (on 36 of 153 and 42 of 209 windows), LVS passes, the kit has no antenna rules (65e84a6, 768c72b); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.27% (529a499) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
+| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (2fdf14d, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
 | late changes | two ECOs, 300 cells each | not started | |
 
 ## Using it
@@ -138,27 +135,22 @@ The design is not signed off. The open work, in the order it will be done:
   the clock tree (8de7b98), since each gate now sits among its registers
   at the foot of its region's tree and is clocked about 100 ps ahead of
   them.
-- **Evaluator on the new outline.** The evaluator was built again to
-  its global route with its corridors, the narrower outline and
-  resistance-aware global routing; its detailed route, routed repair,
-  views and sign-off run on these pins are still to run, and its run at
-  768c72b stands for the pins before the tenth pass. The top's figures of
-  this pass rest on its placed views.
-- **Evaluator timing.** Its sign-off run at 768c72b leaves setup (-90.2 ps
-  in the area units' first stage, -21.6 ps on the crossings), clock slew
-  (77.4 ps at TT against 60), port skew (66.7 ps against 50) and 9 slew
-  pins (at most 0.335 ns against 0.32) open (`tb/pending`). The
-  crossings run 105.8 um through the block within 20% of the period, and
-  the routed repair makes no setup repair.
-- **Evaluator mutants.** The candidates run catches 29 of 30, but the
-  control draw catches 10 of 20 against 70%. Eight of its survivors are
-  in the second result copy and the area units' valid flops, which no test
-  at the top's ports can see; they are listed in `tb/pending`.
-- **Mutants.** The top's draw catches 25 of 30 against 26 (9f760e1, with the contexts run); its survivors
-  are listed in `tb/pending` with the reason each one stays.
-- **Sizes.** The evaluator synthesizes to 60,324 cells against 38,000
-  (63,093 with the shorter area unit), and the top places 29,302 against
-  22,000, both within the 1.5 times that the size check allows.
+- **Evaluator's routed repair.** On its new outline the evaluator routes
+  with no marker (117 minutes, 28.6 GB) and reads -72.9 ps of setup and
+  -3.2 ps of hold on the routed database's parasitics. Its routed repair
+  then adds 127 slew buffers, sized on global-route estimates, and 130
+  hold buffers, takes up the wires of 874 nets at its new cells and routes
+  them again (87 minutes). After that route one of the slew buffers on the
+  lane input `lane_box[473]` drives 70 fF from a BUFx2, and the sign-off
+  run (529a499) reads -394.8 ps (984 endpoints), -189.8 ps on outputs,
+  581 slew pins and 63.2 ps of clock slew on one pin against 60
+  (`tb/pending`). The repair has to leave the long lane inputs to setup
+  repair, or repair setup after its route. Its hold (+5.8 ps at FF) and
+  the rest of the run pass. The evaluator is also at 55.0% utilization
+  once routed against 52% +-3.
+- **Sizes.** The evaluator synthesizes to 63,767 cells against 38,000,
+  and the top places 32,044 against 22,000, both within the 1.5 times
+  that the size check allows.
 - **Checks on final netlists.** On the final databases of the ninth pass
   (top 46c311b, evaluator 768c72b, slice 6742f83), `make
   scan-check-rfu_top` shifts all 16 chains through the top (33,077 flops,
