@@ -136,3 +136,64 @@ The next paths are clock-gate enables that start at the landing tables'
 busy bits and run through the issue arbiter's pick of a free context
 (-137.9 ps), the issue select (-93.8 ps) and the output stage's select
 (-92.4 ps).
+
+Top on both partitions' routed views
+------------------------------------
+
+With the evaluator's final views of this pass and the slice's of 2fdf14d,
+the top was built again from synthesis to global route (8de7b98,
+``make -f flow/rfu_top/stages.mk global_route``, 3 threads):
+
+===========================  ==============  ==============
+figure                       39618b9 (1)     8de7b98
+===========================  ==============  ==============
+setup at placement (SS)      -92.3 ps        -21.2 ps
+setup after the tree (SS)    -161.1 ps       -142.4 ps
+setup TNS after the tree     -13.13 ns       -4.30 ns
+hold after the tree (FF)     -23.0 ps        +10.0 ps
+latency spread, tree         319.5 ps        124.8 ps
+overflow at global route     1,072           936
+setup at global route (SS)   -891.4 ps       -713.8 ps
+setup TNS at global route    -243.71 ns      -157.90 ns
+hold at global route (FF)    -349.0 ps       -49.8 ps
+latency spread, global rte   503.9 ps        290.5 ps
+===========================  ==============  ==============
+
+(1) On the evaluator's placed views.
+
+The top now meets the placement target of -50 ps. At global route the
+repair is still skipped on overflow, so the setup figure there is that of
+unbuffered detours.
+
+Evaluator on its new outline
+----------------------------
+
+The evaluator's detailed route on its global route of 2fdf14d took 14
+passes (33,067, 9,532, 8,956, 821, 197, 56 and 37 markers, then 2, 1 and
+0) in 117 minutes at 8 threads and 28.6 GB, and its database read -72.9 ps
+of setup and -3.2 ps of hold on extracted parasitics. The routed repair
+added 127 slew buffers in 134 nets and 130 hold buffers, took up the wires
+of 257 nets on its new cells and of 617 nets on 207 neighbouring cells,
+and routed them again. That incremental route began at 19,700 markers and
+needed 15 passes (87 minutes, 31.4 GB) to reach none. The stage then has
+no setup repair.
+
+``signoff run signoff/rfu_eval.toml`` on 529a499 passes 22 checks,
+among them DRC (38 of 190 windows), LVS, routing, IR drop (0.27%),
+equivalence, crossings, the bench, coverage and gate-level simulation.
+Hold is +5.8 ps at FF. The mutants are 26 of 30 and 14 of 20 (70%), so the
+control draw's pending row went, and so did port skew. It fails::
+
+   fail setup/func/SS: -0.39479 ns (at least 0), lane_box[473] to operand_box[0][473]$_DFFE_PP_/D; 984 of 12864 endpoints miss, by 106.1 ns in all
+   fail output_setup/func/SS: -0.18978 ns (at least 0), south_nbox_box[74]$_DFFE_PP_/QN to south_nbox_box[74]; 47 of 1397 endpoints miss
+   fail slew/func/SS: 581 pins over; worst _097323_/B1 1.232 ns (at most 0.32)
+   fail slew/func/TT: 63.169 ps (at most 60), south_res_rotation[0]$_DFFE_PP_/CLK; 1 of 6415 pins over
+
+On the worst path, a slew buffer of the routed repair, ``wire25068``
+(BUFx2), drives 70 fF after the repair's route, and the next stage takes
+561.7 ps. The routed repair had sized it on global-route estimates. The
+evaluator's own utilization check reads 55.0% against 52% +-3 on the final
+database (51.3% at placement). The repair's slew buffering on the lane
+inputs, and a setup repair after its route, are the next step. Not run in
+this pass: a second routed repair, which would take another 90 minutes of
+routing.
