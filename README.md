@@ -39,9 +39,9 @@ stages have a propagated clock.
 | hold at FF | 8 ps uncertainty | slice +7.4 ps (2fdf14d) and evaluator +5.8 ps (529a499) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,466** (worst of three input orders; 2,454 at 1368696) | `signoff` bench, `bench_treelet_cycles`, 9f760e1 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 (latency run in CI at 3281286, as at 1368696) | top-level bench, latency run |
-| testbench | every run passes | every run passes, 16 of 16 bench items | `signoff run --only bench` at 8de7b98 and CI at b894f32 |
-| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, CI at b894f32; evaluator sign-off run at 529a499 |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%) and 18 of 20 on the draw of 8de7b98 (CI at b894f32); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (529a499); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
+| testbench | every run passes | every run passes, 16 of 16 bench items | `signoff run --only bench` at 8de7b98 and CI at 071bc11 |
+| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, CI at 071bc11; evaluator sign-off run at 529a499 |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%) and 18 of 20 on the draw of 8de7b98 (CI at 071bc11); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (529a499); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 63,767 synthesized, 74,686 routed (529a499): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
