@@ -197,3 +197,29 @@ database (51.3% at placement). The repair's slew buffering on the lane
 inputs, and a setup repair after its route, are the next step. Not run in
 this pass: a second routed repair, which would take another 90 minutes of
 routing.
+
+Detailed route probe of the top
+-------------------------------
+
+The top's detailed route ran on the global route of 8de7b98 built on the
+evaluator's placed views (1,115 overflows), at 6 threads, beside the
+evaluator's sign-off run and CI, and was stopped in its fifth pass.
+Markers after each pass, against the same route on 39339cc:
+
+=========================  ==============  ==============
+markers after pass         39339cc         8de7b98
+=========================  ==============  ==============
+first                      155,093         124,543
+second                     21,267          20,686
+third                      16,501          17,144
+fourth                     6,696           6,878
+=========================  ==============  ==============
+
+By region after the third pass: north strip 5,241, west vertical channel
+3,765, south strip 3,329, middle channel 1,672 (east half) and 1,452 (west
+half), east vertical channel 585, and 1,100 over the partitions (178 in the
+evaluator's corridors, 141 in the slices'). By layer, M3 holds 7,213, M2
+4,502 and M4 2,528. As before, most markers lie among the top's own cells
+in the strips and channels. The new clock tree and increment network left
+the route's course as it was, and the passes ran 20 to 30 minutes each, so
+a route to the end was not in reach here.

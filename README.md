@@ -114,9 +114,9 @@ The design is not signed off. The open work, in the order it will be done:
   placed views), 859 of them on M6 within 8 um of the corridors' inner
   edges, where nets in the channels jog between their cells and M7 over
   the partitions. Wider corridors moved this overflow without removing it
-  (twelfth pass). Four passes of the detailed route at 39339cc left 6,696
-  markers, most on M2 and M3 among the top's cells in the strips and the
-  west channel. The flow skips the repair after global routing while
+  (twelfth pass). Four passes of the detailed route leave 6,878 markers
+  on a build of 8de7b98 (6,696 at 39339cc), most on M2 and M3 among the
+  top's cells in the strips and the west channel. The flow skips the repair after global routing while
   overflow remains, since the incremental router then made no progress,
   so the top reads -760.4 ps of setup there on unbuffered detours. Until
   the top routes, its timing, slew, clock, IR-drop and routing figures
