@@ -255,4 +255,4 @@ r13-eval-final,99eda85,rfu_eval,final,-394.8,-107.35,5.8,,,74686,9647.3,55.0,"ho
 r13-top-place-final-views,8de7b98,rfu_top,placement,-21.2,-0.02,-28.9,,,32044,,,"on the routed views of the slice (2fdf14d) and of the evaluator (final of this pass)"
 r13-top-cts-final-views,8de7b98,rfu_top,clock tree,-142.4,-4.30,10.0,,,39240,6689.6,25.4,"hold at FF; latency spread 124.8 ps; worst paths u_slice commit_ctx to g_landing[2].inc_valid, the output stage select (-111.4 ps) and a clock-gate enable (-107.2 ps)"
 r13-top-grt-final-views,8de7b98,rfu_top,global route,-713.8,-157.90,-49.8,936,,39240,,25.4,"hold at FF (-23.1 at SS); latency spread 290.5 ps; repair skipped on overflow; 11 min at 3 threads"
-r13-top-route-probe,8de7b98,rfu_top,detailed route probe,,,,,6878,,,,"on the global route of 8de7b98 with the evaluator's placed views (1,115 overflows); 124,543, 20,686, 17,144 and 6,878 markers after four passes; after the third: north strip 5,241, west channel 3,765, south strip 3,329, 1,100 over the partitions; stopped in its fifth pass; 6 threads, 22.8 GB"
+r13-top-route-probe,8de7b98,rfu_top,detailed route probe,,,,,6878,,,,"on the global route of 8de7b98 with the evaluator's placed views (1,115 overflows); 124,543, 20,686, 17,144 and 6,878 markers after four passes; after the third: north strip 5,241, west channel 3,765, south strip 3,329, 1,100 over the partitions; stopped in its fifth pass; 6 threads, about 23 GB in use"

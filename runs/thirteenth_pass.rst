@@ -221,5 +221,5 @@ half), east vertical channel 585, and 1,100 over the partitions (178 in the
 evaluator's corridors, 141 in the slices'). By layer, M3 holds 7,213, M2
 4,502 and M4 2,528. As before, most markers lie among the top's own cells
 in the strips and channels. The new clock tree and increment network left
-the route's course as it was, and the passes ran 20 to 30 minutes each, so
+the route's course as it was, and the passes ran 14 to 36 minutes each, so
 a route to the end was not in reach here.
