@@ -13,6 +13,7 @@ SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 include flow/flow.mk
 include flow/top.mk
 include tests/checks.mk
+include eco/eco.mk
 
 all: views
 

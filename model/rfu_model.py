@@ -228,6 +228,25 @@ def saving(old, new):
     return math.floor(difference / step) * step
 
 
+def hysteresis_threshold(old):
+    """old / 16, exact for zero and subnormal areas; math.inf when infinite, None for a NaN."""
+    value = bf16_decode(old)
+    return None if value is None else value / 16
+
+
+def qualifies(old, new, hysteresis=False):
+    """A candidate of area new qualifies against old, the area of the child it rebuilds.
+
+    With hysteresis the saving must be more than old / 16. An infinite old area
+    has an infinite saving and an infinite threshold, so it never qualifies.
+    """
+    if not area_below(new, old):
+        return False
+    if not hysteresis:
+        return True
+    return saving(old, new) > hysteresis_threshold(old)
+
+
 def rotation_candidates(l_box, r_box, l_grand=None, r_grand=None):
     """(rotation, Y' box) for each rotation that exists; *_grand is (child0 box, child1 box)."""
     candidates = []
@@ -242,14 +261,14 @@ def rotation_candidates(l_box, r_box, l_grand=None, r_grand=None):
     return candidates
 
 
-def choose_rotation(l_box, r_box, l_area, r_area, l_grand=None, r_grand=None):
+def choose_rotation(l_box, r_box, l_area, r_area, l_grand=None, r_grand=None, hysteresis=False):
     """Winning (rotation, Y' box, Y' area), or None when no rotation qualifies."""
     best = None
     best_saving = None
     for rotation, box in rotation_candidates(l_box, r_box, l_grand, r_grand):
         old = r_area if rotation < 2 else l_area
         new = area(box)
-        if not area_below(new, old):
+        if not qualifies(old, new, hysteresis):
             continue
         gain = saving(old, new)
         if best is None or gain > best_saving:
@@ -307,7 +326,7 @@ def _post_order(nodes):
     return order
 
 
-def refit(tree, rotate_enable=True):
+def refit(tree, rotate_enable=True, hysteresis=False):
     """Final record of every node and the (N, rotation or None) decisions in evaluation order."""
     nodes = {key: Record(*record) for key, record in tree.items()}
     _check_tree(nodes)
@@ -336,7 +355,7 @@ def refit(tree, rotate_enable=True):
         choice = None
         if rotate_enable:
             choice = choose_rotation(boxes[left], boxes[right], areas[left], areas[right],
-                                     grandchildren(left), grandchildren(right))
+                                     grandchildren(left), grandchildren(right), hysteresis)
         if choice is None:
             decisions.append((n, None))
             continue
@@ -360,6 +379,11 @@ def refit(tree, rotate_enable=True):
                            children[index][1], areas[index])
              for index in sorted(nodes)}
     return final, decisions
+
+
+def applied_rotations(decisions):
+    """Rotations applied in one treelet, as the 16-bit ROTATIONS register counts them."""
+    return sum(1 for _, rotation in decisions if rotation is not None) & 0xFFFF
 
 
 # Tree builders

@@ -202,6 +202,85 @@ class SelectTest(unittest.TestCase):
         self.assertEqual(choice[2], 0x4120)
 
 
+class HysteresisTest(unittest.TestCase):
+
+    def test_threshold(self):
+        self.assertEqual(m.hysteresis_threshold(0x0000), 0)
+        self.assertEqual(m.hysteresis_threshold(0x0001), Fraction(1, 2**137))
+        self.assertEqual(m.hysteresis_threshold(0x0010), Fraction(1, 2**133))
+        self.assertEqual(m.hysteresis_threshold(0x0080), Fraction(1, 2**130))
+        self.assertEqual(m.hysteresis_threshold(0x4180), 1)
+        self.assertEqual(m.hysteresis_threshold(0x7F80), INF)
+        self.assertIsNone(m.hysteresis_threshold(0x7FC0))
+
+    def test_zero_old_area(self):
+        self.assertFalse(m.qualifies(0x0000, 0x0000, hysteresis=True))
+
+    def test_subnormal_old_area(self):
+        # 16 and 15 times 2^-133 save 2^-133, which is exactly a sixteenth
+        self.assertFalse(m.qualifies(0x0010, 0x000F, hysteresis=True))
+        self.assertTrue(m.qualifies(0x0010, 0x000E, hysteresis=True))
+        self.assertTrue(m.qualifies(0x0001, 0x0000, hysteresis=True))
+
+    def test_smallest_normal_old_area(self):
+        # 2^-126 against subnormal candidates of 120 and 119 times 2^-133
+        self.assertFalse(m.qualifies(0x0080, 0x0078, hysteresis=True))
+        self.assertTrue(m.qualifies(0x0080, 0x0077, hysteresis=True))
+
+    def test_nan_old_area(self):
+        self.assertFalse(m.qualifies(0x7FC0, 0x0000, hysteresis=True))
+        self.assertFalse(m.qualifies(0x7F81, 0x4000, hysteresis=True))
+        self.assertFalse(m.qualifies(0x4180, 0x7FC0, hysteresis=True))
+
+    def test_saving_equal_to_threshold(self):
+        # 16 against 15
+        self.assertFalse(m.qualifies(0x4180, 0x4170, hysteresis=True))
+        self.assertTrue(m.qualifies(0x4180, 0x4170))
+
+    def test_saving_one_ulp_above(self):
+        # 16 against 14.9375
+        self.assertTrue(m.qualifies(0x4180, 0x416F, hysteresis=True))
+
+    def test_normal_areas(self):
+        # 10 against 6 and against 9.5, whose saving of 0.5 is below 0.625
+        self.assertTrue(m.qualifies(0x4120, 0x40C0, hysteresis=True))
+        self.assertFalse(m.qualifies(0x4120, 0x4118, hysteresis=True))
+        self.assertTrue(m.qualifies(0x4120, 0x4118))
+
+    def test_largest_finite_old_area(self):
+        # 255 * 2^120 against 240 and 239 * 2^120
+        self.assertFalse(m.qualifies(0x7F7F, 0x7F70, hysteresis=True))
+        self.assertTrue(m.qualifies(0x7F7F, 0x7F6F, hysteresis=True))
+
+    def test_infinite_old_area(self):
+        self.assertFalse(m.qualifies(0x7F80, 0x4000, hysteresis=True))
+        self.assertTrue(m.qualifies(0x7F80, 0x4000))
+
+    def test_marginal_rotation_held_back(self):
+        # R = (1, 10) has area 38, and rotations 0 and 1 leave 36 and 37,
+        # both savings below 38 / 16
+        tree = m.make_tree({0: (1, 2), 2: (3, 4)},
+                           {1: slab(1.25, 9.5), 3: slab(2, 10), 4: slab(1, 2)})
+        final, decisions = m.refit(tree)
+        self.assertEqual(decisions, [(2, None), (0, 0)])
+        self.assertEqual(final[2].box, slab(1, 9.5))
+        self.assertEqual(final[2].area, 0x4210)
+        final, decisions = m.refit(tree, hysteresis=True)
+        self.assertEqual(decisions, [(2, None), (0, None)])
+        self.assertEqual(links(final), {0: (0, 1, 2), 1: (0, 0, 0), 2: (0, 3, 4),
+                                        3: (2, 0, 0), 4: (2, 0, 0)})
+        self.assertEqual(final[2].area, 0x4218)
+        self.assertEqual(final[1].area, 0x420C)
+
+    def test_clear_rotation_kept(self):
+        # saving 32 against 42 / 16
+        tree = m.make_tree({0: (1, 2), 2: (3, 4)},
+                           {1: slab(0, 1), 3: slab(10, 11), 4: slab(1, 2)})
+        final, decisions = m.refit(tree, hysteresis=True)
+        self.assertEqual(decisions, [(2, None), (0, 0)])
+        self.assertEqual(final[2].area, 0x4120)
+
+
 def links(final):
     return {index: (r.parent, r.child0, r.child1) for index, r in final.items()}
 
@@ -341,6 +420,15 @@ class RotationTest(unittest.TestCase):
         self.assertEqual(final[2].area, 0x4160)
         self.assertEqual(final[0].box, slab(0, 41))
         self.assertEqual(final[0].area, 0x4326)
+
+    def test_applied_rotations(self):
+        leaves = {1: slab(0, 1), 3: slab(30, 31), 5: slab(2, 3), 6: slab(40, 41)}
+        tree = m.make_tree({0: (1, 2), 2: (3, 4), 4: (5, 6)}, leaves)
+        _, decisions = m.refit(tree)
+        self.assertEqual(m.applied_rotations(decisions), 2)
+        _, decisions = m.refit(tree, rotate_enable=False)
+        self.assertEqual(m.applied_rotations(decisions), 0)
+        self.assertEqual(m.applied_rotations([(0, None)]), 0)
 
     def test_leaf_area_recomputed(self):
         tree = m.make_tree({}, {0: floats(0, 0, 0, 1, 1, 1)})

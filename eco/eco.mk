@@ -1,0 +1,27 @@
+# Late changes as patches on a copy of rtl/, included by the top-level Makefile
+
+# The second revision carries both changes, so rotation_count is applied on
+# top of hysteresis and build/eco/rotation_count/rtl holds both.
+ECO_NAMES := hysteresis rotation_count
+ECO_PATCHES_hysteresis := eco/hysteresis/rtl.patch
+ECO_PATCHES_rotation_count := eco/hysteresis/rtl.patch eco/rotation_count/rtl.patch
+
+.PHONY: $(addprefix eco-rtl-,$(ECO_NAMES)) $(addprefix eco-lint-,$(ECO_NAMES))
+
+# Patched copy. We take no fuzz and no offset, since the patches are made
+# against the frozen RTL and any drift means they have to be made again.
+$(addprefix eco-rtl-,$(ECO_NAMES)): eco-rtl-%:
+	rm -rf build/eco/$*
+	mkdir -p build/eco/$*
+	cp -r rtl build/eco/$*/rtl
+	set -o pipefail; for patch_file in $(ECO_PATCHES_$*); do \
+	  patch -d build/eco/$* -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch <$$patch_file \
+	    | tee -a build/eco/$*/patch.log || exit 1; \
+	done
+	! grep -E 'offset|fuzz|FAILED|Reversed' build/eco/$*/patch.log
+
+# Lint of the patched copy with the file list of design.json
+$(addprefix eco-lint-,$(ECO_NAMES)): eco-lint-%: eco-rtl-%
+	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module rfu_top $(SRAM_MODELS) \
+	  $(patsubst rtl/%,build/eco/$*/rtl/%,$(RTL)) >build/eco/$*/lint.log 2>&1 || { cat build/eco/$*/lint.log; exit 1; }
+	grep -c '^%Warning' build/eco/$*/lint.log || true
