@@ -26,7 +26,90 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Slew and load misses are mended by sizing each driver up, one drive step
+# a round, since its wire keeps the routed parasitics. repair_design sizes
+# the buffers that it inserts without any parasitics on their new nets
+# (EST-0027): on the evaluator at 529a499 it put a BUFx2 on a lane input
+# that then drove 70 fF, and setup went from -72.9 to -552.3 ps.
+proc drive_strength {name} {
+  if {![regexp {x(\d+)(?:p(\d+))?f?_ASAP7} $name -> whole fraction]} {
+    return -1
+  }
+  if {$fraction eq ""} {
+    return $whole
+  }
+  return $whole.$fraction
+}
+
+proc stronger_cell {lib_cell} {
+  set name [get_name $lib_cell]
+  regexp {_ASAP7_75t_\S+$} $name flavor
+  regsub {x\d.*$} $name {} family
+  set library [get_name [get_property $lib_cell library]]
+  set best ""
+  foreach cell [get_lib_cells -quiet $library/${family}x*$flavor] {
+    if {[get_property $cell dont_use] || ![sta::equiv_cells $lib_cell $cell]} {
+      continue
+    }
+    set strength [drive_strength [get_name $cell]]
+    if {$strength > [drive_strength $name]
+        && ($best eq "" || $strength < [drive_strength [get_name $best]])} {
+      set best $cell
+    }
+  }
+  return $best
+}
+
+proc slew_load_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s} $line -> name]} {
+      error "ECO: unparsed check line: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set net [get_nets -of_objects [get_ports $name]]
+    } else {
+      set net [get_nets -of_objects $pin]
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set sized 0
+  set drivers [slew_load_drivers]
+  foreach driver $drivers {
+    set to [stronger_cell [get_lib_cells -of_objects [get_cells $driver]]]
+    if {$to ne ""} {
+      replace_cell [get_cells $driver] $to
+      incr sized
+    }
+  }
+  puts "ECO: round $round, [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] load misses, [llength $drivers]\
+    drivers, $sized sized up"
+  if {$sized == 0} {
+    break
+  }
+}
+
+# What sizing leaves is buffered. The new buffers are at least BUFx8, since
+# their output nets have no parasitics to size them by.
+set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_* */BUFx6f_*}]
+set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use $small_buffers
 if {$::env(ECO_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
     -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
