@@ -34,6 +34,7 @@ export SCAN_CHAINS_RING = 15
 
 # Placement
 export PLACE_DENSITY = 0.55
+export CELL_PAD_SITES = 0
 
 # Setup repair after legal placement, with the partitions' knobs (ps)
 export SETUP_MARGIN = 0

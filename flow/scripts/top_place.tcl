@@ -6,7 +6,8 @@ source flow/scripts/top_setup.tcl
 read_sdc $::env(SDC_FILE)
 
 # Cells alone, then the pins next to the cells they serve
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)
 source flow/rfu_top/pins.tcl
 
 # Timing-driven placement with the pins in place. Routability mode is left
@@ -15,7 +16,8 @@ source flow/rfu_top/pins.tcl
 # can go. Its inflation loop then only spread the channel logic along the
 # channels (+126% area after 26 passes). Channel congestion comes from the
 # buses themselves and is checked by global routing.
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)
 
 source flow/scripts/top_scan.tcl
 global_connect

@@ -41,6 +41,9 @@ if {[file extension $design] eq ".v"} {
 # Cells kept out of repair: thin cells for pin access, flops without scan
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_* */DFFHQN* */DFFL* */SDFL*}]
 
+# Placement padding of the top's own cells, in sites
+set_placement_padding -global -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)
+
 # Parasitics estimates. The platform gives M8 and M9 no resistance, which
 # stops the grid's drop analysis; these are the extraction rules' values.
 source $platform/setRC.tcl
