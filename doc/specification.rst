@@ -342,6 +342,23 @@ untouched.
   the write crossbar, is cleared at ``tl_start`` and is captured with the
   status, about 50 flops and 170 cells in the top.
 
+Both changes stand in ``eco/`` as patches on a copy of the RTL and the
+testbench (``make eco-rtl-NAME``, ``make eco-bench-NAME``). The second
+revision carries both. They behave as follows.
+
+* A rotation qualifies when its new child's area is below the old one and
+  16 times its saving is more than the old area. A saving of exactly old / 16
+  does not qualify. An infinite old area never qualifies, since its saving
+  and its threshold are both infinite, and a NaN area never qualifies. The
+  choice among qualifying rotations is unchanged.
+* ROTATIONS counts the FULL writes of one treelet in 16 bits, wrapping. The
+  count is cleared when ``tl_start`` is accepted and is held with the status
+  at ``tl_done``, so a read gives the count of the last completed treelet,
+  and 0 before the first one. ROTATIONS becomes a main-domain register: while
+  the main domain is in reset a read answers with an error, and a write
+  always answers with an error. The hold takes 66 flops, since a second copy
+  keeps a count that ends while the previous status is still crossing.
+
 Verification
 ------------
 

@@ -25,3 +25,24 @@ $(addprefix eco-lint-,$(ECO_NAMES)): eco-lint-%: eco-rtl-%
 	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module rfu_top $(SRAM_MODELS) \
 	  $(patsubst rtl/%,build/eco/$*/rtl/%,$(RTL)) >build/eco/$*/lint.log 2>&1 || { cat build/eco/$*/lint.log; exit 1; }
 	grep -c '^%Warning' build/eco/$*/lint.log || true
+
+# Patched bench beside the patched RTL, from the same copy
+ECO_TB_PATCHES_hysteresis := eco/hysteresis/tb.patch
+ECO_TB_PATCHES_rotation_count := eco/hysteresis/tb.patch eco/rotation_count/tb.patch
+
+.PHONY: $(addprefix eco-tb-,$(ECO_NAMES)) $(addprefix eco-bench-,$(ECO_NAMES))
+
+$(addprefix eco-tb-,$(ECO_NAMES)): eco-tb-%: eco-rtl-%
+	rm -rf build/eco/$*/tb
+	cp -r tb build/eco/$*/tb
+	set -o pipefail; for patch_file in $(ECO_TB_PATCHES_$*); do \
+	  patch -d build/eco/$* -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch <$$patch_file \
+	    | tee -a build/eco/$*/tb_patch.log || exit 1; \
+	done
+	! grep -E 'offset|fuzz|FAILED|Reversed' build/eco/$*/tb_patch.log
+
+# The revision's bench runs through the sign-off command, on the run list
+# of eco/NAME/design.json
+$(addprefix eco-bench-,$(ECO_NAMES)): eco-bench-%: eco-tb-%
+	signoff run signoff/rfu_top_$*.toml --only design,bench -j $(THREADS) \
+	  --out build/signoff/rfu_top_$*.bench
