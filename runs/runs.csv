@@ -256,3 +256,9 @@ r13-top-place-final-views,8de7b98,rfu_top,placement,-21.2,-0.02,-28.9,,,32044,,,
 r13-top-cts-final-views,8de7b98,rfu_top,clock tree,-142.4,-4.30,10.0,,,39240,6689.6,25.4,"hold at FF; latency spread 124.8 ps; worst paths u_slice commit_ctx to g_landing[2].inc_valid, the output stage select (-111.4 ps) and a clock-gate enable (-107.2 ps)"
 r13-top-grt-final-views,8de7b98,rfu_top,global route,-713.8,-157.90,-49.8,936,,39240,,25.4,"hold at FF (-23.1 at SS); latency spread 290.5 ps; repair skipped on overflow; 11 min at 3 threads"
 r13-top-route-probe,8de7b98,rfu_top,detailed route probe,,,,,6878,,,,"on the global route of 8de7b98 with the evaluator's placed views (1,115 overflows); 124,543, 20,686, 17,144 and 6,878 markers after four passes; after the third: north strip 5,241, west channel 3,765, south strip 3,329, 1,100 over the partitions; stopped in its fifth pass; 6 threads, about 23 GB in use"
+r14-eval-eco,790e342,rfu_eval,routed repair,-315.9,-169.07,9.9,,0,,,,"drivers of 43 slew nets sized up in four rounds, 99 buffers of BUFx8 or more in 117 nets, 130 hold buffers; 976 nets taken up; 14 passes, 87 min, 31.3 GB; timing extracted before the Vt swaps (hold at SS)"
+r14-eval-final,0ec7df6,rfu_eval,final,-256.3,-81.58,5.6,,,74658,9655.6,55.1,"hold at FF; 2,336 Vt swaps; worst path lane_box[113] through wire9579 (BUFx24), whose net the routed repair laid again at 59.2 fF against 42.4; SLVT 21.1%; sign-off OPEN on setup, output setup, 480 slew pins and one clock pin"
+r14-top-place-spread,54ff874,rfu_top,placement probe,-21.2,-0.04,-19.8,,,32748,5778.9,22.0,"density 0.45 and one site of padding; north mid strip 40.0% dense against 51.1%"
+r14-top-cts-spread,54ff874,rfu_top,clock tree probe,-164.5,-17.20,10.0,,,40395,6757.9,25.7,"hold at FF; same probe"
+r14-top-grt-spread,54ff874,rfu_top,global route probe,-954.2,-224.23,-12.4,3842,,40395,,25.7,"hold at FF; same probe; 3,289 overflows on M6 against 752; not taken into the flow"
+r14-top-grt-50,54ff874,rfu_top,global route probe,-2109.9,-1377.48,-600.4,101,,39240,,25.4,"hold at FF; the flow's clock tree of 8de7b98 with 50 rip-up passes in place of 15; 82 min at 2 threads"

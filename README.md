@@ -7,14 +7,18 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: thirteenth pass, not signed off.** The RTL is complete at full
+**Status: fourteenth pass, not signed off.** The RTL is complete at full
 size and passes its testbench, including the sustained workload. The
 slice gives SIGNOFF PASS with its corridor and M4 pins (2fdf14d). The
 evaluator is routed on its new outline with no marker, and its sign-off
-run (529a499) passes 22 checks, DRC, LVS, routing, IR drop, equivalence
-and both mutant draws among them, but misses setup by 394.8 ps after its
-routed repair (-72.9 ps after the detailed route), with 581 slew pins. The
-top does not route yet. Its clock is now distributed by region of the
+run (0ec7df6) passes 23 checks, DRC, LVS, routing, IR drop, equivalence
+and both mutant draws among them, but misses setup by 256.9 ps after its
+routed repair (-72.9 ps after the detailed route), with 480 slew pins: the
+nets whose drivers the repair sizes up are routed again longer
+(`runs/fourteenth_pass.rst`). Both late changes are prepared as patches on
+a copy of the RTL and the bench, and both revisions pass the bench; the
+hysteresis change is spliced into the routed evaluator up to its detailed
+route. The top does not route yet. Its clock is now distributed by region of the
 channels (cca297e), which took the registers' latency spread at global
 route from 552 ps to 235 to 290 ps and its hold at FF from -349.0 ps to
 -49.8 ps. Its increment network is split into one context table per
@@ -34,24 +38,24 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+1.2 ps** in its sign-off run with its corridor (2fdf14d); evaluator **-394.8 ps** in its sign-off run on the new outline (529a499), from lane inputs that its routed repair buffered, against -72.9 ps after its detailed route and -90.2 ps in its run at 768c72b; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+1.2 ps** in its sign-off run with its corridor (2fdf14d); evaluator **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.7 ps, evaluator -6.2 ps (39339cc); top -21.2 ps on the routed views of both partitions (8de7b98; -92.3 ps at 39618b9) | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +7.4 ps (2fdf14d) and evaluator +5.8 ps (529a499) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +7.4 ps (2fdf14d) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,466** (worst of three input orders; 2,454 at 1368696) | `signoff` bench, `bench_treelet_cycles`, 9f760e1 |
 | latency, issue to record and parent count | 22 cycles | 22 cycles for a rotating node; port bounds 26 of 30 and 35 of 40 (latency run in CI at 3281286, as at 1368696) | top-level bench, latency run |
 | testbench | every run passes | every run passes, 16 of 16 bench items | `signoff run --only bench` at 8de7b98 and CI at 071bc11 |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, CI at 071bc11; evaluator sign-off run at 529a499 |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%) and 18 of 20 on the draw of 8de7b98 (CI at 071bc11); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (529a499); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%) and 18 of 20 on the draw of 8de7b98 (CI at 071bc11); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
-| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 63,767 synthesized, 74,686 routed (529a499): over the limit, and the sign-off size check passes | synthesis, final report |
+| cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 63,767 synthesized, 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
-| utilization | slices 46%, evaluator 52% | slice 47.0% routed (2fdf14d); evaluator 51.3% placed and **55.0%** routed on its new outline (529a499), over the 52% +-3 of `make targets-rfu_eval` | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 15.0% routed (2fdf14d); evaluator 20.4% routed (529a499); top 7.4% (46c311b) | `make targets`, stage reports |
+| utilization | slices 46%, evaluator 52% | slice 47.0% routed (2fdf14d); evaluator 51.3% placed and **55.1%** routed on its new outline (0ec7df6), over the 52% +-3 of `make targets-rfu_eval` | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 15.0% routed (2fdf14d); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
 | routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499); top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.27% (529a499) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (2fdf14d, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
-| late changes | two ECOs, 300 cells each | not started | |
+| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench; each revision passes 16 of 16 bench items (3125f56); hysteresis spliced into the routed evaluator with 71 cells added and 3 removed, equivalence and frozen pass before its detailed route, estimated -34.9 ps on the select (0ec7df6); the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
 
 ## Using it
 
@@ -75,6 +79,8 @@ installed.
 | `make flat-timing` | setup and hold of the whole hierarchy in sta, both modes at the slow and the fast corner, from sign-off's netlists and parasitics |
 | `make targets` | utilization and SLVT share of each level, and the top's channels and aspect ratio |
 | `make checks`, `make selftest-checks` | all four on the final databases; each shown to fail on a faulty input |
+| `make eco-rtl-NAME`, `make eco-bench-NAME` | a late change (`hysteresis`, or `rotation_count`, which carries both) applied to a copy of the RTL and the bench in `build/eco/NAME`, and that revision's bench through `signoff` |
+| `make eco-hysteresis` | the hysteresis change made on the routed evaluator, in `build/eco/hysteresis/rfu_eval` |
 
 The checks read `build/LEVEL/final.odb`; `STAGE=place` runs them on the
 placed databases. On one core, `scan-check-rfu_top` takes 17 to 19 minutes
@@ -102,6 +108,7 @@ routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at
 | `tests/` | unit tests, generated vectors in `tests/cases/`, the floorplan check |
 | `flow/` | constraints by level and mode, flow settings and Tcl stages |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | the late changes as patches on the RTL and the bench, and the scripts that make them on routed databases |
 | `doc/` | specification, interface, arithmetic, partitions, design review |
 | `runs/` | the runs table and the records of runs that decided something |
 
@@ -137,17 +144,18 @@ The design is not signed off. The open work, in the order it will be done:
   them.
 - **Evaluator's routed repair.** On its new outline the evaluator routes
   with no marker (117 minutes, 28.6 GB) and reads -72.9 ps of setup and
-  -3.2 ps of hold on the routed database's parasitics. Its routed repair
-  then adds 127 slew buffers, sized on global-route estimates, and 130
-  hold buffers, takes up the wires of 874 nets at its new cells and routes
-  them again (87 minutes). After that route one of the slew buffers on the
-  lane input `lane_box[473]` drives 70 fF from a BUFx2, and the sign-off
-  run (529a499) reads -394.8 ps (984 endpoints), -189.8 ps on outputs,
-  581 slew pins and 63.2 ps of clock slew on one pin against 60
-  (`tb/pending`). The repair has to leave the long lane inputs to setup
-  repair, or repair setup after its route. Its hold (+5.8 ps at FF) and
-  the rest of the run pass. The evaluator is also at 55.0% utilization
-  once routed against 52% +-3.
+  -3.2 ps of hold on the routed database's parasitics, with 331 pins over
+  the slew limit on 43 nets. Its routed repair now sizes those drivers up
+  (790e342) instead of buffering blind, but every net whose driver changes
+  is routed again, and the incremental route lays these long lane nets
+  longer (42.4 to 59.2 fF on `wire9579`'s net). The sign-off run (0ec7df6)
+  reads -256.9 ps (904 endpoints), -158.0 ps on outputs, 480 slew pins and
+  62.6 ps of clock slew on one pin against 60 (`tb/pending`). These nets
+  have to leave the detailed route within the limit, by sizing or
+  buffering at global route with a tighter slew target, so that the
+  routed repair places hold buffers alone. Hold (+5.6 ps at FF) and the
+  rest of the run pass. The evaluator is also at 55.1% utilization once
+  routed against 52% +-3.
 - **Sizes.** The evaluator synthesizes to 63,767 cells against 38,000,
   and the top places 32,044 against 22,000, both within the 1.5 times
   that the size check allows.
@@ -159,8 +167,13 @@ The design is not signed off. The open work, in the order it will be done:
   flat-timing` runs on the sign-off netlists and parasitics of all three
   levels and misses (func at SS: setup -821.0 ps, hold -206.0 ps), on the
   top's shorted route.
-- **Not started:** the two late changes, RTL freeze. The outline is not
-  frozen while the top cannot route in it.
+- **Late changes.** Both are patches in `eco/` with their bench, and
+  `make eco-bench-NAME` passes for each revision. The hysteresis ECO on
+  the routed evaluator (`make eco-hysteresis`) has not run its detailed
+  route yet, and its select path is estimated at -34.9 ps. The rotation
+  count needs a routed top to be made on.
+- **Not started:** RTL freeze. The outline is not frozen while the top
+  cannot route in it.
 
 `tb/pending` lists every item that a check run by CI or by the last
 sign-off runs fails, with its figure; the command keeps one list.
