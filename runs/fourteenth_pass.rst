@@ -117,7 +117,12 @@ of 20). Hold is +5.6 ps at FF. It fails::
    fail slew/func/SS: 480 pins over; worst _099473_/B2 1.018 ns (at most 0.32)
    fail slew/func/TT: 62.615 ps (at most 60), south_res_rotation[0]$_DFFE_PP_/CLK; 1 of 6415 pins over
 
-Utilization is 55.1% (``make targets-rfu_eval``), over 52% +-3.
+Utilization is 55.1% (``make targets-rfu_eval``), over 52% +-3. The one
+clock pin over the limit, ``south_res_rotation[0]``, hangs directly on a
+net one level above the leaves of its gate's tree (a BUFx12 that drives
+seven leaf buffers and this flop), so it sees the slew of a branch wire,
+68.2 ps at SS. The tree builder's sink clustering left it there, and a
+leaf buffer of its own would mend it.
 
 Top: looser placement of its own cells
 --------------------------------------
