@@ -192,7 +192,10 @@ Both late changes now stand as patches in ``eco/`` (8cbe38f, 3125f56,
 * ``eco/rotation_count/rtl.patch`` adds the count of FULL writes in the top,
   cleared at ``tl_start`` and held with the status as CYCLES is, which takes
   66 flops with the second copy for a count that ends while the previous
-  status is still crossing. ROTATIONS becomes a main-domain register.
+  status is still crossing. ROTATIONS becomes a main-domain register. A
+  quick yosys run gives 245 cells for it against the 170 planned, with each
+  enabled flop built as a flop and a multiplexer; the flow's clock gates
+  should take that down, which has not been shown.
 * The model has a hysteresis option and a count of applied rotations, with
   12 new unit tests typed from the rules (zero, smallest and NaN old areas,
   a saving of exactly old / 16, one step above). With ``>=`` in place of

@@ -140,7 +140,7 @@ set unplaced {}
 foreach inst $new_cells {
   set x 0
   set y 0
-  set count 0
+  set neighbour_pins 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -154,13 +154,13 @@ foreach inst $new_cells {
       set box [$other_inst getBBox]
       incr x [expr {([$box xMin] + [$box xMax]) / 2}]
       incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr count
+      incr neighbour_pins
     }
   }
-  if {$count == 0} {
+  if {$neighbour_pins == 0} {
     lappend unplaced $inst
   } else {
-    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setLocation [expr {$x / $neighbour_pins}] [expr {$y / $neighbour_pins}]
     $inst setPlacementStatus PLACED
     lappend placed $inst
   }
