@@ -233,8 +233,19 @@ database of 529a499, up to the detailed route, it added 71 cells, removed
 that unrouted database (a scratch copy of ``signoff/rfu_eval_hysteresis.toml``)
 pass equivalence (1,427 outputs and 6,415 registers against the patched
 RTL's synthesis) and the frozen table (ports, pins, pin order, outline and
-clock tree unchanged). Its estimate puts the select path at -34.9 ps, from
-+4.6 ps on the base, so the path does not yet have the margin that the
-specification plans for it. The detailed route of the change was not run,
-because no 30 GB were free while the evaluator's own repair ran, and the
-ROTATIONS change on the top waits for a routed top.
+clock tree unchanged). On the evaluator of 0ec7df6 the whole stage ran (1a8e16f, after a fix
+for a name that its placement loop shared with the stage report): the same
+71 cells added and 3 removed, 256 nets routed of which 187 were taken up
+beside 64 neighbouring cells, and a detailed route of five passes (383,
+162, 161, 6 and 0 markers) in 41 minutes at 8 threads and 30.2 GB. The
+select path now reads::
+
+   compare_old[11] -> ... -> hysteresis_57403_ (OR3x1, 60.1 ps) -> hysteresis_57404_ -> hysteresis_57405_ -> pick_second/D
+   slack -73.3 ps at SS
+
+On the database of 529a499 the same endpoint read +4.6 ps before the
+change and -34.9 ps after it, with the new nets not yet routed. So the
+path does not have the margin that the specification plans for it.
+The three new gates at its end take 99 ps. The rest of the evaluator reads
+as before the change (-257.2 ps at SS from the lane inputs, +5.6 ps of hold
+at FF, 55.1%). The ROTATIONS change on the top waits for a routed top.
