@@ -44,9 +44,9 @@
       "build/eco/hysteresis/rtl/rfu_top_output.sv",
       "build/eco/hysteresis/rtl/rfu_top_sequencer.sv",
       "build/eco/hysteresis/rtl/rfu_top_write_lanes.sv",
-      "tb/rfu_tb_model_pkg.sv",
-      "tb/rfu_tb_tree_pkg.sv",
-      "tb/rfu_tb.sv"
+      "build/eco/hysteresis/tb/rfu_tb_model_pkg.sv",
+      "build/eco/hysteresis/tb/rfu_tb_tree_pkg.sv",
+      "build/eco/hysteresis/tb/rfu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -61,7 +61,7 @@
       "+test=rotations",
       "+test=conflicts",
       "+test=latency",
-      "+test=chain",
+      "+test=chain +also=hysteresis",
       "+test=backpressure",
       "+test=ring",
       "+test=resets",

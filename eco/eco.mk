@@ -59,5 +59,5 @@ eco-synth-hysteresis: eco-rtl-hysteresis
 	  VERILOG_FILES='$(HYSTERESIS_RTL)' synth
 
 # ECO_BASE names another routed evaluator than build/rfu_eval/final.odb
-eco-hysteresis: eco-synth-hysteresis
+eco-hysteresis: eco-synth-hysteresis eco-tb-hysteresis
 	$(MAKE) --no-print-directory -f eco/hysteresis/rfu_eval.mk gds
