@@ -249,3 +249,23 @@ path does not have the margin that the specification plans for it.
 The three new gates at its end take 99 ps. The rest of the evaluator reads
 as before the change (-257.2 ps at SS from the lane inputs, +5.6 ps of hold
 at FF, 55.1%). The ROTATIONS change on the top waits for a routed top.
+
+``signoff run signoff/rfu_eval_hysteresis.toml`` on aa8c10d (SIGNOFF FAIL)
+passes 24 checks. Equivalence proves 1,427 outputs and 6,415 registers
+against the patched RTL's synthesis, ``rtl`` passes against the patched RTL,
+and the frozen table finds ports, pins, pin order, outline and clock tree
+unchanged (71 cells added, 3 removed, none resized or moved, 438 nets
+rerouted). The bench patched for hysteresis passes 15 of 15 items there,
+with gate-level simulation, coverage, mutants (26 of 30 and 14 of 20), DRC,
+LVS, routing, power and IR drop. It fails setup (-257.3 ps), output setup,
+slew and one clock pin, all as on its base, and its record check, since
+that first run was made without ``--record``. Its setup report names the
+lane inputs, not the select path, because the base's misses are larger.
+
+Top: detailed route on the longer global route
+----------------------------------------------
+
+The top's detailed route on the global route with 101 overflows ran at 6
+threads beside the sign-off run above and was stopped in its first pass, at
+90% with 82,805 markers, when the session's time ran out. The first pass of
+the route on the 15-pass global route (thirteenth pass) ended at 124,543.

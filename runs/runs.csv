@@ -263,3 +263,4 @@ r14-top-cts-spread,54ff874,rfu_top,clock tree probe,-164.5,-17.20,10.0,,,40395,6
 r14-top-grt-spread,54ff874,rfu_top,global route probe,-954.2,-224.23,-12.4,3842,,40395,,25.7,"hold at FF; same probe; 3,289 overflows on M6 against 752; not taken into the flow"
 r14-top-grt-50,54ff874,rfu_top,global route probe,-2109.9,-1377.48,-600.4,101,,39240,,25.4,"hold at FF; the flow's clock tree of 8de7b98 with 50 rip-up passes in place of 15; 82 min at 2 threads"
 r14-eco-hysteresis,1a8e16f,rfu_eval,hysteresis ECO,-257.2,-82.10,5.6,,0,74726,9663.2,55.1,"hold at FF; on the final database of 0ec7df6; 71 cells added, 3 removed, none moved; 256 nets routed (187 taken up); 5 passes (383, 162, 161, 6, 0), 41 min, 30.2 GB; the select path to pick_second reads -73.3 ps"
+r14-top-route-probe-50,54ff874,rfu_top,detailed route probe,,,,,82805,,,,"on the 50-pass global route (101 overflows); stopped in its first pass at 90% with 82,805 markers; 6 threads beside a sign-off run"

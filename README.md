@@ -55,7 +55,7 @@ stages have a propagated clock.
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (2fdf14d, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
-| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench; each revision passes 16 of 16 bench items (3125f56); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker, and its select path at -73.3 ps at SS (1a8e16f); the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
+| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench; each revision passes 16 of 16 bench items (3125f56); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
 
 ## Using it
 
