@@ -63,7 +63,9 @@
     "inc": [],
     "data": [
       "tests/cases/area_vectors.hex",
-      "tests/cases/union_vectors.hex"
+      "tests/cases/union_vectors.hex",
+      "tests/cases/rotation_heavy_1.hex",
+      "tests/cases/rotation_heavy_2.hex"
     ],
     "seconds": 40,
     "plusargs": [

@@ -25,7 +25,8 @@ port                   bits   dir  edge   meaning
 ``in_ready``           1      out  west   input record accepted when both are high
 ``in_index``           10     in   west   node index, 0 is the root
 ``in_box``             192    in   west   box (leaves only)
-``in_parent``          10     in   west   parent index, ignored for the root
+``in_parent``          10     in   west   parent index, ignored for the root and sent
+                                          out as received
 ``in_child0``          10     in   west   child indices, 0 for none
 ``in_child1``          10     in   west
 ``in_area``            16     in   west   ignored on input
@@ -120,15 +121,18 @@ seen at the ports, so the ports give two bounds that follow from it, with
 ``out_ready`` high and only one evaluation in flight. That excludes a node
 issued while the LINK or SETPARENT writes of its child's rotation are still
 under way, and a node with a grandchild in its own slice, since both share
-SRAM ports with the node's own reads:
+SRAM ports with the node's own reads, and a rotating node whose Y or X is in
+its own slice:
 
 * an internal node's first record leaves at most 30 cycles after the record
   of its last child to land;
 * a node whose children are both leaves sends its first record at most 40
-  cycles after the later of the two leaf records was accepted. A balanced
-treelet of 1,023 nodes takes at most 2,500 cycles from the first record in to
-the last record out, in any of the input orders of the testbench workload.
-The testbench prints the worst treelet as ``FIGURE treelet_cycles N``.
+  cycles after the later of the two leaf records was accepted.
+
+A full balanced treelet of 1,023 nodes takes at most 2,500 cycles from the
+first record in to the last record out, whatever its boxes and input order.
+The testbench prints the worst treelet of its workload as
+``FIGURE treelet_cycles N``.
 
 Where requests meet
 -------------------
@@ -137,7 +141,8 @@ Where requests meet
 case                                                   outcome
 =====================================================  =================================================
 two landing increments for one node in one cycle       both count; the count rises by 2
-an increment that would take a count past 2            dropped; OVER flag with the node's index
+an increment that would take a count past 2            dropped; OVER flag with the index of the node
+                                                       whose count would pass 2
 an input record for a node already loaded              dropped; DUP flag with the index
 an evaluator write and an input record for one slice   the evaluator write goes first; ``in_ready`` may
                                                        fall
@@ -163,7 +168,11 @@ or a child link to a node never sent) is ended by writing 1 to the ABORT bit
 of CONTROL. Abort stops input and issue, lets the evaluations in flight
 finish, drops every record not yet on the output port, clears all node state,
 and returns the unit to idle without ``tl_done``. A record already showing on
-``out_valid`` stays until it is taken.
+``out_valid`` stays until it is taken, and ``tl_busy`` stays high until then.
+A record still offered on ``in_valid`` when the abort takes effect is not
+taken. The primitive stage may then withdraw it, and a record still offered at
+the next ``tl_start`` goes into that treelet. An ABORT while the unit is idle
+has no effect.
 
 Register ring
 -------------
@@ -184,8 +193,9 @@ response       2      0 request, 1 done, 2 error
 =============  =====  ===================================================
 
 A station answers a valid request (response 0) whose station field equals its
-``ring_station`` strap. It replaces the packet by its response: response 1
-with the read data (or the write data for a write), or response 2. Every
+``ring_station`` strap. It replaces the packet by its response, which keeps
+the write, station and address fields: response 1 with the read data (or the
+write data for a write), or response 2. Every
 other packet, including responses, passes unchanged. A station never holds a
 packet, so a read returns in the same ring revolution.
 
@@ -193,11 +203,15 @@ packet, so a read returns in the same ring revolution.
 address       name      r/w  content
 ============  ========  ===  ===========================================================
 0             ID        r    ``0x52465501``
-1             CONFIG    rw   bit 0: rotations enabled (reset 1). Sampled at ``tl_start``
+1             CONFIG    rw   bit 0: rotations enabled (reset 1), bits 31:1 read 0.
+                             Sampled at ``tl_start``
 2             CONTROL   w    bit 0: ABORT. Reads 0
 3             STATUS    r    [7:0] sequence number, [8] last treelet aborted,
-                             [9] DUP, [10] OVER, [11] START, [21:12] first error index
-4             CYCLES    r    cycles from ``tl_start`` to ``tl_done`` of that treelet
+                             [9] DUP, [10] OVER, [11] START, [21:12] index of the
+                             first DUP or OVER, 0 if none
+4             CYCLES    r    cycles from the one in which ``tl_start`` was accepted to
+                             the first one with ``tl_busy`` low (the ``tl_done``
+                             cycle, or the end of an abort)
 5             ROTATIONS r    reserved, reads 0
 6 to 15       none           error
 ============  ========  ===  ===========================================================
@@ -207,13 +221,16 @@ error. CONFIG, CONTROL, STATUS and CYCLES are main-domain registers: while the
 main domain is in reset, any access to them answers with an error, and ID
 still answers.
 
-CONFIG and CONTROL writes cross to the main domain through a request and
-acknowledge handshake. A write that arrives while the previous one is still
-crossing answers with an error and has no effect. A write is accepted again 6
-``ring_clk`` cycles after the previous accepted one, so a refused write can
-simply be repeated. An error response carries the request's data unchanged. The ring side keeps its own
-copy of CONFIG, which reads back at once. When the main domain leaves reset,
-the ring side sends CONFIG again.
+CONFIG is a ring-side register. The main domain reads its bit through a
+two-flop synchronizer, so a treelet started from the third ``clk`` edge after
+the write's response leaves the station uses the new value. The same holds
+through a reset of either domain alone, since the main domain follows CONFIG
+without a reset of its own. CONTROL writes cross to the main domain through a
+request and acknowledge handshake. A CONTROL write that arrives while the
+previous one is still crossing answers with an error and has no effect. A
+CONTROL write is accepted again 6 ``ring_clk`` cycles after the previous
+accepted one, so a refused write can simply be repeated. An error response
+carries the request's data unchanged.
 
 STATUS and CYCLES describe the last treelet that ended, by ``tl_done`` or by
 abort. At each end, the main domain writes them, with the next sequence number
@@ -248,16 +265,16 @@ event                         effect
                               ``in_ready``, ``out_valid``, ``tl_busy`` and ``tl_done`` are 0.
                               ``tl_start`` is ignored. SRAM contents are undefined. The ring
                               station keeps forwarding packets, answers main-domain
-                              registers with an error, and keeps the last STATUS and
-                              CYCLES. After release, the ring side sends CONFIG again.
+                              registers with an error, and keeps CONFIG and the last
+                              STATUS and CYCLES.
 ``ring_rst_n`` low            The ring side is cleared: ``ring_out_valid`` is 0, incoming
                               packets are dropped, CONFIG returns to 1, STATUS and CYCLES to
-                              0. The main domain keeps running. After release, CONFIG is
-                              sent again, and the main domain sends its newest status again,
-                              so STATUS and CYCLES read 0 only until that crossing ends. A
-                              CONFIG or CONTROL write answered before the ring reset may
-                              still take effect; CONFIG is then overwritten by the copy sent
-                              again.
+                              0. The main domain keeps running, and a treelet started
+                              from the third ``clk`` edge after CONFIG returns to 1 has
+                              rotations enabled. After release, the main domain sends its
+                              newest status again, so STATUS and CYCLES read 0 only until
+                              that crossing ends. A CONTROL write answered before the ring
+                              reset may still take effect.
 both low                      Both of the above.
 ============================  ============================================================
 
@@ -268,6 +285,14 @@ synchronizer. The main reset ends at the third rising edge of ``clk`` after
 at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, so a
 ring packet is taken from the third rising edge on. The first cycle after
 each reset ends accepts a transfer as usual.
+
+The ring side sees the main reset through a synchronizer. Main-domain
+registers answer with an error from the packet taken at the third
+``ring_clk`` edge after ``rst_n`` falls, or at the fourth when ``rst_n``
+falls less than a ``clk`` period before a ``ring_clk`` edge. They answer
+normally again from the third or fourth ``ring_clk`` edge after ``rst_n``
+rises, depending on the phase of the two clocks. No write is refused after either reset has ended
+unless a CONTROL write is still crossing.
 
 Test mode
 ---------

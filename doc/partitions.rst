@@ -92,6 +92,8 @@ port                             bits   dir  meaning
 ``rd_data_box``                  192    out  box, straight from the SRAM outputs
 ``rd_data_link``                 46     out  link, straight from the SRAM output
 ``rec_valid``                    1      out  a record for the output stage (offer and take)
+``rec_next``                     1      out  a record is in the spare slot or being read, so a
+                                             new one shows in the next cycle
 ``rec_index``                    10     out  full node index, with the slice number in [1:0]
 ``rec_box``                      192    out
 ``rec_link``                     46     out
@@ -144,6 +146,8 @@ the head of the link queue until its hold table entry has been filled.
 All link writes, SETPARENT included, go through one in-order link queue. A
 SETPARENT takes two link cycles: the read, and in the next cycle the write of
 the word with the new parent. Writes have priority over reads at every SRAM.
+Of the reads, the emitter goes first when it has no record to show, then the
+fetch, then the emitter with a record showing, and the picker last.
 A link op presented on the lane in cycle c is written in cycle c + 1 when the
 queue is empty, and ``commit_valid`` shows it in cycle c + 2.
 
@@ -248,7 +252,8 @@ port                             bits   dir  meaning
 The early union, the choice and the result ports from ``nbox_valid`` down
 come twice, with the prefix ``north_`` and ``south_`` (``north_res_y_box``,
 ``south_res_y_box``), one copy for each half of the top's write crossbar.
-Each copy has flops of its own, and both always carry the same values. The
+Each copy has flops of its own, and both carry the same valids in every cycle
+and the same data whenever valid. The
 north copy leaves on the north edge, the early union west of the clock pin
 and the results east of it, and the south copy in the same way on the south
 edge, so the results reach each half of the write crossbar in the strip
@@ -286,9 +291,11 @@ The top times the whole path through the block's timing view, and flat
 timing checks it with the input slew that the view leaves out.
 
 A set is complete when L and R are in and, with rotations enabled, the
-grandchildren of every internal child are in. ``launch`` moves it into the
-scoring pipeline when ``launch_allow`` is high and no launch was made in the
-previous cycle, so launches are at least two cycles apart. The decision is
+grandchildren of every internal child are in. A complete set also waits
+until its early union has been picked, which happens for one set a cycle.
+``launch`` then moves it into the scoring pipeline, the oldest of several
+ready sets first. ``launch_allow`` high in cycle k permits a launch in cycle
+k + 1, and launches are at least two cycles apart. The decision is
 made from the evaluator's flops and from ``lane_last``, which the top raises
 in the cycle in which the last grandchild is on the lanes, so the lane tags
 never reach it. Operands are loaded in the same way: the top decodes every

@@ -84,9 +84,11 @@ Operation
 3. A node is ready when it is loaded, internal, written, and has two landed
    children. Each slice offers its highest ready address with the link word
    already read, and the top takes one offer every second cycle at most.
-4. The fetch sequencer reads the box and link words of both children L and R,
-   then the boxes of the grandchildren that exist. Reads return on the slice's
-   read lane with a tag that names the operand set and slot.
+4. The fetch sequencer reads the box and link words of both children L and R.
+   Once both link words are back, it reads the boxes of the children of the
+   child with the larger area, since a rotation can only rebuild that child.
+   Reads return on the slice's read lane with a tag that names the operand set
+   and slot.
 5. As soon as L and R are in, the evaluator forms union(L, R), which is N's
    box whatever the rotation, and sends it to N's slice (NBOX). The slice
    writes the box and computes N's area into its hold table.
@@ -148,10 +150,20 @@ Throughput
 
 The evaluator accepts one node every second cycle with one or two area
 units, because it scores only the two rotations on the side that can
-qualify. The SRAM ports set the pace of a run of rotating
-nodes, because one rotation needs four link reads and four link writes, all
-eight link cycles of an issue pair. The budget is therefore counted in port
-cycles over a whole balanced treelet of 1,023 nodes, per slice:
+qualify. The issue arbiter also needs a free operand set, and a node holds
+its set from issue until it launches into the scoring pipeline: 7 cycles
+without conflicts for a node whose children are leaves, 9 for a node with
+grandchildren, whose reads wait for both child link words. The four sets
+therefore issue nodes with grandchildren at most one every three cycles or
+so, and port conflicts lengthen the hold.
+
+The SRAM ports set the pace of a run of rotating nodes. A rotating node takes
+12 link cycles (its offer, the reads of L and R, NLINK, FULL, LINK, the read
+and the write of SETPARENT, and four emitter reads, since N, Y', X and G all
+go out) and 10 box cycles (the reads of L and R, two grandchild reads, NBOX,
+FULL and the four emitter reads), spread over the slices. Y', X and G have
+usually gone out before, so every rotation adds three records at the output
+port. Over a whole balanced treelet of 1,023 nodes this gives, per slice:
 
 ===========================================  =========  =========
 use                                          link SRAM  box SRAMs
@@ -159,19 +171,22 @@ use                                          link SRAM  box SRAMs
 input records (256 nodes)                    256        128
 offers (128 internal nodes)                  128        0
 L and R reads of 128 evaluations             256        256
-grandchild reads (nodes above depth 8)       0          255
+grandchild reads (64 nodes above depth 8)    0          128
 NBOX and NLINK                               128        128
 emitter, each node once                      256        256
-each rotation, shared over the slices        4          0.5
+each rotation, shared over the slices        1.75       1
 ===========================================  =========  =========
 
-That is 1,024 link cycles and 1,023 box cycles per slice without rotations,
-and at most 1,535 link cycles if every internal node rotates, against the
-2,500-cycle limit. The input port alone needs 1,023 cycles and the output port
-as many, so the order in which records arrive decides how much of the work
-overlaps. With all internal records first, then all child0 leaves and then
-all child1 leaves, the first node is ready only after about 770 cycles, which
-makes that order the workload's worst case.
+That is 1,024 link cycles and 896 box cycles per slice without rotations,
+and 1,470 link and 1,151 box cycles if all 255 nodes with grandchildren
+rotate. The input port needs 1,023 cycles. The output port needs one cycle a
+record, 1,023 without rotations and up to 1,788 with every rotation, less the
+records of nodes written twice before their read. The order in which records
+arrive decides how much of this overlaps. With all internal records first,
+then all child0 leaves and then all child1 leaves, no record can leave in
+the first 511 cycles and no node is ready before cycle 770, so every
+evaluation and nearly every record falls into the last two thirds of the
+treelet. That order is the worst case.
 
 Clocks, resets and modes
 ------------------------
@@ -339,8 +354,8 @@ untouched.
   margin and free placement sites next to it.
 * A 16-bit count of applied rotations per treelet, readable on the ring at
   address ROTATIONS, which reads 0 until then. It counts the FULL writes on
-  the write crossbar, is cleared at ``tl_start`` and is captured with the
-  status, about 50 flops and 170 cells in the top.
+  the write crossbar and is cleared at ``tl_start``, about 50 flops and 170
+  cells in the top.
 
 Both changes stand in ``eco/`` as patches on a copy of the RTL and the
 testbench (``make eco-rtl-NAME``, ``make eco-bench-NAME``). The second
@@ -352,9 +367,9 @@ revision carries both. They behave as follows.
   and its threshold are both infinite, and a NaN area never qualifies. The
   choice among qualifying rotations is unchanged.
 * ROTATIONS counts the FULL writes of one treelet in 16 bits, wrapping. The
-  count is cleared when ``tl_start`` is accepted and is held with the status
-  at ``tl_done``, so a read gives the count of the last completed treelet,
-  and 0 before the first one. ROTATIONS becomes a main-domain register: while
+  count is cleared when ``tl_start`` is accepted and is captured with the
+  status at every end, so it describes the same treelet as STATUS and CYCLES,
+  and reads 0 before the first. ROTATIONS becomes a main-domain register: while
   the main domain is in reset a read answers with an error, and a write
   always answers with an error. The hold takes 66 flops, since a second copy
   keeps a count that ends while the previous status is still crossing.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the area and union test vectors into tests/cases/."""
+"""Writes the area and union test vectors and the rotation-heavy treelets into tests/cases/."""
 
 import math
 import random
@@ -326,6 +326,178 @@ def union_cases():
     return [(a, b, m.union(a, b)) for a, b in pairs]
 
 
+# Rotation-heavy balanced treelets. The search scores swaps with a binary64
+# copy of the area and the rotation choice, which is exact on boxes of quarter
+# units below 1,024, and the count written to each file comes from refit.
+
+HEAP_LEAVES = 512
+FIRST_LEAF = HEAP_LEAVES - 1
+UPPER_NODES = HEAP_LEAVES // 2 - 1
+ROTATION_SEEDS = (20242, 20243)
+ROTATION_SWAPS = 20000
+
+
+def round_up(value, bits):
+    if value == 0:
+        return 0.0
+    mantissa, exponent = math.frexp(value)
+    return math.ldexp(math.ceil(math.ldexp(mantissa, bits)), exponent - bits)
+
+
+def plain_area(box):
+    x = round_up(box[3] - box[0], 11)
+    y = round_up(box[4] - box[1], 11)
+    z = round_up(box[5] - box[2], 11)
+    s1 = round_up(round_up(x * y, 11) + round_up(y * z, 11), 11)
+    s2 = round_up(s1 + round_up(z * x, 11), 11)
+    return round_up(2 * s2, 8)
+
+
+def plain_union(a, b):
+    return (min(a[0], b[0]), min(a[1], b[1]), min(a[2], b[2]),
+            max(a[3], b[3]), max(a[4], b[4]), max(a[5], b[5]))
+
+
+def plain_saving(old, new):
+    difference = old - new
+    exponent = math.frexp(difference)[1]
+    return math.ldexp(math.floor(math.ldexp(difference, 16 - exponent)), exponent - 16)
+
+
+class HeapRefit:
+    """Refit of the balanced treelet numbered as a heap, one node at a time.
+
+    Each node keeps its box, its area and its children's boxes as they stand
+    right after its own evaluation, since that is all its parent reads.
+    """
+
+    def __init__(self, cubes):
+        size = 2 * HEAP_LEAVES - 1
+        self.box = [None] * size
+        self.area = [0.0] * size
+        self.inner = [None] * size
+        self.rotated = [False] * size
+        for k, cube in enumerate(cubes):
+            self.place(FIRST_LEAF + k, cube)
+        for n in range(FIRST_LEAF - 1, -1, -1):
+            self.evaluate(n)
+        self.count = sum(self.rotated)
+
+    def place(self, index, cube):
+        self.box[index] = cube
+        self.area[index] = plain_area(cube)
+
+    def evaluate(self, n):
+        left = 2 * n + 1
+        right = left + 1
+        left_box = self.box[left]
+        right_box = self.box[right]
+        best = None
+        best_saving = 0.0
+        # rotations 0 to 3 in order, so that the lower one keeps a tie
+        for side, other, old, inner in ((right, left_box, self.area[right], self.inner[right]),
+                                        (left, right_box, self.area[left], self.inner[left])):
+            if inner is None:
+                continue
+            for slot in (1, 0):
+                candidate = plain_union(other, inner[slot])
+                candidate_area = plain_area(candidate)
+                if candidate_area >= old:
+                    continue
+                saving = plain_saving(old, candidate_area)
+                if best is None or saving > best_saving:
+                    best = (side, slot, candidate)
+                    best_saving = saving
+        box = plain_union(left_box, right_box)
+        self.box[n] = box
+        self.area[n] = plain_area(box)
+        self.rotated[n] = best is not None
+        if best is None:
+            self.inner[n] = (left_box, right_box)
+        elif best[0] == right:
+            self.inner[n] = (self.inner[right][1 - best[1]], best[2])
+        else:
+            self.inner[n] = (best[2], self.inner[left][1 - best[1]])
+
+    def swap(self, first, second):
+        """Swaps two leaves and refits their ancestors; returns the saved state."""
+        nodes = set()
+        for index in (first, second):
+            while index:
+                index = (index - 1) // 2
+                nodes.add(index)
+        nodes = sorted(nodes, reverse=True)
+        saved = [(n, self.box[n], self.area[n], self.inner[n], self.rotated[n]) for n in nodes]
+        cube = self.box[first]
+        self.place(first, self.box[second])
+        self.place(second, cube)
+        for n in nodes:
+            self.count -= self.rotated[n]
+            self.evaluate(n)
+            self.count += self.rotated[n]
+        return first, second, saved
+
+    def undo(self, step):
+        first, second, saved = step
+        cube = self.box[first]
+        self.place(first, self.box[second])
+        self.place(second, cube)
+        for n, box, area, inner, rotated in saved:
+            self.count += rotated - self.rotated[n]
+            self.box[n] = box
+            self.area[n] = area
+            self.inner[n] = inner
+            self.rotated[n] = rotated
+
+
+def random_cube(rng):
+    """Cube of 1 to 20 units with its low corner in [0, 1000), on quarter units."""
+    side = rng.randint(4, 80)
+    low = [rng.randint(0, 3999) for _ in range(3)]
+    return tuple(quarters / 4 for quarters in low + [value + side for value in low])
+
+
+def heap_tree(boxes):
+    links = {i: (2 * i + 1, 2 * i + 2) for i in range(FIRST_LEAF)}
+    return m.make_tree(links, {FIRST_LEAF + k: box for k, box in enumerate(boxes)})
+
+
+def rotation_heavy_boxes(seed, swaps=ROTATION_SWAPS):
+    """Leaf boxes of a balanced treelet and the rotations that refit applies to it."""
+    rng = random.Random(seed)
+    search = HeapRefit([random_cube(rng) for _ in range(HEAP_LEAVES)])
+    for _ in range(swaps):
+        first = FIRST_LEAF + rng.randrange(HEAP_LEAVES)
+        second = FIRST_LEAF + rng.randrange(HEAP_LEAVES)
+        if first == second:
+            continue
+        count = search.count
+        step = search.swap(first, second)
+        if search.count < count:
+            search.undo(step)
+    boxes = [m.box_from_floats(*cube) for cube in search.box[FIRST_LEAF:]]
+    _, decisions = m.refit(heap_tree(boxes))
+    rotations = m.applied_rotations(decisions)
+    if rotations != search.count:
+        raise RuntimeError(f"seed {seed}: refit applies {rotations} rotations, "
+                           f"the search counted {search.count}")
+    return boxes, rotations
+
+
+def write_rotation_cases():
+    for number, seed in enumerate(ROTATION_SEEDS, 1):
+        boxes, rotations = rotation_heavy_boxes(seed)
+        path = CASES / f"rotation_heavy_{number}.hex"
+        with open(path, "w") as out:
+            out.write(f"// Generated by model/gen_cases.py (rotation_heavy_boxes, seed {seed}): "
+                      f"box[191:0] of leaves {FIRST_LEAF} to {2 * FIRST_LEAF} of the balanced "
+                      f"treelet whose node i has children 2i+1 and 2i+2; "
+                      f"{rotations} of {UPPER_NODES} rotations\n")
+            for box in boxes:
+                out.write(f"{box:048x}\n")
+        print(f"{path.name}: {rotations} of {UPPER_NODES} upper nodes rotate")
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     areas = area_cases()
@@ -339,6 +511,7 @@ def main():
         for a, b, u in unions:
             out.write(f"{a:048x} {b:048x} {u:048x}\n")
     print(f"{len(areas)} area vectors, {len(unions)} union vectors in {CASES}")
+    write_rotation_cases()
 
 
 if __name__ == "__main__":

@@ -2,15 +2,18 @@
 
 import math
 import random
+import re
 import struct
 import unittest
 from fractions import Fraction
+from pathlib import Path
 
 import rfu_model as m
 
 INF = math.inf
 NEG_ZERO = 0x80000000
 ONE = 0x3F800000
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 def box(*fields):
@@ -492,6 +495,21 @@ class TreeTest(unittest.TestCase):
                     self.assertEqual(final[record.child1].parent, index)
             self.assertEqual(final[0].box, plain[0].box)
         self.assertGreater(rotations, 20)
+
+    def test_rotation_heavy_cases(self):
+        links = {i: (2 * i + 1, 2 * i + 2) for i in range(511)}
+        for name in ("rotation_heavy_1.hex", "rotation_heavy_2.hex"):
+            with self.subTest(name):
+                lines = (CASES / name).read_text().splitlines()
+                stated = re.search(r"(\d+) of 255 rotations", lines[0])
+                self.assertIsNotNone(stated)
+                boxes = [int(line, 16) for line in lines[1:]]
+                self.assertEqual(len(boxes), 512)
+                tree = m.make_tree(links, {511 + k: box for k, box in enumerate(boxes)})
+                _, decisions = m.refit(tree)
+                rotations = m.applied_rotations(decisions)
+                self.assertEqual(rotations, int(stated.group(1)))
+                self.assertGreaterEqual(rotations, 240)
 
 
 # Second area method: binary64 arithmetic with an exact error term for every

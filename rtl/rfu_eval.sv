@@ -379,7 +379,8 @@ module rfu_eval #(
     end
   end
 
-  // Reads still outstanding, all from flops
+  // Reads still outstanding, all from flops. The top reads the children of
+  // the child with the larger area only.
   logic [3:0] missing [4];
 
   always_comb begin
@@ -389,7 +390,8 @@ module rfu_eval #(
       expected[1] = operand_link[set][0][29:20] != 10'd0;
       expected[2] = operand_link[set][1][19:10] != 10'd0;
       expected[3] = operand_link[set][1][29:20] != 10'd0;
-      missing[set] = expected & ~have[set][5:2] & {4{rotations_on}};
+      missing[set] = expected & ~have[set][5:2] & {4{rotations_on}}
+                   & {side_right[set], side_right[set], side_left[set], side_left[set]};
     end
   end
 

@@ -1,9 +1,11 @@
 // Register ring station
 // Every ring_clk cycle we take one packet, answer it if it is a request for
 // our station and pass anything else on unchanged, all in one registered
-// stage. CONFIG and CONTROL writes cross to clk by a four-phase handshake, and
-// the status of the last treelet comes back the same way from a hold register
-// that stays still until the ring side has copied it.
+// stage. CONFIG is a ring-side flop that clk reads through a synchronizer, so
+// the main side follows it through a reset of either domain. CONTROL writes
+// cross to clk by a four-phase handshake, and the status of the last treelet
+// comes back the same way from a hold register that stays still until the
+// ring side has copied it.
 module rfu_ring_station (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -58,10 +60,8 @@ module rfu_ring_station (
   logic        ring_half_reset;
   logic        command_req;
   logic        command_ack_ring;
-  logic        command_control;
   logic        command_bit;
   logic        config_ring;
-  logic        config_resend;
   logic        status_req_ring;
   logic        status_ack;
   logic [21:0] status_ring;
@@ -96,9 +96,6 @@ module rfu_ring_station (
   logic        command_busy;
   logic        refused;
   logic        command_write;
-  logic        command_resend;
-  logic        command_start;
-  logic        config_start;
   logic        read_answer;
   logic [31:0] read_data;
   logic        status_take;
@@ -136,10 +133,10 @@ module rfu_ring_station (
   // reset, and each responder simply follows the request level.
   // Ring reset: we drop command_req and status_ack. The main side drops
   // command_ack and status_req, marks the newest status pending again and
-  // sends it after release. We send CONFIG again.
+  // sends it after release.
   // Main reset: the main side drops command_ack and status_req. We drop
   // command_req, so a CONTROL write under way is not applied once the main
-  // domain is back, and send CONFIG again when main_in_reset falls.
+  // domain is back.
   // Both rely on the 40 ns minimum reset, which lets every cleared level pass
   // both synchronizers before the reset ends.
   assign ring_half_reset = ring_rst | main_in_reset;
@@ -185,7 +182,7 @@ module rfu_ring_station (
   assign known = ring_in_address <= ADDRESS_ROTATIONS;
   assign command_busy = command_req | command_ack_ring;
 
-  assign refused = ~known | (main_register & main_in_reset) | (ring_in_write & ~writable) | (ring_in_write & command_busy);
+  assign refused = ~known | (main_register & main_in_reset) | (ring_in_write & ~writable) | (ring_in_write & is_control & command_busy);
 
   always_comb begin
     case (ring_in_address)
@@ -222,19 +219,34 @@ module rfu_ring_station (
     end
   end
 
-  // Command send
+  // CONFIG
+  // The synchronizer has no reset, so config_rotate equals CONFIG from the
+  // second clk edge after any change, through a main reset alone too.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      config_ring <= 1'b1;
+    end else if (request & ring_in_write & is_config & ~refused) begin
+      config_ring <= ring_in_data[0];
+    end
+  end
+
+  rfu_sync config_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(config_ring),
+    .q(config_rotate)
+  );
+
+  // CONTROL send
   // The payload changes only while command_req and command_ack_ring are both
   // low, and the main side samples it two clk cycles after command_req reaches
   // the first synchronizer flop, so its paths into clk need a 2 ns max delay.
-  assign command_write = request & ring_in_write & ~refused;
-  assign command_resend = config_resend & ~command_busy & ~main_in_reset & ~ring_rst & ~command_write;
-  assign command_start = command_write | command_resend;
-  assign config_start = command_resend | (command_write & is_config);
+  assign command_write = request & ring_in_write & is_control & ~refused;
 
   always_ff @(posedge ring_clk) begin
     if (ring_half_reset) begin
       command_req <= 1'b0;
-    end else if (command_start) begin
+    end else if (command_write) begin
       command_req <= 1'b1;
     end else if (command_ack_ring) begin
       command_req <= 1'b0;
@@ -242,29 +254,12 @@ module rfu_ring_station (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (command_start) begin
-      command_control <= command_write & is_control;
-      command_bit <= command_write ? ring_in_data[0] : config_ring;
+    if (command_write) begin
+      command_bit <= ring_in_data[0];
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      config_ring <= 1'b1;
-    end else if (command_write & is_config) begin
-      config_ring <= ring_in_data[0];
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    if (ring_half_reset) begin
-      config_resend <= 1'b1;
-    end else if (config_start) begin
-      config_resend <= 1'b0;
-    end
-  end
-
-  // Command receive
+  // CONTROL receive
   assign command_apply = command_req_main & ~command_ack & ~main_half_reset;
 
   always_ff @(posedge clk) begin
@@ -277,17 +272,9 @@ module rfu_ring_station (
 
   always_ff @(posedge clk) begin
     if (main_rst) begin
-      config_rotate <= 1'b1;
-    end else if (command_apply & ~command_control) begin
-      config_rotate <= command_bit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (main_rst) begin
       abort_pulse <= 1'b0;
     end else begin
-      abort_pulse <= command_apply & command_control & command_bit;
+      abort_pulse <= command_apply & command_bit;
     end
   end
 

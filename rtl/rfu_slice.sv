@@ -60,6 +60,7 @@ module rfu_slice
 
   // Records
   output logic                             rec_valid,
+  output logic                             rec_next,
   output logic [INDEX_BITS-1:0]            rec_index,
   output logic [BOX_BITS-1:0]              rec_box,
   output logic [LINK_BITS-1:0]             rec_link,
@@ -321,6 +322,7 @@ module rfu_slice
 
   // Record emitter
   logic                   emit_request;
+  logic                   emit_hungry;
   logic                   any_dirty;
   logic                   emit_busy;
 
@@ -337,9 +339,11 @@ module rfu_slice
     .emit_request   (emit_request),
     .emit_addr      (emit_addr),
     .emit_go        (emit_go),
+    .emit_hungry    (emit_hungry),
     .box_read_data  (box_read_data),
     .link_read_data (link_read_data),
     .rec_valid      (rec_valid),
+    .rec_next       (rec_next),
     .rec_index      (rec_index),
     .rec_box        (rec_box),
     .rec_link       (rec_link),
@@ -365,6 +369,7 @@ module rfu_slice
     .emit_request     (emit_request),
     .emit_addr        (emit_addr),
     .emit_go          (emit_go),
+    .emit_hungry      (emit_hungry),
     .pick_request     (pick_request),
     .pick_addr        (pick_addr),
     .pick_go          (pick_go),

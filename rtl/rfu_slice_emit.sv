@@ -25,11 +25,13 @@ module rfu_slice_emit
   output logic                        emit_request,
   output logic [ADDR_BITS-1:0]        emit_addr,
   input  logic                        emit_go,
+  output logic                        emit_hungry,
 
   input  logic [BOX_BITS-1:0]         box_read_data,
   input  logic [LINK_BITS-1:0]        link_read_data,
 
   output logic                        rec_valid,
+  output logic                        rec_next,
   output logic [INDEX_BITS-1:0]       rec_index,
   output logic [BOX_BITS-1:0]         rec_box,
   output logic [LINK_BITS-1:0]        rec_link,
@@ -170,5 +172,9 @@ module rfu_slice_emit
   end
 
   assign busy = in_flight | rec_valid | spare_valid;
+
+  // Record due in the next cycle, and nothing to show
+  assign rec_next = in_flight | spare_valid;
+  assign emit_hungry = ~rec_valid & ~in_flight & ~spare_valid;
 
 endmodule

@@ -1,9 +1,11 @@
 // SRAM port arbiter
 //
 // Writes always win: the lane's box write at the two box SRAMs and the link
-// queue at the link SRAM. A fetch read goes next if no write holds an SRAM it
-// needs, then the emitter if all three SRAMs are free, then the picker's link
-// read. The claims are taken before the duplicate check, so a dropped record can
+// queue at the link SRAM. The emitter goes next when all three SRAMs are free
+// and it has no record to show, then a fetch read if no write holds an SRAM
+// it needs, then the emitter with a record already showing, then the
+// picker's link read. Without that first turn a rotating run left the output
+// port idle while fetch reads held the ports. The claims are taken before the duplicate check, so a dropped record can
 // leave an SRAM idle for a cycle but never lets two users meet.
 module rfu_slice_ports
   import rfu_pkg::*;
@@ -28,6 +30,7 @@ module rfu_slice_ports
 
   // Emitter read
   input  logic                        emit_request,
+  input  logic                        emit_hungry,
   input  logic [ADDR_BITS-1:0]        emit_addr,
   output logic                        emit_go,
 
@@ -51,10 +54,10 @@ module rfu_slice_ports
   logic fetch_box_go;
   logic fetch_link_go;
 
-  assign fetch_go = fetch_request & ~(fetch_box & box_claim) & ~(fetch_link & link_claim);
+  assign emit_go = emit_request & ~box_claim & ~link_claim & (~fetch_request | emit_hungry);
+  assign fetch_go = fetch_request & ~(fetch_box & box_claim) & ~(fetch_link & link_claim) & ~emit_go;
   assign fetch_box_go = fetch_go & fetch_box;
   assign fetch_link_go = fetch_go & fetch_link;
-  assign emit_go = emit_request & ~box_claim & ~link_claim & ~fetch_request;
   assign pick_go = pick_request & ~link_claim & ~fetch_link_go & ~emit_go;
 
   // Box SRAM pair

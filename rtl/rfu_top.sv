@@ -95,6 +95,7 @@ module rfu_top
   logic [4*BOX_BITS-1:0]               slice_rd_data_box;
   logic [4*LINK_BITS-1:0]              slice_rd_data_link;
   logic [3:0]                          slice_rec_valid;
+  logic [3:0]                          slice_rec_next;
   logic [4*INDEX_BITS-1:0]             slice_rec_index;
   logic [4*BOX_BITS-1:0]               slice_rec_box;
   logic [4*LINK_BITS-1:0]              slice_rec_link;
@@ -426,6 +427,7 @@ module rfu_top
     .rst        (rst),
     .enable     (emit_enable),
     .rec_valid  (slice_rec_valid),
+    .rec_next   (slice_rec_next),
     .rec_index  (slice_rec_index),
     .rec_box    (slice_rec_box),
     .rec_link   (slice_rec_link),
@@ -489,6 +491,7 @@ module rfu_top
     .rd_data_box    (slice_rd_data_box[0 * BOX_BITS +: BOX_BITS]),
     .rd_data_link   (slice_rd_data_link[0 * LINK_BITS +: LINK_BITS]),
     .rec_valid      (slice_rec_valid[0]),
+    .rec_next       (slice_rec_next[0]),
     .rec_index      (slice_rec_index[0 * INDEX_BITS +: INDEX_BITS]),
     .rec_box        (slice_rec_box[0 * BOX_BITS +: BOX_BITS]),
     .rec_link       (slice_rec_link[0 * LINK_BITS +: LINK_BITS]),
@@ -539,6 +542,7 @@ module rfu_top
     .rd_data_box    (slice_rd_data_box[1 * BOX_BITS +: BOX_BITS]),
     .rd_data_link   (slice_rd_data_link[1 * LINK_BITS +: LINK_BITS]),
     .rec_valid      (slice_rec_valid[1]),
+    .rec_next       (slice_rec_next[1]),
     .rec_index      (slice_rec_index[1 * INDEX_BITS +: INDEX_BITS]),
     .rec_box        (slice_rec_box[1 * BOX_BITS +: BOX_BITS]),
     .rec_link       (slice_rec_link[1 * LINK_BITS +: LINK_BITS]),
@@ -589,6 +593,7 @@ module rfu_top
     .rd_data_box    (slice_rd_data_box[2 * BOX_BITS +: BOX_BITS]),
     .rd_data_link   (slice_rd_data_link[2 * LINK_BITS +: LINK_BITS]),
     .rec_valid      (slice_rec_valid[2]),
+    .rec_next       (slice_rec_next[2]),
     .rec_index      (slice_rec_index[2 * INDEX_BITS +: INDEX_BITS]),
     .rec_box        (slice_rec_box[2 * BOX_BITS +: BOX_BITS]),
     .rec_link       (slice_rec_link[2 * LINK_BITS +: LINK_BITS]),
@@ -639,6 +644,7 @@ module rfu_top
     .rd_data_box    (slice_rd_data_box[3 * BOX_BITS +: BOX_BITS]),
     .rd_data_link   (slice_rd_data_link[3 * LINK_BITS +: LINK_BITS]),
     .rec_valid      (slice_rec_valid[3]),
+    .rec_next       (slice_rec_next[3]),
     .rec_index      (slice_rec_index[3 * INDEX_BITS +: INDEX_BITS]),
     .rec_box        (slice_rec_box[3 * BOX_BITS +: BOX_BITS]),
     .rec_link       (slice_rec_link[3 * LINK_BITS +: LINK_BITS]),

@@ -2,8 +2,9 @@
 // A tl_start accepted while idle samples the rotation setting, clears the
 // slices and then opens the input. The treelet ends with tl_done once the root
 // has landed and the whole unit has stayed empty for a few cycles. An abort
-// closes input and issue, lets the evaluations in flight finish, clears the
-// slices and returns to idle, and every end reports its status to the station.
+// closes input and issue, lets the evaluations in flight finish, waits for a
+// record showing at the east port to be taken, clears the slices and returns
+// to idle, and every end reports its status to the station.
 module rfu_top_control
   import rfu_pkg::*;
 (
@@ -92,7 +93,7 @@ module rfu_top_control
   // never follow a reset directly, and the reset net is the slowest input.
   always_ff @(posedge clk) begin
     empty_seen <= root_landed & core_empty & input_empty & output_empty & (&slice_idle);
-    core_seen <= core_empty;
+    core_seen <= core_empty & output_empty;
     input_closed <= ~input_ready;
   end
 

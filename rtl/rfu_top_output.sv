@@ -7,7 +7,8 @@
 // The records come from all four corners of the die, so the slice to take
 // is chosen a cycle ahead into a registered one-hot select, and a live
 // rec_valid only decides whether that slice's record is taken. An offer
-// seen and not taken is still there in the next cycle, so the choice falls
+// seen and not taken is still there in the next cycle, and each slice tells
+// a cycle ahead that a new record follows (rec_next), so the choice falls
 // first on those. N's record is expected four cycles after its NLINK left
 // the lane, and its slice gets the select in that cycle even before it
 // offers. With nothing pending the select rests on the next slice in turn,
@@ -21,6 +22,7 @@ module rfu_top_output
   input  logic                          enable,
 
   input  logic [3:0]                    rec_valid,
+  input  logic [3:0]                    rec_next,
   input  logic [4*INDEX_BITS-1:0]       rec_index,
   input  logic [4*BOX_BITS-1:0]         rec_box,
   input  logic [4*LINK_BITS-1:0]        rec_link,
@@ -69,6 +71,7 @@ module rfu_top_output
   logic [3:0] select_next;
   logic [3:0] grant;
   logic [3:0] pending;
+  logic [3:0] coming;
   logic [3:0] offered;
   logic       space;
   logic [3:0] take;
@@ -131,6 +134,10 @@ module rfu_top_output
   assign offered = select & rec_valid;
   assign pending = rec_valid & ~offered & ~rec_take;
 
+  // A slice taken in the last cycle, or showing nothing, has a new record
+  // in the next cycle when its read or spare slot is full
+  assign coming = rec_next & (rec_take | ~rec_valid);
+
   always_comb begin
     last_next = last_slice;
     for (int s = 0; s < 4; s++) begin
@@ -151,20 +158,18 @@ module rfu_top_output
     end
   end
 
-  // Next select: pending urgent offers, then a due record, then any pending
-  // offer, then a slice that may show its spare record after a take, then a
-  // record due from a lane op, then the next slice in turn. Within a group
-  // the order starts after the last slice taken, one cycle old.
+  // Next select: urgent records pending or coming, then a due record, then
+  // any record pending or coming, then a record due from a lane op, then the
+  // next slice in turn. Within a group the order starts after the last slice
+  // taken, one cycle old.
   always_comb begin
     logic [3:0] candidates;
-    if (|(pending & urgent_next)) begin
-      candidates = pending & urgent_next;
+    if (|((pending | coming) & urgent_next)) begin
+      candidates = (pending | coming) & urgent_next;
     end else if (|(due_next & ~offered)) begin
       candidates = due_next & ~offered;
-    end else if (|pending) begin
-      candidates = pending;
-    end else if (|rec_take) begin
-      candidates = rec_take;
+    end else if (|(pending | coming)) begin
+      candidates = pending | coming;
     end else if (|(expected_next & ~offered)) begin
       candidates = expected_next & ~offered;
     end else begin

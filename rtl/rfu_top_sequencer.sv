@@ -1,8 +1,9 @@
 // Fetch sequencer and read lanes
 // We read L and R (box and link) for every issued node and, with rotations
-// enabled, the boxes of an internal child's children as soon as its link word
-// comes back on a read lane. Each slice gets at most one request a cycle from
-// its request flop, and reads that cannot go at once wait per operand set.
+// enabled, the boxes of the children of the child with the larger area once
+// both link words are back on the read lanes, since only that child can be
+// rebuilt. Each slice gets at most one request a cycle from its request flop,
+// and reads that cannot go at once wait per operand set.
 module rfu_top_sequencer
   import rfu_pkg::*;
 (
@@ -39,7 +40,7 @@ module rfu_top_sequencer
 
   localparam int SLOTS = 6;
   localparam int ENTRIES = OPERAND_SETS * SLOTS;
-  localparam int FRESH = 2 + 4 * 2;
+  localparam int FRESH = 2 + OPERAND_SETS * 2;
 
   // Reads that could not go at once, entry set * SLOTS + slot. An entry
   // waits on the side of the slice it goes to (side 0 for slices 0 and 1,
@@ -64,6 +65,20 @@ module rfu_top_sequencer
   logic [ADDR_BITS-1:0]  request_addr [4];
   logic [TAG_BITS-1:0]   request_tag [4];
 
+  // Child link words of each set, kept from their lane until both are in.
+  // A rotation can only rebuild the child with the larger area, so only that
+  // child's children are read.
+  function automatic logic area_below(input logic [15:0] a, input logic [15:0] b);
+    return (a < b) & ~((a[14:7] == 8'hff) & (a[6:0] != 7'd0)) & ~((b[14:7] == 8'hff) & (b[6:0] != 7'd0));
+  endfunction
+
+  logic [1:0]              child_seen      [OPERAND_SETS];
+  logic [2*INDEX_BITS-1:0] grand_index     [OPERAND_SETS][2];
+  logic [AREA_BITS-1:0]    child_area      [OPERAND_SETS][2];
+  logic [1:0]              child_now       [OPERAND_SETS];
+  logic [2*INDEX_BITS-1:0] grand_index_now [OPERAND_SETS][2];
+  logic [AREA_BITS-1:0]    area_now        [OPERAND_SETS][2];
+
   always_comb begin
     fresh[0] = issue_valid;
     fresh_target[0] = issue_left;
@@ -71,23 +86,55 @@ module rfu_top_sequencer
     fresh[1] = issue_valid;
     fresh_target[1] = issue_right;
     fresh_tag[1] = {issue_set, SLOT_R};
-    for (int s = 0; s < 4; s++) begin
-      logic [TAG_BITS-1:0]   tag;
-      logic [INDEX_BITS-1:0] child0;
-      logic [INDEX_BITS-1:0] child1;
-      logic                  link_back;
-      logic [SLOT_BITS-1:0]  first;
-      tag = lane_tag[s * TAG_BITS +: TAG_BITS];
-      child0 = lane_link[s * LINK_BITS + LINK_CHILD0_LSB +: INDEX_BITS];
-      child1 = lane_link[s * LINK_BITS + LINK_CHILD1_LSB +: INDEX_BITS];
-      link_back = rotate_enable & lane_valid[s] & (tag[SLOT_BITS-1:1] == 2'b00);
-      first = (tag[SLOT_BITS-1:0] == SLOT_L) ? SLOT_LL : SLOT_RL;
-      fresh[2 + 2 * s] = link_back & (child0 != '0);
-      fresh_target[2 + 2 * s] = child0;
-      fresh_tag[2 + 2 * s] = {tag[SLOT_BITS +: SET_BITS], first};
-      fresh[3 + 2 * s] = link_back & (child1 != '0);
-      fresh_target[3 + 2 * s] = child1;
-      fresh_tag[3 + 2 * s] = {tag[SLOT_BITS +: SET_BITS], first + SLOT_BITS'(1)};
+    for (int set = 0; set < OPERAND_SETS; set++) begin
+      logic [2*INDEX_BITS-1:0] grands [2];
+      logic [AREA_BITS-1:0]    area [2];
+      logic                    decide;
+      logic                    right;
+      logic                    left;
+      logic [2*INDEX_BITS-1:0] chosen;
+      child_now[set] = '0;
+      for (int c = 0; c < 2; c++) begin
+        grand_index_now[set][c] = '0;
+        area_now[set][c] = '0;
+        for (int s = 0; s < 4; s++) begin
+          logic [TAG_BITS-1:0] tag;
+          logic                hit;
+          tag = lane_tag[s * TAG_BITS +: TAG_BITS];
+          hit = lane_valid[s] & (tag == {SET_BITS'(set), SLOT_BITS'(c)});
+          child_now[set][c] = child_now[set][c] | hit;
+          grand_index_now[set][c] = grand_index_now[set][c] | ({(2*INDEX_BITS){hit}} & lane_link[s * LINK_BITS + LINK_CHILD0_LSB +: 2*INDEX_BITS]);
+          area_now[set][c] = area_now[set][c] | ({AREA_BITS{hit}} & lane_link[s * LINK_BITS + LINK_AREA_LSB +: AREA_BITS]);
+        end
+        grands[c] = child_now[set][c] ? grand_index_now[set][c] : grand_index[set][c];
+        area[c] = child_now[set][c] ? area_now[set][c] : child_area[set][c];
+      end
+      decide = rotate_enable & (|child_now[set]) & (&(child_seen[set] | child_now[set]));
+      right = area_below(area[0], area[1]);
+      left = area_below(area[1], area[0]);
+      chosen = right ? grands[1] : grands[0];
+      fresh[2 + 2 * set] = decide & (right | left) & (chosen[INDEX_BITS-1:0] != '0);
+      fresh_target[2 + 2 * set] = chosen[INDEX_BITS-1:0];
+      fresh_tag[2 + 2 * set] = {SET_BITS'(set), right ? SLOT_RL : SLOT_LL};
+      fresh[3 + 2 * set] = decide & (right | left) & (chosen[2*INDEX_BITS-1:INDEX_BITS] != '0);
+      fresh_target[3 + 2 * set] = chosen[2*INDEX_BITS-1:INDEX_BITS];
+      fresh_tag[3 + 2 * set] = {SET_BITS'(set), right ? SLOT_RR : SLOT_LR};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < OPERAND_SETS; set++) begin
+      if (rst | (issue_valid & (issue_set == SET_BITS'(set)))) begin
+        child_seen[set] <= '0;
+      end else begin
+        child_seen[set] <= child_seen[set] | child_now[set];
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (child_now[set][c]) begin
+          grand_index[set][c] <= grand_index_now[set][c];
+          child_area[set][c] <= area_now[set][c];
+        end
+      end
     end
   end
 
@@ -291,13 +338,13 @@ module rfu_top_sequencer
         if (lane_valid[s] & (tag[SLOT_BITS +: SET_BITS] == SET_BITS'(set)) & (tag[SLOT_BITS-1:1] == 2'b00)) begin
           links_now[set][tag[0]] = 1'b1;
         end
-        for (int f = 2 + 2 * s; f < 4 + 2 * s; f++) begin
-          if (fresh[f] & (fresh_tag[f][SLOT_BITS +: SET_BITS] == SET_BITS'(set))) begin
-            grand_made[set][fresh_tag[f][1:0] - 2'd2] = 1'b1;
-          end
-        end
         if (rd_valid[s] & (returned[SLOT_BITS +: SET_BITS] == SET_BITS'(set)) & (returned[SLOT_BITS-1:1] != 2'b00)) begin
           grand_back[set][returned[1:0] - 2'd2] = 1'b1;
+        end
+      end
+      for (int f = 2; f < FRESH; f++) begin
+        if (fresh[f] & (fresh_tag[f][SLOT_BITS +: SET_BITS] == SET_BITS'(set))) begin
+          grand_made[set][fresh_tag[f][1:0] - 2'd2] = 1'b1;
         end
       end
       last_next[set] = (|grand_back[set]) & (&links_now[set])

@@ -67,8 +67,8 @@ reason = "the unit computes every area from the box; the record's own area field
 # Crossings between clk and ring_clk, all in the ring station
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.command_req", "u_ring.command_ack", "u_ring.status_req", "u_ring.status_ack"]
-reason = "four-phase handshakes of the command and status transfers, two-flop synchronizers on each side"
+from = ["u_ring.command_req", "u_ring.command_ack", "u_ring.status_req", "u_ring.status_ack", "u_ring.config_ring"]
+reason = "four-phase handshakes of the CONTROL and status transfers, two-flop synchronizers on each side; the CONFIG bit, a single level that changes only on a ring write, through a two-flop synchronizer into clk"
 
 [[crossing]]
 scheme = "reset"
@@ -98,6 +98,6 @@ reason = "status words held in clk from the load until the ring side's acknowled
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.command_bit", "u_ring.command_control"]
-to = ["u_ring.config_rotate", "u_ring.abort_pulse"]
-reason = "command payload held in ring_clk while command_req is high; the main side applies it only when the synchronized command_req rises"
+from = ["u_ring.command_bit"]
+to = ["u_ring.abort_pulse"]
+reason = "CONTROL payload held in ring_clk while command_req is high; the main side applies it only when the synchronized command_req rises"

@@ -168,6 +168,10 @@ module rfu_tb;
   bit last_done = 0;
   bit stalled = 0;
   record_t stalled_record;
+  bit shown_idle = 0;
+  // Record still on out_valid when an aborted treelet ended
+  treelet_c left_by;
+  record_t left_record;
   int reset_edges = 0;
   longint last_activity = 0;
 
@@ -176,7 +180,7 @@ module rfu_tb;
   int release_edges = 0;
   int main_reset_end = 3;
   int ring_reset_end = 3;
-  bit [15:0] start_edges = 0;
+  bit [31:0] start_edges = 0;
   event treelet_end;
   realtime done_rise_time = 0;
 
@@ -238,12 +242,16 @@ module rfu_tb;
       fail($sformatf("treelet %0d: output record for index %0d, which is not in the treelet", t.number, index));
       return;
     end
+    // Five reported per treelet, the rest counted at its end
     if (t.check_content && !t.legitimate(r)) begin
-      fail($sformatf("treelet %0d: output record is no legitimate state of node %0d: %s", t.number, index, record_text(r)));
-      if (t.history[index].size() > 0)
-        $display("    newest model state: %s", record_text(t.history[index][$]));
-      else
-        $display("    the model has no state for this node yet");
+      t.illegitimate++;
+      if (t.illegitimate <= 5) begin
+        fail($sformatf("treelet %0d: output record is no legitimate state of node %0d: %s", t.number, index, record_text(r)));
+        if (t.history[index].size() > 0)
+          $display("    newest model state: %s", record_text(t.history[index][$]));
+        else
+          $display("    the model has no state for this node yet");
+      end
     end
     t.seen[index]++;
     t.last[index] = r;
@@ -505,6 +513,8 @@ module rfu_tb;
     t.end_cycle = cycle;
     missing = 0;
     wrong = 0;
+    if (t.illegitimate > 5)
+      fail($sformatf("treelet %0d: %0d more output records were no legitimate state", t.number, t.illegitimate - 5));
     if (!aborted) begin
       if (t.expect_abort)
         fail($sformatf("treelet %0d: tl_done for a treelet that cannot complete", t.number));
@@ -562,7 +572,9 @@ module rfu_tb;
         active = null;
       end
       draining = null;
+      left_by = null;
       stalled = 0;
+      shown_idle = 0;
       busy_expected = 0;
       last_busy = 0;
       last_done = 0;
@@ -581,7 +593,7 @@ module rfu_tb;
       reset_edges = 0;
       if (release_edges < 1000)
         release_edges++;
-      if (tl_start && release_edges < 16)
+      if (tl_start && release_edges < 32)
         start_edges[release_edges] = 1;
 
       if (busy_expected && !tl_busy) begin
@@ -597,6 +609,8 @@ module rfu_tb;
       // Treelet start
       if (tl_start) begin
         if (!tl_busy) begin
+          if (out_valid)
+            fail($sformatf("tl_start accepted while out_valid still shows a record: %s", record_text(port_out_record())));
           if (prepared == null) begin
             fail("tl_start accepted while the bench had no treelet prepared");
           end else begin
@@ -639,6 +653,16 @@ module rfu_tb;
         if (owner == null)
           fail($sformatf("out_valid with no treelet open: %s", record_text(r)));
         if (out_ready) begin
+          if (open(left_by)) begin
+            if (r == left_record) begin
+              if (owner != left_by) begin
+                fail($sformatf("record left by aborted treelet %0d taken as a record of treelet %0d: %s", left_by.number,
+                               open(owner) ? owner.number : 0, record_text(r)));
+                owner = left_by;
+              end
+            end
+            left_by = null;
+          end
           if (owner != null)
             receive_record(owner, r);
         end else begin
@@ -666,6 +690,10 @@ module rfu_tb;
       end else if (last_busy && !tl_busy && open(active)) begin
         if (active.abort_requested) begin
           finish_treelet(active, 1);
+          if (out_valid && !out_ready) begin
+            left_by = active;
+            left_record = port_out_record();
+          end
           draining = active;
           active = null;
         end else begin
@@ -675,6 +703,15 @@ module rfu_tb;
       end
       if (tl_busy && !open(active))
         fail($sformatf("tl_busy high with no treelet open (prepared %0d, tl_start %b, tl_done %b)", prepared != null, tl_start, tl_done));
+
+      // Once per stretch, since the record may wait for out_ready a long time
+      if (out_valid && !tl_busy && !tl_done) begin
+        if (!shown_idle)
+          fail($sformatf("tl_busy low while out_valid shows a record: %s", record_text(port_out_record())));
+        shown_idle = 1;
+      end else begin
+        shown_idle = 0;
+      end
       last_busy = tl_busy;
       last_done = tl_done;
     end
@@ -784,6 +821,8 @@ module rfu_tb;
   bit probe_out[4];
   realtime ring_quiet_until = 0;
   bit config_copy = 1;
+  // Sample time of the last CONTROL write taken
+  realtime control_taken_time = -1000.0;
   longint ring_cycle = 0;
   kind_t kind_driven = KIND_IDLE;
   int tag_driven = -1;
@@ -821,8 +860,9 @@ module rfu_tb;
     return 2;
   endfunction
 
-  function automatic void register_check(packet_t p, packet_t o, kind_t kind, int state);
+  function automatic void register_check(packet_t p, packet_t o, kind_t kind, int state, realtime sampled);
     bit error;
+    bit crossing;
     error = o.response == 2;
     case (p.address)
       ADDR_ID: begin
@@ -837,6 +877,18 @@ module rfu_tb;
                          (p.address == ADDR_CONFIG) ? "CONFIG" : "CONTROL", packet_text(o)));
         if (state == 1 && !p.write && error)
           fail($sformatf("%s read answered with an error: %s", (p.address == ADDR_CONFIG) ? "CONFIG" : "CONTROL", packet_text(o)));
+        if (state == 1 && p.write && p.address == ADDR_CONFIG && error)
+          fail($sformatf("CONFIG write answered with an error while the main domain runs: %s", packet_text(o)));
+        // The previous CONTROL write crosses until 6 ring_clk cycles after it was taken
+        if (state == 1 && p.write && p.address == ADDR_CONTROL) begin
+          crossing = sampled - control_taken_time < 5.5 * ring_period_ns;
+          if (error && !crossing)
+            fail($sformatf("CONTROL write answered with an error %0.1f ns after the previous one was taken: %s",
+                           sampled - control_taken_time, packet_text(o)));
+          if (!error && crossing)
+            fail($sformatf("CONTROL write taken %0.1f ns after the previous one, while that one was crossing: %s",
+                           sampled - control_taken_time, packet_text(o)));
+        end
         if (!error) begin
           if (p.write && o.data != p.data)
             fail($sformatf("write answer does not carry the write data: %s", packet_text(o)));
@@ -847,6 +899,8 @@ module rfu_tb;
           // A ring reset that arrived after the write has already set the copy back to 1.
           if (p.write && p.address == ADDR_CONFIG && ring_rst_n)
             config_copy = p.data[0];
+          if (p.write && p.address == ADDR_CONTROL)
+            control_taken_time = sampled;
         end
       end
       ADDR_STATUS, ADDR_CYCLES: begin
@@ -915,7 +969,7 @@ module rfu_tb;
         !(o.response == 1 || o.response == 2)) begin
       fail($sformatf("request not answered in place: in %s out %s", packet_text(p), packet_text(o)));
     end else begin
-      register_check(p, o, kind, main_state(main_reset_then, t));
+      register_check(p, o, kind, main_state(main_reset_then, t), t);
     end
     if (kind == KIND_TEST) begin
       ring_answered[tag] = 1;
@@ -1053,20 +1107,29 @@ module rfu_tb;
     end_run();
   endtask
 
-  task automatic ring_access(bit write, int address, logic [31:0] data, output packet_t answer, output bit dropped);
+  // Request queued, answered in the background
+  function automatic int ring_send(bit write, int address, logic [31:0] data);
     request_t q;
-    int tag;
-    realtime limit;
-    tag = ring_tag++;
     q.p = request_packet(write, address, data);
-    q.tag = tag;
+    q.tag = ring_tag++;
     ring_requests.push_back(q);
+    return q.tag;
+  endfunction
+
+  task automatic wait_answer(int tag);
+    realtime limit;
     limit = $realtime + 2000.0;
     while (!ring_answered.exists(tag) && !ring_dropped.exists(tag)) begin
       @(posedge ring_clk);
       if ($realtime > limit)
         hang("ring request never answered");
     end
+  endtask
+
+  task automatic ring_access(bit write, int address, logic [31:0] data, output packet_t answer, output bit dropped);
+    int tag;
+    tag = ring_send(write, address, data);
+    wait_answer(tag);
     dropped = ring_dropped.exists(tag);
     answer = dropped ? '0 : ring_answer[tag];
   endtask
@@ -1082,6 +1145,16 @@ module rfu_tb;
     else if (answer.response != 2'(response))
       fail($sformatf("ring %s of address %0d answered %s, expected response %0d", write ? "write" : "read", address,
                      packet_text(answer), response));
+  endtask
+
+  // Answer of a queued request
+  task automatic answer_expect(int tag, int response, string what);
+    wait_answer(tag);
+    if (ring_dropped.exists(tag))
+      fail($sformatf("%s was dropped", what));
+    else if (ring_answer[tag].response != 2'(response))
+      fail($sformatf("%s answered %s, expected %s", what, packet_text(ring_answer[tag]),
+                     (response == 2) ? "an error" : $sformatf("response %0d", response)));
   endtask
 
   // Wait until the request is sampled
@@ -1254,9 +1327,27 @@ module rfu_tb;
     @(posedge clk);
     #(period_ns * 0.25);
     tl_start = 0;
-    if (release_edges != target || start_edges != 16'(1 << target))
+    if (release_edges != target || start_edges != 32'(1 << target))
       fail($sformatf("bench: tl_start meant for rising edge %0d after rst_n rose was sampled at edges %b (now edge %0d)",
                      target, start_edges, release_edges));
+  endtask
+
+  // tl_start sampled at one rising edge of clk from now
+  task automatic start_at_edge(treelet_c t, int target);
+    t.number = ++treelet_count;
+    prepared = t;
+    repeat (target - 1) @(posedge clk);
+    #(period_ns * 0.25);
+    tl_start = 1;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    tl_start = 0;
+    mid_cycle();
+    if (!t.started) begin
+      fail($sformatf("tl_start for treelet %0d at the rising edge %0d from now was not accepted", t.number, target));
+      retry_start(t);
+    end
+    load_driver(t);
   endtask
 
   // Early tl_start
@@ -1424,9 +1515,49 @@ module rfu_tb;
     return t;
   endfunction
 
+  // Balanced treelet of 1,023 nodes with the leaf boxes of a file, leaf 511 first
+  function automatic treelet_c balanced_from_file(string path, string name);
+    treelet_c t;
+    box_t boxes[$];
+    box_t b;
+    logic [15:0] area;
+    string line;
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("%s cannot be read", path));
+      return null;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%h", b) == 1)
+        boxes.push_back(b);
+    end
+    $fclose(fd);
+    if (boxes.size() != 512) begin
+      fail($sformatf("%s holds %0d leaf boxes, not 512", path, boxes.size()));
+      return null;
+    end
+    t = new(name);
+    for (int i = 0; i < 1023; i++) begin
+      if (i < 511) begin
+        t.add_internal(i, (i == 0) ? 0 : (i - 1) / 2, 2 * i + 1, 2 * i + 2);
+      end else begin
+        area = box_area(boxes[i - 511]);
+        if (area == 0 || area == BF16_INF || bf16_is_nan(area))
+          fail($sformatf("%s: leaf %0d has box %h with area %h", path, i, boxes[i - 511], area));
+        t.add_leaf(i, (i - 1) / 2, boxes[i - 511]);
+      end
+    end
+    return t;
+  endfunction
+
   task automatic test_workload();
     treelet_c list[$];
+    treelet_c t;
     string order_name[3];
+    string worst_name;
     longint worst;
     longint span;
     order_name[0] = "breadth first";
@@ -1436,20 +1567,37 @@ module rfu_tb;
       for (int k = 0; k < 3; k++)
         list.push_back(finish_build(balanced_tree(10, $sformatf("balanced 1023, %s", order_name[k])), k));
     end
+
+    // Leaf boxes that make nearly every upper node rotate
+    for (int file = 1; file <= 2; file++) begin
+      for (int k = 0; k < 3; k++) begin
+        t = balanced_from_file($sformatf("tests/cases/rotation_heavy_%0d.hex", file),
+                               $sformatf("balanced 1023, rotation heavy %0d, %s", file, order_name[k]));
+        if (t != null)
+          list.push_back(finish_build(t, k));
+      end
+    end
+
     foreach (list[k]) begin
       start_treelet(list[k]);
       wait_end(list[k]);
     end
     worst = 0;
+    worst_name = "";
     foreach (list[k]) begin
       span = list[k].last_out_cycle - list[k].first_in_cycle;
-      if (span > worst)
+      $display("WORKLOAD %s: %0d rotations, %0d cycles from first record in to last record out", list[k].name,
+               list[k].rotations, span);
+      if (span > worst) begin
         worst = span;
+        worst_name = list[k].name;
+      end
     end
     check_status(list[$]);
     $display("FIGURE treelet_cycles %0d", worst);
     if (worst > 2500)
-      fail($sformatf("worst balanced treelet took %0d cycles from first record in to last record out (limit 2500)", worst));
+      fail($sformatf("worst balanced treelet (%s) took %0d cycles from first record in to last record out (limit 2500)",
+                     worst_name, worst));
   endtask
 
   // Flat, thin and special boxes, each as a leaf in every slice and as the box of a node in every
@@ -1909,9 +2057,7 @@ module rfu_tb;
     logic [31:0] value;
     treelet_c t;
     treelet_c next;
-    request_t q;
     int first_tag;
-    longint stop_at;
 
     // Registers at rest
     ring_expect(0, ADDR_ID, 0, 1, value);
@@ -1941,28 +2087,37 @@ module rfu_tb;
     wait_end(next);
     check_status(next);
 
-    // Write during a crossing
-    first_tag = ring_tag;
-    q.p = request_packet(1, ADDR_CONFIG, 1);
-    q.tag = ring_tag++;
-    ring_requests.push_back(q);
-    q.p = request_packet(1, ADDR_CONFIG, 0);
-    q.tag = ring_tag++;
-    ring_requests.push_back(q);
-    stop_at = cycle + 2000;
-    while (!ring_answered.exists(first_tag + 1)) begin
-      @(posedge clk);
-      if (cycle > stop_at)
-        hang("back-to-back CONFIG writes never answered");
+    // Writes during a CONTROL crossing, on consecutive ring_clk edges: CONFIG is
+    // taken and governs tl_start at the third clk edge after its response, a
+    // second CONTROL write is refused, and one 6 cycles after the first is taken
+    for (int k = 0; k < 2; k++) begin
+      t = rotation_tree(120, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9},
+                        $sformatf("ring: rotations %s at the third clk edge after CONFIG", (k == 0) ? "on" : "off"));
+      if (t.rotations == 0)
+        fail($sformatf("generator: %s has no rotation", t.name));
+      t.rotate_enable = (k == 0);
+      void'(finish_build(t, 3));
+      wait_idle();
+      first_tag = ring_send(1, ADDR_CONTROL, 0);
+      void'(ring_send(1, ADDR_CONFIG, 32'(k == 0)));
+      void'(ring_send(1, ADDR_CONTROL, 0));
+      repeat (3)
+        void'(ring_send(0, ADDR_ID, 0));
+      void'(ring_send(1, ADDR_CONTROL, 0));
+      wait_sampled(first_tag + 1);
+      start_at_edge(t, 3);
+      wait_sampled(first_tag + 6);
+      if (ring_sampled[first_tag + 6] - ring_sampled[first_tag] > 6.5 * ring_period_ns)
+        fail($sformatf("bench: ring writes meant for consecutive edges sampled over %0.1f ns",
+                       ring_sampled[first_tag + 6] - ring_sampled[first_tag]));
+      answer_expect(first_tag, 1, "CONTROL write");
+      answer_expect(first_tag + 1, 1, "CONFIG write during a CONTROL crossing");
+      answer_expect(first_tag + 2, 2, "CONTROL write during a CONTROL crossing");
+      answer_expect(first_tag + 6, 1, "CONTROL write 6 ring_clk cycles after the previous one");
+      ring_expect(0, ADDR_CONFIG, 0, 1, value);
+      wait_end(t);
+      check_status(t);
     end
-    if (ring_answer[first_tag].response != 1)
-      fail($sformatf("first CONFIG write answered %s", packet_text(ring_answer[first_tag])));
-    if (ring_answer[first_tag + 1].response != 2)
-      fail($sformatf("CONFIG write during a crossing answered %s, expected an error", packet_text(ring_answer[first_tag + 1])));
-    ring_expect(0, ADDR_CONFIG, 0, 1, value);
-    wait_ring(30);
-    t = finish_build(rotation_tree(120, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "ring: rotations back on"), 3);
-    run_treelet(t);
 
     // Short treelets, tl_start while busy
     for (int k = 0; k < 24; k++) begin
@@ -2011,7 +2166,8 @@ module rfu_tb;
     treelet_c after;
     realtime release_at;
     int tag;
-    request_t q;
+    int start_edge[$];
+    int leaves;
     int kept_pos;
     logic [31:0] kept_status;
     logic [31:0] kept_cycles;
@@ -2046,18 +2202,53 @@ module rfu_tb;
     wait_end(after);
     check_status(after);
 
-    // CONFIG kept across main reset
-    ring_expect(1, ADDR_CONFIG, 0, 1, value);
-    wait_ring(40);
+    // CONFIG written just before a main reset, which falls before the
+    // synchronizer has passed the new value
+    tag = ring_send(1, ADDR_CONFIG, 0);
+    wait_sampled(tag);
     #(0.61);
     assert_main_reset();
     #(60.0);
     release_main_mid_cycle();
     early_start_ignored();
-    wait_ring(40);
-    t = rotation_tree(80, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "resets: CONFIG 0 kept across main reset");
+    answer_expect(tag, 1, "CONFIG write just before a main reset");
+    t = rotation_tree(80, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "resets: CONFIG 0 written just before a main reset");
     t.rotate_enable = 0;
     run_treelet(finish_build(t, 3));
+
+    // CONFIG 0 in the first cycles after a main reset alone
+    ring_expect(1, ADDR_CONFIG, 0, 1, value);
+    ring_expect(0, ADDR_CONFIG, 0, 1, value);
+    start_edge = '{4, 6, 9, 13, 18};
+    foreach (start_edge[k]) begin
+      t = rotation_tree(random_range(172, 232), '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9},
+                        $sformatf("resets: CONFIG 0, tl_start at rising edge %0d after a main reset alone", start_edge[k]));
+      leaves = 0;
+      for (int i = 0; i < 1024; i++)
+        if (t.present[i] && t.is_leaf_input(i))
+          leaves++;
+      if (leaves < 80 || leaves > 120 || t.rotations == 0)
+        fail($sformatf("generator: %s has %0d leaves and %0d rotations", t.name, leaves, t.rotations));
+      t.rotate_enable = 0;
+      void'(finish_build(t, 3));
+      wait_idle();
+      mid_cycle();
+      assert_main_reset();
+      #(40.0);
+      release_main_reset();
+      t.number = ++treelet_count;
+      prepared = t;
+      start_at_release_edge(start_edge[k]);
+      mid_cycle();
+      if (!t.started) begin
+        fail($sformatf("tl_start at rising edge %0d after rst_n rose was not accepted", start_edge[k]));
+        retry_start(t);
+      end
+      load_driver(t);
+      wait_end(t);
+      check_status(t);
+      ring_expect(0, ADDR_CONFIG, 0, 1, value);
+    end
 
     // Ring reset in mid-treelet
     t = numbered(random_tree(200, 0, 0, ""), "resets: ring reset in mid-treelet, rotations off");
@@ -2073,7 +2264,6 @@ module rfu_tb;
     wait_end(t);
     ring_expect(0, ADDR_CONFIG, 0, 1, value);
     check_status(t);
-    wait_ring(30);
     run_treelet(finish_build(rotation_tree(80, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, "resets: CONFIG 1 again after ring reset"), 3));
 
     // Main reset cancels a status crossing
@@ -2137,10 +2327,7 @@ module rfu_tb;
           wait_cycles(random_range(0, 20));
         end
         2: begin
-          q.p = request_packet(1, ADDR_CONFIG, 1);
-          q.tag = ring_tag++;
-          tag = q.tag;
-          ring_requests.push_back(q);
+          tag = ring_send(1, ADDR_CONFIG, 1);
           wait_sampled(tag);
           #(real'(random_range(0, 40)));
         end
@@ -2173,24 +2360,31 @@ module rfu_tb;
       check_status(after);
     end
 
-    // Ring reset during a CONFIG crossing
+    // Ring reset soon after CONFIG 0: CONFIG is 1 again from the first ring_clk
+    // edge in reset, and tl_start at the third clk edge after it, while the ring
+    // reset is still held, has rotations on
     for (int step = 0; step <= 30; step++) begin
       realtime sampled;
-      q.p = request_packet(1, ADDR_CONFIG, 0);
-      q.tag = ring_tag++;
-      tag = q.tag;
-      ring_requests.push_back(q);
+      realtime fall;
+      t = rotation_tree(15, '{0, 1, 2, 3}, $sformatf("resets: ring reset %0.1f ns after CONFIG 0", 2.0 * step + 0.13));
+      if (t.rotations == 0)
+        fail($sformatf("generator: %s has no rotation", t.name));
+      void'(finish_build(t, 3));
+      wait_idle();
+      tag = ring_send(1, ADDR_CONFIG, 0);
       wait_sampled(tag);
       sampled = ring_sampled[tag];
       delay_until(sampled + 2.0 * step + 0.13);
       assert_ring_reset();
-      #(41.0);
+      fall = $realtime;
+      @(posedge ring_clk);
+      start_at_edge(t, 3);
+      delay_until(fall + 41.0);
       release_ring_mid_cycle();
       check_ring_release();
-      wait_ring(25);
+      wait_end(t);
+      check_status(t);
       ring_expect(0, ADDR_CONFIG, 0, 1, value);
-      t = rotation_tree(15, '{0, 1, 2, 3}, $sformatf("resets: ring reset %0.1f ns into a CONFIG crossing", 2.0 * step + 0.13));
-      run_treelet(finish_build(t, 3));
     end
 
     // Test mode: both resets end with their pins, so the ring takes a packet at the first
@@ -2235,6 +2429,8 @@ module rfu_tb;
     int pos;
     int first_end;
     int skipped;
+    treelet_c next;
+    longint limit;
 
     // Record before tl_start
     t = finish_build(numbered(random_tree(8, 0, 0, ""), "errors: first record offered before tl_start"), 3);
@@ -2276,6 +2472,42 @@ module rfu_tb;
       fail("abort did not end the treelet");
     check_status(t);
     run_treelet(finish_build(rebox(shape, "errors: clean treelet after abort"), 3));
+
+    // Abort while a record waits on out_valid
+    shape = numbered(random_tree(30, 0, 0, ""), "");
+    t = finish_build(rebox(shape, "errors: aborted with out_ready low"), 3);
+    t.expect_abort = 1;
+    ready_mode = 2;
+    start_treelet(t);
+    limit = cycle + 3000;
+    while (t.accepted < t.send.size() || !out_valid) begin
+      @(posedge clk);
+      if (cycle > limit)
+        hang("records not accepted, or no record on out_valid, with out_ready low");
+    end
+    wait_cycles(100);
+    t.abort_requested = 1;
+    ring_expect(1, ADDR_CONTROL, 1, 1, value);
+
+    // tl_busy stays high until the record is taken
+    wait_cycles(400);
+    if (t.ended || !tl_busy || !out_valid)
+      fail($sformatf("400 cycles into an abort with out_ready low: tl_busy %b, out_valid %b", tl_busy, out_valid));
+    ready_mode = 0;
+    limit = cycle + 400;
+    while (!t.ended) begin
+      @(posedge clk);
+      if (cycle > limit)
+        hang("the aborted treelet did not end once out_ready rose");
+    end
+    if (t.records_out == 0)
+      fail("the aborted treelet ended before its record on out_valid was taken");
+
+    // tl_start two cycles after tl_busy falls
+    next = finish_build(rebox(shape, "errors: same indices after an abort with out_ready low"), 3);
+    start_at_edge(next, 2);
+    wait_end(next, 5000);
+    check_status(next);
 
     // Stray leaves, parent never sent
     t = new("errors: stray leaves, parent never sent");

@@ -415,6 +415,7 @@ package rfu_tb_model_pkg;
     longint last_out_cycle = -1;
     int accepted = 0;
     int records_out = 0;
+    int illegitimate = 0;
     int seen[1024];
     record_t last[1024];
     longint accept_cycle[1024];

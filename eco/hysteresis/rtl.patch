@@ -1,5 +1,5 @@
 diff --git a/rtl/rfu_eval.sv b/rtl/rfu_eval.sv
-index 9ed33d8..8221bd2 100644
+index a3c0f5e..f795cf6 100644
 --- a/rtl/rfu_eval.sv
 +++ b/rtl/rfu_eval.sv
 @@ -6,10 +6,11 @@
@@ -32,7 +32,7 @@ index 9ed33d8..8221bd2 100644
    // ---------------------------------------------------------------------------
    // Operand sets. Boxes are held for L, R and the two grandchildren G0 and G1
    // (child0 and child1) of the side that can rotate. Arrivals are still
-@@ -821,22 +829,26 @@ module rfu_eval #(
+@@ -823,22 +831,26 @@ module rfu_eval #(
      end
    end
  

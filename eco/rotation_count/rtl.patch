@@ -1,8 +1,8 @@
 diff --git a/rtl/rfu_ring_station.sv b/rtl/rfu_ring_station.sv
-index c7d19f9..995d7c0 100644
+index 0bc65b7..eb5b377 100644
 --- a/rtl/rfu_ring_station.sv
 +++ b/rtl/rfu_ring_station.sv
-@@ -35,7 +35,8 @@ module rfu_ring_station (
+@@ -37,7 +37,8 @@ module rfu_ring_station (
    input  logic        status_aborted,
    input  logic [2:0]  status_flags,
    input  logic [9:0]  status_index,
@@ -39,7 +39,7 @@ index c7d19f9..995d7c0 100644
    logic        main_register;
    logic        writable;
    logic        known;
-@@ -180,7 +185,8 @@ module rfu_ring_station (
+@@ -177,7 +182,8 @@ module rfu_ring_station (
    assign is_control = ring_in_address == ADDRESS_CONTROL;
    assign is_status = ring_in_address == ADDRESS_STATUS;
    assign is_cycles = ring_in_address == ADDRESS_CYCLES;
@@ -49,7 +49,7 @@ index c7d19f9..995d7c0 100644
    assign writable = is_config | is_control;
    assign known = ring_in_address <= ADDRESS_ROTATIONS;
    assign command_busy = command_req | command_ack_ring;
-@@ -193,6 +199,7 @@ module rfu_ring_station (
+@@ -190,6 +196,7 @@ module rfu_ring_station (
        ADDRESS_CONFIG: read_data = {31'd0, config_ring};
        ADDRESS_STATUS: read_data = {10'd0, status_ring};
        ADDRESS_CYCLES: read_data = cycles_ring;
@@ -57,7 +57,7 @@ index c7d19f9..995d7c0 100644
        default: read_data = '0;
      endcase
    end
-@@ -308,6 +315,7 @@ module rfu_ring_station (
+@@ -295,6 +302,7 @@ module rfu_ring_station (
        newest_flags <= status_flags;
        newest_index <= status_index;
        newest_cycles <= status_cycles;
@@ -65,7 +65,7 @@ index c7d19f9..995d7c0 100644
      end
    end
  
-@@ -342,6 +350,7 @@ module rfu_ring_station (
+@@ -329,6 +337,7 @@ module rfu_ring_station (
      if (status_start) begin
        status_hold <= {newest_index, newest_flags, newest_aborted, sequence_number};
        cycles_hold <= newest_cycles;
@@ -73,7 +73,7 @@ index c7d19f9..995d7c0 100644
      end
    end
  
-@@ -362,9 +371,11 @@ module rfu_ring_station (
+@@ -349,9 +358,11 @@ module rfu_ring_station (
      if (ring_rst) begin
        status_ring <= '0;
        cycles_ring <= '0;
@@ -86,10 +86,10 @@ index c7d19f9..995d7c0 100644
    end
  
 diff --git a/rtl/rfu_top.sv b/rtl/rfu_top.sv
-index b283742..94ba952 100644
+index 8a88d9e..7efe600 100644
 --- a/rtl/rfu_top.sv
 +++ b/rtl/rfu_top.sv
-@@ -155,6 +155,8 @@ module rfu_top
+@@ -156,6 +156,8 @@ module rfu_top
    logic [2:0]            status_flags;
    logic [INDEX_BITS-1:0] status_index;
    logic [31:0]           status_cycles;
@@ -98,7 +98,7 @@ index b283742..94ba952 100644
    logic                  busy;
    logic                  done;
    logic                  root_landed;
-@@ -225,7 +227,9 @@ module rfu_top
+@@ -226,7 +228,9 @@ module rfu_top
      .status_aborted (status_aborted),
      .status_flags   (status_flags),
      .status_index   (status_index),
@@ -109,7 +109,7 @@ index b283742..94ba952 100644
    );
  
    // Outputs read 0 from the moment rst_n falls. The west and east ports get
-@@ -378,6 +382,12 @@ module rfu_top
+@@ -379,6 +383,12 @@ module rfu_top
        assign slice_wr_box[S * BOX_BITS +: BOX_BITS] = half_wr_box[half][j * BOX_BITS +: BOX_BITS];
        assign slice_wr_link[S * LINK_BITS +: LINK_BITS] = half_wr_link[half][j * LINK_BITS +: LINK_BITS];
      end
@@ -122,7 +122,7 @@ index b283742..94ba952 100644
    end
  
    assign launch_allow = &half_launch_allow;
-@@ -740,7 +750,8 @@ module rfu_top
+@@ -746,7 +756,8 @@ module rfu_top
      .status_aborted    (status_aborted),
      .status_flags      (status_flags),
      .status_index      (status_index),
@@ -133,10 +133,10 @@ index b283742..94ba952 100644
  
    // Top chains are stitched after synthesis
 diff --git a/rtl/rfu_top_control.sv b/rtl/rfu_top_control.sv
-index ebf2785..8b03f8a 100644
+index ce89b12..c8947ed 100644
 --- a/rtl/rfu_top_control.sv
 +++ b/rtl/rfu_top_control.sv
-@@ -37,7 +37,10 @@ module rfu_top_control
+@@ -38,7 +38,10 @@ module rfu_top_control
    output logic                          status_aborted,
    output logic [2:0]                    status_flags,
    output logic [INDEX_BITS-1:0]         status_index,
@@ -148,7 +148,7 @@ index ebf2785..8b03f8a 100644
  );
  
    // The slices report idle from a flop, two cycles behind a lane op.
-@@ -176,6 +179,28 @@ module rfu_top_control
+@@ -177,6 +180,28 @@ module rfu_top_control
      end
    end
  
@@ -177,7 +177,7 @@ index ebf2785..8b03f8a 100644
    // First offending index, lowest slice first
    always_comb begin
      error_found = 1'b0;
-@@ -234,5 +259,6 @@ module rfu_top_control
+@@ -235,5 +260,6 @@ module rfu_top_control
    assign status_flags = {flag_start, flag_over, flag_dup};
    assign status_index = first_index;
    assign status_cycles = cycles;

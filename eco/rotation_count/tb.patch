@@ -1,7 +1,7 @@
 diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
---- a/tb/rfu_tb.sv	2026-12-26 04:06:52.261236104 +0000
-+++ b/tb/rfu_tb.sv	2026-12-26 04:06:52.264639996 +0000
-@@ -367,6 +367,7 @@
+--- a/tb/rfu_tb.sv	2026-12-26 18:40:33.000094700 +0000
++++ b/tb/rfu_tb.sv	2026-12-26 18:40:33.003752068 +0000
+@@ -375,6 +375,7 @@
      bit start;
      int index;
      longint cycles;
@@ -9,7 +9,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      bit exempt;
      realtime end_time;
      int number;
-@@ -395,6 +396,7 @@
+@@ -403,6 +404,7 @@
      e.start = t.expect_start;
      e.index = t.expect_index;
      e.cycles = t.end_cycle - t.start_cycle;
@@ -17,7 +17,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      e.exempt = 0;
      e.end_time = $realtime;
      e.number = t.number;
-@@ -497,6 +499,29 @@
+@@ -505,6 +507,29 @@
                     (ends.size() > 0) ? ends[$].cycles : 0));
    endfunction
  
@@ -47,7 +47,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    function automatic void finish_treelet(treelet_c t, bit aborted);
      int missing;
      int wrong;
-@@ -796,6 +821,7 @@
+@@ -835,6 +860,7 @@
    bit have_previous = 0;
    int status_reads = 0;
    int cycles_reads = 0;
@@ -55,7 +55,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    int forwarded = 0;
    realtime status_timeout_ns = 1500.0;
  
-@@ -872,8 +898,14 @@
+@@ -926,8 +952,14 @@
        ADDR_ROTATIONS: begin
          if (p.write && !error)
            fail($sformatf("write to ROTATIONS answered without error: %s", packet_text(o)));
@@ -72,7 +72,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
        end
        default: begin
          if (!error)
-@@ -1171,6 +1203,7 @@
+@@ -1244,6 +1276,7 @@
      int pos;
      realtime limit;
      logic [31:0] value;
@@ -80,7 +80,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      pos = -1;
      foreach (ends[k])
        if (ends[k].number == t.number)
-@@ -1195,7 +1228,13 @@
+@@ -1268,7 +1301,13 @@
      end
      if (confirmed_pos == pos && pos == ends.size() - 1) begin
        ring_expect(0, ADDR_CYCLES, 0, 1, value);
@@ -95,7 +95,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      end
    endtask
  
-@@ -1918,6 +1957,8 @@
+@@ -2064,6 +2103,8 @@
      ring_expect(0, ADDR_CONFIG, 0, 1, value);
      ring_expect(0, ADDR_CONTROL, 0, 1, value);
      ring_expect(0, ADDR_ROTATIONS, 0, 1, value);
@@ -104,7 +104,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      ring_expect(0, ADDR_STATUS, 0, 1, value);
      ring_expect(0, ADDR_CYCLES, 0, 1, value);
      ring_expect(1, ADDR_ID, 32'h1234, 2, value);
-@@ -2015,6 +2056,7 @@
+@@ -2171,6 +2212,7 @@
      int kept_pos;
      logic [31:0] kept_status;
      logic [31:0] kept_cycles;
@@ -112,7 +112,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
  
      check_ring_release();
  
-@@ -2082,12 +2124,15 @@
+@@ -2272,12 +2314,15 @@
      kept_pos = ends.size() - 1;
      ring_expect(0, ADDR_STATUS, 0, 1, kept_status);
      ring_expect(0, ADDR_CYCLES, 0, 1, kept_cycles);
@@ -128,7 +128,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      after = single_leaf("resets: ends just before a main reset");
      after.evaluate();
      after.queue_record(0);
-@@ -2118,6 +2163,10 @@
+@@ -2308,6 +2353,10 @@
        if (value != kept_cycles)
          fail($sformatf("CYCLES after a main reset cut its crossing read %0d, expected %0d of treelet %0d", value,
                         kept_cycles, t.number));
@@ -139,7 +139,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
        wait_ring(6);
      end
      $display("    main reset %0.2f ns after tl_done of treelet %0d, held 40 ns; STATUS %s and CYCLES %0d of treelet %0d kept",
-@@ -2974,7 +3023,8 @@
+@@ -3206,7 +3255,8 @@
  
      wait_idle();
      wait_ring(4);

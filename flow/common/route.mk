@@ -25,6 +25,10 @@ export ECO_SETUP_REPAIR ?= 1
 # incremental one alone
 export GRT_FINAL_REROUTE ?= 0
 
+# Slew and load margin of the repair at global route, in percent of the
+# limits
+export GRT_SLEW_MARGIN ?= 10
+
 # Delay cells, barred elsewhere as thin cells, serve hold repair alone. With
 # plain buffers the slice took 2,800 hold buffers, most on scan paths.
 export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*

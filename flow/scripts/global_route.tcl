@@ -42,10 +42,11 @@ report_worst_slack -min -digits 1
 # Electrical and timing repair, each followed by legal placement and an
 # incremental route of the nets it touched
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Repair to 10% inside the slew and load limits: the slice's first routed
-# sign-off found one pin at 323 ps against 320 after detailed routing had
-# lengthened its net.
-repair_design -slew_margin 10 -cap_margin 10
+# Repair inside the slew and load limits: the slice's first routed sign-off
+# found one pin at 323 ps against 320 after detailed routing had lengthened
+# its net.
+set slew_margin $::env(GRT_SLEW_MARGIN)
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$resistance_aware \
@@ -72,6 +73,15 @@ if {$::env(GRT_FINAL_REROUTE)} {
   global_route -congestion_iterations 50 {*}$resistance_aware -allow_congestion -verbose \
     -congestion_report_file $reports/global_route_congestion_final.rpt
 }
+
+# Nets that the timing repair lengthened are repaired again on their new
+# routes
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$resistance_aware -allow_congestion \
+  -congestion_report_file $reports/global_route_congestion_electrical.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 check_placement -verbose
 

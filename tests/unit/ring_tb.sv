@@ -5,9 +5,13 @@ module ring_tb;
 
   localparam int CLK_HALF = 500;
   localparam int RING_HALF = 5000;
+  localparam int CLK_PERIOD = 2 * CLK_HALF;
+  localparam int RING_PERIOD = 2 * RING_HALF;
   localparam int RESET_LENGTH = 40000;
   localparam int SWEEP_ITERATIONS = 200;
   localparam int COMMAND_CYCLES = 6;
+  localparam int CONFIG_STAGES = 2;
+  localparam int WINDOW_READS = 16;
   localparam logic [3:0] STATION = 4'd9;
   localparam logic [31:0] ID_VALUE = 32'h5246_5501;
 
@@ -172,6 +176,13 @@ module ring_tb;
     abort_previous = abort_pulse;
   end
 
+  // config_rotate changes
+  int config_changes = 0;
+
+  always @(config_rotate) begin
+    config_changes++;
+  end
+
   // No packet leaves while the ring is in reset
   // A reset edge in the same step as the check is seen through the event
   // times, so a check that runs first skips that cycle.
@@ -314,17 +325,54 @@ module ring_tb;
       waited++;
     end
     check(config_rotate === value, $sformatf("%s: config_rotate %b, expected %b after %0d ns", what, config_rotate, value, timeout_ns));
-    wait_command();
+  endtask
+
+  // CONFIG write that must reach config_rotate within CONFIG_STAGES clk edges
+  // The ring_clk edge that sends the response also loads CONFIG, and each
+  // synchronizer stage takes one clk edge, so we count clk edges from that
+  // ring_clk edge. The 1 ps steps keep a clk edge in the same time step out of
+  // the count and let the last edge settle.
+  task automatic expect_config_write(input logic [31:0] data, input string what);
+    packet_t sent;
+    packet_t got;
+    sent = request(1'b1, ADDRESS_CONFIG, data);
+    step(sent, got);
+    @(posedge ring_clk);
+    #1;
+    repeat (CONFIG_STAGES) @(posedge clk);
+    #1;
+    check(config_rotate === data[0], $sformatf("%s: config_rotate %b %0d clk edges after the response, expected %b", what, config_rotate, CONFIG_STAGES, data[0]));
+    step(IDLE, got);
+    check(same_header(sent, got), $sformatf("%s: header changed, got %h", what, got));
+    check(got.response === DONE, $sformatf("%s: response %0d, expected %0d", what, got.response, DONE));
+    if (got.response === DONE) begin
+      check(got.data === data, $sformatf("%s: data %h not echoed, got %h", what, data, got.data));
+    end
   endtask
 
   task automatic wait_ns(input int nanoseconds);
     #(nanoseconds * 1000);
   endtask
 
-  // A CONFIG or CONTROL crossing takes six ring_clk cycles
-  task automatic wait_command();
-    repeat (COMMAND_CYCLES + 1) @(negedge ring_clk);
+  // First clk edge at least offset ps after a ring_clk edge, and 1 ps more
+  task automatic align_after_ring_edge(input int offset);
+    time ring_edge;
+    @(posedge ring_clk);
+    ring_edge = $time;
+    @(posedge clk);
+    while ($time < ring_edge + 64'(offset)) begin
+      @(posedge clk);
+    end
+    #1;
   endtask
+
+  // ring_clk edges after since, up to and including edge_time
+  function automatic int edges_after(input time since, input time edge_time);
+    if (edge_time <= since) begin
+      return 0;
+    end
+    return int'((edge_time - since + 64'(RING_PERIOD) - 1) / 64'(RING_PERIOD));
+  endfunction
 
   // Identification, reserved and unused addresses
   task automatic test_registers();
@@ -389,39 +437,42 @@ module ring_tb;
     check(own_reads > 20, "forwarding: too few own requests in the stream");
   endtask
 
-  // CONFIG write, read back and crossing
+  // CONFIG write, read back and synchronizer
   task automatic test_config();
     packet_t got;
     int rejected;
     int taken_at;
     int start_aborts;
+    int start_changes;
 
-    expect_write(ADDRESS_CONFIG, 32'hffff_fffe, DONE, "CONFIG write 0");
+    expect_config_write(32'hffff_fffe, "CONFIG write 0");
     expect_read(ADDRESS_CONFIG, DONE, 32'h0, "CONFIG reads back at once");
     expect_config(1'b0, 100, "CONFIG 0 crosses");
-    expect_write(ADDRESS_CONFIG, 32'h1, DONE, "CONFIG write 1");
+    expect_config_write(32'h1, "CONFIG write 1");
     expect_read(ADDRESS_CONFIG, DONE, 32'h1, "CONFIG reads back 1");
     expect_config(1'b1, 100, "CONFIG 1 crosses");
 
-    // Write during a crossing
-    expect_write(ADDRESS_CONFIG, 32'h0, DONE, "CONFIG write before a busy write");
-    expect_write(ADDRESS_CONFIG, 32'h1, ERROR, "CONFIG write during a crossing");
-    expect_read(ADDRESS_CONFIG, DONE, 32'h0, "refused CONFIG write has no ring effect");
-    wait_ns(100);
-    check(config_rotate === 1'b0, "refused CONFIG write has no main effect");
+    // Writes during a CONTROL crossing: CONFIG taken, CONTROL refused
     start_aborts = abort_count;
-    expect_write(ADDRESS_CONFIG, 32'h1, DONE, "CONFIG write after the crossing");
-    expect_write(ADDRESS_CONTROL, 32'h1, ERROR, "CONTROL write during a CONFIG crossing");
+    expect_write(ADDRESS_CONTROL, 32'h0, DONE, "CONTROL write before a CONFIG write");
+    expect_config_write(32'h0, "CONFIG write during a CONTROL crossing");
+    expect_read(ADDRESS_CONFIG, DONE, 32'h0, "CONFIG write during a CONTROL crossing reads back");
+    wait_ns(100);
+    check(config_rotate === 1'b0, "CONFIG write during a CONTROL crossing lost on the main side");
+    expect_write(ADDRESS_CONTROL, 32'h0, DONE, "CONTROL write after the crossing");
+    expect_config_write(32'h1, "CONFIG write between two CONTROL writes");
+    expect_write(ADDRESS_CONTROL, 32'h1, ERROR, "CONTROL write during a CONTROL crossing");
     wait_ns(200);
     check(abort_count == start_aborts, "refused CONTROL write gave an abort");
     check(config_rotate === 1'b1, "CONFIG 1 crossed");
 
-    // A write in every cycle: refused until the crossing has ended
+    // A CONTROL write in every cycle: refused until the crossing has ended
+    start_aborts = abort_count;
     rejected = 0;
     taken_at = -1;
-    step(request(1'b1, ADDRESS_CONFIG, 32'h0), got);
+    step(request(1'b1, ADDRESS_CONTROL, 32'h1), got);
     for (int i = 1; i <= 12; i++) begin
-      step(taken_at < 0 ? request(1'b1, ADDRESS_CONFIG, 32'h1) : IDLE, got);
+      step(taken_at < 0 ? request(1'b1, ADDRESS_CONTROL, 32'h1) : IDLE, got);
       if (i == 1) begin
         check(got.response === DONE, "first write of the burst refused");
       end else if (taken_at < 0) begin
@@ -437,9 +488,26 @@ module ring_tb;
     end
     check(taken_at == COMMAND_CYCLES, $sformatf("next write taken %0d cycles after the first", taken_at));
     check(rejected >= 1, "no write of the burst was refused");
-    expect_read(ADDRESS_CONFIG, DONE, 32'h1, "CONFIG after retries");
-    expect_config(1'b1, 100, "CONFIG after retries crosses");
+    wait_ns(200);
+    check(abort_count == start_aborts + 2, $sformatf("burst of CONTROL writes gave %0d aborts, expected 2 from the taken ones", abort_count - start_aborts));
+
+    // A CONFIG write in every cycle of a CONTROL crossing: all taken
+    // Each write flips CONFIG, so config_rotate must change once per write.
+    start_aborts = abort_count;
+    start_changes = config_changes;
+    step(request(1'b1, ADDRESS_CONTROL, 32'h0), got);
+    for (int i = 0; i < COMMAND_CYCLES - 1; i++) begin
+      step(request(1'b1, ADDRESS_CONFIG, {31'd0, 1'(i % 2)}), got);
+      check(got.response === DONE, i == 0 ? "CONTROL write before a CONFIG burst refused" : "CONFIG write in a burst refused");
+    end
+    step(IDLE, got);
+    check(got.response === DONE, "CONFIG write in a burst refused");
+    expect_read(ADDRESS_CONFIG, DONE, 32'h0, "CONFIG after a burst");
+    expect_config(1'b0, 100, "CONFIG after a burst crosses");
+    check(config_changes - start_changes == COMMAND_CYCLES - 1, $sformatf("config_rotate followed %0d of %0d CONFIG writes in a burst", config_changes - start_changes, COMMAND_CYCLES - 1));
+    expect_config_write(32'h1, "CONFIG 1 after a burst");
     wait_ns(100);
+    check(abort_count == start_aborts, "CONTROL write 0 before a CONFIG burst gave an abort");
   endtask
 
   // CONTROL abort
@@ -542,20 +610,22 @@ module ring_tb;
     int          start_aborts;
     int          errors_seen;
     int          done_after;
+    int          start_changes;
     bit          accepted;
     logic [21:0] kept_word;
 
-    expect_write(ADDRESS_CONFIG, 32'h0, DONE, "CONFIG 0 before main reset");
+    expect_config_write(32'h0, "CONFIG 0 before main reset");
     expect_config(1'b0, 100, "CONFIG 0 before main reset");
     read_register(ADDRESS_STATUS, response, data);
     kept_word = data[21:0];
     check(response === DONE && kept_word != 0, "no status before main reset");
     start_aborts = abort_count;
+    start_changes = config_changes;
 
     wait_ns(random_range(0, 9));
     rst_n = 1'b0;
     wait_ns(45);
-    check(config_rotate === 1'b1, "CONFIG not back to 1 in main reset");
+    check(config_rotate === 1'b0, "config_rotate left CONFIG 0 in main reset");
 
     // Forwarding goes on, main-domain registers answer with an error
     repeat (3) begin
@@ -610,7 +680,8 @@ module ring_tb;
         check(errors_seen > 0 && first_done_time < release_time + 70000, $sformatf("ring saw the main reset until %0t ps after release", first_done_time - release_time));
       end
     join
-    expect_config(1'b0, 100, "CONFIG sent again after main reset");
+    check(config_rotate === 1'b0, "config_rotate left CONFIG 0 after main reset");
+    check(config_changes == start_changes, $sformatf("config_rotate changed %0d times through a main reset alone", config_changes - start_changes));
     check(abort_count == start_aborts, "abort during main reset");
 
     // New treelet crossed
@@ -618,7 +689,7 @@ module ring_tb;
     expect_read(ADDRESS_STATUS, DONE, {10'd0, status_word(1, 1'b1, 3'b111, 10'd1023)}, "STATUS of the first treelet after main reset");
     expect_read(ADDRESS_CYCLES, DONE, 32'hdead_beef, "CYCLES of the first treelet after main reset");
     check(kept_word[7:0] != 8'd1, "kept STATUS indistinguishable from the new one");
-    expect_write(ADDRESS_CONFIG, 32'h1, DONE, "CONFIG write after main reset");
+    expect_config_write(32'h1, "CONFIG write after main reset");
     expect_config(1'b1, 100, "CONFIG write after main reset crosses");
   endtask
 
@@ -642,30 +713,140 @@ module ring_tb;
     expect_config(1'b1, 100, "CONFIG after short main reset");
   endtask
 
-  // Ring reset alone, in the middle of each crossing
-  task automatic test_ring_reset();
+  // Error window of a main reset, seen from the ring
+  // The main reset begins at the first clk edge after rst_n falls and ends at
+  // the third after it rises, and the ring needs two of its own edges to see
+  // either. Early phase: rst_n changes just after a ring_clk edge, so the
+  // window runs from the third ring_clk edge after the fall to the third after
+  // the rise. Late phase: rst_n falls after the last clk edge before a
+  // ring_clk edge and rises less than three clk periods before one, so both
+  // ends move to the fourth edge.
+  task automatic test_main_reset_window(input bit late);
+    logic [1:0] responses [WINDOW_READS];
+    time        taken [WINDOW_READS];
+    time        fall_time;
+    time        rise_time;
+    packet_t    got;
+    string      phase;
+    int         window_start;
+    int         window_end;
+    int         after_fall;
+    int         after_rise;
+    bit         in_window;
+
+    phase = late ? "late" : "early";
+    window_start = late ? 4 : 3;
+    window_end = late ? 4 : 3;
+
+    // A main-domain read in every cycle, filed under the edge that took it
+    fork
+      begin
+        for (int i = 0; i <= WINDOW_READS; i++) begin
+          step(i < WINDOW_READS ? request(1'b0, ADDRESS_CONFIG + 4'(i % 4), 32'h0) : IDLE, got);
+          if (i > 0) begin
+            responses[i - 1] = got.response;
+            taken[i - 1] = ring_edge_time;
+          end
+        end
+      end
+      begin
+        align_after_ring_edge(late ? RING_PERIOD - CLK_PERIOD : 1);
+        rst_n = 1'b0;
+        fall_time = $time;
+        #(RESET_LENGTH);
+        align_after_ring_edge(late ? RING_PERIOD - 3 * CLK_PERIOD : 1);
+        rst_n = 1'b1;
+        rise_time = $time;
+      end
+    join
+
+    for (int i = 0; i < WINDOW_READS; i++) begin
+      after_fall = edges_after(fall_time, taken[i]);
+      after_rise = edges_after(rise_time, taken[i]);
+      in_window = after_fall >= window_start && after_rise < window_end;
+      check(responses[i] === (in_window ? ERROR : DONE), $sformatf("main reset window, %s phase: read taken at ring_clk edge %0d after rst_n fell, %0d after it rose, answered %0d", phase, after_fall, after_rise, responses[i]));
+    end
+    check(edges_after(rise_time, taken[WINDOW_READS - 1]) > window_end, $sformatf("main reset window, %s phase: reads ended before the window closed", phase));
+    wait_ns(100);
+  endtask
+
+  // One write in every cycle across a ring reset release
+  task automatic writes_across_ring_release(input logic [3:0] address);
     packet_t got;
+    string   name;
+    int      done_count;
+    int      refused_count;
+    int      first_valid_step;
+
+    name = address == ADDRESS_CONFIG ? "CONFIG" : "CONTROL";
+    ring_rst_n = 1'b0;
+    wait_ns(RESET_LENGTH / 1000);
+    @(negedge ring_clk);
+    #(random_range(0, 2 * RING_HALF - 1));
+    ring_rst_n = 1'b1;
+    done_count = 0;
+    refused_count = 0;
+    first_valid_step = -1;
+    for (int steps = 0; steps < 12; steps++) begin
+      step(request(1'b1, address, 32'h0), got);
+      if (got.valid) begin
+        if (first_valid_step < 0) begin
+          first_valid_step = steps;
+          check(got.response === DONE, $sformatf("first %s write after ring reset answered %0d", name, got.response));
+        end else if (address == ADDRESS_CONFIG) begin
+          check(got.response === DONE, "CONFIG write refused after the ring reset had ended");
+        end else if (steps - first_valid_step == COMMAND_CYCLES) begin
+          check(got.response === DONE, "CONTROL write refused after its crossing had ended");
+        end else if (steps - first_valid_step < COMMAND_CYCLES) begin
+          check(got.response === ERROR, "CONTROL write taken during a crossing");
+        end
+        if (got.response === DONE) begin
+          done_count++;
+        end else begin
+          refused_count++;
+        end
+      end else begin
+        check(first_valid_step < 0, "packet dropped after the ring left reset");
+      end
+    end
+    step(IDLE, got);
+    check(first_valid_step >= 0 && first_valid_step <= 3, $sformatf("first ring answer %0d cycles after release", first_valid_step));
+    if (address == ADDRESS_CONFIG) begin
+      check(done_count >= 1 && refused_count == 0, $sformatf("CONFIG writes across the ring reset release: %0d refused", refused_count));
+    end else begin
+      check(done_count >= 1 && refused_count >= COMMAND_CYCLES - 1, "CONTROL writes across the ring reset release");
+    end
+  endtask
+
+  // Ring reset alone
+  task automatic test_ring_reset();
     logic [1:0] response;
     logic [31:0] data;
     bit accepted;
-    int steps;
-    int done_count;
-    int refused_count;
-    int first_valid_step;
+    int start_changes;
+    int start_aborts;
 
-    // CONFIG crossing cut short
+    // CONFIG back to 1 in a ring reset
+    // CONFIG returns to 1 at the first ring_clk edge of the reset, and
+    // config_rotate follows it CONFIG_STAGES clk edges later.
     expect_config(1'b1, 100, "CONFIG 1 before ring reset");
-    expect_write(ADDRESS_CONFIG, 32'h0, DONE, "CONFIG write before ring reset");
+    expect_config_write(32'h0, "CONFIG write before ring reset");
     wait_ns(random_range(0, 3));
     ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    #1;
+    repeat (CONFIG_STAGES) @(posedge clk);
+    #1;
+    check(config_rotate === 1'b1, $sformatf("config_rotate not back to 1 %0d clk edges after CONFIG in ring reset", CONFIG_STAGES));
+    start_changes = config_changes;
     wait_ns(RESET_LENGTH / 1000);
     ring_rst_n = 1'b1;
     wait_ns(30);
     expect_read(ADDRESS_CONFIG, DONE, 32'h1, "CONFIG back to 1 after ring reset");
-    expect_config(1'b1, 150, "CONFIG 1 sent again after ring reset");
-    expect_write(ADDRESS_CONFIG, 32'h0, DONE, "CONFIG write after ring reset");
+    check(config_rotate === 1'b1 && config_changes == start_changes, "config_rotate left 1 during or after ring reset");
+    expect_config_write(32'h0, "CONFIG write after ring reset");
     expect_config(1'b0, 100, "CONFIG write after ring reset crosses");
-    expect_write(ADDRESS_CONFIG, 32'h1, DONE, "CONFIG write 1 after ring reset");
+    expect_config_write(32'h1, "CONFIG write 1 after ring reset");
     expect_config(1'b1, 100, "CONFIG write 1 after ring reset crosses");
 
     // Status crossing cut short
@@ -695,42 +876,17 @@ module ring_tb;
     expect_read(ADDRESS_STATUS, DONE, {10'd0, newest_word}, "STATUS restored after ring reset");
     expect_config(1'b1, 100, "CONFIG after idle ring reset");
 
-    // A CONFIG write in every cycle across the release: the first one out is taken
-    ring_rst_n = 1'b0;
-    wait_ns(RESET_LENGTH / 1000);
-    @(negedge ring_clk);
-    #(random_range(0, 2 * RING_HALF - 1));
-    ring_rst_n = 1'b1;
-    done_count = 0;
-    refused_count = 0;
-    first_valid_step = -1;
-    for (steps = 0; steps < 12; steps++) begin
-      step(request(1'b1, ADDRESS_CONFIG, 32'h0), got);
-      if (got.valid) begin
-        if (first_valid_step < 0) begin
-          first_valid_step = steps;
-          check(got.response === DONE, $sformatf("first packet after ring reset answered %0d", got.response));
-        end else if (steps - first_valid_step == COMMAND_CYCLES) begin
-          check(got.response === DONE, "CONFIG write refused after its crossing had ended");
-        end else if (steps - first_valid_step < COMMAND_CYCLES) begin
-          check(got.response === ERROR, "CONFIG write taken during a crossing");
-        end
-        if (got.response === DONE) begin
-          done_count++;
-        end else begin
-          refused_count++;
-        end
-      end else begin
-        check(first_valid_step < 0, "packet dropped after the ring left reset");
-      end
-    end
-    step(IDLE, got);
-    check(first_valid_step >= 0 && first_valid_step <= 3, $sformatf("first ring answer %0d cycles after release", first_valid_step));
-    check(done_count >= 1 && refused_count >= COMMAND_CYCLES - 1, "writes across the ring reset release");
+    // A write in every cycle across the release: every CONFIG write is taken,
+    // CONTROL writes only when no crossing is under way
+    writes_across_ring_release(ADDRESS_CONFIG);
     expect_read(ADDRESS_CONFIG, DONE, 32'h0, "CONFIG written in the first cycle after ring reset");
     expect_config(1'b0, 100, "first-cycle CONFIG write crosses");
     expect_write(ADDRESS_CONFIG, 32'h1, DONE, "CONFIG 1 after first-cycle test");
     expect_config(1'b1, 100, "CONFIG 1 after first-cycle test");
+    start_aborts = abort_count;
+    writes_across_ring_release(ADDRESS_CONTROL);
+    wait_ns(100);
+    check(abort_count == start_aborts, "CONTROL writes of 0 across the ring reset release gave an abort");
   endtask
 
   // Both resets, each released while the other is still low
@@ -809,6 +965,8 @@ module ring_tb;
     bit          main_involved;
     bit          ring_involved;
     logic        expected_config;
+    int          start_changes;
+    int          expected_changes;
 
     kind = random_range(0, 2);
     main_involved = kind != 1;
@@ -828,6 +986,7 @@ module ring_tb;
     pulse_word = '1;
     main_fall_time = 0;
     config_errors = 0;
+    start_changes = config_changes;
 
     if (use_control) begin
       operation = request(1'b1, ADDRESS_CONTROL, 32'h1);
@@ -895,7 +1054,13 @@ module ring_tb;
       check(config_errors >= 1, "sweep: minimum main reset not seen by the ring");
     end
 
-    // CONFIG is sent again and both copies agree
+    // A main reset alone moves config_rotate only through a taken CONFIG write
+    if (kind == 0) begin
+      expected_changes = !use_control && operation_answer.response === DONE ? 1 : 0;
+      check(config_changes - start_changes == expected_changes, $sformatf("sweep: config_rotate changed %0d times in a main reset alone, expected %0d", config_changes - start_changes, expected_changes));
+    end
+
+    // Both copies of CONFIG agree
     read_register(ADDRESS_CONFIG, response, data);
     check(response === DONE, "sweep: CONFIG read after resets");
     if (ring_involved) begin
@@ -964,6 +1129,8 @@ module ring_tb;
     test_status_back_to_back();
     test_main_reset();
     test_main_reset_keeps_status();
+    test_main_reset_window(1'b0);
+    test_main_reset_window(1'b1);
     test_ring_reset();
     test_overlapping_resets();
     for (int i = 0; i < SWEEP_ITERATIONS; i++) begin
