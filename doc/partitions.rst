@@ -195,11 +195,9 @@ box never has a smaller area than a box it contains (*Box and area
 arithmetic*, section Rotation choice). So a set keeps four boxes: L, R and
 the two grandchildren G0 and G1 (child0 and child1) of the child with the
 larger area, called Y. The other child is X. With equal areas, or a NaN,
-no rotation can qualify and the grandchildren are not kept. Until both link
-words are in, the grandchildren of the child that came first are kept, and
-those of the other child replace them if that side turns out to be the one.
-The set still waits for every grandchild read that was made for it, so no
-late read can land in the set's next owner.
+no rotation can qualify and no grandchild is read. The top reads Y's
+children only, once both link words are back, so no read of the other side
+is ever made and none can land late in the set's next owner.
 
 ===============================  =====  ===  ================================================
 port                             bits   dir  meaning
@@ -291,7 +289,7 @@ The top times the whole path through the block's timing view, and flat
 timing checks it with the input slew that the view leaves out.
 
 A set is complete when L and R are in and, with rotations enabled, the
-grandchildren of every internal child are in. A complete set also waits
+children of Y that exist are in. A complete set also waits
 until its early union has been picked, which happens for one set a cycle.
 ``launch`` then moves it into the scoring pipeline, the oldest of several
 ready sets first. ``launch_allow`` high in cycle k permits a launch in cycle

@@ -76,6 +76,6 @@ set_output_delay {*}$outside -min 0 $read_data
 # Records
 set_input_delay {*}$outside -max 5500 [get_ports rec_take]
 set_input_delay {*}$outside -min $data_in_min [get_ports rec_take]
-set record_out [get_ports {rec_valid rec_index* rec_box* rec_link*}]
+set record_out [get_ports {rec_valid rec_next rec_index* rec_box* rec_link*}]
 set_output_delay {*}$outside -max 6000 $record_out
 set_output_delay {*}$outside -min 0 $record_out

@@ -49,7 +49,7 @@ constrain_edge_groups top [expr {$east - 91}] [expr {$east - 1}] {
   {wr_box*}
 }
 constrain_edge_groups bottom [expr {$east - 61}] [expr {$east - 1}] {
-  {rec_valid rec_take rec_index* rec_box* rec_link*}
+  {rec_valid rec_next rec_take rec_index* rec_box* rec_link*}
 }
 
 # M4 only on the east edge, whose corridor keeps M6 for the top
