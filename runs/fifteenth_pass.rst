@@ -130,6 +130,20 @@ The contexts run still lands two evaluations under slice 2 in one cycle: a
 probe on the landing tables counted three such cycles at its seed, against
 two before the change.
 
+Coverage and mutants
+--------------------
+
+Both need every bench run to pass, so while the workload run fails they give
+no verdict (``tb/pending``). A copy of the repository outside it, with the
+workload's limit raised to 2,600 cycles in its bench and nothing else
+changed, passed coverage and caught 26 of 30 mutants and 17 of 20 in
+control logic. The survivors were those of earlier passes, with one new
+one in the control draw: the NaN test of the first operand in the
+sequencer's ``area_below`` stuck at 0 (``rfu_top_sequencer.sv:72``). A NaN
+area is above every other area but another NaN, and the second operand's
+own NaN test then holds the compare low, so the mutant changes nothing,
+but the proof did not finish in the campaign's time.
+
 Evaluator global route
 ----------------------
 
