@@ -75,8 +75,8 @@ rotation heavy 2            2,487          2,546         2,758
 
 The six treelets with random boxes took 2,169 to 2,466 cycles.
 
-A probe bound inside the top (outside the repository) read, for rotation
-heavy 1 in the last order: 511 issues between cycles 881 and 2,484, about one
+A probe bound inside the top (outside the repository) read, for an
+arrangement of the same search with 249 rotations, in the last order: 511 issues between cycles 881 and 2,484, about one
 every three cycles. In 463 cycles an offer stood while no operand set was
 free. A set was held 12 cycles on average from issue to release, and 7
 without conflicts. The output port was idle in 622 of the cycles after the
@@ -98,9 +98,12 @@ base                                                                    2,752, 2
 4      as 3, and each slice tells a cycle ahead that a record follows   2,526, 2,544
 5      as 4, with six operand sets                                      2,580, 2,603
 6      as 4, with five operand sets                                     2,550, 2,544
+7      as 4, with only NLINK writes, or NLINK and LEAF, served first    2,566, 2,559
 =====  ===============================================================  ============
 
-Run 4 is kept. With more operand sets the issue ends earlier (2,407 to 2,462
+Runs 1 to 6 used two arrangements of the same search that rotate 249 and
+252 nodes. Run 7 used the committed files on the workload run itself, where
+run 4 gives 2,539 and 2,564. Run 4 is kept. With more operand sets the issue ends earlier (2,407 to 2,462
 against 2,530), but the extra fetch reads take SRAM cycles from the
 emitters, and the treelet ends later. Giving the emitter the SRAMs ahead of
 fetch reads in all cases, with five or six sets, took the first two orders
