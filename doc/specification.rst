@@ -201,10 +201,12 @@ ring_clk    10 ns                         south   asynchronous to clk
 ``rst_n`` and ``ring_rst_n`` are asynchronous active-low resets, one per
 domain. Each is synchronized in the top (asynchronous assert, synchronous
 release) and reaches the partitions as a registered synchronous reset, since
-ASAP7's scan flops have no asynchronous reset. The ring station's crossings
-use a request and acknowledge handshake with two-flop synchronizers, and each
-side's reset also clears its half of every handshake through a synchronized
-copy. *Interface specification*, section Clocks and resets, gives what each
+ASAP7's scan flops have no asynchronous reset. CONTROL writes and the
+status cross the ring station by a request and acknowledge handshake with
+two-flop synchronizers, and each side's reset also clears its half of every
+handshake through a synchronized copy. The CONFIG bit is a ring-side flop
+that clk reads through a two-flop synchronizer without reset, so the main
+domain follows it through a reset of either domain alone. *Interface specification*, section Clocks and resets, gives what each
 reset does alone and its minimum length.
 
 There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and

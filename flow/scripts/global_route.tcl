@@ -44,9 +44,10 @@ report_worst_slack -min -digits 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Repair inside the slew and load limits: the slice's first routed sign-off
 # found one pin at 323 ps against 320 after detailed routing had lengthened
-# its net.
+# its net. The load margin stays at 10%, since with 30% on both the
+# evaluator's repair made no progress in 29 minutes.
 set slew_margin $::env(GRT_SLEW_MARGIN)
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$resistance_aware \
@@ -77,7 +78,7 @@ if {$::env(GRT_FINAL_REROUTE)} {
 # Nets that the timing repair lengthened are repaired again on their new
 # routes
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$resistance_aware -allow_congestion \
