@@ -47,9 +47,3 @@ export ECO_SETUP_REPAIR = 0
 # of setup repair).
 export GRT_RESISTANCE_AWARE = 1
 export GRT_FINAL_REROUTE = 0
-
-# Electrical repair at global route to 30% inside the slew limit. At 10%, 43
-# lane-input nets left the detailed route at up to 387 ps against 320 (the
-# global route had read them at 157 to 357 ps), and sizing their drivers on
-# the routed database made the incremental route lay them longer still.
-export GRT_SLEW_MARGIN = 30

@@ -44,8 +44,7 @@ report_worst_slack -min -digits 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Repair inside the slew and load limits: the slice's first routed sign-off
 # found one pin at 323 ps against 320 after detailed routing had lengthened
-# its net. The load margin stays at 10%, since with 30% on both the
-# evaluator's repair made no progress in 29 minutes.
+# its net. The load margin stays at 10%.
 set slew_margin $::env(GRT_SLEW_MARGIN)
 repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
