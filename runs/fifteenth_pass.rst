@@ -150,10 +150,30 @@ but the proof did not finish in the campaign's time.
 Evaluator global route
 ----------------------
 
-The evaluator's repair at global route now works to 30% inside the slew
-limit instead of 10%, and repeats after the timing repair on the nets that
-it lengthened (``GRT_SLEW_MARGIN``). Its first run is in the runs table
-when it has reached global route.
+The evaluator's lane-input nets left its last detailed route at up to
+387 ps against 320 (fourteenth pass), so its repair at global route was set
+to 30% inside the slew limit instead of 10% (``GRT_SLEW_MARGIN``). On the
+clock tree of this pass, after a global route of 21 minutes that read
+-55.3 ps, ``repair_design`` showed no progress past its first line::
+
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+   ---------------------------------------------------------------------
+           0 |     +0.0% |       0 |       0 |             0 |     73893
+
+in 29 minutes with the load margin at 30% too, and in 14 minutes with it at
+10%, and both runs were stopped. The setting is back at 10%, and the
+global route now repeats its electrical repair after the timing repair, on
+the nets that the timing repair lengthened. Its global route with the 10% setting was still running when this record
+was written.
+
+Slice
+-----
+
+The slice on the mended RTL routed with no marker after its last iteration
+(84.6 minutes at 6 threads, 22.9 GB). It read -15.4 ps at global route, on
+a path in the area unit. The build of 39339cc read -17.7 ps after its
+detailed route and +0.4 ps after its routed repair. Its routed repair, threshold-voltage swaps and
+sign-off run were still to come when this record was written.
 
 Not run in this pass
 --------------------

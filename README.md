@@ -54,7 +54,7 @@ stages have a propagated clock.
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
 | utilization | slices 46%, evaluator 52% | slice 47.0% routed (2fdf14d); evaluator 51.3% placed and **55.1%** routed on its new outline (0ec7df6), over the 52% +-3 of `make targets-rfu_eval` | `make targets`, stage reports |
 | SLVT share | at most 28% of cells | slice 15.0% routed (2fdf14d); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499); top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499), and the slice again on the mended RTL (23987e8); top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (2fdf14d, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
@@ -129,10 +129,14 @@ The design is not signed off. The open work, in the order it will be done:
   emitter read, and a SETPARENT that does not take two link cycles. Until
   the workload run passes, coverage and mutants have no verdict.
 - **Layout on the mended RTL.** All three levels changed in this pass, and
-  each has to be laid out again and signed off. The evaluator's repair at
-  global route now works to 30% inside the slew limit and repeats after the
-  timing repair, for the lane-input nets that the routed repair could not
-  mend.
+  each has to be laid out again and signed off. On this RTL the slice has been routed with no marker (23987e8), and
+the evaluator has reached its clock tree at -26.8 ps (8de8dd1); neither
+has been through its routed repair or sign-off. The lane-input
+  nets of the evaluator that leave its detailed route over the slew limit
+  still need a repair at global route with a tighter slew target: with 30%
+  of margin in place of 10%, its `repair_design` made no progress in 14 and
+  in 29 minutes, so the setting stays at 10%, and the global route now
+  repeats its electrical repair after the timing repair.
 - **Top-level routing.** The top does not route yet. Its global route
   after the clock tree keeps 1,115 overflows (8de7b98, on the evaluator's
   placed views), 859 of them on M6 within 8 um of the corridors' inner
