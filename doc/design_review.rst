@@ -274,7 +274,7 @@ the partitions beside the vertical channels. Runs are the testbench's
        Holding those channels for the read-lane flops during placement
        raised the overflow to 272,261 and setup to -281 ps, and was not
        kept.
-     - ``workload`` (2,466 cycles) and ``latency``; the floorplan check's
+     - ``workload`` and ``latency``; the floorplan check's
        pin sides; *Tenth pass* (runs); the top's global route with no
        overflow.
    * - 22
