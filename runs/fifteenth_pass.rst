@@ -172,8 +172,12 @@ Slice
 The slice on the mended RTL routed with no marker after its last iteration
 (84.6 minutes at 6 threads, 22.9 GB). It read -15.4 ps at global route, on
 a path in the area unit. The build of 39339cc read -17.7 ps after its
-detailed route and +0.4 ps after its routed repair. Its routed repair, threshold-voltage swaps and
-sign-off run were still to come when this record was written.
+detailed route and +0.4 ps after its routed repair. On the new detailed
+route the routed repair read -23.1 ps of setup at SS and +2.5 ps of hold,
+and sized or added 74 cells (46 setup endpoints, 46 hold buffers). Its
+incremental route had 2,193 markers after its first pass when this pass
+ended, so the slice has no final database, views or sign-off run on the
+mended RTL yet.
 
 Not run in this pass
 --------------------
