@@ -145,9 +145,13 @@ the head of the link queue until its hold table entry has been filled.
 
 All link writes, SETPARENT included, go through one in-order link queue. A
 SETPARENT takes two link cycles: the read, and in the next cycle the write of
-the word with the new parent. Writes have priority over reads at every SRAM.
-Of the reads, the emitter goes first when it has no record to show, then the
-fetch, then the emitter with a record showing, and the picker last.
+the word with the new parent. The lane's box write always wins the box
+SRAMs. At the link SRAM the queue's next op waits while a fetch read can go,
+because L and R reads hold an operand set and a queued op only waits. Unless
+it is a LEAF or an INNER op, whose input records start the landings, it also
+waits while the emitter has no record to show and asks. Of the reads, the
+emitter goes first when it has no record to show, then the fetch, then the
+emitter with a record showing, and the picker last.
 A link op presented on the lane in cycle c is written in cycle c + 1 when the
 queue is empty, and ``commit_valid`` shows it in cycle c + 2.
 
@@ -171,7 +175,8 @@ cycle, ``err_addr`` names the duplicate.
 
 Fetch reads: a request presented in cycle c is in the slice's request flop in
 c + 1, reads the SRAMs at the end of c + 1 and appears on ``rd_valid`` and
-``rd_data_*`` in c + 2. A read waits while a write holds the SRAM it needs.
+``rd_data_*`` in c + 2. A read waits while the lane's box write or a
+SETPARENT's write holds the SRAM it needs.
 
 The emitter reads all three SRAMs of one dirty node in a cycle when they are
 free, clears that dirty bit, and presents the record two cycles later. It

@@ -193,11 +193,15 @@ module rfu_slice
 
   logic                   link_busy;
   logic                   full_waiting;
+  logic                   fetch_first;
+  logic                   emit_first;
 
   rfu_slice_link u_link_queue (
     .clk            (clk),
     .rst            (rst),
     .clear          (clear),
+    .fetch_first    (fetch_first),
+    .emit_first     (emit_first),
     .leaf_valid     (leaf_valid),
     .leaf_addr      (leaf_addr),
     .leaf_link      (leaf_link),
@@ -361,6 +365,8 @@ module rfu_slice
     .link_enable      (link_enable),
     .link_write       (link_write),
     .link_addr        (link_addr),
+    .fetch_first      (fetch_first),
+    .emit_first       (emit_first),
     .fetch_request    (fetch_request),
     .fetch_box        (fetch_box),
     .fetch_link       (fetch_link),

@@ -5,15 +5,18 @@
 // behind the head. NLINK waits at the head until its context's hold table entry
 // is valid. Its area is copied into the queue entry when the entry is pushed or
 // when the hold table entry fills, so the head never looks up the hold table.
-// SETPARENT reads the word in one cycle and writes it back with the
-// new parent in the next. Each write is reported on the commit outputs one cycle
-// later.
+// SETPARENT reads the word in one cycle and writes it back with the new
+// parent in the next. The next op waits while fetch_first is high, and, unless
+// it is a LEAF or an INNER, while emit_first is high. Each write is reported
+// on the commit outputs one cycle later.
 module rfu_slice_link
   import rfu_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        clear,
+  input  logic                        fetch_first,
+  input  logic                        emit_first,
 
   // LEAF link word from the area pipe
   input  logic                        leaf_valid,
@@ -137,8 +140,12 @@ module rfu_slice_link
   assign head_present = queue_any | leaf_valid | lane_valid;
   assign head_claimed = queue_any | leaf_valid | lane_claim;
   assign head_blocked = (head_kind == OP_NLINK) & ~head_filled;
-  assign go = head_present & ~parent_pending & ~head_blocked;
-  assign go_claimed = head_claimed & ~parent_pending & ~head_blocked;
+  // Input records start the landings, so only a fetch read holds them back
+  logic head_held;
+
+  assign head_held = fetch_first | (emit_first & (head_kind != OP_LEAF) & (head_kind != OP_INNER));
+  assign go = head_present & ~parent_pending & ~head_blocked & ~head_held;
+  assign go_claimed = head_claimed & ~parent_pending & ~head_blocked & ~head_held;
 
   // Queue movement
   logic pop;
@@ -240,7 +247,7 @@ module rfu_slice_link
   assign start_parent = go & (head_kind == OP_SETPARENT);
   assign head_write = go & (head_kind != OP_SETPARENT);
 
-  assign link_claim = parent_pending | (head_claimed & ~head_blocked);
+  assign link_claim = parent_pending | (head_claimed & ~head_blocked & ~head_held);
   assign link_enable = parent_pending | go;
   assign link_write = parent_pending | head_write;
   assign link_addr = parent_pending ? parent_addr : head_addr;

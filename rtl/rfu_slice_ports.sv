@@ -1,12 +1,15 @@
 // SRAM port arbiter
 //
-// Writes always win: the lane's box write at the two box SRAMs and the link
-// queue at the link SRAM. The emitter goes next when all three SRAMs are free
-// and it has no record to show, then a fetch read if no write holds an SRAM
-// it needs, then the emitter with a record already showing, then the
-// picker's link read. Without that first turn a rotating run left the output
-// port idle while fetch reads held the ports. The claims are taken before the duplicate check, so a dropped record can
-// leave an SRAM idle for a cycle but never lets two users meet.
+// The lane's box write always wins the two box SRAMs. At the link SRAM the
+// link queue's next op waits while a fetch read can go (fetch_first), and,
+// unless it is an input record's LEAF or INNER, while an emitter with nothing
+// to show asks (emit_first). L and R reads hold an operand set, and a held op
+// only waits in its queue. Then come the emitter when all three SRAMs are
+// free and it has no record to show, a fetch read, the emitter with a record
+// already showing, and the picker's link read. Without the emitter's first
+// turn a rotating run left the output port idle while fetch reads held the
+// ports. The claims are taken before the duplicate check, so a dropped
+// record can leave an SRAM idle for a cycle but never lets two users meet.
 module rfu_slice_ports
   import rfu_pkg::*;
 (
@@ -20,6 +23,8 @@ module rfu_slice_ports
   input  logic                        link_enable,
   input  logic                        link_write,
   input  logic [ADDR_BITS-1:0]        link_addr,
+  output logic                        fetch_first,
+  output logic                        emit_first,
 
   // Fetch read
   input  logic                        fetch_request,
@@ -54,6 +59,8 @@ module rfu_slice_ports
   logic fetch_box_go;
   logic fetch_link_go;
 
+  assign fetch_first = fetch_request & fetch_link & ~(fetch_box & box_claim);
+  assign emit_first = emit_request & emit_hungry & ~box_claim;
   assign emit_go = emit_request & ~box_claim & ~link_claim & (~fetch_request | emit_hungry);
   assign fetch_go = fetch_request & ~(fetch_box & box_claim) & ~(fetch_link & link_claim) & ~emit_go;
   assign fetch_box_go = fetch_go & fetch_box;
