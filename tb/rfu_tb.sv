@@ -548,6 +548,14 @@ module rfu_tb;
     ->treelet_end;
   endfunction
 
+  // Outputs read 0 from the moment rst_n falls, not only from the next clk edge
+  always @(negedge rst_n) begin : reset_fall_monitor
+    #(0.05);
+    if (checking && !rst_n && (in_ready || out_valid || tl_busy || tl_done))
+      fail($sformatf("outputs not cleared as rst_n fell: in_ready %b out_valid %b tl_busy %b tl_done %b",
+                     in_ready, out_valid, tl_busy, tl_done));
+  end
+
   // Main-domain monitor
 
   always @(posedge clk) begin : main_monitor

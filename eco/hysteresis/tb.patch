@@ -1,7 +1,7 @@
 diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
---- a/tb/rfu_tb.sv	2026-12-26 18:40:32.984818373 +0000
-+++ b/tb/rfu_tb.sv	2026-12-26 18:40:32.987702505 +0000
-@@ -3033,7 +3033,7 @@
+--- a/tb/rfu_tb.sv	2026-12-27 00:19:08.844510962 +0000
++++ b/tb/rfu_tb.sv	2026-12-27 00:19:08.852928620 +0000
+@@ -3041,7 +3041,7 @@
      plan.savings();
      plan.infinite_old();
      if (plan.missed > 0)
@@ -10,7 +10,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      if (plan.ties == ties)
        fail("generator: no tie between qualifying candidates");
      run_units(plan, "savings compared");
-@@ -3046,6 +3046,84 @@
+@@ -3054,6 +3054,84 @@
          fail($sformatf("generator: no candidate unit takes rotation %0d", k));
    endtask
  
@@ -95,7 +95,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    // Run
  
    task automatic run_test(string name);
-@@ -3064,6 +3142,7 @@
+@@ -3072,6 +3150,7 @@
        "boundary": test_boundary();
        "nodes": test_nodes();
        "candidates": test_candidates();
@@ -104,8 +104,8 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      endcase
    endtask
 diff -ruN a/tb/rfu_tb_model_pkg.sv b/tb/rfu_tb_model_pkg.sv
---- a/tb/rfu_tb_model_pkg.sv	2026-12-26 18:40:32.984898973 +0000
-+++ b/tb/rfu_tb_model_pkg.sv	2026-12-26 18:40:32.987468497 +0000
+--- a/tb/rfu_tb_model_pkg.sv	2026-12-27 00:19:08.844596399 +0000
++++ b/tb/rfu_tb_model_pkg.sv	2026-12-27 00:19:08.853493341 +0000
 @@ -313,6 +313,15 @@
      return a.inf == b.inf && (a.inf || a.value == b.value);
    endfunction
@@ -132,8 +132,8 @@ diff -ruN a/tb/rfu_tb_model_pkg.sv b/tb/rfu_tb_model_pkg.sv
          best.rotation = rotation;
          best.box = candidate;
 diff -ruN a/tb/rfu_tb_tree_pkg.sv b/tb/rfu_tb_tree_pkg.sv
---- a/tb/rfu_tb_tree_pkg.sv	2026-12-26 18:40:32.984944110 +0000
-+++ b/tb/rfu_tb_tree_pkg.sv	2026-12-26 18:40:32.987515697 +0000
+--- a/tb/rfu_tb_tree_pkg.sv	2026-12-27 00:19:08.844643249 +0000
++++ b/tb/rfu_tb_tree_pkg.sv	2026-12-27 00:19:08.853740499 +0000
 @@ -831,6 +831,30 @@
      return {1'b0, 8'(e + 127), 23'd0};
    endfunction

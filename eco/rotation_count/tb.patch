@@ -1,6 +1,6 @@
 diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
---- a/tb/rfu_tb.sv	2026-12-26 18:40:33.000094700 +0000
-+++ b/tb/rfu_tb.sv	2026-12-26 18:40:33.003752068 +0000
+--- a/tb/rfu_tb.sv	2026-12-27 00:19:19.353553877 +0000
++++ b/tb/rfu_tb.sv	2026-12-27 00:19:19.360089169 +0000
 @@ -375,6 +375,7 @@
      bit start;
      int index;
@@ -47,7 +47,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    function automatic void finish_treelet(treelet_c t, bit aborted);
      int missing;
      int wrong;
-@@ -835,6 +860,7 @@
+@@ -843,6 +868,7 @@
    bit have_previous = 0;
    int status_reads = 0;
    int cycles_reads = 0;
@@ -55,7 +55,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    int forwarded = 0;
    realtime status_timeout_ns = 1500.0;
  
-@@ -926,8 +952,14 @@
+@@ -934,8 +960,14 @@
        ADDR_ROTATIONS: begin
          if (p.write && !error)
            fail($sformatf("write to ROTATIONS answered without error: %s", packet_text(o)));
@@ -72,7 +72,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
        end
        default: begin
          if (!error)
-@@ -1244,6 +1276,7 @@
+@@ -1252,6 +1284,7 @@
      int pos;
      realtime limit;
      logic [31:0] value;
@@ -80,7 +80,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      pos = -1;
      foreach (ends[k])
        if (ends[k].number == t.number)
-@@ -1268,7 +1301,13 @@
+@@ -1276,7 +1309,13 @@
      end
      if (confirmed_pos == pos && pos == ends.size() - 1) begin
        ring_expect(0, ADDR_CYCLES, 0, 1, value);
@@ -95,7 +95,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      end
    endtask
  
-@@ -2064,6 +2103,8 @@
+@@ -2072,6 +2111,8 @@
      ring_expect(0, ADDR_CONFIG, 0, 1, value);
      ring_expect(0, ADDR_CONTROL, 0, 1, value);
      ring_expect(0, ADDR_ROTATIONS, 0, 1, value);
@@ -104,7 +104,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      ring_expect(0, ADDR_STATUS, 0, 1, value);
      ring_expect(0, ADDR_CYCLES, 0, 1, value);
      ring_expect(1, ADDR_ID, 32'h1234, 2, value);
-@@ -2171,6 +2212,7 @@
+@@ -2179,6 +2220,7 @@
      int kept_pos;
      logic [31:0] kept_status;
      logic [31:0] kept_cycles;
@@ -112,7 +112,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
  
      check_ring_release();
  
-@@ -2272,12 +2314,15 @@
+@@ -2280,12 +2322,15 @@
      kept_pos = ends.size() - 1;
      ring_expect(0, ADDR_STATUS, 0, 1, kept_status);
      ring_expect(0, ADDR_CYCLES, 0, 1, kept_cycles);
@@ -128,7 +128,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      after = single_leaf("resets: ends just before a main reset");
      after.evaluate();
      after.queue_record(0);
-@@ -2308,6 +2353,10 @@
+@@ -2316,6 +2361,10 @@
        if (value != kept_cycles)
          fail($sformatf("CYCLES after a main reset cut its crossing read %0d, expected %0d of treelet %0d", value,
                         kept_cycles, t.number));
@@ -139,7 +139,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
        wait_ring(6);
      end
      $display("    main reset %0.2f ns after tl_done of treelet %0d, held 40 ns; STATUS %s and CYCLES %0d of treelet %0d kept",
-@@ -3206,7 +3255,8 @@
+@@ -3214,7 +3263,8 @@
  
      wait_idle();
      wait_ring(4);

@@ -1,0 +1,100 @@
+Sixteenth pass: the rotation-heavy treelets within 2,500 cycles
+================================================================
+
+The fifteenth pass left the rotation-heavy treelets of the workload at 2,564
+cycles against 2,500. This pass finds where the cycles go, changes the
+slice's port arbitration, and brings the worst balanced treelet to 2,488
+cycles, so every bench run passes. The slice is then laid out again on the
+new RTL. The figures of the RTL runs are from the bench at the commit named,
+and, for the variants tried, from a copy of the bench and RTL outside the
+repository with probes bound into the design.
+
+Where the cycles went
+---------------------
+
+We bound counters into a copy of the design and ran rotation heavy 2 in its
+worst order (all internal records, then the child0 and then the child1
+leaves). The issue arbiter took 511 nodes between cycles 882 and 2,528:
+
+=====  =======  ===========  ===========
+level  nodes    first issue  last issue
+=====  =======  ===========  ===========
+8      256      882          1,613
+7      128      1,480        2,052
+6      64       1,898        2,269
+5      32       2,119        2,373
+4 - 0  31       2,299        2,528
+=====  =======  ===========  ===========
+
+Up to cycle 2,300, an offer stood while no operand set was free in 439 of
+the cycles without an issue, and the rest were the cycle after each take.
+In the last 230 cycles the arbiter had no offer in 115 cycles: the top
+levels wait on the chain of evaluations below them. A set was held 7.24
+cycles from issue until both child reads were in, 2.30 more until the
+grandchildren were in, and 0.58 until launch. In the 1,679 cycles of the
+evaluation phase, each slice's fetch reads waited behind the lane's box
+writes in 79 to 192 cycles, behind link queue ops in 65 to 133 and behind
+the emitter in 54 to 90, while its link SRAM stood idle in 359 to 642. The
+reads that hold an operand set were waiting for queued writes, which could
+have waited instead.
+
+The change
+----------
+
+The link queue's next op now waits while an L or R read can go, and, unless
+it is a LEAF or an INNER op, while the emitter has nothing to show and asks
+(``fetch_first`` and ``emit_first`` from ``rfu_slice_ports``). A queued op
+only waits, and the queue's room already counts every op that can arrive.
+With the change a set is held 6.06 cycles to its child reads, 2.10 more to
+its grandchildren and 0.44 to launch. Up to cycle 2,300 the arbiter found no
+free set in 219 cycles instead of 439, and the fetch reads waited behind
+link queue ops (the write phases of SETPARENT) in only 6 to 19 cycles a
+slice. The root issued at cycle 2,357 instead of 2,528.
+
+The variants run, for the worst order of rotation heavy 1 and 2:
+
+=====  ================================================================  ============
+run    change                                                            cycles
+=====  ================================================================  ============
+base   fifteenth pass                                                    2,539, 2,564
+1      emitter serves the lowest dirty address only                      2,588, 2,577
+2      queue waits for L and R reads                                     2,520, 2,506
+3      as 2, queue waits for picker reads too                            2,499, 2,533
+4      as 2, picker ahead of an emitter with a record showing            2,565, 2,567
+5      as 3 and 4                                                        2,566, 2,551
+6      as 2, but not while an emitter with nothing to show asks          2,577, 2,553
+7      as 2, queue waits for an emitter with nothing to show             2,486, 2,465
+8      as 7, except for LEAF and INNER ops (kept)                        2,488, 2,482
+=====  ================================================================  ============
+
+Runs 2, 6, 7 and 8 were run on the whole bench. Run 7 failed the errors run:
+its stray leaves no longer met at the link queue, so the pair that the test
+builds to land in one cycle landed in two, and a target issued before its
+other child was written (``output record is no legitimate state of node
+10``, then 386 more). Run 8 lets input records pass the emitter, which keeps
+the queue's timing at the start of a treelet, and passes every run.
+
+Three tries at a SETPARENT of one link cycle were also made, since G's
+set-parent is the only link op that takes two cycles. As an upper bound, the
+word was taken from the SRAM model in the simulation itself, with no
+hardware: with run 2 that gave 2,483 and 2,452. A table of the last 8 or 16
+link words written in each slice, kept current by every write, found G's
+word for only 1 to 12 of the 50 to 70 set-parents of each slice (2,514 to
+2,517 cycles), and with the words read as well for 0 to 3. G is a node that
+no evaluation has touched for long, so no small table holds it, and we kept
+none.
+
+On the full bench at 12fac29 the workload reads:
+
+==========================  =============  ============  ========================
+treelet                     breadth first  leaves first  internal, child0, child1
+==========================  =============  ============  ========================
+rotation heavy 1            2,326          2,429         2,488
+rotation heavy 2            2,347          2,414         2,482
+random boxes, worst of two  2,061          2,224         2,253
+==========================  =============  ============  ========================
+
+``FIGURE treelet_cycles`` is 2,488, within the limit of 2,500, and every other
+run passes, the latency run among them. The contexts run's seed still lands
+two evaluations under slice 2 in one cycle: a probe on the landing tables
+counted ten such cycles, against three at the fifteenth pass.

@@ -7,28 +7,22 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: fifteenth pass, not signed off.** The fifteenth pass mends two
-defects at the ports: an abort now keeps `tl_busy` high until a record
-showing on the output port has been taken, and the main domain reads CONFIG
-through a synchronizer, so a treelet started after a main reset alone
-follows CONFIG. The testbench checks both, and both checks fail on the RTL
-before the change. The sustained workload now includes balanced treelets
-whose boxes make all 255 nodes with grandchildren rotate. They took up to
-2,762 cycles, and with the emitters served ahead of fetch reads when they
-have nothing to show, grandchildren read for the larger child only, and the
-output stage told a cycle ahead of each slice's next record, they take up to
-2,564 against 2,500: **not met**, and bound by the slices' SRAM ports
-(`runs/fifteenth_pass.rst`). Every other bench run passes. While the
-workload run fails, coverage and mutants have no verdict, since both need
-every run to pass. The RTL of all three levels changed in this pass, and no
-level has been laid out again to the end on it, so the layout and sign-off
-figures below are those of the earlier commits they name: the slice gave
-SIGNOFF PASS (2fdf14d), the evaluator's sign-off run (0ec7df6) misses setup
-by 256.9 ps with 480 slew pins after its routed repair
-(`runs/fourteenth_pass.rst`), and the top does not route yet, with 936
-overflows at global route (`runs/thirteenth_pass.rst`). Both late changes
-are patches on the mended RTL and bench. The RTL is not frozen. Figures
-below name their commit.
+**Status: sixteenth pass, not signed off.** The slice's link queue now
+waits while a fetch read or an emitter with nothing to show can take the
+link SRAM, so the reads that hold an operand set no longer queue behind
+writes that can wait. The balanced treelets in which all 255 nodes with
+grandchildren rotate now take at most 2,488 cycles in the worst input order
+(2,564 before), within the 2,500 of the specification, and every bench run
+passes (12fac29). Coverage passes, and the mutant runs give a verdict
+again. The slice has been laid out again on this RTL; the evaluator's RTL
+is unchanged since the fifteenth pass, and its global route there reads
+-259.4 ps on its lane inputs, so it was not routed further. The layout and
+sign-off figures below name their commits: the slice gave SIGNOFF PASS at
+2fdf14d, the evaluator's sign-off run (0ec7df6) misses setup by 256.9 ps
+with 480 slew pins after its routed repair (`runs/fourteenth_pass.rst`), and
+the top does not route yet, with 936 overflows at global route
+(`runs/thirteenth_pass.rst`). Both late changes are patches on this RTL and
+bench. The RTL is not frozen.
 
 ![rfu_top after its clock tree at 8de7b98: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_cts.png)
 
@@ -44,11 +38,11 @@ stages have a propagated clock.
 | main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+1.2 ps** in its sign-off run with its corridor (2fdf14d); evaluator **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.7 ps, evaluator -6.2 ps (39339cc); top -21.2 ps on the routed views of both partitions (8de7b98; -92.3 ps at 39618b9) | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +7.4 ps (2fdf14d) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
-| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,564**, with all 255 nodes that have grandchildren rotating and all internal records first, then the child0 and then the child1 leaves; 2,409 with random boxes (worst of three input orders each; 2,762 and 2,466 before this pass): **not met** | `signoff` bench, `bench_treelet_cycles`, 8de8dd1 |
-| latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds of 30 and 40 cycles (8de8dd1); 22 cycles for a rotating node, and port bounds 26 of 30 and 35 of 40, at 3281286 | top-level bench, latency run |
-| testbench | every run passes | 15 of 16 bench items; the workload run fails on its rotation-heavy treelets: **not met** | `signoff run --only bench`, 8de8dd1 |
-| coverage | 90% of lines and branches | no verdict while the workload run fails (8de8dd1); passed at 071bc11 | `signoff run --only coverage`, `tb/pending` |
-| mutants | 26 of 30, 14 of 20 in control | top: no verdict while the workload run fails (8de8dd1), 26 of 30 and 18 of 20 on the draw of 8de7b98 (CI at 071bc11); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
+| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,488**, with all 255 nodes that have grandchildren rotating and all internal records first, then the child0 and then the child1 leaves; 2,253 with random boxes (worst of three input orders each; 2,564 and 2,409 at 8de8dd1): met | `signoff` bench, `bench_treelet_cycles`, 12fac29 |
+| latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (12fac29); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
+| testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, 12fac29 |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, 12fac29 |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (12fac29 with the bench's reset-fall check, which catches the survivor of the first draw, `east_reset_sync.stable` stuck at 1); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 63,767 synthesized, 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
@@ -58,7 +52,7 @@ stages have a propagated clock.
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (2fdf14d, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
-| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the mended RTL; each revision passes 16 of 16 bench items, worst treelet 2,416 cycles (8de8dd1); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
+| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the RTL and bench of this pass; each revision passes 16 of 16 bench items, worst treelet 2,315 cycles (12fac29); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
 
 ## Using it
 
@@ -119,24 +113,16 @@ routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Throughput of rotation-heavy treelets.** A balanced treelet in which all
-  255 nodes with grandchildren rotate takes up to 2,564 cycles against
-  2,500, in the order with all internal records first (8de8dd1). Every
-  evaluation then falls after cycle 881, and a rotating node takes 12 link
-  and 10 box cycles of the slices' SRAMs, so the run is bound by the SRAM
-  ports. Five or six operand sets made it longer. The next candidates are
-  records of Y' and of leaves formed from their write data instead of an
-  emitter read, and a SETPARENT that does not take two link cycles. Until
-  the workload run passes, coverage and mutants have no verdict.
-- **Layout on the mended RTL.** All three levels changed in this pass, and
-  each has to be laid out again and signed off. On this RTL the slice has been routed with no marker (23987e8), and
-the evaluator has reached its clock tree at -26.8 ps (8de8dd1); neither
-has been through its routed repair or sign-off. The lane-input
-  nets of the evaluator that leave its detailed route over the slew limit
-  still need a repair at global route with a tighter slew target: with 30%
-  of margin in place of 10%, its `repair_design` made no progress in 14 and
-  in 29 minutes, so the setting stays at 10%, and the global route now
-  repeats its electrical repair after the timing repair.
+- **Layout on the mended RTL.** The slice and the evaluator changed since
+  their last sign-off runs, and each has to be laid out again and signed
+  off; the slice is under way on 12fac29 (`runs/sixteenth_pass.rst`). The
+  evaluator's global route on the clock tree of the fifteenth pass reads
+  -259.4 ps (1469f54), on a lane input whose BUFx2 drives ten operand
+  loads at 51.8 fF after the last incremental route. Its lane-input nets
+  need a repair at global route that they still meet after the incremental
+  route: with 30% of slew margin in place of 10%, its `repair_design` made
+  no progress in 14 and in 29 minutes (fifteenth pass), so the setting
+  stays at 10%.
 - **Top-level routing.** The top does not route yet. Its global route
   after the clock tree keeps 1,115 overflows (8de7b98, on the evaluator's
   placed views), 859 of them on M6 within 8 um of the corridors' inner
@@ -189,10 +175,10 @@ has been through its routed repair or sign-off. The lane-input
   levels and misses (func at SS: setup -821.0 ps, hold -206.0 ps), on the
   top's shorted route.
 - **Late changes.** Both are patches in `eco/` with their bench, made
-  again on the mended RTL and bench (8de8dd1). `make eco-bench-NAME`
-  passes 16 of 16 bench items for each revision, with 2,416 cycles for the
-  worst treelet, since under hysteresis the rotation-heavy treelets rotate
-  196 to 198 of their 255 nodes. Their leaves were arranged under the base
+  again on the RTL and bench of this pass. `make eco-bench-NAME` passes 16
+  of 16 bench items for each revision, with 2,315 cycles for the worst
+  treelet (12fac29), since under hysteresis the rotation-heavy treelets
+  rotate 196 to 198 of their 255 nodes. Their leaves were arranged under the base
   rule, and no arrangement was searched under hysteresis. The hysteresis
   ECO on the routed evaluator (`make eco-hysteresis`) runs at aa8c10d, on
   the routed evaluator of 0ec7df6: it adds 71 cells and routes with no
