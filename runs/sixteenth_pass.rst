@@ -98,3 +98,54 @@ random boxes, worst of two  2,061          2,224         2,253
 run passes, the latency run among them. The contexts run's seed still lands
 two evaluations under slice 2 in one cycle: a probe on the landing tables
 counted ten such cycles, against three at the fifteenth pass.
+
+Coverage and mutants
+--------------------
+
+With every bench run passing, coverage and the mutant campaign give a
+verdict again. Coverage passes. The first mutant run, on 12fac29, caught 25
+of 30 (83.3% against 85%) and 17 of 20 in control logic. The new survivor
+was ``east_reset_sync.stable`` stuck at 1 (``rfu_top.sv:253``), which gates
+``out_valid`` from the moment ``rst_n`` falls. The bench's main monitor
+skipped the first ``clk`` edge in reset, and from the second edge on the
+output flop's own synchronous reset hides the mutant. The bench now also
+samples the outputs 50 ps after each fall of ``rst_n``. With the mutant
+applied by hand the resets run reports::
+
+   BENCH FAIL [cycle 281, 280.92 ns] outputs not cleared as rst_n fell: in_ready 0 out_valid 1 tl_busy 0 tl_done 0
+
+and the design passes. The second run (bench of b70b7fe) caught 26 of 30 and
+17 of 20. The survivors are those of earlier passes, with their rows in
+``tb/pending`` at their new line numbers. The one in the output stage's
+leaf count (``rfu_top_output.sv:93``) gives the same latency and workload
+figures as the design (26 and 35 cycles, 2,488). The NaN test of the first
+operand in the sequencer's ``area_below`` now has a row of its own.
+
+Late changes
+------------
+
+Both patches apply to this RTL unchanged. The bench patches were made again
+against the bench with the reset-fall check, with the same content, since
+their hunks had moved by 8 lines. Each revision passes 16 of 16 bench items,
+and the worst treelet takes 2,315 cycles (196 to 198 rotations under
+hysteresis).
+
+Evaluator global route
+----------------------
+
+The evaluator's RTL is that of the fifteenth pass, and its global route was
+run on that pass's clock tree with the electrical repair now repeated after
+the timing repair. The setup repair ended at -28.0 ps on global-route
+parasitics, but after the hold repair (220 buffers), the second electrical
+repair and their incremental routes the stage reads -259.4 ps at SS
+(-26.8 ns) and +7.1 ps of hold at FF, at 54.0% utilization. A probe on the
+stage's database found 83 pins over the slew limit, up to 852 ps. The worst
+path enters at ``lane_box[448]``, whose second buffer (a BUFx2 at y = 54 um)
+drives two operand muxes beside it and eight 70 um away (y = 122 to 128 um)
+over 48 fF of wire, so its far loads see 805 ps of slew. The nets were laid
+by the incremental routes, which allow congestion and route around the
+others, and no repair follows the last of them. The evaluator was not
+routed further. The incremental routes after the repairs have to keep these
+nets short, or the repair has to run after the last of them; a change to
+the global-route script also reruns the slice, so it waits for the next
+pass.

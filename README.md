@@ -42,7 +42,7 @@ stages have a propagated clock.
 | latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (12fac29); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
 | testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, 12fac29 |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, 12fac29 |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (12fac29 with the bench's reset-fall check, which catches the survivor of the first draw, `east_reset_sync.stable` stuck at 1); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (RTL of 12fac29, bench of b70b7fe, whose reset-fall check catches the survivor of the first draw, `east_reset_sync.stable` stuck at 1); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 63,767 synthesized, 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
