@@ -149,3 +149,44 @@ routed further. The incremental routes after the repairs have to keep these
 nets short, or the repair has to run after the last of them; a change to
 the global-route script also reruns the slice, so it waits for the next
 pass.
+
+Slice layout
+------------
+
+The slice was laid out again from synthesis on 12fac29:
+
+==============  ========  =======  ========  ===========
+stage           setup     hold     cells     utilization
+==============  ========  =======  ========  ===========
+placement       +1.9 ps   (ideal)  36,237    43.6%
+clock tree      -12.2 ps  +10.0    38,833    46.6%
+global route    -20.5 ps  +9.9     39,002    46.8%
+routed repair   -23.5 ps  +6.9     (read)
+final           -4.4 ps   +8.7     39,061    46.9%
+==============  ========  =======  ========  ===========
+
+Setup is at SS and hold at FF. The detailed route ended with no marker
+(63.6 minutes at 6 threads, 16.5 GB). The routed repair added 3 buffers and
+51 hold buffers and resized 49 cells, but its incremental route stopped on a
+pin without access::
+
+   eco: no access point on u_link_queue.commit_parent\[5\]$_DFFE_PP_/SI
+
+so the stage took up every signal wire and routed again from the guides,
+with no marker after 58 minutes. The threshold-voltage swaps took the
+extracted -19.8 ps to -4.4 ps. The worst path runs from ``area_box[186]``
+to ``pick_hi[0][2]`` in the area unit, and every cell on it is SLVT
+already.
+
+The sign-off run (518816e, RTL of 12fac29) passes every item but one::
+
+   FAIL  slack  35 of 36 items passed
+         fail setup/func/SS: -0.004368 ns (at least 0), u_lane.area_box[186]$_DFFE_PP_/QN to
+         u_lane.u_area.pick_hi[0][2]$_DFFE_PP_/D; 1 of 9637 endpoints miss
+
+The bench, the 22 gate-level runs, mutants (28 of 30, 18 of 20 in control),
+equivalence, crossings, DRC on 36 of 153 windows, LVS and IR drop (0.38% on
+VDD, 0.36% on VSS) pass, as do hold (+8.7 ps at FF), slew, clocks and port
+skew. The miss stands in ``tb/pending``. A second routed repair, sizing up
+the area unit's path, would need another incremental route, and did not fit
+in the pass.

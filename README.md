@@ -14,11 +14,12 @@ writes that can wait. The balanced treelets in which all 255 nodes with
 grandchildren rotate now take at most 2,488 cycles in the worst input order
 (2,564 before), within the 2,500 of the specification, and every bench run
 passes (12fac29). Coverage passes, and the mutant runs give a verdict
-again. The slice has been laid out again on this RTL; the evaluator's RTL
-is unchanged since the fifteenth pass, and its global route there reads
+again. The slice has been laid out again on this RTL. The evaluator's RTL
+is unchanged since the fifteenth pass, and its global route reads
 -259.4 ps on its lane inputs, so it was not routed further. The layout and
-sign-off figures below name their commits: the slice gave SIGNOFF PASS at
-2fdf14d, the evaluator's sign-off run (0ec7df6) misses setup by 256.9 ps
+sign-off figures below name their commits. The slice's sign-off run on the
+new RTL (518816e) passes every item but setup, which misses by 4.4 ps on one
+endpoint of its area unit (it gave SIGNOFF PASS at 2fdf14d); the evaluator's sign-off run (0ec7df6) misses setup by 256.9 ps
 with 480 slew pins after its routed repair (`runs/fourteenth_pass.rst`), and
 the top does not route yet, with 936 overflows at global route
 (`runs/thirteenth_pass.rst`). Both late changes are patches on this RTL and
@@ -35,23 +36,23 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **+1.2 ps** in its sign-off run with its corridor (2fdf14d); evaluator **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **-4.4 ps** on one of 9,637 endpoints in its sign-off run on the RTL of 12fac29 (518816e), an area-unit path whose cells are all SLVT, and +1.2 ps at 2fdf14d; evaluator **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.7 ps, evaluator -6.2 ps (39339cc); top -21.2 ps on the routed views of both partitions (8de7b98; -92.3 ps at 39618b9) | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +7.4 ps (2fdf14d) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +8.7 ps (518816e) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,488**, with all 255 nodes that have grandchildren rotating and all internal records first, then the child0 and then the child1 leaves; 2,253 with random boxes (worst of three input orders each; 2,564 and 2,409 at 8de8dd1): met | `signoff` bench, `bench_treelet_cycles`, 12fac29 |
 | latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (12fac29); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
 | testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, 12fac29 |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, 12fac29 |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (RTL of 12fac29, bench of b70b7fe, whose reset-fall check catches the survivor of the first draw, `east_reset_sync.stable` stuck at 1); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (2fdf14d) | `signoff run --only mutants`, `tb/pending` |
-| cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,492 synthesized, 37,478 placed | synthesis and placement, 83f9ab8 |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (RTL of 12fac29, bench of b70b7fe, whose reset-fall check catches the survivor of the first draw, `east_reset_sync.stable` stuck at 1); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (518816e) | `signoff run --only mutants`, `tb/pending` |
+| cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,778 synthesized, 36,237 placed, 39,061 routed | synthesis, stage reports and sign-off run, 518816e (RTL of 12fac29) |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 63,767 synthesized, 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
-| utilization | slices 46%, evaluator 52% | slice 47.0% routed (2fdf14d); evaluator 51.3% placed and **55.1%** routed on its new outline (0ec7df6), over the 52% +-3 of `make targets-rfu_eval` | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 15.0% routed (2fdf14d); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499), and the slice again on the mended RTL (23987e8); top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
+| utilization | slices 46%, evaluator 52% | slice 46.9% routed (518816e); evaluator 51.3% placed and **55.1%** routed on its new outline (0ec7df6), over the 52% +-3 of `make targets-rfu_eval` | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 14.8% routed (518816e); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499), and the slice again on the RTL of 12fac29, after its routed repair too; top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.39% (2fdf14d) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
-| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (2fdf14d, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (518816e) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
+| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (518816e, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
 | late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the RTL and bench of this pass; each revision passes 16 of 16 bench items, worst treelet 2,315 cycles (12fac29); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
 
 ## Using it
@@ -115,7 +116,10 @@ The design is not signed off. The open work, in the order it will be done:
 
 - **Layout on the mended RTL.** The slice and the evaluator changed since
   their last sign-off runs, and each has to be laid out again and signed
-  off; the slice is under way on 12fac29 (`runs/sixteenth_pass.rst`). The
+  off. The slice's sign-off run on 12fac29's RTL misses setup by 4.4 ps
+  on one area-unit endpoint and passes every other item, bench, gate-level
+  runs, mutants (28 of 30, 18 of 20 in control) and DRC among them
+  (`runs/sixteenth_pass.rst`). The
   evaluator's global route on the clock tree of the fifteenth pass reads
   -259.4 ps (1469f54), on a lane input whose BUFx2 drives ten operand
   loads at 51.8 fF after the last incremental route. Its lane-input nets
