@@ -13,16 +13,16 @@ link SRAM, so the reads that hold an operand set no longer queue behind
 writes that can wait. The balanced treelets in which all 255 nodes with
 grandchildren rotate now take at most 2,488 cycles in the worst input order
 (2,564 before), within the 2,500 of the specification, and every bench run
-passes (12fac29). Coverage passes, and the mutant runs give a verdict
-again. The slice has been laid out again on this RTL. The evaluator's RTL
-is unchanged since the fifteenth pass, and its global route reads
--259.4 ps on its lane inputs, so it was not routed further. The layout and
-sign-off figures below name their commits. The slice's sign-off run on the
-new RTL (518816e) passes every item but setup, which misses by 4.4 ps on one
-endpoint of its area unit (it gave SIGNOFF PASS at 2fdf14d); the evaluator's sign-off run (0ec7df6) misses setup by 256.9 ps
-with 480 slew pins after its routed repair (`runs/fourteenth_pass.rst`), and
-the top does not route yet, with 936 overflows at global route
-(`runs/thirteenth_pass.rst`). Both late changes are patches on this RTL and
+passes (12fac29). Coverage and the mutant runs pass. The slice has been
+laid out again on this RTL, and its sign-off run (518816e) passes every item
+but setup, which misses by 4.4 ps on one endpoint of its area unit (it gave
+SIGNOFF PASS at 2fdf14d). The evaluator's RTL is unchanged since the
+fifteenth pass, and its global route reads -259.4 ps on its lane inputs, so
+it was not routed further. Its last sign-off run (0ec7df6) misses setup by
+256.9 ps with 480 slew pins after its routed repair
+(`runs/fourteenth_pass.rst`). The top does not route yet, with 936
+overflows at global route (`runs/thirteenth_pass.rst`). Other figures below
+name their commits. Both late changes are patches on this RTL and
 bench. The RTL is not frozen.
 
 ![rfu_top after its clock tree at 8de7b98: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_cts.png)
@@ -114,19 +114,17 @@ routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Layout on the mended RTL.** The slice and the evaluator changed since
-  their last sign-off runs, and each has to be laid out again and signed
-  off. The slice's sign-off run on 12fac29's RTL misses setup by 4.4 ps
-  on one area-unit endpoint and passes every other item, bench, gate-level
-  runs, mutants (28 of 30, 18 of 20 in control) and DRC among them
-  (`runs/sixteenth_pass.rst`). The
-  evaluator's global route on the clock tree of the fifteenth pass reads
-  -259.4 ps (1469f54), on a lane input whose BUFx2 drives ten operand
-  loads at 51.8 fF after the last incremental route. Its lane-input nets
-  need a repair at global route that they still meet after the incremental
-  route: with 30% of slew margin in place of 10%, its `repair_design` made
-  no progress in 14 and in 29 minutes (fifteenth pass), so the setting
-  stays at 10%.
+- **Layout on the mended RTL.** The slice's sign-off run on the RTL of
+  12fac29 misses setup by 4.4 ps on one area-unit endpoint, whose cells are
+  all SLVT already, and passes every other item (`runs/sixteenth_pass.rst`).
+  A second routed repair that sizes that path up is next. The evaluator's
+  global route on the clock tree of the fifteenth pass reads -259.4 ps
+  (1469f54). Its setup repair ended at -28.0 ps, and the incremental routes
+  of the hold and electrical repairs then laid lane-input nets around the
+  operand stores, such as a BUFx2 that drives eight loads 70 um away over
+  48 fF. The repair has to follow the last incremental route, or those
+  routes have to keep the nets short. The global-route script is shared
+  with the slice, so that change reruns the slice too.
 - **Top-level routing.** The top does not route yet. Its global route
   after the clock tree keeps 1,115 overflows (8de7b98, on the evaluator's
   placed views), 859 of them on M6 within 8 um of the corridors' inner
