@@ -34,7 +34,7 @@ SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 ROUTE_FILES := flow/common/route.mk flow/scripts/stage_report.tcl
 
-.PHONY: synth floorplan place global-place cts global-route route eco vt-swap final gds ci check selftest
+.PHONY: synth floorplan place global-place cts global-route route eco vt-swap size final gds ci check selftest
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/pdn.odb
 global-place: $(BUILD_DIR)/global_place.odb
@@ -44,6 +44,7 @@ global-route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 vt-swap: $(BUILD_DIR)/vt_swap.odb
+size: $(BUILD_DIR)/size.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -121,9 +122,16 @@ $(BUILD_DIR)/vt_swap.odb: $(BUILD_DIR)/eco.odb $(call input_sum,vt_swap,$(SETUP_
 	$(call run_stage,vt_choose)
 	$(call run_stage,vt_swap)
 
+# Setup repair by sizing where the swaps leave a path short, with a detailed
+# route of the resized cells' nets
+$(BUILD_DIR)/size.odb: $(BUILD_DIR)/vt_swap.odb $(call input_sum,size,$(SETUP_FILES) $(ROUTE_FILES) \
+  flow/common/fill.mk $(SDC_FILES) flow/scripts/eco_route.tcl flow/scripts/size.tcl \
+  $(wildcard flow/$(LEVEL)/size_take_up.txt))
+	$(call run_stage,size)
+
 # Final database, netlist, DEF, SPEF and reports
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
-  $(BUILD_DIR)/vt_swap.odb $(call input_sum,final,$(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
+  $(BUILD_DIR)/size.odb $(call input_sum,final,$(SETUP_FILES) $(ROUTE_FILES) $(SDC_FILES) \
   flow/scripts/final.tcl)
 	$(call run_stage,final)
 

@@ -1,6 +1,6 @@
 # Final database, netlist, DEF and parasitics, and the sign-off-like reports
 
-set design $::env(BUILD_DIR)/vt_swap.odb
+set design $::env(BUILD_DIR)/size.odb
 source flow/common/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
