@@ -4,7 +4,7 @@
 FLOW_LEVELS := rfu_slice rfu_eval
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/level.mk
 
-FLOW_STAGES := synth floorplan place cts global-route route eco vt-swap final gds
+FLOW_STAGES := synth floorplan place cts global-route route eco vt-swap size final gds
 .PHONY: $(foreach stage,$(FLOW_STAGES) check-floorplan,$(addprefix $(stage)-,$(FLOW_LEVELS)))
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%:
@@ -30,6 +30,9 @@ $(addprefix eco-,$(FLOW_LEVELS)): eco-%:
 
 $(addprefix vt-swap-,$(FLOW_LEVELS)): vt-swap-%:
 	$(FLOW_MAKE) LEVEL=$* vt-swap
+
+$(addprefix size-,$(FLOW_LEVELS)): size-%:
+	$(FLOW_MAKE) LEVEL=$* size
 
 $(addprefix final-,$(FLOW_LEVELS)): final-%:
 	$(FLOW_MAKE) LEVEL=$* final

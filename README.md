@@ -7,20 +7,19 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: sixteenth pass, not signed off.** The slice's link queue now
-waits while a fetch read or an emitter with nothing to show can take the
-link SRAM, so the reads that hold an operand set no longer queue behind
-writes that can wait. The balanced treelets in which all 255 nodes with
-grandchildren rotate now take at most 2,488 cycles in the worst input order
-(2,564 before), within the 2,500 of the specification, and every bench run
-passes (12fac29). Coverage and the mutant runs pass. The slice has been
-laid out again on this RTL, and its sign-off run (518816e) passes every item
-but setup, which misses by 4.4 ps on one endpoint of its area unit (it gave
-SIGNOFF PASS at 2fdf14d). The evaluator's RTL is unchanged since the
-fifteenth pass, and its global route reads -259.4 ps on its lane inputs, so
-it was not routed further. Its last sign-off run (0ec7df6) misses setup by
-256.9 ps with 480 slew pins after its routed repair
-(`runs/fourteenth_pass.rst`). The top does not route yet, with 936
+**Status: seventeenth pass, not signed off.** The slice gives SIGNOFF PASS
+on the current RTL (12fac29) in its sign-off run of ee253f7, after a new
+sizing stage on its routed database took its last area-unit path from
+-4.4 to +6.9 ps (`runs/seventeenth_pass.rst`). The balanced treelets in
+which all 255 nodes with grandchildren rotate take at most 2,488 cycles in
+the worst input order, within the 2,500 of the specification, and every
+bench run, coverage and the mutant runs pass (12fac29). The evaluator's
+global route reads -259.4 ps on its lane inputs, so it was not routed
+further. Probes of that stage show that the repairs reach -28.6 ps and
+the incremental route after them loses the rest, since the block is at
+the limit of its routing resources. Its last sign-off run (0ec7df6, on
+the RTL before the fifteenth pass) misses setup by 256.9 ps with 480 slew
+pins after its routed repair (`runs/fourteenth_pass.rst`). The top does not route yet, with 936
 overflows at global route (`runs/thirteenth_pass.rst`). Other figures below
 name their commits. Both late changes are patches on this RTL and
 bench. The RTL is not frozen.
@@ -36,23 +35,23 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice **-4.4 ps** on one of 9,637 endpoints in its sign-off run on the RTL of 12fac29 (518816e), an area-unit path whose cells are all SLVT, and +1.2 ps at 2fdf14d; evaluator **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +6.9 ps in its sign-off run on the RTL of 12fac29 (ee253f7), met; evaluator **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/seventeenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.7 ps, evaluator -6.2 ps (39339cc); top -21.2 ps on the routed views of both partitions (8de7b98; -92.3 ps at 39618b9) | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +8.7 ps (518816e) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +6.4 ps (ee253f7) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,488**, with all 255 nodes that have grandchildren rotating and all internal records first, then the child0 and then the child1 leaves; 2,253 with random boxes (worst of three input orders each; 2,564 and 2,409 at 8de8dd1): met | `signoff` bench, `bench_treelet_cycles`, 12fac29 |
 | latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (12fac29); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
 | testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, 12fac29 |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, 12fac29 |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (RTL of 12fac29, bench of b70b7fe, whose reset-fall check catches the survivor of the first draw, `east_reset_sync.stable` stuck at 1); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (518816e) | `signoff run --only mutants`, `tb/pending` |
-| cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,778 synthesized, 36,237 placed, 39,061 routed | synthesis, stage reports and sign-off run, 518816e (RTL of 12fac29) |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (RTL of 12fac29, bench of b70b7fe, whose reset-fall check catches the survivor of the first draw, `east_reset_sync.stable` stuck at 1); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (ee253f7) | `signoff run --only mutants`, `tb/pending` |
+| cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,778 synthesized, 36,237 placed, 39,061 routed | synthesis, stage reports and sign-off run, ee253f7 (RTL of 12fac29) |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 63,767 synthesized, 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
-| utilization | slices 46%, evaluator 52% | slice 46.9% routed (518816e); evaluator 51.3% placed and **55.1%** routed on its new outline (0ec7df6), over the 52% +-3 of `make targets-rfu_eval` | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 14.8% routed (518816e); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499), and the slice again on the RTL of 12fac29, after its routed repair too; top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
+| utilization | slices 46%, evaluator 52% | slice 46.9% routed (ee253f7); evaluator 51.3% placed and **55.1%** routed on its new outline (0ec7df6), over the 52% +-3 of `make targets-rfu_eval` | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 15.0% routed (ee253f7); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499), and the slice again on the RTL of 12fac29, after its routed repair and its sizing stage too; top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (518816e) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
-| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (518816e, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (ee253f7) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
+| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (ee253f7, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
 | late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the RTL and bench of this pass; each revision passes 16 of 16 bench items, worst treelet 2,315 cycles (12fac29); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
 
 ## Using it
@@ -67,7 +66,7 @@ installed.
 | `make ci` | the test command: model tests, unit tests, the top-level bench through `signoff`, the slice flow to global placement with its checks, the floorplan check's self-test, and `signoff run --early` on every level |
 | `make test` | model tests, unit tests and the bench only |
 | `make place-rfu_slice`, `make place-rfu_eval` | a partition from synthesis to placement, in `build/LEVEL/` |
-| `make gds-rfu_slice`, `make gds-rfu_eval` | a partition on through clock tree, global and detailed routing, repair on the routed database, threshold-voltage swaps, final database and GDS |
+| `make gds-rfu_slice`, `make gds-rfu_eval` | a partition on through clock tree, global and detailed routing, repair on the routed database, threshold-voltage swaps, sizing of paths that the swaps leave short, final database and GDS |
 | `make views` | the partitions' GDS, LEF abstracts and Liberty models at each corner |
 | `make place-rfu_top` | the top level with the partitions' abstracts |
 | `make signoff` | every level from the committed files to GDS, `signoff run` on each, then `make checks` |
@@ -114,17 +113,16 @@ routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Layout on the mended RTL.** The slice's sign-off run on the RTL of
-  12fac29 misses setup by 4.4 ps on one area-unit endpoint, whose cells are
-  all SLVT already, and passes every other item (`runs/sixteenth_pass.rst`).
-  A second routed repair that sizes that path up is next. The evaluator's
-  global route on the clock tree of the fifteenth pass reads -259.4 ps
-  (1469f54). Its setup repair ended at -28.0 ps, and the incremental routes
-  of the hold and electrical repairs then laid lane-input nets around the
-  operand stores, such as a BUFx2 that drives eight loads 70 um away over
-  48 fF. The repair has to follow the last incremental route, or those
-  routes have to keep the nets short. The global-route script is shared
-  with the slice, so that change reruns the slice too.
+- **Evaluator's layout on the mended RTL.** Its global route on the clock
+  tree of the fifteenth pass reads -259.4 ps (1469f54). Probes of each step
+  (`runs/seventeenth_pass.rst`) show the setup and hold repair reaching
+  -28.6 ps and the incremental route after it ending with congestion at
+  -521.7 ps, with or without threshold-voltage swaps in that repair. More
+  rounds of electrical repair do not converge (-259.4 to -671.9 ps). The
+  block needs more routing room, from a larger outline, which its 52%
+  utilization target asks for as well, or a full route after the repairs.
+  After that come its detailed route, routed repair, sign-off and the
+  hysteresis change on the new database.
 - **Top-level routing.** The top does not route yet. Its global route
   after the clock tree keeps 1,115 overflows (8de7b98, on the evaluator's
   placed views), 859 of them on M6 within 8 um of the corridors' inner
