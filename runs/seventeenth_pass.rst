@@ -54,8 +54,10 @@ final (16th)    -4.4 ps   +8.7     39,061    46.9%        14.8%
 final (17th)    +6.9 ps   +6.4     39,061    46.9%        15.0%
 ==============  ========  =======  ========  ===========  ====
 
-Setup is at SS and hold at FF. The sign-off run on this database (ee253f7,
-RTL of 12fac29) ends::
+Setup is at SS and hold at FF. A first sign-off run (4b5b4f4) failed the
+slack item only because the pending list still held the setup row
+("nothing fails under the pending row"), and was stopped. The run after the
+row was removed (ee253f7, RTL of 12fac29) ends::
 
    SIGNOFF PASS rfu_slice: 27 passed; not applicable: frozen, antenna,
    rebuilt, levels, goals, faults, record
@@ -116,4 +118,42 @@ congestion and detours. The block needs more room for its wires, which a
 larger outline would also give its 52% utilization target (it ends at 54%
 to 55%), or a route that rips up every net after the repairs. A probe of
 the stage's own full reroute after the repairs (``GRT_FINAL_REROUTE``)
-RESULT_C
+read -274.9 ps and 413 slew pins after that route (from -528.3 ps after
+the incremental route before it), so a full route does not find the room
+either.
+
+Evaluator: a wider outline
+--------------------------
+
+A last probe ran the flow from the floorplan to global route in a copy of
+the repository whose evaluator core is 103.68 um wide in place of 97.2 um
+(the die 105.84 x 182.52 um), the width that the placed evaluator filled to
+47.8% before the outline was narrowed. Both columns are from the flow's own
+stage reports, at 8 and at 6 threads:
+
+==============================  ===============  ===============
+stage                           core 97.2 um     core 103.68 um
+==============================  ===============  ===============
+placement, utilization          50.4%            47.1%
+clock tree, setup at SS         -26.8 ps         -14.9 ps
+global route, setup at SS       -259.4 ps        -97.2 ps
+global route, TNS at SS         -26.8 ns         -11.0 ns
+global route, hold at FF        +7.1 ps          -26.6 ps
+global route, utilization       54.0%            50.6%
+==============================  ===============  ===============
+
+The setup repair reached -19.4 ps, and the incremental route after it
+still ended with congestion, but lost 78 ps in place of about 500. The
+worst path is now inside the block, from ``feed_step[3]`` through a chain
+of placement buffers that drive 26 to 33 loads (59 fF) to ``unit_box``.
+The hold repair stopped at -27.4 ps on ``busy[1]`` with six buffers, which
+was not looked into. The wider outline meets the 52% +-3 target and moves
+the die's width by 6.48 um, so it belongs with the top's floorplan and the
+RTL freeze, and was not taken into the flow in this pass.
+
+Not run
+-------
+
+The evaluator was not routed, and neither the hysteresis change nor the
+top was run again. The slice's sign-off run used the command's default DRC
+windows (36 of 153).

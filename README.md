@@ -93,7 +93,7 @@ its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
 run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16,
 16 minutes at 0bf3e7e, 17.6 minutes at 6742f83 beside the slice's
-routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at 3281286 beside the evaluator's detailed route, 22.5 minutes at cbd8f0d beside the evaluator's routed repair and the slice's detailed route, 14.1 minutes at ff03322 on an idle machine, 15.0 minutes at 071bc11 beside a detailed route of the top at 6 threads, 15.0 minutes at e4f95df beside the hysteresis change's route on the evaluator, 14.2 minutes at 8a37431 on an idle machine, 14.4 minutes at 23987e8 beside the slice's detailed route and the evaluator's clock tree, 15.7 minutes at 3133ab6 on an idle machine, 16.6 minutes at 8ea57b0 beside the slice's detailed route, and 17.0 minutes at 48e6067 on an idle machine.
+routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at 3281286 beside the evaluator's detailed route, 22.5 minutes at cbd8f0d beside the evaluator's routed repair and the slice's detailed route, 14.1 minutes at ff03322 on an idle machine, 15.0 minutes at 071bc11 beside a detailed route of the top at 6 threads, 15.0 minutes at e4f95df beside the hysteresis change's route on the evaluator, 14.2 minutes at 8a37431 on an idle machine, 14.4 minutes at 23987e8 beside the slice's detailed route and the evaluator's clock tree, 15.7 minutes at 3133ab6 on an idle machine, 16.6 minutes at 8ea57b0 beside the slice's detailed route, 17.0 minutes at 48e6067 on an idle machine, and 18.6 minutes at 16b36bc beside two global routes of the evaluator.
 
 ## Layout of the repository
 
@@ -118,11 +118,14 @@ The design is not signed off. The open work, in the order it will be done:
   (`runs/seventeenth_pass.rst`) show the setup and hold repair reaching
   -28.6 ps and the incremental route after it ending with congestion at
   -521.7 ps, with or without threshold-voltage swaps in that repair. More
-  rounds of electrical repair do not converge (-259.4 to -671.9 ps). The
-  block needs more routing room, from a larger outline, which its 52%
-  utilization target asks for as well, or a full route after the repairs.
-  After that come its detailed route, routed repair, sign-off and the
-  hysteresis change on the new database.
+  rounds of electrical repair do not converge (-259.4 to -671.9 ps), and
+  a route of every net after the repairs reads -274.9 ps. A probe with the
+  core 103.68 um wide in place of 97.2 um reads -97.2 ps at global route,
+  50.6% utilization and -26.6 ps of hold, with its worst path inside the
+  block. That outline moves the die's width, so it is to be taken with the
+  top's floorplan and the RTL freeze. After that come the evaluator's
+  detailed route, routed repair, sign-off and the hysteresis change on the
+  new database.
 - **Top-level routing.** The top does not route yet. Its global route
   after the clock tree keeps 1,115 overflows (8de7b98, on the evaluator's
   placed views), 859 of them on M6 within 8 um of the corridors' inner
