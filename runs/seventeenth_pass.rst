@@ -146,8 +146,9 @@ The setup repair reached -19.4 ps, and the incremental route after it
 still ended with congestion, but lost 78 ps in place of about 500. The
 worst path is now inside the block, from ``feed_step[3]`` through a chain
 of placement buffers that drive 26 to 33 loads (59 fF) to ``unit_box``.
-The hold repair stopped at -27.4 ps on ``busy[1]`` with six buffers, which
-was not looked into. The wider outline meets the 52% +-3 target and moves
+The hold repair stopped at -27.4 ps on ``busy[1]`` (RSZ-0064, unable to
+repair within the margin), having tried up to 54 buffers and kept one. Its
+cause was not looked into. The wider outline meets the 52% +-3 target and moves
 the die's width by 6.48 um, so it belongs with the top's floorplan and the
 RTL freeze, and was not taken into the flow in this pass.
 
