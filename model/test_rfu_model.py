@@ -498,7 +498,7 @@ class TreeTest(unittest.TestCase):
 
     def test_rotation_heavy_cases(self):
         links = {i: (2 * i + 1, 2 * i + 2) for i in range(511)}
-        for name in ("rotation_heavy_1.hex", "rotation_heavy_2.hex"):
+        for name in ("rotation_heavy_1.hex", "rotation_heavy_2.hex", "rotation_heavy_3.hex"):
             with self.subTest(name):
                 lines = (CASES / name).read_text().splitlines()
                 stated = re.search(r"(\d+) of 255 rotations", lines[0])

@@ -1400,6 +1400,7 @@ module rfu_tb;
       0: breadth_first(t, order);
       1: leaves_first(t, order);
       2: internal_then_sides(t, order);
+      4: internal_then_reversed_sides(t, order);
       default: random_order(t, order);
     endcase
     t.queue_order(order, gap_percent, gap_max);
@@ -1564,25 +1565,28 @@ module rfu_tb;
   task automatic test_workload();
     treelet_c list[$];
     treelet_c t;
-    string order_name[3];
+    string order_name[4];
+    int order_kind[4];
     string worst_name;
     longint worst;
     longint span;
     order_name[0] = "breadth first";
     order_name[1] = "leaves first";
     order_name[2] = "internal, child0 leaves, child1 leaves";
+    order_name[3] = "internal, child0 and child1 leaves by bit-reversed parent";
+    order_kind = '{0, 1, 2, 4};
     for (int round = 0; round < 2; round++) begin
       for (int k = 0; k < 3; k++)
-        list.push_back(finish_build(balanced_tree(10, $sformatf("balanced 1023, %s", order_name[k])), k));
+        list.push_back(finish_build(balanced_tree(10, $sformatf("balanced 1023, %s", order_name[k])), order_kind[k]));
     end
 
     // Leaf boxes that make nearly every upper node rotate
-    for (int file = 1; file <= 2; file++) begin
-      for (int k = 0; k < 3; k++) begin
+    for (int file = 1; file <= 3; file++) begin
+      for (int k = 0; k < 4; k++) begin
         t = balanced_from_file($sformatf("tests/cases/rotation_heavy_%0d.hex", file),
                                $sformatf("balanced 1023, rotation heavy %0d, %s", file, order_name[k]));
         if (t != null)
-          list.push_back(finish_build(t, k));
+          list.push_back(finish_build(t, order_kind[k]));
       end
     end
 

@@ -709,6 +709,53 @@ package rfu_tb_tree_pkg;
       order.push_back(side1[k]);
   endfunction
 
+  // Internal, child0 and child1 leaves by bit-reversed parent
+  function automatic void internal_then_reversed_sides(treelet_c t, ref int order[$]);
+    int bfs[$];
+    int parents[$];
+    int visits[$];
+    int bits;
+    int reversed;
+    int child;
+    breadth_first(t, bfs);
+    order.delete();
+    if (bfs.size() == 1) begin
+      order = bfs;
+      return;
+    end
+
+    // Internal records and the parents of leaves
+    foreach (bfs[k]) begin
+      int n;
+      n = bfs[k];
+      if (t.is_leaf_input(n))
+        continue;
+      order.push_back(n);
+      if (t.is_leaf_input(t.input_record[n].child0) || t.is_leaf_input(t.input_record[n].child1))
+        parents.push_back(n);
+    end
+
+    // Parents by bit-reversed position, skipping positions past the list
+    bits = 0;
+    while ((1 << bits) < parents.size())
+      bits++;
+    for (int k = 0; k < (1 << bits); k++) begin
+      reversed = 0;
+      for (int b = 0; b < bits; b++)
+        reversed |= ((k >> b) & 1) << (bits - 1 - b);
+      if (reversed < parents.size())
+        visits.push_back(parents[reversed]);
+    end
+
+    // Child0 leaves, then child1 leaves
+    for (int side = 0; side < 2; side++)
+      foreach (visits[k]) begin
+        child = (side == 0) ? t.input_record[visits[k]].child0 : t.input_record[visits[k]].child1;
+        if (t.is_leaf_input(child))
+          order.push_back(child);
+      end
+  endfunction
+
   function automatic void random_order(treelet_c t, ref int order[$]);
     order.delete();
     for (int i = 0; i < 1024; i++)

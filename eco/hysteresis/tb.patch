@@ -1,7 +1,7 @@
 diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
 --- a/tb/rfu_tb.sv	2026-12-27 00:19:08.844510962 +0000
 +++ b/tb/rfu_tb.sv	2026-12-27 00:19:08.852928620 +0000
-@@ -3041,7 +3041,7 @@
+@@ -3045,7 +3045,7 @@
      plan.savings();
      plan.infinite_old();
      if (plan.missed > 0)
@@ -10,7 +10,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      if (plan.ties == ties)
        fail("generator: no tie between qualifying candidates");
      run_units(plan, "savings compared");
-@@ -3054,6 +3054,84 @@
+@@ -3058,6 +3058,84 @@
          fail($sformatf("generator: no candidate unit takes rotation %0d", k));
    endtask
  
@@ -95,7 +95,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    // Run
  
    task automatic run_test(string name);
-@@ -3072,6 +3150,7 @@
+@@ -3076,6 +3154,7 @@
        "boundary": test_boundary();
        "nodes": test_nodes();
        "candidates": test_candidates();
@@ -134,7 +134,7 @@ diff -ruN a/tb/rfu_tb_model_pkg.sv b/tb/rfu_tb_model_pkg.sv
 diff -ruN a/tb/rfu_tb_tree_pkg.sv b/tb/rfu_tb_tree_pkg.sv
 --- a/tb/rfu_tb_tree_pkg.sv	2026-12-27 00:19:08.844643249 +0000
 +++ b/tb/rfu_tb_tree_pkg.sv	2026-12-27 00:19:08.853740499 +0000
-@@ -831,6 +831,30 @@
+@@ -878,6 +878,30 @@
      return {1'b0, 8'(e + 127), 23'd0};
    endfunction
  
@@ -165,7 +165,7 @@ diff -ruN a/tb/rfu_tb_tree_pkg.sv b/tb/rfu_tb_tree_pkg.sv
    // Positive value with the given number of significant bits, leading one at 2^scale
    function automatic logic [31:0] few_bits(int scale, int bits);
      logic [23:0] man;
-@@ -1168,9 +1192,10 @@
+@@ -1215,9 +1239,10 @@
        end
      endfunction
  
@@ -179,7 +179,7 @@ diff -ruN a/tb/rfu_tb_tree_pkg.sv b/tb/rfu_tb_tree_pkg.sv
      function void infinite_old();
        unit_t u;
        logic [31:0] h;
-@@ -1188,8 +1213,12 @@
+@@ -1235,8 +1260,12 @@
            u.g0_box = {power_of_two(97 - q), h, h, 32'd0, 32'd0, 32'd0};
            u.g1_box = {power_of_two(100 - q), h, h, power_of_two(99 - q), 32'd0, 32'd0};
          end

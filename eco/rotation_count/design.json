@@ -65,7 +65,8 @@
       "tests/cases/area_vectors.hex",
       "tests/cases/union_vectors.hex",
       "tests/cases/rotation_heavy_1.hex",
-      "tests/cases/rotation_heavy_2.hex"
+      "tests/cases/rotation_heavy_2.hex",
+      "tests/cases/rotation_heavy_3.hex"
     ],
     "seconds": 40,
     "plusargs": [

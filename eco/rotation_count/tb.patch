@@ -95,7 +95,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      end
    endtask
  
-@@ -2072,6 +2111,8 @@
+@@ -2076,6 +2115,8 @@
      ring_expect(0, ADDR_CONFIG, 0, 1, value);
      ring_expect(0, ADDR_CONTROL, 0, 1, value);
      ring_expect(0, ADDR_ROTATIONS, 0, 1, value);
@@ -104,7 +104,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      ring_expect(0, ADDR_STATUS, 0, 1, value);
      ring_expect(0, ADDR_CYCLES, 0, 1, value);
      ring_expect(1, ADDR_ID, 32'h1234, 2, value);
-@@ -2179,6 +2220,7 @@
+@@ -2183,6 +2224,7 @@
      int kept_pos;
      logic [31:0] kept_status;
      logic [31:0] kept_cycles;
@@ -112,7 +112,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
  
      check_ring_release();
  
-@@ -2280,12 +2322,15 @@
+@@ -2284,12 +2326,15 @@
      kept_pos = ends.size() - 1;
      ring_expect(0, ADDR_STATUS, 0, 1, kept_status);
      ring_expect(0, ADDR_CYCLES, 0, 1, kept_cycles);
@@ -128,7 +128,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      after = single_leaf("resets: ends just before a main reset");
      after.evaluate();
      after.queue_record(0);
-@@ -2316,6 +2361,10 @@
+@@ -2320,6 +2365,10 @@
        if (value != kept_cycles)
          fail($sformatf("CYCLES after a main reset cut its crossing read %0d, expected %0d of treelet %0d", value,
                         kept_cycles, t.number));
@@ -139,7 +139,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
        wait_ring(6);
      end
      $display("    main reset %0.2f ns after tl_done of treelet %0d, held 40 ns; STATUS %s and CYCLES %0d of treelet %0d kept",
-@@ -3214,7 +3263,8 @@
+@@ -3218,7 +3267,8 @@
  
      wait_idle();
      wait_ring(4);
