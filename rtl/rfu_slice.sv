@@ -327,6 +327,7 @@ module rfu_slice
   // Record emitter
   logic                   emit_request;
   logic                   emit_hungry;
+  logic                   emit_buffered;
   logic                   any_dirty;
   logic                   emit_busy;
 
@@ -337,13 +338,16 @@ module rfu_slice
     .emit_enable    (emit_enable),
     .slice_id       (slice_id),
     .dirty          (dirty),
+    .write_valid    (write_valid),
     .write_dirty    (write_dirty),
     .write_addr     (write_addr),
+    .write_link     (link_data[LINK_BITS-1:0]),
     .fence          (full_waiting),
     .emit_request   (emit_request),
     .emit_addr      (emit_addr),
     .emit_go        (emit_go),
     .emit_hungry    (emit_hungry),
+    .emit_buffered  (emit_buffered),
     .box_read_data  (box_read_data),
     .link_read_data (link_read_data),
     .rec_valid      (rec_valid),
@@ -376,6 +380,7 @@ module rfu_slice
     .emit_addr        (emit_addr),
     .emit_go          (emit_go),
     .emit_hungry      (emit_hungry),
+    .emit_buffered    (emit_buffered),
     .pick_request     (pick_request),
     .pick_addr        (pick_addr),
     .pick_go          (pick_go),

@@ -1,12 +1,14 @@
 // Record emitter
 //
-// The emitter reads the box and link words of one dirty node in a cycle when all
-// three SRAMs are free and clears its dirty bit. The SRAM outputs go to the record
-// flop, or to a spare slot behind it while the record flop still waits for its
-// take, so a new read can start every second cycle. The node whose link was
-// written last goes first while it is still dirty, otherwise the lowest dirty
-// address, which a flop holds from the previous cycle. No read starts while the
-// link queue holds a FULL op whose box has already been written.
+// The emitter reads the box and link words of one dirty node and clears its
+// dirty bit. The SRAM outputs go to the record flop, or to a spare slot behind
+// it while the record flop still waits for its take, so a new read can start
+// every second cycle. The node whose link was written last goes first while it
+// is still dirty, and its link word comes from a copy taken at that write, so
+// its read needs only the box SRAMs. Otherwise the lowest dirty address, which
+// a flop holds from the previous cycle, is read from all three SRAMs. No read
+// starts while the link queue holds a FULL op whose box has already been
+// written.
 module rfu_slice_emit
   import rfu_pkg::*;
 (
@@ -17,8 +19,10 @@ module rfu_slice_emit
   input  logic [1:0]                  slice_id,
 
   input  logic [255:0]                dirty,
+  input  logic                        write_valid,
   input  logic                        write_dirty,
   input  logic [ADDR_BITS-1:0]        write_addr,
+  input  logic [LINK_BITS-1:0]        write_link,
   input  logic                        fence,
 
   // Read request and its grant
@@ -26,6 +30,7 @@ module rfu_slice_emit
   output logic [ADDR_BITS-1:0]        emit_addr,
   input  logic                        emit_go,
   output logic                        emit_hungry,
+  output logic                        emit_buffered,
 
   input  logic [BOX_BITS-1:0]         box_read_data,
   input  logic [LINK_BITS-1:0]        link_read_data,
@@ -77,16 +82,20 @@ module rfu_slice_emit
     pick_addr <= lowest_addr;
   end
 
-  // Last written node; a write and an emitter read never share a cycle
+  // Last written node and its link word. A link write can share a cycle with
+  // the box read of that node. The read then takes the old word, and the
+  // write leaves the node dirty and last, so the new word goes out after it.
+  // Any other write to the node drops the copy.
   logic                 last_valid;
   logic [ADDR_BITS-1:0] last_addr;
+  logic [LINK_BITS-1:0] last_link;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       last_valid <= 1'b0;
     end else if (write_dirty) begin
       last_valid <= 1'b1;
-    end else if (emit_go) begin
+    end else if (emit_go | (write_valid & (write_addr == last_addr))) begin
       last_valid <= 1'b0;
     end
   end
@@ -94,8 +103,11 @@ module rfu_slice_emit
   always_ff @(posedge clk) begin
     if (write_dirty) begin
       last_addr <= write_addr;
+      last_link <= write_link;
     end
   end
+
+  assign emit_buffered = last_valid;
 
   // Read request. A read needs a free place for its data one cycle later,
   // counting the record flop, the spare slot and the read in flight. The spare
@@ -121,11 +133,20 @@ module rfu_slice_emit
     end
   end
 
+  // Link word of the read in flight
+  logic                 flight_buffered;
+  logic [LINK_BITS-1:0] flight_link;
+  logic [LINK_BITS-1:0] read_link;
+
   always_ff @(posedge clk) begin
     if (emit_go) begin
       flight_addr <= emit_addr;
+      flight_buffered <= emit_buffered;
+      flight_link <= last_link;
     end
   end
+
+  assign read_link = flight_buffered ? flight_link : link_read_data;
 
   // Record flop and spare slot, in order
   logic                 record_free;
@@ -158,7 +179,7 @@ module rfu_slice_emit
       end else begin
         rec_index <= {flight_addr, slice_id};
         rec_box <= box_read_data;
-        rec_link <= link_read_data;
+        rec_link <= read_link;
       end
     end
   end
@@ -167,7 +188,7 @@ module rfu_slice_emit
     if (load_spare) begin
       spare_addr <= flight_addr;
       spare_box <= box_read_data;
-      spare_link <= link_read_data;
+      spare_link <= read_link;
     end
   end
 

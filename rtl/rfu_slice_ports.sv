@@ -3,10 +3,12 @@
 // The lane's box write always wins the two box SRAMs. At the link SRAM the
 // link queue's next op waits while a fetch read can go (fetch_first), and,
 // unless it is an input record's LEAF or INNER, while an emitter with nothing
-// to show asks (emit_first). L and R reads hold an operand set, and a held op
-// only waits in its queue. Then come the emitter when all three SRAMs are
+// to show asks for it (emit_first). L and R reads hold an operand set, and a held op
+// only waits in its queue. Then come the emitter when the SRAMs it needs are
 // free and it has no record to show, a fetch read, the emitter with a record
-// already showing, and the picker's link read. Without the emitter's first
+// already showing, and the picker's link read. The emitter needs only the box
+// SRAMs for the node written last, whose link word it holds, and then leaves
+// the link SRAM to the queue and the picker. Without the emitter's first
 // turn a rotating run left the output port idle while fetch reads held the
 // ports. The claims are taken before the duplicate check, so a dropped
 // record can leave an SRAM idle for a cycle but never lets two users meet.
@@ -36,6 +38,7 @@ module rfu_slice_ports
   // Emitter read
   input  logic                        emit_request,
   input  logic                        emit_hungry,
+  input  logic                        emit_buffered,
   input  logic [ADDR_BITS-1:0]        emit_addr,
   output logic                        emit_go,
 
@@ -58,14 +61,16 @@ module rfu_slice_ports
   // Grants
   logic fetch_box_go;
   logic fetch_link_go;
+  logic emit_link_go;
 
   assign fetch_first = fetch_request & fetch_link & ~(fetch_box & box_claim);
-  assign emit_first = emit_request & emit_hungry & ~box_claim;
-  assign emit_go = emit_request & ~box_claim & ~link_claim & (~fetch_request | emit_hungry);
+  assign emit_first = emit_request & emit_hungry & ~box_claim & ~emit_buffered;
+  assign emit_go = emit_request & ~box_claim & (emit_buffered | ~link_claim) & (~fetch_request | emit_hungry);
+  assign emit_link_go = emit_go & ~emit_buffered;
   assign fetch_go = fetch_request & ~(fetch_box & box_claim) & ~(fetch_link & link_claim) & ~emit_go;
   assign fetch_box_go = fetch_go & fetch_box;
   assign fetch_link_go = fetch_go & fetch_link;
-  assign pick_go = pick_request & ~link_claim & ~fetch_link_go & ~emit_go;
+  assign pick_go = pick_request & ~link_claim & ~fetch_link_go & ~emit_link_go;
 
   // Box SRAM pair
   assign box_sram_enable = box_write | fetch_box_go | emit_go;
@@ -73,7 +78,7 @@ module rfu_slice_ports
   assign box_sram_addr = box_claim ? box_addr : (fetch_box_go ? fetch_addr : emit_addr);
 
   // Link SRAM
-  assign link_sram_enable = link_enable | fetch_link_go | emit_go | pick_go;
+  assign link_sram_enable = link_enable | fetch_link_go | emit_link_go | pick_go;
   assign link_sram_write = link_write;
 
   always_comb begin
@@ -81,7 +86,7 @@ module rfu_slice_ports
       link_sram_addr = link_addr;
     end else if (fetch_link_go) begin
       link_sram_addr = fetch_addr;
-    end else if (emit_go) begin
+    end else if (emit_link_go) begin
       link_sram_addr = emit_addr;
     end else begin
       link_sram_addr = pick_addr;
