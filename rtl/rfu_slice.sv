@@ -27,6 +27,7 @@ module rfu_slice
   input  logic [BOX_BITS-1:0]              wr_box,
   input  logic [LINK_BITS-1:0]             wr_link,
   output logic                             wr_room,
+  output logic                             in_room,
 
   // Commits
   output logic                             commit_valid,
@@ -139,6 +140,8 @@ module rfu_slice
   logic                   leaf_valid;
   logic [ADDR_BITS-1:0]   leaf_addr;
   logic [LINK_BITS-1:0]   leaf_link;
+  logic [BOX_BITS-1:0]    leaf_box;
+  logic                   leaf_sent;
   logic [2:0]             leaf_count;
 
   logic                   hold_valid;
@@ -173,6 +176,7 @@ module rfu_slice
     .leaf_valid      (leaf_valid),
     .leaf_addr       (leaf_addr),
     .leaf_link       (leaf_link),
+    .leaf_box        (leaf_box),
     .leaf_count      (leaf_count),
     .hold_valid      (hold_valid),
     .hold_ctx        (hold_ctx),
@@ -206,6 +210,7 @@ module rfu_slice
     .leaf_addr      (leaf_addr),
     .leaf_link      (leaf_link),
     .leaf_count     (leaf_count),
+    .leaf_sent      (leaf_sent),
     .lane_claim     (lane_claim),
     .lane_valid     (lane_valid),
     .lane_kind      (lane_kind),
@@ -343,6 +348,11 @@ module rfu_slice
     .write_addr     (write_addr),
     .write_link     (link_data[LINK_BITS-1:0]),
     .fence          (full_waiting),
+    .leaf_valid     (leaf_valid),
+    .leaf_addr      (leaf_addr),
+    .leaf_box       (leaf_box),
+    .leaf_link      (leaf_link),
+    .leaf_sent      (leaf_sent),
     .emit_request   (emit_request),
     .emit_addr      (emit_addr),
     .emit_go        (emit_go),
@@ -391,6 +401,17 @@ module rfu_slice
     .link_sram_write  (link_sram_write),
     .link_sram_addr   (link_sram_addr)
   );
+
+  // Input records stay out of the lane for a cycle while a fetch read waits
+  // for the box SRAMs. A run of leaves into one slice would otherwise hold
+  // the operand sets of every node with a child there until the run ends.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_room <= 1'b0;
+    end else begin
+      in_room <= ~(fetch_request & fetch_box & box_claim);
+    end
+  end
 
   // Idle
   always_ff @(posedge clk) begin

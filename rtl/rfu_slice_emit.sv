@@ -8,7 +8,9 @@
 // its read needs only the box SRAMs. Otherwise the lowest dirty address, which
 // a flop holds from the previous cycle, is read from all three SRAMs. No read
 // starts while the link queue holds a FULL op whose box has already been
-// written.
+// written. A LEAF's record comes whole from the area pipe when the record
+// flop is free and nothing is in flight, and its link write then marks no
+// node dirty, so a slice that takes a leaf in every cycle still sends them.
 module rfu_slice_emit
   import rfu_pkg::*;
 (
@@ -24,6 +26,13 @@ module rfu_slice_emit
   input  logic [ADDR_BITS-1:0]        write_addr,
   input  logic [LINK_BITS-1:0]        write_link,
   input  logic                        fence,
+
+  // LEAF record from the area pipe
+  input  logic                        leaf_valid,
+  input  logic [ADDR_BITS-1:0]        leaf_addr,
+  input  logic [BOX_BITS-1:0]         leaf_box,
+  input  logic [LINK_BITS-1:0]        leaf_link,
+  output logic                        leaf_sent,
 
   // Read request and its grant
   output logic                        emit_request,
@@ -157,7 +166,8 @@ module rfu_slice_emit
   logic [LINK_BITS-1:0] spare_link;
 
   assign record_free = ~rec_valid | rec_take;
-  assign load_record = record_free & (spare_valid | in_flight);
+  assign leaf_sent = enabled & leaf_valid & record_free & ~spare_valid & ~in_flight;
+  assign load_record = record_free & (spare_valid | in_flight | leaf_sent);
   assign load_spare = in_flight & (spare_valid | ~record_free);
 
   always_ff @(posedge clk) begin
@@ -165,7 +175,7 @@ module rfu_slice_emit
       rec_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      rec_valid <= ~record_free | spare_valid | in_flight;
+      rec_valid <= ~record_free | spare_valid | in_flight | leaf_sent;
       spare_valid <= load_spare | (spare_valid & ~record_free);
     end
   end
@@ -176,10 +186,14 @@ module rfu_slice_emit
         rec_index <= {spare_addr, slice_id};
         rec_box <= spare_box;
         rec_link <= spare_link;
-      end else begin
+      end else if (in_flight) begin
         rec_index <= {flight_addr, slice_id};
         rec_box <= box_read_data;
         rec_link <= read_link;
+      end else begin
+        rec_index <= {leaf_addr, slice_id};
+        rec_box <= leaf_box;
+        rec_link <= leaf_link;
       end
     end
   end

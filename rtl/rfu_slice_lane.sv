@@ -43,6 +43,7 @@ module rfu_slice_lane
   output logic                        leaf_valid,
   output logic [ADDR_BITS-1:0]        leaf_addr,
   output logic [LINK_BITS-1:0]        leaf_link,
+  output logic [BOX_BITS-1:0]         leaf_box,
   output logic [2:0]                  leaf_count,
 
   // NBOX area for the hold table
@@ -147,6 +148,7 @@ module rfu_slice_lane
   logic [ADDR_BITS-1:0]       side_addr  [STAGES];
   logic [CTX_BITS-1:0]        side_ctx   [STAGES];
   logic [LINK_AREA_LSB-1:0]   side_link  [STAGES];
+  logic [BOX_BITS-1:0]        side_box   [STAGES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,6 +165,9 @@ module rfu_slice_lane
       side_ctx[0] <= stage_ctx;
       side_link[0] <= stage_link[LINK_AREA_LSB-1:0];
     end
+    if (area_in & is_leaf) begin
+      side_box[0] <= stage_box;
+    end
     for (int s = 1; s < STAGES; s++) begin
       if (side_valid[s-1]) begin
         side_leaf[s] <= side_leaf[s-1];
@@ -170,12 +175,16 @@ module rfu_slice_lane
         side_ctx[s] <= side_ctx[s-1];
         side_link[s] <= side_link[s-1];
       end
+      if (side_valid[s-1] & side_leaf[s-1]) begin
+        side_box[s] <= side_box[s-1];
+      end
     end
   end
 
   assign leaf_valid = side_valid[STAGES-1] & side_leaf[STAGES-1];
   assign leaf_addr = side_addr[STAGES-1];
   assign leaf_link = {area_out, side_link[STAGES-1]};
+  assign leaf_box = side_box[STAGES-1];
 
   assign hold_valid = side_valid[STAGES-1] & ~side_leaf[STAGES-1];
   assign hold_ctx = side_ctx[STAGES-1];

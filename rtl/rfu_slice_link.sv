@@ -23,6 +23,7 @@ module rfu_slice_link
   input  logic [ADDR_BITS-1:0]        leaf_addr,
   input  logic [LINK_BITS-1:0]        leaf_link,
   input  logic [2:0]                  leaf_count,
+  input  logic                        leaf_sent,
 
   // Link op from the lane flop
   input  logic                        lane_claim,
@@ -65,6 +66,10 @@ module rfu_slice_link
 );
 
   localparam int DEPTH = 8;
+
+  // Queue kind of a LEAF whose record the emitter took from the area pipe;
+  // its write marks no node dirty
+  localparam logic [2:0] LEAF_SENT = 3'd7;
   localparam int PTR_BITS = $clog2(DEPTH);
 
   // Queue storage
@@ -120,7 +125,7 @@ module rfu_slice_link
       head_link = queue_link[read_ptr];
       head_filled = queue_filled[read_ptr];
     end else if (leaf_valid) begin
-      head_kind = OP_LEAF;
+      head_kind = leaf_sent ? LEAF_SENT : OP_LEAF;
       head_addr = leaf_addr;
       head_ctx = lane_ctx;
       head_link = leaf_link;
@@ -143,7 +148,7 @@ module rfu_slice_link
   // Input records start the landings, so only a fetch read holds them back
   logic head_held;
 
-  assign head_held = fetch_first | (emit_first & (head_kind != OP_LEAF) & (head_kind != OP_INNER));
+  assign head_held = fetch_first | (emit_first & (head_kind != OP_LEAF) & (head_kind != LEAF_SENT) & (head_kind != OP_INNER));
   assign go = head_present & ~parent_pending & ~head_blocked & ~head_held;
   assign go_claimed = head_claimed & ~parent_pending & ~head_blocked & ~head_held;
 
@@ -174,7 +179,7 @@ module rfu_slice_link
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (push_leaf & (write_ptr == PTR_BITS'(e))) begin
-        queue_kind[e] <= OP_LEAF;
+        queue_kind[e] <= leaf_sent ? LEAF_SENT : OP_LEAF;
         queue_addr[e] <= leaf_addr;
         queue_ctx[e] <= lane_ctx;
         queue_link[e] <= leaf_link;
@@ -307,13 +312,13 @@ module rfu_slice_link
   logic head_leaf;
   logic head_token;
 
-  assign head_leaf = head_kind == OP_LEAF;
+  assign head_leaf = (head_kind == OP_LEAF) | (head_kind == LEAF_SENT);
   assign head_token = (head_kind == OP_NLINK) | (head_kind == OP_FULL);
 
   assign write_valid = link_write;
   assign write_addr = link_addr;
   assign write_written = head_write & (head_leaf | (head_kind == OP_INNER));
-  assign write_dirty = parent_pending | (head_write & (head_kind != OP_INNER));
+  assign write_dirty = parent_pending | (head_write & (head_kind != OP_INNER) & (head_kind != LEAF_SENT));
 
   // Commit flops
   always_ff @(posedge clk) begin

@@ -72,6 +72,7 @@ module rfu_top
   logic [4*BOX_BITS-1:0]               slice_wr_box;
   logic [4*LINK_BITS-1:0]              slice_wr_link;
   logic [3:0]                          slice_wr_room;
+  logic [3:0]                          slice_in_room;
   logic [3:0]                          slice_commit_valid;
   logic [3:0]                          slice_commit_leaf;
   logic [3:0]                          slice_commit_token;
@@ -320,6 +321,7 @@ module rfu_top
   logic [1:0]             half_record_pop;
   logic [1:0]             half_empty;
   logic [1:0]             half_wr_room [2];
+  logic [1:0]             half_in_room [2];
   logic [1:0]             half_wr_valid [2];
   logic [2*3-1:0]         half_wr_kind [2];
   logic [2*ADDR_BITS-1:0] half_wr_addr [2];
@@ -359,6 +361,7 @@ module rfu_top
       .record_link  (record_link),
       .record_pop   (half_record_pop[half]),
       .wr_room      (half_wr_room[half]),
+      .in_room      (half_in_room[half]),
       .wr_valid     (half_wr_valid[half]),
       .wr_kind      (half_wr_kind[half]),
       .wr_addr      (half_wr_addr[half]),
@@ -372,6 +375,7 @@ module rfu_top
       localparam int S = 2 * half + j;
 
       assign half_wr_room[half][j] = slice_wr_room[S];
+      assign half_in_room[half][j] = slice_in_room[S];
       assign slice_wr_valid[S] = half_wr_valid[half][j];
       assign slice_wr_kind[S * 3 +: 3] = half_wr_kind[half][j * 3 +: 3];
       assign slice_wr_addr[S * ADDR_BITS +: ADDR_BITS] = half_wr_addr[half][j * ADDR_BITS +: ADDR_BITS];
@@ -468,6 +472,7 @@ module rfu_top
     .wr_box         (slice_wr_box[0 * BOX_BITS +: BOX_BITS]),
     .wr_link        (slice_wr_link[0 * LINK_BITS +: LINK_BITS]),
     .wr_room        (slice_wr_room[0]),
+    .in_room        (slice_in_room[0]),
     .commit_valid   (slice_commit_valid[0]),
     .commit_leaf    (slice_commit_leaf[0]),
     .commit_token   (slice_commit_token[0]),
@@ -519,6 +524,7 @@ module rfu_top
     .wr_box         (slice_wr_box[1 * BOX_BITS +: BOX_BITS]),
     .wr_link        (slice_wr_link[1 * LINK_BITS +: LINK_BITS]),
     .wr_room        (slice_wr_room[1]),
+    .in_room        (slice_in_room[1]),
     .commit_valid   (slice_commit_valid[1]),
     .commit_leaf    (slice_commit_leaf[1]),
     .commit_token   (slice_commit_token[1]),
@@ -570,6 +576,7 @@ module rfu_top
     .wr_box         (slice_wr_box[2 * BOX_BITS +: BOX_BITS]),
     .wr_link        (slice_wr_link[2 * LINK_BITS +: LINK_BITS]),
     .wr_room        (slice_wr_room[2]),
+    .in_room        (slice_in_room[2]),
     .commit_valid   (slice_commit_valid[2]),
     .commit_leaf    (slice_commit_leaf[2]),
     .commit_token   (slice_commit_token[2]),
@@ -621,6 +628,7 @@ module rfu_top
     .wr_box         (slice_wr_box[3 * BOX_BITS +: BOX_BITS]),
     .wr_link        (slice_wr_link[3 * LINK_BITS +: LINK_BITS]),
     .wr_room        (slice_wr_room[3]),
+    .in_room        (slice_in_room[3]),
     .commit_valid   (slice_commit_valid[3]),
     .commit_leaf    (slice_commit_leaf[3]),
     .commit_token   (slice_commit_token[3]),

@@ -53,6 +53,7 @@ module rfu_top_write_lanes
   output logic                          record_pop,
 
   input  logic [1:0]                    wr_room,
+  input  logic [1:0]                    in_room,
   output logic [1:0]                    wr_valid,
   output logic [2*3-1:0]                wr_kind,
   output logic [2*ADDR_BITS-1:0]        wr_addr,
@@ -296,11 +297,12 @@ module rfu_top_write_lanes
     end
   end
 
-  // An input record never takes a lane that a result op still wants
+  // An input record never takes a lane that a result op still wants, nor
+  // a lane whose slice holds input records back for a fetch read
   logic record_lane;
 
   assign record_lane = record_slice[0];
-  assign record_pop = record_valid & (record_slice[1] == 1'(SIDE)) & wr_room[record_lane]
+  assign record_pop = record_valid & (record_slice[1] == 1'(SIDE)) & wr_room[record_lane] & in_room[record_lane]
                     & ~nbox_lane[record_lane] & ~lane_wanted[record_lane];
 
   // Lane flops. The payload follows the first op that wants each lane, so its

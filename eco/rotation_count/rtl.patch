@@ -86,10 +86,10 @@ index 0bc65b7..eb5b377 100644
    end
  
 diff --git a/rtl/rfu_top.sv b/rtl/rfu_top.sv
-index 8a88d9e..7efe600 100644
+index e8be617..c4fcee4 100644
 --- a/rtl/rfu_top.sv
 +++ b/rtl/rfu_top.sv
-@@ -156,6 +156,8 @@ module rfu_top
+@@ -157,6 +157,8 @@ module rfu_top
    logic [2:0]            status_flags;
    logic [INDEX_BITS-1:0] status_index;
    logic [31:0]           status_cycles;
@@ -98,7 +98,7 @@ index 8a88d9e..7efe600 100644
    logic                  busy;
    logic                  done;
    logic                  root_landed;
-@@ -226,7 +228,9 @@ module rfu_top
+@@ -227,7 +229,9 @@ module rfu_top
      .status_aborted (status_aborted),
      .status_flags   (status_flags),
      .status_index   (status_index),
@@ -109,7 +109,7 @@ index 8a88d9e..7efe600 100644
    );
  
    // Outputs read 0 from the moment rst_n falls. The west and east ports get
-@@ -379,6 +383,12 @@ module rfu_top
+@@ -383,6 +387,12 @@ module rfu_top
        assign slice_wr_box[S * BOX_BITS +: BOX_BITS] = half_wr_box[half][j * BOX_BITS +: BOX_BITS];
        assign slice_wr_link[S * LINK_BITS +: LINK_BITS] = half_wr_link[half][j * LINK_BITS +: LINK_BITS];
      end
@@ -122,7 +122,7 @@ index 8a88d9e..7efe600 100644
    end
  
    assign launch_allow = &half_launch_allow;
-@@ -746,7 +756,8 @@ module rfu_top
+@@ -754,7 +764,8 @@ module rfu_top
      .status_aborted    (status_aborted),
      .status_flags      (status_flags),
      .status_index      (status_index),

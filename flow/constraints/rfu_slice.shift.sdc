@@ -46,7 +46,7 @@ set_output_delay {*}$outside -min 0 $control_out
 set write_in [get_ports {wr_valid wr_kind* wr_addr* wr_ctx* wr_box* wr_link*}]
 set_input_delay {*}$outside -max 5500 $write_in
 set_input_delay {*}$outside -min $data_in_min $write_in
-set write_out [get_ports {wr_room commit_*}]
+set write_out [get_ports {wr_room in_room commit_*}]
 set_output_delay {*}$outside -max 6000 $write_out
 set_output_delay {*}$outside -min 0 $write_out
 

@@ -45,7 +45,7 @@ constrain_edge_groups top [expr {$east - 91}] [expr {$east - 1}] {
   {inc_valid* inc_addr*}
   {offer_*}
   {rd_valid_in rd_addr* rd_box rd_link rd_tag_in* rd_room}
-  {wr_valid wr_kind* wr_addr* wr_ctx* wr_room wr_link*}
+  {wr_valid wr_kind* wr_addr* wr_ctx* wr_room in_room wr_link*}
   {wr_box*}
 }
 constrain_edge_groups bottom [expr {$east - 61}] [expr {$east - 1}] {
