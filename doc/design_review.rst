@@ -67,8 +67,9 @@ the partitions beside the vertical channels. Runs are the testbench's
      - Each slice has its own write lane. union(L, R) goes out early. L's new
        parent is a plain write. The budget is counted in port cycles, and the
        workload includes the worst order.
-     - ``workload``: three input orders, with random boxes and with boxes
-       that make every node with grandchildren rotate, ``FIGURE
+     - ``workload``: three input orders with random boxes, and four with
+       boxes that make every node with grandchildren rotate, the fourth
+       taking the leaf pairs by bit-reversed parent, ``FIGURE
        treelet_cycles`` at most 2,500; ``conflicts``.
    * - 6
      - Rotation 0 at N = 0 writes L = 1 and RL = 5 in slice 1 in the same

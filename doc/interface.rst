@@ -146,8 +146,10 @@ an increment that would take a count past 2            dropped; OVER flag with t
 an input record for a node already loaded              dropped; DUP flag with the index
 an evaluator write and an input record for one slice   the evaluator write goes first; ``in_ready`` may
                                                        fall
-writes and set-parent updates to one SRAM              applied in arrival order; a write never waits for
-                                                       a read
+writes and set-parent updates to one SRAM              applied in arrival order
+an operand read and input records for one slice        the read goes first; the slice takes no input
+                                                       record in the next cycle, and ``in_ready`` may
+                                                       fall
 a read and a write to one node in one slice            order free: a read that misses the write is
                                                        followed by another record once the write lands
 two slices offering ready nodes in one cycle           round robin; order free
@@ -288,8 +290,8 @@ each reset ends accepts a transfer as usual.
 
 The ring side sees the main reset through a synchronizer. Main-domain
 registers answer with an error from the packet taken at the third
-``ring_clk`` edge after ``rst_n`` falls, or at the fourth when ``rst_n``
-falls less than a ``clk`` period before a ``ring_clk`` edge. They answer
+``ring_clk`` edge after ``rst_n`` falls, or at the fourth when no ``clk``
+edge comes between the fall and the next ``ring_clk`` edge. They answer
 normally again from the third or fourth ``ring_clk`` edge after ``rst_n``
 rises, depending on the phase of the two clocks. No write is refused after either reset has ended
 unless a CONTROL write is still crossing.

@@ -69,6 +69,8 @@ port                             bits   dir  meaning
 ``wr_link``                      46     in   link for LEAF, INNER, NLINK, FULL, LINK; parent
                                              only for SETPARENT
 ``wr_room``                      1      out  room for a link-bearing op (room pattern)
+``in_room``                      1      out  0 for a cycle after a fetch read waited for the
+                                             box SRAMs: no input record in the next cycle
 ``commit_valid``                 1      out  a link word was written this cycle minus one
 ``commit_leaf``                  1      out  it was a LEAF record, so its parent gains a child
 ``commit_token``                 1      out  it was an NLINK or FULL op, which returns a token
@@ -149,9 +151,9 @@ the word with the new parent. The lane's box write always wins the box
 SRAMs. At the link SRAM the queue's next op waits while a fetch read can go,
 because L and R reads hold an operand set and a queued op only waits. Unless
 it is a LEAF or an INNER op, whose input records start the landings, it also
-waits while the emitter has no record to show and asks. Of the reads, the
-emitter goes first when it has no record to show, then the fetch, then the
-emitter with a record showing, and the picker last.
+waits while the emitter has no record to show and asks for the link SRAM. Of
+the reads, the emitter goes first when it has no record to show, then the
+fetch, then the emitter with a record showing, and the picker last.
 A link op presented on the lane in cycle c is written in cycle c + 1 when the
 queue is empty, and ``commit_valid`` shows it in cycle c + 2.
 
@@ -176,12 +178,23 @@ cycle, ``err_addr`` names the duplicate.
 Fetch reads: a request presented in cycle c is in the slice's request flop in
 c + 1, reads the SRAMs at the end of c + 1 and appears on ``rd_valid`` and
 ``rd_data_*`` in c + 2. A read waits while the lane's box write or a
-SETPARENT's write holds the SRAM it needs.
+SETPARENT's write holds the SRAM it needs. In each cycle that it waits for
+the box SRAMs, ``in_room`` falls for the next cycle, and the top then sends
+no input record to the slice, so a run of leaves into one slice lets the
+reads through.
 
-The emitter reads all three SRAMs of one dirty node in a cycle when they are
+The emitter reads one dirty node in a cycle when the SRAMs it needs are
 free, clears that dirty bit, and presents the record two cycles later. It
 serves the node whose link was written last, if still dirty, before the
-lowest dirty address. A spare record slot behind the record flop lets a
+lowest dirty address. It keeps a copy of the link word last written, so the
+read of that node takes the box SRAMs alone, and the link SRAM stays free
+for the link queue and the picker. Any other link write to that node drops
+the copy. The lowest dirty address is read from all three SRAMs. A LEAF's
+record also comes whole from the area pipe, whose side pipe carries the
+leaf's box. The emitter takes it there when its record flop is free and no
+read is in flight, and the LEAF's link write then marks no node dirty, so a
+slice whose SRAM ports take a leaf in every cycle still sends its leaves. A
+spare record slot behind the record flop lets a
 slice send one record every second cycle. While a FULL op's link word waits
 in the link queue, the emitter starts no read, so no record mixes Y's new
 box with its old link word.

@@ -113,9 +113,8 @@ Counter update, ready, issue and the link read-modify-write form a loop.
 These rules keep it correct without any bypass:
 
 * Each slice applies the writes and set-parent updates that reach its link
-  SRAM in arrival order, through one queue, and a write never waits for a
-  read. The top sends each result's ops in a fixed order, and the results in
-  the order they arrive.
+  SRAM in arrival order, through one queue. The top sends each result's ops
+  in a fixed order, and the results in the order they arrive.
 * N's landing increment waits for the commits of N's link word and of Y'. A
   parent can therefore issue right after its last child lands and still read
   that child's new data.
@@ -158,12 +157,16 @@ therefore issue nodes with grandchildren at most one every three cycles or
 so, and port conflicts lengthen the hold.
 
 The SRAM ports set the pace of a run of rotating nodes. A rotating node takes
-12 link cycles (its offer, the reads of L and R, NLINK, FULL, LINK, the read
-and the write of SETPARENT, and four emitter reads, since N, Y', X and G all
-go out) and 10 box cycles (the reads of L and R, two grandchild reads, NBOX,
-FULL and the four emitter reads), spread over the slices. Y', X and G have
+10 box cycles (the reads of L and R, two grandchild reads, NBOX, FULL and four
+emitter reads, since N, Y', X and G all go out) and 8 link cycles (its offer,
+the reads of L and R, NLINK, FULL, LINK, and the read and the write of
+SETPARENT), spread over the slices. An emitter read takes a link cycle too,
+unless it reads the node whose link word its slice wrote last, because the
+emitter keeps a copy of that word. A leaf's first record usually takes no
+emitter read at all, since it is sent from the area pipe. Y', X and G have
 usually gone out before, so every rotation adds three records at the output
-port. Over a whole balanced treelet of 1,023 nodes this gives, per slice:
+port. Over a whole balanced treelet of 1,023 nodes this gives, per slice, at
+most:
 
 ===========================================  =========  =========
 use                                          link SRAM  box SRAMs
@@ -177,16 +180,24 @@ emitter, each node once                      256        256
 each rotation, shared over the slices        1.75       1
 ===========================================  =========  =========
 
-That is 1,024 link cycles and 896 box cycles per slice without rotations,
-and 1,470 link and 1,151 box cycles if all 255 nodes with grandchildren
-rotate. The input port needs 1,023 cycles. The output port needs one cycle a
-record, 1,023 without rotations and up to 1,788 with every rotation, less the
-records of nodes written twice before their read. The order in which records
-arrive decides how much of this overlaps. With all internal records first,
-then all child0 leaves and then all child1 leaves, no record can leave in
-the first 511 cycles and no node is ready before cycle 770, so every
-evaluation and nearly every record falls into the last two thirds of the
-treelet. That order is the worst case.
+That is at most 1,024 link cycles and 896 box cycles per slice without
+rotations, and 1,470 link and 1,151 box cycles if all 255 nodes with
+grandchildren rotate. The input port needs 1,023 cycles. The output port needs
+one cycle a record, 1,023 without rotations and up to 1,788 with every
+rotation, less the records of nodes written twice before their read. The order
+in which records arrive decides how much of this overlaps. With all internal
+records first, then all child0 leaves and then all child1 leaves, no record
+can leave in the first 511 cycles and no node is ready before cycle 770, so
+every evaluation and nearly every record falls into the last two thirds of the
+treelet. The workload's slowest order is the same with the leaf pairs taken by
+bit-reversed parent. In a heap-numbered treelet that sends the leaves of 128
+parents in a row to one slice, whose box SRAMs the leaf writes then take in
+every cycle, and no node with grandchildren is ready before the last 128
+leaves arrive. Two rules keep such a slice going. Its emitter takes a leaf's
+record whole from the area pipe, so the leaf needs no SRAM read to go out, and
+while a fetch read waits for the box SRAMs the slice holds input records back
+for a cycle, so a node issued with a child there does not hold its operand set
+until the run of leaves ends.
 
 Clocks, resets and modes
 ------------------------
@@ -390,7 +401,7 @@ against the model's vectors at the start of every run, and checks every
 treelet: every node comes out, the last record of each index equals the
 reference's final record, and every record is a state that the node really
 had in this treelet. Its runs are listed in ``design.json``: the sustained
-workload of balanced treelets in three input orders, which prints the worst
+workload of balanced treelets in three or four input orders, which prints the worst
 ``FIGURE treelet_cycles`` and gives the power activity, random and unbalanced
 trees, rotations at every upper node, heavy bank conflicts, two
 evaluations landing in one cycle under one parent slice, the latency
