@@ -66,10 +66,6 @@ module rfu_slice_link
 );
 
   localparam int DEPTH = 8;
-
-  // Queue kind of a LEAF whose record the emitter took from the area pipe;
-  // its write marks no node dirty
-  localparam logic [2:0] LEAF_SENT = 3'd7;
   localparam int PTR_BITS = $clog2(DEPTH);
 
   // Queue storage
@@ -77,6 +73,7 @@ module rfu_slice_link
   logic [ADDR_BITS-1:0]   queue_addr [DEPTH];
   logic [CTX_BITS-1:0]    queue_ctx  [DEPTH];
   logic [LINK_BITS-1:0]   queue_link [DEPTH];
+  logic [DEPTH-1:0]       queue_sent;
   logic [DEPTH-1:0]       queue_filled;
 
   logic [PTR_BITS-1:0]    read_ptr;
@@ -125,7 +122,7 @@ module rfu_slice_link
       head_link = queue_link[read_ptr];
       head_filled = queue_filled[read_ptr];
     end else if (leaf_valid) begin
-      head_kind = leaf_sent ? LEAF_SENT : OP_LEAF;
+      head_kind = OP_LEAF;
       head_addr = leaf_addr;
       head_ctx = lane_ctx;
       head_link = leaf_link;
@@ -142,13 +139,20 @@ module rfu_slice_link
     end
   end
 
+  // A LEAF whose record the emitter took from the area pipe marks no node
+  // dirty. The flag stays out of head_kind, since leaf_sent follows rec_take
+  // late in the cycle.
+  logic head_sent;
+
+  assign head_sent = queue_any ? queue_sent[read_ptr] : (leaf_valid & leaf_sent);
+
   assign head_present = queue_any | leaf_valid | lane_valid;
   assign head_claimed = queue_any | leaf_valid | lane_claim;
   assign head_blocked = (head_kind == OP_NLINK) & ~head_filled;
   // Input records start the landings, so only a fetch read holds them back
   logic head_held;
 
-  assign head_held = fetch_first | (emit_first & (head_kind != OP_LEAF) & (head_kind != LEAF_SENT) & (head_kind != OP_INNER));
+  assign head_held = fetch_first | (emit_first & (head_kind != OP_LEAF) & (head_kind != OP_INNER));
   assign go = head_present & ~parent_pending & ~head_blocked & ~head_held;
   assign go_claimed = head_claimed & ~parent_pending & ~head_blocked & ~head_held;
 
@@ -179,7 +183,7 @@ module rfu_slice_link
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (push_leaf & (write_ptr == PTR_BITS'(e))) begin
-        queue_kind[e] <= leaf_sent ? LEAF_SENT : OP_LEAF;
+        queue_kind[e] <= OP_LEAF;
         queue_addr[e] <= leaf_addr;
         queue_ctx[e] <= lane_ctx;
         queue_link[e] <= leaf_link;
@@ -193,6 +197,16 @@ module rfu_slice_link
         end
       end else if (queue_fill[e]) begin
         queue_link[e][LINK_BITS-1:LINK_AREA_LSB] <= hold_area;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (push_leaf & (write_ptr == PTR_BITS'(e))) begin
+        queue_sent[e] <= leaf_sent;
+      end else if (push_lane & (lane_slot == PTR_BITS'(e))) begin
+        queue_sent[e] <= 1'b0;
       end
     end
   end
@@ -312,13 +326,13 @@ module rfu_slice_link
   logic head_leaf;
   logic head_token;
 
-  assign head_leaf = (head_kind == OP_LEAF) | (head_kind == LEAF_SENT);
+  assign head_leaf = head_kind == OP_LEAF;
   assign head_token = (head_kind == OP_NLINK) | (head_kind == OP_FULL);
 
   assign write_valid = link_write;
   assign write_addr = link_addr;
   assign write_written = head_write & (head_leaf | (head_kind == OP_INNER));
-  assign write_dirty = parent_pending | (head_write & (head_kind != OP_INNER) & (head_kind != LEAF_SENT));
+  assign write_dirty = parent_pending | (head_write & (head_kind != OP_INNER) & ~head_sent);
 
   // Commit flops
   always_ff @(posedge clk) begin
