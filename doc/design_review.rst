@@ -66,7 +66,7 @@ the partitions beside the vertical channels. Runs are the testbench's
      - high
      - Each slice has its own write lane. union(L, R) goes out early. L's new
        parent is a plain write. The budget is counted in port cycles, and the
-       workload includes the worst order.
+       workload includes the slowest orders found.
      - ``workload``: three input orders with random boxes, and four with
        boxes that make every node with grandchildren rotate, the fourth
        taking the leaf pairs by bit-reversed parent, ``FIGURE

@@ -2,23 +2,28 @@ Integration notes
 =================
 
 These notes are for the team that places the refit and rotation unit in the
-graphics processing cluster. The design is at the trial-netlist stage: the
-RTL is complete and the partitions are placed, but nothing is routed, so the
-views named here are placement-stage estimates and change before hand-off.
+graphics processing cluster. The RTL is complete but not frozen. The slice is
+routed and signed off, the evaluator is routed but misses timing, and the top
+does not route yet, so the top's views are not made and the outline can still
+change. The README gives the state of each level.
 
 Hand-off views
 --------------
 
-=============  ==========================================  ============================
-view           made by                                     status
-=============  ==========================================  ============================
-RTL            ``rtl/``, file list in ``design.json``      complete
-netlists       ``make synth-LEVEL``: ``build/LEVEL/synth.v``  synthesized, not final
-partition LEF  ``make abstract-rfu_slice``, ``-rfu_eval``   from placement, estimate
-Liberty        the same targets, one corner a session      from placement, estimate
-constraints    ``flow/constraints/LEVEL.MODE.sdc``          func and shift, every level
-GDS, SPEF      not yet made                                 after routing
-=============  ==========================================  ============================
+=============  ==================================================  ==================================
+view           made by                                             status
+=============  ==================================================  ==================================
+RTL            ``rtl/``, file list in ``design.json``              complete, not frozen
+netlists       ``make gds-LEVEL``: ``build/LEVEL/final.v``         partitions; the top not yet
+partition LEF  ``make abstract-rfu_slice``, ``-rfu_eval``          from the routed partition
+Liberty        the same targets, one corner a session              from the routed partition
+constraints    ``flow/constraints/LEVEL.MODE.sdc``                 func and shift, every level
+GDS, SPEF      ``make gds-LEVEL``: ``build/LEVEL/final.gds``,      partitions; the top not yet
+               ``final.spef``
+=============  ==================================================  ==================================
+
+The SRAMs have a typical-corner Liberty view only, so every timing view
+through them is an estimate.
 
 Clocks and resets
 -----------------
@@ -53,22 +58,21 @@ Test
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 100 MHz. The unit has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``:
 
-==========  =====================  ==========  ========================
-bits        partition              clock       length (placed trial)
-==========  =====================  ==========  ========================
-1:0         slice 0                clk         2 x 1,902 before the
-                                               throughput change
+==========  =====================  ==========  ==============================
+bits        partition              clock       flops
+==========  =====================  ==========  ==============================
+1:0         slice 0                clk         SLICE_CHAINS
 3:2         slice 1                clk         as slice 0
 5:4         slice 2                clk         as slice 0
 7:6         slice 3                clk         as slice 0
-11:8        evaluator              clk         4 chains
-14:12       top                    clk
-15          top                    ring_clk
-==========  =====================  ==========  ========================
+11:8        evaluator              clk         1,604 and 3 x 1,605
+14:12       top                    clk         in the top's netlist
+15          top                    ring_clk    in the top's netlist
+==========  =====================  ==========  ==============================
 
 Every scan flop is ASAP7's SDFH, which has only an inverted output, so each
-chain inverts at every stage. The final chain lengths are given with the
-routed netlists.
+chain inverts at every stage. ``build/LEVEL/scan_chains.txt`` lists each
+partition's chains in order.
 
 Power
 -----

@@ -148,8 +148,8 @@ an evaluator write and an input record for one slice   the evaluator write goes 
                                                        fall
 writes and set-parent updates to one SRAM              applied in arrival order
 an operand read and input records for one slice        the read goes first; the slice takes no input
-                                                       record in the next cycle, and ``in_ready`` may
-                                                       fall
+                                                       record while the read waits, and ``in_ready``
+                                                       may fall
 a read and a write to one node in one slice            order free: a read that misses the write is
                                                        followed by another record once the write lands
 two slices offering ready nodes in one cycle           round robin; order free
@@ -201,22 +201,22 @@ write data for a write), or response 2. Every
 other packet, including responses, passes unchanged. A station never holds a
 packet, so a read returns in the same ring revolution.
 
-============  ========  ===  ===========================================================
-address       name      r/w  content
-============  ========  ===  ===========================================================
-0             ID        r    ``0x52465501``
-1             CONFIG    rw   bit 0: rotations enabled (reset 1), bits 31:1 read 0.
-                             Sampled at ``tl_start``
-2             CONTROL   w    bit 0: ABORT. Reads 0
-3             STATUS    r    [7:0] sequence number, [8] last treelet aborted,
-                             [9] DUP, [10] OVER, [11] START, [21:12] index of the
-                             first DUP or OVER, 0 if none
-4             CYCLES    r    cycles from the one in which ``tl_start`` was accepted to
-                             the first one with ``tl_busy`` low (the ``tl_done``
-                             cycle, or the end of an abort)
-5             ROTATIONS r    reserved, reads 0
-6 to 15       none           error
-============  ========  ===  ===========================================================
+============  =========  ===  ===========================================================
+address       name       r/w  content
+============  =========  ===  ===========================================================
+0             ID         r    ``0x52465501``
+1             CONFIG     rw   bit 0: rotations enabled (reset 1), bits 31:1 read 0.
+                              Sampled at ``tl_start``
+2             CONTROL    w    bit 0: ABORT. Reads 0
+3             STATUS     r    [7:0] sequence number, [8] last treelet aborted,
+                              [9] DUP, [10] OVER, [11] START, [21:12] index of the
+                              first DUP or OVER, 0 if none
+4             CYCLES     r    cycles from the one in which ``tl_start`` was accepted to
+                              the first one with ``tl_busy`` low (the ``tl_done``
+                              cycle, or the end of an abort)
+5             ROTATIONS  r    reserved, reads 0
+6 to 15       none            error
+============  =========  ===  ===========================================================
 
 A write to a read-only register, or to an unused address, answers with an
 error. CONFIG, CONTROL, STATUS and CYCLES are main-domain registers: while the

@@ -69,8 +69,8 @@ port                             bits   dir  meaning
 ``wr_link``                      46     in   link for LEAF, INNER, NLINK, FULL, LINK; parent
                                              only for SETPARENT
 ``wr_room``                      1      out  room for a link-bearing op (room pattern)
-``in_room``                      1      out  0 for a cycle after a fetch read waited for the
-                                             box SRAMs: no input record in the next cycle
+``in_room``                      1      out  0 in the cycle after each cycle in which a fetch
+                                             read waited for the box SRAMs, and in reset
 ``commit_valid``                 1      out  a link word was written this cycle minus one
 ``commit_leaf``                  1      out  it was a LEAF record, so its parent gains a child
 ``commit_token``                 1      out  it was an NLINK or FULL op, which returns a token
@@ -180,24 +180,27 @@ c + 1, reads the SRAMs at the end of c + 1 and appears on ``rd_valid`` and
 ``rd_data_*`` in c + 2. A read waits while the lane's box write or a
 SETPARENT's write holds the SRAM it needs. In each cycle that it waits for
 the box SRAMs, ``in_room`` falls for the next cycle, and the top then sends
-no input record to the slice, so a run of leaves into one slice lets the
-reads through.
+no input record to the slice. The records already sent still write their
+boxes first, so the read waits a few cycles and the input records are held
+as long, but a run of leaves into one slice lets the reads through.
 
 The emitter reads one dirty node in a cycle when the SRAMs it needs are
 free, clears that dirty bit, and presents the record two cycles later. It
 serves the node whose link was written last, if still dirty, before the
-lowest dirty address. It keeps a copy of the link word last written, so the
-read of that node takes the box SRAMs alone, and the link SRAM stays free
-for the link queue and the picker. Any other link write to that node drops
-the copy. The lowest dirty address is read from all three SRAMs. A LEAF's
-record also comes whole from the area pipe, whose side pipe carries the
-leaf's box. The emitter takes it there when its record flop is free and no
-read is in flight, and the LEAF's link write then marks no node dirty, so a
-slice whose SRAM ports take a leaf in every cycle still sends its leaves. A
-spare record slot behind the record flop lets a
-slice send one record every second cycle. While a FULL op's link word waits
-in the link queue, the emitter starts no read, so no record mixes Y's new
-box with its old link word.
+lowest dirty address. Every link write that marks its node dirty also loads
+a copy of its address and word into the emitter, and a write to that node
+that marks nothing drops the copy. The read of the copied node takes the box
+SRAMs alone and the copy's word in the same cycle, so the link SRAM stays
+free for the link queue and the picker. The lowest dirty address is read
+from all three SRAMs. A LEAF's record also comes whole from the area pipe,
+whose side pipe carries the leaf's box. The emitter takes it there when it
+is enabled, its record flop and spare slot are free and no read is in
+flight, and the LEAF's link write then marks no node dirty, so a slice whose
+SRAM ports take a leaf in every cycle still sends its leaves. Such a record
+is not announced on ``rec_next``. A spare record slot behind the record flop
+lets a slice send one record every second cycle. While a FULL op's link word
+waits in the link queue, the emitter starts no read, so no record mixes Y's
+new box with its old link word.
 
 rfu_eval
 --------

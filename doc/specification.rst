@@ -195,19 +195,19 @@ parents in a row to one slice, whose box SRAMs the leaf writes then take in
 every cycle, and no node with grandchildren is ready before the last 128
 leaves arrive. Two rules keep such a slice going. Its emitter takes a leaf's
 record whole from the area pipe, so the leaf needs no SRAM read to go out, and
-while a fetch read waits for the box SRAMs the slice holds input records back
-for a cycle, so a node issued with a child there does not hold its operand set
-until the run of leaves ends.
+while a fetch read waits for the box SRAMs the slice holds input records back,
+so a node issued with a child there does not hold its operand set until the
+run of leaves ends.
 
 Clocks, resets and modes
 ------------------------
 
-==========  ===========================  ======  =============================
-clock       period                       source  notes
-==========  ===========================  ======  =============================
+==========  ============================  ======  =============================
+clock       period                        source  notes
+==========  ============================  ======  =============================
 clk         1.0 ns (func), 10 ns (shift)  north   main clock
 ring_clk    10 ns                         south   asynchronous to clk
-==========  ===========================  ======  =============================
+==========  ============================  ======  =============================
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous active-low resets, one per
 domain. Each is synchronized in the top (asynchronous assert, synchronous

@@ -1,0 +1,99 @@
+Eighteenth pass: the balanced treelets with their leaf pairs by bit-reversed parent
+===================================================================================
+
+The workload now sends the rotation-heavy treelets in a fourth order: the
+internal records, then the child0 and then the child1 leaves, with the
+parents of leaves in bit-reversed order. A third rotation-heavy treelet,
+unit cubes on one line (``rotation_heavy_3.hex``), joins the two found by
+search. On the RTL of 16051fc that order took 2,593, 2,596 and 2,549
+cycles, against the limit of 2,500, so the workload run failed (cda699d).
+This pass finds where those cycles go, changes the slice's emitter and its
+input rule, and brings the worst treelet to 2,491 cycles. The figures of
+the variants are from a copy of the bench and the RTL outside the
+repository, with counters bound into the slices, the issue arbiter and the
+top's ports; those of the committed RTL are from the bench run by
+``signoff``.
+
+Where the cycles went
+---------------------
+
+In a heap-numbered treelet, the child0 leaf of parent p = 255 + j is in
+slice 3 for even j and slice 1 for odd j, and its child1 leaf in slice 0 or
+2. The bit-reversed order takes all even j before all odd j, so the leaves
+of 128 parents in a row go to one slice. That slice's box SRAMs take a
+leaf write in every cycle for 128 cycles. The counters, per 100 cycles of
+rotation heavy 1 from ``tl_start``, showed three effects:
+
+* No record left in cycles 500 to 600, 24 in 600 to 700 and 59 in 700 to
+  800, since the slice that held the new leaves could not read them while
+  its SRAMs took leaf writes, and a slice sends at most one record every
+  second cycle.
+* From cycle 800 to 1,000 the arbiter found no free operand set in 90 and
+  54 of each 100 cycles. Every ready node then had a child in the slice
+  that took the child1 leaves, and its fetch read waited (100 of 100 cycles
+  in slice 0) until the run of leaves moved on.
+* From cycle 1,500 to the end the output port was busy in 95 to 100 of
+  each 100 cycles, and the link SRAMs were idle in only 3 to 26. The
+  emitter's reads took 17 to 29 of them.
+
+The changes
+-----------
+
+1. The emitter keeps a copy of the link word that its slice wrote last,
+   and reads only the box SRAMs when it sends that node, its usual first
+   choice (f0f25e2). Any other write to the node drops the copy.
+2. The lane's side pipe carries a leaf's box next to its area, and the
+   emitter takes the leaf's whole record there when its record flop is
+   free. That LEAF's link write then marks no node dirty (acd6e5e).
+3. A new slice output, ``in_room``, falls for a cycle after a fetch read
+   waited for the box SRAMs, and the top's write lanes then send that
+   slice no input record in the next cycle. Evaluator ops are not held.
+
+The variants, as cycles from first record in to last record out for
+rotation heavy 1 and 2 (bit-reversed order, then the order of all internal
+records, child0 and child1 leaves by index):
+
+====  ===============================================================  ============  ============
+run   change                                                           bit-reversed  by index
+====  ===============================================================  ============  ============
+base  16051fc                                                          2,593, 2,596  2,488, 2,482
+1     emitter's copy of the last link word (kept)                      2,517, 2,505  2,400, 2,403
+2     as 1, with copies of the last 4 words                            2,528, 2,516  2,403, 2,407
+3     as 1, with copies of the last 8 words                            2,530, 2,522  2,409, 2,413
+4     as 1, the emitter's first choice only after NLINK or LEAF        2,563, 2,566  2,456, 2,462
+5     as 1, the emitter's first choice only after NLINK                2,595, 2,593  2,468, 2,492
+6     as 1, and leaf records from the area pipe                        2,509, 2,491  2,357, 2,352
+7     as 1, wr_room held low while a fetch read waits for the box      2,530, 2,561  2,396, 2,404
+8     as 1, input records held back while a fetch read waits           2,535, 2,562  2,387, 2,407
+9     as 6 and 8 (kept)                                                2,491, 2,472  2,386, 2,375
+====  ===============================================================  ============  ============
+
+More copied words did not help, because the emitter's other reads go to the
+lowest dirty address, which is rarely among the last words written. Holding
+the emitter's first choice back for the other ops (runs 4 and 5) was meant
+to let more records merge before their read. It did not: 1,740 to 1,749
+records went out against 1,711 to 1,724. Runs 7 and 8 alone delayed the
+last leaves, which start the rotating nodes. With the leaf records sent
+from the area pipe, the same rule let the fetch reads through without
+leaving the output port idle. Six or five operand sets, tried at the
+fifteenth pass, would need the evaluator's operand storage reworked, since
+it is written for four sets, and were not run.
+
+On the full bench at acd6e5e the workload reads:
+
+==========================  =============  ============  ========================  ============
+treelet                     breadth first  leaves first  internal, child0, child1  bit-reversed
+==========================  =============  ============  ========================  ============
+rotation heavy 1            2,211          2,300         2,386                     2,491
+rotation heavy 2            2,232          2,305         2,375                     2,478
+rotation heavy 3 (line)     2,190          2,273         2,340                     2,455
+random boxes, worst of two  1,996          2,149         2,223
+==========================  =============  ============  ========================  ============
+
+``FIGURE treelet_cycles`` is 2,491, within 2,500 by 9 cycles, and every
+bench run passes. The latency run gives 26 of 30 and 35 of 40 cycles, as
+before. Eleven more line treelets, from seeds 30000 to 30010 of the same
+construction and run in the copy of the bench only, took 2,432 to 2,469 in
+the bit-reversed order, against 2,563 to 2,601 on the RTL of 16051fc. The
+margin is small, and no order other than the four of the workload was
+searched.
