@@ -61,7 +61,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 ==========  =====================  ==========  ==============================
 bits        partition              clock       flops
 ==========  =====================  ==========  ==============================
-1:0         slice 0                clk         SLICE_CHAINS
+1:0         slice 0                clk         2 x 2,763
 3:2         slice 1                clk         as slice 0
 5:4         slice 2                clk         as slice 0
 7:6         slice 3                clk         as slice 0
