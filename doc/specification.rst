@@ -311,7 +311,7 @@ SRAMs' M4 pins would lie along a horizontal edge, where the router finds no
 access point. Macro origins are snapped so that the pins lie on routing
 tracks.
 
-The outlines are sized from the first synthesis to give 46% utilization in
+The outlines are sized from synthesis to give 46% utilization in
 the slices and 52% in the evaluator, where utilization is standard-cell area
 with taps, without fill and decap, over the core area less the macros. The
 figures and their derivation are in the flow's floorplan scripts and in the

@@ -1,17 +1,18 @@
 # rfu_slice outline and macros, drawn as the top-left copy (R0): the evaluator
 # is to the east and the middle channel to the south.
 
-# Outline. Synthesis gives 4,143 um2 of standard cells (34,609 cells, 3,738
-# flops). The first placement of that netlist held 1.21 times as much,
-# 5,027 um2: 273 um2 more for the scan flops (0.073 um2 each), 35 um2 of
-# taps, and the buffers of timing-driven placement. At 46% that needs
-# 10,980 um2 of free core, and with the three SRAMs (2,809 um2) the core is
-# 13,790 um2. The SRAMs stand upright (below), so the core must be at least
-# as tall as the 84 um box-high SRAM: 312 rows, 84.24 um, by 3,080 sites,
-# 166.32 um. The die adds 1.08 um on each side.
+# Outline. Synthesis gives 4,678 um2 of standard cells (37,667 cells). A
+# placement of that netlist on a core 166.32 um wide held 5,367 um2, and the
+# clock tree and the repairs after it added about 9% more, which took that
+# core to 51.9% at global route. At 46% after routing the cells need about
+# 12,600 um2 of free core, and with the three SRAMs (2,806 um2) the core is
+# about 15,300 um2. The SRAMs stand upright (below), so the core must be at
+# least as tall as the 84 um box-high SRAM: 312 rows, 84.24 um, by 3,360
+# sites, 181.44 um. The die adds 1.08 um on each side, and its width is a
+# multiple of the top's 0.432 um grid.
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 168.48 86.40} \
-  -core_area {1.08 1.08 167.40 85.32}
+  -die_area {0 0 183.60 86.40} \
+  -core_area {1.08 1.08 182.52 85.32}
 source flow/common/tracks.tcl
 
 set block [ord::get_db_block]
