@@ -97,3 +97,32 @@ construction and run in the copy of the bench only, took 2,432 to 2,469 in
 the bit-reversed order, against 2,563 to 2,601 on the RTL of 16051fc. The
 margin is small, and no order other than the four of the workload was
 searched.
+
+Slice layout on the new RTL
+---------------------------
+
+The first placement of the new RTL read -240.2 ps from ``rec_take``, which
+arrives 550 ps into the cycle from the top, to a clock-gate enable of the
+link queue. As a queue kind, the leaf-sent flag reached the queue's go and
+push logic through 22 gates. The flag became a bit of its own that only
+clears the LEAF's dirty mark (8a34b60), and the bench gave the same cycle
+counts.
+
+The box pipe and the link copy added 870 flops (5,526 against 4,656) and
+took the slice from 43.6% to 47.9% at placement. The clock tree took it to
+51.7% and global route to 51.9%, at -64.8 ps on an area-unit path whose
+first flop, an x1 SDFH, drove 17.1 fF at 223 ps of slew. The core was
+widened from 166.32 to 181.44 um (3,360 sites), sized so that the routed
+slice ends near 46%:
+
+==============  ==================  ==================
+stage           core 166.32 um      core 181.44 um
+==============  ==================  ==================
+placement       +1.1 ps, 47.9%      +1.0 ps, 42.6%
+clock tree      +0.1 ps, 51.7%      +0.1 ps, 45.9%
+global route    -64.8 ps, 51.9%     -3.0 ps, 46.1%
+==============  ==================  ==================
+
+Setup is at SS, and global route had no overflow. The die of the top
+grows by twice the 15.12 um, which the top's floorplan takes from the
+slice's abstract; the top was not run again.

@@ -7,22 +7,25 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: seventeenth pass, not signed off.** The slice gives SIGNOFF PASS
-on the current RTL (12fac29) in its sign-off run of ee253f7, after a new
-sizing stage on its routed database took its last area-unit path from
--4.4 to +6.9 ps (`runs/seventeenth_pass.rst`). The balanced treelets in
-which all 255 nodes with grandchildren rotate take at most 2,488 cycles in
-the worst input order, within the 2,500 of the specification, and every
-bench run, coverage and the mutant runs pass (12fac29). The evaluator's
-global route reads -259.4 ps on its lane inputs, so it was not routed
-further. Probes of that stage show that the repairs reach -28.6 ps and
-the incremental route after them loses the rest, since the block is at
-the limit of its routing resources. Its last sign-off run (0ec7df6, on
-the RTL before the fifteenth pass) misses setup by 256.9 ps with 480 slew
-pins after its routed repair (`runs/fourteenth_pass.rst`). The top does not route yet, with 936
-overflows at global route (`runs/thirteenth_pass.rst`). Other figures below
-name their commits. Both late changes are patches on this RTL and
-bench. The RTL is not frozen.
+**Status: eighteenth pass, not signed off.** The balanced treelets in
+which all 255 nodes with grandchildren rotate now take at most 2,491 cycles
+in every input order of the workload, within the 2,500 of the
+specification. The slowest order sends the leaf pairs by bit-reversed
+parent, which took 2,596 cycles before the slice's emitter kept the link
+word written last, sent leaf records from its area pipe, and held input
+records back for waiting fetch reads (acd6e5e, `runs/eighteenth_pass.rst`).
+Every bench run, coverage and the mutant runs pass on that RTL. The new
+logic took the slice to 51.9% at global route, so its core is widened from
+166.32 to 181.44 um (183.6 um die), and its layout on this RTL is under way.
+Its last SIGNOFF PASS (ee253f7) is on the RTL of 12fac29, so the slice is
+not signed off on the current RTL. The evaluator's global route reads
+-259.4 ps on its lane inputs (1469f54), and a probe with a core 103.68 um
+wide read -97.2 ps (`runs/seventeenth_pass.rst`). Its last sign-off run
+(0ec7df6, on the RTL before the fifteenth pass) misses setup by 256.9 ps
+with 480 slew pins after its routed repair (`runs/fourteenth_pass.rst`).
+The top does not route yet, with 936 overflows at global route
+(`runs/thirteenth_pass.rst`). Other figures below name their commits. Both
+late changes are patches on this RTL and bench. The RTL is not frozen.
 
 ![rfu_top after its clock tree at 8de7b98: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_cts.png)
 
@@ -38,11 +41,11 @@ stages have a propagated clock.
 | main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +6.9 ps in its sign-off run on the RTL of 12fac29 (ee253f7), met; evaluator **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/seventeenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +1.7 ps, evaluator -6.2 ps (39339cc); top -21.2 ps on the routed views of both partitions (8de7b98; -92.3 ps at 39618b9) | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +6.4 ps (ee253f7) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
-| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,488**, with all 255 nodes that have grandchildren rotating and all internal records first, then the child0 and then the child1 leaves; 2,253 with random boxes (worst of three input orders each; 2,564 and 2,409 at 8de8dd1): met | `signoff` bench, `bench_treelet_cycles`, 12fac29 |
-| latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (12fac29); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
-| testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, 12fac29 |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, 12fac29 |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (RTL of 12fac29, bench of b70b7fe, whose reset-fall check catches the survivor of the first draw, `east_reset_sync.stable` stuck at 1); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (ee253f7) | `signoff run --only mutants`, `tb/pending` |
+| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,491**, with all 255 nodes that have grandchildren rotating, all internal records first and then the child0 and the child1 leaves by bit-reversed parent; 2,386 in the order of all internal records, then child0 and child1 leaves by index; 2,223 with random boxes (three or four input orders each, three rotation-heavy treelets; 2,596 at cda699d): met, by 9 cycles | `signoff` bench, `bench_treelet_cycles`, acd6e5e |
+| latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (acd6e5e); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
+| testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, acd6e5e |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, acd6e5e |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (acd6e5e; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (ee253f7) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 34,778 synthesized, 36,237 placed, 39,061 routed | synthesis, stage reports and sign-off run, ee253f7 (RTL of 12fac29) |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 63,767 synthesized, 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | synthesis, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
@@ -52,7 +55,7 @@ stages have a propagated clock.
 | outline | about 2:1, channels at most 12 um | slice 168.5 x 86.4 um, evaluator 99.4 x 182.5 um; die 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`, 39339cc; 465.7 x 224.1 um with the wider evaluator at 9f760e1) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (ee253f7) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (ee253f7, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
-| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the RTL and bench of this pass; each revision passes 16 of 16 bench items, worst treelet 2,315 cycles (12fac29); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
+| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the RTL and bench of this pass; each revision passes 16 of 16 bench items, worst treelet 2,455 cycles (acd6e5e); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
 
 ## Using it
 
