@@ -605,6 +605,28 @@ module rfu_eval #(
     moving_left <= side_right;
   end
 
+  // Feed steps with the side folded in, for the selects of L and R. Each
+  // set's one step flop drove the selects of all four of its boxes, 768
+  // gates through four levels of placement buffers, and was the start of
+  // the worst path at global route. These load as feed_step and moving_left
+  // do, so feed_left is feed_step & moving_left in every cycle.
+  logic [FEEDS-1:0] feed_left  [4];
+  logic [FEEDS-1:0] feed_right [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int set = 0; set < 4; set++) begin
+        feed_left[set] <= '0;
+        feed_right[set] <= '0;
+      end
+    end else begin
+      for (int set = 0; set < 4; set++) begin
+        feed_left[set] <= FEEDS'({feed_step[set], launch_pick[set]}) & {FEEDS{side_right[set]}};
+        feed_right[set] <= FEEDS'({feed_step[set], launch_pick[set]}) & {FEEDS{~side_right[set]}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int set = 0; set < 4; set++) begin
@@ -667,8 +689,8 @@ module rfu_eval #(
         for (int step = 0; step < FEEDS; step++) begin
           int candidate;
           candidate = step * AREA_UNITS + unit;
-          moving = moving | ({192{feed_step[set][step] & moving_left[set]}} & operand_box[set][SLOT_L])
-                          | ({192{feed_step[set][step] & ~moving_left[set]}} & operand_box[set][SLOT_R]);
+          moving = moving | ({192{feed_left[set][step]}} & operand_box[set][SLOT_L])
+                          | ({192{feed_right[set][step]}} & operand_box[set][SLOT_R]);
           staying = staying | ({192{feed_step[set][step]}} & operand_box[set][BOX_G0 + 1 - candidate]);
         end
       end

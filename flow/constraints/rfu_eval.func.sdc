@@ -67,11 +67,11 @@ set_output_delay {*}$outside -min 0 $result_out
 
 # Crossing for the top, wires with no flop in this block. The top's paths
 # run from a western slice's record flop, through this block, to the output
-# stage's flop on the east side. We let them enter by 500 ps and
-# leave by 700 ps, which gives this block 170 ps for its 97 um and leaves the
+# stage's flop on the east side. We let them enter by 490 ps and
+# leave by 700 ps, which gives this block 180 ps for its 104 um and leaves the
 # top 225 ps beyond its east edge.
 set through_in [get_ports {through_record_in*}]
-set_input_delay {*}$outside -max 500 $through_in
+set_input_delay {*}$outside -max 490 $through_in
 set_input_delay {*}$outside -min 0 $through_in
 set through_out [get_ports {through_record_out*}]
 set_output_delay {*}$outside -max 300 $through_out
