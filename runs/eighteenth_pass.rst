@@ -126,3 +126,49 @@ global route    -64.8 ps, 51.9%     -3.0 ps, 46.1%
 Setup is at SS, and global route had no overflow. The die of the top
 grows by twice the 15.12 um, which the top's floorplan takes from the
 slice's abstract; the top was not run again.
+
+Evaluator: the wider core and the operand selects
+-------------------------------------------------
+
+The evaluator ran from synthesis to global route in a copy of the
+repository at 4e82b8e, with its core 103.68 um wide, at 6 threads. With the
+wider core alone it repeated the seventeenth pass's probe exactly. Its
+worst path started at ``feed_step[3]``: the capture flop's clock came 77 ps
+before the launch flop's, and the one-hot step flop's select went through
+four buffers to 768 gates of the L, R and grandchild selects (12, 26 and 33
+loads, the last at 59 fF and 169 ps of slew), 408 ps in all. The hold
+repair stopped on ``busy[0]`` and ``busy[1]``, where ``rst`` (input delay 0)
+meets ``lane_last`` in the gate ahead of each flop, so a delay on the net's
+driver ran into the setup of ``lane_last``.
+
+``feed_left`` and ``feed_right`` now drive the L and R selects. They load
+from ``launch_pick`` and the set's side in the cycle that ``feed_step`` and
+``moving_left`` do, so each equals their product in every cycle, and
+``feed_step`` keeps only the grandchild selects:
+
+==============  ====================  ====================
+stage           wider core            and the select split
+==============  ====================  ====================
+placement       +1.0 ps, 47.1%        +1.2 ps, 47.0%
+clock tree      -14.9 ps, -19.1 ps    -22.9 ps, +10.0 ps
+global route    -97.2 ps, -26.6 ps    -28.5 ps, +1.9 ps
+TNS at GR       -11.01 ns             -2.04 ns
+cells at GR     72,785                71,869
+==============  ====================  ====================
+
+Setup is at SS and hold at FF. The incremental routes after the repairs
+lost 8 ps in place of 78, with no congestion warning, and the global route
+had no overflow. The worst path is now ``feed_step[2]`` to ``unit_box``
+through the grandchild selects, which the step flop still drives for both
+area units (384 loads, 263 ps of select distribution). The hold stop did not
+recur, because the placement changed. A delay cell ahead of the ``rst``
+pin, tried on the first run's clock tree, took ``busy[1]`` from -33 to
++3.7 ps and ``busy[0]`` from -28 to +6.9 ps, but it was not taken into the
+flow, since it would change the shared stage scripts and rerun the slice.
+The top-level bench passed 16 of 16 items and the evaluator's own 15 of
+15, and a Yosys equivalence check against the RTL before the split matched
+all 19,573 points, all outside the repository.
+
+The wider block also made the through records, which cross it with no
+flop, miss by 7 to 10 ps. They now enter by 490 ps in place of 500, so the
+block has 180 ps for 104 um, and the top 10 ps less ahead of its west edge.

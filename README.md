@@ -18,9 +18,12 @@ Every bench run, coverage and the mutant runs pass on that RTL. The new
 logic took the slice to 51.9% at global route, so its core is widened from
 166.32 to 181.44 um (183.6 um die), and its layout on this RTL is under way.
 Its last SIGNOFF PASS (ee253f7) is on the RTL of 12fac29, so the slice is
-not signed off on the current RTL. The evaluator's global route reads
--259.4 ps on its lane inputs (1469f54), and a probe with a core 103.68 um
-wide read -97.2 ps (`runs/seventeenth_pass.rst`). Its last sign-off run
+not signed off on the current RTL. The evaluator's core is widened back to
+103.68 um and its L and R operand selects get their own feed flops
+(c08650f). A copy of the repository with both read -28.5 ps of setup and
++1.9 ps of hold at global route with no overflow, against -259.4 ps on the
+narrower core (`runs/eighteenth_pass.rst`), and its flow on this commit is
+under way. Its last sign-off run
 (0ec7df6, on the RTL before the fifteenth pass) misses setup by 256.9 ps
 with 480 slew pins after its routed repair (`runs/fourteenth_pass.rst`).
 The top does not route yet, with 936 overflows at global route
@@ -124,19 +127,16 @@ The design is not signed off. The open work, in the order it will be done:
 - **Throughput margin.** The worst balanced treelet of the workload takes
   2,491 cycles against 2,500, so a change to issue or write timing can
   take it over. Only the workload's four input orders were run.
-- **Evaluator's layout on the mended RTL.** Its global route on the clock
-  tree of the fifteenth pass reads -259.4 ps (1469f54). Probes of each step
-  (`runs/seventeenth_pass.rst`) show the setup and hold repair reaching
-  -28.6 ps and the incremental route after it ending with congestion at
-  -521.7 ps, with or without threshold-voltage swaps in that repair. More
-  rounds of electrical repair do not converge (-259.4 to -671.9 ps), and
-  a route of every net after the repairs reads -274.9 ps. A probe with the
-  core 103.68 um wide in place of 97.2 um reads -97.2 ps at global route,
-  50.6% utilization and -26.6 ps of hold, with its worst path inside the
-  block. That outline moves the die's width, so it is to be taken with the
-  top's floorplan and the RTL freeze. After that come the evaluator's
-  detailed route, routed repair, sign-off and the hysteresis change on the
-  new database.
+- **Evaluator's layout.** On its old core, 97.2 um wide, every incremental
+  route after the repairs at global route ended with congestion, and the
+  stage read -259.4 ps (1469f54, `runs/seventeenth_pass.rst`). The core is
+  103.68 um wide again, and the L and R operand selects come from their own
+  feed flops (c08650f). A copy of the repository with both read -28.5 ps
+  (TNS -2.04 ns) and +1.9 ps of hold at global route, at 50.3% with no
+  overflow (`runs/eighteenth_pass.rst`). Its worst path is now the
+  grandchild select that `feed_step` drives for both area units. The
+  evaluator's detailed route, routed repair, sign-off and the hysteresis
+  change on the new database follow.
 - **Top-level routing.** The top does not route yet. Its global route
   after the clock tree keeps 1,115 overflows (8de7b98, on the evaluator's
   placed views), 859 of them on M6 within 8 um of the corridors' inner
