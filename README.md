@@ -55,7 +55,7 @@ stages have a propagated clock.
 | utilization | slices 46%, evaluator 52% | slice 42.6% placed and 46.1% at global route on its widened core (bda3ea2), 46.9% routed on the RTL of 12fac29 (ee253f7); evaluator 51.3% placed and **55.1%** routed on its new outline (0ec7df6), over the 52% +-3 of `make targets-rfu_eval` | `make targets`, stage reports |
 | SLVT share | at most 28% of cells | slice 15.0% routed (ee253f7); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
 | routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499), and the slice again on the RTL of 12fac29, after its routed repair and its sizing stage too; top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
-| outline | about 2:1, channels at most 12 um | slice 183.6 x 86.4 um from bda3ea2 (168.5 x 86.4 um before), evaluator 99.4 x 182.5 um; at 39339cc the die was 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`; 465.7 x 224.1 um with the wider evaluator at 9f760e1). With the wider slice the die grows by 30.24 um to about 489 x 224 um (2.2:1), an estimate from the outlines, since the top was not run again | floorplan reports, `make targets` |
+| outline | about 2:1, channels at most 12 um | slice 183.6 x 86.4 um from bda3ea2 (168.5 x 86.4 um before), evaluator 105.8 x 182.5 um from c08650f (99.4 x 182.5 um before); at 39339cc the die was 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`; 465.7 x 224.1 um with the wider evaluator at 9f760e1). With the wider slice and evaluator the die grows by 30.24 um against 9f760e1, to about 496 x 224 um (2.2:1), an estimate from the outlines, since the top was not run again | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (ee253f7) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (ee253f7, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
 | late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the RTL and bench of this pass; each revision passes 16 of 16 bench items, worst treelet 2,455 cycles (acd6e5e); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
