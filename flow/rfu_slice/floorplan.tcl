@@ -2,17 +2,17 @@
 # is to the east and the middle channel to the south.
 
 # Outline. Synthesis gives 4,678 um2 of standard cells (37,667 cells). A
-# placement of that netlist on a core 166.32 um wide held 5,367 um2, and the
-# clock tree and the repairs after it added about 9% more, which took that
-# core to 51.9% at global route. At 46% after routing the cells need about
-# 12,600 um2 of free core, and with the three SRAMs (2,806 um2) the core is
-# about 15,300 um2. The SRAMs stand upright (below), so the core must be at
-# least as tall as the 84 um box-high SRAM: 312 rows, 84.24 um, by 3,360
-# sites, 181.44 um. The die adds 1.08 um on each side, and its width is a
-# multiple of the top's 0.432 um grid.
+# placement of that netlist on a core 166.32 um wide held 5,367 um2 (47.9%),
+# and the clock tree and the repairs after it took that core to 51.9% at
+# global route, while a core 181.44 um wide went from 42.6% placed to 46.1%.
+# The core here is 3,304 sites, 178.42 um, which places near 43.5% and ends
+# near 47%. With the three SRAMs (2,806 um2) it is 15,030 um2. The SRAMs
+# stand upright (below), so the core must be at least as tall as the 84 um
+# box-high SRAM: 312 rows, 84.24 um. The die adds 1.08 um on each side, and
+# its width is a multiple of the top's 0.432 um grid.
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 183.60 86.40} \
-  -core_area {1.08 1.08 182.52 85.32}
+  -die_area {0 0 180.576 86.40} \
+  -core_area {1.08 1.08 179.496 85.32}
 source flow/common/tracks.tcl
 
 set block [ord::get_db_block]
