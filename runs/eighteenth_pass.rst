@@ -123,9 +123,23 @@ clock tree      +0.1 ps, 51.7%      +0.1 ps, 45.9%
 global route    -64.8 ps, 51.9%     -3.0 ps, 46.1%
 ==============  ==================  ==================
 
-Setup is at SS, and global route had no overflow. The die of the top
-grows by twice the 15.12 um, which the top's floorplan takes from the
-slice's abstract; the top was not run again.
+Setup is at SS, and global route had no overflow. The detailed route on
+the wider core ended with 0 violations (73 min, 17.8 GB at 6 threads). Its
+routed repair's incremental route stopped on a pin without access point::
+
+   eco: no access point on u_state.over_seen\[12\]$_DFF_P_/SE
+
+and the stage went on to route every net again. CI's floorplan check then
+failed on that outline, since it holds the placed slice to 46% +-3::
+
+   FAIL utilization: 42.6% against 46% +-3
+
+so the core was narrowed to 178.42 um (3,304 sites, die 180.576 um), and
+the run was stopped. On that core the slice placed at 43.5% with +8.4 ps,
+and the check passes 29 of 29 items. The stages after placement were
+running at the end of this pass. The top's floorplan takes the slice's
+width from its abstract, so the die grows by twice 12.1 um; the top was not
+run again.
 
 Evaluator: the wider core and the operand selects
 -------------------------------------------------
@@ -172,3 +186,29 @@ all 19,573 points, all outside the repository.
 The wider block also made the through records, which cross it with no
 flop, miss by 7 to 10 ps. They now enter by 490 ps in place of 500, so the
 block has 180 ps for 104 um, and the top 10 ps less ahead of its west edge.
+
+The flow on c08650f, in the repository, with that budget:
+
+==============  =========  ========  =========  ======  ======
+stage           setup      TNS       hold (FF)  util.   cells
+==============  =========  ========  =========  ======  ======
+placement       +0.7 ps    0         +4.9 ps    47.0%   67,047
+clock tree      -10.9 ps   -0.01 ns  +10.0 ps   50.1%   71,604
+global route    -13.0 ps   -0.05 ns  +7.8 ps    50.3%   71,895
+==============  =========  ========  =========  ======  ======
+
+Its worst path at global route runs inside an area unit, from
+``unit_box[0][121]`` to ``g_unit[0].u_area.pick_lo[0][0]``, and no
+incremental route after the repairs ended with congestion. The detailed
+route, which needs about 29 GB, was not started, since the slice's flow
+held the memory.
+
+Not run
+-------
+
+No level was signed off on this pass's RTL. The slice's routed repair,
+swaps, sizing, final database and sign-off run, the evaluator's detailed
+route and everything after it, the hysteresis change on a new evaluator,
+and the top were not run. The partitions' views for the top were not made
+again. No input order other than the workload's four was searched for a
+slower one.
