@@ -2,25 +2,27 @@ Integration notes
 =================
 
 These notes are for the team that places the refit and rotation unit in the
-graphics processing cluster. The RTL is complete but not frozen. The slice is
-routed and signed off, the evaluator is routed but misses timing, and the top
-does not route yet, so the top's views are not made and the outline can still
-change. The README gives the state of each level.
+graphics processing cluster. The RTL is complete but not frozen. The
+partitions were routed on an earlier RTL, the slice signed off and the
+evaluator missing timing, and both are being laid out again on wider
+outlines. The top does not route yet, so its views are not made and the
+outline can still change. The README gives the state of each level.
 
 Hand-off views
 --------------
 
-=============  ==================================================  ==================================
+=============  ==================================================  ======================================
 view           made by                                             status
-=============  ==================================================  ==================================
+=============  ==================================================  ======================================
 RTL            ``rtl/``, file list in ``design.json``              complete, not frozen
-netlists       ``make gds-LEVEL``: ``build/LEVEL/final.v``         partitions; the top not yet
-partition LEF  ``make abstract-rfu_slice``, ``-rfu_eval``          from the routed partition
-Liberty        the same targets, one corner a session              from the routed partition
+netlists       ``make gds-LEVEL``: ``build/LEVEL/final.v``         partitions; not yet on this RTL
+partition LEF  ``make abstract-rfu_slice``, ``-rfu_eval``          from the routed partition; not yet on
+                                                                   this RTL
+Liberty        the same targets, one corner a session              as the LEF
 constraints    ``flow/constraints/LEVEL.MODE.sdc``                 func and shift, every level
-GDS, SPEF      ``make gds-LEVEL``: ``build/LEVEL/final.gds``,      partitions; the top not yet
+GDS, SPEF      ``make gds-LEVEL``: ``build/LEVEL/final.gds``,      partitions; not yet on this RTL
                ``final.spef``
-=============  ==================================================  ==================================
+=============  ==================================================  ======================================
 
 The SRAMs have a typical-corner Liberty view only, so every timing view
 through them is an estimate.
