@@ -203,6 +203,13 @@ incremental route after the repairs ended with congestion. The detailed
 route, which needs about 29 GB, was not started, since the slice's flow
 held the memory.
 
+Checks of this pass's own scripts
+---------------------------------
+
+``make reset-sim`` passes on the RTL of 6d7f141 (103 samples, no unknown
+control output), and ``make scan-check-rfu_slice STAGE=place`` shifts both
+chains of the placed slice, 2,763 flops each, with no failure.
+
 Not run
 -------
 
