@@ -22,10 +22,11 @@ reason = "scan chains are stitched after placement; the RTL ties scan outputs lo
 
 # Port budgets across a 12 um channel (derivation in the evaluator's
 # constraints). The crossings for the top have no flop here: they enter by
-# half the cycle and leave by 70% of it.
+# 49% of the cycle and leave by 70% of it, which gives the 104 um block
+# 180 ps and the top 10 ps less ahead of its west edge.
 [[timing.port]]
 name = ["through_*"]
-input_pct = [0, 50]
+input_pct = [0, 49]
 output_pct = [0, 30]
 
 # Data inputs come from flops of the top and arrive no earlier than 25 ps
