@@ -136,8 +136,10 @@ failed on that outline, since it holds the placed slice to 46% +-3::
 
 so the core was narrowed to 178.42 um (3,304 sites, die 180.576 um), and
 the run was stopped. On that core the slice placed at 43.5% with +8.4 ps,
-and the check passes 29 of 29 items. The stages after placement were
-running at the end of this pass. The top's floorplan takes the slice's
+and the check passes 29 of 29 items. The clock tree read 0.0 ps at 46.8%,
+and global route -4.2 ps (TNS -4.9 ps) and +1.1 ps of hold at FF at 46.9%,
+with no overflow, its worst path again from ``area_box`` into the area
+unit. The detailed route was running at the end of this pass. The top's floorplan takes the slice's
 width from its abstract, so the die grows by twice 12.1 um; the top was not
 run again.
 

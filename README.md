@@ -41,7 +41,7 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +6.9 ps in its sign-off run on the RTL of 12fac29 (ee253f7), and -3.0 ps at global route on the current RTL on a core 181.44 um wide (bda3ea2), whose layout is under way; evaluator -13.0 ps at global route on its wider core (c08650f); **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/seventeenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +6.9 ps in its sign-off run on the RTL of 12fac29 (ee253f7), and -4.2 ps at global route on the current RTL (6d7f141), whose layout is under way; evaluator -13.0 ps at global route on its wider core (c08650f); **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/seventeenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
 | placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +8.4 ps (6d7f141), evaluator +0.7 ps (c08650f) on the current RTL; top -21.2 ps on the routed views of both partitions (8de7b98; -92.3 ps at 39618b9) | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +6.4 ps (ee253f7) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,491**, with all 255 nodes that have grandchildren rotating, all internal records first and then the child0 and the child1 leaves by bit-reversed parent; 2,386 in the order of all internal records, then child0 and child1 leaves by index; 2,223 with random boxes (three or four input orders each, three rotation-heavy treelets; 2,596 at cda699d): met, by 9 cycles | `signoff` bench, `bench_treelet_cycles`, acd6e5e |
@@ -49,10 +49,10 @@ stages have a propagated clock.
 | testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, acd6e5e |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, acd6e5e |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (acd6e5e; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (ee253f7) | `signoff run --only mutants`, `tb/pending` |
-| cells, slice | 44,000 (synthesis may hold 1.5 times) | 37,667 synthesized and 38,326 placed on the current RTL (6d7f141); 39,061 routed on the RTL of 12fac29 (ee253f7) | synthesis and stage reports |
+| cells, slice | 44,000 (synthesis may hold 1.5 times) | 37,667 synthesized, 38,326 placed and 41,572 at global route on the current RTL (6d7f141); 39,061 routed on the RTL of 12fac29 (ee253f7) | synthesis and stage reports |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 67,047 placed and 71,895 at global route (c08650f); 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | stage reports, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
-| utilization | slices 46%, evaluator 52% | slice 43.5% placed on its widened core (6d7f141), and 46.1% at global route on a core 181.44 um wide (bda3ea2); 46.9% routed on the RTL of 12fac29 (ee253f7); evaluator 47.0% placed and 50.3% at global route on its 103.68 um core (c08650f), 55.1% routed on the 97.2 um core (0ec7df6) | `make targets`, stage reports |
+| utilization | slices 46%, evaluator 52% | slice 43.5% placed and 46.9% at global route on its widened core (6d7f141), and 46.9% routed on the RTL of 12fac29 (ee253f7); evaluator 47.0% placed and 50.3% at global route on its 103.68 um core (c08650f), 55.1% routed on the 97.2 um core (0ec7df6) | `make targets`, stage reports |
 | SLVT share | at most 28% of cells | slice 15.0% routed (ee253f7); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
 | routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499), and the slice again on the RTL of 12fac29, after its routed repair and its sizing stage too; top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
 | outline | about 2:1, channels at most 12 um | slice 180.6 x 86.4 um from 6d7f141 (168.5 x 86.4 um before), evaluator 105.8 x 182.5 um from c08650f (99.4 x 182.5 um before); at 39339cc the die was 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`; 465.7 x 224.1 um with the wider evaluator at 9f760e1). With the wider slice and evaluator the die grows by 24.19 um against 9f760e1, to about 490 x 224 um (2.2:1), an estimate from the outlines, since the top was not run again | floorplan reports, `make targets` |
@@ -121,10 +121,11 @@ The design is not signed off. The open work, in the order it will be done:
 
 - **Slice layout on the current RTL.** The slice's emitter and input rule
   changed (acd6e5e), and its core is widened to 178.42 um (6d7f141), where
-  it places at 43.5% with +8.4 ps. On a core 181.44 um wide it read -3.0 ps
-  at global route and routed with 0 violations. The detailed route, routed
-  repair, threshold-voltage swaps, sizing, final database and sign-off run
-  follow, and then its views for the top.
+  it places at 43.5% with +8.4 ps and reads -4.2 ps and +1.1 ps of hold at
+  global route, at 46.9% with no overflow. On a core 181.44 um wide it
+  routed with 0 violations. The detailed route, routed repair,
+  threshold-voltage swaps, sizing, final database and sign-off run follow,
+  and then its views for the top.
 - **Throughput margin.** The worst balanced treelet of the workload takes
   2,491 cycles against 2,500, so a change to issue or write timing can
   take it over. Only the workload's four input orders were run.
