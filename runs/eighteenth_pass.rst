@@ -139,7 +139,7 @@ the run was stopped. On that core the slice placed at 43.5% with +8.4 ps,
 and the check passes 29 of 29 items. The clock tree read 0.0 ps at 46.8%,
 and global route -4.2 ps (TNS -4.9 ps) and +1.1 ps of hold at FF at 46.9%,
 with no overflow, its worst path again from ``area_box`` into the area
-unit. ``runs/pictures/rfu_slice_global_route.png`` shows that database
+unit. ``runs/pictures/rfu_slice_wide_global_route.png`` shows that database
 (``flow/pictures/save_layout.py``): the three SRAMs along the west edge and
 the logic spread over the rest of the core, with room left along its south
 edge. The detailed route was running at the end of this pass. The top's floorplan takes the slice's
