@@ -14,7 +14,7 @@ specification. The slowest order sends the leaf pairs by bit-reversed
 parent, which took 2,596 cycles before the slice's emitter kept the link
 word written last, sent leaf records from its area pipe, and held input
 records back for waiting fetch reads (acd6e5e, `runs/eighteenth_pass.rst`).
-Every bench run, coverage and the mutant runs pass on that RTL. The new
+Every bench run, coverage and the mutant runs pass on that RTL and on d58528c. The new
 logic took the slice to 51.9% at global route, so its core is widened from
 166.32 to 178.42 um (180.576 um die, 6d7f141), and its layout on this RTL is
 under way.
@@ -46,9 +46,9 @@ stages have a propagated clock.
 | hold at FF | 8 ps uncertainty | slice +6.4 ps (ee253f7) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,491**, with all 255 nodes that have grandchildren rotating, all internal records first and then the child0 and the child1 leaves by bit-reversed parent; 2,386 in the order of all internal records, then child0 and child1 leaves by index; 2,223 with random boxes (three or four input orders each, three rotation-heavy treelets; 2,596 at cda699d): met, by 9 cycles | `signoff` bench, `bench_treelet_cycles`, acd6e5e |
 | latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (acd6e5e); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
-| testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, acd6e5e |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, acd6e5e |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (acd6e5e; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (ee253f7) | `signoff run --only mutants`, `tb/pending` |
+| testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, acd6e5e and d58528c |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, acd6e5e and d58528c |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (acd6e5e and d58528c; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (ee253f7) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 37,667 synthesized, 38,326 placed and 41,572 at global route on the current RTL (6d7f141); 39,061 routed on the RTL of 12fac29 (ee253f7) | synthesis and stage reports |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 67,047 placed and 71,895 at global route (c08650f); 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | stage reports, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
@@ -99,7 +99,7 @@ its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
 run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16,
 16 minutes at 0bf3e7e, 17.6 minutes at 6742f83 beside the slice's
-routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at 3281286 beside the evaluator's detailed route, 22.5 minutes at cbd8f0d beside the evaluator's routed repair and the slice's detailed route, 14.1 minutes at ff03322 on an idle machine, 15.0 minutes at 071bc11 beside a detailed route of the top at 6 threads, 15.0 minutes at e4f95df beside the hysteresis change's route on the evaluator, 14.2 minutes at 8a37431 on an idle machine, 14.4 minutes at 23987e8 beside the slice's detailed route and the evaluator's clock tree, 15.7 minutes at 3133ab6 on an idle machine, 16.6 minutes at 8ea57b0 beside the slice's detailed route, 17.0 minutes at 48e6067 on an idle machine, 18.6 minutes at 16b36bc beside two global routes of the evaluator, 16.3 minutes at 94ef9e3 on an idle machine, and 22.5 minutes at 6573747 at low priority beside the slice's and the evaluator's flows.
+routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at 3281286 beside the evaluator's detailed route, 22.5 minutes at cbd8f0d beside the evaluator's routed repair and the slice's detailed route, 14.1 minutes at ff03322 on an idle machine, 15.0 minutes at 071bc11 beside a detailed route of the top at 6 threads, 15.0 minutes at e4f95df beside the hysteresis change's route on the evaluator, 14.2 minutes at 8a37431 on an idle machine, 14.4 minutes at 23987e8 beside the slice's detailed route and the evaluator's clock tree, 15.7 minutes at 3133ab6 on an idle machine, 16.6 minutes at 8ea57b0 beside the slice's detailed route, 17.0 minutes at 48e6067 on an idle machine, 18.6 minutes at 16b36bc beside two global routes of the evaluator, 16.3 minutes at 94ef9e3 on an idle machine, 22.5 minutes at 6573747 at low priority beside the slice's and the evaluator's flows, and 16.6 minutes at d58528c beside the slice's detailed route.
 
 ## Layout of the repository
 
