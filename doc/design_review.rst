@@ -12,8 +12,9 @@ pass's route and moves the write crossbar and the slices' narrow ports to
 the die's north and south edges. Case 22 came from the tenth pass's global
 route and opens a band for the top through the evaluator. Case 23 came
 from the eleventh pass's global route and gives the top M6 corridors over
-the partitions beside the vertical channels. Runs are the testbench's
-``+test=`` entries in ``design.json``.
+the partitions beside the vertical channels. Case 24 came from a reading
+of the slice's emitter and input rules of the eighteenth pass. Runs are the
+testbench's ``+test=`` entries in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +332,18 @@ the partitions beside the vertical channels. Runs are the testbench's
        detailed route still leaves 155,093 markers, so the case stays open.
      - *Twelfth pass* (runs); the top's global route with no overflow; the
        slice's sign-off run with its corridor (2fdf14d, SIGNOFF PASS).
+   * - 24
+     - With the leaf pairs by bit-reversed parent, a run of leaves fills one
+       slice's box SRAMs in every cycle, so the slice can neither emit its
+       leaves nor serve the reads of nodes issued with a child there, and
+       those nodes hold every operand set. The rules that mend it were read
+       case by case. A read that waits behind the run holds input records
+       back for as long as it waits, since the records already sent still
+       write their boxes first, where the documents said one cycle. The
+       rule also holds a record back when the read waits behind an NBOX or
+       FULL write, which gains nothing.
+     - low
+     - The documents state the hold as it is. The second effect is left, and
+       the run record lists it.
+     - ``workload`` with its fourth order, ``FIGURE treelet_cycles`` at
+       most 2,500; *Eighteenth pass* (runs).
