@@ -79,6 +79,14 @@ leaving the output port idle. Six or five operand sets, tried at the
 fifteenth pass, would need the evaluator's operand storage reworked, since
 it is written for four sets, and were not run.
 
+A reading of the three rules, case by case, found no functional fault. It
+found that a read waiting behind a run of leaves holds input records back
+for as long as it waits, since the records already sent still write their
+boxes first, where the documents said one cycle, and that ``in_room`` also
+falls behind an NBOX or FULL box write, which holds an input record back
+for nothing. The documents now state the first, and the second is left
+(design review, case 24).
+
 On the full bench at acd6e5e the workload reads:
 
 ==========================  =============  ============  ========================  ============
