@@ -138,7 +138,9 @@ The design is not signed off. The open work, in the order it will be done:
   with its worst path inside an area unit. The evaluator's detailed route
   (about 29 GB), routed repair, sign-off and the hysteresis change on the
   new database follow.
-- **Top-level routing.** The top does not route yet. Its global route
+- **Top-level routing.** The top does not route yet, and its floorplan
+  has to take the wider partitions of this pass (a die of about 490 x
+  224 um), since it was not run again. Its global route
   after the clock tree keeps 1,115 overflows (8de7b98, on the evaluator's
   placed views), 859 of them on M6 within 8 um of the corridors' inner
   edges, where nets in the channels jog between their cells and M7 over
@@ -164,7 +166,7 @@ The design is not signed off. The open work, in the order it will be done:
   the clock tree (8de7b98), since each gate now sits among its registers
   at the foot of its region's tree and is clocked about 100 ps ahead of
   them.
-- **Evaluator's routed repair.** On its new outline the evaluator routes
+- **Evaluator's routed repair.** On its 97.2 um core the evaluator routed
   with no marker (117 minutes, 28.6 GB) and reads -72.9 ps of setup and
   -3.2 ps of hold on the routed database's parasitics, with 331 pins over
   the slew limit on 43 nets. Its routed repair now sizes those drivers up
@@ -191,10 +193,10 @@ The design is not signed off. The open work, in the order it will be done:
   top's shorted route.
 - **Late changes.** Both are patches in `eco/` with their bench, made
   again on the RTL and bench of this pass. `make eco-bench-NAME` passes 16
-  of 16 bench items for each revision, with 2,315 cycles for the worst
-  treelet (12fac29), since under hysteresis the rotation-heavy treelets
-  rotate 196 to 198 of their 255 nodes. Their leaves were arranged under the base
-  rule, and no arrangement was searched under hysteresis. The hysteresis
+  of 16 bench items for each revision, with 2,455 cycles for the worst
+  treelet (acd6e5e). Under hysteresis the two searched rotation-heavy
+  treelets rotate 196 to 198 of their 255 nodes and the line treelet all
+  255. No arrangement was searched under hysteresis. The hysteresis
   ECO on the routed evaluator (`make eco-hysteresis`) runs at aa8c10d, on
   the routed evaluator of 0ec7df6: it adds 71 cells and routes with no
   marker, but its select path reads -73.3 ps at SS, from the three gates
