@@ -150,7 +150,8 @@ with no overflow, its worst path again from ``area_box`` into the area
 unit. ``runs/pictures/rfu_slice_wide_global_route.png`` shows that database
 (``flow/pictures/save_layout.py``): the three SRAMs along the west edge and
 the logic spread over the rest of the core, with room left along its south
-edge. The detailed route was running at the end of this pass. The top's floorplan takes the slice's
+edge. The detailed route ended with 0 violations (68.6 min, 17.6 GB at 6
+threads), and the routed repair was starting at the end of this pass. The top's floorplan takes the slice's
 width from its abstract, so the die grows by twice 12.1 um; the top was not
 run again.
 

@@ -122,8 +122,8 @@ The design is not signed off. The open work, in the order it will be done:
 - **Slice layout on the current RTL.** The slice's emitter and input rule
   changed (acd6e5e), and its core is widened to 178.42 um (6d7f141), where
   it places at 43.5% with +8.4 ps and reads -4.2 ps and +1.1 ps of hold at
-  global route, at 46.9% with no overflow. On a core 181.44 um wide it
-  routed with 0 violations. The detailed route, routed repair,
+  global route, at 46.9% with no overflow, and its detailed route ends
+  with 0 violations (68.6 min, 17.6 GB). The routed repair,
   threshold-voltage swaps, sizing, final database and sign-off run follow,
   and then its views for the top.
 - **Throughput margin.** The worst balanced treelet of the workload takes
