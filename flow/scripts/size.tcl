@@ -44,6 +44,16 @@ puts "Size: [llength $resized] cells resized"
 foreach inst $resized {
   puts "Size: [$inst getName] [dict get $routed [$inst getName]] to [[$inst getMaster] getName]"
 }
+
+# With no cell resized the swaps' database stands as it is. The slice at
+# 6d7f141 resized none, and a route of the listed cells' nets alone still
+# stopped on a scan pin that nothing had moved (DRT-1231,
+# u_lane.side_link[0][9] SE).
+if {[llength $resized] == 0} {
+  puts "Size: no cell resized, the swaps' database kept"
+  file copy -force $build/vt_swap.odb $build/size.odb
+  exit
+}
 place_only $block $resized
 
 # A level may name cells whose pins the incremental route cannot reach
