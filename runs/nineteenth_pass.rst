@@ -1,0 +1,141 @@
+Nineteenth pass: the slice signed off on the current RTL, and the top on the wider partitions
+============================================================================================
+
+This pass takes the slice of acd6e5e on its 178.42 um core (6d7f141) from
+its detailed route to a signed-off database, and places and globally
+routes the top again on the new outlines of both partitions. The slice's
+and the top's figures are from the flow's own reports and the sign-off run
+named below.
+
+Slice: routed repair, swaps and sizing
+--------------------------------------
+
+The detailed route of the eighteenth pass ended with 0 violations. On its
+parasitics the routed repair read -10.6 ps of setup (TNS -0.16 ns) and
+-2.1 ps of hold. It sized one driver up, resized 31 cells (30 of them by
+threshold voltage) and put in 105 hold buffers, and it took up the wires
+of 376 nets of the 122 cells that abut them. The incremental route ended
+with 0 violations after 44 minutes (19.5 GB at 6 threads), so this time
+no net had to be routed again from its guides. The swaps then read -8.0 ps
+and +9.6 ps of hold at FF on that route's extraction, and 40 swaps took
+setup to +5.0 ps.
+
+The sizing stage had nothing to resize, but it still took up the nets of
+the flop that ``flow/rfu_slice/size_take_up.txt`` lists and routed them
+again. That route went from 356 markers to 1 in five passes and then
+stopped on a scan pin that nothing had moved::
+
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+   [ERROR DRT-1231] Pin u_lane.side_link\[0\]\[9\]$_DFFE_PP_/SE does not have access point
+   Error: size.tcl, 74 DRT-1231
+
+With no resized cell there is nothing to route, so the stage now keeps the
+swaps' database as it is (7986b2a). It then takes 76 s in place of a
+detailed route of about 45 minutes.
+
+=====================================  ==========  =========  ==========
+figure                                 routed      repaired   final
+=====================================  ==========  =========  ==========
+setup at SS (ps)                       -10.6       -8.0       +5.0
+hold (ps)                              -2.1        +9.6 (FF)  +9.6 (FF)
+router markers                         0           0          0
+cells                                                         41,677
+utilization                                                   47.0%
+SLVT share                                                    14.1%
+=====================================  ==========  =========  ==========
+
+Slice: sign-off
+---------------
+
+``signoff run signoff/rfu_slice.toml`` on the database of 7986b2a gives
+SIGNOFF PASS with 27 checks passed::
+
+   figures: bench_treelet_cycles=2491 synth_cells=37664 die_area_um2=15602
+   core_area_um2=15030 cell_area_um2=5689.1 wire_length_um=2.8763e+05
+   power_mw=26.05 period_ns=1 setup_slack_ns=0.004564 hold_slack_ns=0.00958
+   timed_endpoints=23942 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS rfu_slice: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+The mutant runs catch 26 of 30 and 17 of 20 in control. Four survivors are
+already listed in ``tb/pending``. Three are new and come from this RTL: the
+leaf-sent bit stuck at 0 where a LEAF enters the link queue, the inverted
+condition that clears it, and ``box_claim`` inverted in the emitter's
+priority term. The first two make a leaf's record go out twice, once from
+the area pipe and once by the emitter, which the output rules allowed. The
+third only changes which of the emitter and the link queue goes first.
+``make scan-check-rfu_slice`` shifts both chains of the final netlist
+(3,019 shift cycles, 0 failed), and ``make targets-rfu_slice`` passes
+(47.0% against 46% +-3, SLVT 14.1%).
+
+Top: placement and global route on the new outlines
+---------------------------------------------------
+
+The top was placed and globally routed again with placed views of both
+partitions, since neither had a routed view on its new outline when the
+pass began. The floorplan script takes the outlines from the abstracts:
+
+==============================  ===============
+figure                          8f3ec4a
+==============================  ===============
+die                             489.9 x 224.1 um (2.19:1)
+channels (west, east, middle)   11.2, 11.3, 11.7 um
+strips (north, south)           19.8 um
+gaps above and below evaluator  20.8, 20.7 um
+==============================  ===============
+
+============================  ==========  ==========  ============
+figure                        placement   clock tree  global route
+============================  ==========  ==========  ============
+setup WNS at SS (ps)          -160.8      -323.1      -1,650.7
+setup TNS (ns)                -29.0       -129.6      -664.1
+hold (ps)                     +2.3        -16.0 (FF)  -71.7 (FF)
+overflow                                              2,364
+============================  ==========  ==========  ============
+
+The placed views carry no insertion delay, so the clock tree is not
+balanced against the partitions here, and the clock-tree and global-route
+figures say little about timing. The placement figures do. Grouped by
+endpoint, the 571 misses at placement (a separate timing session on
+``place.odb``, which reads -159.7 ps where the stage report has -160.8) are:
+
+=========================================  =========  ==========
+endpoints                                  count      worst (ps)
+=========================================  =========  ==========
+sequencer request flops                    60         -159.7
+landing tables (``u_increments``)          199        -115.4
+sequencer pending entries and lane_last    174        -108.8
+write lanes                                80         -100.4
+clock-gate enables                         14         -90.8
+control flags and status                   36         -48.6
+input stage                                4          -42.6
+output and issue selects                   4          -18.9
+=========================================  =========  ==========
+
+The sequencer's worst path runs from a read-lane tag flop through the
+lane's tag compare, the area compare of the two children and the per-slice
+search to the request flops' clock gate: 13 logic gates and 10 buffers,
+one of them 121 ps on the way from the lane flops to the request logic. The landing tables' path starts at a slice's ``commit_ctx``
+(211 ps after the clock at the pin, on a placed view) and takes 13 logic
+gates.
+The write lanes' path starts at the input FIFO's read pointer, which
+selects every data bit, and crosses from the input stage to slice 0's lane
+flops on two wires of about 150 ps each.
+
+The overflow lies on the west side alone. Of the 2,170 overflowed gcells,
+1,132 are over slices 0 and 2 up to 14 um beyond their 32 um corridor,
+806 over the evaluator next to its west corridor and above and below its
+crossing band, 232 in the west channel and the corridors, and none east of
+the evaluator's middle. The nets named in those gcells are mostly the
+repair's buffer nets (3,315 mentions), then the merged west record of the
+output stage (``u_output.west_record``, 672) and the write lanes (294).
+The merged record of slices 0 and 2 goes east through the evaluator's
+through-record pins, so it and the lanes that serve the west slices meet
+in the west channel, while the east channel carries no such bus.
+
+Not run
+-------
+
+The top was not taken past global route, and it was not run on the
+slice's routed views. The evaluator's detailed route was running at the
+end of this record's first part.
