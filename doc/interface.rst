@@ -104,6 +104,10 @@ Output records follow these rules:
 * A node written twice before its record is read goes out once, with its
   latest contents. A node written again after its record was read goes out
   again. Only the last record of each index is final.
+* A node is written once by its own record (a leaf's input record, or the
+  link word that its evaluation writes), and again whenever an applied
+  rotation moves it (X), raises it (G) or rebuilds it (Y). A node that no
+  applied rotation names goes out exactly once.
 * An internal node's record appears only after its evaluation has written its
   link word. Loading an internal node and the early write of its box produce
   no record.

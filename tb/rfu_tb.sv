@@ -508,11 +508,14 @@ module rfu_tb;
   function automatic void finish_treelet(treelet_c t, bit aborted);
     int missing;
     int wrong;
+    int repeated;
+    bit named[1024];
     t.ended = 1;
     t.aborted = aborted;
     t.end_cycle = cycle;
     missing = 0;
     wrong = 0;
+    repeated = 0;
     if (t.illegitimate > 5)
       fail($sformatf("treelet %0d: %0d more output records were no legitimate state", t.number, t.illegitimate - 5));
     if (!aborted) begin
@@ -522,6 +525,16 @@ module rfu_tb;
         fail($sformatf("treelet %0d: tl_done but the model says the root never lands", t.number));
       if (t.accepted != t.send.size())
         fail($sformatf("treelet %0d: tl_done after %0d of %0d records were accepted", t.number, t.accepted, t.send.size()));
+
+      // Nodes that an applied rotation moves, raises or rebuilds
+      foreach (named[i])
+        named[i] = 0;
+      for (int n = 0; n < 1024; n++)
+        if (t.present[n] && t.rotation_of[n] >= 0)
+          for (int k = 6; k < 9; k++)
+            if (t.footprint[n][k] >= 0)
+              named[t.footprint[n][k]] = 1;
+
       for (int i = 0; i < 1024; i++) begin
         if (!t.present[i] || !t.landed[i])
           continue;
@@ -536,6 +549,14 @@ module rfu_tb;
             $display("    last  %s", record_text(t.last[i]));
             $display("    model %s", record_text(t.node[i]));
           end
+        end
+
+        // Written once by its own record, so one record out
+        if (!named[i] && t.seen[i] > 1) begin
+          repeated++;
+          if (repeated <= 5)
+            fail($sformatf("treelet %0d: node %0d, which no applied rotation names, went out %0d times (once expected)",
+                           t.number, i, t.seen[i]));
         end
       end
     end
