@@ -1,5 +1,3 @@
-diff --git a/rtl/rfu_eval.sv b/rtl/rfu_eval.sv
-index a3c0f5e..f795cf6 100644
 --- a/rtl/rfu_eval.sv
 +++ b/rtl/rfu_eval.sv
 @@ -6,10 +6,11 @@
@@ -18,7 +16,7 @@ index a3c0f5e..f795cf6 100644
  module rfu_eval #(
    parameter int AREA_UNITS = 2
  ) (
-@@ -213,6 +214,13 @@ module rfu_eval #(
+@@ -213,6 +214,13 @@
      return difference[23] ? {difference[23:8], 8'd0} : {difference[23:7], 7'd0};
    endfunction
  
@@ -32,7 +30,7 @@ index a3c0f5e..f795cf6 100644
    // ---------------------------------------------------------------------------
    // Operand sets. Boxes are held for L, R and the two grandchildren G0 and G1
    // (child0 and child1) of the side that can rotate. Arrivals are still
-@@ -823,22 +831,26 @@ module rfu_eval #(
+@@ -845,22 +853,26 @@
      end
    end
  

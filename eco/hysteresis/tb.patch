@@ -1,7 +1,6 @@
-diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
---- a/tb/rfu_tb.sv	2026-12-27 00:19:08.844510962 +0000
-+++ b/tb/rfu_tb.sv	2026-12-27 00:19:08.852928620 +0000
-@@ -3045,7 +3045,7 @@
+--- a/tb/rfu_tb.sv
++++ b/tb/rfu_tb.sv
+@@ -3066,7 +3066,7 @@
      plan.savings();
      plan.infinite_old();
      if (plan.missed > 0)
@@ -10,7 +9,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      if (plan.ties == ties)
        fail("generator: no tie between qualifying candidates");
      run_units(plan, "savings compared");
-@@ -3058,6 +3058,84 @@
+@@ -3079,6 +3079,84 @@
          fail($sformatf("generator: no candidate unit takes rotation %0d", k));
    endtask
  
@@ -95,7 +94,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    // Run
  
    task automatic run_test(string name);
-@@ -3076,6 +3154,7 @@
+@@ -3097,6 +3175,7 @@
        "boundary": test_boundary();
        "nodes": test_nodes();
        "candidates": test_candidates();
@@ -103,9 +102,8 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-diff -ruN a/tb/rfu_tb_model_pkg.sv b/tb/rfu_tb_model_pkg.sv
---- a/tb/rfu_tb_model_pkg.sv	2026-12-27 00:19:08.844596399 +0000
-+++ b/tb/rfu_tb_model_pkg.sv	2026-12-27 00:19:08.853493341 +0000
+--- a/tb/rfu_tb_model_pkg.sv
++++ b/tb/rfu_tb_model_pkg.sv
 @@ -313,6 +313,15 @@
      return a.inf == b.inf && (a.inf || a.value == b.value);
    endfunction
@@ -131,9 +129,8 @@ diff -ruN a/tb/rfu_tb_model_pkg.sv b/tb/rfu_tb_model_pkg.sv
        if (best.rotation < 0 || saving_greater(gain, best_saving)) begin
          best.rotation = rotation;
          best.box = candidate;
-diff -ruN a/tb/rfu_tb_tree_pkg.sv b/tb/rfu_tb_tree_pkg.sv
---- a/tb/rfu_tb_tree_pkg.sv	2026-12-27 00:19:08.844643249 +0000
-+++ b/tb/rfu_tb_tree_pkg.sv	2026-12-27 00:19:08.853740499 +0000
+--- a/tb/rfu_tb_tree_pkg.sv
++++ b/tb/rfu_tb_tree_pkg.sv
 @@ -878,6 +878,30 @@
      return {1'b0, 8'(e + 127), 23'd0};
    endfunction

@@ -1,6 +1,5 @@
-diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
---- a/tb/rfu_tb.sv	2026-12-27 00:19:19.353553877 +0000
-+++ b/tb/rfu_tb.sv	2026-12-27 00:19:19.360089169 +0000
+--- a/tb/rfu_tb.sv
++++ b/tb/rfu_tb.sv
 @@ -375,6 +375,7 @@
      bit start;
      int index;
@@ -47,7 +46,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    function automatic void finish_treelet(treelet_c t, bit aborted);
      int missing;
      int wrong;
-@@ -843,6 +868,7 @@
+@@ -864,6 +889,7 @@
    bit have_previous = 0;
    int status_reads = 0;
    int cycles_reads = 0;
@@ -55,7 +54,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    int forwarded = 0;
    realtime status_timeout_ns = 1500.0;
  
-@@ -934,8 +960,14 @@
+@@ -955,8 +981,14 @@
        ADDR_ROTATIONS: begin
          if (p.write && !error)
            fail($sformatf("write to ROTATIONS answered without error: %s", packet_text(o)));
@@ -72,7 +71,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
        end
        default: begin
          if (!error)
-@@ -1252,6 +1284,7 @@
+@@ -1273,6 +1305,7 @@
      int pos;
      realtime limit;
      logic [31:0] value;
@@ -80,7 +79,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      pos = -1;
      foreach (ends[k])
        if (ends[k].number == t.number)
-@@ -1276,7 +1309,13 @@
+@@ -1297,7 +1330,13 @@
      end
      if (confirmed_pos == pos && pos == ends.size() - 1) begin
        ring_expect(0, ADDR_CYCLES, 0, 1, value);
@@ -95,7 +94,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      end
    endtask
  
-@@ -2076,6 +2115,8 @@
+@@ -2097,6 +2136,8 @@
      ring_expect(0, ADDR_CONFIG, 0, 1, value);
      ring_expect(0, ADDR_CONTROL, 0, 1, value);
      ring_expect(0, ADDR_ROTATIONS, 0, 1, value);
@@ -104,7 +103,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      ring_expect(0, ADDR_STATUS, 0, 1, value);
      ring_expect(0, ADDR_CYCLES, 0, 1, value);
      ring_expect(1, ADDR_ID, 32'h1234, 2, value);
-@@ -2183,6 +2224,7 @@
+@@ -2204,6 +2245,7 @@
      int kept_pos;
      logic [31:0] kept_status;
      logic [31:0] kept_cycles;
@@ -112,7 +111,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
  
      check_ring_release();
  
-@@ -2284,12 +2326,15 @@
+@@ -2305,12 +2347,15 @@
      kept_pos = ends.size() - 1;
      ring_expect(0, ADDR_STATUS, 0, 1, kept_status);
      ring_expect(0, ADDR_CYCLES, 0, 1, kept_cycles);
@@ -128,7 +127,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      after = single_leaf("resets: ends just before a main reset");
      after.evaluate();
      after.queue_record(0);
-@@ -2320,6 +2365,10 @@
+@@ -2341,6 +2386,10 @@
        if (value != kept_cycles)
          fail($sformatf("CYCLES after a main reset cut its crossing read %0d, expected %0d of treelet %0d", value,
                         kept_cycles, t.number));
@@ -139,7 +138,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
        wait_ring(6);
      end
      $display("    main reset %0.2f ns after tl_done of treelet %0d, held 40 ns; STATUS %s and CYCLES %0d of treelet %0d kept",
-@@ -3218,7 +3267,8 @@
+@@ -3239,7 +3288,8 @@
  
      wait_idle();
      wait_ring(4);
