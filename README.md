@@ -7,30 +7,24 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: eighteenth pass, not signed off.** The balanced treelets in
-which all 255 nodes with grandchildren rotate now take at most 2,491 cycles
-in every input order of the workload, within the 2,500 of the
-specification. The slowest order sends the leaf pairs by bit-reversed
-parent, which took 2,596 cycles before the slice's emitter kept the link
-word written last, sent leaf records from its area pipe, and held input
-records back for waiting fetch reads (acd6e5e, `runs/eighteenth_pass.rst`).
-Every bench run, coverage and the mutant runs pass on that RTL and on d58528c. The new
-logic took the slice to 51.9% at global route, so its core is widened from
-166.32 to 178.42 um (180.576 um die, 6d7f141), and its layout on this RTL is
-under way.
-Its last SIGNOFF PASS (ee253f7) is on the RTL of 12fac29, so the slice is
-not signed off on the current RTL. The evaluator's core is widened back to
-103.68 um and its L and R operand selects get their own feed flops
-(c08650f). Its flow on that commit reads -13.0 ps of setup and +7.8 ps of
-hold at global route with no overflow, against -259.4 ps on the narrower
-core (`runs/eighteenth_pass.rst`), and its detailed route is next. Its last sign-off run
-(0ec7df6, on the RTL before the fifteenth pass) misses setup by 256.9 ps
-with 480 slew pins after its routed repair (`runs/fourteenth_pass.rst`).
-The top does not route yet, with 936 overflows at global route
-(`runs/thirteenth_pass.rst`). Other figures below name their commits. Both
-late changes are patches on this RTL and bench. The RTL is not frozen.
+**Status: nineteenth pass, not signed off.** The slice is signed off on
+the current RTL: its database of 7986b2a gives SIGNOFF PASS, with +4.6 ps
+of setup at SS and +9.6 ps of hold at FF, in the sign-off run of 0911250
+(`runs/nineteenth_pass.rst`). The balanced treelets in which all 255 nodes
+with grandchildren rotate take at most 2,491 cycles in every input order of
+the workload, within the 2,500 of the specification (acd6e5e,
+`runs/eighteenth_pass.rst`). The bench now also checks that a node which
+no applied rotation names goes out exactly once, and passes 16 of 16 items.
+The evaluator (c08650f) reads -13.0 ps of setup and +7.8 ps of hold at
+global route with no overflow, and its layout is under way. Its last
+sign-off run (0ec7df6, on the RTL before the fifteenth pass) misses setup
+by 256.9 ps. The top does not route: on the new outlines (a die of 489.9
+x 224.1 um) its global route keeps 2,364 overflows, all west of the
+evaluator's middle (8f3ec4a, on placed partition views). Other figures
+below name their commits. Both late changes are patches on this RTL and
+bench. The RTL is not frozen.
 
-![rfu_top after its clock tree at 8de7b98: four slices, the evaluator in the center column, the write crossbar's halves in the strips along the north and south edges](runs/pictures/rfu_top_cts.png)
+![rfu_slice as signed off at 7986b2a, 180.6 x 86.4 um: the box SRAM pair and the link SRAM in grey on the west, flops red, logic blue, buffers green, clock tree magenta](runs/pictures/rfu_slice_final.png)
 
 ## Targets against results
 
@@ -41,24 +35,24 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +6.9 ps in its sign-off run on the RTL of 12fac29 (ee253f7), and -4.2 ps at global route on the current RTL (6d7f141), whose layout is under way; evaluator -13.0 ps at global route on its wider core (c08650f); **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/seventeenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +8.4 ps (6d7f141), evaluator +0.7 ps (c08650f) on the current RTL; top -21.2 ps on the routed views of both partitions (8de7b98; -92.3 ps at 39618b9) | `runs/runs.csv` |
-| hold at FF | 8 ps uncertainty | slice +6.4 ps (ee253f7) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +4.6 ps in its sign-off run (0911250) on the current RTL, database of 7986b2a: met; evaluator -13.0 ps at global route on its wider core (c08650f); **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -160.8 ps at placement on the new outlines with placed partition views (8f3ec4a), and before that -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/nineteenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +8.4 ps (6d7f141), evaluator +0.7 ps (c08650f) on the current RTL; top -160.8 ps on the new outlines with placed views (8f3ec4a), -21.2 ps on the old outlines with routed views (8de7b98): top **not met** | `runs/runs.csv` |
+| hold at FF | 8 ps uncertainty | slice +9.6 ps (0911250) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,491**, with all 255 nodes that have grandchildren rotating, all internal records first and then the child0 and the child1 leaves by bit-reversed parent; 2,386 in the order of all internal records, then child0 and child1 leaves by index; 2,223 with random boxes (three or four input orders each, three rotation-heavy treelets; 2,596 at cda699d): met, by 9 cycles | `signoff` bench, `bench_treelet_cycles`, acd6e5e |
 | latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (acd6e5e); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
-| testbench | every run passes | 16 of 16 bench items pass | `signoff run --only bench`, acd6e5e and d58528c |
+| testbench | every run passes | 16 of 16 bench items pass, with the check that a node which no applied rotation names goes out exactly once (0911250) | `signoff run --only bench`, 0911250 |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, acd6e5e and d58528c |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (acd6e5e and d58528c; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 28 of 30 and 18 of 20 (ee253f7) | `signoff run --only mutants`, `tb/pending` |
-| cells, slice | 44,000 (synthesis may hold 1.5 times) | 37,667 synthesized, 38,326 placed and 41,572 at global route on the current RTL (6d7f141); 39,061 routed on the RTL of 12fac29 (ee253f7) | synthesis and stage reports |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (acd6e5e and d58528c; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 27 of 30 and 18 of 20 (0911250; the one new survivor, `box_claim` inverted in the emitter's turn, is listed) | `signoff run --only mutants`, `tb/pending` |
+| cells, slice | 44,000 (synthesis may hold 1.5 times) | 37,664 synthesized and 41,677 routed on the current RTL (7986b2a) | synthesis and stage reports |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 67,047 placed and 71,895 at global route (c08650f); 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | stage reports, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
-| utilization | slices 46%, evaluator 52% | slice 43.5% placed and 46.9% at global route on its widened core (6d7f141), and 46.9% routed on the RTL of 12fac29 (ee253f7); evaluator 47.0% placed and 50.3% at global route on its 103.68 um core (c08650f), 55.1% routed on the 97.2 um core (0ec7df6) | `make targets`, stage reports |
-| SLVT share | at most 28% of cells | slice 15.0% routed (ee253f7); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
-| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499), and the slice again on the RTL of 12fac29, after its routed repair and its sizing stage too; top globally routed on M2 to M7 with 936 overflows on the routed partition views (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
-| outline | about 2:1, channels at most 12 um | slice 180.6 x 86.4 um from 6d7f141 (168.5 x 86.4 um before), evaluator 105.8 x 182.5 um from c08650f (99.4 x 182.5 um before); at 39339cc the die was 459.2 x 224.1 um (2.05:1), channels between partitions 11.2 to 11.6 um, strips along the north and south edges 19.8 to 19.9 um, every partition pin on the top's tracks (`make targets-rfu_top STAGE=place`; 465.7 x 224.1 um with the wider evaluator at 9f760e1). With the wider slice and evaluator the die grows by 24.19 um against 9f760e1, to about 490 x 224 um (2.2:1), an estimate from the outlines, since the top was not run again | floorplan reports, `make targets` |
-| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (ee253f7) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
-| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (ee253f7, 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
-| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the RTL and bench of this pass; each revision passes 16 of 16 bench items, worst treelet 2,455 cycles (acd6e5e); hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
+| utilization | slices 46%, evaluator 52% | slice 43.5% placed and 47.0% routed on its widened core (7986b2a); evaluator 47.0% placed and 50.3% at global route on its 103.68 um core (c08650f), 55.1% routed on the 97.2 um core (0ec7df6) | `make targets`, stage reports |
+| SLVT share | at most 28% of cells | slice 14.1% routed (7986b2a); evaluator 21.1% routed (0ec7df6); top 7.4% (46c311b) | `make targets`, stage reports |
+| routing layers | partitions M2 to M6, top to M7, power M8 and M9 | slice and evaluator routed on M2 to M6 with 0 router markers (2fdf14d, 529a499), and the slice on the current RTL after its routed repair (7986b2a); top globally routed on M2 to M7 with 2,364 overflows on the new outlines and placed views (8f3ec4a) and 936 on the old outlines (8de7b98), and detailed-routed for four passes with 6,696 markers at 39339cc | flow settings, route reports |
+| outline | about 2:1, channels at most 12 um | slice 180.6 x 86.4 um from 6d7f141, evaluator 105.8 x 182.5 um from c08650f; die 489.9 x 224.1 um (2.19:1) from the abstracts, channels between partitions 11.2 to 11.7 um, strips along the north and south edges 19.8 um (8f3ec4a, floorplan report; `make targets-rfu_top` not run on it) | floorplan reports, `make targets` |
+| static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (0911250) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
+| DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (slice 0911250, evaluator 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
+| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the current RTL and bench (1126181); each revision passes 16 of 16 bench items, worst treelet 2,455 cycles; hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
 
 ## Using it
 
@@ -119,13 +113,6 @@ routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Slice layout on the current RTL.** The slice's emitter and input rule
-  changed (acd6e5e), and its core is widened to 178.42 um (6d7f141), where
-  it places at 43.5% with +8.4 ps and reads -4.2 ps and +1.1 ps of hold at
-  global route, at 46.9% with no overflow, and its detailed route ends
-  with 0 violations (68.6 min, 17.6 GB). The routed repair,
-  threshold-voltage swaps, sizing, final database and sign-off run follow,
-  and then its views for the top.
 - **Throughput margin.** The worst balanced treelet of the workload takes
   2,491 cycles against 2,500, so a change to issue or write timing can
   take it over. Only the workload's four input orders were run.
@@ -138,20 +125,21 @@ The design is not signed off. The open work, in the order it will be done:
   with its worst path inside an area unit. The evaluator's detailed route
   (about 29 GB), routed repair, sign-off and the hysteresis change on the
   new database follow.
-- **Top-level routing.** The top does not route yet, and its floorplan
-  has to take the wider partitions of this pass (a die of about 490 x
-  224 um), since it was not run again. Its global route
-  after the clock tree keeps 1,115 overflows (8de7b98, on the evaluator's
-  placed views), 859 of them on M6 within 8 um of the corridors' inner
-  edges, where nets in the channels jog between their cells and M7 over
-  the partitions. Wider corridors moved this overflow without removing it
-  (twelfth pass). Four passes of the detailed route leave 6,878 markers
-  on a build of 8de7b98 (6,696 at 39339cc), most on M2 and M3 among the
-  top's cells in the strips and the west channel. The flow skips the repair after global routing while
-  overflow remains, since the incremental router then made no progress,
-  so the top reads -760.4 ps of setup there on unbuffered detours. Until
-  the top routes, its timing, slew, clock, IR-drop and routing figures
-  describe a shorted route only.
+- **Top-level routing.** The top does not route. On the new outlines
+  (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
+  its global route keeps 2,364 overflows, 1,985 of them on M6, and every
+  overflowed gcell lies west of the evaluator's middle: over slices 0 and
+  2 just beyond their 32 um corridor, and over the evaluator beside its
+  west corridor and above and below its crossing band. The gcells name
+  the merged west record of the output stage and the west write lanes
+  most often, besides the repair's buffer nets, while the east channel
+  has no overflow (`runs/nineteenth_pass.rst`). On the old outlines four
+  passes of the detailed route left 6,878 markers (8de7b98). The flow
+  skips the repair after global routing while overflow remains, so the
+  top's timing, slew, clock, IR-drop and routing figures describe an
+  overflowed or shorted route only. At placement it reads -160.8 ps,
+  worst on the sequencer's grandchild request, the landing tables and
+  the write lanes from the input FIFO.
 - **Top's increment network.** With a context table per parent slice and
   a select tree (8de7b98) the top reads -183.9 ps after its clock tree,
   still on the path from a slice's `commit_ctx`, which leaves the slice
@@ -192,15 +180,15 @@ The design is not signed off. The open work, in the order it will be done:
   levels and misses (func at SS: setup -821.0 ps, hold -206.0 ps), on the
   top's shorted route.
 - **Late changes.** Both are patches in `eco/` with their bench, made
-  again on the RTL and bench of this pass. `make eco-bench-NAME` passes 16
-  of 16 bench items for each revision, with 2,455 cycles for the worst
-  treelet (acd6e5e). Under hysteresis the two searched rotation-heavy
+  again on the current RTL and bench (1126181). `make eco-bench-NAME`
+  passes 16 of 16 bench items for each revision, with 2,455 cycles for
+  the worst treelet. Under hysteresis the two searched rotation-heavy
   treelets rotate 196 to 198 of their 255 nodes and the line treelet all
-  255. No arrangement was searched under hysteresis. The hysteresis
-  ECO on the routed evaluator (`make eco-hysteresis`) runs at aa8c10d, on
-  the routed evaluator of 0ec7df6: it adds 71 cells and routes with no
-  marker, but its select path reads -73.3 ps at SS, from the three gates
-  it adds at the end of that path. On the mended RTL it waits for the
+  255. No arrangement was searched under hysteresis. The hysteresis ECO
+  on the routed evaluator (`make eco-hysteresis`) ran at aa8c10d, on the
+  routed evaluator of 0ec7df6: it added 71 cells and routed with no
+  marker, but its select path read -73.3 ps at SS, from the three gates it
+  adds at the end of that path. On the current RTL it waits for the
   evaluator's new layout, and the rotation count for a routed top.
 - **Not started:** RTL freeze. The outline is not frozen while the top
   cannot route in it.
