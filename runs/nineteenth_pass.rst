@@ -48,7 +48,7 @@ Slice: sign-off
 ---------------
 
 ``signoff run signoff/rfu_slice.toml`` on the database of 7986b2a gives
-SIGNOFF PASS with 27 checks passed::
+SIGNOFF PASS with 27 checks passed, in a run on 7986b2a::
 
    figures: bench_treelet_cycles=2491 synth_cells=37664 die_area_um2=15602
    core_area_um2=15030 cell_area_um2=5689.1 wire_length_um=2.8763e+05
@@ -57,13 +57,33 @@ SIGNOFF PASS with 27 checks passed::
    SIGNOFF PASS rfu_slice: 27 passed; not applicable: frozen, antenna,
    rebuilt, levels, goals, faults, record
 
-The mutant runs catch 26 of 30 and 17 of 20 in control. Four survivors are
-already listed in ``tb/pending``. Three are new and come from this RTL: the
-leaf-sent bit stuck at 0 where a LEAF enters the link queue, the inverted
-condition that clears it, and ``box_claim`` inverted in the emitter's
-priority term. The first two make a leaf's record go out twice, once from
-the area pipe and once by the emitter, which the output rules allowed. The
-third only changes which of the emitter and the link queue goes first.
+The mutant runs caught 26 of 30 and 17 of 20 in control. Four survivors
+were already listed in ``tb/pending``. Three were new and come from this
+RTL: the leaf-sent bit stuck at 0 where a LEAF enters the link queue, the
+inverted condition that clears it, and ``box_claim`` inverted in the
+emitter's turn. The first two make a leaf's record go out twice, once from
+the area pipe and once by the emitter, which the output rules allowed. In
+a copy of the RTL with the first of them in all four slices, the old bench
+failed only the workload's bound (2,505 cycles), and in the mutant runs it
+sits in slice 0 alone.
+
+The interface now says how often a node goes out: once for its own record,
+and again for each applied rotation that moves, raises or rebuilds it, so
+a node that no rotation names goes out exactly once. The bench counts each
+complete treelet's records per index and fails on such a node seen more
+than once (0911250). On the committed RTL all 16 items pass. A count in a copy of the bench
+over 478 complete treelets found each of their 45,924 unnamed nodes out
+exactly once. On
+the mutated copy 9 of the 12 runs fail on the new check::
+
+   BENCH FAIL [cycle 2107, 2106.50 ns] treelet 1: node 539, which no applied
+   rotation names, went out 2 times (once expected)
+
+The sign-off run was made again on 0911250 and again gives SIGNOFF PASS
+with the same figures. The mutant runs now catch 27 of 30 and 18 of 20.
+The two leaf-sent mutants are caught, and ``box_claim`` inverted in the
+emitter's turn survives. It only moves cycles and is listed in
+``tb/pending``.
 ``make scan-check-rfu_slice`` shifts both chains of the final netlist
 (3,019 shift cycles, 0 failed), and ``make targets-rfu_slice`` passes
 (47.0% against 46% +-3, SLVT 14.1%).
@@ -132,6 +152,17 @@ output stage (``u_output.west_record``, 672) and the write lanes (294).
 The merged record of slices 0 and 2 goes east through the evaluator's
 through-record pins, so it and the lanes that serve the west slices meet
 in the west channel, while the east channel carries no such bus.
+
+Late-change patches
+-------------------
+
+``make eco-rtl-hysteresis`` refused the hysteresis patch, which had drifted
+by 22 lines in ``rfu_eval.sv`` since the evaluator's feed flops (c08650f),
+and the bench patches drifted by 21 lines with the new check. The flow
+takes no offset, so all three were made again with the same content
+(1126181). ``make eco-bench-hysteresis`` and ``make eco-bench-rotation_count``
+then pass 16 of 16 bench items each, with 2,455 cycles for the worst
+treelet.
 
 Not run
 -------
