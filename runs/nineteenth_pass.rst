@@ -153,6 +153,25 @@ The merged record of slices 0 and 2 goes east through the evaluator's
 through-record pins, so it and the lanes that serve the west slices meet
 in the west channel, while the east channel carries no such bus.
 
+Once the slice's routed views were written, the top was run again with
+them and with the evaluator's placed views (1126181):
+
+============================  ==========  ==========  ============
+figure                        placement   clock tree  global route
+============================  ==========  ==========  ============
+setup WNS at SS (ps)          -190.0      -266.8      -1,414.8
+setup TNS (ns)                -26.1       -91.7       -441.4
+hold (ps)                     -4.4        +10.0 (FF)  -21.0 (FF)
+overflow                                              1,805
+============================  ==========  ==========  ============
+
+The landing tables read -87.3 ps on the routed view of the slice, against
+-115.4 ps on its placed view, and the sequencer's request flops are again
+the worst (-172.0 ps). The overflow is smaller and lies in the same
+places: of 1,672 overflowed gcells, 1,007 are over slices 0 and 2 beyond
+their corridor, 510 over the evaluator's middle and 155 in the west
+channel and the corridors, and none in the east.
+
 Late-change patches
 -------------------
 
