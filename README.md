@@ -19,8 +19,9 @@ The evaluator (c08650f) reads -13.0 ps of setup and +7.8 ps of hold at
 global route with no overflow, and its layout is under way. Its last
 sign-off run (0ec7df6, on the RTL before the fifteenth pass) misses setup
 by 256.9 ps. The top does not route: on the new outlines (a die of 489.9
-x 224.1 um) its global route keeps 2,364 overflows, all west of the
-evaluator's middle (8f3ec4a, on placed partition views). Other figures
+x 224.1 um) its global route keeps 2,364 overflows on placed partition
+views (8f3ec4a) and 1,805 with the slice's routed views (1126181), all
+west of the evaluator's middle. Other figures
 below name their commits. Both late changes are patches on this RTL and
 bench. The RTL is not frozen.
 
@@ -127,8 +128,9 @@ The design is not signed off. The open work, in the order it will be done:
   new database follow.
 - **Top-level routing.** The top does not route. On the new outlines
   (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
-  its global route keeps 2,364 overflows, 1,985 of them on M6, and every
-  overflowed gcell lies west of the evaluator's middle: over slices 0 and
+  its global route keeps 2,364 overflows, 1,985 of them on M6 (1,805 and
+  1,508 with the slice's routed views, 1126181), and every overflowed
+  gcell lies west of the evaluator's middle: over slices 0 and
   2 just beyond their 32 um corridor, and over the evaluator beside its
   west corridor and above and below its crossing band. The gcells name
   the merged west record of the output stage and the west write lanes
