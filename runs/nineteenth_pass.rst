@@ -183,9 +183,34 @@ takes no offset, so all three were made again with the same content
 then pass 16 of 16 bench items each, with 2,455 cycles for the worst
 treelet.
 
+Evaluator: detailed route
+-------------------------
+
+The evaluator's detailed route on its global route of c08650f (103.68 um
+core, 0 overflow) ran at 6 threads beside the slice's sign-off run, the
+bench runs and the top's probes:
+
+====  ==========  ============  ===========
+pass  markers     minutes       cpu / wall
+====  ==========  ============  ===========
+1     27,297      22.8          5.8
+2     6,010       34.2          5.8
+3     5,421       30.0          5.8
+4     402         17.0          5.7
+5     180         7.6           3.1
+6     98          6.0           1.8
+7     39          29.6          1.1
+8     33          20.0          1.1
+====  ==========  ============  ===========
+
+Peak memory was 26.5 GB. From the seventh pass on the router's cpu time is
+about its wall time, so about one of the six threads works, and a pass
+takes 20 to 30 minutes on a few dozen markers. The route was still running when this record was
+written.
+
 Not run
 -------
 
-The top was not taken past global route, and it was not run on the
-slice's routed views. The evaluator's detailed route was running at the
-end of this record's first part.
+The top was not taken past global route, and not run on a routed view of
+the evaluator. The evaluator's routed repair, swaps, final database and
+sign-off were not reached.

@@ -123,9 +123,12 @@ The design is not signed off. The open work, in the order it will be done:
   103.68 um wide again, and the L and R operand selects come from their own
   feed flops (c08650f). Its global route reads -13.0 ps (TNS -0.05 ns) and
   +7.8 ps of hold at 50.3% with no overflow (`runs/eighteenth_pass.rst`),
-  with its worst path inside an area unit. The evaluator's detailed route
-  (about 29 GB), routed repair, sign-off and the hysteresis change on the
-  new database follow.
+  with its worst path inside an area unit. Its detailed route went from
+  27,297 markers after the first pass to 33 after the eighth, in 2.8 hours
+  at 6 threads and up to 26.5 GB, and was still running at the end of the
+  nineteenth pass. Its late passes keep about one thread busy for 20 to
+  30 minutes each. The routed repair, sign-off and the hysteresis change on the new
+  database follow.
 - **Top-level routing.** The top does not route. On the new outlines
   (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
   its global route keeps 2,364 overflows, 1,985 of them on M6 (1,805 and
