@@ -201,16 +201,32 @@ pass  markers     minutes       cpu / wall
 6     98          6.0           1.8
 7     39          29.6          1.1
 8     33          20.0          1.1
+9     33          18.0          1.0
+10    1           28.0          5.7
+11    1           0.0
+12    0           7.1           5.7
 ====  ==========  ============  ===========
 
-Peak memory was 26.5 GB. From the seventh pass on the router's cpu time is
-about its wall time, so about one of the six threads works, and a pass
-takes 20 to 30 minutes on a few dozen markers. The route was still running when this record was
-written.
+The stage took 225 minutes in all, at a peak of 27.1 GB. In the seventh to
+ninth passes the router's cpu time is about its wall time, so about one of
+the six threads works, and a pass takes 18 to 30 minutes on a few dozen
+markers.
+
+On the route's parasitics, the routed repair's first reading is::
+
+   worst slack max -45.7
+   worst slack min -3.7
+   tns max -4520.6
+   ECO: round 1, 0 slew and 0 load misses, 9 drivers, 9 sized up
+
+On the 97.2 um core the same reading was -72.9 ps with 331 slew pins on
+43 nets. The repair then put 60 buffers on 62 nets within its 10% slew
+margin and 99 hold buffers, and took up 610 nets for its incremental
+route, which was running at the end of the pass.
 
 Not run
 -------
 
 The top was not taken past global route, and not run on a routed view of
-the evaluator. The evaluator's routed repair, swaps, final database and
-sign-off were not reached.
+the evaluator. The evaluator's routed repair did not finish, and its swaps,
+final database and sign-off were not reached.

@@ -15,8 +15,8 @@ with grandchildren rotate take at most 2,491 cycles in every input order of
 the workload, within the 2,500 of the specification (acd6e5e,
 `runs/eighteenth_pass.rst`). The bench now also checks that a node which
 no applied rotation names goes out exactly once, and passes 16 of 16 items.
-The evaluator (c08650f) reads -13.0 ps of setup and +7.8 ps of hold at
-global route with no overflow, and its layout is under way. Its last
+The evaluator (c08650f) routes with 0 violations and reads -45.7 ps of
+setup on its routed parasitics, and its routed repair is under way. Its last
 sign-off run (0ec7df6, on the RTL before the fifteenth pass) misses setup
 by 256.9 ps. The top does not route: on the new outlines (a die of 489.9
 x 224.1 um) its global route keeps 2,364 overflows on placed partition
@@ -123,12 +123,14 @@ The design is not signed off. The open work, in the order it will be done:
   103.68 um wide again, and the L and R operand selects come from their own
   feed flops (c08650f). Its global route reads -13.0 ps (TNS -0.05 ns) and
   +7.8 ps of hold at 50.3% with no overflow (`runs/eighteenth_pass.rst`),
-  with its worst path inside an area unit. Its detailed route went from
-  27,297 markers after the first pass to 33 after the eighth, in 2.8 hours
-  at 6 threads and up to 26.5 GB, and was still running at the end of the
-  nineteenth pass. Its late passes keep about one thread busy for 20 to
-  30 minutes each. The routed repair, sign-off and the hysteresis change on the new
-  database follow.
+  with its worst path inside an area unit. Its detailed route ended with 0
+  violations after twelve passes (3.7 hours at 6 threads, peak 27.1 GB),
+  three of its late passes keeping about one thread busy for 18 to 30
+  minutes each. On the route's parasitics it reads -45.7 ps of setup (TNS -4.5 ns)
+  and -3.7 ps of hold with no pin over the slew or load limit, against
+  -72.9 ps and 331 slew pins on the old core. Its routed repair was
+  running at the end of the nineteenth pass; the swaps, final database,
+  sign-off and the hysteresis change on the new database follow.
 - **Top-level routing.** The top does not route. On the new outlines
   (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
   its global route keeps 2,364 overflows, 1,985 of them on M6 (1,805 and
