@@ -219,8 +219,8 @@ On the route's parasitics, the routed repair's first reading is::
    tns max -4520.6
    ECO: round 1, 0 slew and 0 load misses, 9 drivers, 9 sized up
 
-On the 97.2 um core the same reading was -72.9 ps with 331 slew pins on
-43 nets. The repair then put 60 buffers on 62 nets within its 10% slew
+The misses on 9 nets went with one size step of their drivers. On the
+97.2 um core the same reading was -72.9 ps with 331 slew pins on 43 nets. The repair then put 60 buffers on 62 nets within its 10% slew
 margin and 99 hold buffers, and took up 610 nets for its incremental
 route, which was running at the end of the pass.
 

@@ -127,8 +127,9 @@ The design is not signed off. The open work, in the order it will be done:
   violations after twelve passes (3.7 hours at 6 threads, peak 27.1 GB),
   three of its late passes keeping about one thread busy for 18 to 30
   minutes each. On the route's parasitics it reads -45.7 ps of setup (TNS -4.5 ns)
-  and -3.7 ps of hold with no pin over the slew or load limit, against
-  -72.9 ps and 331 slew pins on the old core. Its routed repair was
+  and -3.7 ps of hold, and the slew or load misses on 9 nets went with one
+  size step of their drivers, against -72.9 ps and 331 slew pins on 43
+  nets on the old core. Its routed repair was
   running at the end of the nineteenth pass; the swaps, final database,
   sign-off and the hysteresis change on the new database follow.
 - **Top-level routing.** The top does not route. On the new outlines
