@@ -172,6 +172,17 @@ places: of 1,672 overflowed gcells, 1,007 are over slices 0 and 2 beyond
 their corridor, 510 over the evaluator's middle and 155 in the west
 channel and the corridors, and none in the east.
 
+A probe then widened the slice's M6 corridor from 32 to 48 um in a copy
+of its abstract alone, with the slice itself left as routed, and ran the
+same top again. Global route left 1,308 overflows (1,022 on M6) and read
+-628.2 ps, against 1,805 and -1,414.8 ps. Of its 1,202 overflowed gcells,
+522 lie over slices 0 and 2 beyond the wider corridor, 481 over the
+evaluator's middle and 199 in the west channel and the corridors, and
+again none in the east. As in the twelfth pass, a wider corridor moves the
+overflow west without removing it, so the west channel's traffic has to
+shrink: the merged west record and the west write lanes are the first
+candidates. The probe was not taken into the flow.
+
 Late-change patches
 -------------------
 

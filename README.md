@@ -145,7 +145,9 @@ The design is not signed off. The open work, in the order it will be done:
   passes of the detailed route left 6,878 markers (8de7b98). The flow
   skips the repair after global routing while overflow remains, so the
   top's timing, slew, clock, IR-drop and routing figures describe an
-  overflowed or shorted route only. At placement it reads -160.8 ps,
+  overflowed or shorted route only. A probe with the slice's corridor
+  widened to 48 um in its abstract alone left 1,308 overflows, again all
+  in the west, so the west channel's traffic has to shrink. At placement it reads -160.8 ps,
   worst on the sequencer's grandchild request, the landing tables and
   the write lanes from the input FIFO.
 - **Top's increment network.** With a context table per parent slice and
