@@ -154,7 +154,7 @@ through-record pins, so it and the lanes that serve the west slices meet
 in the west channel, while the east channel carries no such bus.
 
 Once the slice's routed views were written, the top was run again with
-them and with the evaluator's placed views (1126181):
+them and with the evaluator's placed views (e61fe05):
 
 ============================  ==========  ==========  ============
 figure                        placement   clock tree  global route

@@ -20,7 +20,7 @@ setup on its routed parasitics, and its routed repair is under way. Its last
 sign-off run (0ec7df6, on the RTL before the fifteenth pass) misses setup
 by 256.9 ps. The top does not route: on the new outlines (a die of 489.9
 x 224.1 um) its global route keeps 2,364 overflows on placed partition
-views (8f3ec4a) and 1,805 with the slice's routed views (1126181), all
+views (8f3ec4a) and 1,805 with the slice's routed views (e61fe05), all
 west of the evaluator's middle. Other figures
 below name their commits. Both late changes are patches on this RTL and
 bench. The RTL is not frozen.
@@ -94,7 +94,7 @@ its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
 run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16,
 16 minutes at 0bf3e7e, 17.6 minutes at 6742f83 beside the slice's
-routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at 3281286 beside the evaluator's detailed route, 22.5 minutes at cbd8f0d beside the evaluator's routed repair and the slice's detailed route, 14.1 minutes at ff03322 on an idle machine, 15.0 minutes at 071bc11 beside a detailed route of the top at 6 threads, 15.0 minutes at e4f95df beside the hysteresis change's route on the evaluator, 14.2 minutes at 8a37431 on an idle machine, 14.4 minutes at 23987e8 beside the slice's detailed route and the evaluator's clock tree, 15.7 minutes at 3133ab6 on an idle machine, 16.6 minutes at 8ea57b0 beside the slice's detailed route, 17.0 minutes at 48e6067 on an idle machine, 18.6 minutes at 16b36bc beside two global routes of the evaluator, 16.3 minutes at 94ef9e3 on an idle machine, 22.5 minutes at 6573747 at low priority beside the slice's and the evaluator's flows, 16.6 minutes at d58528c beside the slice's detailed route, and 18.3 minutes at 1126181 at low priority beside the evaluator's detailed route.
+routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at 3281286 beside the evaluator's detailed route, 22.5 minutes at cbd8f0d beside the evaluator's routed repair and the slice's detailed route, 14.1 minutes at ff03322 on an idle machine, 15.0 minutes at 071bc11 beside a detailed route of the top at 6 threads, 15.0 minutes at e4f95df beside the hysteresis change's route on the evaluator, 14.2 minutes at 8a37431 on an idle machine, 14.4 minutes at 23987e8 beside the slice's detailed route and the evaluator's clock tree, 15.7 minutes at 3133ab6 on an idle machine, 16.6 minutes at 8ea57b0 beside the slice's detailed route, 17.0 minutes at 48e6067 on an idle machine, 18.6 minutes at 16b36bc beside two global routes of the evaluator, 16.3 minutes at 94ef9e3 on an idle machine, 22.5 minutes at 6573747 at low priority beside the slice's and the evaluator's flows, 16.6 minutes at d58528c beside the slice's detailed route, 18.3 minutes at 1126181 at low priority beside the evaluator's detailed route, and 18.3 minutes at 8f5b308 beside the same route and a top run.
 
 ## Layout of the repository
 
@@ -135,7 +135,7 @@ The design is not signed off. The open work, in the order it will be done:
 - **Top-level routing.** The top does not route. On the new outlines
   (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
   its global route keeps 2,364 overflows, 1,985 of them on M6 (1,805 and
-  1,508 with the slice's routed views, 1126181), and every overflowed
+  1,508 with the slice's routed views, e61fe05), and every overflowed
   gcell lies west of the evaluator's middle: over slices 0 and
   2 just beyond their 32 um corridor, and over the evaluator beside its
   west corridor and above and below its crossing band. The gcells name
