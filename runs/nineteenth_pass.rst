@@ -233,7 +233,8 @@ On the route's parasitics, the routed repair's first reading is::
 The misses on 9 nets went with one size step of their drivers. On the
 97.2 um core the same reading was -72.9 ps with 331 slew pins on 43 nets. The repair then put 60 buffers on 62 nets within its 10% slew
 margin and 99 hold buffers, and took up 610 nets for its incremental
-route, which was running at the end of the pass.
+route, which was stopped unfinished at the end of the pass. The routed
+database is kept, and the stage starts again from it.
 
 Not run
 -------

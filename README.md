@@ -16,7 +16,7 @@ the workload, within the 2,500 of the specification (acd6e5e,
 `runs/eighteenth_pass.rst`). The bench now also checks that a node which
 no applied rotation names goes out exactly once, and passes 16 of 16 items.
 The evaluator (c08650f) routes with 0 violations and reads -45.7 ps of
-setup on its routed parasitics, and its routed repair is under way. Its last
+setup on its routed parasitics, and its routed repair comes next. Its last
 sign-off run (0ec7df6, on the RTL before the fifteenth pass) misses setup
 by 256.9 ps. The top does not route: on the new outlines (a die of 489.9
 x 224.1 um) its global route keeps 2,364 overflows on placed partition
@@ -129,9 +129,10 @@ The design is not signed off. The open work, in the order it will be done:
   minutes each. On the route's parasitics it reads -45.7 ps of setup (TNS -4.5 ns)
   and -3.7 ps of hold, and the slew or load misses on 9 nets went with one
   size step of their drivers, against -72.9 ps and 331 slew pins on 43
-  nets on the old core. Its routed repair was
-  running at the end of the nineteenth pass; the swaps, final database,
-  sign-off and the hysteresis change on the new database follow.
+  nets on the old core. Its routed repair was stopped unfinished at the
+  end of the nineteenth pass. It starts again from the routed database,
+  and the swaps, final database, sign-off and the hysteresis change on
+  the new database follow.
 - **Top-level routing.** The top does not route. On the new outlines
   (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
   its global route keeps 2,364 overflows, 1,985 of them on M6 (1,805 and
