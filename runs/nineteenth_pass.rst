@@ -1,5 +1,5 @@
 Nineteenth pass: the slice signed off on the current RTL, and the top on the wider partitions
-============================================================================================
+=============================================================================================
 
 This pass takes the slice of acd6e5e on its 178.42 um core (6d7f141) from
 its detailed route to a signed-off database, and places and globally
