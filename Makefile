@@ -86,10 +86,14 @@ views: $(addprefix abstract-,$(TOP_PARTITIONS)) $(addprefix gds-,$(TOP_PARTITION
 
 # Every level from the committed files to GDS, each through the sign-off
 # command, then the project's own checks. The partitions go first, since the
-# top is timed on their views.
+# top is timed on their views. The hysteresis change is made on the routed
+# evaluator and signed off on its own; the rotation count has no script yet,
+# since it is made on a routed top.
 signoff: views
 	signoff run signoff/rfu_slice.toml --out build/signoff/rfu_slice
 	signoff run signoff/rfu_eval.toml --out build/signoff/rfu_eval
+	$(MAKE) eco-hysteresis
+	signoff run signoff/rfu_eval_hysteresis.toml --out build/signoff/rfu_eval_hysteresis
 	$(TOP_MAKE) gds
 	signoff run signoff/rfu_top.toml --out build/signoff/rfu_top
 	$(MAKE) checks

@@ -100,18 +100,22 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(call input_sum,route,$(S
 	$(call run_stage,route)
 
 # Setup and hold repair on extracted parasitics, and a detailed route of
-# the nets it touched
+# the nets it touched. A route that stops on a pin without access point is
+# run again with that pin's net taken up as well, up to three times, and
+# then with every net routed again.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(call input_sum,eco,$(SETUP_FILES) $(ROUTE_FILES) \
   $(SDC_FILES) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
 	$(call run_stage,eco_extract)
 	rm -f $(BUILD_DIR)/reports/eco_access.txt
-	@for reroute in $${ECO_REROUTE_ALL:-0} 1; do \
-	  echo "eco: run with ECO_REROUTE_ALL=$$reroute"; \
+	@attempt=0; \
+	for reroute in $${ECO_REROUTE_ALL:-0 0 0} 1; do \
+	  attempt=$$((attempt + 1)); \
+	  echo "eco: run $$attempt with ECO_REROUTE_ALL=$$reroute"; \
 	  ECO_REROUTE_ALL=$$reroute ECO_TAKE_UP="$$(cat $(BUILD_DIR)/reports/eco_access.txt 2>/dev/null)" \
 	    /usr/bin/time -f 'eco: %e s, peak %M kB' -o $(BUILD_DIR)/logs/eco.time \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/eco.tcl \
 	    > $(BUILD_DIR)/logs/eco.log 2>&1 && { cat $(BUILD_DIR)/logs/eco.time; exit 0; }; \
-	  cp $(BUILD_DIR)/logs/eco.log $(BUILD_DIR)/logs/eco_reroute$$reroute.log; \
+	  cp $(BUILD_DIR)/logs/eco.log $(BUILD_DIR)/logs/eco_run$$attempt.log; \
 	  test -s $(BUILD_DIR)/reports/eco_access.txt || { tail -20 $(BUILD_DIR)/logs/eco.log; exit 1; }; \
 	  echo "eco: no access point on $$(tr '\n' ' ' < $(BUILD_DIR)/reports/eco_access.txt)"; \
 	done; exit 1
