@@ -46,8 +46,7 @@ module rfu_top_sequencer
   // waits on the side of the slice it goes to (side 0 for slices 0 and 1,
   // side 1 for slices 2 and 3), and pending_row picks one of that side's two
   // slices. The searches of one side then read only their own side's
-  // entries, and the two halves place in the strips along the north and
-  // south edges, beside their slices' request pins.
+  // entries.
   logic [ENTRIES-1:0]    pending [2];
   logic [ADDR_BITS-1:0]  pending_addr [2][ENTRIES];
   logic [ENTRIES-1:0]    pending_row [2];
