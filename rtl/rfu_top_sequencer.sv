@@ -78,6 +78,24 @@ module rfu_top_sequencer
   logic [2*INDEX_BITS-1:0] grand_index_now [OPERAND_SETS][2];
   logic [AREA_BITS-1:0]    area_now        [OPERAND_SETS][2];
 
+  // Lane hits, decoded from the returning tags into a flop per lane, set and
+  // child, so that the selects of the child link words start at a flop
+  logic [1:0] lane_hit [4][OPERAND_SETS];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < OPERAND_SETS; set++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (rst) begin
+            lane_hit[s][set][c] <= 1'b0;
+          end else begin
+            lane_hit[s][set][c] <= rd_valid[s] & (rd_tag[s * TAG_BITS +: TAG_BITS] == {SET_BITS'(set), SLOT_BITS'(c)});
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     fresh[0] = issue_valid;
     fresh_target[0] = issue_left;
@@ -97,10 +115,8 @@ module rfu_top_sequencer
         grand_index_now[set][c] = '0;
         area_now[set][c] = '0;
         for (int s = 0; s < 4; s++) begin
-          logic [TAG_BITS-1:0] tag;
-          logic                hit;
-          tag = lane_tag[s * TAG_BITS +: TAG_BITS];
-          hit = lane_valid[s] & (tag == {SET_BITS'(set), SLOT_BITS'(c)});
+          logic hit;
+          hit = lane_hit[s][set][c];
           child_now[set][c] = child_now[set][c] | hit;
           grand_index_now[set][c] = grand_index_now[set][c] | ({(2*INDEX_BITS){hit}} & lane_link[s * LINK_BITS + LINK_CHILD0_LSB +: 2*INDEX_BITS]);
           area_now[set][c] = area_now[set][c] | ({AREA_BITS{hit}} & lane_link[s * LINK_BITS + LINK_AREA_LSB +: AREA_BITS]);
@@ -330,13 +346,9 @@ module rfu_top_sequencer
       grand_made[set] = '0;
       grand_back[set] = '0;
       for (int s = 0; s < 4; s++) begin
-        logic [TAG_BITS-1:0] tag;
         logic [TAG_BITS-1:0] returned;
-        tag = lane_tag[s * TAG_BITS +: TAG_BITS];
         returned = rd_tag[s * TAG_BITS +: TAG_BITS];
-        if (lane_valid[s] & (tag[SLOT_BITS +: SET_BITS] == SET_BITS'(set)) & (tag[SLOT_BITS-1:1] == 2'b00)) begin
-          links_now[set][tag[0]] = 1'b1;
-        end
+        links_now[set] = links_now[set] | lane_hit[s][set];
         if (rd_valid[s] & (returned[SLOT_BITS +: SET_BITS] == SET_BITS'(set)) & (returned[SLOT_BITS-1:1] != 2'b00)) begin
           grand_back[set][returned[1:0] - 2'd2] = 1'b1;
         end
