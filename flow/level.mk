@@ -104,7 +104,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(call input_sum,route,$(S
 # run again with that pin's net taken up as well, up to three times, and
 # then with every net routed again.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(call input_sum,eco,$(SETUP_FILES) $(ROUTE_FILES) \
-  $(SDC_FILES) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
+  $(SDC_FILES) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(wildcard flow/$(LEVEL)/eco_take_up.txt))
 	$(call run_stage,eco_extract)
 	rm -f $(BUILD_DIR)/reports/eco_access.txt
 	@attempt=0; \

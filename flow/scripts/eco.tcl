@@ -105,11 +105,17 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # What sizing leaves is buffered. The new buffers are at least BUFx8, since
-# their output nets have no parasitics to size them by.
-set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_* */BUFx6f_*}]
-set_dont_use $small_buffers
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use $small_buffers
+# their output nets have no parasitics to size them by. With no miss left
+# we buffer nothing: on the evaluator at c08650f sizing had cleared every
+# miss, and the 60 buffers put in within a 10% margin stood by their old
+# drivers, 59 of them over 50 um from their loads, which took setup from
+# -45.7 to -216.8 ps after the route.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_* */BUFx6f_*}]
+  set_dont_use $small_buffers
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use $small_buffers
+}
 if {$::env(ECO_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) \
     -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
@@ -193,10 +199,26 @@ foreach inst [lsort -unique $neighbours] {
 }
 puts "ECO: wires of $near nets of [llength [lsort -unique $neighbours]] neighbouring cells taken up"
 
-# Nets of pins for which an earlier run of this stage found no access point
+# Nets of pins for which an earlier run of this stage found no access
+# point, from the level's list and from the run before in this build
 set take_up {}
+set listed flow/$::env(LEVEL)/eco_take_up.txt
+if {[file exists $listed]} {
+  set channel [open $listed]
+  foreach line [split [read $channel] "\n"] {
+    set pin [string trim $line]
+    if {$pin ne "" && [string index $pin 0] ne "#"} {
+      lappend take_up $pin
+    }
+  }
+  close $channel
+}
 if {[info exists ::env(ECO_TAKE_UP)]} {
-  set take_up [regexp -all -inline {\S+} $::env(ECO_TAKE_UP)]
+  foreach pin [regexp -all -inline {\S+} $::env(ECO_TAKE_UP)] {
+    if {$pin ni $take_up} {
+      lappend take_up $pin
+    }
+  }
 }
 foreach pin $take_up {
   set slash [string last / $pin]
