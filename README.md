@@ -7,23 +7,24 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: nineteenth pass, not signed off.** The slice is signed off on
+**Status: twentieth pass, not signed off.** The slice is signed off on
 the current RTL: its database of 7986b2a gives SIGNOFF PASS, with +4.6 ps
 of setup at SS and +9.6 ps of hold at FF, in the sign-off run of 0911250
 (`runs/nineteenth_pass.rst`). The balanced treelets in which all 255 nodes
 with grandchildren rotate take at most 2,491 cycles in every input order of
-the workload, within the 2,500 of the specification (acd6e5e,
-`runs/eighteenth_pass.rst`). The bench now also checks that a node which
-no applied rotation names goes out exactly once, and passes 16 of 16 items.
-The evaluator (c08650f) routes with 0 violations and reads -45.7 ps of
-setup on its routed parasitics, and its routed repair comes next. Its last
-sign-off run (0ec7df6, on the RTL before the fifteenth pass) misses setup
-by 256.9 ps. The top does not route: on the new outlines (a die of 489.9
-x 224.1 um) its global route keeps 2,364 overflows on placed partition
-views (8f3ec4a) and 1,805 with the slice's routed views (e61fe05), all
-west of the evaluator's middle. Other figures
-below name their commits. Both late changes are patches on this RTL and
-bench. The RTL is not frozen.
+the workload, within the 2,500 of the specification (acd6e5e, and again on
+e076ccc). The evaluator (c08650f) routes with 0 violations and reads -45.7
+ps of setup on its routed parasitics. Its routed repair took that to -216.8
+ps, because the buffers it put in within its slew margin stood next to
+their old drivers, and the repair now buffers only what sizing leaves
+short (b0cbf6e, `runs/twentieth_pass.rst`). Its last sign-off run
+(0ec7df6, on the RTL before the fifteenth pass) misses setup by 256.9 ps.
+The top does not route: on the new outlines (a die of 489.9 x 224.1 um) its
+global route keeps 1,805 overflows with the slice's routed views (e61fe05),
+two thirds of them where the fetch sequencer's request logic and the input
+stage's head select share the east end of the west middle channel with the
+merged west record. Other figures below name their commits. Both late
+changes are patches on this RTL and bench. The RTL is not frozen.
 
 ![rfu_slice as signed off at 7986b2a, 180.6 x 86.4 um: the box SRAM pair and the link SRAM in grey on the west, flops red, logic blue, buffers green, clock tree magenta](runs/pictures/rfu_slice_final.png)
 
@@ -36,8 +37,8 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +4.6 ps in its sign-off run (0911250) on the current RTL, database of 7986b2a: met; evaluator -13.0 ps at global route on its wider core (c08650f); **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -160.8 ps at placement on the new outlines with placed partition views (8f3ec4a), and before that -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/nineteenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +8.4 ps (6d7f141), evaluator +0.7 ps (c08650f) on the current RTL; top -160.8 ps on the new outlines with placed views (8f3ec4a), -21.2 ps on the old outlines with routed views (8de7b98): top **not met** | `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +4.6 ps in its sign-off run (0911250) on the current RTL, database of 7986b2a: met; evaluator -13.0 ps at global route and -45.7 ps on its routed parasitics on its wider core (c08650f), and -216.8 ps after a routed repair whose margin buffers stood by their old drivers (`runs/twentieth_pass.rst`); **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -160.8 ps at placement on the new outlines with placed partition views (8f3ec4a), and before that -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/twentieth_pass.rst`, `runs/nineteenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +8.4 ps (6d7f141), evaluator +0.7 ps (c08650f) on the current RTL; top -192.9 ps (TNS -18.0 ns) on the new outlines with the slice's routed views and the evaluator's placed views (e076ccc), -160.8 ps with placed views of both (8f3ec4a), -21.2 ps on the old outlines with routed views (8de7b98): top **not met** | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +9.6 ps (0911250) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,491**, with all 255 nodes that have grandchildren rotating, all internal records first and then the child0 and the child1 leaves by bit-reversed parent; 2,386 in the order of all internal records, then child0 and child1 leaves by index; 2,223 with random boxes (three or four input orders each, three rotation-heavy treelets; 2,596 at cda699d): met, by 9 cycles | `signoff` bench, `bench_treelet_cycles`, acd6e5e |
 | latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (acd6e5e); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
@@ -94,7 +95,7 @@ its date. A `make ci` from a clean checkout took 12 minutes on 15 cores
 at 9796d79 on an idle machine, 20 minutes at 1503247 beside a sign-off
 run of the evaluator, 16 minutes at 33176d7, 17 minutes at 3eede16,
 16 minutes at 0bf3e7e, 17.6 minutes at 6742f83 beside the slice's
-routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at 3281286 beside the evaluator's detailed route, 22.5 minutes at cbd8f0d beside the evaluator's routed repair and the slice's detailed route, 14.1 minutes at ff03322 on an idle machine, 15.0 minutes at 071bc11 beside a detailed route of the top at 6 threads, 15.0 minutes at e4f95df beside the hysteresis change's route on the evaluator, 14.2 minutes at 8a37431 on an idle machine, 14.4 minutes at 23987e8 beside the slice's detailed route and the evaluator's clock tree, 15.7 minutes at 3133ab6 on an idle machine, 16.6 minutes at 8ea57b0 beside the slice's detailed route, 17.0 minutes at 48e6067 on an idle machine, 18.6 minutes at 16b36bc beside two global routes of the evaluator, 16.3 minutes at 94ef9e3 on an idle machine, 22.5 minutes at 6573747 at low priority beside the slice's and the evaluator's flows, 16.6 minutes at d58528c beside the slice's detailed route, 18.3 minutes at 1126181 at low priority beside the evaluator's detailed route, and 18.3 minutes at 8f5b308 beside the same route and a top run.
+routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at 3281286 beside the evaluator's detailed route, 22.5 minutes at cbd8f0d beside the evaluator's routed repair and the slice's detailed route, 14.1 minutes at ff03322 on an idle machine, 15.0 minutes at 071bc11 beside a detailed route of the top at 6 threads, 15.0 minutes at e4f95df beside the hysteresis change's route on the evaluator, 14.2 minutes at 8a37431 on an idle machine, 14.4 minutes at 23987e8 beside the slice's detailed route and the evaluator's clock tree, 15.7 minutes at 3133ab6 on an idle machine, 16.6 minutes at 8ea57b0 beside the slice's detailed route, 17.0 minutes at 48e6067 on an idle machine, 18.6 minutes at 16b36bc beside two global routes of the evaluator, 16.3 minutes at 94ef9e3 on an idle machine, 22.5 minutes at 6573747 at low priority beside the slice's and the evaluator's flows, 16.6 minutes at d58528c beside the slice's detailed route, 18.3 minutes at 1126181 at low priority beside the evaluator's detailed route, 18.3 minutes at 8f5b308 beside the same route and a top run, 19.1 minutes at 25d5e73 and 17.8 minutes at e076ccc, each beside the evaluator's routed repair.
 
 ## Layout of the repository
 
@@ -122,35 +123,42 @@ The design is not signed off. The open work, in the order it will be done:
   stage read -259.4 ps (1469f54, `runs/seventeenth_pass.rst`). The core is
   103.68 um wide again, and the L and R operand selects come from their own
   feed flops (c08650f). Its global route reads -13.0 ps (TNS -0.05 ns) and
-  +7.8 ps of hold at 50.3% with no overflow (`runs/eighteenth_pass.rst`),
-  with its worst path inside an area unit. Its detailed route ended with 0
-  violations after twelve passes (3.7 hours at 6 threads, peak 27.1 GB),
-  three of its late passes keeping about one thread busy for 18 to 30
-  minutes each. On the route's parasitics it reads -45.7 ps of setup (TNS -4.5 ns)
-  and -3.7 ps of hold, and the slew or load misses on 9 nets went with one
-  size step of their drivers, against -72.9 ps and 331 slew pins on 43
-  nets on the old core. Its routed repair was stopped unfinished at the
-  end of the nineteenth pass. It starts again from the routed database,
-  and the swaps, final database, sign-off and the hysteresis change on
-  the new database follow.
+  +7.8 ps of hold at 50.3% with no overflow (`runs/eighteenth_pass.rst`).
+  Its detailed route ended with 0 violations after twelve passes (3.7 hours
+  at 6 threads, peak 27.1 GB), and on the route's parasitics it reads -45.7
+  ps of setup (TNS -4.5 ns) and -3.7 ps of hold. One size step of 9
+  drivers clears every slew and load miss. The routed repair then put 60
+  buffers in within its 10% margin, 59 of them over 50 um from their
+  loads, and after its incremental route (0 markers, 137 minutes) setup
+  read -216.8 ps, -149.4 ps after the swaps. The repair now buffers only
+  what sizing leaves short and takes up the nets of the scan pin that
+  stopped its first route (b0cbf6e, `runs/twentieth_pass.rst`). Its new
+  run, the swaps, the final database, sign-off and the hysteresis change
+  on that database come next.
 - **Top-level routing.** The top does not route. On the new outlines
   (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
   its global route keeps 2,364 overflows, 1,985 of them on M6 (1,805 and
   1,508 with the slice's routed views, e61fe05), and every overflowed
-  gcell lies west of the evaluator's middle: over slices 0 and
-  2 just beyond their 32 um corridor, and over the evaluator beside its
-  west corridor and above and below its crossing band. The gcells name
-  the merged west record of the output stage and the west write lanes
-  most often, besides the repair's buffer nets, while the east channel
-  has no overflow (`runs/nineteenth_pass.rst`). On the old outlines four
-  passes of the detailed route left 6,878 markers (8de7b98). The flow
-  skips the repair after global routing while overflow remains, so the
-  top's timing, slew, clock, IR-drop and routing figures describe an
-  overflowed or shorted route only. A probe with the slice's corridor
-  widened to 48 um in its abstract alone left 1,308 overflows, again all
-  in the west, so the west channel's traffic has to shrink. At placement it reads -160.8 ps,
-  worst on the sequencer's grandchild request, the landing tables and
-  the write lanes from the input FIFO.
+  gcell lies west of the evaluator's middle. Two thirds of the overflow
+  lies at the east end of the west middle channel and over the slices'
+  edges beside it. There the fetch sequencer's request logic and the input
+  stage's head select stand among the merged west record's wires: 590 nets
+  cross the line x = 170 um there, against 375 at the mirror line of the
+  east middle channel, which does not overflow (`runs/twentieth_pass.rst`).
+  Spreading those cells by a partial placement blockage moved the overflow
+  west with them (2,603 overflows), and a slice corridor widened to 48 um
+  in the abstract alone moved it west as well (1,308). Either the record
+  has to leave the middle channel before the evaluator, which moves the
+  slices' record pins and the evaluator's through-record pins, or the
+  sequencer's request logic has to stand outside the middle channel. On
+  the old outlines four passes of the detailed route left 6,878 markers
+  (8de7b98). The flow skips the repair after global routing while
+  overflow remains, so the top's timing, slew, clock, IR-drop and routing
+  figures describe an overflowed or shorted route only. At placement it
+  reads -192.9 ps (TNS -18.0 ns, e076ccc), worst on the sequencer's
+  grandchild request, whose path spends about 400 ps in wires between the
+  lanes and the request pins, then the landing tables and the write lanes
+  from the input buffer.
 - **Top's increment network.** With a context table per parent slice and
   a select tree (8de7b98) the top reads -183.9 ps after its clock tree,
   still on the path from a slice's `commit_ctx`, which leaves the slice
@@ -165,20 +173,13 @@ The design is not signed off. The open work, in the order it will be done:
   the clock tree (8de7b98), since each gate now sits among its registers
   at the foot of its region's tree and is clocked about 100 ps ahead of
   them.
-- **Evaluator's routed repair.** On its 97.2 um core the evaluator routed
-  with no marker (117 minutes, 28.6 GB) and reads -72.9 ps of setup and
-  -3.2 ps of hold on the routed database's parasitics, with 331 pins over
-  the slew limit on 43 nets. Its routed repair now sizes those drivers up
-  (790e342) instead of buffering blind, but every net whose driver changes
-  is routed again, and the incremental route lays these long lane nets
-  longer (42.4 to 59.2 fF on `wire9579`'s net). The sign-off run (0ec7df6)
-  reads -256.9 ps (904 endpoints), -158.0 ps on outputs, 480 slew pins and
-  62.6 ps of clock slew on one pin against 60 (`tb/pending`). These nets
-  have to leave the detailed route within the limit, by sizing or
-  buffering at global route with a tighter slew target, so that the
-  routed repair places hold buffers alone. Hold (+5.6 ps at FF) and the
-  rest of the run pass. The evaluator is also at 55.1% utilization once
-  routed against 52% +-3.
+- **Evaluator's sign-off.** The last sign-off run (0ec7df6, on the 97.2
+  um core and the RTL before the fifteenth pass) reads -256.9 ps (904
+  endpoints), -158.0 ps on outputs, 480 slew pins and 62.6 ps of clock
+  slew on one pin against 60 (`tb/pending`), on lane inputs whose nets its
+  routed repair laid again longer. Hold (+5.6 ps at FF) and the rest of
+  the run passed. The evaluator was at 55.1% utilization once routed on
+  that core, against 52% +-3.
 - **Sizes.** The evaluator synthesizes to 63,767 cells against 38,000,
   and the top places 32,044 against 22,000, both within the 1.5 times
   that the size check allows.
