@@ -42,9 +42,9 @@ stages have a propagated clock.
 | hold at FF | 8 ps uncertainty | slice +9.6 ps (0911250) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
 | sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,491**, with all 255 nodes that have grandchildren rotating, all internal records first and then the child0 and the child1 leaves by bit-reversed parent; 2,386 in the order of all internal records, then child0 and child1 leaves by index; 2,223 with random boxes (three or four input orders each, three rotation-heavy treelets; 2,596 at cda699d): met, by 9 cycles | `signoff` bench, `bench_treelet_cycles`, acd6e5e |
 | latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (acd6e5e); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
-| testbench | every run passes | 16 of 16 bench items pass, with the check that a node which no applied rotation names goes out exactly once (0911250) | `signoff run --only bench`, 0911250 |
+| testbench | every run passes | 16 of 16 bench items pass, with the check that a node which no applied rotation names goes out exactly once (0911250, and again on e076ccc) | `signoff run --only bench`, 0911250 and e076ccc |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, acd6e5e and d58528c |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (acd6e5e and d58528c; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 27 of 30 and 18 of 20 (0911250; the one new survivor, `box_claim` inverted in the emitter's turn, is listed) | `signoff run --only mutants`, `tb/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (acd6e5e and d58528c, and in CI on e076ccc; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 27 of 30 and 18 of 20 (0911250; the one new survivor, `box_claim` inverted in the emitter's turn, is listed) | `signoff run --only mutants`, `tb/pending` |
 | cells, slice | 44,000 (synthesis may hold 1.5 times) | 37,664 synthesized and 41,677 routed on the current RTL (7986b2a) | synthesis and stage reports |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 67,047 placed and 71,895 at global route (c08650f); 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | stage reports, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
@@ -54,7 +54,7 @@ stages have a propagated clock.
 | outline | about 2:1, channels at most 12 um | slice 180.6 x 86.4 um from 6d7f141, evaluator 105.8 x 182.5 um from c08650f; die 489.9 x 224.1 um (2.19:1) from the abstracts, channels between partitions 11.2 to 11.7 um, strips along the north and south edges 19.8 um (8f3ec4a, floorplan report; `make targets-rfu_top` not run on it) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (0911250) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (slice 0911250, evaluator 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
-| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the current RTL and bench (1126181); each revision passes 16 of 16 bench items, worst treelet 2,455 cycles; hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
+| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the current RTL and bench (1126181); each revision passes 16 of 16 bench items, worst treelet 2,455 cycles, on 1126181 and again on e076ccc; hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
 
 ## Using it
 
@@ -194,7 +194,7 @@ The design is not signed off. The open work, in the order it will be done:
 - **Late changes.** Both are patches in `eco/` with their bench, made
   again on the current RTL and bench (1126181). `make eco-bench-NAME`
   passes 16 of 16 bench items for each revision, with 2,455 cycles for
-  the worst treelet. Under hysteresis the two searched rotation-heavy
+  the worst treelet, and again on the sequencer's tag hits (e076ccc). Under hysteresis the two searched rotation-heavy
   treelets rotate 196 to 198 of their 255 nodes and the line treelet all
   255. No arrangement was searched under hysteresis. The hysteresis ECO
   on the routed evaluator (`make eco-hysteresis`) ran at aa8c10d, on the
