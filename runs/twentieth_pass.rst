@@ -81,7 +81,18 @@ The slice's repair still buffers, since sizing left 28 slew misses there.
 On the same routed database the new repair reads the same -45.7 ps,
 sizes the same 9 drivers, puts in 91 hold buffers and no other buffer, and
 takes up the wires of 273 nets of 95 neighbouring cells (610 nets before).
-Its incremental route was started at 12 threads.
+Its incremental route ran at 12 threads. The first attempt read 2,495 and
+409 markers after its first two passes (12.4 and 13.7 minutes) and then
+stopped on another pin that the repair had not changed::
+
+   [ERROR DRT-1231] Pin g_unit\[0\].u_area.third_exp\[1\]$_DFFE_PP_/D does not have access point
+
+The loop's second attempt, with both pins' nets taken up, went on past
+that point: 2,496, 409, 341, 20 and 15 markers after its first five
+passes, the fifth taking 13.8 minutes on one thread. It was still in its
+sixth pass, about 65 minutes after it began, when this pass ended, so its
+database was not written. The evaluator's list now names the second
+pin too, so that the next run's first attempt is this run's second.
 
 Top: where the west overflow comes from
 ---------------------------------------
@@ -183,10 +194,10 @@ stands rather than by its depth.
 Not run
 -------
 
-The evaluator's new routed repair was still routing when the pass ended
-(its route was in progress), so its swaps, sizing, final database, sign-off, views and the
-hysteresis change on it were not reached. The top was not run on a routed
-view of the evaluator, and not past global route. The sequencer change was
-placed but not taken to global route. The top's CI checks and the bench
-ran on e076ccc; the routed repair's script changes of 29ab1f6 and b0cbf6e
-were run only in this evaluator run.
+The evaluator's new routed repair did not finish (see above), so its
+swaps, sizing, final database, sign-off, views and the hysteresis change
+on it were not reached. The top was not run on a routed view of the
+evaluator, and not past global route. The sequencer change was placed but
+not taken to global route. CI ran on 25d5e73, e076ccc and 39cc06c, and
+both late-change benches on e076ccc. The routed repair's script changes
+(29ab1f6, b0cbf6e) were run only in these evaluator runs.

@@ -133,8 +133,10 @@ The design is not signed off. The open work, in the order it will be done:
   read -216.8 ps, -149.4 ps after the swaps. The repair now buffers only
   what sizing leaves short and takes up the nets of the scan pin that
   stopped its first route (b0cbf6e, `runs/twentieth_pass.rst`). Its new
-  run, the swaps, the final database, sign-off and the hysteresis change
-  on that database come next.
+  run put in 91 hold buffers and no other buffer, and its incremental
+  route was down to 15 markers after five passes when the pass ended, so
+  its database was not written. That run, the swaps, the final database,
+  sign-off and the hysteresis change on that database come next.
 - **Top-level routing.** The top does not route. On the new outlines
   (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
   its global route keeps 2,364 overflows, 1,985 of them on M6 (1,805 and
