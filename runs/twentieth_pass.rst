@@ -89,9 +89,16 @@ stopped on another pin that the repair had not changed::
 
 The loop's second attempt, with both pins' nets taken up, went on past
 that point: 2,496, 409, 341, 20 and 15 markers after its first five
-passes, the fifth taking 13.8 minutes on one thread. It was still in its
-sixth pass, about 65 minutes after it began, when this pass ended, so its
-database was not written. The evaluator's list now names the second
+passes, the fifth taking 13.8 minutes on one thread, and 0 after its
+seventh (79 minutes, peak 33.9 GB). On that route's extraction::
+
+   worst slack max -56.7
+   worst slack min 9.2
+   tns max -6710.7
+
+against -216.8 ps with the margin buffers, and 502 swaps took setup to
+-12.6 ps (TNS -0.04 ns) with +7.9 ps of hold. The sizing stage was still
+running when this pass ended. The evaluator's list now names the second
 pin too, so that the next run's first attempt is this run's second.
 
 Top: where the west overflow comes from
@@ -194,9 +201,9 @@ stands rather than by its depth.
 Not run
 -------
 
-The evaluator's new routed repair did not finish (see above), so its
-swaps, sizing, final database, sign-off, views and the hysteresis change
-on it were not reached. The top was not run on a routed view of the
+The evaluator's sizing stage after the new repair did not finish, so
+its final database, sign-off, views and the hysteresis change on it were
+not reached. The top was not run on a routed view of the
 evaluator, and not past global route. The sequencer change was placed but
 not taken to global route. CI ran on 25d5e73, e076ccc and 39cc06c, and
 both late-change benches on e076ccc. The routed repair's script changes

@@ -17,7 +17,7 @@ e076ccc). The evaluator (c08650f) routes with 0 violations and reads -45.7
 ps of setup on its routed parasitics. Its routed repair took that to -216.8
 ps, because the buffers it put in within its slew margin stood next to
 their old drivers, and the repair now buffers only what sizing leaves
-short (b0cbf6e, `runs/twentieth_pass.rst`). Its last sign-off run
+short (b0cbf6e, `runs/twentieth_pass.rst`): -12.6 ps after the swaps. Its last sign-off run
 (0ec7df6, on the RTL before the fifteenth pass) misses setup by 256.9 ps.
 The top does not route: on the new outlines (a die of 489.9 x 224.1 um) its
 global route keeps 1,805 overflows with the slice's routed views (e61fe05),
@@ -133,9 +133,9 @@ The design is not signed off. The open work, in the order it will be done:
   read -216.8 ps, -149.4 ps after the swaps. The repair now buffers only
   what sizing leaves short and takes up the nets of the scan pin that
   stopped its first route (b0cbf6e, `runs/twentieth_pass.rst`). Its new
-  run put in 91 hold buffers and no other buffer, and its incremental
-  route was down to 15 markers after five passes when the pass ended, so
-  its database was not written. That run, the swaps, the final database,
+  run put in 91 hold buffers and no other buffer, its incremental route
+  ended with 0 markers, and it reads -56.7 ps, -12.6 ps (TNS -0.04 ns)
+  after 502 swaps, with +7.9 ps of hold. Sizing, the final database,
   sign-off and the hysteresis change on that database come next.
 - **Top-level routing.** The top does not route. On the new outlines
   (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
