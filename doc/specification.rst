@@ -165,8 +165,8 @@ unless it reads the node whose link word its slice wrote last, because the
 emitter keeps a copy of that word. A leaf's first record usually takes no
 emitter read at all, since it is sent from the area pipe. Y', X and G have
 usually gone out before, so every rotation adds three records at the output
-port. Over a whole balanced treelet of 1,023 nodes this gives, per slice, at
-most:
+port. Over a whole balanced treelet of 1,023 nodes whose slices each hold
+about 128 internal nodes and 128 leaves, this gives, per slice, at most:
 
 ===========================================  =========  =========
 use                                          link SRAM  box SRAMs
