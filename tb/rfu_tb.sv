@@ -1422,6 +1422,8 @@ module rfu_tb;
       1: leaves_first(t, order);
       2: internal_then_sides(t, order);
       4: internal_then_reversed_sides(t, order);
+      5: internal_then_sides_from(t, 1, 0, order);
+      6: internal_then_sides_from(t, 0, 1, order);
       default: random_order(t, order);
     endcase
     t.queue_order(order, gap_percent, gap_max);
@@ -1588,6 +1590,9 @@ module rfu_tb;
     treelet_c t;
     string order_name[4];
     int order_kind[4];
+    int pair_kind[8];
+    string pair_order[8];
+    string pair_slices;
     string worst_name;
     longint worst;
     longint span;
@@ -1609,6 +1614,31 @@ module rfu_tb;
         if (t != null)
           list.push_back(finish_build(t, order_kind[k]));
       end
+    end
+
+    // Internal nodes in slices 1 and 2 and leaves in slices 3 and 0, every upper node rotating.
+    // Alternating leaf pairs by bit-reversed parent are the slowest, so they get three draws.
+    pair_kind = '{4, 4, 4, 2, 5, 6, 4, 2};
+    pair_order = '{order_name[3], order_name[3], order_name[3], order_name[2],
+                   "internal, child1 leaves, child0 leaves",
+                   "internal, child0 and child1 leaves by descending parent",
+                   order_name[3], order_name[2]};
+    for (int k = 0; k < 8; k++) begin
+      if (k >= 6)
+        pair_slices = "child0 in slice 3 and child1 in slice 0";
+      else if (k < 3)
+        pair_slices = $sformatf("pairs in slices 3 and 0 by turns (draw %0d)", k + 1);
+      else
+        pair_slices = "pairs in slices 3 and 0 by turns";
+      t = two_slice_treelet(k >= 6, $sformatf("balanced 1023, leaves in two slices, %s, %s", pair_slices,
+                                              pair_order[k]));
+      if (t == null) begin
+        fail("generator: balanced 1023 does not fit the two-slice numbering");
+        continue;
+      end
+      list.push_back(finish_build(t, pair_kind[k]));
+      if (t.rotations != 255 || !every_upper_rotated(t))
+        fail($sformatf("generator: %s has %0d rotations, not 255", t.name, t.rotations));
     end
 
     foreach (list[k]) begin

@@ -655,6 +655,85 @@ package rfu_tb_tree_pkg;
     return t;
   endfunction
 
+  // Unit cube at x, with y and z from 4,000,000 to 4,000,001
+  function automatic box_t line_cube(int x);
+    logic [31:0] side_low;
+    logic [31:0] side_high;
+    side_low = f32_from_int(4000000, 0);
+    side_high = f32_from_int(4000001, 0);
+    return {side_high, side_high, f32_from_int(x + 1, 0), side_low, side_low, f32_from_int(x, 0)};
+  endfunction
+
+  // Balanced 1023 of unit cubes on one line, internal nodes in slices 1 and 2, leaves in slices 3
+  // and 0. Position p has children 2p+1 and 2p+2. Each subtree is placed from a start, a distance
+  // and a direction: one child keeps them, and the other starts up to 2 further on with the
+  // distance divided by 2.5 to 3.5 and a random direction, so every node with grandchildren
+  // rotates. All x stay within 4,000,000 +- 2,000,100, well below 2^24, so they are exact. With
+  // by_side the child0 leaves go to slice 3 and the child1 leaves to slice 0, otherwise the leaf
+  // pairs under positions 255 to 510 alternate between slice 3 and slice 0.
+  function automatic treelet_c two_slice_treelet(bit by_side, string name);
+    treelet_c shape;
+    int start[1023];
+    int distance[1023];
+    int direction[1023];
+    int slice_of[1024];
+    int map[1024];
+    int middle[$];
+    int spare;
+    int kept;
+    int moved;
+
+    // Placement, parents before children
+    start[0] = 4000000;
+    distance[0] = 2000000;
+    direction[0] = 1;
+    for (int p = 0; p < 511; p++) begin
+      kept = 2 * p + 1 + int'($urandom % 2);
+      moved = (kept == 2 * p + 1) ? 2 * p + 2 : 2 * p + 1;
+      start[kept] = start[p];
+      distance[kept] = distance[p];
+      direction[kept] = direction[p];
+      if (p >= 255) begin
+        start[moved] = start[p] + direction[p] * distance[p];
+      end else begin
+        start[moved] = start[p] + int'($urandom % 3);
+        distance[moved] = int'(longint'(distance[p]) * 1000 / (2500 + $urandom % 1000));
+        direction[moved] = ($urandom % 2) ? 1 : -1;
+      end
+    end
+    shape = new("");
+    for (int p = 0; p < 1023; p++) begin
+      if (p < 511)
+        shape.add_internal(p, (p == 0) ? 0 : (p - 1) / 2, 2 * p + 1, 2 * p + 2);
+      else
+        shape.add_leaf(p, (p - 1) / 2, line_cube(start[p]));
+    end
+
+    // Slices
+    for (int k = 0; k < 512; k++)
+      middle.push_back(1 + k % 2);
+    shuffle(middle);
+    for (int p = 1; p < 511; p++)
+      slice_of[p] = middle.pop_front();
+    for (int j = 0; j < 256; j++) begin
+      slice_of[2 * (255 + j) + 1] = (by_side || j % 2 == 0) ? 3 : 0;
+      slice_of[2 * (255 + j) + 2] = (!by_side && j % 2 == 0) ? 3 : 0;
+    end
+
+    // Index 0 is the root, so one leaf of slice 0 takes a spare index of slice 1 or 2
+    spare = int'($urandom % 256);
+    for (int p = 511; p < 1023; p++) begin
+      if (slice_of[p] != 0)
+        continue;
+      if (spare == 0)
+        slice_of[p] = middle.pop_front();
+      spare--;
+    end
+    if (!slice_numbering(shape, 0, slice_of, map))
+      return null;
+    return renumber(shape, map, name);
+  endfunction
+
   // Input orders
 
   function automatic void breadth_first(treelet_c t, ref int order[$]);
@@ -751,6 +830,41 @@ package rfu_tb_tree_pkg;
     for (int side = 0; side < 2; side++)
       foreach (visits[k]) begin
         child = (side == 0) ? t.input_record[visits[k]].child0 : t.input_record[visits[k]].child1;
+        if (t.is_leaf_input(child))
+          order.push_back(child);
+      end
+  endfunction
+
+  // Internal, then the leaves of one side and of the other, parents in breadth-first order or
+  // reversed
+  function automatic void internal_then_sides_from(treelet_c t, bit child1_first, bit descending,
+                                                   ref int order[$]);
+    int bfs[$];
+    int parents[$];
+    int child;
+    breadth_first(t, bfs);
+    order.delete();
+    if (bfs.size() == 1) begin
+      order = bfs;
+      return;
+    end
+    foreach (bfs[k]) begin
+      int n;
+      n = bfs[k];
+      if (t.is_leaf_input(n))
+        continue;
+      order.push_back(n);
+      if (t.is_leaf_input(t.input_record[n].child0) || t.is_leaf_input(t.input_record[n].child1))
+        parents.push_back(n);
+    end
+    if (descending)
+      parents.reverse();
+    for (int side = 0; side < 2; side++)
+      foreach (parents[k]) begin
+        if ((side == 0) != child1_first)
+          child = t.input_record[parents[k]].child0;
+        else
+          child = t.input_record[parents[k]].child1;
         if (t.is_leaf_input(child))
           order.push_back(child);
       end
