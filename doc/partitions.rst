@@ -149,11 +149,11 @@ All link writes, SETPARENT included, go through one in-order link queue. A
 SETPARENT takes two link cycles: the read, and in the next cycle the write of
 the word with the new parent. The lane's box write always wins the box
 SRAMs. At the link SRAM the queue's next op waits while a fetch read can go,
-because L and R reads hold an operand set and a queued op only waits. Unless
-it is a LEAF or an INNER op, whose input records start the landings, it also
-waits while the emitter has no record to show and asks for the link SRAM. Of
-the reads, the emitter goes first when it has no record to show, then the
-fetch, then the emitter with a record showing, and the picker last.
+because L and R reads hold an operand set and a queued op only waits. Of the
+reads, the fetch goes first, then the emitter, and the picker last. The
+emitter starts no read in a cycle with a fetch request, so that a slice that
+holds most of a treelet's internal nodes, and therefore serves most of its
+operand reads, does not keep the operand sets waiting behind its records.
 A link op presented on the lane in cycle c is written in cycle c + 1 when the
 queue is empty, and ``commit_valid`` shows it in cycle c + 2.
 
@@ -185,7 +185,7 @@ boxes first, so the read waits a few cycles and the input records are held
 as long, but a run of leaves into one slice lets the reads through.
 
 The emitter reads one dirty node in a cycle when the SRAMs it needs are
-free, clears that dirty bit, and presents the record two cycles later. It
+free and no fetch read asks for them, clears that dirty bit, and presents the record two cycles later. It
 serves the node whose link was written last, if still dirty, before the
 lowest dirty address. Every link write that marks its node dirty also loads
 a copy of its address and word into the emitter, and a write to that node

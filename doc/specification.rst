@@ -401,7 +401,9 @@ against the model's vectors at the start of every run, and checks every
 treelet: every node comes out, the last record of each index equals the
 reference's final record, and every record is a state that the node really
 had in this treelet. Its runs are listed in ``design.json``: the sustained
-workload of balanced treelets in three or four input orders, which prints the worst
+workload of balanced treelets in three or four input orders, and of
+rotating balanced treelets whose internal nodes all lie in two slices and
+whose leaves lie in the other two, which prints the worst
 ``FIGURE treelet_cycles`` and gives the power activity, random and unbalanced
 trees, rotations at every upper node, heavy bank conflicts, two
 evaluations landing in one cycle under one parent slice, the latency

@@ -198,14 +198,12 @@ module rfu_slice
   logic                   link_busy;
   logic                   full_waiting;
   logic                   fetch_first;
-  logic                   emit_first;
 
   rfu_slice_link u_link_queue (
     .clk            (clk),
     .rst            (rst),
     .clear          (clear),
     .fetch_first    (fetch_first),
-    .emit_first     (emit_first),
     .leaf_valid     (leaf_valid),
     .leaf_addr      (leaf_addr),
     .leaf_link      (leaf_link),
@@ -331,7 +329,6 @@ module rfu_slice
 
   // Record emitter
   logic                   emit_request;
-  logic                   emit_hungry;
   logic                   emit_buffered;
   logic                   any_dirty;
   logic                   emit_busy;
@@ -356,7 +353,6 @@ module rfu_slice
     .emit_request   (emit_request),
     .emit_addr      (emit_addr),
     .emit_go        (emit_go),
-    .emit_hungry    (emit_hungry),
     .emit_buffered  (emit_buffered),
     .box_read_data  (box_read_data),
     .link_read_data (link_read_data),
@@ -380,7 +376,6 @@ module rfu_slice
     .link_write       (link_write),
     .link_addr        (link_addr),
     .fetch_first      (fetch_first),
-    .emit_first       (emit_first),
     .fetch_request    (fetch_request),
     .fetch_box        (fetch_box),
     .fetch_link       (fetch_link),
@@ -389,7 +384,6 @@ module rfu_slice
     .emit_request     (emit_request),
     .emit_addr        (emit_addr),
     .emit_go          (emit_go),
-    .emit_hungry      (emit_hungry),
     .emit_buffered    (emit_buffered),
     .pick_request     (pick_request),
     .pick_addr        (pick_addr),

@@ -38,7 +38,6 @@ module rfu_slice_emit
   output logic                        emit_request,
   output logic [ADDR_BITS-1:0]        emit_addr,
   input  logic                        emit_go,
-  output logic                        emit_hungry,
   output logic                        emit_buffered,
 
   input  logic [BOX_BITS-1:0]         box_read_data,
@@ -208,8 +207,7 @@ module rfu_slice_emit
 
   assign busy = in_flight | rec_valid | spare_valid;
 
-  // Record due in the next cycle, and nothing to show
+  // Record due in the next cycle
   assign rec_next = in_flight | spare_valid;
-  assign emit_hungry = ~rec_valid & ~in_flight & ~spare_valid;
 
 endmodule

@@ -6,9 +6,8 @@
 // is valid. Its area is copied into the queue entry when the entry is pushed or
 // when the hold table entry fills, so the head never looks up the hold table.
 // SETPARENT reads the word in one cycle and writes it back with the new
-// parent in the next. The next op waits while fetch_first is high, and, unless
-// it is a LEAF or an INNER, while emit_first is high. Each write is reported
-// on the commit outputs one cycle later.
+// parent in the next. The next op waits while fetch_first is high. Each
+// write is reported on the commit outputs one cycle later.
 module rfu_slice_link
   import rfu_pkg::*;
 (
@@ -16,7 +15,6 @@ module rfu_slice_link
   input  logic                        rst,
   input  logic                        clear,
   input  logic                        fetch_first,
-  input  logic                        emit_first,
 
   // LEAF link word from the area pipe
   input  logic                        leaf_valid,
@@ -149,10 +147,10 @@ module rfu_slice_link
   assign head_present = queue_any | leaf_valid | lane_valid;
   assign head_claimed = queue_any | leaf_valid | lane_claim;
   assign head_blocked = (head_kind == OP_NLINK) & ~head_filled;
-  // Input records start the landings, so only a fetch read holds them back
+  // A fetch read that can go holds the next op back
   logic head_held;
 
-  assign head_held = fetch_first | (emit_first & (head_kind != OP_LEAF) & (head_kind != OP_INNER));
+  assign head_held = fetch_first;
   assign go = head_present & ~parent_pending & ~head_blocked & ~head_held;
   assign go_claimed = head_claimed & ~parent_pending & ~head_blocked & ~head_held;
 

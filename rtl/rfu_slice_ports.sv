@@ -1,17 +1,15 @@
 // SRAM port arbiter
 //
 // The lane's box write always wins the two box SRAMs. At the link SRAM the
-// link queue's next op waits while a fetch read can go (fetch_first), and,
-// unless it is an input record's LEAF or INNER, while an emitter with nothing
-// to show asks for it (emit_first). L and R reads hold an operand set, and a held op
-// only waits in its queue. Then come the emitter when the SRAMs it needs are
-// free and it has no record to show, a fetch read, the emitter with a record
-// already showing, and the picker's link read. The emitter needs only the box
-// SRAMs for the node written last, whose link word it holds, and then leaves
-// the link SRAM to the queue and the picker. Without the emitter's first
-// turn a rotating run left the output port idle while fetch reads held the
-// ports. The claims are taken before the duplicate check, so a dropped
-// record can leave an SRAM idle for a cycle but never lets two users meet.
+// link queue's next op waits while a fetch read can go (fetch_first), since L
+// and R reads hold an operand set and a queued op only waits. Then come a
+// fetch read, the emitter, and the picker's link read. The emitter goes only
+// in a cycle with no fetch request, so that a slice that holds most of a
+// treelet's internal nodes does not hold the operand sets behind its records.
+// It needs only the box SRAMs for the node written last, whose link word it
+// holds, and then leaves the link SRAM to the queue and the picker. The
+// claims are taken before the duplicate check, so a dropped record can leave
+// an SRAM idle for a cycle but never lets two users meet.
 module rfu_slice_ports
   import rfu_pkg::*;
 (
@@ -26,7 +24,6 @@ module rfu_slice_ports
   input  logic                        link_write,
   input  logic [ADDR_BITS-1:0]        link_addr,
   output logic                        fetch_first,
-  output logic                        emit_first,
 
   // Fetch read
   input  logic                        fetch_request,
@@ -37,7 +34,6 @@ module rfu_slice_ports
 
   // Emitter read
   input  logic                        emit_request,
-  input  logic                        emit_hungry,
   input  logic                        emit_buffered,
   input  logic [ADDR_BITS-1:0]        emit_addr,
   output logic                        emit_go,
@@ -64,8 +60,7 @@ module rfu_slice_ports
   logic emit_link_go;
 
   assign fetch_first = fetch_request & fetch_link & ~(fetch_box & box_claim);
-  assign emit_first = emit_request & emit_hungry & ~box_claim & ~emit_buffered;
-  assign emit_go = emit_request & ~box_claim & (emit_buffered | ~link_claim) & (~fetch_request | emit_hungry);
+  assign emit_go = emit_request & ~box_claim & (emit_buffered | ~link_claim) & ~fetch_request;
   assign emit_link_go = emit_go & ~emit_buffered;
   assign fetch_go = fetch_request & ~(fetch_box & box_claim) & ~(fetch_link & link_claim) & ~emit_go;
   assign fetch_box_go = fetch_go & fetch_box;

@@ -1,6 +1,6 @@
 --- a/tb/rfu_tb.sv
 +++ b/tb/rfu_tb.sv
-@@ -3066,7 +3066,7 @@
+@@ -3096,7 +3096,7 @@
      plan.savings();
      plan.infinite_old();
      if (plan.missed > 0)
@@ -9,7 +9,7 @@
      if (plan.ties == ties)
        fail("generator: no tie between qualifying candidates");
      run_units(plan, "savings compared");
-@@ -3079,6 +3079,84 @@
+@@ -3109,6 +3109,84 @@
          fail($sformatf("generator: no candidate unit takes rotation %0d", k));
    endtask
  
@@ -94,7 +94,7 @@
    // Run
  
    task automatic run_test(string name);
-@@ -3097,6 +3175,7 @@
+@@ -3127,6 +3205,7 @@
        "boundary": test_boundary();
        "nodes": test_nodes();
        "candidates": test_candidates();
@@ -131,7 +131,7 @@
          best.box = candidate;
 --- a/tb/rfu_tb_tree_pkg.sv
 +++ b/tb/rfu_tb_tree_pkg.sv
-@@ -878,6 +878,30 @@
+@@ -992,6 +992,30 @@
      return {1'b0, 8'(e + 127), 23'd0};
    endfunction
  
@@ -162,7 +162,7 @@
    // Positive value with the given number of significant bits, leading one at 2^scale
    function automatic logic [31:0] few_bits(int scale, int bits);
      logic [23:0] man;
-@@ -1215,9 +1239,10 @@
+@@ -1329,9 +1353,10 @@
        end
      endfunction
  
@@ -176,7 +176,7 @@
      function void infinite_old();
        unit_t u;
        logic [31:0] h;
-@@ -1235,8 +1260,12 @@
+@@ -1349,8 +1374,12 @@
            u.g0_box = {power_of_two(97 - q), h, h, 32'd0, 32'd0, 32'd0};
            u.g1_box = {power_of_two(100 - q), h, h, power_of_two(99 - q), 32'd0, 32'd0};
          end

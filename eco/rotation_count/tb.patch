@@ -94,7 +94,7 @@
      end
    endtask
  
-@@ -2097,6 +2136,8 @@
+@@ -2127,6 +2166,8 @@
      ring_expect(0, ADDR_CONFIG, 0, 1, value);
      ring_expect(0, ADDR_CONTROL, 0, 1, value);
      ring_expect(0, ADDR_ROTATIONS, 0, 1, value);
@@ -103,7 +103,7 @@
      ring_expect(0, ADDR_STATUS, 0, 1, value);
      ring_expect(0, ADDR_CYCLES, 0, 1, value);
      ring_expect(1, ADDR_ID, 32'h1234, 2, value);
-@@ -2204,6 +2245,7 @@
+@@ -2234,6 +2275,7 @@
      int kept_pos;
      logic [31:0] kept_status;
      logic [31:0] kept_cycles;
@@ -111,7 +111,7 @@
  
      check_ring_release();
  
-@@ -2305,12 +2347,15 @@
+@@ -2335,12 +2377,15 @@
      kept_pos = ends.size() - 1;
      ring_expect(0, ADDR_STATUS, 0, 1, kept_status);
      ring_expect(0, ADDR_CYCLES, 0, 1, kept_cycles);
@@ -127,7 +127,7 @@
      after = single_leaf("resets: ends just before a main reset");
      after.evaluate();
      after.queue_record(0);
-@@ -2341,6 +2386,10 @@
+@@ -2371,6 +2416,10 @@
        if (value != kept_cycles)
          fail($sformatf("CYCLES after a main reset cut its crossing read %0d, expected %0d of treelet %0d", value,
                         kept_cycles, t.number));
@@ -138,7 +138,7 @@
        wait_ring(6);
      end
      $display("    main reset %0.2f ns after tl_done of treelet %0d, held 40 ns; STATUS %s and CYCLES %0d of treelet %0d kept",
-@@ -3239,7 +3288,8 @@
+@@ -3269,7 +3318,8 @@
  
      wait_idle();
      wait_ring(4);
