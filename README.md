@@ -7,24 +7,27 @@ every changed record to the BVH write port. It is built in ASAP7 for a 1.0 GHz
 main clock, as four copies of a slice partition (`rfu_slice`), one evaluator
 partition (`rfu_eval`) and the top level (`rfu_top`), with 12 SRAMs.
 
-**Status: twentieth pass, not signed off.** The slice is signed off on
-the current RTL: its database of 7986b2a gives SIGNOFF PASS, with +4.6 ps
-of setup at SS and +9.6 ps of hold at FF, in the sign-off run of 0911250
-(`runs/nineteenth_pass.rst`). The balanced treelets in which all 255 nodes
-with grandchildren rotate take at most 2,491 cycles in every input order of
-the workload, within the 2,500 of the specification (acd6e5e, and again on
-e076ccc). The evaluator (c08650f) routes with 0 violations and reads -45.7
-ps of setup on its routed parasitics. Its routed repair took that to -216.8
-ps, because the buffers it put in within its slew margin stood next to
-their old drivers, and the repair now buffers only what sizing leaves
-short (b0cbf6e, `runs/twentieth_pass.rst`): -12.6 ps after the swaps. Its last sign-off run
-(0ec7df6, on the RTL before the fifteenth pass) misses setup by 256.9 ps.
-The top does not route: on the new outlines (a die of 489.9 x 224.1 um) its
-global route keeps 1,805 overflows with the slice's routed views (e61fe05),
-two thirds of them where the fetch sequencer's request logic and the input
-stage's head select share the east end of the west middle channel with the
-merged west record. Other figures below name their commits. Both late
-changes are patches on this RTL and bench. The RTL is not frozen.
+**Status: twenty-first pass, not signed off.** The sustained workload now
+holds rotating balanced treelets whose internal nodes all lie in slices 1
+and 2 and whose leaves lie in slices 3 and 0. They take up to 2,680 cycles
+against the 2,500 of the specification (34dbfe1, `runs/twenty_first_pass.rst`),
+so the workload run fails and coverage and mutants give no verdict. The
+workload's other treelets take at most 2,464 cycles. The slice's port
+arbiter changed at 34dbfe1, so no level has a finished layout of the current
+RTL. The table below gives the last finished layout of each level and the
+mends that it lacks. The top does not route: on the new outlines (a die of
+489.9 x 224.1 um) its global route keeps 1,805 overflows with the slice's
+routed views (e61fe05), two thirds of them where the fetch sequencer's
+request logic and the input stage's head select share the east end of the
+west middle channel with the merged west record. Other figures below name
+their commits. Both late changes are patches on this RTL and bench. The RTL
+is not frozen.
+
+| level | last finished layout | its sign-off | mends it lacks |
+|---|---|---|---|
+| slice | database of 7986b2a, RTL of acd6e5e | SIGNOFF PASS, run of 0911250 | the port arbiter of 34dbfe1, under which the emitter waits for fetch reads |
+| evaluator | final database of 0ec7df6 | fails setup by 256.9 ps (`tb/pending`) | the split L and R selects and wider core of c08650f, routed there with 0 violations but not finished |
+| top | route of one pass at 46c311b, shorted | fails (`tb/pending`) | the abort that waits for a showing record and CONFIG through a synchronizer (8de8dd1), `in_room` in the write lanes (acd6e5e), the sequencer's tag hits (e076ccc), and the slice's arbiter (34dbfe1) |
 
 ![rfu_slice as signed off at 7986b2a, 180.6 x 86.4 um: the box SRAM pair and the link SRAM in grey on the west, flops red, logic blue, buffers green, clock tree magenta](runs/pictures/rfu_slice_final.png)
 
@@ -37,15 +40,15 @@ stages have a propagated clock.
 
 | target | specification | result | source |
 |---|---|---|---|
-| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +4.6 ps in its sign-off run (0911250) on the current RTL, database of 7986b2a: met; evaluator -13.0 ps at global route and -45.7 ps on its routed parasitics on its wider core (c08650f), and -216.8 ps after a routed repair whose margin buffers stood by their old drivers (`runs/twentieth_pass.rst`); **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -160.8 ps at placement on the new outlines with placed partition views (8f3ec4a), and before that -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/twentieth_pass.rst`, `runs/nineteenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
-| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +8.4 ps (6d7f141), evaluator +0.7 ps (c08650f) on the current RTL; top -192.9 ps (TNS -18.0 ns) on the new outlines with the slice's routed views and the evaluator's placed views (e076ccc), -160.8 ps with placed views of both (8f3ec4a), -21.2 ps on the old outlines with routed views (8de7b98): top **not met** | `runs/runs.csv` |
+| main clock, setup | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slice +4.6 ps in its sign-off run (0911250), database of 7986b2a, on the RTL before 34dbfe1; evaluator -13.0 ps at global route and -45.7 ps on its routed parasitics on its wider core (c08650f), and -216.8 ps after a routed repair whose margin buffers stood by their old drivers (`runs/twentieth_pass.rst`); **-256.9 ps** in its sign-off run (0ec7df6), on lane inputs whose nets the routed repair laid again longer after sizing their drivers up, against -72.9 ps after its detailed route and -394.8 ps at 529a499; top -160.8 ps at placement on the new outlines with placed partition views (8f3ec4a), and before that -142.4 ps after its clock tree and -713.8 ps at global route, where the repair is skipped on overflow and detoured nets stay unbuffered, on the routed views of both partitions (8de7b98), and -728.5 ps in its only sign-off run, on a route of one pass (46c311b): **not met** | `runs/twentieth_pass.rst`, `runs/nineteenth_pass.rst`, `runs/thirteenth_pass.rst`, `runs/signoff.csv`, `runs/runs.csv` |
+| placed timing within 5% of the period | WNS no worse than -50 ps at placement | slice +8.4 ps (6d7f141), evaluator +0.7 ps (c08650f); top -192.9 ps (TNS -18.0 ns) on the new outlines with the slice's routed views and the evaluator's placed views (e076ccc), -160.8 ps with placed views of both (8f3ec4a), -21.2 ps on the old outlines with routed views (8de7b98): top **not met** | `runs/runs.csv` |
 | hold at FF | 8 ps uncertainty | slice +9.6 ps (0911250) and evaluator +5.6 ps (0ec7df6) in their sign-off runs; top +10.0 ps after its clock tree and -49.8 ps at global route (8de7b98; -349.0 ps at 39618b9), -291.0 ps in its sign-off run (46c311b) | sign-off runs, `runs/runs.csv` |
-| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,491**, with all 255 nodes that have grandchildren rotating, all internal records first and then the child0 and the child1 leaves by bit-reversed parent; 2,386 in the order of all internal records, then child0 and child1 leaves by index; 2,223 with random boxes (three or four input orders each, three rotation-heavy treelets; 2,596 at cda699d): met, by 9 cycles | `signoff` bench, `bench_treelet_cycles`, acd6e5e |
+| sustained workload | 2,500 cycles for a balanced 1,023-node treelet | **2,680**, a rotating treelet whose internal nodes all lie in slices 1 and 2, with the leaf pairs in slices 3 and 0 by turns and by bit-reversed parent; 2,545 to 2,680 over the eight such treelets (2,556 to 2,760 before 34dbfe1); 2,464 for the other treelets, with all 255 nodes that have grandchildren rotating and the same leaf order (2,491 before 34dbfe1), and 2,172 with random boxes: **not met** | `signoff` bench, `bench_treelet_cycles`, 34dbfe1 |
 | latency, issue to record and parent count | 22 cycles | the latency run passes its port bounds, at 26 of 30 and 35 of 40 cycles (acd6e5e); 22 cycles for a rotating node at 3281286 | top-level bench, latency run |
-| testbench | every run passes | 16 of 16 bench items pass, with the check that a node which no applied rotation names goes out exactly once (0911250, and again on e076ccc) | `signoff run --only bench`, 0911250 and e076ccc |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, acd6e5e and d58528c |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30 and 17 of 20 (acd6e5e and d58528c, and in CI on e076ccc; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 27 of 30 and 18 of 20 (0911250; the one new survivor, `box_claim` inverted in the emitter's turn, is listed) | `signoff run --only mutants`, `tb/pending` |
-| cells, slice | 44,000 (synthesis may hold 1.5 times) | 37,664 synthesized and 41,677 routed on the current RTL (7986b2a) | synthesis and stage reports |
+| testbench | every run passes | 15 of 16 bench items pass (34dbfe1); the workload run fails its 2,500-cycle check, and every other check of its treelets passes | `signoff run --only bench`, 34dbfe1 |
+| coverage | 90% of lines and branches | no verdict while the workload run fails (34dbfe1); passed (3 of 3 items) at acd6e5e and d58528c | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | top: no verdict while the workload run fails (34dbfe1); 26 of 30 and 17 of 20 (acd6e5e and d58528c, and in CI on e076ccc; the new survivor, `fetch_box` stuck at 1 in the term that lowers `in_room`, is listed in `tb/pending` with its reason); evaluator 26 of 30 and 14 of 20 (70%) in its sign-off run (0ec7df6); slice 27 of 30 and 18 of 20 (0911250; its one new survivor was in the emitter's first turn, which 34dbfe1 removed) | `signoff run --only mutants`, `tb/pending` |
+| cells, slice | 44,000 (synthesis may hold 1.5 times) | 37,664 synthesized and 41,677 routed (7986b2a, RTL before 34dbfe1) | synthesis and stage reports |
 | cells, evaluator | 38,000 (synthesis may hold 1.5 times) | 67,047 placed and 71,895 at global route (c08650f); 74,658 routed (0ec7df6): over the limit, and the sign-off size check passes | stage reports, final report |
 | cells, top | 22,000 (synthesis may hold 1.5 times) | 32,044 placed and 39,240 after the clock tree, with the partitions as blocks (8de7b98): over the limit; the sign-off size check passed at 46c311b | top stage reports |
 | utilization | slices 46%, evaluator 52% | slice 43.5% placed and 47.0% routed on its widened core (7986b2a); evaluator 47.0% placed and 50.3% at global route on its 103.68 um core (c08650f), 55.1% routed on the 97.2 um core (0ec7df6) | `make targets`, stage reports |
@@ -54,7 +57,7 @@ stages have a propagated clock.
 | outline | about 2:1, channels at most 12 um | slice 180.6 x 86.4 um from 6d7f141, evaluator 105.8 x 182.5 um from c08650f; die 489.9 x 224.1 um (2.19:1) from the abstracts, channels between partitions 11.2 to 11.7 um, strips along the north and south edges 19.8 um (8f3ec4a, floorplan report; `make targets-rfu_top` not run on it) | floorplan reports, `make targets` |
 | static IR drop | 0.6% per partition, 1.4% in the top | slice 0.38% (0911250) and evaluator 0.27% (529a499; passes again at 0ec7df6) with ideal supplies at their M6 pins; top 1.62% on VDD and 1.56% on VSS with ideal supplies at its M9 pins (46c311b, on a shorted route): top **not met** | sign-off runs |
 | DRC, LVS, antennas | no error beyond a stock block's | slice and evaluator: DRC and routing checks pass (the evaluator on 38 of 190 windows), LVS passes, the kit has no antenna rules (slice 0911250, evaluator 529a499); top: routing check fails on shorts, and the DRC and LVS steps of its sign-off runs were killed for memory at 45 GB on the shorted route (46c311b): **not met** | sign-off runs |
-| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the current RTL and bench (1126181); each revision passes 16 of 16 bench items, worst treelet 2,455 cycles, on 1126181 and again on e076ccc; hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
+| late changes | two ECOs, 300 cells each | both prepared as patches on a copy of the RTL and the bench, made again on the current RTL and bench (1126181); each revision passed 16 of 16 bench items, worst treelet 2,455 cycles, on 1126181 and again on e076ccc, and made again for the bench of 34dbfe1 each fails only the workload's 2,500-cycle check, with the same cycles as the base; hysteresis made on the routed evaluator with 71 cells added, 3 removed and none moved, routed with no marker; its sign-off run (aa8c10d) passes equivalence, frozen, bench, DRC and LVS and fails timing as its base does, with the select path at -73.3 ps at SS; the rotation count waits for a routed top: **not met** | `eco/`, `runs/fourteenth_pass.rst` |
 
 ## Using it
 
@@ -115,9 +118,14 @@ routed repair, 16.4 minutes at 983f725, 15.2 minutes at 8dcc8d4, 15.4 minutes at
 
 The design is not signed off. The open work, in the order it will be done:
 
-- **Throughput margin.** The worst balanced treelet of the workload takes
-  2,491 cycles against 2,500, so a change to issue or write timing can
-  take it over. Only the workload's four input orders were run.
+- **Throughput.** A rotating balanced treelet whose internal nodes all lie
+  in slices 1 and 2 takes up to 2,680 cycles against 2,500 (34dbfe1). Those
+  two slices serve nearly every operand read, and the four operand sets are
+  then held 11 to 13 cycles each, so the issue arbiter takes about one node
+  in 3.8 cycles, against one in 3.1 with heap indices
+  (`runs/twenty_first_pass.rst`). More operand sets, or grandchild reads
+  that start before the child link words return, are the ways left; neither
+  was tried. The workload's other treelets take at most 2,464 cycles.
 - **Evaluator's layout.** On its old core, 97.2 um wide, every incremental
   route after the repairs at global route ended with congestion, and the
   stage read -259.4 ps (1469f54, `runs/seventeenth_pass.rst`). The core is
@@ -135,8 +143,11 @@ The design is not signed off. The open work, in the order it will be done:
   stopped its first route (b0cbf6e, `runs/twentieth_pass.rst`). Its new
   run put in 91 hold buffers and no other buffer, its incremental route
   ended with 0 markers, and it reads -56.7 ps, -12.6 ps (TNS -0.04 ns)
-  after 502 swaps, with +7.9 ps of hold. Sizing, the final database,
-  sign-off and the hysteresis change on that database come next.
+  after 502 swaps, with +7.9 ps of hold (b0cbf6e). Sizing, the final
+  database, sign-off and the hysteresis change on that database come next.
+  Those databases were lost with their machine. A new run from the
+  committed files at 8 threads read -11.9 ps at global route and was
+  stopped in its detailed route to free memory for the slice.
 - **Top-level routing.** The top does not route. On the new outlines
   (die 489.9 x 224.1 um, 8f3ec4a, with placed views of both partitions)
   its global route keeps 2,364 overflows, 1,985 of them on M6 (1,805 and
@@ -195,8 +206,10 @@ The design is not signed off. The open work, in the order it will be done:
   top's shorted route.
 - **Late changes.** Both are patches in `eco/` with their bench, made
   again on the current RTL and bench (1126181). `make eco-bench-NAME`
-  passes 16 of 16 bench items for each revision, with 2,455 cycles for
-  the worst treelet, and again on the sequencer's tag hits (e076ccc). Under hysteresis the two searched rotation-heavy
+  passed 16 of 16 bench items for each revision, with 2,455 cycles for
+  the worst treelet, and again on the sequencer's tag hits (e076ccc). On
+  the bench of 34dbfe1 each revision fails only the workload's 2,500-cycle
+  check, with the same cycles as the base. Under hysteresis the two searched rotation-heavy
   treelets rotate 196 to 198 of their 255 nodes and the line treelet all
   255. No arrangement was searched under hysteresis. The hysteresis ECO
   on the routed evaluator (`make eco-hysteresis`) ran at aa8c10d, on the
