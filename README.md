@@ -27,7 +27,7 @@ is not frozen.
 |---|---|---|---|
 | slice | database of 7986b2a, RTL of acd6e5e | SIGNOFF PASS, run of 0911250 | the port arbiter of 34dbfe1, under which the emitter waits for fetch reads |
 | evaluator | final database of 0ec7df6 | fails setup by 256.9 ps (`tb/pending`) | the split L and R selects and wider core of c08650f, routed there with 0 violations but not finished |
-| top | route of one pass at 46c311b, shorted | fails (`tb/pending`) | the abort that waits for a showing record and CONFIG through a synchronizer (8de8dd1), `in_room` in the write lanes (acd6e5e), the sequencer's tag hits (e076ccc), and the slice's arbiter (34dbfe1) |
+| top | route of one pass at 46c311b, shorted | fails (`tb/pending`) | the abort that waits for a showing record and CONFIG through a synchronizer (8de8dd1), `in_room` in the write lanes (acd6e5e), the sequencer's tag hits (e076ccc), and the slice's arbiter (34dbfe1); placed and globally routed with the mends of 8de8dd1 and acd6e5e at e61fe05 (1,805 overflows), and placed with the tag hits as well at e076ccc |
 
 ![rfu_slice as signed off at 7986b2a, 180.6 x 86.4 um: the box SRAM pair and the link SRAM in grey on the west, flops red, logic blue, buffers green, clock tree magenta](runs/pictures/rfu_slice_final.png)
 
