@@ -74,8 +74,24 @@ hysteresis.
 What is left
 ------------
 
-The issue rate of a slice pair that serves nearly every operand read is set
-by the operand sets: four sets held 11 to 13 cycles. More sets grow the
+The same counters on the first treelet with heap indices, on 34dbfe1, in
+the bit-reversed order:
+
+==========================================  ========  ==========
+figure                                      heap      two slices
+==========================================  ========  ==========
+cycles, first record in to last record out  2,446     2,754
+issues, first to last cycle                 788-2,346 788-2,726
+cycles per issue                            3.05      3.79
+operand set held, cycles per issue          10.3      11.5
+of which waiting for L and R                4.8       6.2
+cycles with no offer standing               282       571
+==========================================  ========  ==========
+
+So a slice pair that serves nearly every operand read holds each operand
+set about one cycle longer, and the parents become ready later, so that
+nothing is offered in twice as many cycles. Both limits sit in the four
+operand sets and the fetch pipeline behind them. More sets grow the
 evaluator, which is already over its cell estimate, and a shorter fetch
 needs the grandchild reads to start before the child link words return.
 Neither was tried.

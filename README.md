@@ -121,8 +121,9 @@ The design is not signed off. The open work, in the order it will be done:
 - **Throughput.** A rotating balanced treelet whose internal nodes all lie
   in slices 1 and 2 takes up to 2,680 cycles against 2,500 (34dbfe1). Those
   two slices serve nearly every operand read, and the four operand sets are
-  then held 11 to 13 cycles each, so the issue arbiter takes about one node
-  in 3.8 cycles, against one in 3.1 with heap indices
+  then held 11.5 cycles each on average, against 10.3 with heap indices, and
+  the parents become ready later, so the issue arbiter takes one node in 3.8
+  cycles, against one in 3.05
   (`runs/twenty_first_pass.rst`). More operand sets, or grandchild reads
   that start before the child link words return, are the ways left; neither
   was tried. The workload's other treelets take at most 2,464 cycles.
