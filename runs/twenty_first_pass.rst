@@ -104,3 +104,22 @@ global route read -11.9 ps of setup (TNS -0.10 ns) and +7.7 ps of hold at
 FF, against -13.0 ps at 6 threads (c08650f), after 27 minutes. Its detailed
 route was stopped after the first pass (5,654 markers, 64 minutes, 28.6 GB),
 so that the machine's memory could take the slice's route.
+
+Slice
+-----
+
+The slice was laid out again on 34dbfe1 at 8 threads. It places at +2.4 ps
+(43.4%), reads -5.3 ps at global route, and its detailed route ended with 0
+violations in 66.5 minutes (18.5 GB), at -14.3 ps of setup and +4.4 ps of
+hold on its parasitics. The routed repair made 92 new or resized cells.
+Its incremental route stopped three times on pins without access::
+
+   [ERROR DRT-1231] Pin u_emit.rec_box\[123\]$_DFFE_PP_/SE does not have access point
+   [ERROR DRT-1231] Pin u_link_queue.held_area\[2\]\[10\]$_DFFE_PP_/SI does not have access point
+
+and the third on ``u_state.loaded[185]`` SE, so the stage fell back to a
+route of every net, which ended with 0 violations (72.7 minutes for the
+stage). It then read +5.3 ps of setup and +5.5 ps of hold, and sizing
+changed no cell. The final database was being written when the pass ended,
+so this layout has no sign-off run, and its sign-off would be open while
+the workload run fails.

@@ -14,8 +14,10 @@ against the 2,500 of the specification (34dbfe1, `runs/twenty_first_pass.rst`),
 so the workload run fails and coverage and mutants give no verdict. The
 workload's other treelets take at most 2,464 cycles. The slice's port
 arbiter changed at 34dbfe1, so no level has a finished layout of the current
-RTL. The table below gives the last finished layout of each level and the
-mends that it lacks. The top does not route: on the new outlines (a die of
+RTL. The slice was routed again on 34dbfe1 (0 violations, +5.3 ps of setup
+and +5.5 ps of hold after its routed repair), but its final database and
+sign-off did not finish in the pass. The table below gives the last
+finished layout of each level and the mends that it lacks. The top does not route: on the new outlines (a die of
 489.9 x 224.1 um) its global route keeps 1,805 overflows with the slice's
 routed views (e61fe05), two thirds of them where the fetch sequencer's
 request logic and the input stage's head select share the east end of the
